@@ -1,0 +1,565 @@
+=====================================================
+TIAC Mismatch Correction Engine: Design Specification
+=====================================================
+
+1 Design
+========
+
+The engine corrects the offset, gain and sample-time skew mismatches of a
+16 GS/s time-interleaved ADC built from eight sub-ADCs. Every core_clk cycle
+(1.0 GHz) it takes 16 raw 12-bit samples and delivers 16 corrected 14-bit
+samples to the DDC, with no stalls and a fixed latency of 12 cycles. A
+background loop estimates the mismatches from the traffic and updates the
+coefficients while the stream runs. A capture buffer in each lane records
+1,024 raw and corrected samples of its sub-ADC for readback over the
+configuration interface.
+
+The design has two levels. The lane partition ``tiac_lane`` is hardened once
+and placed eight times as ``u_lane0`` to ``u_lane7``. The top ``tiac_top``
+holds the stream retiming and broadcast, the output merge and the return of
+corrected neighbours, the configuration decoder with its clock-domain
+crossing, the command executor and control bus, the coefficient-update loop
+and the capture sequencer.
+
+The SRAMs are the kit's ``fakeram7_128x64`` (capture, four per lane) and
+``fakeram_32x46`` (coefficient bank, one per lane), 40 macros in all. The
+256x64 shape of the earlier memory release is not used.
+
+The ports, registers, packet formats and the outcome of every pair of
+requests that can meet are given in the interface document (TIAC Interface
+Specification). The memory layouts are in the memory map (TIAC Memory Map).
+
+2 Sample Order and Lane Alignment
+=================================
+
+2.1 Sample order
+----------------
+
+Samples are 12-bit two's complement. Sub-ADC m (0 to 7) drives
+``adc_data[24m+23:24m]``. The low 12 bits hold its earlier sample, which is
+slot m of the cycle in time order, and the high 12 bits its later sample,
+slot m+8. The sample of slot s in cycle c has time index n = 16c + s.
+
+The DDC receives time order: slot s on ``ddc_data[14s+13:14s]``.
+
+2.2 Local word
+--------------
+
+Every lane is the same hardened design, so the top aligns the stream for each
+lane by wiring. In cycle c lane m receives a local word of 16 samples at
+positions p = 0 to 15, position p on ``raw_data[12p+11:12p]``. Position p
+holds the sample of time 16c + m - 7 + p. Times below 16c belong to the
+previous cycle and come from a copy of that cycle held in the top's broadcast
+stage.
+
+The lane's own samples then always sit at positions 7 (slot m) and 15
+(slot m+8), so no lane needs its index. The lane holds the next local word as
+look-ahead, so the taps of position 15 that reach past the word come from the
+following word. With TAP_PAIRS at 8, position 7 also needs position 15 of the
+previous word, which the lane keeps in one 12-bit register.
+
+The word is valid (``raw_valid``) when every sample in it is valid. For lanes
+0 to 6 that is ``adc_valid`` of cycles c and c-1, and for lane 7, whose word
+lies wholly in cycle c, ``adc_valid`` of cycle c alone.
+
+3 Correction
+============
+
+3.1 Arithmetic
+--------------
+
+Each lane corrects its two samples in parallel and with the same arithmetic.
+For a sample x[n] with the active offset O, gain G and skew C of the lane, the
+steps below are exact integer operations. ``>>>`` is an arithmetic shift
+right, which rounds toward minus infinity.
+
+.. code-block:: text
+
+   e    = x[n] - O                                   13 bits signed
+   d    = sum over k = 1..TAP_PAIRS of H[k] * (x[n+k] - x[n-k])
+                                                     23 bits signed
+   dt   = d >>> 5                                    18 bits signed
+   gp   = G * e                                      30 bits signed
+   sp   = C * dt                                     34 bits signed
+   s    = 4 * gp + sp                                36 bits signed
+   y[n] = sat14((s + 2^15) >>> 16)                   14 bits signed
+
+``sat14`` clamps to the range -8192 to 8191. The rounding is to nearest, with
+halves rounded up.
+
+The formats are given in the table below, with each value's weight in units
+of the input LSB.
+
+================  =========================  ==================
+Value             Format                     Weight of one unit
+================  =========================  ==================
+x, O              12 bits signed             1
+G                 16 bits unsigned           2^-15 (1.0 = 0x8000)
+C                 16 bits signed             2^-15 of dt
+d                 23 bits signed             2^-7
+dt                18 bits signed             2^-2
+y                 14 bits signed             2^-1
+================  =========================  ==================
+
+With the reset coefficients (O = 0, G = 0x8000, C = 0) the output is
+y = 2x, so a full-scale input uses the output range with one bit of headroom
+for gain above 1.0.
+
+3.2 Derivative taps
+-------------------
+
+The taps H[k] are fixed constants of an antisymmetric derivative FIR, an ideal
+differentiator tapered by a cosine window:
+
+.. code-block:: text
+
+   H[k] = round(128 * (-1)^(k+1) / k * cos(pi * k / (2 * (TAP_PAIRS + 1))))
+
+They are implemented as shift-add products after the pre-add
+x[n+k] - x[n-k]. The table below gives the values for each allowed
+TAP_PAIRS. The build value is 6.
+
+==========  ================================================
+TAP_PAIRS   H[1] .. H[TAP_PAIRS]
+==========  ================================================
+4           122, -52, 25, -10
+5           124, -55, 30, -16, 7
+6           125, -58, 33, -20, 11, -5
+7           126, -59, 35, -23, 14, -8, 4
+8           126, -60, 37, -25, 16, -11, 6, -3
+==========  ================================================
+
+The largest sum of tap magnitudes (284 at TAP_PAIRS = 8) times the largest
+pre-add (8190) is below 2^22, which sets the 23-bit width of d.
+
+3.3 One coefficient set per sample
+----------------------------------
+
+The active coefficient set (O, G, C) is sampled once per word, in the stage
+that subtracts the offset, and the values still needed travel down the
+pipeline with the data. Both samples of a lane's word are therefore
+corrected with one set, even when a new set becomes active while the word is
+in flight. A change that reaches the active registers in cycle t takes effect
+from the first word that enters the offset stage after t, and never on part
+of a word.
+
+3.4 Validity
+------------
+
+A corrected pair is valid (``corr_valid``) only when the lane's local words
+c-1, c and c+1 were all valid. The samples next to a gap in ``adc_valid``, or
+just after a reset, are therefore flagged invalid, and no tap value from an
+invalid word reaches a valid output. ``ddc_valid`` is the AND of the eight
+lanes' ``corr_valid``. For ADC cycle c it follows that ``ddc_valid`` is high
+exactly when ``adc_valid`` was high in cycles c-2, c-1, c and c+1.
+
+Data bits of an invalid word are not specified. Only valid words are
+compared by the testbench, used by the estimator and marked valid in the
+capture tag.
+
+4 Pipeline and Latency
+======================
+
+The table below gives the register stages from ADC pin to DDC pin. The
+latency is fixed at 12 cycles for every sample, in every lane and every mode
+of the loop. A sample on ``adc_data`` in cycle n appears on ``ddc_data`` in
+cycle n + 12. The limit is 18 cycles, so 6 cycles of margin remain.
+
+====  ============================================  =======  ======
+No.   Stage                                         Level    Cycles
+====  ============================================  =======  ======
+1     Pin register S1, south band                   top      1
+2     Broadcast register S2, one copy per lane      top      1
+3     Lane input register                           lane     1
+4     Look-ahead window register                    lane     1
+5     Offset subtraction and pre-add                lane     1
+6-7   Constant products and adder tree              lane     2
+8-9   Skew and gain products                        lane     2
+10    Sum, round, saturate into ``corr_data``       lane     1
+11    Merge register                                top      1
+12    DDC pin register, north band                  top      1
+====  ============================================  =======  ======
+
+The lane's own latency from ``raw_data`` to ``corr_data`` is 8 cycles: the
+pair of the local word on ``raw_data`` in cycle t is on ``corr_data`` in
+cycle t + 8.
+
+5 Estimator
+===========
+
+5.1 Sums
+--------
+
+Each lane accumulates three sums over a window of 2^K cycles, with K from the
+lane register ``WINDOW_LOG2`` (8 to 16). For its samples y0 (slot m) and y1
+(slot m+8) of one word and the corrected neighbours returned by the top,
+y[m-1], y[m+1], y[m+7] and y[m+9], the contributions of one cycle are:
+
+.. code-block:: text
+
+   sy = y0 + y1
+   sp = y0 * y0 + y1 * y1
+   sc = y0 * (y[m+1] - y[m-1]) + y1 * (y[m+9] - y[m+7])
+
+The neighbours are corrected samples of the adjacent sub-ADCs, so the loop
+settles only when every lane has the same residual skew. A cycle contributes
+only when ``nbr_valid`` and the lane's own delayed ``corr_valid`` are both
+high. ``nbr_valid`` is common to all lanes, so every lane accumulates over the
+same words.
+
+5.2 Window and snapshot
+-----------------------
+
+A window starts 16 cycles after a restart and lasts 2^K cycles. The 16
+settling cycles let the words computed with the coefficients in force before
+the restart leave the pipeline and the neighbour return, so a window never
+mixes two coefficient sets. At the end of a window the lane stores the
+snapshot below, clears the sums, toggles ``rsp_window`` and starts the next
+window at once.
+
+.. code-block:: text
+
+   SUM_Y = (sum of sy) >>> K       32 bits signed
+   SUM_P = (sum of sp) >>> K       32 bits unsigned
+   SUM_C = (sum of sc) >>> K       32 bits signed
+
+A restart clears the sums and the cycle count without a snapshot. It happens
+on a core reset, a commit, a ``WINDOW_RESTART`` request, a write of any
+coefficient register and a write of ``WINDOW_LOG2``.
+
+Where the input is periodic and its period in cycles divides 2^K, every
+window of one coefficient set gives the same snapshot, whatever its start.
+The reference model and the testbench use this to predict the loop exactly.
+
+6 Coefficient-Update Loop
+=========================
+
+6.1 Pass
+--------
+
+One arithmetic unit at the top serves the eight lanes in turn. While the
+loop is enabled (``LOOP_CTRL.enable``) it runs one pass per window:
+
+1. It waits until the ``rsp_window`` output of every lane has toggled since
+   the last pass or restart.
+2. It reads ``SUM_Y``, ``SUM_P``, ``SUM_C``, ``OFFSET`` and ``GAIN_SKEW`` of
+   each lane over the control bus.
+3. It computes the increments below and sends each lane one ``INCREMENT``
+   request, which the lane adds to its own active registers in one cycle.
+4. It sends a broadcast ``WINDOW_RESTART``, so the next window is measured
+   wholly with the new coefficients.
+
+When the loop is enabled it first sends a broadcast ``WINDOW_RESTART``. The
+enable is read only between passes, so clearing it stops the loop after the
+pass in progress has sent all its increments and its restart. The loop never
+stalls the stream. The control bus carries at most one request a cycle, and
+the command executor has priority.
+
+6.2 Steps
+---------
+
+The computation is exact integer arithmetic on 40-bit signed values. ``rnd``
+rounds to nearest with halves up:
+
+.. code-block:: text
+
+   rnd(a, s) = a                          for s = 0
+             = (a + 2^(s-1)) >>> s        for s = 1..31
+
+   Pavg  = (SUM_P[0] + .. + SUM_P[7]) >>> 3
+   Cavg  = (SUM_C[0] + .. + SUM_C[7]) >>> 3
+   do[m] = rnd(SUM_Y[m], so)
+   dg[m] = rnd(Pavg - SUM_P[m], sg)
+   dc[m] = rnd(Cavg - SUM_C[m], sc)
+
+The shifts (so, sg, sc) are the coarse ones of ``STEP_COARSE`` until
+``COARSE_PASSES`` passes have completed since the loop was enabled or the
+last commit, and the fine ones of ``STEP_FINE`` after that. A positive mean
+raises the offset, which is subtracted, and a lane whose power is below the
+average gets more gain. The sign of the skew step was chosen with the
+reference model, as section 6.5 records.
+
+6.3 Zero-sum rule
+-----------------
+
+The gain steps and the skew steps must each sum to exactly zero, so that the
+average gain and skew never drift. Rounding alone does not give that, and
+integer steps cannot have a fractional mean removed, so the remainder is
+spread as single-LSB steps over the lanes in rotation. For the gain steps,
+and in the same way for the skew steps with their own pointer:
+
+.. code-block:: text
+
+   T = dg[0] + .. + dg[7]
+   q = T >>> 3                     (so that r = T - 8q is 0..7)
+   dg[m] = dg[m] - q               for every lane
+   dg[(ptr + i) mod 8] -= 1        for i = 0 .. r-1
+   ptr = (ptr + r) mod 8
+
+The sum is then T - 8q - r = 0. ``ptr`` starts at 0 after a core reset.
+
+6.4 Range rule
+--------------
+
+If the new gain G[m] + dg[m] of any lane would leave 0 to 65535, no lane's
+gain changes in this pass and the gain pointer does not move. The same holds
+for the skew (range -32768 to 32767). The offset has no zero-sum rule, so a
+lane whose new offset would leave -2048 to 2047 keeps its offset alone. The
+lane adds the increments modulo the register width, so after these rules no
+register can wrap.
+
+6.5 Skew sign
+-------------
+
+A sub-ADC that samples late by tau gives x[n] close to s(nT) + tau s'(nT),
+and its correlation sc is larger than the average. The derivative d has the
+sign of s', so the correction C d must be negative to cancel the error, and
+such a lane needs a smaller C. dc is therefore the rounded difference
+Cavg - SUM_C, as written above. The reference model shows the sign by a run
+with skew on one sub-ADC only.
+
+6.6 Abort
+---------
+
+A commit or a direct write of a lane coefficient register ends the loop's
+current pass at once. The loop drops the snapshots that it has read and the
+increments that it has not yet sent, sends a broadcast ``WINDOW_RESTART`` and
+waits for the next window. Increments already on the control bus are ahead of
+the commit or write and are therefore applied before it, so a committed
+profile becomes active exactly as stored, and a written coefficient holds
+exactly the written value. A commit also restarts the coarse pass count.
+
+7 Capture Buffer
+================
+
+Each lane holds four ``fakeram7_128x64`` banks, 512 words of 64 bits. The word
+layout, bank and row mapping and the tag bits are in the memory map. Word w
+goes to bank w[8:7], row w[6:0].
+
+A capture writes one word every cycle for 512 cycles, so only one bank is
+enabled at a time. The raw pair is delayed in the lane so that it is stored
+with its own corrected pair. Word 0 holds the pair that is on ``corr_data``
+two cycles after the ``CAPTURE_START`` request is on the lane's control port.
+The executor sends ``CAPTURE_START`` to all eight lanes in one cycle, so the
+eight records start on the same ADC cycle. A record holds 1,024 samples of
+each sub-ADC.
+
+A read request at the lane's control port returns registered data three
+cycles later: the port register, the SRAM access, then the 4:1 bank select
+into the read-data register. The bank select uses the registered bank bits
+and shares the cycle of the SRAM's clock-to-output. A read that arrives while
+a capture is running is refused with an error response, because the capture
+can never be stalled. The control port takes one request a cycle, so a
+capture start always reaches the banks after every read accepted before it,
+and the executor sends a capture start only when its previous request has
+been answered.
+
+8 Coefficient Bank and Profiles
+===============================
+
+Each lane holds one ``fakeram_32x46`` with 32 profiles of offset, gain and
+skew with two parity bits. The datapath always uses the active coefficient
+registers, never the SRAM directly.
+
+A profile load has two phases. The executor first sends ``PROFILE_STAGE``
+with the profile index to all lanes. Each lane reads the word, checks its
+parity and holds the set in a staging register, and answers with an error
+bit set when the parity fails. Only if all eight lanes passed does the
+executor send ``COMMIT`` to all lanes in one cycle. Every lane then copies
+the staged set into its active registers and restarts its window. Otherwise
+no lane changes its active set and the response reports the failing lanes.
+
+Configuration writes and reads bank words as stored, parity bits included,
+so a test can store a word with bad parity. ``PROFILE_SAVE`` writes each
+lane's active set to a profile, with parity computed by the lane.
+
+9 Configuration Path
+====================
+
+Configuration packets arrive as a 32-bit valid/ready stream on cfg_clk at the
+west edge, and responses leave on a second such stream. The decoder on
+cfg_clk assembles each command packet and pushes it whole into the command
+FIFO. The command executor on core_clk takes one command at a time, sends its
+requests over the control bus, collects the responses and pushes one whole
+response into the response FIFO. The response emitter on cfg_clk sends each
+response as a packet of beats. Both FIFOs are asynchronous, four entries deep,
+with Gray-coded pointers through two-stage synchronizers.
+
+The control bus is a pipeline on core_clk from the executor and the loop to
+each lane's control port and back. Every request gets exactly one response,
+three cycles after it is on the lane's port. Each request carries its source
+(executor or loop) and, for the executor, the current epoch bit, which the
+lane returns with the response.
+
+Every command gets exactly one response packet, in command order. Each
+accepted command is given an 8-bit sequence number, which its response
+carries.
+
+10 Clocks and Resets
+====================
+
+10.1 Clocks
+-----------
+
+``core_clk`` runs at 1.0 GHz. It is the 16 GS/s sample clock divided by 16 in
+the converter and enters at the middle of the south edge. ``cfg_clk`` runs at
+250 MHz, is asynchronous to core_clk and enters at the west edge. In the scan
+shift mode ``shift`` both clocks run at 10 ns and every chain stays in one
+clock domain.
+
+The only crossings are the two FIFOs with their pointer synchronizers and the
+reset bridge.
+
+10.2 Reset structure
+--------------------
+
+Each reset pin is sampled by a three-stage synchronizer in its own domain, so
+both its assertion and its release are synchronous there. The pin's assertion
+is never used directly by a synchronous-reset flop or by a ready output,
+because an assertion at an arbitrary point in the cycle could reach some
+flops of a request one cycle before others. Each reset also passes through a
+three-stage synchronizer into the other domain. Every other flop has a
+synchronous reset, or none on pure datapath, because the kit's scan flops
+have no asynchronous reset. In ``test_mode`` the reset pins drive the
+synchronized resets directly, so that scan can control them.
+
+The table below gives what each reset clears.
+
+==========================  =============================  ==============================
+Block                       core_rst_n                     cfg_rst_n
+==========================  =============================  ==============================
+Lanes, datapath valid bits  cleared                        kept
+Active coefficients         reset values (0, 0x8000, 0)    kept
+Estimator and loop          cleared, loop disabled         kept, loop continues
+Capture and bank SRAMs      contents kept                  contents kept
+Command executor            cleared                        cleared, epoch toggles
+Command and response FIFOs  both sides cleared             both sides cleared
+Decoder and emitter         answer open commands           cleared
+Top registers               reset values                   kept
+==========================  =============================  ==============================
+
+10.3 A reset of one domain alone
+--------------------------------
+
+A core reset alone clears both sides of the FIFO pair and the whole core
+domain. The decoder knows every command that it accepted and that has not
+been answered. It answers each of them, in order, with a response of status
+``RESET`` and no data beats. A response whose first beat has already left is
+held whole on the cfg_clk side and finishes normally, so the host stays
+aligned to packets. ``cfg_in_ready`` is low while either domain is in reset.
+
+A configuration reset alone clears the decoder, the emitter, both FIFO sides
+and the core-side command executor, and toggles the executor's epoch.
+Responses from the lanes to executor requests made before the reset carry the
+old epoch and are dropped. Responses to the loop's requests carry no epoch
+check and are always delivered, so the loop continues through a configuration
+reset.
+
+10.4 Minimum reset length
+-------------------------
+
+A reset must reach both sides of the FIFO pair, and both must be in reset
+together, long enough for the pointer synchronizers to be cleared. The
+slowest path is a reset of one domain seen in cfg_clk: three stages of the
+synchronizer take up to 3 cycles of 4 ns after the first edge, or 16 ns with
+the partial first cycle. Both sides then hold their pointers at zero for at
+least three cfg_clk cycles (12 ns), so the two-stage pointer synchronizers
+are cleared, and the epoch and executor reset need one core_clk cycle.
+Rounded up with margin, each reset pin must be held low for at least
+**40 ns**, alone or together. Reset lengths below this are not supported.
+
+11 Test
+=======
+
+The design has full scan. Clock gates are the kit's ``ICGx1_ASAP7_75t_R``
+behind a wrapper, with the test enable on ``scan_en``. They gate the capture
+path, the estimator, the coefficient bank logic and the top's idle control
+logic. The correction datapath runs every cycle.
+
+The lane has eight chains. The top threads chain k of the eight lanes into
+``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 7, and adds chain 8 for its
+own core_clk flops and chain 9 for its cfg_clk flops. No chain ends on the
+first stage of a synchronizer. In ``test_mode`` the SRAM enables are held off,
+so that scan patterns never write the macros.
+
+12 Physical Plan
+================
+
+12.1 Lane
+---------
+
+The lane is taller than wide, because the four capture banks stand in one
+column on its east edge in R0 with their pins facing west toward the logic.
+One bank is 16.72 x 21.60 um, and the column of four with 2 um halos between
+banks and at the ends needs 4 x 21.60 + 5 x 2 = 96.4 um. The coefficient bank
+(6.08 x 11.20 um) stands near the north edge just west of the capture column,
+pins facing west, and never against the west side of a capture bank, whose
+pins cover that whole edge.
+
+The window registers sit along the south edge, the correction datapath in the
+middle and the output registers along the north edge. The capture write and
+read logic sits in a strip just west of the bank column.
+
+The lane outline is set by 54% utilization of the first synthesized and
+scan-swapped netlist, with the macros counted in. The outline figures are in
+the runs table of the first placed lane.
+
+12.2 Top
+--------
+
+The top is a rectangle with the lanes in two rows of four, all in R0, with
+channels of at most 12 um between them. A south band holds S1 beside the ADC
+pins and the S2 copies under each column. A north band holds the merge and
+DDC pin registers. A west band holds the configuration decoder, the FIFOs,
+the loop unit and the capture sequencer. Repeaters stand in the channels and
+bands only.
+
+12.3 Lane port budgets
+----------------------
+
+The lane's port budgets are split from the 1.0 ns cycle between the lane and
+the top. A lane input is captured by a register close to its pin, so the
+lane needs about 150 ps inside (clock skew, a buffer and setup), and the rest
+of the cycle goes to the top's register and wire. The upper row's local words
+cross the lower row (about 120 um) on M6 and M7 with repeaters in the
+channel, which sets the largest top share. The table below gives the budgets
+as external delays at the lane's ports, counted from the mean clock arrival
+at the lane's port registers.
+
+=========================  ==========  =====================================
+Ports                      Delay (ns)  Reason
+=========================  ==========  =====================================
+raw_data, raw_valid        0.60 in     S2 register and 120 um of repeated wire
+nbr_data, nbr_valid        0.55 in     neighbour register in the north band
+ctl_*                      0.55 in     control bus register in the west band
+rst_n                      0.55 in     reset tree from the west band
+corr_data, corr_valid      0.60 out    merge register in the north band
+rsp_*                      0.55 out    response register in the west band
+=========================  ==========  =====================================
+
+13 Power
+========
+
+The lane's grid uses M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top's grid adds an M8 and M9 mesh that carries power from
+bump feed points down to the lanes' M6 pins and the bands' own rails. The
+static IR-drop limit of 3% per rail is shared out as 1% in the lane and 2% at
+the top, since the drops of the two levels add. For IR analysis each 128x64
+counts 3 mW and each 32x46 0.5 mW. Both figures are estimates, and every
+drop figure that rests on them is an estimate too.
+
+14 Sizes
+========
+
+The table below gives the planned sizes. The measured counts are in the runs
+table.
+
+===========  ===========  ===========================
+Level        Cells (own)  Macros
+===========  ===========  ===========================
+tiac_lane    25,000       4 x 128x64, 1 x 32x46
+tiac_top     12,000       8 lanes
+===========  ===========  ===========================
+
+TAP_PAIRS (4 to 8, build value 6) changes the lane's size, not its
+throughput.

@@ -1,0 +1,38 @@
+# tiac_lane: lane partition of the TIAC mismatch correction engine
+# Limits from the specification. Port budgets of the partition are the project's own.
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size: twice the lane's own estimate of 25,000 cells
+cells = 50000
+
+[limits]
+# 3% per rail shared out: 1% in the lane, 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M6"
+
+[power]
+# IR analysis figures per instance, both estimates
+macro_mw = { fakeram7_128x64 = 3.0, fakeram_32x46 = 0.5 }
+
+# Clocks by mode
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Capture read, request at the control port to registered data
+[[goal]]
+figure = "bench_capture_read_cycles"
+max    = 3
