@@ -321,6 +321,7 @@ class Loop:
         self.gain_pointer = 0
         self.skew_pointer = 0
         self.passes = 0
+        self.rounded = None
 
     def shifts(self):
         if self.passes < self.coarse_passes:
@@ -340,6 +341,7 @@ class Loop:
         else:
             d_skew = [wrap40(rnd(wrap40(s[2] - c_avg), shift_skew)) for s in snap]
 
+        self.rounded = (list(d_gain), list(d_skew))
         d_gain, gain_pointer = zero_sum(d_gain, self.gain_pointer)
         d_skew, skew_pointer = zero_sum(d_skew, self.skew_pointer)
 
