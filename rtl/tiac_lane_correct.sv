@@ -1,0 +1,84 @@
+// ----------------------------------------------------------------------------
+// tiac_lane_correct.sv: offset, gain and skew correction of one sample
+// ----------------------------------------------------------------------------
+module tiac_lane_correct #(
+  parameter int TAP_PAIRS = 6
+) (
+  input  logic                      core_clk,
+  input  logic signed [11:0]        sample,
+  input  logic [12*TAP_PAIRS-1:0]   later,
+  input  logic [12*TAP_PAIRS-1:0]   earlier,
+  input  logic signed [11:0]        offset,
+  input  logic        [15:0]        gain,
+  input  logic signed [15:0]        skew,
+  output logic [13:0]               result,
+  output logic                      clamped
+);
+
+  // ---- Offset subtraction and pre-add (stage 5) ----------------------------
+  logic signed [12:0]        error_pipe [3];
+  logic [13*TAP_PAIRS-1:0]   difference;
+
+  always_ff @(posedge core_clk) begin
+    error_pipe[0] <= 13'(sample) - 13'(offset);
+    error_pipe[1] <= error_pipe[0];
+    error_pipe[2] <= error_pipe[1];
+  end
+
+  for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_preadd
+    always_ff @(posedge core_clk) begin
+      difference[13*k-1 -: 13] <= 13'($signed(later[12*k-1 -: 12])) - 13'($signed(earlier[12*k-1 -: 12]));
+    end
+  end
+
+  // ---- Derivative (stages 6 and 7) -----------------------------------------
+  logic signed [17:0] derivative;
+
+  tiac_lane_derivative #(
+    .TAP_PAIRS (TAP_PAIRS)
+  ) u_derivative (
+    .core_clk   (core_clk),
+    .difference (difference),
+    .derivative (derivative)
+  );
+
+  // ---- Gain and skew products (stages 8 and 9) -----------------------------
+  logic signed [28:0] gain_product;
+  logic signed [33:0] skew_product;
+
+  tiac_lane_product #(
+    .A_WIDTH  (16),
+    .A_SIGNED (1'b0),
+    .B_WIDTH  (13),
+    .SPLIT    (7)
+  ) u_gain (
+    .core_clk (core_clk),
+    .a        (gain),
+    .b        (error_pipe[2]),
+    .product  (gain_product)
+  );
+
+  tiac_lane_product #(
+    .A_WIDTH  (16),
+    .A_SIGNED (1'b1),
+    .B_WIDTH  (18),
+    .SPLIT    (9)
+  ) u_skew (
+    .core_clk (core_clk),
+    .a        (skew),
+    .b        (derivative),
+    .product  (skew_product)
+  );
+
+  // ---- Sum, round and saturate (stage 10 logic) ----------------------------
+  logic signed [35:0] rounded;
+  logic signed [19:0] scaled;
+
+  assign rounded = (36'(gain_product) <<< 2) + 36'(skew_product) + 36'sd32768;
+  assign scaled  = 20'(rounded >>> 16);
+  assign clamped = (scaled > 20'sd8191) || (scaled < -20'sd8192);
+  assign result  = (scaled > 20'sd8191)  ? 14'h1fff :
+                   (scaled < -20'sd8192) ? 14'h2000 :
+                   scaled[13:0];
+
+endmodule
