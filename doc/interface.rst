@@ -126,9 +126,9 @@ Address  Name           Type  Reset       Fields
 =======  =============  ====  ==========  =======================================
 0x0      ID             RO    0x7AC10006  [7:0] TAP_PAIRS, [31:8] 0x7AC100
 0x1      LOOP_CTRL      RW    0x0         [0] loop enable
-0x2      STEP_COARSE    RW    0x00080802  [4:0] so, [12:8] sg, [20:16] sc
+0x2      STEP_COARSE    RW    0x000A0902  [4:0] so, [12:8] sg, [20:16] sc
 0x3      STEP_FINE      RW    0x000C0C05  [4:0] so, [12:8] sg, [20:16] sc
-0x4      COARSE_PASSES  RW    0x10        [15:0] passes with coarse steps
+0x4      COARSE_PASSES  RW    0x40        [15:0] passes with coarse steps
 0x5      STATUS         RO    0x0         [0] capture running, [1] loop pass
                                           running, [12:8] active profile,
                                           [23:16] last parity failure mask

@@ -194,7 +194,7 @@ def test_loop_sums_constant():
 
 def test_skew_sign_reduces_skew():
     x = tm.skew_one().samples()
-    states = tm.run_periodic(x, 20)
+    states = tm.run_periodic(x, 48)
     y = tm.correct_periodic(x, states[-1])
     timing = [r[1] for r in tm.lane_response(y, tm.TWO_TONES[0])]
     assert np.ptp(timing) < 0.002
@@ -208,7 +208,7 @@ def test_loop_vectors(name, stimulus):
     assert [tm.unpack_adc_word(w) for w in stream] == \
         [list(map(int, x[c * 16:(c + 1) * 16])) for c in range(256)]
     expect = read_hex("%s_expect.hex" % name)
-    assert len(expect) == 65
+    assert len(expect) == 97
     assert expect[0] == tm.pack_state(tm.RESET_COEF)
-    states = tm.run_periodic(x, 64)
+    states = tm.run_periodic(x, 96)
     assert expect == [tm.pack_state(s) for s in states]

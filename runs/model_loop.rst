@@ -46,12 +46,13 @@ the table below.
 Pass  Spur dBc  Gain p-p  Timing p-p  Offset p-p
 ====  ========  ========  ==========  ==========
 0     -38.0     0.04000   0.03998     38.00
-1     -49.7     0.00172   0.03466     1.29
-2     -55.6     0.00080   0.01143     0.83
-4     -59.2     0.00010   0.00597     0.58
-8     -65.2     0.00010   0.00270     0.61
-16    -71.3     0.00008   0.00061     0.65
-64    -71.3     0.00008   0.00061     0.65
+1     -43.7     0.01978   0.02896     0.34
+2     -48.5     0.00977   0.02156     0.49
+4     -52.0     0.00236   0.01597     0.58
+8     -57.3     0.00020   0.01128     0.61
+16    -60.4     0.00011   0.00603     0.58
+32    -65.9     0.00011   0.00250     0.61
+64    -71.3     0.00013   0.00070     0.65
 ====  ========  ========  ==========  ==========
 
 The coefficients after 64 passes are compared with the truth below. The
@@ -61,21 +62,19 @@ zero-sum rule holds that average at its reset value.
 ====  ======  ===  =========  =======  =========  =======  ========
 Lane  Offset  O    Gain need  G - 1    Skew need  C/2^15   Timing
 ====  ======  ===  =========  =======  =========  =======  ========
-0     +12     +12  -0.0148    -0.0149  -0.0200    -0.0206  -0.00007
-1     -20     -20  +0.0204    +0.0205  +0.0150    +0.0148  +0.00021
-2     +7      +7   -0.0079    -0.0081  -0.0040    -0.0041  -0.00013
-3     +18     +18  -0.0196    -0.0194  +0.0200    +0.0196  +0.00048
+0     +12     +12  -0.0148    -0.0149  -0.0200    -0.0206  -0.00012
+1     -20     -20  +0.0204    +0.0205  +0.0150    +0.0147  +0.00015
+2     +7      +7   -0.0079    -0.0081  -0.0040    -0.0041  -0.00015
+3     +18     +18  -0.0196    -0.0194  +0.0200    +0.0195  +0.00045
 4     -5      -5   +0.0121    +0.0116  -0.0120    -0.0114  +0.00018
-5     -14     -14  +0.0040    +0.0037  -0.0170    -0.0167  +0.00014
-6     +3      +3   -0.0109    -0.0114  +0.0080    +0.0087  +0.00045
-7     -9      -9   +0.0183    +0.0180  +0.0100    +0.0097  +0.00048
+5     -14     -14  +0.0040    +0.0037  -0.0170    -0.0167  +0.00017
+6     +3      +3   -0.0109    -0.0114  +0.0080    +0.0088  +0.00051
+7     -9      -9   +0.0183    +0.0180  +0.0100    +0.0098  +0.00054
 ====  ======  ===  =========  =======  =========  =======  ========
 
-The loop changes nothing after pass 16. With STEP_FINE at its reset value a
-fine step is non-zero only when Cavg - SUM_C or Pavg - SUM_P reaches 2048,
-and the residuals left by the coarse passes are below that (at most 674 for
-SUM_C in this run). The fine stage therefore only follows mismatches that
-drift after the coarse passes.
+With the reset STEP_FINE a fine step is non-zero only when Cavg - SUM_C or
+Pavg - SUM_P reaches 2048, so after the 64 coarse passes the fine stage only
+follows mismatches that drift.
 
 3 Skew on One Sub-ADC
 =====================
@@ -90,18 +89,18 @@ Pass  Lane 0  Lane 1  Lane 2  Lane 3  Lane 4  Lane 5  Lane 6  Lane 7
 ====  ======  ======  ======  ======  ======  ======  ======  ======
 0     0       0       0       0       0       0       0       0
       0.0000  0.0320  0.0000  0.0000  0.0000  0.0000  0.0000  0.0000
-1     327     -648    320     1       -1      0       0       1
-      0.0105  0.0118  0.0097  0.0000  0.0000  0.0000  0.0000  0.0000
-4     210     -790    215     125     44      20      50      126
-      0.0067  0.0074  0.0065  0.0039  0.0014  0.0006  0.0016  0.0039
-16    134     -903    142     134     122     119     123     129
-      0.0043  0.0039  0.0042  0.0041  0.0038  0.0037  0.0038  0.0040
-64    134     -903    142     134     122     119     123     129
-      0.0043  0.0039  0.0042  0.0041  0.0038  0.0037  0.0038  0.0040
+1     82      -162    80      0       0       0       0       0
+      0.0026  0.0269  0.0024  0.0000  0.0000  0.0000  0.0000  0.0000
+4     201     -458    199     27      1       0       1       29
+      0.0065  0.0177  0.0060  0.0008  0.0000  0.0000  0.0000  0.0009
+16    213     -769    220     114     42      22      44      114
+      0.0068  0.0081  0.0067  0.0035  0.0013  0.0007  0.0014  0.0035
+64    136     -900    145     133     120     117     120     129
+      0.0044  0.0040  0.0044  0.0041  0.0037  0.0037  0.0038  0.0040
 ====  ======  ======  ======  ======  ======  ======  ======  ======
 
 After 64 passes the timing errors have a mean of 0.00400 T and a spread of
-0.00058 T (0.036 ps), and the spur has fallen from -51.0 to -75.2 dBc. The
+0.00070 T (0.044 ps), and the spur has fallen from -51.0 to -74.1 dBc. The
 late sub-ADC 1 ends with the smallest C, as the specification's section 6.5
 states, so the sign dc = rnd(Cavg - SUM_C, sc) is confirmed. The same run
 with the opposite sign diverges, as the table below shows.
@@ -110,9 +109,10 @@ with the opposite sign diverges, as the table below shows.
 Pass  Spur dBc  Timing p-p
 ====  ========  ==========
 0     -51.0     0.03201
-1     -43.9     0.06253
-4     -22.9     0.52252
-64    -11.4     1.88460
+1     -48.6     0.03956
+4     -41.6     0.07674
+16    -13.3     1.32960
+64    -11.0     1.85670
 ====  ========  ==========
 
 4 Stationary Mismatch
@@ -129,13 +129,13 @@ Figure                                  Value
 ======================================  =======================
 sum of G, min and max                   262144 and 262144
 sum of C, min and max                   0 and 0
-passes that changed G                   2485
-passes that changed C                   3146
-rounded step sets with a remainder      4897
+passes that changed G                   2515
+passes that changed C                   3190
+rounded step sets with a remainder      4943
 ======================================  =======================
 
 Both sums stay at their reset values (8 x 0x8000 and 0) in every pass while
-the zero-sum rule spreads a non-zero remainder 4897 times.
+the zero-sum rule spreads a non-zero remainder 4943 times.
 
 5 Fractional Gain Steps
 =======================
@@ -185,14 +185,14 @@ and 96).
 ====================  =========  ======  ======  =====  =====  =======  =======  =======
 Setting               Signal     L gain  L skew  Start  Worst  Pass 16  Pass 64  Pass 96
 ====================  =========  ======  ======  =====  =====  =======  =======  =======
-Reset values          tone 131   1.96    0.14    -39.4  -41.3  -45.2    -59.7    -59.8
-Reset values          tone 331   1.96    0.96    -39.4  -40.8  -44.9    -71.5    -71.5
-Reset values          tone 613   1.96    2.96    -38.9  -4.7   -4.7     -27.5    -35.1
-Reset values          tone 1021  1.96    6.29    -36.5  -4.4   -4.8     -49.3    -49.3
-Reset values          tone 1303  1.96    6.98    -35.1  -0.6   -0.6     -37.7    -49.2
-Reset values          tone 1531  1.96    6.82    -34.1  -0.0   -0.0     -36.2    -50.7
-Reset values          tone 1789  1.96    3.65    -33.2  -2.6   -2.6     -3.0     -3.0
-Reset values          two tones  -       -       -35.4  -47.6  -67.8    -67.8    -67.8
+First values          tone 131   1.96    0.14    -39.4  -41.3  -45.2    -59.7    -59.8
+First values          tone 331   1.96    0.96    -39.4  -40.8  -44.9    -71.5    -71.5
+First values          tone 613   1.96    2.96    -38.9  -4.7   -4.7     -27.5    -35.1
+First values          tone 1021  1.96    6.29    -36.5  -4.4   -4.8     -49.3    -49.3
+First values          tone 1303  1.96    6.98    -35.1  -0.6   -0.6     -37.7    -49.2
+First values          tone 1531  1.96    6.82    -34.1  -0.0   -0.0     -36.2    -50.7
+First values          tone 1789  1.96    3.65    -33.2  -2.6   -2.6     -3.0     -3.0
+First values          two tones  -       -       -35.4  -47.6  -67.8    -67.8    -67.8
 Coarse (2, 9, 10)     tone 131   0.98    0.03    -39.4  -56.7  -57.6    -58.3    -58.8
 Coarse (2, 9, 10)     tone 331   0.98    0.24    -39.4  -49.0  -53.7    -57.3    -59.4
 Coarse (2, 9, 10)     tone 613   0.98    0.74    -38.9  -44.5  -59.4    -69.9    -69.9
@@ -211,8 +211,8 @@ Same, 64 coarse       tone 1789  0.98    0.91    -33.2  -34.7  -53.4    -72.0   
 Same, 64 coarse       two tones  -       -       -35.4  -44.7  -52.6    -67.7    -67.7
 ====================  =========  ======  ======  =====  =====  =======  =======  =======
 
-The reset values (STEP_COARSE 0x00080802, STEP_FINE 0x000C0C05,
-COARSE_PASSES 16) are not stable for a single tone at 0.70 of full scale
+The first register values (STEP_COARSE 0x00080802, STEP_FINE 0x000C0C05,
+COARSE_PASSES 16) were not stable for a single tone at 0.70 of full scale
 between 0.118 and 0.457 of the sample rate (bins 484 to 1870, 1.9 to 7.3 GHz
 at 16 GS/s), because the coarse skew step then has a loop gain above 2. The spur rises to near 0 dBc during the coarse
 passes, and the fine passes recover only part of it. The coarse gain step
@@ -220,8 +220,9 @@ has a loop gain of 1.96 for any such tone, so it rings for the whole coarse
 stage. With the two-tone stimulus of the test vectors, whose power is lower,
 the reset values converge.
 
-A coarse setting of so = 2, sg = 9, sc = 10 (STEP_COARSE 0x000A0902) is
-stable at every tone checked, with the reset STEP_FINE. With COARSE_PASSES
+The reset values were therefore changed to the setting below, and runs 1
+to 3 above use it. A coarse setting of so = 2, sg = 9, sc = 10
+(STEP_COARSE 0x000A0902) is stable at every tone checked, with the reset STEP_FINE. With COARSE_PASSES
 raised to 64 (0x40) every signal checked reaches -59.6 dBc or better by pass
 64, and all but the lowest tone reach -67.7 dBc or better. The lowest tones
 converge slowly with any setting, because the skew correlation scales with
