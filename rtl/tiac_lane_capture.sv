@@ -1,0 +1,147 @@
+// ----------------------------------------------------------------------------
+// tiac_lane_capture.sv: capture buffer write sequencing and readback
+// ----------------------------------------------------------------------------
+module tiac_lane_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+
+  input  logic        capture_start,
+  input  logic        capture_read,
+  input  logic [8:0]  read_addr,
+
+  input  logic [27:0] corr_data,
+  input  logic        corr_valid,
+  input  logic        corr_sat,
+  input  logic [23:0] raw_pair,
+  input  logic [4:0]  active_profile,
+  input  logic [4:0]  update_count,
+
+  output logic        capture_running,
+  output logic        record_complete,
+  output logic [63:0] read_data
+);
+
+  // ---- Tag alignment --------------------------------------------------------
+  // The offset stage samples the active set six cycles before its pair is on
+  // corr_data, so the tag follows the same delay.
+  localparam int TAG_DELAY = 6;
+
+  logic [9:0] tag_delay [TAG_DELAY];
+
+  always_ff @(posedge clk) begin
+    tag_delay[0] <= {update_count, active_profile};
+    for (int stage = 1; stage < TAG_DELAY; stage++) begin
+      tag_delay[stage] <= tag_delay[stage-1];
+    end
+  end
+
+  // ---- Clock gate -----------------------------------------------------------
+  logic capture_clk;
+  logic capture_active;
+  logic write_valid;
+
+  tiac_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (!rst_n || capture_start || capture_active || write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  // ---- Write sequencing -----------------------------------------------------
+  logic [8:0]  word_count;
+  logic [8:0]  write_addr;
+  logic [63:0] write_word;
+
+  always_ff @(posedge capture_clk) begin
+    if (!rst_n) begin
+      capture_active  <= 1'b0;
+      write_valid     <= 1'b0;
+      record_complete <= 1'b0;
+    end else begin
+      write_valid <= capture_active;
+
+      if (capture_start) begin
+        capture_active <= 1'b1;
+      end else if (word_count == 9'd511) begin
+        capture_active <= 1'b0;
+      end
+
+      if (capture_start) begin
+        record_complete <= 1'b0;
+      end else if (write_valid && write_addr == 9'd511) begin
+        record_complete <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (capture_start) begin
+      word_count <= 9'd0;
+    end else begin
+      word_count <= word_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    if (capture_active) begin
+      write_addr <= word_count;
+      write_word <= {tag_delay[TAG_DELAY-1], corr_sat, corr_valid, corr_data, raw_pair};
+    end
+  end
+
+  assign capture_running = capture_active || write_valid;
+
+  // ---- Banks ----------------------------------------------------------------
+  logic [6:0]  bank_addr;
+  logic [63:0] bank_rdata [4];
+
+  assign bank_addr = write_valid ? write_addr[6:0] : read_addr[6:0];
+
+  tiac_sram_128x64 u_capture_bank0 (
+    .clk   (clk),
+    .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd0) || (capture_read && read_addr[8:7] == 2'd0))),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_word),
+    .rdata (bank_rdata[0])
+  );
+
+  tiac_sram_128x64 u_capture_bank1 (
+    .clk   (clk),
+    .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd1) || (capture_read && read_addr[8:7] == 2'd1))),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_word),
+    .rdata (bank_rdata[1])
+  );
+
+  tiac_sram_128x64 u_capture_bank2 (
+    .clk   (clk),
+    .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd2) || (capture_read && read_addr[8:7] == 2'd2))),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_word),
+    .rdata (bank_rdata[2])
+  );
+
+  tiac_sram_128x64 u_capture_bank3 (
+    .clk   (clk),
+    .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd3) || (capture_read && read_addr[8:7] == 2'd3))),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_word),
+    .rdata (bank_rdata[3])
+  );
+
+  // ---- Read select ----------------------------------------------------------
+  logic [1:0] read_bank;
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_addr[8:7];
+  end
+
+  assign read_data = bank_rdata[read_bank];
+
+endmodule
