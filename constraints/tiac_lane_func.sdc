@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# tiac_lane_func.sdc: lane constraints in functional mode
+# ----------------------------------------------------------------------------
+# Units are ps and fF, as in the kit's Liberty.
+
+# ---- core_clk ---------------------------------------------------------------
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ---- Mode -------------------------------------------------------------------
+# Functional mode: scan shift off, so every flop takes D and the clock gates
+# follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode off, so the SRAM enables follow the logic.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---- Variation --------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_32x46]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_32x46]
+
+# ---- Drivers and loads ------------------------------------------------------
+# The abstract views are written without a driving cell, which would be
+# counted into every arc of the lane's timing model.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ---- Port budgets -----------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set raw_in  [get_ports {raw_data[*] raw_valid}]
+set nbr_in  [get_ports {nbr_data[*] nbr_valid}]
+set ctl_in  [get_ports {ctl_*}]
+set rst_in  [get_ports rst_n]
+set corr_out [get_ports {corr_data[*] corr_valid}]
+set rsp_out  [get_ports {rsp_*}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$core -max 600 $raw_in
+set_input_delay  {*}$core -min 0   $raw_in
+set_input_delay  {*}$core -max 550 $nbr_in
+set_input_delay  {*}$core -min 0   $nbr_in
+set_input_delay  {*}$core -max 550 $ctl_in
+set_input_delay  {*}$core -min 0   $ctl_in
+set_input_delay  {*}$core -max 550 $rst_in
+set_input_delay  {*}$core -min 0   $rst_in
+set_input_delay  {*}$core -max 200 $scan_inputs
+set_input_delay  {*}$core -min 0   $scan_inputs
+
+set_output_delay {*}$core -max 600 $corr_out
+set_output_delay {*}$core -min 0   $corr_out
+set_output_delay {*}$core -max 550 $rsp_out
+set_output_delay {*}$core -min 0   $rsp_out
+set_output_delay {*}$core -max 200 $scan_outputs
+set_output_delay {*}$core -min 0   $scan_outputs
