@@ -65,23 +65,44 @@ module tiac_lane_derivative #(
     end
   end
 
-  // ---- Partial sums (stage 6) ----------------------------------------------
-  logic signed [22:0] partial      [GROUPS];
-  logic signed [22:0] partial_sum  [GROUPS];
-
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      partial[group] = '0;
-    end
-    for (int k = 0; k < TAP_PAIRS; k++) begin
-      for (int position = 0; position < 8; position++) begin
-        partial[k % GROUPS] = partial[k % GROUPS] + plus_term[k][position] - minus_term[k][position];
+  // Lowest digit position in a group, whose sum has that many zero bits
+  function automatic int lowest_position(int group);
+    int lowest;
+    lowest = 7;
+    for (int k = group + 1; k <= TAP_PAIRS; k += GROUPS) begin
+      for (int position = 7; position >= 0; position--) begin
+        if (signed_digit(tap_value(k), position) != 0 && position < lowest) begin
+          lowest = position;
+        end
       end
     end
-  end
+    return lowest;
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    partial_sum <= partial;
+  // ---- Partial sums (stage 6) ----------------------------------------------
+  logic signed [22:0] partial_sum [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW = lowest_position(group);
+
+    logic signed [22:0]     partial;
+    logic signed [22-LOW:0] partial_high;
+
+    always_comb begin
+      partial = '0;
+      for (int k = group; k < TAP_PAIRS; k += GROUPS) begin
+        for (int position = 0; position < 8; position++) begin
+          partial = partial + plus_term[k][position] - minus_term[k][position];
+        end
+      end
+    end
+
+    // Bits below LOW are zero for every input, so they get no register
+    always_ff @(posedge core_clk) begin
+      partial_high <= (23-LOW)'(partial >>> LOW);
+    end
+
+    assign partial_sum[group] = 23'(partial_high) <<< LOW;
   end
 
   // ---- Final sum and scaling (stage 7) -------------------------------------
