@@ -51,6 +51,8 @@ module tiac_lane_datapath_unit_tb;
   logic [43:0]  coef_history   [CYCLES];
 
   int taps [1:8];
+  int tap_magnitude_sum;
+  int derivative_peaks;
 
   // ---- Reference model -----------------------------------------------------
   function automatic int spec_tap(int k);
@@ -96,6 +98,9 @@ module tiac_lane_datapath_unit_tb;
     for (int k = 1; k <= TAP_PAIRS; k++) begin
       derivative += taps[k] * (sample_at(index + k) - sample_at(index - k));
     end
+    if (derivative == 4095 * tap_magnitude_sum || derivative == -4095 * tap_magnitude_sum) begin
+      derivative_peaks++;
+    end
     scaled = 4 * gain * error + skew * (derivative >>> 5);
     return (scaled + 32768) >>> 16;
   endfunction
@@ -119,6 +124,7 @@ module tiac_lane_datapath_unit_tb;
 
   function automatic logic [11:0] draw_sample(int cycle, int position);
     real phase;
+    int  sign;
     case (data_mode)
       0: return 12'($urandom);
       1: begin
@@ -127,11 +133,22 @@ module tiac_lane_datapath_unit_tb;
       end
       2: return 12'($signed($urandom_range(32, 0)) - 16);
       3: return ($urandom_range(1, 0) == 1) ? 12'h7ff : 12'h800;
-      default: begin
+      4: begin
         if (cycle % 2 == 0) begin
           return 12'(2040 + $urandom_range(7, 0));
         end
         return 12'(-2048 + $urandom_range(8, 0));
+      end
+      default: begin
+        // Largest derivative of position 7, of alternating sign so that tap 8 also peaks
+        sign = (cycle % 2 == 0) ? 1 : -1;
+        if (position > 7 && position - 7 <= TAP_PAIRS) begin
+          return (sign * taps[position-7] > 0) ? 12'h7ff : 12'h800;
+        end
+        if (position < 7 && 7 - position <= TAP_PAIRS) begin
+          return (sign * taps[7-position] > 0) ? 12'h800 : 12'h7ff;
+        end
+        return 12'($urandom);
       end
     endcase
   endfunction
@@ -155,6 +172,11 @@ module tiac_lane_datapath_unit_tb;
         offset = 12'($urandom);
         gain   = 16'($urandom);
         skew   = 16'($urandom);
+      end
+      3: begin
+        offset = ($urandom_range(1, 0) == 1) ? 12'h7ff : 12'h800;
+        gain   = ($urandom_range(1, 0) == 1) ? 16'hffff : 16'($urandom_range(3, 0));
+        skew   = ($urandom_range(1, 0) == 1) ? 16'h7fff : 16'h8000;
       end
       default: begin
         // The set drawn in cycle c is used by the word of cycle c - 2, of the same parity
@@ -231,8 +253,11 @@ module tiac_lane_datapath_unit_tb;
     end
     void'($urandom(seed));
 
+    tap_magnitude_sum = 0;
+    derivative_peaks  = 0;
     for (int k = 1; k <= TAP_PAIRS; k++) begin
       taps[k] = formula_tap(k);
+      tap_magnitude_sum += (taps[k] < 0) ? -taps[k] : taps[k];
       if (taps[k] != spec_tap(k)) begin
         $display("tap %0d: formula %0d, table %0d", k, taps[k], spec_tap(k));
         errors++;
@@ -260,8 +285,8 @@ module tiac_lane_datapath_unit_tb;
 
       // Phase of stimulus every 400 cycles
       if (cycle % 400 == 0) begin
-        data_mode      = $urandom_range(4, 0);
-        coef_mode      = (data_mode == 4) ? 3 : $urandom_range(2, 0);
+        data_mode      = (cycle / 400) % 6;
+        coef_mode      = (data_mode == 4) ? 4 : $urandom_range(3, 0);
         gap_percent    = (cycle < 4000) ? 0 : $urandom_range(2, 0) * 15;
         sine_amplitude = 2047.0 * $urandom_range(100, 1) / 100.0;
         sine_step      = 3.14159265358979 * $urandom_range(100, 1) / 200.0;
@@ -273,7 +298,7 @@ module tiac_lane_datapath_unit_tb;
       for (int position = 0; position < 16; position++) begin
         raw_data[12*position +: 12] = draw_sample(cycle, position);
       end
-      if (cycle == 0 || $urandom_range(7, 0) == 0 || coef_mode == 3) begin
+      if (cycle == 0 || $urandom_range(7, 0) == 0 || coef_mode == 4) begin
         {coef_skew, coef_gain, coef_offset} = draw_coefficients(cycle);
       end
 
@@ -287,8 +312,10 @@ module tiac_lane_datapath_unit_tb;
              checked, checked_valid, LATENCY, TAP_PAIRS);
     $display("limit hits: 8191 %0d, 8192 %0d, -8192 %0d, -8193 %0d",
              edge_high, clamp_high, edge_low, clamp_low);
-    if (edge_high == 0 || clamp_high == 0 || edge_low == 0 || clamp_low == 0 || checked_valid < 1000) begin
-      $display("stimulus missed a clamp limit or gave too few valid pairs");
+    $display("derivative at +-4095 x %0d: %0d", tap_magnitude_sum, derivative_peaks);
+    if (edge_high == 0 || clamp_high == 0 || edge_low == 0 || clamp_low == 0 ||
+        derivative_peaks == 0 || checked_valid < 1000) begin
+      $display("stimulus missed a limit or gave too few valid pairs");
       errors++;
     end
 
