@@ -648,6 +648,9 @@ module tiac_loop_unit_tb;
     if (chance(5)) begin
       step_coarse <= 21'(random64());
     end
+    if (chance(20)) begin
+      step_fine <= {5'(28 + pick(4)), 3'(random64()), 5'(28 + pick(4)), 3'(random64()), 5'(28 + pick(4))};
+    end
   endtask
 
   task automatic drive_inputs();

@@ -1,0 +1,233 @@
+# ----------------------------------------------------------------------------
+# Makefile: synthesis, floorplan and placement of lane and top
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own. A stage
+# is redone when the content of its inputs changes (scripts/stamp.sh).
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/flow
+LANE  := $(BUILD)/tiac_lane
+TOP   := $(BUILD)/tiac_top
+STAMP := scripts/stamp.sh
+KIT   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: FORCE
+FORCE:
+
+# ---- Sources ----------------------------------------------------------------
+LANE_RTL := rtl/tiac_lane.sv $(sort $(wildcard rtl/tiac_lane_*.sv)) \
+            rtl/tiac_sram_128x64.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv
+TOP_RTL  := $(sort $(wildcard rtl/*.sv))
+
+COMMON   := flow/common/platform.tcl
+PNR_LOG   = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# ============================================================================
+# Lane
+# ============================================================================
+LANE_ENV := BUILD_DIR=$(LANE) LEVEL=lane SDC_FUNC=constraints/tiac_lane_func.sdc
+
+.PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-grid lane-scan \
+        lane-place lane-report lane-picture lane-abstract lane-early lane-equiv lane
+lane-synth:     $(LANE)/synth.v
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-macros:    $(LANE)/2_macros.odb
+lane-pins:      $(LANE)/3_pins.odb
+lane-grid:      $(LANE)/4_grid.odb
+lane-scan:      $(LANE)/5_scan.odb
+lane-place:     $(LANE)/6_place.odb
+lane-report:    $(LANE)/reports/func.txt $(LANE)/reports/shift.txt
+lane-picture:   $(LANE)/placed.png
+lane-abstract:  $(LANE)/abstract/tiac_lane.lef $(LANE)/abstract/tiac_lane_ss.lib \
+                $(LANE)/abstract/tiac_lane_ff.lib $(LANE)/abstract/tiac_lane_tt.lib
+lane: lane-report lane-picture lane-abstract
+
+# ---- Synthesis --------------------------------------------------------------
+$(LANE)/synth.stamp: FORCE
+	@$(STAMP) $@ -v "$(THREADS)" $(LANE_RTL) constraints/tiac_lane_func.sdc tools/synth.tcl
+
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	rm -rf $(LANE)/stages
+	SYNTH_TOP=tiac_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/tiac_lane_func.sdc \
+	SYNTH_OUT=$(LANE) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="" \
+	SYNTH_EXTRA_LIBS="$(KIT)/fakeram7_128x64.lib $(KIT)/fakeram_32x46.lib" \
+	$(SYNTH_CMD) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
+
+# ---- Layout stages ----------------------------------------------------------
+$(LANE)/1_floorplan.stamp: $(LANE)/synth.v FORCE
+	@$(STAMP) $@ $< flow/lane/floorplan.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.stamp
+	$(LANE_ENV) $(call PNR_LOG,flow/lane/floorplan.tcl,$(LANE)/1_floorplan.log)
+
+$(LANE)/2_macros.stamp: $(LANE)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/lane/macros.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/2_macros.odb: $(LANE)/2_macros.stamp
+	$(LANE_ENV) $(call PNR_LOG,flow/lane/macros.tcl,$(LANE)/2_macros.log)
+
+$(LANE)/3_pins.stamp: $(LANE)/2_macros.odb FORCE
+	@$(STAMP) $@ $< flow/lane/pins.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/3_pins.odb: $(LANE)/3_pins.stamp
+	$(LANE_ENV) $(call PNR_LOG,flow/lane/pins.tcl,$(LANE)/3_pins.log)
+
+$(LANE)/4_grid.stamp: $(LANE)/3_pins.odb FORCE
+	@$(STAMP) $@ $< flow/lane/grid.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/4_grid.odb: $(LANE)/4_grid.stamp
+	$(LANE_ENV) $(call PNR_LOG,flow/lane/grid.tcl,$(LANE)/4_grid.log)
+
+$(LANE)/5_scan.stamp: $(LANE)/4_grid.odb FORCE
+	@$(STAMP) $@ $< flow/common/scan.tcl $(COMMON)
+$(LANE)/5_scan.odb: $(LANE)/5_scan.stamp
+	$(LANE_ENV) STAGE_IN=4_grid.odb STAGE_OUT=5_scan.odb \
+	$(call PNR_LOG,flow/common/scan.tcl,$(LANE)/5_scan.log)
+
+$(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
+	@$(STAMP) $@ $< flow/common/place.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
+$(LANE)/6_place.odb: $(LANE)/6_place.stamp
+	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
+
+$(LANE)/reports/%.txt: $(LANE)/6_place.odb constraints/tiac_lane_%.sdc flow/common/report.tcl
+	@mkdir -p $(LANE)/reports
+	$(LANE_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
+	$(call PNR_LOG,flow/common/report.tcl,$(LANE)/reports/$*.log)
+
+$(LANE)/placed.png: $(LANE)/6_place.odb flow/common/picture.tcl
+	DEF_IN=$(LANE)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1
+
+# ---- Abstract ---------------------------------------------------------------
+# One session for each corner, from the SDC without driving cells.
+$(LANE)/abstract/tiac_lane_%.lib: $(LANE)/6_place.odb flow/lane/abstract.tcl constraints/tiac_lane_func.sdc
+	@mkdir -p $(LANE)/abstract
+	$(LANE_ENV) STAGE_IN=6_place.odb CORNER=$* \
+	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/$*.log)
+
+$(LANE)/abstract/tiac_lane.lef: $(LANE)/6_place.odb flow/lane/abstract.tcl
+	@mkdir -p $(LANE)/abstract
+	$(LANE_ENV) STAGE_IN=6_place.odb CORNER= \
+	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/lef.log)
+
+
+# ============================================================================
+# Top
+# ============================================================================
+LANE_VIEWS := $(LANE)/abstract/tiac_lane.lef $(LANE)/abstract/tiac_lane_ss.lib \
+              $(LANE)/abstract/tiac_lane_ff.lib $(LANE)/abstract/tiac_lane_tt.lib
+TOP_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
+           EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
+           EXTRA_LIB_SS="$(LANE)/abstract/tiac_lane_ss.lib" \
+           EXTRA_LIB_FF="$(LANE)/abstract/tiac_lane_ff.lib" \
+           EXTRA_LIB_TT="$(LANE)/abstract/tiac_lane_tt.lib"
+
+.PHONY: top-synth top-floorplan top-macros top-pins top-grid top-scan \
+        top-place top-report top-picture top
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb
+top-macros:    $(TOP)/2_macros.odb
+top-pins:      $(TOP)/3_pins.odb
+top-grid:      $(TOP)/4_grid.odb
+top-scan:      $(TOP)/5_scan.odb
+top-place:     $(TOP)/6_place.odb
+top-report:    $(TOP)/reports/func.txt $(TOP)/reports/shift.txt
+top-picture:   $(TOP)/placed.png
+top: top-report top-picture
+
+# ---- Synthesis --------------------------------------------------------------
+# The lane stays a box, timed by its abstract at the slow corner.
+$(TOP)/synth.stamp: $(LANE_VIEWS) FORCE
+	@$(STAMP) $@ -v "$(THREADS)" $(TOP_RTL) $(LANE)/abstract/tiac_lane_ss.lib \
+	    constraints/tiac_top_func.sdc tools/synth.tcl
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	rm -rf $(TOP)/stages
+	SYNTH_TOP=tiac_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/tiac_top_func.sdc \
+	SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="tiac_lane" \
+	SYNTH_EXTRA_LIBS="$(LANE)/abstract/tiac_lane_ss.lib" \
+	$(SYNTH_CMD) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+
+# ---- Layout stages ----------------------------------------------------------
+$(TOP)/1_floorplan.stamp: $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $< $(LANE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
+	$(TOP_ENV) $(call PNR_LOG,flow/top/floorplan.tcl,$(TOP)/1_floorplan.log)
+
+$(TOP)/2_macros.stamp: $(TOP)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/top/macros.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/2_macros.odb: $(TOP)/2_macros.stamp
+	$(TOP_ENV) $(call PNR_LOG,flow/top/macros.tcl,$(TOP)/2_macros.log)
+
+$(TOP)/3_pins.stamp: $(TOP)/2_macros.odb FORCE
+	@$(STAMP) $@ $< flow/top/pins.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/3_pins.odb: $(TOP)/3_pins.stamp
+	$(TOP_ENV) $(call PNR_LOG,flow/top/pins.tcl,$(TOP)/3_pins.log)
+
+$(TOP)/4_grid.stamp: $(TOP)/3_pins.odb FORCE
+	@$(STAMP) $@ $< flow/top/grid.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/4_grid.odb: $(TOP)/4_grid.stamp
+	$(TOP_ENV) $(call PNR_LOG,flow/top/grid.tcl,$(TOP)/4_grid.log)
+
+$(TOP)/5_scan.stamp: $(TOP)/4_grid.odb FORCE
+	@$(STAMP) $@ $< flow/common/scan.tcl $(COMMON)
+$(TOP)/5_scan.odb: $(TOP)/5_scan.stamp
+	$(TOP_ENV) STAGE_IN=4_grid.odb STAGE_OUT=5_scan.odb \
+	$(call PNR_LOG,flow/common/scan.tcl,$(TOP)/5_scan.log)
+
+$(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
+	@$(STAMP) $@ $< flow/common/place.tcl flow/top/settings.tcl flow/top/regions.tcl constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/6_place.odb: $(TOP)/6_place.stamp
+	$(TOP_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(TOP)/6_place.log)
+
+$(TOP)/reports/%.txt: $(TOP)/6_place.odb constraints/tiac_top_%.sdc flow/common/report.tcl
+	@mkdir -p $(TOP)/reports
+	$(TOP_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
+	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
+
+$(TOP)/placed.png: $(TOP)/6_place.odb flow/common/picture.tcl
+	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=640 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: ci-flow check-floorplan test-check-floorplan
+ci-flow: lane-place lane-report check-floorplan lane-equiv
+	@! grep -H "STA-03[45][0-9].*not found\|STA-0471" $(LANE)/6_place.log $(LANE)/reports/*.log
+	@awk '$$1 ~ /^(unconstrained_endpoints|missing_.*_delays)$$/ && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
+	      $$1 == "placement_legal"         && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
+	      $$1 == "unconnected_supply_pins" && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
+	      $$1 ~ /^grid_.*_ok$$/            && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
+	      END { exit bad }' $(LANE)/reports/func.txt $(LANE)/reports/shift.txt
+	@echo "ci-flow: lane placed, constrained, legal and supplied"
+
+check-floorplan: $(LANE)/6_place.odb
+	$(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=flow/lane/settings.tcl \
+	$(call PNR_LOG,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
+	@tail -3 $(LANE)/check_floorplan.log
+
+# The check must refuse a settings file with known faults.
+test-check-floorplan: $(LANE)/6_place.odb
+	@if $(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=tests/cases/lane_settings_bad.tcl \
+	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_floorplan_bad.log 2>&1; then \
+	    echo "test-check-floorplan: the faulty settings passed"; exit 1; fi
+	@grep "^FAIL" $(LANE)/check_floorplan_bad.log
+	@grep -q "3 rules broken" $(LANE)/check_floorplan_bad.log
+	@echo "test-check-floorplan: the faulty settings were refused"
+
+# ---- Early sign-off ---------------------------------------------------------
+# Constraints and taps of the placed levels, before the clock tree.
+.PHONY: lane-early top-early
+lane-early: $(LANE)/6_place.odb
+	signoff run signoff/tiac_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
+top-early: $(TOP)/6_place.odb
+	signoff run signoff/tiac_top.toml --early $(TOP)/placed.def --out $(TOP)/early
+
+# ---- Equivalence ------------------------------------------------------------
+# The last netlist of the flow against the RTL, with scan held off.
+.PHONY: lane-equiv
+lane-equiv: $(LANE)/equiv/verdict.txt
+$(LANE)/equiv/verdict.txt: $(LANE)/6_place.odb tools/equiv.sh
+	$(PIN) tools/equiv.sh tiac_lane $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
+	mv $@.new $@
+	@cat $@

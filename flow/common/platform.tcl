@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# platform.tcl: kit views, corners and wire values
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm     $platform/lib/NLDM
+
+# ---- Physical views ---------------------------------------------------------
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeram7_128x64.lef \
+    $platform/lef/fakeram_32x46.lef]
+
+# ---- Corners ----------------------------------------------------------------
+# ss: setup at 0.63 V 100 C, ff: hold at 0.77 V 25 C, tt: the typical view.
+set corner_tag {ss SS ff FF tt TT}
+set groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+            OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+            SEQ_%s_%s_nldm_220123.lib}
+
+proc corner_libs {corner} {
+    global nldm groups corner_tag
+    set tag [dict get $corner_tag $corner]
+    set files {}
+    foreach vt {LVT SLVT} {
+        foreach group $groups { lappend files $nldm/asap7sc7p5t_[format $group $vt $tag] }
+    }
+    lappend files $nldm/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    return $files
+}
+
+# The SRAMs ship one view, read at every corner and derated by the SDC.
+set macro_libs [list $nldm/fakeram7_128x64.lib $nldm/fakeram_32x46.lib]
+
+# ---- Reading ----------------------------------------------------------------
+# Extra LEF and Liberty (the lane abstract at the top) come from the
+# environment, the Liberty one file per corner as EXTRA_LIB_<CORNER>.
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    if {[info exists ::env(EXTRA_LEFS)]} {
+        foreach lef $::env(EXTRA_LEFS) { read_lef $lef }
+    }
+}
+
+proc read_timing {corners} {
+    global macro_libs
+    define_corners {*}$corners
+    foreach corner $corners {
+        set extra {}
+        set key EXTRA_LIB_[string toupper $corner]
+        if {[info exists ::env($key)]} { set extra $::env($key) }
+        foreach lib [concat [corner_libs $corner] $macro_libs $extra] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# ---- Cells kept out ---------------------------------------------------------
+# RVT is read for the instantiated clock gates only. DFFHQx4 has no scan twin.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_R}
+}
+
+# ---- Wires ------------------------------------------------------------------
+# Per-layer values of the kit's correlation; clock wires are taken on M5,
+# where the tree is routed, not the platform's 51 ohm/um average. A level
+# whose nets are mostly long can take signal values from upper layers.
+proc set_wire_values {{signal_layers {}}} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {[llength $signal_layers]} { set_wire_rc -signal -layers $signal_layers }
+}
+
+# ---- Supplies ---------------------------------------------------------------
+# Run again after every step that adds cells: new cells come unconnected.
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+}

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: lane floorplan, grid and scan targets
+# ----------------------------------------------------------------------------
+
+# ---- Outline ----------------------------------------------------------------
+set target_utilization 0.54
+set aspect_ratio       1.2
+set core_margin        1.08
+
+# ---- Macros -----------------------------------------------------------------
+set capture_master     fakeram7_128x64
+set bank_master        fakeram_32x46
+set macro_orientation  R0
+set macro_halo         2.0
+set bank_channel       10.0
+
+# ---- Layers -----------------------------------------------------------------
+set signal_layers      M2-M5
+set clock_layers       M4-M5
+set signal_rc_layers   {}
+set supply_pin_layer   M6
+set pin_layer_vertical   M3
+set pin_layer_horizontal M4
+
+# ---- Pin sides --------------------------------------------------------------
+# Each port pattern with its edge and the stretch of that edge, as shares of
+# the logic area west of the bank column (south, north) or of the height.
+set pin_sides {
+    {raw_*      bottom 0.02 0.98}
+    {corr_*     top    0.02 0.30}
+    {nbr_*      top    0.34 0.64}
+    {ctl_*      top    0.68 0.98}
+    {rsp_*      top    0.68 0.98}
+    {core_clk   left   0.44 0.56}
+    {rst_n      left   0.44 0.56}
+    {scan_*     left   0.36 0.64}
+    {test_mode  left   0.36 0.64}
+}
+
+# ---- Scan -------------------------------------------------------------------
+set scan_chains        8
+
+# ---- Placement --------------------------------------------------------------
+set place_density      0.62
+set tap_distance       25

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl: top outline from the lane array and its bands
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+
+read_physical
+read_timing ss
+read_verilog $build/synth.v
+link_design tiac_top
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+# ---- Own cells by band ------------------------------------------------------
+# Flops are counted at the size of their scan twin.
+set area {south 0.0 north 0.0 west 0.0}
+set lanes 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $lane_master} { incr lanes; continue }
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+        if {$twin ne "NULL"} { set master $twin }
+    }
+    set band west
+    foreach {name patterns} [list south $south_cells north $north_cells] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} { set band $name }
+        }
+    }
+    dict set area $band [expr {[dict get $area $band] + [master_area $master]}]
+}
+if {$lanes != $lane_rows * $lane_columns} { error "expected [expr {$lane_rows * $lane_columns}] lanes, found $lanes" }
+
+# ---- Outline ----------------------------------------------------------------
+# Channels are whole rows and sites; lanes sit on the M3 and M4 track grid
+# of their own pins (0.108 um in x, 2.16 um in y).
+set row_height 0.270
+set site_width 0.054
+set lane [$db findMaster $lane_master]
+set lane_width  [expr {[$lane getWidth]  / double($dbu)}]
+set lane_height [expr {[$lane getHeight] / double($dbu)}]
+set step_x [expr {ceil(($lane_width + $lane_channel) / 0.108 - 1e-6) * 0.108}]
+set step_y [expr {ceil(($lane_height + $lane_channel) / 2.16 - 1e-6) * 2.16}]
+if {$step_x - $lane_width > 12.0 || $step_y - $lane_height > 12.0} { error "lane channels over 12 um" }
+
+set array_width  [expr {($lane_columns - 1) * $step_x + $lane_width}]
+set array_height [expr {($lane_rows - 1) * $step_y + $lane_height}]
+
+proc band {cells length} {
+    global band_utilization least_band
+    expr {max($least_band, $cells / $band_utilization / $length)}
+}
+set south [expr {ceil([band [dict get $area south] $array_width] / 2.16) * 2.16}]
+set north [expr {ceil([band [dict get $area north] $array_width] / 2.16) * 2.16}]
+set height [expr {$south + $array_height + $north}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set west [expr {ceil([band [dict get $area west] $height] / 0.108) * 0.108}]
+set east [expr {ceil($lane_channel / 0.108) * 0.108}]
+set width [expr {$west + $array_width + $east}]
+
+set die_width  [expr {$width  + 2 * $core_margin}]
+set die_height [expr {$height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: bands south %.1f, north %.1f, west %.1f um; die %.2f x %.2f um" \
+    $south $north $west $die_width $die_height]
+
+set report [open $build/floorplan.rpt w]
+foreach name {south north west} {
+    puts $report [format "%-15s %.2f" ${name}_area_um2 [dict get $area $name]]
+}
+puts $report [format "south_band_um   %.3f" $south]
+puts $report [format "north_band_um   %.3f" $north]
+puts $report [format "west_band_um    %.3f" $west]
+puts $report [format "step_x_um       %.3f" $step_x]
+puts $report [format "step_y_um       %.3f" $step_y]
+puts $report [format "die_width_um    %.3f" $die_width]
+puts $report [format "die_height_um   %.3f" $die_height]
+close $report
+
+write_db $build/1_floorplan.odb

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: top floorplan, grid and scan targets
+# ----------------------------------------------------------------------------
+
+# ---- Lanes ------------------------------------------------------------------
+# Two rows of four in R0: u_lane0 to u_lane3 in the south row from west to
+# east, u_lane4 to u_lane7 above them.
+set lane_master        tiac_lane
+set lane_rows          2
+set lane_columns       4
+set macro_orientation  R0
+set lane_channel       10.0
+
+# ---- Bands ------------------------------------------------------------------
+# Registers of each band by instance pattern; the bands are sized from their
+# cell area at band_utilization.
+set south_cells        {u_stream.pin_* u_stream.last_* u_stream.slot* u_stream.raw_*}
+set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_*}
+set band_utilization   0.45
+set least_band         12.0
+set core_margin        1.08
+
+# ---- Layers -----------------------------------------------------------------
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# Nets between bands and lanes run 100 um and more, over the lanes on M6
+# and M7, so placement estimates them with those layers' values.
+set signal_rc_layers   {M6 M7}
+set supply_pin_layer   M9
+set pin_layer_vertical   M3
+set pin_layer_horizontal M4
+
+# ---- Pin sides --------------------------------------------------------------
+# Each port pattern with its edge and the stretch of that edge as shares.
+set pin_sides {
+    {adc_*      bottom 0.10 0.90}
+    {core_clk   bottom 0.49 0.51}
+    {ddc_*      top    0.10 0.90}
+    {cfg_*      left   0.30 0.80}
+    {core_rst_n left   0.20 0.30}
+    {scan_*     left   0.05 0.20}
+    {test_mode  left   0.05 0.20}
+}
+
+# ---- Scan -------------------------------------------------------------------
+set scan_chains        10
+
+# ---- Placement --------------------------------------------------------------
+set place_density      0.55
+set tap_distance       25
+set macro_halo         1.0

@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl: placed level against floorplan and scan targets
+# ----------------------------------------------------------------------------
+# Run in the layout tool with LEVEL, BUILD_DIR, STAGE_IN and SETTINGS set.
+# Prints one line for each rule and ends with an error if any is broken.
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source $::env(SETTINGS)
+
+# ---- Targets ----------------------------------------------------------------
+set targets {
+    lane {utilization 0.54 chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
+    top  {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
+}
+set target [dict get $targets $level]
+
+set faults 0
+proc rule {ok text} {
+    global faults
+    puts [format "%-5s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
+    if {!$ok} { incr faults }
+}
+
+read_physical
+read_db $build/$::env(STAGE_IN)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+proc um {value} { expr {$value / double($::dbu)} }
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# ---- Settings ---------------------------------------------------------------
+set top_signal [lindex [split $signal_layers -] end]
+rule [expr {$top_signal eq [dict get $target signal_top]}] "signal layers $signal_layers end at [dict get $target signal_top]"
+rule [expr {$supply_pin_layer eq [dict get $target supply_pins]}] "supply pins on $supply_pin_layer"
+rule [expr {$macro_orientation eq [dict get $target orientation]}] "macro orientation $macro_orientation"
+rule [expr {$scan_chains == [dict get $target chains]}] "scan chains $scan_chains"
+
+# ---- Outline ----------------------------------------------------------------
+if {[dict get $target utilization] ne ""} {
+    rule [expr {abs($target_utilization - [dict get $target utilization]) < 1e-6}] "utilization setting $target_utilization"
+    set report [open $build/floorplan.rpt]
+    set floorplan [dict create {*}[read $report]]
+    close $report
+    set utilization [dict get $floorplan utilization]
+    rule [expr {abs($utilization - [dict get $target utilization]) <= 0.005}] "utilization at floorplan [format %.4f $utilization]"
+}
+if {$level eq "lane"} {
+    rule [expr {[$die dy] > [$die dx]}] [format "outline %.2f x %.2f um, taller than wide" [um [$die dx]] [um [$die dy]]]
+}
+
+# ---- Macros -----------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+rule [expr {[llength $macros] > 0}] "[llength $macros] macros placed"
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    rule [expr {[$inst getOrient] eq [dict get $target orientation]}] "$name in [$inst getOrient]"
+    rule [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+        "$name inside the core"
+    rule [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} continue
+        set obox [$other getBBox]
+        set apart [expr {[$box xMax] <= [$obox xMin] || [$obox xMax] <= [$box xMin] || [$box yMax] <= [$obox yMin] || [$obox yMax] <= [$box yMin]}]
+        rule $apart "$name clear of [$other getName]"
+    }
+}
+
+if {$level eq "lane"} {
+    set halo [expr {round([dict get $target halo] * $dbu)}]
+    set captures [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+        [lmap inst $macros { if {[[$inst getMaster] getName] ne $capture_master} continue; set inst }]]
+    set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne $bank_master} continue; set inst }]
+    rule [expr {[llength $captures] == 4 && [llength $banks] == 1}] "four capture banks and one coefficient bank"
+
+    set column [lsort -unique [lmap inst $captures { [$inst getBBox] xMin }]]
+    rule [expr {[llength $column] == 1}] "capture banks in one column"
+    set east [expr {[$core xMax] - [[[lindex $captures 0] getBBox] xMax]}]
+    rule [expr {$east >= 0 && $east < 0.1 * $dbu}] [format "capture column on the east edge (%.3f um in)" [um $east]]
+    set below [expr {[$core yMin]}]
+    foreach inst $captures {
+        set gap [expr {[[$inst getBBox] yMin] - $below}]
+        rule [expr {$gap >= $halo}] [format "%.2f um halo below [$inst getName]" [um $gap]]
+        set below [[$inst getBBox] yMax]
+    }
+    rule [expr {[$core yMax] - $below >= $halo}] [format "%.2f um halo above the column" [um [expr {[$core yMax] - $below}]]]
+
+    set bank [[lindex $banks 0] getBBox]
+    set channel [expr {[lindex $column 0] - [$bank xMax]}]
+    rule [expr {$channel >= 2 * $halo}] [format "coefficient bank %.2f um west of the column" [um $channel]]
+    set north [expr {[$core yMax] - [$bank yMax]}]
+    rule [expr {$north >= $halo && $north <= $halo + 0.3 * $dbu}] [format "coefficient bank %.2f um below the north edge" [um $north]]
+
+    foreach inst [concat $captures $banks] {
+        set keep [$inst getHalo]
+        rule [expr {$keep ne "NULL" && [$keep xMin] == $halo && [$keep yMin] == $halo}] "halo of [$inst getName]"
+    }
+}
+
+# ---- Keep-outs --------------------------------------------------------------
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set keep [$macro getHalo]
+        set margin [expr {$keep eq "NULL" ? 0 : [$keep xMin]}]
+        if {[$cell xMax] > [$box xMin] - $margin && [$cell xMin] < [$box xMax] + $margin &&
+            [$cell yMax] > [$box yMin] - $margin && [$cell yMin] < [$box yMax] + $margin} {
+            incr intruders
+        }
+    }
+}
+rule [expr {$intruders == 0}] "$intruders cells inside macro keep-outs"
+
+# ---- Pins -------------------------------------------------------------------
+set misplaced {}
+set high {}
+set top_level [[$tech findLayer [dict get $target signal_top]] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_pin_layer} { lappend high "$name on [[$box getTechLayer] getName]" }
+            }
+        }
+        continue
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq ""} { lappend misplaced "$name unplaced"; continue }
+    set box [lindex [$pin getBoxes] 0]
+    if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high "$name on [[$box getTechLayer] getName]" }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near $dbu
+    set edge [expr {$y <= [$die yMin] + $near ? "bottom" : $y >= [$die yMax] - $near ? "top" :
+                    $x <= [$die xMin] + $near ? "left" : $x >= [$die xMax] - $near ? "right" : "inside"}]
+    foreach side $pin_sides {
+        lassign $side pattern want
+        if {[string match $pattern $name]} {
+            if {$edge ne $want} { lappend misplaced "$name on $edge, not $want" }
+            break
+        }
+    }
+}
+rule [expr {![llength $misplaced]}] "pins on their sides[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+rule [expr {![llength $high]}] "pins within the layer limits[expr {[llength $high] ? ": [lrange $high 0 4]" : ""}]"
+
+# ---- Scan -------------------------------------------------------------------
+foreach port {scan_in scan_out} {
+    set width [llength [lmap bterm [$block getBTerms] { if {![string match "${port}\\\[*" [$bterm getName]]} continue; set bterm }]]
+    rule [expr {$width == [dict get $target chains]}] "$port has $width bits"
+}
+set plain 0
+foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr plain }
+}
+rule [expr {$plain == 0}] "$plain flops without scan"
+
+puts "check_floorplan: $faults rules broken"
+if {$faults} { error "check_floorplan: $faults rules broken" }

@@ -1,0 +1,30 @@
+#!/usr/bin/env tclsh
+# ----------------------------------------------------------------------------
+# slvt_share.tcl: SLVT share of the cells of a netlist or DEF
+# ----------------------------------------------------------------------------
+# Usage: tclsh scripts/slvt_share.tcl FILE [LIMIT_PCT]
+# Counts kit cells by their flavour suffix (_L, _SL, _R); taps, fill and
+# macros are left out. Exits 1 above the limit (35% by default).
+
+lassign $argv path limit
+if {$path eq ""} { puts stderr "usage: slvt_share.tcl FILE \[LIMIT_PCT\]"; exit 2 }
+if {$limit eq ""} { set limit 35.0 }
+
+set handle [open $path]
+set text [read $handle]
+close $handle
+
+# ---- Count ------------------------------------------------------------------
+set counts {L 0 SL 0 R 0}
+set pattern {\m([A-Za-z0-9]+)_ASAP7_75t_(L|SL|R)\M}
+foreach {match cell flavour} [regexp -all -inline $pattern $text] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} continue
+    dict incr counts $flavour
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+if {$total == 0} { puts stderr "slvt_share: no kit cells found in $path"; exit 2 }
+
+set share [expr {100.0 * [dict get $counts SL] / $total}]
+puts [format "cells %d  LVT %d  SLVT %d  RVT %d  SLVT share %.2f%% (limit %.1f%%)" \
+    $total [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share $limit]
+exit [expr {$share > $limit ? 1 : 0}]
