@@ -35,7 +35,10 @@ module tiac_async_fifo #(
 
   logic [WIDTH-1:0] entry [4];
   logic [2:0]       wr_gray;
+  logic             wr_space;
   logic [2:0]       rd_gray;
+  logic [2:0]       rd_gray_next;
+  logic [3:0]       rd_select;
   logic [2:0]       wr_gray_sync;
   logic [2:0]       rd_gray_sync;
 
@@ -53,10 +56,12 @@ module tiac_async_fifo #(
     .q   (rd_gray_sync)
   );
 
-  assign wr_full = !wr_rst_n || (wr_gray == {~rd_gray_sync[2:1], rd_gray_sync[0]});
+  assign wr_space = (wr_gray != {~rd_gray_sync[2:1], rd_gray_sync[0]});
+  assign wr_full  = !wr_rst_n || !wr_space;
 
+  // An entry written under reset stays invisible, as the pointer holds
   always_ff @(posedge wr_clk) begin
-    if (wr_push && !wr_full) begin
+    if (wr_push && wr_space) begin
       entry[gray_index(wr_gray)] <= wr_data;
     end
   end
@@ -80,15 +85,32 @@ module tiac_async_fifo #(
   );
 
   assign rd_empty = !rd_rst_n || (rd_gray == wr_gray_sync);
-  assign rd_data  = entry[gray_index(rd_gray)];
 
-  always_ff @(posedge rd_clk) begin
+  always_comb begin
     if (!rd_init_n) begin
-      rd_gray <= 3'd0;
+      rd_gray_next = 3'd0;
     end else if (!rd_rst_n) begin
-      rd_gray <= wr_gray_sync;
+      rd_gray_next = wr_gray_sync;
     end else if (rd_pop && !rd_empty) begin
-      rd_gray <= gray_next(rd_gray);
+      rd_gray_next = gray_next(rd_gray);
+    end else begin
+      rd_gray_next = rd_gray;
+    end
+  end
+
+  // The entry select is kept one-hot in its own register, so the wide read
+  // multiplexer hangs off flops and not off the pointer decode.
+  always_ff @(posedge rd_clk) begin
+    rd_gray   <= rd_gray_next;
+    rd_select <= 4'd1 << gray_index(rd_gray_next);
+  end
+
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (rd_select[i]) begin
+        rd_data = rd_data | entry[i];
+      end
     end
   end
 

@@ -85,12 +85,13 @@ module tiac_cfg_decoder (
       pending <= 1'b0;
     end else if (accept) begin
       pending <= 1'b1;
-    end else if (cmd_push) begin
+    end else if (!cmd_full) begin
       pending <= 1'b0;
     end
   end
 
-  assign cmd_push = pending && !cmd_full;
+  // The FIFO takes the push only when it has room
+  assign cmd_push = pending;
   assign cmd_word = {opcode, target, address, data_high, data_low};
 
   // ---- Open commands ----------------------------------------------------------

@@ -64,35 +64,30 @@ module tiac_ctl_bus (
   end
 
   // ---- Response stage ---------------------------------------------------------
-  logic [7:0]   valid_q;
-  logic [7:0]   src_q;
-  logic [7:0]   epoch_q;
   logic [7:0]   err_q;
   logic [511:0] data_q;
 
+  // Executor answers from before a configuration reset carry the old epoch
+  // and are dropped here. Loop answers are always delivered.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      valid_q     <= 8'd0;
-      lane_window <= 8'd0;
+      exec_rsp_valid <= 8'd0;
+      loop_rsp_valid <= 8'd0;
+      lane_window    <= 8'd0;
     end else begin
-      valid_q     <= rsp_valid;
-      lane_window <= rsp_window;
+      exec_rsp_valid <= rsp_valid & ~rsp_src & ~(rsp_epoch ^ {8{exec_epoch}});
+      loop_rsp_valid <= rsp_valid & rsp_src;
+      lane_window    <= rsp_window;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    src_q   <= rsp_src;
-    epoch_q <= rsp_epoch;
-    err_q   <= rsp_err;
-    data_q  <= rsp_data;
+    err_q  <= rsp_err;
+    data_q <= rsp_data;
   end
 
-  // Executor answers from before a configuration reset carry the old epoch
-  // and are dropped here. Loop answers are always delivered.
-  assign exec_rsp_valid = valid_q & ~src_q & ~(epoch_q ^ {8{exec_epoch}});
-  assign exec_rsp_err   = err_q;
-  assign exec_rsp_data  = data_q;
-  assign loop_rsp_valid = valid_q & src_q;
+  assign exec_rsp_err  = err_q;
+  assign exec_rsp_data = data_q;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin

@@ -72,9 +72,10 @@ module tiac_executor (
   // covers that with a few cycles to spare.
   localparam logic [9:0] CAPTURE_CYCLES = 10'd520;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     EXEC_IDLE,
     EXEC_DECODE,
+    EXEC_ISSUE,
     EXEC_WAIT,
     EXEC_REPLY
   } exec_state_t;
@@ -105,6 +106,8 @@ module tiac_executor (
   end
 
   // ---- Decode -----------------------------------------------------------------
+  // The decode has a cycle of its own and is held in registers for the
+  // cycle that issues the request or answers at once.
   logic       lane_target;
   logic       all_target;
   logic       top_target;
@@ -169,33 +172,50 @@ module tiac_executor (
     endcase
   end
 
+  logic       dec_lane_request;
+  logic       dec_top_write;
+  logic       dec_top_read;
+  logic       dec_busy;
+  logic       dec_abort;
+  logic [3:0] dec_op;
+  logic [7:0] dec_lanes;
+  logic       single_lane;
+
+  assign single_lane = lane_target && (opcode != CMD_PROFILE_LOAD) && (opcode != CMD_PROFILE_SAVE)
+                       && (opcode != CMD_CAPTURE_START);
+
+  always_ff @(posedge core_clk) begin
+    if (state == EXEC_DECODE) begin
+      dec_lane_request <= lane_request;
+      dec_top_write    <= top_write;
+      dec_top_read     <= top_read;
+      dec_busy         <= capture_busy;
+      dec_abort        <= (lane_op == LANE_REG_WRITE) && (address[3:0] <= 4'd2);
+      dec_op           <= lane_op;
+      dec_lanes        <= single_lane ? (8'd1 << target[2:0]) : 8'hFF;
+    end
+  end
+
   // ---- Lane requests ----------------------------------------------------------
   logic       commit_phase;
-  logic       single_lane;
   logic [7:0] expect_lanes;
-  logic [7:0] got_lanes;
+  logic [7:0] wait_lanes;
   logic [7:0] err_lanes;
-  logic [7:0] got_next;
-  logic [7:0] err_next;
   logic       all_in;
   logic       issue;
   logic       issue_commit;
 
-  assign single_lane  = lane_target && (opcode != CMD_PROFILE_LOAD) && (opcode != CMD_PROFILE_SAVE)
-                        && (opcode != CMD_CAPTURE_START);
-  assign expect_lanes = (single_lane && !commit_phase) ? (8'd1 << target[2:0]) : 8'hFF;
+  assign expect_lanes = commit_phase ? 8'hFF : dec_lanes;
 
-  assign req_op    = commit_phase ? LANE_COMMIT : lane_op;
+  assign req_op    = commit_phase ? LANE_COMMIT : dec_op;
   assign req_lanes = expect_lanes;
   assign req_addr  = address[8:0];
   assign req_wdata = {2'd0, wdata};
 
-  assign got_next = got_lanes | rsp_valid;
-  assign err_next = err_lanes | (rsp_valid & rsp_err);
-  assign all_in   = (state == EXEC_WAIT) && (got_next == expect_lanes);
+  assign all_in = (state == EXEC_WAIT) && (wait_lanes == 8'd0);
 
-  assign issue        = (state == EXEC_DECODE) && lane_request;
-  assign issue_commit = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_next == 8'd0);
+  assign issue        = (state == EXEC_ISSUE) && dec_lane_request;
+  assign issue_commit = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_lanes == 8'd0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -204,8 +224,7 @@ module tiac_executor (
       commit    <= 1'b0;
     end else begin
       req_valid <= issue || issue_commit;
-      abort     <= issue_commit
-                   || (issue && (lane_op == LANE_REG_WRITE) && (address[3:0] <= 4'd2));
+      abort     <= issue_commit || (issue && dec_abort);
       commit    <= issue_commit;
     end
   end
@@ -216,14 +235,14 @@ module tiac_executor (
   logic [3:0] status;
   logic [7:0] mask;
 
-  assign parity_fail = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_next != 8'd0);
-  assign load_done   = all_in && commit_phase && (err_next == 8'd0);
+  assign parity_fail = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_lanes != 8'd0);
+  assign load_done   = all_in && commit_phase && (err_lanes == 8'd0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state        <= EXEC_IDLE;
       commit_phase <= 1'b0;
-      got_lanes    <= 8'd0;
+      wait_lanes   <= 8'd0;
       err_lanes    <= 8'd0;
       status       <= STATUS_OK;
       mask         <= 8'd0;
@@ -231,42 +250,45 @@ module tiac_executor (
       case (state)
         EXEC_IDLE: begin
           commit_phase <= 1'b0;
-          got_lanes    <= 8'd0;
           err_lanes    <= 8'd0;
           if (cmd_pop) begin
             state <= EXEC_DECODE;
           end
         end
         EXEC_DECODE: begin
-          mask <= 8'd0;
-          if (lane_request) begin
+          state <= EXEC_ISSUE;
+        end
+        EXEC_ISSUE: begin
+          mask       <= 8'd0;
+          wait_lanes <= expect_lanes;
+          if (dec_lane_request) begin
             state <= EXEC_WAIT;
           end else begin
             state  <= EXEC_REPLY;
-            status <= capture_busy ? STATUS_BUSY : ((top_write || top_read) ? STATUS_OK : STATUS_BAD);
-            mask   <= capture_busy ? 8'hFF : 8'd0;
+            status <= dec_busy ? STATUS_BUSY : ((dec_top_write || dec_top_read) ? STATUS_OK : STATUS_BAD);
+            mask   <= dec_busy ? 8'hFF : 8'd0;
           end
         end
         EXEC_WAIT: begin
-          got_lanes <= got_next;
-          err_lanes <= err_next;
+          wait_lanes <= wait_lanes & ~rsp_valid;
+          err_lanes  <= err_lanes | (rsp_valid & rsp_err);
           if (issue_commit) begin
             commit_phase <= 1'b1;
-            got_lanes    <= 8'd0;
+            wait_lanes   <= 8'hFF;
             err_lanes    <= 8'd0;
           end else if (all_in) begin
             state <= EXEC_REPLY;
-            if (err_next == 8'd0) begin
+            if (err_lanes == 8'd0) begin
               status <= STATUS_OK;
             end else if (parity_fail) begin
               status <= STATUS_PARITY;
-              mask   <= err_next;
+              mask   <= err_lanes;
             end else if (opcode == CMD_CAPTURE_READ) begin
               status <= STATUS_BUSY;
               mask   <= 8'hFF;
             end else begin
               status <= STATUS_BAD;
-              mask   <= err_next;
+              mask   <= err_lanes;
             end
           end
         end
@@ -288,7 +310,7 @@ module tiac_executor (
 
   tiac_clock_gate u_data_gate (
     .clk       (core_clk),
-    .enable    ((state == EXEC_DECODE) || (state == EXEC_WAIT)),
+    .enable    ((state == EXEC_ISSUE) || (state == EXEC_WAIT)),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
@@ -311,19 +333,20 @@ module tiac_executor (
   end
 
   always_ff @(posedge data_clk) begin
-    if (state == EXEC_DECODE) begin
-      result <= top_read ? {32'd0, top_value} : 64'd0;
+    if (state == EXEC_ISSUE) begin
+      result <= dec_top_read ? {32'd0, top_value} : 64'd0;
     end else begin
       result <= result | (lane_data & data_mask);
     end
   end
 
-  assign resp_push = (state == EXEC_REPLY) && !resp_full;
+  // The FIFO takes the push only when it has room
+  assign resp_push = (state == EXEC_REPLY);
   assign resp_word = {opcode, target, status, mask, result};
 
   // ---- Top registers ----------------------------------------------------------
   logic       regs_clk;
-  logic       regs_write;
+  logic [4:1] regs_write;
   logic [4:0] coarse_offset;
   logic [4:0] coarse_gain;
   logic [4:0] coarse_skew;
@@ -333,11 +356,16 @@ module tiac_executor (
   logic [4:0] active_profile;
   logic [7:0] parity_mask;
 
-  assign regs_write = (state == EXEC_DECODE) && top_write;
+  // One write strobe per register, high in the issue cycle
+  always_ff @(posedge core_clk) begin
+    for (int i = 1; i <= 4; i++) begin
+      regs_write[i] <= (state == EXEC_DECODE) && top_write && (address[3:0] == 4'(i));
+    end
+  end
 
   tiac_clock_gate u_regs_gate (
     .clk       (core_clk),
-    .enable    (regs_write || load_done || parity_fail || !core_rst_n),
+    .enable    ((regs_write != 4'd0) || load_done || parity_fail || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (regs_clk)
   );
@@ -355,31 +383,27 @@ module tiac_executor (
       active_profile <= 5'd0;
       parity_mask    <= 8'd0;
     end else begin
-      if (regs_write) begin
-        case (address[3:0])
-          4'd1: begin
-            loop_enable <= wdata[0];
-          end
-          4'd2: begin
-            coarse_offset <= wdata[4:0];
-            coarse_gain   <= wdata[12:8];
-            coarse_skew   <= wdata[20:16];
-          end
-          4'd3: begin
-            fine_offset <= wdata[4:0];
-            fine_gain   <= wdata[12:8];
-            fine_skew   <= wdata[20:16];
-          end
-          default: begin
-            coarse_passes <= wdata[15:0];
-          end
-        endcase
+      if (regs_write[1]) begin
+        loop_enable <= wdata[0];
+      end
+      if (regs_write[2]) begin
+        coarse_offset <= wdata[4:0];
+        coarse_gain   <= wdata[12:8];
+        coarse_skew   <= wdata[20:16];
+      end
+      if (regs_write[3]) begin
+        fine_offset <= wdata[4:0];
+        fine_gain   <= wdata[12:8];
+        fine_skew   <= wdata[20:16];
+      end
+      if (regs_write[4]) begin
+        coarse_passes <= wdata[15:0];
       end
       if (load_done) begin
         active_profile <= address[4:0];
       end
       if (parity_fail) begin
-        parity_mask <= err_next;
+        parity_mask <= err_lanes;
       end
     end
   end
@@ -404,15 +428,16 @@ module tiac_executor (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      capture_count <= 10'd0;
-    end else if (issue && (lane_op == LANE_CAPTURE_START)) begin
-      capture_count <= CAPTURE_CYCLES;
+      capture_count   <= 10'd0;
+      capture_running <= 1'b0;
+    end else if (issue && (dec_op == LANE_CAPTURE_START)) begin
+      capture_count   <= CAPTURE_CYCLES;
+      capture_running <= 1'b1;
     end else if (capture_running) begin
-      capture_count <= capture_count - 10'd1;
+      capture_count   <= capture_count - 10'd1;
+      capture_running <= (capture_count != 10'd1);
     end
   end
-
-  assign capture_running = (capture_count != 10'd0);
 
   // ---- Epoch ------------------------------------------------------------------
   // Lane responses carry the epoch of their request. It toggles once at the

@@ -250,6 +250,7 @@ module tiac_top (
   tiac_loop u_loop (
     .core_clk      (core_clk),
     .rst_n         (core_rst_core_n),
+    .scan_en       (scan_en),
     .enable        (loop_enable),
     .step_coarse   (step_coarse),
     .step_fine     (step_fine),
