@@ -93,6 +93,25 @@ module tiac_top_unit_tb;
     return 12'((n * 1237 + 91) % 4096);
   endfunction
 
+  // Exact correction with offset 0, gain 1.0 and skew C, TAP_PAIRS = 6
+  longint skew_value = 0;
+
+  function automatic logic [13:0] corrected(input int n, input longint skew);
+    longint taps [1:6] = '{125, -58, 33, -20, 11, -5};
+    longint d;
+    longint s;
+    longint y;
+    d = 0;
+    for (int k = 1; k <= 6; k++) begin
+      d += taps[k] * (longint'($signed(sample_value(n + k))) - longint'($signed(sample_value(n - k))));
+    end
+    s = 4 * (longint'(32768) * longint'($signed(sample_value(n)))) + skew * (d >>> 5);
+    y = (s + 32768) >>> 16;
+    if (y > 8191) y = 8191;
+    if (y < -8192) y = -8192;
+    return 14'(y);
+  endfunction
+
   always @(posedge core_clk) cycle <= cycle + 1;
 
   always @(negedge core_clk) begin
@@ -124,7 +143,7 @@ module tiac_top_unit_tb;
       if (ddc_valid === 1'b1) begin
         for (int s = 0; s < 16; s++) begin
           logic [13:0] expected;
-          expected = {sent_slot[source][s][11], sent_slot[source][s], 1'b0};
+          expected = corrected(16 * source + s, skew_value);
           if (ddc_data[14*s +: 14] !== expected) begin
             fail($sformatf("ddc slot %0d of ADC cycle %0d is %h, expected %h", s, source,
                            ddc_data[14*s +: 14], expected));
@@ -331,6 +350,21 @@ module tiac_top_unit_tb;
     #100;
     if (checked_words < 800) fail($sformatf("only %0d DDC words checked", checked_words));
     $display("stream: %0d words checked at latency %0d", checked_words, LATENCY);
+
+    // Skew on every lane, so that the taps of the previous cycle count
+    check_stream = 1'b0;
+    command("skew all",  REG_WRITE, 4'd8, 16'h0002, 1, 32'h0000_2345, 0, OK, 8'h00, 0, 0, 0);
+    skew_value = 64'sh2345;
+    #50;
+    checked_words = 0;
+    check_stream  = 1'b1;
+    #300;
+    check_stream  = 1'b0;
+    if (checked_words < 250) fail($sformatf("only %0d DDC words checked with skew", checked_words));
+    command("skew zero", REG_WRITE, 4'd8, 16'h0002, 1, 32'h0000_0000, 0, OK, 8'h00, 0, 0, 0);
+    skew_value = 0;
+    #50;
+    check_stream = 1'b1;
 
     // Top registers
     command("ID",            REG_READ,  4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, 32'h7AC1_0006, 0);
