@@ -374,12 +374,12 @@ module tiac_executor (
     if (!core_rst_n) begin
       loop_enable    <= 1'b0;
       coarse_offset  <= 5'd2;
-      coarse_gain    <= 5'd8;
-      coarse_skew    <= 5'd8;
+      coarse_gain    <= 5'd9;
+      coarse_skew    <= 5'd10;
       fine_offset    <= 5'd5;
       fine_gain      <= 5'd12;
       fine_skew      <= 5'd12;
-      coarse_passes  <= 16'h0010;
+      coarse_passes  <= 16'h0040;
       active_profile <= 5'd0;
       parity_mask    <= 8'd0;
     end else begin
