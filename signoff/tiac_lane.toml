@@ -1,0 +1,77 @@
+# tiac_lane: sign-off configuration of the lane partition
+
+include = "signoff/tiac_lane.limits.toml"
+design  = "designs/tiac_lane.json"
+
+[files]
+synth = "build/flow/tiac_lane/synth.v"
+def   = "build/flow/tiac_lane/final.def"
+gds   = "build/flow/tiac_lane/final.gds"
+
+# Modes: the first is the main one
+[[mode]]
+name = "func"
+sdc  = ["constraints/tiac_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiac_lane_shift.sdc"]
+
+# Port budgets of the partition, as external delays from the mean clock
+# arrival at the port registers
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name     = "raw_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name     = "nbr_*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "ctl_*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "corr_*"
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name      = "rsp_*"
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# SRAMs of the kit, with zero-delay models of the project
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow, and the functional mode holds scan_en at 0"

@@ -1,0 +1,105 @@
+# tiac_top: sign-off configuration of the top level
+
+include = "signoff/tiac_top.limits.toml"
+design  = "designs/tiac_top.json"
+
+[files]
+synth = "build/flow/tiac_top/synth.v"
+def   = "build/flow/tiac_top/final.def"
+gds   = "build/flow/tiac_top/final.gds"
+
+# Modes: the first is the main one
+[[mode]]
+name = "func"
+sdc  = ["constraints/tiac_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiac_top_shift.sdc"]
+
+# Drivers, loads and the budgets that the specification leaves to the project
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name      = "adc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
+name      = "ddc_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*_rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+# The lane, hardened once and placed eight times
+[[macro]]
+name = "tiac_lane"
+lef  = "build/flow/tiac_lane/abstract/tiac_lane.lef"
+gds  = "build/flow/tiac_lane/final.gds"
+lib  = { slow = "build/flow/tiac_lane/abstract/tiac_lane_ss.lib", typical = "build/flow/tiac_lane/abstract/tiac_lane_tt.lib", fast = "build/flow/tiac_lane/abstract/tiac_lane_ff.lib" }
+
+# SRAMs inside the lane
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow, and the functional mode holds scan_en at 0"
+
+# ---- Crossings --------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_fifo.wr_gray*", "u_cmd_fifo.rd_gray*", "u_resp_fifo.wr_gray*", "u_resp_fifo.rd_gray*"]
+stages = 2
+reason = "Gray pointers of the command and response FIFOs, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fifo.entry*", "u_resp_fifo.entry*"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+stages = 3
+reason = "reset pins, each into a three-stage synchronizer in its own domain and one in the other domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the synchronized resets directly, timed by the tester's clock"
