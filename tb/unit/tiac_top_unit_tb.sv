@@ -369,9 +369,9 @@ module tiac_top_unit_tb;
     // Top registers
     command("ID",            REG_READ,  4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, 32'h7AC1_0006, 0);
     command("LOOP_CTRL",     REG_READ,  4'd15, 16'h0001, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0000, 0);
-    command("STEP_COARSE",   REG_READ,  4'd15, 16'h0002, 0, 0, 0, OK, 8'h00, 1, 32'h0008_0802, 0);
+    command("STEP_COARSE",   REG_READ,  4'd15, 16'h0002, 0, 0, 0, OK, 8'h00, 1, 32'h000A_0902, 0);
     command("STEP_FINE",     REG_READ,  4'd15, 16'h0003, 0, 0, 0, OK, 8'h00, 1, 32'h000C_0C05, 0);
-    command("COARSE_PASSES", REG_READ,  4'd15, 16'h0004, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0010, 0);
+    command("COARSE_PASSES", REG_READ,  4'd15, 16'h0004, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0040, 0);
     command("STATUS",        REG_READ,  4'd15, 16'h0005, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0000, 0);
     command("PASS_COUNT",    REG_READ,  4'd15, 16'h0006, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0000, 0);
     command("write STEP_FINE", REG_WRITE, 4'd15, 16'h0003, 1, 32'hFFFF_FFFF, 0, OK, 8'h00, 0, 0, 0);
@@ -472,7 +472,7 @@ module tiac_top_unit_tb;
     if (reset_count < 3) fail($sformatf("core reset answered only %0d commands with RESET", reset_count));
     ready_mode = 0;
     command("after core reset", REG_READ, 4'd3, 16'h0001, 0, 0, 0, OK, 8'h00, 1, 32'h0000_8000, 0);
-    command("passes reset",     REG_READ, 4'd15, 16'h0004, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0010, 0);
+    command("passes reset",     REG_READ, 4'd15, 16'h0004, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0040, 0);
 
     // Stream again after the core reset
     checked_words = 0;
@@ -510,7 +510,7 @@ module tiac_top_unit_tb;
       end
       begin
         for (int i = 0; i < 14; i++) begin
-          check_response("burst", REG_READ, 4'd15, OK, 8'h00, 1, 32'h0000_0010, 0);
+          check_response("burst", REG_READ, 4'd15, OK, 8'h00, 1, 32'h0000_0040, 0);
         end
       end
     join
