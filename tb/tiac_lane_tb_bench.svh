@@ -1,0 +1,1651 @@
+// ----------------------------------------------------------------------------
+// tiac_lane_tb_bench.svh: lane stimulus, reference and checks
+// ----------------------------------------------------------------------------
+
+// ---- Ports ------------------------------------------------------------------
+logic         core_clk;
+logic         rst_n;
+logic         scan_en;
+logic         test_mode;
+logic [7:0]   scan_in;
+wire  [7:0]   scan_out;
+logic [191:0] raw_data;
+logic         raw_valid;
+wire  [27:0]  corr_data;
+wire          corr_valid;
+logic [55:0]  nbr_data;
+logic         nbr_valid;
+logic         ctl_valid;
+logic [3:0]   ctl_op;
+logic         ctl_src;
+logic         ctl_epoch;
+logic [8:0]   ctl_addr;
+logic [47:0]  ctl_wdata;
+wire          rsp_valid;
+wire          rsp_src;
+wire          rsp_epoch;
+wire          rsp_err;
+wire  [63:0]  rsp_data;
+wire          rsp_window;
+
+// ---- Timing of the lane -----------------------------------------------------
+// Cycle k is the interval after rising edge k. Inputs are driven and outputs
+// compared at the falling edge, so every input of cycle k is taken at the
+// rising edge that ends it.
+localparam int LAT_CORR    = 8;
+localparam int LAT_RSP     = 3;
+localparam int LAT_NBR     = 3;
+localparam int CAP_OFS     = 2;
+localparam int CAP_WORDS   = 512;
+localparam int SETTLE      = 16;
+
+// Restart request in cycle t: the first window ends in cycle
+// t + WIN_OFS + SETTLE + 2^K. After a reset released in cycle r the same
+// holds with WIN_RST_OFS. The specification leaves these two offsets open.
+localparam int WIN_OFS     = 8;
+localparam int WIN_RST_OFS = 7;
+
+// rst_n is registered at the pin like every signal port, so the word on
+// raw_data in the first cycle after release is still cleared.
+localparam int RST_REG     = 1;
+
+// A coefficient change requested in cycle t may apply to the word on raw_data
+// in cycle t - SW_EARLY and must apply from the word of cycle t + SW_LATE.
+localparam int SW_EARLY    = 1;
+localparam int SW_LATE     = 3;
+
+localparam int MAX_ERRORS  = 8;
+localparam int RING        = 64;
+localparam int CRING       = 4096;
+localparam int VRING       = 1024;
+localparam int NVEC        = 4096;
+
+// Snapshot alignments tried, as cycles from the window that ends at the
+// rsp_window toggle: the sums may lag the toggle by the accumulator pipeline.
+localparam int ALIGN_LO    = -8;
+localparam int ALIGN_HI    = 1;
+localparam int NALIGN      = ALIGN_HI - ALIGN_LO + 1;
+
+// ---- Request codes and registers --------------------------------------------
+localparam logic [3:0] OP_REG_WRITE  = 4'h1;
+localparam logic [3:0] OP_REG_READ   = 4'h2;
+localparam logic [3:0] OP_BANK_WRITE = 4'h3;
+localparam logic [3:0] OP_BANK_READ  = 4'h4;
+localparam logic [3:0] OP_STAGE      = 4'h5;
+localparam logic [3:0] OP_COMMIT     = 4'h6;
+localparam logic [3:0] OP_SAVE       = 4'h7;
+localparam logic [3:0] OP_CAP_START  = 4'h8;
+localparam logic [3:0] OP_CAP_READ   = 4'h9;
+localparam logic [3:0] OP_INCREMENT  = 4'hA;
+localparam logic [3:0] OP_RESTART    = 4'hB;
+
+localparam int R_OFFSET    = 0;
+localparam int R_GAIN      = 1;
+localparam int R_SKEW      = 2;
+localparam int R_WLOG2     = 3;
+localparam int R_SUM_Y     = 4;
+localparam int R_SUM_P     = 5;
+localparam int R_SUM_C     = 6;
+localparam int R_GAIN_SKEW = 7;
+localparam int R_STATUS    = 8;
+localparam int R_WCOUNT    = 9;
+
+localparam int M_RANDOM    = 0;
+localparam int M_PERIODIC  = 1;
+
+// ---- Run control ------------------------------------------------------------
+string       test_name;
+real         period_ns;
+int          seed;
+int          cyc;
+int          cycle_limit;
+bit          started;
+int          errors;
+longint unsigned prng;
+
+// ---- Stimulus state ---------------------------------------------------------
+logic        nrst;
+int          st_mode;
+int          st_period;
+logic [191:0] st_pat [8];
+int          gap_left;
+int          sat_left;
+int          nbr_gate_left;
+bit          nbr_force_on;
+bit          nreq_valid;
+logic [3:0]  nreq_op;
+logic [8:0]  nreq_addr;
+logic [47:0] nreq_wdata;
+
+// neighbour lanes: L is sub-ADC m-1, R is sub-ADC m+1
+logic [11:0] nb_o [2];
+logic [15:0] nb_g [2];
+logic [15:0] nb_c [2];
+int          nb_y [4];
+bit          nb_v;
+
+// ---- Reference state --------------------------------------------------------
+bit          in_reset;
+bit          released;
+bit          checking;
+int          last_rst_low;
+
+logic [191:0] word_ring  [RING];
+bit           rv_ring    [RING];
+bit           cv_ring    [RING];
+logic [27:0]  obs_ring   [RING];
+
+// expected responses, by response cycle
+bit           exp_rv     [RING];
+bit           exp_src    [RING];
+bit           exp_ep     [RING];
+bit           exp_err    [RING];
+bit           exp_errcare[RING];
+logic [63:0]  exp_mask   [RING];
+int           exp_ncand  [RING];
+logic [63:0]  exp_cand   [RING][NALIGN];
+int           exp_t      [RING];
+logic [3:0]   exp_op     [RING];
+logic [8:0]   exp_addr   [RING];
+
+// coefficient sets, one entry for every change of the active set
+logic [11:0]  ver_o      [VRING];
+logic [15:0]  ver_g      [VRING];
+logic [15:0]  ver_c      [VRING];
+logic [4:0]   ver_prof   [VRING];
+logic [4:0]   ver_upd    [VRING];
+int           ver_t      [VRING];
+int           nver;
+int           last_v;
+
+logic [11:0]  act_o;
+logic [15:0]  act_g;
+logic [15:0]  act_c;
+logic [4:0]   act_prof;
+logic [4:0]   act_upd;
+int           act_k;
+
+// coefficient bank and staging register (0 none, 1 good, 2 unknown, 3 failed)
+logic [45:0]  bank_w     [32];
+bit           bank_known [32];
+int           stg_state;
+logic [45:0]  stg_word;
+logic [4:0]   stg_prof;
+int           last_stage_t;
+
+// capture record
+bit           cap_ever;
+bit           cap_active;
+int           cap_t0;
+logic [63:0]  cap_word   [CAP_WORDS];
+logic [63:0]  cap_mask   [CAP_WORDS];
+bit           cap_known  [CAP_WORDS];
+logic [9:0]   cap_tags   [CAP_WORDS][NALIGN];
+int           cap_ntags  [CAP_WORDS];
+
+// estimator window
+bit           win_known;
+bit           exp_win;
+int           win_start;
+int           win_k;
+int           next_toggle;
+int           last_toggle;
+int           sync_at;
+int           wcount;
+bit           wcount_known;
+int           toggles_seen;
+bit           snap_known;
+logic [31:0]  snap_y     [NALIGN];
+logic [31:0]  snap_p     [NALIGN];
+logic [31:0]  snap_c     [NALIGN];
+bit           fin_pending;
+int           fin_ws;
+int           fin_k;
+int           fin_due;
+longint       con_y      [CRING];
+longint       con_p      [CRING];
+longint       con_c      [CRING];
+
+// figures
+int           cap_read_cycles;
+int           switch_early;
+int           switch_late;
+int           pairs_checked;
+int           snaps_checked;
+int           vec_checked;
+
+// ---- Helpers ----------------------------------------------------------------
+function automatic int unsigned rnd();
+  prng ^= prng << 13;
+  prng ^= prng >> 7;
+  prng ^= prng << 17;
+  return prng[31:0];
+endfunction
+
+function automatic int rnd_range(int lo, int hi);
+  return lo + int'(rnd() % (hi - lo + 1));
+endfunction
+
+function automatic logic [47:0] rnd48();
+  return {rnd(), rnd()};
+endfunction
+
+function automatic void fail(string msg);
+  errors++;
+  $display("BENCH FAIL cycle %0d: %s", cyc, msg);
+  if (errors >= MAX_ERRORS) begin
+    $display("BENCH FAIL stopped after %0d errors", errors);
+    $finish;
+  end
+endfunction
+
+function automatic int tap(int k);
+  int h [9];
+  case (TAPS)
+    4:       h = '{0, 122, -52, 25, -10, 0, 0, 0, 0};
+    5:       h = '{0, 124, -55, 30, -16, 7, 0, 0, 0};
+    6:       h = '{0, 125, -58, 33, -20, 11, -5, 0, 0};
+    7:       h = '{0, 126, -59, 35, -23, 14, -8, 4, 0};
+    default: h = '{0, 126, -60, 37, -25, 16, -11, 6, -3};
+  endcase
+  return h[k];
+endfunction
+
+// sample of stream index 16c + p, position p of the word of cycle c
+function automatic int sample(int idx);
+  int          c;
+  int          p;
+  logic [11:0] s;
+  c = idx >>> 4;
+  p = idx & 15;
+  s = word_ring[c & (RING - 1)][12*p +: 12];
+  return int'($signed(s));
+endfunction
+
+function automatic int tapsum(int idx);
+  int d;
+  d = 0;
+  for (int k = 1; k <= TAPS; k++) begin
+    d += tap(k) * (sample(idx + k) - sample(idx - k));
+  end
+  return d;
+endfunction
+
+// ---- Correction reference ---------------------------------------------------
+// Returns {sat, y[13:0]}.
+function automatic logic [14:0] correct(int x, int d, logic [11:0] o, logic [15:0] g, logic [15:0] c);
+  longint e;
+  longint dt;
+  longint gp;
+  longint sp;
+  longint s;
+  longint r;
+  e  = longint'(x) - longint'($signed(o));
+  dt = longint'(d >>> 5);
+  gp = longint'(g) * e;
+  sp = longint'($signed(c)) * dt;
+  s  = 4 * gp + sp;
+  r  = (s + 64'sd32768) >>> 16;
+  if (r > 8191) begin
+    return {1'b1, 14'h1FFF};
+  end
+  if (r < -8192) begin
+    return {1'b1, 14'h2000};
+  end
+  return {1'b0, r[13:0]};
+endfunction
+
+function automatic int sext14(logic [13:0] v);
+  return int'($signed(v));
+endfunction
+
+function automatic logic [45:0] with_parity(logic [43:0] v);
+  return {^v[43:22], ^v[21:0], v};
+endfunction
+
+function automatic bit parity_ok(logic [45:0] w);
+  return (^{w[44], w[21:0]} == 1'b0) && (^{w[45], w[43:22]} == 1'b0);
+endfunction
+
+// ---- Coefficient sets -------------------------------------------------------
+function automatic void push_version(int t);
+  int i;
+  i = nver % VRING;
+  ver_o[i]    = act_o;
+  ver_g[i]    = act_g;
+  ver_c[i]    = act_c;
+  ver_prof[i] = act_prof;
+  ver_upd[i]  = act_upd;
+  ver_t[i]    = t;
+  nver++;
+endfunction
+
+// newest set requested no later than cycle t
+function automatic int find_ver(int t);
+  int lo;
+  lo = (nver > VRING) ? nver - VRING + 1 : 0;
+  for (int v = nver - 1; v > lo; v--) begin
+    if (ver_t[v % VRING] <= t) begin
+      return v;
+    end
+  end
+  return lo;
+endfunction
+
+// ---- Estimator window -------------------------------------------------------
+function automatic void window_restart(int t);
+  if (win_known && (last_toggle >= t + WIN_OFS - 2 || next_toggle <= t + WIN_OFS + 1)) begin
+    win_known    = 0;
+    wcount_known = 0;
+    snap_known   = 0;
+  end
+  if (!win_known) begin
+    sync_at = t + WIN_OFS + 3;
+  end
+  win_start   = t + WIN_OFS + SETTLE;
+  win_k       = act_k;
+  next_toggle = win_start + (1 << win_k);
+endfunction
+
+function automatic void window_advance(int k);
+  if (k == next_toggle) begin
+    exp_win      = !exp_win;
+    wcount       = wcount + 1;
+    toggles_seen = toggles_seen + 1;
+    last_toggle  = k;
+    fin_pending  = 1;
+    fin_ws       = win_start;
+    fin_k        = win_k;
+    fin_due      = k + ALIGN_HI;
+    win_start    = k;
+    next_toggle  = k + (1 << win_k);
+  end
+endfunction
+
+// Snapshot of the window that just ended, for every alignment tried. The
+// periodic stimuli make them all equal.
+function automatic void window_finalize();
+  longint sy;
+  longint sp;
+  longint sc;
+  for (int a = ALIGN_LO; a <= ALIGN_HI; a++) begin
+    sy = 0;
+    sp = 0;
+    sc = 0;
+    for (int j = fin_ws + a; j < fin_ws + a + (1 << fin_k); j++) begin
+      sy += con_y[j & (CRING - 1)];
+      sp += con_p[j & (CRING - 1)];
+      sc += con_c[j & (CRING - 1)];
+    end
+    snap_y[a - ALIGN_LO] = 32'(sy >>> fin_k);
+    snap_p[a - ALIGN_LO] = 32'(sp >>> fin_k);
+    snap_c[a - ALIGN_LO] = 32'(sc >>> fin_k);
+  end
+  snap_known  = win_known && ((1 << fin_k) + 8 < CRING);
+  fin_pending = 0;
+endfunction
+
+function automatic bit near_toggle(int t);
+  return !win_known || last_toggle >= t - 3 || next_toggle <= t + 5;
+endfunction
+
+// ---- Reset of the reference -------------------------------------------------
+function automatic void model_reset(int r);
+  act_o        = 12'h000;
+  act_g        = 16'h8000;
+  act_c        = 16'h0000;
+  act_prof     = 5'd0;
+  act_upd      = 5'd0;
+  act_k        = 8;
+  push_version(-1000000000);
+  last_v       = nver - 1;
+  stg_state    = 0;
+  last_stage_t = -100;
+  if (cap_active && r <= cap_t0 + CAP_OFS + CAP_WORDS + 8) begin
+    for (int i = 0; i < CAP_WORDS; i++) begin
+      cap_known[i] = 0;
+    end
+  end
+  cap_active   = 0;
+  cap_ever     = 0;
+  win_known    = 1;
+  exp_win      = 0;
+  wcount       = 0;
+  wcount_known = 1;
+  last_toggle  = -1000000;
+  win_k        = 8;
+  win_start    = r + WIN_RST_OFS + SETTLE;
+  next_toggle  = win_start + 256;
+  snap_known   = 1;
+  fin_pending  = 0;
+  for (int a = 0; a < NALIGN; a++) begin
+    snap_y[a] = 0;
+    snap_p[a] = 0;
+    snap_c[a] = 0;
+  end
+  for (int i = 0; i < RING; i++) begin
+    exp_rv[i] = 0;
+  end
+endfunction
+
+// ---- Expected response of one request ---------------------------------------
+function automatic void expect_data(int i, logic [63:0] value);
+  exp_ncand[i]   = 1;
+  exp_cand[i][0] = value;
+endfunction
+
+function automatic void expect_any(int i);
+  exp_mask[i]    = '0;
+  exp_errcare[i] = 0;
+endfunction
+
+function automatic void cap_status(int t, output bit running, output bit complete, output bit sure);
+  running  = 0;
+  complete = 0;
+  sure     = 1;
+  if (cap_ever) begin
+    if (t <= cap_t0 + CAP_OFS + CAP_WORDS - 1) begin
+      running = 1;
+    end else if (t >= cap_t0 + CAP_OFS + CAP_WORDS + 6) begin
+      complete = 1;
+    end else begin
+      sure = 0;
+    end
+  end
+endfunction
+
+function automatic void expect_reg_read(int i, int t, int r);
+  logic [31:0] v;
+  logic [31:0] m;
+  bit          running;
+  bit          complete;
+  bit          sure;
+  v = '0;
+  m = '1;
+  case (r)
+    R_OFFSET:    v = {{20{act_o[11]}}, act_o};
+    R_GAIN:      v = {16'h0, act_g};
+    R_SKEW:      v = {{16{act_c[15]}}, act_c};
+    R_WLOG2:     v = 32'(act_k);
+    R_GAIN_SKEW: v = {act_c, act_g};
+    R_SUM_Y, R_SUM_P, R_SUM_C: begin
+      if (!snap_known || fin_pending || near_toggle(t)) begin
+        expect_any(i);
+        return;
+      end
+      exp_ncand[i] = NALIGN;
+      for (int a = 0; a < NALIGN; a++) begin
+        exp_cand[i][a] = {32'h0, (r == R_SUM_Y) ? snap_y[a] : (r == R_SUM_P) ? snap_p[a] : snap_c[a]};
+      end
+      return;
+    end
+    R_STATUS: begin
+      cap_status(t, running, complete, sure);
+      v[0]    = running;
+      v[1]    = complete;
+      v[6:2]  = act_prof;
+      v[11:7] = act_upd;
+      v[12]   = exp_win;
+      if (!sure) begin
+        m[1:0] = 2'b00;
+      end
+      if (near_toggle(t)) begin
+        m[12] = 1'b0;
+      end
+    end
+    R_WCOUNT: begin
+      v = {16'h0, wcount[15:0]};
+      if (!wcount_known || near_toggle(t)) begin
+        m = '0;
+      end
+    end
+    default: begin
+      expect_any(i);
+      return;
+    end
+  endcase
+  exp_mask[i] = {32'hFFFF_FFFF, m};
+  expect_data(i, {32'h0, v});
+endfunction
+
+// ---- Reference of the control port ------------------------------------------
+function automatic void model_request(int t);
+  int          i;
+  int          r;
+  logic [4:0]  p;
+  logic [45:0] w;
+  bit          running;
+  bit          complete;
+  bit          sure;
+  i = (t + LAT_RSP) & (RING - 1);
+  exp_rv[i]      = 1;
+  exp_src[i]     = ctl_src;
+  exp_ep[i]      = ctl_epoch;
+  exp_err[i]     = 0;
+  exp_errcare[i] = 1;
+  exp_mask[i]    = '1;
+  exp_t[i]       = t;
+  exp_op[i]      = ctl_op;
+  exp_addr[i]    = ctl_addr;
+  expect_data(i, 64'h0);
+  r = int'(ctl_addr[3:0]);
+  p = ctl_addr[4:0];
+  case (ctl_op)
+    OP_REG_WRITE: begin
+      case (r)
+        R_OFFSET, R_GAIN, R_SKEW: begin
+          if (r == R_OFFSET) act_o = ctl_wdata[11:0];
+          if (r == R_GAIN)   act_g = ctl_wdata[15:0];
+          if (r == R_SKEW)   act_c = ctl_wdata[15:0];
+          act_upd = act_upd + 1;
+          push_version(t);
+          window_restart(t);
+        end
+        R_WLOG2: begin
+          act_k = (ctl_wdata[4:0] < 8) ? 8 : (ctl_wdata[4:0] > 16) ? 16 : int'(ctl_wdata[4:0]);
+          window_restart(t);
+        end
+        default: exp_err[i] = 1;
+      endcase
+    end
+    OP_REG_READ: expect_reg_read(i, t, r);
+    OP_BANK_WRITE: begin
+      bank_w[p]     = ctl_wdata[45:0];
+      bank_known[p] = 1;
+    end
+    OP_BANK_READ: begin
+      if (bank_known[p]) begin
+        expect_data(i, {18'h0, bank_w[p]});
+      end else begin
+        expect_any(i);
+      end
+    end
+    OP_STAGE: begin
+      last_stage_t = t;
+      if (!bank_known[p]) begin
+        expect_any(i);
+        stg_state = 2;
+      end else begin
+        w = bank_w[p];
+        expect_data(i, {18'h0, w});
+        exp_err[i] = !parity_ok(w);
+        stg_state  = parity_ok(w) ? 1 : 3;
+        stg_word   = w;
+        stg_prof   = p;
+      end
+    end
+    OP_COMMIT: begin
+      if (stg_state == 1) begin
+        act_o    = stg_word[11:0];
+        act_g    = stg_word[27:12];
+        act_c    = stg_word[43:28];
+        act_prof = stg_prof;
+        act_upd  = act_upd + 1;
+        push_version(t);
+        window_restart(t);
+      end else if (stg_state != 0) begin
+        fail("bench sequence: commit after a stage without a known good word");
+      end
+      stg_state = 0;
+    end
+    OP_SAVE: begin
+      bank_w[p]     = with_parity({act_c, act_g, act_o});
+      bank_known[p] = 1;
+    end
+    OP_CAP_START: begin
+      cap_ever   = 1;
+      cap_active = 1;
+      cap_t0     = t;
+    end
+    OP_CAP_READ: begin
+      cap_status(t, running, complete, sure);
+      if (!sure) begin
+        expect_any(i);
+      end else if (running) begin
+        exp_err[i]  = 1;
+        exp_mask[i] = '0;
+      end else if (cap_known[ctl_addr]) begin
+        exp_mask[i]  = cap_mask[ctl_addr];
+        exp_ncand[i] = cap_ntags[ctl_addr];
+        for (int n = 0; n < cap_ntags[ctl_addr]; n++) begin
+          exp_cand[i][n] = {cap_tags[ctl_addr][n], cap_word[ctl_addr][53:0]};
+        end
+      end else begin
+        expect_any(i);
+      end
+    end
+    OP_INCREMENT: begin
+      act_o   = act_o + ctl_wdata[11:0];
+      act_g   = act_g + ctl_wdata[27:12];
+      act_c   = act_c + ctl_wdata[43:28];
+      act_upd = act_upd + 1;
+      push_version(t);
+    end
+    OP_RESTART: window_restart(t);
+    default: exp_err[i] = 1;
+  endcase
+endfunction
+
+// ---- Output checks ----------------------------------------------------------
+function automatic void check_corr(int k);
+  int          c;
+  bit          cv;
+  int          i0;
+  int          i1;
+  int          x0;
+  int          x1;
+  int          d0;
+  int          d1;
+  int          vp;
+  int          vm;
+  int          lo;
+  int          hit;
+  int          vi;
+  logic [14:0] r0;
+  logic [14:0] r1;
+  logic [14:0] h0;
+  logic [14:0] h1;
+  int          idx;
+  int          n;
+  logic [9:0]  tag;
+  bit          dup;
+  c  = k - LAT_CORR;
+  cv = rv_ring[(c - 1) & (RING - 1)] && rv_ring[c & (RING - 1)] && rv_ring[(c + 1) & (RING - 1)]
+       && (last_rst_low < c - 1 - RST_REG);
+  cv_ring[k & (RING - 1)]  = cv;
+  obs_ring[k & (RING - 1)] = corr_data;
+  if (!checking) begin
+    return;
+  end
+  if (corr_valid !== cv) begin
+    fail($sformatf("corr_valid %b, expected %b (word of cycle %0d)", corr_valid, cv, c));
+  end
+  i0  = 16 * c + 7;
+  i1  = 16 * c + 15;
+  vp  = find_ver(c + SW_EARLY);
+  vm  = find_ver(c - SW_LATE);
+  hit = -1;
+  h0  = '0;
+  h1  = '0;
+  if (cv) begin
+    x0 = sample(i0);
+    x1 = sample(i1);
+    d0 = tapsum(i0);
+    d1 = tapsum(i1);
+    lo = (vm > last_v) ? vm : last_v;
+    for (int v = lo; v <= vp && hit < 0; v++) begin
+      vi = v % VRING;
+      r0 = correct(x0, d0, ver_o[vi], ver_g[vi], ver_c[vi]);
+      r1 = correct(x1, d1, ver_o[vi], ver_g[vi], ver_c[vi]);
+      if (corr_data === {r1[13:0], r0[13:0]}) begin
+        hit = v;
+        h0  = r0;
+        h1  = r1;
+      end
+    end
+    pairs_checked++;
+    if (hit < 0) begin
+      vi = lo % VRING;
+      r0 = correct(x0, d0, ver_o[vi], ver_g[vi], ver_c[vi]);
+      r1 = correct(x1, d1, ver_o[vi], ver_g[vi], ver_c[vi]);
+      fail($sformatf("corr_data %0d/%0d, expected %0d/%0d (word of cycle %0d, O %0d G 0x%h C %0d, %0d later sets allowed)",
+                     sext14(corr_data[13:0]), sext14(corr_data[27:14]), sext14(r0[13:0]), sext14(r1[13:0]),
+                     c, $signed(ver_o[vi]), ver_g[vi], $signed(ver_c[vi]), vp - lo));
+    end else begin
+      if (hit > last_v) begin
+        n = c - ver_t[hit % VRING];
+        if (n < switch_early) switch_early = n;
+        if (n > switch_late)  switch_late  = n;
+      end
+      last_v = hit;
+    end
+  end
+
+  // capture record
+  if (cap_active && k >= cap_t0 + CAP_OFS && k < cap_t0 + CAP_OFS + CAP_WORDS) begin
+    idx            = k - cap_t0 - CAP_OFS;
+    cap_known[idx] = 1;
+    cap_word[idx]  = {10'h0, (h0[14] | h1[14]), cv, corr_data, word_ring[c & (RING - 1)][191:180],
+                      word_ring[c & (RING - 1)][95:84]};
+    cap_mask[idx]  = cv ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFF0_0000_0000_0000;
+    if (cv && hit < 0) begin
+      cap_mask[idx][53] = 1'b0;
+    end
+    if (!cv) begin
+      cap_mask[idx][52] = 1'b1;
+    end
+    cap_ntags[idx] = 0;
+    for (int v = vm; v <= vp; v++) begin
+      tag = {ver_upd[v % VRING], ver_prof[v % VRING]};
+      dup = 0;
+      for (int j = 0; j < cap_ntags[idx]; j++) begin
+        if (cap_tags[idx][j] == tag) dup = 1;
+      end
+      if (!dup && cap_ntags[idx] < NALIGN) begin
+        cap_tags[idx][cap_ntags[idx]] = tag;
+        cap_ntags[idx]++;
+      end
+    end
+    if (idx == CAP_WORDS - 1) begin
+      cap_active = 0;
+    end
+  end
+endfunction
+
+function automatic string op_name(logic [3:0] op);
+  case (op)
+    OP_REG_WRITE:  return "REG_WRITE";
+    OP_REG_READ:   return "REG_READ";
+    OP_BANK_WRITE: return "BANK_WRITE";
+    OP_BANK_READ:  return "BANK_READ";
+    OP_STAGE:      return "PROFILE_STAGE";
+    OP_COMMIT:     return "COMMIT";
+    OP_SAVE:       return "PROFILE_SAVE";
+    OP_CAP_START:  return "CAPTURE_START";
+    OP_CAP_READ:   return "CAPTURE_READ";
+    OP_INCREMENT:  return "INCREMENT";
+    OP_RESTART:    return "WINDOW_RESTART";
+    default:       return $sformatf("code 0x%h", op);
+  endcase
+endfunction
+
+function automatic void check_rsp(int k);
+  int i;
+  bit ok;
+  i = k & (RING - 1);
+  if (checking) begin
+    if (rsp_valid !== exp_rv[i]) begin
+      fail($sformatf("rsp_valid %b, expected %b", rsp_valid, exp_rv[i]));
+    end else if (exp_rv[i]) begin
+      if (rsp_src !== exp_src[i] || rsp_epoch !== exp_ep[i]) begin
+        fail($sformatf("%s of cycle %0d: rsp_src/rsp_epoch %b/%b, expected %b/%b", op_name(exp_op[i]), exp_t[i],
+                       rsp_src, rsp_epoch, exp_src[i], exp_ep[i]));
+      end
+      if (exp_errcare[i] && rsp_err !== exp_err[i]) begin
+        fail($sformatf("%s 0x%h of cycle %0d: rsp_err %b, expected %b", op_name(exp_op[i]), exp_addr[i], exp_t[i],
+                       rsp_err, exp_err[i]));
+      end
+      ok = 0;
+      for (int n = 0; n < exp_ncand[i]; n++) begin
+        if ((rsp_data & exp_mask[i]) === (exp_cand[i][n] & exp_mask[i])) ok = 1;
+      end
+      if (exp_ncand[i] == 0) begin
+        ok = 1;
+      end
+      if (!ok) begin
+        fail($sformatf("%s 0x%h of cycle %0d: rsp_data 0x%h, expected 0x%h (mask 0x%h, %0d choices)", op_name(exp_op[i]),
+                       exp_addr[i], exp_t[i], rsp_data, exp_cand[i][0], exp_mask[i], exp_ncand[i]));
+      end
+      if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] inside {4'h4, 4'h5, 4'h6} && exp_mask[i] != 0) begin
+        snaps_checked++;
+      end
+    end
+  end
+  exp_rv[i] = 0;
+endfunction
+
+function automatic void check_window(int k);
+  if (!checking) begin
+    return;
+  end
+  if (!win_known && k >= sync_at && sync_at > 0) begin
+    win_known = 1;
+    exp_win   = rsp_window;
+  end
+  if (win_known && rsp_window !== exp_win) begin
+    fail($sformatf("rsp_window %b, expected %b (window from cycle %0d, K %0d)", rsp_window, exp_win, win_start, win_k));
+  end
+endfunction
+
+// ---- Stimulus ---------------------------------------------------------------
+function automatic logic [11:0] rnd_sample();
+  int sel;
+  sel = rnd_range(0, 15);
+  if (sel == 0) return 12'h7FF;
+  if (sel == 1) return 12'h800;
+  return 12'(rnd());
+endfunction
+
+function automatic logic [191:0] gen_word(int c);
+  logic [191:0] w;
+  bit           hi;
+  if (st_mode == M_PERIODIC) begin
+    w = st_pat[c % st_period];
+  end else begin
+    for (int p = 0; p < 16; p++) begin
+      w[12*p +: 12] = rnd_sample();
+    end
+  end
+  if (sat_left > 0) begin
+    hi = rnd() & 1;
+    for (int p = 0; p < 16; p++) begin
+      w[12*p +: 12] = ((p & 1) ^ hi) ? 12'h7FF : 12'h800;
+    end
+    sat_left--;
+  end
+  return w;
+endfunction
+
+function automatic void gen_nbr(int j);
+  int c;
+  c    = j - LAT_CORR - LAT_NBR;
+  nb_v = cv_ring[(c + LAT_CORR - 1) & (RING - 1)] && cv_ring[(c + LAT_CORR) & (RING - 1)]
+         && cv_ring[(c + LAT_CORR + 1) & (RING - 1)];
+  if (nbr_gate_left > 0) begin
+    nb_v = 0;
+    nbr_gate_left--;
+  end
+  if (nbr_force_on) begin
+    nb_v = 1;
+  end
+  nb_y[0] = sext14(correct(sample(16*c + 6), tapsum(16*c + 6), nb_o[0], nb_g[0], nb_c[0]) & 15'h3FFF);
+  nb_y[1] = sext14(correct(sample(16*c + 8), tapsum(16*c + 8), nb_o[1], nb_g[1], nb_c[1]) & 15'h3FFF);
+  nb_y[2] = sext14(correct(sample(16*c + 14), tapsum(16*c + 14), nb_o[0], nb_g[0], nb_c[0]) & 15'h3FFF);
+  nb_y[3] = sext14(correct(sample(16*c + 16), tapsum(16*c + 16), nb_o[1], nb_g[1], nb_c[1]) & 15'h3FFF);
+endfunction
+
+function automatic void contribute(int j);
+  int     k;
+  longint y0;
+  longint y1;
+  k = j - LAT_NBR;
+  con_y[j & (CRING - 1)] = 0;
+  con_p[j & (CRING - 1)] = 0;
+  con_c[j & (CRING - 1)] = 0;
+  if (nb_v && cv_ring[k & (RING - 1)]) begin
+    y0 = sext14(obs_ring[k & (RING - 1)][13:0]);
+    y1 = sext14(obs_ring[k & (RING - 1)][27:14]);
+    con_y[j & (CRING - 1)] = y0 + y1;
+    con_p[j & (CRING - 1)] = y0 * y0 + y1 * y1;
+    con_c[j & (CRING - 1)] = y0 * (nb_y[1] - nb_y[0]) + y1 * (nb_y[3] - nb_y[2]);
+  end
+endfunction
+
+// ---- One cycle --------------------------------------------------------------
+// All work of a cycle runs in one process at the falling edge. The test
+// sequence waits for its end, so what it sets applies to the next cycle.
+event cycle_done;
+
+function automatic void cycle_work();
+  cyc++;
+  if (cyc > cycle_limit) begin
+    $display("BENCH FAIL watchdog: no end after %0d cycles", cycle_limit);
+    $finish;
+  end
+  if (!nrst) begin
+    last_rst_low = cyc;
+    in_reset     = 1;
+  end else if (in_reset) begin
+    in_reset = 0;
+    released = 1;
+    model_reset(cyc);
+  end
+  checking = released && !in_reset;
+  window_advance(cyc);
+  check_corr(cyc);
+  check_rsp(cyc);
+  check_window(cyc);
+
+  // drive cycle cyc
+  rst_n = nrst;
+  if (gap_left > 0) begin
+    raw_valid = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      raw_data[12*p +: 12] = (rnd() & 1) ? 12'h7FF : 12'h800;
+    end
+    gap_left--;
+  end else begin
+    raw_valid = 1'b1;
+    raw_data  = gen_word(cyc);
+  end
+  word_ring[cyc & (RING - 1)] = raw_data;
+  rv_ring[cyc & (RING - 1)]   = raw_valid;
+  gen_nbr(cyc);
+  nbr_valid = nb_v;
+  if (nb_v) begin
+    nbr_data = {14'(nb_y[3]), 14'(nb_y[2]), 14'(nb_y[1]), 14'(nb_y[0])};
+  end else begin
+    nbr_data = {rnd(), rnd()};
+  end
+  if (nreq_valid && nrst) begin
+    ctl_valid = 1'b1;
+    ctl_op    = nreq_op;
+    ctl_addr  = nreq_addr;
+    ctl_wdata = nreq_wdata;
+  end else begin
+    ctl_valid = 1'b0;
+    ctl_op    = 4'(rnd());
+    ctl_addr  = 9'(rnd());
+    ctl_wdata = rnd48();
+  end
+  ctl_src    = rnd() & 1;
+  ctl_epoch  = rnd() & 1;
+  nreq_valid = 0;
+
+  // reference takes the inputs of cycle cyc
+  contribute(cyc);
+  if (fin_pending && cyc >= fin_due) begin
+    window_finalize();
+  end
+  if (ctl_valid) begin
+    model_request(cyc);
+  end
+endfunction
+
+always @(negedge core_clk) begin
+  if (started) begin
+    cycle_work();
+    -> cycle_done;
+  end
+end
+
+task automatic step();
+  @(cycle_done);
+endtask
+
+task automatic idle(int n);
+  repeat (n) step();
+endtask
+
+task automatic issue(logic [3:0] op, int addr, logic [47:0] wdata);
+  nreq_valid = 1;
+  nreq_op    = op;
+  nreq_addr  = 9'(addr);
+  nreq_wdata = wdata;
+  step();
+endtask
+
+task automatic reg_write(int r, logic [31:0] value);
+  issue(OP_REG_WRITE, r, {16'(rnd()), value});
+endtask
+
+task automatic reg_read(int r);
+  issue(OP_REG_READ, r, rnd48());
+endtask
+
+task automatic do_reset(int n);
+  idle(4);
+  nrst = 0;
+  idle(n);
+  nrst = 1;
+  idle(4);
+endtask
+
+task automatic wait_toggles(int n);
+  int target;
+  target = toggles_seen + n;
+  while (toggles_seen < target) begin
+    step();
+  end
+endtask
+
+task automatic wait_capture();
+  while (cyc < cap_t0 + CAP_OFS + CAP_WORDS + 8) begin
+    step();
+  end
+endtask
+
+// ---- Correction vectors -----------------------------------------------------
+logic [263:0] vec [NVEC];
+
+task automatic check_vectors();
+  string       fname;
+  int          fd;
+  int          d;
+  int          x [17];
+  logic [14:0] r;
+  fname = $sformatf("tests/cases/correct_t%0d.hex", TAPS);
+  fd = $fopen(fname, "r");
+  if (fd == 0) begin
+    fail($sformatf("%s cannot be read", fname));
+    return;
+  end
+  $fclose(fd);
+  for (int n = 0; n < NVEC; n++) begin
+    vec[n] = '1;
+  end
+  $readmemh(fname, vec);
+  vec_checked = 0;
+  for (int n = 0; n < NVEC && vec[n] !== '1; n++) begin
+    for (int i = 0; i < 17; i++) begin
+      x[i] = int'($signed(vec[n][12*i +: 12]));
+    end
+    d = 0;
+    for (int k = 1; k <= TAPS; k++) begin
+      d += tap(k) * (x[8 + k] - x[8 - k]);
+    end
+    r = correct(x[8], d, vec[n][215:204], vec[n][231:216], vec[n][247:232]);
+    if (r[13:0] !== vec[n][261:248] || {2{r[13]}} !== vec[n][263:262]) begin
+      fail($sformatf("%s line %0d: reference gives %0d, the file %0d", fname, n + 1, sext14(r[13:0]),
+                     $signed(vec[n][263:248])));
+    end
+    vec_checked++;
+  end
+  if (vec_checked == 0) begin
+    fail($sformatf("%s holds no vectors", fname));
+  end
+  $display("NOTE %0d vectors of %s agree with the bench reference", vec_checked, fname);
+endtask
+
+// ---- Coefficient sets for the stimulus --------------------------------------
+function automatic logic [43:0] rnd_set(bit extreme);
+  logic [11:0] o;
+  logic [15:0] g;
+  logic [15:0] c;
+  if (extreme) begin
+    o = 12'(rnd());
+    g = 16'(rnd());
+    c = 16'(rnd());
+  end else begin
+    o = 12'(rnd_range(-64, 64));
+    g = 16'(rnd_range(16'h6000, 16'hA000));
+    c = 16'(rnd_range(-4096, 4096));
+  end
+  return {c, g, o};
+endfunction
+
+task automatic write_set(logic [43:0] s);
+  reg_write(R_OFFSET, {20'(rnd()), s[11:0]});
+  reg_write(R_GAIN, {16'(rnd()), s[27:12]});
+  reg_write(R_SKEW, {16'(rnd()), s[43:28]});
+endtask
+
+function automatic logic [47:0] rnd_increment(bit big);
+  logic [11:0] o;
+  logic [15:0] g;
+  logic [15:0] c;
+  if (big) begin
+    o = 12'(rnd());
+    g = 16'(rnd());
+    c = 16'(rnd());
+  end else begin
+    o = 12'(rnd_range(-8, 8));
+    g = 16'(rnd_range(-512, 512));
+    c = 16'(rnd_range(-512, 512));
+  end
+  return {4'(rnd()), c, g, o};
+endfunction
+
+// ---- Test: capture ----------------------------------------------------------
+task automatic test_capture();
+  int u;
+  write_set({16'h0C00, 16'h9000, 12'hFF4});
+  bank_set_commit(5, {16'hF800, 16'h8C00, 12'h015});
+  sat_left = 4;
+  idle(20);
+
+  // first record, restarted at word 100, with a set change inside
+  issue(OP_CAP_START, rnd(), rnd48());
+  idle(3);
+  issue(OP_CAP_READ, 7, rnd48());
+  reg_read(R_STATUS);
+  idle(50);
+  issue(OP_INCREMENT, rnd(), rnd_increment(0));
+  idle(44);
+  issue(OP_CAP_START, rnd(), rnd48());
+  idle(150);
+  sat_left = 6;
+  reg_write(R_SKEW, 32'hFFFF_E000);
+  issue(OP_CAP_READ, 300, rnd48());
+  idle(200);
+  issue(OP_CAP_READ, 511, rnd48());
+  reg_read(R_STATUS);
+  wait_capture();
+  reg_read(R_STATUS);
+  idle(4);
+
+  // read latency, measured at the ports
+  u = cyc + 1;
+  issue(OP_CAP_READ, 0, rnd48());
+  while (rsp_valid !== 1'b1 && cyc < u + 10) begin
+    step();
+  end
+  cap_read_cycles = cyc - u;
+  $display("FIGURE capture_read_cycles %0d", cap_read_cycles);
+  if (cap_read_cycles != LAT_RSP) begin
+    fail($sformatf("capture read took %0d cycles, expected %0d", cap_read_cycles, LAT_RSP));
+  end
+
+  // whole record, one read a cycle
+  for (int w = 0; w < CAP_WORDS; w++) begin
+    issue(OP_CAP_READ, w, rnd48());
+  end
+  idle(4);
+
+  // capture start directly behind a read of the first bank, then 1..3 idle cycles
+  for (int d = 0; d < 4; d++) begin
+    issue(OP_CAP_READ, d, rnd48());
+    idle(d);
+    issue(OP_CAP_START, rnd(), rnd48());
+    if (d == 2) begin
+      issue(OP_INCREMENT, rnd(), rnd_increment(0));
+    end
+    wait_capture();
+    for (int w = 0; w < 6; w++) begin
+      issue(OP_CAP_READ, w, rnd48());
+    end
+    issue(OP_CAP_READ, 127, rnd48());
+    issue(OP_CAP_READ, 128, rnd48());
+    issue(OP_CAP_READ, 383, rnd48());
+    issue(OP_CAP_READ, 511, rnd48());
+    idle(3);
+  end
+  $display("FIGURE capture_words %0d", CAP_WORDS);
+endtask
+
+task automatic bank_set_commit(int p, logic [43:0] s);
+  issue(OP_BANK_WRITE, p, {2'b00, with_parity(s)});
+  issue(OP_STAGE, p, rnd48());
+  idle(3);
+  issue(OP_COMMIT, rnd(), rnd48());
+endtask
+
+// ---- Test: correct ----------------------------------------------------------
+task automatic test_correct();
+  int sel;
+  check_vectors();
+  idle(12);
+  for (int n = 0; n < 160; n++) begin
+    idle(rnd_range(0, 9));
+    sel = rnd_range(0, 9);
+    if (sel < 3) begin
+      reg_write(rnd_range(R_OFFSET, R_SKEW), {rnd()});
+    end else if (sel < 5) begin
+      write_set(rnd_set(rnd_range(0, 3) == 0));
+    end else if (sel < 8) begin
+      issue(OP_INCREMENT, rnd(), rnd_increment(rnd_range(0, 3) == 0));
+    end else if (sel == 8) begin
+      repeat (rnd_range(2, 8)) begin
+        issue(OP_INCREMENT, rnd(), rnd_increment(0));
+      end
+    end else begin
+      sat_left = rnd_range(1, 12);
+    end
+    if (n % 40 == 39) begin
+      write_set(rnd_set(0));
+    end
+  end
+  idle(12);
+endtask
+
+// ---- Test: valid ------------------------------------------------------------
+task automatic test_valid();
+  write_set(rnd_set(0));
+  idle(12);
+  for (int g = 1; g <= 4; g++) begin
+    for (int run = 1; run <= 6; run++) begin
+      gap_left = g;
+      idle(g + run);
+    end
+    idle(8);
+  end
+  for (int g = 1; g <= 4; g++) begin
+    for (int pos = 0; pos < 8; pos++) begin
+      idle(pos);
+      gap_left = g;
+      idle(g);
+      issue(OP_INCREMENT, rnd(), rnd_increment(0));
+      idle(3);
+    end
+  end
+  gap_left = 12;
+  idle(30);
+
+  // reset with valid words on both sides, then a gap right after release
+  for (int len = 3; len <= 5; len++) begin
+    nrst = 0;
+    idle(len);
+    nrst = 1;
+    idle(24);
+  end
+  nrst = 0;
+  idle(3);
+  nrst = 1;
+  step();
+  gap_left = 1;
+  idle(20);
+  nrst = 0;
+  idle(3);
+  gap_left = 5;
+  nrst = 1;
+  idle(20);
+  write_set(rnd_set(0));
+  for (int n = 0; n < 40; n++) begin
+    gap_left = rnd_range(0, 2) == 0 ? rnd_range(1, 4) : 0;
+    idle(rnd_range(1, 7));
+  end
+  idle(12);
+endtask
+
+// ---- Test: control ----------------------------------------------------------
+task automatic test_control();
+  int          sel;
+  int          r;
+  int          p;
+  logic [31:0] v;
+
+  // reset values, also read back to back
+  for (int i = 0; i < 10; i++) begin
+    reg_read(i);
+  end
+  idle(3);
+
+  // unknown codes and writes of read-only or unlisted registers
+  issue(4'h0, rnd(), rnd48());
+  issue(4'hC, rnd(), rnd48());
+  issue(4'hD, rnd(), rnd48());
+  issue(4'hE, rnd(), rnd48());
+  issue(4'hF, rnd(), rnd48());
+  for (int i = R_SUM_Y; i < 16; i++) begin
+    reg_write(i, rnd());
+  end
+  for (int i = 0; i < 10; i++) begin
+    reg_read(i);
+  end
+  idle(3);
+
+  // read and write registers
+  for (int n = 0; n < 12; n++) begin
+    r = rnd_range(R_OFFSET, R_SKEW);
+    reg_write(r, rnd());
+    reg_read(r);
+    reg_read(R_GAIN_SKEW);
+    idle(rnd_range(0, 2));
+    reg_read(R_STATUS);
+  end
+  for (int k = 0; k < 32; k++) begin
+    reg_write(R_WLOG2, k);
+    reg_read(R_WLOG2);
+  end
+  reg_write(R_WLOG2, 8);
+  idle(3);
+
+  // every other request once
+  issue(OP_BANK_WRITE, 3, {2'b00, with_parity(rnd_set(0))});
+  issue(OP_BANK_READ, 3, rnd48());
+  issue(OP_STAGE, 3, rnd48());
+  idle(3);
+  issue(OP_COMMIT, rnd(), rnd48());
+  issue(OP_SAVE, 4, rnd48());
+  issue(OP_BANK_READ, 4, rnd48());
+  issue(OP_INCREMENT, rnd(), rnd_increment(0));
+  issue(OP_RESTART, rnd(), rnd48());
+  issue(OP_CAP_START, rnd(), rnd48());
+  issue(OP_CAP_READ, 5, rnd48());
+  wait_capture();
+  issue(OP_CAP_READ, 5, rnd48());
+  idle(3);
+
+  // random requests, one every cycle
+  for (int n = 0; n < 500; n++) begin
+    sel = rnd_range(0, 15);
+    p   = rnd_range(0, 7);
+    case (sel)
+      0, 1, 2: reg_read(rnd_range(0, 9));
+      3: reg_write(rnd_range(R_OFFSET, R_SKEW), rnd());
+      4: reg_write(R_WLOG2, rnd_range(0, 20));
+      5: reg_write(rnd_range(R_SUM_Y, 15), rnd());
+      6: issue(4'(rnd_range(12, 16)), rnd(), rnd48());
+      7: issue(OP_BANK_WRITE, p, {2'(rnd()), (rnd() & 1) ? with_parity(rnd_set(0)) : 46'(rnd48())});
+      8: issue(OP_BANK_READ, p, rnd48());
+      9: begin
+        if (bank_known[p]) begin
+          issue(OP_STAGE, p, rnd48());
+        end else begin
+          issue(OP_SAVE, p, rnd48());
+        end
+      end
+      10: begin
+        if (stg_state <= 1 && cyc >= last_stage_t + 3) begin
+          issue(OP_COMMIT, rnd(), rnd48());
+        end else begin
+          reg_read(R_STATUS);
+        end
+      end
+      11: issue(OP_SAVE, p, rnd48());
+      12, 13: issue(OP_INCREMENT, rnd(), rnd_increment(rnd_range(0, 5) == 0));
+      14: issue(OP_RESTART, rnd(), rnd48());
+      default: idle(1);
+    endcase
+  end
+  idle(4);
+endtask
+
+// ---- Test: bank -------------------------------------------------------------
+task automatic test_bank();
+  logic [45:0] w;
+  logic [43:0] s;
+
+  // all 32 profiles as stored, parity bits included
+  for (int p = 0; p < 32; p++) begin
+    issue(OP_BANK_WRITE, p, {2'(rnd()), 46'(rnd48())});
+  end
+  for (int p = 0; p < 32; p++) begin
+    issue(OP_BANK_READ, p, rnd48());
+  end
+  for (int p = 0; p < 32; p += 5) begin
+    issue(OP_BANK_WRITE, p, rnd48());
+    issue(OP_BANK_READ, p, rnd48());
+  end
+  idle(3);
+
+  // commit with no staged set since reset
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_STATUS);
+  reg_read(R_GAIN_SKEW);
+  idle(3);
+
+  // good profiles, staged and committed
+  for (int n = 0; n < 4; n++) begin
+    bank_set_commit(rnd_range(1, 31), rnd_set(n == 3));
+    idle(rnd_range(0, 3));
+    reg_read(R_OFFSET);
+    reg_read(R_GAIN);
+    reg_read(R_SKEW);
+    reg_read(R_STATUS);
+    idle(12);
+  end
+
+  // a second commit changes nothing
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_STATUS);
+  reg_read(R_OFFSET);
+  idle(12);
+
+  // parity failure in either half and in both
+  s = rnd_set(0);
+  w = with_parity(s);
+  issue(OP_BANK_WRITE, 20, {2'b00, w ^ (46'h1 << 44)});
+  issue(OP_BANK_WRITE, 21, {2'b00, w ^ (46'h1 << 45)});
+  issue(OP_BANK_WRITE, 22, {2'b00, w ^ (46'h3 << 44)});
+  issue(OP_BANK_WRITE, 23, {2'b00, w ^ (46'h1 << 3)});
+  issue(OP_BANK_WRITE, 24, {2'b00, w ^ (46'h1 << 40)});
+  for (int p = 20; p <= 24; p++) begin
+    issue(OP_STAGE, p, rnd48());
+    idle(3);
+  end
+  reg_read(R_STATUS);
+
+  // staged word held while the bank word is overwritten
+  s = rnd_set(0);
+  issue(OP_BANK_WRITE, 17, {2'b00, with_parity(s)});
+  issue(OP_STAGE, 17, rnd48());
+  issue(OP_BANK_WRITE, 17, {2'b00, with_parity(rnd_set(0))});
+  idle(2);
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_OFFSET);
+  reg_read(R_GAIN);
+  reg_read(R_SKEW);
+  reg_read(R_STATUS);
+  idle(12);
+
+  // save right behind changes of the active set
+  for (int n = 0; n < 4; n++) begin
+    issue(OP_INCREMENT, rnd(), rnd_increment(n == 2));
+    issue(OP_SAVE, 8 + n, rnd48());
+    issue(OP_BANK_READ, 8 + n, rnd48());
+    reg_write(rnd_range(R_OFFSET, R_SKEW), rnd());
+    issue(OP_SAVE, 12 + n, rnd48());
+    issue(OP_BANK_READ, 12 + n, rnd48());
+    idle(2);
+  end
+  issue(OP_STAGE, 13, rnd48());
+  idle(3);
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_STATUS);
+  idle(12);
+
+  // profile and update count in the capture tag
+  repeat (5) begin
+    issue(OP_INCREMENT, rnd(), rnd_increment(0));
+  end
+  idle(10);
+  issue(OP_CAP_START, rnd(), rnd48());
+  idle(200);
+  bank_set_commit(26, rnd_set(0));
+  idle(100);
+  issue(OP_INCREMENT, rnd(), rnd_increment(0));
+  wait_capture();
+  for (int i = 0; i < 8; i++) begin
+    issue(OP_CAP_READ, i, rnd48());
+  end
+  for (int i = 196; i < 216; i++) begin
+    issue(OP_CAP_READ, i, rnd48());
+  end
+  for (int i = 290; i < 306; i++) begin
+    issue(OP_CAP_READ, i, rnd48());
+  end
+  issue(OP_CAP_READ, 511, rnd48());
+  idle(4);
+
+  // after a core reset the profile and count are cleared, the bank is kept
+  do_reset(3);
+  reg_read(R_STATUS);
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_STATUS);
+  reg_read(R_GAIN_SKEW);
+  for (int p = 8; p < 16; p++) begin
+    issue(OP_BANK_READ, p, rnd48());
+  end
+  issue(OP_STAGE, 9, rnd48());
+  idle(3);
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_STATUS);
+  idle(12);
+endtask
+
+// ---- Test: estimator --------------------------------------------------------
+task automatic read_sums();
+  reg_read(R_SUM_Y);
+  reg_read(R_SUM_P);
+  reg_read(R_SUM_C);
+  reg_read(R_WCOUNT);
+  reg_read(R_STATUS);
+endtask
+
+task automatic test_estimator();
+  // one period of four words, so that every window of one set gives one snapshot
+  st_mode   = M_PERIODIC;
+  st_period = 4;
+  for (int n = 0; n < 4; n++) begin
+    for (int p = 0; p < 16; p++) begin
+      st_pat[n][12*p +: 12] = 12'(rnd_range(-1500, 1500));
+    end
+  end
+  idle(4);
+  read_sums();
+
+  // first windows from reset
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // restart by a coefficient write
+  idle(rnd_range(20, 120));
+  write_set({16'h0600, 16'h8600, 12'h00A});
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // restart by WINDOW_RESTART
+  idle(rnd_range(20, 120));
+  issue(OP_RESTART, rnd(), rnd48());
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // restart by COMMIT, the new set in force from the first window
+  idle(rnd_range(20, 80));
+  bank_set_commit(2, {16'hFA00, 16'h7C00, 12'hFF0});
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // INCREMENT does not restart: the window holds both sets
+  idle(rnd_range(30, 120));
+  issue(OP_INCREMENT, rnd(), rnd_increment(0));
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // neighbours gated for two periods inside a window
+  idle(100);
+  nbr_gate_left = 8;
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // own pair invalid for eight words while the neighbours stay valid
+  idle(80);
+  nbr_force_on = 1;
+  gap_left     = 4;
+  idle(20);
+  nbr_force_on = 0;
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // restart by WINDOW_LOG2, then windows of 2^9 cycles
+  idle(rnd_range(20, 120));
+  reg_write(R_WLOG2, 9);
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // clamped write back to 2^8
+  idle(rnd_range(20, 120));
+  reg_write(R_WLOG2, 3);
+  reg_read(R_WLOG2);
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  idle(4);
+endtask
+
+// ---- Main -------------------------------------------------------------------
+initial begin
+  core_clk = 1'b0;
+  if (!$value$plusargs("period_ns=%f", period_ns)) begin
+    period_ns = 1.0;
+  end
+  forever begin
+    #(period_ns * 0.5 * 1ns);
+    core_clk = !core_clk;
+  end
+end
+
+initial begin
+  if (!$value$plusargs("test=%s", test_name)) begin
+    test_name = "correct";
+  end
+  if (!$value$plusargs("seed=%d", seed)) begin
+    seed = 1;
+  end
+  prng = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+  repeat (4) void'(rnd());
+  cycle_limit = 12000;
+
+  // inputs idle and reference cleared
+  rst_n      = 1'b0;
+  scan_en    = 1'b0;
+  test_mode  = 1'b0;
+  scan_in    = '0;
+  raw_data   = '0;
+  raw_valid  = 1'b0;
+  nbr_data   = '0;
+  nbr_valid  = 1'b0;
+  ctl_valid  = 1'b0;
+  ctl_op     = '0;
+  ctl_src    = 1'b0;
+  ctl_epoch  = 1'b0;
+  ctl_addr   = '0;
+  ctl_wdata  = '0;
+  nrst       = 1'b0;
+  cyc        = 0;
+  errors     = 0;
+  st_mode    = M_RANDOM;
+  st_period  = 1;
+  gap_left   = 0;
+  sat_left   = 0;
+  nbr_gate_left = 0;
+  nbr_force_on  = 0;
+  nreq_valid = 0;
+  in_reset   = 1;
+  released   = 0;
+  checking   = 0;
+  last_rst_low = 0;
+  nver       = 0;
+  last_v     = 0;
+  cap_active = 0;
+  cap_ever   = 0;
+  sync_at    = 0;
+  toggles_seen = 0;
+  switch_early = 1000;
+  switch_late  = -1000;
+  pairs_checked = 0;
+  snaps_checked = 0;
+  cap_read_cycles = -1;
+  for (int i = 0; i < RING; i++) begin
+    word_ring[i] = '0;
+    rv_ring[i]   = 0;
+    cv_ring[i]   = 0;
+    obs_ring[i]  = '0;
+    exp_rv[i]    = 0;
+  end
+  for (int i = 0; i < 32; i++) begin
+    bank_known[i] = 0;
+  end
+  for (int i = 0; i < CAP_WORDS; i++) begin
+    cap_known[i] = 0;
+  end
+  for (int i = 0; i < CRING; i++) begin
+    con_y[i] = 0;
+    con_p[i] = 0;
+    con_c[i] = 0;
+  end
+  nb_o[0] = 12'(rnd_range(-30, 30));
+  nb_g[0] = 16'(rnd_range(16'h7800, 16'h8800));
+  nb_c[0] = 16'(rnd_range(-2048, 2048));
+  nb_o[1] = 12'(rnd_range(-30, 30));
+  nb_g[1] = 16'(rnd_range(16'h7800, 16'h8800));
+  nb_c[1] = 16'(rnd_range(-2048, 2048));
+  model_reset(0);
+  win_known = 0;
+  started   = 1;
+
+  idle(6);
+  nrst = 1'b1;
+  idle(6);
+
+  case (test_name)
+    "capture":   test_capture();
+    "correct":   test_correct();
+    "valid":     test_valid();
+    "control":   test_control();
+    "bank":      test_bank();
+    "estimator": test_estimator();
+    default:     fail($sformatf("unknown test %s", test_name));
+  endcase
+
+  $display("NOTE %0d valid pairs checked, %0d snapshot reads, set switch after %0d..%0d cycles", pairs_checked,
+           snaps_checked, switch_early, switch_late);
+  $display("FIGURE cycles %0d", cyc);
+  if (errors == 0 && pairs_checked > 0) begin
+    $display("BENCH PASS");
+  end else begin
+    if (pairs_checked == 0) begin
+      $display("BENCH FAIL no valid pair was seen");
+    end
+    $display("BENCH FAIL %0d errors", errors);
+  end
+  $finish;
+end
