@@ -1,0 +1,9 @@
+run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,drc,die_area_um2,cell_area_um2,cells,utilization_pct,slvt_pct,note
+001,tiac_lane,7bd6823,placed,58.7,0.0,-14.6,n/a,n/a,6851.7,2071.0,12044,55.20,8.47,first full placement; ideal clocks; outline 68.958 x 99.360 um
+002a,tiac_top,7bd6823,placed,71.1,0.0,-9.9,n/a,n/a,79638.3,3977.4,21397,74.98,1.15,no band fences; control logic spread into the lane channels
+002b,tiac_top,7bd6823,placed,74.7,0.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,band fences with members by data flow; outline 335.178 x 237.600 um
+003a,tiac_top,02cc659,placed,35.2,0.0,-9.5,n/a,n/a,79612.6,5368.9,31412,76.78,25.52,band members by name only; gates behind band registers fenced west
+003b,tiac_top,02cc659,placed,6.6,0.0,-9.9,n/a,n/a,79612.6,-,31620,-,0.85,as 003a with M6/M7 wire values for estimates
+003c,tiac_top,02cc659,placed,81.5,0.0,-9.9,n/a,n/a,79612.6,-,21623,-,3.94,gates take the band of their neighbours
+004a,tiac_top,7bd6823,placed (shift),-1066.0,-1066.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,shift mode with the functional reset-pin bounds
+004b,tiac_top,7bd6823,placed (shift),660.0,0.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,shift mode with reset pins timed as scan data
