@@ -185,7 +185,7 @@ $(TOP)/reports/%.txt: $(TOP)/6_place.odb constraints/tiac_top_%.sdc flow/common/
 	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
 
 $(TOP)/placed.png: $(TOP)/6_place.odb flow/common/picture.tcl
-	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=640 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
+	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=1400 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
 # ============================================================================
