@@ -39,9 +39,11 @@ localparam int CAP_OFS     = 2;
 localparam int CAP_WORDS   = 512;
 localparam int SETTLE      = 16;
 
-// Restart request in cycle t: the first window ends in cycle
-// t + WIN_OFS + SETTLE + 2^K. After a reset released in cycle r the same
-// holds with WIN_RST_OFS. The specification leaves these two offsets open.
+// Restart request in cycle t: rsp_window first toggles in cycle
+// t + WIN_OFS + SETTLE + 2^K, and after a reset released in cycle r in
+// r + WIN_RST_OFS + SETTLE + 2^K. The specification leaves both offsets open,
+// so they hold the lane's measured values and every later restart must
+// match them exactly.
 localparam int WIN_OFS     = 8;
 localparam int WIN_RST_OFS = 7;
 
@@ -212,6 +214,7 @@ int           switch_early;
 int           switch_late;
 int           pairs_checked;
 int           snaps_checked;
+int           snaps_exact;
 int           vec_checked;
 
 // ---- Helpers ----------------------------------------------------------------
@@ -778,6 +781,11 @@ function automatic void check_rsp(int k);
       end
       if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] inside {4'h4, 4'h5, 4'h6} && exp_mask[i] != 0) begin
         snaps_checked++;
+        ok = 1;
+        for (int n = 1; n < exp_ncand[i]; n++) begin
+          if (exp_cand[i][n] != exp_cand[i][0]) ok = 0;
+        end
+        if (ok) snaps_exact++;
       end
     end
   end
@@ -1537,6 +1545,15 @@ initial begin
   if (!$value$plusargs("period_ns=%f", period_ns)) begin
     period_ns = 1.0;
   end
+
+  // second watchdog, in time, in case the cycle process itself stalls
+  fork
+    begin
+      #(period_ns * 20000 * 1ns);
+      $display("BENCH FAIL watchdog: simulation time ran out");
+      $finish;
+    end
+  join_none
   forever begin
     #(period_ns * 0.5 * 1ns);
     core_clk = !core_clk;
@@ -1552,7 +1569,9 @@ initial begin
   end
   prng = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
   repeat (4) void'(rnd());
-  cycle_limit = 12000;
+  if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+    cycle_limit = 12000;
+  end
 
   // inputs idle and reference cleared
   rst_n      = 1'b0;
@@ -1593,6 +1612,7 @@ initial begin
   switch_late  = -1000;
   pairs_checked = 0;
   snaps_checked = 0;
+  snaps_exact   = 0;
   cap_read_cycles = -1;
   for (int i = 0; i < RING; i++) begin
     word_ring[i] = '0;
@@ -1636,8 +1656,8 @@ initial begin
     default:     fail($sformatf("unknown test %s", test_name));
   endcase
 
-  $display("NOTE %0d valid pairs checked, %0d snapshot reads, set switch after %0d..%0d cycles", pairs_checked,
-           snaps_checked, switch_early, switch_late);
+  $display("NOTE %0d valid pairs checked, %0d snapshot reads (%0d independent of alignment), set switch after %0d..%0d cycles",
+           pairs_checked, snaps_checked, snaps_exact, switch_early, switch_late);
   $display("FIGURE cycles %0d", cyc);
   if (errors == 0 && pairs_checked > 0) begin
     $display("BENCH PASS");
