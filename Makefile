@@ -193,7 +193,7 @@ $(TOP)/placed.png: $(TOP)/6_place.odb flow/common/picture.tcl
 # ============================================================================
 .PHONY: ci-flow check-floorplan test-check-floorplan
 ci-flow: lane-place lane-report check-floorplan lane-equiv
-	@! grep -H "STA-03[45][0-9].*not found\|STA-0471" $(LANE)/6_place.log $(LANE)/reports/*.log
+	@! grep -H "STA-[0-9]*\] .* not found\.\|STA-0471" $(LANE)/6_place.log $(LANE)/reports/*.log
 	@awk '$$1 ~ /^(unconstrained_endpoints|missing_.*_delays)$$/ && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
 	      $$1 == "placement_legal"         && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
 	      $$1 == "unconnected_supply_pins" && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
