@@ -215,6 +215,8 @@ int           switch_late;
 int           pairs_checked;
 int           snaps_checked;
 int           snaps_exact;
+int           sat_pairs;
+int           cap_sat_words;
 int           vec_checked;
 
 // ---- Helpers ----------------------------------------------------------------
@@ -687,6 +689,9 @@ function automatic void check_corr(int k);
       end
     end
     pairs_checked++;
+    if (hit >= 0 && (h0[14] || h1[14])) begin
+      sat_pairs++;
+    end
     if (hit < 0) begin
       vi = lo % VRING;
       r0 = correct(x0, d0, ver_o[vi], ver_g[vi], ver_c[vi]);
@@ -708,6 +713,9 @@ function automatic void check_corr(int k);
   if (cap_active && k >= cap_t0 + CAP_OFS && k < cap_t0 + CAP_OFS + CAP_WORDS) begin
     idx            = k - cap_t0 - CAP_OFS;
     cap_known[idx] = 1;
+    if (cv && (h0[14] || h1[14])) begin
+      cap_sat_words++;
+    end
     cap_word[idx]  = {10'h0, (h0[14] | h1[14]), cv, corr_data, word_ring[c & (RING - 1)][191:180],
                       word_ring[c & (RING - 1)][95:84]};
     cap_mask[idx]  = cv ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFF0_0000_0000_0000;
@@ -1092,10 +1100,15 @@ task automatic test_capture();
   idle(44);
   issue(OP_CAP_START, rnd(), rnd48());
   idle(150);
-  sat_left = 6;
-  reg_write(R_SKEW, 32'hFFFF_E000);
+  reg_write(R_SKEW, 32'hFFFF_A000);
+  reg_write(R_GAIN, 32'h0000_FFF0);
   issue(OP_CAP_READ, 300, rnd48());
-  idle(200);
+  idle(4);
+  sat_left = 6;
+  idle(60);
+  reg_write(R_SKEW, 32'h0000_0400);
+  reg_write(R_GAIN, 32'h0000_8800);
+  idle(134);
   issue(OP_CAP_READ, 511, rnd48());
   reg_read(R_STATUS);
   wait_capture();
@@ -1613,6 +1626,8 @@ initial begin
   pairs_checked = 0;
   snaps_checked = 0;
   snaps_exact   = 0;
+  sat_pairs     = 0;
+  cap_sat_words = 0;
   cap_read_cycles = -1;
   for (int i = 0; i < RING; i++) begin
     word_ring[i] = '0;
@@ -1658,6 +1673,7 @@ initial begin
 
   $display("NOTE %0d valid pairs checked, %0d snapshot reads (%0d independent of alignment), set switch after %0d..%0d cycles",
            pairs_checked, snaps_checked, snaps_exact, switch_early, switch_late);
+  $display("NOTE %0d clamped pairs, %0d clamped pairs recorded by captures", sat_pairs, cap_sat_words);
   $display("FIGURE cycles %0d", cyc);
   if (errors == 0 && pairs_checked > 0) begin
     $display("BENCH PASS");
