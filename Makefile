@@ -206,6 +206,12 @@ check-floorplan: $(LANE)/6_place.odb
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
 	@tail -3 $(LANE)/check_floorplan.log
 
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP)/6_place.odb
+	$(TOP_ENV) STAGE_IN=6_place.odb SETTINGS=flow/top/settings.tcl \
+	$(call PNR_LOG,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
+	@tail -3 $(TOP)/check_floorplan.log
+
 # The check must refuse a settings file with known faults.
 test-check-floorplan: $(LANE)/6_place.odb
 	@if $(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=tests/cases/lane_settings_bad.tcl \

@@ -105,6 +105,67 @@ if {$level eq "lane"} {
     }
 }
 
+if {$level eq "top"} {
+    # Lane pins on M3 and M4 must meet the top's tracks of those layers.
+    set pitch_x [[$tech findLayer M3] getPitchX]
+    set pitch_y [[$tech findLayer M4] getPitchY]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        rule [expr {[$box xMin] % $pitch_x == 0 && [$box yMin] % $pitch_y == 0}] "[$inst getName] on the M3 and M4 track grid"
+        rule [expr {[$box yMin] % round(5.4 * $dbu) == 0}] "[$inst getName] supply straps in line with the top's M6 straps"
+    }
+    # The top's M6 straps cross the lanes, over the lanes' own M6 straps.
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} { lappend straps [list [$net getName] $wire] }
+            }
+        }
+    }
+    set crossings 0
+    foreach inst $macros {
+        lassign [$inst getLocation] origin_x origin_y
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M6"} continue
+                    set x0 [expr {$origin_x + [$box xMin]}]
+                    set x1 [expr {$origin_x + [$box xMax]}]
+                    set y0 [expr {$origin_y + [$box yMin]}]
+                    set y1 [expr {$origin_y + [$box yMax]}]
+                    foreach pair $straps {
+                        lassign $pair name wire
+                        if {$name eq [$mterm getName]} continue
+                        if {[$wire xMin] < $x1 && [$wire xMax] > $x0 && [$wire yMin] < $y1 && [$wire yMax] > $y0} { incr crossings }
+                    }
+                }
+            }
+        }
+    }
+    rule [expr {$crossings == 0}] "$crossings top M6 straps on a lane strap of the other supply"
+
+    set channels {}
+    foreach inst $macros {
+        set a [$inst getBBox]
+        set east {}
+        set north {}
+        foreach other $macros {
+            set b [$other getBBox]
+            if {[$b yMin] == [$a yMin] && [$b xMin] > [$a xMax]} { lappend east [expr {[$b xMin] - [$a xMax]}] }
+            if {[$b xMin] == [$a xMin] && [$b yMin] > [$a yMax]} { lappend north [expr {[$b yMin] - [$a yMax]}] }
+        }
+        foreach side [list $east $north] {
+            if {[llength $side]} { lappend channels [um [tcl::mathfunc::min {*}$side]] }
+        }
+    }
+    set channels [lsort -unique -real $channels]
+    rule [expr {[llength $channels] && [tcl::mathfunc::max {*}$channels] <= [dict get $target channel]}] \
+        "lane channels [join [lmap c $channels { format %.2f $c }] {, }] um"
+}
+
 # ---- Keep-outs --------------------------------------------------------------
 set intruders 0
 foreach inst [$block getInsts] {

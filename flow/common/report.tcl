@@ -95,6 +95,15 @@ foreach net {VDD VSS} {
     figure grid_${net}_ok [expr {[catch {check_power_grid -net $net} message] ? 0 : 1}]
 }
 
+# ---- Congestion -------------------------------------------------------------
+# A global route of a copy of the placement, with the kit's usual 25% of
+# each layer kept back; the crowded places go to a report.
+if {$mode eq "func"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    figure routable [check_routability -allow_congestion -report_file $out/congestion.rpt]
+}
+
 close $figures
 puts [read [set handle [open $out/$mode.txt]]]
 close $handle

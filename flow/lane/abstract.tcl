@@ -11,9 +11,23 @@ source flow/common/platform.tcl
 read_physical
 
 # ---- LEF --------------------------------------------------------------------
+# Every layer that the lane uses is closed over its whole area. M6 holds
+# only the supply straps, which stay in the abstract as pins, so its full
+# obstruction is taken out again: the top routes over the lanes on M6
+# between those straps, and on M7.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
-    write_abstract_lef -bloat_occupied_layers $build/abstract/tiac_lane.lef
+    set lef $build/abstract/tiac_lane.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set pattern {\n    LAYER M6 ;\n     RECT [^\n]*;}
+    if {[regsub -all $pattern $text {} text] != 1} { error "no single M6 obstruction found in $lef" }
+    set handle [open $lef w]
+    puts -nonewline $handle $text
+    close $handle
     exit
 }
 

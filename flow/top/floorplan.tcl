@@ -42,16 +42,19 @@ foreach inst [$block getInsts] {
 if {$lanes != $lane_rows * $lane_columns} { error "expected [expr {$lane_rows * $lane_columns}] lanes, found $lanes" }
 
 # ---- Outline ----------------------------------------------------------------
-# Channels are whole rows and sites; lanes sit on the M3 and M4 track grid
-# of their own pins (0.108 um in x, 2.16 um in y).
+# Lanes sit on the M3 track grid of their pins in x (0.108 um), and in y on
+# a 10.8 um grid from the die origin: that is the M4 track grid of their
+# pins, and puts their M6 supply straps in line with the top's own, which
+# cross them. Row channels are therefore a whole number of 10.8 um steps.
 set row_height 0.270
 set site_width 0.054
 set lane [$db findMaster $lane_master]
 set lane_width  [expr {[$lane getWidth]  / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 set step_x [expr {ceil(($lane_width + $lane_channel) / 0.108 - 1e-6) * 0.108}]
-set step_y [expr {ceil(($lane_height + $lane_channel) / 2.16 - 1e-6) * 2.16}]
+set step_y [expr {round(($lane_height + $lane_channel) / 10.8) * 10.8}]
 if {$step_x - $lane_width > 12.0 || $step_y - $lane_height > 12.0} { error "lane channels over 12 um" }
+if {$step_y - $lane_height < 6.0} { error "row channel under 6 um" }
 
 set array_width  [expr {($lane_columns - 1) * $step_x + $lane_width}]
 set array_height [expr {($lane_rows - 1) * $step_y + $lane_height}]
@@ -60,7 +63,7 @@ proc band {cells length} {
     global band_utilization least_band
     expr {max($least_band, $cells / $band_utilization / $length)}
 }
-set south [expr {ceil([band [dict get $area south] $array_width] / 2.16) * 2.16}]
+set south [expr {ceil(($core_margin + [band [dict get $area south] $array_width]) / 10.8) * 10.8 - $core_margin}]
 set north [expr {ceil([band [dict get $area north] $array_width] / 2.16) * 2.16}]
 set height [expr {$south + $array_height + $north}]
 set height [expr {ceil($height / $row_height) * $row_height}]
