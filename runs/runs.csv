@@ -7,3 +7,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 003c,tiac_top,02cc659,placed,81.5,0.0,-9.9,n/a,n/a,79612.6,-,21623,-,3.94,gates take the band of their neighbours
 004a,tiac_top,7bd6823,placed (shift),-1066.0,-1066.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,shift mode with the functional reset-pin bounds
 004b,tiac_top,7bd6823,placed (shift),660.0,0.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,shift mode with reset pins timed as scan data
+005a,tiac_top,7bd6823,placed,110.7,0.0,-9.9,fails,n/a,79974.5,-,21171,-,0.69,lane M6 closed in the abstract; trial global route fails at the channel mouths
+005b,tiac_top,7bd6823,placed,110.0,0.0,-9.9,routes,n/a,81433.7,4342.6,22144,73.77,1.89,lane M6 open between its straps; lanes on a 10.8 um grid
