@@ -1010,6 +1010,7 @@ task automatic check_vectors();
   int          d;
   int          x [17];
   logic [14:0] r;
+  int          bad;
   fname = $sformatf("tests/cases/correct_t%0d.hex", TAPS);
   fd = $fopen(fname, "r");
   if (fd == 0) begin
@@ -1022,6 +1023,7 @@ task automatic check_vectors();
   end
   $readmemh(fname, vec);
   vec_checked = 0;
+  bad         = 0;
   for (int n = 0; n < NVEC && vec[n] !== '1; n++) begin
     for (int i = 0; i < 17; i++) begin
       x[i] = int'($signed(vec[n][12*i +: 12]));
@@ -1032,15 +1034,16 @@ task automatic check_vectors();
     end
     r = correct(x[8], d, vec[n][215:204], vec[n][231:216], vec[n][247:232]);
     if (r[13:0] !== vec[n][261:248] || {2{r[13]}} !== vec[n][263:262]) begin
-      fail($sformatf("%s line %0d: reference gives %0d, the file %0d", fname, n + 1, sext14(r[13:0]),
+      fail($sformatf("%s vector %0d: reference gives %0d, the file %0d", fname, n + 1, sext14(r[13:0]),
                      $signed(vec[n][263:248])));
+      bad++;
     end
     vec_checked++;
   end
   if (vec_checked == 0) begin
     fail($sformatf("%s holds no vectors", fname));
   end
-  $display("NOTE %0d vectors of %s agree with the bench reference", vec_checked, fname);
+  $display("NOTE %0d of %0d vectors of %s agree with the bench reference", vec_checked - bad, vec_checked, fname);
 endtask
 
 // ---- Coefficient sets for the stimulus --------------------------------------
