@@ -1154,6 +1154,15 @@ task automatic test_capture();
     issue(OP_CAP_READ, 511, rnd48());
     idle(3);
   end
+
+  // the record outlives a core reset, which clears the status bits
+  do_reset(3);
+  reg_read(R_STATUS);
+  for (int w = 0; w < 4; w++) begin
+    issue(OP_CAP_READ, w, rnd48());
+  end
+  issue(OP_CAP_READ, 511, rnd48());
+  idle(4);
   $display("FIGURE capture_words %0d", CAP_WORDS);
 endtask
 
