@@ -17,6 +17,9 @@ KIT   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: FORCE
 FORCE:
 
+# Stamps made by pattern rules are kept, so they still compare next time.
+.SECONDARY:
+
 # ---- Sources ----------------------------------------------------------------
 LANE_RTL := rtl/tiac_lane.sv $(sort $(wildcard rtl/tiac_lane_*.sv)) \
             rtl/tiac_sram_128x64.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv
@@ -47,7 +50,7 @@ lane: lane-report lane-picture lane-abstract
 
 # ---- Synthesis --------------------------------------------------------------
 $(LANE)/synth.stamp: FORCE
-	@$(STAMP) $@ -v "$(THREADS)" $(LANE_RTL) constraints/tiac_lane_func.sdc tools/synth.tcl
+	@$(STAMP) $@ $(LANE_RTL) constraints/tiac_lane_func.sdc tools/synth.tcl
 
 $(LANE)/synth.v: $(LANE)/synth.stamp
 	rm -rf $(LANE)/stages
@@ -88,24 +91,28 @@ $(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
 $(LANE)/6_place.odb: $(LANE)/6_place.stamp
 	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
 
-$(LANE)/reports/%.txt: $(LANE)/6_place.odb constraints/tiac_lane_%.sdc flow/common/report.tcl
-	@mkdir -p $(LANE)/reports
+$(LANE)/reports/%.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/reports/%.txt: $(LANE)/reports/%.stamp
 	$(LANE_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(LANE)/reports/$*.log)
 
-$(LANE)/placed.png: $(LANE)/6_place.odb flow/common/picture.tcl
+$(LANE)/placed.png.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/placed.def flow/common/picture.tcl $(COMMON)
+$(LANE)/placed.png: $(LANE)/placed.png.stamp
 	DEF_IN=$(LANE)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1
 
 # ---- Abstract ---------------------------------------------------------------
 # One session for each corner, from the SDC without driving cells.
-$(LANE)/abstract/tiac_lane_%.lib: $(LANE)/6_place.odb flow/lane/abstract.tcl constraints/tiac_lane_func.sdc
-	@mkdir -p $(LANE)/abstract
+$(LANE)/abstract/%.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/lane/abstract.tcl constraints/tiac_lane_func.sdc $(COMMON)
+
+$(LANE)/abstract/tiac_lane_%.lib: $(LANE)/abstract/%.stamp
 	$(LANE_ENV) STAGE_IN=6_place.odb CORNER=$* \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/$*.log)
 
-$(LANE)/abstract/tiac_lane.lef: $(LANE)/6_place.odb flow/lane/abstract.tcl
-	@mkdir -p $(LANE)/abstract
+$(LANE)/abstract/tiac_lane.lef: $(LANE)/abstract/lef.stamp
 	$(LANE_ENV) STAGE_IN=6_place.odb CORNER= \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/lef.log)
 
@@ -137,7 +144,7 @@ top: top-report top-picture
 # ---- Synthesis --------------------------------------------------------------
 # The lane stays a box, timed by its abstract at the slow corner.
 $(TOP)/synth.stamp: $(LANE_VIEWS) FORCE
-	@$(STAMP) $@ -v "$(THREADS)" $(TOP_RTL) $(LANE)/abstract/tiac_lane_ss.lib \
+	@$(STAMP) $@ $(TOP_RTL) $(LANE)/abstract/tiac_lane_ss.lib \
 	    constraints/tiac_top_func.sdc tools/synth.tcl
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
@@ -179,12 +186,15 @@ $(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
 $(TOP)/6_place.odb: $(TOP)/6_place.stamp
 	$(TOP_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(TOP)/6_place.log)
 
-$(TOP)/reports/%.txt: $(TOP)/6_place.odb constraints/tiac_top_%.sdc flow/common/report.tcl
-	@mkdir -p $(TOP)/reports
+$(TOP)/reports/%.stamp: $(TOP)/6_place.odb FORCE
+	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/reports/%.txt: $(TOP)/reports/%.stamp
 	$(TOP_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
 
-$(TOP)/placed.png: $(TOP)/6_place.odb flow/common/picture.tcl
+$(TOP)/placed.png.stamp: $(TOP)/6_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/placed.def $(LANE)/abstract/tiac_lane.lef flow/common/picture.tcl $(COMMON)
+$(TOP)/placed.png: $(TOP)/placed.png.stamp
 	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=1400 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
@@ -233,7 +243,20 @@ top-early: $(TOP)/6_place.odb
 # The last netlist of the flow against the RTL, with scan held off.
 .PHONY: lane-equiv
 lane-equiv: $(LANE)/equiv/verdict.txt
-$(LANE)/equiv/verdict.txt: $(LANE)/6_place.odb tools/equiv.sh
+$(LANE)/equiv/verdict.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/placed.v $(LANE)/synth.v tools/equiv.sh $(LANE_RTL)
+$(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
 	$(PIN) tools/equiv.sh tiac_lane $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
+	mv $@.new $@
+	@cat $@
+
+# The top with the lanes as boxes, compared at their pins.
+.PHONY: top-equiv
+top-equiv: $(TOP)/equiv/verdict.txt
+$(TOP)/equiv/verdict.stamp: $(TOP)/6_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/placed.v $(TOP)/synth.v $(LANE)/abstract/tiac_lane_ss.lib tools/equiv.sh $(TOP_RTL)
+$(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
+	$(PIN) tools/equiv.sh tiac_top $(TOP)/placed.v $(TOP)/stages $(TOP)/equiv $(THREADS) \
+	    "$(LANE)/abstract/tiac_lane_ss.lib" -- $(TOP_RTL) > $@.new
 	mv $@.new $@
 	@cat $@
