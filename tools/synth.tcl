@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # synth.tcl: gatesyn synthesis of one level at the slow corner
 # ----------------------------------------------------------------------------
-# Run as: gatesyn tools/synth.tcl, with the settings in the environment
-# (SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS, SYNTH_BLACKBOX,
-# SYNTH_EXTRA_LIBS), as tools/tools.mk sets them.
+# The Makefile passes the level's settings in SYNTH_* variables.
 
 set top      $env(SYNTH_TOP)
 set out      $env(SYNTH_OUT)
