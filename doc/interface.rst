@@ -75,7 +75,9 @@ Code    Command        Data beats  Address                  Targets         Resp
 BANK_WRITE carries bank word bits [31:0] in its first data beat and bits
 [45:32] in bits [13:0] of the second. Any other opcode is unknown, takes no
 data beats and is answered with status BAD. A target that the table does not
-allow for the opcode is answered with BAD after its data beats are taken.
+allow for the opcode is answered with BAD after its data beats are taken, and
+so is a register address with any of bits [15:4] set. Profile and capture
+addresses use only their own field, and header bits [23:16] are ignored.
 
 2.2 Responses
 -------------
@@ -106,7 +108,9 @@ Code  Name     Meaning
 4     BAD      unknown opcode, target or register
 ====  =======  ===============================================================
 
-A response with a status other than OK has no data beats. The first command
+A response with a status other than OK has no data beats. The lane mask of
+BUSY is 0xFF. BAD carries the mask of the lanes that refused the request, or
+0 where the command was refused at decode. The first command
 accepted after a configuration reset gets sequence number 0, and each later
 one the next number modulo 256. A BANK_READ or CAPTURE_READ returns bits
 [31:0] of the word in its first data beat and the rest, zero-extended, in the
@@ -131,7 +135,7 @@ Address  Name           Type  Reset       Fields
 0x4      COARSE_PASSES  RW    0x40        [15:0] passes with coarse steps
 0x5      STATUS         RO    0x0         [0] capture running, [1] loop pass
                                           running, [12:8] active profile,
-                                          [23:16] last parity failure mask
+                                          [23:16] mask of the last failed load
 0x6      PASS_COUNT     RO    0x0         [31:0] loop passes since core reset
 =======  =============  ====  ==========  =======================================
 
@@ -159,7 +163,9 @@ Address  Name          Type  Reset   Fields
 0x9      WINDOW_COUNT  RO    0       [15:0] windows completed since reset
 =======  ============  ====  ======  ==============================================
 
-Signed fields read back sign-extended to 32 bits.
+Signed fields read back sign-extended to 32 bits. The top counts a capture
+as running for 520 cycles from its start, which covers the lanes' 513 cycles
+of refusal with margin.
 
 4 Lane Ports
 ============
@@ -229,10 +235,21 @@ Code  Request         ctl_addr     ctl_wdata      Response data
 ====  ==============  ===========  =============  ==============================
 
 A code that the table does not list, and a REG_WRITE to a read-only or
-unlisted register, is answered with ``rsp_err`` high and has no effect. A
-COMMIT without a staged set since the last commit or reset changes nothing.
-An INCREMENT adds its three fields to the active registers modulo their
-widths. CAPTURE_START during a capture starts the record again at word 0.
+unlisted register or a REG_READ of an unlisted one, is answered with
+``rsp_err`` high and data 0, and has no effect. Registers are selected by
+``ctl_addr[3:0]`` and profiles by ``ctl_addr[4:0]``, and the bits above are
+ignored. A WINDOW_LOG2 write takes field [4:0] and clamps it to 8 to 16.
+A PROFILE_STAGE that fails parity returns the word with ``rsp_err`` high and
+clears any set staged before it. A COMMIT without a staged set since the
+last commit or reset changes nothing and restarts no window. An INCREMENT
+adds its three fields to the active registers modulo their widths. The
+update count of the capture tag steps at every INCREMENT, coefficient write
+and commit, even where the value does not change.
+
+A capture takes 513 cycles from the cycle after its start is decoded to its
+last bank write, and CAPTURE_READ is refused in all of them.
+CAPTURE_START during a capture starts the record again at word 0. A read
+made in ``test_mode`` returns undefined data.
 
 5 Requests That Meet
 ====================

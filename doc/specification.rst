@@ -79,7 +79,7 @@ right, which rounds toward minus infinity.
    d    = sum over k = 1..TAP_PAIRS of H[k] * (x[n+k] - x[n-k])
                                                      23 bits signed
    dt   = d >>> 5                                    18 bits signed
-   gp   = G * e                                      30 bits signed
+   gp   = G * e                                      29 bits signed
    sp   = C * dt                                     34 bits signed
    s    = 4 * gp + sp                                36 bits signed
    y[n] = sat14((s + 2^15) >>> 16)                   14 bits signed
@@ -130,7 +130,8 @@ TAP_PAIRS   H[1] .. H[TAP_PAIRS]
 ==========  ================================================
 
 The largest sum of tap magnitudes (284 at TAP_PAIRS = 8) times the largest
-pre-add (8190) is below 2^22, which sets the 23-bit width of d.
+pre-add (4095) is below 2^21, so d fits in 22 bits. It is kept at 23 bits,
+and dt at 18, which leaves one spare bit at every TAP_PAIRS value.
 
 3.3 One coefficient set per sample
 ----------------------------------
@@ -139,9 +140,11 @@ The active coefficient set (O, G, C) is sampled once per word, in the stage
 that subtracts the offset, and the values still needed travel down the
 pipeline with the data. Both samples of a lane's word are therefore
 corrected with one set, even when a new set becomes active while the word is
-in flight. A change that reaches the active registers in cycle t takes effect
-from the first word that enters the offset stage after t, and never on part
-of a word.
+in flight. The offset stage takes the set held by the active registers in
+the cycle that its word is in the look-ahead window register, two cycles
+after the word was on ``raw_data``. The pair on ``corr_data`` in cycle T is
+therefore corrected with the set of cycle T - 6, and a change never applies
+to part of a word.
 
 3.4 Validity
 ------------
@@ -213,9 +216,13 @@ same words.
 A window starts 16 cycles after a restart and lasts 2^K cycles. The 16
 settling cycles let the words computed with the coefficients in force before
 the restart leave the pipeline and the neighbour return, so a window never
-mixes two coefficient sets. At the end of a window the lane stores the
-snapshot below, clears the sums, toggles ``rsp_window`` and starts the next
-window at once.
+mixes two coefficient sets. A restart acts in the cycle that its request is
+in the lane's port register. The cycles are counted at the estimator input,
+where the own pair, four cycles after it was on ``corr_data``, meets the
+registered ``nbr_data``. At the end of a window the lane stores the snapshot
+below, clears the sums and starts the next window at once. The snapshot
+registers and ``rsp_window``, which toggles, change 7 cycles after the last
+cycle of the window.
 
 .. code-block:: text
 
@@ -241,7 +248,8 @@ One arithmetic unit at the top serves the eight lanes in turn. While the
 loop is enabled (``LOOP_CTRL.enable``) it runs one pass per window:
 
 1. It waits until the ``rsp_window`` output of every lane has toggled since
-   the last pass or restart.
+   the answer to its last restart arrived. Each lane's toggle is held in a
+   flag of its own, so a lane whose window ended twice is not missed.
 2. It reads ``SUM_Y``, ``SUM_P``, ``SUM_C``, ``OFFSET`` and ``GAIN_SKEW`` of
    each lane over the control bus.
 3. It computes the increments below and sends each lane one ``INCREMENT``
@@ -250,7 +258,10 @@ loop is enabled (``LOOP_CTRL.enable``) it runs one pass per window:
    wholly with the new coefficients.
 
 When the loop is enabled it first sends a broadcast ``WINDOW_RESTART``. The
-enable is read only between passes, so clearing it stops the loop after the
+step shifts and the choice of coarse or fine are taken once, just before a
+pass starts. A pass is complete when its eighth increment is taken by the
+bus, and ``PASS_COUNT``, the coarse pass count and the rotation pointers move
+in the next cycle. The enable is read only between passes, so clearing it stops the loop after the
 pass in progress has sent all its increments and its restart. The loop never
 stalls the stream. The control bus carries at most one request a cycle, and
 the command executor has priority.
@@ -327,7 +338,10 @@ increments that it has not yet sent, sends a broadcast ``WINDOW_RESTART`` and
 waits for the next window. Increments already on the control bus are ahead of
 the commit or write and are therefore applied before it, so a committed
 profile becomes active exactly as stored, and a written coefficient holds
-exactly the written value. A commit also restarts the coarse pass count.
+exactly the written value. A commit also restarts the coarse pass count. An
+aborted pass moves neither ``PASS_COUNT`` nor the pointers. An abort that
+comes while the loop waits for a window or for the answer to a restart also
+sends a new restart, after that answer, so that no window mixes two sets.
 
 7 Capture Buffer
 ================
@@ -442,11 +456,16 @@ Top registers               reset values                   kept
 --------------------------------
 
 A core reset alone clears both sides of the FIFO pair and the whole core
-domain. The decoder knows every command that it accepted and that has not
+domain. A FIFO side in reset empties the FIFO by moving its read pointer up to
+the write pointer, and the pointers return to zero only while both domains
+are in reset, because a write pointer that jumps back in front of a running
+reader would look like new entries. ``cfg_out`` is therefore not specified
+while both domains are in reset. The decoder knows every command that it accepted and that has not
 been answered. It answers each of them, in order, with a response of status
 ``RESET`` and no data beats. A response whose first beat has already left is
 held whole on the cfg_clk side and finishes normally, so the host stays
-aligned to packets. ``cfg_in_ready`` is low while either domain is in reset.
+aligned to packets. The same holds for a response that the emitter has
+taken but whose first beat the host has not yet accepted. ``cfg_in_ready`` is low while either domain is in reset.
 
 A configuration reset alone clears the decoder, the emitter, both FIFO sides
 and the core-side command executor, and toggles the executor's epoch.
