@@ -39,22 +39,31 @@ localparam int CAP_OFS     = 2;
 localparam int CAP_WORDS   = 512;
 localparam int SETTLE      = 16;
 
-// Restart request in cycle t: rsp_window first toggles in cycle
-// t + WIN_OFS + SETTLE + 2^K, and after a reset released in cycle r in
-// r + WIN_RST_OFS + SETTLE + 2^K. The specification leaves both offsets open,
-// so they hold the lane's measured values and every later restart must
-// match them exactly.
-localparam int WIN_OFS     = 8;
-localparam int WIN_RST_OFS = 7;
+// A restart acts in the cycle that its request is in the port register, or
+// in the first cycle after reset release, since rst_n is registered too. The
+// window follows SETTLE cycles at the estimator input, which sees nbr_data one
+// cycle after the port, and rsp_window and the snapshot change SNAP_LAG
+// cycles after its last cycle.
+localparam int PORT_LAG    = 1;
+localparam int EST_LAG     = 1;
+localparam int SNAP_LAG    = 7;
+localparam int WIN_OFS     = PORT_LAG + SNAP_LAG;
+localparam int WIN_RST_OFS = SNAP_LAG;
 
 // rst_n is registered at the pin like every signal port, so the word on
 // raw_data in the first cycle after release is still cleared.
 localparam int RST_REG     = 1;
 
-// A coefficient change requested in cycle t may apply to the word on raw_data
-// in cycle t - SW_EARLY and must apply from the word of cycle t + SW_LATE.
-localparam int SW_EARLY    = 1;
-localparam int SW_LATE     = 3;
+// The word on raw_data in cycle c is corrected with the set held two cycles
+// later, which holds every change requested up to cycle c. A change requested
+// in cycle t may apply to the word of cycle t - SW_EARLY and must apply from
+// the word of cycle t + SW_LATE.
+localparam int SW_EARLY    = 0;
+localparam int SW_LATE     = 0;
+
+// A capture started in cycle t refuses reads made in cycles t + 1 to
+// t + CAP_BUSY.
+localparam int CAP_BUSY    = 513;
 
 localparam int MAX_ERRORS  = 8;
 localparam int RING        = 64;
@@ -62,11 +71,12 @@ localparam int CRING       = 4096;
 localparam int VRING       = 1024;
 localparam int NVEC        = 4096;
 
-// Snapshot alignments tried, as cycles from the window that ends at the
-// rsp_window toggle: the sums may lag the toggle by the accumulator pipeline.
-localparam int ALIGN_LO    = -8;
-localparam int ALIGN_HI    = 1;
+// Window alignments tried, in nbr_data port cycles from the 2^K cycles that
+// end at the rsp_window toggle. The specification fixes one.
+localparam int ALIGN_LO    = 1 - EST_LAG - SNAP_LAG;
+localparam int ALIGN_HI    = 1 - EST_LAG - SNAP_LAG;
 localparam int NALIGN      = ALIGN_HI - ALIGN_LO + 1;
+localparam int NCAND       = (NALIGN > 4) ? NALIGN : 4;
 
 // ---- Request codes and registers --------------------------------------------
 localparam logic [3:0] OP_REG_WRITE  = 4'h1;
@@ -145,7 +155,7 @@ bit           exp_err    [RING];
 bit           exp_errcare[RING];
 logic [63:0]  exp_mask   [RING];
 int           exp_ncand  [RING];
-logic [63:0]  exp_cand   [RING][NALIGN];
+logic [63:0]  exp_cand   [RING][NCAND];
 int           exp_t      [RING];
 logic [3:0]   exp_op     [RING];
 logic [8:0]   exp_addr   [RING];
@@ -182,7 +192,7 @@ int           cap_t0;
 logic [63:0]  cap_word   [CAP_WORDS];
 logic [63:0]  cap_mask   [CAP_WORDS];
 bit           cap_known  [CAP_WORDS];
-logic [9:0]   cap_tags   [CAP_WORDS][NALIGN];
+logic [9:0]   cap_tags   [CAP_WORDS][NCAND];
 int           cap_ntags  [CAP_WORDS];
 
 // estimator window
@@ -214,7 +224,6 @@ int           switch_early;
 int           switch_late;
 int           pairs_checked;
 int           snaps_checked;
-int           snaps_exact;
 int           sat_pairs;
 int           cap_sat_words;
 int           vec_checked;
@@ -367,8 +376,7 @@ function automatic void window_advance(int k);
   end
 endfunction
 
-// Snapshot of the window that just ended, for every alignment tried. The
-// periodic stimuli make them all equal.
+// Snapshot of the window that just ended, for every alignment tried
 function automatic void window_finalize();
   longint sy;
   longint sp;
@@ -444,17 +452,14 @@ function automatic void expect_any(int i);
   exp_errcare[i] = 0;
 endfunction
 
-function automatic void cap_status(int t, output bit running, output bit complete, output bit sure);
+function automatic void cap_status(int t, output bit running, output bit complete);
   running  = 0;
   complete = 0;
-  sure     = 1;
   if (cap_ever) begin
-    if (t <= cap_t0 + CAP_OFS + CAP_WORDS - 1) begin
+    if (t <= cap_t0 + CAP_BUSY) begin
       running = 1;
-    end else if (t >= cap_t0 + CAP_OFS + CAP_WORDS + 6) begin
-      complete = 1;
     end else begin
-      sure = 0;
+      complete = 1;
     end
   end
 endfunction
@@ -464,7 +469,6 @@ function automatic void expect_reg_read(int i, int t, int r);
   logic [31:0] m;
   bit          running;
   bit          complete;
-  bit          sure;
   v = '0;
   m = '1;
   case (r)
@@ -485,15 +489,12 @@ function automatic void expect_reg_read(int i, int t, int r);
       return;
     end
     R_STATUS: begin
-      cap_status(t, running, complete, sure);
+      cap_status(t, running, complete);
       v[0]    = running;
       v[1]    = complete;
       v[6:2]  = act_prof;
       v[11:7] = act_upd;
       v[12]   = exp_win;
-      if (!sure) begin
-        m[1:0] = 2'b00;
-      end
       if (near_toggle(t)) begin
         m[12] = 1'b0;
       end
@@ -505,8 +506,7 @@ function automatic void expect_reg_read(int i, int t, int r);
       end
     end
     default: begin
-      expect_any(i);
-      return;
+      exp_err[i] = 1;
     end
   endcase
   exp_mask[i] = {32'hFFFF_FFFF, m};
@@ -521,7 +521,6 @@ function automatic void model_request(int t);
   logic [45:0] w;
   bit          running;
   bit          complete;
-  bit          sure;
   i = (t + LAT_RSP) & (RING - 1);
   exp_rv[i]      = 1;
   exp_src[i]     = ctl_src;
@@ -574,7 +573,7 @@ function automatic void model_request(int t);
         w = bank_w[p];
         expect_data(i, {18'h0, w});
         exp_err[i] = !parity_ok(w);
-        stg_state  = parity_ok(w) ? 1 : 3;
+        stg_state  = parity_ok(w) ? 1 : 0;
         stg_word   = w;
         stg_prof   = p;
       end
@@ -603,10 +602,8 @@ function automatic void model_request(int t);
       cap_t0     = t;
     end
     OP_CAP_READ: begin
-      cap_status(t, running, complete, sure);
-      if (!sure) begin
-        expect_any(i);
-      end else if (running) begin
+      cap_status(t, running, complete);
+      if (running) begin
         exp_err[i]  = 1;
         exp_mask[i] = '0;
       end else if (cap_known[ctl_addr]) begin
@@ -732,7 +729,7 @@ function automatic void check_corr(int k);
       for (int j = 0; j < cap_ntags[idx]; j++) begin
         if (cap_tags[idx][j] == tag) dup = 1;
       end
-      if (!dup && cap_ntags[idx] < NALIGN) begin
+      if (!dup && cap_ntags[idx] < NCAND) begin
         cap_tags[idx][cap_ntags[idx]] = tag;
         cap_ntags[idx]++;
       end
@@ -789,11 +786,6 @@ function automatic void check_rsp(int k);
       end
       if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] inside {4'h4, 4'h5, 4'h6} && exp_mask[i] != 0) begin
         snaps_checked++;
-        ok = 1;
-        for (int n = 1; n < exp_ncand[i]; n++) begin
-          if (exp_cand[i][n] != exp_cand[i][0]) ok = 0;
-        end
-        if (ok) snaps_exact++;
       end
     end
   end
@@ -971,12 +963,17 @@ task automatic issue(logic [3:0] op, int addr, logic [47:0] wdata);
   step();
 endtask
 
+// register and profile requests carry random address bits above their field
 task automatic reg_write(int r, logic [31:0] value);
-  issue(OP_REG_WRITE, r, {16'(rnd()), value});
+  issue(OP_REG_WRITE, {rnd_range(0, 31), 4'(r)}, {16'(rnd()), value});
 endtask
 
 task automatic reg_read(int r);
-  issue(OP_REG_READ, r, rnd48());
+  issue(OP_REG_READ, {rnd_range(0, 31), 4'(r)}, rnd48());
+endtask
+
+task automatic bank_op(logic [3:0] op, int p, logic [47:0] wdata);
+  issue(op, {rnd_range(0, 15), 5'(p)}, wdata);
 endtask
 
 task automatic do_reset(int n);
@@ -996,7 +993,7 @@ task automatic wait_toggles(int n);
 endtask
 
 task automatic wait_capture();
-  while (cyc < cap_t0 + CAP_OFS + CAP_WORDS + 8) begin
+  while (cyc < cap_t0 + CAP_BUSY + 1) begin
     step();
   end
 endtask
@@ -1095,7 +1092,6 @@ task automatic test_capture();
 
   // first record, restarted at word 100, with a set change inside
   issue(OP_CAP_START, rnd(), rnd48());
-  idle(3);
   issue(OP_CAP_READ, 7, rnd48());
   reg_read(R_STATUS);
   idle(50);
@@ -1114,7 +1110,14 @@ task automatic test_capture();
   idle(134);
   issue(OP_CAP_READ, 511, rnd48());
   reg_read(R_STATUS);
-  wait_capture();
+
+  // last refused read and first accepted one
+  while (cyc + 2 < cap_t0 + CAP_BUSY) begin
+    step();
+  end
+  reg_read(R_STATUS);
+  issue(OP_CAP_READ, 511, rnd48());
+  issue(OP_CAP_READ, 511, rnd48());
   reg_read(R_STATUS);
   idle(4);
 
@@ -1167,8 +1170,8 @@ task automatic test_capture();
 endtask
 
 task automatic bank_set_commit(int p, logic [43:0] s);
-  issue(OP_BANK_WRITE, p, {2'b00, with_parity(s)});
-  issue(OP_STAGE, p, rnd48());
+  bank_op(OP_BANK_WRITE, p, {2'b00, with_parity(s)});
+  bank_op(OP_STAGE, p, rnd48());
   idle(3);
   issue(OP_COMMIT, rnd(), rnd48());
 endtask
@@ -1287,20 +1290,20 @@ task automatic test_control();
     reg_read(R_STATUS);
   end
   for (int k = 0; k < 32; k++) begin
-    reg_write(R_WLOG2, k);
+    reg_write(R_WLOG2, {27'(rnd()), 5'(k)});
     reg_read(R_WLOG2);
   end
   reg_write(R_WLOG2, 8);
   idle(3);
 
   // every other request once
-  issue(OP_BANK_WRITE, 3, {2'b00, with_parity(rnd_set(0))});
-  issue(OP_BANK_READ, 3, rnd48());
-  issue(OP_STAGE, 3, rnd48());
+  bank_op(OP_BANK_WRITE, 3, {2'b00, with_parity(rnd_set(0))});
+  bank_op(OP_BANK_READ, 3, rnd48());
+  bank_op(OP_STAGE, 3, rnd48());
   idle(3);
   issue(OP_COMMIT, rnd(), rnd48());
-  issue(OP_SAVE, 4, rnd48());
-  issue(OP_BANK_READ, 4, rnd48());
+  bank_op(OP_SAVE, 4, rnd48());
+  bank_op(OP_BANK_READ, 4, rnd48());
   issue(OP_INCREMENT, rnd(), rnd_increment(0));
   issue(OP_RESTART, rnd(), rnd48());
   issue(OP_CAP_START, rnd(), rnd48());
@@ -1316,16 +1319,16 @@ task automatic test_control();
     case (sel)
       0, 1, 2: reg_read(rnd_range(0, 9));
       3: reg_write(rnd_range(R_OFFSET, R_SKEW), rnd());
-      4: reg_write(R_WLOG2, rnd_range(0, 20));
+      4: reg_write(R_WLOG2, {27'(rnd()), 5'(rnd_range(0, 20))});
       5: reg_write(rnd_range(R_SUM_Y, 15), rnd());
       6: issue(4'(rnd_range(12, 16)), rnd(), rnd48());
-      7: issue(OP_BANK_WRITE, p, {2'(rnd()), (rnd() & 1) ? with_parity(rnd_set(0)) : 46'(rnd48())});
-      8: issue(OP_BANK_READ, p, rnd48());
+      7: bank_op(OP_BANK_WRITE, p, {2'(rnd()), (rnd() & 1) ? with_parity(rnd_set(0)) : 46'(rnd48())});
+      8: bank_op(OP_BANK_READ, p, rnd48());
       9: begin
         if (bank_known[p]) begin
-          issue(OP_STAGE, p, rnd48());
+          bank_op(OP_STAGE, p, rnd48());
         end else begin
-          issue(OP_SAVE, p, rnd48());
+          bank_op(OP_SAVE, p, rnd48());
         end
       end
       10: begin
@@ -1335,7 +1338,7 @@ task automatic test_control();
           reg_read(R_STATUS);
         end
       end
-      11: issue(OP_SAVE, p, rnd48());
+      11: bank_op(OP_SAVE, p, rnd48());
       12, 13: issue(OP_INCREMENT, rnd(), rnd_increment(rnd_range(0, 5) == 0));
       14: issue(OP_RESTART, rnd(), rnd48());
       default: idle(1);
@@ -1351,14 +1354,14 @@ task automatic test_bank();
 
   // all 32 profiles as stored, parity bits included
   for (int p = 0; p < 32; p++) begin
-    issue(OP_BANK_WRITE, p, {2'(rnd()), 46'(rnd48())});
+    bank_op(OP_BANK_WRITE, p, {2'(rnd()), 46'(rnd48())});
   end
   for (int p = 0; p < 32; p++) begin
-    issue(OP_BANK_READ, p, rnd48());
+    bank_op(OP_BANK_READ, p, rnd48());
   end
   for (int p = 0; p < 32; p += 5) begin
-    issue(OP_BANK_WRITE, p, rnd48());
-    issue(OP_BANK_READ, p, rnd48());
+    bank_op(OP_BANK_WRITE, p, rnd48());
+    bank_op(OP_BANK_READ, p, rnd48());
   end
   idle(3);
 
@@ -1388,22 +1391,34 @@ task automatic test_bank();
   // parity failure in either half and in both
   s = rnd_set(0);
   w = with_parity(s);
-  issue(OP_BANK_WRITE, 20, {2'b00, w ^ (46'h1 << 44)});
-  issue(OP_BANK_WRITE, 21, {2'b00, w ^ (46'h1 << 45)});
-  issue(OP_BANK_WRITE, 22, {2'b00, w ^ (46'h3 << 44)});
-  issue(OP_BANK_WRITE, 23, {2'b00, w ^ (46'h1 << 3)});
-  issue(OP_BANK_WRITE, 24, {2'b00, w ^ (46'h1 << 40)});
+  bank_op(OP_BANK_WRITE, 20, {2'b00, w ^ (46'h1 << 44)});
+  bank_op(OP_BANK_WRITE, 21, {2'b00, w ^ (46'h1 << 45)});
+  bank_op(OP_BANK_WRITE, 22, {2'b00, w ^ (46'h3 << 44)});
+  bank_op(OP_BANK_WRITE, 23, {2'b00, w ^ (46'h1 << 3)});
+  bank_op(OP_BANK_WRITE, 24, {2'b00, w ^ (46'h1 << 40)});
   for (int p = 20; p <= 24; p++) begin
-    issue(OP_STAGE, p, rnd48());
+    bank_op(OP_STAGE, p, rnd48());
     idle(3);
   end
   reg_read(R_STATUS);
 
+  // a failed stage drops the good set staged before it
+  bank_set_commit(25, rnd_set(0));
+  idle(12);
+  bank_op(OP_STAGE, 17, rnd48());
+  idle(3);
+  bank_op(OP_STAGE, 22, rnd48());
+  idle(3);
+  issue(OP_COMMIT, rnd(), rnd48());
+  reg_read(R_OFFSET);
+  reg_read(R_STATUS);
+  idle(12);
+
   // staged word held while the bank word is overwritten
   s = rnd_set(0);
-  issue(OP_BANK_WRITE, 17, {2'b00, with_parity(s)});
-  issue(OP_STAGE, 17, rnd48());
-  issue(OP_BANK_WRITE, 17, {2'b00, with_parity(rnd_set(0))});
+  bank_op(OP_BANK_WRITE, 17, {2'b00, with_parity(s)});
+  bank_op(OP_STAGE, 17, rnd48());
+  bank_op(OP_BANK_WRITE, 17, {2'b00, with_parity(rnd_set(0))});
   idle(2);
   issue(OP_COMMIT, rnd(), rnd48());
   reg_read(R_OFFSET);
@@ -1415,14 +1430,14 @@ task automatic test_bank();
   // save right behind changes of the active set
   for (int n = 0; n < 4; n++) begin
     issue(OP_INCREMENT, rnd(), rnd_increment(n == 2));
-    issue(OP_SAVE, 8 + n, rnd48());
-    issue(OP_BANK_READ, 8 + n, rnd48());
+    bank_op(OP_SAVE, 8 + n, rnd48());
+    bank_op(OP_BANK_READ, 8 + n, rnd48());
     reg_write(rnd_range(R_OFFSET, R_SKEW), rnd());
-    issue(OP_SAVE, 12 + n, rnd48());
-    issue(OP_BANK_READ, 12 + n, rnd48());
+    bank_op(OP_SAVE, 12 + n, rnd48());
+    bank_op(OP_BANK_READ, 12 + n, rnd48());
     idle(2);
   end
-  issue(OP_STAGE, 13, rnd48());
+  bank_op(OP_STAGE, 13, rnd48());
   idle(3);
   issue(OP_COMMIT, rnd(), rnd48());
   reg_read(R_STATUS);
@@ -1458,9 +1473,9 @@ task automatic test_bank();
   reg_read(R_STATUS);
   reg_read(R_GAIN_SKEW);
   for (int p = 8; p < 16; p++) begin
-    issue(OP_BANK_READ, p, rnd48());
+    bank_op(OP_BANK_READ, p, rnd48());
   end
-  issue(OP_STAGE, 9, rnd48());
+  bank_op(OP_STAGE, 9, rnd48());
   idle(3);
   issue(OP_COMMIT, rnd(), rnd48());
   reg_read(R_STATUS);
@@ -1637,7 +1652,6 @@ initial begin
   switch_late  = -1000;
   pairs_checked = 0;
   snaps_checked = 0;
-  snaps_exact   = 0;
   sat_pairs     = 0;
   cap_sat_words = 0;
   cap_read_cycles = -1;
@@ -1683,8 +1697,8 @@ initial begin
     default:     fail($sformatf("unknown test %s", test_name));
   endcase
 
-  $display("NOTE %0d valid pairs checked, %0d snapshot reads (%0d independent of alignment), set switch after %0d..%0d cycles",
-           pairs_checked, snaps_checked, snaps_exact, switch_early, switch_late);
+  $display("NOTE %0d valid pairs checked, %0d snapshot reads checked, sets switched %0d..%0d words after the request",
+           pairs_checked, snaps_checked, switch_early, switch_late);
   $display("NOTE %0d clamped pairs, %0d clamped pairs recorded by captures", sat_pairs, cap_sat_words);
   $display("FIGURE cycles %0d", cyc);
   if (errors == 0 && pairs_checked > 0) begin
