@@ -46,6 +46,13 @@ foreach box [split [string trim $env(SYNTH_BLACKBOX)]] {
 }
 read_rtl -top $top {*}$files
 
+# Modules kept whole, such as the reset synchronizers: their test-mode
+# bypass then stays one gate that test_mode cuts, and is not merged into the
+# reset logic behind it, where the raw pin would reach other registers.
+foreach module [split [string trim $env(SYNTH_KEEP)]] {
+    if {$module ne ""} { set_keep_hierarchy $module }
+}
+
 # Registers keep their RTL names and are never joined or dropped as constant,
 # so the register-by-register checks against the RTL can pair them.
 set_register_policy keep
