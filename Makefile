@@ -55,7 +55,7 @@ $(LANE)/synth.stamp: FORCE
 $(LANE)/synth.v: $(LANE)/synth.stamp
 	rm -rf $(LANE)/stages
 	SYNTH_TOP=tiac_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/tiac_lane_func.sdc \
-	SYNTH_OUT=$(LANE) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="" \
+	SYNTH_OUT=$(LANE) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="" SYNTH_KEEP="" \
 	SYNTH_EXTRA_LIBS="$(KIT)/fakeram7_128x64.lib $(KIT)/fakeram_32x46.lib" \
 	$(SYNTH_CMD) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
 
@@ -150,7 +150,7 @@ $(TOP)/synth.stamp: $(LANE_VIEWS) FORCE
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/stages
 	SYNTH_TOP=tiac_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/tiac_top_func.sdc \
-	SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="tiac_lane" \
+	SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="tiac_lane" SYNTH_KEEP="tiac_reset_sync" \
 	SYNTH_EXTRA_LIBS="$(LANE)/abstract/tiac_lane_ss.lib" \
 	$(SYNTH_CMD) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 
