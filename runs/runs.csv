@@ -9,3 +9,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 004b,tiac_top,7bd6823,placed (shift),660.0,0.0,-9.8,n/a,n/a,79638.3,4359.0,21007,75.47,0.31,shift mode with reset pins timed as scan data
 005a,tiac_top,7bd6823,placed,110.7,0.0,-9.9,fails,n/a,79974.5,-,21171,-,0.69,lane M6 closed in the abstract; trial global route fails at the channel mouths
 005b,tiac_top,7bd6823,placed,110.0,0.0,-9.9,routes,n/a,81433.7,4342.6,22144,73.77,1.89,lane M6 open between its straps; lanes on a 10.8 um grid
+006,tiac_top,42447fa,placed,105.4,0.0,-9.9,routes,n/a,81433.7,4285.0,21115,73.70,0.54,reset synchronizers kept whole; reset crossing passes
