@@ -123,6 +123,8 @@ logic [191:0] st_pat [8];
 int          gap_left;
 int          sat_left;
 int          nbr_gate_left;
+int          nbr_mix_left;
+int          nbr_mix_mode;
 bit          nbr_force_on;
 bit          nreq_valid;
 logic [3:0]  nreq_op;
@@ -141,6 +143,7 @@ bit          in_reset;
 bit          released;
 bit          checking;
 int          last_rst_low;
+int          rst_first_low;
 
 logic [191:0] word_ring  [RING];
 bit           rv_ring    [RING];
@@ -843,6 +846,14 @@ function automatic void gen_nbr(int j);
     nb_v = 0;
     nbr_gate_left--;
   end
+  if (nbr_mix_left > 0) begin
+    case (nbr_mix_mode)
+      0:       nb_v = nb_v && (rnd() & 1);
+      1:       nb_v = nb_v && (nbr_mix_left % 2 == 0);
+      default: nb_v = nb_v && (nbr_mix_left % 3 == 0);
+    endcase
+    nbr_mix_left--;
+  end
   if (nbr_force_on) begin
     nb_v = 1;
   end
@@ -881,6 +892,9 @@ function automatic void cycle_work();
     $finish;
   end
   if (!nrst) begin
+    if (!in_reset) begin
+      rst_first_low = cyc;
+    end
     last_rst_low = cyc;
     in_reset     = 1;
   end else if (in_reset) begin
@@ -893,6 +907,14 @@ function automatic void cycle_work();
   check_corr(cyc);
   check_rsp(cyc);
   check_window(cyc);
+
+  // rst_n is registered, so the reset values show from the second cycle low
+  if (in_reset && cyc >= rst_first_low + 2) begin
+    if (rsp_valid !== 1'b0 || corr_valid !== 1'b0 || rsp_window !== 1'b0) begin
+      fail($sformatf("in reset: rsp_valid %b, corr_valid %b, rsp_window %b, expected 0", rsp_valid, corr_valid,
+                     rsp_window));
+    end
+  end
 
   // drive cycle cyc
   rst_n = nrst;
@@ -1227,6 +1249,16 @@ task automatic test_valid();
   gap_left = 12;
   idle(30);
 
+  // reset right behind a request, which it must drop, at four offsets
+  for (int d = 0; d < 4; d++) begin
+    reg_read(R_GAIN);
+    idle(d);
+    nrst = 0;
+    idle(4);
+    nrst = 1;
+    idle(6);
+  end
+
   // reset with valid words on both sides, then a gap right after release
   for (int len = 3; len <= 5; len++) begin
     nrst = 0;
@@ -1559,6 +1591,40 @@ task automatic test_estimator();
   idle(6);
   read_sums();
 
+  // restart while the neighbours are gated and the sums are part filled
+  idle(100);
+  nbr_gate_left = 40;
+  idle(12);
+  issue(OP_RESTART, rnd(), rnd48());
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // a window end inside a gated stretch, then a window with no contribution
+  while (cyc + 10 < next_toggle) begin
+    step();
+  end
+  nbr_gate_left = 300;
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+  wait_toggles(1);
+  idle(6);
+  read_sums();
+
+  // neighbours valid in random, alternate and every third cycle
+  for (int mode = 0; mode < 3; mode++) begin
+    nbr_mix_mode = mode;
+    nbr_mix_left = 300;
+    wait_toggles(1);
+    idle(6);
+    read_sums();
+  end
+  nbr_mix_left = 0;
+
   // restart by WINDOW_LOG2, then windows of 2^9 cycles
   idle(rnd_range(20, 120));
   reg_write(R_WLOG2, 9);
@@ -1636,12 +1702,15 @@ initial begin
   gap_left   = 0;
   sat_left   = 0;
   nbr_gate_left = 0;
+  nbr_mix_left  = 0;
+  nbr_mix_mode  = 0;
   nbr_force_on  = 0;
   nreq_valid = 0;
   in_reset   = 1;
   released   = 0;
   checking   = 0;
   last_rst_low = 0;
+  rst_first_low = 1;
   nver       = 0;
   last_v     = 0;
   cap_active = 0;
