@@ -34,12 +34,13 @@ set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_master} continue
     regexp {u_lane([0-9]+)$} [$inst getName] -> number
-    if {$number < $lane_columns} { dict set columns $number [[$inst getBBox] xMin] }
+    if {$number < $lane_columns} { dict set columns $number [$inst getBBox] }
 }
 set cuts [list [expr {$array_lx - $gap}]]
 for {set column 1} {$column < $lane_columns} {incr column} {
-    set left  [expr {[dict get $columns [expr {$column - 1}]] + ([dict get $columns $column] - [dict get $columns [expr {$column - 1}]]) / 2}]
-    lappend cuts [expr {$left + ($array_ux - $array_lx - ($lane_columns - 1) * ([dict get $columns 1] - [dict get $columns 0])) / 2}]
+    set west [dict get $columns [expr {$column - 1}]]
+    set east [dict get $columns $column]
+    lappend cuts [expr {([$west xMax] + [$east xMin]) / 2}]
 }
 lappend cuts [$core xMax]
 
