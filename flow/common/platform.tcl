@@ -74,6 +74,11 @@ proc set_flow_dont_use {} {
 proc set_wire_values {{signal_layers {}}} {
     global platform
     source $platform/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops drop analysis
+    # of the top's mesh: take the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer M5
     if {[llength $signal_layers]} { set_wire_rc -signal -layers $signal_layers }
 }
