@@ -218,6 +218,18 @@ foreach bterm [$block getBTerms] {
 rule [expr {![llength $misplaced]}] "pins on their sides[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 rule [expr {![llength $high]}] "pins within the layer limits[expr {[llength $high] ? ": [lrange $high 0 4]" : ""}]"
 
+if {$level eq "top"} {
+    # The ADC bits keep the converter's order along the south edge.
+    set previous ""
+    set disorder 0
+    for {set bit 0} {[set bterm [$block findBTerm "adc_data\[$bit\]"]] ne "NULL"} {incr bit} {
+        set x [[$bterm getBBox] xMin]
+        if {$previous ne "" && $x <= $previous} { incr disorder }
+        set previous $x
+    }
+    rule [expr {$bit == 192 && $disorder == 0}] "adc_data in bit order from west to east ($disorder out of order)"
+}
+
 # ---- Scan -------------------------------------------------------------------
 foreach port {scan_in scan_out} {
     set width [llength [lmap bterm [$block getBTerms] { if {![string match "${port}\\\[*" [$bterm getName]]} continue; set bterm }]]
