@@ -10,3 +10,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 005a,tiac_top,7bd6823,placed,110.7,0.0,-9.9,fails,n/a,79974.5,-,21171,-,0.69,lane M6 closed in the abstract; trial global route fails at the channel mouths
 005b,tiac_top,7bd6823,placed,110.0,0.0,-9.9,routes,n/a,81433.7,4342.6,22144,73.77,1.89,lane M6 open between its straps; lanes on a 10.8 um grid
 006,tiac_top,42447fa,placed,105.4,0.0,-9.9,routes,n/a,81433.7,4285.0,21115,73.70,0.54,reset synchronizers kept whole; reset crossing passes
+007,tiac_top,42447fa,placed,151.3,0.0,-9.9,routes,n/a,81433.7,4189.8,21268,73.58,2.14,ADC bits in the converter's order
