@@ -201,8 +201,9 @@ $(TOP)/placed.png: $(TOP)/placed.png.stamp
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: ci-flow check-floorplan test-check-floorplan
+.PHONY: ci-flow check-floorplan test-check-floorplan slvt-share
 ci-flow: lane-place lane-report check-floorplan lane-equiv
+	@tclsh scripts/slvt_share.tcl $(LANE)/placed.def
 	@! grep -H "STA-[0-9]*\] .* not found\.\|STA-0471" $(LANE)/6_place.log $(LANE)/reports/*.log
 	@awk '$$1 ~ /^(unconstrained_endpoints|missing_.*_delays)$$/ && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
 	      $$1 == "placement_legal"         && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
@@ -210,6 +211,11 @@ ci-flow: lane-place lane-report check-floorplan lane-equiv
 	      $$1 ~ /^grid_.*_ok$$/            && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
 	      END { exit bad }' $(LANE)/reports/func.txt $(LANE)/reports/shift.txt
 	@echo "ci-flow: lane placed, constrained, legal and supplied"
+
+# SLVT share of the placed cells of each level, against its limit of 35%.
+slvt-share: $(LANE)/6_place.odb $(TOP)/6_place.odb
+	tclsh scripts/slvt_share.tcl $(LANE)/placed.def
+	tclsh scripts/slvt_share.tcl $(TOP)/placed.def
 
 check-floorplan: $(LANE)/6_place.odb
 	$(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=flow/lane/settings.tcl \
