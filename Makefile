@@ -87,7 +87,7 @@ $(LANE)/5_scan.odb: $(LANE)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(LANE)/5_scan.log)
 
 $(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/common/place.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/common/place.tcl flow/lane/settings.tcl flow/lane/regions.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/6_place.odb: $(LANE)/6_place.stamp
 	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
 

@@ -41,5 +41,7 @@ set pin_sides {
 set scan_chains        8
 
 # ---- Placement --------------------------------------------------------------
+set output_registers   {u_datapath.corr_*}
+set output_strip       6.0
 set place_density      0.62
 set tap_distance       25
