@@ -787,7 +787,7 @@ module tiac_top_tb;
     end
   end
 
-  // ---- Command helpers ------------------------------------------------------
+  // ---- Command tasks --------------------------------------------------------
   // Waits stay small because the simulator copies a timed task into every
   // caller. The hang timeout runs in its own process instead.
   int  wait_id    = -1;
@@ -1990,6 +1990,11 @@ module tiac_top_tb;
       k.g = 16'(rnd_range(16'h9000, 16'hFFFF));
       write_set(m, k);
     end
+
+    // Sets that reach exactly -8192 (x = -2048) and 8191 (x = 2047) without
+    // clamping, so the sat tag is tried at both edges.
+    write_set(2, '{o: 12'd1229, g: 16'hA000, c: 16'h0000});
+    write_set(5, '{o: 12'h800, g: 16'h8002, c: 16'h0000});
     wait_core(100);
 
     // start, then refused reads and starts while it runs
@@ -2109,6 +2114,7 @@ module tiac_top_tb;
     int        passes_before;
     int        passes_after;
     int        hits;
+    string     pattern;
 
     bring_up();
     stream_mode   = SM_RANDOM;
@@ -2173,7 +2179,8 @@ module tiac_top_tb;
     reg_read(TOP, T_PASSES, v);
     passes_before = int'(v);
     reg_write(TOP, T_LOOP, 32'd1);
-    hits = 0;
+    hits    = 0;
+    pattern = "";
     for (int i = 0; i < 14; i++) begin
       int idb;
       int ids [2 * LANES];
@@ -2193,12 +2200,13 @@ module tiac_top_tb;
       if (v[12:8] != 5'd21) fail($sformatf("active profile %0d after loading 21", v[12:8]));
       reg_read(TOP, T_PASSES, v);
       if (int'(v) > passes_before) hits++;
+      pattern = {pattern, (int'(v) > passes_before) ? "P" : "-"};
       passes_before = int'(v);
     end
     stop_loop(passes_after);
     if (hits == 0 || hits == 14)
       fail($sformatf("%0d of 14 load pairs saw a loop pass finish, so the sweep missed the pass", hits));
-    note($sformatf("%0d of 14 load pairs saw a loop pass finish", hits));
+    note($sformatf("%0d of 14 load pairs saw a loop pass finish (%s, offset rising left to right)", hits, pattern));
     read_all_sets();
     for (int m = 0; m < LANES; m++) begin
       model_set[m] = seen_set[m];
