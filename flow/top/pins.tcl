@@ -30,8 +30,8 @@ proc region {edge from to} {
 }
 
 # ---- Regions ----------------------------------------------------------------
-# The clock enters in the middle of the ADC bus: sub-ADCs 0 to 3 and the
-# valid bit lie west of it, sub-ADCs 4 to 7 east. The ADC bits keep the
+# The clock enters in the middle of the ADC bus: the valid bit and sub-ADCs
+# 0 to 3 lie west of it, sub-ADCs 4 to 7 east. The ADC bits keep the
 # converter's order, rising from west to east.
 set assigned {}
 foreach side $pin_sides {
@@ -51,14 +51,11 @@ foreach side $pin_sides {
                 lappend west_half [list $bit $port]
             }
         }
-        set west_half [lmap pair [lsort -integer -index 0 $west_half] { lindex $pair 1 }]
+        set west_half [concat $others [lmap pair [lsort -integer -index 0 $west_half] { lindex $pair 1 }]]
         set east_half [lmap pair [lsort -integer -index 0 $east_half] { lindex $pair 1 }]
         set middle [expr {($from + $to) / 2}]
-        set west_region [region $edge $from [expr {$middle - 0.02}]]
-        set east_region [region $edge [expr {$middle + 0.02}] $to]
-        set_io_pin_constraint -pin_names $west_half -region $west_region -group -order
-        set_io_pin_constraint -pin_names $east_half -region $east_region -group -order
-        set_io_pin_constraint -pin_names $others -region $west_region
+        set_io_pin_constraint -pin_names $west_half -region [region $edge $from [expr {$middle - 0.02}]] -group -order
+        set_io_pin_constraint -pin_names $east_half -region [region $edge [expr {$middle + 0.02}] $to] -group -order
     } else {
         set_io_pin_constraint -pin_names $ports -region [region $edge $from $to]
     }
