@@ -1,0 +1,227 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: lane clock tree, timing repair at both corners
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source flow/lane/settings.tcl
+
+read_physical
+read_timing {ss ff}
+read_db $build/$::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+set_wire_values $signal_rc_layers
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# ---- SRAM pins onto the M4 tracks -------------------------------------------
+# The SRAMs stand on the row grid, which leaves their M4 pins up to half a
+# track pitch off the M4 tracks, where the router finds no access. Each is
+# moved by the least step that puts its pins on tracks. The supply vias of
+# the SRAM grid stay inside the moved M4 bars, which are 96 nm tall.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y [$m4_grid getGridY]
+set track_origin [lindex $track_y 0]
+set track_step [expr {[lindex $track_y 1] - $track_origin}]
+
+proc pin_offset {iterm} {
+    global track_origin track_step
+    set box [$iterm getBBox]
+    expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set offset [pin_offset [$inst findITerm clk]]
+    if {!$offset} continue
+    set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[pin_offset $iterm]} { error "[$inst getName]/[[$iterm getMTerm] getName] is still off the M4 tracks" }
+    }
+    puts "sram pins: [$inst getName] moved by $shift database units"
+}
+
+# ---- Port buffers -----------------------------------------------------------
+# Every signal port that still meets logic after placement gets a buffer of
+# its own beside its pin, so the top sees one known cell at each port.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare || ![llength [$net getITerms]]} continue
+
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[regsub -all {[][]} $name _]"]
+    set inner  [odb::dbNet_create $block "[$net getName]_port"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer: $name"
+}
+detailed_placement
+
+# ---- SRAM clock pins --------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off before the tree
+# and hung on the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+}
+
+# ---- Tree -------------------------------------------------------------------
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# ---- SRAMs onto the tree ----------------------------------------------------
+# Each SRAM takes the leaf net, among those that drive registers of its
+# original clock net without a gate or an inversion between, whose driver
+# stands nearest its clock pin.
+proc tree_leaves {root} {
+    set leaves {}
+    set front [list $root]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set registers 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                set name [$master getName]
+                if {[string match BUF* $name] || [string match CLKBUF* $name] || [string match HB* $name]} {
+                    foreach out [[$iterm getInst] getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                } elseif {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    incr registers
+                }
+            }
+            if {$registers} { lappend leaves $net }
+        }
+        set front $next
+    }
+    return $leaves
+}
+
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+set dbu [$block getDefUnits]
+dict for {name entry} $sram_clocks {
+    lassign $entry pin net_name
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pin_box [$pin getBBox]
+    set target [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+    set best {}
+    set best_distance Inf
+    foreach leaf [tree_leaves [$block findNet $net_name]] {
+        set point [driver_point $leaf]
+        if {![llength $point]} continue
+        set distance [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no register leaf of $net_name for $name" }
+    $pin connect $best
+    puts [format "sram clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ---- Constraints behind the tree --------------------------------------------
+# Port budgets count from the registers' mean arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
+report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
+
+# ---- Shift paths ------------------------------------------------------------
+# scan_en is freed for repair, so the scan input paths of the shift mode get
+# hold repair in this session too. Their setup is then held to the
+# functional period, far inside the shift mode's own.
+unset_case_analysis [get_ports scan_en]
+
+# ---- Repair -----------------------------------------------------------------
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ---- Report -----------------------------------------------------------------
+estimate_parasitics -placement
+set figures [open $build/reports/cts.txt w]
+foreach corner {ss ff} {
+    puts $figures [format "%-28s %.1f" setup_slack_${corner}_ps [worst_slack -max -corner $corner]]
+    puts $figures [format "%-28s %.1f" hold_slack_${corner}_ps  [worst_slack -min -corner $corner]]
+}
+set hold_cells 0
+set tree_cells 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_cells }
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr tree_cells }
+}
+puts $figures [format "%-28s %d" cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $figures [format "%-28s %d" hold_cells $hold_cells]
+puts $figures [format "%-28s %d" tree_cells $tree_cells]
+close $figures
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $build/reports/cts_ss_setup_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build/reports/cts_ff_hold_paths.rpt
+puts [read [set handle [open $build/reports/cts.txt]]]
+close $handle
+
+write_db $build/8_cts.odb
