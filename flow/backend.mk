@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# backend.mk: lane scan chains, clock tree, routing, GDS and views
+# ----------------------------------------------------------------------------
+# Included after the Makefile, whose LANE, LANE_ENV, PNR_LOG, STAMP and
+# COMMON it uses. Each stage reads the database of the one before.
+
+include tools/backend.mk
+
+# ---- Repair margins ---------------------------------------------------------
+# In ps, on estimated wires. Extraction takes a few ps off the worst hold
+# ends, the SRAM data inputs, so hold keeps a margin too.
+SETUP_MARGIN := 10
+HOLD_MARGIN  := 10
+
+BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+VIEWS       := $(LANE)/views
+PYTHON_EXE  ?= python3
+LANE_SIGNOFF ?= build/signoff/tiac_lane_full
+
+.PHONY: lane-stitch lane-cts lane-route lane-final lane-gds lane-views \
+        lane-routed-picture lane-signoff lane-backend
+lane-stitch:         $(LANE)/7_stitch.odb
+lane-cts:            $(LANE)/8_cts.odb
+lane-route:          $(LANE)/9_route.odb
+lane-final:          $(LANE)/final.odb
+lane-gds:            $(LANE)/final.gds
+lane-views:          $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
+                     $(VIEWS)/tiac_lane_tt.lib $(VIEWS)/tiac_lane_ff.lib
+lane-routed-picture: runs/lane_routed.png
+lane-backend:        lane-final lane-gds lane-views
+
+# ---- Scan chains ------------------------------------------------------------
+$(LANE)/7_stitch.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/common/stitch.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
+	$(LANE_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/stitch.tcl,$(LANE)/7_stitch.log)
+
+# ---- Clock tree and repair --------------------------------------------------
+$(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/settings.tcl \
+	    constraints/tiac_lane_func.sdc $(COMMON)
+$(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
+	mkdir -p $(LANE)/reports
+	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=7_stitch.odb \
+	$(call PNR_LOG,flow/lane/cts.tcl,$(LANE)/8_cts.log)
+
+# ---- Routing ----------------------------------------------------------------
+$(LANE)/9_route.stamp: $(LANE)/8_cts.odb FORCE
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl flow/lane/settings.tcl \
+	    constraints/tiac_lane_func.sdc $(COMMON)
+$(LANE)/9_route.odb: $(LANE)/9_route.stamp
+	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
+	$(call PNR_LOG,flow/lane/route.tcl,$(LANE)/9_route.log)
+
+# ---- Fill, checks and final views of the layout -----------------------------
+$(LANE)/final.stamp: $(LANE)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/lane/finish.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(LANE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
+
+# ---- GDS --------------------------------------------------------------------
+$(LANE)/final.gds.stamp: $(LANE)/final.odb FORCE
+	@$(STAMP) $@ $(LANE)/final.def flow/common/gds.py
+$(LANE)/final.gds: $(LANE)/final.gds.stamp
+	$(PYTHON_EXE) flow/common/gds.py $(LANE)/final.def tiac_lane $@ > $(LANE)/gds.log 2>&1 \
+	    || { tail -20 $(LANE)/gds.log; exit 1; }
+	@tail -4 $(LANE)/gds.log
+
+# ---- Hand-off views ---------------------------------------------------------
+# One session for each corner, from the SDC without driving cells.
+$(VIEWS)/%.stamp: $(LANE)/final.odb FORCE
+	@$(STAMP) $@ $< flow/lane/views.tcl constraints/tiac_lane_func.sdc $(COMMON)
+$(VIEWS)/tiac_lane_%.lib: $(VIEWS)/%.stamp
+	$(LANE_ENV) STAGE_IN=final.odb CORNER=$* $(call PNR_LOG,flow/lane/views.tcl,$(VIEWS)/$*.log)
+$(VIEWS)/tiac_lane.lef: $(VIEWS)/lef.stamp
+	$(LANE_ENV) STAGE_IN=final.odb CORNER= $(call PNR_LOG,flow/lane/views.tcl,$(VIEWS)/lef.log)
+
+# ---- Picture ----------------------------------------------------------------
+runs/lane_routed.png: $(LANE)/final.odb
+	DEF_IN=$(LANE)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/routed_picture.log 2>&1
+
+# ---- Sign-off ---------------------------------------------------------------
+lane-signoff: lane-final lane-gds
+	signoff run signoff/tiac_lane.toml --out $(LANE_SIGNOFF)
