@@ -44,6 +44,6 @@ set scan_chains        6
 
 # ---- Placement --------------------------------------------------------------
 set output_registers   {u_datapath.corr_*}
-set output_strip       6.0
+set output_strip       1.62
 set place_density      0.62
 set tap_distance       25
