@@ -128,7 +128,7 @@ def write_loop(name, stimulus):
         for cycle in cycles:
             out.write("%048x\n" % tm.pack_adc_word(cycle))
 
-    states = tm.run_periodic(x, LOOP_PASSES)
+    states = tm.run_periodic(x, LOOP_PASSES, tap_pairs=tm.TAP_PAIRS)
     expect = os.path.join(CASES, "%s_expect.hex" % name)
     with open(expect, "w") as out:
         out.write(HEADER)

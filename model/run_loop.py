@@ -194,8 +194,8 @@ def sweep_trial(tones, seed, coarse, fine, coarse_passes, passes=96):
 def loop_gains(amplitude, tone_bin, shifts):
     power = 2 * (2 * amplitude) ** 2 / 2
     omega = 2 * math.pi * tone_bin / (tm.PERIOD * tm.SLOTS)
-    taps = tm.TAPS[6]
-    response = sum(2 * taps[k - 1] / 128 * math.sin(k * omega) for k in range(1, 7))
+    taps = tm.TAPS[tm.TAP_PAIRS]
+    response = sum(2 * h / 128 * math.sin(k * omega) for k, h in enumerate(taps, start=1))
     gain_loop = 2 * power / 2 ** (shifts[1] + 15)
     skew_loop = 4 * (2 * amplitude) ** 2 * math.sin(omega) * response / 2 ** (shifts[2] + 15)
     return gain_loop, skew_loop
@@ -226,6 +226,24 @@ def run_steps():
             print("  %-12s %s %9.1f %9.1f %9.1f %9.1f %9.1f" %
                   (name, gains, spurs[:, 0].max(), spurs[:, 1:].max(),
                    spurs[:, 16].max(), spurs[:, 64].max(), spurs[:, -1].max()))
+
+    # Loop gains over the band
+    size = tm.PERIOD * tm.SLOTS
+    band = range(1, size // 2)
+    unstable = [b for b in band if loop_gains(amplitude, b, settings[0][0])[1] >= 2]
+    print("  STEP_COARSE %s, L skew >= 2 in %d bins from %d to %d"
+          " (%.3f to %.3f of the sample rate)" %
+          (settings[0][0], len(unstable), unstable[0], unstable[-1],
+           unstable[0] / size, unstable[-1] / size))
+    coarse = settings[1][0]
+    worst = max(band, key=lambda b: loop_gains(amplitude, b, coarse)[1])
+    largest = loop_gains(amplitude, worst, coarse)[1]
+    print("  STEP_COARSE %s, largest L skew %.2f at bin %d, below 2 up to %.3f of full scale" %
+          (coarse, largest, worst, amplitude * math.sqrt(2 / largest) / 2048))
+    for shifts in (coarse, (2, 10, 11)):
+        full = max(loop_gains(2047.0, b, shifts)[1] for b in band)
+        print("  full-scale tone, sg %d sc %d: L gain %.2f, largest L skew %.2f" %
+              (shifts[1], shifts[2], loop_gains(2047.0, 1, shifts)[0], full))
     print()
 
 

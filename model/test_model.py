@@ -46,6 +46,17 @@ def test_tap_values():
     assert sum(abs(h) for h in tm.TAPS[8]) == 284
 
 
+def test_build_value():
+    assert tm.TAP_PAIRS == 8
+    window = [0] * 8 + [100] + [0] * 8
+    window[8 + tm.TAP_PAIRS] = 2047
+    window[8 - tm.TAP_PAIRS] = -2048
+    assert tm.correct_sample(window, 0, 0x8000, 32767) == \
+        tm.correct_sample(window, 0, 0x8000, 32767, tm.TAP_PAIRS)
+    assert tm.correct_sample(window, 0, 0x8000, 32767) != \
+        tm.correct_sample(window, 0, 0x8000, 32767, tm.TAP_PAIRS - 1)
+
+
 def plain_correction(window, offset, gain, skew, taps):
     # Written with floor division instead of shifts, as a second opinion
     d = sum(h * (window[8 + k] - window[8 - k]) for k, h in enumerate(taps, start=1))
@@ -210,5 +221,10 @@ def test_loop_vectors(name, stimulus):
     expect = read_hex("%s_expect.hex" % name)
     assert len(expect) == 97
     assert expect[0] == tm.pack_state(tm.RESET_COEF)
-    states = tm.run_periodic(x, 96)
+    states = tm.run_periodic(x, 96, tap_pairs=tm.TAP_PAIRS)
     assert expect == [tm.pack_state(s) for s in states]
+
+    # Guard against vectors left from another TAP_PAIRS
+    for tap_pairs in sorted(set(tm.TAPS) - {tm.TAP_PAIRS}):
+        other = tm.run_periodic(x, 96, tap_pairs=tap_pairs)
+        assert expect != [tm.pack_state(s) for s in other]

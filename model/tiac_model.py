@@ -14,6 +14,7 @@ OUT_MIN      = -8192
 OUT_MAX      = 8191
 GAIN_ONE     = 0x8000
 PERIOD       = 256
+TAP_PAIRS    = 8
 
 STEP_COARSE   = (2, 9, 10)
 STEP_FINE     = (5, 12, 12)
@@ -63,7 +64,7 @@ def tap_formula(tap_pairs):
 
 # ---- Correction of one sample ----------------------------------------------
 
-def correct_sample(window, offset, gain, skew, tap_pairs=6):
+def correct_sample(window, offset, gain, skew, tap_pairs=TAP_PAIRS):
     """window holds x[n-8] .. x[n+8], so x[n] is window[8]."""
     taps = TAPS[tap_pairs]
     e = window[8] - offset
@@ -77,7 +78,7 @@ def correct_sample(window, offset, gain, skew, tap_pairs=6):
     return sat14((s + (1 << 15)) >> 16)
 
 
-def is_saturated(window, offset, gain, skew, tap_pairs=6):
+def is_saturated(window, offset, gain, skew, tap_pairs=TAP_PAIRS):
     taps = TAPS[tap_pairs]
     d = sum(taps[k - 1] * (window[8 + k] - window[8 - k]) for k in range(1, tap_pairs + 1))
     s = 4 * gain * (window[8] - offset) + skew * (d >> 5)
@@ -91,7 +92,7 @@ def lane_of(n):
     return n % LANES
 
 
-def correct_periodic(x, coef, tap_pairs=6):
+def correct_periodic(x, coef, tap_pairs=TAP_PAIRS):
     """Correct a periodic time-ordered stream.
 
     x is one period (a multiple of 16 samples), coef a list of eight (O, G, C).
@@ -113,7 +114,7 @@ def correct_periodic(x, coef, tap_pairs=6):
     return np.clip((s + (1 << 15)) >> 16, OUT_MIN, OUT_MAX)
 
 
-def correct_stream(cycles, coef, tap_pairs=6):
+def correct_stream(cycles, coef, tap_pairs=TAP_PAIRS):
     """Correct a finite stream of cycles with one set per lane per cycle.
 
     cycles is a list of 16-sample lists in time order, coef[c][m] the active
@@ -377,7 +378,7 @@ class Loop:
 RESET_COEF = [(0, GAIN_ONE, 0)] * LANES
 
 
-def run_periodic(x, passes, loop=None, coef=None, tap_pairs=6, window_log2=WINDOW_LOG2,
+def run_periodic(x, passes, loop=None, coef=None, tap_pairs=TAP_PAIRS, window_log2=WINDOW_LOG2,
                  observe=None):
     """Run the loop on a periodic stimulus; returns the state after every pass."""
     loop = loop or Loop()
