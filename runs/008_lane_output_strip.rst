@@ -16,23 +16,25 @@ from their pins on the north edge::
 2 Fix
 =====
 
-``flow/lane/regions.tcl`` fences the output registers into a 6 um strip
-under the north edge, west of the capture column.
+``flow/lane/regions.tcl`` fences the output registers into a strip under
+the north edge, west of the capture column. The fence keeps all other
+cells out of the strip, so a first strip of 6 um took about 290 um2 of the
+lane for 29 registers; it was narrowed to 1.62 um (six rows).
 
 3 Result
 ========
 
 The figures before and after, at RTL 7bd6823, are given below.
 
-==============================  ==============  ==============
-Figure                          Free            North strip
-==============================  ==============  ==============
-Output register mean height     48.7 um         92.7 um
-Register to pin, worst          213.3 ps        146.1 ps
-Into the output registers       +130.1 ps       +120.9 ps
-Setup slack, SS                 +58.7 ps        +63.5 ps
-Cells (taps aside)              12,044          11,928
-==============================  ==============  ==============
+==============================  ===========  ===========  ===========
+Figure                          Free         6 um strip   1.62 um strip
+==============================  ===========  ===========  ===========
+Output register mean height     48.7 um      92.7 um      97.2 um
+Register to pin, worst          213.3 ps     146.1 ps     140.9 ps
+Into the output registers       +130.1 ps    +120.9 ps    +109.0 ps
+Setup slack, SS                 +58.7 ps     +63.5 ps     +60.4 ps
+Cells (taps aside)              12,044       11,928       11,937
+==============================  ===========  ===========  ===========
 
 The placed lane passes the early sign-off run, check_floorplan, the trial
 global route and the equivalence check with the RTL.

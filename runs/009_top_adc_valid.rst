@@ -31,5 +31,9 @@ Setup slack, SS                 +110.1 ps       +151.3 ps
 Cells (taps aside)              22,159          21,352
 ==============================  ==============  ==============
 
-The worst top path is now in the loop unit (u_loop.rounded[1] to
-u_loop.u_coefficient.row[7][4], +151.3 ps).
+The worst top path of this run is in the loop unit (u_loop.rounded[1] to
+u_loop.u_coefficient.row[7][4], +151.3 ps). In the final placement with the
+lane of run 008b (run 010) adc_valid is the worst path again, at +108.6 ps:
+its pin register feeds the valid bits of all eight S2 copies, and its place
+in the south band moves from run to run. It is no miss, but it is the
+path to watch once the clock tree adds its skew.

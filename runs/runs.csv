@@ -11,5 +11,7 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 005b,tiac_top,7bd6823,placed,110.0,0.0,-9.9,routes,n/a,81433.7,4342.6,22144,73.77,1.89,lane M6 open between its straps; lanes on a 10.8 um grid
 006,tiac_top,42447fa,placed,105.4,0.0,-9.9,routes,n/a,81433.7,4285.0,21115,73.70,0.54,reset synchronizers kept whole; reset crossing passes
 007,tiac_top,42447fa,placed,151.3,0.0,-9.9,routes,n/a,81433.7,4189.8,21268,73.58,2.14,ADC bits in the converter's order
-008,tiac_lane,7bd6823,placed,63.5,0.0,-13.1,routes,n/a,6851.7,2059.9,11928,55.02,9.04,output registers in a north strip
-009,tiac_top,42447fa,placed,151.3,0.0,-9.9,routes,n/a,81433.7,4340.2,21352,73.77,1.30,adc_valid next to bit 0; lane of run 008
+008a,tiac_lane,7bd6823,placed,63.5,0.0,-13.1,routes,n/a,6851.7,2059.9,11928,55.02,9.04,output registers in a 6 um north strip
+009,tiac_top,42447fa,placed,151.3,0.0,-9.9,routes,n/a,81433.7,4340.2,21352,73.77,1.30,adc_valid next to bit 0; lane of run 008a
+008b,tiac_lane,7bd6823,placed,60.4,0.0,-14.5,routes,n/a,6851.7,2059.8,11937,55.02,8.96,output strip narrowed to 1.62 um
+010,tiac_top,42447fa,placed,108.6,0.0,-9.9,routes,n/a,81433.7,4343.8,21905,73.77,1.37,final placement with the lane of run 008b; worst path adc_valid to pin_valid
