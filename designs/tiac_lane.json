@@ -38,7 +38,9 @@
     "inc": [
       "."
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=capture",

@@ -61,18 +61,22 @@
     "inc": [
       "."
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=correct",
-      "+test=config",
-      "+test=capture",
-      "+test=profile",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_both",
-      "+test=loop_skew"
+      "+test=correct +seed=1",
+      "+test=config +seed=2",
+      "+test=capture +seed=3",
+      "+test=profile +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=skew +seed=7",
+      "+test=config +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=correct +seed=9",
+      "+test=capture +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

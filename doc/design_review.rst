@@ -50,8 +50,8 @@ and the test or run that covers it. Bench runs are named by their plusargs,
        the previous word, which a two-word window does not hold.
      - medium
      - One 12-bit register holds that sample (specification 2.2).
-     - ``tests/run_lane_taps.sh`` at TAP_PAIRS 4 and 8, model vectors for
-       4, 6 and 8
+     - The lane testbench at the build value 8 (``lane:test=correct``),
+       ``tests/run_lane_taps.sh`` at 4 and 6, model vectors for 4, 6 and 8
    * - DR-5
      - A configuration reset during a readback left the core-side readback
        running, and a core reset could flush an accepted command with no

@@ -128,7 +128,7 @@ registers and to unlisted addresses are answered with BAD.
 =======  =============  ====  ==========  =======================================
 Address  Name           Type  Reset       Fields
 =======  =============  ====  ==========  =======================================
-0x0      ID             RO    0x7AC10006  [7:0] TAP_PAIRS, [31:8] 0x7AC100
+0x0      ID             RO    0x7AC10008  [7:0] TAP_PAIRS, [31:8] 0x7AC100
 0x1      LOOP_CTRL      RW    0x0         [0] loop enable
 0x2      STEP_COARSE    RW    0x000A0902  [4:0] so, [12:8] sg, [20:16] sc
 0x3      STEP_FINE      RW    0x000C0C05  [4:0] so, [12:8] sg, [20:16] sc

@@ -117,7 +117,7 @@ differentiator tapered by a cosine window:
 
 They are implemented as shift-add products after the pre-add
 x[n+k] - x[n-k]. The table below gives the values for each allowed
-TAP_PAIRS. The build value is 6.
+TAP_PAIRS. The build value is 8.
 
 ==========  ================================================
 TAP_PAIRS   H[1] .. H[TAP_PAIRS]
@@ -580,5 +580,5 @@ tiac_lane    25,000       4 x 128x64, 1 x 32x46
 tiac_top     12,000       8 lanes
 ===========  ===========  ===========================
 
-TAP_PAIRS (4 to 8, build value 6) changes the lane's size, not its
+TAP_PAIRS (4 to 8, build value 8) changes the lane's size, not its
 throughput.

@@ -65,7 +65,7 @@ module tiac_executor (
   localparam logic [3:0] TARGET_ALL = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
 
-  localparam logic [31:0] ID_VALUE = 32'h7AC1_0006;
+  localparam logic [31:0] ID_VALUE = 32'h7AC1_0008;
 
   // The lanes write word 0 two cycles after the start is on their ports, one
   // bus stage after issue, and the last word 511 cycles later. The count

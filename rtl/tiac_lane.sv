@@ -2,7 +2,7 @@
 // tiac_lane.sv: lane partition of the correction engine
 // ----------------------------------------------------------------------------
 module tiac_lane #(
-  parameter int TAP_PAIRS = 6
+  parameter int TAP_PAIRS = 8
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

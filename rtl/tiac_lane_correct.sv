@@ -2,7 +2,7 @@
 // tiac_lane_correct.sv: offset, gain and skew correction of one sample
 // ----------------------------------------------------------------------------
 module tiac_lane_correct #(
-  parameter int TAP_PAIRS = 6
+  parameter int TAP_PAIRS = 8
 ) (
   input  logic                      core_clk,
   input  logic signed [11:0]        sample,

@@ -2,7 +2,7 @@
 // tiac_lane_datapath.sv: lane correction datapath, stages 3 to 10
 // ----------------------------------------------------------------------------
 module tiac_lane_datapath #(
-  parameter int TAP_PAIRS = 6
+  parameter int TAP_PAIRS = 8
 ) (
   input  logic               core_clk,
   input  logic               rst_n,

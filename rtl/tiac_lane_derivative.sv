@@ -2,7 +2,7 @@
 // tiac_lane_derivative.sv: derivative FIR after the pre-add
 // ----------------------------------------------------------------------------
 module tiac_lane_derivative #(
-  parameter int TAP_PAIRS = 6
+  parameter int TAP_PAIRS = 8
 ) (
   input  logic                      core_clk,
   input  logic [13*TAP_PAIRS-1:0]   difference,

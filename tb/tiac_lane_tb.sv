@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module tiac_lane_tb;
 
-  localparam int TAPS = 6;
+  localparam int TAPS = 8;
 
   `include "tb/tiac_lane_tb_bench.svh"
 

@@ -177,7 +177,7 @@ module tiac_top_tb;
   end
 
   // ---- Derivative taps ------------------------------------------------------
-  int tap_pairs = 6;
+  int tap_pairs = 8;
   int taps [1:8];
 
   function automatic void set_taps(int pairs);
@@ -1014,8 +1014,8 @@ module tiac_top_tb;
       fail($sformatf("ID reads 0x%08h", id_value));
     else
       set_taps(int'(id_value[7:0]));
-    if (id_value[7:0] != 8'd6)
-      note($sformatf("TAP_PAIRS is %0d, not the build value 6", id_value[7:0]));
+    if (id_value[7:0] != 8'd8)
+      note($sformatf("TAP_PAIRS is %0d, not the build value 8", id_value[7:0]));
   endtask
 
   // ---- Loop prediction ------------------------------------------------------

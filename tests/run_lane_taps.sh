@@ -1,9 +1,9 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# run_lane_taps.sh: lane bench at TAP_PAIRS 4 and 8
+# run_lane_taps.sh: lane bench at TAP_PAIRS 4 and 6
 # ----------------------------------------------------------------------------
 # The sign-off bench builds the lane at its default TAP_PAIRS only. This
-# script builds the same checks with the lane at 4 and 8 taps and runs the
+# script builds the same checks with the lane at 4 and 6 taps and runs the
 # correction and validity runs against the model's vectors of that size.
 set -u
 cd "$(dirname "$0")/.."
@@ -26,7 +26,7 @@ CELL
 
 # ---- Build and run ------------------------------------------------------------
 status=0
-for taps in 4 8; do
+for taps in 4 6; do
   obj="$work/obj_t$taps"
   rm -rf "$obj"
   if ! verilator --binary --timing -j 4 -Wno-fatal -I. --top tiac_lane_taps_tb -GTAPS=$taps \

@@ -5,7 +5,7 @@
 
 module tiac_lane_datapath_unit_tb;
 
-  parameter int TAP_PAIRS = 6;
+  parameter int TAP_PAIRS = 8;
 
   localparam int CYCLES  = 12000;
   localparam int LATENCY = 8;

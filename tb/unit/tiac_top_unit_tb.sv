@@ -93,16 +93,16 @@ module tiac_top_unit_tb;
     return 12'((n * 1237 + 91) % 4096);
   endfunction
 
-  // Exact correction with offset 0, gain 1.0 and skew C, TAP_PAIRS = 6
+  // Exact correction with offset 0, gain 1.0 and skew C, TAP_PAIRS = 8
   longint skew_value = 0;
 
   function automatic logic [13:0] corrected(input int n, input longint skew);
-    longint taps [1:6] = '{125, -58, 33, -20, 11, -5};
+    longint taps [1:8] = '{126, -60, 37, -25, 16, -11, 6, -3};
     longint d;
     longint s;
     longint y;
     d = 0;
-    for (int k = 1; k <= 6; k++) begin
+    for (int k = 1; k <= 8; k++) begin
       d += taps[k] * (longint'($signed(sample_value(n + k))) - longint'($signed(sample_value(n - k))));
     end
     s = 4 * (longint'(32768) * longint'($signed(sample_value(n)))) + skew * (d >>> 5);
