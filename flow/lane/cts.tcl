@@ -151,6 +151,7 @@ proc driver_point {net} {
 }
 
 set dbu [$block getDefUnits]
+set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {name entry} $sram_clocks {
     lassign $entry pin net_name
     set inst [$block findInst $name]
@@ -171,6 +172,14 @@ dict for {name entry} $sram_clocks {
     }
     if {$best eq ""} { error "no register leaf of $net_name for $name" }
     $pin connect $best
+
+    # The SRAM's clock pin and its wire load a leaf about as much as its
+    # registers do. On routed wires that took the leaf's register pins to a
+    # slew of 66 ps at TT, over the limit of 60, so the leaf driver is sized up.
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {[$driver getMaster] ne $leaf_driver} { $driver swapMaster $leaf_driver }
     puts [format "sram clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
