@@ -53,13 +53,11 @@ report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-    set handle [open $build/reports/route_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type*" $line]} { incr markers }
-    }
-    close $handle
+set handle [open $build/reports/route_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
 }
+close $handle
 puts $figures [format "%-28s %d" router_markers $markers]
 close $figures
 puts [read [set handle [open $build/reports/route.txt]]]
