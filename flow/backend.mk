@@ -18,7 +18,7 @@ PYTHON_EXE  ?= python3
 LANE_SIGNOFF ?= build/signoff/tiac_lane_full
 
 .PHONY: lane-stitch lane-cts lane-route lane-final lane-gds lane-views \
-        lane-routed-picture lane-signoff lane-backend
+        lane-routed-picture lane-signoff lane-backend lane-check-chains test-check-chains
 lane-stitch:         $(LANE)/7_stitch.odb
 lane-cts:            $(LANE)/8_cts.odb
 lane-route:          $(LANE)/9_route.odb
@@ -57,6 +57,21 @@ $(LANE)/final.stamp: $(LANE)/9_route.odb FORCE
 	@$(STAMP) $@ $< flow/lane/finish.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/final.odb: $(LANE)/final.stamp
 	$(LANE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
+
+# ---- Scan chains of the routed netlist -------------------------------------
+LANE_CHAINS := 8
+lane-check-chains: $(LANE)/final.odb
+	$(PYTHON_EXE) flow/common/check_chains.py $(LANE)/final.v $(LANE_CHAINS) > $(LANE)/reports/chains.txt \
+	    || { cat $(LANE)/reports/chains.txt; exit 1; }
+	@cat $(LANE)/reports/chains.txt
+
+# The trace must refuse a netlist whose first scan flop is fed from another chain's input.
+test-check-chains: $(LANE)/final.odb
+	sed '0,/\.SI([^)]*)/s//.SI(scan_in[5])/' $(LANE)/final.v > $(LANE)/reports/chains_bad.v
+	@if $(PYTHON_EXE) flow/common/check_chains.py $(LANE)/reports/chains_bad.v $(LANE_CHAINS) \
+	    > $(LANE)/reports/chains_bad.txt; then echo "test-check-chains: the broken chain passed"; exit 1; fi
+	@grep "^FAIL" $(LANE)/reports/chains_bad.txt
+	@echo "test-check-chains: the broken chain was refused"
 
 # ---- GDS --------------------------------------------------------------------
 $(LANE)/final.gds.stamp: $(LANE)/final.odb FORCE
