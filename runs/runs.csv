@@ -15,3 +15,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 009,tiac_top,42447fa,placed,151.3,0.0,-9.9,routes,n/a,81433.7,4340.2,21352,73.77,1.30,adc_valid next to bit 0; lane of run 008a
 008b,tiac_lane,7bd6823,placed,60.4,0.0,-14.5,routes,n/a,6851.7,2059.8,11937,55.02,8.96,output strip narrowed to 1.62 um
 010,tiac_top,42447fa,placed,108.6,0.0,-9.9,routes,n/a,81433.7,4343.8,21905,73.77,1.37,final placement with the lane of run 008b; worst path adc_valid to pin_valid
+011,tiac_lane,335a646,placed,64.1,0.0,-14.7,routes,n/a,7012.6,2144.3,12491,54.99,6.01,TAP_PAIRS 8; outline 70.578 x 99.360 um
+012,tiac_top,335a646,placed,88.0,0.0,-9.9,routes,n/a,83010.3,4287.4,21179,73.87,0.43,lane of run 011; 8 lane scan outputs unconstrained until stitched
