@@ -266,3 +266,10 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 	    "$(LANE)/abstract/tiac_lane_ss.lib" -- $(TOP_RTL) > $@.new
 	mv $@.new $@
 	@cat $@
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+.PHONY: ci
+ci:
+	scripts/ci.sh

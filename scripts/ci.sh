@@ -1,0 +1,56 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# ci.sh: the landing checks, run by make ci
+# ----------------------------------------------------------------------------
+# Two groups run side by side: the function checks of both levels, and the
+# lane flow through placement with its own checks. Each step is counted, and
+# the last line gives the counts.
+
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p $OUT
+rm -f $OUT/*.result
+
+# ---- Step runner -------------------------------------------------------------
+step() {
+    local name=$1
+    shift
+    local log=$OUT/$name.log
+    local start=$SECONDS
+    if "$@" > $log 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" > $OUT/$name.result
+    else
+        echo "FAIL $name ($((SECONDS - start)) s), see $log" > $OUT/$name.result
+        tail -15 $log | sed "s/^/  $name: /"
+    fi
+    cat $OUT/$name.result
+}
+
+# ---- Function group ----------------------------------------------------------
+function_group() {
+    step model_tests     python3 -m pytest model -q
+    step lock            signoff lock
+    step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,mutants --out $OUT/lane_function
+    step top_function    signoff run signoff/tiac_top.toml --only lock,design,bench --out $OUT/top_function
+}
+
+# ---- Flow group ----------------------------------------------------------------
+flow_group() {
+    step lane_flow       make ci-flow THREADS=8 CPUS=0-7
+    step floorplan_fault make test-check-floorplan THREADS=8 CPUS=0-7
+    step lane_early      signoff run signoff/tiac_lane.toml --early build/flow/tiac_lane/placed.def --out $OUT/lane_early
+    step top_synth       make top-synth THREADS=8 CPUS=0-7
+    step top_early       signoff run signoff/tiac_top.toml --early build/flow/tiac_top/synth.v --out $OUT/top_early
+}
+
+function_group &
+flow_group &
+wait
+
+# ---- Summary -------------------------------------------------------------------
+passed=$(grep -l "^PASS" $OUT/*.result | wc -l)
+failed=$(grep -l "^FAIL" $OUT/*.result | wc -l)
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
