@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# checks.mk: four-state reset check and scan shift simulation
+# ----------------------------------------------------------------------------
+# Included after the Makefile, whose tool include sets PIN and THREADS. The
+# checks read the netlists that the flow left in build/flow and build
+# nothing themselves: a missing netlist fails the check.
+
+include tools/checks.mk
+
+CHECK_ENV := SIM4_CMD='$(SIM4_CMD)'
+
+# ---- Four-state reset check -------------------------------------------------
+.PHONY: xcheck xcheck-lane xcheck-top test-xcheck
+xcheck: xcheck-lane xcheck-top
+
+xcheck-lane:
+	@$(CHECK_ENV) scripts/xcheck.sh lane rtl
+	@$(CHECK_ENV) scripts/xcheck.sh lane synth
+	@$(CHECK_ENV) scripts/xcheck.sh lane final
+
+xcheck-top:
+	@$(CHECK_ENV) scripts/xcheck.sh top rtl
+	@$(CHECK_ENV) scripts/xcheck.sh top synth
+
+# The check must refuse a run without reset and one with unknown valid data.
+test-xcheck:
+	@$(CHECK_ENV) tests/xcheck/run_negative.sh
+
+# ---- Scan shift -------------------------------------------------------------
+.PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift
+scan-shift: scan-shift-lane
+
+scan-shift-lane:
+	@$(CHECK_ENV) scripts/scan_shift.sh lane
+
+scan-shift-top:
+	@$(CHECK_ENV) scripts/scan_shift.sh top
+
+# A description with two wrong lengths and one wrong polarity must fail on
+# exactly those three chains, and a netlist with one scan input cut on
+# exactly that chain.
+SCAN_BAD_LOG := build/ownchecks/scan_bad.log
+
+test-scan-shift:
+	@mkdir -p build/ownchecks
+	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad > $(SCAN_BAD_LOG) 2>&1; then \
+	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the faulty description passed"; exit 1; fi
+	@cat $(SCAN_BAD_LOG)
+	@test "$$(grep -c '^  SCAN FAIL chain [012] ' $(SCAN_BAD_LOG))" -eq 3 || \
+	    { echo "test-scan-shift: chains 0, 1 and 2 were not all refused"; exit 1; }
+	@test "$$(grep -c '^  SCAN PASS chain [3-7] ' $(SCAN_BAD_LOG))" -eq 5 || \
+	    { echo "test-scan-shift: a correctly described chain failed"; exit 1; }
+	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad-netlist > $(SCAN_BAD_LOG) 2>&1; then \
+	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the broken netlist passed"; exit 1; fi
+	@cat $(SCAN_BAD_LOG)
+	@test "$$(grep -c '^  SCAN FAIL chain 4 ' $(SCAN_BAD_LOG))" -eq 1 || \
+	    { echo "test-scan-shift: the broken chain 4 was not refused"; exit 1; }
+	@test "$$(grep -c '^  SCAN PASS chain [0-35-7] ' $(SCAN_BAD_LOG))" -eq 7 || \
+	    { echo "test-scan-shift: an intact chain failed"; exit 1; }
+	@echo "test-scan-shift: both faulty inputs were refused on exactly their chains"

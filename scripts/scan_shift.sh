@@ -1,0 +1,185 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# scan_shift.sh: shift simulation of every scan chain of a level
+# ----------------------------------------------------------------------------
+# Usage: scan_shift.sh LEVEL [--bad | --bad-netlist]
+#   LEVEL          lane or top
+#   --bad          a faulty chain description (chain 0 one flop longer,
+#                  chain 2 one shorter, chain 1 of the other polarity)
+#   --bad-netlist  a copy of the netlist whose last flop of chain 4 takes
+#                  its scan input from a constant
+# Both faults must fail.
+# The stitched netlist and the chain description written by the stitch step
+# are taken from build/flow/tiac_LEVEL/ (final.v, scan_chains.rpt), or from
+# SCAN_NETLIST and SCAN_CHAINS. The top also reads the lane's netlist
+# (SCAN_LANE_NETLIST). SIM4_CMD holds the simulator's command, with {files}
+# and {top} in place of the file list and the bench. The run and its record
+# are kept in build/ownchecks/scan/LEVEL[_bad]/.
+set -u
+cd "$(dirname "$0")/.."
+
+level=${1:-}
+bad=${2:-}
+case "$level" in
+  lane) chains=8 ;;
+  top)  chains=10 ;;
+  *) echo "scan_shift: level must be lane or top, not '$level'" >&2; exit 2 ;;
+esac
+case "$bad" in
+  ""|--bad|--bad-netlist) ;;
+  *) echo "scan_shift: unknown option '$bad'" >&2; exit 2 ;;
+esac
+if [ -z "${SIM4_CMD:-}" ]; then
+  echo "scan_shift: SIM4_CMD is not set (see tools/checks.mk)" >&2
+  exit 2
+fi
+
+netlist=${SCAN_NETLIST:-build/flow/tiac_$level/final.v}
+description=${SCAN_CHAINS:-build/flow/tiac_$level/scan_chains.rpt}
+lane_netlist=${SCAN_LANE_NETLIST:-build/flow/tiac_lane/final.v}
+suffix=${bad#--}
+name=$level${suffix:+_${suffix//-/_}}
+work=build/ownchecks/scan/$name
+mkdir -p "$work"
+rm -f "$work"/run.log "$work"/record.txt "$work"/chains.txt
+
+fail() {
+  echo "scan_shift $name: FAIL, $1"
+  { echo "verdict    FAIL"; echo "reason     $1"; } > "$work/record.txt"
+  exit 1
+}
+
+netlists=$netlist
+[ "$level" = top ] && netlists="$lane_netlist $netlist"
+for file in $netlists $description; do
+  [ -s "$file" ] || fail "$file is missing"
+done
+
+# ---- Chain description --------------------------------------------------------
+# One header line, then one line a chain: number, flops, wire length, output
+# cell (buffer or inverter), first and last flop. Every stage is a scan flop
+# with only QN and inverts, so a chain inverts when its length and its output
+# cell make an odd count of inversions. Any other line fails the check.
+awk -v chains=$chains -v bad="$bad" '
+  NR == 1 {
+    if ($1 != "chain" || $2 != "flops" || $4 != "output") { error = "header: " $0; exit 1 }
+    next
+  }
+  NF == 0 { next }
+  NF == 6 && $1 ~ /^[0-9]+$/ && $2 ~ /^[0-9]+$/ && $3 ~ /^[0-9.]+$/ && ($4 == "buffer" || $4 == "inverter") {
+    if ($1 >= chains || ($1 in length_of)) { error = "chain number: " $0; exit 1 }
+    length_of[$1] = $2
+    output_of[$1] = $4
+    next
+  }
+  { error = "unparsed: " $0; exit 1 }
+  END {
+    if (error != "") { print error; exit 1 }
+    for (chain = 0; chain < chains; chain++) {
+      if (!(chain in length_of)) { print "chain " chain " missing"; exit 1 }
+      flops = length_of[chain]
+      invert = (flops % 2 == 1) != (output_of[chain] == "inverter")
+      if (bad == "--bad" && chain == 0) flops++
+      if (bad == "--bad" && chain == 2) flops--
+      if (bad == "--bad" && chain == 1) invert = !invert
+      print chain, flops, invert, output_of[chain]
+    }
+  }' "$description" > "$work/chains.txt" || fail "chain description $description: $(tail -n 1 "$work/chains.txt")"
+
+# ---- Flop count ---------------------------------------------------------------
+# Every flop of the netlist must lie on a chain, so the lengths must add up
+# to the scan flops, and no plain flop may be left. The top counts each lane
+# instance with the lane's own flops.
+count_cells() {
+  grep -cE "^[[:space:]]*$1[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]" "$2"
+}
+
+scan_flops=$(count_cells SDF "$netlist")
+plain_flops=$(count_cells 'DFF[HL]Q' "$netlist")
+if [ "$level" = top ]; then
+  lanes=$(grep -cE '^[[:space:]]*tiac_lane[[:space:]]' "$netlist")
+  scan_flops=$((scan_flops + lanes * $(count_cells SDF "$lane_netlist")))
+  plain_flops=$((plain_flops + lanes * $(count_cells 'DFF[HL]Q' "$lane_netlist")))
+fi
+described=$(awk '{ total += $2 } END { print total + 0 }' "$work/chains.txt")
+[ "$scan_flops" -gt 0 ] || fail "no scan flops in $netlist"
+[ "$plain_flops" -eq 0 ] || fail "$plain_flops flops without scan in $netlists"
+[ "$described" -eq "$scan_flops" ] || fail "chains hold $described flops, the netlist $scan_flops"
+
+# ---- Broken chain -------------------------------------------------------------
+# The description names flops as the layout database does, with escaped
+# brackets; the netlist writes them as escaped identifiers.
+if [ "$bad" = --bad-netlist ]; then
+  last=$(awk '$1 == 4 { print $6 }' "$description")
+  python3 - "$netlist" "$work/broken.v" "$last" <<'PY' || fail "no flop $last to break in $netlist"
+import re, sys
+source, target, flop = sys.argv[1:]
+name = "\\" + flop.replace("\\", "") + " "
+text = open(source).read()
+start = text.find(" " + name)
+if start < 0:
+    sys.exit(1)
+end = text.index(";", start)
+cell, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end])
+if count != 1:
+    sys.exit(1)
+open(target, "w").write(text[:start] + cell + text[end:])
+PY
+  netlists=${netlists/$netlist/$work/broken.v}
+fi
+
+# ---- Run ----------------------------------------------------------------------
+scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
+{
+  cat build/ownchecks/cells/cells.f
+  echo tb/models/fakeram7_128x64.sv
+  echo tb/models/fakeram_32x46.sv
+  for file in $netlists; do echo "$file"; done
+  echo tests/scan/tiac_scan_shift_tb.sv
+} > "$work/files.f"
+
+defines=""
+[ "$level" = top ] && defines="+define+SCAN_TOP"
+plusargs=$(awk '{ printf "+length%d=%d +invert%d=%d ", $1, $2, $1, $3 }' "$work/chains.txt")
+command=${SIM4_CMD//\{files\}/$work/files.f}
+command=${command//\{top\}/tiac_scan_shift_tb}
+
+start=$SECONDS
+$command $defines $plusargs > "$work/run.log" 2>&1
+status=$?
+seconds=$((SECONDS - start))
+
+last=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -n 1)
+passed=$(grep -c '^SCAN PASS' "$work/run.log")
+if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$passed" -eq $chains ]; then
+  verdict=PASS
+else
+  verdict=FAIL
+fi
+
+# ---- Record -------------------------------------------------------------------
+{
+  echo "check      scan shift, $level${bad:+, faulty input $bad}"
+  echo "bench      tests/scan/tiac_scan_shift_tb.sv"
+  echo "command    $command $defines +length<k>=N +invert<k>=0|1"
+  echo "status     $status in $seconds s"
+  echo "verdict    $verdict"
+  echo "mode       scan_en 1, test_mode 1, resets high, clocks at 10 ns"
+  echo
+  echo "inputs"
+  for file in $netlists $description; do
+    printf '  %-44s %s\n' "$file" "$(md5sum < "$file" | cut -c1-12)"
+  done
+  echo "  scan flops $scan_flops, plain flops $plain_flops, flops on chains $described"
+  echo
+  echo "ran"
+  grep -E '^SCAN (PASS|FAIL)' "$work/run.log" | sed 's/^/  /'
+  echo
+  echo "not checked"
+  echo "  capture cycles, the chain order inside each chain, shift at speed or with"
+  echo "  cell delays (zero-delay cells, timing blocks off), hold on shift paths."
+} > "$work/record.txt"
+
+echo "scan_shift $name: $verdict ($seconds s, $chains chains, $described flops), record in $work/record.txt"
+grep -E '^SCAN (PASS|FAIL)' "$work/run.log" | sed 's/^/  /'
+[ $verdict = PASS ]
