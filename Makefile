@@ -268,8 +268,17 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 	@cat $@
 
 # ============================================================================
-# Landing checks
+# Own checks and landing checks
 # ============================================================================
-.PHONY: ci
+include scripts/checks.mk
+
+# The reset check on what a landing builds: RTL and synthesized netlists.
+.PHONY: xcheck-early ci
+xcheck-early:
+	@$(CHECK_ENV) scripts/xcheck.sh lane rtl
+	@$(CHECK_ENV) scripts/xcheck.sh lane synth
+	@$(CHECK_ENV) scripts/xcheck.sh top rtl
+	@$(CHECK_ENV) scripts/xcheck.sh top synth
+
 ci:
 	scripts/ci.sh

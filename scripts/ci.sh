@@ -43,6 +43,8 @@ flow_group() {
     step lane_early      signoff run signoff/tiac_lane.toml --early build/flow/tiac_lane/placed.def --out $OUT/lane_early
     step top_synth       make top-synth THREADS=8 CPUS=0-7
     step top_early       signoff run signoff/tiac_top.toml --early build/flow/tiac_top/synth.v --out $OUT/top_early
+    step reset_xcheck    make xcheck-early
+    step xcheck_fault    make test-xcheck
 }
 
 function_group &
