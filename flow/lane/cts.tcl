@@ -105,6 +105,11 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Tree -------------------------------------------------------------------
+# The clock gates stay the kit's ICGx1_ASAP7_75t_R that their wrapper
+# names; the tree builder and the repairs would size them up.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # ---- SRAMs onto the tree ----------------------------------------------------
