@@ -61,7 +61,8 @@ $(LANE)/final.odb: $(LANE)/final.stamp
 # ---- Scan chains of the routed netlist -------------------------------------
 LANE_CHAINS := 8
 lane-check-chains: $(LANE)/final.odb
-	$(PYTHON_EXE) flow/common/check_chains.py $(LANE)/final.v $(LANE_CHAINS) > $(LANE)/reports/chains.txt \
+	$(PYTHON_EXE) flow/common/check_chains.py $(LANE)/final.v $(LANE_CHAINS) $(LANE)/scan_order.txt \
+	    > $(LANE)/reports/chains.txt \
 	    || { cat $(LANE)/reports/chains.txt; exit 1; }
 	@cat $(LANE)/reports/chains.txt
 

@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 """Trace every scan chain of a netlist back from its scan_out port.
 
-Usage: check_chains.py NETLIST CHAINS
+Usage: check_chains.py NETLIST CHAINS [ORDER]
 
-Each chain must reach scan_in of its own number through scan flops and
-buffers alone, every scan flop must lie on exactly one chain, and every
-chain must pass its data without inversion. Exits 1 on any fault.
+Each chain must reach scan_in of its own number through scan flops,
+buffers and inverters alone, every scan flop must lie on exactly one chain,
+and every chain must pass its data without inversion. ORDER gets each
+chain's flops from scan_in on, with 1 where a flop holds the shifted bit
+inverted. Exits 1 on any fault.
 """
 
 import re
@@ -39,39 +41,46 @@ def read_netlist(path):
 
 
 def trace(chain, instances, drivers):
-    """The flops of one chain from scan_in to scan_out, and its inversions."""
-    net, flops, inversions = f"scan_out[{chain}]", [], 0
+    """The flops of one chain from scan_in on, each with its polarity, and the chain's inversions."""
+    net, stages = f"scan_out[{chain}]", []
     while not net.startswith("scan_in["):
         if net not in drivers:
             raise ValueError(f"chain {chain}: net {net} has no driver")
         name, pin = drivers[net]
         master, pins = instances[name]
         if SCAN_FLOP.match(master) and pin == "QN":
-            flops.append(name)
-            inversions += 1
+            stages.append(name)
             net = pins["SI"]
         elif BUFFER.match(master):
             net = pins["A"]
         elif INVERTER.match(master):
-            inversions += 1
+            stages.append(None)
             net = pins["A"]
         else:
             raise ValueError(f"chain {chain}: {name} ({master}) stands in the chain")
-        if len(flops) > len(instances):
+        if len(stages) > len(instances):
             raise ValueError(f"chain {chain}: loop at {name}")
     if net != f"scan_in[{chain}]":
         raise ValueError(f"chain {chain}: starts at {net}")
-    return list(reversed(flops)), inversions
+
+    # A flop holds the bit as it arrives and passes on its complement.
+    flops, inverted = [], 0
+    for stage in reversed(stages):
+        if stage is not None:
+            flops.append((stage, inverted))
+        inverted ^= 1
+    return flops, len(stages)
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     instances, drivers = read_netlist(sys.argv[1])
     chains = int(sys.argv[2])
 
     faults = []
     seen = {}
+    order = []
     print(f"{'chain':<6} {'flops':>6} {'inversions':>11}  polarity")
     for chain in range(chains):
         try:
@@ -83,7 +92,8 @@ def main():
         print(f"{chain:<6} {len(flops):>6} {inversions:>11}  {polarity}")
         if inversions % 2:
             faults.append(f"chain {chain} inverts")
-        for flop in flops:
+        order += [f"{chain} {position} {flop} {inverted}" for position, (flop, inverted) in enumerate(flops, 1)]
+        for flop, _ in flops:
             if flop in seen:
                 faults.append(f"{flop} lies on chains {seen[flop]} and {chain}")
             seen[flop] = chain
@@ -93,6 +103,9 @@ def main():
         faults.append(f"{len(missing)} scan flops lie on no chain, e.g. {sorted(missing)[0]}")
 
     print(f"scan flops {len(scan_flops)}, on chains {len(seen)}")
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as handle:
+            handle.write("chain position flop inverted\n" + "\n".join(order) + "\n")
     for fault in faults:
         print(f"FAIL {fault}")
     sys.exit(1 if faults else 0)
