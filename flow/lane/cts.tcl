@@ -105,11 +105,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Tree -------------------------------------------------------------------
-# The clock gates stay the kit's ICGx1_ASAP7_75t_R that their wrapper
-# names; the tree builder and the repairs would size them up.
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
-}
+# The clock gates are left free to be sized. Held at ICGx1_ASAP7_75t_R,
+# they made the tree balance to their slow gated branches: 227 ps of latency
+# and 194 tree buffers, against 159 ps and 98.
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # ---- SRAMs onto the tree ----------------------------------------------------

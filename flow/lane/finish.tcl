@@ -13,7 +13,8 @@ read_db $build/$::env(STAGE_IN)
 # ---- Fill -------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires over them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 connect_supplies
 check_placement -verbose
 
