@@ -17,3 +17,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 010,tiac_top,42447fa,placed,108.6,0.0,-9.9,routes,n/a,81433.7,4343.8,21905,73.77,1.37,final placement with the lane of run 008b; worst path adc_valid to pin_valid
 011,tiac_lane,335a646,placed,64.1,0.0,-14.7,routes,n/a,7012.6,2144.3,12491,54.99,6.01,TAP_PAIRS 8; outline 70.578 x 99.360 um
 012,tiac_top,335a646,placed,88.0,0.0,-9.9,routes,n/a,83010.3,4287.4,21179,73.87,0.43,lane of run 011; 8 lane scan outputs unconstrained until stitched
+013a,tiac_lane,7656fe9,routed,54.6,0.0,8.1,none,0,6851.7,2223.3,14006,58.00,7.60,TAP_PAIRS 6; sign-off slack; clock pin slew 66.1 ps at TT over the limit of 60
+013b,tiac_lane,335a646,routed,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SRAM clock leaves sized up; sign-off slack; 1532 hold buffers
+014,tiac_lane,335a646,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,first full sign-off; fails only structure/unread_input on ctl_wdata[46] and [47]
