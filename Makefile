@@ -270,6 +270,7 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 # ============================================================================
 # Own checks and landing checks
 # ============================================================================
+include flow/backend.mk
 include scripts/checks.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.

@@ -205,7 +205,9 @@ rsp_data       64     out  read data, zero for other requests
 rsp_window     1      out  toggles at each window end
 =============  =====  ===  =================================================
 
-``nbr_data`` of a word is on the port in the cycle three cycles after that
+Bits 47:46 of ``ctl_wdata`` are reserved: no request uses them, and the lane
+does not read them. ``nbr_data`` of a word is on the port in the cycle three
+cycles after that
 word's pair was on ``corr_data``. ``nbr_valid`` is high when the merged
 ``ddc_valid`` of the word and of the words before and after it were high.
 

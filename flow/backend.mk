@@ -4,6 +4,9 @@
 # Included after the Makefile, whose LANE, LANE_ENV, PNR_LOG, STAMP and
 # COMMON it uses. Each stage reads the database of the one before.
 
+ifndef BACKEND_MK
+BACKEND_MK := 1
+
 include tools/backend.mk
 
 # ---- Repair margins ---------------------------------------------------------
@@ -99,3 +102,5 @@ runs/lane_routed.png: $(LANE)/final.odb
 # ---- Sign-off ---------------------------------------------------------------
 lane-signoff: lane-final lane-gds
 	signoff run signoff/tiac_lane.toml --out $(LANE_SIGNOFF)
+
+endif

@@ -75,3 +75,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow, and the functional mode holds scan_en at 0"
+
+# Reserved control bits
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_wdata[46]", "ctl_wdata[47]"]
+reason = "the control bus carries 48-bit write words; no lane request uses bits 47:46, which the interface reserves"
