@@ -519,9 +519,15 @@ The window registers sit along the south edge, the correction datapath in the
 middle and the output registers along the north edge. The capture write and
 read logic sits in a strip just west of the bank column.
 
-The lane outline is set by 54% utilization of the first synthesized and
-scan-swapped netlist, with the macros counted in. The outline figures are in
-the runs table of the first placed lane.
+The lane outline is set by 54% utilization of the synthesized netlist, with
+every flop counted at the size of its scan twin and the macros counted in.
+At TAP_PAIRS 8 the cells take 2,075.7 um2 and the five SRAMs 1,512.7 um2, so
+the core needs 6,645 um2. The capture column sets the core height at
+97.20 um: four banks of 21.60 um and five halos of 2.16 um, since the 2 um
+halo is rounded up to whole rows of 0.27 um. The core is therefore
+68.42 x 97.20 um, and with a 1.08 um margin on every side the lane die is
+**70.578 x 99.360 um** (7,012.6 um2). The figures come from the floorplan of
+run 011.
 
 12.2 Top
 --------
@@ -532,6 +538,17 @@ pins and the S2 copies under each column. A north band holds the merge and
 DDC pin registers. A west band holds the configuration decoder, the FIFOs,
 the loop unit and the capture sequencer. Repeaters stand in the channels and
 bands only.
+
+The top's outline follows from the lane's. The lanes stand on a grid of
+10.8 um in y from the die origin, which aligns their M6 straps with the
+top's, so the row pitch is 108 um and the row channel 8.64 um. The column
+pitch is 80.676 um, a channel of 10.10 um rounded to the M4 pitch pair of
+0.108 um. The four columns then take 312.606 um and the two rows
+207.36 um. Each band is sized for its cells at 45% utilization, at least
+12 um: the west band is 16.42 um, the south band 20.52 um and the north
+band 12.96 um, and a channel-wide margin of 10.04 um stands east of the
+array. With the 1.08 um core margin the top die is **341.226 x 243.270 um**
+(83,010 um2), from the floorplan of run 012.
 
 12.3 Lane port budgets
 ----------------------
