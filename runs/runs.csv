@@ -20,3 +20,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 013a,tiac_lane,7656fe9,routed,54.6,0.0,8.1,none,0,6851.7,2223.3,14006,58.00,7.60,TAP_PAIRS 6; sign-off slack; clock pin slew 66.1 ps at TT over the limit of 60
 013b,tiac_lane,335a646,routed,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SRAM clock leaves sized up; sign-off slack; 1532 hold buffers
 014,tiac_lane,335a646,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,first full sign-off; fails only structure/unread_input on ctl_wdata[46] and [47]
+015,tiac_lane,a3e31e4,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SIGNOFF PASS with the reserved control bits listed
