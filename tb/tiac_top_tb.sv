@@ -349,6 +349,7 @@ module tiac_top_tb;
   longint tol_to        = 64'h7FFF_FFFF_FFFF_FFFF;
   real    core_low_at   = 0.0;
   real    cfg_low_at    = 0.0;
+  longint core_up_cyc   = 0;
   bit     host_on       = 1'b0;
 
   // ---- Output checker -------------------------------------------------------
@@ -725,6 +726,8 @@ module tiac_top_tb;
     if (host_on && cfg_in_ready === 1'b1 &&
         ((!cfg_rst_n && $realtime - cfg_low_at > 16.0) || (!core_rst_n && $realtime - core_low_at > 24.0)))
       fail("cfg_in_ready high during a reset");
+    if (host_on && test_mode && (!cfg_rst_n || !core_rst_n) && cfg_in_ready !== 1'b0)
+      fail("cfg_in_ready high in test mode while a reset pin is low");
     take_requests();
     build_beats();
     if (!cfg_rst_n) begin
@@ -960,8 +963,9 @@ module tiac_top_tb;
     host_core_reset();
     model_core_reset();
     #(length_ns);
-    core_rst_n = 1'b1;
-    tol_to     = cyc + 30;
+    core_rst_n  = 1'b1;
+    core_up_cyc = cyc;
+    tol_to      = cyc + 30;
   endtask
 
   task automatic cfg_reset_pulse(real length_ns);
@@ -1002,7 +1006,8 @@ module tiac_top_tb;
     core_low_at = $realtime;
     cfg_low_at  = $realtime;
     #(60.0 + 0.29 * real'(seed % 7));
-    core_rst_n = 1'b1;
+    core_rst_n  = 1'b1;
+    core_up_cyc = cyc;
     #(3.3);
     cfg_rst_n  = 1'b1;
     judge_from = cyc;
@@ -1341,9 +1346,24 @@ module tiac_top_tb;
     end while (int'(v) < target);
   endtask
 
+  // Every completed pass sends each lane exactly one INCREMENT, which steps the
+  // lane's update count even where it adds zero.
+  int upd_pass_mark = 0;
+
+  function automatic void issue_update_counts(int passes);
+    int id;
+    for (int m = 0; m < LANES; m++) begin
+      model_upd[m] += passes - upd_pass_mark;
+      id = issue(OP_REG_READ, m, L_STATUS, 0, 0, ST_OK);
+      expect_data(id, {20'd0, 5'(model_upd[m]), 7'd0}, 32'h0000_0F80);
+    end
+    upd_pass_mark = passes;
+  endfunction
+
   // Compare the read-back state with the prediction and the vector file.
   task automatic compare_pass(int passes, string where);
     bit        bad;
+    issue_update_counts(passes);
     read_all_sets();
     bad = 1'b0;
     for (int m = 0; m < LANES; m++) begin
@@ -1465,6 +1485,7 @@ module tiac_top_tb;
     pred_k          = 8;
     pred_coarse_max = int'(CPASSES_RESET);
     pass_done       = 0;
+    upd_pass_mark   = 0;
     sums_valid      = 1'b0;
     start_table_stream();
     if (exp_count > 0)
@@ -1543,8 +1564,201 @@ module tiac_top_tb;
       fail($sformatf("after %0d passes lane %0d, not lane 1, has the smallest skew", pass_done, smallest));
     note($sformatf("skew after %0d passes: lane 1 %0d, lane 0 %0d, lane 2 %0d",
                    pass_done, $signed(seen_set[1].c), $signed(seen_set[0].c), $signed(seen_set[2].c)));
+
+    // step registers written while a pass runs
+    test_steps_in_pass();
     wait_core(100);
     expect_settled("skew1 end");
+  endtask
+
+  // ---- Step registers written during a pass -----------------------------------
+  // One pass with the given shifts (so, sg, sc), coarse or fine alike.
+  function automatic void predict_pass_steps(int steps [3]);
+    int saved_steps [3];
+    int saved_max;
+    saved_steps     = step_coarse;
+    saved_max       = pred_coarse_max;
+    step_coarse     = steps;
+    pred_coarse_max = 1 << 30;
+    predict_pass();
+    step_coarse     = saved_steps;
+    pred_coarse_max = saved_max;
+  endfunction
+
+  function automatic void shifts_of(bit [31:0] v, output int steps [3]);
+    steps = '{int'(v[4:0]), int'(v[12:8]), int'(v[20:16])};
+  endfunction
+
+  // Passes first + 1 .. last, pass `split` with the old or the new shifts.
+  function automatic bit predict_steps(int first, int last, int split, bit split_new,
+                                       int old_steps [3], int new_steps [3]);
+    bit same;
+    for (int p = first + 1; p <= last; p++)
+      predict_pass_steps((p < split || (p == split && !split_new)) ? old_steps : new_steps);
+    same = 1'b1;
+    for (int m = 0; m < LANES; m++)
+      if (seen_set[m] != pred_set[m]) same = 1'b0;
+    return same;
+  endfunction
+
+  // The loop is enabled from a stop, the register written about when the
+  // first pass starts, and the status read on both sides of the write tells
+  // which pass was running when it landed.
+  int steps_in_pass = 0;
+  int steps_before  = 0;
+  int steps_unknown = 0;
+
+  task automatic step_write_attempt(int kind, int offset);
+    coef_t     k;
+    int        id_on;
+    int        id_a;
+    int        id_b;
+    int        id_w;
+    int        id_c;
+    int        id_d;
+    int        addr;
+    int        now;
+    int        split;
+    int        passes_seen;
+    bit        split_new;
+    bit        known;
+    bit        hit;
+    bit [31:0] value;
+    bit [31:0] coarse_a;
+    bit [31:0] fine_a;
+    bit [31:0] fine_b;
+    int        old_steps [3];
+    int        new_steps [3];
+    coef_t     start_set [LANES];
+    int        start_g;
+    int        start_c;
+    int        start_p;
+    string     where;
+
+    // sets far from balance, so that every shift changes the increments
+    for (int m = 0; m < LANES; m++) begin
+      k.o = 12'(rnd_range(-40, 40));
+      k.g = 16'(32768 + rnd_range(-1800, 1800));
+      k.c = 16'(rnd_range(-1500, 1500));
+      write_set(m, k);
+    end
+    coarse_a = {11'd0, 5'(rnd_range(9, 11)), 3'd0, 5'(rnd_range(8, 10)), 3'd0, 5'(rnd_range(1, 3))};
+    fine_a   = {11'd0, 5'(rnd_range(5, 7)), 3'd0, 5'(rnd_range(5, 6)), 3'd0, 5'(rnd_range(4, 6))};
+    fine_b   = {11'd0, 5'(rnd_range(12, 13)), 3'd0, 5'(rnd_range(12, 13)), 3'd0, 5'(rnd_range(7, 8))};
+    reg_write(TOP, T_COARSE, coarse_a);
+    reg_write(TOP, T_FINE, fine_a);
+    case (kind)
+      0: begin
+        reg_write(TOP, T_CPASSES, 32'hFFFF);
+        addr  = T_COARSE;
+        value = fine_b;
+        shifts_of(coarse_a, old_steps);
+        shifts_of(fine_b, new_steps);
+      end
+      1: begin
+        reg_write(TOP, T_CPASSES, 32'h0);
+        addr  = T_FINE;
+        value = fine_b;
+        shifts_of(fine_a, old_steps);
+        shifts_of(fine_b, new_steps);
+      end
+      2: begin
+        reg_write(TOP, T_CPASSES, 32'hFFFF);
+        addr  = T_CPASSES;
+        value = 32'h0;
+        shifts_of(coarse_a, old_steps);
+        shifts_of(fine_a, new_steps);
+      end
+      default: begin
+        reg_write(TOP, T_CPASSES, 32'h0);
+        addr  = T_CPASSES;
+        value = 32'hFFFF;
+        shifts_of(fine_a, old_steps);
+        shifts_of(coarse_a, new_steps);
+      end
+    endcase
+    for (int m = 0; m < LANES; m++) pred_set[m] = model_set[m];
+    sums_valid = 1'b0;
+    set_lanes_unknown();
+
+    // enable, then the write about when the first pass starts
+    id_on = issue(OP_REG_WRITE, TOP, T_LOOP, 32'd1, 0, ST_OK);
+    wait_cmd(id_on);
+    while (cyc < cmds[id_on].t_accept + 16 + (1 << pred_k) + offset) @(posedge core_clk);
+    id_a = issue(OP_REG_READ, TOP, T_STATUS, 0, 0, ST_OK);
+    id_b = issue(OP_REG_READ, TOP, T_PASSES, 0, 0, ST_OK);
+    id_w = issue(OP_REG_WRITE, TOP, addr, value, 0, ST_OK);
+    id_c = issue(OP_REG_READ, TOP, T_STATUS, 0, 0, ST_OK);
+    id_d = issue(OP_REG_READ, TOP, T_PASSES, 0, 0, ST_OK);
+    drain_host();
+
+    // the pass that the write met
+    passes_seen = int'(cmds[id_b].d0);
+    split       = passes_seen + 1;
+    split_new   = 1'b0;
+    known       = 1'b1;
+    if (int'(cmds[id_d].d0) == passes_seen && !cmds[id_c].d0[1]) begin
+      split_new = 1'b1;
+      steps_before++;
+    end else if (int'(cmds[id_d].d0) == passes_seen && cmds[id_a].d0[1] && cmds[id_c].d0[1]) begin
+      steps_in_pass++;
+    end else if (int'(cmds[id_d].d0) == passes_seen + 1 && cmds[id_a].d0[1] && !cmds[id_c].d0[1]) begin
+      steps_in_pass++;
+    end else if (int'(cmds[id_d].d0) <= passes_seen + 1) begin
+      known = 1'b0;
+      steps_unknown++;
+    end else begin
+      fail($sformatf("PASS_COUNT went from %0d to %0d across one register write", passes_seen, cmds[id_d].d0));
+    end
+
+    // one more pass with the new shifts, then stop and compare
+    wait_passes(split + 1);
+    stop_loop(now);
+    issue_update_counts(now);
+    read_all_sets();
+    where = $sformatf("register 0x%0h written %s pass %0d", addr, split_new ? "before" : "during", split);
+    if (!known) where = $sformatf("register 0x%0h written about the start of pass %0d", addr, split);
+    for (int m = 0; m < LANES; m++) start_set[m] = pred_set[m];
+    start_g = pred_gptr;
+    start_c = pred_cptr;
+    start_p = pred_passes;
+    hit = predict_steps(pass_done, now, split, split_new, old_steps, new_steps);
+    if (!hit && !known) begin
+      for (int m = 0; m < LANES; m++) pred_set[m] = start_set[m];
+      pred_gptr   = start_g;
+      pred_cptr   = start_c;
+      pred_passes = start_p;
+      hit = predict_steps(pass_done, now, split, 1'b1, old_steps, new_steps);
+    end
+    if (!hit)
+      for (int m = 0; m < LANES; m++)
+        if (seen_set[m] != pred_set[m])
+          fail($sformatf("%s, passes %0d..%0d, lane %0d: read %s, bench prediction %s",
+                         where, pass_done + 1, now, m, set_text(seen_set[m]), set_text(pred_set[m])));
+    check_sums(where);
+    pass_done = now;
+    for (int m = 0; m < LANES; m++) begin
+      pred_set[m]  = seen_set[m];
+      model_set[m] = seen_set[m];
+      force_known(m, seen_set[m]);
+    end
+  endtask
+
+  task automatic test_steps_in_pass();
+    exp_count     = 0;
+    upd_pass_mark = pass_done;
+    read_all_sets();
+    for (int m = 0; m < LANES; m++) begin
+      model_set[m] = seen_set[m];
+      force_known(m, seen_set[m]);
+    end
+    for (int i = 0; i < 8; i++) step_write_attempt(i % 4, 10 + 9 * (i / 4) + 3 * (i % 4));
+    note($sformatf("step writes: %0d during a pass, %0d before one, %0d about its start",
+                   steps_in_pass, steps_before, steps_unknown));
+    if (steps_in_pass == 0) fail("no step register write landed during a pass");
+    reg_write(TOP, T_COARSE, COARSE_RESET);
+    reg_write(TOP, T_FINE, FINE_RESET);
+    reg_write(TOP, T_CPASSES, CPASSES_RESET);
   endtask
 
   // ---- Test: correction -----------------------------------------------------
@@ -1663,6 +1877,80 @@ module tiac_top_tb;
     return {20'd0, 5'(model_upd[lane]), 5'(model_prof), 2'b00};
   endfunction
 
+  // ---- Window counts -----------------------------------------------------------
+  // Window j of every lane ends near origin + j * 2^K. The origin and each read
+  // are only known within the times that their commands were taken and
+  // answered, so a read is held to an exact count where that bracket leaves
+  // one value and to a range elsewhere.
+  int     wc_base  = 0;
+  longint wc_lo    = 0;
+  longint wc_hi    = 0;
+  int     wc_k     = 8;
+  int     wc_exact = 0;
+  int     wc_range = 0;
+
+  function automatic longint windows_at(longint t, longint origin, int k);
+    if (t < origin) return 0;
+    return (t - origin) >>> k;
+  endfunction
+
+  function automatic void check_count(int lane, longint value, longint t_lo, longint t_hi, string where);
+    longint lo;
+    longint hi;
+    lo = longint'(wc_base) + windows_at(t_lo, wc_hi, wc_k);
+    hi = longint'(wc_base) + windows_at(t_hi, wc_lo, wc_k);
+    if (lo == hi) wc_exact++;
+    else wc_range++;
+    if (value < lo || value > hi)
+      fail($sformatf("%s: lane %0d WINDOW_COUNT %0d, expected %0d..%0d (K %0d)", where, lane, value, lo, hi, wc_k));
+  endfunction
+
+  // The snapshot follows the last cycle of a window by 7 cycles, and the first
+  // window starts 16 cycles after the lane leaves reset or takes a restart.
+  task automatic window_counts_from_reset();
+    int ids [LANES];
+    wc_base = 0;
+    wc_lo   = core_up_cyc + 19;
+    wc_hi   = core_up_cyc + 40;
+    wc_k    = 8;
+    for (int m = 0; m < LANES; m++) ids[m] = issue(OP_REG_READ, m, L_WCOUNT, 0, 0, ST_OK);
+    drain_host();
+    for (int m = 0; m < LANES; m++)
+      check_count(m, longint'(cmds[ids[m]].d0), cmds[ids[m]].t_accept, cmds[ids[m]].t_done, "from reset");
+  endtask
+
+  // Broadcast restart to windows of 2^k cycles, then reads centred between
+  // the ends of the next windows.
+  task automatic window_counts(int k, int windows);
+    int     id_w;
+    int     ids [LANES];
+    longint target;
+    id_w = issue(OP_REG_WRITE, ALL, L_WLOG, k, 0, ST_OK);
+    for (int m = 0; m < LANES; m++) ids[m] = issue(OP_REG_READ, m, L_WCOUNT, 0, 0, ST_OK);
+    drain_host();
+
+    // the count held at the restart, the same in every lane
+    for (int m = 0; m < LANES; m++) begin
+      check_count(m, longint'(cmds[ids[m]].d0), cmds[id_w].t_accept, cmds[id_w].t_done, "at a broadcast restart");
+      if (cmds[ids[m]].d0 != cmds[ids[0]].d0)
+        fail($sformatf("after a broadcast restart lane %0d WINDOW_COUNT is %0d, lane 0 %0d", m, cmds[ids[m]].d0, cmds[ids[0]].d0));
+    end
+    wc_base = int'(cmds[ids[0]].d0);
+    wc_lo   = cmds[id_w].t_accept + 23;
+    wc_hi   = cmds[id_w].t_done + 23;
+    wc_k    = k;
+
+    for (int n = 0; n < windows; n++) begin
+      target = (wc_lo + wc_hi) / 2 + (longint'(2 * n + 3) <<< (k - 1)) - 160;
+      while (cyc < target) @(posedge core_clk);
+      for (int m = 0; m < LANES; m++) ids[m] = issue(OP_REG_READ, m, L_WCOUNT, 0, 0, ST_OK);
+      drain_host();
+      for (int m = 0; m < LANES; m++)
+        check_count(m, longint'(cmds[ids[m]].d0), cmds[ids[m]].t_accept, cmds[ids[m]].t_done,
+                    $sformatf("window %0d of 2^%0d cycles", n + 1, k));
+    end
+  endtask
+
   task automatic test_config();
     int        id;
     bit [31:0] v;
@@ -1673,6 +1961,13 @@ module tiac_top_tb;
     int        kvals [9] = '{0, 3, 7, 8, 12, 16, 17, 20, 31};
 
     bring_up();
+
+    // window counts from reset and after broadcast restarts
+    window_counts_from_reset();
+    window_counts(10, 2);
+    window_counts(9, 3);
+    reg_write(ALL, L_WLOG, 32'd8);
+    note($sformatf("%0d WINDOW_COUNT reads held to one value, %0d to a range", wc_exact, wc_range));
 
     // top reset values
     reg_expect(TOP, T_ID, {24'h7AC100, 8'(tap_pairs)});
@@ -2240,6 +2535,65 @@ module tiac_top_tb;
     expect_settled("after core reset");
   endtask
 
+  // In test mode the reset pins act at once. Register traffic only, because
+  // the SRAMs are held off.
+  task automatic register_batch(int count);
+    for (int i = 0; i < count; i++) begin
+      case (rnd_range(0, 2))
+        0:       void'(issue(OP_REG_READ, rnd_range(0, 7), rnd_range(0, 9), 0, 0, ST_ANY));
+        1:       void'(issue(OP_REG_WRITE, rnd_range(0, 8), L_WLOG, 32'd8, 0, ST_ANY));
+        default: void'(issue(OP_REG_READ, TOP, rnd_range(0, 6), 0, 0, ST_ANY));
+      endcase
+    end
+  endtask
+
+  task automatic expect_ready_low(string pin);
+    #(0.05);
+    if (cfg_in_ready !== 1'b0)
+      fail($sformatf("test mode: cfg_in_ready %b just after %s fell", cfg_in_ready, pin));
+  endtask
+
+  task automatic test_mode_resets();
+    int        id;
+    int        kind;
+    bit [31:0] coarse;
+    drain_host();
+    test_mode = 1'b1;
+    wait_core(10);
+    for (int i = 0; i < 6; i++) begin
+      kind = i % 3;
+      for (int m = 0; m < LANES; m++) write_set(m, random_set());
+      reg_write(TOP, T_COARSE, 32'h0003_0401);
+      register_batch(8);
+      #(2.3 * real'(i) + 0.41 * real'(seed % 7) + 6.0);
+      case (kind)
+        0: fork
+             core_reset_pulse(40.0 + 9.0 * real'(i));
+             expect_ready_low("core_rst_n");
+           join
+        1: fork
+             cfg_reset_pulse(40.0 + 9.0 * real'(i));
+             expect_ready_low("cfg_rst_n");
+           join
+        default: fork
+             both_reset_pulse(40.0, 1.7);
+             expect_ready_low("core_rst_n");
+           join
+      endcase
+      coarse = (kind == 1) ? 32'h0003_0401 : COARSE_RESET;
+      id = issue(OP_REG_READ, TOP, T_COARSE, 0, 0, ST_OK);
+      expect_data(id, coarse, 32'hFFFF_FFFF);
+      drain_host();
+      if (kind == 1) expect_model_sets();
+      else check_after_core_reset();
+    end
+    test_mode = 1'b0;
+    wait_core(10);
+    reg_write(TOP, T_COARSE, COARSE_RESET);
+    reg_expect(TOP, T_ID, {24'h7AC100, 8'(tap_pairs)});
+    expect_model_sets();
+  endtask
+
   task automatic test_reset();
     int        id;
     int        first;
@@ -2361,6 +2715,9 @@ module tiac_top_tb;
       end
     join
     check_after_core_reset();
+
+    // reset pins in test mode
+    test_mode_resets();
     wait_core(100);
     expect_settled("reset end");
   endtask
