@@ -1403,6 +1403,22 @@ task automatic test_bank();
   reg_read(R_GAIN_SKEW);
   idle(3);
 
+  // commit one to three cycles behind its stage, while the word is still read
+  for (int n = 0; n < 9; n++) begin
+    s    = rnd_set(n == 4);
+    s[1] = n[0];
+    w    = with_parity(s);
+    if (n == 7) w[44] = !w[44];
+    bank_op(OP_BANK_WRITE, 27, {2'b00, w});
+    bank_op(OP_STAGE, 27, rnd48());
+    idle(n % 3);
+    issue(OP_COMMIT, rnd(), rnd48());
+    reg_read(R_OFFSET);
+    reg_read(R_GAIN_SKEW);
+    reg_read(R_STATUS);
+    idle(4);
+  end
+
   // good profiles, staged and committed
   for (int n = 0; n < 4; n++) begin
     bank_set_commit(rnd_range(1, 31), rnd_set(n == 3));
@@ -1635,6 +1651,24 @@ task automatic test_estimator();
   idle(6);
   read_sums();
 
+  // Random words with the neighbours valid at random, in windows of 2^10 and
+  // 2^11 cycles, so that the top bits of the sums are not fixed by a short
+  // input period.
+  st_mode      = M_RANDOM;
+  nbr_mix_mode = 0;
+  for (int k = 10; k <= 11; k++) begin
+    idle(rnd_range(20, 120));
+    reg_write(R_WLOG2, k);
+    nbr_mix_left = 5 << k;
+    wait_toggles(1);
+    idle(6);
+    read_sums();
+    wait_toggles(1);
+    idle(6);
+    read_sums();
+  end
+  nbr_mix_left = 0;
+
   // clamped write back to 2^8
   idle(rnd_range(20, 120));
   reg_write(R_WLOG2, 3);
@@ -1655,7 +1689,7 @@ initial begin
   // second watchdog, in time, in case the cycle process itself stalls
   fork
     begin
-      #(period_ns * 20000 * 1ns);
+      #(period_ns * 30000 * 1ns);
       $display("BENCH FAIL watchdog: simulation time ran out");
       $finish;
     end
@@ -1676,7 +1710,7 @@ initial begin
   prng = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
   repeat (4) void'(rnd());
   if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
-    cycle_limit = 12000;
+    cycle_limit = 24000;
   end
 
   // inputs idle and reference cleared
