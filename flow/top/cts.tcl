@@ -1,0 +1,392 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: top clock trees, lane clock branch and timing repair
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+
+read_physical
+read_timing {ss ff}
+read_db $build/$::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+set_wire_values $signal_rc_layers
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+set cells_before [llength [$block getInsts]]
+
+proc microns {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
+
+# ---- Port buffers -----------------------------------------------------------
+# Every signal port that still meets logic gets a buffer of its own beside
+# its pin, so each port has one known cell.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {[llength [$net getITerms]] > 1 && [$bterm getIoType] eq "OUTPUT"} { set bare 1 }
+    if {!$bare || ![llength [$net getITerms]]} continue
+
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[regsub -all {[][]} $name _]"]
+    set inner  [odb::dbNet_create $block "[$net getName]_port"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer: $name"
+}
+detailed_placement
+
+# ---- Lane clock pins --------------------------------------------------------
+# The lanes come off the register tree, which would otherwise balance the
+# lanes' insertion inside one deep tree. They get a branch of their own below.
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set pin [$inst findITerm core_clk]
+    set clock_net [$pin getNet]
+    $pin disconnect
+    dict set lanes [$inst getName] $inst
+}
+set lanes [dict create {*}[lsort -dictionary -stride 2 -index 0 $lanes]]
+
+# ---- Geometry ---------------------------------------------------------------
+proc box_of {name} { [[ord::get_db_block] findInst $name] getBBox }
+proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+
+set west_edge [lmap column {0 1 2 3} { um [[box_of u_lane$column] xMin] }]
+set row_channel [um [expr {([[box_of u_lane0] yMax] + [[box_of u_lane4] yMin]) / 2}]]
+set pin_low  [um [[[[$block findInst u_lane0] findITerm core_clk] getBBox] yMin]]
+set pin_high [um [[[[$block findInst u_lane4] findITerm core_clk] getBBox] yMin]]
+set pin_middle [expr {($pin_low + $pin_high) / 2}]
+
+# Column c is fed from the channel west of it: the west band for column 0,
+# else the middle of the channel between columns c - 1 and c.
+set channel_x [list [expr {[lindex $west_edge 0] - 3.0}]]
+foreach column {1 2 3} {
+    set east_of_previous [um [[box_of u_lane[expr {$column - 1}]] xMax]]
+    lappend channel_x [expr {($east_of_previous + [lindex $west_edge $column]) / 2}]
+}
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [expr {[um [$port_box yMax]] + 2.0}]
+set centre_x [lindex $channel_x 2]
+set centre_y $row_channel
+
+# ---- Trunk to the die centre ------------------------------------------------
+# core_clk enters at the middle of the south edge and is carried up the
+# channel east of lane column 1 to a root at the die centre, from which the
+# register trees and the lane branch start. The trunk is common to every
+# path, so it costs no skew between them.
+set trunk_cell BUFx24_ASAP7_75t_L
+# Each buffer goes in right behind the port, so the root is put in first.
+insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $centre_x $centre_y] \
+    -buffer_name core_clk_root -net_name core_clk_root
+insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $centre_x [expr {($port_y + $centre_y) / 2}]] \
+    -buffer_name core_clk_feed -net_name core_clk_feed
+insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $port_x $port_y] \
+    -buffer_name core_clk_entry -net_name core_clk_entry
+
+# insert_buffer places the cells where it sees fit, so each is moved to its
+# place afterwards.
+proc named {prefix} {
+    lindex [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        set inst
+    }] 0
+}
+proc put {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[microns $x] - [$master getWidth] / 2}] [expr {[microns $y] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+proc place_trunk {} {
+    global centre_x centre_y port_x port_y
+    put [named core_clk_root]  $centre_x $centre_y
+    put [named core_clk_feed]  $centre_x [expr {($port_y + $centre_y) / 2}]
+    put [named core_clk_entry] $port_x $port_y
+}
+place_trunk
+detailed_placement
+
+# ---- Register trees ---------------------------------------------------------
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# The tree builder takes the trunk for part of its tree: it moves the three
+# buffers towards the registers' centre and buffers the port's wire to them.
+# The trunk is put back and the port's extra buffer taken out.
+place_trunk
+set entry [named core_clk_entry]
+set port_net [[$block findBTerm core_clk] getNet]
+set entry_input [[$entry findITerm A] getNet]
+if {$entry_input ne $port_net} {
+    set extra {}
+    foreach iterm [$entry_input getITerms] {
+        if {[$iterm isOutputSignal]} { set extra [$iterm getInst] }
+    }
+    if {$extra eq "" || [[[$extra findITerm A] getNet] getName] ne [$port_net getName]} {
+        error "core_clk reaches the trunk through more than one cell"
+    }
+    [$entry findITerm A] disconnect
+    puts "trunk: [$extra getName] taken out of the port's wire"
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $entry_input
+    [$entry findITerm A] connect $port_net
+}
+set root_inst [named core_clk_root]
+set root_net [[$root_inst findITerm Y] getNet]
+detailed_placement
+
+# ---- Lane branch ------------------------------------------------------------
+# An H from the root: a hub on the row channel midway between the arms, an
+# arm midway between each pair of columns, and one driver a column in the
+# channel west of it, halfway between its two lanes' clock pins.
+set branch_cell [$db findMaster BUFx12f_ASAP7_75t_L]
+
+proc branch_buffer {name x y input} {
+    global block branch_cell
+    set inst [odb::dbInst_create $block $branch_cell $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {[microns $x] - [$branch_cell getWidth] / 2}] [expr {[microns $y] - [$branch_cell getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+set west_arm_x [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
+set east_arm_x [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}]
+set hub [branch_buffer lane_clock_hub [expr {($west_arm_x + $east_arm_x) / 2}] $row_channel $root_net]
+set arms [dict create \
+    west [branch_buffer lane_clock_arm_west $west_arm_x $row_channel $hub] \
+    east [branch_buffer lane_clock_arm_east $east_arm_x $row_channel $hub]]
+set column_arm {0 west 1 west 2 east 3 east}
+
+foreach column {0 1 2 3} {
+    set drive [branch_buffer lane_clock_column$column [lindex $channel_x $column] $pin_middle \
+        [dict get $arms [dict get $column_arm $column]]]
+    foreach lane [list $column [expr {$column + 4}]] {
+        [[dict get $lanes u_lane$lane] findITerm core_clk] connect $drive
+    }
+}
+detailed_placement
+
+# ---- Measures ---------------------------------------------------------------
+# The lane publishes its insertion in its timing view (min and max clock
+# tree path); the middle of the two, at the slew at its pin, is its
+# registers' mean latency.
+proc table_value {text index} {
+    regexp {values\("([^"]*)"\)} [string range $text $index end] -> values
+    return [split $values ,]
+}
+
+proc lane_insertion {corner slew} {
+    set handle [open $::env(EXTRA_LIB_[string toupper $corner])]
+    set text [read $handle]
+    close $handle
+    regexp {index_1\("([^"]*)"\)} $text -> slews
+    set slews [split $slews ,]
+    set sides {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text]
+        if {$at < 0} { error "no $kind in the lane's $corner view" }
+        set values [table_value $text $at]
+        set value [lindex $values end]
+        for {set index 1} {$index < [llength $slews]} {incr index} {
+            set low [lindex $slews [expr {$index - 1}]]
+            set high [lindex $slews $index]
+            if {$slew <= $high} {
+                set share [expr {($slew - $low) / ($high - $low)}]
+                set value [expr {[lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
+                break
+            }
+        }
+        lappend sides $value
+    }
+    expr {([lindex $sides 0] + [lindex $sides 1]) / 2}
+}
+
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no core_clk arrival at $pin" }
+    expr {($early + $late) / 2}
+}
+
+proc pin_slew {pin corner} {
+    get_property [get_pins $pin] slew_max_rise
+}
+
+proc lane_registers {corner} {
+    global lanes
+    set total 0.0
+    dict for {name inst} $lanes {
+        set pin $name/core_clk
+        set total [expr {$total + [arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin $corner]]}]
+    }
+    expr {$total / [dict size $lanes]}
+}
+
+proc timing_again {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+timing_again
+
+# ---- Lane columns -----------------------------------------------------------
+# A column more than half a delay step ahead of the latest gets a buffer in
+# front of its driver, up to three rounds.
+set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
+set step 0
+for {set round 0} {$round < 3} {incr round} {
+    set times {}
+    foreach column {0 1 2 3} {
+        set time [expr {([arrival u_lane$column/core_clk ss] + [arrival u_lane[expr {$column + 4}]/core_clk ss]) / 2}]
+        dict set times $column $time
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    puts "lane columns, round $round: $times"
+    set added 0
+    dict for {column time} $times {
+        if {$latest - $time < 10.0} continue
+        set driver [$block findInst lane_clock_column$column]
+        lassign [$driver getLocation] x y
+        set place [list [um $x] [expr {[um $y] + 0.54}]]
+        insert_buffer -buffer_cell [$delay_cell getName] -load_pins [get_pins lane_clock_column$column/A] \
+            -location $place -buffer_name lane_clock_even${column}_$round -net_name lane_clock_even${column}_$round
+        put [named lane_clock_even${column}_$round] {*}$place
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    timing_again
+}
+
+# ---- Balance ----------------------------------------------------------------
+# The lanes' registers and the top's own are brought to one target at the
+# slow corner: the earlier side gets buffers at the head of its branch from
+# the root, until the gap is under half a step or would change sign.
+set balance_cell BUFx16f_ASAP7_75t_L
+set root_x [um [lindex [$root_inst getLocation] 0]]
+set root_y [um [lindex [$root_inst getLocation] 1]]
+set last_gap {}
+for {set round 0} {$round < 8} {incr round} {
+    set top_mean  [mean_clock_arrival core_clk ss]
+    set lane_mean [lane_registers ss]
+    set gap [expr {$lane_mean - $top_mean}]
+    puts [format "balance, round %d: top registers %.1f ps, lane registers %.1f ps" $round $top_mean $lane_mean]
+    if {abs($gap) < 12.0} break
+    if {[llength $last_gap] && $gap * $last_gap < 0} break
+    set last_gap $gap
+    set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
+    if {$gap > 0} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && ![string match lane_clock* [[$iterm getInst] getName]]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $loads] -location $place \
+            -buffer_name register_clock_delay$round -net_name register_clock_delay$round
+        put [named register_clock_delay$round] {*}$place
+    } else {
+        insert_buffer -buffer_cell $balance_cell -load_pins [get_pins lane_clock_hub/A] -location $place \
+            -buffer_name lane_clock_delay$round -net_name lane_clock_delay$round
+        put [named lane_clock_delay$round] {*}$place
+    }
+    detailed_placement
+    timing_again
+}
+
+# ---- Tree report ------------------------------------------------------------
+set figures [open $build/reports/cts.txt w]
+proc figure {name value} {
+    upvar figures figures
+    puts $figures [format "%-30s %s" $name $value]
+}
+foreach corner {ss ff} {
+    figure top_register_latency_${corner}_ps [format %.1f [mean_clock_arrival core_clk $corner]]
+    figure lane_register_latency_${corner}_ps [format %.1f [lane_registers $corner]]
+    set pins [lmap name [dict keys $lanes] { arrival $name/core_clk $corner }]
+    figure lane_pin_arrival_${corner}_ps [format "%.1f-%.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+    figure lane_insertion_${corner}_ps [format %.1f [lane_insertion $corner [pin_slew u_lane0/core_clk $corner]]]
+    figure cfg_register_latency_${corner}_ps [format %.1f [mean_clock_arrival cfg_clk $corner]]
+}
+report_clock_latency > $build/reports/cts_latency.rpt
+report_clock_latency -include_internal_latency >> $build/reports/cts_latency.rpt
+report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
+
+# ---- Shift paths ------------------------------------------------------------
+# scan_en is freed for repair, so the shift paths get hold repair here too.
+unset_case_analysis [get_ports scan_en]
+
+# ---- Repair -----------------------------------------------------------------
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    figure tree_setup_slack_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]
+    figure tree_hold_slack_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]
+}
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ---- Report -----------------------------------------------------------------
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    figure setup_slack_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]
+    figure hold_slack_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]
+}
+set hold_cells 0
+set tree_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name]} { incr hold_cells }
+    if {[regexp {^(clkbuf|clkload|lane_clock|register_clock|core_clk_)} $name]} { incr tree_cells }
+}
+figure cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+figure hold_cells $hold_cells
+figure tree_cells $tree_cells
+close $figures
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $build/reports/cts_ss_setup_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build/reports/cts_ff_hold_paths.rpt
+puts [read [set handle [open $build/reports/cts.txt]]]
+close $handle
+
+write_db $build/8_cts.odb
