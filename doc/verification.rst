@@ -1,0 +1,88 @@
+=======================
+TIAC Verification Plan
+=======================
+
+1 Benches
+=========
+
+Each level has one self-checking testbench, written from the specification
+and compared with the bit-exact reference model (``model/tiac_model.py``)
+through the vectors in ``tests/cases``. The sign-off command builds and runs
+both benches on the RTL, on the synthesized netlist and on the routed
+netlist, and draws its mutants from the RTL. The runs of each bench are
+listed below.
+
+=======================  ==========================================================
+Run                      Checks
+=======================  ==========================================================
+lane: test=capture       512-word capture and full readback, 3-cycle read latency,
+                         refusal during a capture, trigger behind a read (DR-7)
+lane: test=correct       every pair against the reference, one set per word (DR-3)
+lane: test=valid         gaps of every length and position, reset (DR-8)
+lane: test=control       every request code, registers, response echo
+lane: test=bank          profile words, parity, stage and commit, save (DR-6)
+lane: test=estimator     exact window sums, restarts, settling, window count
+top: test=workload       sustained traffic, throughput and latency figures, loop
+                         passes against the model
+top: test=correct        correction with random sets and gaps (DR-3, DR-8)
+top: test=config         every packet kind, back-pressure, FIFO full
+top: test=capture        capture and readback of every lane (DR-7)
+top: test=profile        profile load, parity failure, load during a pass (DR-6,
+                         SR-1)
+top: test=reset          each reset alone and both, at the minimum length, in
+                         every phase of a transfer, from a random start, test
+                         mode (DR-5, SR-2, SR-4)
+top: test=skew           skew on one sub-ADC, loop against the model, sums held
+                         (DR-1, DR-2, SR-6)
+=======================  ==========================================================
+
+``tests/run_lane_taps.sh`` builds the lane bench at TAP_PAIRS 4 and 6, which
+the sign-off bench cannot do because it never overrides a parameter. The
+project's own checks add a four-state reset run of both levels on RTL and
+netlists (``make xcheck``) and a scan shift of every chain
+(``make scan-shift``).
+
+2 Results
+=========
+
+The results of the last runs are given below, with the run that made them.
+
+===========================  =====================  ============================
+Figure                       Lane                   Top
+===========================  =====================  ============================
+Lines / branches covered     100% / 100%            99.6% / 98.7%
+Mutants, all / control       30 of 30 / 20 of 20    29 of 30 / 20 of 20
+Bench run time, all runs     under 1 s              about 6.5 s
+Gate-level runs              routed netlist, pass   not run yet
+Source                       run 015                coverage and mutants at
+                                                    commit c5ae3d3
+===========================  =====================  ============================
+
+3 Known Survivors
+=================
+
+The mutants below survive the benches. Each was answered with a better test
+where one exists, and the design was not changed. The table gives the reason
+for the rest.
+
+====================  ==========================================================
+Mutant                Reason
+====================  ==========================================================
+top, default draw,    The executor's epoch never toggles. A configuration reset
+``~epoch`` inverted   holds the executor in reset for at least 40 ns, longer
+                      than any lane response takes, so no legal reset length
+                      shows the epoch. A comparison over 3 million cycles and
+                      5,396 resets of 40 to 62 ns found no difference. This is
+                      evidence, not a proof.
+lane, draws 2 and 3,  Terms of the estimator's clock gate enable overlap, so
+estimator gate terms  one term dropped leaves the clock running in every cycle
+                      that needs it. A comparison over 1.6 million cycles on
+                      four seeds found no difference.
+top, draw 3, 16       One synchronizer stage fewer on the command FIFO pointer
+                      changes only a crossing latency that the specification
+                      leaves free. The simulation has no metastability.
+top, draw 3, 27       The reset value of one lane's neighbour-valid register is
+                      hidden by the estimator's settling after reset.
+top, draw 3, 90       The coarse pass count is cleared while the loop is idle
+                      instead of on enable; both give zero at the first pass.
+====================  ==========================================================
