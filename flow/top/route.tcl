@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# route.tcl: top global route, repair and detailed route
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+
+read_physical
+read_timing {ss ff}
+read_db $build/$::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_wire_values $signal_rc_layers
+set_flow_dont_use
+
+# As at the clock tree: shift paths are timed with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+# ---- Global route -----------------------------------------------------------
+# The kit's usual 25% of each layer is kept back for the detailed router.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build/reports/congestion_route.rpt
+
+estimate_parasitics -global_routing
+set figures [open $build/reports/route.txt w]
+foreach corner {ss ff} {
+    puts $figures [format "%-28s %.1f" groute_setup_slack_${corner}_ps [worst_slack -max -corner $corner]]
+    puts $figures [format "%-28s %.1f" groute_hold_slack_${corner}_ps  [worst_slack -min -corner $corner]]
+}
+
+# ---- Repair on global routes ------------------------------------------------
+# Timing repair only: on global routes, repair_design took 11,404 nets for
+# too near their limits and put in 24,400 buffers, which left an overflow of
+# 91,337 tracks. Slew and load were repaired after the tree, and their few
+# misses on routed wires are reported at the end. The design is routed
+# again in full after the repairs.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    puts $figures [format "%-28s %.1f" repaired_setup_slack_${corner}_ps [worst_slack -max -corner $corner]]
+    puts $figures [format "%-28s %.1f" repaired_hold_slack_${corner}_ps  [worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $build/reports/groute_ss_setup_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build/reports/groute_ff_hold_paths.rpt
+
+# ---- Detailed route ---------------------------------------------------------
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+set markers 0
+set handle [open $build/reports/route_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+}
+close $handle
+puts $figures [format "%-28s %d" router_markers $markers]
+close $figures
+puts [read [set handle [open $build/reports/route.txt]]]
+close $handle
+
+write_db $build/9_route.odb
