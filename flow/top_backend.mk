@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# top_backend.mk: top scan chains, clock trees, routing, GDS and timing
+# ----------------------------------------------------------------------------
+# Included after the Makefile and flow/backend.mk, whose TOP, LANE, VIEWS,
+# PNR_LOG, STAMP, COMMON and BACKEND_ENV it uses. The top is built against
+# the routed lane's views, not its placement abstract.
+
+TOP_VIEWS  := $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
+              $(VIEWS)/tiac_lane_ff.lib $(VIEWS)/tiac_lane_tt.lib
+TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
+              EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
+              EXTRA_LIB_SS="$(VIEWS)/tiac_lane_ss.lib" \
+              EXTRA_LIB_FF="$(VIEWS)/tiac_lane_ff.lib" \
+              EXTRA_LIB_TT="$(VIEWS)/tiac_lane_tt.lib"
+TOP_SIGNOFF  ?= build/signoff/tiac_top_full
+TOP_BE_BUILD := build/top_backend
+
+.PHONY: top-stitch top-cts top-route top-final top-gds top-routed-picture top-backend \
+        top-flat-timing top-pin-timing top-signoff-config top-signoff
+top-stitch:         $(TOP)/7_stitch.odb
+top-cts:            $(TOP)/8_cts.odb
+top-route:          $(TOP)/9_route.odb
+top-final:          $(TOP)/final.odb
+top-gds:            $(TOP)/final.gds
+top-routed-picture: runs/top_routed.png
+top-flat-timing:    $(TOP)/reports/flat.txt
+top-pin-timing:     $(TOP)/reports/pin_timing.txt
+top-backend:        top-final top-gds top-flat-timing top-pin-timing
+
+# ---- Scan chains ------------------------------------------------------------
+$(TOP)/7_stitch.stamp: $(TOP)/6_place.odb FORCE
+	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt flow/top/stitch.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
+	$(TOP_BE_ENV) STAGE_IN=6_place.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
+	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
+
+# ---- Clock trees and repair -------------------------------------------------
+$(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb FORCE
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/top/settings.tcl \
+	    constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
+	mkdir -p $(TOP)/reports
+	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=7_stitch.odb \
+	$(call PNR_LOG,flow/top/cts.tcl,$(TOP)/8_cts.log)
+
+# ---- Routing ----------------------------------------------------------------
+$(TOP)/9_route.stamp: $(TOP)/8_cts.odb FORCE
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/settings.tcl \
+	    constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/9_route.odb: $(TOP)/9_route.stamp
+	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
+	$(call PNR_LOG,flow/top/route.tcl,$(TOP)/9_route.log)
+
+# ---- Fill, checks and final views of the layout -----------------------------
+$(TOP)/final.stamp: $(TOP)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/top/finish.tcl flow/top/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_BE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
+
+# ---- GDS --------------------------------------------------------------------
+# The lanes' own GDS takes the place of their LEF view.
+$(TOP)/final.gds.stamp: $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(LANE)/final.gds $(VIEWS)/tiac_lane.lef flow/common/gds_top.py
+$(TOP)/final.gds: $(TOP)/final.gds.stamp
+	$(PYTHON_EXE) flow/common/gds_top.py $(TOP)/final.def tiac_top $@ $(LANE)/final.gds $(VIEWS)/tiac_lane.lef \
+	    > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	@tail -4 $(TOP)/gds.log
+
+# ---- Flat timing ------------------------------------------------------------
+# Both routed netlists, the lane's eight times, with each level's extracted
+# wires, one corner a session.
+$(TOP)/reports/flat.stamp: $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(VIEWS)/tiac_lane_ss.spef \
+	    $(VIEWS)/tiac_lane_ff.spef flow/top/flat_timing.tcl constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
+	for corner in ss ff; do \
+	    BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FUNC=constraints/tiac_top_func.sdc CORNER=$$corner \
+	    $(call PNR_LOG,flow/top/flat_timing.tcl,$(TOP)/reports/flat_$$corner.log); done
+	cat $(TOP)/reports/flat_ss.txt $(TOP)/reports/flat_ff.txt > $@
+	@cat $@
+
+# ---- ADC inputs against the clock pin ---------------------------------------
+$(TOP)/reports/pin_timing.stamp: $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef flow/top/pin_timing.tcl constraints/tiac_top_func.sdc \
+	    $(TOP_VIEWS) $(COMMON)
+$(TOP)/reports/pin_timing.txt: $(TOP)/reports/pin_timing.stamp
+	for corner in ss ff; do \
+	    $(TOP_BE_ENV) STAGE_IN=final.odb CORNER=$$corner \
+	    $(call PNR_LOG,flow/top/pin_timing.tcl,$(TOP)/reports/pin_timing_$$corner.log); done
+	cat $(TOP)/reports/pin_timing_ss.txt $(TOP)/reports/pin_timing_ff.txt > $@
+	@cat $@
+
+# ---- Picture ----------------------------------------------------------------
+runs/top_routed.png: $(TOP)/final.odb
+	DEF_IN=$(TOP)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
+
+# ---- Sign-off ---------------------------------------------------------------
+# The committed configuration names the lane's placement abstract; this run
+# takes a copy that names the routed lane's views instead.
+top-signoff-config: $(TOP_BE_BUILD)/tiac_top.toml
+$(TOP_BE_BUILD)/tiac_top.toml: signoff/tiac_top.toml
+	mkdir -p $(TOP_BE_BUILD)
+	sed -e 's#$(LANE)/abstract/#$(VIEWS)/#g' $< > $@
+top-signoff: top-final top-gds $(TOP_BE_BUILD)/tiac_top.toml
+	signoff run $(TOP_BE_BUILD)/tiac_top.toml --out $(TOP_SIGNOFF)
