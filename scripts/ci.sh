@@ -32,8 +32,8 @@ step() {
 function_group() {
     step model_tests     python3 -m pytest model -q
     step lock            signoff lock
-    step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,mutants --out $OUT/lane_function
-    step top_function    signoff run signoff/tiac_top.toml --only lock,design,bench --out $OUT/top_function
+    step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
+    step top_function    signoff run signoff/tiac_top.toml --only lock,design,bench,coverage,mutants --out $OUT/top_function
 }
 
 # ---- Flow group ----------------------------------------------------------------
