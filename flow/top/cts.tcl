@@ -18,12 +18,14 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 set cells_before [llength [$block getInsts]]
+source flow/top/balance.tcl
 
-proc microns {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
 # ---- Port buffers -----------------------------------------------------------
-# Every signal port that still meets logic gets a buffer of its own beside
-# its pin, so each port has one known cell.
+# Every signal port gets a buffer of its own beside its pin, unless its net
+# holds one buffer alone, and these are kept from the repairs. Without that,
+# setup repair took out the repeaters that stood behind six cfg_in_data
+# inputs, which then met logic directly.
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set clock_ports {}
@@ -31,21 +33,23 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
     set name [$bterm getName]
     if {$name in $clock_ports} continue
     set net [$bterm getNet]
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set first [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+        lappend port_buffers [$first getName]
+        continue
     }
-    if {[llength [$net getITerms]] > 1 && [$bterm getIoType] eq "OUTPUT"} { set bare 1 }
-    if {!$bare || ![llength [$net getITerms]]} continue
 
     set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[regsub -all {[][]} $name _]"]
     set inner  [odb::dbNet_create $block "[$net getName]_port"]
-    foreach iterm [$net getITerms] {
+    foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $inner
     }
@@ -61,9 +65,35 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "port buffer: $name"
+    lappend port_buffers [$buffer getName]
+}
+puts "port buffers: [llength $port_buffers]"
+
+# ---- Reset pins in shift mode -----------------------------------------------
+# In the shift mode the reset pins are timed as data, from a minimum delay
+# of 0 at the mean clock arrival, into the synchronizers' first stages. The
+# functional mode, in which the flow repairs, has no hold check there, and
+# three such ends missed hold by up to 49 ps at SS. Six buffers behind each
+# pin's own buffer hold the data back; in the functional mode the bound of
+# one core cycle on these pins keeps over 300 ps in hand.
+set reset_delays {}
+foreach port {core_rst_n cfg_rst_n} {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1} { error "$port does not end in a buffer of its own" }
+    set buffer [[lindex $loads 0] getInst]
+    set inner [[[$buffer findITerm Y] getNet] getName]
+    lassign [$buffer getLocation] x y
+    for {set index 0} {$index < 6} {incr index} {
+        set place [list [um $x] [expr {[um $y] + 0.27 * ($index + 1)}]]
+        insert_buffer -buffer_cell [$port_buffer getName] -net $inner -location $place \
+            -buffer_name reset_delay_${port}_$index -net_name reset_delay_${port}_$index
+        set delay [named *reset_delay_${port}_$index]
+        put $delay {*}$place
+        lappend reset_delays [$delay getName]
+    }
 }
 detailed_placement
+set_dont_touch [get_cells [concat $port_buffers $reset_delays]]
 
 # ---- Lane clock pins --------------------------------------------------------
 # The lanes come off the register tree, which would otherwise balance the
@@ -80,7 +110,6 @@ set lanes [dict create {*}[lsort -dictionary -stride 2 -index 0 $lanes]]
 
 # ---- Geometry ---------------------------------------------------------------
 proc box_of {name} { [[ord::get_db_block] findInst $name] getBBox }
-proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 
 set west_edge [lmap column {0 1 2 3} { um [[box_of u_lane$column] xMin] }]
 set row_channel [um [expr {([[box_of u_lane0] yMax] + [[box_of u_lane4] yMin]) / 2}]]
@@ -116,19 +145,6 @@ insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $centre_x [
 insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $port_x $port_y] \
     -buffer_name core_clk_entry -net_name core_clk_entry
 
-# insert_buffer places the cells where it sees fit, so each is moved to its
-# place afterwards.
-proc named {prefix} {
-    lindex [lmap inst [[ord::get_db_block] getInsts] {
-        if {![string match $prefix* [$inst getName]]} continue
-        set inst
-    }] 0
-}
-proc put {inst x y} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {[microns $x] - [$master getWidth] / 2}] [expr {[microns $y] - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-}
 proc place_trunk {} {
     global centre_x centre_y port_x port_y
     put [named core_clk_root]  $centre_x $centre_y
@@ -139,12 +155,17 @@ place_trunk
 detailed_placement
 
 # ---- Register trees ---------------------------------------------------------
+# The trunk is held in place while the trees are built. Left free, the tree
+# builder moved it to the registers' centre, and a root put back at the die
+# centre afterwards left the north band 89 ps behind the south band at FF
+# on global routes.
+set trunk [lmap prefix {core_clk_root core_clk_feed core_clk_entry} { named $prefix }]
+foreach inst $trunk { $inst setPlacementStatus FIRM }
 clock_tree_synthesis {*}$::env(CTS_ARGS)
+foreach inst $trunk { $inst setPlacementStatus PLACED }
 
-# The tree builder takes the trunk for part of its tree: it moves the three
-# buffers towards the registers' centre and buffers the port's wire to them.
-# The trunk is put back and the port's extra buffer taken out.
-place_trunk
+# A buffer that the tree builder put on the port's wire ahead of the trunk
+# is taken out.
 set entry [named core_clk_entry]
 set port_net [[$block findBTerm core_clk] getNet]
 set entry_input [[$entry findITerm A] getNet]
@@ -201,61 +222,6 @@ foreach column {0 1 2 3} {
 }
 detailed_placement
 
-# ---- Measures ---------------------------------------------------------------
-# The lane publishes its insertion in its timing view (min and max clock
-# tree path); the middle of the two, at the slew at its pin, is its
-# registers' mean latency.
-proc table_value {text index} {
-    regexp {values\("([^"]*)"\)} [string range $text $index end] -> values
-    return [split $values ,]
-}
-
-proc lane_insertion {corner slew} {
-    set handle [open $::env(EXTRA_LIB_[string toupper $corner])]
-    set text [read $handle]
-    close $handle
-    regexp {index_1\("([^"]*)"\)} $text -> slews
-    set slews [split $slews ,]
-    set sides {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind" $text]
-        if {$at < 0} { error "no $kind in the lane's $corner view" }
-        set values [table_value $text $at]
-        set value [lindex $values end]
-        for {set index 1} {$index < [llength $slews]} {incr index} {
-            set low [lindex $slews [expr {$index - 1}]]
-            set high [lindex $slews $index]
-            if {$slew <= $high} {
-                set share [expr {($slew - $low) / ($high - $low)}]
-                set value [expr {[lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
-                break
-            }
-        }
-        lappend sides $value
-    }
-    expr {([lindex $sides 0] + [lindex $sides 1]) / 2}
-}
-
-proc arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no core_clk arrival at $pin" }
-    expr {($early + $late) / 2}
-}
-
-proc pin_slew {pin corner} {
-    get_property [get_pins $pin] slew_max_rise
-}
-
-proc lane_registers {corner} {
-    global lanes
-    set total 0.0
-    dict for {name inst} $lanes {
-        set pin $name/core_clk
-        set total [expr {$total + [arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin $corner]]}]
-    }
-    expr {$total / [dict size $lanes]}
-}
-
 proc timing_again {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
@@ -294,40 +260,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ---- Balance ----------------------------------------------------------------
-# The lanes' registers and the top's own are brought to one target at the
-# slow corner: the earlier side gets buffers at the head of its branch from
-# the root, until the gap is under half a step or would change sign.
-set balance_cell BUFx16f_ASAP7_75t_L
-set root_x [um [lindex [$root_inst getLocation] 0]]
-set root_y [um [lindex [$root_inst getLocation] 1]]
-set last_gap {}
-for {set round 0} {$round < 8} {incr round} {
-    set top_mean  [mean_clock_arrival core_clk ss]
-    set lane_mean [lane_registers ss]
-    set gap [expr {$lane_mean - $top_mean}]
-    puts [format "balance, round %d: top registers %.1f ps, lane registers %.1f ps" $round $top_mean $lane_mean]
-    if {abs($gap) < 12.0} break
-    if {[llength $last_gap] && $gap * $last_gap < 0} break
-    set last_gap $gap
-    set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
-    if {$gap > 0} {
-        set loads {}
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm isInputSignal] && ![string match lane_clock* [[$iterm getInst] getName]]} {
-                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
-        }
-        insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $loads] -location $place \
-            -buffer_name register_clock_delay$round -net_name register_clock_delay$round
-        put [named register_clock_delay$round] {*}$place
-    } else {
-        insert_buffer -buffer_cell $balance_cell -load_pins [get_pins lane_clock_hub/A] -location $place \
-            -buffer_name lane_clock_delay$round -net_name lane_clock_delay$round
-        put [named lane_clock_delay$round] {*}$place
-    }
-    detailed_placement
-    timing_again
-}
+balance_branches ss 12.0 timing_again tree
 
 # ---- Tree report ------------------------------------------------------------
 set figures [open $build/reports/cts.txt w]
