@@ -31,6 +31,31 @@ foreach corner {ss ff} {
     puts $figures [format "%-28s %.1f" groute_hold_slack_${corner}_ps  [worst_slack -min -corner $corner]]
 }
 
+# ---- Balance on global routes -----------------------------------------------
+# Routed on their own layers, the lane branch's long arms come out faster
+# than the register trees: after the tree the lanes' registers stood 11.6 ps
+# ahead of the top's at FF, and 40 ps of hold were missed into the merge
+# registers on global routes. The lane branch is balanced again here, at
+# the corner where hold binds, before hold repair.
+source flow/top/balance.tcl
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} { dict set lanes [$inst getName] $inst }
+}
+set root_inst [named core_clk_root]
+set root_net  [[$root_inst findITerm Y] getNet]
+proc routes_again {} {
+    global_route
+    estimate_parasitics -global_routing
+}
+set balance_buffers [balance_branches ff 8.0 routes_again route]
+foreach corner {ss ff} {
+    puts $figures [format "%-28s %.1f" balanced_top_registers_${corner}_ps [mean_clock_arrival core_clk $corner]]
+    puts $figures [format "%-28s %.1f" balanced_lane_registers_${corner}_ps [lane_registers $corner]]
+}
+puts $figures [format "%-28s %d" balance_buffers $balance_buffers]
+
 # ---- Repair on global routes ------------------------------------------------
 # Timing repair only: on global routes, repair_design took 11,404 nets for
 # too near their limits and put in 24,400 buffers, which left an overflow of
@@ -39,6 +64,59 @@ foreach corner {ss ff} {
 # again in full after the repairs.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# ---- Slew misses ------------------------------------------------------------
+# Each net of up to eight loads that breaks the slew limit on global routes
+# gets a strong buffer: beside its driver where that is a lane's output,
+# whose own port buffer is weak, else at the middle of its loads, which a
+# strong driver far away reached over a long wire. Buffers put halfway
+# between stood over the lanes, were legalized far off and made it worse
+# (up to 560 ps).
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set slew_cell BUFx12f_ASAP7_75t_L
+with_output_to_variable text { report_check_types -max_slew -violators }
+set nets {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+}
+
+proc middle {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $iterms] / [[ord::get_db_block] getDefUnits]}] \
+         [expr {$y / [llength $iterms] / [[ord::get_db_block] getDefUnits]}]
+}
+
+set slew_buffers 0
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength $loads] > 8} continue
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        set place [middle [list $driver]]
+    } else {
+        set place [middle $loads]
+    }
+    insert_buffer -buffer_cell $slew_cell -net $name -location $place \
+        -buffer_name slew_buffer$slew_buffers -net_name slew_buffer$slew_buffers
+    put [named *slew_buffer$slew_buffers] {*}$place
+    incr slew_buffers
+}
+puts "slew: $slew_buffers nets buffered"
 detailed_placement
 global_route -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement -verbose
@@ -61,6 +139,7 @@ foreach line [split [read $handle] \n] {
     if {[string match "violation type*" $line]} { incr markers }
 }
 close $handle
+puts $figures [format "%-28s %d" slew_buffers $slew_buffers]
 puts $figures [format "%-28s %d" router_markers $markers]
 close $figures
 puts [read [set handle [open $build/reports/route.txt]]]
