@@ -21,3 +21,8 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 013b,tiac_lane,335a646,routed,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SRAM clock leaves sized up; sign-off slack; 1532 hold buffers
 014,tiac_lane,335a646,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,first full sign-off; fails only structure/unread_input on ctl_wdata[46] and [47]
 015,tiac_lane,a3e31e4,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SIGNOFF PASS with the reserved control bits listed
+016,tiac_top,335a646,cts,35.1,0.0,10.0,n/a,n/a,83010.3,n/a,n/a,n/a,n/a,own tree from a root at the die centre; lane branch balanced to the views' insertion; 1131 hold cells; estimated wires
+017a,tiac_top,335a646,groute,-552.2,-57282.0,n/a,91337,n/a,83010.3,n/a,n/a,n/a,n/a,repair_design on global routes put in 24400 buffers; stopped before detailed route
+017b,tiac_top,335a646,routed,72.9,0.0,9.4,none,0,83010.3,4389.5,25256,n/a,n/a,first routed top; root moved after the tree; 3206 hold cells; 6 slew misses
+017,tiac_top,335a646,routed,64.2,0.0,2.9,none,0,83010.3,4305.1,24188,74.20,0.87,trunk held during the tree; lane branch balanced again on global routes; 1932 hold cells; 5 slew misses up to 63.2 ps
+018,tiac_top,335a646,flat,9.1,0.0,2.8,none,0,83010.3,4305.1,24188,74.20,0.87,flat with eight lane netlists; 1932 + 12256 hold cells; ADC hold against the clock pin -228.9 ps at FF
