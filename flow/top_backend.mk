@@ -15,11 +15,12 @@ TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc 
 TOP_SIGNOFF  ?= build/signoff/tiac_top_full
 TOP_BE_BUILD := build/top_backend
 
-.PHONY: top-stitch top-cts top-route top-final top-gds top-routed-picture top-backend \
+.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
         top-flat-timing top-pin-timing top-signoff-config top-signoff
 top-stitch:         $(TOP)/7_stitch.odb
 top-cts:            $(TOP)/8_cts.odb
 top-route:          $(TOP)/9_route.odb
+top-eco:            $(TOP)/9_eco.odb
 top-final:          $(TOP)/final.odb
 top-gds:            $(TOP)/final.gds
 top-routed-picture: runs/top_routed.png
@@ -51,11 +52,18 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
 	$(call PNR_LOG,flow/top/route.tcl,$(TOP)/9_route.log)
 
+# ---- Slew repair on extracted wires -----------------------------------------
+$(TOP)/9_eco.stamp: $(TOP)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/top/slew_eco.tcl flow/top/balance.tcl flow/top/settings.tcl \
+	    constraints/tiac_top_func.sdc $(COMMON)
+$(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
+	$(TOP_BE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
+
 # ---- Fill, checks and final views of the layout -----------------------------
-$(TOP)/final.stamp: $(TOP)/9_route.odb FORCE
+$(TOP)/final.stamp: $(TOP)/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/top/finish.tcl flow/top/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(TOP_BE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
+	$(TOP_BE_ENV) STAGE_IN=9_eco.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
 
 # ---- GDS --------------------------------------------------------------------
 # The lanes' own GDS takes the place of their LEF view.

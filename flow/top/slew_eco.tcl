@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# slew_eco.tcl: top slew repair on extracted wires of the routed layout
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+
+read_physical
+read_timing {ss ff}
+read_db $build/$::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_wire_values $signal_rc_layers
+set_flow_dont_use
+unset_case_analysis [get_ports scan_en]
+source flow/top/balance.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ---- Misses -----------------------------------------------------------------
+# Global routes put these nets under the limit; extraction at SS reads up to
+# 391 ps against 320, on the top of the scan enable tree and on long nets
+# into the S2 registers of lane columns 2 and 3.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco_before.spef
+read_spef $build/reports/eco_before.spef
+with_output_to_variable text { report_check_types -max_slew -violators }
+set nets {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+}
+puts "slew eco: [dict size $nets] nets over the limit"
+
+proc middle {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $iterms] / [[ord::get_db_block] getDefUnits]}] \
+         [expr {$y / [llength $iterms] / [[ord::get_db_block] getDefUnits]}]
+}
+
+# ---- Edits ------------------------------------------------------------------
+# A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
+# output gets a strong buffer beside its pin; a strong driver far from its
+# loads gets one at their middle, which halves the long wire. Every net whose pins change loses its wires and is routed anew.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set touched {}
+set changed {}
+set index 0
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12} {
+        $inst swapMaster $strong
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+        dict set changed [$inst getName] 1
+        puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set place [middle [list $driver]]
+    } else {
+        set place [middle $loads]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -location $place \
+        -buffer_name slew_eco$index -net_name slew_eco$index
+    set buffer [named *slew_eco$index]
+    put $buffer {*}$place
+    dict set changed [$buffer getName] 1
+    dict set touched $name 1
+    foreach other [$block getNets] {
+        if {[string match *slew_eco$index* [$other getName]]} { dict set touched [$other getName] 1 }
+    }
+    puts "slew eco: $name, buffer at $place"
+    incr index
+}
+# Only the new and resized cells move: the others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+connect_supplies
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# ---- Detailed route ---------------------------------------------------------
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+set markers 0
+set handle [open $build/reports/eco_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+}
+close $handle
+puts "slew eco: [dict size $touched] nets routed anew, $markers router markers"
+if {$markers} { error "$markers router markers after the slew repair" }
+
+write_db $build/9_eco.odb
