@@ -91,7 +91,8 @@ and the test or run that covers it. Bench runs are named by their plusargs,
      - high
      - The lane is taller than wide, with the coefficient bank beside the
        column near the north edge (specification 12.1).
-     - Floorplan check script, first placed lane
+     - Floorplan check script (``make check-floorplan``), placed lane of
+       run 011
    * - DR-10
      - Balancing the lane clock pins with the top's band registers makes
        every lane register clock late against S2, so hold repair would need
@@ -100,8 +101,9 @@ and the test or run that covers it. Bench runs are named by their plusargs,
      - The lane keeps its tree short and publishes its insertion; the top
        balances S2, the merge register and the lanes' registers to one
        target.
-     - Not built yet: flat timing at SS and FF with the hold-buffer count
-       after the first clock trees
+     - Flat timing of both routed levels (``make top-flat-timing``, run
+       017): hold +2.8 ps at FF and +15.2 ps at SS, with 1,932 hold cells at
+       the top
 
 2 Cases of the Second Review
 ============================
@@ -151,10 +153,11 @@ each.
      - The ADC input hold check counts from the mean clock arrival at S1,
        which the converter's launch flops do not follow.
      - high
-     - Not built yet: a timing check with the ADC delays referenced to the
-       core_clk pin and the clock propagated to S1, at SS and FF, after the
-       first clock tree.
-     - Open, listed in the pending list
+     - A timing check with the ADC delays referenced to the core_clk pin and
+       the clock propagated to S1 (``make top-pin-timing``). Early S1
+       clocking or input delay is not built yet.
+     - Open: the check misses hold by 324.9 ps at SS and 228.9 ps at FF on
+       193 ADC inputs (run 017), listed in the pending list
    * - SR-6
      - Integer steps cannot have a fractional mean removed, so up to 4 LSB of
        the gain sum could remain in each update.
