@@ -7,10 +7,11 @@
 
 The top of run 016 was taken to a routed, filled and streamed layout by
 ``make -f Makefile -f flow/backend.mk -f flow/top_backend.mk top-final
-top-gds`` (flow/top/route.tcl, flow/top/finish.tcl, flow/common/gds_top.py),
+top-gds`` (flow/top/route.tcl, flow/top/slew_eco.tcl, flow/top/finish.tcl,
+flow/common/gds_top.py),
 with 7 threads pinned to cores 8 to 14. Signals route on M2 to M7 and
 clocks on M4 to M7; M8 and M9 carry only the supply mesh. The databases are
-``9_route.odb`` and ``final.odb`` with ``final.def``, ``final.v``,
+``9_route.odb``, ``9_eco.odb`` and ``final.odb`` with ``final.def``, ``final.v``,
 ``final.spef`` and ``final.gds`` in ``build/flow/tiac_top``. Three trials
 came before the layout kept (017a to 017c); their causes and fixes follow.
 
@@ -89,9 +90,9 @@ Setup slack, SS                  +72.9 ps        +64.2 ps
 Hold slack, FF                   +9.4 ps         +2.9 ps
 Hold slack, SS                   +25.8 ps        +14.8 ps
 Hold cells at the top            3,206           1,932
-Cells (taps and fill aside)      25,256          24,188
-Cell area                        4,389.5 um2     4,305.1 um2
-Nets over the slew limit         6               5
+Cells (taps and fill aside)      25,256          24,190
+Cell area                        4,389.5 um2     4,306.0 um2
+Nets over the slew limit         6               0
 Router markers                   0               0
 ===============================  ==============  ==============
 
@@ -111,21 +112,27 @@ detailed route.
     [INFO DRT-0199]   Number of violations = 0.
 
 The hold margin of 10 ps on global routes shrank to 2.9 ps on extracted
-wires. Five nets still break the slew limit after extraction, by up to
-63.2 ps: each is driven by a buffer in the south band far from the S2
-registers of columns 2 and 3 that it feeds, and global routing put them
-under the limit, so the pass by name did not see them. They stand as misses
-(``reports/final_electrical.rpt``)::
+wires. After detailed routing, extraction read the slew limit broken on
+three nets that global routing had put under it: the top of the scan
+enable tree behind a BUFx2, and two nets from strong buffers in the south
+band far from the S2 registers of columns 2 and 3 that they feed (up to
+63.2 ps over in the flow, 70.8 ps over at SS in sign-off, run 019). A repair
+on the extracted wires (flow/top/slew_eco.tcl, stage ``9_eco.odb``) sizes
+the weak buffer up to BUFx24 and splits each long net with a buffer at its
+loads, with every other cell locked; the six touched nets lose their wires
+and are routed again::
 
-    u_stream.raw_data[733]$_DFF_P_/D      320.00  383.19  -63.19 (VIOLATED)
-    u_stream.raw_data[1453]$_DFF_P_/D     320.00  379.14  -59.14 (VIOLATED)
-    u_stream.raw_data[735]$_DFF_P_/D      320.00  378.02  -58.02 (VIOLATED)
-    u_stream.raw_data[1455]$_DFF_P_/D     320.00  375.50  -55.50 (VIOLATED)
-    u_stream.raw_data[553]$_DFF_P_/D      320.00  333.29  -13.29 (VIOLATED)
+    slew eco: 3 nets over the limit
+    slew eco: net9, rebuffer9 from BUFx2_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+    slew eco: net6018, buffer at 252.954 19.035
+    slew eco: net6026, buffer at 255.69 18.855
+    slew eco: 6 nets routed anew, 0 router markers
 
-A pass that took every net over 80% of the limit and put its buffer halfway
-to the loads (017c) made it worse: the buffers stood over the lanes, were legalized
-far away, and the worst slew rose to 560 ps.
+Slacks are unchanged by it, and no net breaks a limit afterwards.
+
+A pass on global routes that took every net over 80% of the limit and put
+its buffer halfway to the loads (017c) made it worse: the buffers stood over
+the lanes, were legalized far away, and the worst slew rose to 560 ps.
 
 The picture of the routed top is ``runs/top_routed.png``.
 

@@ -24,5 +24,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 016,tiac_top,335a646,cts,35.1,0.0,10.0,n/a,n/a,83010.3,n/a,n/a,n/a,n/a,own tree from a root at the die centre; lane branch balanced to the views' insertion; 1131 hold cells; estimated wires
 017a,tiac_top,335a646,groute,-552.2,-57282.0,n/a,91337,n/a,83010.3,n/a,n/a,n/a,n/a,repair_design on global routes put in 24400 buffers; stopped before detailed route
 017b,tiac_top,335a646,routed,72.9,0.0,9.4,none,0,83010.3,4389.5,25256,n/a,n/a,first routed top; root moved after the tree; 3206 hold cells; 6 slew misses
-017,tiac_top,335a646,routed,64.2,0.0,2.9,none,0,83010.3,4305.1,24188,74.20,0.87,trunk held during the tree; lane branch balanced again on global routes; 1932 hold cells; 5 slew misses up to 63.2 ps
-018,tiac_top,335a646,flat,9.1,0.0,2.8,none,0,83010.3,4305.1,24188,74.20,0.87,flat with eight lane netlists; 1932 + 12256 hold cells; ADC hold against the clock pin -228.9 ps at FF
+017,tiac_top,335a646,routed,64.2,0.0,2.9,none,0,83010.3,4306.0,24190,74.20,0.87,trunk held during the tree; lane branch balanced again on global routes; slew repair on extracted wires; 1932 hold cells
+018,tiac_top,335a646,flat,9.1,0.0,2.8,none,0,83010.3,4306.0,24190,74.20,0.87,flat with eight lane netlists; 1932 + 12256 hold cells; ADC hold against the clock pin -228.9 ps at FF
+019,tiac_top,335a646,signoff,69.1,0.0,0.7,none,0,83010.3,4305.1,24188,74.20,0.87,first full sign-off before the slew repair: FAIL on electrical (slew) ir (2.27% and 2.39%) and record; slew repair then passed electrical and slack
