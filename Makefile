@@ -271,6 +271,7 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 # Own checks and landing checks
 # ============================================================================
 include flow/backend.mk
+include flow/top_backend.mk
 include scripts/checks.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
@@ -283,3 +284,11 @@ xcheck-early:
 
 ci:
 	scripts/ci.sh
+
+# Every level from its sources to GDS, the sign-off of each and the
+# project's own checks. It runs outside CI, and its failures are the next
+# work.
+.PHONY: signoff
+signoff: lane-signoff top-signoff
+	$(MAKE) check-floorplan top-check-floorplan top-flat-timing top-pin-timing
+	$(MAKE) scan-shift scan-shift-top xcheck

@@ -5,6 +5,9 @@
 # PNR_LOG, STAMP, COMMON and BACKEND_ENV it uses. The top is built against
 # the routed lane's views, not its placement abstract.
 
+ifndef TOP_BACKEND_MK
+TOP_BACKEND_MK := 1
+
 TOP_VIEWS  := $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
               $(VIEWS)/tiac_lane_ff.lib $(VIEWS)/tiac_lane_tt.lib
 TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
@@ -13,10 +16,9 @@ TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc 
               EXTRA_LIB_FF="$(VIEWS)/tiac_lane_ff.lib" \
               EXTRA_LIB_TT="$(VIEWS)/tiac_lane_tt.lib"
 TOP_SIGNOFF  ?= build/signoff/tiac_top_full
-TOP_BE_BUILD := build/top_backend
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
-        top-flat-timing top-pin-timing top-signoff-config top-signoff
+        top-flat-timing top-pin-timing top-signoff
 top-stitch:         $(TOP)/7_stitch.odb
 top-cts:            $(TOP)/8_cts.odb
 top-route:          $(TOP)/9_route.odb
@@ -104,11 +106,8 @@ runs/top_routed.png: $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 # ---- Sign-off ---------------------------------------------------------------
-# The committed configuration names the lane's placement abstract; this run
-# takes a copy that names the routed lane's views instead.
-top-signoff-config: $(TOP_BE_BUILD)/tiac_top.toml
-$(TOP_BE_BUILD)/tiac_top.toml: signoff/tiac_top.toml
-	mkdir -p $(TOP_BE_BUILD)
-	sed -e 's#$(LANE)/abstract/#$(VIEWS)/#g' $< > $@
-top-signoff: top-final top-gds $(TOP_BE_BUILD)/tiac_top.toml
-	signoff run $(TOP_BE_BUILD)/tiac_top.toml --out $(TOP_SIGNOFF)
+# The configuration names the routed lane's views by default.
+top-signoff: top-final top-gds lane-views
+	signoff run signoff/tiac_top.toml --out $(TOP_SIGNOFF)
+
+endif

@@ -33,7 +33,7 @@ function_group() {
     step model_tests     python3 -m pytest model -q
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
-    step top_function    signoff run signoff/tiac_top.toml --only lock,design,bench,coverage,mutants --out $OUT/top_function
+    step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants --out $OUT/top_function
 }
 
 # ---- Flow group ----------------------------------------------------------------
@@ -42,7 +42,7 @@ flow_group() {
     step floorplan_fault make test-check-floorplan THREADS=8 CPUS=0-7
     step lane_early      signoff run signoff/tiac_lane.toml --early build/flow/tiac_lane/placed.def --out $OUT/lane_early
     step top_synth       make top-synth THREADS=8 CPUS=0-7
-    step top_early       signoff run signoff/tiac_top.toml --early build/flow/tiac_top/synth.v --out $OUT/top_early
+    step top_early       signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --early build/flow/tiac_top/synth.v --out $OUT/top_early
     step reset_xcheck    make xcheck-early
     step xcheck_fault    make test-xcheck
 }

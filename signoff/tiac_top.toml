@@ -3,6 +3,11 @@
 include = "signoff/tiac_top.limits.toml"
 design  = "designs/tiac_top.json"
 
+# The lane's views: the routed lane's by default; the landing checks, which
+# place the lane only, take its placement abstract with -D lane_views=...
+[vars]
+lane_views = "build/flow/tiac_lane/views"
+
 [files]
 synth = "build/flow/tiac_top/synth.v"
 def   = "build/flow/tiac_top/final.def"
@@ -59,9 +64,9 @@ input_ns  = [0.0, 2.0]
 # The lane, hardened once and placed eight times
 [[macro]]
 name = "tiac_lane"
-lef  = "build/flow/tiac_lane/abstract/tiac_lane.lef"
+lef  = "$lane_views/tiac_lane.lef"
 gds  = "build/flow/tiac_lane/final.gds"
-lib  = { slow = "build/flow/tiac_lane/abstract/tiac_lane_ss.lib", typical = "build/flow/tiac_lane/abstract/tiac_lane_tt.lib", fast = "build/flow/tiac_lane/abstract/tiac_lane_ff.lib" }
+lib  = { slow = "$lane_views/tiac_lane_ss.lib", typical = "$lane_views/tiac_lane_tt.lib", fast = "$lane_views/tiac_lane_ff.lib" }
 
 # SRAMs inside the lane
 [[macro]]
