@@ -1,6 +1,6 @@
-===========================
+============================
 TIAC Interface Specification
-===========================
+============================
 
 1 Top Ports
 ===========

@@ -1,6 +1,6 @@
-==============
+===============
 TIAC Memory Map
-==============
+===============
 
 1 Memories
 ==========
@@ -9,15 +9,15 @@ Each lane holds five SRAMs of the 128x64 memory release. The 256x64 shape of
 the earlier release is withdrawn, so the capture buffer stands on four
 128-word banks at the same depth and read latency.
 
-================  =================  =====  ============================
-Instance          Macro              Count  Use
-================  =================  =====  ============================
-u_capture_bank0-3 fakeram7_128x64    4      capture buffer, 512 x 64
-u_coef_bank       fakeram_32x46      1      coefficient profiles, 32 x 46
-================  =================  =====  ============================
+=============================  =================  =====  =============================
+Instance                       Macro              Count  Use
+=============================  =================  =====  =============================
+u_capture/u_capture_bank0..3   fakeram7_128x64    4      capture buffer, 512 x 64
+u_coef/u_coef_bank             fakeram_32x46      1      coefficient profiles, 32 x 46
+=============================  =================  =====  =============================
 
-The instance names stand under the lane's SRAM wrappers. The whole engine
-holds 32 capture banks and 8 coefficient banks.
+Each macro stands as ``u_sram`` inside the wrapper instance named above. The
+whole engine holds 32 capture banks and 8 coefficient banks.
 
 2 Capture Buffer
 ================
