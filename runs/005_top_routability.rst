@@ -49,14 +49,14 @@ clearance between the two supplies' M6 straps.
 
 The figures before and after, at RTL 7bd6823, are given below.
 
-==============================  ==============  ==============
-Figure                          M6 closed       M6 open
-==============================  ==============  ==============
-Trial global route              fails           routes
-Setup slack, SS                 +110.7 ps       +110.0 ps
-Cells (taps aside)              21,171          22,144
-Die                             335.07 x 238.68 334.75 x 243.27 um
-==============================  ==============  ==============
+==============================  ===================  ====================
+Figure                          M6 closed            M6 open
+==============================  ===================  ====================
+Trial global route              fails                routes
+Setup slack, SS                 +110.7 ps            +110.0 ps
+Cells (taps aside)              21,171               22,144
+Die                             335.07 x 238.68 um   334.75 x 243.27 um
+==============================  ===================  ====================
 
 The trial route judges congestion only. Detailed routing, antennas and the
 real layer use of the band-to-lane nets were not checked.

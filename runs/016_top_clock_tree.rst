@@ -22,15 +22,15 @@ a chain changes place with the nearest other flop, and the stitch stops if
 one is left there. Chains 0 to 7 pass chain k of u_lane0 to u_lane7 in turn.
 The table below gives the record in ``build/flow/tiac_top/scan_chains.rpt``.
 
-=====  =====  ==============  ===========
-Chain  Flops  Scan wire (um)  Output cell
-=====  =====  ==============  ===========
-0      2,896  1,395.6         buffer
-1-6    2,880  1,396.7-1,403.0 buffer
-7      2,888  1,404.2         buffer
-8      5,220  10,071.4        buffer
-9      512    1,209.6         buffer
-=====  =====  ==============  ===========
+=====  =====  ===============  ===========
+Chain  Flops  Scan wire (um)   Output cell
+=====  =====  ===============  ===========
+0      2,896  1,395.6          buffer
+1-6    2,880  1,396.7-1,403.0  buffer
+7      2,888  1,404.2          buffer
+8      5,220  10,071.4         buffer
+9      512    1,209.6          buffer
+=====  =====  ===============  ===========
 
 Each lane chain passes its data uninverted and eight lanes hold an even
 count of flops, so chains 0 to 7 keep the polarity of the top's own cell at

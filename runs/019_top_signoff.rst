@@ -1,6 +1,6 @@
-===========================
+============================
 019 Top: First Full Sign-off
-===========================
+============================
 
 1 Run
 =====
