@@ -28,3 +28,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 018,tiac_top,335a646,flat,9.1,0.0,2.8,none,0,83010.3,4306.0,24190,74.20,0.87,flat with eight lane netlists; 1932 + 12256 hold cells; ADC hold against the clock pin -228.9 ps at FF
 019,tiac_top,335a646,signoff,69.1,0.0,0.7,none,0,83010.3,4305.1,24188,74.20,0.87,first full sign-off before the slew repair: FAIL on electrical (slew) ir (2.27% and 2.39%) and record; slew repair then passed electrical and slack
 020,tiac_lane,ba8baf3,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SIGNOFF PASS again with the final lane bench (random-input windows and commits behind stages)
+021,tiac_top,335a646,signoff,69.2,0.0,0.7,none,0,83010.0,4306.0,24188,74.20,0.87,whole run after the slew repair with --record: only ir fails (2.27% and 2.39%); electrical passes
