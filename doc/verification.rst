@@ -53,9 +53,8 @@ Figure                       Lane                   Top
 Lines / branches covered     100% / 100%            99.6% / 98.7%
 Mutants, all / control       30 of 30 / 20 of 20    29 of 30 / 20 of 20
 Bench run time, all runs     under 1 s              about 6.5 s
-Gate-level runs              routed netlist, pass   not run yet
-Source                       run 015                coverage and mutants at
-                                                    commit c5ae3d3
+Gate-level runs              routed netlist, pass   routed netlist, pass
+Source                       runs 015 and 020       run 021
 ===========================  =====================  ============================
 
 3 Known Survivors
