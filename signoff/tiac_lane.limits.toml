@@ -1,11 +1,13 @@
 # tiac_lane: lane partition of the TIAC mismatch correction engine
-# Limits from the specification. Port budgets of the partition are the project's own.
+# Limits from the specification, with the outline of RTL freeze.
+# Port budgets of the partition are the project's own.
 
 kind = "block"
 kit  = "asap7"
 
-# Planned size: twice the lane's own estimate of 25,000 cells
-cells = 50000
+# Planned size: twice the lane's synthesized count at TAP_PAIRS 8 (12,141),
+# which replaces the first estimate of 25,000 cells
+cells = 25000
 
 [limits]
 # 3% per rail shared out: 1% in the lane, 2% at the top
@@ -36,3 +38,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_capture_read_cycles"
 max    = 3
+
+# Outline at RTL freeze: 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7013

@@ -1,5 +1,5 @@
 # tiac_top: top level of the TIAC mismatch correction engine
-# Limits from the specification. The outline joins them at RTL freeze.
+# Limits from the specification, with the outline of RTL freeze.
 
 kind = "block"
 kit  = "asap7"
@@ -34,11 +34,13 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# ADC samples, south edge
+# ADC samples, south edge. The converter launches them on the core_clk that
+# it drives into the pin, so they are timed from the clock at the pin.
 [[timing.port]]
 name     = "adc_*"
 modes    = ["func"]
 input_ns = [0.0, 0.65]
+against  = "pin"
 
 # Corrected samples to the DDC, north edge
 [[timing.port]]
@@ -68,3 +70,8 @@ min    = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 18
+
+# Outline at RTL freeze: eight lanes of 54% utilization in two rows of four
+[[goal]]
+figure = "die_area_um2"
+max    = 83011
