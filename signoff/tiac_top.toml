@@ -32,6 +32,14 @@ load_ff = 10
 name      = "adc_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.65]
+against   = "pin"
+
+# S1 takes the samples on a short branch at the core_clk pin, ahead of the
+# main tree, so that the ADC budget, counted from the clock at the pin,
+# meets hold and setup at every corner
+[[timing.offset]]
+name   = ["u_stream.pin_*"]
+reason = "S1, the ADC pin register, is clocked from a short branch at the core_clk pin for the pin timing of the ADC inputs; its outputs carry hold delay into S2"
 
 [[timing.port]]
 name      = "ddc_*"
