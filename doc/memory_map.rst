@@ -5,9 +5,7 @@ TIAC Memory Map
 1 Memories
 ==========
 
-Each lane holds five SRAMs of the 128x64 memory release. The 256x64 shape of
-the earlier release is withdrawn, so the capture buffer stands on four
-128-word banks at the same depth and read latency.
+Each lane holds five SRAMs of the 128x64 memory release, as listed below.
 
 =============================  =================  =====  =============================
 Instance                       Macro              Count  Use
@@ -16,8 +14,12 @@ u_capture/u_capture_bank0..3   fakeram7_128x64    4      capture buffer, 512 x 6
 u_coef/u_coef_bank             fakeram_32x46      1      coefficient profiles, 32 x 46
 =============================  =================  =====  =============================
 
-Each macro stands as ``u_sram`` inside the wrapper instance named above. The
-whole engine holds 32 capture banks and 8 coefficient banks.
+Each macro stands as ``u_sram`` inside the wrapper instance named above, so
+bank 2 of lane 5 is ``u_lane5/u_capture/u_capture_bank2/u_sram`` in the
+engine. The whole engine holds 32 capture banks and 8 coefficient banks.
+In the lane the capture banks stand in one column on the east edge, bank 0
+at the south end, and the coefficient bank west of the column near the
+north edge.
 
 2 Capture Buffer
 ================
@@ -26,16 +28,18 @@ whole engine holds 32 capture banks and 8 coefficient banks.
 ------------------
 
 A record has 512 words, one per cycle of a capture. Word w lies in bank
-w[8:7], row w[6:0].
+w[8:7], row w[6:0], as the table below gives. The word address w is the
+address of a ``CAPTURE_READ`` command and ``ctl_addr[8:0]`` at the lane's
+control port.
 
-=========  ==========  ====
-Words      Bank        Rows
-=========  ==========  ====
-0-127      0           0-127
-128-255    1           0-127
-256-383    2           0-127
-384-511    3           0-127
-=========  ==========  ====
+=========  ==========  =====  ============================
+Words      Bank        Rows   Instance
+=========  ==========  =====  ============================
+0-127      0           0-127  u_capture/u_capture_bank0
+128-255    1           0-127  u_capture/u_capture_bank1
+256-383    2           0-127  u_capture/u_capture_bank2
+384-511    3           0-127  u_capture/u_capture_bank3
+=========  ==========  =====  ============================
 
 2.2 Word layout
 ---------------
@@ -63,7 +67,26 @@ the last commit, 0 after a core reset.
 3 Coefficient Bank
 ==================
 
-Each of the 32 words holds one profile of the lane.
+3.1 Profiles
+------------
+
+The bank holds 32 profiles of the lane's offset, gain and skew, one a word:
+profile p lies in row p. The profile index p is the address of the
+commands below and ``ctl_addr[4:0]`` at the lane's control port.
+
+=============  =========  ======================================================
+Command        Targets    Use of profile p
+=============  =========  ======================================================
+BANK_WRITE     0-7, all   writes word p as given, parity bits included
+BANK_READ      0-7        returns word p as stored
+PROFILE_LOAD   all lanes  stages word p in every lane and commits it if all pass
+PROFILE_SAVE   all lanes  writes every lane's active set to word p with parity
+=============  =========  ======================================================
+
+3.2 Word layout
+---------------
+
+Each word holds one profile, in the layout below.
 
 =======  ======  ================================================
 Bits     Field   Meaning
@@ -77,3 +100,24 @@ Bits     Field   Meaning
 
 The bank is not initialized by reset. A profile load of a word that was never
 written reads undefined data, and its parity may pass or fail.
+
+4 Change from the 256x64 Plan
+=============================
+
+The capture buffer was planned on the 256x64 single-port shape, two macros
+a lane. The memory release withdraws that shape, so the buffer now stands
+on four 128x64 banks at the same depth and read latency. The table below
+compares the two.
+
+===============================  ==============  ============================
+Figure                           256x64 plan     As built
+===============================  ==============  ============================
+Capture macros per lane          2 x 256x64      4 x 128x64
+Words per record                 512             512
+Bank select on the read path     2:1             4:1, on w[8:7]
+Capture read, request to data    3 cycles        3 cycles (routed, run 015)
+SRAMs in the engine              24              40
+===============================  ==============  ============================
+
+The host sees a record of the same depth, read at the same latency. The
+coefficient bank is unchanged.

@@ -421,6 +421,12 @@ the converter and enters at the middle of the south edge. ``cfg_clk`` runs at
 shift mode ``shift`` both clocks run at 10 ns and every chain stays in one
 clock domain.
 
+S1 is clocked from a short branch taken at the core_clk pin in the south
+band, ahead of the main clock tree, because the converter launches the
+samples on the core_clk edge at the pin. The ADC budget therefore counts from the clock
+at the pin. S1 is clocked well before S2, so its outputs carry hold delay
+into S2. The latency stays 12 cycles.
+
 The only crossings are the two FIFOs with their pointer synchronizers and the
 reset bridge.
 
@@ -587,15 +593,27 @@ drop figure that rests on them is an estimate too.
 14 Sizes
 ========
 
-The table below gives the planned sizes. The measured counts are in the runs
-table.
+The lane synthesizes to 12,141 cells at TAP_PAIRS 8 (run 014), which
+replaces the first estimate of 25,000 cells a lane. Its cell limit is twice
+the measured count, rounded up to 25,000 cells. The table below gives the
+planned sizes.
 
-===========  ===========  ===========================
-Level        Cells (own)  Macros
-===========  ===========  ===========================
-tiac_lane    25,000       4 x 128x64, 1 x 32x46
-tiac_top     12,000       8 lanes
-===========  ===========  ===========================
+===========  ====================  ==========  ===========================
+Level        Cells (own)           Cell limit  Macros
+===========  ====================  ==========  ===========================
+tiac_lane    12,141, measured      25,000      4 x 128x64, 1 x 32x46
+tiac_top     12,000, estimate      24,000      8 lanes
+===========  ====================  ==========  ===========================
+
+The outlines at RTL freeze are the sign-off goals on the die area, given
+below with the runs whose floorplans measured them.
+
+===========  ====================  ==========  ==========  ===
+Level        Die (um)              Area (um2)  Goal (um2)  Run
+===========  ====================  ==========  ==========  ===
+tiac_lane    70.578 x 99.360       7,012.6     <= 7,013    011
+tiac_top     341.226 x 243.270     83,010      <= 83,011   012
+===========  ====================  ==========  ==========  ===
 
 TAP_PAIRS (4 to 8, build value 8) changes the lane's size, not its
 throughput.
