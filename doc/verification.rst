@@ -15,8 +15,14 @@ listed below.
 =======================  ==========================================================
 Run                      Checks
 =======================  ==========================================================
-lane: test=capture       512-word capture and full readback, 3-cycle read latency,
-                         refusal during a capture, trigger behind a read (DR-7)
+lane: test=capture       all 512 words of one record read back and compared in full
+                         (raw pair, corrected pair and tag), failing unless all 512
+                         were compared. Every capture read must have its data at
+                         the ports exactly 3 cycles after its request, also back to
+                         back across each bank boundary and at the first and last
+                         word of each bank. Refusal during a capture, trigger
+                         behind a read (DR-7). Run on the RTL, the synthesized and
+                         the routed netlist.
 lane: test=correct       every pair against the reference, one set per word (DR-3)
 lane: test=valid         gaps of every length and position, reset (DR-8)
 lane: test=control       every request code, registers, response echo

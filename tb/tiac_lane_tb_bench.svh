@@ -65,6 +65,10 @@ localparam int SW_LATE     = 0;
 // t + CAP_BUSY.
 localparam int CAP_BUSY    = 513;
 
+// A request still open this many cycles after it was made has lost its
+// response.
+localparam int RSP_WAIT    = LAT_RSP + 8;
+
 localparam int MAX_ERRORS  = 8;
 localparam int RING        = 64;
 localparam int CRING       = 4096;
@@ -221,8 +225,32 @@ longint       con_y      [CRING];
 longint       con_p      [CRING];
 longint       con_c      [CRING];
 
+// open requests, oldest first, for the capture read timing
+int           open_head;
+int           open_tail;
+int           open_cycle    [RING];
+logic [3:0]   open_op       [RING];
+logic [8:0]   open_addr     [RING];
+bit           open_src      [RING];
+bit           open_epoch    [RING];
+bit           open_full     [RING];
+bit           open_readback [RING];
+logic [63:0]  open_word     [RING];
+bit           timing_reads;
+bit           readback;
+int           last_read_cycle;
+int           last_read_addr;
+bit           last_read_ok;
+bit           word_timed    [CAP_WORDS];
+bit           word_checked  [CAP_WORDS];
+bit           crossing_timed[4];
+
 // figures
 int           cap_read_cycles;
+int           reads_timed;
+int           read_latency_min;
+int           read_latency_max;
+int           words_checked;
 int           switch_early;
 int           switch_late;
 int           pairs_checked;
@@ -808,6 +836,124 @@ function automatic void check_window(int k);
   end
 endfunction
 
+// ---- Capture read timing ----------------------------------------------------
+// The lane answers every request once and in order, so the oldest open
+// request owns the next response, whatever its latency. The expected word is
+// taken from the reference when the request is made.
+function automatic void open_request(int t);
+  int i;
+  int j;
+  i = open_tail & (RING - 1);
+  j = (t + LAT_RSP) & (RING - 1);
+  open_cycle[i]    = t;
+  open_op[i]       = ctl_op;
+  open_addr[i]     = ctl_addr;
+  open_src[i]      = ctl_src;
+  open_epoch[i]    = ctl_epoch;
+  open_full[i]     = ctl_op == OP_CAP_READ && exp_errcare[j] && !exp_err[j] && exp_mask[j] == '1 && exp_ncand[j] == 1;
+  open_word[i]     = exp_cand[j][0];
+  open_readback[i] = readback;
+  open_tail++;
+endfunction
+
+function automatic void time_response(int k);
+  int         i;
+  int         t;
+  int         latency;
+  logic [8:0] w;
+  if (!checking) begin
+    open_head = open_tail;
+    return;
+  end
+
+  // requests that lost their response
+  while (open_head != open_tail && open_cycle[open_head & (RING - 1)] + RSP_WAIT < k) begin
+    i = open_head & (RING - 1);
+    if (timing_reads && open_op[i] == OP_CAP_READ) begin
+      fail($sformatf("CAPTURE_READ 0x%h of cycle %0d: no response within %0d cycles", open_addr[i], open_cycle[i],
+                     RSP_WAIT));
+    end
+    open_head++;
+  end
+  if (rsp_valid !== 1'b1 || open_head == open_tail) begin
+    return;
+  end
+  i = open_head & (RING - 1);
+  open_head++;
+  if (!timing_reads || open_op[i] != OP_CAP_READ) begin
+    return;
+  end
+
+  // latency from the request cycle to the response at the ports
+  t       = open_cycle[i];
+  w       = open_addr[i];
+  latency = k - t;
+  reads_timed++;
+  if (reads_timed == 1 || latency < read_latency_min) read_latency_min = latency;
+  if (reads_timed == 1 || latency > read_latency_max) read_latency_max = latency;
+  if (latency != LAT_RSP) begin
+    fail($sformatf("CAPTURE_READ 0x%h of cycle %0d answered after %0d cycles, expected %0d", w, t, latency, LAT_RSP));
+  end
+  if (rsp_src !== open_src[i] || rsp_epoch !== open_epoch[i]) begin
+    fail($sformatf("CAPTURE_READ 0x%h of cycle %0d: rsp_src/rsp_epoch %b/%b, expected %b/%b", w, t, rsp_src, rsp_epoch,
+                   open_src[i], open_epoch[i]));
+  end
+
+  // whole word, raw pair, corrected pair and tag
+  if (open_full[i]) begin
+    if (rsp_err !== 1'b0 || rsp_data !== open_word[i]) begin
+      fail($sformatf("CAPTURE_READ 0x%h of cycle %0d: rsp_err %b rsp_data 0x%h in cycle %0d, expected 0 and 0x%h", w, t,
+                     rsp_err, rsp_data, k, open_word[i]));
+    end else if (open_readback[i] && !word_checked[w]) begin
+      word_checked[w] = 1;
+      words_checked++;
+    end
+  end else if (open_readback[i]) begin
+    fail($sformatf("readback of word %0d in cycle %0d: the reference does not hold the whole word", w, t));
+  end
+
+  // bank edges and back-to-back reads across a bank boundary
+  if (latency == LAT_RSP) begin
+    word_timed[w] = 1;
+    if (last_read_ok && last_read_cycle == t - 1 && w[6:0] == 7'd0 && last_read_addr == int'(w) - 1) begin
+      crossing_timed[w[8:7]] = 1;
+    end
+  end
+  last_read_cycle = t;
+  last_read_addr  = int'(w);
+  last_read_ok    = latency == LAT_RSP;
+endfunction
+
+function automatic void report_capture_reads();
+  int edges [8];
+  edges = '{0, 127, 128, 255, 256, 383, 384, 511};
+  if (open_head != open_tail) begin
+    fail($sformatf("%0d requests still unanswered at the end", open_tail - open_head));
+  end
+  if (reads_timed == 0) begin
+    fail("no capture read was timed");
+  end else if (read_latency_min != read_latency_max) begin
+    fail($sformatf("capture reads took %0d to %0d cycles", read_latency_min, read_latency_max));
+  end
+  cap_read_cycles = (reads_timed == 0) ? -1 : read_latency_max;
+  foreach (edges[n]) begin
+    if (!word_timed[edges[n]]) begin
+      fail($sformatf("no read of bank edge word %0d was timed at %0d cycles", edges[n], LAT_RSP));
+    end
+  end
+  for (int b = 1; b < 4; b++) begin
+    if (!crossing_timed[b]) begin
+      fail($sformatf("no back-to-back read of words %0d and %0d was timed", 128 * b - 1, 128 * b));
+    end
+  end
+  if (words_checked != CAP_WORDS) begin
+    fail($sformatf("%0d of %0d record words read back and compared in full", words_checked, CAP_WORDS));
+  end
+  $display("FIGURE capture_read_cycles %0d", cap_read_cycles);
+  $display("FIGURE capture_reads_timed %0d", reads_timed);
+  $display("FIGURE capture_words_checked %0d", words_checked);
+endfunction
+
 // ---- Stimulus ---------------------------------------------------------------
 function automatic logic [11:0] rnd_sample();
   int sel;
@@ -906,6 +1052,7 @@ function automatic void cycle_work();
   window_advance(cyc);
   check_corr(cyc);
   check_rsp(cyc);
+  time_response(cyc);
   check_window(cyc);
 
   // rst_n is registered, so the reset values show from the second cycle low
@@ -959,6 +1106,7 @@ function automatic void cycle_work();
   end
   if (ctl_valid) begin
     model_request(cyc);
+    open_request(cyc);
   end
 endfunction
 
@@ -1107,6 +1255,10 @@ endfunction
 // ---- Test: capture ----------------------------------------------------------
 task automatic test_capture();
   int u;
+  int lone;
+  int hops [8];
+  timing_reads = 1;
+  hops = '{0, 511, 128, 383, 256, 255, 384, 127};
   write_set({16'h0C00, 16'h9000, 12'hFF4});
   bank_set_commit(5, {16'hF800, 16'h8C00, 12'h015});
   sat_left = 4;
@@ -1149,15 +1301,33 @@ task automatic test_capture();
   while (rsp_valid !== 1'b1 && cyc < u + 10) begin
     step();
   end
-  cap_read_cycles = cyc - u;
-  $display("FIGURE capture_read_cycles %0d", cap_read_cycles);
-  if (cap_read_cycles != LAT_RSP) begin
-    fail($sformatf("capture read took %0d cycles, expected %0d", cap_read_cycles, LAT_RSP));
+  lone = cyc - u;
+  if (lone != LAT_RSP) begin
+    fail($sformatf("capture read took %0d cycles, expected %0d", lone, LAT_RSP));
   end
 
   // whole record, one read a cycle
+  readback = 1;
   for (int w = 0; w < CAP_WORDS; w++) begin
     issue(OP_CAP_READ, w, rnd48());
+  end
+  readback = 0;
+  idle(4);
+
+  // first and last word of each bank alone, then back to back downward across
+  // each boundary and hopping between banks
+  for (int b = 0; b < 4; b++) begin
+    issue(OP_CAP_READ, 128 * b, rnd48());
+    idle(LAT_RSP + 1);
+    issue(OP_CAP_READ, 128 * b + 127, rnd48());
+    idle(LAT_RSP + 1);
+  end
+  for (int b = 1; b < 4; b++) begin
+    issue(OP_CAP_READ, 128 * b, rnd48());
+    issue(OP_CAP_READ, 128 * b - 1, rnd48());
+  end
+  foreach (hops[n]) begin
+    issue(OP_CAP_READ, hops[n], rnd48());
   end
   idle(4);
 
@@ -1188,6 +1358,7 @@ task automatic test_capture();
   end
   issue(OP_CAP_READ, 511, rnd48());
   idle(4);
+  report_capture_reads();
   $display("FIGURE capture_words %0d", CAP_WORDS);
 endtask
 
@@ -1758,6 +1929,20 @@ initial begin
   sat_pairs     = 0;
   cap_sat_words = 0;
   cap_read_cycles = -1;
+  reads_timed      = 0;
+  read_latency_min = 0;
+  read_latency_max = 0;
+  words_checked    = 0;
+  open_head        = 0;
+  open_tail        = 0;
+  timing_reads     = 0;
+  readback         = 0;
+  last_read_cycle  = -100;
+  last_read_addr   = -1;
+  last_read_ok     = 0;
+  for (int b = 0; b < 4; b++) begin
+    crossing_timed[b] = 0;
+  end
   for (int i = 0; i < RING; i++) begin
     word_ring[i] = '0;
     rv_ring[i]   = 0;
@@ -1769,7 +1954,9 @@ initial begin
     bank_known[i] = 0;
   end
   for (int i = 0; i < CAP_WORDS; i++) begin
-    cap_known[i] = 0;
+    cap_known[i]    = 0;
+    word_timed[i]   = 0;
+    word_checked[i] = 0;
   end
   for (int i = 0; i < CRING; i++) begin
     con_y[i] = 0;
