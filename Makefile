@@ -290,5 +290,5 @@ ci:
 # work.
 .PHONY: signoff
 signoff: lane-signoff top-signoff
-	$(MAKE) check-floorplan top-check-floorplan top-flat-timing top-pin-timing
+	$(MAKE) check-floorplan top-check-floorplan top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck

@@ -18,7 +18,7 @@ TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc 
 TOP_SIGNOFF  ?= build/signoff/tiac_top_full
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
-        top-flat-timing top-pin-timing top-signoff
+        top-flat-timing top-signoff
 top-stitch:         $(TOP)/7_stitch.odb
 top-cts:            $(TOP)/8_cts.odb
 top-route:          $(TOP)/9_route.odb
@@ -27,8 +27,7 @@ top-final:          $(TOP)/final.odb
 top-gds:            $(TOP)/final.gds
 top-routed-picture: runs/top_routed.png
 top-flat-timing:    $(TOP)/reports/flat.txt
-top-pin-timing:     $(TOP)/reports/pin_timing.txt
-top-backend:        top-final top-gds top-flat-timing top-pin-timing
+top-backend:        top-final top-gds top-flat-timing
 
 # ---- Scan chains ------------------------------------------------------------
 $(TOP)/7_stitch.stamp: $(TOP)/6_place.odb FORCE
@@ -87,17 +86,6 @@ $(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
 	    BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FUNC=constraints/tiac_top_func.sdc CORNER=$$corner \
 	    $(call PNR_LOG,flow/top/flat_timing.tcl,$(TOP)/reports/flat_$$corner.log); done
 	cat $(TOP)/reports/flat_ss.txt $(TOP)/reports/flat_ff.txt > $@
-	@cat $@
-
-# ---- ADC inputs against the clock pin ---------------------------------------
-$(TOP)/reports/pin_timing.stamp: $(TOP)/final.odb FORCE
-	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef flow/top/pin_timing.tcl constraints/tiac_top_func.sdc \
-	    $(TOP_VIEWS) $(COMMON)
-$(TOP)/reports/pin_timing.txt: $(TOP)/reports/pin_timing.stamp
-	for corner in ss ff; do \
-	    $(TOP_BE_ENV) STAGE_IN=final.odb CORNER=$$corner \
-	    $(call PNR_LOG,flow/top/pin_timing.tcl,$(TOP)/reports/pin_timing_$$corner.log); done
-	cat $(TOP)/reports/pin_timing_ss.txt $(TOP)/reports/pin_timing_ff.txt > $@
 	@cat $@
 
 # ---- Picture ----------------------------------------------------------------

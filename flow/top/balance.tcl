@@ -68,6 +68,45 @@ proc pin_slew {pin corner} {
     get_property [get_pins $pin] slew_max_rise
 }
 
+# Mean clock arrival at the main tree's registers: every core_clk register
+# but S1, which has a branch of its own at the pin. The lanes are balanced
+# against it, since S2, the merge and the response registers sit on it.
+proc sink_name {pin} {
+    string map {\\ {}} [get_full_name [$pin instance]]
+}
+proc core_sinks {corner} {
+    if {[info commands ::clock_arrival::sinks] eq ""} { error "the clock arrival helper is not loaded" }
+    set found [::clock_arrival::sinks core_clk]
+    if {![dict exists $found $corner]} { error "no core_clk register arrivals at $corner" }
+    dict get $found $corner
+}
+proc register_mean {corner pattern {inside 1}} {
+    set total 0.0
+    set count 0
+    dict for {pin time} [core_sinks $corner] {
+        if {[string match $pattern [sink_name $pin]] != $inside} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    if {!$count} { error "no core_clk register matches $pattern at $corner" }
+    expr {$total / $count}
+}
+proc main_tree_mean {corner} {
+    global s1_cells
+    register_mean $corner $s1_cells 0
+}
+
+# The lanes stand between S2, which feeds them, and the merge register,
+# which takes their outputs. On the routed top, hold into the lanes was
+# about 14 ps plus the lead of S2 over the lanes' registers, and hold out of
+# them 32 ps plus their lead over the merge register, so the two margins
+# are equal with the lanes 9 ps ahead of the middle of the two. The tree's
+# estimates put S2 and the merge register 20 ps later than extraction
+# does, against 6 ps for the lanes, so the target is taken 10 ps ahead.
+proc lane_target {corner} {
+    expr {([register_mean $corner u_stream.raw_*] + [register_mean $corner u_stream.merge_*]) / 2 - 10.0}
+}
+
 proc lane_registers {corner} {
     global lanes
     set total 0.0
@@ -90,10 +129,10 @@ proc balance_branches {corner threshold retime tag} {
     set last_gap {}
     set added 0
     for {set round 0} {$round < 8} {incr round} {
-        set top_mean  [mean_clock_arrival core_clk $corner]
+        set top_mean  [lane_target $corner]
         set lane_mean [lane_registers $corner]
         set gap [expr {$lane_mean - $top_mean}]
-        puts [format "balance %s, round %d at %s: top registers %.1f ps, lane registers %.1f ps" \
+        puts [format "balance %s, round %d at %s: target %.1f ps, lane registers %.1f ps" \
             $tag $round $corner $top_mean $lane_mean]
         if {abs($gap) < $threshold} break
         if {[llength $last_gap] && $gap * $last_gap < 0} break

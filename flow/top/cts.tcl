@@ -95,6 +95,22 @@ foreach port {core_rst_n cfg_rst_n} {
 detailed_placement
 set_dont_touch [get_cells [concat $port_buffers $reset_delays]]
 
+# ---- S1 clock pins ----------------------------------------------------------
+# The converter launches the samples on the core_clk edge at the pin, and S1
+# takes them. On the main tree, S1 stood about 400 ps after the pin at SS,
+# which no delay on the ADC inputs could meet at both corners. S1 comes off
+# the main tree and gets a short branch of its own at the pin below.
+set s1_regs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match $s1_cells [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { error "[$inst getName] has no CLK pin" }
+    $pin disconnect
+    lappend s1_regs $inst
+}
+puts "S1 registers: [llength $s1_regs]"
+if {[llength $s1_regs] != 193} { error "expected 193 S1 registers, found [llength $s1_regs]" }
+
 # ---- Lane clock pins --------------------------------------------------------
 # The lanes come off the register tree, which would otherwise balance the
 # lanes' insertion inside one deep tree. They get a branch of their own below.
@@ -193,14 +209,15 @@ detailed_placement
 # channel west of it, halfway between its two lanes' clock pins.
 set branch_cell [$db findMaster BUFx12f_ASAP7_75t_L]
 
-proc branch_buffer {name x y input} {
+proc branch_buffer {name x y input {cell ""}} {
     global block branch_cell
-    set inst [odb::dbInst_create $block $branch_cell $name]
+    if {$cell eq ""} { set cell $branch_cell }
+    set inst [odb::dbInst_create $block $cell $name]
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
-    $inst setLocation [expr {[microns $x] - [$branch_cell getWidth] / 2}] [expr {[microns $y] - [$branch_cell getHeight] / 2}]
+    $inst setLocation [expr {[microns $x] - [$cell getWidth] / 2}] [expr {[microns $y] - [$cell getHeight] / 2}]
     $inst setPlacementStatus PLACED
     return $output
 }
@@ -220,6 +237,46 @@ foreach column {0 1 2 3} {
         [[dict get $lanes u_lane$lane] findITerm core_clk] connect $drive
     }
 }
+detailed_placement
+
+# ---- S1 branch --------------------------------------------------------------
+# A root beside the core_clk pin, taken from the port's wire ahead of the
+# trunk; an arm on each side of it; and a driver for each run of up to 16
+# S1 registers in x, at their middle. The registers stand along the south
+# edge beside their pins.
+set s1_root [branch_buffer s1_clock_root [expr {$port_x + 2.0}] $port_y [[$block findBTerm core_clk] getNet]]
+set s1_sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} $s1_regs]
+set s1_groups {}
+for {set first 0} {$first < [llength $s1_sorted]} {incr first 16} {
+    lappend s1_groups [lrange $s1_sorted $first [expr {$first + 15}]]
+}
+set s1_cell [$db findMaster BUFx6f_ASAP7_75t_L]
+set s1_sides {west {} east {}}
+set index 0
+foreach group $s1_groups {
+    set xs [lmap inst $group { um [lindex [$inst getLocation] 0] }]
+    set ys [lmap inst $group { um [lindex [$inst getLocation] 1] }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    dict lappend s1_sides [expr {$x < $port_x ? "west" : "east"}] [list $index $x $y $group]
+    incr index
+}
+dict for {side groups} $s1_sides {
+    if {![llength $groups]} continue
+    set xs [lmap group $groups { lindex $group 1 }]
+    set ys [lmap group $groups { lindex $group 2 }]
+    set arm_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set arm_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set arm [branch_buffer s1_clock_arm_$side $arm_x $arm_y $s1_root]
+    foreach group $groups {
+        lassign $group index x y members
+        set drive [branch_buffer s1_clock_group$index $x $y $arm $s1_cell]
+        foreach inst $members { [$inst findITerm CLK] connect $drive }
+    }
+}
+puts "S1 branch: [llength $s1_groups] groups, west [llength [dict get $s1_sides west]], east [llength [dict get $s1_sides east]]"
 detailed_placement
 
 proc timing_again {} {
@@ -262,6 +319,78 @@ for {set round 0} {$round < 3} {incr round} {
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
 
+# ---- S1 hold delay ----------------------------------------------------------
+# S1 launches about 250 ps at FF ahead of S2, which sits on the main tree
+# with the lanes. Each S1 output gets a line of delay cells before it fans
+# out to its eight S2 copies, grown in rounds to the hold slack of the
+# functional paths that it starts at FF. Its last cell is a buffer, since
+# the line's far end drives the wire to the S2 copies, which reached 347 ps
+# of slew at SS behind a delay cell. Hold repair on the loads put in 6,200
+# buffers, and chains of them broke setup at SS. The scan input of the next
+# flop stays on the register's own output, so the shift path, which the
+# flow times at the functional period, gets no delay.
+set s1_delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
+set s1_delay_ff   38.0
+set s1_delay_most 12
+set s1_margin     [expr {$::env(HOLD_MARGIN) + 6.0}]
+set s1_delays {}
+set s1_lines {}
+proc s1_hold_slack {inst} {
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "NULL" || $pin eq ""} { error "no clock pin found on [$inst getName]" }
+    set paths [find_timing_paths -from $pin -path_delay min -corner ff -group_path_count 40 -endpoint_path_count 1]
+    foreach path $paths {
+        if {![string match */SI [get_full_name [get_property $path endpoint]]]} { return [get_property $path slack] }
+    }
+    error "no functional hold path from [$inst getName]"
+}
+proc s1_lengthen {inst count} {
+    global block db s1_delay_cell s1_delays s1_lines
+    set output [$inst findITerm QN]
+    set head [$output getNet]
+    set loads {}
+    foreach iterm [$head getITerms] {
+        if {$iterm eq $output || [[$iterm getMTerm] getName] eq "SI"} continue
+        lappend loads $iterm
+    }
+    set new [expr {![dict exists $s1_lines $inst]}]
+    lassign [$inst getLocation] x y
+    set input $head
+    for {set index 0} {$index < $count} {incr index} {
+        set name "s1_delay_[llength $s1_delays]"
+        set master $s1_delay_cell
+        if {$new && $index == $count - 1} { set master [$db findMaster BUFx4_ASAP7_75t_L] }
+        set cell [odb::dbInst_create $block $master $name]
+        [$cell findITerm A] connect $input
+        set input [odb::dbNet_create $block $name]
+        [$cell findITerm Y] connect $input
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend s1_delays $name
+        dict lappend s1_lines $inst $name
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach inst $s1_regs {
+        set slack [s1_hold_slack $inst]
+        set have [expr {[dict exists $s1_lines $inst] ? [llength [dict get $s1_lines $inst]] : 0}]
+        set count [expr {min($s1_delay_most - $have, int(ceil(($s1_margin - $slack) / $s1_delay_ff)))}]
+        if {$count < 1} continue
+        s1_lengthen $inst $count
+        incr added $count
+    }
+    puts "S1 hold delay, round $round: $added cells added, [llength $s1_delays] in all"
+    if {!$added} break
+    detailed_placement
+    timing_again
+}
+
+
 # ---- Tree report ------------------------------------------------------------
 set figures [open $build/reports/cts.txt w]
 proc figure {name value} {
@@ -270,6 +399,10 @@ proc figure {name value} {
 }
 foreach corner {ss ff} {
     figure top_register_latency_${corner}_ps [format %.1f [mean_clock_arrival core_clk $corner]]
+    figure main_register_latency_${corner}_ps [format %.1f [main_tree_mean $corner]]
+    figure s1_latency_${corner}_ps [format %.1f [register_mean $corner $s1_cells]]
+    figure s2_latency_${corner}_ps [format %.1f [register_mean $corner u_stream.raw_*]]
+    figure merge_latency_${corner}_ps [format %.1f [register_mean $corner u_stream.merge_*]]
     figure lane_register_latency_${corner}_ps [format %.1f [lane_registers $corner]]
     set pins [lmap name [dict keys $lanes] { arrival $name/core_clk $corner }]
     figure lane_pin_arrival_${corner}_ps [format "%.1f-%.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
@@ -315,6 +448,7 @@ foreach inst [$block getInsts] {
 }
 figure cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 figure hold_cells $hold_cells
+figure s1_delay_cells [llength $s1_delays]
 figure tree_cells $tree_cells
 close $figures
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $build/reports/cts_ss_setup_paths.rpt

@@ -31,39 +31,33 @@ foreach corner {ss ff} {
     puts $figures [format "%-28s %.1f" groute_hold_slack_${corner}_ps  [worst_slack -min -corner $corner]]
 }
 
-# ---- Balance on global routes -----------------------------------------------
-# Routed on their own layers, the lane branch's long arms come out faster
-# than the register trees: after the tree the lanes' registers stood 11.6 ps
-# ahead of the top's at FF, and 40 ps of hold were missed into the merge
-# registers on global routes. The lane branch is balanced again here, at
-# the corner where hold binds, before hold repair.
+# ---- Lane branch ------------------------------------------------------------
+# The lane branch is balanced after the tree only. On global routes the
+# register trees read about 70 ps later at FF than extraction gives, and a
+# balance here left the lanes' registers 31 ps behind S2 and missed hold by
+# 17 ps into the lanes.
 source flow/top/balance.tcl
 set block [ord::get_db_block]
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $lane_master} { dict set lanes [$inst getName] $inst }
 }
-set root_inst [named core_clk_root]
-set root_net  [[$root_inst findITerm Y] getNet]
-proc routes_again {} {
-    global_route
-    estimate_parasitics -global_routing
-}
-set balance_buffers [balance_branches ff 8.0 routes_again route]
 foreach corner {ss ff} {
-    puts $figures [format "%-28s %.1f" balanced_top_registers_${corner}_ps [mean_clock_arrival core_clk $corner]]
-    puts $figures [format "%-28s %.1f" balanced_lane_registers_${corner}_ps [lane_registers $corner]]
+    puts $figures [format "%-28s %.1f" groute_lane_target_${corner}_ps [lane_target $corner]]
+    puts $figures [format "%-28s %.1f" groute_lane_registers_${corner}_ps [lane_registers $corner]]
+    puts $figures [format "%-28s %.1f" groute_s1_${corner}_ps [register_mean $corner $s1_cells]]
 }
-puts $figures [format "%-28s %d" balance_buffers $balance_buffers]
 
 # ---- Repair on global routes ------------------------------------------------
 # Timing repair only: on global routes, repair_design took 11,404 nets for
 # too near their limits and put in 24,400 buffers, which left an overflow of
 # 91,337 tracks. Slew and load were repaired after the tree, and their few
 # misses on routed wires are reported at the end. The design is routed
-# again in full after the repairs.
+# again in full after the repairs. Hold is left to the repair on extracted
+# wires after routing: global routes put the register trees about 70 ps
+# late at FF, and hold buffers added here against S2 broke setup from S1
+# at SS by 18 ps.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # ---- Slew misses ------------------------------------------------------------
 # Each net of up to eight loads that breaks the slew limit on global routes

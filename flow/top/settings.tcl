@@ -15,6 +15,8 @@ set lane_channel       10.0
 # Registers of each band by instance pattern; the bands are sized from their
 # cell area at band_utilization.
 set south_cells        {u_stream.pin_* u_stream.last_* u_stream.slot* u_stream.raw_*}
+# S1, the ADC pin register, clocked from a short branch at the core_clk pin
+set s1_cells           {u_stream.pin_*}
 set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_*}
 set band_utilization   0.45
 set least_band         12.0

@@ -126,4 +126,56 @@ close $handle
 puts "slew eco: [dict size $touched] nets routed anew, $markers router markers"
 if {$markers} { error "$markers router markers after the slew repair" }
 
+# ---- Hold on extracted wires ------------------------------------------------
+# The last hold misses are repaired on the routed layout's own extraction,
+# which sign-off's agrees with to a few ps. Fill and the final extraction
+# took up to 6 ps off an ADC input's hold after a margin of 4 ps, so 8 ps
+# are kept.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco_hold.spef
+read_spef $build/reports/eco_hold.spef
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+foreach corner {ss ff} {
+    puts [format "hold eco: before, hold %.1f ps at %s, setup %.1f ps" \
+        [worst_slack -min -corner $corner] $corner [worst_slack -max -corner $corner]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 8 -setup_margin 0
+set changed {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    dict set changed $name 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+connect_supplies
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_hold_drc.rpt -verbose 1
+set markers 0
+set handle [open $build/reports/eco_hold_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+}
+close $handle
+puts "hold eco: [dict size $changed] cells added or changed, [dict size $touched] nets routed anew, $markers router markers"
+if {$markers} { error "$markers router markers after the hold repair" }
+
 write_db $build/9_eco.odb
