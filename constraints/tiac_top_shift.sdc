@@ -39,12 +39,8 @@ set ddc_out      [get_ports {ddc_data[*] ddc_valid}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
-# The converter launches the samples on the core_clk edge that it drives
-# into the pin, so their budget counts from the clock at the pin, not from
-# the mean arrival at the registers. S1 is clocked from a short branch at
-# the pin for it.
-set_input_delay  -clock core_clk -max 650 $adc_in
-set_input_delay  -clock core_clk -min 0   $adc_in
+set_input_delay  {*}$core -max 650 $adc_in
+set_input_delay  {*}$core -min 0   $adc_in
 set_output_delay {*}$core -max 400 $ddc_out
 set_output_delay {*}$core -min 0   $ddc_out
 set_input_delay  {*}$core -max 2000 $core_scan_in

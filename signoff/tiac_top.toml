@@ -32,7 +32,6 @@ load_ff = 10
 name      = "adc_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.65]
-against   = "pin"
 
 # S1 takes the samples on a short branch at the core_clk pin, ahead of the
 # main tree, so that the ADC budget, counted from the clock at the pin,

@@ -362,7 +362,7 @@ proc s1_lengthen {inst count} {
         if {$new && $index == $count - 1} { set master [$db findMaster BUFx4_ASAP7_75t_L] }
         set cell [odb::dbInst_create $block $master $name]
         [$cell findITerm A] connect $input
-        set input [odb::dbNet_create $block $name]
+        set input [odb::dbNet_create $block ${name}_out]
         [$cell findITerm Y] connect $input
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
