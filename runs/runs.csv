@@ -29,3 +29,7 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 019,tiac_top,335a646,signoff,69.1,0.0,0.7,none,0,83010.3,4305.1,24188,74.20,0.87,first full sign-off before the slew repair: FAIL on electrical (slew) ir (2.27% and 2.39%) and record; slew repair then passed electrical and slack
 020,tiac_lane,ba8baf3,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SIGNOFF PASS again with the final lane bench (random-input windows and commits behind stages)
 021,tiac_top,335a646,signoff,69.2,0.0,0.7,none,0,83010.0,4306.0,24188,74.20,0.87,whole run after the slew repair with --record: only ir fails (2.27% and 2.39%); electrical passes
+022,tiac_lane,335a646,signoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,SIGNOFF PASS under the revised limits (25000 cells; outline goal 7013 um2); capture run times all 589 reads at 3 cycles
+023,tiac_top,335a646,routed,74.1,0.0,8.1,none,0,83010.0,4549.3,26950,74.50,1.18,S1 on a branch at the core_clk pin with a delay line at each S1 output (1678 cells); ADC from the pin +91.0 ps setup SS and +8.9 ps hold FF; seven tries (see record)
+024,tiac_top,335a646,routed,74.1,0.0,8.1,none,0,83010.0,4549.3,26950,74.50,1.18,M7 over the lanes at 5.4 um and M8/M9 at 10.8 um; drop by layer from run 021; scratch solver 1.06% on VDD
+025,tiac_top,335a646,signoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,whole run with --record: ir 1.06% VDD and 1.15% VSS but FAIL on the two stale pending rows (removed after); every other check passes

@@ -1,7 +1,9 @@
 name,figure,value
 tiac_lane,bench_capture_read_cycles,3
+tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
-tiac_lane,bench_cycles,3322
+tiac_lane,bench_capture_words_checked,512
+tiac_lane,bench_cycles,3380
 tiac_lane,cell_area_um2,2292.28
 tiac_lane,core_area_um2,4823.65
 tiac_lane,die_area_um2,7012.63
@@ -9,7 +11,7 @@ tiac_lane,excepted_endpoints,0
 tiac_lane,exceptions,4
 tiac_lane,hold_slack_ns,0.008849
 tiac_lane,period_ns,1
-tiac_lane,power_mw,37.6836
+tiac_lane,power_mw,37.6811
 tiac_lane,setup_slack_ns,0.060645
 tiac_lane,synth_cells,12141
 tiac_lane,timed_endpoints,12399
@@ -17,16 +19,16 @@ tiac_lane,wire_length_um,76845
 tiac_top,bench_cycles,21370
 tiac_top,bench_latency_cycles,12
 tiac_top,bench_samples_per_cycle,16
-tiac_top,cell_area_um2,4306.01
+tiac_top,cell_area_um2,4549.28
 tiac_top,core_area_um2,81752.2
 tiac_top,die_area_um2,83010
 tiac_top,excepted_endpoints,696
 tiac_top,exceptions,32
-tiac_top,hold_slack_ns,0.000677
+tiac_top,hold_slack_ns,0.00757
 tiac_top,max_delays_ns,1
 tiac_top,period_ns,1
-tiac_top,power_mw,323.014
-tiac_top,setup_slack_ns,0.069164
+tiac_top,power_mw,324.422
+tiac_top,setup_slack_ns,0.090181
 tiac_top,synth_cells,14217
 tiac_top,timed_endpoints,28614
-tiac_top,wire_length_um,622850
+tiac_top,wire_length_um,642878
