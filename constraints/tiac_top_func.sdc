@@ -24,7 +24,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---- Drivers and loads ------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views are written without a driving cell, which would be
+# counted into every arc of the engine's timing model.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ---- core_clk ports ---------------------------------------------------------
