@@ -98,12 +98,12 @@ and the test or run that covers it. Bench runs are named by their plusargs,
        every lane register clock late against S2, so hold repair would need
        about 20,000 buffers.
      - high
-     - The lane keeps its tree short and publishes its insertion; the top
-       balances S2, the merge register and the lanes' registers to one
-       target.
+     - The lane keeps its tree short and publishes its insertion. The top
+       gives the lanes a clock branch of their own, balanced 10 ps ahead of
+       the middle of S2 and the merge register.
      - Flat timing of both routed levels (``make top-flat-timing``, run
-       017): hold +2.8 ps at FF and +15.2 ps at SS, with 1,932 hold cells at
-       the top
+       023): hold +8.0 ps at FF and +18.3 ps at SS, with 2,999 hold cells
+       and 1,678 S1 delay cells at the top and 1,532 hold cells a lane
 
 2 Cases of the Second Review
 ============================
@@ -153,11 +153,12 @@ each.
      - The ADC input hold check counts from the mean clock arrival at S1,
        which the converter's launch flops do not follow.
      - high
-     - A timing check with the ADC delays referenced to the core_clk pin and
-       the clock propagated to S1 (``make top-pin-timing``). Early S1
-       clocking or input delay is not built yet.
-     - Open: the check misses hold by 324.9 ps at SS and 228.9 ps at FF on
-       193 ADC inputs (run 017), listed in the pending list
+     - The ADC budget counts from the core_clk pin. S1 is clocked from a
+       short branch taken at the pin ahead of the main tree, and each S1
+       output carries a delay line into S2 (specification 10.1). Sign-off
+       lists S1 as registers clocked apart for pin timing.
+     - Sign-off timing of the routed top (run 025): ADC inputs from the pin
+       meet setup by 91.0 ps at SS and hold by 8.9 ps at FF (run 023)
    * - SR-6
      - Integer steps cannot have a fractional mean removed, so up to 4 LSB of
        the gain sum could remain in each update.
