@@ -11,10 +11,9 @@ the top's own bands, as laid out in the design specification (TIAC Mismatch
 Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
-The engine is not signed off. Its last whole sign-off run (run 021) fails
-on static IR drop alone, and the ADC inputs have not yet been timed with
-the S1 branch of section 3.2. Rows marked "to be filled from the closure
-run" will be given by the closure run that follows.
+The figures below come from the top's sign-off run 025 and the lane's run
+022, on the layout with the S1 branch of section 3.2 and the grid of
+section 6. The sign-off status of each level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -86,8 +85,11 @@ S1 registers. S1 is clocked well before S2, so the S1-to-S2 hop carries hold
 delay on S1's outputs. The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
-inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). This
-branch replaces that arrangement. No run has yet timed it.
+inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
+branch S1 stands 115.4 ps after the pin at SS and 69.9 ps at FF, and the
+ADC inputs meet hold by 8.9 ps at FF (run 023). The chip must therefore
+drive the samples and core_clk from one edge, with the samples' pin skew
+inside the budget of section 4.
 
 3.3 cfg_clk
 -----------
@@ -102,15 +104,16 @@ Gray pointers through two-stage synchronizers, and the reset bridge.
 ----------------------------
 
 The insertion delays at each corner are given below as the mean clock
-arrival at the registers, counted from the clock pin. In run 021 S1 was
-still on the main tree.
+arrival at the registers, counted from the clock pin. The S1 branch was
+measured on the routed layout's extraction at SS and FF only.
 
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, main tree, top's registers        408.6 / 318.2 / 265.6                021
-core_clk, S1 branch, S1 registers           to be filled from the closure run    -
-cfg_clk, top's registers                    92.3 / 67.3 / 53.2                   021
+core_clk, all the top's registers           415.4 / 321.9 / 268.2                025
+core_clk, S1 branch, S1 registers           115.4 / - / 69.9                     023
+core_clk, S2 registers                      449.0 / - / 300.7                    023
+cfg_clk, top's registers                    90.6 / 66.1 / 52.4                   025
 core_clk in tiac_lane, from the lane's pin  133.7 / 99.9 / 80.6                  015
 ==========================================  ===================================  ===
 
@@ -122,9 +125,9 @@ below.
 ======================================  =================================  ===
 Figure                                  Value                              Run
 ======================================  =================================  ===
-Slew at the core_clk pin                to be filled from the closure run  -
-Slew at the cfg_clk pin                 to be filled from the closure run  -
-Largest slew at a register clock, TT    27.7 ps (limit 60 ps)              021
+Slew at the core_clk pin, SS            35.9 ps rise, 31.5 ps fall         023
+Slew at the cfg_clk pin, SS             46.3 ps rise, 38.3 ps fall         023
+Largest slew at a register clock, TT    46.9 ps (limit 60 ps)              025
 ======================================  =================================  ===
 
 4 Port Budgets
@@ -163,14 +166,11 @@ The latest slacks are given below.
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +69.2 ps                           021
-Hold slack, functional, FF             +0.7 ps                            021
-Flat setup / hold, both levels         +9.1 / +2.8 ps                     018
-ADC hold at S1, SS / FF, main tree     -324.9 / -228.9 ps                 018
-ADC setup at S1, SS / FF, main tree    +495.1 / +454.6 ps                 018
-ADC hold at S1, S1 branch              to be filled from the closure run  -
-ADC setup at S1, S1 branch             to be filled from the closure run  -
-Setup / hold slack with the S1 branch  to be filled from the closure run  -
+Setup slack, functional, SS            +90.2 ps                           025
+Hold slack, functional, FF             +7.6 ps                            025
+Flat setup / hold, both levels         +53.5 / +8.0 ps                    023
+ADC setup from the pin, SS / FF        +91.0 / +206.8 ps                  023
+ADC hold from the pin, SS / FF         +40.2 / +8.9 ps                    023
 =====================================  =================================  ===
 
 5 Resets
@@ -208,13 +208,13 @@ one pitch stand 2.6 um apart, centre to centre.
 =========  =====  ==========  ==========  ==========  ===============  ===
 Level      Layer  Direction   Width (um)  Pitch (um)  Straps per rail  Run
 =========  =====  ==========  ==========  ==========  ===============  ===
-tiac_top   M9     vertical    1.600       21.60       16               019
+tiac_top   M9     vertical    1.600       10.80       31 (VSS 32)      025
 tiac_lane  M6     horizontal  0.288       5.40        18               015
 =========  =====  ==========  ==========  ==========  ===============  ===
 
 At the top, M1 and M2 rails and M5 and M6 straps feed the bands, M7 straps
-at 10.8 um cross the lanes' M6 pins, and an M8 mesh at 21.6 um joins M7 to
-the M9 pins.
+at 5.4 um cross the lanes' M6 pins (10.8 um over the bands), and an M8
+mesh at 10.8 um joins M7 to the M9 pins (run 024).
 
 6.2 Current and IR drop
 -----------------------
@@ -227,17 +227,15 @@ therefore estimates.
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  323.0 mW                                021
-Current per rail, VDD and VSS      461 mA (323.0 mW at 0.70 V)             021
-IR drop, tiac_top (limit 2%)       2.27% VDD, 2.39% VSS, over the limit    021
-IR drop, tiac_lane (limit 1%)      0.80% VDD, 0.82% VSS                    015
-IR drop, tiac_top, closure run     to be filled from the closure run       -
-Current per rail, closure          to be filled from the closure run       -
+Power of the engine, workload run  324.4 mW                                025
+Current per rail, VDD and VSS      463 mA (324.4 mW at 0.70 V)             025
+IR drop, tiac_top (limit 2%)       1.06% VDD, 1.15% VSS                    025
+IR drop, tiac_lane (limit 1%)      0.82%, the worse rail                   022
 =================================  ======================================  ===
 
 The engine is fed over its M9 supply pins, as sign-off models a block. The
-IR analysis holds each rail's 16 straps at the supply along their whole
-length, and no bump feed points were modelled (run 019). The chip's bump
+IR analysis holds each rail's M9 straps at the supply along their whole
+length, and no bump feed points were modelled (run 025). The chip's bump
 pitch over these pins is an integration assumption. The figures above hold
 only where the chip's bumps and grid keep every M9 strap at the supply
 along its length, and the drop from the bumps down to the M9 pins comes on
@@ -306,7 +304,7 @@ Liberty are views of the whole engine with the eight lanes inside, and the
 top's GDS holds the lanes' own GDS. The top's netlist and SPEF hold the
 top's own cells and nets, with the lanes as instances of ``tiac_lane``. The
 netlist and SPEF of ``tiac_lane`` complete them for flat timing, as in
-run 018.
+run 023.
 
 9 Placement in the Chip
 =======================
