@@ -58,9 +58,11 @@ Figure                       Lane                   Top
 ===========================  =====================  ============================
 Lines / branches covered     100% / 100%            99.6% / 98.7%
 Mutants, all / control       30 of 30 / 20 of 20    29 of 30 / 20 of 20
-Bench run time, all runs     under 1 s              about 6.5 s
+Bench run time, all runs     under 1 s              about 5 s
+Capture reads timed, 3 cyc.  589 of 589             n/a
+Capture words compared       512 of 512             n/a
 Gate-level runs              routed netlist, pass   routed netlist, pass
-Source                       runs 015 and 020       run 021
+Source                       run 022                run 025
 ===========================  =====================  ============================
 
 3 Known Survivors
