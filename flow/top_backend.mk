@@ -30,14 +30,15 @@ top-flat-timing:    $(TOP)/reports/flat.txt
 top-backend:        top-final top-gds top-flat-timing
 
 # ---- Scan chains ------------------------------------------------------------
-$(TOP)/7_stitch.stamp: $(TOP)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt flow/top/stitch.tcl flow/top/settings.tcl $(COMMON)
+# From here on the top reads the routed lane's views, which must be built first.
+$(TOP)/7_stitch.stamp: $(TOP)/6_place.odb $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl flow/top/settings.tcl $(COMMON)
 $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 	$(TOP_BE_ENV) STAGE_IN=6_place.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
 
 # ---- Clock trees and repair -------------------------------------------------
-$(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb FORCE
+$(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
