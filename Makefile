@@ -272,6 +272,7 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 # ============================================================================
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
