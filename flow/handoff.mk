@@ -106,8 +106,11 @@ $(HANDOFF_TOP)/tiac_top.lef: $(HANDOFF_WORK)/tiac_top.lef.stamp
 	$(call PNR_LOG,flow/top/views.tcl,$(HANDOFF_WORK)/tiac_top_lef.log)
 
 # ---- Parasitics and timing views --------------------------------------------
-# One session for each corner, from the SDC without driving cells.
-$(HANDOFF_WORK)/tiac_top_%.stamp: FORCE
+# One session for each corner, from the SDC without driving cells. The
+# stamps are named in full: found only through the pattern, an unchanged
+# stamp still had both files written again on every call.
+HANDOFF_TOP_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/tiac_top_$(corner).stamp)
+$(HANDOFF_TOP_STAMPS): $(HANDOFF_WORK)/tiac_top_%.stamp: FORCE
 	@$(handoff_top_need)
 	@$(STAMP) $@ $(TOP)/final.odb $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_$*.lib \
 	    flow/top/views.tcl constraints/tiac_top_func.sdc $(COMMON)
