@@ -306,6 +306,13 @@ top's own cells and nets, with the lanes as instances of ``tiac_lane``. The
 netlist and SPEF of ``tiac_lane`` complete them for flat timing, as in
 run 023.
 
+The top's timing model is written without the FIFO exceptions that end on
+a clock (``set_max_delay`` and ``set_false_path -to [get_clocks ...]``),
+which the model writer drops with a warning, so a port path under such an
+exception is modelled tighter than its constraint. Both SDCs of each level
+source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for the mean
+clock arrival, which the chip's timing must provide as well.
+
 9 Placement in the Chip
 =======================
 
