@@ -583,8 +583,11 @@ rsp_*                      0.55 out    response register in the west band
 ========
 
 The lane's grid uses M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top's grid adds an M8 and M9 mesh that carries power from
-bump feed points down to the lanes' M6 pins and the bands' own rails. The
+pins on M6. The top's grid adds M7 straps over the lanes and an M8 and M9
+mesh. The engine is fed over its M9 supply pins, from which the mesh
+carries power down to the lanes' M6 pins and the bands' own rails. The
+chip's bumps over those pins are an integration assumption (TIAC
+Integration Notes, section 6). The
 static IR-drop limit of 3% per rail is shared out as 1% in the lane and 2% at
 the top, since the drops of the two levels add. For IR analysis each 128x64
 counts 3 mW and each 32x46 0.5 mW. Both figures are estimates, and every
