@@ -32,7 +32,11 @@ top: test=workload       sustained traffic, throughput and latency figures, loop
                          passes against the model
 top: test=correct        correction with random sets and gaps (DR-3, DR-8)
 top: test=config         every packet kind, back-pressure, FIFO full
-top: test=capture        capture and readback of every lane (DR-7)
+top: test=capture        a capture in all lanes, read back through configuration
+                         packets: the whole 512-word record of lane 7 and one
+                         random lane, and the first and last word of each bank
+                         and one random word of every lane, each compared with
+                         the model; two seeds (DR-7)
 top: test=profile        profile load, parity failure, load during a pass (DR-6,
                          SR-1)
 top: test=reset          each reset alone and both, at the minimum length, in
@@ -47,6 +51,11 @@ the sign-off bench cannot do because it never overrides a parameter. The
 project's own checks add a four-state reset run of both levels on RTL and
 netlists (``make xcheck``) and a scan shift of every chain
 (``make scan-shift``).
+
+The top's capture run reads the whole record of two lanes only, and the
+other six at their bank edges, because every read takes a command and two
+response beats on cfg_clk. The lane bench reads every word of a record
+(lane: test=capture), and all eight lanes are the same hardened design.
 
 2 Results
 =========
