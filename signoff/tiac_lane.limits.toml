@@ -43,3 +43,18 @@ max    = 3
 [[goal]]
 figure = "die_area_um2"
 max    = 7013
+
+# Job result: every word of a 512-word record (1,024 samples) read back
+[[goal]]
+figure = "bench_capture_words_checked"
+min    = 512
+
+# Release 1.1: hold and delay cells at most 800 of the 1,532 of release 1.0
+# (14,384 placed cells, run 026), and no more power than release 1.0
+[[goal]]
+figure = "placed_cells"
+max    = 13650
+
+[[goal]]
+figure = "power_mw"
+max    = 37.68

@@ -75,3 +75,14 @@ max    = 18
 [[goal]]
 figure = "die_area_um2"
 max    = 83011
+
+# Release 1.1: hold and delay cells at most 2,000 of the 4,677 of release
+# 1.0 (26,950 placed cells, run 026), with room for the S1 latches, and no
+# more power than release 1.0
+[[goal]]
+figure = "placed_cells"
+max    = 24600
+
+[[goal]]
+figure = "power_mw"
+max    = 324.42
