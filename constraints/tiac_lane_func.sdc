@@ -48,14 +48,17 @@ set rsp_out  [get_ports {rsp_*}]
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
+# Each minimum is the launching register's own shortest clock-to-output and
+# wire at FF, less 8 ps, and takes no credit for where the top's tree puts
+# that register against the lane (specification, lane port budgets).
 set_input_delay  {*}$core -max 600 $raw_in
-set_input_delay  {*}$core -min 0   $raw_in
+set_input_delay  {*}$core -min 28  $raw_in
 set_input_delay  {*}$core -max 550 $nbr_in
-set_input_delay  {*}$core -min 0   $nbr_in
+set_input_delay  {*}$core -min 29  $nbr_in
 set_input_delay  {*}$core -max 550 $ctl_in
-set_input_delay  {*}$core -min 0   $ctl_in
+set_input_delay  {*}$core -min 42  $ctl_in
 set_input_delay  {*}$core -max 550 $rst_in
-set_input_delay  {*}$core -min 0   $rst_in
+set_input_delay  {*}$core -min 31  $rst_in
 set_input_delay  {*}$core -max 200 $scan_inputs
 set_input_delay  {*}$core -min 0   $scan_inputs
 

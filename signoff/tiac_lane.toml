@@ -26,19 +26,19 @@ load_ff = 4
 
 [[timing.port]]
 name     = "raw_*"
-input_ns = [0.0, 0.60]
+input_ns = [0.028, 0.60]
 
 [[timing.port]]
 name     = "nbr_*"
-input_ns = [0.0, 0.55]
+input_ns = [0.029, 0.55]
 
 [[timing.port]]
 name     = "ctl_*"
-input_ns = [0.0, 0.55]
+input_ns = [0.042, 0.55]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.55]
+input_ns = [0.031, 0.55]
 
 [[timing.port]]
 name      = "corr_*"

@@ -111,9 +111,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
 # ---- SRAMs onto the tree ----------------------------------------------------
-# Each SRAM takes the leaf net, among those that drive registers of its
-# original clock net without a gate or an inversion between, whose driver
-# stands nearest its clock pin.
+# The SRAMs need 50 ps of hold on every input, which the registers' own
+# clock-to-output does not give on a balanced clock, so they are clocked
+# early on purpose. Each gets a buffer of its own on the net behind the
+# tree's first buffer, placed beside that buffer so the net stays short,
+# and drives the wire to the SRAM from there: about 40 ps ahead of the
+# registers at FF. Their writes lose the same time at SS, where they have
+# over 200 ps.
 proc tree_leaves {root} {
     set leaves {}
     set front [list $root]
@@ -143,48 +147,52 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-proc driver_point {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return {}
 }
 
+# The net behind the tree's first buffer: from a leaf up to the buffer
+# whose input is the clock's own net.
+proc tree_root {net root} {
+    for {set level 0} {$level < 32} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "[$net getName] has no buffer driver on its way to [$root getName]"
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq $root} { return $net }
+        set net $input
+    }
+    error "no way from the leaf to [$root getName]"
+}
+
 set dbu [$block getDefUnits]
-set leaf_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_driver [[ord::get_db] findMaster $sram_clock_cell]
+set index 0
 dict for {name entry} $sram_clocks {
     lassign $entry pin net_name
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set pin_box [$pin getBBox]
-    set target [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set root [$block findNet $net_name]
+    set leaves [tree_leaves $root]
+    if {![llength $leaves]} { error "no register leaf of $net_name for $name" }
+    set first [tree_root [lindex $leaves 0] $root]
+    set first_driver [net_driver $first]
+    lassign [$first_driver getLocation] x y
 
-    set best {}
-    set best_distance Inf
-    foreach leaf [tree_leaves [$block findNet $net_name]] {
-        set point [driver_point $leaf]
-        if {![llength $point]} continue
-        set distance [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "no register leaf of $net_name for $name" }
-    $pin connect $best
-
-    # The SRAM's clock pin and its wire load a leaf about as much as its
-    # registers do. On routed wires that took the leaf's register pins to a
-    # slew of 66 ps at TT, over the limit of 60, so the leaf driver is sized up.
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {[$driver getMaster] ne $leaf_driver} { $driver swapMaster $leaf_driver }
-    puts [format "sram clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+    set buffer [odb::dbInst_create $block $sram_driver sram_clock_$index]
+    set output [odb::dbNet_create $block sram_clock_${index}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $first
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $x [expr {$y + ($index + 1) * [$sram_driver getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "sram clock: %s on sram_clock_%d behind %s" $name $index [$first getName]]
+    incr index
 }
+detailed_placement
 
 # ---- Constraints behind the tree --------------------------------------------
 # Port budgets count from the registers' mean arrival once the tree stands.
