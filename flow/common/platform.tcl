@@ -67,6 +67,13 @@ proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* *_ASAP7_75t_R}
 }
 
+# ---- Delay cells ------------------------------------------------------------
+# The kit's HB delay cells fall under the *xp* bar with the weak cells. Hold
+# repair alone takes them: an HB4 gives about 38 ps at FF, a BUFx2 about 12.
+proc allow_delay_cells {} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
+
 # ---- Wires ------------------------------------------------------------------
 # Per-layer values of the kit's correlation; clock wires are taken on M5,
 # where the tree is routed, not the platform's 51 ohm/um average. A level

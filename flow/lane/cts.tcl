@@ -217,6 +217,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
