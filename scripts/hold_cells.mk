@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# hold_cells.mk: hold and delay cells of the routed levels
+# ----------------------------------------------------------------------------
+# Included after the Makefile and flow/top_backend.mk, whose LANE, TOP,
+# LANE_ENV, TOP_BE_ENV, PNR_CMD and PNR_LOG it uses. Like the other checks it
+# builds nothing: a missing routed database fails the count.
+
+.PHONY: lane-hold-cells top-hold-cells hold-cells test-hold-cells
+
+# ---- Counts of each level ---------------------------------------------------
+lane-hold-cells:
+	mkdir -p $(LANE)/reports
+	$(LANE_ENV) STAGE_IN=final.odb $(call PNR_LOG,scripts/hold_cells.tcl,$(LANE)/reports/hold_cells.log)
+	@cat $(LANE)/reports/hold_cells.txt
+
+top-hold-cells:
+	mkdir -p $(TOP)/reports
+	$(TOP_BE_ENV) STAGE_IN=final.odb $(call PNR_LOG,scripts/hold_cells.tcl,$(TOP)/reports/hold_cells.log)
+	@cat $(TOP)/reports/hold_cells.txt
+
+# ---- All levels -------------------------------------------------------------
+# The lane is placed eight times at the top.
+hold-cells: lane-hold-cells top-hold-cells
+	@awk '$$1 == "hold_delay_cells" { total[FILENAME] = $$2 } \
+	      END { lane = total["$(LANE)/reports/hold_cells.txt"]; top = total["$(TOP)/reports/hold_cells.txt"]; \
+	            if (lane == "" || top == "") { print "hold-cells: a total line is missing"; exit 1 } \
+	            printf "hold_delay_cells_all_levels %d\n", 8 * lane + top }' \
+	    $(LANE)/reports/hold_cells.txt $(TOP)/reports/hold_cells.txt
+
+# ---- Refusal of bad inputs --------------------------------------------------
+# A small lane database with a delay cell left floating, and the lane's own
+# database given as the top. Both must stop the count with their message.
+HOLD_TEST := $(LANE)/reports/hold_cells_test
+
+test-hold-cells:
+	mkdir -p $(HOLD_TEST)
+	BUILD_DIR=$(HOLD_TEST) STAGE_OUT=floating.odb \
+	$(call PNR_LOG,tests/cases/hold_cells_floating.tcl,$(HOLD_TEST)/case.log)
+	@if BUILD_DIR=$(HOLD_TEST) LEVEL=lane STAGE_IN=floating.odb \
+	    $(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_TEST)/floating.log 2>&1; then \
+	    echo "test-hold-cells: the floating delay cell was counted"; exit 1; fi
+	@grep "input of delay_floating is left floating" $(HOLD_TEST)/floating.log
+	@if $(LANE_ENV) LEVEL=top STAGE_IN=final.odb \
+	    $(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_TEST)/level.log 2>&1; then \
+	    echo "test-hold-cells: the lane database was counted as the top"; exit 1; fi
+	@grep "holds tiac_lane, not the top level" $(HOLD_TEST)/level.log
+	@echo "test-hold-cells: both bad inputs were refused"
