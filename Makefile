@@ -274,6 +274,7 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/hold_cells.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci
@@ -293,3 +294,4 @@ ci:
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck
+	$(MAKE) hold-cells

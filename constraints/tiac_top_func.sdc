@@ -9,6 +9,12 @@ create_clock -name cfg_clk  -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk cfg_clk}]
 
+# The S1 hold latches open on the falling edge, so S2's hold behind them
+# rests on the high phase. The converter's clock is taken at 45% to 55%
+# duty cycle, so the fall may come 50 ps early: hold from fall to rise
+# keeps that on top of the 8 ps.
+set_clock_uncertainty -fall_from [get_clocks core_clk] -rise_to [get_clocks core_clk] -hold 58
+
 # ---- Mode -------------------------------------------------------------------
 # Functional mode: scan shift off, so every flop takes D and the clock gates
 # follow their enables.

@@ -4,6 +4,7 @@
     "rtl/tiac_sync.sv",
     "rtl/tiac_reset_sync.sv",
     "rtl/tiac_clock_gate.sv",
+    "rtl/tiac_hold_latch.sv",
     "rtl/tiac_sram_128x64.sv",
     "rtl/tiac_sram_32x46.sv",
     "rtl/tiac_lane_accumulator.sv",

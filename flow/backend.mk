@@ -31,6 +31,7 @@ lane-views:          $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
                      $(VIEWS)/tiac_lane_tt.lib $(VIEWS)/tiac_lane_ff.lib
 lane-routed-picture: runs/lane_routed.png
 lane-backend:        lane-final lane-gds lane-views
+	$(MAKE) lane-hold-cells
 
 # ---- Scan chains ------------------------------------------------------------
 $(LANE)/7_stitch.stamp: $(LANE)/6_place.odb FORCE

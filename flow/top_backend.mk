@@ -28,6 +28,7 @@ top-gds:            $(TOP)/final.gds
 top-routed-picture: runs/top_routed.png
 top-flat-timing:    $(TOP)/reports/flat.txt
 top-backend:        top-final top-gds top-flat-timing
+	$(MAKE) top-hold-cells
 
 # ---- Scan chains ------------------------------------------------------------
 # From here on the top reads the routed lane's views, which must be built first.

@@ -20,6 +20,23 @@ module tiac_reset_sync (
     .q   (rst_sync_n)
   );
 
-  assign rst_n = test_mode ? rst_pin_n : rst_sync_n;
+  // ---- Test bypass ------------------------------------------------------------
+  // Built from kit cells. Synthesis once merged the select into a gate with a
+  // redundant term from the raw pin, which test_mode at 0 no longer cut in
+  // timing, so the pin reached the whole reset tree under its bound.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (test_mode_n),
+    .B2 (rst_sync_n),
+    .Y  (rst_n)
+  );
 
 endmodule

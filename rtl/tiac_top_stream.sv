@@ -35,10 +35,26 @@ module tiac_top_stream (
     end
   end
 
+  // ---- S1 hold latches ---------------------------------------------------------
+  // S1 is clocked from a branch at the core_clk pin, far ahead of S2 on the
+  // main tree. Each S1 output passes a latch that is transparent while the
+  // clock is low: it closes at S1's edge and keeps the old value across
+  // S2's edge, so the hop into S2 needs no hold delay.
+  logic [191:0] held_data;
+  logic         held_valid;
+
+  tiac_hold_latch #(
+    .WIDTH (193)
+  ) u_pin_hold (
+    .clk (core_clk),
+    .d   ({pin_valid, pin_data}),
+    .q   ({held_valid, held_data})
+  );
+
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      slot[m]     = pin_data[24*m +: 12];
-      slot[m + 8] = pin_data[24*m + 12 +: 12];
+      slot[m]     = held_data[24*m +: 12];
+      slot[m + 8] = held_data[24*m + 12 +: 12];
     end
   end
 
@@ -58,7 +74,7 @@ module tiac_top_stream (
     if (!rst_n) begin
       last_valid <= 1'b0;
     end else begin
-      last_valid <= pin_valid;
+      last_valid <= held_valid;
     end
   end
 
@@ -81,7 +97,7 @@ module tiac_top_stream (
     if (!rst_n) begin
       raw_valid <= 8'd0;
     end else begin
-      raw_valid <= {pin_valid, {7{pin_valid && last_valid}}};
+      raw_valid <= {held_valid, {7{held_valid && last_valid}}};
     end
   end
 

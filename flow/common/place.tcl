@@ -15,6 +15,9 @@ set_wire_values $signal_rc_layers
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ---- Kept logic -------------------------------------------------------------
+keep_gates 1
+
 # ---- Global placement -------------------------------------------------------
 if {[file exists flow/$level/regions.tcl]} { source flow/$level/regions.tcl }
 global_placement -timing_driven -density $place_density

@@ -74,6 +74,29 @@ proc allow_delay_cells {} {
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 }
 
+# ---- Kept logic -------------------------------------------------------------
+# The repairs may rebuild a cone of logic into other gates. The reset
+# synchronizers' test bypass must keep its two kit cells, or the case
+# analysis of test_mode may no longer cut the raw pin from the reset tree.
+# The gates that a level's settings name in kept_gates are kept as
+# synthesis left them, except while the flow itself edits their nets; their
+# flops stay free for the tree builder.
+proc keep_gates {flag} {
+    if {![info exists ::kept_gates]} return
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential]} continue
+        foreach pattern $::kept_gates {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch $flag
+                incr kept
+                break
+            }
+        }
+    }
+    puts "kept gates: $kept set to $flag"
+}
+
 # ---- Wires ------------------------------------------------------------------
 # Per-layer values of the kit's correlation; clock wires are taken on M5,
 # where the tree is routed, not the platform's 51 ohm/um average. A level

@@ -50,19 +50,25 @@ foreach inst [$block getInsts] {
 if {[llength $missing]} { error "no scan twin for [lsort -unique $missing]" }
 
 # ---- Count ------------------------------------------------------------------
+# Latches are no scan cells: the RTL places them on purpose (the S1 hold
+# latches), and they are counted apart.
 set plain 0
+set latches 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+    if {[regexp {^(DHL|DLL)} [$master getName]]} {
+        incr latches
+    } elseif {[regexp {^DFF} [$master getName]]} {
         puts "not swapped: [$inst getName] ([$master getName])"
         incr plain
     }
 }
-puts "scan: $swapped flops swapped, $plain sequential cells left plain"
+puts "scan: $swapped flops swapped, $plain flops left plain, $latches latches"
 set report [open $build/scan.rpt w]
 puts $report "scan_flops    $swapped"
 puts $report "plain_flops   $plain"
+puts $report "latches       $latches"
 close $report
 if {$plain} { error "$plain flops have no scan twin" }
 

@@ -22,6 +22,9 @@ source flow/top/balance.tcl
 
 
 # ---- Port buffers -----------------------------------------------------------
+# The kept gates are released while their nets are edited here.
+keep_gates 0
+
 # Every signal port gets a buffer of its own beside its pin, unless its net
 # holds one buffer alone, and these are kept from the repairs. Without that,
 # setup repair took out the repeaters that stood behind six cfg_in_data
@@ -94,22 +97,58 @@ foreach port {core_rst_n cfg_rst_n} {
 }
 detailed_placement
 set_dont_touch [get_cells [concat $port_buffers $reset_delays]]
+keep_gates 1
 
 # ---- S1 clock pins ----------------------------------------------------------
 # The converter launches the samples on the core_clk edge at the pin, and S1
 # takes them. On the main tree, S1 stood about 400 ps after the pin at SS,
-# which no delay on the ADC inputs could meet at both corners. S1 comes off
-# the main tree and gets a short branch of its own at the pin below.
+# which no delay on the ADC inputs could meet at both corners. S1 and the
+# latches behind it come off the main tree and get a short branch of their
+# own at the pin below.
 set s1_regs {}
+set s1_holds {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || ![string match $s1_cells [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    if {[string match $s1_cells $name]} {
+        lappend s1_regs $inst
+    } elseif {[string match $s1_latches $name]} {
+        lappend s1_holds $inst
+    } else {
+        continue
+    }
     set pin [$inst findITerm CLK]
-    if {$pin eq "NULL"} { error "[$inst getName] has no CLK pin" }
+    if {$pin eq "NULL"} { error "$name has no CLK pin" }
     $pin disconnect
-    lappend s1_regs $inst
 }
-puts "S1 registers: [llength $s1_regs]"
-if {[llength $s1_regs] != 193} { error "expected 193 S1 registers, found [llength $s1_regs]" }
+puts "S1 registers: [llength $s1_regs], latches: [llength $s1_holds]"
+if {[llength $s1_regs] != 193 || [llength $s1_holds] != 193} {
+    error "expected 193 S1 registers and 193 latches"
+}
+
+# Each latch goes on the driver of the S1 register that feeds it, through
+# buffers and inverters, so the two see the same clock edge. The hold of
+# that hop rests on it.
+proc feeding_register {latch} {
+    set net [[$latch findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "no S1 register found behind [$latch getName]"
+}
+set s1_pairs {}
+foreach latch $s1_holds {
+    set register [feeding_register $latch]
+    if {![string match $s1_cells [$register getName]]} { error "[$latch getName] is fed by [$register getName]" }
+    dict lappend s1_pairs [$register getName] $latch
+}
 
 # ---- Lane clock pins --------------------------------------------------------
 # The lanes come off the register tree, which would otherwise balance the
@@ -242,17 +281,21 @@ detailed_placement
 # ---- S1 branch --------------------------------------------------------------
 # A root beside the core_clk pin, taken from the port's wire ahead of the
 # trunk; an arm on each side of it; and a driver for each run of up to 16
-# S1 registers in x, at their middle. The registers stand along the south
-# edge beside their pins.
+# S1 registers in x, with their latches, at their middle. The registers
+# stand along the south edge beside their pins.
 set s1_root [branch_buffer s1_clock_root [expr {$port_x + 2.0}] $port_y [[$block findBTerm core_clk] getNet]]
 set s1_sorted [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} $s1_regs]
 set s1_groups {}
 for {set first 0} {$first < [llength $s1_sorted]} {incr first 16} {
-    lappend s1_groups [lrange $s1_sorted $first [expr {$first + 15}]]
+    set group {}
+    foreach inst [lrange $s1_sorted $first [expr {$first + 15}]] {
+        lappend group $inst {*}[dict get $s1_pairs [$inst getName]]
+    }
+    lappend s1_groups $group
 }
-set s1_cell [$db findMaster BUFx6f_ASAP7_75t_L]
+set s1_cell [$db findMaster BUFx12f_ASAP7_75t_L]
 set s1_sides {west {} east {}}
 set index 0
 foreach group $s1_groups {
@@ -319,78 +362,6 @@ for {set round 0} {$round < 3} {incr round} {
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
 
-# ---- S1 hold delay ----------------------------------------------------------
-# S1 launches about 250 ps at FF ahead of S2, which sits on the main tree
-# with the lanes. Each S1 output gets a line of delay cells before it fans
-# out to its eight S2 copies, grown in rounds to the hold slack of the
-# functional paths that it starts at FF. Its last cell is a buffer, since
-# the line's far end drives the wire to the S2 copies, which reached 347 ps
-# of slew at SS behind a delay cell. Hold repair on the loads put in 6,200
-# buffers, and chains of them broke setup at SS. The scan input of the next
-# flop stays on the register's own output, so the shift path, which the
-# flow times at the functional period, gets no delay.
-set s1_delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
-set s1_delay_ff   38.0
-set s1_delay_most 12
-set s1_margin     [expr {$::env(HOLD_MARGIN) + 6.0}]
-set s1_delays {}
-set s1_lines {}
-proc s1_hold_slack {inst} {
-    set pin [sta::find_pin [$inst getName]/CLK]
-    if {$pin eq "NULL" || $pin eq ""} { error "no clock pin found on [$inst getName]" }
-    set paths [find_timing_paths -from $pin -path_delay min -corner ff -group_path_count 40 -endpoint_path_count 1]
-    foreach path $paths {
-        if {![string match */SI [get_full_name [get_property $path endpoint]]]} { return [get_property $path slack] }
-    }
-    error "no functional hold path from [$inst getName]"
-}
-proc s1_lengthen {inst count} {
-    global block db s1_delay_cell s1_delays s1_lines
-    set output [$inst findITerm QN]
-    set head [$output getNet]
-    set loads {}
-    foreach iterm [$head getITerms] {
-        if {$iterm eq $output || [[$iterm getMTerm] getName] eq "SI"} continue
-        lappend loads $iterm
-    }
-    set new [expr {![dict exists $s1_lines $inst]}]
-    lassign [$inst getLocation] x y
-    set input $head
-    for {set index 0} {$index < $count} {incr index} {
-        set name "s1_delay_[llength $s1_delays]"
-        set master $s1_delay_cell
-        if {$new && $index == $count - 1} { set master [$db findMaster BUFx4_ASAP7_75t_L] }
-        set cell [odb::dbInst_create $block $master $name]
-        [$cell findITerm A] connect $input
-        set input [odb::dbNet_create $block ${name}_out]
-        [$cell findITerm Y] connect $input
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        lappend s1_delays $name
-        dict lappend s1_lines $inst $name
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-}
-for {set round 0} {$round < 3} {incr round} {
-    set added 0
-    foreach inst $s1_regs {
-        set slack [s1_hold_slack $inst]
-        set have [expr {[dict exists $s1_lines $inst] ? [llength [dict get $s1_lines $inst]] : 0}]
-        set count [expr {min($s1_delay_most - $have, int(ceil(($s1_margin - $slack) / $s1_delay_ff)))}]
-        if {$count < 1} continue
-        s1_lengthen $inst $count
-        incr added $count
-    }
-    puts "S1 hold delay, round $round: $added cells added, [llength $s1_delays] in all"
-    if {!$added} break
-    detailed_placement
-    timing_again
-}
-
-
 # ---- Tree report ------------------------------------------------------------
 set figures [open $build/reports/cts.txt w]
 proc figure {name value} {
@@ -428,6 +399,7 @@ foreach corner {ss ff} {
 }
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -448,7 +420,6 @@ foreach inst [$block getInsts] {
 }
 figure cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 figure hold_cells $hold_cells
-figure s1_delay_cells [llength $s1_delays]
 figure tree_cells $tree_cells
 close $figures
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $build/reports/cts_ss_setup_paths.rpt

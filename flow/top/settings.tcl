@@ -14,10 +14,15 @@ set lane_channel       10.0
 # ---- Bands ------------------------------------------------------------------
 # Registers of each band by instance pattern; the bands are sized from their
 # cell area at band_utilization.
-set south_cells        {u_stream.pin_* u_stream.last_* u_stream.slot* u_stream.raw_*}
-# S1, the ADC pin register, clocked from a short branch at the core_clk pin
+set south_cells        {u_stream.pin_* u_stream.u_pin_hold* u_stream.last_* u_stream.slot* u_stream.raw_*}
+# S1, the ADC pin register, and its hold latches, clocked from a short
+# branch at the core_clk pin
 set s1_cells           {u_stream.pin_*}
+set s1_latches         {u_stream.u_pin_hold*}
 set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_*}
+# Gates that the repairs must not rebuild: the reset synchronizers'
+# test-mode bypass
+set kept_gates         {u_core_rst_core/* u_core_rst_cfg/* u_cfg_rst_core/* u_cfg_rst_cfg/*}
 set band_utilization   0.45
 set least_band         12.0
 set core_margin        1.08

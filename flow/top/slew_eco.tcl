@@ -141,6 +141,7 @@ foreach corner {ss ff} {
         [worst_slack -min -corner $corner] $corner [worst_slack -max -corner $corner]]
 }
 global_route -start_incremental
+allow_delay_cells
 repair_timing -hold -hold_margin 8 -setup_margin 0
 set changed {}
 set touched {}
