@@ -114,10 +114,10 @@ clock_tree_synthesis {*}$::env(CTS_ARGS)
 # The SRAMs need 50 ps of hold on every input, which the registers' own
 # clock-to-output does not give on a balanced clock, so they are clocked
 # early on purpose. Each gets a buffer of its own on the net behind the
-# tree's first buffer, placed beside that buffer so the net stays short,
-# and drives the wire to the SRAM from there: about 40 ps ahead of the
-# registers at FF. Their writes lose the same time at SS, where they have
-# over 200 ps.
+# tree's first buffer, placed just west of its clock pin. Driven from the
+# middle of the lane instead, the SRAM's pin and its long wire took 36 ps
+# at FF and a slew of 83 ps, which left the SRAM level with the registers.
+# Their writes lose the lead at SS, where they have over 200 ps.
 proc tree_leaves {root} {
     set leaves {}
     set front [list $root]
@@ -170,6 +170,7 @@ proc tree_root {net root} {
 }
 
 set dbu [$block getDefUnits]
+proc microns_of {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 set sram_driver [[ord::get_db] findMaster $sram_clock_cell]
 set index 0
 dict for {name entry} $sram_clocks {
@@ -178,8 +179,9 @@ dict for {name entry} $sram_clocks {
     set leaves [tree_leaves $root]
     if {![llength $leaves]} { error "no register leaf of $net_name for $name" }
     set first [tree_root [lindex $leaves 0] $root]
-    set first_driver [net_driver $first]
-    lassign [$first_driver getLocation] x y
+    set pin_box [$pin getBBox]
+    set x [expr {[$pin_box xMin] - [microns_of 2.0] - [$sram_driver getWidth]}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     set buffer [odb::dbInst_create $block $sram_driver sram_clock_$index]
     set output [odb::dbNet_create $block sram_clock_${index}_out]
@@ -187,7 +189,7 @@ dict for {name entry} $sram_clocks {
     [$buffer findITerm A] connect $first
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    $buffer setLocation $x [expr {$y + ($index + 1) * [$sram_driver getHeight]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "sram clock: %s on sram_clock_%d behind %s" $name $index [$first getName]]
     incr index
