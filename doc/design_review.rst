@@ -167,3 +167,109 @@ each.
        that would saturate any lane is skipped in all (specification 6.3 and
        6.4).
      - Model run 4, ``top:test=loop_skew``
+
+3 Review of the Hold and Delay Cell Recovery
+============================================
+
+The plan to remove the hold and delay cells of release 1.0 at their causes
+was reviewed against the requirements and the plan, with the run records of
+release 1.0 and the kit's views. The table below gives its four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HR-1
+     - A lane ``raw_data`` minimum delay that counts S2's lead over the
+       lanes' registers drops the lane's cells, but a rebuild that balances
+       S2 to the lanes then leaves flat hold about -30 ps on 1,544 paths.
+     - high
+     - The minimum delay credits only S2's own shortest clock-to-output and
+       wire at FF, less 8 ps (specification 12.3). Hold cells at the top's
+       lane input pins are a class of their own in the count.
+     - Flat timing at FF (run 035); the class count of all levels (run 027
+       script, runs 030 and 035)
+   * - HR-2
+     - ``nbr_data``, ``ctl_*`` and ``rst_n`` are not launched by S2, so S2's
+       figure would leave about -21 ps on them.
+     - high
+     - Each input group's minimum comes from its own launching register
+       (specification 12.3).
+     - Flat timing at FF, by input group (runs 030 and 035)
+   * - HR-3
+     - The SRAM views require 50 ps of hold on every input, so a balanced
+       clock leaves about -26 ps on each of 345 pins whatever the tree.
+     - medium
+     - The five SRAMs are clocked early on purpose from buffers of their own
+       behind the lane tree's first buffer (specification 12.1).
+     - Run 033 (write setup at SS, pin hold at FF); lane sign-off
+   * - HR-4
+     - The top's core_clk chain passes from the S1 segment to the main tree,
+       so the final netlist holds a lockup latch, which the structure check
+       fails unless it is listed.
+     - medium
+     - The stitch step names its lockup latches, and both configurations
+       list them as allowed latches with their reason.
+     - Sign-off structure check; scan shift simulation of every chain
+       (runs 029 and 035)
+
+Before the latch stage after S1 was built, one more review worked through
+that change alone, with the specification and the proposed structure only:
+setup and hold at both corners on both edges, scan shift and capture,
+test_mode, the core reset, equivalence and gate-level simulation. It found
+the structure sound at both corners (S1 into the latch +19 ps of hold at FF,
+S2 behind the latch over +200 ps, latency unchanged at 12 cycles), and the
+five cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - S2's hold behind the latch rests on the clock's high phase: at SS it
+       holds +212 ps at 50% but fails below a high phase of about 281 ps, and
+       with a 25% phase some S2 copies take the new sample, so bits of one
+       word arrive one cycle apart. Nothing stated or checked the duty cycle.
+     - medium
+     - The specification states 45% to 55% duty cycle for core_clk (10.1),
+       and the SDC adds 50 ps to the hold uncertainty from fall to rise.
+     - Sign-off slack at SS and FF with that uncertainty (run 035)
+   * - LR-2
+     - The lockup latches that the stitch step adds are latches too, and fail
+       the structure check unless listed by their netlist names.
+     - low
+     - Each configuration lists them in an allowed-latch entry of its own.
+     - Sign-off structure check (run 035)
+   * - LR-3
+     - Adding the 193 latches to the S1 drivers raises S1's insertion by
+       about 15 ps at SS and 7 ps at FF, so the ADC inputs need more delay.
+     - low
+     - Each latch hangs on the driver of its own S1 register, the drivers
+       are BUFx12f for 32 sinks, and the ADC delay is sized by the repair
+       after the branch is built.
+     - Run 031 (S1 insertion) and run 032 (ADC delay cells)
+   * - LR-4
+     - A latch whose clock pin is stuck at 0 stays open and passes its bit a
+       cycle early, which a zero-delay scan capture cannot detect: 193 faults
+       are untestable by scan, as the delay lines' faults were.
+     - low
+     - None in the design. The faults are listed in the verification plan
+       and left to an at-speed functional pattern.
+     - Listed as a weakness in the verification plan
+   * - LR-5
+     - The specification still said that S1's outputs carry hold delay and
+       claimed full scan without the latches.
+     - low
+     - Sections 4, 10.1 and 11 of the specification describe the latch
+       stage, the duty cycle and the non-scan latches.
+     - This document set

@@ -187,6 +187,11 @@ The lane's own latency from ``raw_data`` to ``corr_data`` is 8 cycles: the
 pair of the local word on ``raw_data`` in cycle t is on ``corr_data`` in
 cycle t + 8.
 
+Each S1 output passes a latch before it reaches S2 (section 10.1). The latch
+is transparent while the clock is low and holds through the high phase, so
+S2 still takes in cycle n + 1 what S1 took in cycle n, and the latch adds no
+cycle.
+
 5 Estimator
 ===========
 
@@ -423,9 +428,24 @@ clock domain.
 
 S1 is clocked from a short branch taken at the core_clk pin in the south
 band, ahead of the main clock tree, because the converter launches the
-samples on the core_clk edge at the pin. The ADC budget therefore counts from the clock
-at the pin. S1 is clocked well before S2, so its outputs carry hold delay
-into S2. The latency stays 12 cycles.
+samples on the core_clk edge at the pin. The ADC budget therefore counts
+from the clock at the pin, and each ADC input carries delay cells that meet
+hold at FF behind the branch.
+
+S1 is clocked 160 ps (FF) to 260 ps (SS) before S2 on the main tree. Each S1
+output therefore passes a latch (``tiac_hold_latch``, the kit's
+``DLLx2_ASAP7_75t_L``) before it fans out to its S2 copies. The latch is
+clocked from the same branch driver as its S1 register and is transparent
+while that clock is low. It closes at the S1 edge, before S1's new value
+arrives, and keeps the old value through the high phase, across S2's edge.
+It opens at the falling edge and passes the new value, which S2 takes at its
+next edge. S2 therefore needs no hold delay, and the latency stays 12
+cycles.
+
+S2's hold behind the latch rests on the high phase of core_clk. The
+converter must deliver core_clk with a duty cycle of 45% to 55%. The
+functional constraints allow for it with 50 ps more hold uncertainty from
+the falling to the rising edge.
 
 The only crossings are the two FIFOs with their pointer synchronizers and the
 reset bridge.
@@ -441,7 +461,10 @@ flops of a request one cycle before others. Each reset also passes through a
 three-stage synchronizer into the other domain. Every other flop has a
 synchronous reset, or none on pure datapath, because the kit's scan flops
 have no asynchronous reset. In ``test_mode`` the reset pins drive the
-synchronized resets directly, so that scan can control them.
+synchronized resets directly, so that scan can control them. That select is
+built from two kit cells, an inverter and an AO22, because synthesis once
+merged it into a gate with a redundant term from the raw pin, which
+``test_mode`` at 0 no longer cut in timing.
 
 The table below gives what each reset clears.
 
@@ -568,16 +591,28 @@ channel, which sets the largest top share. The table below gives the budgets
 as external delays at the lane's ports, counted from the mean clock arrival
 at the lane's port registers.
 
-=========================  ==========  =====================================
-Ports                      Delay (ns)  Reason
-=========================  ==========  =====================================
-raw_data, raw_valid        0.60 in     S2 register and 120 um of repeated wire
-nbr_data, nbr_valid        0.55 in     neighbour register in the north band
-ctl_*                      0.55 in     control bus register in the west band
-rst_n                      0.55 in     reset tree from the west band
-corr_data, corr_valid      0.60 out    merge register in the north band
-rsp_*                      0.55 out    response register in the west band
-=========================  ==========  =====================================
+=========================  ==========  ==========  ===============================
+Ports                      Max (ns)    Min (ns)    Launching register
+=========================  ==========  ==========  ===============================
+raw_data, raw_valid        0.60 in     0.028 in    S2 broadcast register, south band
+nbr_data, nbr_valid        0.55 in     0.029 in    neighbour register, north band
+ctl_*                      0.55 in     0.042 in    control bus register, west band
+rst_n                      0.55 in     0.031 in    core reset synchronizer
+corr_data, corr_valid      0.60 out    0 out       merge register, north band
+rsp_*                      0.55 out    0 out       response register, west band
+=========================  ==========  ==========  ===============================
+
+Each input minimum is the shortest clock-to-output and wire of the group's
+own launching register at FF, with the 5% early derate, less 8 ps. The
+figures were read from the routed top of release 1.0 (run 026) at the lane
+pins: 36.1 ps for ``raw_data``, 37.1 ps for ``nbr_data``, 50.7 ps for
+``ctl_*`` and 39.1 ps for ``rst_n``. No credit is taken for where the top's
+tree places the launching register against the lane's registers. The top
+meets the minimum through the lane's hold arcs at its pins: where its tree
+clocks the lanes later than the launching register, the top's repair puts
+hold cells at the lane pins, which the hold cell count shows as a class of
+their own. The 8 ps cover a rebuild whose driver or wire is faster than in
+run 026. The scan inputs keep a minimum of 0.
 
 13 Power
 ========

@@ -84,6 +84,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# S1 hold latches
+[[allow]]
+what   = "latch"
+names  = ["u_stream.u_pin_hold.*"]
+reason = "each S1 output passes a latch, transparent while the S1 branch clock is low, that holds S1's old value across S2's later edge in place of hold delay; the specification's pipeline section keeps the latency at 12 cycles"
+
 # Scan flops are swapped in after the floorplan and stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
