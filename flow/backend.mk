@@ -40,7 +40,7 @@ $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/common/leaf_stitch.tcl flow/lane/settings.tcl \
 	    constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports

@@ -197,6 +197,9 @@ report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
 
+# ---- Scan chains by clock leaf ----------------------------------------------
+source flow/common/leaf_stitch.tcl
+
 # ---- Shift paths ------------------------------------------------------------
 # scan_en is freed for repair, so the scan input paths of the shift mode get
 # hold repair in this session too. Their setup is then held to the

@@ -1,0 +1,260 @@
+# ----------------------------------------------------------------------------
+# leaf_stitch.tcl: scan chains reordered by clock leaf
+# ----------------------------------------------------------------------------
+# Sourced by the clock tree stage of each level once its trees stand and
+# before repair. Uses block, build and the propagated clocks of its caller.
+
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockup_skew   15.0
+set leaf_level    $::env(LEVEL)
+set leaf_dbu      [$block getDefUnits]
+if {$leaf_level eq "top"} {
+    set sync_first {sync\.stage\[0\]}
+    set early_cells $s1_cells
+} else {
+    set sync_first {(?i)sync}
+    set early_cells {}
+}
+
+proc leaf_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return {}
+}
+
+proc single_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND CLOCK}} { return $iterm }
+    }
+    error "[$inst getName] has no signal input"
+}
+
+# ---- Chains as stitched -----------------------------------------------------
+# Each chain is traced back from its scan_out port through the output cell
+# and any port buffer. Chains that pass through a lane are left alone.
+proc trace_chain {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    set tail {}
+    set head {}
+    set load {}
+    set passed 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_in\[$chain\]"} { return [list [lreverse $flops] $head $tail] }
+            }
+            error "chain $chain: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {$passed} { error "chain $chain: [$inst getName] is reached through a buffer inside the chain" }
+            if {![llength $flops]} {
+                if {$load eq ""} { error "chain $chain: scan_out\[$chain\] has no output cell" }
+                set tail $load
+            }
+            lappend flops $inst
+            set load [$inst findITerm SI]
+            set head [$load getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[llength $flops]} { set passed 1 }
+            set load [single_input $inst]
+        } else {
+            return {}
+        }
+        set net [$load getNet]
+    }
+}
+
+# ---- Leaf arrivals ----------------------------------------------------------
+proc leaf_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\w+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock arrival at $pin" }
+    expr {($early + $late) / 2}
+}
+
+set leaf_times {}
+proc leaf_time {inst corner} {
+    global leaf_times
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_times $leaf $corner]} {
+        dict set leaf_times $leaf $corner [leaf_arrival [$inst getName]/CLK $corner]
+    }
+    dict get $leaf_times $leaf $corner
+}
+
+proc is_early {inst} {
+    global early_cells
+    expr {[llength $early_cells] && [string match $early_cells [$inst getName]]}
+}
+
+# ---- Order ------------------------------------------------------------------
+# Flops of one leaf stay together in their order by location. Leaves follow
+# each other by the mean place of their flops in the location order, so the
+# chain still sweeps its band once. S1 leaves come first as one segment.
+proc leaf_order {flops} {
+    set groups {}
+    set index 0
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+        incr index
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+        set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+        set early [is_early [lindex $members 0 1]]
+        lappend ranked [list [expr {!$early}] $mean $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
+        foreach member [lindex $group 2] { lappend order [lindex $member 1] }
+    }
+    return $order
+}
+
+# A synchronizer's first stage at either end changes place with the
+# nearest flop of the same leaf that is not one.
+proc clear_ends {order} {
+    global sync_first
+    foreach end {0 end} step {1 -1} {
+        set first [lindex $order $end]
+        if {![regexp $sync_first [$first getName]]} continue
+        set at [expr {$end eq "end" ? [llength $order] - 1 : 0}]
+        set leaf [[$first findITerm CLK] getNet]
+        set swap {}
+        for {set index [expr {$at + $step}]} {$index >= 0 && $index < [llength $order]} {incr index $step} {
+            set inst [lindex $order $index]
+            if {[regexp $sync_first [$inst getName]]} continue
+            if {$swap eq ""} { set swap $index }
+            if {[[$inst findITerm CLK] getNet] eq $leaf} { set swap $index; break }
+        }
+        if {$swap eq ""} { error "no flop to take the place of [$first getName] at a chain end" }
+        lset order $at [lindex $order $swap]
+        lset order $swap $first
+    }
+    foreach end [list [lindex $order 0] [lindex $order end]] {
+        if {[regexp $sync_first [$end getName]]} { error "a chain ends on [$end getName], a synchronizer stage" }
+    }
+    return $order
+}
+
+# ---- Stitch -----------------------------------------------------------------
+# A lockup latch goes in where a chain passes from S1 to the main tree, or
+# where the capturing leaf's clock arrives more than lockup_skew after the
+# launching leaf's at either corner. It is clocked from the launching flop's
+# leaf and opens on the falling edge, so the bit reaches the next flop half
+# a cycle after its launch, whatever the skew.
+set lockups {}
+set leaf_figures {}
+proc stitch_chain {chain flops head tail} {
+    global block lockup_master lockup_skew lockups leaf_dbu leaf_level
+    set previous $head
+    set last {}
+    set wire 0
+    set leaves 0
+    if {$leaf_level eq "top"} {
+        set last_point [leaf_center [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
+    } else {
+        set last_point {}
+    }
+    foreach inst $flops {
+        if {$last ne "" && [[$inst findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+            incr leaves
+            set skew [tcl::mathfunc::max {*}[lmap corner {ss ff} {
+                expr {[leaf_time $inst $corner] - [leaf_time $last $corner]}
+            }]]
+            if {$skew > $lockup_skew || ([is_early $last] && ![is_early $inst])} {
+                set name scan_lockup_[llength $lockups]
+                set latch [odb::dbInst_create $block $lockup_master $name]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+                set previous [odb::dbNet_create $block ${name}_out]
+                [$latch findITerm Q] connect $previous
+                lassign [$last getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                lappend lockups [list $name $chain [$last getName] [$inst getName] $skew]
+            }
+        }
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        set point [leaf_center $inst]
+        if {[llength $last_point]} {
+            incr wire [expr {abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+        }
+        set last_point $point
+        set last $inst
+    }
+    $tail disconnect
+    $tail connect $previous
+    list [expr {$wire / double($leaf_dbu)}] [expr {$leaves + 1}]
+}
+
+# ---- Re-stitch --------------------------------------------------------------
+set restitched {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set traced [trace_chain $chain]
+    if {![llength $traced]} continue
+    lassign $traced flops head tail
+    if {$head eq "" || $tail eq ""} { error "chain $chain: no ends found" }
+    set before 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        if {[[[lindex $flops $index] findITerm CLK] getNet] ne [[[lindex $flops $index-1] findITerm CLK] getNet]} { incr before }
+    }
+    set order [clear_ends [leaf_order $flops]]
+    lassign [stitch_chain $chain $order $head $tail] wire leaves
+    set polarity buffer
+    if {[string match INV* [[[$tail getInst] getMaster] getName]]} { set polarity inverter }
+    dict set restitched $chain [list [llength $order] $wire $polarity [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "leaf stitch: chain %d, %d flops on %d leaves, leaf changes %d before, %d after" \
+        $chain [llength $order] $leaves $before [expr {$leaves - 1}]]
+}
+if {![dict size $restitched]} { error "no chain of flops found to re-stitch" }
+puts "leaf stitch: [llength $lockups] lockup latches"
+
+# ---- Records ----------------------------------------------------------------
+# The chain description keeps the stitch step's format; lines of chains that
+# pass through lanes are taken over unchanged.
+set handle [open $build/scan_chains.rpt]
+set header [gets $handle]
+set kept {}
+while {[gets $handle line] >= 0} {
+    if {![llength $line]} continue
+    dict set kept [lindex $line 0] $line
+}
+close $handle
+
+set report [open $build/scan_chains.rpt w]
+puts $report $header
+foreach chain [lsort -integer [concat [dict keys $restitched] [dict keys [dict remove $kept {*}[dict keys $restitched]]]]] {
+    if {[dict exists $restitched $chain]} {
+        lassign [dict get $restitched $chain] flops wire polarity first last
+        puts $report [format "%-6d %-7d %-10.1f %-10s %-40s %s" $chain $flops $wire $polarity $first $last]
+    } else {
+        puts $report [dict get $kept $chain]
+    }
+}
+close $report
+
+set report [open $build/scan_lockups.rpt w]
+puts $report [format "%-18s %-6s %-9s %-50s %s" latch chain skew_ps after before]
+foreach entry $lockups {
+    lassign $entry name chain after before skew
+    puts $report [format "%-18s %-6d %-9.1f %-50s %s" $name $chain $skew $after $before]
+}
+close $report
+
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
