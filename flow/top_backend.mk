@@ -39,7 +39,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports

@@ -196,8 +196,14 @@ proc stitch_chain {chain flops head tail} {
         set last_point $point
         set last $inst
     }
+
+    # The output cell is a port buffer that the top keeps from repair.
+    set output_cell [$tail getInst]
+    set kept [$output_cell isDoNotTouch]
+    $output_cell setDoNotTouch 0
     $tail disconnect
     $tail connect $previous
+    $output_cell setDoNotTouch $kept
     list [expr {$wire / double($leaf_dbu)}] [expr {$leaves + 1}]
 }
 

@@ -390,6 +390,8 @@ for {set round 0} {$round < 3} {incr round} {
     timing_again
 }
 
+# ---- Scan chains by clock leaf ----------------------------------------------
+source flow/common/leaf_stitch.tcl
 
 # ---- Tree report ------------------------------------------------------------
 set figures [open $build/reports/cts.txt w]
