@@ -91,6 +91,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow, and the functional mode holds scan_en at 0"
 
+# Lockup latches on chain 8
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of chain 8, each clocked from the leaf of the flop before it and open while the clock is low, where the chain passes from S1 to the main tree or to a leaf clocked more than 15 ps later; they feed only scan inputs"
+
 # ---- Crossings --------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
