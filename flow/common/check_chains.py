@@ -7,8 +7,9 @@
 Usage: check_chains.py NETLIST CHAINS [ORDER]
 
 Each chain must reach scan_in of its own number through scan flops,
-buffers and inverters alone, every scan flop must lie on exactly one chain,
-and every chain must pass its data without inversion. ORDER gets each
+buffers, inverters and lockup latches alone, every scan flop must lie on
+exactly one chain, every lockup latch must be clocked from the leaf of the
+flop that feeds it, and every chain must pass its data without inversion. ORDER gets each
 chain's flops from scan_in on, with 1 where a flop holds the shifted bit
 inverted. Exits 1 on any fault.
 """
@@ -23,6 +24,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+LATCH = re.compile(r"^DLL")
 
 
 def read_netlist(path):
@@ -41,16 +43,26 @@ def read_netlist(path):
 
 
 def trace(chain, instances, drivers):
-    """The flops of one chain from scan_in on, each with its polarity, and the chain's inversions."""
-    net, stages = f"scan_out[{chain}]", []
+    """The flops of one chain from scan_in on, each with its polarity, the chain's inversions and latches."""
+    net, stages, latches, latch_clock = f"scan_out[{chain}]", [], 0, None
     while not net.startswith("scan_in["):
         if net not in drivers:
             raise ValueError(f"chain {chain}: net {net} has no driver")
         name, pin = drivers[net]
         master, pins = instances[name]
         if SCAN_FLOP.match(master) and pin == "QN":
+            if latch_clock is not None and pins.get("CLK") != latch_clock:
+                raise ValueError(f"chain {chain}: the lockup latch after {name} is clocked from {latch_clock}, "
+                                 f"the flop from {pins.get('CLK')}")
+            latch_clock = None
             stages.append(name)
             net = pins["SI"]
+        elif LATCH.match(master) and pin == "Q":
+            if latch_clock is not None:
+                raise ValueError(f"chain {chain}: two lockup latches in a row at {name}")
+            latch_clock = pins.get("CLK")
+            latches += 1
+            net = pins["D"]
         elif BUFFER.match(master):
             net = pins["A"]
         elif INVERTER.match(master):
@@ -62,6 +74,8 @@ def trace(chain, instances, drivers):
             raise ValueError(f"chain {chain}: loop at {name}")
     if net != f"scan_in[{chain}]":
         raise ValueError(f"chain {chain}: starts at {net}")
+    if latch_clock is not None:
+        raise ValueError(f"chain {chain}: a lockup latch follows scan_in[{chain}]")
 
     # A flop holds the bit as it arrives and passes on its complement.
     flops, inverted = [], 0
@@ -69,7 +83,7 @@ def trace(chain, instances, drivers):
         if stage is not None:
             flops.append((stage, inverted))
         inverted ^= 1
-    return flops, len(stages)
+    return flops, len(stages), latches
 
 
 def main():
@@ -81,15 +95,15 @@ def main():
     faults = []
     seen = {}
     order = []
-    print(f"{'chain':<6} {'flops':>6} {'inversions':>11}  polarity")
+    print(f"{'chain':<6} {'flops':>6} {'inversions':>11} {'lockups':>8}  polarity")
     for chain in range(chains):
         try:
-            flops, inversions = trace(chain, instances, drivers)
+            flops, inversions, latches = trace(chain, instances, drivers)
         except ValueError as fault:
             faults.append(str(fault))
             continue
         polarity = "inverting" if inversions % 2 else "non-inverting"
-        print(f"{chain:<6} {len(flops):>6} {inversions:>11}  {polarity}")
+        print(f"{chain:<6} {len(flops):>6} {inversions:>11} {latches:>8}  {polarity}")
         if inversions % 2:
             faults.append(f"chain {chain} inverts")
         order += [f"{chain} {position} {flop} {inverted}" for position, (flop, inverted) in enumerate(flops, 1)]
