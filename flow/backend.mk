@@ -69,13 +69,22 @@ lane-check-chains: $(LANE)/final.odb
 	    || { cat $(LANE)/reports/chains.txt; exit 1; }
 	@cat $(LANE)/reports/chains.txt
 
-# The trace must refuse a netlist whose first scan flop is fed from another chain's input.
+# The trace must refuse a netlist whose first scan flop is fed from another
+# chain's input, and a lockup latch clocked from another leaf than the flop
+# before it.
 test-check-chains: $(LANE)/final.odb
 	sed '0,/\.SI([^)]*)/s//.SI(scan_in[5])/' $(LANE)/final.v > $(LANE)/reports/chains_bad.v
 	@if $(PYTHON_EXE) flow/common/check_chains.py $(LANE)/reports/chains_bad.v $(LANE_CHAINS) \
 	    > $(LANE)/reports/chains_bad.txt; then echo "test-check-chains: the broken chain passed"; exit 1; fi
 	@grep "^FAIL" $(LANE)/reports/chains_bad.txt
 	@echo "test-check-chains: the broken chain was refused"
+	$(PYTHON_EXE) flow/common/check_chains.py tests/chains/lockup_good.v 1 > $(LANE)/reports/chains_lockup.txt \
+	    || { cat $(LANE)/reports/chains_lockup.txt; echo "test-check-chains: a correct lockup latch was refused"; exit 1; }
+	sed 's/scan_lockup_0 (.CLK(leaf_a)/scan_lockup_0 (.CLK(leaf_b)/' tests/chains/lockup_good.v > $(LANE)/reports/chains_lockup_bad.v
+	@if $(PYTHON_EXE) flow/common/check_chains.py $(LANE)/reports/chains_lockup_bad.v 1 \
+	    > $(LANE)/reports/chains_lockup_bad.txt; then echo "test-check-chains: a latch on the wrong leaf passed"; exit 1; fi
+	@grep "^FAIL.*lockup latch" $(LANE)/reports/chains_lockup_bad.txt
+	@echo "test-check-chains: the latch on the wrong leaf was refused"
 
 # ---- GDS --------------------------------------------------------------------
 $(LANE)/final.gds.stamp: $(LANE)/final.odb FORCE
