@@ -18,12 +18,13 @@ hold slack at FF, from a clock-to-QN of 31.5 ps against a hold time of
 
 Across two leaves the derate of the branches below their common point takes
 part of that, and the skew between the leaves the rest. On the trees of
-release 1.0, 940 of the lane's 2,875 hops between flops changed leaf, and every hold cell
-on a scan input stood on one of them. At the top, 1,833 of 5,730 did.
-Tracing back from each scan input found 958 hold cells on these hops, 414
-of them on the 19 hops from S1 to the main tree, which is clocked 190 ps
-(FF) to 280 ps (SS) after the S1 branch, about 22 cells a hop. Another 499
-stood on hops between main tree leaves within 20 ps of each other.
+release 1.0, 940 of the lane's 2,875 hops between flops changed leaf, and
+every hold cell on a scan input stood on one of them. At the top, 1,833 of
+5,730 did. Tracing back from each scan input found 958 hold cells on these
+hops, 414 of them on the 19 hops from S1 to the main tree, which is clocked
+190 ps (FF) to 280 ps (SS) after the S1 branch, about 22 cells a hop.
+Another 499 stood on hops between main tree leaves within 20 ps of each
+other.
 
 2 Fix
 =====
