@@ -92,7 +92,10 @@ lane chains and all 10 top chains, and ``make test-scan-shift`` refused
 both faulty inputs on exactly their chains. The chain trace passed the
 lane's routed netlist, and refused a lockup latch clocked from another leaf
 than the flop before it. Sign-off's structure check passed at both levels
-(``--only structure``), with the 36 listed latches at the top.
+(``--only structure``), with the 36 listed latches at the top. Its slack
+and electrical checks of the top passed (``--only slack,electrical``), with
++75.7 ps of setup and +7.7 ps of hold, against +90.2 and +7.6 ps in run
+026.
 
 4 Not Checked
 =============
@@ -103,6 +106,6 @@ routing stage, hold after the router's repair read -7.4 ps at SS and
 -55.2 ps at FF (release 1.0 had +21.6 and -34.0), and the hold ECO closed it
 to +8.4 ps at FF. The endpoints behind those figures were not examined.
 Chain 8 doubled its wire, because groups are ordered by their mean place
-and a large leaf is walked by strips. The top's flat timing and a full
-sign-off were not run. The shift simulation runs without cell delays, so it
+and a large leaf is walked by strips. The top's flat timing, the lane's sign-off slack and a
+full sign-off of either level were not run. The shift simulation runs without cell delays, so it
 shows the latches in the right place, not their timing.
