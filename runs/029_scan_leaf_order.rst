@@ -102,10 +102,11 @@ and electrical checks of the top passed (``--only slack,electrical``), with
 
 Setup at the top's routed SS corner fell from +74.1 to +67.5 ps and at FF
 from +206.8 to +190.2 ps, which was not traced to its paths. At the top's
-routing stage, hold after the router's repair read -7.4 ps at SS and
--55.2 ps at FF (release 1.0 had +21.6 and -34.0), and the hold ECO closed it
-to +8.4 ps at FF. The endpoints behind those figures were not examined.
-Chain 8 doubled its wire, because groups are ordered by their mean place
-and a large leaf is walked by strips. The top's flat timing, the lane's sign-off slack and a
-full sign-off of either level were not run. The shift simulation runs without cell delays, so it
-shows the latches in the right place, not their timing.
+routing stage, hold after the router's repair read -7.4 ps at SS and -55.2
+ps at FF (release 1.0 had +21.6 and -34.0), and the hold ECO closed it to
++8.4 ps at FF. The endpoints behind those figures were not examined. Chain
+8 doubled its wire, because groups are ordered by their mean place and a
+large leaf is walked by strips. The top's flat timing, the lane's sign-off
+slack and a full sign-off of either level were not run. The shift
+simulation runs without cell delays, so it shows the latches in the right
+place, not their timing.
