@@ -147,7 +147,7 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-proc net_driver {net} {
+proc driver_inst {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
@@ -158,7 +158,7 @@ proc net_driver {net} {
 # whose input is the clock's own net.
 proc tree_root {net root} {
     for {set level 0} {$level < 32} {incr level} {
-        set driver [net_driver $net]
+        set driver [driver_inst $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             error "[$net getName] has no buffer driver on its way to [$root getName]"
         }
@@ -206,6 +206,9 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
+
+# ---- Scan chains by clock leaf ----------------------------------------------
+source flow/common/leaf_stitch.tcl
 
 # ---- Shift paths ------------------------------------------------------------
 # scan_en is freed for repair, so the scan input paths of the shift mode get

@@ -362,6 +362,9 @@ for {set round 0} {$round < 3} {incr round} {
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
 
+# ---- Scan chains by clock leaf ----------------------------------------------
+source flow/common/leaf_stitch.tcl
+
 # ---- Tree report ------------------------------------------------------------
 set figures [open $build/reports/cts.txt w]
 proc figure {name value} {
