@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # handoff.mk: hand-off folders of lane and top for chip integration
 # ----------------------------------------------------------------------------
-# Included after flow/top_backend.mk, whose LANE, TOP, VIEWS, TOP_BE_ENV,
-# PNR_LOG, STAMP and COMMON it uses.
+# Included after flow/top_backend.mk, whose LANE, TOP, VIEWS, TOP_VIEWS,
+# LANE_ENV, TOP_BE_ENV, PIN, THREADS, PNR_LOG, STAMP and COMMON it uses.
 
 ifndef HANDOFF_MK
 HANDOFF_MK := 1
@@ -12,10 +12,12 @@ HANDOFF_LANE := $(HANDOFF)/tiac_lane
 HANDOFF_TOP  := $(HANDOFF)/tiac_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+CHECK_CORNERS   := ss ff
 
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo -dirty)
 
-.PHONY: handoff handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top test-handoff-sdc
 handoff:      handoff-lane handoff-top
 handoff-lane: $(HANDOFF_LANE)/MANIFEST.txt
 handoff-top:  $(HANDOFF_TOP)/MANIFEST.txt
@@ -37,15 +39,48 @@ handoff_manifest = { printf '%-24s %s\n' commit $(HANDOFF_COMMIT); \
         printf '%-24s %12s  %s\n' $$file $$(stat -c %s $(1)/$$file) $$(sha256sum < $(1)/$$file | cut -c1-64); \
     done; } > $(1)/MANIFEST.txt.new && mv $(1)/MANIFEST.txt.new $(1)/MANIFEST.txt
 
+# ---- Constraints ------------------------------------------------------------
+# The hand-off SDC is written from the routed netlist and its extraction
+# with the project's SDC read, so its port budgets hold plain values with
+# the register named by the mean arrival as reference pin. OpenROAD writes
+# it, as sign-off times it (Tools of the Flow, section 4). Each is then timed
+# in a clean OpenSTA session with only the files that the chip receives,
+# and every port group must give the routed session's worst slacks.
+HANDOFF_TIMER = $(PIN) openroad -no_splash -threads $(THREADS) -exit
+CLEAN_TIMER   = $(PIN) sta -no_splash -exit
+HANDOFF_SDC_SCRIPTS := flow/common/handoff_sdc.tcl flow/common/port_slack.tcl
+CHECK_SCRIPTS       := scripts/check_handoff_sdc.tcl flow/common/port_slack.tcl
+
+# $(1) level, $(2) mode, $(3) project SDC, $(4) SPEF with %s for the corner
+handoff_sdc = NETLIST=$(HANDOFF)/tiac_$(1)/final.v SPEF_PATTERN=$(4) SDC=$(3) \
+    SDC_OUT=$(HANDOFF)/tiac_$(1)/tiac_$(1)_$(2).sdc FIGURES_OUT=$(HANDOFF_WORK)/tiac_$(1)_$(2)_routed.txt \
+    $(HANDOFF_TIMER) flow/common/handoff_sdc.tcl > $(HANDOFF_WORK)/tiac_$(1)_$(2)_sdc.log 2>&1 || \
+    { tail -20 $(HANDOFF_WORK)/tiac_$(1)_$(2)_sdc.log; rm -f $(HANDOFF)/tiac_$(1)/tiac_$(1)_$(2).sdc; exit 1; }
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) report. A warning
+# about a line of the SDC or the SPEF fails the check too.
+handoff_check = LEVEL=$(1) CORNER=$(3) NETLIST=$(HANDOFF)/tiac_$(1)/final.v \
+    SPEF=$(HANDOFF)/tiac_$(1)/tiac_$(1)_$(3).spef \
+    EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF_LANE)/tiac_lane_$(3).lib)" \
+    SDC=$(strip $(4)) ROUTED=$(HANDOFF_WORK)/tiac_$(1)_$(2)_routed.txt REPORT=$(5) \
+    $(CLEAN_TIMER) scripts/check_handoff_sdc.tcl > $(5).log 2>&1 && \
+    ! grep -H "\.sdc line\|\.spef line" $(5).log
+
+# Word N of a check report's name, check_tiac_LEVEL_MODE_CORNER.txt
+check_word = $(word $(1),$(subst _, ,$(notdir $(basename $(2)))))
+
 # ============================================================================
 # Lane
 # ============================================================================
 HANDOFF_LANE_LAYOUT := $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v
 HANDOFF_LANE_VIEWS  := $(VIEWS)/tiac_lane.lef \
                        $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/tiac_lane_$(corner).lib $(VIEWS)/tiac_lane_$(corner).spef)
-HANDOFF_LANE_FROM   := $(HANDOFF_LANE_LAYOUT) $(LANE)/final.gds $(HANDOFF_LANE_VIEWS) \
-                       constraints/tiac_lane_func.sdc constraints/tiac_lane_shift.sdc
-HANDOFF_LANE_FILES  := $(addprefix $(HANDOFF_LANE)/,$(notdir $(HANDOFF_LANE_FROM)))
+HANDOFF_LANE_FROM   := $(HANDOFF_LANE_LAYOUT) $(LANE)/final.gds $(HANDOFF_LANE_VIEWS)
+HANDOFF_LANE_COPIES := $(addprefix $(HANDOFF_LANE)/,$(notdir $(HANDOFF_LANE_FROM)))
+HANDOFF_LANE_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LANE)/tiac_lane_$(mode).sdc)
+HANDOFF_LANE_FILES  := $(HANDOFF_LANE_COPIES) $(HANDOFF_LANE_SDCS)
+HANDOFF_LANE_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS), \
+                           $(HANDOFF_WORK)/check_tiac_lane_$(mode)_$(corner).txt))
 
 # ---- Copies -----------------------------------------------------------------
 $(HANDOFF_WORK)/tiac_lane.stamp: FORCE
@@ -59,12 +94,29 @@ $(HANDOFF_WORK)/tiac_lane.stamp: FORCE
 	    $(call handoff_from,$(VIEWS)/tiac_lane_$(corner).spef,$(VIEWS)/$(corner).stamp,$(LANE)/final.odb,lane-views);)
 	@$(STAMP) $@ $(HANDOFF_LANE_FROM)
 
-$(HANDOFF_LANE_FILES) &: $(HANDOFF_WORK)/tiac_lane.stamp
+$(HANDOFF_LANE_COPIES) &: $(HANDOFF_WORK)/tiac_lane.stamp
 	mkdir -p $(HANDOFF_LANE)
 	cp $(HANDOFF_LANE_FROM) $(HANDOFF_LANE)/
 
+# ---- Constraints ------------------------------------------------------------
+HANDOFF_LANE_SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/tiac_lane_$(mode).sdc.stamp)
+$(HANDOFF_LANE_SDC_STAMPS): $(HANDOFF_WORK)/tiac_lane_%.sdc.stamp: $(HANDOFF_LANE_COPIES) FORCE
+	@$(STAMP) $@ $(HANDOFF_LANE)/final.v $(VIEWS)/tiac_lane.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/tiac_lane_$(corner).spef) \
+	    constraints/tiac_lane_$*.sdc $(HANDOFF_SDC_SCRIPTS) $(COMMON)
+$(HANDOFF_LANE_SDCS): $(HANDOFF_LANE)/tiac_lane_%.sdc: $(HANDOFF_WORK)/tiac_lane_%.sdc.stamp
+	@$(LANE_ENV) $(call handoff_sdc,lane,$*,constraints/tiac_lane_$*.sdc,$(HANDOFF_LANE)/tiac_lane_%s.spef)
+	@echo "handoff: wrote $@"
+
+$(HANDOFF_LANE_CHECKS): $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_LANE_FILES) $(CHECK_SCRIPTS)
+	@$(call handoff_check,lane,$(call check_word,4,$@),$(call check_word,5,$@), \
+	    $(HANDOFF_LANE)/tiac_lane_$(call check_word,4,$@).sdc,$@.new) || \
+	    { grep -h "^FAIL\|^handoff-sdc\|rror" $@.new $@.new.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
 # ---- Manifest ---------------------------------------------------------------
-$(HANDOFF_WORK)/tiac_lane.manifest.stamp: $(HANDOFF_LANE_FILES) FORCE
+$(HANDOFF_WORK)/tiac_lane.manifest.stamp: $(HANDOFF_LANE_FILES) $(HANDOFF_LANE_CHECKS) FORCE
 	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_LANE_FILES)
 $(HANDOFF_LANE)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_lane.manifest.stamp
 	@$(call handoff_manifest,$(HANDOFF_LANE),$(HANDOFF_LANE_FILES))
@@ -77,11 +129,15 @@ $(HANDOFF_LANE)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_lane.manifest.stamp
 # with the lane read as a macro through its own views. The Liberty times the
 # whole engine, lanes included.
 HANDOFF_TOP_LAYOUT := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
-HANDOFF_TOP_FROM   := $(HANDOFF_TOP_LAYOUT) $(TOP)/final.gds \
-                      constraints/tiac_top_func.sdc constraints/tiac_top_shift.sdc
-HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/tiac_top.lef \
-                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tiac_top_$(corner).lib $(HANDOFF_TOP)/tiac_top_$(corner).spef)
-HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_FROM))) $(HANDOFF_TOP_VIEWS)
+HANDOFF_TOP_FROM   := $(HANDOFF_TOP_LAYOUT) $(TOP)/final.gds
+HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_FROM)))
+HANDOFF_TOP_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tiac_top_$(corner).spef)
+HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/tiac_top.lef $(HANDOFF_TOP_SPEFS) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tiac_top_$(corner).lib)
+HANDOFF_TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tiac_top_$(mode).sdc)
+HANDOFF_TOP_FILES  := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDCS)
+HANDOFF_TOP_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS), \
+                          $(HANDOFF_WORK)/check_tiac_top_$(mode)_$(corner).txt))
 
 handoff_top_need = $(call handoff_need,$(HANDOFF_TOP_LAYOUT),top-final); \
     $(call handoff_need,$(TOP_VIEWS),lane-views)
@@ -93,7 +149,7 @@ $(HANDOFF_WORK)/tiac_top.stamp: FORCE
 	@$(call handoff_from,$(TOP)/final.gds,$(TOP)/final.gds.stamp,$(TOP)/final.def,top-gds)
 	@$(STAMP) $@ $(HANDOFF_TOP_FROM)
 
-$(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_FROM))) &: $(HANDOFF_WORK)/tiac_top.stamp
+$(HANDOFF_TOP_COPIES) &: $(HANDOFF_WORK)/tiac_top.stamp
 	mkdir -p $(HANDOFF_TOP)
 	cp $(HANDOFF_TOP_FROM) $(HANDOFF_TOP)/
 
@@ -118,11 +174,76 @@ $(HANDOFF_TOP)/tiac_top_%.lib $(HANDOFF_TOP)/tiac_top_%.spef: $(HANDOFF_WORK)/ti
 	$(TOP_BE_ENV) STAGE_IN=final.odb VIEWS_DIR=$(HANDOFF_TOP) CORNER=$* \
 	$(call PNR_LOG,flow/top/views.tcl,$(HANDOFF_WORK)/tiac_top_$*.log)
 
+# ---- Constraints ------------------------------------------------------------
+# Timed against the top's hand-off SPEF and the lane's routed views.
+HANDOFF_TOP_SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/tiac_top_$(mode).sdc.stamp)
+$(HANDOFF_TOP_SDC_STAMPS): $(HANDOFF_WORK)/tiac_top_%.sdc.stamp: $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_SPEFS) FORCE
+	@$(handoff_top_need)
+	@$(STAMP) $@ $(HANDOFF_TOP)/final.v $(HANDOFF_TOP_SPEFS) $(TOP_VIEWS) \
+	    constraints/tiac_top_$*.sdc $(HANDOFF_SDC_SCRIPTS) $(COMMON)
+$(HANDOFF_TOP_SDCS): $(HANDOFF_TOP)/tiac_top_%.sdc: $(HANDOFF_WORK)/tiac_top_%.sdc.stamp
+	@$(TOP_BE_ENV) $(call handoff_sdc,top,$*,constraints/tiac_top_$*.sdc,$(HANDOFF_TOP)/tiac_top_%s.spef)
+	@echo "handoff: wrote $@"
+
+$(HANDOFF_TOP_CHECKS): $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_COPIES) $(CHECK_SCRIPTS)
+	@$(call handoff_check,top,$(call check_word,4,$@),$(call check_word,5,$@), \
+	    $(HANDOFF_TOP)/tiac_top_$(call check_word,4,$@).sdc,$@.new) || \
+	    { grep -h "^FAIL\|^handoff-sdc\|rror" $@.new $@.new.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
 # ---- Manifest ---------------------------------------------------------------
-$(HANDOFF_WORK)/tiac_top.manifest.stamp: $(HANDOFF_TOP_FILES) FORCE
+$(HANDOFF_WORK)/tiac_top.manifest.stamp: $(HANDOFF_TOP_FILES) $(HANDOFF_TOP_CHECKS) FORCE
 	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_TOP_FILES)
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_top.manifest.stamp
 	@$(call handoff_manifest,$(HANDOFF_TOP),$(HANDOFF_TOP_FILES))
 	@cat $@
+
+# ---- Timing model against netlist ------------------------------------------
+# Port slacks of the top's timing model and of its netlist at SS and FF,
+# under the functional hand-off SDC counted from the clock pins. Lists
+# every group and every port where the model is more than 1 ps tighter.
+.PHONY: handoff-model-ports
+handoff-model-ports: $(HANDOFF_WORK)/model_ports.txt
+
+$(HANDOFF_WORK)/model_ports.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_COPIES) scripts/model_ports.tcl \
+                                 flow/common/port_slack.tcl
+	for corner in $(CHECK_CORNERS); do for view in model netlist; do \
+	    VIEW=$$view CORNER=$$corner OUT=$(HANDOFF_WORK) HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_LANE=$(HANDOFF_LANE) \
+	    $(CLEAN_TIMER) scripts/model_ports.tcl > $(HANDOFF_WORK)/model_ports_$${view}_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/model_ports_$${view}_$$corner.log; exit 1; }; done; done
+	for corner in $(CHECK_CORNERS); do \
+	    awk 'NR == FNR { netlist[$$1 " " $$2 " " $$3] = $$4; next } \
+	         !(($$1 " " $$2 " " $$3) in netlist) { print "no netlist figure: " $$0; bad = 1; next } \
+	         { figure = netlist[$$1 " " $$2 " " $$3]; tighter = ($$4 != "none" && figure != "none" && $$4 < figure - 1) } \
+	         $$1 !~ /^port:/ || tighter || ($$4 == "none") != (figure == "none") \
+	             { printf "%-26s %-3s %-6s model %9s  netlist %9s%s\n", $$1, $$2, $$3, $$4, figure, tighter ? "  tighter" : "" } \
+	         END { exit bad }' \
+	        $(HANDOFF_WORK)/model_ports_netlist_$$corner.txt $(HANDOFF_WORK)/model_ports_model_$$corner.txt || exit 1; \
+	done > $@.new
+	mv $@.new $@
+	@cat $@
+
+# ============================================================================
+# Test of the check
+# ============================================================================
+# The check must refuse the lane's functional SDC with one input delay
+# raised by tests/cases/handoff_sdc_bad.sed, on the group of that port.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+test-handoff-sdc: $(HANDOFF_LANE_FILES)
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/handoff_sdc_bad.sed $(HANDOFF_LANE)/tiac_lane_func.sdc > $(HANDOFF_BAD)/tiac_lane_func.sdc
+	@test "$$(diff $(HANDOFF_LANE)/tiac_lane_func.sdc $(HANDOFF_BAD)/tiac_lane_func.sdc | grep -c '^>')" -eq 1 || \
+	    { echo "test-handoff-sdc: the case does not change exactly one line"; exit 1; }
+	@diff $(HANDOFF_LANE)/tiac_lane_func.sdc $(HANDOFF_BAD)/tiac_lane_func.sdc || true
+	@if $(call handoff_check,lane,func,ss,$(HANDOFF_BAD)/tiac_lane_func.sdc,$(HANDOFF_BAD)/check.txt); then \
+	    echo "test-handoff-sdc: the changed SDC passed"; exit 1; fi
+	@cat $(HANDOFF_BAD)/check.txt
+	@grep -q "^FAIL raw_in  *ss  setup" $(HANDOFF_BAD)/check.txt || \
+	    { echo "test-handoff-sdc: the raw_in group was not refused"; exit 1; }
+	@! grep "^FAIL" $(HANDOFF_BAD)/check.txt | grep -v "^FAIL raw_in " || \
+	    { echo "test-handoff-sdc: a group that the case leaves alone was refused"; exit 1; }
+	@echo "test-handoff-sdc: the changed SDC was refused"
 
 endif
