@@ -202,7 +202,8 @@ $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_top.manifest.stamp
 # ---- Timing model against netlist ------------------------------------------
 # Port slacks of the top's timing model and of its netlist at SS and FF,
 # under the functional hand-off SDC counted from the clock pins. Lists
-# every group and every port where the model is more than 1 ps tighter.
+# every group, every port where the model is more than 1 ps tighter, and
+# the paths from the registers of each FIFO exception to an output.
 .PHONY: handoff-model-ports
 handoff-model-ports: $(HANDOFF_WORK)/model_ports.txt
 
@@ -220,6 +221,7 @@ $(HANDOFF_WORK)/model_ports.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_COPIES) scr
 	             { printf "%-26s %-3s %-6s model %9s  netlist %9s%s\n", $$1, $$2, $$3, $$4, figure, tighter ? "  tighter" : "" } \
 	         END { exit bad }' \
 	        $(HANDOFF_WORK)/model_ports_netlist_$$corner.txt $(HANDOFF_WORK)/model_ports_model_$$corner.txt || exit 1; \
+	    grep "^fifo:" $(HANDOFF_WORK)/model_ports_netlist_$$corner.txt || exit 1; \
 	done > $@.new
 	mv $@.new $@
 	@cat $@
