@@ -295,7 +295,7 @@ LEF                         outline, pins and obstructions
 Liberty SS, TT, FF          timing model at each corner
 Verilog                     routed netlist
 SPEF SS, TT, FF             extracted parasitics at each corner
-SDC                         constraints of the functional and shift modes
+SDC                         constraints of the functional and shift modes, plain SDC
 Manifest                    the files of the level
 ==========================  ==================================================
 
@@ -306,12 +306,137 @@ top's own cells and nets, with the lanes as instances of ``tiac_lane``. The
 netlist and SPEF of ``tiac_lane`` complete them for flat timing, as in
 run 023.
 
+8.1 Constraints
+---------------
+
+The project's own SDCs count the port budgets from the mean clock arrival
+at the registers through a helper of the project's sign-off, which a chip's
+timing tool does not have. The hand-off SDCs are therefore written anew by
+``make handoff`` for each level and mode (``tiac_lane_func.sdc``,
+``tiac_lane_shift.sdc``, ``tiac_top_func.sdc``, ``tiac_top_shift.sdc``).
+Each is written with ``write_sdc`` from a timing session of the routed
+netlist with the extraction of SS, TT and FF, after the project's SDC has
+been read on the built clock tree and the clocks propagated. The SDCs in
+``constraints/`` are unchanged and stay the project's own.
+
+The port budgets keep their values and name as ``-reference_pin`` the
+clock pin of the register that the mean arrival picks, the register nearest
+the mean at all three corners. One file then serves every corner, and the
+budgets follow the clock tree in the chip's timing as in the project's own.
+Sign-off times one corner a session and may pick another register near the
+mean at each corner, so its port slacks can differ from these by that
+register's distance from the one named here.
+Resolved figures were not chosen because they would fix each budget to
+one corner's clock arrival and need a file per corner. The reference
+registers of the routed layout of release 1.0 are given below. The shift
+mode holds the clock gates open, which moves the mean arrival, so its
+registers differ.
+
+=========  =====  ========  ======================================================
+Level      Mode   Clock     Reference register (clock pin ``CLK``)
+=========  =====  ========  ======================================================
+tiac_lane  func   core_clk  ``u_estimator.power1_high[6]$_DFF_P_``
+tiac_lane  shift  core_clk  ``u_datapath.u_early.u_gain.high_part[4]$_DFF_P_``
+tiac_top   func   core_clk  ``u_executor.result[2]$_DFF_P_``
+tiac_top   shift  core_clk  ``u_stream.merge_data[6]$_DFF_P_``
+tiac_top   both   cfg_clk   ``u_decoder.data_low[13]$_DFFE_PP_``
+=========  =====  ========  ======================================================
+
+The ADC inputs of the top keep their budget from the core_clk pin and have
+no reference pin. Every port is driven by ``BUFx4_ASAP7_75t_L`` in the
+hand-off SDCs, as in sign-off. The chip must read the reference pin's
+clock arrival late for setup and early for hold, as OpenSTA does. A timer
+that reads it the other way round for outputs gives about 19 ps less slack
+on the lane's outputs.
+
+8.2 Check of the Constraints
+----------------------------
+
+``make handoff`` times each hand-off SDC again in a clean OpenSTA session
+that reads only the kit's Liberty, the lane's hand-off Liberty at the top,
+and the level's hand-off netlist and SPEF, at SS and FF. The worst setup
+and hold slack of each port group must equal that of the routed session
+within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
+The groups are the ADC, DDC, configuration, scan and reset ports of the
+top and the raw, neighbour, control, reset, corrected, response and scan
+ports of the lane. All 120 figures of both levels and modes were equal to
+the 0.01 ps printed in run 028. The functional figures are given below.
+
+=========  ==========  =====================  =====================
+Level      Group       Setup SS (ps)          Hold FF (ps)
+                       routed / clean         routed / clean
+=========  ==========  =====================  =====================
+tiac_top   adc_in      +90.97 / +90.97        +8.92 / +8.92
+tiac_top   ddc_out     +223.35 / +223.35      +69.58 / +69.58
+tiac_top   cfg_in      +1650.11 / +1650.11    +12.78 / +12.78
+tiac_top   cfg_out     +1723.54 / +1723.54    +55.51 / +55.51
+tiac_top   scan_in     +284.04 / +284.04      +29.55 / +29.55
+tiac_top   scan_out    +338.21 / +338.21      +111.43 / +111.43
+tiac_top   rst_in      +333.90 / +333.90      not timed / not timed
+tiac_lane  raw_in      +210.86 / +210.86      +13.96 / +13.96
+tiac_lane  nbr_in      +274.42 / +274.42      +13.88 / +13.88
+tiac_lane  ctl_in      +271.82 / +271.82      +12.42 / +12.42
+tiac_lane  rst_in      +293.98 / +293.98      +14.93 / +14.93
+tiac_lane  scan_in     +635.02 / +635.02      +10.32 / +10.32
+tiac_lane  corr_out    +185.14 / +185.14      +56.96 / +56.96
+tiac_lane  rsp_out     +246.65 / +246.65      +37.89 / +37.89
+tiac_lane  scan_out    +579.89 / +579.89      +44.60 / +44.60
+=========  ==========  =====================  =====================
+
+A hand-off that fails the check writes no manifest. The shift mode's
+figures are in run 028. TT is not checked.
+
+The top's netlist and SPEF must be read together. Read with the routed DEF
+instead, the SPEF leaves the nets of the two kept reset synchronizers
+unannotated (936 warnings over the three corners' files in run 028), because their cell names hold a
+slash that the SPEF reader takes for a level of hierarchy.
+
+8.3 Timing Model and the FIFO Exceptions
+----------------------------------------
+
 The top's timing model is written without the FIFO exceptions that end on
-a clock (``set_max_delay`` and ``set_false_path -to [get_clocks ...]``),
-which the model writer drops with a warning, so a port path under such an
-exception is modelled tighter than its constraint. Both SDCs of each level
-source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for the mean
-clock arrival, which the chip's timing must provide as well.
+a clock (``set_max_delay`` and ``set_false_path -hold`` to
+``[get_clocks ...]``), which the model writer drops. Every one of them
+starts at a FIFO register (``u_cmd_fifo`` or ``u_resp_fifo``), and no timed
+path leads from any of these registers to an output port, while an input
+path starts at its port and is never under them. The dropped exceptions
+therefore make no port path of the model tighter than its constraint, and
+the chip needs no exception of its own for the model.
+
+This was measured with ``make handoff-model-ports``, which times the
+top's hand-off Liberty in a wrapper of its ports and the routed netlist
+with its SPEF, both under the functional hand-off SDC with the budgets
+counted from the clock pins, since the model has no register to refer to.
+The model session leaves out the exceptions on inner cells and the
+derates, which the model's arcs already hold. The figures are therefore
+for comparing the two views, not sign-off slacks. None of the 12 searches
+(six exceptions, setup and hold) found a path to an output at SS or FF.
+
+The model is tighter than the netlist by more than 1 ps on 191 port
+checks, all of them inputs and none under a FIFO exception. They come from
+the model's lumped setup and hold arcs. The largest for each group are
+given below (run 028).
+
+==============  ======  ======  =========  ============  ==============
+Ports           Corner  Check   Checks     Largest (ps)  Port
+==============  ======  ======  =========  ============  ==============
+adc_data        SS      setup   72         4.57          adc_data[107]
+adc_data        FF      setup   76         3.64          adc_data[18]
+cfg_in_data     SS      setup   10         5.98          cfg_in_data[31]
+cfg_in_data     SS      hold    5          7.97          cfg_in_data[30]
+cfg_in_data     FF      setup   13         3.95          cfg_in_data[31]
+cfg_in_data     FF      hold    3          3.75          cfg_in_data[28]
+cfg_in_valid    SS, FF  both    4          4.17          cfg_in_valid
+scan_in         SS, FF  setup   8          2.63          scan_in[8]
+==============  ======  ======  =========  ============  ==============
+
+For the group as a whole the model gives the ADC inputs 1.1 ps less setup
+slack at SS (89.84 against 90.97 ps in this comparison) and 3.0 ps less at
+FF, and the configuration inputs 6.0 ps less setup slack at SS and 0.1 ps
+less hold slack at FF. Every one of these is smaller than the slack of its
+group at that corner under the hand-off budgets (section 8.2 and run 028),
+so the model shows no false violation. The reset
+and output groups are looser in the model than in the netlist.
 
 9 Placement in the Chip
 =======================

@@ -102,3 +102,34 @@ top, draw 3, 27       The reset value of one lane's neighbour-valid register is
 top, draw 3, 90       The coarse pass count is cleared while the loop is idle
                       instead of on enable; both give zero at the first pass.
 ====================  ==========================================================
+
+4 Hand-off Constraints
+======================
+
+The hand-off SDCs of both levels are checked by ``make handoff`` as the
+integration notes give it (TIAC Integration Notes, section 8.2): each is
+timed in a clean session at SS and FF, and the worst setup and hold slack
+of every port group must equal the routed session's within 1 ps. All 64
+figures of the lane and 56 of the top were equal to the 0.01 ps printed
+in run 028.
+
+The check was seen to fail once on a bad input. ``make test-handoff-sdc``
+raises the latest arrival of ``raw_data[11]`` in the lane's functional
+hand-off SDC from 600 to 800 ps (``tests/cases/handoff_sdc_bad.sed``, one
+line changed) and passes only if the check refuses that file on the raw_in
+group alone. The check refused it with the results below (run 028).
+
+============  ===========  ===========  ======
+Group at SS   Routed (ps)  Clean (ps)   Result
+============  ===========  ===========  ======
+raw_in setup  +210.86      +10.86       FAIL
+raw_in hold   +42.30       +42.30       PASS
+other groups  14 figures   equal        PASS
+============  ===========  ===========  ======
+
+The check compares worst slacks by group, so a changed budget on a port
+that is not the worst of its group can pass unseen if the change is
+smaller than the port's margin to the worst. The check reads the sign-off
+timer's reading of ``-reference_pin``, so a chip timer that reads the
+reference pin's arrival another way is not covered (TIAC Integration
+Notes, section 8.1).
