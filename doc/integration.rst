@@ -388,8 +388,9 @@ figures are in run 028. TT is not checked.
 
 The top's netlist and SPEF must be read together. Read with the routed DEF
 instead, the SPEF leaves the nets of the two kept reset synchronizers
-unannotated (936 warnings over the three corners' files in run 028), because their cell names hold a
-slash that the SPEF reader takes for a level of hierarchy.
+unannotated (936 warnings over the three corners' files in run 028),
+because their cell names hold a slash that the SPEF reader takes for a
+level of hierarchy.
 
 8.3 Timing Model and the FIFO Exceptions
 ----------------------------------------

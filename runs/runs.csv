@@ -34,3 +34,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 024,tiac_top,335a646,routed,74.1,0.0,8.1,none,0,83010.0,4549.3,26950,74.50,1.18,M7 over the lanes at 5.4 um and M8/M9 at 10.8 um; drop by layer from run 021; scratch solver 1.06% on VDD
 025,tiac_top,335a646,signoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,whole run with --record: ir 1.06% VDD and 1.15% VSS but FAIL on the two stale pending rows (removed after); every other check passes
 026,tiac_top,335a646,signoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,make signoff from a fresh clone at fd283b8: SIGNOFF PASS at both levels (lane 28 passed; top 29 passed); own checks pass; 31 minutes
+028,tiac_lane,335a646,handoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,layout of run 026 unchanged; plain hand-off SDCs from a fresh clone at 7217598; clean-session check of 16 port figures per mode and corner equal to 0.01 ps; bad case refused on raw_in
+028,tiac_top,335a646,handoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,layout of run 026 unchanged; plain hand-off SDCs from a fresh clone at 7217598; clean-session check of 14 port figures per mode and corner equal to 0.01 ps; ADC +90.97 ps setup SS and +8.92 ps hold FF from the pin
