@@ -21,8 +21,9 @@ registers. The latch is hung on the S1 branch driver of the S1 register that
 feeds it, so the two take the same clock edge; a driver now serves 16 S1
 registers and their 16 latches and is a BUFx12f. The latch closes at the S1
 edge and keeps the old value across S2's edge; it opens at the falling edge.
-Latency stays 12 cycles (``top:test=latency`` of the released testbench,
-unchanged, and the workload run's ``bench_latency_cycles`` of 12).
+Latency stays 12 cycles: every run of the released top testbench passes
+unchanged on the new RTL, and its workload run reports
+``bench_latency_cycles`` 12 and ``bench_samples_per_cycle`` 16.
 
 Before the change was built it was reviewed on its own (design review
 table, LR-1 to LR-5). The one medium finding, that S2's hold behind the
