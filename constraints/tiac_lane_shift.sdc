@@ -49,13 +49,13 @@ set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core -max 600  $raw_in
-set_input_delay  {*}$core -min 0    $raw_in
+set_input_delay  {*}$core -min 28  $raw_in
 set_input_delay  {*}$core -max 550  $nbr_in
-set_input_delay  {*}$core -min 0    $nbr_in
+set_input_delay  {*}$core -min 29  $nbr_in
 set_input_delay  {*}$core -max 550  $ctl_in
-set_input_delay  {*}$core -min 0    $ctl_in
+set_input_delay  {*}$core -min 42  $ctl_in
 set_input_delay  {*}$core -max 550  $rst_in
-set_input_delay  {*}$core -min 0    $rst_in
+set_input_delay  {*}$core -min 31  $rst_in
 set_input_delay  {*}$core -max 2000 $scan_inputs
 set_input_delay  {*}$core -min 0    $scan_inputs
 
