@@ -10,12 +10,18 @@ BACKEND_MK := 1
 include tools/backend.mk
 
 # ---- Repair margins ---------------------------------------------------------
-# In ps, on estimated wires. Extraction takes a few ps off the worst hold
-# ends, the SRAM data inputs, so hold keeps a margin too.
-SETUP_MARGIN := 10
-HOLD_MARGIN  := 10
+# In ps. The last hold repair of each level (the lane's on global routes, the
+# top's on its own extraction) takes the largest amount by which its timing
+# read an endpoint's hold slack at FF above sign-off's extraction, rounded
+# up: 11.3 and 8.5 ps (run 034). The clock-tree stages repair on placement
+# estimates, and what they leave is repaired again by that last stage.
+SETUP_MARGIN      := 10
+HOLD_MARGIN       := 10
+ROUTE_HOLD_MARGIN := 12
+ECO_HOLD_MARGIN   := 9
 
-BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+               ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 VIEWS       := $(LANE)/views
 PYTHON_EXE  ?= python3
 LANE_SIGNOFF ?= build/signoff/tiac_lane_full

@@ -57,10 +57,10 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 
 # ---- Slew repair on extracted wires -----------------------------------------
 $(TOP)/9_eco.stamp: $(TOP)/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/top/slew_eco.tcl flow/top/balance.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/slew_eco.tcl flow/top/balance.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
-	$(TOP_BE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
+	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
 
 # ---- Fill, checks and final views of the layout -----------------------------
 $(TOP)/final.stamp: $(TOP)/9_eco.odb FORCE

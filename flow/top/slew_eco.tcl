@@ -128,9 +128,8 @@ if {$markers} { error "$markers router markers after the slew repair" }
 
 # ---- Hold on extracted wires ------------------------------------------------
 # The last hold misses are repaired on the routed layout's own extraction,
-# which sign-off's agrees with to a few ps. Fill and the final extraction
-# took up to 6 ps off an ADC input's hold after a margin of 4 ps, so 8 ps
-# are kept.
+# with the margin that covers its largest difference from sign-off's
+# extraction at FF (flow/backend.mk).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/eco_hold.spef
 read_spef $build/reports/eco_hold.spef
@@ -142,7 +141,7 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 allow_delay_cells
-repair_timing -hold -hold_margin 8 -setup_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 set changed {}
 set touched {}
 foreach inst [$block getInsts] {
