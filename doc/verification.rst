@@ -133,3 +133,45 @@ smaller than the port's margin to the worst. The check reads the sign-off
 timer's reading of ``-reference_pin``, so a chip timer that reads the
 reference pin's arrival another way is not covered (TIAC Integration
 Notes, section 8.1).
+
+5 Hold and Delay Cell Count
+===========================
+
+``make hold-cells`` counts the hold and delay cells of each routed level by
+the endpoint class that each protects (``scripts/hold_cells.tcl``), and
+gives the total over all levels, eight lanes and the top. ``make signoff``
+runs it last. A cell counts when the repair named it ``hold*``, when the
+flow named it as a delay stage (``*_delay_*`` off the clock tree), or when
+it is one of the kit's HB delay cells. Latches are counted apart. A cell
+whose class cannot be decided stops the count. The method and its limits
+are in run 027.
+
+The count was seen to fail once on a bad input. ``make test-hold-cells``
+builds a small lane database with a delay cell whose input floats
+(``tests/cases/hold_cells_floating.tcl``) and also gives the lane's own
+database as the top. It passes only if the count stops on both with their
+messages.
+
+6 Release 1.1 Checks
+====================
+
+Release 1.1 changes the top's RTL (a latch stage after S1, and the reset
+bypass from two kit cells), and the released testbench is locked: every
+file of ``tb/`` and the seven vector files of ``tests/cases`` are as
+released, and both benches pass unchanged on the RTL, the synthesized and
+the routed netlists. The latch stage is covered by every top run, since
+every sample passes it, and by the workload run's latency of 12 cycles.
+
+The scan chain trace (``flow/common/check_chains.py``) follows the lockup
+latches of the top's chains and refuses one that is not clocked from the
+leaf of the flop before it; ``make test-check-chains`` shows it failing on
+such a netlist (``tests/cases/chains_lockup.v`` with one connection moved).
+The scan shift simulation runs every chain of both levels through its
+lockup latches, without cell delays, so it checks their places and not
+their timing.
+
+Weakness found by the review of the latch stage (LR-4): a latch whose clock
+pin is stuck at 0 stays open and passes its bit a cycle early. A
+zero-delay scan capture cannot detect it, so 193 such faults are
+untestable by scan, as were the faults of the delay lines that the latches
+replace. Only an at-speed functional pattern finds them.
