@@ -67,8 +67,20 @@ set south [expr {ceil(($core_margin + [band [dict get $area south] $array_width]
 set north [expr {ceil([band [dict get $area north] $array_width] / 2.16) * 2.16}]
 set height [expr {$south + $array_height + $north}]
 set height [expr {ceil($height / $row_height) * $row_height}]
-set west [expr {ceil([band [dict get $area west] $height] / 0.108) * 0.108}]
 set east [expr {ceil($lane_channel / 0.108) * 0.108}]
+
+# The outline was frozen at RTL freeze, so the west band takes the width
+# that the frozen die leaves, as long as its cells fit it within the
+# densest band allowed.
+set west [expr {[lindex $frozen_die 0] - 2 * $core_margin - $array_width - $east}]
+set west [expr {floor($west / 0.108 + 1e-6) * 0.108}]
+set west_utilization [expr {[dict get $area west] / ($west * $height)}]
+if {$west_utilization > $densest_band} {
+    error [format "west band %.3f um at %.1f%% utilization, over %.0f%%" $west [expr {100 * $west_utilization}] [expr {100 * $densest_band}]]
+}
+if {abs($height + 2 * $core_margin - [lindex $frozen_die 1]) > 1e-6} {
+    error [format "die height %.3f um is not the frozen %.3f um" [expr {$height + 2 * $core_margin}] [lindex $frozen_die 1]]
+}
 set width [expr {$west + $array_width + $east}]
 
 set die_width  [expr {$width  + 2 * $core_margin}]
@@ -88,6 +100,7 @@ foreach name {south north west} {
 puts $report [format "south_band_um   %.3f" $south]
 puts $report [format "north_band_um   %.3f" $north]
 puts $report [format "west_band_um    %.3f" $west]
+puts $report [format "west_band_pct   %.1f" [expr {100 * $west_utilization}]]
 puts $report [format "step_x_um       %.3f" $step_x]
 puts $report [format "step_y_um       %.3f" $step_y]
 puts $report [format "die_width_um    %.3f" $die_width]
