@@ -4,18 +4,18 @@ tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
 tiac_lane,bench_capture_words_checked,512
 tiac_lane,bench_cycles,3380
-tiac_lane,cell_area_um2,2292.28
+tiac_lane,cell_area_um2,2176.2
 tiac_lane,core_area_um2,4823.65
 tiac_lane,die_area_um2,7012.63
 tiac_lane,excepted_endpoints,0
 tiac_lane,exceptions,4
-tiac_lane,hold_slack_ns,0.008849
+tiac_lane,hold_slack_ns,0.010128
 tiac_lane,period_ns,1
-tiac_lane,power_mw,37.6811
-tiac_lane,setup_slack_ns,0.060645
+tiac_lane,power_mw,37.0807
+tiac_lane,setup_slack_ns,0.051832
 tiac_lane,synth_cells,12141
 tiac_lane,timed_endpoints,12399
-tiac_lane,wire_length_um,76845
+tiac_lane,wire_length_um,75077.2
 tiac_top,bench_cycles,21370
 tiac_top,bench_latency_cycles,12
 tiac_top,bench_samples_per_cycle,16
