@@ -40,7 +40,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
@@ -49,7 +49,7 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(TOP)/9_route.stamp: $(TOP)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/balance.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \

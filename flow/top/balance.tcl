@@ -96,15 +96,17 @@ proc main_tree_mean {corner} {
     register_mean $corner $s1_cells 0
 }
 
-# The lanes stand between S2, which feeds them, and the merge register,
-# which takes their outputs. On the routed top, hold into the lanes was
-# about 14 ps plus the lead of S2 over the lanes' registers, and hold out of
-# them 32 ps plus their lead over the merge register, so the two margins
-# are equal with the lanes 9 ps ahead of the middle of the two. The tree's
-# estimates put S2 and the merge register 20 ps later than extraction
-# does, against 6 ps for the lanes, so the target is taken 10 ps ahead.
+# The lane's input budgets credit only the launching register's own
+# clock-to-output and wire, never a lead of S2 over the lanes, so the
+# lanes' registers must not be clocked after S2. In release 1.0 they were
+# balanced to the middle of S2 and the merge register, which left them up
+# to 20 ps after S2 at FF and put 742 hold cells at their input pins. They
+# are now balanced 10 ps ahead of S2, since the tree's estimates put S2
+# later against the lanes than extraction does. The merge register, which
+# takes the lanes' outputs, stands 30 ps or more after S2, which only adds
+# to the hold margin out of the lanes.
 proc lane_target {corner} {
-    expr {([register_mean $corner u_stream.raw_*] + [register_mean $corner u_stream.merge_*]) / 2 - 10.0}
+    expr {[register_mean $corner u_stream.raw_*] - 10.0}
 }
 
 proc lane_registers {corner} {
