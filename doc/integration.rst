@@ -72,6 +72,11 @@ the top's registers, so S2, the lanes and the merge registers share one
 clock target. Two buffers stand beside the pin and load it: the entry of
 the trunk and the root of the S1 branch.
 
+The converter must deliver core_clk with a duty cycle of 45% to 55% at the
+pin. The latches behind S1 (section 3.2) open on the falling edge, so S2's
+hold rests on the high phase, and the constraints allow 50 ps for it
+(Design Specification, section 10.1).
+
 3.2 S1 branch
 -------------
 
@@ -81,8 +86,11 @@ therefore counts from the clock at the core_clk pin. S1, the 193 ADC pin
 registers in the south band, is clocked from a short branch of its own,
 taken from the pin's wire ahead of the trunk. The branch has a root beside
 the pin, an arm on each side of it and a driver for each run of up to 16
-S1 registers. S1 is clocked well before S2, so the S1-to-S2 hop carries hold
-delay on S1's outputs. The latency stays 12 cycles.
+S1 registers, which also clocks the 16 latches behind them. Each S1 output
+passes its latch, transparent while the branch clock is low, before it fans
+out to S2, so S1's early clock needs no hold delay into S2. The ADC inputs
+carry the kit's delay cells, sized after the branch, for their hold at FF.
+The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
 inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
@@ -173,6 +181,20 @@ ADC setup from the pin, SS / FF        +91.0 / +206.8 ps                  023
 ADC hold from the pin, SS / FF         +40.2 / +8.9 ps                    023
 =====================================  =================================  ===
 
+4.1 Lane port budgets
+---------------------
+
+The lanes are hardened blocks inside the engine, and the chip does not
+time their pins. Their budgets are stated here because the lane's timing
+views carry them into any flat timing of the engine. Each lane input has
+a minimum external delay equal to its launching register's shortest
+clock-to-output and wire at FF, less 8 ps, counted from the lane's mean
+clock arrival (Design Specification, section 12.3): 28 ps on
+``raw_data``, 29 ps on ``nbr_data``, 42 ps on ``ctl_*`` and 31 ps on
+``rst_n``. The top's tree clocks the lanes' registers ahead of S2 so that
+these minimums hold, and its flat timing with both levels' netlists shows
+the pair.
+
 5 Resets
 ========
 
@@ -255,19 +277,31 @@ well. They have no layout and stand as black boxes in the GDS, DRC and LVS
 7 Test
 ======
 
-The engine has full scan with ten chains, given below. Chains 0 to 7 thread
-chain k of ``u_lane0`` to ``u_lane7`` in turn, and chains 8 and 9 hold the
-top's own flops, so that no chain changes clock.
+The engine has full scan of its flops with ten chains, given below. Chains
+0 to 7 thread chain k of ``u_lane0`` to ``u_lane7`` in turn, and chains 8
+and 9 hold the top's own flops, so that no chain changes clock domain. The
+193 hold latches behind S1 are not scan cells; they are transparent half of
+every cycle in both modes.
 
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0      scan_in/out[0]       core_clk  2,896         016
-1-6    scan_in/out[1]-[6]   core_clk  2,880 each    016
-7      scan_in/out[7]       core_clk  2,888         016
-8      scan_in/out[8]       core_clk  5,220         016
-9      scan_in/out[9]       cfg_clk   512           016
+0      scan_in/out[0]       core_clk  2,896         035
+1-6    scan_in/out[1]-[6]   core_clk  2,880 each    035
+7      scan_in/out[7]       core_clk  2,888         035
+8      scan_in/out[8]       core_clk  5,220         035
+9      scan_in/out[9]       cfg_clk   512           035
 =====  ===================  ========  ============  ===
+
+Each lane's chains hold 362, 360 (chains 1 to 6) and 361 flops. The chains
+are ordered after the clock tree, so that flops of one clock leaf follow
+each other (run 029). In chain 8 the S1 registers form one segment of their
+own on the S1 branch. Where a chain passes from the S1 branch to the main
+tree, or to a leaf clocked more than 15 ps after the one before, a lockup
+latch (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the
+leaf before stands in the chain. The top of release 1.1 holds 9 of them,
+the lanes none. A lockup latch passes data uninverted and adds no shift
+cycle.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -275,7 +309,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
 the first stage of a synchronizer. The scan shift simulation on the routed
-netlists passed all ten chains with 28,796 flops (run 016). Only the shift
+netlists passed all ten chains with 28,796 flops (run 035). Only the shift
 is a timed test mode. Capture cycles with ``scan_en`` low and ``test_mode``
 high have no constraints of their own.
 

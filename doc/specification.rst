@@ -527,7 +527,17 @@ logic. The correction datapath runs every cycle.
 The lane has eight chains. The top threads chain k of the eight lanes into
 ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 7, and adds chain 8 for its
 own core_clk flops and chain 9 for its cfg_clk flops. No chain ends on the
-first stage of a synchronizer. In ``test_mode`` the SRAM enables are held off,
+first stage of a synchronizer. Every flop is a scan flop. The 193 hold
+latches behind S1 are not in any chain.
+
+The chains are ordered after the clock tree, so that the flops of one clock
+leaf follow each other in location order. S1 forms a segment of its own in
+chain 8. A lockup latch, the kit's ``DLLx1_ASAP7_75t_L`` clocked from the
+leaf of the flop before it, stands wherever a chain passes from the S1
+branch to the main tree or to a leaf clocked more than 15 ps later at SS or
+FF. A hop within one leaf keeps 17.2 ps of hold at FF (clock-to-output
+31.5 ps against a hold time of 6.3 ps and 8 ps of uncertainty), so 15 ps
+of skew leaves about 2 ps. In ``test_mode`` the SRAM enables are held off,
 so that scan patterns never write the macros.
 
 12 Physical Plan
@@ -547,6 +557,13 @@ pins cover that whole edge.
 The window registers sit along the south edge, the correction datapath in the
 middle and the output registers along the north edge. The capture write and
 read logic sits in a strip just west of the bank column.
+
+The SRAM views require 50 ps of hold on every input, which a register's own
+clock-to-output (about 31 ps at FF) does not give on a balanced clock. The
+five SRAMs are therefore clocked early on purpose: each has a buffer of its
+own on the net behind the lane tree's first buffer, placed beside its clock
+pin, and takes the clock about 20 ps ahead of the registers at FF. Writes
+lose that lead at SS, where they have over 170 ps of setup (run 033).
 
 The lane outline is set by 54% utilization of the synthesized netlist, with
 every flop counted at the size of its scan twin and the macros counted in.
