@@ -36,3 +36,12 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 026,tiac_top,335a646,signoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,make signoff from a fresh clone at fd283b8: SIGNOFF PASS at both levels (lane 28 passed; top 29 passed); own checks pass; 31 minutes
 028,tiac_lane,335a646,handoff,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,layout of run 026 unchanged; plain hand-off SDCs from a fresh clone at 7217598; clean-session check of 16 port figures per mode and corner equal to 0.01 ps; bad case refused on raw_in
 028,tiac_top,335a646,handoff,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,layout of run 026 unchanged; plain hand-off SDCs from a fresh clone at 7217598; clean-session check of 14 port figures per mode and corner equal to 0.01 ps; ADC +90.97 ps setup SS and +8.92 ps hold FF from the pin
+027,tiac_lane,335a646,count,60.6,0.0,8.8,none,0,7012.6,2292.3,14384,57.66,5.62,hold and delay cells of run 026 by class with the committed count: 1532 (raw 536; nbr 113; ctl 137; rst 2; SRAM 374; scan 342; register 28)
+027,tiac_top,335a646,count,90.2,0.0,7.6,none,0,83010.0,4549.3,26950,74.50,1.18,hold and delay cells of run 026 by class with the committed count: 4689 (ADC 1107; S1 to S2 1760; lane inputs 18; lane outputs 110; scan 950; register 729; other 15); 16945 over all levels
+029,tiac_lane,335a646,routed,54.3,0.0,9.0,none,0,7012.6,n/a,n/a,n/a,n/a,scan chains ordered by clock leaf after the tree: scan hold cells 342 to 38; flow extraction
+029,tiac_top,335a646,routed,67.5,0.0,8.4,none,0,83010.0,n/a,n/a,n/a,n/a,scan chains by leaf with S1 in a segment of its own and 36 lockup latches: scan hold cells 950 to 28; flow extraction
+030,tiac_lane,335a646,routed,46.6,0.0,8.9,none,0,7012.6,2265.4,14168,n/a,n/a,lane input minimums from the launching registers (28/29/42/31 ps) and SRAM clocks two levels up; 1235 hold cells (quick trace); flow extraction
+031,tiac_top,7e5a77b,routed,29.3,0.0,7.0,none,0,83063.0,4177.7,24422,n/a,n/a,latch after each S1 output in place of the delay lines; reset bypass from kit cells; 1103 hold and delay cells; west band grew and put the die 52 um2 over its goal (fixed in run 035); flow extraction
+032,tiac_top,7e5a77b,routed,29.3,0.0,7.0,none,0,83063.0,4177.7,24422,n/a,n/a,hold repair may take the kit's HB delay cells: ADC input cells 1107 to 433; layout of run 031
+033,tiac_lane,335a646,routed,53.8,0.0,9.7,none,0,7012.6,2194.6,13468,n/a,n/a,each SRAM clocked by a buffer of its own beside its pin behind the tree's first buffer: SRAM-pin cells 374 to 6; four placements tried (see record); flow extraction
+034,tiac_top,7e5a77b,analysis,n/a,n/a,2.3,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,register-to-register cells traced to branches; hold per endpoint compared with sign-off's extraction: last repairs need 11.3 ps (lane) and 8.5 ps (top)
