@@ -11,9 +11,9 @@ the top's own bands, as laid out in the design specification (TIAC Mismatch
 Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
-The figures below come from the top's sign-off run 025 and the lane's run
-022, on the layout with the S1 branch of section 3.2 and the grid of
-section 6. The sign-off status of each level is given in the README.
+The figures below come from run 035, the sign-off of release 1.1 at both
+levels, unless another run is named. The sign-off status of each level is
+given in the README.
 
 2 Outline and Pins
 ==================
@@ -94,10 +94,11 @@ The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
 inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
-branch S1 stands 115.4 ps after the pin at SS and 69.9 ps at FF, and the
-ADC inputs meet hold by 8.9 ps at FF (run 023). The chip must therefore
-drive the samples and core_clk from one edge, with the samples' pin skew
-inside the budget of section 4.
+branch, which now drives 193 registers and 193 latches, S1 stands about
+99 ps after the pin at SS and 61 ps at FF (the tree stage's estimate), and
+the ADC inputs meet hold at FF with delay cells (runs 031 and 032). The
+chip must therefore drive the samples and core_clk from one edge, with the
+samples' pin skew inside the budget of section 4.
 
 3.3 cfg_clk
 -----------
@@ -118,12 +119,16 @@ measured on the routed layout's extraction at SS and FF only.
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, all the top's registers           415.4 / 321.9 / 268.2                025
-core_clk, S1 branch, S1 registers           115.4 / - / 69.9                     023
-core_clk, S2 registers                      449.0 / - / 300.7                    023
-cfg_clk, top's registers                    90.6 / 66.1 / 52.4                   025
-core_clk in tiac_lane, from the lane's pin  133.7 / 99.9 / 80.6                  015
+core_clk, all the top's registers           356.7 / 277.9 / 233.0                035
+core_clk, S1 branch, S1 registers           99.3 / - / 60.5, estimate            035
+core_clk, S2 registers                      391.1 / - / 252.9, estimate          035
+cfg_clk, top's registers                    108.8 / 80.8 / 65.1                  035
+core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 035
 ==========================================  ===================================  ===
+
+The S1 and S2 rows are the clock tree stage's estimates on placed wires.
+The mean over all the top's registers includes S1, which pulls it about
+10 ps ahead of the main tree.
 
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, and the clock
 pins too. The chip must drive core_clk and cfg_clk with no larger slew at
@@ -135,7 +140,8 @@ Figure                                  Value                              Run
 ======================================  =================================  ===
 Slew at the core_clk pin, SS            35.9 ps rise, 31.5 ps fall         023
 Slew at the cfg_clk pin, SS             46.3 ps rise, 38.3 ps fall         023
-Largest slew at a register clock, TT    46.9 ps (limit 60 ps)              025
+Largest slew at a register clock, TT    58.7 ps (limit 60 ps), a lockup    035
+                                        latch
 ======================================  =================================  ===
 
 4 Port Budgets
@@ -174,11 +180,12 @@ The latest slacks are given below.
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +90.2 ps                           025
-Hold slack, functional, FF             +7.6 ps                            025
-Flat setup / hold, both levels         +53.5 / +8.0 ps                    023
-ADC setup from the pin, SS / FF        +91.0 / +206.8 ps                  023
-ADC hold from the pin, SS / FF         +40.2 / +8.9 ps                    023
+Setup slack, functional, SS            +114.9 ps                          035
+Hold slack, functional, FF             +7.2 ps                            035
+Flat setup / hold, both levels         +42.7 / +9.7 ps                    035
+ADC setup from the pin, SS / FF        +89.3 / +210.3 ps                  032
+ADC hold from the pin, SS / FF         +34.1 / +8.7 ps                    032
+DDC pin registers after the mean, SS   65.3 ps (sign-off limit 50 ps)     035
 =====================================  =================================  ===
 
 4.1 Lane port budgets
@@ -249,11 +256,16 @@ therefore estimates.
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  324.4 mW                                025
-Current per rail, VDD and VSS      463 mA (324.4 mW at 0.70 V)             025
-IR drop, tiac_top (limit 2%)       1.06% VDD, 1.15% VSS                    025
-IR drop, tiac_lane (limit 1%)      0.82%, the worse rail                   022
+Power of the engine, workload run  317.7 mW                                035
+Current per rail, VDD and VSS      454 mA (317.7 mW at 0.70 V)             035
+IR drop, tiac_top (limit 2%)       1.98% VDD, 1.95% VSS                    035
+IR drop, tiac_lane (limit 1%)      0.64%, the worse rail                   035
 =================================  ======================================  ===
+
+The top's worst point on both rails lies in the south band beside the
+core_clk pin (170, 22 um), among the S1 branch and the ADC delay cells,
+where that of release 1.0 (1.15%) lay inside the lanes. Its cause was not
+traced, and the top keeps only 0.02% of its share there.
 
 The engine is fed over its M9 supply pins, as sign-off models a block. The
 IR analysis holds each rail's M9 straps at the supply along their whole
