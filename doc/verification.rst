@@ -66,12 +66,12 @@ The results of the last runs are given below, with the run that made them.
 Figure                       Lane                   Top
 ===========================  =====================  ============================
 Lines / branches covered     100% / 100%            99.6% / 98.7%
-Mutants, all / control       30 of 30 / 20 of 20    29 of 30 / 20 of 20
+Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
 Bench run time, all runs     under 1 s              about 5 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
 Gate-level runs              routed netlist, pass   routed netlist, pass
-Source                       run 022                run 025
+Source                       run 035                run 035
 ===========================  =====================  ============================
 
 3 Known Survivors
@@ -84,6 +84,15 @@ for the rest.
 ====================  ==========================================================
 Mutant                Reason
 ====================  ==========================================================
+top, default draw,    The clock of one S1 hold latch is inverted, so the latch
+latch ``CLK``         is transparent while the clock is high. With no cell
+inverted              delays, S2 still takes at each edge the value that S1
+                      took one edge before, so no simulation of the bench can
+                      tell the two apart. Only timing shows it: the latch then
+                      passes S1's new value during the high phase, across S2's
+                      edge, which the sign-off timing of a netlist with that
+                      fault reports as a hold miss into S2. This is reasoning,
+                      not a run.
 top, default draw,    The executor's epoch never toggles. A configuration reset
 ``~epoch`` inverted   holds the executor in reset for at least 40 ns, longer
                       than any lane response takes, so no legal reset length
