@@ -87,9 +87,10 @@ Flat setup / hold at SS / FF         +53.5 / +8.0    +42.7 / +9.7 ps
 All levels' hold and delay cells     16,945          5,008
 ===================================  ==============  ==============
 
-The power fell by 0.60 mW a lane and 6.72 mW at the engine, most of it in
-the S1 delay lines and ADC input buffers, which toggled with the raw
-stream every cycle, and in the lanes' input and SRAM-pin cells. The top's
+The engine's power fell by 6.72 mW: 0.60 mW in each of the eight lanes
+(4.80 mW), whose input and SRAM-pin cells went, and 1.92 mW in the top's
+own cells, whose S1 delay lines and ADC input buffers toggled with the raw
+stream every cycle. The power was not split by cell class. The top's
 worst hold slack at FF is 0.4 ps lower than in release 1.0; the lane's is
 1.3 ps higher.
 
