@@ -154,9 +154,10 @@ each.
        which the converter's launch flops do not follow.
      - high
      - The ADC budget counts from the core_clk pin. S1 is clocked from a
-       short branch taken at the pin ahead of the main tree, and each S1
-       output carries a delay line into S2 (specification 10.1). Sign-off
-       lists S1 as registers clocked apart for pin timing.
+       short branch taken at the pin ahead of the main tree (specification
+       10.1). Each S1 output carried a delay line into S2 until release
+       1.1, which puts a latch there instead (section 3). Sign-off lists S1
+       as registers clocked apart for pin timing.
      - Sign-off timing of the routed top (run 025): ADC inputs from the pin
        meet setup by 91.0 ps at SS and hold by 8.9 ps at FF (run 023)
    * - SR-6
