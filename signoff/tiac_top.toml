@@ -38,7 +38,7 @@ input_ns  = [0.0, 0.65]
 # meets hold and setup at every corner
 [[timing.offset]]
 name   = ["u_stream.pin_*"]
-reason = "S1, the ADC pin register, is clocked from a short branch at the core_clk pin for the pin timing of the ADC inputs; its outputs carry hold delay into S2"
+reason = "S1, the ADC pin register, is clocked from a short branch at the core_clk pin for the pin timing of the ADC inputs; its outputs reach S2 through the hold latches"
 
 [[timing.port]]
 name      = "ddc_*"
