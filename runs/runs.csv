@@ -45,5 +45,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 032,tiac_top,7e5a77b,routed,29.3,0.0,7.0,none,0,83063.0,4177.7,24422,n/a,n/a,hold repair may take the kit's HB delay cells: ADC input cells 1107 to 433; layout of run 031
 033,tiac_lane,335a646,routed,53.8,0.0,9.7,none,0,7012.6,2194.6,13468,n/a,n/a,each SRAM clocked by a buffer of its own beside its pin behind the tree's first buffer: SRAM-pin cells 374 to 6; four placements tried (see record); flow extraction
 034,tiac_top,7e5a77b,analysis,n/a,n/a,2.3,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,register-to-register cells traced to branches; hold per endpoint compared with sign-off's extraction: last repairs need 11.3 ps (lane) and 8.5 ps (top)
-035,tiac_lane,7e5a77b,signoff,51.8,0.0,10.1,none,0,7012.6,2176.2,13166,n/a,n/a,release 1.1 make signoff from a fresh clone at a0660ab: SIGNOFF PASS (28 passed); 519 hold and delay cells; 37.08 mW
+035,tiac_lane,335a646,signoff,51.8,0.0,10.1,none,0,7012.6,2176.2,13166,n/a,n/a,release 1.1 make signoff from a fresh clone at a0660ab: SIGNOFF PASS (28 passed); 519 hold and delay cells; 37.08 mW
 035,tiac_top,7e5a77b,signoff,114.9,0.0,7.2,none,0,83010.0,4178.4,24189,74.05,n/a,release 1.1 make signoff from a fresh clone at a0660ab: SIGNOFF OPEN on the DDC port skew (65.3 ps against 50; three tries); 856 hold and delay cells; 5008 over all levels; 317.70 mW
