@@ -10,6 +10,11 @@ build folder, at the flow's fixed thread count of 4. It rebuilt both levels
 from their sources to GDS, ran the sign-off of each, and then the project's
 own checks (floorplan of both levels, flat timing at SS and FF, scan shift
 of every chain, four-state reset runs) and the hold and delay cell count.
+It took 36 minutes and ended with exit status 0: every own check passed,
+the scan shift through all 8 lane chains (2,883 flops) and all 10 top
+chains (28,796 flops), and the count gave 519 cells a lane, 856 at the top
+and 5,008 over all levels. Every figure below was read from this run and
+equals the work folder's record.
 The same layouts had been built and signed off with ``--record`` in a work
 folder before, and ``runs/signoff.csv`` holds those figures. ``make ci``
 passed in another fresh clone of commit bbf722e, with an empty HOME
