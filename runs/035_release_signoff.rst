@@ -104,5 +104,6 @@ worst hold slack at FF is 0.4 ps lower than in release 1.0; the lane's is
 
 The top's IR drop rose to 1.98% of its 2% share, with its worst point in
 the south band beside the core_clk pin; the cause was not traced. The SLVT
-share was not measured again. The hand-off views of release 1.1 were not
+share, counted on the final DEF of this run, is 6.37% in the lane and 1.58%
+at the top. The hand-off views of release 1.1 were not
 built in this run (``make handoff`` is separate).
