@@ -294,4 +294,4 @@ ci:
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck
-	$(MAKE) hold-cells
+	$(MAKE) hold-cells top-clock-groups

@@ -18,7 +18,7 @@ TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc 
 TOP_SIGNOFF  ?= build/signoff/tiac_top_full
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
-        top-flat-timing top-signoff
+        top-flat-timing top-clock-groups top-signoff
 top-stitch:         $(TOP)/7_stitch.odb
 top-cts:            $(TOP)/8_cts.odb
 top-route:          $(TOP)/9_route.odb
@@ -89,6 +89,26 @@ $(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
 	    $(call PNR_LOG,flow/top/flat_timing.tcl,$(TOP)/reports/flat_$$corner.log); done
 	cat $(TOP)/reports/flat_ss.txt $(TOP)/reports/flat_ff.txt > $@
 	@cat $@
+
+# ---- Clock arrival by register group ----------------------------------------
+# At the tree stage on placed wires, on the routed layout with the flow's
+# extraction and, once sign-off has run, with sign-off's, one corner a
+# session. A missing sign-off extraction is reported as not run.
+top-clock-groups: $(TOP)/8_cts.odb $(TOP)/final.odb
+	for corner in ss ff; do \
+	    $(TOP_BE_ENV) CORNER=$$corner WIRES=placement DATABASE=$(TOP)/8_cts.odb \
+	    GROUPS_OUT=$(TOP)/reports/clock_groups_tree_$$corner.txt \
+	    $(call PNR_LOG,scripts/clock_groups.tcl,$(TOP)/reports/clock_groups_tree_$$corner.log); \
+	    $(TOP_BE_ENV) CORNER=$$corner WIRES=$(TOP)/final.spef DATABASE=$(TOP)/final.odb \
+	    GROUPS_OUT=$(TOP)/reports/clock_groups_routed_$$corner.txt \
+	    $(call PNR_LOG,scripts/clock_groups.tcl,$(TOP)/reports/clock_groups_routed_$$corner.log); \
+	    spef=$(TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	    if [ -f $$spef ]; then \
+	        $(TOP_BE_ENV) CORNER=$$corner WIRES=$$spef DATABASE=$(TOP)/final.odb \
+	        GROUPS_OUT=$(TOP)/reports/clock_groups_signoff_$$corner.txt \
+	        $(call PNR_LOG,scripts/clock_groups.tcl,$(TOP)/reports/clock_groups_signoff_$$corner.log); \
+	    else echo "top-clock-groups: not run with sign-off's extraction at $$corner, no $$spef"; fi; \
+	done
 
 # ---- Picture ----------------------------------------------------------------
 runs/top_routed.png: $(TOP)/final.odb
