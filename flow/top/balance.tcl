@@ -98,15 +98,64 @@ proc main_tree_mean {corner} {
 
 # The lane's input budgets credit only the launching register's own
 # clock-to-output and wire, never a lead of S2 over the lanes, so the
-# lanes' registers must not be clocked after S2. In release 1.0 they were
-# balanced to the middle of S2 and the merge register, which left them up
-# to 20 ps after S2 at FF and put 742 hold cells at their input pins. They
-# are now balanced 10 ps ahead of S2, since the tree's estimates put S2
-# later against the lanes than extraction does. The merge register, which
-# takes the lanes' outputs, stands 30 ps or more after S2, which only adds
-# to the hold margin out of the lanes.
+# lanes' registers must never be clocked after S2 as extracted. Extraction
+# moved the lanes 7 to 17 ps toward S2 from the tree's estimates (runs 035
+# to 037), so at the tree stage they are set lane_lead ahead of S2.
+set lane_lead 25.0
 proc lane_target {corner} {
-    expr {[register_mean $corner u_stream.raw_*] - 10.0}
+    global lane_lead
+    expr {[register_mean $corner u_stream.raw_*] - $lane_lead}
+}
+
+# Port skew counts from the mean over every core_clk register, the S1
+# registers and latches and the scan lockup latches included, while the
+# helper's mean takes the rising-edge registers alone. The latches, clocked
+# with S1 on the pin branch, pull the full mean about 6 ps (FF) to 10 ps (SS)
+# earlier.
+proc port_register_mean {corner} {
+    global s1_latches
+    set total 0.0
+    set count 0
+    dict for {pin time} [core_sinks $corner] {
+        set total [expr {$total + $time}]
+        incr count
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $s1_latches $name] && ![string match scan_lockup_* $name]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+        set total [expr {$total + [arrival $name/CLK $corner]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc north_mean {corner} {
+    global north_cells
+    set total 0.0
+    set count 0
+    dict for {pin time} [core_sinks $corner] {
+        set name [sink_name $pin]
+        foreach pattern $north_cells {
+            if {[string match $pattern $name]} {
+                set total [expr {$total + $time}]
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} { error "no north band register at $corner" }
+    expr {$total / $count}
+}
+
+proc register_latest {corner pattern} {
+    set latest {}
+    dict for {pin time} [core_sinks $corner] {
+        if {![string match $pattern [sink_name $pin]]} continue
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    if {$latest eq ""} { error "no core_clk register matches $pattern at $corner" }
+    return $latest
 }
 
 proc lane_registers {corner} {
@@ -161,4 +210,60 @@ proc balance_branches {corner threshold retime tag} {
         {*}$retime
     }
     return $added
+}
+
+# ---- North branch -----------------------------------------------------------
+# The north band must stand in a window. The DDC registers must stay inside
+# the port skew limit (50 ps) of the full register mean at SS, less the gap
+# by which sign-off's extraction puts them later against that mean than the
+# tree's estimates do (17 to 20 ps, run 037; 25 ps is kept). The neighbour
+# registers launch nbr_data into the lanes, whose minimum input delay takes
+# no credit for the launching clock, so at FF they must not stand ahead of
+# the lanes' registers; north_lead keeps them 6 ps after at the tree stage,
+# which extraction widened to about 20 ps (run 037). Buffers go in ahead of
+# the hub while the SS bound holds.
+set port_skew_limit 50.0
+set north_gap       25.0
+set north_lead      6.0
+
+proc ddc_skew {corner} {
+    expr {[register_latest $corner u_stream.ddc_*] - [port_register_mean $corner]}
+}
+
+proc north_window {} {
+    global port_skew_limit north_gap north_lead
+    set skew [ddc_skew ss]
+    set lead [expr {[north_mean ff] - [lane_registers ff]}]
+    puts [format "north window: DDC %.1f ps after the register mean at SS (at most %.1f), band %.1f ps after the lanes at FF (at least %.1f)" \
+        $skew [expr {$port_skew_limit - $north_gap}] $lead $north_lead]
+    list $skew $lead
+}
+
+proc balance_north {retime} {
+    global port_skew_limit north_gap north_lead
+    set delay_cell BUFx4_ASAP7_75t_L
+    set hub [[ord::get_db_block] findInst north_clock_hub]
+    set hub_x [um [lindex [$hub getLocation] 0]]
+    set hub_y [um [lindex [$hub getLocation] 1]]
+    set ceiling [expr {$port_skew_limit - $north_gap}]
+    # One buffer's delay at SS; taken from the first one put in
+    set step 25.0
+    set last {}
+    for {set round 0} {$round < 12} {incr round} {
+        lassign [north_window] skew lead
+        if {[llength $last]} { set step [expr {$skew - $last}] }
+        if {$skew + $step > $ceiling} break
+        set last $skew
+        set name north_clock_delay$round
+        set place [list [expr {$hub_x - 1.0 - $round}] [expr {$hub_y - 0.54}]]
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins north_clock_hub/A] -location $place \
+            -buffer_name $name -net_name $name
+        put [named $name] {*}$place
+        [[ord::get_db_block] findGroup band_north] addInst [named $name]
+        detailed_placement
+        {*}$retime
+    }
+    if {$skew > $ceiling || $lead < $north_lead} {
+        error [format "the north band is outside its window: DDC %.1f ps after the mean at SS, band %.1f ps after the lanes at FF" $skew $lead]
+    }
 }

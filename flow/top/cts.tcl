@@ -163,6 +163,24 @@ foreach inst [$block getInsts] {
 }
 set lanes [dict create {*}[lsort -dictionary -stride 2 -index 0 $lanes]]
 
+# ---- North band clock pins --------------------------------------------------
+# The merge, DDC and neighbour registers come off the register tree too.
+# Left to the tree builder, they were reached through a branch point in the
+# west band and stood 50 ps after the other registers at SS. They get a
+# branch of their own below.
+set north_regs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    if {![llength [lmap pattern $north_cells { if {![string match $pattern $name]} continue; set pattern }]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { error "$name has no CLK pin" }
+    $pin disconnect
+    lappend north_regs $inst
+}
+puts "north band registers: [llength $north_regs]"
+if {[llength $north_regs] < 900} { error "expected over 900 north band registers" }
+
 # ---- Geometry ---------------------------------------------------------------
 proc box_of {name} { [[ord::get_db_block] findInst $name] getBBox }
 
@@ -362,6 +380,79 @@ for {set round 0} {$round < 3} {incr round} {
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
 
+# ---- North branch -----------------------------------------------------------
+# A hub at the middle of the north band, fed from the root; a driver for each
+# half and each quarter of the band, at their middles; and a leaf driver for
+# each run of up to 16 registers in x within a quarter, at their centre.
+# Each level's wires are then equal on both sides, so the branch keeps its
+# own skew small, and its delay ahead of the hub is set below.
+set north_xs [lmap inst $north_regs { um [lindex [$inst getLocation] 0] }]
+set north_ys [lmap inst $north_regs { um [lindex [$inst getLocation] 1] }]
+set north_west [tcl::mathfunc::min {*}$north_xs]
+set north_east [tcl::mathfunc::max {*}$north_xs]
+set north_y [expr {[tcl::mathop::+ {*}$north_ys] / [llength $north_ys]}]
+set north_width [expr {$north_east - $north_west}]
+proc north_x {share} {
+    global north_west north_width
+    expr {$north_west + $share * $north_width}
+}
+
+set north_hub [branch_buffer north_clock_hub [north_x 0.5] $north_y $root_net [$db findMaster BUFx24_ASAP7_75t_L]]
+set north_arm_cell [$db findMaster BUFx16f_ASAP7_75t_L]
+set north_quarters {}
+foreach half {0 1} {
+    set half_net [branch_buffer north_clock_half$half [north_x [expr {0.25 + 0.5 * $half}]] $north_y \
+        $north_hub $north_arm_cell]
+    foreach part {0 1} {
+        set quarter [expr {2 * $half + $part}]
+        lappend north_quarters [branch_buffer north_clock_quarter$quarter \
+            [north_x [expr {0.125 + 0.25 * $quarter}]] $north_y $half_net $north_arm_cell]
+    }
+}
+
+set north_leaf_cell [$db findMaster BUFx12f_ASAP7_75t_L]
+set north_sorted [lsort -real -index 0 [lmap inst $north_regs x $north_xs { list $x $inst }]]
+set north_leaves 0
+foreach quarter {0 1 2 3} {
+    set low  [north_x [expr {0.25 * $quarter}]]
+    set high [north_x [expr {0.25 * ($quarter + 1)}]]
+    set members {}
+    foreach entry $north_sorted {
+        lassign $entry x inst
+        if {$x < $low || $x > $high || ($quarter < 3 && $x == $high)} continue
+        lappend members $inst
+    }
+    for {set first 0} {$first < [llength $members]} {incr first 16} {
+        set group [lrange $members $first [expr {$first + 15}]]
+        set xs [lmap inst $group { um [lindex [$inst getLocation] 0] }]
+        set ys [lmap inst $group { um [lindex [$inst getLocation] 1] }]
+        set drive [branch_buffer north_clock_leaf$north_leaves \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+            [lindex $north_quarters $quarter] $north_leaf_cell]
+        foreach inst $group { [$inst findITerm CLK] connect $drive }
+        incr north_leaves
+    }
+}
+set north_connected 0
+foreach inst $north_regs {
+    if {[[$inst findITerm CLK] getNet] ne "NULL"} { incr north_connected }
+}
+if {$north_connected != [llength $north_regs]} {
+    error "north branch reaches $north_connected of [llength $north_regs] registers"
+}
+puts "north branch: $north_leaves leaf drivers"
+
+# The band is a fence, and the legalizer moved the drivers that stood
+# outside its group up to 53 um, into the channels. They join it.
+set north_group [$block findGroup band_north]
+if {$north_group eq "NULL"} { error "no band_north group" }
+foreach inst [$block getInsts] {
+    if {[string match north_clock_* [$inst getName]]} { $north_group addInst $inst }
+}
+detailed_placement
+timing_again
+balance_north timing_again
+
 # ---- Scan chains by clock leaf ----------------------------------------------
 source flow/common/leaf_stitch.tcl
 
@@ -377,6 +468,9 @@ foreach corner {ss ff} {
     figure s1_latency_${corner}_ps [format %.1f [register_mean $corner $s1_cells]]
     figure s2_latency_${corner}_ps [format %.1f [register_mean $corner u_stream.raw_*]]
     figure merge_latency_${corner}_ps [format %.1f [register_mean $corner u_stream.merge_*]]
+    figure north_latency_${corner}_ps [format %.1f [north_mean $corner]]
+    figure ddc_latest_${corner}_ps [format %.1f [register_latest $corner u_stream.ddc_*]]
+    figure port_register_mean_${corner}_ps [format %.1f [port_register_mean $corner]]
     figure lane_register_latency_${corner}_ps [format %.1f [lane_registers $corner]]
     set pins [lmap name [dict keys $lanes] { arrival $name/core_clk $corner }]
     figure lane_pin_arrival_${corner}_ps [format "%.1f-%.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
@@ -419,7 +513,7 @@ set tree_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match hold* $name]} { incr hold_cells }
-    if {[regexp {^(clkbuf|clkload|lane_clock|register_clock|core_clk_)} $name]} { incr tree_cells }
+    if {[regexp {^(clkbuf|clkload|lane_clock|north_clock|register_clock|core_clk_)} $name]} { incr tree_cells }
 }
 figure cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 figure hold_cells $hold_cells

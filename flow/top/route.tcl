@@ -46,6 +46,9 @@ foreach corner {ss ff} {
     puts $figures [format "%-28s %.1f" groute_lane_target_${corner}_ps [lane_target $corner]]
     puts $figures [format "%-28s %.1f" groute_lane_registers_${corner}_ps [lane_registers $corner]]
     puts $figures [format "%-28s %.1f" groute_s1_${corner}_ps [register_mean $corner $s1_cells]]
+    puts $figures [format "%-28s %.1f" groute_north_${corner}_ps [north_mean $corner]]
+    puts $figures [format "%-28s %.1f" groute_ddc_latest_${corner}_ps [register_latest $corner u_stream.ddc_*]]
+    puts $figures [format "%-28s %.1f" groute_port_register_mean_${corner}_ps [port_register_mean $corner]]
 }
 
 # ---- Repair on global routes ------------------------------------------------
