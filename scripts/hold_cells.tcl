@@ -114,7 +114,7 @@ proc endpoints {inst} {
                     set master [$load getMaster]
                     set pin [[$iterm getMTerm] getName]
                     if {[$master getName] eq "tiac_lane"} {
-                        lappend ends lane
+                        lappend ends [expr {[string match nbr_* $pin] ? "lane_nbr" : "lane"}]
                     } elseif {[$master isBlock]} {
                         lappend ends sram
                     } elseif {[$master isSequential] || [is_latch $load]} {
@@ -172,7 +172,9 @@ proc top_class {inst from ends} {
     if {$ends eq "SI"} { return scan_shift }
     if {$kind eq "port" && [string match adc_* $source]} { return adc_inputs }
     if {$kind eq "register" && [string match u_stream.pin_* $source]} { return s1_to_s2 }
+    if {"lane_nbr" in $ends} { return lane_nbr_inputs }
     if {"lane" in $ends} { return lane_inputs }
+    if {$kind eq "lane" && [string match corr_* $source]} { return merge_inputs }
     if {$kind eq "lane"} { return lane_outputs }
     if {$kind eq "port"} { return other }
     if {"data" in $ends && $kind in {register sram gate}} { return register_to_register }
@@ -183,8 +185,8 @@ proc top_class {inst from ends} {
 # ---- Count ------------------------------------------------------------------
 set classes(lane) {raw_data_inputs nbr_data_inputs ctl_inputs rst_inputs sram_pins
                    scan_shift register_to_register other}
-set classes(top)  {adc_inputs s1_to_s2 lane_inputs lane_outputs scan_shift
-                   register_to_register other}
+set classes(top)  {adc_inputs s1_to_s2 lane_nbr_inputs lane_inputs merge_inputs lane_outputs
+                   scan_shift register_to_register other}
 foreach class $classes($level) { set count($class) 0 }
 set latches {scan_lockup 0 other 0}
 set undecided {}

@@ -59,17 +59,21 @@ figure setup_tns_${corner}_ps   [format %.1f [total_negative_slack -max]]
 figure hold_slack_${corner}_ps  [format %.1f [worst_slack -min]]
 figure hold_tns_${corner}_ps    [format %.1f [total_negative_slack -min]]
 
-# Hops across the lane edge: S2 into the lanes' registers, and the lanes'
-# output registers into the merge and response registers.
+# Hops across the lane edge: S2 into the lanes' registers, the neighbour
+# registers into the lanes' registers, and the lanes' output registers into
+# the merge register.
 proc hop_slack {side args} {
     set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1]
     if {![llength $paths]} { return "none" }
     format %.1f [get_property [lindex $paths 0] slack]
 }
 set into [get_pins -hierarchical u_lane*/raw_data*]
+set nbr  [get_pins -hierarchical u_lane*/nbr_*]
 set out  [get_pins -hierarchical u_lane*/corr_data*]
 figure into_lane_setup_${corner}_ps   [hop_slack max -through $into]
 figure into_lane_hold_${corner}_ps    [hop_slack min -through $into]
+figure nbr_into_lane_setup_${corner}_ps [hop_slack max -through $nbr]
+figure nbr_into_lane_hold_${corner}_ps  [hop_slack min -through $nbr]
 figure out_of_lane_setup_${corner}_ps [hop_slack max -through $out]
 figure out_of_lane_hold_${corner}_ps  [hop_slack min -through $out]
 
@@ -89,5 +93,6 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/fla
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/flat_${corner}_hold_paths.rpt
 report_checks -path_delay min -through $into -digits 1 -format full_clock_expanded > $build/reports/flat_${corner}_into_lane.rpt
 report_checks -path_delay min -through $out -digits 1 -format full_clock_expanded > $build/reports/flat_${corner}_out_of_lane.rpt
+report_checks -path_delay min -through $nbr -digits 1 -format full_clock_expanded > $build/reports/flat_${corner}_nbr_into_lane.rpt
 puts [read [set handle [open $build/reports/flat_$corner.txt]]]
 close $handle
