@@ -67,6 +67,7 @@ Figure                       Lane                   Top
 ===========================  =====================  ============================
 Lines / branches covered     100% / 100%            99.6% / 98.7%
 Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
+                                                    (run 036)
 Bench run time, all runs     under 1 s              about 5 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
@@ -84,15 +85,20 @@ for the rest.
 ====================  ==========================================================
 Mutant                Reason
 ====================  ==========================================================
-top, default draw,    The clock of one S1 hold latch is inverted, so the latch
-latch ``CLK``         is transparent while the clock is high. With no cell
-inverted              delays, S2 still takes at each edge the value that S1
-                      took one edge before, so no simulation of the bench can
-                      tell the two apart. Only timing shows it: the latch then
-                      passes S1's new value during the high phase, across S2's
-                      edge, which the sign-off timing of a netlist with that
-                      fault reports as a hold miss into S2. This is reasoning,
-                      not a run.
+top, default draw,    The clock of one S1 hold latch is inverted at the cell's
+latch ``CLK``         ``CLK`` pin, so the latch is transparent while the clock
+inverted              is high. With no cell delays, S2 still takes at each
+                      edge the value that S1 took one edge before, so no run
+                      of the bench tells the two apart at the ports, and the
+                      bench may not look inside the design. The project's own
+                      S1 latch check (section 6) refuses the fault: the latch
+                      output changes while S1's clock is high. It refused the
+                      fault built by hand on bit 73 (run 036), but sign-off's
+                      mutant check does not run it, so the mutant still
+                      survives there (run 036). In timing, the latch passes
+                      S1's new value during the high phase, across S2's edge,
+                      which the sign-off timing of a netlist with that fault
+                      reports as a hold miss into S2.
 top, default draw,    The executor's epoch never toggles. A configuration reset
 ``~epoch`` inverted   holds the executor in reset for at least 40 ns, longer
                       than any lane response takes, so no legal reset length
@@ -170,6 +176,25 @@ file of ``tb/`` and the seven vector files of ``tests/cases`` are as
 released, and both benches pass unchanged on the RTL, the synthesized and
 the routed netlists. The latch stage is covered by every top run, since
 every sample passes it, and by the workload run's latency of 12 cycles.
+
+The S1 latch check (``tests/latch/tiac_s1_latch_check.sv``) is bound into
+``tiac_top_stream`` and watches the 193 outputs of ``u_pin_hold``. Each may
+change only while S1's clock, which the specification gives the latches
+(section 10.1), is low: in a time step in which that clock stands at 0 or
+fell. A latch whose clock falls as its D changes updates in the step of the
+falling edge, which therefore counts as low. The check reads S1's clock and
+not the cell's ``CLK`` pin, since a fault on that pin moves the pin and the
+output together. ``tests/latch/run_s1_latch_check.sh`` builds the released
+top bench on the RTL with the check and runs its eleven runs; each must pass
+with no refusal, and each saw from 5,779 to 57,087 changes of the outputs.
+With ``--bad`` it builds the bench with the clock of latch 73 inverted at
+the cell pin and passes only if the check refuses it; the check refused the
+first change of that bit, at 149.5 ns of the workload run, a rising edge of
+core_clk (run 036). The check runs on the RTL only: sign-off refuses a bench
+that reaches inside the design, and both the netlists and the RTL that
+sign-off's mutants run on are flattened, so the latches have no names
+there. Sign-off's mutant check therefore still counts the inverted latch
+clock as a survivor.
 
 The scan chain trace (``flow/common/check_chains.py``) follows the lockup
 latches of the top's chains and refuses one that is not clocked from the
