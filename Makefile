@@ -293,5 +293,5 @@ ci:
 .PHONY: signoff
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan top-flat-timing
-	$(MAKE) scan-shift scan-shift-top xcheck
+	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check
 	$(MAKE) hold-cells top-clock-groups

@@ -58,3 +58,14 @@ test-scan-shift:
 	@test "$$(grep -c '^  SCAN PASS chain [0-35-7] ' $(SCAN_BAD_LOG))" -eq 7 || \
 	    { echo "test-scan-shift: an intact chain failed"; exit 1; }
 	@echo "test-scan-shift: both faulty inputs were refused on exactly their chains"
+
+# ---- S1 latch check ---------------------------------------------------------
+# The released top bench on the RTL, with a check that each S1 hold latch
+# output changes only while S1's clock is low. With one latch clock inverted
+# the check must refuse the run.
+.PHONY: s1-latch-check test-s1-latch-check
+s1-latch-check:
+	@$(CHECK_ENV) tests/latch/run_s1_latch_check.sh
+
+test-s1-latch-check:
+	@$(CHECK_ENV) tests/latch/run_s1_latch_check.sh --bad

@@ -45,6 +45,8 @@ flow_group() {
     step top_early       signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --early build/flow/tiac_top/synth.v --out $OUT/top_early
     step reset_xcheck    make xcheck-early
     step xcheck_fault    make test-xcheck
+    step s1_latch        make s1-latch-check
+    step s1_latch_fault  make test-s1-latch-check
 }
 
 function_group &

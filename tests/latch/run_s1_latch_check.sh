@@ -13,12 +13,16 @@
 # that sign-off's mutant draw inverted in run 035) inverted at the cell's
 # CLK pin, and passes only if the check refuses it.
 #
-# The cells are stand-ins with the function that sign-off's models give the
-# kit cells (the latch updates q on an edge of CLK or D while CLK is low,
-# in the NBA region). The check names RTL hierarchy, so it runs on the RTL
-# only: the netlists are flattened. Kept in build/ownchecks/s1_latch[_bad]/.
+# The kit cells come from the kit's models (scripts/kit_cells.sh), and
+# SIM4_CMD holds the simulator's command. The check names RTL hierarchy, so
+# it runs on the RTL only: the netlists are flattened. Kept in
+# build/ownchecks/s1_latch[_bad]/.
 set -u
 cd "$(dirname "$0")/../.."
+if [ -z "${SIM4_CMD:-}" ]; then
+  echo "s1-latch-check: SIM4_CMD is not set (see tools/checks.mk)" >&2
+  exit 2
+fi
 
 bad=0
 case "${1:-}" in
@@ -44,26 +48,7 @@ rtl=$(read_design files) || exit 1
 bench=$(read_design bench) || exit 1
 mapfile -t runs < <(read_design runs)
 
-cat > "$work/cells.v" <<'CELL'
-bit s1_cells_on = 0;
-module DLLx2_ASAP7_75t_L (output wire Q, input wire CLK, input wire D);
-  logic state;
-  always @(edge CLK or edge D or posedge s1_cells_on) if (~CLK) state <= D;
-  initial s1_cells_on = 1;
-  assign Q = state;
-endmodule
-module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
-  logic enable;
-  always_latch if (~CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-module INVx1_ASAP7_75t_L (output wire Y, input wire A);
-  assign Y = ~A;
-endmodule
-module AO22x1_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-CELL
+scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
 
 if [ $bad -eq 1 ]; then
   # One latch with its clock inverted at the cell pin.
@@ -75,17 +60,13 @@ if [ $bad -eq 1 ]; then
   runs=("${runs[0]}")
 fi
 
-# ---- Build --------------------------------------------------------------------
-obj=$work/obj
-rm -rf "$obj"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --assert \
-     -I. -Itb/models -Itb -Irtl --top-module tiac_top_tb -Mdir "$obj" -o bench \
-     "$work/cells.v" $rtl $bench tests/latch/tiac_s1_latch_check.sv \
-     > "$work/build.log" 2>&1; then
-  echo "s1-latch-check: build failed, see $work/build.log"
-  exit 1
-fi
+# ---- Files --------------------------------------------------------------------
+{
+  cat build/ownchecks/cells/cells.f
+  for file in $rtl $bench tests/latch/tiac_s1_latch_check.sv; do echo "$file"; done
+} > "$work/files.f"
+command=${SIM4_CMD//\{files\}/$work/files.f}
+command=${command//\{top\}/tiac_top_tb}
 
 # ---- Runs ---------------------------------------------------------------------
 status=0
@@ -94,7 +75,7 @@ for args in "${runs[@]}"; do
   name=$(echo "$args" | sed "s/^+//; s/ +/,/g")
   log="$work/$name.log"
   # shellcheck disable=SC2086
-  timeout 120 "$obj/bench" $args +period_ns=1 > "$log" 2>&1
+  timeout 600 $command $args > "$log" 2>&1
   last=$(grep -E '^BENCH ' "$log" | tail -n 1)
   summary=$(grep '^S1 LATCH CHECK: [0-9]' "$log" | tail -n 1)
   if grep -q 'S1 LATCH CHECK: u_pin_hold' "$log"; then
