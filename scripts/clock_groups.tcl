@@ -63,9 +63,19 @@ dict for {pin time} [core_sinks $corner] {
     dict lappend times [group_of [sink_name $pin]] $time
 }
 
+# The mean helper of the constraints takes the rising-edge registers alone.
+# Sign-off's mean also counts the latches, which are added here from their
+# own clock pins.
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+set edge_triggered {}
+foreach group [dict keys $times] { lappend edge_triggered {*}[dict get $times $group] }
+foreach inst [$block getInsts] {
+    if {![regexp {^(DLL|DHL)} [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    dict lappend times [group_of [$inst getName]] [arrival [$inst getName]/CLK $corner]
+}
 set all {}
 foreach group [dict keys $times] { lappend all {*}[dict get $times $group] }
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 set register_mean [mean $all]
 
 # The lanes' registers: arrival at each lane's clock pin plus the lane's
@@ -89,6 +99,7 @@ foreach group {s1_flops s1_latches s2_copies neighbour merge ddc control scan_lo
         [expr {[tcl::mathfunc::max {*}$values] - $register_mean}]]
 }
 puts $handle [format "%-16s %6d %8.1f" all_registers [llength $all] $register_mean]
+puts $handle [format "%-16s %6d %8.1f" edge_triggered [llength $edge_triggered] [mean $edge_triggered]]
 close $handle
 puts [read [set handle [open $out]]]
 close $handle
