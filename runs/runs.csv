@@ -47,3 +47,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 034,tiac_top,7e5a77b,analysis,n/a,n/a,2.3,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,register-to-register cells traced to branches; hold per endpoint compared with sign-off's extraction: last repairs need 11.3 ps (lane) and 8.5 ps (top)
 035,tiac_lane,335a646,signoff,51.8,0.0,10.1,none,0,7012.6,2176.2,13166,n/a,n/a,release 1.1 make signoff from a fresh clone at a0660ab: SIGNOFF PASS (28 passed); 519 hold and delay cells; 37.08 mW
 035,tiac_top,7e5a77b,signoff,114.9,0.0,7.2,none,0,83010.0,4178.4,24189,74.05,n/a,release 1.1 make signoff from a fresh clone at a0660ab: SIGNOFF OPEN on the DDC port skew (65.3 ps against 50; three tries); 856 hold and delay cells; 5008 over all levels; 317.70 mW
+036,tiac_top,7e5a77b,analysis,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,run 026 and run 035 read by register group at the tree stage and on both extractions: the tree builder reached the north band through the west band in 1.1; sign-off's mean counts the S1 latches (9.6 ps at SS)
+037a,tiac_top,7e5a77b,routed,112.6,0.0,4.9,none,0,83010.0,4298.5,24057,n/a,n/a,north band on a branch of its own set 22 ps after the lanes at FF: sign-off port skew 52.4 ps at SS (limit 50); gap from the tree stage 20.4 ps; sign-off clocks and slack only
+037b,tiac_top,7e5a77b,routed,116.6,0.0,3.3,none,0,83010.0,4297.6,24050,n/a,n/a,north branch set into the window (DDC at most 25 ps after the full mean at SS; band 6 ps after the lanes at FF): port skew 34.4 ps; 618 hold and delay cells; sign-off clocks and slack only
