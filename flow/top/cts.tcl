@@ -338,6 +338,29 @@ dict for {side groups} $s1_sides {
     }
 }
 puts "S1 branch: [llength $s1_groups] groups, west [llength [dict get $s1_sides west]], east [llength [dict get $s1_sides east]]"
+
+# The S1 drivers join the south band's fence where they stand. Outside it
+# the legalizer pushed them out of the band, ten into the channel rows over
+# the core_clk pin that hang on one M5 strap pair, and the top's worst IR
+# drop stood there.
+set s1_drivers [lmap inst [$block getInsts] {
+    if {![string match s1_clock_* [$inst getName]]} continue
+    set inst
+}]
+set fenced 0
+foreach region [$block getRegions] {
+    if {![string match band_south* [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst $s1_drivers {
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        [$block findGroup [$region getName]] addInst $inst
+        incr fenced
+    }
+}
+if {$fenced != [llength $s1_drivers]} { error "$fenced of [llength $s1_drivers] S1 drivers lie in the south band" }
 detailed_placement
 
 proc timing_again {} {
