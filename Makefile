@@ -275,6 +275,7 @@ include flow/top_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/hold_cells.mk
+include scripts/ir_map.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci

@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# ir_map.mk: drop maps of the top from sign-off's IR results
+# ----------------------------------------------------------------------------
+# Included after flow/top_backend.mk, whose TOP, VIEWS, TOP_SIGNOFF and
+# PYTHON_EXE it uses. It draws what a sign-off run left and builds nothing:
+# a missing CSV or DEF stops it.
+
+IR_RUN   ?= $(TOP_SIGNOFF)/ir
+IR_TITLE ?= latest run
+IR_ZOOM  ?= 140 0 210 40
+
+.PHONY: top-ir-map
+top-ir-map:
+	mkdir -p $(TOP)/reports
+	$(PYTHON_EXE) scripts/ir_map.py $(TOP)/reports/ir_map.png $(TOP)/final.def $(VIEWS)/tiac_lane.lef \
+	    "$(IR_TITLE)" $(IR_RUN)
+	$(PYTHON_EXE) scripts/ir_map.py $(TOP)/reports/ir_zoom.png $(TOP)/final.def $(VIEWS)/tiac_lane.lef \
+	    "$(IR_TITLE)" $(IR_RUN) --zoom $(IR_ZOOM) --scale 8
