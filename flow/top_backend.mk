@@ -10,6 +10,11 @@ TOP_BACKEND_MK := 1
 
 TOP_VIEWS  := $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
               $(VIEWS)/tiac_lane_ff.lib $(VIEWS)/tiac_lane_tt.lib
+# The lane's register latency at each corner, written beside its views
+TOP_CLOCKS := $(VIEWS)/tiac_lane_ss_clock.txt $(VIEWS)/tiac_lane_ff_clock.txt \
+              $(VIEWS)/tiac_lane_tt_clock.txt
+$(VIEWS)/tiac_lane_%_clock.txt: $(VIEWS)/tiac_lane_%.lib ;
+
 TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
               EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
               EXTRA_LIB_SS="$(VIEWS)/tiac_lane_ss.lib" \
@@ -39,8 +44,8 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
 
 # ---- Clock trees and repair -------------------------------------------------
-$(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
+$(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports

@@ -78,12 +78,12 @@ set all {}
 foreach group [dict keys $times] { lappend all {*}[dict get $times $group] }
 set register_mean [mean $all]
 
-# The lanes' registers: arrival at each lane's clock pin plus the lane's
-# published insertion at that pin's slew.
+# The lanes' registers: arrival at each lane's clock pin plus the mean
+# latency inside the lane, which its views stage writes.
 set lane_times {}
 dict for {name inst} $lanes {
     set pin $name/core_clk
-    lappend lane_times [expr {[arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin $corner]]}]
+    lappend lane_times [expr {[arrival $pin $corner] + [lane_insertion $corner]}]
 }
 dict set times lane_registers $lane_times
 

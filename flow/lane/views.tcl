@@ -47,3 +47,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name tiac_lane_$corner $views/tiac_lane_$corner.lib
+
+# ---- Register latency -------------------------------------------------------
+# The timing view gives only the shortest and longest clock path. The top
+# balances its branches against the mean arrival at the lane's registers,
+# which is written beside the view. It is taken with the clock pin driven
+# as the lane's port budgets assume, by a BUFx4.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+set handle [open $views/tiac_lane_${corner}_clock.txt w]
+puts $handle [format "register_latency_ps %.2f" [mean_clock_arrival core_clk $corner]]
+close $handle

@@ -24,48 +24,23 @@ proc put {inst x y} {
 }
 
 # ---- Measures ---------------------------------------------------------------
-# The lane publishes its insertion in its timing view (min and max clock
-# tree path); the middle of the two, at the slew at its pin, is its
-# registers' mean latency.
-proc table_value {text index} {
-    regexp {values\("([^"]*)"\)} [string range $text $index end] -> values
-    return [split $values ,]
-}
-
-proc lane_insertion {corner slew} {
-    set handle [open $::env(EXTRA_LIB_[string toupper $corner])]
+# The lane writes the mean clock arrival at its registers, from its clock
+# pin, beside its timing view at each corner. The midpoint of the view's
+# shortest and longest clock path read 14 ps (FF) to 26 ps (SS) early.
+proc lane_insertion {corner} {
+    set file [file join [file dirname $::env(EXTRA_LIB_[string toupper $corner])] tiac_lane_${corner}_clock.txt]
+    if {![file readable $file]} { error "no lane register latency at $corner: $file" }
+    set handle [open $file]
     set text [read $handle]
     close $handle
-    regexp {index_1\("([^"]*)"\)} $text -> slews
-    set slews [split $slews ,]
-    set sides {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind" $text]
-        if {$at < 0} { error "no $kind in the lane's $corner view" }
-        set values [table_value $text $at]
-        set value [lindex $values end]
-        for {set index 1} {$index < [llength $slews]} {incr index} {
-            set low [lindex $slews [expr {$index - 1}]]
-            set high [lindex $slews $index]
-            if {$slew <= $high} {
-                set share [expr {($slew - $low) / ($high - $low)}]
-                set value [expr {[lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
-                break
-            }
-        }
-        lappend sides $value
-    }
-    expr {([lindex $sides 0] + [lindex $sides 1]) / 2}
+    if {![regexp {register_latency_ps ([0-9.]+)} $text -> value]} { error "no register latency in $file" }
+    return $value
 }
 
 proc arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no core_clk arrival at $pin" }
     expr {($early + $late) / 2}
-}
-
-proc pin_slew {pin corner} {
-    get_property [get_pins $pin] slew_max_rise
 }
 
 # Mean clock arrival at the main tree's registers: every core_clk register
@@ -99,9 +74,10 @@ proc main_tree_mean {corner} {
 # The lane's input budgets credit only the launching register's own
 # clock-to-output and wire, never a lead of S2 over the lanes, so the
 # lanes' registers must never be clocked after S2 as extracted. Extraction
-# moved the lanes 7 to 17 ps toward S2 from the tree's estimates (runs 035
-# to 037), so at the tree stage they are set lane_lead ahead of S2.
-set lane_lead 25.0
+# moved the lanes 6 to 7 ps toward S2 from the tree's estimates (run 037),
+# so at the tree stage they are set lane_lead ahead of S2, which leaves
+# them 10 ps ahead as extracted.
+set lane_lead 17.0
 proc lane_target {corner} {
     global lane_lead
     expr {[register_mean $corner u_stream.raw_*] - $lane_lead}
@@ -163,7 +139,7 @@ proc lane_registers {corner} {
     set total 0.0
     dict for {name inst} $lanes {
         set pin $name/core_clk
-        set total [expr {$total + [arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin $corner]]}]
+        set total [expr {$total + [arrival $pin $corner] + [lane_insertion $corner]}]
     }
     expr {$total / [dict size $lanes]}
 }
@@ -186,7 +162,11 @@ proc balance_branches {corner threshold retime tag} {
         puts [format "balance %s, round %d at %s: target %.1f ps, lane registers %.1f ps" \
             $tag $round $corner $top_mean $lane_mean]
         if {abs($gap) < $threshold} break
-        if {[llength $last_gap] && $gap * $last_gap < 0} break
+        # A step on the registers' side moves the gap by 40 ps or more, so
+        # the lanes may then stand well ahead; finer steps on the lanes'
+        # side follow. The lanes never get a step that would put them after
+        # the target.
+        if {[llength $last_gap] && $last_gap < 0 && $gap > 0} break
         set last_gap $gap
         set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
         set name clock_delay_${tag}$round
@@ -230,6 +210,51 @@ proc ddc_skew {corner} {
     expr {[register_latest $corner u_stream.ddc_*] - [port_register_mean $corner]}
 }
 
+# Registers that drive an output port of core_clk, through buffers: the DDC
+# registers and the last flop of the top's core_clk scan chain. Each stands
+# on a port path, which sign-off holds to the mean.
+proc output_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            if {[[$driver getMaster] isSequential]} {
+                dict set found [string map {\\ {}} [$driver getName]] 1
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    dict keys $found
+}
+
+# The latest of them against the full mean. Those on the tree builder's tree
+# moved 4 ps earlier against the mean from the tree stage to sign-off's
+# extraction (run 037), so at the tree stage they are held to 42 ps.
+set port_tree_limit 42.0
+proc port_register_skew {corner} {
+    set names [output_registers]
+    set latest {}
+    set which {}
+    dict for {pin time} [core_sinks $corner] {
+        set name [sink_name $pin]
+        if {$name ni $names} continue
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+            set which $name
+        }
+    }
+    if {$latest eq ""} { error "no core_clk register drives an output port at $corner" }
+    list [expr {$latest - [port_register_mean $corner]}] $which
+}
+
 proc north_window {} {
     global port_skew_limit north_gap north_lead
     set skew [ddc_skew ss]
@@ -265,5 +290,14 @@ proc balance_north {retime} {
     }
     if {$skew > $ceiling || $lead < $north_lead} {
         error [format "the north band is outside its window: DDC %.1f ps after the mean at SS, band %.1f ps after the lanes at FF" $skew $lead]
+    }
+    global port_tree_limit
+    foreach corner {ss ff} {
+        lassign [port_register_skew $corner] skew which
+        puts [format "port registers at %s: latest %s, %.1f ps after the register mean (at most %.1f)" \
+            $corner $which $skew $port_tree_limit]
+        if {$skew > $port_tree_limit} {
+            error [format "%s stands %.1f ps after the register mean at %s" $which $skew $corner]
+        }
     }
 }

@@ -497,7 +497,7 @@ foreach corner {ss ff} {
     figure lane_register_latency_${corner}_ps [format %.1f [lane_registers $corner]]
     set pins [lmap name [dict keys $lanes] { arrival $name/core_clk $corner }]
     figure lane_pin_arrival_${corner}_ps [format "%.1f-%.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
-    figure lane_insertion_${corner}_ps [format %.1f [lane_insertion $corner [pin_slew u_lane0/core_clk $corner]]]
+    figure lane_insertion_${corner}_ps [format %.1f [lane_insertion $corner]]
     figure cfg_register_latency_${corner}_ps [format %.1f [mean_clock_arrival cfg_clk $corner]]
 }
 report_clock_latency > $build/reports/cts_latency.rpt
