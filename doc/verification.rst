@@ -67,7 +67,7 @@ Figure                       Lane                   Top
 ===========================  =====================  ============================
 Lines / branches covered     100% / 100%            99.6% / 98.7%
 Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
-                                                    (run 036)
+                                                    (run 039)
 Bench run time, all runs     under 1 s              about 5 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
@@ -93,9 +93,9 @@ inverted              is high. With no cell delays, S2 still takes at each
                       bench may not look inside the design. The project's own
                       S1 latch check (section 6) refuses the fault: the latch
                       output changes while S1's clock is high. It refused the
-                      fault built by hand on bit 73 (run 036), but sign-off's
+                      fault built by hand on bit 73 (run 039), but sign-off's
                       mutant check does not run it, so the mutant still
-                      survives there (run 036). In timing, the latch passes
+                      survives there (run 039). In timing, the latch passes
                       S1's new value during the high phase, across S2's edge,
                       which the sign-off timing of a netlist with that fault
                       reports as a hold miss into S2.
@@ -190,7 +190,7 @@ with no refusal, and each saw from 5,779 to 57,087 changes of the outputs.
 With ``--bad`` it builds the bench with the clock of latch 73 inverted at
 the cell pin and passes only if the check refuses it; the check refused the
 first change of that bit, at 149.5 ns of the workload run, a rising edge of
-core_clk (run 036). The check runs on the RTL only: sign-off refuses a bench
+core_clk (run 039). The check runs on the RTL only: sign-off refuses a bench
 that reaches inside the design, and both the netlists and the RTL that
 sign-off's mutants run on are flattened, so the latches have no names
 there. Sign-off's mutant check therefore still counts the inverted latch

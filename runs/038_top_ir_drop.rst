@@ -1,5 +1,5 @@
 =====================================
-036 Top: Static Drop at the S1 Branch
+038 Top: Static Drop at the S1 Branch
 =====================================
 
 1 Cause
@@ -88,7 +88,7 @@ with the lane views of run 035, which were current. Sign-off's ``grid`` and
 full sign-off of the unchanged lane (SIGNOFF PASS) had given the lanes their
 power.
 
-.. image:: ir_zoom_036.png
+.. image:: ir_zoom_038.png
    :width: 640
 
 ::
@@ -106,7 +106,7 @@ slack in the table stays within 2 ps of run 035. The figures are given
 below.
 
 =============================================  ===========  ===========
-Figure                                         Run 035      Run 036
+Figure                                         Run 035      Run 038
 =============================================  ===========  ===========
 Worst drop, VDD                                13.87 mV     7.91 mV
                                                (1.98%)      (1.13%)
@@ -143,7 +143,7 @@ The top has 24,413 placed cells against its limit of 24,600.
 The channel mouth still holds 297 cells of 374 uW: the trunk's entry buffer
 ``core_clk_entry`` (BUFx24) and the ADC delay, hold and slew buffers that
 the repairs put outside the band's fence. They were left where they are,
-since the trunk is being reworked in the same stage.
+since the trunk was being changed in the same release (run 037).
 
 A first ``--only ir,grid`` run found no lane sign-off in the build folder
 and gave each lane 0 mW, without a note. Its figures (1.13% and 0.99%) were
