@@ -106,8 +106,8 @@ top, default draw,    The executor's epoch never toggles. A configuration reset
                       5,396 resets of 40 to 62 ns found no difference. This is
                       evidence, not a proof.
 lane, draws 2 and 3,  Terms of the estimator's clock gate enable overlap, so
-estimator gate terms  one term dropped leaves the clock running in every cycle
-                      that needs it. A comparison over 1.6 million cycles on
+estimator gate terms  one term inverted only adds enables, and another term
+                      keeps the clock running in every cycle that needs it. A comparison over 1.6 million cycles on
                       four seeds found no difference.
 top, draw 3, 16       One synchronizer stage fewer on the command FIFO pointer
                       changes only a crossing latency that the specification

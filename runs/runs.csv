@@ -51,3 +51,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 037a,tiac_top,7e5a77b,routed,112.6,0.0,4.9,none,0,83010.0,4298.5,24057,n/a,n/a,north band on a branch of its own set 22 ps after the lanes at FF: sign-off port skew 52.4 ps at SS (limit 50); gap from the tree stage 20.4 ps; sign-off clocks and slack only
 037b,tiac_top,7e5a77b,routed,116.6,0.0,3.3,none,0,83010.0,4297.6,24050,n/a,n/a,north branch set into the window (DDC at most 25 ps after the full mean at SS; band 6 ps after the lanes at FF): port skew 34.4 ps; 618 hold and delay cells; sign-off clocks and slack only
 038,tiac_top,7e5a77b,routed,110.9,0.0,10.0,none,0,83010.0,4200.4,24413,n/a,n/a,S1 branch drivers in the south band's fence on the release 1.1 tree: top IR drop 1.98% to 1.13% (VDD) and 1.95% to 1.13% (VSS) by sign-off's ir and grid checks; 1099 hold and delay cells (856)
+039,tiac_top,7e5a77b,analysis,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,S1 latch check (own, RTL, top bench runs): all 11 runs pass; latch 73 clock inverted by hand refused at 149.5 ns; sign-off mutants unchanged 28 of 30 (it does not run the check)
