@@ -274,3 +274,126 @@ five cases in the table below.
      - Sections 4, 10.1 and 11 of the specification describe the latch
        stage, the duty cycle and the non-scan latches.
      - This document set
+
+4 Review of the North Band Clock Structure
+==========================================
+
+The plan to take the north band off the register tree was reviewed against
+the requirements and the plan, before the structure was built. The table
+below gives its two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Balancing the north band to the mean puts it 11 to 20 ps ahead of
+       the lanes' registers at FF, so the neighbour registers launch
+       ``nbr_data`` into 456 lane pins, whose minimum input delay takes no
+       credit for the launching clock, ahead of the lanes' clock. The plan
+       also had the sign of the ``corr_data`` hold margin reversed: a merge
+       register after the lanes costs hold.
+     - high
+     - The band is set into a window (specification 12.4): its latest DDC
+       register at most 25 ps after the full mean at SS, the band at least
+       6 ps after the lanes at FF, with the window computed from run 035
+       first. Hold cells at the lanes' ``nbr_data`` pins and at the merge
+       inputs are classes of their own in the count.
+     - Run 037 (window from run 035, two builds); flat timing at FF on
+       ``nbr_data`` (+22.2 ps) and ``corr_data`` (+15.1 ps); class count
+       (0 and 0 cells)
+   * - PR-2
+     - The mean that sign-off uses may count the S1 registers and the 193
+       S1 latches, which alone pull it 11 to 16 ps early. Balancing to a
+       mean that sign-off does not use misses by 20 to 30 ps.
+     - medium
+     - Sign-off's report of run 035 was read: its mean counts every core_clk
+       register, S1, its latches and the lockup latches included, and the
+       offset entry does not keep S1 out of it, so the entry was left as it
+       was. The flow's window and the clock group report use the same mean.
+     - Run 036 (the report's mean reproduced to 0.1 ps; latches 9.6 ps at
+       SS, 6.4 ps at FF)
+
+Once built, the north branch was reviewed again by one reviewer with the
+requirements and the specification's clock sections only, working cases
+at SS and FF through the build of run 037: port skew, ``nbr_data``,
+``corr_data`` and ``raw_data`` across the lane edge, shift mode with its
+lockup latches, the S1 latch timing and the insertion delay that the top's
+timing model publishes. It found ``nbr_data`` hold at FF (+20.9 ps on the
+lanes' hold arcs), ``corr_data`` (+14.9 ps), ``raw_data`` (+9.75 ps), every
+chain crossing between branches (each with a lockup latch) and the S1 latch
+stage (S2 hold +260.6 ps at FF) sound, and the six cases in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The last flop of the core_clk scan chain drives ``scan_out[8]``, is a
+       port register, and stands on the tree builder's register tree. It
+       was the latest port register, 34.2 ps after the mean at SS, and
+       nothing in the flow looked at it; the west band holds 46% of the
+       mean, so a later tree moves it toward the limit.
+     - high
+     - The tree stage holds every register that drives an output port to
+       42 ps after the full mean at SS and FF, and stops otherwise
+       (specification 12.4). The west band stays on the tree builder's
+       tree, which is listed as a weakness.
+     - Tree stage log and sign-off's port skew (run 040)
+   * - CR-2
+     - The lanes' register arrival was taken as the midpoint of the timing
+       view's shortest and longest clock path, 14.1 ps (FF) and 25.6 ps (SS)
+       early. Flat, the lanes stood only 1.9 ps ahead of S2 at FF and
+       0.7 ps after it at SS, and the north band 3.1 ps ahead of the lanes.
+     - medium
+     - The lane's views stage writes the mean latency at its registers at
+       each corner, and the top balances against it; the lanes' target is
+       17 ps ahead of S2 at the tree stage.
+     - Run 040 (lanes against S2 and north band against the lanes, by the
+       clock group report); flat hold into the lanes
+   * - CR-3
+     - The north window is about one delay step (21 ps at SS) wide, and
+       with the lanes' real latency it was 0.8 ps in run 037, so a west band
+       that comes out 20 ps earlier would stop the stage.
+     - medium
+     - None beyond the stage's own check: it stops with the figures when
+       the window is empty, never passing silently. With the lanes' real
+       latency the band stood 18.9 ps after the lanes at FF at the tree
+       stage (run 040). No finer delay step was built.
+     - Tree stage log (run 040)
+   * - CR-4
+     - The integration notes gave the mean arrival of release 1.1 and the
+       DDC figure of 65.3 ps, and the top's timing model gives only the
+       shortest and longest clock path, whose midpoint is 144 ps (SS) early
+       against the mean from which the DDC budget counts.
+     - medium
+     - The integration notes (sections 3.4 and 4) give the figures of run
+       040 and say that the model's clock tree paths are extremes, not the
+       reference of the port budgets.
+     - This document set (run 040)
+   * - CR-5
+     - The DDC bound of 25 ps at the tree stage plus a gap of 25 ps reaches
+       the limit exactly, and the branch lands anywhere up to the bound.
+     - low
+     - None: the kept gap of 25 ps lies above the two measured gaps (17.1
+       and 20.4 ps). A landing at the bound gives about 45 ps.
+     - Tree stage and sign-off figures of every rebuild (runs 037 and 040)
+   * - CR-6
+     - The specification said the band's spread stays under 10 ps; it was
+       17.3 ps at the tree stage and 20.0 ps in sign-off at SS.
+     - low
+     - The specification gives the spread as about 20 ps. The window's SS
+       bound is measured on the latest DDC register, so the spread is
+       inside it.
+     - Specification 12.4; run 037

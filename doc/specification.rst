@@ -631,6 +631,66 @@ hold cells at the lane pins, which the hold cell count shows as a class of
 their own. The 8 ps cover a rebuild whose driver or wire is faster than in
 run 026. The scan inputs keep a minimum of 0.
 
+12.4 Top clock tree
+-------------------
+
+core_clk enters at the middle of the south edge and is carried up the
+channel east of lane column 1 by three ``BUFx24_ASAP7_75t_L`` to a root at
+the die centre. Four structures hang below the trunk, each designed for the
+registers that it clocks. They are listed in the table below.
+
+===============  ===========================  ===================================
+Branch           Registers                    Structure
+===============  ===========================  ===================================
+S1 branch        193 S1 registers and their   Taken from the pin's wire ahead of
+                 193 latches                  the trunk (section 10.1)
+Register tree    S2 copies and the west band  Built by the tree builder from the
+                                              root, skew bound 20 ps
+Lane branch      the eight lanes' clock pins  An H from the root, one driver per
+                                              column in the channel west of it
+North branch     merge, DDC and neighbour     A hub at the middle of the north
+                 registers (921)              band, a driver for each half and
+                                              each quarter, and one leaf driver
+                                              for each run of up to 16 registers
+===============  ===========================  ===================================
+
+Left to the tree builder, the north band was reached through a branch point
+in the west band and stood 65 ps after the mean register arrival in
+sign-off (run 036). The north branch takes the band off the register tree.
+Its hub, halves and quarters have equal wires on both sides, and the
+band's registers spread over about 20 ps.
+
+The branches are set against each other at the tree stage with buffers at
+their heads, in this order:
+
+1. The lanes' registers are set 17 ps ahead of the mean of the S2 copies
+   at SS, because the lane's raw_data minimum takes no credit for the
+   launching clock. A lane register's arrival is the arrival at the lane's
+   clock pin plus the mean latency inside the lane, which the lane's views
+   stage writes at each corner. Extraction moves the lanes 6 to 7 ps
+   toward S2 (run 037), so they stand about 10 ps ahead as extracted. A
+   step on the registers' side moves the gap by about 40 ps and one on the
+   lanes' side by about 20 ps, and the lanes never get a step that would
+   put them after the target.
+2. The north branch is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about
+   21 ps at SS) while its latest DDC register stays at most 25 ps after the
+   port register mean at SS. Sign-off's extraction put that register 17 to
+   20 ps further out (run 037), so 25 ps are kept for it inside the port
+   skew limit of 50 ps. The band must then stand at least 6 ps after the
+   lanes' registers at FF, so that the neighbour registers never launch
+   nbr_data ahead of the lanes' clock, or the stage stops.
+3. Every register that drives an output port of core_clk (the DDC
+   registers and the last flop of the top's core_clk scan chain) must stand
+   at most 42 ps after the port register mean at SS and FF, or the stage
+   stops. Those on the register tree moved about 4 ps earlier against the
+   mean from the tree stage to sign-off (run 037).
+
+The port register mean is taken as sign-off takes it: the mean arrival over
+every core_clk register of the top, the S1 registers, the S1 latches and the
+scan lockup latches included, but not the lanes' registers. The S1
+registers and latches, on the pin branch, pull it 13 ps (FF) to 20 ps (SS)
+ahead of the other registers (run 036).
+
 13 Power
 ========
 
