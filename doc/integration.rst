@@ -66,11 +66,13 @@ east of it.
 ------------
 
 core_clk runs at 1.0 GHz and enters at the middle of the south edge. From
-the pin a trunk runs north to a root at the die centre, from which the
-top's register trees and the lanes' branch start. The lanes are balanced to
-the top's registers, so S2, the lanes and the merge registers share one
-clock target. Two buffers stand beside the pin and load it: the entry of
-the trunk and the root of the S1 branch.
+the pin a trunk runs north to a root at the die centre, from which three
+branches start: the register tree of S2 and the west band, the lanes'
+branch, and a branch of its own for the merge, DDC and neighbour registers
+of the north band (Design Specification, section 12.4). The lanes are set
+ahead of S2, and the north band after the lanes and within the port skew
+limit of the mean arrival. Two buffers stand beside the pin and load it:
+the entry of the trunk and the root of the S1 branch.
 
 The converter must deliver core_clk with a duty cycle of 45% to 55% at the
 pin. The latches behind S1 (section 3.2) open on the falling edge, so S2's
@@ -94,9 +96,11 @@ The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
 inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
-branch, which now drives 193 registers and 193 latches, S1 stands about
-99 ps after the pin at SS and 61 ps at FF (the tree stage's estimate), and
-the ADC inputs meet hold at FF with delay cells (runs 031 and 032). The
+branch, which now drives 193 registers and 193 latches, S1 stands
+103 ps after the pin at SS and 61 ps at FF with sign-off's extraction
+(run 040), and the ADC inputs meet hold at FF with delay cells (runs 031,
+032 and 040). The branch's drivers stand in the south band beside their
+registers (run 038). The
 chip must therefore drive the samples and core_clk from one edge, with the
 samples' pin skew inside the budget of section 4.
 
@@ -113,22 +117,28 @@ Gray pointers through two-stage synchronizers, and the reset bridge.
 ----------------------------
 
 The insertion delays at each corner are given below as the mean clock
-arrival at the registers, counted from the clock pin. The S1 branch was
-measured on the routed layout's extraction at SS and FF only.
+arrival at the registers, counted from the clock pin. The rows by register
+group were read with sign-off's extraction at SS and FF only.
 
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, all the top's registers           356.7 / 277.9 / 233.0                035
-core_clk, S1 branch, S1 registers           99.3 / - / 60.5, estimate            035
-core_clk, S2 registers                      391.1 / - / 252.9, estimate          035
-cfg_clk, top's registers                    108.8 / 80.8 / 65.1                  035
-core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 035
+core_clk, all the top's registers           399.1 / 307.7 / 254.9                040
+core_clk, S1 branch, S1 registers           103.0 / - / 61.4                     040
+core_clk, S2 registers                      410.5 / - / 258.4                    040
+core_clk, north band (merge, DDC)           432.5 / - / 270.2                    040
+core_clk, lanes' registers                  399.6 / - / 246.8                    040
+cfg_clk, top's registers                    101.7 / 75.4 / 60.4                  040
+core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 040
 ==========================================  ===================================  ===
 
-The S1 and S2 rows are the clock tree stage's estimates on placed wires.
-The mean over all the top's registers includes S1, which pulls it about
-10 ps ahead of the main tree.
+The mean over all the top's registers includes S1 and its latches, which
+pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers. It is
+the reference of every core_clk port budget of section 4, as the hand-off
+SDCs give it with ``-reference_pin``. The top's timing model gives only the
+shortest and longest clock path from the pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). These are extremes over every register, S1 among
+them, and their midpoint is not the mean from which the budgets count.
 
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, and the clock
 pins too. The chip must drive core_clk and cfg_clk with no larger slew at
@@ -180,12 +190,15 @@ The latest slacks are given below.
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +114.9 ps                          035
-Hold slack, functional, FF             +7.2 ps                            035
-Flat setup / hold, both levels         +42.7 / +9.7 ps                    035
-ADC setup from the pin, SS / FF        +89.3 / +210.3 ps                  032
-ADC hold from the pin, SS / FF         +34.1 / +8.7 ps                    032
-DDC pin registers after the mean, SS   65.3 ps (sign-off limit 50 ps)     035
+Setup slack, functional, SS            +120.6 ps                          040
+Hold slack, functional, FF             +9.8 ps                            040
+Flat setup / hold, both levels         +42.7 / +9.2 ps                    040
+ADC setup from the pin, SS / FF        +120.6 / +221.7 ps                 040
+ADC hold from the pin, FF              at least +9.8 ps, the level's      040
+                                       worst hold
+DDC pin registers after the mean, SS   42.5 ps (sign-off limit 50 ps)     040
+Latest port register after the mean    34.6 ps at FF, ``scan_out[8]``'s   040
+                                       register (limit 50 ps)
 =====================================  =================================  ===
 
 4.1 Lane port budgets
