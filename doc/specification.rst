@@ -432,9 +432,10 @@ samples on the core_clk edge at the pin. The ADC budget therefore counts
 from the clock at the pin, and each ADC input carries delay cells that meet
 hold at FF behind the branch.
 
-S1 is clocked 160 ps (FF) to 260 ps (SS) before S2 on the main tree. Each S1
-output therefore passes a latch (``tiac_hold_latch``, the kit's
-``DLLx2_ASAP7_75t_L``) before it fans out to its S2 copies. The latch is
+S1 is clocked about 200 ps (FF) to 310 ps (SS) before S2 on the register
+tree (run 040). Each S1 output therefore passes a latch
+(``tiac_hold_latch``, the kit's ``DLLx2_ASAP7_75t_L``) before it fans out
+to its S2 copies. The latch is
 clocked from the same branch driver as its S1 register and is transparent
 while that clock is low. It closes at the S1 edge, before S1's new value
 arrives, and keeps the old value through the high phase, across S2's edge.
