@@ -67,12 +67,13 @@ Figure                       Lane                   Top
 ===========================  =====================  ============================
 Lines / branches covered     100% / 100%            99.6% / 98.7%
 Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
-                                                    (run 039)
 Bench run time, all runs     under 1 s              about 5 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
 Gate-level runs              routed netlist, pass   routed netlist, pass
-Source                       run 035                run 035
+S1 latch check, 11 runs      n/a                    pass; refuses the
+                                                    inverted latch clock
+Source                       run 040                run 040
 ===========================  =====================  ============================
 
 3 Known Survivors

@@ -89,6 +89,9 @@ Latest DDC - mean      28.0    28.5    31.5    52.4    48.3    55.2
 =====================  ======  ======  ======  ======  ======  ======
 
 The S1 latches of release 1.1 stand within 1 ps of S1 at every stage.
+The lanes' row takes, as the flow then did, the midpoint of the lane
+view's shortest and longest clock path for the latency inside the lane.
+The lane's real register latency puts them 15 to 28 ps later (run 040).
 
 4 Cause
 =======

@@ -99,6 +99,12 @@ Flat hold, FF, corr_data into the merge     24.4 ps     9.2 ps      15.1 ps
 Top hold and delay cells                    856         611         618
 ==========================================  ==========  ==========  ==========
 
+The lanes' figures in this table take the midpoint of the lane view's
+clock tree paths for the latency inside the lane, as the flow then did.
+The lane's real register latency is 14 ps (FF) to 26 ps (SS) longer
+(review CR-2), so the north band stood about 6 ps after the lanes at FF
+in build 037b, not 20.7 ps. Run 040 balances against the real latency.
+
 The top's hold and delay cells of build 037b by class, against run 035,
 are given below (``make hold-cells``).
 
