@@ -148,3 +148,8 @@ since the trunk was being changed in the same release (run 037).
 A first ``--only ir,grid`` run found no lane sign-off in the build folder
 and gave each lane 0 mW, without a note. Its figures (1.13% and 0.99%) were
 discarded, and the run was repeated after the lane's full sign-off.
+
+The fix went into the release together with the north branch (run 037).
+In the release build of run 040 the worst drop is 9.17 mV (1.31%) on VDD,
+at a repair buffer in the same channel mouth (170.2, 25.1 um), and
+7.90 mV (1.13%) on VSS inside ``u_lane2``.
