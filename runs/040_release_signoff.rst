@@ -117,6 +117,11 @@ fence, not the S1 drivers (run 038).
 5 Not Checked
 =============
 
-The hand-off views were rebuilt from this run's build by ``make handoff``
-(HANDOFF), not by ``make signoff``. The SRAMs stay typical-only black
-boxes, so SRAM paths, power and IR drop are estimates.
+The hand-off views were rebuilt from this run's build by ``make handoff
+handoff-model-ports``, which ``make signoff`` does not run. In the clean
+timing session all 64 port group figures of the lane's SDCs and all 56 of
+the top's agreed with the routed session's within 1 ps. The manifests name
+commit eb25c85 as dirty, because the routed picture had been drawn into
+``runs/`` of the clone first; it was committed unchanged afterwards. The
+SRAMs stay typical-only black boxes, so SRAM paths, power and IR drop are
+estimates.
