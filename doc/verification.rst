@@ -127,7 +127,7 @@ integration notes give it (TIAC Integration Notes, section 8.2): each is
 timed in a clean session at SS and FF, and the worst setup and hold slack
 of every port group must equal the routed session's within 1 ps. All 64
 figures of the lane and 56 of the top were equal to the 0.01 ps printed
-in run 028, and again for release 1.1.1 (run 040).
+in run 028. For release 1.1.1 all of them agreed within 1 ps (run 040).
 
 The check was seen to fail once on a bad input. ``make test-handoff-sdc``
 raises the latest arrival of ``raw_data[11]`` in the lane's functional
