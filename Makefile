@@ -34,7 +34,7 @@ PNR_LOG   = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 LANE_ENV := BUILD_DIR=$(LANE) LEVEL=lane SDC_FUNC=constraints/tiac_lane_func.sdc
 
 .PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-grid lane-scan \
-        lane-place lane-report lane-picture lane-abstract lane-early lane-equiv lane
+        lane-place lane-spares lane-report lane-picture lane-abstract lane-early lane-equiv lane
 lane-synth:     $(LANE)/synth.v
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-macros:    $(LANE)/2_macros.odb
@@ -42,6 +42,7 @@ lane-pins:      $(LANE)/3_pins.odb
 lane-grid:      $(LANE)/4_grid.odb
 lane-scan:      $(LANE)/5_scan.odb
 lane-place:     $(LANE)/6_place.odb
+lane-spares:    $(LANE)/6_spares.odb
 lane-report:    $(LANE)/reports/func.txt $(LANE)/reports/shift.txt
 lane-picture:   $(LANE)/placed.png
 lane-abstract:  $(LANE)/abstract/tiac_lane.lef $(LANE)/abstract/tiac_lane_ss.lib \
@@ -91,13 +92,18 @@ $(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
 $(LANE)/6_place.odb: $(LANE)/6_place.stamp
 	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
 
-$(LANE)/reports/%.stamp: $(LANE)/6_place.odb FORCE
+$(LANE)/6_spares.stamp: $(LANE)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/common/spares.tcl flow/lane/settings.tcl $(COMMON)
+$(LANE)/6_spares.odb: $(LANE)/6_spares.stamp
+	$(LANE_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(LANE)/6_spares.log)
+
+$(LANE)/reports/%.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl flow/lane/settings.tcl $(COMMON)
 $(LANE)/reports/%.txt: $(LANE)/reports/%.stamp
-	$(LANE_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
+	$(LANE_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(LANE)/reports/$*.log)
 
-$(LANE)/placed.png.stamp: $(LANE)/6_place.odb FORCE
+$(LANE)/placed.png.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $(LANE)/placed.def flow/common/picture.tcl $(COMMON)
 $(LANE)/placed.png: $(LANE)/placed.png.stamp
 	DEF_IN=$(LANE)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
@@ -105,15 +111,15 @@ $(LANE)/placed.png: $(LANE)/placed.png.stamp
 
 # ---- Abstract ---------------------------------------------------------------
 # One session for each corner, from the SDC without driving cells.
-$(LANE)/abstract/%.stamp: $(LANE)/6_place.odb FORCE
+$(LANE)/abstract/%.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $< flow/lane/abstract.tcl constraints/tiac_lane_func.sdc $(COMMON)
 
 $(LANE)/abstract/tiac_lane_%.lib: $(LANE)/abstract/%.stamp
-	$(LANE_ENV) STAGE_IN=6_place.odb CORNER=$* \
+	$(LANE_ENV) STAGE_IN=6_spares.odb CORNER=$* \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/$*.log)
 
 $(LANE)/abstract/tiac_lane.lef: $(LANE)/abstract/lef.stamp
-	$(LANE_ENV) STAGE_IN=6_place.odb CORNER= \
+	$(LANE_ENV) STAGE_IN=6_spares.odb CORNER= \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/lef.log)
 
 
@@ -129,7 +135,7 @@ TOP_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
            EXTRA_LIB_TT="$(LANE)/abstract/tiac_lane_tt.lib"
 
 .PHONY: top-synth top-floorplan top-macros top-pins top-grid top-scan \
-        top-place top-report top-picture top
+        top-place top-spares top-report top-picture top
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-macros:    $(TOP)/2_macros.odb
@@ -137,6 +143,7 @@ top-pins:      $(TOP)/3_pins.odb
 top-grid:      $(TOP)/4_grid.odb
 top-scan:      $(TOP)/5_scan.odb
 top-place:     $(TOP)/6_place.odb
+top-spares:    $(TOP)/6_spares.odb
 top-report:    $(TOP)/reports/func.txt $(TOP)/reports/shift.txt
 top-picture:   $(TOP)/placed.png
 top: top-report top-picture
@@ -186,13 +193,18 @@ $(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
 $(TOP)/6_place.odb: $(TOP)/6_place.stamp
 	$(TOP_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(TOP)/6_place.log)
 
-$(TOP)/reports/%.stamp: $(TOP)/6_place.odb FORCE
+$(TOP)/6_spares.stamp: $(TOP)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/common/spares.tcl flow/top/settings.tcl $(COMMON)
+$(TOP)/6_spares.odb: $(TOP)/6_spares.stamp
+	$(TOP_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(TOP)/6_spares.log)
+
+$(TOP)/reports/%.stamp: $(TOP)/6_spares.odb FORCE
 	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl flow/top/settings.tcl $(COMMON)
 $(TOP)/reports/%.txt: $(TOP)/reports/%.stamp
-	$(TOP_ENV) STAGE_IN=6_place.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
+	$(TOP_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
 
-$(TOP)/placed.png.stamp: $(TOP)/6_place.odb FORCE
+$(TOP)/placed.png.stamp: $(TOP)/6_spares.odb FORCE
 	@$(STAMP) $@ $(TOP)/placed.def $(LANE)/abstract/tiac_lane.lef flow/common/picture.tcl $(COMMON)
 $(TOP)/placed.png: $(TOP)/placed.png.stamp
 	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=1400 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
@@ -202,9 +214,9 @@ $(TOP)/placed.png: $(TOP)/placed.png.stamp
 # Checks
 # ============================================================================
 .PHONY: ci-flow check-floorplan test-check-floorplan slvt-share
-ci-flow: lane-place lane-report check-floorplan lane-equiv
+ci-flow: lane-spares lane-report check-floorplan lane-equiv
 	@tclsh scripts/slvt_share.tcl $(LANE)/placed.def
-	@! grep -H "STA-[0-9]*\] .* not found\.\|STA-0471" $(LANE)/6_place.log $(LANE)/reports/*.log
+	@! grep -H "STA-[0-9]*\] .* not found\.\|STA-0471" $(LANE)/6_place.log $(LANE)/6_spares.log $(LANE)/reports/*.log
 	@awk '$$1 ~ /^(unconstrained_endpoints|missing_.*_delays)$$/ && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
 	      $$1 == "placement_legal"         && $$2 != 1 { print FILENAME ": " $$0; bad = 1 } \
 	      $$1 == "unconnected_supply_pins" && $$2 != 0 { print FILENAME ": " $$0; bad = 1 } \
@@ -213,24 +225,24 @@ ci-flow: lane-place lane-report check-floorplan lane-equiv
 	@echo "ci-flow: lane placed, constrained, legal and supplied"
 
 # SLVT share of the placed cells of each level, against its limit of 35%.
-slvt-share: $(LANE)/6_place.odb $(TOP)/6_place.odb
+slvt-share: $(LANE)/6_spares.odb $(TOP)/6_spares.odb
 	tclsh scripts/slvt_share.tcl $(LANE)/placed.def
 	tclsh scripts/slvt_share.tcl $(TOP)/placed.def
 
-check-floorplan: $(LANE)/6_place.odb
-	$(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=flow/lane/settings.tcl \
+check-floorplan: $(LANE)/6_spares.odb
+	$(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=flow/lane/settings.tcl \
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
 	@tail -3 $(LANE)/check_floorplan.log
 
 .PHONY: top-check-floorplan
-top-check-floorplan: $(TOP)/6_place.odb
-	$(TOP_ENV) STAGE_IN=6_place.odb SETTINGS=flow/top/settings.tcl \
+top-check-floorplan: $(TOP)/6_spares.odb
+	$(TOP_ENV) STAGE_IN=6_spares.odb SETTINGS=flow/top/settings.tcl \
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
 	@tail -3 $(TOP)/check_floorplan.log
 
 # The check must refuse a settings file with known faults.
-test-check-floorplan: $(LANE)/6_place.odb
-	@if $(LANE_ENV) STAGE_IN=6_place.odb SETTINGS=tests/cases/lane_settings_bad.tcl \
+test-check-floorplan: $(LANE)/6_spares.odb
+	@if $(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=tests/cases/lane_settings_bad.tcl \
 	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_floorplan_bad.log 2>&1; then \
 	    echo "test-check-floorplan: the faulty settings passed"; exit 1; fi
 	@grep "^FAIL" $(LANE)/check_floorplan_bad.log
@@ -240,16 +252,16 @@ test-check-floorplan: $(LANE)/6_place.odb
 # ---- Early sign-off ---------------------------------------------------------
 # Constraints and taps of the placed levels, before the clock tree.
 .PHONY: lane-early top-early
-lane-early: $(LANE)/6_place.odb
+lane-early: $(LANE)/6_spares.odb
 	signoff run signoff/tiac_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
-top-early: $(TOP)/6_place.odb
+top-early: $(TOP)/6_spares.odb
 	signoff run signoff/tiac_top.toml --early $(TOP)/placed.def --out $(TOP)/early
 
 # ---- Equivalence ------------------------------------------------------------
 # The last netlist of the flow against the RTL, with scan held off.
 .PHONY: lane-equiv
 lane-equiv: $(LANE)/equiv/verdict.txt
-$(LANE)/equiv/verdict.stamp: $(LANE)/6_place.odb FORCE
+$(LANE)/equiv/verdict.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $(LANE)/placed.v $(LANE)/synth.v tools/equiv.sh $(LANE_RTL)
 $(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
 	$(PIN) tools/equiv.sh tiac_lane $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
@@ -259,7 +271,7 @@ $(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
 # The top with the lanes as boxes, compared at their pins.
 .PHONY: top-equiv
 top-equiv: $(TOP)/equiv/verdict.txt
-$(TOP)/equiv/verdict.stamp: $(TOP)/6_place.odb FORCE
+$(TOP)/equiv/verdict.stamp: $(TOP)/6_spares.odb FORCE
 	@$(STAMP) $@ $(TOP)/placed.v $(TOP)/synth.v $(LANE)/abstract/tiac_lane_ss.lib tools/equiv.sh $(TOP_RTL)
 $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 	$(PIN) tools/equiv.sh tiac_top $(TOP)/placed.v $(TOP)/stages $(TOP)/equiv $(THREADS) \

@@ -40,10 +40,10 @@ lane-backend:        lane-final lane-gds lane-views
 	$(MAKE) lane-hold-cells
 
 # ---- Scan chains ------------------------------------------------------------
-$(LANE)/7_stitch.stamp: $(LANE)/6_place.odb FORCE
+$(LANE)/7_stitch.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $< flow/common/stitch.tcl flow/lane/settings.tcl $(COMMON)
 $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
-	$(LANE_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/stitch.tcl,$(LANE)/7_stitch.log)
+	$(LANE_ENV) STAGE_IN=6_spares.odb $(call PNR_LOG,flow/common/stitch.tcl,$(LANE)/7_stitch.log)
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE

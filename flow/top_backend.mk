@@ -37,10 +37,10 @@ top-backend:        top-final top-gds top-flat-timing
 
 # ---- Scan chains ------------------------------------------------------------
 # From here on the top reads the routed lane's views, which must be built first.
-$(TOP)/7_stitch.stamp: $(TOP)/6_place.odb $(TOP_VIEWS) FORCE
+$(TOP)/7_stitch.stamp: $(TOP)/6_spares.odb $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl flow/top/settings.tcl $(COMMON)
 $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
-	$(TOP_BE_ENV) STAGE_IN=6_place.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
+	$(TOP_BE_ENV) STAGE_IN=6_spares.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
 
 # ---- Clock trees and repair -------------------------------------------------

@@ -41,5 +41,3 @@ report_tns -max
 connect_supplies
 
 write_db  $build/6_place.odb
-write_def $build/placed.def
-write_verilog $build/placed.v

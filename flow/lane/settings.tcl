@@ -46,3 +46,27 @@ set output_registers   {u_datapath.corr_*}
 set output_strip       1.62
 set place_density      0.62
 set tap_distance       25
+
+# ---- Spare cells ------------------------------------------------------------
+# Cells of each mix by kind, all LVT. The output mix holds two ways of
+# building an equality compare on a 14-bit result and its merge into bit 0
+# and the clamp flag: OR trees, and three levels of NOR3, NAND3 and
+# OAI21/OAI221 for a short path.
+set spare_mixes {
+    output {NOR3x1 5 NAND3x1 2 NAND2x1 2 INVx1 4 OAI21x1 2 OAI221xp5 1 NOR2x1 2
+            OR4x1 3 OR3x1 2 OAI22x1 1 AOI21x1 1 AOI22x1 1 AND4x1 1 XOR2x1 1
+            XNOR2x1 1 BUFx2 1 BUFx4 1 INVx3 1 SDFHx1 2}
+    logic  {INVx1 2 INVx3 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AND3x1 1 AND4x1 1
+            AND5x1 1 OR3x1 1 OR4x1 1 OR5x1 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 2}
+}
+
+# Name, registers beside which the cluster stands, parts along x, mix
+set spare_clusters {
+    {late      {^u_datapath\.corr_data\[(1[4-9]|2[0-7])\]}       1 output}
+    {early     {^u_datapath\.corr_(data\[([0-9]|1[0-3])\]|sat)}  1 output}
+    {datapath  {^u_datapath\.}                                   1 logic}
+    {estimator {^u_estimator\.}                                  1 logic}
+    {capture   {^u_capture\.}                                    1 logic}
+    {control   {^u_ctrl\.}                                       1 logic}
+}
+set spare_join_fence   0

@@ -19,7 +19,7 @@ set south_cells        {u_stream.pin_* u_stream.u_pin_hold* u_stream.last_* u_st
 # branch at the core_clk pin
 set s1_cells           {u_stream.pin_*}
 set s1_latches         {u_stream.u_pin_hold*}
-set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_*}
+set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_* spare_north*}
 # Gates that the repairs must not rebuild: the reset synchronizers'
 # test-mode bypass
 set kept_gates         {u_core_rst_core/* u_core_rst_cfg/* u_cfg_rst_core/* u_cfg_rst_cfg/*}
@@ -61,3 +61,23 @@ set scan_chains        10
 set place_density      0.55
 set tap_distance       25
 set macro_halo         1.0
+
+# ---- Spare cells ------------------------------------------------------------
+# Cells of the mix by kind, all LVT. Each cluster joins the fence of the
+# band that holds its registers.
+set spare_mixes {
+    logic  {INVx1 2 INVx3 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND3x1 1 OR3x1 1
+            OR4x1 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 SDFHx1 2}
+}
+
+# Name, registers beside which the clusters stand, parts along x, mix
+set spare_clusters {
+    {north    {^u_stream\.(merge|ddc)_}     3 logic}
+    {s2_      {^u_stream\.(slot|raw_)}      4 logic}
+    {s1_      {^u_stream\.pin_}             2 logic}
+    {decoder  {^u_decoder\.}                1 logic}
+    {executor {^u_executor\.}               1 logic}
+    {loop     {^u_loop\.}                   1 logic}
+    {control  {^u_ctl_bus\.}                1 logic}
+}
+set spare_join_fence   1
