@@ -76,9 +76,9 @@ module tiac_lane_correct #(
 
   assign rounded = (36'(gain_product) <<< 2) + 36'(skew_product) + 36'sd32768;
   assign scaled  = 20'(rounded >>> 16);
-  assign clamped = (scaled > 20'sd8191) || (scaled < -20'sd8192);
+  assign clamped = (scaled > 20'sd8191) || (scaled < -20'sd8191);
   assign result  = (scaled > 20'sd8191)  ? 14'h1fff :
-                   (scaled < -20'sd8192) ? 14'h2000 :
+                   (scaled < -20'sd8191) ? 14'h2001 :
                    scaled[13:0];
 
 endmodule
