@@ -61,7 +61,7 @@ def plain_correction(window, offset, gain, skew, taps):
     # Written with floor division instead of shifts, as a second opinion
     d = sum(h * (window[8 + k] - window[8 - k]) for k, h in enumerate(taps, start=1))
     total = 4 * gain * (window[8] - offset) + skew * (d // 32)
-    return max(-8192, min(8191, (total + 32768) // 65536))
+    return max(-8191, min(8191, (total + 32768) // 65536))
 
 
 @pytest.mark.parametrize("tap_pairs", [4, 6, 8])
@@ -76,7 +76,8 @@ def test_correction_vectors(tap_pairs):
         skew = tm.signed(word >> 232, 16)
         y = tm.signed(word >> 248, 16)
         assert y == plain_correction(window, offset, gain, skew, tm.TAPS[tap_pairs])
-        saturated += y in (-8192, 8191)
+        assert y != -8192
+        saturated += y in (-8191, 8191)
     assert saturated > 20
 
 
@@ -91,6 +92,21 @@ def test_rounding_halves():
     assert tm.rnd(-7, 0) == -7
     assert tm.correct_sample([1] * 17, 0, 0x2000, 0) == 1
     assert tm.correct_sample([-1] * 17, 0, 0x2000, 0) == 0
+
+
+@pytest.mark.parametrize("gain,rounded", [(32771, 8191), (32775, 8192), (32779, 8193)])
+def test_symmetric_clamp(gain, rounded):
+    # e = +-4095 at full-scale input and offset, so the rounded value is exact
+    high = ([2047] * 17, -2048, gain, 0)
+    low = ([-2048] * 17, 2047, gain, 0)
+    assert (4 * gain * 4095 + 32768) >> 16 == rounded
+    assert (-4 * gain * 4095 + 32768) >> 16 == -rounded
+    assert tm.correct_sample(*high) == 8191
+    assert tm.correct_sample(*low) == -8191
+    assert tm.is_saturated(*high) == (rounded > 8191)
+    assert tm.is_saturated(*low) == (rounded > 8191)
+    assert tm.sat14(-rounded) == -8191
+    assert tm.correct_periodic([-2048] * 16, [(2047, gain, 0)] * 8).min() == -8191
 
 
 def test_periodic_matches_scalar():
@@ -130,9 +146,9 @@ def test_bank_parity():
 
 
 def test_capture_word():
-    word = tm.pack_capture_word(-1, 5, -8192, 8191, 1, 0, 17, 33)
+    word = tm.pack_capture_word(-1, 5, -8191, 8191, 1, 0, 17, 33)
     fields = tm.unpack_capture_word(word)
-    assert fields == {"raw0": -1, "raw1": 5, "corr0": -8192, "corr1": 8191,
+    assert fields == {"raw0": -1, "raw1": 5, "corr0": -8191, "corr1": 8191,
                       "valid": 1, "sat": 0, "profile": 17, "updates": 1}
     assert word >> 59 == 1
 
