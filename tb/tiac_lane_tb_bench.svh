@@ -108,6 +108,7 @@ localparam int R_WCOUNT    = 9;
 
 localparam int M_RANDOM    = 0;
 localparam int M_PERIODIC  = 1;
+localparam int M_FIXED     = 2;
 
 // ---- Run control ------------------------------------------------------------
 string       test_name;
@@ -124,6 +125,7 @@ logic        nrst;
 int          st_mode;
 int          st_period;
 logic [191:0] st_pat [8];
+logic [191:0] st_word;
 int          gap_left;
 int          sat_left;
 int          nbr_gate_left;
@@ -160,6 +162,7 @@ bit           exp_src    [RING];
 bit           exp_ep     [RING];
 bit           exp_err    [RING];
 bit           exp_errcare[RING];
+bit           exp_written[RING];
 logic [63:0]  exp_mask   [RING];
 int           exp_ncand  [RING];
 logic [63:0]  exp_cand   [RING][NCAND];
@@ -258,6 +261,14 @@ int           snaps_checked;
 int           sat_pairs;
 int           cap_sat_words;
 int           vec_checked;
+int           rows_scanned;
+
+// clamp edge words, by the cycle that drove them
+bit           edge_due   [RING];
+logic [27:0]  edge_corr  [RING];
+int           edge_case  [RING];
+int           edge_words;
+int           edge_rows;
 
 // ---- Helpers ----------------------------------------------------------------
 function automatic int unsigned rnd();
@@ -334,10 +345,28 @@ function automatic logic [14:0] correct(int x, int d, logic [11:0] o, logic [15:
   if (r > 8191) begin
     return {1'b1, 14'h1FFF};
   end
-  if (r < -8192) begin
-    return {1'b1, 14'h2000};
+  if (r < -8191) begin
+    return {1'b1, 14'h2001};
   end
   return {1'b0, r[13:0]};
+endfunction
+
+// ---- Clamp edges --------------------------------------------------------------
+// With C = 0 and x - O = +-4095 the rounded value is exactly 4 * G * (x - O)
+// / 2^16 rounded, whatever the neighbours hold. The output range is -8191 to
+// 8191, and the sat tag is set by every rounded value outside it.
+localparam int NEDGE = 6;
+
+localparam logic [11:0] EDGE_O [NEDGE] = '{12'h7FF, 12'h7FF, 12'h7FF, 12'h7FF, 12'h800, 12'h800};
+localparam logic [15:0] EDGE_G [NEDGE] = '{16'd32771, 16'd32775, 16'd32779, 16'hFFFF, 16'd32771, 16'd32775};
+localparam int          EDGE_R [NEDGE] = '{-8191, -8192, -8193, -16380, 8191, 8192};
+localparam int          EDGE_Y [NEDGE] = '{-8191, -8191, -8191, -8191, 8191, 8191};
+localparam bit          EDGE_S [NEDGE] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1};
+
+function automatic string edge_name(int n);
+  string side;
+  side = (n % 3 == 0) ? "the early sample" : (n % 3 == 1) ? "the late sample" : "both samples";
+  return $sformatf("rounded %0d on %s", EDGE_R[n / 3], side);
 endfunction
 
 function automatic int sext14(logic [13:0] v);
@@ -558,6 +587,7 @@ function automatic void model_request(int t);
   exp_ep[i]      = ctl_epoch;
   exp_err[i]     = 0;
   exp_errcare[i] = 1;
+  exp_written[i] = 0;
   exp_mask[i]    = '1;
   exp_t[i]       = t;
   exp_op[i]      = ctl_op;
@@ -638,6 +668,7 @@ function automatic void model_request(int t);
         exp_err[i]  = 1;
         exp_mask[i] = '0;
       end else if (cap_known[ctl_addr]) begin
+        exp_written[i] = 1;
         exp_mask[i]  = cap_mask[ctl_addr];
         exp_ncand[i] = cap_ntags[ctl_addr];
         for (int n = 0; n < cap_ntags[ctl_addr]; n++) begin
@@ -692,6 +723,19 @@ function automatic void check_corr(int k);
   end
   if (corr_valid !== cv) begin
     fail($sformatf("corr_valid %b, expected %b (word of cycle %0d)", corr_valid, cv, c));
+  end
+  if (cv && (corr_data[13:0] === 14'h2000 || corr_data[27:14] === 14'h2000)) begin
+    fail($sformatf("corr_data %h carries -8192 (word of cycle %0d)", corr_data, c));
+  end
+  if (edge_due[c & (RING - 1)]) begin
+    edge_due[c & (RING - 1)] = 0;
+    edge_words++;
+    if (corr_valid !== 1'b1 || corr_data !== edge_corr[c & (RING - 1)]) begin
+      fail($sformatf("clamp edge %s: corr_valid %b corr_data %0d/%0d, expected 1 and %0d/%0d (word of cycle %0d)",
+                     edge_name(edge_case[c & (RING - 1)]), corr_valid, sext14(corr_data[13:0]),
+                     sext14(corr_data[27:14]), sext14(edge_corr[c & (RING - 1)][13:0]),
+                     sext14(edge_corr[c & (RING - 1)][27:14]), c));
+    end
   end
   i0  = 16 * c + 7;
   i1  = 16 * c + 15;
@@ -814,6 +858,13 @@ function automatic void check_rsp(int k);
       if (!ok) begin
         fail($sformatf("%s 0x%h of cycle %0d: rsp_data 0x%h, expected 0x%h (mask 0x%h, %0d choices)", op_name(exp_op[i]),
                        exp_addr[i], exp_t[i], rsp_data, exp_cand[i][0], exp_mask[i], exp_ncand[i]));
+      end
+      if (exp_written[i] && rsp_err === 1'b0) begin
+        rows_scanned++;
+        if (rsp_data[37:24] === 14'h2000 || rsp_data[51:38] === 14'h2000) begin
+          fail($sformatf("CAPTURE_READ 0x%h of cycle %0d: written row 0x%h carries -8192", exp_addr[i], exp_t[i],
+                         rsp_data));
+        end
       end
       if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] inside {4'h4, 4'h5, 4'h6} && exp_mask[i] != 0) begin
         snaps_checked++;
@@ -968,6 +1019,8 @@ function automatic logic [191:0] gen_word(int c);
   bit           hi;
   if (st_mode == M_PERIODIC) begin
     w = st_pat[c % st_period];
+  end else if (st_mode == M_FIXED) begin
+    w = st_word;
   end else begin
     for (int p = 0; p < 16; p++) begin
       w[12*p +: 12] = rnd_sample();
@@ -1370,10 +1423,100 @@ task automatic bank_set_commit(int p, logic [43:0] s);
 endtask
 
 // ---- Test: correct ----------------------------------------------------------
+task automatic read_row(int row, output logic [63:0] word, output bit ok);
+  int n;
+  idle(LAT_RSP + 1);
+  issue(OP_CAP_READ, row, rnd48());
+  n = 0;
+  while (rsp_valid !== 1'b1 && n < RSP_WAIT) begin
+    step();
+    n++;
+  end
+  ok   = rsp_valid === 1'b1 && rsp_err === 1'b0;
+  word = rsp_data;
+endtask
+
+// Each edge case drives its full-scale sample on the early sample (position
+// 7), the late one (position 15) and both, every other sample at x = O, which
+// corrects to 0. Both words of each form are checked on corr_data, and one of
+// them is read back from the capture record with its sat tag.
+task automatic clamp_edges();
+  int          row [NEDGE * 3];
+  logic [11:0] x;
+  logic [13:0] y;
+  logic [27:0] pair;
+  logic [63:0] word;
+  bit          ok;
+  int          n;
+  st_mode = M_FIXED;
+  st_word = {16{EDGE_O[0]}};
+  idle(4);
+  issue(OP_CAP_START, rnd(), rnd48());
+  for (int e = 0; e < NEDGE; e++) begin
+    write_set({16'h0000, EDGE_G[e], EDGE_O[e]});
+    st_word = {16{EDGE_O[e]}};
+    idle(3);
+    x = ~EDGE_O[e];
+    y = 14'(EDGE_Y[e]);
+    for (int side = 0; side < 3; side++) begin
+      n        = 3 * e + side;
+      st_word  = {16{EDGE_O[e]}};
+      pair     = '0;
+      if (side != 1) begin
+        st_word[12*7 +: 12] = x;
+        pair[13:0]          = y;
+      end
+      if (side != 0) begin
+        st_word[12*15 +: 12] = x;
+        pair[27:14]          = y;
+      end
+      for (int k = 0; k < 2; k++) begin
+        step();
+        edge_due[cyc & (RING - 1)]  = 1;
+        edge_corr[cyc & (RING - 1)] = pair;
+        edge_case[cyc & (RING - 1)] = n;
+        row[n] = cyc + LAT_CORR - cap_t0 - CAP_OFS;
+      end
+    end
+  end
+
+  // rest of the record clamped both ways by random and full-scale words
+  st_mode = M_RANDOM;
+  write_set({16'h7FFF, 16'hFFFF, 12'h000});
+  sat_left = 40;
+  wait_capture();
+
+  for (n = 0; n < NEDGE * 3; n++) begin
+    read_row(row[n], word, ok);
+    edge_rows++;
+    pair = {14'(EDGE_Y[n / 3]), 14'(EDGE_Y[n / 3])};
+    if (n % 3 == 0) pair[27:14] = '0;
+    if (n % 3 == 1) pair[13:0]  = '0;
+    if (!ok || word[51:24] !== pair || word[52] !== 1'b1 || word[53] !== EDGE_S[n / 3]) begin
+      fail($sformatf("clamp edge %s: row %0d holds corr %0d/%0d valid %b sat %b, expected %0d/%0d 1 %b", edge_name(n),
+                     row[n], sext14(word[37:24]), sext14(word[51:38]), word[52], word[53], sext14(pair[13:0]),
+                     sext14(pair[27:14]), EDGE_S[n / 3]));
+    end
+  end
+
+  // whole record, one read a cycle
+  for (int w = 0; w < CAP_WORDS; w++) begin
+    issue(OP_CAP_READ, w, rnd48());
+  end
+  idle(4);
+  if (edge_words != NEDGE * 6 || edge_rows != NEDGE * 3) begin
+    fail($sformatf("clamp edges: %0d words and %0d rows checked, expected %0d and %0d", edge_words, edge_rows,
+                   NEDGE * 6, NEDGE * 3));
+  end
+  $display("NOTE clamp edges: %0d words on corr_data and %0d capture rows checked, rounded 8191, 8192, -8191, -8192, -8193 and -16380",
+           edge_words, edge_rows);
+endtask
+
 task automatic test_correct();
   int sel;
   check_vectors();
   idle(12);
+  clamp_edges();
   for (int n = 0; n < 160; n++) begin
     idle(rnd_range(0, 9));
     sel = rnd_range(0, 9);
@@ -1928,6 +2071,9 @@ initial begin
   snaps_checked = 0;
   sat_pairs     = 0;
   cap_sat_words = 0;
+  rows_scanned  = 0;
+  edge_words    = 0;
+  edge_rows     = 0;
   cap_read_cycles = -1;
   reads_timed      = 0;
   read_latency_min = 0;
@@ -1949,6 +2095,7 @@ initial begin
     cv_ring[i]   = 0;
     obs_ring[i]  = '0;
     exp_rv[i]    = 0;
+    edge_due[i]  = 0;
   end
   for (int i = 0; i < 32; i++) begin
     bank_known[i] = 0;
@@ -1990,6 +2137,7 @@ initial begin
   $display("NOTE %0d valid pairs checked, %0d snapshot reads checked, sets switched %0d..%0d words after the request",
            pairs_checked, snaps_checked, switch_early, switch_late);
   $display("NOTE %0d clamped pairs, %0d clamped pairs recorded by captures", sat_pairs, cap_sat_words);
+  $display("NOTE %0d reads of written capture rows checked for -8192", rows_scanned);
   $display("FIGURE cycles %0d", cyc);
   if (errors == 0 && pairs_checked > 0) begin
     $display("BENCH PASS");

@@ -248,8 +248,8 @@ module tiac_top_tb;
     if (y > 8191) begin
       y   = 8191;
       sat = 1'b1;
-    end else if (y < -8192) begin
-      y   = -8192;
+    end else if (y < -8191) begin
+      y   = -8191;
       sat = 1'b1;
     end
     return int'(y);
@@ -303,10 +303,42 @@ module tiac_top_tb;
     end
   endfunction
 
+  // ---- Clamp edges ----------------------------------------------------------
+  // With C = 0 and x - O = +-4095 the rounded value is exactly 4 * G * (x - O)
+  // / 2^16 rounded, whatever the neighbours hold. The output range is -8191 to
+  // 8191, and the sat tag is set by every rounded value outside it. In the
+  // edge stream, word k puts x = ~O on the early sample (k % 3 = 0), the late
+  // sample (k % 3 = 1) or both (k % 3 = 2) of every lane, and the other sample
+  // at k % 251 LSB inside the range, which keeps the words of a record apart.
+  localparam logic [11:0] EDGE_O [LANES] = '{12'h7FF, 12'h7FF, 12'h7FF, 12'h7FF, 12'h800, 12'h800, 12'h800, 12'h7FF};
+  localparam logic [15:0] EDGE_G [LANES] = '{16'd32771, 16'd32775, 16'd32779, 16'hFFFF,
+                                             16'd32771, 16'd32775, 16'd32779, 16'd32775};
+  localparam int          EDGE_R [LANES] = '{-8191, -8192, -8193, -16380, 8191, 8192, 8193, -8192};
+  localparam int          EDGE_Y [LANES] = '{-8191, -8191, -8191, -8191, 8191, 8191, 8191, -8191};
+  localparam bit          EDGE_S [LANES] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+
+  // Early and late sample of lane m in edge word k: {sat, y1, y0, x1, x0}
+  function automatic logic [52:0] edge_expect(int m, longint k);
+    int          form;
+    int          step;
+    logic [11:0] x0;
+    logic [11:0] x1;
+    logic [11:0] near;
+    int          y_near;
+    form   = int'(k % 3);
+    step   = int'(k % 251);
+    near   = (EDGE_O[m] == 12'h7FF) ? EDGE_O[m] - 12'(step) : EDGE_O[m] + 12'(step);
+    y_near = int'((4 * longint'(EDGE_G[m]) * longint'($signed(near) - $signed(EDGE_O[m])) + 32768) >>> 16);
+    x0     = (form != 1) ? ~EDGE_O[m] : near;
+    x1     = (form != 0) ? ~EDGE_O[m] : near;
+    return {EDGE_S[m], 14'((form != 0) ? EDGE_Y[m] : y_near), 14'((form != 1) ? EDGE_Y[m] : y_near), x1, x0};
+  endfunction
+
   // ---- Stream generator -----------------------------------------------------
   localparam int SM_RANDOM   = 0;
   localparam int SM_TABLE    = 1;
   localparam int SM_ZERO     = 2;
+  localparam int SM_EDGE     = 3;
 
   int           stream_mode     = SM_ZERO;
   int           gap_permille    = 0;
@@ -318,6 +350,7 @@ module tiac_top_tb;
 
   function automatic logic [191:0] next_word(longint k);
     logic [191:0] w;
+    logic [52:0]  e;
     int           v;
     w = '0;
     if (k == marker_cycle) return marker_word;
@@ -337,6 +370,12 @@ module tiac_top_tb;
       SM_TABLE: begin
         for (int s = 0; s < 16; s++)
           w[24 * (s % 8) + 12 * (s / 8) +: 12] = 12'(tab_at(16 * (k - tab_base) + s));
+      end
+      SM_EDGE: begin
+        for (int m = 0; m < LANES; m++) begin
+          e               = edge_expect(m, k);
+          w[24 * m +: 24] = e[23:0];
+        end
       end
       default: w = '0;
     endcase
@@ -361,6 +400,8 @@ module tiac_top_tb;
   longint switch_word     [LANES];
   longint valid_count     = 0;
   longint checked_words   = 0;
+  longint edge_from       = -1;
+  longint edge_words      = 0;
 
   function automatic void push_set(int lane, coef_t k);
     coef_t last;
@@ -415,6 +456,17 @@ module tiac_top_tb;
     end
   endfunction
 
+  function automatic void check_edge_word(longint c, int y [16]);
+    logic [52:0] e;
+    edge_words++;
+    for (int m = 0; m < LANES; m++) begin
+      e = edge_expect(m, c);
+      if (y[m] != int'($signed(e[37:24])) || y[m + 8] != int'($signed(e[51:38])))
+        fail($sformatf("clamp edge, lane %0d rounded %0d, adc cycle %0d (form %0d): slots %0d/%0d expected %0d/%0d",
+                       m, EDGE_R[m], c, c % 3, y[m], y[m + 8], $signed(e[37:24]), $signed(e[51:38])));
+    end
+  endfunction
+
   function automatic void check_output();
     longint c;
     bit     expect_valid;
@@ -437,8 +489,13 @@ module tiac_top_tb;
       fail("ddc_data unknown while ddc_valid is high");
       return;
     end
-    for (int s = 0; s < 16; s++)
+    for (int s = 0; s < 16; s++) begin
       y[s] = int'($signed(ddc_data[14 * s +: 14]));
+      if (y[s] == -8192)
+        fail($sformatf("ddc_data slot %0d carries -8192 (adc cycle %0d)", s, c));
+    end
+    if (edge_from >= 0 && c > edge_from)
+      check_edge_word(c, y);
     for (int m = 0; m < lane_count; m++)
       if (lane_known[m]) begin
         check_lane(m, c, y[m], y[m + 8]);
@@ -552,6 +609,8 @@ module tiac_top_tb;
   } req_t;
 
   bit        chk_flag [MAXCMD];
+  bit        scan_row [MAXCMD];
+  longint    rows_scanned = 0;
   bit [31:0] chk_d0   [MAXCMD];
   bit [31:0] chk_d1   [MAXCMD];
   bit [31:0] chk_m0   [MAXCMD];
@@ -568,6 +627,7 @@ module tiac_top_tb;
     next_id++;
     cmds[id].done    = 1'b0;
     cmds[id].dropped = 1'b0;
+    scan_row[id]     = 1'b0;
     reqq.push_back({32'(id), 4'(op), 4'(tgt), 16'(addr), d0, d1, 32'(exp_status), 8'(gap)});
     return id;
   endfunction
@@ -642,9 +702,10 @@ module tiac_top_tb;
   endfunction
 
   function automatic void complete_response(bit [31:0] status_beat);
-    int id;
-    int st;
-    int len;
+    int        id;
+    int        st;
+    int        len;
+    bit [63:0] row;
     responses++;
     len = int'(rx_hdr[7:0]);
     if (openq.size() == 0) begin
@@ -682,6 +743,12 @@ module tiac_top_tb;
       fail($sformatf("%s: length %0d with status OK", cmd_text(id), len));
     if (st != ST_OK && len != 0)
       fail($sformatf("%s: length %0d with status %0d", cmd_text(id), len, st));
+    if (st == ST_OK && scan_row[id]) begin
+      row = {rx_data[1], rx_data[0]};
+      rows_scanned++;
+      if (row[37:24] == 14'h2000 || row[51:38] == 14'h2000)
+        fail($sformatf("%s: written row 0x%016h carries -8192", cmd_text(id), row));
+    end
     if (st == ST_OK && cmds[id].chk_data) begin
       if (((rx_data[0] ^ cmds[id].exp_d0) & cmds[id].mask_d0) != 0)
         fail($sformatf("%s: data 0x%08h, expected 0x%08h (mask 0x%08h)", cmd_text(id), rx_data[0], cmds[id].exp_d0, cmds[id].mask_d0));
@@ -2205,6 +2272,7 @@ module tiac_top_tb;
     e  = capture_expect(lane, rec_c0 + w, mask);
     id = issue(OP_CAPTURE_READ, lane, w, 0, 0, ST_OK);
     expect_data(id, e[31:0], mask[31:0], e[63:32], mask[63:32]);
+    scan_row[id] = 1'b1;
     return id;
   endfunction
 
@@ -2286,10 +2354,11 @@ module tiac_top_tb;
       write_set(m, k);
     end
 
-    // Sets that reach exactly -8192 (x = -2048) and 8191 (x = 2047) without
-    // clamping, so the sat tag is tried at both edges.
+    // Sets that round x = -2048 to exactly -8192, which clamps to -8191, and
+    // x = 2047 to exactly 8191, which does not clamp, so the sat tag is tried
+    // at both edges.
     write_set(2, '{o: 12'd1229, g: 16'hA000, c: 16'h0000});
-    write_set(5, '{o: 12'h800, g: 16'h8002, c: 16'h0000});
+    write_set(5, '{o: 12'h800, g: 16'd32771, c: 16'h0000});
     wait_core(100);
 
     // start, then refused reads and starts while it runs
@@ -2354,6 +2423,63 @@ module tiac_top_tb;
       end
     end
     expect_settled("capture end");
+    capture_edges();
+    note($sformatf("%0d reads of written capture rows checked for -8192", rows_scanned));
+  endtask
+
+  // Record of the edge stream: rows 0 to 23 of every lane against the edge
+  // table alone, then the whole record of lanes 1 and 7 through the reference.
+  task automatic capture_edges();
+    int          start_id;
+    int          ids [LANES][24];
+    int          rows;
+    bit [63:0]   word;
+    logic [52:0] e;
+    longint      c;
+    // The sets go in on random words, on which the checker can tell them apart.
+    stream_mode  = SM_RANDOM;
+    gap_permille = 0;
+    for (int m = 0; m < LANES; m++)
+      set_issue(m, '{o: EDGE_O[m], g: EDGE_G[m], c: 16'h0000});
+    drain_host();
+    expect_settled("edge sets");
+    stream_mode = SM_EDGE;
+    edge_from   = cyc;
+    wait_core(20);
+
+    capture_and_wait(start_id);
+    locate_record(start_id);
+    rows = 0;
+    if (rec_c0 >= 0) begin
+      for (int m = 0; m < LANES; m++)
+        for (int w = 0; w < 24; w++) begin
+          ids[m][w] = issue(OP_CAPTURE_READ, m, w, 0, 0, ST_OK);
+          scan_row[ids[m][w]] = 1'b1;
+        end
+      drain_host();
+      for (int m = 0; m < LANES; m++)
+        for (int w = 0; w < 24; w++) begin
+          word = {cmds[ids[m][w]].d1, cmds[ids[m][w]].d0};
+          c    = rec_c0 + w;
+          e    = edge_expect(m, c);
+          rows++;
+          if (cmds[ids[m][w]].status != ST_OK || word[23:0] != e[23:0] || word[51:24] != e[51:24] ||
+              word[52] != 1'b1 || word[53] != e[52])
+            fail($sformatf("clamp edge, lane %0d rounded %0d, row %0d (form %0d): raw 0x%06h corr %0d/%0d valid %b sat %b, expected raw 0x%06h corr %0d/%0d valid 1 sat %b",
+                           m, EDGE_R[m], w, c % 3, word[23:0], $signed(word[37:24]), $signed(word[51:38]), word[52],
+                           word[53], e[23:0], $signed(e[37:24]), $signed(e[51:38]), e[52]));
+        end
+      for (int i = 0; i < 512; i++) void'(issue_capture_check(1, i));
+      for (int i = 0; i < 512; i++) void'(issue_capture_check(7, i));
+      drain_host();
+    end
+    edge_from   = -1;
+    stream_mode = SM_RANDOM;
+    if (edge_words < 200 || rows != LANES * 24)
+      fail($sformatf("clamp edges: %0d ddc words and %0d capture rows checked", edge_words, rows));
+    note($sformatf("clamp edges: %0d ddc words and %0d capture rows checked, lanes rounded to -8191, -8192, -8193, -16380, 8191, 8192, 8193 and -8192",
+                   edge_words, rows));
+    expect_settled("edge end");
   endtask
 
   // ---- Profile checks ---------------------------------------------------------

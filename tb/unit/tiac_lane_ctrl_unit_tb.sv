@@ -110,8 +110,8 @@ module tiac_lane_ctrl_unit_tb;
     y = (s + 32768) >>> 16;
     if (y > 8191) begin
       return {1'b1, 14'sd8191};
-    end else if (y < -8192) begin
-      return {1'b1, -14'sd8192};
+    end else if (y < -8191) begin
+      return {1'b1, -14'sd8191};
     end
     return {1'b0, 14'(y)};
   endfunction

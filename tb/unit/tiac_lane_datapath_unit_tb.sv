@@ -53,6 +53,7 @@ module tiac_lane_datapath_unit_tb;
   int taps [1:8];
   int tap_magnitude_sum;
   int derivative_peaks;
+  bit missed_edge = 0;
 
   // ---- Reference model -----------------------------------------------------
   function automatic int spec_tap(int k);
@@ -109,8 +110,8 @@ module tiac_lane_datapath_unit_tb;
     if (value > 8191) begin
       return 14'h1fff;
     end
-    if (value < -8192) begin
-      return 14'h2000;
+    if (value < -8191) begin
+      return 14'h2001;
     end
     return value[13:0];
   endfunction
@@ -192,10 +193,11 @@ module tiac_lane_datapath_unit_tb;
   int errors        = 0;
   int checked       = 0;
   int checked_valid = 0;
-  int clamp_high    = 0;
-  int clamp_low     = 0;
-  int edge_high     = 0;
-  int edge_low      = 0;
+
+  // rounded values at the clamp edges, counted for each sample
+  localparam int EDGES [5] = '{8191, 8192, -8191, -8192, -8193};
+
+  int edge_hits [2][5];
 
   task automatic check_outputs(int cycle);
     int          word;
@@ -216,8 +218,8 @@ module tiac_lane_datapath_unit_tb;
     early_value = unclamped(16 * word + 7, coef_history[word+2]);
     late_value  = unclamped(16 * word + 15, coef_history[word+2]);
     expect_data = {saturate(late_value), saturate(early_value)};
-    expect_sat  = (early_value > 8191) || (early_value < -8192) ||
-                  (late_value > 8191)  || (late_value < -8192);
+    expect_sat  = (early_value > 8191) || (early_value < -8191) ||
+                  (late_value > 8191)  || (late_value < -8191);
     expect_pair = {12'(sample_at(16 * word + 15)), 12'(sample_at(16 * word + 7))};
 
     if (corr_valid !== expect_valid || corr_data !== expect_data ||
@@ -237,10 +239,9 @@ module tiac_lane_datapath_unit_tb;
     for (int side = 0; side < 2; side++) begin
       longint value;
       value = (side == 0) ? early_value : late_value;
-      if (value == 8191) edge_high++;
-      if (value == 8192) clamp_high++;
-      if (value == -8192) edge_low++;
-      if (value == -8193) clamp_low++;
+      for (int n = 0; n < 5; n++) begin
+        if (value == EDGES[n]) edge_hits[side][n]++;
+      end
     end
   endtask
 
@@ -310,11 +311,18 @@ module tiac_lane_datapath_unit_tb;
 
     $display("checked %0d pairs, %0d valid, latency %0d cycles, TAP_PAIRS %0d",
              checked, checked_valid, LATENCY, TAP_PAIRS);
-    $display("limit hits: 8191 %0d, 8192 %0d, -8192 %0d, -8193 %0d",
-             edge_high, clamp_high, edge_low, clamp_low);
+    for (int side = 0; side < 2; side++) begin
+      $display("limit hits, %s sample: 8191 %0d, 8192 %0d, -8191 %0d, -8192 %0d, -8193 %0d",
+               (side == 0) ? "early" : "late", edge_hits[side][0], edge_hits[side][1], edge_hits[side][2],
+               edge_hits[side][3], edge_hits[side][4]);
+      for (int n = 0; n < 5; n++) begin
+        if (edge_hits[side][n] == 0) begin
+          missed_edge = 1;
+        end
+      end
+    end
     $display("derivative at +-4095 x %0d: %0d", tap_magnitude_sum, derivative_peaks);
-    if (edge_high == 0 || clamp_high == 0 || edge_low == 0 || clamp_low == 0 ||
-        derivative_peaks == 0 || checked_valid < 1000) begin
+    if (missed_edge || derivative_peaks == 0 || checked_valid < 1000) begin
       $display("stimulus missed a limit or gave too few valid pairs");
       errors++;
     end

@@ -108,7 +108,7 @@ module tiac_top_unit_tb;
     s = 4 * (longint'(32768) * longint'($signed(sample_value(n)))) + skew * (d >>> 5);
     y = (s + 32768) >>> 16;
     if (y > 8191) y = 8191;
-    if (y < -8192) y = -8192;
+    if (y < -8191) y = -8191;
     return 14'(y);
   endfunction
 
