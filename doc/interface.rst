@@ -34,6 +34,11 @@ scan_out               10     out  -         chain outputs
 The ADC and DDC streams have no back-pressure. A cycle with ``adc_valid`` low
 is a gap. ``ddc_valid`` follows the rule of the specification's section 3.4.
 
+Each sample on ``ddc_data`` is 14-bit two's complement in the range -8191 to
+8191. The code -8192 (0x2000) is never sent, so the DDC can negate any sample
+without overflow. The clamp that sets the range is given in the
+specification's section 3.1.
+
 The configuration streams follow the usual valid/ready rule: a beat is
 transferred in a cycle where valid and ready are both high, and a source
 holds its beat and valid until then. ``cfg_in_ready`` is low while either
@@ -204,6 +209,9 @@ rsp_err        1      out  request refused or parity failure
 rsp_data       64     out  read data, zero for other requests
 rsp_window     1      out  toggles at each window end
 =============  =====  ===  =================================================
+
+The samples on ``corr_data`` and ``nbr_data`` have the range of ``ddc_data``,
+-8191 to 8191 (section 1).
 
 Bits 47:46 of ``ctl_wdata`` are reserved: no request uses them, and the lane
 does not read them. ``nbr_data`` of a word is on the port in the cycle three

@@ -55,10 +55,16 @@ Bits     Field      Meaning
 37:24    corr0      corrected sample of slot m
 51:38    corr1      corrected sample of slot m+8
 52       valid      corr_valid of the pair
-53       sat        either corrected sample was clamped
+53       sat        either corrected sample was clamped (sat14)
 58:54    profile    active profile index when the pair was corrected
 63:59    updates    update count, modulo 32, of the active set
 =======  =========  ============================================
+
+The sat bit is set whenever the rounded value of either sample lay outside
+-8191 to 8191 and was clamped (the specification's section 3.1). That
+includes a rounded value of exactly -8192, which is stored as -8191, so
+corr0 and corr1 never hold 0x2000. A row that no capture has written since
+power-up returns the SRAM's power-up contents, which may hold any code.
 
 The update count rises by one at every change of the active set: a
 coefficient write, an increment and a commit. The profile index is that of

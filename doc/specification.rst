@@ -84,8 +84,24 @@ right, which rounds toward minus infinity.
    s    = 4 * gp + sp                                36 bits signed
    y[n] = sat14((s + 2^15) >>> 16)                   14 bits signed
 
-``sat14`` clamps to the range -8192 to 8191. The rounding is to nearest, with
-halves rounded up.
+The rounding is to nearest, with halves rounded up. ``sat14`` clamps the
+rounded value v to the symmetric range -8191 to 8191, as given below.
+
+.. code-block:: text
+
+   sat14(v) = 8191                for v > 8191
+            = v                   for -8191 <= v <= 8191
+            = -8191               for v < -8191
+
+A sample is clamped when v lies outside -8191 to 8191, so a rounded value of
+exactly -8192 gives -8191 and counts as clamped. The code -8192 has no
+positive twin, and a DDC that negates samples (spectral inversion, or the
+negative sine term of a complex mixer) would overflow on it. It therefore
+never appears on ``corr_data``, ``nbr_data`` or ``ddc_data``, in the
+corrected fields of a capture record or in the estimator's sums. The lane
+flags every pair in which either sample was clamped, and the capture tag
+keeps the flag (TIAC Memory Map, section 2.2). Releases up to 1.1.1 clamped
+to -8192 to 8191.
 
 The formats are given in the table below, with each value's weight in units
 of the input LSB.
