@@ -397,3 +397,101 @@ below.
        bound is measured on the latest DDC register, so the spread is
        inside it.
      - Specification 12.4; run 037
+
+5 Review of the Symmetric Clamp and Spare Cells
+===============================================
+
+Release 1.2 makes the output clamp symmetric (specification 3.1) as a
+metal-only change, on a base whose layers first gain spare cells at both
+levels. The plan was reviewed against the requirements, with the built
+design of release 1.1.1. The review worked the clamp's paths, the
+spare cells' scan and count budgets, the frozen and equivalence checks of
+the change and the rebuild of the base in a fresh clone. It found the
+placed-cell and power budgets, the loop and skew-only vector files (model
+outputs within -2,819 to 2,884) and the port skew mean sound, and the four
+cases in the table below. Their identifiers belong to this review and are
+distinct from the cases SR-1 to SR-6 of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With the change made in place, a fresh clone synthesizes the base
+       from the new RTL or runs it against the new vectors. For x = -2048,
+       O = 2047, G = 0xFFFF and C = 0, (s + 2^15) >>> 16 is -16,380. The new
+       vector expects -8191 and the base netlist gives -8192, so the base's
+       simulation and RTL check fail, and the top's levels check with them.
+     - high
+     - The base is built from its own commit, named once in the Makefile,
+       in a tree of its own under the build folder with its own flow, RTL
+       and tests. The ECO stage reads its routed databases.
+     - Run 043, the release run: one ``make signoff`` in a fresh clone that
+       rebuilds the base from its commit and signs off the changed design
+   * - SR-2
+     - Spare flops kept off the chains fail the scan shift check (2,883
+       flops in the chains against 2,888 in the netlist) and the chain
+       check, and break the specification's full scan.
+     - medium
+     - Spare flops are scan flops, clocked from the nearest leaf and
+       stitched into their chains with D tied.
+     - Run 041 (base sign-off): scan shift through every chain of both
+       levels with the spare flops in, and the chain check
+   * - SR-3
+     - A netlist difference against a resynthesis marks far more than the
+       clamp, because gate and net names differ and the base holds scan
+       flops and repair cells. The whole fan-in cone of a result bit reaches
+       back through the 36-bit sum, hundreds of cells against at most 200
+       spares in the lane.
+     - medium
+     - The patch is written at named points, the D pins of the stage-10
+       registers. Per sample, bit 0 is ORed with a detect of exactly
+       0x2000, and the saturation bit with both samples' detects, about 17
+       cells a lane. The SS slack of those registers is read before
+       mapping, and the north clusters are sized for the mix.
+     - Run 042, the ECO run record, with the mapping, the spares used and
+       the SS slack of ``corr_data`` bits 0 and 14 and ``corr_sat`` before
+       and after. Sign-off's frozen and equivalence checks in run 043
+   * - SR-4
+     - In the fallback, cells added to a frozen placement displace fillers,
+       which belong to the start database, so the frozen placement check
+       fails on a correct change.
+     - low
+     - The fallback starts before filler insertion and fills again after.
+     - Only if the fallback is taken (its frozen check)
+
+The review also asked for the points below to be tested. They are not
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Point
+     - Covered by
+   * - Incremental routing can move the lane's clock wires, which the
+       frozen clock tree check does not see.
+     - The lane's published clock latency and flat FF hold on
+       ``corr_data`` (+9.2 ps in run 040), compared before and after
+       (runs 042 and 043)
+   * - Every other copy of the clamp, in the model's self-test and the unit
+       benches, moves with it.
+     - Bench
+   * - A check that -8192 never appears in a capture record reads written
+       rows only, since a row never written returns the SRAM's power-up
+       contents.
+     - Bench
+   * - Spare buffers are not HB cells and are not named as hold cells, so
+       the hold cell count does not take them in.
+     - Hold cell count (run 041)
+   * - Spares are added after the floorplan, so the outline stays at its
+       goal.
+     - Floorplan check (run 041)
+   * - The top keeps room under its placed-cell goal of 24,600 with its
+       spares in (24,253 placed cells in run 040 and at most 250 spares).
+     - Placed cells of the top (run 041)
