@@ -23,18 +23,26 @@ set dbu   [$block getDefUnits]
 # ---- Misses -----------------------------------------------------------------
 # Global routes put these nets under the limit; extraction at SS reads up to
 # 391 ps against 320, on the top of the scan enable tree and on long nets
-# into the S2 registers of lane columns 2 and 3.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/eco_before.spef
-read_spef $build/reports/eco_before.spef
-with_output_to_variable text { report_check_types -max_slew -violators }
-set nets {}
-foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-    set net [get_nets -of_objects [get_pins $pin]]
-    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+# into the S2 registers of lane columns 2 and 3. Sign-off read 325 ps at FF
+# on scan enable pins that the flow's extraction put under the limit, so
+# nets are repaired from 20 ps under the kit's limit of 320 ps.
+set_max_transition 300 [current_design]
+
+proc slew_misses {tag} {
+    global build platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/reports/eco_$tag.spef
+    read_spef $build/reports/eco_$tag.spef
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+        set net [get_nets -of_objects [get_pins $pin]]
+        if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+    }
+    puts "slew eco: [dict size $nets] nets over the limit ($tag)"
+    return [dict keys $nets]
 }
-puts "slew eco: [dict size $nets] nets over the limit"
 
 proc middle {iterms} {
     set x 0.0
@@ -50,81 +58,90 @@ proc middle {iterms} {
 
 # ---- Edits ------------------------------------------------------------------
 # A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
-# output gets a strong buffer beside its pin; a strong driver far from its
-# loads gets one at their middle, which halves the long wire. Every net whose pins change loses its wires and is routed anew.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
+# output or a delay cell gets a strong buffer beside it; a strong driver far
+# from its loads gets one at their middle, which halves the long wire. Every net
+# whose pins change loses its wires and is routed anew. The repair runs
+# twice: before the last hold repair and after it, since its delay cells
+# can drive long wires too.
+set slew_index 0
+proc repair_slews {names tag} {
+    global build signal_layers clock_layers slew_index
+    set block [ord::get_db_block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    global_route -start_incremental
 
-set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set touched {}
-set changed {}
-set index 0
-foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    if {$driver eq "" || ![llength $loads]} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12} {
-        $inst swapMaster $strong
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
+    set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set touched {}
+    set changed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
         }
-        dict set changed [$inst getName] 1
-        puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
-        continue
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12} {
+            $inst swapMaster $strong
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
+            }
+            dict set changed [$inst getName] 1
+            puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match HB* $master]} {
+            set place [middle [list $driver]]
+        } else {
+            set place [middle $loads]
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -location $place \
+            -buffer_name slew_eco$slew_index -net_name slew_eco$slew_index
+        set buffer [named *slew_eco$slew_index]
+        put $buffer {*}$place
+        dict set changed [$buffer getName] 1
+        dict set touched $name 1
+        foreach other [$block getNets] {
+            if {[string match *slew_eco$slew_index* [$other getName]]} { dict set touched [$other getName] 1 }
+        }
+        puts "slew eco: $name, buffer at $place"
+        incr slew_index
     }
-    if {[[$inst getMaster] isBlock]} {
-        set place [middle [list $driver]]
-    } else {
-        set place [middle $loads]
-    }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -location $place \
-        -buffer_name slew_eco$index -net_name slew_eco$index
-    set buffer [named *slew_eco$index]
-    put $buffer {*}$place
-    dict set changed [$buffer getName] 1
-    dict set touched $name 1
-    foreach other [$block getNets] {
-        if {[string match *slew_eco$index* [$other getName]]} { dict set touched [$other getName] 1 }
-    }
-    puts "slew eco: $name, buffer at $place"
-    incr index
-}
-# Only the new and resized cells move: the others are locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-connect_supplies
 
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
+    # Only the new and resized cells move: the others are locked meanwhile.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    connect_supplies
 
-# ---- Detailed route ---------------------------------------------------------
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-set markers 0
-set handle [open $build/reports/eco_drc.rpt]
-foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+
+    detailed_route -output_drc $build/reports/eco_${tag}_drc.rpt -verbose 1
+    set markers 0
+    set handle [open $build/reports/eco_${tag}_drc.rpt]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type*" $line]} { incr markers }
+    }
+    close $handle
+    puts "slew eco: [dict size $touched] nets routed anew, $markers router markers ($tag)"
+    if {$markers} { error "$markers router markers after the slew repair ($tag)" }
 }
-close $handle
-puts "slew eco: [dict size $touched] nets routed anew, $markers router markers"
-if {$markers} { error "$markers router markers after the slew repair" }
+
+repair_slews [slew_misses before] slew
 
 # ---- Hold on extracted wires ------------------------------------------------
 # The last hold misses are repaired on the routed layout's own extraction,
@@ -177,5 +194,9 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "hold eco: [dict size $changed] cells added or changed, [dict size $touched] nets routed anew, $markers router markers"
 if {$markers} { error "$markers router markers after the hold repair" }
+
+# ---- Slews after the hold repair ----------------------------------------------
+set names [slew_misses after_hold]
+if {[llength $names]} { repair_slews $names after_hold }
 
 write_db $build/9_eco.odb
