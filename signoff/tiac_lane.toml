@@ -3,10 +3,16 @@
 include = "signoff/tiac_lane.limits.toml"
 design  = "designs/tiac_lane.json"
 
+# The reference netlist is synthesized from the changed RTL
 [files]
 synth = "build/flow/tiac_lane/synth.v"
 def   = "build/flow/tiac_lane/final.def"
 gds   = "build/flow/tiac_lane/final.gds"
+
+# From release 1.2 the layout is the base's, changed in metal and vias only
+[frozen]
+start = "build/base/build/flow/tiac_lane/final.def"
+keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes: the first is the main one
 [[mode]]

@@ -8,10 +8,16 @@ design  = "designs/tiac_top.json"
 [vars]
 lane_views = "build/flow/tiac_lane/views"
 
+# The top's logic is the base's: its netlist is the reference
 [files]
-synth = "build/flow/tiac_top/synth.v"
+synth = "build/base/build/flow/tiac_top/synth.v"
 def   = "build/flow/tiac_top/final.def"
 gds   = "build/flow/tiac_top/final.gds"
+
+# From release 1.2 the layout is the base's, changed in metal and vias only
+[frozen]
+start = "build/base/build/flow/tiac_top/final.def"
+keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes: the first is the main one
 [[mode]]
