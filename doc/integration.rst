@@ -12,8 +12,10 @@ Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
 The figures below come from run 035, the sign-off of release 1.1 at both
-levels, unless another run is named. The sign-off status of each level is
-given in the README.
+levels, unless another run is named. The figures of release 1.2 come from
+run 043, the release run, where it is named, and otherwise from the base's
+sign-off (run 041) or the run of the lane's change (run 042). The sign-off
+status of each level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -311,22 +313,28 @@ every cycle in both modes.
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0      scan_in/out[0]       core_clk  2,896         035
-1-6    scan_in/out[1]-[6]   core_clk  2,880 each    035
-7      scan_in/out[7]       core_clk  2,888         035
+0-6    scan_in/out[0]-[6]   core_clk  2,896 each    041
+7      scan_in/out[7]       core_clk  2,888         041
 8      scan_in/out[8]       core_clk  5,220         035
 9      scan_in/out[9]       cfg_clk   512           035
 =====  ===================  ========  ============  ===
 
-Each lane's chains hold 362, 360 (chains 1 to 6) and 361 flops. The chains
-are ordered after the clock tree, so that flops of one clock leaf follow
-each other (run 029). In chain 8 the S1 registers form one segment of their
-own on the S1 branch. Where a chain passes from the S1 branch to the main
-tree, or to a leaf clocked more than 15 ps after the one before, a lockup
-latch (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the
-leaf before stands in the chain. The top of release 1.1 holds 9 of them,
-the lanes none. A lockup latch passes data uninverted and adds no shift
-cycle.
+Each lane's chains hold 362 flops, and chain 7 holds 361. With the lane's
+12 spare flops (section 9.2) that makes 2,895 scan flops a lane (run 041).
+Chains 8 and 9 are given as in release 1.1. In the base they also hold the
+top's 26 spare flops, and their lengths with them are not recorded here.
+
+The chains are ordered after the clock tree, so that flops of one clock
+leaf follow each other (run 029). In chain 8 the S1 registers form one
+segment of their own on the S1 branch. Where a chain passes from the S1
+branch to the main tree, or to a leaf clocked more than 15 ps after the one
+before, a lockup latch (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``)
+clocked from the leaf before stands in the chain. The top of release 1.1
+holds 9 of them. Since the spare flops joined the lane's chains, lane chain
+1 passes once to a leaf clocked 17.3 ps later, and one lockup latch
+(``scan_lockup_0``) stands there (run 041). The lane's sign-off
+configuration lists it as an allowed latch. A lockup latch passes data
+uninverted and adds no shift cycle.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -498,8 +506,246 @@ group at that corner under the hand-off budgets (section 8.2 and run 028),
 so the model shows no false violation. The reset
 and output groups are looser in the model than in the netlist.
 
-9 Placement in the Chip
-=======================
+9 Spare Cells and Metal-Only Changes
+====================================
+
+From release 1.2 both levels hold spare cells in their base layers, so that
+a change of function can be made in metal and vias alone. The base holds
+the function of release 1.1.1, with the spares added after placement and
+the top's slew repair given below, and its sign-off is run 041. Release 1.2
+is the first change made on it (section 9.3).
+
+The top's slew repair on extracted wires runs twice in the base, before and
+after the last hold repair, and repairs from 300 ps, 20 ps under the kit's
+limit of 320 ps. Sign-off of the base had found 11 pins over the limit at
+SS and 16 at FF (run 041). They were the long wire from a delay cell of the
+last hold repair to a merge register, at 342 ps, and DDC scan enable pins
+at 325 ps at FF.
+
+9.1 Clusters
+------------
+
+The spares are placed by a stage of their own after placement
+(``flow/common/spares.tcl``, output ``6_spares.odb``). Each cluster stands
+beside the registers that the level's settings name, found by query on the
+placed design, and its anchor is the median point of those registers. The
+cells start in a block of four rows around the anchor and are then
+legalized onto free sites. At the top each cluster joins the fence group of
+its band. ``make spare-map`` draws the clusters of both levels in
+``runs/spare_map.png``, with the spares used by release 1.2 in blue.
+
+The clusters are given below with their anchors in the base placement
+(run 041).
+
+=========  =========  ================  ======================================  =====
+Level      Cluster    Anchor (um)       Place                                   Cells
+=========  =========  ================  ======================================  =====
+tiac_lane  late       20.55, 97.33      north edge, beside the stage-10         40
+                                        registers of the late sample
+tiac_lane  early      25.35, 97.61      north edge, beside the stage-10         40
+                                        registers of the early sample and
+                                        ``corr_sat``
+tiac_lane  datapath   29.73, 21.20      correction datapath                     25
+tiac_lane  estimator  19.63, 69.80      estimator                               25
+tiac_lane  capture    48.03, 67.64      capture strip, west of the bank column  25
+tiac_lane  control    45.55, 81.94      beside the control port logic           25
+tiac_top   north0     69.36, 231.53     north band, beside the merge and DDC    18
+                                        registers
+tiac_top   north1     125.95, 233.69    north band, merge and DDC registers     18
+tiac_top   north2     244.59, 231.79    north band, merge and DDC registers     18
+tiac_top   s2_0       52.35, 17.68      south band, beside the S2 copies of     18
+                                        lane column 0
+tiac_top   s2_1       122.01, 17.68     south band, S2 copies of column 1       18
+tiac_top   s2_2       200.10, 17.68     south band, S2 copies of column 2       18
+tiac_top   s2_3       277.05, 17.41     south band, S2 copies of column 3       18
+tiac_top   s1_0       161.27, 5.54      south band column 1, beside S1          18
+tiac_top   s1_1       174.50, 4.46      south band column 1, beside S1          18
+tiac_top   decoder    3.54, 118.39      west band, configuration decoder        18
+tiac_top   executor   9.80, 151.60      west band, executor                     18
+tiac_top   loop       8.67, 55.48       west band, loop unit                    18
+tiac_top   control    14.28, 180.22     west band, control bus                  18
+=========  =========  ================  ======================================  =====
+
+A lane holds 180 spares in 6 clusters, 1,440 in the eight lanes, and the
+top holds 234 in 13 clusters.
+
+9.2 Cell mix and connections
+----------------------------
+
+Every spare is an LVT cell of the kit (``_ASAP7_75t_L``). The lane's early
+and late clusters hold the output mix, which can build an equality compare
+on a 14-bit result and its merge into bit 0 and the clamp flag in two ways:
+as OR trees, or in three levels of NOR3, NAND3 and OAI21 or OAI221. The
+other clusters hold a logic mix from which a compare, a mux or a flop stage
+can be built. The mixes are given below, in cells a cluster.
+
+=========  ===========  ==========  =========
+Cell       Lane output  Lane logic  Top logic
+=========  ===========  ==========  =========
+INVx1      4            2           2
+INVx3      1            1           1
+BUFx2      1            1           1
+BUFx4      1            1           1
+NAND2x1    2            2           1
+NAND3x1    2            -           -
+NOR2x1     2            2           1
+NOR3x1     5            -           -
+AND3x1     -            1           1
+AND4x1     1            1           -
+AND5x1     -            1           -
+OR3x1      2            1           1
+OR4x1      3            1           1
+OR5x1      -            1           -
+AOI21x1    1            1           1
+AOI22x1    1            -           -
+OAI21x1    2            1           1
+OAI22x1    1            -           -
+OAI221xp5  1            -           -
+XOR2x1     1            1           1
+XNOR2x1    1            1           1
+SDFHx1     2            2           2
+TIELOx1    6            4           2
+Total      40           25          18
+=========  ===========  ==========  =========
+
+Every gate input is tied low, by one ``TIELOx1`` for each 16 tied inputs,
+and every output is left open. Gates and tie cells are set dont_touch. The
+spare flops are scan flops with D tied. Each takes the clock net of the
+nearest register that is clocked straight from a clock port, so that no
+clock gate stands in front of it, and the scan enable of the nearest scan
+flop. The stitch stage puts them into the chains by the existing rule, 12
+in each lane and 26 at the top (section 7). The north band's spare flops
+hang on the north branch of the clock tree as north band registers.
+
+Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
+``spare_*``, so the hold and delay cell count does not take them in. The
+flow build of the base (run 041) holds 344 hold and delay cells in the lane
+and 857 at the top.
+
+9.3 Release 1.2
+---------------
+
+Release 1.2 makes the output clamp symmetric (-8191 to 8191, Design
+Specification, section 3.1) in the lane's metal and vias alone. The change
+is the stage ``flow/lane/eco.tcl`` (``make lane-eco``). It reads the base's
+routed lane (``final.odb`` and ``final.spef``), maps the patch onto the
+nearest free spares, reconnects them, destroys the wires of every touched
+net and routes those nets incrementally. The lane's usual finish stage then
+writes the database, DEF, netlist and extraction, and the views and GDS are
+made from them as before. The top keeps the base's layout, which its stage
+``9_base`` copies, and takes the changed lane's views and GDS. No fix was
+needed at the top.
+
+The patch is written at named points, the D pins of the stage-10 registers
+``u_datapath.corr_data[0]`` to ``[27]`` and ``u_datapath.corr_sat``. For
+each sample, a detect is high when the sample's 14 D bits are exactly
+0x2000 (bit 13 high and bits 12 to 0 low). Bit 0 becomes bit 0 OR detect,
+and that detect may ignore bit 0, since 0x2001 OR 1 is 0x2001. The clamp
+flag becomes the old flag OR both samples' detects. There the detect must
+include bit 0 low, because -8191 (0x2001) is a valid result and not a
+clamp.
+
+The gates of the mapping are given below. The first five rows, eight gates,
+are made once for each sample and the last two once for the flag, 18 spares
+in all, with three stages on the critical path.
+
+==============  =========  =====================================================
+Gate            Cell       Inputs
+==============  =========  =====================================================
+n1 to n4        NOR3x1     bits 1 to 3, 4 to 6, 7 to 9 and 10 to 12, one triple
+                           each
+not0            INVx1      bit 0
+upper           NAND3x1    bit 13, n1, n2
+lower           NAND3x1    n3, n4, not0
+bit 0           OAI21x1    A1 upper, A2 lower, B not0
+notflag         INVx1      old flag
+flag            OAI221xp5  A1 and A2 upper and lower of the early sample, B1
+                           and B2 those of the late sample, C notflag
+==============  =========  =====================================================
+
+Release 1.2 uses 18 of the 80 cells of the early and late clusters (run
+042). The early cluster gives 10 (NOR3x1 4, INVx1 2, NAND3x1 2, OAI21x1
+and OAI221xp5), the flag's two gates among them, and the late cluster
+gives 8 (NOR3x1 4, INVx1, NAND3x1 2 and OAI21x1). The other 162 spares of
+the lane and all 234 of the top are free.
+
+The slacks of the changed endpoints are given below with the flow's
+extraction, setup at SS and hold at the worst corner (run 042). Bit 14 is
+the late sample's bit 0.
+
+=================  ==========  ==========  ============  ==========  ============
+Endpoint           Setup base  Setup OR    Setup         Hold base   Hold
+                   (ps)        trees (ps)  release (ps)  (ps)        release (ps)
+=================  ==========  ==========  ============  ==========  ============
+``corr_data[0]``   +133.8      +15.9       +58.2         +44.7       +59.9
+``corr_data[14]``  +151.8      +13.9       +51.7         +51.3       +66.8
+``corr_sat``       +141.6      -10.0       +34.5         +61.2       +66.9
+=================  ==========  ==========  ============  ==========  ============
+
+The OR-tree mapping first planned (OR4, OR3 and OAI21 for bit 0, NOR3 and
+OR3 for the flag) is five to six stages deep and missed setup on the flag,
+so the logic was mapped again in three levels. A first three-level mapping
+whose flag detect ignored bit 0 was refused by sign-off's equivalence check
+(``u_datapath.corr_sat`` differs) and by the bench on the routed netlist
+(the sat bit of a capture row). Its flag detect now includes bit 0 low, as
+above.
+
+Incremental routing can move the lane's clock wires, which the frozen clock
+tree item of sign-off does not see. The lane's published clock latency and
+the flat hold on ``corr_data`` were therefore compared before and after the
+change. They are given below with the other figures of the change (run
+042). The cell and net counts are those of sign-off's frozen check.
+
+==============================================  =====================  =====================
+Figure                                          Base                   Release 1.2
+==============================================  =====================  =====================
+Cells added, removed, resized, moved            -                      0, 0, 0, 0
+Nets routed again                               -                      53
+Router markers after the change                 -                      0
+Lane clock latency, SS / TT / FF (ps)           142.59 / 106.00 /      142.60 / 106.00 /
+                                                85.67                  85.67
+Flat hold at FF, ``corr_data`` into the merge   +14.4 ps               +14.5 ps
+register
+==============================================  =====================  =====================
+
+9.4 The next metal-only change
+------------------------------
+
+A later change of function is made in the same way, on the layout that the
+chip holds. The steps are given below.
+
+1. The base commit is named once, as ``BASE_COMMIT`` in ``flow/base.mk``.
+   ``make base`` takes it out with ``git archive`` into ``build/base`` and
+   builds it there with its own flow, RTL and tests, since the tree's own
+   RTL and vectors already hold the change. It must name the commit whose
+   layout the chip holds. A base commit that holds a change of its own
+   builds its base in turn, and such a nested build has not been run.
+2. The change is a stage script on the routed database of the base, written
+   after ``flow/lane/eco.tcl``. Its helper procedures serve again:
+   ``take_spare`` finds the nearest free spare of a cell to a point,
+   ``gate`` moves a spare's inputs off their tie nets and drives a new net
+   from its output, ``redirect`` moves a register's D pin to a patched net,
+   and ``touch`` records every net that gains or loses a pin. The wires of
+   the touched nets are destroyed and routed incrementally. The top has no
+   such stage yet, and its ``9_base`` stage copies the base's layout.
+3. Free spares are found by query. A spare is free while its output is
+   open, so no list of them is kept. The patch is written at named register
+   pins, and the setup slack of those pins is read before mapping. Where a
+   mapping misses setup, the logic is mapped again and no constraint is
+   changed.
+4. The sign-off configuration of each level has a ``[frozen]`` table with
+   the base's final DEF as start, keeping ``base_layers``, ``pins``,
+   ``pin_order``, ``outline`` and ``clock_tree``. The base layers are every
+   cell in place, fill included, so a change may touch only wires and vias,
+   of M1 to M5 in the lane and of M2 to M7 at the top.
+5. The equivalence check of a level whose logic changes takes a synthesis of
+   the changed RTL as its reference netlist. A level whose logic stays takes
+   the base's own synthesis, as the top does in release 1.2.
+6. The lane's published clock latency and the flat hold on the changed
+   outputs are compared before and after the change.
+
+10 Placement in the Chip
+========================
 
 The four engines of the chip are placed as four instances of ``tiac_top``.
 Nothing in the specification fixes where they stand or how they are
