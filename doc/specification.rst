@@ -708,6 +708,31 @@ scan lockup latches included, but not the lanes' registers. The S1
 registers and latches, on the pin branch, pull it 13 ps (FF) to 20 ps (SS)
 ahead of the other registers (run 036).
 
+12.5 Spare cells
+----------------
+
+Both levels hold spare cells in their base layers, so that a change of
+function can be made in metal and vias alone. They stand in clusters where
+a change is likely, beside registers that are named in the flow's settings
+and found by query on the placed design. In the lane the clusters stand
+beside each sample's output registers at the north edge, in the correction
+datapath, in the estimator, in the capture strip and beside the control
+port logic. At the top each band has clusters beside the logic that it
+holds (merge and DDC registers, S2 copies, S1, the configuration decoder,
+the executor, the loop unit and the control bus).
+
+The spares take about 1% of each level's placed cells, with at most 200 in
+the lane and 250 at the top, tie cells counted. Every spare is LVT. A
+cluster holds inverters and buffers of two sizes, NAND, NOR, AND and OR
+gates, AOI21 and OAI21, XOR2 and XNOR2, and two scan flops, so that a
+compare, a mux and a flop stage can be built from it. Gate inputs are tied
+low by tie cells and outputs are left open. The spare flops are scan flops
+with D tied, clocked with no clock gate in front, and stitched into the
+chains like every other flop (section 11). Spare buffers are not hold
+cells and are not counted as such. The clusters, their mixes and the spares
+in use are given in the integration notes (TIAC Integration Notes,
+section 9).
+
 13 Power
 ========
 
@@ -746,6 +771,19 @@ Level        Die (um)              Area (um2)  Goal (um2)  Run
 tiac_lane    70.578 x 99.360       7,012.6     <= 7,013    011
 tiac_top     341.226 x 243.270     83,010      <= 83,011   012
 ===========  ====================  ==========  ==========  ===
+
+The spare cells of section 12.5 are part of the placed cells. Their counts
+are given below with the placed cells of the base (run 041).
+
+===========  ========  ======  ===========  =====  ============  ======  ===
+Level        Clusters  Spares  Spare flops  Limit  Placed cells  Share   Run
+                                                   (goal)
+===========  ========  ======  ===========  =====  ============  ======  ===
+tiac_lane    6         180     12           200    13,411        1.3%    041
+                                                   (13,650)
+tiac_top     13        234     26           250    24,212        1.0%    041
+                                                   (24,600)
+===========  ========  ======  ===========  =====  ============  ======  ===
 
 TAP_PAIRS (4 to 8, build value 8) changes the lane's size, not its
 throughput.
