@@ -210,3 +210,93 @@ pin is stuck at 0 stays open and passes its bit a cycle early. A
 zero-delay scan capture cannot detect it, so 193 such faults are
 untestable by scan, as were the faults of the delay lines that the latches
 replace. Only an at-speed functional pattern finds them.
+
+7 Release 1.2 Checks
+====================
+
+Release 1.2 makes the output clamp symmetric (-8191 to 8191). The reference
+model and both benches moved to the new clamp with the RTL. The figures of
+this section come from sign-off runs with the changed RTL, unless a run is
+named. The release run 043 will give the final figures.
+
+7.1 Clamp edges
+---------------
+
+Directed checks drive rounded values onto both sides of each clamp bound
+and onto the code -8192 itself. They are given below.
+
+====================  ==============================  ======================================
+Run                   Stimulus                        Checked
+====================  ==============================  ======================================
+lane: test=correct,   rounded 8191, 8192, -8191,      ``corr_data`` and the capture row with
+every TAP_PAIRS       -8192, -8193 and -16380 on the  its sat tag, 36 words on ``corr_data``
+                      early sample, the late sample   and 18 capture rows
+                      and both
+top: test=capture     an edge stream in all eight     ``ddc_data`` and 24 capture rows a
+                      lanes (-8191, -8192, -8193,     lane, 25,604 DDC words and 192 rows
+                      -16380, 8191, 8192, 8193)       in all, and 2,408 reads of written
+                                                      capture rows for -8192
+====================  ==============================  ======================================
+
+No valid word of ``corr_data`` or ``ddc_data`` may carry -8192. The check
+for -8192 in the capture record reads written rows only, since a row never
+written returns the SRAM's power-up contents. The top's capture run now
+takes 62,086 cycles.
+
+The new checks were seen to fail on two bad inputs. On the clamp of release
+1.1.1 the lane bench found -8192 on ``corr_data`` where -8191 was expected,
+and the top bench found -8192 on ``ddc_data``. On an RTL with only the old
+flag compare, the sat bit was 0 where 1 was expected.
+
+7.2 Mutants and coverage
+------------------------
+
+The mutant and coverage figures with the changed RTL are given below.
+
+========================  =====================  =====================
+Figure                    Lane                   Top
+========================  =====================  =====================
+Mutants, all / control    30 of 30 / 20 of 20    28 of 30 / 20 of 20
+Lines covered             298 of 298             899 of 903
+Branches covered          88 of 88               383 of 388
+========================  =====================  =====================
+
+The two survivors of the top are those of section 3 (the S1 latch clock and
+the executor's epoch), and they are unchanged. No mutant of the random
+draw fell in the clamp or flag logic, so only the hand-made faults of
+section 7.1 test it.
+
+7.3 Vectors
+-----------
+
+The correction vectors were made again from the changed model.
+``correct_t4.hex``, ``correct_t6.hex`` and ``correct_t8.hex`` changed only
+in lines whose result was -8192 (80, 79 and 73 lines). The loop and
+skew-only stream and expect files are byte for byte unchanged, since their
+stimulus never nears full scale.
+
+7.4 Sign-off of the change
+--------------------------
+
+Sign-off's equivalence check takes a synthesis of the changed RTL as the
+lane's reference netlist, and its bench runs on the changed routed netlist.
+A first three-level mapping whose flag detect ignored bit 0 was refused
+by both (run 042). The equivalence check found ``u_datapath.corr_sat``
+different, and the bench on the routed netlist found the sat bit of a
+capture row wrong. The flag detect now includes bit 0 low (TIAC Integration
+Notes, section 9.3).
+
+7.5 Listed misses
+-----------------
+
+Two unit benches fail, as they did on release 1.1.1. No make target or CI
+step runs them, and they stay in as listed misses. They are given below.
+
+=====================================  ==========================================
+Bench                                  Failure
+=====================================  ==========================================
+``tb/unit/tiac_lane_ctrl_unit_tb.sv``  holds its reference at 6 taps while the
+                                       build has 8, and gives 4,077 errors
+``tb/unit/tiac_top_unit_tb.sv``        expects the ID 0x7AC10006 and reads
+                                       0x7AC10008, which fails 3 checks
+=====================================  ==========================================
