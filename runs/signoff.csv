@@ -19,16 +19,16 @@ tiac_lane,wire_length_um,75077.2
 tiac_top,bench_cycles,21370
 tiac_top,bench_latency_cycles,12
 tiac_top,bench_samples_per_cycle,16
-tiac_top,cell_area_um2,4320.61
+tiac_top,cell_area_um2,4375.01
 tiac_top,core_area_um2,81752.2
 tiac_top,die_area_um2,83010
 tiac_top,excepted_endpoints,696
 tiac_top,exceptions,32
-tiac_top,hold_slack_ns,0.009803
+tiac_top,hold_slack_ns,0.008942
 tiac_top,max_delays_ns,1
 tiac_top,period_ns,1
-tiac_top,power_mw,318.716
-tiac_top,setup_slack_ns,0.120584
-tiac_top,synth_cells,14792
-tiac_top,timed_endpoints,29020
-tiac_top,wire_length_um,651526
+tiac_top,power_mw,320.002
+tiac_top,setup_slack_ns,0.078961
+tiac_top,synth_cells,14451
+tiac_top,timed_endpoints,29066
+tiac_top,wire_length_um,651557
