@@ -305,6 +305,6 @@ ci:
 # outside CI, and its failures are the next work.
 .PHONY: signoff
 signoff: lane-signoff top-signoff
-	$(MAKE) base-checks lane-check-chains top-flat-timing
+	$(MAKE) base-checks lane-check-chains top-unchanged test-top-unchanged top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check
 	$(MAKE) hold-cells top-clock-groups

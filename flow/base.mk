@@ -10,7 +10,7 @@
 ifndef BASE_MK
 BASE_MK := 1
 
-BASE_COMMIT := 1c0ffaa
+BASE_COMMIT := 3fb6b17
 BASE_TREE   := build/base
 BASE_LANE   := $(BASE_TREE)/build/flow/tiac_lane
 BASE_TOP    := $(BASE_TREE)/build/flow/tiac_top

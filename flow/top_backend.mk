@@ -131,6 +131,26 @@ runs/top_routed.png: $(TOP)/final.odb
 	DEF_IN=$(TOP)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
+# ---- Top layout against the base --------------------------------------------
+# The top's own layout is the base's. Sign-off's frozen check refuses a start
+# that equals the final layout, so the DEF and netlist are compared with the
+# base's here, byte for byte. The test moves one cell of a copy.
+same_layout = cmp $(1) $(2) > /dev/null
+
+.PHONY: top-unchanged test-top-unchanged
+top-unchanged: $(TOP)/final.odb $(BASE_TOP)/final.odb
+	@$(call same_layout,$(TOP)/final.def,$(BASE_TOP)/final.def) || \
+	    { echo "top-unchanged: the top's DEF differs from the base's"; exit 1; }
+	@$(call same_layout,$(TOP)/final.v,$(BASE_TOP)/final.v) || \
+	    { echo "top-unchanged: the top's netlist differs from the base's"; exit 1; }
+	@echo "top-unchanged: the top's DEF and netlist are the base's"
+
+test-top-unchanged: $(TOP)/final.odb $(BASE_TOP)/final.odb
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(TOP)/final.def > $(TOP)/reports/moved_cell.def
+	@if $(call same_layout,$(TOP)/reports/moved_cell.def,$(BASE_TOP)/final.def); then \
+	    echo "test-top-unchanged: a moved cell passed"; exit 1; fi
+	@echo "test-top-unchanged: the moved cell was refused"
+
 # ---- Spare cell map ---------------------------------------------------------
 # Both levels' spare clusters, with the spares that the lane's change uses.
 .PHONY: spare-map

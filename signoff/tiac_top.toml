@@ -8,16 +8,13 @@ design  = "designs/tiac_top.json"
 [vars]
 lane_views = "build/flow/tiac_lane/views"
 
-# The top's logic is the base's: its netlist is the reference
+# The top's logic and layout are the base's: its netlist is the reference.
+# The final DEF equals the base's byte for byte, which the frozen check
+# refuses as a start, so make top-unchanged compares the two.
 [files]
 synth = "build/base/build/flow/tiac_top/synth.v"
 def   = "build/flow/tiac_top/final.def"
 gds   = "build/flow/tiac_top/final.gds"
-
-# From release 1.2 the layout is the base's, changed in metal and vias only
-[frozen]
-start = "build/base/build/flow/tiac_top/final.def"
-keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes: the first is the main one
 [[mode]]
