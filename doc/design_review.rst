@@ -453,17 +453,26 @@ distinct from the cases SR-1 to SR-6 of section 2.
        registers. Per sample, bit 0 is ORed with a detect of exactly
        0x2000, and the saturation bit with both samples' detects, about 17
        cells a lane. The SS slack of those registers is read before
-       mapping, and the north clusters are sized for the mix.
-     - Run 042, the ECO run record, with the mapping, the spares used and
+       mapping, and the north clusters are sized for the mix. The plan
+       described the detect as bit 13 high and bits 12 to 1 low, which
+       serves bit 0 but not the flag: -8191 (0x2001) is a result, so the
+       flag's detect includes bit 0. The release uses 18 spares in three
+       stages.
+     - Run 042, the ECO run record, with the mappings, the spares used and
        the SS slack of ``corr_data`` bits 0 and 14 and ``corr_sat`` before
-       and after. Sign-off's frozen and equivalence checks in run 043
+       and after. The OR trees missed setup on the flag, and a mapping
+       without bit 0 in the flag's detect was refused by the equivalence
+       check and the bench on the routed netlist. Sign-off's frozen and
+       equivalence checks of the lane in run 043; the top's layout equals
+       the base's, which ``make top-unchanged`` shows, since the frozen
+       check refuses a start equal to the final layout
    * - SR-4
      - In the fallback, cells added to a frozen placement displace fillers,
        which belong to the start database, so the frozen placement check
        fails on a correct change.
      - low
      - The fallback starts before filler insertion and fills again after.
-     - Only if the fallback is taken (its frozen check)
+     - Not taken: the second of the mappings met setup and hold (run 042)
 
 The review also asked for the points below to be tested. They are not
 faults.
@@ -477,8 +486,8 @@ faults.
    * - Incremental routing can move the lane's clock wires, which the
        frozen clock tree check does not see.
      - The lane's published clock latency and flat FF hold on
-       ``corr_data`` (+9.2 ps in run 040), compared before and after
-       (runs 042 and 043)
+       ``corr_data`` (+9.2 ps in run 040, +14.4 ps on the base), compared
+       before and after the change (runs 042 and 043)
    * - Every other copy of the clamp, in the model's self-test and the unit
        benches, moves with it.
      - Bench

@@ -634,7 +634,9 @@ net and routes those nets incrementally. The lane's usual finish stage then
 writes the database, DEF, netlist and extraction, and the views and GDS are
 made from them as before. The top keeps the base's layout, which its stage
 ``9_base`` copies, and takes the changed lane's views and GDS. No fix was
-needed at the top.
+needed at the top. Its DEF and netlist are the base's byte for byte, which
+``make top-unchanged`` checks, since sign-off's frozen check refuses a start
+that equals the final layout.
 
 The patch is written at named points, the D pins of the stage-10 registers
 ``u_datapath.corr_data[0]`` to ``[27]`` and ``u_datapath.corr_sat``. For
@@ -733,11 +735,15 @@ chip holds. The steps are given below.
    pins, and the setup slack of those pins is read before mapping. Where a
    mapping misses setup, the logic is mapped again and no constraint is
    changed.
-4. The sign-off configuration of each level has a ``[frozen]`` table with
-   the base's final DEF as start, keeping ``base_layers``, ``pins``,
-   ``pin_order``, ``outline`` and ``clock_tree``. The base layers are every
-   cell in place, fill included, so a change may touch only wires and vias,
-   of M1 to M5 in the lane and of M2 to M7 at the top.
+4. The sign-off configuration of each level whose layout changes has a
+   ``[frozen]`` table with the base's final DEF as start, keeping
+   ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+   ``clock_tree``. The base layers are every cell in place, fill included,
+   so a change may touch only wires and vias, of M1 to M5 in the lane and
+   of M2 to M7 at the top. Sign-off refuses a start that equals the final
+   layout, so a level whose layout stays the base's byte for byte has no
+   such table, and ``make top-unchanged`` compares its DEF and netlist
+   with the base's, as for the top in release 1.2.
 5. The equivalence check of a level whose logic changes takes a synthesis of
    the changed RTL as its reference netlist. A level whose logic stays takes
    the base's own synthesis, as the top does in release 1.2.
