@@ -55,3 +55,9 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 040a,tiac_top,7e5a77b,signoff,120.6,0.0,9.8,none,0,83010.0,4320.6,24253,74.22,1.74,release 1.1.1 candidate make signoff from a fresh clone at 0e3f050: every check passed but record (cell area 4320.6 against 4178.4 recorded); figures renewed with --record
 040,tiac_lane,335a646,signoff,51.8,0.0,10.1,none,0,7012.6,2176.2,13166,77.09,6.37,release 1.1.1 make signoff from a fresh clone at eb25c85: SIGNOFF PASS (28 passed); lane unchanged; 519 hold and delay cells; 37.08 mW
 040,tiac_top,7e5a77b,signoff,120.6,0.0,9.8,none,0,83010.0,4320.6,24253,74.22,1.74,release 1.1.1 make signoff from a fresh clone at eb25c85: SIGNOFF PASS (29 passed); port skew 42.5 ps at SS; IR 1.31%; 863 hold and delay cells; 5015 over all levels; 318.72 mW
+041a,tiac_lane,335a646,signoff,n/a,n/a,n/a,none,0,7012.6,n/a,n/a,n/a,n/a,base with spare cells make signoff from a fresh clone at 423a25c: lane FAIL structure (scan_lockup_0 not listed); stopped
+041b,tiac_top,7e5a77b,signoff,n/a,n/a,n/a,none,0,83010.0,n/a,n/a,n/a,n/a,base make signoff at f36db8d: lane PASS; top FAIL electrical (11 slew pins over at SS and 16 at FF after the last hold repair)
+041c,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,base make signoff at 1c0ffaa: every check passed but record (setup 79.0 against 120.6; 14451 synthesized cells against 14792); renewed with --record
+041,tiac_lane,335a646,signoff,53.4,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,base with spare cells make signoff from a fresh clone at 3fb6b17: SIGNOFF PASS (29 passed); 180 spares; 344 hold and delay cells; 37.21 mW
+041,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,base make signoff at 3fb6b17: SIGNOFF PASS (30 passed); 234 spares; port skew 36.3 ps at SS; IR 1.30%; 857 hold and delay cells; 3609 over all levels; 320.00 mW; flat +43.6/+9.7
+042,tiac_lane,ceafa7c,eco,34.5,0.0,10.5,none,0,7012.6,2204.4,13411,77.67,5.64,symmetric clamp on the base's spares: OR trees miss setup on corr_sat (-10.0 ps); levels mapping without bit 0 in the flag detect refused by equiv and gatesim; levels mapping 18 spares passes (flag +34.5 ps); 0 cells added/removed/moved; 53 nets rerouted
