@@ -138,7 +138,13 @@ foreach entry $spare_clusters {
                         }
                     }
                 }
-                if {![$master isSequential]} { $inst setDoNotTouch 1 }
+                # Until the chains are stitched, a spare flop's scan input
+                # shares the tie of its D input, so it is no open endpoint.
+                if {[$master isSequential]} {
+                    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+                } else {
+                    $inst setDoNotTouch 1
+                }
                 lappend cells $inst
             }
         }
