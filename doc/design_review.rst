@@ -486,7 +486,7 @@ faults.
    * - Incremental routing can move the lane's clock wires, which the
        frozen clock tree check does not see.
      - The lane's published clock latency and flat FF hold on
-       ``corr_data`` (+9.2 ps in run 040, +14.4 ps on the base), compared
+       ``corr_data`` (+9.2 ps in run 040, +14.5 ps on the base), compared
        before and after the change (runs 042 and 043)
    * - Every other copy of the clamp, in the model's self-test and the unit
        benches, moves with it.

@@ -532,7 +532,11 @@ placed design, and its anchor is the median point of those registers. The
 cells start in a block of four rows around the anchor and are then
 legalized onto free sites. At the top each cluster joins the fence group of
 its band. ``make spare-map`` draws the clusters of both levels in
-``runs/spare_map.png``, with the spares used by release 1.2 in blue.
+``runs/spare_map.png``, with the spares used by release 1.2 in blue
+(drawn from run 043).
+
+.. image:: ../runs/spare_map.png
+   :width: 640
 
 The clusters are given below with their anchors in the base placement
 (run 041).
@@ -706,7 +710,7 @@ Nets routed again                               -                      53
 Router markers after the change                 -                      0
 Lane clock latency, SS / TT / FF (ps)           142.59 / 106.00 /      142.60 / 106.00 /
                                                 85.67                  85.67
-Flat hold at FF, ``corr_data`` into the merge   +14.4 ps               +14.5 ps
+Flat hold at FF, ``corr_data`` into the merge   +14.5 ps               +14.6 ps
 register
 ==============================================  =====================  =====================
 

@@ -216,8 +216,8 @@ replace. Only an at-speed functional pattern finds them.
 
 Release 1.2 makes the output clamp symmetric (-8191 to 8191). The reference
 model and both benches moved to the new clamp with the RTL. The figures of
-this section come from sign-off runs with the changed RTL, unless a run is
-named. The release run 043 will give the final figures.
+this section come from sign-off runs with the changed RTL, and run 043, the
+release run, gave the same mutant and coverage figures at both levels.
 
 7.1 Clamp edges
 ---------------
@@ -285,6 +285,14 @@ by both (run 042). The equivalence check found ``u_datapath.corr_sat``
 different, and the bench on the routed netlist found the sat bit of a
 capture row wrong. The flag detect now includes bit 0 low (TIAC Integration
 Notes, section 9.3).
+
+In run 043 the equivalence check proved all 2,894 registers of the changed
+lane against the synthesis of the changed RTL. The rtl check against the
+RTL itself passed with 379 of 9,108 compare points resting on 20,000
+random cycles. The job result was run again on both: the lane's bench read
+back all 512 words of a record within 3 cycles of each request on the RTL,
+and its capture test passed on the changed routed netlist from every
+seed.
 
 7.5 Listed misses
 -----------------

@@ -13,7 +13,8 @@ RTL and testbench of release 1.1.1. The lane holds 180 spare cells in six
 clusters (the two beside the stage-10 output registers are sized for an
 equality compare on one sample each), the top 234 in thirteen. The spare
 flops (12 in the lane, 26 at the top) are scan flops in the chains. The
-spare cell map of the released design is ``runs/spare_map.png``.
+spare cell map of the released design is ``runs/spare_map.png``, drawn
+from run 043, whose layout is the base's with 18 lane spares used.
 
 .. image:: spare_map.png
    :width: 640

@@ -88,7 +88,7 @@ flag               OAI221xp5             spare_early_15
 ========
 
 The router left no marker after the change. Sign-off of the changed lane
-(the release build of this session, before run 043) passed with the
+(a release build before run 043) passed with the
 frozen check keeping base layers, pins, pin order, outline and clock tree:
 
 ::
@@ -98,10 +98,11 @@ frozen check keeping base layers, pins, pin order, outline and clock tree:
     figures: cells_added 0, cells_removed 0, cells_resized 0,
              cells_moved 0, nets_rerouted 53
 
-The lane's clock wires were routed again only where a touched net
-crossed them. Its published mean register latency and the flat hold of
-its outputs, which the frozen clock-tree item does not see, are compared
-below.
+Incremental routing may move the lane's clock wires, which the frozen
+clock-tree item does not see. The lane's published mean register latency
+and the flat hold of its outputs are therefore compared below, on the base
+of run 041 and the changed lane of run 043, each with the flow's
+extraction.
 
 ============================================  ===========  ===========
 Figure                                        Base         Changed
@@ -109,11 +110,11 @@ Figure                                        Base         Changed
 Lane register latency, SS / TT / FF (ps)      142.59 /     142.60 /
                                               106.00 /     106.00 /
                                               85.67        85.67
-Flat FF hold, corr_data into merge (ps)       +14.4        +14.5
+Flat FF hold, corr_data into merge (ps)       +14.5        +14.6
 Flat SS setup, both levels (ps)               +43.6        +34.4
 Lane worst setup, SS (ps)                     +43.6        +34.5
 ============================================  ===========  ===========
 
 The worst setup path of the lane is now the flag's (+34.5 ps), and the
-flat setup follows it. The final figures of the release are those of run
-043.
+flat setup follows it. The release's sign-off figures are those of run
+043, where sign-off's extraction gives the lane +45.5 ps of setup.

@@ -51,7 +51,7 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 037a,tiac_top,7e5a77b,routed,112.6,0.0,4.9,none,0,83010.0,4298.5,24057,n/a,n/a,north band on a branch of its own set 22 ps after the lanes at FF: sign-off port skew 52.4 ps at SS (limit 50); gap from the tree stage 20.4 ps; sign-off clocks and slack only
 037b,tiac_top,7e5a77b,routed,116.6,0.0,3.3,none,0,83010.0,4297.6,24050,n/a,n/a,north branch set into the window (DDC at most 25 ps after the full mean at SS; band 6 ps after the lanes at FF): port skew 34.4 ps; 618 hold and delay cells; sign-off clocks and slack only
 038,tiac_top,7e5a77b,routed,110.9,0.0,10.0,none,0,83010.0,4200.4,24413,n/a,n/a,S1 branch drivers in the south band's fence on the release 1.1 tree: top IR drop 1.98% to 1.13% (VDD) and 1.95% to 1.13% (VSS) by sign-off's ir and grid checks; 1099 hold and delay cells (856)
-039,tiac_top,7e5a77b,analysis,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,S1 latch check (own, RTL, top bench runs): all 11 runs pass; latch 73 clock inverted by hand refused at 149.5 ns; sign-off mutants unchanged 28 of 30 (it does not run the check)
+039,tiac_top,7e5a77b,analysis,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,"S1 latch check (own, RTL, top bench runs): all 11 runs pass; latch 73 clock inverted by hand refused at 149.5 ns; sign-off mutants unchanged 28 of 30 (it does not run the check)"
 040a,tiac_top,7e5a77b,signoff,120.6,0.0,9.8,none,0,83010.0,4320.6,24253,74.22,1.74,release 1.1.1 candidate make signoff from a fresh clone at 0e3f050: every check passed but record (cell area 4320.6 against 4178.4 recorded); figures renewed with --record
 040,tiac_lane,335a646,signoff,51.8,0.0,10.1,none,0,7012.6,2176.2,13166,77.09,6.37,release 1.1.1 make signoff from a fresh clone at eb25c85: SIGNOFF PASS (28 passed); lane unchanged; 519 hold and delay cells; 37.08 mW
 040,tiac_top,7e5a77b,signoff,120.6,0.0,9.8,none,0,83010.0,4320.6,24253,74.22,1.74,release 1.1.1 make signoff from a fresh clone at eb25c85: SIGNOFF PASS (29 passed); port skew 42.5 ps at SS; IR 1.31%; 863 hold and delay cells; 5015 over all levels; 318.72 mW
@@ -61,3 +61,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 041,tiac_lane,335a646,signoff,53.4,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,base with spare cells make signoff from a fresh clone at 3fb6b17: SIGNOFF PASS (29 passed); 180 spares; 344 hold and delay cells; 37.21 mW
 041,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,base make signoff at 3fb6b17: SIGNOFF PASS (30 passed); 234 spares; port skew 36.3 ps at SS; IR 1.30%; 857 hold and delay cells; 3609 over all levels; 320.00 mW; flat +43.6/+9.7
 042,tiac_lane,ceafa7c,eco,34.5,0.0,10.5,none,0,7012.6,2204.4,13411,77.67,5.64,symmetric clamp on the base's spares: OR trees miss setup on corr_sat (-10.0 ps); levels mapping without bit 0 in the flag detect refused by equiv and gatesim; levels mapping 18 spares passes (flag +34.5 ps); 0 cells added/removed/moved; 53 nets rerouted
+043a,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff from a fresh clone at dec123c: both levels SIGNOFF PASS; stopped at the top's synthesized-netlist reset check (this tree has no top synthesis); the remaining own checks passed in the same build with the base's top netlist
+043,tiac_lane,ceafa7c,signoff,45.5,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,release 1.2 make signoff from a fresh clone at d29f89e: SIGNOFF PASS (30 passed) with frozen (0 cells added/removed/resized/moved; 53 nets rerouted) and equiv against the changed RTL; 18 spares used; 37.22 mW
+043,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff at d29f89e: SIGNOFF PASS (30 passed); layout equal to the base's (top-unchanged); port skew 36.3 ps at SS; flat +34.4/+9.7; 3609 hold and delay cells over all levels; 320.07 mW
