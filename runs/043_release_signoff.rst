@@ -100,8 +100,18 @@ epoch) and the lane's (30 of 30) are as in the verification plan.
 4 Not Run
 =========
 
-The base commit's own landing check was not run; its placed lane holds 12
-open spare-flop scan inputs, which that check counts as unconstrained
-endpoints (README). The unit benches under ``tb/unit`` are run by no
-target. The hand-off views were rebuilt from this build with ``make
-handoff handoff-model-ports`` after the run.
+The base commit's own landing check was not run. Its spare stage leaves
+the spare flops' scan inputs open until stitching, and the landing check
+of commit dec123c, which has the same stage, failed on those 12
+unconstrained endpoints (README). The unit benches under ``tb/unit`` are run by no
+target; they are listed misses of the
+verification plan.
+
+5 Hand-off
+==========
+
+``make handoff handoff-model-ports`` was run in the same clean clone after
+the sign-off (exit 0, 528 s). Both manifests name commit
+d29f89e4c05e1d02e093b6628406be392760f0d3 with no local change, and the
+check of the hand-off SDCs in a clean timing session agreed on all 64
+lane and 56 top figures within 1 ps.
