@@ -22,10 +22,12 @@ top_supply_layer = "M6"
 macro_mw = { fakeram7_128x64 = 3.0, fakeram_32x46 = 0.5 }
 
 # Clocks by mode
+# Release 1.3: the 1.125 GHz grade for an 18 GS/s converter, 0.9 ps inside
+# 18/16 GHz. The 1.0 GHz grade is a bin of the same layout.
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 1.0
+period_ns      = 0.888
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -49,12 +51,13 @@ max    = 7013
 figure = "bench_capture_words_checked"
 min    = 512
 
-# Release 1.1: hold and delay cells at most 800 of the 1,532 of release 1.0
-# (14,384 placed cells, run 026), and no more power than release 1.0
+# Release 1.3: placed cells at most release 1.2's 13,411 (run 043) plus 5%,
+# and no more energy per sample than release 1.0: its 37.68 mW less the
+# SRAMs' fixed 12.5 mW, scaled by 1.125, plus the 12.5 mW
 [[goal]]
 figure = "placed_cells"
-max    = 13650
+max    = 14100
 
 [[goal]]
 figure = "power_mw"
-max    = 37.68
+max    = 40.83

@@ -16,10 +16,12 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 # Clocks by mode
+# Release 1.3: the 1.125 GHz grade for an 18 GS/s converter, 0.9 ps inside
+# 18/16 GHz. The 1.0 GHz grade is a bin of the same layout.
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 1.0
+period_ns      = 0.888
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -35,14 +37,16 @@ period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # ADC samples, south edge. The converter launches them on the core_clk that
-# it drives into the pin, so they are timed from the clock at the pin.
+# it drives into the pin, so they are timed from the clock at the pin. The
+# converter's launch delay does not shrink with the clock: 650 ps at every
+# grade.
 [[timing.port]]
 name     = "adc_*"
 modes    = ["func"]
 input_ns = [0.0, 0.65]
 against  = "pin"
 
-# Corrected samples to the DDC, north edge
+# Corrected samples to the DDC, north edge; the DDC's own input window
 [[timing.port]]
 name      = "ddc_*"
 modes     = ["func"]
@@ -76,13 +80,13 @@ max    = 18
 figure = "die_area_um2"
 max    = 83011
 
-# Release 1.1: hold and delay cells at most 2,000 of the 4,677 of release
-# 1.0 (26,950 placed cells, run 026), with room for the S1 latches, and no
-# more power than release 1.0
+# Release 1.3: placed cells at most release 1.2's 24,212 (run 043) plus 5%,
+# and no more energy per sample than release 1.0: its 324.42 mW less the
+# SRAMs' fixed 100 mW, scaled by 1.125, plus the 100 mW
 [[goal]]
 figure = "placed_cells"
-max    = 24600
+max    = 25400
 
 [[goal]]
 figure = "power_mw"
-max    = 324.42
+max    = 352.47
