@@ -300,11 +300,11 @@ xcheck-early:
 ci:
 	scripts/ci.sh
 
-# The base layout of both levels from its commit, the metal-only change on
-# it, the sign-off of each level and the project's own checks. It runs
-# outside CI, and its failures are the next work.
+# Every level from its sources to GDS, the sign-off of each and the
+# project's own checks. It runs outside CI, and its failures are the next
+# work.
 .PHONY: signoff
 signoff: lane-signoff top-signoff
-	$(MAKE) base-checks lane-check-chains top-unchanged test-top-unchanged top-flat-timing
+	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check
 	$(MAKE) hold-cells top-clock-groups

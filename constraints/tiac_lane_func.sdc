@@ -4,7 +4,7 @@
 # Units are ps and fF, as in the kit's Liberty.
 
 # ---- core_clk ---------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 888 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -51,20 +51,20 @@ set scan_outputs [get_ports {scan_out[*]}]
 # Each minimum is the launching register's own shortest clock-to-output and
 # wire at FF, less 8 ps, and takes no credit for where the top's tree puts
 # that register against the lane (specification, lane port budgets).
-set_input_delay  {*}$core -max 600 $raw_in
+set_input_delay  {*}$core -max 488 $raw_in
 set_input_delay  {*}$core -min 28  $raw_in
-set_input_delay  {*}$core -max 550 $nbr_in
+set_input_delay  {*}$core -max 438 $nbr_in
 set_input_delay  {*}$core -min 29  $nbr_in
-set_input_delay  {*}$core -max 550 $ctl_in
+set_input_delay  {*}$core -max 438 $ctl_in
 set_input_delay  {*}$core -min 42  $ctl_in
-set_input_delay  {*}$core -max 550 $rst_in
+set_input_delay  {*}$core -max 438 $rst_in
 set_input_delay  {*}$core -min 31  $rst_in
 set_input_delay  {*}$core -max 200 $scan_inputs
 set_input_delay  {*}$core -min 0   $scan_inputs
 
-set_output_delay {*}$core -max 600 $corr_out
+set_output_delay {*}$core -max 488 $corr_out
 set_output_delay {*}$core -min 0   $corr_out
-set_output_delay {*}$core -max 550 $rsp_out
+set_output_delay {*}$core -max 438 $rsp_out
 set_output_delay {*}$core -min 0   $rsp_out
 set_output_delay {*}$core -max 200 $scan_outputs
 set_output_delay {*}$core -min 0   $scan_outputs

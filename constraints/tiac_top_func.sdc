@@ -4,7 +4,7 @@
 # Units are ps and fF, as in the kit's Liberty.
 
 # ---- Clocks -----------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 888 [get_ports core_clk]
 create_clock -name cfg_clk  -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk cfg_clk}]
@@ -81,32 +81,32 @@ set_input_delay {*}$core 0 [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous pins: each goes only to the first stage of a three-stage
 # synchronizer in each domain, so a bound of one core cycle is kept and hold
 # is not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # Asynchronous pin, as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 888 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # ---- Command FIFO, cfg_clk to core_clk --------------------------------------
 # Gray write pointer into its two-stage synchronizer: one bit changes at a
 # time, so the bound only keeps the bits within a core cycle of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_cmd_fifo.wr_gray*}] -to [get_clocks core_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cmd_fifo.wr_gray*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_cmd_fifo.wr_gray*}] -to [get_clocks core_clk]
 # FIFO words, read while the synchronized pointer shows them written: they
 # have settled two core cycles before they are used.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_cmd_fifo.entry*}] -to [get_clocks core_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cmd_fifo.entry*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_cmd_fifo.entry*}] -to [get_clocks core_clk]
 # Gray read pointer back into its cfg_clk synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_cmd_fifo.rd_gray*}] -to [get_clocks cfg_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_cmd_fifo.rd_gray*}] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_cells {u_cmd_fifo.rd_gray*}] -to [get_clocks cfg_clk]
 
 # ---- Response FIFO, core_clk to cfg_clk -------------------------------------
 # Gray write pointer into its cfg_clk synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_resp_fifo.wr_gray*}] -to [get_clocks cfg_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_resp_fifo.wr_gray*}] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_cells {u_resp_fifo.wr_gray*}] -to [get_clocks cfg_clk]
 # FIFO words, settled before the synchronized pointer shows them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_resp_fifo.entry*}] -to [get_clocks cfg_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_resp_fifo.entry*}] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_cells {u_resp_fifo.entry*}] -to [get_clocks cfg_clk]
 # Gray read pointer back into its core_clk synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_resp_fifo.rd_gray*}] -to [get_clocks core_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_cells {u_resp_fifo.rd_gray*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_resp_fifo.rd_gray*}] -to [get_clocks core_clk]

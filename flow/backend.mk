@@ -8,7 +8,6 @@ ifndef BACKEND_MK
 BACKEND_MK := 1
 
 include tools/backend.mk
-include flow/base.mk
 
 # ---- Repair margins ---------------------------------------------------------
 # In ps. The last hold repair of each level (the lane's on global routes, the
@@ -27,12 +26,11 @@ VIEWS       := $(LANE)/views
 PYTHON_EXE  ?= python3
 LANE_SIGNOFF ?= build/signoff/tiac_lane_full
 
-.PHONY: lane-stitch lane-cts lane-route lane-eco lane-final lane-gds lane-views \
+.PHONY: lane-stitch lane-cts lane-route lane-final lane-gds lane-views \
         lane-routed-picture lane-signoff lane-backend lane-check-chains test-check-chains
 lane-stitch:         $(LANE)/7_stitch.odb
 lane-cts:            $(LANE)/8_cts.odb
 lane-route:          $(LANE)/9_route.odb
-lane-eco:            $(LANE)/9_eco.odb
 lane-final:          $(LANE)/final.odb
 lane-gds:            $(LANE)/final.gds
 lane-views:          $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
@@ -64,29 +62,11 @@ $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
 	$(call PNR_LOG,flow/lane/route.tcl,$(LANE)/9_route.log)
 
-# ---- Metal-only change on the base ------------------------------------------
-# The symmetric clamp is mapped onto the base's spare cells, and the chain
-# descriptions of the base stand unchanged. The mapping is three stages of
-# NOR3, NAND3 and OAI21/OAI221; the OR trees first planned missed setup at
-# SS on the clamp flag (run 042).
-ECO_MAPPING := levels
-
-$(LANE)/9_eco.stamp: $(BASE_LANE)/final.odb FORCE
-	@$(STAMP) $@ -v '$(ECO_MAPPING)' $(BASE_LANE)/final.odb $(BASE_LANE)/final.spef \
-	    $(BASE_LANE)/scan_chains.rpt $(BASE_LANE)/scan_lockups.rpt \
-	    flow/lane/eco.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
-$(LANE)/9_eco.odb: $(LANE)/9_eco.stamp
-	mkdir -p $(LANE)/reports
-	cp $(BASE_LANE)/scan_chains.rpt $(BASE_LANE)/scan_lockups.rpt $(LANE)/
-	$(LANE_ENV) BASE_DIR=$(BASE_LANE) ECO_MAPPING=$(ECO_MAPPING) \
-	$(call PNR_LOG,flow/lane/eco.tcl,$(LANE)/9_eco.log)
-
 # ---- Fill, checks and final views of the layout -----------------------------
-# Every site is filled in the base already, so the fill step finds no room.
-$(LANE)/final.stamp: $(LANE)/9_eco.odb FORCE
+$(LANE)/final.stamp: $(LANE)/9_route.odb FORCE
 	@$(STAMP) $@ $< flow/lane/finish.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/final.odb: $(LANE)/final.stamp
-	$(LANE_ENV) STAGE_IN=9_eco.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
+	$(LANE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
 
 # ---- Scan chains of the routed netlist -------------------------------------
 LANE_CHAINS := 8

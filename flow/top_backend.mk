@@ -22,13 +22,12 @@ TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc 
               EXTRA_LIB_TT="$(VIEWS)/tiac_lane_tt.lib"
 TOP_SIGNOFF  ?= build/signoff/tiac_top_full
 
-.PHONY: top-stitch top-cts top-route top-eco top-base top-final top-gds top-routed-picture top-backend \
+.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
         top-flat-timing top-clock-groups top-signoff
 top-stitch:         $(TOP)/7_stitch.odb
 top-cts:            $(TOP)/8_cts.odb
 top-route:          $(TOP)/9_route.odb
 top-eco:            $(TOP)/9_eco.odb
-top-base:           $(TOP)/9_base.odb
 top-final:          $(TOP)/final.odb
 top-gds:            $(TOP)/final.gds
 top-routed-picture: runs/top_routed.png
@@ -68,21 +67,11 @@ $(TOP)/9_eco.stamp: $(TOP)/9_route.odb FORCE
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
 
-# ---- Base layout -------------------------------------------------------------
-# The top's logic and layout are those of the base. It takes the changed
-# lane's views and GDS, and its own chain description stands unchanged.
-$(TOP)/9_base.stamp: $(BASE_TOP)/final.odb FORCE
-	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/scan_chains.rpt
-$(TOP)/9_base.odb: $(TOP)/9_base.stamp
-	mkdir -p $(TOP)/reports
-	cp $(BASE_TOP)/scan_chains.rpt $(TOP)/
-	cp $(BASE_TOP)/final.odb $@
-
 # ---- Fill, checks and final views of the layout -----------------------------
-$(TOP)/final.stamp: $(TOP)/9_base.odb $(TOP_VIEWS) FORCE
+$(TOP)/final.stamp: $(TOP)/9_eco.odb $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/finish.tcl flow/top/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(TOP_BE_ENV) STAGE_IN=9_base.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
+	$(TOP_BE_ENV) STAGE_IN=9_eco.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
 
 # ---- GDS --------------------------------------------------------------------
 # The lanes' own GDS takes the place of their LEF view.
@@ -110,9 +99,9 @@ $(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
 # At the tree stage on placed wires, on the routed layout with the flow's
 # extraction and, once sign-off has run, with sign-off's, one corner a
 # session. A missing sign-off extraction is reported as not run.
-top-clock-groups: $(BASE_TOP)/8_cts.odb $(TOP)/final.odb
+top-clock-groups: $(TOP)/8_cts.odb $(TOP)/final.odb
 	for corner in ss ff; do \
-	    $(TOP_BE_ENV) CORNER=$$corner WIRES=placement DATABASE=$(BASE_TOP)/8_cts.odb \
+	    $(TOP_BE_ENV) CORNER=$$corner WIRES=placement DATABASE=$(TOP)/8_cts.odb \
 	    GROUPS_OUT=$(TOP)/reports/clock_groups_tree_$$corner.txt \
 	    $(call PNR_LOG,scripts/clock_groups.tcl,$(TOP)/reports/clock_groups_tree_$$corner.log); \
 	    $(TOP_BE_ENV) CORNER=$$corner WIRES=$(TOP)/final.spef DATABASE=$(TOP)/final.odb \
@@ -131,37 +120,16 @@ runs/top_routed.png: $(TOP)/final.odb
 	DEF_IN=$(TOP)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
-# ---- Top layout against the base --------------------------------------------
-# The top's own layout is the base's. Sign-off's frozen check refuses a start
-# that equals the final layout, so the DEF and netlist are compared with the
-# base's here, byte for byte. The test moves one cell of a copy.
-same_layout = cmp $(1) $(2) > /dev/null
-
-.PHONY: top-unchanged test-top-unchanged
-top-unchanged: $(TOP)/final.odb $(BASE_TOP)/final.odb
-	@$(call same_layout,$(TOP)/final.def,$(BASE_TOP)/final.def) || \
-	    { echo "top-unchanged: the top's DEF differs from the base's"; exit 1; }
-	@$(call same_layout,$(TOP)/final.v,$(BASE_TOP)/final.v) || \
-	    { echo "top-unchanged: the top's netlist differs from the base's"; exit 1; }
-	@echo "top-unchanged: the top's DEF and netlist are the base's"
-
-test-top-unchanged: $(TOP)/final.odb $(BASE_TOP)/final.odb
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(TOP)/final.def > $(TOP)/reports/moved_cell.def
-	@if $(call same_layout,$(TOP)/reports/moved_cell.def,$(BASE_TOP)/final.def); then \
-	    echo "test-top-unchanged: a moved cell passed"; exit 1; fi
-	@echo "test-top-unchanged: the moved cell was refused"
-
 # ---- Spare cell map ---------------------------------------------------------
-# Both levels' spare clusters, with the spares that the lane's change uses.
+# Both levels' spare clusters.
 .PHONY: spare-map
 spare-map: runs/spare_map.png
 runs/spare_map.png: $(LANE)/final.odb $(TOP)/final.odb
-	$(PYTHON_EXE) scripts/spare_map.py $@ $(LANE)/final.def $(TOP)/final.def $(VIEWS)/tiac_lane.lef \
-	    --used $(LANE)/reports/eco.txt
+	$(PYTHON_EXE) scripts/spare_map.py $@ $(LANE)/final.def $(TOP)/final.def $(VIEWS)/tiac_lane.lef
 
 # ---- Sign-off ---------------------------------------------------------------
 # The configuration names the routed lane's views by default.
-top-signoff: top-final top-gds lane-views $(BASE_TOP)/synth.v
+top-signoff: top-final top-gds lane-views
 	signoff run signoff/tiac_top.toml --out $(TOP_SIGNOFF)
 
 endif

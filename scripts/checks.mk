@@ -18,10 +18,9 @@ xcheck-lane:
 	@$(CHECK_ENV) scripts/xcheck.sh lane synth
 	@$(CHECK_ENV) scripts/xcheck.sh lane final
 
-# The released top is the base's, so its synthesized netlist is the base's.
-xcheck-top: $(BASE_TOP)/synth.v
+xcheck-top:
 	@$(CHECK_ENV) scripts/xcheck.sh top rtl
-	@$(CHECK_ENV) XCHECK_TOP_SYNTH=$(BASE_TOP)/synth.v scripts/xcheck.sh top synth
+	@$(CHECK_ENV) scripts/xcheck.sh top synth
 
 # The check must refuse a run without reset and one with unknown valid data.
 test-xcheck:

@@ -7,9 +7,8 @@
 #   SOURCE  rtl, synth (synthesized netlist) or final (routed lane netlist)
 #   BAD     noreset or xdata: a faulty stimulus that the check must refuse
 # SIM4_CMD holds the four-state simulator's command, with {files} and {top}
-# in place of the file list and the bench. XCHECK_TOP_SYNTH may name the
-# top's synthesized netlist. The run and its record are kept in
-# build/ownchecks/xcheck/LEVEL_SOURCE[_BAD]/.
+# in place of the file list and the bench. The run and its record are kept
+# in build/ownchecks/xcheck/LEVEL_SOURCE[_BAD]/.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,7 +51,7 @@ design_files() {
 case "$source" in
   rtl)   design=$(design_files "$level") || exit 1 ;;
   synth) design="$flow/tiac_lane/synth.v"
-         [ "$level" = top ] && design="$design ${XCHECK_TOP_SYNTH:-$flow/tiac_top/synth.v}" ;;
+         [ "$level" = top ] && design="$design $flow/tiac_top/synth.v" ;;
   final) design="$flow/tiac_lane/final.v" ;;
 esac
 

@@ -3,16 +3,10 @@
 include = "signoff/tiac_lane.limits.toml"
 design  = "designs/tiac_lane.json"
 
-# The reference netlist is synthesized from the changed RTL
 [files]
 synth = "build/flow/tiac_lane/synth.v"
 def   = "build/flow/tiac_lane/final.def"
 gds   = "build/flow/tiac_lane/final.gds"
-
-# From release 1.2 the layout is the base's, changed in metal and vias only
-[frozen]
-start = "build/base/build/flow/tiac_lane/final.def"
-keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes: the first is the main one
 [[mode]]
@@ -32,27 +26,27 @@ load_ff = 4
 
 [[timing.port]]
 name     = "raw_*"
-input_ns = [0.028, 0.60]
+input_ns = [0.028, 0.488]
 
 [[timing.port]]
 name     = "nbr_*"
-input_ns = [0.029, 0.55]
+input_ns = [0.029, 0.438]
 
 [[timing.port]]
 name     = "ctl_*"
-input_ns = [0.042, 0.55]
+input_ns = [0.042, 0.438]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.031, 0.55]
+input_ns = [0.031, 0.438]
 
 [[timing.port]]
 name      = "corr_*"
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.488]
 
 [[timing.port]]
 name      = "rsp_*"
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.438]
 
 [[timing.port]]
 name      = "scan_*"

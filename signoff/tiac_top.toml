@@ -8,11 +8,8 @@ design  = "designs/tiac_top.json"
 [vars]
 lane_views = "build/flow/tiac_lane/views"
 
-# The top's logic and layout are the base's: its netlist is the reference.
-# The final DEF equals the base's byte for byte, which the frozen check
-# refuses as a start, so make top-unchanged compares the two.
 [files]
-synth = "build/base/build/flow/tiac_top/synth.v"
+synth = "build/flow/tiac_top/synth.v"
 def   = "build/flow/tiac_top/final.def"
 gds   = "build/flow/tiac_top/final.gds"
 
