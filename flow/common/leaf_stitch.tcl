@@ -4,8 +4,12 @@
 # Sourced by the clock tree stage of each level once its trees stand and
 # before repair. Uses block, build and the propagated clocks of its caller.
 
+# A chain hop needs a lockup latch once the capturing leaf trails the
+# launching one by more than the launching flop's FF clock-to-output less
+# hold and margin: 15 ps behind an LVT scan flop, 11 ps behind an SLVT one,
+# whose clock-to-output is 3.6 to 6 ps shorter.
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-set lockup_skew   15.0
+set lockup_skew   {L 15.0 SL 11.0}
 set leaf_level    $::env(LEVEL)
 set leaf_dbu      [$block getDefUnits]
 if {$leaf_level eq "top"} {
@@ -172,7 +176,8 @@ proc stitch_chain {chain flops head tail} {
             set skew [tcl::mathfunc::max {*}[lmap corner {ss ff} {
                 expr {[leaf_time $inst $corner] - [leaf_time $last $corner]}
             }]]
-            if {$skew > $lockup_skew || ([is_early $last] && ![is_early $inst])} {
+            regexp {_(L|SL)$} [[$last getMaster] getName] -> flavour
+            if {$skew > [dict get $lockup_skew $flavour] || ([is_early $last] && ![is_early $inst])} {
                 set name scan_lockup_[llength $lockups]
                 set latch [odb::dbInst_create $block $lockup_master $name]
                 [$latch findITerm D] connect $previous

@@ -207,6 +207,9 @@ report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
 
+# ---- SLVT on failing paths --------------------------------------------------
+source flow/common/vt_swap.tcl
+
 # ---- Scan chains by clock leaf ----------------------------------------------
 source flow/common/leaf_stitch.tcl
 

@@ -47,6 +47,12 @@ set output_strip       1.62
 set place_density      0.62
 set tap_distance       25
 
+# ---- Clock tree and Vt -----------------------------------------------------
+# SS slack that the swap to SLVT twins aims at on placement wires. Flat
+# timing has read 9 to 11 ps below the lane alone, so the lane aims above 0.
+set vt_swap_target     15.0
+set vt_swap_cap        0.30
+
 # ---- Spare cells ------------------------------------------------------------
 # Cells of each mix by kind, all LVT. The output mix holds two ways of
 # building an equality compare on a 14-bit result and its merge into bit 0

@@ -476,6 +476,9 @@ detailed_placement
 timing_again
 balance_north timing_again
 
+# ---- SLVT on failing paths --------------------------------------------------
+source flow/common/vt_swap.tcl
+
 # ---- Scan chains by clock leaf ----------------------------------------------
 source flow/common/leaf_stitch.tcl
 

@@ -64,6 +64,11 @@ set place_density      0.55
 set tap_distance       25
 set macro_halo         1.0
 
+# ---- Clock tree and Vt -----------------------------------------------------
+# SS slack that the swap to SLVT twins aims at on placement wires
+set vt_swap_target     10.0
+set vt_swap_cap        0.30
+
 # ---- Spare cells ------------------------------------------------------------
 # Cells of the mix by kind, all LVT. Each cluster joins the fence of the
 # band that holds its registers.
