@@ -194,17 +194,20 @@ proc balance_branches {corner threshold retime tag} {
 
 # ---- North branch -----------------------------------------------------------
 # The north band must stand in a window. The DDC registers must stay inside
-# the port skew limit (50 ps) of the full register mean at SS, less the gap
-# by which sign-off's extraction puts them later against that mean than the
-# tree's estimates do (17 to 20 ps, run 037; 25 ps is kept). The neighbour
+# the port skew limit (5% of the period, 44.4 ps at 0.888 ns) of the full
+# register mean at SS, less the gap by which sign-off's extraction puts
+# them later against that mean than the tree's estimates do: 12.8 ps in run
+# 043 (23.5 at the tree, 36.3 in sign-off), and 17 ps is kept. The neighbour
 # registers launch nbr_data into the lanes, whose minimum input delay takes
-# no credit for the launching clock, so at FF they must not stand ahead of
-# the lanes' registers; north_lead keeps them 6 ps after at the tree stage,
-# which extraction widened to about 20 ps (run 037). Buffers go in ahead of
-# the hub while the SS bound holds.
-set port_skew_limit 50.0
-set north_gap       25.0
-set north_lead      6.0
+# no credit for the launching clock, so at FF the band must not stand ahead
+# of the lanes' registers in sign-off. Extraction moved the band 8.0 ps
+# later against the lanes in run 043 (13.6 at the tree, 21.6 in sign-off),
+# so the tree may leave it down to 4 ps ahead. Buffers go in ahead of the
+# hub while the SS bound holds, and the hub is then sized down in finer
+# steps until the band clears its floor.
+set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set north_gap       17.0
+set north_lead      -4.0
 
 proc ddc_skew {corner} {
     expr {[register_latest $corner u_stream.ddc_*] - [port_register_mean $corner]}
@@ -237,8 +240,9 @@ proc output_registers {} {
 
 # The latest of them against the full mean. Those on the tree builder's tree
 # moved 4 ps earlier against the mean from the tree stage to sign-off's
-# extraction (run 037), so at the tree stage they are held to 42 ps.
-set port_tree_limit 42.0
+# extraction (run 037), so at the tree stage they are held to 4 ps inside
+# the port skew limit.
+set port_tree_limit [expr {$port_skew_limit - 4.0}]
 proc port_register_skew {corner} {
     set names [output_registers]
     set latest {}
@@ -288,6 +292,25 @@ proc balance_north {retime} {
         detailed_placement
         {*}$retime
     }
+
+    # Finer steps: each smaller hub adds a few ps. A size that passes the
+    # SS bound is taken back.
+    foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5} {
+        if {$lead >= $north_lead} break
+        set kept [[$hub getMaster] getName]
+        replace_cell north_clock_hub ${size}_ASAP7_75t_L
+        detailed_placement
+        {*}$retime
+        lassign [north_window] skew lead
+        if {$skew > $ceiling} {
+            replace_cell north_clock_hub $kept
+            detailed_placement
+            {*}$retime
+            lassign [north_window] skew lead
+            break
+        }
+    }
+    puts "north branch: hub [[$hub getMaster] getName]"
     if {$skew > $ceiling || $lead < $north_lead} {
         error [format "the north band is outside its window: DDC %.1f ps after the mean at SS, band %.1f ps after the lanes at FF" $skew $lead]
     }
