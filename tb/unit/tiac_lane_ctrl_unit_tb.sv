@@ -77,23 +77,39 @@ module tiac_lane_ctrl_unit_tb;
   );
 
   // ---- Reference correction -------------------------------------------------
-  function automatic int tap(int k);
-    case (k)
-      1:       return 125;
-      2:       return -58;
-      3:       return 33;
-      4:       return -20;
-      5:       return 11;
-      default: return -5;
-    endcase
+  // The tap count is the lane's as built, and each tap H[k] comes from the
+  // formula of the specification (section 3.2), not from the lane's table.
+  int tap_pairs = dut.TAP_PAIRS;
+  int taps [1:8];
+
+  function automatic int formula_tap(int k, int pairs);
+    real value;
+    value = 128.0 / k * $cos(3.14159265358979 * k / (2.0 * (pairs + 1)));
+    if (k % 2 == 0) begin
+      value = -value;
+    end
+    return (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
   endfunction
+
+  initial begin
+    if (tap_pairs < 4 || tap_pairs > 8) begin
+      fail($sformatf("TAP_PAIRS %0d of the lane is not one of 4 to 8", tap_pairs));
+    end
+    for (int k = 1; k <= 8; k++) begin
+      taps[k] = (k <= tap_pairs) ? formula_tap(k, tap_pairs) : 0;
+    end
+    $display("reference with TAP_PAIRS %0d", tap_pairs);
+  end
 
   function automatic int sample(logic [191:0] word, int position);
     return int'(signed'(word[12*position +: 12]));
   endfunction
 
-  // Corrected sample of position 7 or 15, with its clamp flag in bit 14
-  function automatic logic [14:0] correct(logic [191:0] word, logic [191:0] next_word, int position,
+  // Corrected sample of position 7 or 15, with its clamp flag in bit 14. Taps
+  // reach into the next word above position 15 and into the previous word
+  // below position 0.
+  function automatic logic [14:0] correct(logic [191:0] previous_word, logic [191:0] word,
+                                          logic [191:0] next_word, int position,
                                           int offset, int gain, int skew);
     longint d;
     longint s;
@@ -101,10 +117,10 @@ module tiac_lane_ctrl_unit_tb;
     int     later;
     int     earlier;
     d = 0;
-    for (int k = 1; k <= 6; k++) begin
+    for (int k = 1; k <= tap_pairs; k++) begin
       later   = (position + k <= 15) ? sample(word, position + k) : sample(next_word, position + k - 16);
-      earlier = sample(word, position - k);
-      d += longint'(tap(k)) * longint'(later - earlier);
+      earlier = (position - k >= 0) ? sample(word, position - k) : sample(previous_word, position - k + 16);
+      d += longint'(taps[k]) * longint'(later - earlier);
     end
     s = 4 * longint'(gain) * longint'(sample(word, position) - offset) + longint'(skew) * (d >>> 5);
     y = (s + 32768) >>> 16;
@@ -353,10 +369,12 @@ module tiac_lane_ctrl_unit_tb;
                           && valid_history[(old + 1) % HISTORY])) begin
         fail($sformatf("corr_valid %b", corr_valid));
       end
-      early = correct(raw_history[old], raw_history[(old + 1) % HISTORY], 7,
+      early = correct(raw_history[(old + HISTORY - 1) % HISTORY], raw_history[old],
+                      raw_history[(old + 1) % HISTORY], 7,
                       coef_history[(cycle - 6) % HISTORY][0], coef_history[(cycle - 6) % HISTORY][1],
                       coef_history[(cycle - 6) % HISTORY][2]);
-      late  = correct(raw_history[old], raw_history[(old + 1) % HISTORY], 15,
+      late  = correct(raw_history[(old + HISTORY - 1) % HISTORY], raw_history[old],
+                      raw_history[(old + 1) % HISTORY], 15,
                       coef_history[(cycle - 6) % HISTORY][0], coef_history[(cycle - 6) % HISTORY][1],
                       coef_history[(cycle - 6) % HISTORY][2]);
       if (corr_valid && corr_data !== {late[13:0], early[13:0]}) begin
