@@ -23,6 +23,10 @@ module tiac_top_unit_tb;
 
   localparam int LATENCY = 12;
 
+  // The ID register holds the tag 0x7AC100 over the lanes' TAP_PAIRS (TIAC
+  // Interface, section 3.1). The tap count is read from the lane as built.
+  localparam logic [23:0] ID_TAG = 24'h7AC100;
+
   // ---- Device -----------------------------------------------------------------
   logic         core_clk = 1'b0;
   logic         cfg_clk  = 1'b0;
@@ -62,6 +66,8 @@ module tiac_top_unit_tb;
     .scan_out      (scan_out)
   );
 
+  logic [31:0] id_value = {ID_TAG, 8'(dut.u_lane0.TAP_PAIRS)};
+
   always #0.5 core_clk = ~core_clk;
   always #2.0 cfg_clk  = ~cfg_clk;
 
@@ -76,6 +82,7 @@ module tiac_top_unit_tb;
   initial begin
     #200000;
     $display("BENCH FAIL watchdog");
+    $error("watchdog");
     $finish;
   end
 
@@ -367,7 +374,7 @@ module tiac_top_unit_tb;
     check_stream = 1'b1;
 
     // Top registers
-    command("ID",            REG_READ,  4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, 32'h7AC1_0006, 0);
+    command("ID",            REG_READ,  4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, id_value, 0);
     command("LOOP_CTRL",     REG_READ,  4'd15, 16'h0001, 0, 0, 0, OK, 8'h00, 1, 32'h0000_0000, 0);
     command("STEP_COARSE",   REG_READ,  4'd15, 16'h0002, 0, 0, 0, OK, 8'h00, 1, 32'h000A_0902, 0);
     command("STEP_FINE",     REG_READ,  4'd15, 16'h0003, 0, 0, 0, OK, 8'h00, 1, 32'h000C_0C05, 0);
@@ -442,7 +449,7 @@ module tiac_top_unit_tb;
     command("bank write top", BANK_WRITE, 4'd15, 16'h0001, 2, 32'h5, 32'h6, BAD, 8'h00, 0, 0, 0);
     command("bank read all", BANK_READ, 4'd8, 16'h0001, 0, 0, 0, BAD, 8'h00, 0, 0, 0);
     command("capture read top", CAPTURE_READ, 4'd15, 16'h0001, 0, 0, 0, BAD, 8'h00, 0, 0, 0);
-    command("aligned after", REG_READ, 4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, 32'h7AC1_0006, 0);
+    command("aligned after", REG_READ, 4'd15, 16'h0000, 0, 0, 0, OK, 8'h00, 1, id_value, 0);
 
     // Core reset with commands open behind a stalled output. The first
     // response has its header taken before the reset, so it must finish.
@@ -461,7 +468,7 @@ module tiac_top_unit_tb;
     #200;
     ready_mode = 2;
     get_packet(packet, found);
-    if (!found || packet.header !== {REG_READ, 4'd15, 8'(seq), 16'd1} || packet.data[0] !== 32'h7AC1_0006
+    if (!found || packet.header !== {REG_READ, 4'd15, 8'(seq), 16'd1} || packet.data[0] !== id_value
         || packet.status !== 32'd0) begin
       fail($sformatf("response across core reset: header %h data %h status %h", packet.header,
                      packet.data[0], packet.status));
@@ -520,6 +527,7 @@ module tiac_top_unit_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $error("%0d errors", errors);
     end
     $finish;
   end
