@@ -286,6 +286,7 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/unit.mk
 include scripts/hold_cells.mk
 include scripts/ir_map.mk
 

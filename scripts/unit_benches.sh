@@ -1,0 +1,166 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# unit_benches.sh: the unit benches of tb/unit on the RTL
+# ----------------------------------------------------------------------------
+# Usage: unit_benches.sh [--bad]
+# Runs each unit bench on the RTL with the runs listed below. A run passes
+# when the simulator exits 0, its last BENCH line is BENCH PASS and no line
+# says BENCH FAIL. The design files are those of designs/tiac_lane.json or
+# designs/tiac_top.json, with the kit's cell models (scripts/kit_cells.sh)
+# and the memory models of tb/models.
+#
+# --bad builds each bench on the RTL with one fault planted in a copy of one
+# RTL file, runs its first run, and passes only if every bench refuses its
+# fault with the message expected of it.
+#
+# SIM4_CMD holds the simulator's command (tools/checks.mk). Kept in
+# build/ownchecks/unit[_bad]/.
+set -u
+cd "$(dirname "$0")/.."
+if [ -z "${SIM4_CMD:-}" ]; then
+  echo "unit-benches: SIM4_CMD is not set (see tools/checks.mk)" >&2
+  exit 2
+fi
+
+bad=0
+case "${1:-}" in
+  "") ;;
+  --bad) bad=1 ;;
+  *) echo "unit-benches: unknown option '$1'" >&2; exit 2 ;;
+esac
+
+work=build/ownchecks/unit
+[ $bad -eq 1 ] && work=${work}_bad
+mkdir -p "$work"
+rm -f "$work"/*.log "$work"/*.f "$work"/*.sv
+
+# ---- Benches ------------------------------------------------------------------
+# Each bench: its design, its runs (plusargs, one run a line) and its planted
+# fault: the RTL file, the sed expression that plants it, what it breaks,
+# and a pattern of the bench's message that must refuse it.
+benches=(lane_ctrl lane_datapath loop top)
+
+declare -A design runs fault_file fault_sed fault_text fault_message
+
+design[lane_ctrl]=lane
+runs[lane_ctrl]=""
+fault_file[lane_ctrl]=rtl/tiac_lane_derivative.sv
+fault_sed[lane_ctrl]="s/16, -11,  6, -3}/16, -11,  6, -2}/"
+fault_text[lane_ctrl]="tap H[8] of TAP_PAIRS 8 is -2, not -3"
+fault_message[lane_ctrl]="corr_data [0-9a-f]+, expected [0-9a-f]+"
+
+design[lane_datapath]=lane
+runs[lane_datapath]="+seed=1
++seed=2"
+fault_file[lane_datapath]=rtl/tiac_lane_correct.sv
+fault_sed[lane_datapath]="s/-20'sd8191/-20'sd8192/g"
+fault_text[lane_datapath]="the clamp of release 1.1.1, -8192 to 8191"
+fault_message[lane_datapath]="^MISMATCH cycle"
+
+design[loop]=top
+runs[loop]="+test=random +seed=1
++test=range +seed=2
++test=grant +seed=3
++test=abort +seed=4
++test=enable +seed=5"
+fault_file[loop]=rtl/tiac_loop.sv
+fault_sed[loop]="s/34'sd1 <<< (shift_amount - 5'd1)/34'sd0/"
+fault_text[loop]="steps truncated: the rounding half is never added"
+fault_message[loop]="increment of lane [0-7] is [0-9a-f]+, expected [0-9a-f]+"
+
+design[top]=top
+runs[top]=""
+fault_file[top]=rtl/tiac_executor.sv
+fault_sed[top]="s/ID_VALUE = 32'h7AC1_0008/ID_VALUE = 32'h7AC1_0006/"
+fault_text[top]="the ID gives TAP_PAIRS 6 while the lanes are built with 8"
+fault_message[top]="BENCH FAIL .*ID: data beat 0 7ac10006, expected 7ac10008"
+
+# ---- Sources ------------------------------------------------------------------
+scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
+
+design_files() {
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/tiac_$1.json"
+}
+
+# ---- Runs ---------------------------------------------------------------------
+# run_bench NAME TAG PLUSARGS: one run, with its verdict in $verdict
+run_bench() {
+  local name=$1 tag=$2 args=$3
+  local command=${SIM4_CMD//\{files\}/$work/$name.f}
+  command=${command//\{top\}/tiac_${name}_unit_tb}
+  log="$work/$tag.log"
+  local start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 600 $command $args > "$log" 2>&1
+  local status=$?
+  seconds=$((SECONDS - start))
+  local last
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+  fi
+}
+
+passed=0
+failed=0
+for name in "${benches[@]}"; do
+  rtl=$(design_files "${design[$name]}") || exit 1
+  if [ $bad -eq 1 ]; then
+    file=${fault_file[$name]}
+    copy="$work/$(basename "$file")"
+    sed "${fault_sed[$name]}" "$file" > "$copy"
+    if cmp -s "$file" "$copy"; then
+      echo "unit-benches: the fault of $name was not planted: '${fault_sed[$name]}' changed nothing in $file"
+      exit 1
+    fi
+    if ! grep -qx "$file" <<< "$rtl"; then
+      echo "unit-benches: $file is not a design file of $name"
+      exit 1
+    fi
+    rtl=$(echo "$rtl" | sed "s#^$file\$#$copy#")
+  fi
+  {
+    cat build/ownchecks/cells/cells.f
+    echo tb/models/fakeram7_128x64.sv
+    echo tb/models/fakeram_32x46.sv
+    echo "$rtl"
+    echo "tb/unit/tiac_${name}_unit_tb.sv"
+  } > "$work/$name.f"
+
+  mapfile -t list <<< "${runs[$name]}"
+  [ $bad -eq 1 ] && list=("${list[0]}")
+  for args in "${list[@]}"; do
+    tag=$name
+    [ -n "$args" ] && tag="${name}_$(echo "$args" | sed 's/^+//; s/ +/_/g; s/=/-/g')"
+    run_bench "$name" "$tag" "$args"
+    if [ $bad -eq 0 ]; then
+      if [ $verdict = PASS ]; then
+        echo "PASS $tag ($seconds s)"
+        passed=$((passed + 1))
+      else
+        echo "FAIL $tag ($seconds s), see $log"
+        grep -m 5 -E 'BENCH FAIL|MISMATCH|ERROR|error' "$log" | sed 's/^/  /'
+        failed=$((failed + 1))
+      fi
+    elif [ $verdict = FAIL ] && grep -qE "${fault_message[$name]}" "$log"; then
+      echo "REFUSED $tag ($seconds s): ${fault_text[$name]}"
+      grep -m 2 -E "${fault_message[$name]}" "$log" | sed 's/^/  /'
+      passed=$((passed + 1))
+    elif [ $verdict = FAIL ]; then
+      echo "FAIL $tag ($seconds s): ${fault_text[$name]}, refused but not with the expected message, see $log"
+      failed=$((failed + 1))
+    else
+      echo "FAIL $tag ($seconds s): ${fault_text[$name]}, passed"
+      failed=$((failed + 1))
+    fi
+  done
+done
+
+if [ $bad -eq 1 ]; then
+  echo "test-unit-benches: $passed refused, $failed not refused"
+else
+  echo "unit-benches: $passed passed, $failed failed"
+fi
+[ $failed -eq 0 ]
