@@ -308,3 +308,47 @@ Bench                                  Failure
 ``tb/unit/tiac_top_unit_tb.sv``        expects the ID 0x7AC10006 and reads
                                        0x7AC10008, which fails 3 checks
 =====================================  ==========================================
+
+Both were brought to the build's values after release 1.2 and are now run
+on every landing (section 8).
+
+8 Unit Benches
+==============
+
+The four benches of ``tb/unit`` each check one block on the RTL against a
+reference of their own. ``make unit-benches`` runs them
+(``scripts/unit_benches.sh``), and CI runs it on every landing. A run
+passes when the simulator exits 0 with BENCH PASS and no BENCH FAIL. Each
+bench takes the build's values from the RTL: the lane control bench reads
+TAP_PAIRS from the lane and computes its taps from the formula of the
+specification (section 3.2), and the top bench expects the ID 0x7AC100
+over the lanes' TAP_PAIRS. ``make test-unit-benches`` builds each bench
+with one fault planted in a copy of one RTL file and passes only if the
+bench refuses it with its own message. The benches, their checks and their
+faults are given below.
+
+=====================  ==============================  ==============================
+Bench, runs            Checks                          Planted fault, refused by
+=====================  ==============================  ==============================
+lane control, 1        ``corr_data`` of every pair,    tap H[8] at -2, not -3
+                       every request code and          (``tiac_lane_derivative.sv``);
+                       register, profile bank,         ``corr_data`` differs
+                       capture read-back, estimator
+                       sums
+lane datapath, 2       every pair, valid, clamp flag   the clamp of release 1.1.1,
+seeds                  and raw pair; each clamp edge   -8192 to 8191
+                       hit; the taps' formula          (``tiac_lane_correct.sv``);
+                       against the table               a pair differs
+loop, 5 tests          every request and increment,    the rounding half dropped
+                       zero-sum and range rules,       (``tiac_loop.sv``); an
+                       aborts, enable, slow grants     increment differs
+top, 1                 the DDC stream at latency 12,   the ID 0x7AC10006 of a
+                       every top register, lane        six-tap build
+                       registers, bank, profiles,      (``tiac_executor.sv``); the
+                       capture, unknown codes, core    ID read differs
+                       reset with responses open,
+                       back-pressure
+=====================  ==============================  ==============================
+
+All 9 runs passed in about 4.5 s, and the 4 faults were refused in about
+1 s.
