@@ -96,6 +96,11 @@ proc vt_scores {target} {
     list [llength $ends] $scores $units
 }
 
+# ---- Failing paths before the swap ------------------------------------------
+source flow/common/timing_groups.tcl
+timing_groups_report ss 0.0 $build/reports/groups_tree.txt "After the tree, before the swap"
+timing_groups_report ss $vt_swap_target $build/reports/groups_tree_target.txt "After the tree, before the swap"
+
 # ---- Rounds -----------------------------------------------------------------
 # Each round swaps the best-scoring quarter of the candidates, at least 20,
 # and times again. The rounds stop when no path fails the target, when the
@@ -136,6 +141,8 @@ while {$vt_round < 40} {
     }
 }
 close $vt_log
+
+timing_groups_report ss 0.0 $build/reports/groups_swap.txt "After the swap"
 
 # ---- Report -----------------------------------------------------------------
 lassign [vt_counts] vt_total vt_slvt_after

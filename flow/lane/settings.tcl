@@ -53,6 +53,21 @@ set tap_distance       25
 set vt_swap_target     15.0
 set vt_swap_cap        0.30
 
+# Failing endpoints by cause: group, start pattern, end pattern
+set timing_groups {
+    capture_read   {^u_capture\.(u_capture_bank|read_)}   .
+    stage_10       .        {^u_datapath\.corr_}
+    stage_8_9      .        {^u_datapath\.(u_(early|late)\.(u_gain|u_skew|error_pipe)|gain_pipe|skew_pipe)}
+    stage_6_7      .        {^u_datapath\.u_(early|late)\.u_derivative}
+    stage_5        .        {^u_datapath\.u_(early|late)\.difference}
+    window         .        {^u_datapath\.}
+    estimator      .        {^u_estimator\.}
+    capture_write  .        {^u_capture\.}
+    control        .        {^u_(ctrl|coef)\.}
+    ports          {^[a-z_]+(\[[0-9]+\])?$}  .
+    ports          .        {^[a-z_]+(\[[0-9]+\])?$}
+}
+
 # ---- Spare cells ------------------------------------------------------------
 # Cells of each mix by kind, all LVT. The output mix holds two ways of
 # building an equality compare on a 14-bit result and its merge into bit 0

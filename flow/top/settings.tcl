@@ -69,6 +69,20 @@ set macro_halo         1.0
 set vt_swap_target     10.0
 set vt_swap_cap        0.30
 
+# Failing endpoints by cause: group, start pattern, end pattern
+set timing_groups {
+    adc_to_s1       {^adc_}                         .
+    s1_to_s2        {^u_stream\.(pin_|u_pin_hold)}   .
+    s2_to_lanes     {^u_stream\.raw_}               {^u_lane[0-7]/}
+    nbr_to_lanes    {^u_stream\.nbr_}               {^u_lane[0-7]/}
+    lanes_to_merge  {^u_lane[0-7]/}                 {^u_stream\.merge_}
+    ddc_pins        .                               {^ddc_}
+    loop_executor   {^u_(loop|executor)}            .
+    loop_executor   .                               {^u_(loop|executor)}
+    lanes_other     {^u_lane[0-7]/}                 .
+    control         .                               {^u_(ctl_bus|decoder|emitter|cmd_fifo|resp_fifo)}
+}
+
 # ---- Spare cells ------------------------------------------------------------
 # Cells of the mix by kind, all LVT. Each cluster joins the fence of the
 # band that holds its registers.
