@@ -6,9 +6,10 @@ TIAC Mismatch Correction Engine: Design Specification
 ========
 
 The engine corrects the offset, gain and sample-time skew mismatches of a
-16 GS/s time-interleaved ADC built from eight sub-ADCs. Every core_clk cycle
-(1.0 GHz) it takes 16 raw 12-bit samples and delivers 16 corrected 14-bit
-samples to the DDC, with no stalls and a fixed latency of 12 cycles. A
+time-interleaved ADC built from eight sub-ADCs, at 18 GS/s with core_clk at
+1.125 GHz, or at 16 GS/s in the 1.0 GHz bin of the same layout (section
+10.1). Every core_clk cycle it takes 16 raw 12-bit samples and delivers 16
+corrected 14-bit samples to the DDC, with no stalls and a fixed latency of 12 cycles. A
 background loop estimates the mismatches from the traffic and updates the
 coefficients while the stream runs. A capture buffer in each lane records
 1,024 raw and corrected samples of its sub-ADC for readback over the
@@ -436,11 +437,32 @@ carries.
 10.1 Clocks
 -----------
 
-``core_clk`` runs at 1.0 GHz. It is the 16 GS/s sample clock divided by 16 in
-the converter and enters at the middle of the south edge. ``cfg_clk`` runs at
-250 MHz, is asynchronous to core_clk and enters at the west edge. In the scan
-shift mode ``shift`` both clocks run at 10 ns and every chain stays in one
-clock domain.
+10.1.1 Grade and bin
+~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` is the converter's sample clock divided by 16 and enters at the
+middle of the south edge. From release 1.3 the engine is built and signed
+off for an 18 GS/s converter, so core_clk runs at 1.125 GHz. Its period of
+888.9 ps is timed as **0.888 ns**, 0.9 ps inside 18/16 GHz, at SS 0.63 V
+100 C for setup and at SS and FF for hold, with 30 ps of setup and 8 ps of
+hold uncertainty and 5% OCV. ``cfg_clk`` runs at 250 MHz (4.0 ns), is
+asynchronous to core_clk and enters at the west edge. In the scan shift
+mode ``shift`` both clocks run at 10 ns and every chain stays in one clock
+domain. Releases up to 1.2 were signed off at a core_clk of 1.0 GHz.
+
+The 1.0 GHz grade for a 16 GS/s converter is a bin of the same layout. The
+ADC input delay (650 ps from the clock at the pin) and the DDC output delay
+(400 ps) are absolute, because the converter launches from retiming flops
+whose delay does not shrink with the clock and the DDC's input window is its
+own. At 1.0 ns every setup path therefore has 112 ps more than at 0.888 ns,
+and no hold path is worse (S2's hold behind the S1 latches, which rests on
+the high phase, gains 56 ps), so the one functional mode at 0.888 ns covers
+the bin. The flow's timing of the final databases at 1.0 ns at SS
+and FF is recorded once in the release run as evidence of this reasoning.
+It is not a sign-off of the bin.
+
+10.1.2 S1 branch and hold latch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 S1 is clocked from a short branch taken at the core_clk pin in the south
 band, ahead of the main clock tree, because the converter launches the
@@ -451,21 +473,113 @@ hold at FF behind the branch.
 S1 is clocked about 200 ps (FF) to 310 ps (SS) before S2 on the register
 tree (run 040). Each S1 output therefore passes a latch
 (``tiac_hold_latch``, the kit's ``DLLx2_ASAP7_75t_L``) before it fans out
-to its S2 copies. The latch is
-clocked from the same branch driver as its S1 register and is transparent
-while that clock is low. It closes at the S1 edge, before S1's new value
-arrives, and keeps the old value through the high phase, across S2's edge.
-It opens at the falling edge and passes the new value, which S2 takes at its
-next edge. S2 therefore needs no hold delay, and the latency stays 12
-cycles.
+to its S2 copies. The latch is clocked from the same branch driver as its
+S1 register and is transparent while that clock is low. It closes at the S1
+edge, before S1's new value arrives, and keeps the old value through the
+high phase, across S2's edge. It opens at the falling edge and passes the
+new value, which S2 takes at its next edge. S2 therefore needs no hold
+delay, and the latency stays 12 cycles.
+
+The path from S1 through the latch into S2 starts when the latch opens, half
+a period after the S1 edge, and ends at S2's next edge on the main tree. It
+therefore has half a period plus the time by which the main tree clocks S2
+after the S1 branch, about 444 + 310 ps at SS. That is 56 ps less than at
+1.0 GHz, and the review of release 1.3 puts its setup slack at about
++301 ps at SS (TIAC Design Review Table, section 6).
 
 S2's hold behind the latch rests on the high phase of core_clk. The
 converter must deliver core_clk with a duty cycle of 45% to 55%. The
 functional constraints allow for it with 50 ps more hold uncertainty from
-the falling to the rising edge.
+the falling to the rising edge, which covers the 44.4 ps of 5% of the
+period at 0.888 ns.
 
 The only crossings are the two FIFOs with their pointer synchronizers and the
 reset bridge.
+
+10.1.3 Budgets at 0.888 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the paths that cross the top's edges and its clock branches
+are derived below for the period of 0.888 ns.
+
+ADC inputs. A sample is launched 650 ps after the clock edge at the pin,
+so it has 888 - 650 = 238 ps of the cycle, against 350 ps at 1.0 GHz. S1
+captures it on its own branch, which adds that register's branch delay at
+SS, early-derated, as capture credit (about 98 ps for the 103 ps branch of
+run 040). The path from the pin to S1's D pin at SS must therefore fit in
+888 - 650 - 30 ps plus that credit less S1's setup, which comes to about
+306 ps less S1's setup with the present branch. With a minimum input delay of 0, the same path at FF must be at
+least S1's branch delay at FF plus S1's hold and 8 ps, about 80 ps with the
+61 ps branch (run 032). Both bounds are taken per pin, with the arrival of
+that pin's own S1 register at SS and FF, and the structure of the south
+band is chosen from the window of each pin before it is built. With the
+figures of release 1.2 the worst pin misses setup by about 22 ps at
+0.888 ns. The Vt swap does not reach this path, and a shorter branch gains
+only about 0.45 ps per ps (2.0 ps of hold delay at SS saved, 1.6 ps of
+capture credit lost), so the SS delay that is neither hold delay nor branch
+must fall: the wire and buffering from pins spread over 273 um of the south
+edge to their S1 registers. Neither bound is relaxed, and no timing offset
+is added beyond the S1 entry that exists.
+
+DDC outputs. The output delay stays 400 ps from the mean clock arrival at
+the top's registers. A DDC register that stands at the port skew limit
+after the mean leaves 888 - 400 - 30 - 44.4 = about 414 ps from its clock
+to the pin, against 520 ps at 1.0 GHz.
+
+Port skew. Sign-off holds every register on a port path within 5% of the
+period of the level's mean core_clk register arrival, 44.4 ps at 0.888 ns.
+The north branch keeps a gap of 25 ps between the tree stage and sign-off's
+extraction (section 12.4), so at the tree stage the latest DDC register may
+stand at most 19.4 ps after the mean at SS. The neighbour registers must
+stand at least 6 ps after the lanes' registers at FF, which puts a floor
+about 5 ps after the mean at SS. The window is therefore about 14 ps wide, while
+one ``BUFx4_ASAP7_75t_L`` moves the branch by 20.9 ps at SS. The tree of
+release 1.2 puts the branch 23.6 ps after the mean, outside the window, and
+one step earlier would break the floor. The north branch therefore gets a
+finer delay step, chosen from these figures before the tree is built. The
+window and the step chosen are recorded in run 045.
+
+The budgets are gathered in the table below, with the runs that give
+their figures at 0.888 ns. Run 044 is the first table of failing
+endpoints, taken before any fix.
+
+========================  ===========================  =====================
+Path                      Budget at 0.888 ns           Measured in
+========================  ===========================  =====================
+ADC pin to S1, setup SS   888 - 650 - 30 ps + S1       run 045 (per pin),
+                          branch at SS - S1 setup      release run
+ADC pin to S1, hold FF    at least S1 branch at FF +   run 045 (per pin),
+                          S1 hold + 8 ps               release run
+S1 latch to S2, setup SS  444 ps + S2's delay after    run 044, release run
+                          the S1 branch
+DDC register to pin       about 414 ps at the skew     release run
+                          limit
+Port skew                 44.4 ps (5%)                 release run, SS and FF
+North branch, tree stage  about 5 to 19.4 ps after     run 045
+                          the mean at SS
+Lane ports                section 12.3                 release run
+========================  ===========================  =====================
+
+10.1.4 Threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may take at most 35% of each level's cells, and LVT cells are
+not limited. Release 1.2 uses SLVT on 5.64% of the lane's cells and 1.31%
+of the top's (run 043). At 0.888 ns the lane's setup slack of its base
+(+53.4 ps, run 041) becomes about -58 ps, so a stage after the clock tree
+swaps the cells of failing paths to their SLVT twins, largest gain per cell
+first, up to 30% of each level's cells. The other 5% are left for later
+repair. The swap runs before hold repair, because faster cells on short
+paths cost hold margin. Sizing and buffering follow it.
+
+Flat timing of both levels has read 9 to 11 ps worse than the lane alone
+at SS in every release (runs 040, 041 and 043), so the lane's swap and
+repair target at SS is that measured gap plus a margin, about +12 ps, not
+0 ps. The lane must buy about 70 ps.
+
+Scan chains are ordered and their lockup latches placed after the swap.
+The threshold of a hop that needs a lockup latch depends on the launching
+flop's threshold voltage (section 11).
 
 10.2 Reset structure
 --------------------
@@ -551,10 +665,14 @@ The chains are ordered after the clock tree, so that the flops of one clock
 leaf follow each other in location order. S1 forms a segment of its own in
 chain 8. A lockup latch, the kit's ``DLLx1_ASAP7_75t_L`` clocked from the
 leaf of the flop before it, stands wherever a chain passes from the S1
-branch to the main tree or to a leaf clocked more than 15 ps later at SS or
-FF. A hop within one leaf keeps 17.2 ps of hold at FF (clock-to-output
-31.5 ps against a hold time of 6.3 ps and 8 ps of uncertainty), so 15 ps
-of skew leaves about 2 ps. In ``test_mode`` the SRAM enables are held off,
+branch to the main tree or to a leaf clocked later at SS or FF than the
+threshold of the launching flop allows. A hop from an LVT flop within one
+leaf keeps 17.2 ps of hold at FF (clock-to-output 31.5 ps against a hold
+time of 6.3 ps and 8 ps of uncertainty), so its threshold is 15 ps, which
+leaves about 2 ps. An SLVT scan flop has a clock-to-output at FF 3.6 to
+6 ps shorter, so a hop from it has a threshold of about 11 ps. The chains
+are ordered and the lockup latches placed after the Vt swap (section
+10.1.4), so each hop is judged with the flop that finally launches it. In ``test_mode`` the SRAM enables are held off,
 so that scan patterns never write the macros.
 
 12 Physical Plan
@@ -580,7 +698,8 @@ clock-to-output (about 31 ps at FF) does not give on a balanced clock. The
 five SRAMs are therefore clocked early on purpose: each has a buffer of its
 own on the net behind the lane tree's first buffer, placed beside its clock
 pin, and takes the clock about 20 ps ahead of the registers at FF. Writes
-lose that lead at SS, where they have over 170 ps of setup (run 033).
+lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
+(run 033), about 58 ps once the period is 112 ps shorter.
 
 The lane outline is set by 54% utilization of the synthesized netlist, with
 every flop counted at the size of its scan twin and the macros counted in.
@@ -616,37 +735,50 @@ array. With the 1.08 um core margin the top die is **341.226 x 243.270 um**
 12.3 Lane port budgets
 ----------------------
 
-The lane's port budgets are split from the 1.0 ns cycle between the lane and
-the top. A lane input is captured by a register close to its pin, so the
-lane needs about 150 ps inside (clock skew, a buffer and setup), and the rest
-of the cycle goes to the top's register and wire. The upper row's local words
+The lane's port budgets split the core_clk cycle between the lane and the
+top. A lane input is captured by a register close to its pin, so the lane
+needs about 150 ps inside (clock skew, a buffer and setup), and the rest of
+the cycle goes to the top's register and wire. The upper row's local words
 cross the lower row (about 120 um) on M6 and M7 with repeaters in the
-channel, which sets the largest top share. The table below gives the budgets
-as external delays at the lane's ports, counted from the mean clock arrival
-at the lane's port registers.
+channel, which sets the largest top share. Up to release 1.2 the budgets
+were split from the 1.0 ns cycle, and the lane had 400 ps inside on
+``raw_data`` and ``corr_data`` and 450 ps on the other ports. At 0.888 ns
+the lane keeps that share, and the top's share loses the 112 ps by which
+the period fell, so the lane's own timing is judged as before. The top's
+paths from S2 into the lanes and from the lanes into the merge register
+keep hundreds of ps of setup slack at 0.888 ns (TIAC Design Review Table,
+section 6), and flat timing checks the pair.
 
-=========================  ==========  ==========  ===============================
-Ports                      Max (ns)    Min (ns)    Launching register
-=========================  ==========  ==========  ===============================
-raw_data, raw_valid        0.60 in     0.028 in    S2 broadcast register, south band
-nbr_data, nbr_valid        0.55 in     0.029 in    neighbour register, north band
-ctl_*                      0.55 in     0.042 in    control bus register, west band
-rst_n                      0.55 in     0.031 in    core reset synchronizer
-corr_data, corr_valid      0.60 out    0 out       merge register, north band
-rsp_*                      0.55 out    0 out       response register, west band
-=========================  ==========  ==========  ===============================
+The table below gives the budgets as external delays at the lane's ports,
+counted from the mean clock arrival at the lane's port registers. The
+maximums of release 1.2 are given beside them.
 
-Each input minimum is the shortest clock-to-output and wire of the group's
-own launching register at FF, with the 5% early derate, less 8 ps. The
-figures were read from the routed top of release 1.0 (run 026) at the lane
-pins: 36.1 ps for ``raw_data``, 37.1 ps for ``nbr_data``, 50.7 ps for
-``ctl_*`` and 39.1 ps for ``rst_n``. No credit is taken for where the top's
-tree places the launching register against the lane's registers. The top
-meets the minimum through the lane's hold arcs at its pins: where its tree
-clocks the lanes later than the launching register, the top's repair puts
-hold cells at the lane pins, which the hold cell count shows as a class of
-their own. The 8 ps cover a rebuild whose driver or wire is faster than in
-run 026. The scan inputs keep a minimum of 0.
+=========================  ==========  ==========  ==========  ==================================
+Ports                      Max (ns)    Max (ns)    Min (ns)    Launching register
+                           0.888 ns    1.0 ns
+=========================  ==========  ==========  ==========  ==================================
+raw_data, raw_valid        0.488 in    0.60 in     0.028 in    S2 broadcast register, south band
+nbr_data, nbr_valid        0.438 in    0.55 in     0.029 in    neighbour register, north band
+ctl_*                      0.438 in    0.55 in     0.042 in    control bus register, west band
+rst_n                      0.438 in    0.55 in     0.031 in    core reset synchronizer
+corr_data, corr_valid      0.488 out   0.60 out    0 out       merge register, north band
+rsp_*                      0.438 out   0.55 out    0 out       response register, west band
+scan_in, scan_out          0.20 in,    0.20 in,    0 in, out   top's scan path
+                           out         out
+=========================  ==========  ==========  ==========  ==================================
+
+The minimums keep the hold rule of release 1.1, which does not depend on
+the period. Each input minimum is the shortest clock-to-output and wire of
+the group's own launching register at FF, with the 5% early derate, less
+8 ps. The figures were read from the routed top of release 1.0 (run 026) at
+the lane pins: 36.1 ps for ``raw_data``, 37.1 ps for ``nbr_data``, 50.7 ps
+for ``ctl_*`` and 39.1 ps for ``rst_n``. No credit is taken for where the
+top's tree places the launching register against the lane's registers. The
+top meets the minimum through the lane's hold arcs at its pins: where its
+tree clocks the lanes later than the launching register, the top's repair
+puts hold cells at the lane pins, which the hold cell count shows as a
+class of their own. The 8 ps cover a rebuild whose driver or wire is faster
+than in run 026. The scan inputs keep a minimum of 0.
 
 12.4 Top clock tree
 -------------------
@@ -689,18 +821,24 @@ their heads, in this order:
    step on the registers' side moves the gap by about 40 ps and one on the
    lanes' side by about 20 ps, and the lanes never get a step that would
    put them after the target.
-2. The north branch is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about
-   21 ps at SS) while its latest DDC register stays at most 25 ps after the
-   port register mean at SS. Sign-off's extraction put that register 17 to
-   20 ps further out (run 037), so 25 ps are kept for it inside the port
-   skew limit of 50 ps. The band must then stand at least 6 ps after the
-   lanes' registers at FF, so that the neighbour registers never launch
-   nbr_data ahead of the lanes' clock, or the stage stops.
+2. The north branch is delayed at its head while its latest DDC register
+   stays at most 19.4 ps after the port register mean at SS. Sign-off's
+   extraction put that register 17 to 20 ps further out (run 037), so
+   25 ps are kept for it inside the port skew limit of 44.4 ps, 5% of
+   0.888 ns. The band must then stand at least 6 ps after the lanes'
+   registers at FF, so that the neighbour registers never launch nbr_data
+   ahead of the lanes' clock, or the stage stops. The window between the
+   two bounds is about 14 ps (section 10.1.3). Release 1.2 delayed the
+   branch in steps of one ``BUFx4_ASAP7_75t_L``, 20.9 ps at SS, against
+   25 ps of a 50 ps limit at 1.0 ns. That step is wider than the window,
+   so the branch gets a finer step, chosen from the window before the tree
+   is built (run 045).
 3. Every register that drives an output port of core_clk (the DDC
    registers and the last flop of the top's core_clk scan chain) must stand
-   at most 42 ps after the port register mean at SS and FF, or the stage
-   stops. Those on the register tree moved about 4 ps earlier against the
-   mean from the tree stage to sign-off (run 037).
+   at least 8 ps inside the port skew limit at SS and FF, or the stage
+   stops. That is 36.4 ps after the port register mean at 0.888 ns, and it
+   was 42 ps at 1.0 ns. Those on the register tree moved about 4 ps earlier
+   against the mean from the tree stage to sign-off (run 037).
 
 The port register mean is taken as sign-off takes it: the mean arrival over
 every core_clk register of the top, the S1 registers, the S1 latches and the
@@ -728,10 +866,18 @@ gates, AOI21 and OAI21, XOR2 and XNOR2, and two scan flops, so that a
 compare, a mux and a flop stage can be built from it. Gate inputs are tied
 low by tie cells and outputs are left open. The spare flops are scan flops
 with D tied, clocked with no clock gate in front, and stitched into the
-chains like every other flop (section 11). Spare buffers are not hold
-cells and are not counted as such. The clusters, their mixes and the spares
-in use are given in the integration notes (TIAC Integration Notes,
-section 9).
+chains like every other flop (section 11). Until the chains are stitched
+their scan inputs are tied with D, so that no input of the placed design
+is left open. Spare buffers are not hold cells and are not counted as
+such. The clusters and their mixes are given in the integration notes
+(TIAC Integration Notes, section 9).
+
+Release 1.2 made its change of function in metal and vias alone, on a base
+layout built from its own commit, and used 18 spares of the lane for it.
+Release 1.3 rebuilds both levels in full from its RTL, in which the
+symmetric clamp is synthesized. The clusters keep the counts of release 1.2
+and every spare is free again. A later metal-only change starts from
+release 1.3's layout.
 
 13 Power
 ========
@@ -746,6 +892,32 @@ static IR-drop limit of 3% per rail is shared out as 1% in the lane and 2% at
 the top, since the drops of the two levels add. For IR analysis each 128x64
 counts 3 mW and each 32x46 0.5 mW. Both figures are estimates, and every
 drop figure that rests on them is an estimate too.
+
+The power goal of each level is the energy per sample of release 1.0 on the
+workload run. Sign-off's power counts the SRAMs with the fixed figures
+above, 12.5 mW a lane and 100 mW for the engine's 40 macros, which do not
+change with the clock. Only the rest scales with the clock, by 1.125 at
+1.125 GHz. The goals of release 1.0 (37.68 mW a lane, 324.42 mW for the
+engine) then give the goals below. Scaling the whole of release 1.0's power
+by 1.125 (42.39 and 364.97 mW) would give the logic 5.5% more energy per
+sample than release 1.0.
+
+=========  ==============  =======================================  ===========
+Level      Goal at         Derivation (mW)                          Release 1.2
+           1.125 GHz (mW)                                           scaled (mW)
+=========  ==============  =======================================  ===========
+tiac_lane  <= 40.83        (37.68 - 12.5) x 1.125 + 12.5            40.31
+tiac_top   <= 352.47       (324.42 - 100) x 1.125 + 100             347.58
+=========  ==============  =======================================  ===========
+
+The last column scales release 1.2's measured power (37.22 and 320.07 mW,
+run 043) in the same way. The IR drops of release 1.2 (0.64% in the lane
+and 1.30% at the top, run 043) are expected to rise with the power to
+about 0.70% and 1.45%, inside the unchanged shares of 1% and 2%. SLVT
+cells add about 6 nW of leakage each at the typical corner, about 0.03 mW
+for 4,000 swapped cells. Power and IR drop are measured on the workload
+run of the release run, and the drop maps are read if either level passes
+90% of its share.
 
 14 Sizes
 ========
@@ -773,16 +945,18 @@ tiac_top     341.226 x 243.270     83,010      <= 83,011   012
 ===========  ====================  ==========  ==========  ===
 
 The spare cells of section 12.5 are part of the placed cells. Their counts
-are given below with the placed cells of the base (run 041).
+are given below with the placed cells of release 1.2's base (run 041) and
+the placed-cell goals of release 1.3, which are release 1.2's count plus
+5%.
 
 ===========  ========  ======  ===========  =====  ============  ======  ===
 Level        Clusters  Spares  Spare flops  Limit  Placed cells  Share   Run
                                                    (goal)
 ===========  ========  ======  ===========  =====  ============  ======  ===
 tiac_lane    6         180     12           200    13,411        1.3%    041
-                                                   (13,650)
+                                                   (14,100)
 tiac_top     13        234     26           250    24,212        1.0%    041
-                                                   (24,600)
+                                                   (25,400)
 ===========  ========  ======  ===========  =====  ============  ======  ===
 
 TAP_PAIRS (4 to 8, build value 8) changes the lane's size, not its
