@@ -5,13 +5,16 @@ TIAC Interface Specification
 1 Top Ports
 ===========
 
+1.1 Port list
+-------------
+
 The engine's ports are given below. Every input and output on core_clk or
 cfg_clk is sampled or launched on the rising edge of its clock.
 
 =====================  =====  ===  ========  ==========================================
 Port                   Width  Dir  Clock     Function
 =====================  =====  ===  ========  ==========================================
-core_clk               1      in   -         sample clock divided by 16, 1.0 GHz
+core_clk               1      in   -         sample clock divided by 16, 1.125 GHz
 cfg_clk                1      in   -         configuration clock, 250 MHz
 core_rst_n             1      in   async     core domain reset, active low
 cfg_rst_n              1      in   async     configuration domain reset, active low
@@ -43,6 +46,42 @@ The configuration streams follow the usual valid/ready rule: a beat is
 transferred in a cycle where valid and ready are both high, and a source
 holds its beat and valid until then. ``cfg_in_ready`` is low while either
 domain is in reset.
+
+1.2 Clocks and port timing
+--------------------------
+
+core_clk runs at 1.125 GHz, the sample clock of an 18 GS/s converter
+divided by 16, and is timed at a period of 0.888 ns. The 1.0 GHz grade of a
+16 GS/s converter is a bin of the same layout. Its ports see the same
+delays, with 112 ps more of each cycle. The converter must deliver core_clk
+with a duty cycle of 45% to 55%. cfg_clk runs at 250 MHz (4.0 ns) and is
+asynchronous to core_clk. In the scan shift mode both clocks run at 10 ns.
+
+The port timing is given below as external delays. The ADC inputs count
+from the core_clk edge at its pin. Every other delay counts from the mean
+clock arrival at the top's registers. A minimum of 0 means that data may
+change at the edge but not before it.
+
+===========================================  ========  ==========  ==========
+Ports                                        Clock     In (ns)     Out (ns)
+===========================================  ========  ==========  ==========
+adc_data, adc_valid                          core_clk  0 to 0.65   -
+ddc_data, ddc_valid                          core_clk  -           0 to 0.40
+cfg_in_data, cfg_in_valid, cfg_out_ready     cfg_clk   0 to 1.8    -
+cfg_in_ready, cfg_out_data, cfg_out_valid    cfg_clk   -           0 to 1.8
+scan_in[8:0], scan_out[8:0], functional      core_clk  0 to 0.2    0 to 0.2
+scan_in[9], scan_out[9], functional          cfg_clk   0 to 0.8    0 to 0.8
+scan_in, scan_out, shift                     both      0 to 2.0    0 to 2.0
+===========================================  ========  ==========  ==========
+
+The ADC delay of 650 ps and the DDC delay of 400 ps are absolute and do not
+change with the grade, because the converter launches the samples from
+retiming flops whose delay does not shrink with the clock, and the DDC's
+input window is its own. A sample is at its pin at most 650 ps after the
+core_clk edge, which leaves 238 ps of the 0.888 ns cycle to S1 (350 ps at
+1.0 GHz). A word must be on ``ddc_data`` 400 ps before the next edge, which
+leaves 488 ps of the cycle from the mean register clock to the pin. The
+reset pins are asynchronous, as the specification's section 10 gives.
 
 2 Configuration Packets
 =======================
@@ -211,7 +250,7 @@ rsp_window     1      out  toggles at each window end
 =============  =====  ===  =================================================
 
 The samples on ``corr_data`` and ``nbr_data`` have the range of ``ddc_data``,
--8191 to 8191 (section 1).
+-8191 to 8191 (section 1.1).
 
 Bits 47:46 of ``ctl_wdata`` are reserved: no request uses them, and the lane
 does not read them. ``nbr_data`` of a word is on the port in the cycle three
@@ -219,7 +258,28 @@ cycles after that
 word's pair was on ``corr_data``. ``nbr_valid`` is high when the merged
 ``ddc_valid`` of the word and of the words before and after it were high.
 
-4.2 Control port requests
+4.2 Port timing
+---------------
+
+The lane's ports are timed at the core_clk period of 0.888 ns. Their
+budgets are given below as external delays, counted from the mean clock
+arrival at the lane's port registers. The lane keeps the time inside that
+it had at 1.0 ns, and the top's share is 112 ps shorter. The derivation is
+in the specification's section 12.3.
+
+=========================  ==========  ==========
+Ports                      Max (ns)    Min (ns)
+=========================  ==========  ==========
+raw_data, raw_valid        0.488 in    0.028 in
+nbr_data, nbr_valid        0.438 in    0.029 in
+ctl_*                      0.438 in    0.042 in
+rst_n                      0.438 in    0.031 in
+corr_data, corr_valid      0.488 out   0 out
+rsp_*                      0.438 out   0 out
+scan_in, scan_out          0.20        0
+=========================  ==========  ==========
+
+4.3 Control port requests
 -------------------------
 
 The control port takes one request a cycle, and answers every request with
