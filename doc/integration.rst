@@ -11,11 +11,15 @@ the top's own bands, as laid out in the design specification (TIAC Mismatch
 Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
-The figures below come from run 035, the sign-off of release 1.1 at both
-levels, unless another run is named. The figures of release 1.2 come from
-run 043, the release run, where it is named, and otherwise from the base's
-sign-off (run 041) or the run of the lane's change (run 042). The sign-off
-status of each level is given in the README.
+From release 1.3 the engine is built for core_clk at 1.125 GHz and timed at
+a period of 0.888 ns (section 3.1). The budgets and rules below are those
+of release 1.3. Its layout is rebuilt in full and its release run has not
+been made yet, so the measured figures below were all taken at 1.0 ns.
+They come from run 035, the sign-off of release 1.1 at both levels, unless
+another run is named. The figures of release 1.2 come from run 043, the
+release run, where it is named, and otherwise from the base's sign-off
+(run 041) or the run of the lane's change (run 042). The sign-off status
+of each level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -67,8 +71,9 @@ east of it.
 3.1 core_clk
 ------------
 
-core_clk runs at 1.0 GHz and enters at the middle of the south edge. From
-the pin a trunk runs north to a root at the die centre, from which three
+core_clk runs at 1.125 GHz, the sample clock of an 18 GS/s converter
+divided by 16, and is timed at a period of 0.888 ns, 0.9 ps inside
+18/16 GHz. It enters at the middle of the south edge. From the pin a trunk runs north to a root at the die centre, from which three
 branches start: the register tree of S2 and the west band, the lanes'
 branch, and a branch of its own for the merge, DDC and neighbour registers
 of the north band (Design Specification, section 12.4). The lanes are set
@@ -78,8 +83,16 @@ the entry of the trunk and the root of the S1 branch.
 
 The converter must deliver core_clk with a duty cycle of 45% to 55% at the
 pin. The latches behind S1 (section 3.2) open on the falling edge, so S2's
-hold rests on the high phase, and the constraints allow 50 ps for it
-(Design Specification, section 10.1).
+hold rests on the high phase, and the constraints allow 50 ps for it, more
+than the 44.4 ps of 5% of the period (Design Specification, section 10.1).
+
+The 1.0 GHz grade, for a 16 GS/s converter, is a bin of the same layout,
+and the chip may run the engine at either clock. The ADC and DDC delays of
+section 4 are absolute and stay the same in the bin, every setup path has
+112 ps more of the cycle, and no hold path is worse, so the one functional
+mode at 0.888 ns covers the bin. The flow's timing of the final databases
+at 1.0 ns at SS and FF is recorded once in the release run of release 1.3
+as evidence. The bin has no sign-off of its own.
 
 3.2 S1 branch
 -------------
@@ -105,6 +118,14 @@ branch, which now drives 193 registers and 193 latches, S1 stands
 registers (run 038). The
 chip must therefore drive the samples and core_clk from one edge, with the
 samples' pin skew inside the budget of section 4.
+
+At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps, and
+with the branch and placement above the worst pin would miss setup at SS
+by about 22 ps. The setup and hold bounds of each pin are therefore
+derived with the arrival of its own S1 register (Design Specification,
+section 10.1.3), and the S1 registers and their hold delay are placed
+again from those windows (run 045). The branch figures above are those of
+release 1.1.1 and will be replaced by the release run.
 
 3.3 cfg_clk
 -----------
@@ -133,6 +154,10 @@ core_clk, lanes' registers                  399.6 / - / 246.8                   
 cfg_clk, top's registers                    101.7 / 75.4 / 60.4                  040
 core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 040
 ==========================================  ===================================  ===
+
+These are the arrivals of release 1.1.1, whose tree release 1.2 kept.
+Release 1.3 builds the tree again, with a finer delay step on the north
+branch, and its release run gives the new figures.
 
 The mean over all the top's registers includes S1 and its latches, which
 pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers. It is
@@ -179,15 +204,20 @@ scan_in, scan_out, shift                     both      0 to 2.0    0 to 2.0
 core_rst_n, cfg_rst_n, shift                 core_clk  0 to 2.0    -
 ===========================================  ========  ==========  ==========
 
-The converter must therefore hold each sample until the core_clk edge
-reaches the pin and have the next one at the pin within 0.65 ns of it, at
-every corner, with its wires to the engine counted in. Outputs were timed
+The ADC and DDC delays are absolute and are the same at 0.888 ns and in the
+1.0 GHz bin. The ADC inputs therefore have 238 ps of the 0.888 ns cycle,
+against 350 ps at 1.0 ns. The converter must hold each sample until the
+core_clk edge reaches the pin and have the next one at the pin within
+0.65 ns of it, at every corner, with its wires to the engine counted in. Outputs were timed
 into a load of 10 fF. The reset pins are asynchronous and carry a bound of
 one core cycle to their first synchronizer stage, with no hold check, in
 the functional mode, and in the shift mode they are timed as scan data.
 The timing uses 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
 
-The latest slacks are given below.
+The latest slacks are given below. They were taken at 1.0 ns, with a port
+skew limit of 50 ps. At 0.888 ns every setup slack of this table has
+112 ps less to start from, and the port skew limit is 44.4 ps, 5% of the
+period. The release run of release 1.3 gives the figures at 0.888 ns.
 
 =====================================  =================================  ===
 Figure                                 Value                              Run
@@ -208,14 +238,27 @@ Latest port register after the mean    34.6 ps at FF, ``scan_out[8]``'s   040
 
 The lanes are hardened blocks inside the engine, and the chip does not
 time their pins. Their budgets are stated here because the lane's timing
-views carry them into any flat timing of the engine. Each lane input has
-a minimum external delay equal to its launching register's shortest
-clock-to-output and wire at FF, less 8 ps, counted from the lane's mean
-clock arrival (Design Specification, section 12.3): 28 ps on
-``raw_data``, 29 ps on ``nbr_data``, 42 ps on ``ctl_*`` and 31 ps on
-``rst_n``. The top's tree clocks the lanes' registers ahead of S2 so that
-these minimums hold, and its flat timing with both levels' netlists shows
-the pair.
+views carry them into any flat timing of the engine. They are given below
+at 0.888 ns as external delays, counted from the lane's mean clock arrival
+(Design Specification, section 12.3). The lane keeps the time inside that
+it had at 1.0 ns, and the top's share is 112 ps shorter.
+
+=========================  ==========  ==========
+Ports                      Max (ns)    Min (ns)
+=========================  ==========  ==========
+raw_data, raw_valid        0.488 in    0.028 in
+nbr_data, nbr_valid        0.438 in    0.029 in
+ctl_*                      0.438 in    0.042 in
+rst_n                      0.438 in    0.031 in
+corr_data, corr_valid      0.488 out   0 out
+rsp_*                      0.438 out   0 out
+scan_in, scan_out          0.20        0
+=========================  ==========  ==========
+
+Each input minimum is its launching register's shortest clock-to-output
+and wire at FF, less 8 ps, and does not change with the period. The top's
+tree clocks the lanes' registers ahead of S2 so that these minimums hold,
+and its flat timing with both levels' netlists shows the pair.
 
 5 Resets
 ========
@@ -279,8 +322,17 @@ IR drop, tiac_lane (limit 1%)      0.64%, the worse rail                   035
 
 The top's worst point on both rails lies in the south band beside the
 core_clk pin (170, 22 um), among the S1 branch and the ADC delay cells,
-where that of release 1.0 (1.15%) lay inside the lanes. Its cause was not
-traced, and the top keeps only 0.02% of its share there.
+where that of release 1.0 (1.15%) lay inside the lanes. Its cause, the S1
+branch drivers moved out of the band's fence into the channel mouth, was
+traced and fixed in run 038. In release 1.2 the drops are 1.30% at the
+top and 0.64% in the lane, with 320.07 mW for the engine (run 043).
+
+At 1.125 GHz the power goals are 40.83 mW a lane and 352.47 mW for the
+engine, release 1.0's energy per sample with the SRAMs' fixed figures kept
+out of the scaling (Design Specification, section 13). The shares of 1% and
+2% do not change. The drops are expected to rise with the power, to about
+0.70% and 1.45%, and the current per rail with them. The release run of
+release 1.3 measures both on the workload run.
 
 The engine is fed over its M9 supply pins, as sign-off models a block. The
 IR analysis holds each rail's M9 straps at the supply along their whole
@@ -336,6 +388,13 @@ holds 9 of them. Since the spare flops joined the lane's chains, lane chain
 configuration lists it as an allowed latch. A lockup latch passes data
 uninverted and adds no shift cycle.
 
+From release 1.3 the chains are ordered and the lockup latches placed after
+the Vt swap, and the threshold of a hop depends on the flop that launches
+it: 15 ps behind an LVT flop and about 11 ps behind an SLVT flop, whose
+clock-to-output at FF is 3.6 to 6 ps shorter (Design Specification,
+section 11). The chains and lockup latches of the rebuilt layout are given
+by its release run.
+
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
 ``test_mode`` holds the SRAM enables off, so that patterns never write the
@@ -386,6 +445,13 @@ netlist with the extraction of SS, TT and FF, after the project's SDC has
 been read on the built clock tree and the clocks propagated. The SDCs in
 ``constraints/`` are unchanged and stay the project's own.
 
+From release 1.3 the functional SDCs in ``constraints/`` give core_clk a
+period of 888 ps, so the functional hand-off SDCs of both levels carry that
+period and the lane budgets of section 4.1. The ADC and DDC delays, the
+cfg_clk period of 4,000 ps and the shift mode's 10,000 ps keep their
+values. A chip that runs the engine in the 1.0 GHz bin may time it with the
+period set to 1,000 ps and every other line as handed off.
+
 The port budgets keep their values and name as ``-reference_pin`` the
 clock pin of the register that the mean arrival picks, the register nearest
 the mean at all three corners. One file then serves every corner, and the
@@ -397,7 +463,8 @@ Resolved figures were not chosen because they would fix each budget to
 one corner's clock arrival and need a file per corner. The reference
 registers of the routed layout of release 1.0 are given below. The shift
 mode holds the clock gates open, which moves the mean arrival, so its
-registers differ.
+registers differ. Release 1.3 rebuilds both layouts, and its hand-off
+names the reference registers again in its SDCs.
 
 =========  =====  ========  ======================================================
 Level      Mode   Clock     Reference register (clock pin ``CLK``)
@@ -427,7 +494,10 @@ within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
 ports of the lane. All 120 figures of both levels and modes were equal to
-the 0.01 ps printed in run 028. The functional figures are given below.
+the 0.01 ps printed in run 028, and all 120 within 1 ps in the hand-off of
+release 1.2 (run 043). The functional figures of run 028 are given below.
+They were taken at 1.0 ns, and the check of release 1.3 runs on the
+hand-off at 888 ps.
 
 =========  ==========  =====================  =====================
 Level      Group       Setup SS (ps)          Hold FF (ps)
@@ -510,10 +580,22 @@ and output groups are looser in the model than in the netlist.
 ====================================
 
 From release 1.2 both levels hold spare cells in their base layers, so that
-a change of function can be made in metal and vias alone. The base holds
-the function of release 1.1.1, with the spares added after placement and
-the top's slew repair given below, and its sign-off is run 041. Release 1.2
-is the first change made on it (section 9.3).
+a change of function can be made in metal and vias alone. The base of
+release 1.2 holds the function of release 1.1.1, with the spares added
+after placement and the top's slew repair given below, and its sign-off is
+run 041. Release 1.2 was the first change made on it (section 9.3). Its
+release flow built the base from the base's commit and signed off the
+changed lane with a ``[frozen]`` table against it.
+
+Release 1.3 rebuilds both levels in full from its own RTL, in which the
+symmetric clamp of release 1.2 is synthesized. The spare stage places the
+clusters of section 9.1 again with the same counts, and every spare is free
+again, the 18 that release 1.2 used among them. The spare flops' scan
+inputs are tied with D until the chains are stitched, so no input of the
+placed design is open and the landing check passes on the commit itself.
+From release 1.3 the base build and the ``[frozen]`` table leave the
+release flow. They come back for the next metal-only change, on release
+1.3's layout (section 9.4).
 
 The top's slew repair on extracted wires runs twice in the base, before and
 after the last hold repair, and repairs from 300 ps, 20 ps under the kit's
@@ -539,7 +621,8 @@ its band. ``make spare-map`` draws the clusters of both levels in
    :width: 640
 
 The clusters are given below with their anchors in the base placement
-(run 041).
+(run 041). The rebuild of release 1.3 places them by the same rule, and its
+anchors move with its placement.
 
 =========  =========  ================  ======================================  =====
 Level      Cluster    Anchor (um)       Place                                   Cells
@@ -629,15 +712,16 @@ and 857 at the top.
 9.3 Release 1.2
 ---------------
 
-Release 1.2 makes the output clamp symmetric (-8191 to 8191, Design
+Release 1.2 made the output clamp symmetric (-8191 to 8191, Design
 Specification, section 3.1) in the lane's metal and vias alone. The change
-is the stage ``flow/lane/eco.tcl`` (``make lane-eco``). It reads the base's
+is the stage ``flow/lane/eco.tcl`` (``make lane-eco``) of release 1.2's
+commit (b9d07e4). It reads the base's
 routed lane (``final.odb`` and ``final.spef``), maps the patch onto the
 nearest free spares, reconnects them, destroys the wires of every touched
 net and routes those nets incrementally. The lane's usual finish stage then
 writes the database, DEF, netlist and extraction, and the views and GDS are
-made from them as before. The top keeps the base's layout, which its stage
-``9_base`` copies, and takes the changed lane's views and GDS. No fix was
+made from them as before. The top kept the base's layout, which its stage
+``9_base`` copies, and took the changed lane's views and GDS. No fix was
 needed at the top. Its DEF and netlist are the base's byte for byte, which
 ``make top-unchanged`` checks, since sign-off's frozen check refuses a start
 that equals the final layout.
@@ -717,28 +801,39 @@ register
 9.4 The next metal-only change
 ------------------------------
 
-A later change of function is made in the same way, on the layout that the
-chip holds. The steps are given below.
+A later change of function is made on the layout that the chip holds,
+which from release 1.3 is release 1.3's own. Release 1.3 is a full
+rebuild and holds no change on a base of its own, so its commit builds
+its layout in one step and no nested base build is needed. The change
+brings back the base build and the ``[frozen]`` table as release 1.2 had
+them with its base (commit b9d07e4). The steps are given below.
 
-1. The base commit is named once, as ``BASE_COMMIT`` in ``flow/base.mk``.
-   ``make base`` takes it out with ``git archive`` into ``build/base`` and
-   builds it there with its own flow, RTL and tests, since the tree's own
-   RTL and vectors already hold the change. It must name the commit whose
-   layout the chip holds. A base commit that holds a change of its own
-   builds its base in turn, and such a nested build has not been run.
-2. The change is a stage script on the routed database of the base, written
-   after ``flow/lane/eco.tcl``. Its helper procedures serve again:
-   ``take_spare`` finds the nearest free spare of a cell to a point,
-   ``gate`` moves a spare's inputs off their tie nets and drives a new net
-   from its output, ``redirect`` moves a register's D pin to a patched net,
-   and ``touch`` records every net that gains or loses a pin. The wires of
-   the touched nets are destroyed and routed incrementally. The top has no
-   such stage yet, and its ``9_base`` stage copies the base's layout.
+1. Release 1.3's commit is named once, as ``BASE_COMMIT`` in
+   ``flow/base.mk``, which the Makefile includes. ``make base`` takes it
+   out with ``git archive`` into ``build/base`` and builds it there with
+   its own flow, RTL and tests, since the tree's own RTL and vectors
+   already hold the change. The tree is taken out again only when the
+   commit changes. The targets that ``flow/base.mk`` calls in the base's
+   tree (in release 1.2 ``lane-backend``, ``lane-check-chains``,
+   ``top-final`` and ``top-gds``) must exist in release 1.3's commit, and
+   the floorplan checks of the base run in that tree too. The spare flops
+   of release 1.3 have their scan inputs tied with D until stitching, so
+   the base's commit passes its own landing check, which the base of
+   release 1.2 did not.
+2. The change is a stage script on the routed database of the base,
+   written after ``flow/lane/eco.tcl`` of release 1.2. Its helper
+   procedures serve again: ``take_spare`` finds the nearest free spare of
+   a cell to a point, ``gate`` moves a spare's inputs off their tie nets
+   and drives a new net from its output, ``redirect`` moves a register's D
+   pin to a patched net, and ``touch`` records every net that gains or
+   loses a pin. The wires of the touched nets are destroyed and routed
+   incrementally. A level whose layout stays the base's copies it, as the
+   top's ``9_base`` stage did in release 1.2.
 3. Free spares are found by query. A spare is free while its output is
-   open, so no list of them is kept. The patch is written at named register
-   pins, and the setup slack of those pins is read before mapping. Where a
-   mapping misses setup, the logic is mapped again and no constraint is
-   changed.
+   open, so no list of them is kept. In release 1.3 every spare is free.
+   The patch is written at named register pins, and the setup slack of
+   those pins at 0.888 ns is read before mapping. Where a mapping misses
+   setup, the logic is mapped again and no constraint is changed.
 4. The sign-off configuration of each level whose layout changes has a
    ``[frozen]`` table with the base's final DEF as start, keeping
    ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
@@ -750,7 +845,7 @@ chip holds. The steps are given below.
    with the base's, as for the top in release 1.2.
 5. The equivalence check of a level whose logic changes takes a synthesis of
    the changed RTL as its reference netlist. A level whose logic stays takes
-   the base's own synthesis, as the top does in release 1.2.
+   the base's own synthesis, as the top did in release 1.2.
 6. The lane's published clock latency and the flat hold on the changed
    outputs are compared before and after the change.
 
