@@ -504,3 +504,94 @@ faults.
    * - The top keeps room under its placed-cell goal of 24,600 with its
        spares in (24,253 placed cells in run 040 and at most 250 spares).
      - Placed cells of the top (run 041)
+
+6 Review of the 1.125 GHz Grade
+===============================
+
+Release 1.3 runs the same engine at core_clk 1.125 GHz, timed at 0.888 ns
+on the same outlines, with the 1.0 GHz grade as a bin (specification
+10.1). One reviewer, given the requirements, the plan and the built design
+of release 1.2, recomputed the budgets at 0.888 ns across the boundaries
+and corners, the SLVT, power, cell and hold cell room, and the locked
+testbench. The review found the following to hold: S1 through the hold
+latch into S2 (about +301 ps of setup), S2 into the lanes and the lanes
+into the merge register (hundreds of ps), the SRAM read with its 4:1 bank
+select (over 500 ps), the DDC output (about 414 ps from register to pin),
+the port skew as extracted (36.3 ps against 44.4 ps), the SLVT leakage
+(about 0.03 mW for 4,000 swapped cells), the placed-cell room (689 cells a
+lane and 1,188 at the top), the locked bench, which takes the period from
+the configuration, and the 1.0 GHz bin. It found the five cases in the
+table below. The release run is the sign-off run of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - Flat timing of both levels has read 9 to 11 ps worse than the lane
+       alone at SS (+42.7 against +51.8, +43.6 against +53.4 and +34.4
+       against +45.5 ps in runs 040, 041 and 043). A Vt swap that stops at
+       a lane slack of 0 leaves flat setup about -10 ps, and flat timing is
+       one of the project's own checks.
+     - medium
+     - The lane's swap and repair target at SS is the measured flat gap
+       plus a margin, about +12 ps, so the lane must buy about 70 ps, not
+       58 ps (specification 10.1.4).
+     - Flat setup at SS beside the lane's own slack, in run 044 (the first
+       table, before any fix) and in the release run
+   * - GR-2
+     - With the port skew limit at 44.4 ps and the 25 ps gap to sign-off's
+       extraction kept, the latest DDC register may stand at most 19.4 ps
+       after the mean at SS at the tree stage, and the neighbour floor lies
+       about 5 ps after it. The window of about 14 ps is narrower than the
+       north branch's step of one ``BUFx4_ASAP7_75t_L`` (20.9 ps at SS).
+       The tree of release 1.2 (23.6 ps) lies outside it, and one step
+       earlier breaks the floor, so the tree stage stops either way.
+     - medium
+     - The north branch gets a finer delay step, chosen from the window
+       before the tree is built (specification 10.1.3 and 12.4).
+     - Run 045 (the window at 0.888 ns and the step chosen); sign-off's
+       port skew at SS and FF in the release run
+   * - GR-3
+     - The ADC setup window of the plan (238 ps less setup and uncertainty)
+       left out S1's own branch delay at SS, about 98 ps of capture credit.
+       With it the worst pin misses by about 22 ps at SS. A shorter branch
+       gains only about 0.45 ps per ps (2.0 ps of hold delay at SS saved,
+       1.6 ps of capture credit lost), so the branch alone would need 48 of
+       its 61 ps at FF cut, and the Vt swap does not reach the path.
+     - medium
+     - Setup and hold are derived per pin with the arrival of that pin's
+       own S1 register at SS and FF. The SS delay that is neither hold
+       delay nor branch, the wire from pins spread over 273 um to S1
+       registers grouped near the core_clk pin, is the lever, so S1 and
+       its hold delay stand beside their pins (specification 10.1.3).
+     - Run 045 (the window of each pin, nearest and farthest, before
+       building); ADC input slack at SS and hold at FF in the release run
+   * - GR-4
+     - Sign-off's power counts the SRAMs with a fixed 3.0 mW per 128x64 and
+       0.5 mW per 32x46 (12.5 mW a lane, 100 mW for the engine), which does
+       not scale with the clock. Scaling the whole of release 1.0's power
+       by 1.125 (42.39 and 364.97 mW) gave the logic 5.5% more energy per
+       sample than release 1.0.
+     - low
+     - Only the power outside the SRAMs' figures is scaled: the goals are
+       40.83 mW a lane and 352.47 mW for the engine (specification 13).
+       Release 1.2 scaled the same way gives 40.31 and 347.58 mW.
+     - Sign-off's power goal in the release run
+   * - GR-5
+     - The lockup threshold of 15 ps rests on an LVT clock-to-output of
+       31.5 ps at FF. An SLVT scan flop is 3.6 to 6 ps faster (the kit's
+       SDFHx2 tables), so a chain hop of 12 to 15 ps behind a swapped flop
+       misses shift hold by up to about 4 ps, and flops are likely picks of
+       the swap.
+     - low
+     - Chains are ordered and lockup latches placed after the swap, with the
+       threshold set by the launching flop's Vt, about 11 ps behind an SLVT
+       flop (specification 11).
+     - Scan shift simulation through every chain and shift hold at FF in
+       the release run; scan shift hold cells counted
