@@ -806,7 +806,7 @@ which from release 1.3 is release 1.3's own. Release 1.3 is a full
 rebuild and holds no change on a base of its own, so its commit builds
 its layout in one step and no nested base build is needed. The change
 brings back the base build and the ``[frozen]`` table as release 1.2 had
-them with its base (commit b9d07e4). The steps are given below.
+them (commit b9d07e4). The steps are given below.
 
 1. Release 1.3's commit is named once, as ``BASE_COMMIT`` in
    ``flow/base.mk``, which the Makefile includes. ``make base`` takes it
@@ -821,8 +821,8 @@ them with its base (commit b9d07e4). The steps are given below.
    the base's commit passes its own landing check, which the base of
    release 1.2 did not.
 2. The change is a stage script on the routed database of the base,
-   written after ``flow/lane/eco.tcl`` of release 1.2. Its helper
-   procedures serve again: ``take_spare`` finds the nearest free spare of
+   written after ``flow/lane/eco.tcl`` of release 1.2. Its procedures
+   serve again: ``take_spare`` finds the nearest free spare of
    a cell to a point, ``gate`` moves a spare's inputs off their tie nets
    and drives a new net from its output, ``redirect`` moves a register's D
    pin to a patched net, and ``touch`` records every net that gains or
