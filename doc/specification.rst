@@ -508,9 +508,9 @@ captures it on its own branch, which adds that register's branch delay at
 SS, early-derated, as capture credit (about 98 ps for the 103 ps branch of
 run 040). The path from the pin to S1's D pin at SS must therefore fit in
 888 - 650 - 30 ps plus that credit less S1's setup, which comes to about
-306 ps less S1's setup with the present branch. With a minimum input delay of 0, the same path at FF must be at
-least S1's branch delay at FF plus S1's hold and 8 ps, about 80 ps with the
-61 ps branch (run 032). Both bounds are taken per pin, with the arrival of
+306 ps less S1's setup with the present branch. With a minimum input
+delay of 0, the same path at FF must be at least S1's branch delay at FF
+plus S1's hold and 8 ps, about 80 ps with the 61 ps branch (run 032). Both bounds are taken per pin, with the arrival of
 that pin's own S1 register at SS and FF, and the structure of the south
 band is chosen from the window of each pin before it is built. With the
 figures of release 1.2 the worst pin misses setup by about 22 ps at
@@ -532,8 +532,8 @@ The north branch keeps a gap of 25 ps between the tree stage and sign-off's
 extraction (section 12.4), so at the tree stage the latest DDC register may
 stand at most 19.4 ps after the mean at SS. The neighbour registers must
 stand at least 6 ps after the lanes' registers at FF, which puts a floor
-about 5 ps after the mean at SS. The window is therefore about 14 ps wide, while
-one ``BUFx4_ASAP7_75t_L`` moves the branch by 20.9 ps at SS. The tree of
+about 5 ps after the mean at SS. The window is therefore about 14 ps wide,
+while one ``BUFx4_ASAP7_75t_L`` moves the branch by 20.9 ps at SS. The tree of
 release 1.2 puts the branch 23.6 ps after the mean, outside the window, and
 one step earlier would break the floor. The north branch therefore gets a
 finer delay step, chosen from these figures before the tree is built. The
@@ -541,10 +541,12 @@ window and the step chosen are recorded in run 045.
 
 The budgets are gathered in the table below, with the runs that give
 their figures at 0.888 ns. Run 044 is the first table of failing
-endpoints, taken before any fix.
+endpoints, taken before any fix. Run 045 derives the windows from the
+present figures before the structure is built. The release run of release
+1.3 gives the signed-off figures.
 
 ========================  ===========================  =====================
-Path                      Budget at 0.888 ns           Measured in
+Path                      Budget at 0.888 ns           Given by
 ========================  ===========================  =====================
 ADC pin to S1, setup SS   888 - 650 - 30 ps + S1       run 045 (per pin),
                           branch at SS - S1 setup      release run
