@@ -307,5 +307,5 @@ ci:
 .PHONY: signoff
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
-	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check
+	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) hold-cells top-clock-groups

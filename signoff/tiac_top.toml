@@ -101,7 +101,7 @@ reason = "scan flops and chains are added by the layout flow, and the functional
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches of chain 8, each clocked from the leaf of the flop before it and open while the clock is low, where the chain passes from S1 to the main tree or to a leaf clocked more than 15 ps later; they feed only scan inputs"
+reason = "lockup latches of chain 8, each clocked from the leaf of the flop before it and open while the clock is low, where the chain passes from S1 to the main tree or to a leaf clocked more than 15 ps later (11 ps behind an SLVT flop); they feed only scan inputs"
 
 # ---- Crossings --------------------------------------------------------------
 [[crossing]]
