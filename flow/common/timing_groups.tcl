@@ -33,7 +33,10 @@ proc timing_groups_report {corner target path title} {
     set report [open $path w]
     puts $report "# $title: endpoints under [format %.1f $target] ps of setup slack at $corner"
     puts $report [format "%-22s %8s %10s  %s" group count worst_ps worst_path]
+    set printed {}
     foreach {name start_pattern end_pattern} [concat $timing_groups {other . .}] {
+        if {$name in $printed} continue
+        lappend printed $name
         if {![dict exists $counts $name]} {
             puts $report [format "%-22s %8d %10s" $name 0 -]
             continue
