@@ -69,3 +69,14 @@ s1-latch-check:
 
 test-s1-latch-check:
 	@$(CHECK_ENV) tests/latch/run_s1_latch_check.sh --bad
+
+# ---- 1.0 GHz bin ------------------------------------------------------------
+# The final layouts of both levels timed with core_clk at 1.0 ns at SS and
+# FF, as a record of the bin, not a sign-off.
+.PHONY: bin-timing
+bin-timing: $(LANE)/final.odb $(TOP)/final.odb
+	$(LANE_ENV) BIN_PERIOD=1000 BIN_OUT=$(LANE)/reports/bin_1000.txt \
+	$(call PNR_LOG,scripts/bin_timing.tcl,$(LANE)/reports/bin_1000.log)
+	$(TOP_BE_ENV) BIN_PERIOD=1000 BIN_OUT=$(TOP)/reports/bin_1000.txt \
+	$(call PNR_LOG,scripts/bin_timing.tcl,$(TOP)/reports/bin_1000.log)
+	@cat $(LANE)/reports/bin_1000.txt $(TOP)/reports/bin_1000.txt
