@@ -528,16 +528,19 @@ to the pin, against 520 ps at 1.0 GHz.
 
 Port skew. Sign-off holds every register on a port path within 5% of the
 period of the level's mean core_clk register arrival, 44.4 ps at 0.888 ns.
-The north branch keeps a gap of 25 ps between the tree stage and sign-off's
-extraction (section 12.4), so at the tree stage the latest DDC register may
-stand at most 19.4 ps after the mean at SS. The neighbour registers must
-stand at least 6 ps after the lanes' registers at FF, which puts a floor
-about 5 ps after the mean at SS. The window is therefore about 14 ps wide,
-while one ``BUFx4_ASAP7_75t_L`` moves the branch by 20.9 ps at SS. The tree of
-release 1.2 puts the branch 23.6 ps after the mean, outside the window, and
-one step earlier would break the floor. The north branch therefore gets a
-finer delay step, chosen from these figures before the tree is built. The
-window and the step chosen are recorded in run 045.
+The plan's window kept 25 ps between the tree stage and sign-off's
+extraction and 6 ps of neighbour lead at the tree stage, which left about
+14 ps at SS against a ``BUFx4_ASAP7_75t_L`` step of 20.9 ps. The window is
+derived again from release 1.2's own tree and sign-off figures (run 043).
+Sign-off put the latest DDC register 12.8 ps later against the mean than
+the tree stage did, so 17 ps are kept and the tree stage allows it 27.4 ps
+after the mean at SS. Sign-off put the neighbour registers 8.0 ps later
+against the lanes at FF than the tree stage did, so the tree stage lets
+them stand up to 4 ps ahead of the lanes and sign-off still finds them
+after. After its ``BUFx4_ASAP7_75t_L`` steps the branch's hub is sized
+down one size at a time, a few ps each, while the band stands below its
+floor. The window, the step and the first 0.888 ns tree are recorded in
+run 045.
 
 The budgets are gathered in the table below, with the runs that give
 their figures at 0.888 ns. Run 044 is the first table of failing
@@ -557,8 +560,9 @@ S1 latch to S2, setup SS  444 ps + S2's delay after    run 044, release run
 DDC register to pin       about 414 ps at the skew     release run
                           limit
 Port skew                 44.4 ps (5%)                 release run, SS and FF
-North branch, tree stage  about 5 to 19.4 ps after     run 045
-                          the mean at SS
+North branch, tree stage  DDC at most 27.4 ps after   run 045
+                          the mean at SS, band at
+                          most 4 ps ahead at FF
 Lane ports                section 12.3                 release run
 ========================  ===========================  =====================
 
@@ -824,21 +828,20 @@ their heads, in this order:
    lanes' side by about 20 ps, and the lanes never get a step that would
    put them after the target.
 2. The north branch is delayed at its head while its latest DDC register
-   stays at most 19.4 ps after the port register mean at SS. Sign-off's
-   extraction put that register 17 to 20 ps further out (run 037), so
-   25 ps are kept for it inside the port skew limit of 44.4 ps, 5% of
-   0.888 ns. The band must then stand at least 6 ps after the lanes'
-   registers at FF, so that the neighbour registers never launch nbr_data
-   ahead of the lanes' clock, or the stage stops. The window between the
-   two bounds is about 14 ps (section 10.1.3). Release 1.2 delayed the
-   branch in steps of one ``BUFx4_ASAP7_75t_L``, 20.9 ps at SS, against
-   25 ps of a 50 ps limit at 1.0 ns. That step is wider than the window,
-   so the branch gets a finer step, chosen from the window before the tree
-   is built (run 045).
+   stays at most 27.4 ps after the port register mean at SS. Sign-off's
+   extraction put that register 12.8 ps further out in run 043, so 17 ps
+   are kept for it inside the port skew limit of 44.4 ps, 5% of 0.888 ns.
+   The band must then stand no more than 4 ps ahead of the lanes'
+   registers at FF, since extraction moved it 8.0 ps later against them
+   in run 043, so that the neighbour registers never launch nbr_data
+   ahead of the lanes' clock in sign-off, or the stage stops. The branch
+   is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about 21 ps at SS),
+   and its hub is then sized down one size at a time (a few ps each) while
+   the band stands below that floor (run 045).
 3. Every register that drives an output port of core_clk (the DDC
    registers and the last flop of the top's core_clk scan chain) must stand
-   at least 8 ps inside the port skew limit at SS and FF, or the stage
-   stops. That is 36.4 ps after the port register mean at 0.888 ns, and it
+   at least 4 ps inside the port skew limit at SS and FF, or the stage
+   stops. That is 40.4 ps after the port register mean at 0.888 ns, and it
    was 42 ps at 1.0 ns. Those on the register tree moved about 4 ps earlier
    against the mean from the tree stage to sign-off (run 037).
 
