@@ -64,3 +64,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 043a,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff from a fresh clone at dec123c: both levels SIGNOFF PASS; stopped at the top's synthesized-netlist reset check (this tree has no top synthesis); the remaining own checks passed in the same build with the base's top netlist
 043,tiac_lane,ceafa7c,signoff,45.5,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,release 1.2 make signoff from a fresh clone at d29f89e: SIGNOFF PASS (30 passed) with frozen (0 cells added/removed/resized/moved; 53 nets rerouted) and equiv against the changed RTL; 18 spares used; 37.22 mW
 043,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff at d29f89e: SIGNOFF PASS (30 passed); layout equal to the base's (top-unchanged); port skew 36.3 ps at SS; flat +34.4/+9.7; 3609 hold and delay cells over all levels; 320.07 mW
+044,tiac_lane,c6dd045,signoff-timing,42.3,0.0,8.1,none,0,7012.6,2215.4,13501,n/a,10.00,first 0.888 ns build (run branch at 97f4fdb): no endpoint under 0 ps at SS after the tree (worst +29.9); SLVT stage swapped none; flow +36.2/+8.5; sign-off slack electrical clocks sdc constrained PASS
+044,tiac_top,c6dd045,signoff-timing,26.0,0.0,7.6,none,0,83010.0,4350.8,24342,n/a,2.37,first 0.888 ns build: 2 endpoints under 0 ps after the tree (DDC pin -99.9 before repair; reset synchronizer into S1 -37.8); SLVT stage swapped 14; worst ADC pin +26.7 SS / +14.6 FF; flat +26.7/+8.5; sign-off timing checks PASS
