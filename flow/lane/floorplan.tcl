@@ -39,21 +39,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
 # ---- Outline ----------------------------------------------------------------
 # The capture column sets the least core height: four banks and five halos,
 # each halo rounded up to whole rows.
 set row_height 0.270
-set site_width 0.054
 set capture [$db findMaster $capture_master]
 set bank_height [expr {[$capture getHeight] / double($dbu)}]
 set halo_rows [expr {ceil($macro_halo / $row_height - 1e-6) * $row_height}]
 set column_height [expr {4 * $bank_height + 5 * $halo_rows}]
 
-set height [expr {max($column_height, sqrt($core_area * $aspect_ratio))}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width  [expr {ceil($core_area / $height / $site_width) * $site_width}]
+# The outline was frozen at RTL freeze (specification, section 12.1). A
+# later synthesis must fit it within half a point of the planned
+# utilization, or the stage stops.
+set width  [expr {[lindex $frozen_die 0] - 2 * $core_margin}]
+set height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
+if {$height < $column_height} { error "core height $height um is under the capture column's $column_height um" }
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {abs($utilization - $target_utilization) > 0.005} {
+    error [format "the cells take %.2f%% of the frozen core, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 set die_width  [expr {$width  + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
@@ -72,7 +76,7 @@ puts $report [format "core_width_um   %.3f" $width]
 puts $report [format "core_height_um  %.3f" $height]
 puts $report [format "die_width_um    %.3f" $die_width]
 puts $report [format "die_height_um   %.3f" $die_height]
-puts $report [format "utilization     %.4f" [expr {($cell_area + $macro_area) / ($width * $height)}]]
+puts $report [format "utilization     %.4f" $utilization]
 close $report
 
 write_db $build/1_floorplan.odb

@@ -4,8 +4,9 @@
 
 # ---- Outline ----------------------------------------------------------------
 set target_utilization 0.54
-set aspect_ratio       1.2
 set core_margin        1.08
+# Die at RTL freeze (specification, section 12.1)
+set frozen_die         {70.578 99.360}
 
 # ---- Macros -----------------------------------------------------------------
 set capture_master     fakeram7_128x64
