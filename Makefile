@@ -288,6 +288,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/hold_cells.mk
 include scripts/ir_map.mk
+include scripts/adc_window.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci
