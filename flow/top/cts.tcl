@@ -348,16 +348,20 @@ set s1_drivers [lmap inst [$block getInsts] {
     set inst
 }]
 set fenced 0
-foreach region [$block getRegions] {
-    if {![string match band_south* [$region getName]]} continue
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst $s1_drivers {
-        set cell [$inst getBBox]
-        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+foreach inst $s1_drivers {
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach region [$block getRegions] {
+        if {![string match band_south* [$region getName]]} continue
+        set inside 0
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set inside 1 }
+        }
+        if {!$inside} continue
         [$block findGroup [$region getName]] addInst $inst
         incr fenced
+        break
     }
 }
 if {$fenced != [llength $s1_drivers]} { error "$fenced of [llength $s1_drivers] S1 drivers lie in the south band" }

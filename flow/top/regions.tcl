@@ -44,18 +44,39 @@ for {set column 1} {$column < $lane_columns} {incr column} {
 }
 lappend cuts [$core xMax]
 
+# S1 takes a strip of the band over the ADC pins, across the full height of
+# the band, and the column parts keep what is left of their stretch.
+set adc_xs {}
+foreach bterm [$block getBTerms] {
+    if {![string match adc_* [$bterm getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    lappend adc_xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+}
+if {[llength $adc_xs] != 193} { error "found [llength $adc_xs] ADC pins, not 193" }
+set strip_margin [expr {round($s1_strip_margin * $dbu)}]
+set strip_west [expr {[tcl::mathfunc::min {*}$adc_xs] - $strip_margin}]
+set strip_east [expr {[tcl::mathfunc::max {*}$adc_xs] + $strip_margin}]
+set band_top   [expr {$array_ly - $gap}]
+
 set groups {}
-proc fence {name box} {
+proc fence {name boxes} {
     global block groups
     set region [odb::dbRegion_create $block band_$name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
     dict set groups $name [odb::dbGroup_create $region band_$name]
 }
-fence west  $west_box
-fence north $north_box
+fence west  [list $west_box]
+fence north [list $north_box]
+fence south_s1 [list [list $strip_west [$core yMin] $strip_east $band_top]]
 for {set column 0} {$column < $lane_columns} {incr column} {
-    fence south$column [list [lindex $cuts $column] [$core yMin] [lindex $cuts [expr {$column + 1}]] [expr {$array_ly - $gap}]]
+    set boxes {}
+    set west [lindex $cuts $column]
+    set east [lindex $cuts [expr {$column + 1}]]
+    foreach {low high} [list $west [expr {min($east, $strip_west)}] [expr {max($west, $strip_east)}] $east] {
+        if {$high > $low} { lappend boxes [list $low [$core yMin] $high $band_top] }
+    }
+    fence south$column $boxes
 }
 
 # ---- Members ----------------------------------------------------------------
@@ -89,10 +110,11 @@ proc lane_column {inst} {
     return $found
 }
 
-# Registers are placed in a band by name, south ones in a column by what
-# they drive. Gates then take the band of most of the cells that they share
-# nets with, so the inverters and muxes behind a band's registers stay
-# beside them. Clock, scan enable and reset nets are not followed.
+# Registers are placed in a band by name, S1 and its latches in the strip
+# over the ADC pins, other south ones in a column by what they drive. Gates
+# then take the band of most of the cells that they share nets with, so the
+# inverters and muxes behind a band's registers stay beside them. Clock,
+# scan enable and reset nets are not followed.
 set label {}
 set south {}
 set gates {}
@@ -100,6 +122,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     if {![$master isSequential]} { lappend gates $inst; continue }
+    if {[string match $s1_cells [$inst getName]] || [string match $s1_latches [$inst getName]]} {
+        dict set label $inst south_s1
+        continue
+    }
     set band west
     foreach {name patterns} [list south $south_cells north $north_cells] {
         foreach pattern $patterns {
@@ -116,7 +142,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         foreach target [lane_column $inst] {
             if {[string is integer $target]} {
                 lappend votes south$target
-            } elseif {[dict exists $label $target] && [string match south* [dict get $label $target]]} {
+            } elseif {[dict exists $label $target] && [string match {south[0-9]*} [dict get $label $target]]} {
                 lappend votes [dict get $label $target]
             }
         }

@@ -19,6 +19,9 @@ set south_cells        {u_stream.pin_* u_stream.u_pin_hold* u_stream.last_* u_st
 # branch at the core_clk pin
 set s1_cells           {u_stream.pin_*}
 set s1_latches         {u_stream.u_pin_hold*}
+# S1 and its latches stand in a strip of the south band over the ADC pins,
+# this far past the outermost pin on each side (um)
+set s1_strip_margin    4.0
 set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_stream.word* u_stream.nbr_* spare_north*}
 # Gates that the repairs must not rebuild: the reset synchronizers'
 # test-mode bypass
