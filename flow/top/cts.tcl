@@ -72,6 +72,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: [llength $port_buffers]"
 
+# The ADC port buffers join the S1 strip. Outside every fence the legalizer
+# pushed them out of the band, up to 25 um into the channel over the pins,
+# and the hold cells that the repair then put behind them stood there too.
+set s1_group [$block findGroup band_south_s1]
+if {$s1_group eq "NULL"} { error "no band_south_s1 group" }
+set adc_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match adc_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        $s1_group addInst [$iterm getInst]
+        incr adc_buffers
+    }
+}
+if {$adc_buffers != 193} { error "$adc_buffers ADC port buffers, not 193" }
+
 # ---- Reset pins in shift mode -----------------------------------------------
 # In the shift mode the reset pins are timed as data, from a minimum delay
 # of 0 at the mean clock arrival, into the synchronizers' first stages. The
