@@ -602,6 +602,13 @@ DDC pin registers. A west band holds the configuration decoder, the FIFOs,
 the loop unit and the capture sequencer. Repeaters stand in the channels and
 bands only.
 
+The ADC pins stand in two groups within 18 um of the core_clk pin, the valid
+bit and sub-ADCs 0 to 3 west of it and sub-ADCs 4 to 7 east. S1, its latches
+and the ADC port buffers are fenced into a strip of the south band over these
+pins, 4 um wider than the pins on each side, and the column parts of the band
+keep the rest of its length. Each ADC input then runs 5 to 19 um from its pin
+to S1 (run 045).
+
 The top's outline follows from the lane's. The lanes stand on a grid of
 10.8 um in y from the die origin, which aligns their M6 straps with the
 top's, so the row pitch is 108 um and the row channel 8.64 um. The column
