@@ -14,10 +14,16 @@ slack,clocks,electrical,sdc,constrained``). The flow differed from release
 place of the base and its metal-only change (commit c6dd045), with three
 changes that the first attempts called for:
 
-- The top's floorplan stopped: synthesized at 0.888 ns, its own logic grew
-  from 14,451 to 14,803 cells and the west band needed 51.3% of the width
-  that the frozen die leaves, over the bound of 50%. The bound is now the
-  lanes' 54% (commit 2b40a6c, cherry-picked to the run's branch as 2349ca6).
+- The top's floorplan stopped: the west band needed 51.3% of the width
+  that the frozen die leaves, over the bound of 50%. The bound was raised
+  to 54% for this run (commit 2b40a6c, cherry-picked to the run's branch
+  as 2349ca6). The cause was found in run 046a: the lane's floorplan sized
+  its core from the synthesized area, so the synthesis for 0.888 ns (own
+  logic 2,103 um2 against 2,076) widened every lane by 0.486 um, to a die
+  of 7,060.9 um2 over the frozen 7,013 um2, and the four columns took
+  1.9 um from the west band. The lane now takes its frozen outline and the
+  bound is 50% again (commit fccc5cf). The figures of this run come from
+  the wider lane.
 - The top's tree stage stopped at the north branch window, which run 045
   derives again (commit 8caea07).
 - The SLVT stage and the grouping of failing endpoints by cause, which
@@ -28,7 +34,7 @@ The run's branch was merged from main at 97f4fdb and again before its last
 build. Synthesis reads the constraints, so it mapped the logic for
 0.888 ns: the lane has 12,360 cells (12,113 in release 1.2) and meets
 0.888 ns by its own estimate with 3 ps to spare; the top's own logic has
-14,803.
+14,803 (14,451).
 
 2 Failing Endpoints by Cause
 ============================
