@@ -521,7 +521,7 @@ the port skew as extracted (36.3 ps against 44.4 ps), the SLVT leakage
 (about 0.03 mW for 4,000 swapped cells), the placed-cell room (689 cells a
 lane and 1,188 at the top), the locked bench, which takes the period from
 the configuration, and the 1.0 GHz bin. It found the five cases in the
-table below. The release run is the sign-off run of release 1.3.
+table below. Run 047 is the sign-off run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +543,7 @@ table below. The release run is the sign-off run of release 1.3.
        plus a margin, about +12 ps, so the lane must buy about 70 ps, not
        58 ps (specification 10.1.4).
      - Flat setup at SS beside the lane's own slack, in run 044 (the first
-       table, before any fix) and in the release run
+       table, before any fix) and in run 047
    * - GR-2
      - With the port skew limit at 44.4 ps and the 25 ps gap to sign-off's
        extraction kept, the latest DDC register may stand at most 19.4 ps
@@ -553,10 +553,16 @@ table below. The release run is the sign-off run of release 1.3.
        The tree of release 1.2 (23.6 ps) lies outside it, and one step
        earlier breaks the floor, so the tree stage stops either way.
      - medium
-     - The north branch gets a finer delay step, chosen from the window
-       before the tree is built (specification 10.1.3 and 12.4).
+     - The first 0.888 ns tree confirmed the case: no hub delay met both
+       bounds. The window was derived again from release 1.2's measured
+       tree-to-sign-off gaps (12.8 ps for the DDC register, 8.0 ps for
+       the band against the lanes): the DDC register may stand 27.4 ps
+       after the mean at SS and the band up to 4 ps ahead of the lanes at
+       FF at the tree stage. After the ``BUFx4_ASAP7_75t_L`` steps the hub
+       is sized down one size at a time as a finer step (specification
+       10.1.3 and 12.4).
      - Run 045 (the window at 0.888 ns and the step chosen); sign-off's
-       port skew at SS and FF in the release run
+       port skew at SS and FF in run 047
    * - GR-3
      - The ADC setup window of the plan (238 ps less setup and uncertainty)
        left out S1's own branch delay at SS, about 98 ps of capture credit.
@@ -565,13 +571,16 @@ table below. The release run is the sign-off run of release 1.3.
        1.6 ps of capture credit lost), so the branch alone would need 48 of
        its 61 ps at FF cut, and the Vt swap does not reach the path.
      - medium
-     - Setup and hold are derived per pin with the arrival of that pin's
-       own S1 register at SS and FF. The SS delay that is neither hold
-       delay nor branch, the wire from pins spread over 273 um to S1
-       registers grouped near the core_clk pin, is the lever, so S1 and
-       its hold delay stand beside their pins (specification 10.1.3).
+     - Setup and hold were derived per pin with the arrival of that
+       pin's own S1 register at SS and FF, on release 1.2's layout. The
+       pins stand within 18.1 um of the core_clk pin, not spread over
+       273 um. Ten pins missed (worst -19.3 ps), each with 47 to 57 ps of
+       spare hold: their port buffers had been legalized into the channel
+       mouth and some S1 registers placed by their loads. S1, its latches,
+       the port buffers and their hold delay now stand in a fenced strip
+       over the pins (specification 12.2).
      - Run 045 (the window of each pin, nearest and farthest, before
-       building); ADC input slack at SS and hold at FF in the release run
+       building); ADC input slack at SS and hold at FF in run 047
    * - GR-4
      - Sign-off's power counts the SRAMs with a fixed 3.0 mW per 128x64 and
        0.5 mW per 32x46 (12.5 mW a lane, 100 mW for the engine), which does
@@ -582,7 +591,7 @@ table below. The release run is the sign-off run of release 1.3.
      - Only the power outside the SRAMs' figures is scaled: the goals are
        40.83 mW a lane and 352.47 mW for the engine (specification 13).
        Release 1.2 scaled the same way gives 40.31 and 347.58 mW.
-     - Sign-off's power goal in the release run
+     - Sign-off's power goal in run 047
    * - GR-5
      - The lockup threshold of 15 ps rests on an LVT clock-to-output of
        31.5 ps at FF. An SLVT scan flop is 3.6 to 6 ps faster (the kit's
@@ -594,4 +603,4 @@ table below. The release run is the sign-off run of release 1.3.
        threshold set by the launching flop's Vt, about 11 ps behind an SLVT
        flop (specification 11).
      - Scan shift simulation through every chain and shift hold at FF in
-       the release run; scan shift hold cells counted
+       run 047; scan shift hold cells counted

@@ -1,6 +1,6 @@
-========================================
-045 Top: ADC Inputs into S1 at 0.888 ns
-========================================
+===============================================
+045 Top: ADC and North Branch Windows at 0.888 ns
+===============================================
 
 1 Cause
 =======
@@ -189,3 +189,61 @@ on the base, and it failed on build a, where one buffer behind the latch of
 count. Flat timing, the scan shift and the hand-off views were not run on
 build b. The hold repair still leaves 9.4 to 24.3 ps of hold slack at FF on
 the ADC inputs, about 20 to 55 ps at SS, and was not tuned.
+
+6 North Branch Window
+=====================
+
+The north branch (merge, DDC and neighbour registers) is delayed at its
+hub until its latest DDC register nears the port skew bound at SS, and the
+band must not stand ahead of the lanes' registers at FF, since the lanes'
+nbr_data minimum takes no credit for the launching clock. The bound at the
+tree stage keeps the gap by which sign-off's extraction moves those
+registers. Release 1.1.1 kept 25 ps of a 50 ps limit and asked the band to
+stand 6 ps after the lanes. At 44.4 ps that leaves the DDC register 19.4 ps
+after the mean, and the first 0.888 ns tree (run 044) showed no step of one
+``BUFx4_ASAP7_75t_L`` inside that window:
+
+.. code-block:: text
+
+   north window: DDC -8.7 ps after the register mean at SS (at most 25.0), band -18.0 ps after the lanes at FF (at least 6.0)
+   north window: DDC 11.8 ps after the register mean at SS (at most 25.0), band -3.6 ps after the lanes at FF (at least 6.0)
+   Error: cts.tcl, 477 the north band is outside its window: DDC 11.8 ps after the mean at SS, band -3.6 ps after the lanes at FF
+
+One step moves the DDC register 20.5 ps at SS and the band 14.4 ps at FF,
+so the band's floor needed 34 ps of SS delay while the DDC bound allowed
+28: no delay at the hub alone can meet both. The window was therefore
+derived again from release 1.2's own tree and sign-off figures (the clock
+groups of run 043), in place of the 25 ps and 6 ps kept from run 037.
+
+==========================================  =========  ========  ======
+Figure, run 043                             Tree       Sign-off  Gap
+==========================================  =========  ========  ======
+Latest DDC register after the mean, SS      23.5 ps    36.3 ps   12.8 ps
+Neighbour registers after the lanes, FF     13.6 ps    21.6 ps   8.0 ps
+==========================================  =========  ========  ======
+
+The tree stage now keeps 17 ps for the first gap (the DDC register at most
+27.4 ps after the mean at SS) and lets the band stand up to 4 ps ahead of
+the lanes at FF, so that it stands after them in sign-off. The port
+registers on the register tree are held 4 ps inside the limit (40.4 ps).
+After the ``BUFx4_ASAP7_75t_L`` steps, the hub is sized down one size at a
+time, a few ps each, while the band stands below its floor, and a size
+past the SS bound is taken back (``flow/top/balance.tcl``, commit
+8caea07). The first tree with it needed no hub step:
+
+==========================================  ============  ============
+Figure                                      Run 044       Run 046b
+==========================================  ============  ============
+BUFx4 steps at the hub                      5             5
+Hub                                         BUFx24        BUFx24
+DDC after the mean, SS, tree stage          11.8 ps       18.6 ps
+Band after the lanes, FF, tree stage        -3.6 ps       -0.3 ps
+Port skew, SS, sign-off                     27.4 ps       see the
+                                                          release run
+Port skew, FF, sign-off                     12.1 ps
+==========================================  ============  ============
+
+Run 044 was built with the lane widened by its synthesis (run 046a), and
+run 046b with the lane on its frozen outline, before the S1 strip. In run
+044 sign-off put the DDC register 15.6 ps further out than the tree stage,
+more than the 12.8 ps of run 043 and inside the 17 ps kept.
