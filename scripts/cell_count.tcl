@@ -15,23 +15,30 @@ if {$top_def eq "" || ![string is integer -strict $lanes]} {
 
 proc count {path} {
     set handle [open $path]
-    set text [read $handle]
+    set counts {cells 0 buffers 0 physical 0}
+    set declared -1
+    set seen 0
+    set inside 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^COMPONENTS ([0-9]+) ;} $line -> declared]} {
+            set inside 1
+        } elseif {$inside && [string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+            incr seen
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+                dict incr counts physical
+            } elseif {[regexp {^(BUF|HB[0-9])} $master]} {
+                dict incr counts buffers
+            } else {
+                dict incr counts cells
+            }
+        }
+    }
     close $handle
-    if {![regexp {COMPONENTS ([0-9]+) ;(.*?)END COMPONENTS} $text -> declared body]} {
+    if {$declared < 0} {
         puts stderr "cell_count: no COMPONENTS section in $path"
         exit 2
-    }
-    set counts {cells 0 buffers 0 physical 0}
-    set seen 0
-    foreach {match master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $body] {
-        incr seen
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-            dict incr counts physical
-        } elseif {[regexp {^(BUF|HB[0-9])} $master]} {
-            dict incr counts buffers
-        } else {
-            dict incr counts cells
-        }
     }
     if {$seen != $declared} {
         puts stderr "cell_count: $path declares $declared components, $seen read"

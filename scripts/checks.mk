@@ -93,3 +93,19 @@ bin-timing: $(LANE)/final.odb $(TOP)/final.odb
 	$(TOP_BE_ENV) BIN_PERIOD=1000 BIN_OUT=$(TOP)/reports/bin_1000.txt \
 	$(call PNR_LOG,scripts/bin_timing.tcl,$(TOP)/reports/bin_1000.log)
 	@cat $(LANE)/reports/bin_1000.txt $(TOP)/reports/bin_1000.txt
+
+# ---- Cells of all levels ----------------------------------------------------
+# Eight lanes and the top's own cells, buffers and delay cells aside. The
+# test gives the count a lane DEF whose declared component count is one
+# short, which it must refuse.
+.PHONY: cell-count test-cell-count
+cell-count: $(LANE)/final.odb $(TOP)/final.odb
+	tclsh scripts/cell_count.tcl $(LANE)/final.def $(TOP)/final.def 8 > $(TOP)/reports/cell_count.txt
+	@cat $(TOP)/reports/cell_count.txt
+
+test-cell-count: $(LANE)/final.odb $(TOP)/final.odb
+	sed 's/^COMPONENTS \([0-9]*\) ;/echo "COMPONENTS $$((\1 - 1)) ;"/e' $(LANE)/final.def > $(LANE)/reports/cell_count_bad.def
+	@if tclsh scripts/cell_count.tcl $(LANE)/reports/cell_count_bad.def $(TOP)/final.def 8 2> $(LANE)/reports/cell_count_bad.txt; then \
+	    echo "test-cell-count: a short component count passed"; exit 1; fi
+	@grep "declares" $(LANE)/reports/cell_count_bad.txt
+	@echo "test-cell-count: the short component count was refused"
