@@ -458,7 +458,8 @@ own. At 1.0 ns every setup path therefore has 112 ps more than at 0.888 ns,
 and no hold path is worse (S2's hold behind the S1 latches, which rests on
 the high phase, gains 56 ps), so the one functional mode at 0.888 ns covers
 the bin. The flow's timing of the final databases at 1.0 ns at SS
-and FF is recorded once in the release run as evidence of this reasoning.
+and FF is recorded once, in run 047, as evidence of this reasoning: setup
+rises by the 112 ps of period at both levels, and hold is as at 0.888 ns.
 It is not a sign-off of the bin.
 
 10.1.2 S1 branch and hold latch
@@ -510,16 +511,25 @@ run 040). The path from the pin to S1's D pin at SS must therefore fit in
 888 - 650 - 30 ps plus that credit less S1's setup, which comes to about
 306 ps less S1's setup with the present branch. With a minimum input
 delay of 0, the same path at FF must be at least S1's branch delay at FF
-plus S1's hold and 8 ps, about 80 ps with the 61 ps branch (run 032). Both bounds are taken per pin, with the arrival of
-that pin's own S1 register at SS and FF, and the structure of the south
-band is chosen from the window of each pin before it is built. With the
-figures of release 1.2 the worst pin misses setup by about 22 ps at
-0.888 ns. The Vt swap does not reach this path, and a shorter branch gains
-only about 0.45 ps per ps (2.0 ps of hold delay at SS saved, 1.6 ps of
-capture credit lost), so the SS delay that is neither hold delay nor branch
-must fall: the wire and buffering from pins spread over 273 um of the south
-edge to their S1 registers. Neither bound is relaxed, and no timing offset
-is added beyond the S1 entry that exists.
+plus S1's hold and 8 ps, about 80 ps with the 61 ps branch (run 032).
+Both bounds are taken per pin, with the arrival of that pin's own S1
+register at SS and FF. The shorter branch is a weak lever: it gains only
+about 0.45 ps per ps (2.0 ps of hold delay at SS saved, 1.6 ps of capture
+credit lost), and the Vt swap does not reach the path.
+
+The window of each pin was derived on release 1.2's routed top at the new
+period before anything was built (run 045). The 193 pins stand within
+18.1 um of the core_clk pin, not spread along the edge. Ten of them missed
+setup, the worst by 19.3 ps, and each of those had 47 to 57 ps of hold
+slack to spare: their port buffers had been legalized into the channel
+mouth over the core_clk pin, and some S1 registers had been placed by
+their loads up to 110 um away. S1, its latches, the ADC port buffers and
+their hold delay cells therefore stand in a fenced strip of the south band
+over the pins (section 12.2), so each path is its local wire, its port
+buffer and the delay that hold needs. Neither bound is relaxed, and no
+timing offset is added beyond the S1 entry that exists. In run 047 the
+worst pin has +56.1 ps of setup at SS and the worst +11.2 ps of hold at
+FF, with sign-off's extraction.
 
 DDC outputs. The output delay stays 400 ps from the mean clock arrival at
 the top's registers. A DDC register that stands at the port skew limit
@@ -542,46 +552,55 @@ down one size at a time, a few ps each, while the band stands below its
 floor. The window, the step and the first 0.888 ns tree are recorded in
 run 045.
 
-The budgets are gathered in the table below, with the runs that give
-their figures at 0.888 ns. Run 044 is the first table of failing
-endpoints, taken before any fix. Run 045 derives the windows from the
-present figures before the structure is built. The release run of release
-1.3 gives the signed-off figures.
+The budgets are gathered in the table below with the figures that meet
+them. Run 044 is the first table of failing endpoints, taken before any
+fix, run 045 derives the windows before the structure is built, and run
+047 is the sign-off run of release 1.3, read with sign-off's extraction.
 
-========================  ===========================  =====================
-Path                      Budget at 0.888 ns           Given by
-========================  ===========================  =====================
-ADC pin to S1, setup SS   888 - 650 - 30 ps + S1       run 045 (per pin),
-                          branch at SS - S1 setup      release run
-ADC pin to S1, hold FF    at least S1 branch at FF +   run 045 (per pin),
-                          S1 hold + 8 ps               release run
-S1 latch to S2, setup SS  444 ps + S2's delay after    run 044, release run
+========================  ===========================  ======================
+Path                      Budget at 0.888 ns           Result (run 047)
+========================  ===========================  ======================
+ADC pin to S1, setup SS   888 - 650 - 30 ps + S1       +56.1 ps, worst pin
+                          branch at SS - S1 setup
+ADC pin to S1, hold FF    at least S1 branch at FF +   +11.2 ps, worst pin
+                          S1 hold + 8 ps
+S1 latch to S2, setup SS  444 ps + S2's delay after    +421.4 ps
                           the S1 branch
-DDC register to pin       about 414 ps at the skew     release run
-                          limit
-Port skew                 44.4 ps (5%)                 release run, SS and FF
-North branch, tree stage  DDC at most 27.4 ps after   run 045
-                          the mean at SS, band at
+DDC register to pin       about 414 ps at the skew     met (top setup
+                          limit                        +56.1 ps overall)
+Port skew                 44.4 ps (5%)                 35.5 ps SS, 25.2 ps FF
+North branch, tree stage  DDC at most 27.4 ps after    DDC 18.4 ps after,
+                          the mean at SS, band at      band 0.4 ps ahead
                           most 4 ps ahead at FF
-Lane ports                section 12.3                 release run
-========================  ===========================  =====================
+Lane ports                section 12.3                 lane setup +40.2 ps,
+                                                       hold +10.0 ps
+========================  ===========================  ======================
 
 10.1.4 Threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells may take at most 35% of each level's cells, and LVT cells are
 not limited. Release 1.2 uses SLVT on 5.64% of the lane's cells and 1.31%
-of the top's (run 043). At 0.888 ns the lane's setup slack of its base
-(+53.4 ps, run 041) becomes about -58 ps, so a stage after the clock tree
-swaps the cells of failing paths to their SLVT twins, largest gain per cell
-first, up to 30% of each level's cells. The other 5% are left for later
-repair. The swap runs before hold repair, because faster cells on short
-paths cost hold margin. Sizing and buffering follow it.
+of the top's (run 043). The plan expected the lane's setup slack of its
+base (+53.4 ps, run 041) to fall to about -58 ps at 0.888 ns, so a stage
+after the clock tree (``flow/common/vt_swap.tcl``) swaps the cells of the
+paths under each level's target to their SLVT twins, the cells with the
+most delay summed over those paths first, in rounds, up to 30% of the
+level's cells. The other 5% are left for later repair. The swap runs
+before hold repair, because faster cells on short paths cost hold margin,
+and sizing and buffering follow it. The stage reports the failing
+endpoints by cause before and after, and the swapped cells by unit.
 
 Flat timing of both levels has read 9 to 11 ps worse than the lane alone
-at SS in every release (runs 040, 041 and 043), so the lane's swap and
-repair target at SS is that measured gap plus a margin, about +12 ps, not
-0 ps. The lane must buy about 70 ps.
+at SS in every release (runs 040, 041 and 043), so the lane's target at
+SS is that gap plus a margin, +15 ps on placement wires, not 0 ps. The
+top's is +10 ps.
+
+Synthesis and placement repair work to the period that the constraints
+give, so the rebuilt lane had no path under its target after the tree
+(worst +29.9 ps in run 044, +38.0 ps in run 047) and the stage swapped
+none; the top's swapped 10 cells of the stream unit. The final shares are
+6.46% in the lane and 1.14% at the top (run 047).
 
 Scan chains are ordered and their lockup latches placed after the swap.
 The threshold of a hop that needs a lockup latch depends on the launching
@@ -715,7 +734,9 @@ the core needs 6,645 um2. The capture column sets the core height at
 halo is rounded up to whole rows of 0.27 um. The core is therefore
 68.42 x 97.20 um, and with a 1.08 um margin on every side the lane die is
 **70.578 x 99.360 um** (7,012.6 um2). The figures come from the floorplan of
-run 011.
+run 011. The outline is frozen: later builds take this die, and the
+floorplan stage stops unless the cells fill its core to within half a
+point of 54%. Synthesized for 0.888 ns, they fill 54.37% (run 047).
 
 12.2 Top
 --------
@@ -924,20 +945,22 @@ tiac_top   <= 352.47       (324.42 - 100) x 1.125 + 100             347.58
 
 The last column scales release 1.2's measured power (37.22 and 320.07 mW,
 run 043) in the same way. The IR drops of release 1.2 (0.64% in the lane
-and 1.30% at the top, run 043) are expected to rise with the power to
+and 1.30% at the top, run 043) were expected to rise with the power to
 about 0.70% and 1.45%, inside the unchanged shares of 1% and 2%. SLVT
 cells add about 6 nW of leakage each at the typical corner, about 0.03 mW
-for 4,000 swapped cells. Power and IR drop are measured on the workload
-run of the release run, and the drop maps are read if either level passes
-90% of its share.
+for 4,000 swapped cells. Run 047 measured 40.30 mW a lane and 346.88 mW
+for the engine on the workload run, and drops of 0.71% in the lane and
+1.23% at the top. Neither passed 90% of its share, so the drop maps were
+not drawn.
 
 14 Sizes
 ========
 
 The lane synthesizes to 12,141 cells at TAP_PAIRS 8 (run 014), which
 replaces the first estimate of 25,000 cells a lane. Its cell limit is twice
-the measured count, rounded up to 25,000 cells. The table below gives the
-planned sizes.
+the measured count, rounded up to 25,000 cells. Synthesized for 0.888 ns,
+the lane has 12,355 cells and the top's own logic 14,553 (run 047). The
+table below gives the planned sizes.
 
 ===========  ====================  ==========  ===========================
 Level        Cells (own)           Cell limit  Macros
@@ -957,17 +980,16 @@ tiac_top     341.226 x 243.270     83,010      <= 83,011   012
 ===========  ====================  ==========  ==========  ===
 
 The spare cells of section 12.5 are part of the placed cells. Their counts
-are given below with the placed cells of release 1.2's base (run 041) and
-the placed-cell goals of release 1.3, which are release 1.2's count plus
-5%.
+are given below with the placed cells of release 1.3 (run 047) and its
+placed-cell goals, which are release 1.2's count plus 5%.
 
 ===========  ========  ======  ===========  =====  ============  ======  ===
 Level        Clusters  Spares  Spare flops  Limit  Placed cells  Share   Run
                                                    (goal)
 ===========  ========  ======  ===========  =====  ============  ======  ===
-tiac_lane    6         180     12           200    13,411        1.3%    041
+tiac_lane    6         180     12           200    13,544        1.3%    047
                                                    (14,100)
-tiac_top     13        234     26           250    24,212        1.0%    041
+tiac_top     13        234     26           250    23,544        1.0%    047
                                                    (25,400)
 ===========  ========  ======  ===========  =====  ============  ======  ===
 
