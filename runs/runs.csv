@@ -64,5 +64,13 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 043a,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff from a fresh clone at dec123c: both levels SIGNOFF PASS; stopped at the top's synthesized-netlist reset check (this tree has no top synthesis); the remaining own checks passed in the same build with the base's top netlist
 043,tiac_lane,ceafa7c,signoff,45.5,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,release 1.2 make signoff from a fresh clone at d29f89e: SIGNOFF PASS (30 passed) with frozen (0 cells added/removed/resized/moved; 53 nets rerouted) and equiv against the changed RTL; 18 spares used; 37.22 mW
 043,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 make signoff at d29f89e: SIGNOFF PASS (30 passed); layout equal to the base's (top-unchanged); port skew 36.3 ps at SS; flat +34.4/+9.7; 3609 hold and delay cells over all levels; 320.07 mW
-044,tiac_lane,c6dd045,signoff-timing,42.3,0.0,8.1,none,0,7012.6,2215.4,13501,n/a,10.00,first 0.888 ns build (run branch at 97f4fdb): no endpoint under 0 ps at SS after the tree (worst +29.9); SLVT stage swapped none; flow +36.2/+8.5; sign-off slack electrical clocks sdc constrained PASS
-044,tiac_top,c6dd045,signoff-timing,26.0,0.0,7.6,none,0,83010.0,4350.8,24342,n/a,2.37,first 0.888 ns build: 2 endpoints under 0 ps after the tree (DDC pin -99.9 before repair; reset synchronizer into S1 -37.8); SLVT stage swapped 14; worst ADC pin +26.7 SS / +14.6 FF; flat +26.7/+8.5; sign-off timing checks PASS
+044,tiac_lane,ceafa7c,signoff-timing,42.3,0.0,8.1,none,0,7012.6,2215.4,13501,n/a,10.00,first 0.888 ns build (run branch at 97f4fdb): no endpoint under 0 ps at SS after the tree (worst +29.9); SLVT stage swapped none; flow +36.2/+8.5; sign-off slack electrical clocks sdc constrained PASS
+044,tiac_top,7e5a77b,signoff-timing,26.0,0.0,7.6,none,0,83010.0,4350.8,24342,n/a,2.37,first 0.888 ns build: 2 endpoints under 0 ps after the tree (DDC pin -99.9 before repair; reset synchronizer into S1 -37.8); SLVT stage swapped 14; worst ADC pin +26.7 SS / +14.6 FF; flat +26.7/+8.5; sign-off timing checks PASS
+045,tiac_top,7e5a77b,signoff-timing,56.1,0.0,6.1,none,0,83010.0,n/a,n/a,n/a,n/a,ADC window pin by pin on run 043's layout at 0.888 ns: 10 pins miss (worst -19.3 ps) with 47-57 ps spare hold (port buffers in the channel mouth); S1 strip over the pins (build b): ADC +56.1 SS / +9.4 FF; sign-off timing checks PASS; north window derived from run 043's gaps (DDC at most 27.4 ps at the tree; band up to 4 ps ahead)
+046a,tiac_lane,ceafa7c,signoff,42.3,0.0,8.1,none,0,7060.9,2215.4,13501,n/a,n/a,FAIL goals (die 7060.9 um2 over 7013: floorplan sized from the 0.888 ns synthesis) and structure (listed lockup latch matched nothing); 40.30 mW; IR 0.71%
+046b,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,lane on its frozen outline: SIGNOFF PASS (28 passed); 40.30 mW
+046b,tiac_top,7e5a77b,signoff,31.9,0.0,8.2,none,0,83010.0,4305.0,n/a,n/a,n/a,FAIL bench gatesim coverage mutants: locked bench run test=capture seed=3 takes the first of 21 matching cycles at 0.888 ns; all else passed; 347.36 mW
+046c,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,record run: SIGNOFF PASS (28 passed); 40.30 mW; IR 0.71%
+046c,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,record run with the S1 strip: FAIL on the bench run only (pending not yet listed); 346.88 mW; IR 1.23%; port skew 35.5 ps SS
+047,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3 make signoff from a fresh clone at 20d6e3f: SIGNOFF PASS (29 passed); 40.30 mW; IR 0.71%; 576 hold and delay cells; 2 lockup latches behind SLVT flops
+047,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3 make signoff at 20d6e3f: SIGNOFF OPEN (26 passed; open: bench coverage mutants gatesim on the locked bench's capture run); ADC +56.1/+11.2; port skew 35.5 ps SS; flat +33.6/+9.6; 346.88 mW; IR 1.23%; 5266 hold and delay cells over all levels; 115714 cells without buffers
