@@ -12,14 +12,16 @@ Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
 From release 1.3 the engine is built for core_clk at 1.125 GHz and timed at
-a period of 0.888 ns (section 3.1). The budgets and rules below are those
-of release 1.3. Its layout is rebuilt in full and its release run has not
-been made yet, so the measured figures below were all taken at 1.0 ns.
-They come from run 035, the sign-off of release 1.1 at both levels, unless
-another run is named. The figures of release 1.2 come from run 043, the
-release run, where it is named, and otherwise from the base's sign-off
-(run 041) or the run of the lane's change (run 042). The sign-off status
-of each level is given in the README.
+a period of 0.888 ns (section 3.1). The budgets, rules and measured figures
+below are those of release 1.3. Its figures come from run 047, its sign-off
+run, which built both levels from their sources to GDS at 0.888 ns, unless
+another run is named. Figures that release 1.3 did not measure again keep
+the run and release that measured them, mostly run 035 (release 1.1 at
+1.0 ns). In run 047 the lane is signed off. The top is not, because one run
+of its locked testbench (test=capture, seed 3) fails at 0.888 ns by the
+bench's record locator, and the runs and checks that depend on it are
+listed as open (TIAC Verification Plan, section 9). Every other check of
+the top passed. The sign-off status of each level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -63,7 +65,10 @@ scan_en, scan_in, scan_out, test_mode     west   y 12.2-48.7      M4
 
 The ADC pins keep the converter's bit order, rising from west to east.
 ``adc_valid`` and sub-ADCs 0 to 3 lie west of core_clk, and sub-ADCs 4 to 7
-east of it.
+east of it. The pin placement keeps each half of the ADC bus together, so
+the pins do not spread over their whole stretch. In the layout of run 047
+the ADC pin centres stand from x 156.1 to 186.3 um, at most 19.1 um from
+the core_clk pin (x 167.2 um), and the DDC pins from x 99.5 to 218.5 um.
 
 3 Clocks
 ========
@@ -90,9 +95,26 @@ The 1.0 GHz grade, for a 16 GS/s converter, is a bin of the same layout,
 and the chip may run the engine at either clock. The ADC and DDC delays of
 section 4 are absolute and stay the same in the bin, every setup path has
 112 ps more of the cycle, and no hold path is worse, so the one functional
-mode at 0.888 ns covers the bin. The flow's timing of the final databases
-at 1.0 ns at SS and FF is recorded once in the release run of release 1.3
-as evidence. The bin has no sign-off of its own.
+mode at 0.888 ns covers the bin. The bin has no sign-off of its own. As
+evidence, the final databases of run 047 were timed with core_clk at
+1.0 ns and every other constraint as written (``make bin-timing``), on the
+flow's extraction. The results are given below beside the flow's own
+timing of the same databases at 0.888 ns.
+
+=============================  ==============  ==============
+Figure (ps), run 047           Lane            Top
+                               0.888 / 1.0 ns  0.888 / 1.0 ns
+=============================  ==============  ==============
+Setup at SS                    +33.6 / +145.6  +53.9 / +165.9
+Hold at SS                     +14.1 / +14.1   +26.7 / +26.7
+Setup at FF                    +262.2 /        +138.3 /
+                               +374.2          +250.3
+Hold at FF                     +8.6 / +8.6     +9.6 / +9.6
+=============================  ==============  ==============
+
+Every setup figure gains the 112 ps of period, and every hold figure is as
+at 0.888 ns. The flow's extraction differs from sign-off's, so these
+figures are not those of section 4.
 
 3.2 S1 branch
 -------------
@@ -110,22 +132,43 @@ carry the kit's delay cells, sized after the branch, for their hold at FF.
 The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
-inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
-branch, which now drives 193 registers and 193 latches, S1 stands
-103 ps after the pin at SS and 61 ps at FF with sign-off's extraction
-(run 040), and the ADC inputs meet hold at FF with delay cells (runs 031,
-032 and 040). The branch's drivers stand in the south band beside their
-registers (run 038). The
+inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). The
+branch was therefore taken from the pin. In run 047 it clocks S1 about
+90 ps after the pin at SS and 53 ps at FF with sign-off's extraction
+(section 3.4), and the ADC inputs meet hold at FF with delay cells. The
 chip must therefore drive the samples and core_clk from one edge, with the
 samples' pin skew inside the budget of section 4.
 
-At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps, and
-with the branch and placement above the worst pin would miss setup at SS
-by about 22 ps. The setup and hold bounds of each pin are therefore
-derived with the arrival of its own S1 register (Design Specification,
-section 10.1.3), and the S1 registers and their hold delay are placed
-again from those windows (run 045). The branch figures above are those of
-release 1.1.1 and will be replaced by the release run.
+At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps. The
+setup and hold bounds of each pin are derived with the arrival of its own
+S1 register (Design Specification, section 10.1.3). Timed at 0.888 ns,
+the routed top of release 1.2 missed setup at SS on ten pins, the worst by
+19.3 ps, because their port buffers had been legalized into the channel
+mouth over the core_clk pin and some S1 registers had been placed up to
+110 um from their pins (run 045). From release 1.3, S1, its latches, the
+ADC port buffers and their hold delay cells stand in a fenced strip of the
+south band over the ADC pins, from x 151.8 to 189.0 um, and the branch's
+drivers lie over the strip. Each input is then its local wire, its port
+buffer and the delay that hold needs. The figures of the ADC inputs in
+run 047, read pin by pin with sign-off's extraction
+(``make top-adc-window-signoff``), are given below.
+
+=========================================  ========================  =====
+Figure                                     Least / mean / most       Run
+=========================================  ========================  =====
+Path from the pin to S1                    5.0 / 10.4 / 19.2 um      047
+Wire and port buffer, SS                   24.0 / 26.0 / 49.3 ps     047
+Hold delay cells, SS                       137.8 / 177.5 / 186.9 ps  047
+Setup slack at SS                          +56.1 / +67.2 / +87.9 ps  047
+Hold slack at FF                           +11.2 / +17.6 / +23.3 ps  047
+S1 into its latch, setup at SS (worst)     +290.6 ps                 047
+Latch onward to S2, setup at SS (worst)    +421.4 ps                 047
+Latch onward to S2, hold at FF (worst)     +166.4 ps                 047
+=========================================  ========================  =====
+
+No pin misses setup or hold. The worst setup is on ``adc_data[91]`` and
+the worst hold on ``adc_data[52]``. The inputs carry 561 delay cells, three
+on 175 pins and two on 18.
 
 3.3 cfg_clk
 -----------
@@ -140,29 +183,51 @@ Gray pointers through two-stage synchronizers, and the reset bridge.
 ----------------------------
 
 The insertion delays at each corner are given below as the mean clock
-arrival at the registers, counted from the clock pin. The rows by register
-group were read with sign-off's extraction at SS and FF only.
+arrival at the registers, counted from the clock pin, with sign-off's
+extraction (run 047). The rows by register group were read at SS and FF
+only (``make top-clock-groups``).
 
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, all the top's registers           399.1 / 307.7 / 254.9                040
-core_clk, S1 branch, S1 registers           103.0 / - / 61.4                     040
-core_clk, S2 registers                      410.5 / - / 258.4                    040
-core_clk, north band (merge, DDC)           432.5 / - / 270.2                    040
-core_clk, lanes' registers                  399.6 / - / 246.8                    040
-cfg_clk, top's registers                    101.7 / 75.4 / 60.4                  040
-core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 040
+core_clk, all the top's registers           395.8 / 302.3 / 248.1                047
+core_clk, S1 branch, S1 registers           89.6 / - / 53.0                      047
+core_clk, S1 branch, S1 latches             89.5 / - / 52.9                      047
+core_clk, S2 registers                      420.9 / - / 269.2                    047
+core_clk, north band, neighbour registers   424.3 / - / 267.1                    047
+core_clk, north band, merge registers       424.0 / - / 267.1                    047
+core_clk, north band, DDC registers         424.5 / - / 267.4                    047
+core_clk, control and west band registers   416.2 / - / 257.5                    047
+core_clk, lanes' registers                  407.0 / - / 256.5                    047
+cfg_clk, top's registers                    91.6 / 68.8 / 56.2                   047
+core_clk in tiac_lane, from the lane's pin  138.4 / 106.3 / 89.1                 047
 ==========================================  ===================================  ===
 
-These are the arrivals of release 1.1.1, whose tree release 1.2 kept.
-Release 1.3 builds the tree again, with a finer delay step on the north
-branch, and its release run gives the new figures.
+A lane register's arrival is the arrival at the lane's clock pin plus the
+lane's own latency. The lane's timing views publish that latency as
+139.7 / 107.1 / 89.7 ps at SS, TT and FF on the flow's extraction
+(run 047), and the top's tree stage sets the lanes against S2 with it. The
+release 1.3 tree was built anew, with the north branch window and hub
+sizing of the Design Specification (section 12.4). The groups that the
+tree stage sets against each other are given below at SS, at the tree
+stage on placement wires, after routing on the flow's extraction and with
+sign-off's extraction.
+
+=============================  ==========  ==========  ==========
+Group at SS, run 047 (ps)      Tree stage  Routed      Sign-off
+=============================  ==========  ==========  ==========
+S1 registers                   92.7        90.5        89.6
+S2 registers                   439.1       412.8       420.9
+Neighbour registers            418.2       418.8       424.3
+DDC registers                  418.1       419.0       424.5
+Lanes' registers               418.5       405.2       407.0
+All the top's registers        408.5       389.8       395.7
+=============================  ==========  ==========  ==========
 
 The mean over all the top's registers includes S1 and its latches, which
-pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers. It is
-the reference of every core_clk port budget of section 4, as the hand-off
-SDCs give it with ``-reference_pin``. The top's timing model gives only the
+pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers in
+run 047. It is the reference of every core_clk port budget of section 4,
+as the hand-off SDCs give it with ``-reference_pin``. The top's timing model gives only the
 shortest and longest clock path from the pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). These are extremes over every register, S1 among
 them, and their midpoint is not the mean from which the budgets count.
@@ -170,15 +235,17 @@ them, and their midpoint is not the mean from which the budgets count.
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, and the clock
 pins too. The chip must drive core_clk and cfg_clk with no larger slew at
 the pin than that cell gives into the pin's load. The slew figures are given
-below.
+below. The slews at the pins were not measured again in release 1.3.
 
 ======================================  =================================  ===
 Figure                                  Value                              Run
 ======================================  =================================  ===
 Slew at the core_clk pin, SS            35.9 ps rise, 31.5 ps fall         023
 Slew at the cfg_clk pin, SS             46.3 ps rise, 38.3 ps fall         023
-Largest slew at a register clock, TT    58.7 ps (limit 60 ps), a lockup    035
-                                        latch
+Largest slew at a register clock, TT,   49.0 ps (limit 60 ps), the lockup  047
+top                                     latch ``scan_lockup_4``
+Largest slew at a register clock, TT,   31.3 ps (limit 60 ps)              047
+lane
 ======================================  =================================  ===
 
 4 Port Budgets
@@ -212,26 +279,30 @@ core_clk edge reaches the pin and have the next one at the pin within
 into a load of 10 fF. The reset pins are asynchronous and carry a bound of
 one core cycle to their first synchronizer stage, with no hold check, in
 the functional mode, and in the shift mode they are timed as scan data.
-The timing uses 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+The timing uses 30 ps of setup and 8 ps of hold uncertainty, 5% OCV and a
+port skew limit of 44.4 ps, 5% of the period.
 
-The latest slacks are given below. They were taken at 1.0 ns, with a port
-skew limit of 50 ps. At 0.888 ns every setup slack of this table has
-112 ps less to start from, and the port skew limit is 44.4 ps, 5% of the
-period. The release run of release 1.3 gives the figures at 0.888 ns.
+The worst slacks of release 1.3 are given below, at 0.888 ns with
+sign-off's extraction, and flat timing on the flow's.
 
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +120.6 ps                          040
-Hold slack, functional, FF             +9.8 ps                            040
-Flat setup / hold, both levels         +42.7 / +9.2 ps                    040
-ADC setup from the pin, SS / FF        +120.6 / +221.7 ps                 040
-ADC hold from the pin, FF              at least +9.8 ps, the level's      040
-                                       worst hold
-DDC pin registers after the mean, SS   42.5 ps (sign-off limit 50 ps)     040
-Latest port register after the mean    34.6 ps at FF, ``scan_out[8]``'s   040
-                                       register (limit 50 ps)
+Setup slack, functional, SS            +56.1 ps, an ADC input             047
+                                       (``adc_data[91]``)
+Hold slack, functional, FF             +9.4 ps, a scan input of the loop  047
+                                       unit
+Flat setup / hold, both levels         +33.6 / +9.6 ps                    047
+ADC setup from the pin, SS / FF        +56.1 / +139.5 ps                  047
+ADC hold from the pin, FF              +11.2 ps (``adc_data[52]``)        047
+DDC output setup, SS                   +154.3 ps (``ddc_data[112]``)      047
+DDC pin registers after the mean, SS   35.5 ps (limit 44.4 ps)            047
+Latest port register after the mean,   25.2 ps, a DDC register            047
+FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
+
+The top's worst setup path is an ADC input at SS and at FF. Release 1.2
+had +79.0 ps of setup at SS and +8.9 ps of hold at FF at 1.0 ns (run 043).
 
 4.1 Lane port budgets
 ---------------------
@@ -259,6 +330,23 @@ Each input minimum is its launching register's shortest clock-to-output
 and wire at FF, less 8 ps, and does not change with the period. The top's
 tree clocks the lanes' registers ahead of S2 so that these minimums hold,
 and its flat timing with both levels' netlists shows the pair.
+
+In run 047 the lane met these budgets with +40.2 ps of setup at SS and
++10.0 ps of hold at FF with sign-off's extraction, and its port registers
+stood within 10.6 ps of its mean clock arrival at every corner (limit
+44.4 ps). The paths
+that cross the lanes' pins in flat timing of run 047 are given below, on
+the flow's extraction.
+
+=====================================  ===============  ===============
+Paths in flat timing, run 047          Setup at SS      Hold at FF
+=====================================  ===============  ===============
+S2 into the lanes' inputs              +339.0 ps        +9.6 ps
+Neighbour registers into the lanes     +323.8 ps        +23.0 ps
+Lanes' outputs into the top            +491.2 ps        +14.9 ps
+=====================================  ===============  ===============
+
+The worst hold of flat timing is on a path into a lane.
 
 5 Resets
 ========
@@ -303,36 +391,42 @@ At the top, M1 and M2 rails and M5 and M6 straps feed the bands, M7 straps
 at 5.4 um cross the lanes' M6 pins (10.8 um over the bands), and an M8
 mesh at 10.8 um joins M7 to the M9 pins (run 024).
 
+The IR analysis of run 047 fed the same pins, 31 VDD and 32 VSS shapes on
+M9 at the top and 18 of each on M6 in the lane.
+
 6.2 Current and IR drop
 -----------------------
 
 The static IR drop limit of 3% per rail is shared out as 2% at the top and
-1% in the lane, since the drops of the two levels add. The figures are
-given below. All of them rest on the SRAM estimates of section 6.3 and are
+1% in the lane, since the drops of the two levels add. The figures of
+release 1.3 are given below, on the workload run at TT with core_clk at
+0.888 ns. All of them rest on the SRAM estimates of section 6.3 and are
 therefore estimates.
 
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  317.7 mW                                035
-Current per rail, VDD and VSS      454 mA (317.7 mW at 0.70 V)             035
-IR drop, tiac_top (limit 2%)       1.98% VDD, 1.95% VSS                    035
-IR drop, tiac_lane (limit 1%)      0.64%, the worse rail                   035
+Power of the engine, workload run  346.88 mW (goal 352.47 mW)              047
+Power of a lane, its capture run   40.30 mW (goal 40.83 mW)                047
+Current per rail, VDD and VSS      496 mA (346.88 mW at 0.70 V)            047
+IR drop, tiac_top (limit 2%)       1.22% VDD, 1.23% VSS                    047
+IR drop, tiac_lane (limit 1%)      0.71% VDD, 0.56% VSS                    047
 =================================  ======================================  ===
 
-The top's worst point on both rails lies in the south band beside the
-core_clk pin (170, 22 um), among the S1 branch and the ADC delay cells,
-where that of release 1.0 (1.15%) lay inside the lanes. Its cause, the S1
-branch drivers moved out of the band's fence into the channel mouth, was
-traced and fixed in run 038. In release 1.2 the drops are 1.30% at the
-top and 0.64% in the lane, with 320.07 mW for the engine (run 043).
+The goals are release 1.0's energy per sample at 1.125 GHz, with the SRAMs'
+fixed figures kept out of the scaling (Design Specification, section 13).
+The drops were expected to rise with the power from release 1.2's 1.30% at
+the top and 0.64% in the lane (run 043) to about 1.45% and 0.70%. Neither
+reached 90% of its share, so the drop maps were not drawn.
 
-At 1.125 GHz the power goals are 40.83 mW a lane and 352.47 mW for the
-engine, release 1.0's energy per sample with the SRAMs' fixed figures kept
-out of the scaling (Design Specification, section 13). The shares of 1% and
-2% do not change. The drops are expected to rise with the power, to about
-0.70% and 1.45%, and the current per rail with them. The release run of
-release 1.3 measures both on the workload run.
+The top's worst point on VDD lies in the south band beside the core_clk pin
+(170.4, 24.6 um), among the S1 branch and the ADC delay cells, and its
+worst point on VSS lies in lane 2 (214.1, 69.1 um). The lane's worst point
+on both rails is at its coefficient bank SRAM (39.7, 90.5 um in the
+lane). In release
+1.1 the top's drop reached 1.98% in the channel mouth beside the core_clk
+pin (run 035), because the S1 branch drivers had left the band's fence, which
+run 038 traced and fixed.
 
 The engine is fed over its M9 supply pins, as sign-off models a block. The
 IR analysis holds each rail's M9 straps at the supply along their whole
@@ -365,35 +459,46 @@ every cycle in both modes.
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0-6    scan_in/out[0]-[6]   core_clk  2,896 each    041
-7      scan_in/out[7]       core_clk  2,888         041
-8      scan_in/out[8]       core_clk  5,220         035
-9      scan_in/out[9]       cfg_clk   512           035
+0-6    scan_in/out[0]-[6]   core_clk  2,896 each    047
+7      scan_in/out[7]       core_clk  2,888         047
+8      scan_in/out[8]       core_clk  5,244         047
+9      scan_in/out[9]       cfg_clk   514           047
 =====  ===================  ========  ============  ===
 
 Each lane's chains hold 362 flops, and chain 7 holds 361. With the lane's
-12 spare flops (section 9.2) that makes 2,895 scan flops a lane (run 041).
-Chains 8 and 9 are given as in release 1.1. In the base they also hold the
-top's 26 spare flops, and their lengths with them are not recorded here.
+12 spare flops (section 9.2) that makes 2,895 scan flops a lane. Chains 8
+and 9 hold the top's own 5,758 flops, its 26 spare flops among them. The
+engine has 28,918 scan flops, all on the chains.
 
-The chains are ordered after the clock tree, so that flops of one clock
-leaf follow each other (run 029). In chain 8 the S1 registers form one
-segment of their own on the S1 branch. Where a chain passes from the S1
-branch to the main tree, or to a leaf clocked more than 15 ps after the one
-before, a lockup latch (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``)
-clocked from the leaf before stands in the chain. The top of release 1.1
-holds 9 of them. Since the spare flops joined the lane's chains, lane chain
-1 passes once to a leaf clocked 17.3 ps later, and one lockup latch
-(``scan_lockup_0``) stands there (run 041). The lane's sign-off
-configuration lists it as an allowed latch. A lockup latch passes data
-uninverted and adds no shift cycle.
+The chains are ordered after the clock tree and the Vt swap, so that flops
+of one clock leaf follow each other (run 029). In chain 8 the S1 registers
+form one segment of their own on the S1 branch. A lockup latch
+(``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the leaf
+before stands where a chain passes from the S1 branch to the main tree, or
+to a leaf clocked later than the threshold of the launching flop allows.
+That threshold is 15 ps behind an LVT flop and about 11 ps behind an SLVT
+flop, whose clock-to-output at FF is 3.6 to 6 ps shorter (Design
+Specification, section 11). A lockup latch passes data uninverted and adds
+no shift cycle. The lockup latches of run 047 are given below.
 
-From release 1.3 the chains are ordered and the lockup latches placed after
-the Vt swap, and the threshold of a hop depends on the flop that launches
-it: 15 ps behind an LVT flop and about 11 ps behind an SLVT flop, whose
-clock-to-output at FF is 3.6 to 6 ps shorter (Design Specification,
-section 11). The chains and lockup latches of the rebuilt layout are given
-by its release run.
+=========  =====  ======  ==================================================
+Level      Chain  Number  Hop (clock skew at the tree stage)
+=========  =====  ======  ==================================================
+tiac_lane  0      1       12.8 ps, from an estimator flop
+tiac_lane  1      1       14.4 ps, from an estimator flop
+tiac_top   8      1       S1 branch to the main tree (336.3 ps)
+tiac_top   8      7       15.1 to 24.6 ps, among the stream unit's registers
+=========  =====  ======  ==================================================
+
+The lane has 2 lockup latches, against 1 in release 1.2, and the top 8,
+against 7 (run 043). The two lane hops are under the LVT threshold of
+15 ps. Their launching flops were SLVT when the chains were stitched
+(``SDFHx1_ASAP7_75t_SL``), and the repair that follows in the tree stage
+resized them to LVT (``SDFHx2_ASAP7_75t_L`` and ``SDFHx4_ASAP7_75t_L``). In
+the final layout of run 047 both hops therefore start at LVT flops, whose
+threshold the skews measured at stitching do not reach. The latches stay,
+which costs no shift cycle. The lane's sign-off configuration lists both
+latches as allowed.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -401,7 +506,8 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
 the first stage of a synchronizer. The scan shift simulation on the routed
-netlists passed all ten chains with 28,796 flops (run 035). Only the shift
+netlists of run 047 passed all ten chains of the top with 28,918 flops and
+the eight chains of the lane with 2,895. Only the shift
 is a timed test mode. Capture cycles with ``scan_en`` low and ``test_mode``
 high have no constraints of their own.
 
