@@ -46,11 +46,15 @@ top: test=skew           skew on one sub-ADC, loop against the model, sums held
                          (DR-1, DR-2, SR-6)
 =======================  ==========================================================
 
-``tests/run_lane_taps.sh`` builds the lane bench at TAP_PAIRS 4 and 6, which
-the sign-off bench cannot do because it never overrides a parameter. The
-project's own checks add a four-state reset run of both levels on RTL and
-netlists (``make xcheck``) and a scan shift of every chain
-(``make scan-shift``).
+Both benches run with core_clk at the period of the level's design file,
+0.888 ns from release 1.3, and sign-off's bench check refuses a run that
+applies another period. ``tests/run_lane_taps.sh`` builds the lane bench at
+TAP_PAIRS 4 and 6, which the sign-off bench cannot do because it never
+overrides a parameter. The project's own checks add a four-state reset run
+of both levels on RTL and netlists (``make xcheck``), a scan shift of every
+chain (``make scan-shift``), the S1 latch check (section 6), the unit
+benches (section 8) and, from release 1.3, the capture locator check and
+the count of cells over all levels (section 9).
 
 The top's capture run reads the whole record of two lanes only, and the
 other six at their bank edges, because every read takes a command and two
@@ -60,28 +64,42 @@ response beats on cfg_clk. The lane bench reads every word of a record
 2 Results
 =========
 
-The results of the last runs are given below, with the run that made them.
+The results of release 1.3's sign-off run are given below. The top's
+coverage and mutant checks were not judged in that run (section 9.3), so
+the top's coverage and mutant figures of release 1.3 are unknown. Its
+figures of release 1.2 (run 043) are given for reference only.
 
 ===========================  =====================  ============================
 Figure                       Lane                   Top
 ===========================  =====================  ============================
-Lines / branches covered     100% / 100%            99.6% / 98.7%
-Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
-Bench run time, all runs     under 1 s              about 5 s
+Bench runs passed, RTL       6 of 6                 10 of 11 (section 9.3)
+Lines / branches covered     100% / 100%            unknown, not judged (99.6% /
+                                                    98.7% in release 1.2)
+Mutants, all / control       30 of 30 / 20 of 20    unknown, not judged (28 of
+                                                    30 / 20 of 20 in release
+                                                    1.2)
+Bench run time, all runs     under 1 s              about 6 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
-Gate-level runs              routed netlist, pass   routed netlist, pass
-S1 latch check, 11 runs      n/a                    pass; refuses the
+Gate-level runs              synthesized and        synthesized and routed
+                             routed netlists, all   netlists, all pass but
+                             pass                   test=capture, seed 3
+S1 latch check, 11 runs      n/a                    pass at 1.0 ns; refuses the
                                                     inverted latch clock
-Source                       run 040                run 040
+Capture locator check        n/a                    2 of 2 pass at 0.888 ns;
+                                                    refuses a faulty record
+Source                       run 047                run 047
 ===========================  =====================  ============================
 
 3 Known Survivors
 =================
 
-The mutants below survive the benches. Each was answered with a better test
-where one exists, and the design was not changed. The table gives the reason
-for the rest.
+The mutants below survived the benches up to release 1.2. Each was
+answered with a better test where one exists, and the design was not
+changed. The table gives the reason for the rest. In release 1.3 the
+lane's default draw caught all 30 mutants (run 047). The top's mutant check
+was not judged (section 9.3), so the top's survivors of release 1.3 are not
+known.
 
 ====================  ==========================================================
 Mutant                Reason
@@ -128,6 +146,9 @@ timed in a clean session at SS and FF, and the worst setup and hold slack
 of every port group must equal the routed session's within 1 ps. All 64
 figures of the lane and 56 of the top were equal to the 0.01 ps printed
 in run 028. For release 1.1.1 all of them agreed within 1 ps (run 040).
+The hand-off of release 1.3, made from run 047's routed databases with
+core_clk at 888 ps, is checked in the same way (TIAC Integration Notes,
+section 8.2).
 
 The check was seen to fail once on a bad input. ``make test-handoff-sdc``
 raises the latest arrival of ``raw_data[11]`` in the lane's functional
@@ -142,6 +163,13 @@ raw_in setup  +210.86      +10.86       FAIL
 raw_in hold   +42.30       +42.30       PASS
 other groups  14 figures   equal        PASS
 ============  ===========  ===========  ======
+
+The test no longer applies to the hand-off of release 1.3 and was not run
+on it. Its edit looks for the 600 ps of the 1.0 ns budget, while the lane's
+functional hand-off SDC now gives ``raw_data[11]`` 488 ps, so the edit
+changes no line and the test stops at its own guard before the check runs.
+Until the edit is brought to 488 ps, the check's refusal of a bad SDC rests
+on run 028.
 
 The check compares worst slacks by group, so a changed budget on a port
 that is not the worst of its group can pass unseen if the change is
@@ -168,6 +196,10 @@ builds a small lane database with a delay cell whose input floats
 database as the top. It passes only if the count stops on both with their
 messages.
 
+In run 047 the count gave 576 hold and delay cells in the lane, 658 at the
+top and 5,266 over all levels, with 2 lockup latches in the lane and 8 at
+the top. Every cell was classed.
+
 6 Release 1.1 Checks
 ====================
 
@@ -187,7 +219,11 @@ falling edge, which therefore counts as low. The check reads S1's clock and
 not the cell's ``CLK`` pin, since a fault on that pin moves the pin and the
 output together. ``tests/latch/run_s1_latch_check.sh`` builds the released
 top bench on the RTL with the check and runs its eleven runs; each must pass
-with no refusal, and each saw from 5,779 to 57,087 changes of the outputs.
+with no refusal. The runs take the bench's own default period of 1.0 ns,
+not the configured 0.888 ns, so the check judges the latches' behaviour
+at 1.0 ns only, and the capture run that fails at 0.888 ns (section 9.3)
+passes here. In run 047 each run saw from 5,779 to 61,971 changes of the
+outputs.
 With ``--bad`` it builds the bench with the clock of latch 73 inverted at
 the cell pin and passes only if the check refuses it; the check refused the
 first change of that bit, at 149.5 ns of the workload run, a rising edge of
@@ -352,3 +388,86 @@ top, 1                 the DDC stream at latency 12,   the ID 0x7AC10006 of a
 
 All 9 runs passed in about 4.5 s, and the 4 faults were refused in about
 1 s.
+
+9 Release 1.3 Checks
+====================
+
+Release 1.3 times core_clk at 0.888 ns (1.125 GHz) and rebuilds both levels
+in full. The released testbench stays locked, and both benches run at
+0.888 ns in sign-off. The checks that release 1.3 added and the run that it
+could not pass are given below.
+
+9.1 1.0 GHz bin
+---------------
+
+The 1.0 GHz grade is a bin of the same layout and has no sign-off of its
+own. ``make bin-timing`` times the final databases of both levels with
+core_clk at 1.0 ns and every other constraint as written, on the flow's
+extraction. It is a record, not a check, and no figure of it is judged. In
+run 047 every setup figure rose by the 112 ps of period and every hold
+figure was as at 0.888 ns (TIAC Integration Notes, section 3.1). The
+benches are not run at 1.0 ns in sign-off. The S1 latch check runs at
+1.0 ns (section 6), and the locked top bench passes its capture run of
+seed 3 at 1.0 ns (run 046).
+
+9.2 Capture locator check
+-------------------------
+
+The top bench finds each new capture record by the one adc cycle whose raw
+pairs match word 0 of every lane. ``make capture-locator``
+(``tests/capture_locator``) runs the bench's two capture runs at the
+configured core_clk period with a copy of the bench whose locator matches
+capture words 0 to 2 of every lane and requires exactly one matching cycle
+(``locator.patch``). Every run must end in BENCH PASS.
+
+``make test-capture-locator`` inverts bit 12 of every captured raw pair in
+a copy of ``rtl/tiac_lane_capture.sv`` and runs the first capture run with
+the patched bench. It passes only if the run fails. ``make
+capture-locator-locked`` runs the released bench on the same two runs and
+reports them without judging. The results of run 047 at 0.888 ns are given
+below.
+
+=========================  ==========================  =====================================
+Target                     Runs                        Result
+=========================  ==========================  =====================================
+capture-locator            test=capture, seeds 3, 10   2 of 2 pass
+test-capture-locator       test=capture, seed 3        refused: words 0 to 2 match no
+                                                       common adc cycle
+capture-locator-locked     test=capture, seeds 3, 10   1 of 2 pass (seed 3 fails,
+                                                       section 9.3)
+=========================  ==========================  =====================================
+
+The check shows that the record which the RTL writes at 0.888 ns is the
+one that the bench expects. It runs on the RTL only, not on the netlists.
+
+9.3 Listed miss
+---------------
+
+The locked top bench fails its run test=capture, seed 3, at 0.888 ns. In
+its clamp edge stream every third cycle carries the same word 0 in every
+lane, so a record that starts on such a cycle matches 21 cycles, and the
+bench takes the first and checks rows 21 cycles off (40 errors). The cycle
+on which a record starts follows from when the start command crosses from
+cfg_clk, so it moves with the core_clk period. The same bench passes the
+run at 1.0 ns and 0.95 ns and fails it at 0.9 ns and 0.888 ns (run 046).
+The bench is locked for the release and was not changed.
+
+Sign-off lists the run, its gate-level runs on the synthesized and routed
+netlists, and the top's coverage and mutant checks as open
+(``signoff/pending``). The coverage and mutant checks need every bench run
+to pass first, so in run 047 they were not judged at all. The top's
+coverage and mutant figures of release 1.3 are therefore unknown, and the
+top is not signed off. The lane's bench, coverage, mutant and gate-level
+checks all passed. Every other run of the top bench passed on the RTL and
+both netlists.
+
+9.4 Cells of all levels
+-----------------------
+
+``make cell-count`` counts the cells of all levels, eight lanes and the
+top's own, without taps, fill, decap, buffers and delay cells, from the
+routed DEFs. ``make test-cell-count`` gives it a lane DEF whose declared
+component count is one short, and passes only if the count refuses it.
+Both were added to ``make signoff`` after the commit of run 047. The count
+was run on run 047's build by hand and gave 115,714 cells (a lane 12,619,
+the top 14,762). The test was not run on that build.
