@@ -16,8 +16,7 @@ a period of 0.888 ns (section 3.1). The budgets, rules and measured figures
 below are those of release 1.3. Its figures come from run 047, its sign-off
 run, which built both levels from their sources to GDS at 0.888 ns, unless
 another run is named. Figures that release 1.3 did not measure again keep
-the run and release that measured them, mostly run 035 (release 1.1 at
-1.0 ns). In run 047 the lane is signed off. The top is not, because one run
+the run that measured them, and the release where it matters. In run 047 the lane is signed off. The top is not, because one run
 of its locked testbench (test=capture, seed 3) fails at 0.888 ns by the
 bench's record locator, and the runs and checks that depend on it are
 listed as open (TIAC Verification Plan, section 9). Every other check of
@@ -553,7 +552,8 @@ been read on the built clock tree and the clocks propagated. The SDCs in
 
 From release 1.3 the functional SDCs in ``constraints/`` give core_clk a
 period of 888 ps, so the functional hand-off SDCs of both levels carry that
-period and the lane budgets of section 4.1. The ADC and DDC delays, the
+period (as written in the hand-off of run 047) and the lane budgets of
+section 4.1. The ADC and DDC delays, the
 cfg_clk period of 4,000 ps and the shift mode's 10,000 ps keep their
 values. A chip that runs the engine in the 1.0 GHz bin may time it with the
 period set to 1,000 ps and every other line as handed off.
@@ -567,19 +567,17 @@ mean at each corner, so its port slacks can differ from these by that
 register's distance from the one named here.
 Resolved figures were not chosen because they would fix each budget to
 one corner's clock arrival and need a file per corner. The reference
-registers of the routed layout of release 1.0 are given below. The shift
-mode holds the clock gates open, which moves the mean arrival, so its
-registers differ. Release 1.3 rebuilds both layouts, and its hand-off
-names the reference registers again in its SDCs.
+registers of the hand-off of run 047 are given below. The shift mode holds
+the clock gates open, which moves the mean arrival, so its register may
+differ from the functional one, as it does in the lane.
 
 =========  =====  ========  ======================================================
 Level      Mode   Clock     Reference register (clock pin ``CLK``)
 =========  =====  ========  ======================================================
-tiac_lane  func   core_clk  ``u_estimator.power1_high[6]$_DFF_P_``
-tiac_lane  shift  core_clk  ``u_datapath.u_early.u_gain.high_part[4]$_DFF_P_``
-tiac_top   func   core_clk  ``u_executor.result[2]$_DFF_P_``
-tiac_top   shift  core_clk  ``u_stream.merge_data[6]$_DFF_P_``
-tiac_top   both   cfg_clk   ``u_decoder.data_low[13]$_DFFE_PP_``
+tiac_lane  func   core_clk  ``u_datapath.u_early.u_skew.high_part[0]$_DFF_P_``
+tiac_lane  shift  core_clk  ``u_datapath.input_word[135]$_DFF_P_``
+tiac_top   both   core_clk  ``u_loop.round_sum[12]$_DFFE_PP_``
+tiac_top   both   cfg_clk   ``u_core_rst_cfg/u_sync.stage[1]$_DFF_P_``
 =========  =====  ========  ======================================================
 
 The ADC inputs of the top keep their budget from the core_clk pin and have
@@ -599,35 +597,39 @@ and hold slack of each port group must equal that of the routed session
 within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
-ports of the lane. All 120 figures of both levels and modes were equal to
-the 0.01 ps printed in run 028, and all 120 within 1 ps in the hand-off of
-release 1.2 (run 043). The functional figures of run 028 are given below.
-They were taken at 1.0 ns, and the check of release 1.3 runs on the
-hand-off at 888 ps.
+ports of the lane. In the hand-off of release 1.3, made from run 047's
+routed databases at 888 ps, all 120 figures of both levels and modes (64
+of the lane, 56 of the top) in the clean session equalled the routed
+session's to the 0.01 ps printed, and both manifests were written. The
+functional figures are given below. The reset inputs of the top have no
+hold check.
 
-=========  ==========  =====================  =====================
-Level      Group       Setup SS (ps)          Hold FF (ps)
-                       routed / clean         routed / clean
-=========  ==========  =====================  =====================
-tiac_top   adc_in      +90.97 / +90.97        +8.92 / +8.92
-tiac_top   ddc_out     +223.35 / +223.35      +69.58 / +69.58
-tiac_top   cfg_in      +1650.11 / +1650.11    +12.78 / +12.78
-tiac_top   cfg_out     +1723.54 / +1723.54    +55.51 / +55.51
-tiac_top   scan_in     +284.04 / +284.04      +29.55 / +29.55
-tiac_top   scan_out    +338.21 / +338.21      +111.43 / +111.43
-tiac_top   rst_in      +333.90 / +333.90      not timed / not timed
-tiac_lane  raw_in      +210.86 / +210.86      +13.96 / +13.96
-tiac_lane  nbr_in      +274.42 / +274.42      +13.88 / +13.88
-tiac_lane  ctl_in      +271.82 / +271.82      +12.42 / +12.42
-tiac_lane  rst_in      +293.98 / +293.98      +14.93 / +14.93
-tiac_lane  scan_in     +635.02 / +635.02      +10.32 / +10.32
-tiac_lane  corr_out    +185.14 / +185.14      +56.96 / +56.96
-tiac_lane  rsp_out     +246.65 / +246.65      +37.89 / +37.89
-tiac_lane  scan_out    +579.89 / +579.89      +44.60 / +44.60
-=========  ==========  =====================  =====================
+=========  ==========  =============  =============  =============  =============
+Level      Group       Setup SS (ps)  Hold SS (ps)   Setup FF (ps)  Hold FF (ps)
+=========  ==========  =============  =============  =============  =============
+tiac_top   adc_in      +53.91         +32.02         +138.37        +11.22
+tiac_top   ddc_out     +149.06        +125.03        +291.31        +74.36
+tiac_top   cfg_in      +1545.71       +30.73         +1836.52       +11.60
+tiac_top   cfg_out     +1908.51       +112.86        +2023.48       +62.94
+tiac_top   scan_in     +130.27        +118.32        +346.60        +46.01
+tiac_top   scan_out    +235.28        +199.90        +402.98        +107.30
+tiac_top   rst_in      +226.17        not timed      +505.46        not timed
+tiac_lane  raw_in      +255.61        +14.58         +307.51        +13.32
+tiac_lane  nbr_in      +283.18        +34.39         +351.54        +19.83
+tiac_lane  ctl_in      +312.64        +19.75         +367.63        +17.02
+tiac_lane  rst_in      +326.09        +25.17         +371.64        +18.61
+tiac_lane  scan_in     +497.83        +31.70         +571.34        +9.46
+tiac_lane  corr_out    +189.48        +123.38        +276.19        +57.06
+tiac_lane  rsp_out     +244.06        +83.46         +328.38        +44.81
+tiac_lane  scan_out    +486.19        +96.14         +566.67        +44.88
+=========  ==========  =============  =============  =============  =============
+
+These figures come from the hand-off's own SPEF and count from the
+reference registers, so they can differ from sign-off's figures of
+section 4.
 
 A hand-off that fails the check writes no manifest. The shift mode's
-figures are in run 028. TT is not checked.
+figures are not repeated here. TT is not checked.
 
 The top's netlist and SPEF must be read together. Read with the routed DEF
 instead, the SPEF leaves the nets of the two kept reset synchronizers
@@ -653,34 +655,38 @@ with its SPEF, both under the functional hand-off SDC with the budgets
 counted from the clock pins, since the model has no register to refer to.
 The model session leaves out the exceptions on inner cells and the
 derates, which the model's arcs already hold. The figures are therefore
-for comparing the two views, not sign-off slacks. None of the 12 searches
-(six exceptions, setup and hold) found a path to an output at SS or FF.
+for comparing the two views, not sign-off slacks. The comparison was run
+on the hand-off of run 047. None of the 24 searches (six exceptions, setup
+and hold, at SS and FF) found a path to an output.
 
-The model is tighter than the netlist by more than 1 ps on 191 port
-checks, all of them inputs and none under a FIFO exception. They come from
-the model's lumped setup and hold arcs. The largest for each group are
-given below (run 028).
+The model is tighter than the netlist by more than 1 ps on 53 port checks,
+all of them configuration and scan inputs, none under a FIFO exception and
+none an ADC input. They come from the model's lumped setup and hold arcs.
+The largest for each group are given below (run 047).
 
-==============  ======  ======  =========  ============  ==============
+==============  ======  ======  =========  ============  ==================
 Ports           Corner  Check   Checks     Largest (ps)  Port
-==============  ======  ======  =========  ============  ==============
-adc_data        SS      setup   72         4.57          adc_data[107]
-adc_data        FF      setup   76         3.64          adc_data[18]
-cfg_in_data     SS      setup   10         5.98          cfg_in_data[31]
-cfg_in_data     SS      hold    5          7.97          cfg_in_data[30]
-cfg_in_data     FF      setup   13         3.95          cfg_in_data[31]
-cfg_in_data     FF      hold    3          3.75          cfg_in_data[28]
-cfg_in_valid    SS, FF  both    4          4.17          cfg_in_valid
-scan_in         SS, FF  setup   8          2.63          scan_in[8]
-==============  ======  ======  =========  ============  ==============
+==============  ======  ======  =========  ============  ==================
+cfg_in_data     SS      setup   15         5.13          cfg_in_data[23]
+cfg_in_data     SS      hold    1          4.88          cfg_in_data[25]
+cfg_in_data     FF      setup   15         3.67          cfg_in_data[23]
+cfg_in_data     FF      hold    1          2.20          cfg_in_data[25]
+cfg_in_valid    SS      hold    1          2.63          cfg_in_valid
+cfg_in_valid    FF      setup   1          1.93          cfg_in_valid
+cfg_out_ready   SS      setup   1          5.98          cfg_out_ready
+cfg_out_ready   FF      setup   1          3.23          cfg_out_ready
+scan_in         SS      setup   7          2.35          scan_in[9]
+scan_in         FF      setup   10         2.86          scan_in[8]
+==============  ======  ======  =========  ============  ==================
 
-For the group as a whole the model gives the ADC inputs 1.1 ps less setup
-slack at SS (89.84 against 90.97 ps in this comparison) and 3.0 ps less at
-FF, and the configuration inputs 6.0 ps less setup slack at SS and 0.1 ps
-less hold slack at FF. Every one of these is smaller than the slack of its
-group at that corner under the hand-off budgets (section 8.2 and run 028),
-so the model shows no false violation. The reset
-and output groups are looser in the model than in the netlist.
+For the group as a whole the model gives the configuration inputs 2.1 ps
+less setup slack at SS and 2.6 ps less at FF, the scan inputs 2.0 and
+2.9 ps less, and the ADC inputs 0.1 ps less hold slack at FF, while their
+setup is looser in the model. Every one of these is smaller than the slack
+of its group at that corner under the hand-off budgets (section 8.2), so
+the model shows no false violation. The reset and output groups are looser
+in the model than in the netlist. In run 028 (release 1.1) the model was
+tighter on 191 port checks, 148 of them on ADC inputs.
 
 9 Spare Cells and Metal-Only Changes
 ====================================
@@ -695,8 +701,9 @@ changed lane with a ``[frozen]`` table against it.
 
 Release 1.3 rebuilds both levels in full from its own RTL, in which the
 symmetric clamp of release 1.2 is synthesized. The spare stage places the
-clusters of section 9.1 again with the same counts, and every spare is free
-again, the 18 that release 1.2 used among them. The spare flops' scan
+clusters of section 9.1 again with the same counts, 180 spares in the lane
+and 234 at the top in run 047, and every spare is free again, the 18 that
+release 1.2 used among them. The spare flops' scan
 inputs are tied with D until the chains are stitched, so no input of the
 placed design is open and the landing check passes on the commit itself.
 From release 1.3 the base build and the ``[frozen]`` table leave the
@@ -720,43 +727,43 @@ placed design, and its anchor is the median point of those registers. The
 cells start in a block of four rows around the anchor and are then
 legalized onto free sites. At the top each cluster joins the fence group of
 its band. ``make spare-map`` draws the clusters of both levels in
-``runs/spare_map.png``, with the spares used by release 1.2 in blue
-(drawn from run 043).
+``runs/spare_map.png``, with the spares used by release 1.2 in blue. The
+map was drawn from release 1.2's layout (run 043) and not again for
+release 1.3.
 
 .. image:: ../runs/spare_map.png
    :width: 640
 
-The clusters are given below with their anchors in the base placement
-(run 041). The rebuild of release 1.3 places them by the same rule, and its
-anchors move with its placement.
+The clusters are given below with their anchors in the placement of
+release 1.3 (run 047).
 
 =========  =========  ================  ======================================  =====
 Level      Cluster    Anchor (um)       Place                                   Cells
 =========  =========  ================  ======================================  =====
-tiac_lane  late       20.55, 97.33      north edge, beside the stage-10         40
+tiac_lane  late       28.43, 97.33      north edge, beside the stage-10         40
                                         registers of the late sample
-tiac_lane  early      25.35, 97.61      north edge, beside the stage-10         40
+tiac_lane  early      22.00, 97.33      north edge, beside the stage-10         40
                                         registers of the early sample and
                                         ``corr_sat``
-tiac_lane  datapath   29.73, 21.20      correction datapath                     25
-tiac_lane  estimator  19.63, 69.80      estimator                               25
-tiac_lane  capture    48.03, 67.64      capture strip, west of the bank column  25
-tiac_lane  control    45.55, 81.94      beside the control port logic           25
-tiac_top   north0     69.36, 231.53     north band, beside the merge and DDC    18
+tiac_lane  datapath   30.16, 20.39      correction datapath                     25
+tiac_lane  estimator  19.14, 65.47      estimator                               25
+tiac_lane  capture    48.09, 70.06      capture strip, west of the bank column  25
+tiac_lane  control    45.71, 81.14      beside the control port logic           25
+tiac_top   north0     88.48, 231.25     north band, beside the merge and DDC    18
                                         registers
-tiac_top   north1     125.95, 233.69    north band, merge and DDC registers     18
-tiac_top   north2     244.59, 231.79    north band, merge and DDC registers     18
-tiac_top   s2_0       52.35, 17.68      south band, beside the S2 copies of     18
+tiac_top   north1     140.43, 233.69    north band, merge and DDC registers     18
+tiac_top   north2     236.79, 231.79    north band, merge and DDC registers     18
+tiac_top   s2_0       51.76, 17.68      south band, beside the S2 copies of     18
                                         lane column 0
-tiac_top   s2_1       122.01, 17.68     south band, S2 copies of column 1       18
-tiac_top   s2_2       200.10, 17.68     south band, S2 copies of column 2       18
-tiac_top   s2_3       277.05, 17.41     south band, S2 copies of column 3       18
-tiac_top   s1_0       161.27, 5.54      south band column 1, beside S1          18
-tiac_top   s1_1       174.50, 4.46      south band column 1, beside S1          18
-tiac_top   decoder    3.54, 118.39      west band, configuration decoder        18
-tiac_top   executor   9.80, 151.60      west band, executor                     18
-tiac_top   loop       8.67, 55.48       west band, loop unit                    18
-tiac_top   control    14.28, 180.22     west band, control bus                  18
+tiac_top   s2_1       119.15, 17.41     south band, S2 copies of column 1       18
+tiac_top   s2_2       205.88, 16.61     south band, S2 copies of column 2       18
+tiac_top   s2_3       275.00, 17.14     south band, S2 copies of column 3       18
+tiac_top   s1_0       159.87, 4.72      S1 strip of the south band, beside S1   18
+tiac_top   s1_1       183.41, 5.54      S1 strip of the south band, beside S1   18
+tiac_top   decoder    2.40, 125.42      west band, configuration decoder        18
+tiac_top   executor   9.15, 151.34      west band, executor                     18
+tiac_top   loop       8.51, 55.76       west band, loop unit                    18
+tiac_top   control    14.34, 173.75     west band, control bus                  18
 =========  =========  ================  ======================================  =====
 
 A lane holds 180 spares in 6 clusters, 1,440 in the eight lanes, and the
@@ -812,8 +819,8 @@ hang on the north branch of the clock tree as north band registers.
 
 Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
 ``spare_*``, so the hold and delay cell count does not take them in. The
-flow build of the base (run 041) holds 344 hold and delay cells in the lane
-and 857 at the top.
+count of run 047 gives 576 hold and delay cells in the lane and 658 at the
+top, 5,266 over all levels.
 
 9.3 Release 1.2
 ---------------

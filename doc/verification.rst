@@ -84,10 +84,12 @@ Capture words compared       512 of 512             n/a
 Gate-level runs              synthesized and        synthesized and routed
                              routed netlists, all   netlists, all pass but
                              pass                   test=capture, seed 3
-S1 latch check, 11 runs      n/a                    pass at 1.0 ns; refuses the
-                                                    inverted latch clock
-Capture locator check        n/a                    2 of 2 pass at 0.888 ns;
-                                                    refuses a faulty record
+S1 latch check, 11 runs      n/a                    pass at 1.0 ns, and the
+                                                    inverted latch clock is
+                                                    refused
+Capture locator check        n/a                    2 of 2 pass at 0.888 ns,
+                                                    and a faulty record is
+                                                    refused
 Source                       run 047                run 047
 ===========================  =====================  ============================
 
@@ -147,7 +149,8 @@ of every port group must equal the routed session's within 1 ps. All 64
 figures of the lane and 56 of the top were equal to the 0.01 ps printed
 in run 028. For release 1.1.1 all of them agreed within 1 ps (run 040).
 The hand-off of release 1.3, made from run 047's routed databases with
-core_clk at 888 ps, is checked in the same way (TIAC Integration Notes,
+core_clk at 888 ps, passed the same check: all 64 figures of the lane and
+56 of the top agreed to the 0.01 ps printed (TIAC Integration Notes,
 section 8.2).
 
 The check was seen to fail once on a bad input. ``make test-handoff-sdc``
