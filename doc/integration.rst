@@ -12,14 +12,15 @@ Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
 From release 1.3 the engine is built for core_clk at 1.125 GHz and timed at
-a period of 0.888 ns (section 3.1). The budgets and rules below are those
-of release 1.3. Its layout is rebuilt in full and its release run has not
-been made yet, so the measured figures below were all taken at 1.0 ns.
-They come from run 035, the sign-off of release 1.1 at both levels, unless
-another run is named. The figures of release 1.2 come from run 043, the
-release run, where it is named, and otherwise from the base's sign-off
-(run 041) or the run of the lane's change (run 042). The sign-off status
-of each level is given in the README.
+a period of 0.888 ns (section 3.1). The budgets, rules and measured figures
+below are those of release 1.3. Its figures come from run 047, its sign-off
+run, which built both levels from their sources to GDS at 0.888 ns, unless
+another run is named. Figures that release 1.3 did not measure again keep
+the run that measured them, and the release where it matters. In run 047 the lane is signed off. The top is not, because one run
+of its locked testbench (test=capture, seed 3) fails at 0.888 ns by the
+bench's record locator, and the runs and checks that depend on it are
+listed as open (TIAC Verification Plan, section 9). Every other check of
+the top passed. The sign-off status of each level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -63,7 +64,10 @@ scan_en, scan_in, scan_out, test_mode     west   y 12.2-48.7      M4
 
 The ADC pins keep the converter's bit order, rising from west to east.
 ``adc_valid`` and sub-ADCs 0 to 3 lie west of core_clk, and sub-ADCs 4 to 7
-east of it.
+east of it. The pin placement keeps each half of the ADC bus together, so
+the pins do not spread over their whole stretch. In the layout of run 047
+the ADC pin centres stand from x 156.1 to 186.3 um, at most 19.1 um from
+the core_clk pin (x 167.2 um), and the DDC pins from x 99.5 to 218.5 um.
 
 3 Clocks
 ========
@@ -90,9 +94,26 @@ The 1.0 GHz grade, for a 16 GS/s converter, is a bin of the same layout,
 and the chip may run the engine at either clock. The ADC and DDC delays of
 section 4 are absolute and stay the same in the bin, every setup path has
 112 ps more of the cycle, and no hold path is worse, so the one functional
-mode at 0.888 ns covers the bin. The flow's timing of the final databases
-at 1.0 ns at SS and FF is recorded once in the release run of release 1.3
-as evidence. The bin has no sign-off of its own.
+mode at 0.888 ns covers the bin. The bin has no sign-off of its own. As
+evidence, the final databases of run 047 were timed with core_clk at
+1.0 ns and every other constraint as written (``make bin-timing``), on the
+flow's extraction. The results are given below beside the flow's own
+timing of the same databases at 0.888 ns.
+
+=============================  ==============  ==============
+Figure (ps), run 047           Lane            Top
+                               0.888 / 1.0 ns  0.888 / 1.0 ns
+=============================  ==============  ==============
+Setup at SS                    +33.6 / +145.6  +53.9 / +165.9
+Hold at SS                     +14.1 / +14.1   +26.7 / +26.7
+Setup at FF                    +262.2 /        +138.3 /
+                               +374.2          +250.3
+Hold at FF                     +8.6 / +8.6     +9.6 / +9.6
+=============================  ==============  ==============
+
+Every setup figure gains the 112 ps of period, and every hold figure is as
+at 0.888 ns. The flow's extraction differs from sign-off's, so these
+figures are not those of section 4.
 
 3.2 S1 branch
 -------------
@@ -110,22 +131,43 @@ carry the kit's delay cells, sized after the branch, for their hold at FF.
 The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
-inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). On the
-branch, which now drives 193 registers and 193 latches, S1 stands
-103 ps after the pin at SS and 61 ps at FF with sign-off's extraction
-(run 040), and the ADC inputs meet hold at FF with delay cells (runs 031,
-032 and 040). The branch's drivers stand in the south band beside their
-registers (run 038). The
+inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). The
+branch was therefore taken from the pin. In run 047 it clocks S1 about
+90 ps after the pin at SS and 53 ps at FF with sign-off's extraction
+(section 3.4), and the ADC inputs meet hold at FF with delay cells. The
 chip must therefore drive the samples and core_clk from one edge, with the
 samples' pin skew inside the budget of section 4.
 
-At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps, and
-with the branch and placement above the worst pin would miss setup at SS
-by about 22 ps. The setup and hold bounds of each pin are therefore
-derived with the arrival of its own S1 register (Design Specification,
-section 10.1.3), and the S1 registers and their hold delay are placed
-again from those windows (run 045). The branch figures above are those of
-release 1.1.1 and will be replaced by the release run.
+At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps. The
+setup and hold bounds of each pin are derived with the arrival of its own
+S1 register (Design Specification, section 10.1.3). Timed at 0.888 ns,
+the routed top of release 1.2 missed setup at SS on ten pins, the worst by
+19.3 ps, because their port buffers had been legalized into the channel
+mouth over the core_clk pin and some S1 registers had been placed up to
+110 um from their pins (run 045). From release 1.3, S1, its latches, the
+ADC port buffers and their hold delay cells stand in a fenced strip of the
+south band over the ADC pins, from x 151.8 to 189.0 um, and the branch's
+drivers lie over the strip. Each input is then its local wire, its port
+buffer and the delay that hold needs. The figures of the ADC inputs in
+run 047, read pin by pin with sign-off's extraction
+(``make top-adc-window-signoff``), are given below.
+
+=========================================  ========================  =====
+Figure                                     Least / mean / most       Run
+=========================================  ========================  =====
+Path from the pin to S1                    5.0 / 10.4 / 19.2 um      047
+Wire and port buffer, SS                   24.0 / 26.0 / 49.3 ps     047
+Hold delay cells, SS                       137.8 / 177.5 / 186.9 ps  047
+Setup slack at SS                          +56.1 / +67.2 / +87.9 ps  047
+Hold slack at FF                           +11.2 / +17.6 / +23.3 ps  047
+S1 into its latch, setup at SS (worst)     +290.6 ps                 047
+Latch onward to S2, setup at SS (worst)    +421.4 ps                 047
+Latch onward to S2, hold at FF (worst)     +166.4 ps                 047
+=========================================  ========================  =====
+
+No pin misses setup or hold. The worst setup is on ``adc_data[91]`` and
+the worst hold on ``adc_data[52]``. The inputs carry 561 delay cells, three
+on 175 pins and two on 18.
 
 3.3 cfg_clk
 -----------
@@ -140,29 +182,51 @@ Gray pointers through two-stage synchronizers, and the reset bridge.
 ----------------------------
 
 The insertion delays at each corner are given below as the mean clock
-arrival at the registers, counted from the clock pin. The rows by register
-group were read with sign-off's extraction at SS and FF only.
+arrival at the registers, counted from the clock pin, with sign-off's
+extraction (run 047). The rows by register group were read at SS and FF
+only (``make top-clock-groups``).
 
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, all the top's registers           399.1 / 307.7 / 254.9                040
-core_clk, S1 branch, S1 registers           103.0 / - / 61.4                     040
-core_clk, S2 registers                      410.5 / - / 258.4                    040
-core_clk, north band (merge, DDC)           432.5 / - / 270.2                    040
-core_clk, lanes' registers                  399.6 / - / 246.8                    040
-cfg_clk, top's registers                    101.7 / 75.4 / 60.4                  040
-core_clk in tiac_lane, from the lane's pin  149.4 / 110.7 / 89.0                 040
+core_clk, all the top's registers           395.8 / 302.3 / 248.1                047
+core_clk, S1 branch, S1 registers           89.6 / - / 53.0                      047
+core_clk, S1 branch, S1 latches             89.5 / - / 52.9                      047
+core_clk, S2 registers                      420.9 / - / 269.2                    047
+core_clk, north band, neighbour registers   424.3 / - / 267.1                    047
+core_clk, north band, merge registers       424.0 / - / 267.1                    047
+core_clk, north band, DDC registers         424.5 / - / 267.4                    047
+core_clk, control and west band registers   416.2 / - / 257.5                    047
+core_clk, lanes' registers                  407.0 / - / 256.5                    047
+cfg_clk, top's registers                    91.6 / 68.8 / 56.2                   047
+core_clk in tiac_lane, from the lane's pin  138.4 / 106.3 / 89.1                 047
 ==========================================  ===================================  ===
 
-These are the arrivals of release 1.1.1, whose tree release 1.2 kept.
-Release 1.3 builds the tree again, with a finer delay step on the north
-branch, and its release run gives the new figures.
+A lane register's arrival is the arrival at the lane's clock pin plus the
+lane's own latency. The lane's timing views publish that latency as
+139.7 / 107.1 / 89.7 ps at SS, TT and FF on the flow's extraction
+(run 047), and the top's tree stage sets the lanes against S2 with it. The
+release 1.3 tree was built anew, with the north branch window and hub
+sizing of the Design Specification (section 12.4). The groups that the
+tree stage sets against each other are given below at SS, at the tree
+stage on placement wires, after routing on the flow's extraction and with
+sign-off's extraction.
+
+=============================  ==========  ==========  ==========
+Group at SS, run 047 (ps)      Tree stage  Routed      Sign-off
+=============================  ==========  ==========  ==========
+S1 registers                   92.7        90.5        89.6
+S2 registers                   439.1       412.8       420.9
+Neighbour registers            418.2       418.8       424.3
+DDC registers                  418.1       419.0       424.5
+Lanes' registers               418.5       405.2       407.0
+All the top's registers        408.5       389.8       395.7
+=============================  ==========  ==========  ==========
 
 The mean over all the top's registers includes S1 and its latches, which
-pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers. It is
-the reference of every core_clk port budget of section 4, as the hand-off
-SDCs give it with ``-reference_pin``. The top's timing model gives only the
+pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers in
+run 047. It is the reference of every core_clk port budget of section 4,
+as the hand-off SDCs give it with ``-reference_pin``. The top's timing model gives only the
 shortest and longest clock path from the pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). These are extremes over every register, S1 among
 them, and their midpoint is not the mean from which the budgets count.
@@ -170,15 +234,17 @@ them, and their midpoint is not the mean from which the budgets count.
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, and the clock
 pins too. The chip must drive core_clk and cfg_clk with no larger slew at
 the pin than that cell gives into the pin's load. The slew figures are given
-below.
+below. The slews at the pins were not measured again in release 1.3.
 
 ======================================  =================================  ===
 Figure                                  Value                              Run
 ======================================  =================================  ===
 Slew at the core_clk pin, SS            35.9 ps rise, 31.5 ps fall         023
 Slew at the cfg_clk pin, SS             46.3 ps rise, 38.3 ps fall         023
-Largest slew at a register clock, TT    58.7 ps (limit 60 ps), a lockup    035
-                                        latch
+Largest slew at a register clock, TT,   49.0 ps (limit 60 ps), the lockup  047
+top                                     latch ``scan_lockup_4``
+Largest slew at a register clock, TT,   31.3 ps (limit 60 ps)              047
+lane
 ======================================  =================================  ===
 
 4 Port Budgets
@@ -212,26 +278,30 @@ core_clk edge reaches the pin and have the next one at the pin within
 into a load of 10 fF. The reset pins are asynchronous and carry a bound of
 one core cycle to their first synchronizer stage, with no hold check, in
 the functional mode, and in the shift mode they are timed as scan data.
-The timing uses 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+The timing uses 30 ps of setup and 8 ps of hold uncertainty, 5% OCV and a
+port skew limit of 44.4 ps, 5% of the period.
 
-The latest slacks are given below. They were taken at 1.0 ns, with a port
-skew limit of 50 ps. At 0.888 ns every setup slack of this table has
-112 ps less to start from, and the port skew limit is 44.4 ps, 5% of the
-period. The release run of release 1.3 gives the figures at 0.888 ns.
+The worst slacks of release 1.3 are given below, at 0.888 ns with
+sign-off's extraction, and flat timing on the flow's.
 
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +120.6 ps                          040
-Hold slack, functional, FF             +9.8 ps                            040
-Flat setup / hold, both levels         +42.7 / +9.2 ps                    040
-ADC setup from the pin, SS / FF        +120.6 / +221.7 ps                 040
-ADC hold from the pin, FF              at least +9.8 ps, the level's      040
-                                       worst hold
-DDC pin registers after the mean, SS   42.5 ps (sign-off limit 50 ps)     040
-Latest port register after the mean    34.6 ps at FF, ``scan_out[8]``'s   040
-                                       register (limit 50 ps)
+Setup slack, functional, SS            +56.1 ps, an ADC input             047
+                                       (``adc_data[91]``)
+Hold slack, functional, FF             +9.4 ps, a scan input of the loop  047
+                                       unit
+Flat setup / hold, both levels         +33.6 / +9.6 ps                    047
+ADC setup from the pin, SS / FF        +56.1 / +139.5 ps                  047
+ADC hold from the pin, FF              +11.2 ps (``adc_data[52]``)        047
+DDC output setup, SS                   +154.3 ps (``ddc_data[112]``)      047
+DDC pin registers after the mean, SS   35.5 ps (limit 44.4 ps)            047
+Latest port register after the mean,   25.2 ps, a DDC register            047
+FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
+
+The top's worst setup path is an ADC input at SS and at FF. Release 1.2
+had +79.0 ps of setup at SS and +8.9 ps of hold at FF at 1.0 ns (run 043).
 
 4.1 Lane port budgets
 ---------------------
@@ -259,6 +329,23 @@ Each input minimum is its launching register's shortest clock-to-output
 and wire at FF, less 8 ps, and does not change with the period. The top's
 tree clocks the lanes' registers ahead of S2 so that these minimums hold,
 and its flat timing with both levels' netlists shows the pair.
+
+In run 047 the lane met these budgets with +40.2 ps of setup at SS and
++10.0 ps of hold at FF with sign-off's extraction, and its port registers
+stood within 10.6 ps of its mean clock arrival at every corner (limit
+44.4 ps). The paths
+that cross the lanes' pins in flat timing of run 047 are given below, on
+the flow's extraction.
+
+=====================================  ===============  ===============
+Paths in flat timing, run 047          Setup at SS      Hold at FF
+=====================================  ===============  ===============
+S2 into the lanes' inputs              +339.0 ps        +9.6 ps
+Neighbour registers into the lanes     +323.8 ps        +23.0 ps
+Lanes' outputs into the top            +491.2 ps        +14.9 ps
+=====================================  ===============  ===============
+
+The worst hold of flat timing is on a path into a lane.
 
 5 Resets
 ========
@@ -303,36 +390,42 @@ At the top, M1 and M2 rails and M5 and M6 straps feed the bands, M7 straps
 at 5.4 um cross the lanes' M6 pins (10.8 um over the bands), and an M8
 mesh at 10.8 um joins M7 to the M9 pins (run 024).
 
+The IR analysis of run 047 fed the same pins, 31 VDD and 32 VSS shapes on
+M9 at the top and 18 of each on M6 in the lane.
+
 6.2 Current and IR drop
 -----------------------
 
 The static IR drop limit of 3% per rail is shared out as 2% at the top and
-1% in the lane, since the drops of the two levels add. The figures are
-given below. All of them rest on the SRAM estimates of section 6.3 and are
+1% in the lane, since the drops of the two levels add. The figures of
+release 1.3 are given below, on the workload run at TT with core_clk at
+0.888 ns. All of them rest on the SRAM estimates of section 6.3 and are
 therefore estimates.
 
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  317.7 mW                                035
-Current per rail, VDD and VSS      454 mA (317.7 mW at 0.70 V)             035
-IR drop, tiac_top (limit 2%)       1.98% VDD, 1.95% VSS                    035
-IR drop, tiac_lane (limit 1%)      0.64%, the worse rail                   035
+Power of the engine, workload run  346.88 mW (goal 352.47 mW)              047
+Power of a lane, its capture run   40.30 mW (goal 40.83 mW)                047
+Current per rail, VDD and VSS      496 mA (346.88 mW at 0.70 V)            047
+IR drop, tiac_top (limit 2%)       1.22% VDD, 1.23% VSS                    047
+IR drop, tiac_lane (limit 1%)      0.71% VDD, 0.56% VSS                    047
 =================================  ======================================  ===
 
-The top's worst point on both rails lies in the south band beside the
-core_clk pin (170, 22 um), among the S1 branch and the ADC delay cells,
-where that of release 1.0 (1.15%) lay inside the lanes. Its cause, the S1
-branch drivers moved out of the band's fence into the channel mouth, was
-traced and fixed in run 038. In release 1.2 the drops are 1.30% at the
-top and 0.64% in the lane, with 320.07 mW for the engine (run 043).
+The goals are release 1.0's energy per sample at 1.125 GHz, with the SRAMs'
+fixed figures kept out of the scaling (Design Specification, section 13).
+The drops were expected to rise with the power from release 1.2's 1.30% at
+the top and 0.64% in the lane (run 043) to about 1.45% and 0.70%. Neither
+reached 90% of its share, so the drop maps were not drawn.
 
-At 1.125 GHz the power goals are 40.83 mW a lane and 352.47 mW for the
-engine, release 1.0's energy per sample with the SRAMs' fixed figures kept
-out of the scaling (Design Specification, section 13). The shares of 1% and
-2% do not change. The drops are expected to rise with the power, to about
-0.70% and 1.45%, and the current per rail with them. The release run of
-release 1.3 measures both on the workload run.
+The top's worst point on VDD lies in the south band beside the core_clk pin
+(170.4, 24.6 um), among the S1 branch and the ADC delay cells, and its
+worst point on VSS lies in lane 2 (214.1, 69.1 um). The lane's worst point
+on both rails is at its coefficient bank SRAM (39.7, 90.5 um in the
+lane). In release
+1.1 the top's drop reached 1.98% in the channel mouth beside the core_clk
+pin (run 035), because the S1 branch drivers had left the band's fence, which
+run 038 traced and fixed.
 
 The engine is fed over its M9 supply pins, as sign-off models a block. The
 IR analysis holds each rail's M9 straps at the supply along their whole
@@ -365,35 +458,46 @@ every cycle in both modes.
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0-6    scan_in/out[0]-[6]   core_clk  2,896 each    041
-7      scan_in/out[7]       core_clk  2,888         041
-8      scan_in/out[8]       core_clk  5,220         035
-9      scan_in/out[9]       cfg_clk   512           035
+0-6    scan_in/out[0]-[6]   core_clk  2,896 each    047
+7      scan_in/out[7]       core_clk  2,888         047
+8      scan_in/out[8]       core_clk  5,244         047
+9      scan_in/out[9]       cfg_clk   514           047
 =====  ===================  ========  ============  ===
 
 Each lane's chains hold 362 flops, and chain 7 holds 361. With the lane's
-12 spare flops (section 9.2) that makes 2,895 scan flops a lane (run 041).
-Chains 8 and 9 are given as in release 1.1. In the base they also hold the
-top's 26 spare flops, and their lengths with them are not recorded here.
+12 spare flops (section 9.2) that makes 2,895 scan flops a lane. Chains 8
+and 9 hold the top's own 5,758 flops, its 26 spare flops among them. The
+engine has 28,918 scan flops, all on the chains.
 
-The chains are ordered after the clock tree, so that flops of one clock
-leaf follow each other (run 029). In chain 8 the S1 registers form one
-segment of their own on the S1 branch. Where a chain passes from the S1
-branch to the main tree, or to a leaf clocked more than 15 ps after the one
-before, a lockup latch (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``)
-clocked from the leaf before stands in the chain. The top of release 1.1
-holds 9 of them. Since the spare flops joined the lane's chains, lane chain
-1 passes once to a leaf clocked 17.3 ps later, and one lockup latch
-(``scan_lockup_0``) stands there (run 041). The lane's sign-off
-configuration lists it as an allowed latch. A lockup latch passes data
-uninverted and adds no shift cycle.
+The chains are ordered after the clock tree and the Vt swap, so that flops
+of one clock leaf follow each other (run 029). In chain 8 the S1 registers
+form one segment of their own on the S1 branch. A lockup latch
+(``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the leaf
+before stands where a chain passes from the S1 branch to the main tree, or
+to a leaf clocked later than the threshold of the launching flop allows.
+That threshold is 15 ps behind an LVT flop and about 11 ps behind an SLVT
+flop, whose clock-to-output at FF is 3.6 to 6 ps shorter (Design
+Specification, section 11). A lockup latch passes data uninverted and adds
+no shift cycle. The lockup latches of run 047 are given below.
 
-From release 1.3 the chains are ordered and the lockup latches placed after
-the Vt swap, and the threshold of a hop depends on the flop that launches
-it: 15 ps behind an LVT flop and about 11 ps behind an SLVT flop, whose
-clock-to-output at FF is 3.6 to 6 ps shorter (Design Specification,
-section 11). The chains and lockup latches of the rebuilt layout are given
-by its release run.
+=========  =====  ======  ==================================================
+Level      Chain  Number  Hop (clock skew at the tree stage)
+=========  =====  ======  ==================================================
+tiac_lane  0      1       12.8 ps, from an estimator flop
+tiac_lane  1      1       14.4 ps, from an estimator flop
+tiac_top   8      1       S1 branch to the main tree (336.3 ps)
+tiac_top   8      7       15.1 to 24.6 ps, among the stream unit's registers
+=========  =====  ======  ==================================================
+
+The lane has 2 lockup latches, against 1 in release 1.2, and the top 8,
+against 7 (run 043). The two lane hops are under the LVT threshold of
+15 ps. Their launching flops were SLVT when the chains were stitched
+(``SDFHx1_ASAP7_75t_SL``), and the repair that follows in the tree stage
+resized them to LVT (``SDFHx2_ASAP7_75t_L`` and ``SDFHx4_ASAP7_75t_L``). In
+the final layout of run 047 both hops therefore start at LVT flops, whose
+threshold the skews measured at stitching do not reach. The latches stay,
+which costs no shift cycle. The lane's sign-off configuration lists both
+latches as allowed.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -401,7 +505,8 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
 the first stage of a synchronizer. The scan shift simulation on the routed
-netlists passed all ten chains with 28,796 flops (run 035). Only the shift
+netlists of run 047 passed all ten chains of the top with 28,918 flops and
+the eight chains of the lane with 2,895. Only the shift
 is a timed test mode. Capture cycles with ``scan_en`` low and ``test_mode``
 high have no constraints of their own.
 
@@ -447,7 +552,8 @@ been read on the built clock tree and the clocks propagated. The SDCs in
 
 From release 1.3 the functional SDCs in ``constraints/`` give core_clk a
 period of 888 ps, so the functional hand-off SDCs of both levels carry that
-period and the lane budgets of section 4.1. The ADC and DDC delays, the
+period (as written in the hand-off of run 047) and the lane budgets of
+section 4.1. The ADC and DDC delays, the
 cfg_clk period of 4,000 ps and the shift mode's 10,000 ps keep their
 values. A chip that runs the engine in the 1.0 GHz bin may time it with the
 period set to 1,000 ps and every other line as handed off.
@@ -461,19 +567,17 @@ mean at each corner, so its port slacks can differ from these by that
 register's distance from the one named here.
 Resolved figures were not chosen because they would fix each budget to
 one corner's clock arrival and need a file per corner. The reference
-registers of the routed layout of release 1.0 are given below. The shift
-mode holds the clock gates open, which moves the mean arrival, so its
-registers differ. Release 1.3 rebuilds both layouts, and its hand-off
-names the reference registers again in its SDCs.
+registers of the hand-off of run 047 are given below. The shift mode holds
+the clock gates open, which moves the mean arrival, so its register may
+differ from the functional one, as it does in the lane.
 
 =========  =====  ========  ======================================================
 Level      Mode   Clock     Reference register (clock pin ``CLK``)
 =========  =====  ========  ======================================================
-tiac_lane  func   core_clk  ``u_estimator.power1_high[6]$_DFF_P_``
-tiac_lane  shift  core_clk  ``u_datapath.u_early.u_gain.high_part[4]$_DFF_P_``
-tiac_top   func   core_clk  ``u_executor.result[2]$_DFF_P_``
-tiac_top   shift  core_clk  ``u_stream.merge_data[6]$_DFF_P_``
-tiac_top   both   cfg_clk   ``u_decoder.data_low[13]$_DFFE_PP_``
+tiac_lane  func   core_clk  ``u_datapath.u_early.u_skew.high_part[0]$_DFF_P_``
+tiac_lane  shift  core_clk  ``u_datapath.input_word[135]$_DFF_P_``
+tiac_top   both   core_clk  ``u_loop.round_sum[12]$_DFFE_PP_``
+tiac_top   both   cfg_clk   ``u_core_rst_cfg/u_sync.stage[1]$_DFF_P_``
 =========  =====  ========  ======================================================
 
 The ADC inputs of the top keep their budget from the core_clk pin and have
@@ -493,35 +597,39 @@ and hold slack of each port group must equal that of the routed session
 within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
-ports of the lane. All 120 figures of both levels and modes were equal to
-the 0.01 ps printed in run 028, and all 120 within 1 ps in the hand-off of
-release 1.2 (run 043). The functional figures of run 028 are given below.
-They were taken at 1.0 ns, and the check of release 1.3 runs on the
-hand-off at 888 ps.
+ports of the lane. In the hand-off of release 1.3, made from run 047's
+routed databases at 888 ps, all 120 figures of both levels and modes (64
+of the lane, 56 of the top) in the clean session equalled the routed
+session's to the 0.01 ps printed, and both manifests were written. The
+functional figures are given below. The reset inputs of the top have no
+hold check.
 
-=========  ==========  =====================  =====================
-Level      Group       Setup SS (ps)          Hold FF (ps)
-                       routed / clean         routed / clean
-=========  ==========  =====================  =====================
-tiac_top   adc_in      +90.97 / +90.97        +8.92 / +8.92
-tiac_top   ddc_out     +223.35 / +223.35      +69.58 / +69.58
-tiac_top   cfg_in      +1650.11 / +1650.11    +12.78 / +12.78
-tiac_top   cfg_out     +1723.54 / +1723.54    +55.51 / +55.51
-tiac_top   scan_in     +284.04 / +284.04      +29.55 / +29.55
-tiac_top   scan_out    +338.21 / +338.21      +111.43 / +111.43
-tiac_top   rst_in      +333.90 / +333.90      not timed / not timed
-tiac_lane  raw_in      +210.86 / +210.86      +13.96 / +13.96
-tiac_lane  nbr_in      +274.42 / +274.42      +13.88 / +13.88
-tiac_lane  ctl_in      +271.82 / +271.82      +12.42 / +12.42
-tiac_lane  rst_in      +293.98 / +293.98      +14.93 / +14.93
-tiac_lane  scan_in     +635.02 / +635.02      +10.32 / +10.32
-tiac_lane  corr_out    +185.14 / +185.14      +56.96 / +56.96
-tiac_lane  rsp_out     +246.65 / +246.65      +37.89 / +37.89
-tiac_lane  scan_out    +579.89 / +579.89      +44.60 / +44.60
-=========  ==========  =====================  =====================
+=========  ==========  =============  =============  =============  =============
+Level      Group       Setup SS (ps)  Hold SS (ps)   Setup FF (ps)  Hold FF (ps)
+=========  ==========  =============  =============  =============  =============
+tiac_top   adc_in      +53.91         +32.02         +138.37        +11.22
+tiac_top   ddc_out     +149.06        +125.03        +291.31        +74.36
+tiac_top   cfg_in      +1545.71       +30.73         +1836.52       +11.60
+tiac_top   cfg_out     +1908.51       +112.86        +2023.48       +62.94
+tiac_top   scan_in     +130.27        +118.32        +346.60        +46.01
+tiac_top   scan_out    +235.28        +199.90        +402.98        +107.30
+tiac_top   rst_in      +226.17        not timed      +505.46        not timed
+tiac_lane  raw_in      +255.61        +14.58         +307.51        +13.32
+tiac_lane  nbr_in      +283.18        +34.39         +351.54        +19.83
+tiac_lane  ctl_in      +312.64        +19.75         +367.63        +17.02
+tiac_lane  rst_in      +326.09        +25.17         +371.64        +18.61
+tiac_lane  scan_in     +497.83        +31.70         +571.34        +9.46
+tiac_lane  corr_out    +189.48        +123.38        +276.19        +57.06
+tiac_lane  rsp_out     +244.06        +83.46         +328.38        +44.81
+tiac_lane  scan_out    +486.19        +96.14         +566.67        +44.88
+=========  ==========  =============  =============  =============  =============
+
+These figures come from the hand-off's own SPEF and count from the
+reference registers, so they can differ from sign-off's figures of
+section 4.
 
 A hand-off that fails the check writes no manifest. The shift mode's
-figures are in run 028. TT is not checked.
+figures are not repeated here. TT is not checked.
 
 The top's netlist and SPEF must be read together. Read with the routed DEF
 instead, the SPEF leaves the nets of the two kept reset synchronizers
@@ -547,34 +655,38 @@ with its SPEF, both under the functional hand-off SDC with the budgets
 counted from the clock pins, since the model has no register to refer to.
 The model session leaves out the exceptions on inner cells and the
 derates, which the model's arcs already hold. The figures are therefore
-for comparing the two views, not sign-off slacks. None of the 12 searches
-(six exceptions, setup and hold) found a path to an output at SS or FF.
+for comparing the two views, not sign-off slacks. The comparison was run
+on the hand-off of run 047. None of the 24 searches (six exceptions, setup
+and hold, at SS and FF) found a path to an output.
 
-The model is tighter than the netlist by more than 1 ps on 191 port
-checks, all of them inputs and none under a FIFO exception. They come from
-the model's lumped setup and hold arcs. The largest for each group are
-given below (run 028).
+The model is tighter than the netlist by more than 1 ps on 53 port checks,
+all of them configuration and scan inputs, none under a FIFO exception and
+none an ADC input. They come from the model's lumped setup and hold arcs.
+The largest for each group are given below (run 047).
 
-==============  ======  ======  =========  ============  ==============
+==============  ======  ======  =========  ============  ==================
 Ports           Corner  Check   Checks     Largest (ps)  Port
-==============  ======  ======  =========  ============  ==============
-adc_data        SS      setup   72         4.57          adc_data[107]
-adc_data        FF      setup   76         3.64          adc_data[18]
-cfg_in_data     SS      setup   10         5.98          cfg_in_data[31]
-cfg_in_data     SS      hold    5          7.97          cfg_in_data[30]
-cfg_in_data     FF      setup   13         3.95          cfg_in_data[31]
-cfg_in_data     FF      hold    3          3.75          cfg_in_data[28]
-cfg_in_valid    SS, FF  both    4          4.17          cfg_in_valid
-scan_in         SS, FF  setup   8          2.63          scan_in[8]
-==============  ======  ======  =========  ============  ==============
+==============  ======  ======  =========  ============  ==================
+cfg_in_data     SS      setup   15         5.13          cfg_in_data[23]
+cfg_in_data     SS      hold    1          4.88          cfg_in_data[25]
+cfg_in_data     FF      setup   15         3.67          cfg_in_data[23]
+cfg_in_data     FF      hold    1          2.20          cfg_in_data[25]
+cfg_in_valid    SS      hold    1          2.63          cfg_in_valid
+cfg_in_valid    FF      setup   1          1.93          cfg_in_valid
+cfg_out_ready   SS      setup   1          5.98          cfg_out_ready
+cfg_out_ready   FF      setup   1          3.23          cfg_out_ready
+scan_in         SS      setup   7          2.35          scan_in[9]
+scan_in         FF      setup   10         2.86          scan_in[8]
+==============  ======  ======  =========  ============  ==================
 
-For the group as a whole the model gives the ADC inputs 1.1 ps less setup
-slack at SS (89.84 against 90.97 ps in this comparison) and 3.0 ps less at
-FF, and the configuration inputs 6.0 ps less setup slack at SS and 0.1 ps
-less hold slack at FF. Every one of these is smaller than the slack of its
-group at that corner under the hand-off budgets (section 8.2 and run 028),
-so the model shows no false violation. The reset
-and output groups are looser in the model than in the netlist.
+For the group as a whole the model gives the configuration inputs 2.1 ps
+less setup slack at SS and 2.6 ps less at FF, the scan inputs 2.0 and
+2.9 ps less, and the ADC inputs 0.1 ps less hold slack at FF, while their
+setup is looser in the model. Every one of these is smaller than the slack
+of its group at that corner under the hand-off budgets (section 8.2), so
+the model shows no false violation. The reset and output groups are looser
+in the model than in the netlist. In run 028 (release 1.1) the model was
+tighter on 191 port checks, 148 of them on ADC inputs.
 
 9 Spare Cells and Metal-Only Changes
 ====================================
@@ -589,8 +701,9 @@ changed lane with a ``[frozen]`` table against it.
 
 Release 1.3 rebuilds both levels in full from its own RTL, in which the
 symmetric clamp of release 1.2 is synthesized. The spare stage places the
-clusters of section 9.1 again with the same counts, and every spare is free
-again, the 18 that release 1.2 used among them. The spare flops' scan
+clusters of section 9.1 again with the same counts, 180 spares in the lane
+and 234 at the top in run 047, and every spare is free again, the 18 that
+release 1.2 used among them. The spare flops' scan
 inputs are tied with D until the chains are stitched, so no input of the
 placed design is open and the landing check passes on the commit itself.
 From release 1.3 the base build and the ``[frozen]`` table leave the
@@ -614,43 +727,43 @@ placed design, and its anchor is the median point of those registers. The
 cells start in a block of four rows around the anchor and are then
 legalized onto free sites. At the top each cluster joins the fence group of
 its band. ``make spare-map`` draws the clusters of both levels in
-``runs/spare_map.png``, with the spares used by release 1.2 in blue
-(drawn from run 043).
+``runs/spare_map.png``, with the spares used by release 1.2 in blue. The
+map was drawn from release 1.2's layout (run 043) and not again for
+release 1.3.
 
 .. image:: ../runs/spare_map.png
    :width: 640
 
-The clusters are given below with their anchors in the base placement
-(run 041). The rebuild of release 1.3 places them by the same rule, and its
-anchors move with its placement.
+The clusters are given below with their anchors in the placement of
+release 1.3 (run 047).
 
 =========  =========  ================  ======================================  =====
 Level      Cluster    Anchor (um)       Place                                   Cells
 =========  =========  ================  ======================================  =====
-tiac_lane  late       20.55, 97.33      north edge, beside the stage-10         40
+tiac_lane  late       28.43, 97.33      north edge, beside the stage-10         40
                                         registers of the late sample
-tiac_lane  early      25.35, 97.61      north edge, beside the stage-10         40
+tiac_lane  early      22.00, 97.33      north edge, beside the stage-10         40
                                         registers of the early sample and
                                         ``corr_sat``
-tiac_lane  datapath   29.73, 21.20      correction datapath                     25
-tiac_lane  estimator  19.63, 69.80      estimator                               25
-tiac_lane  capture    48.03, 67.64      capture strip, west of the bank column  25
-tiac_lane  control    45.55, 81.94      beside the control port logic           25
-tiac_top   north0     69.36, 231.53     north band, beside the merge and DDC    18
+tiac_lane  datapath   30.16, 20.39      correction datapath                     25
+tiac_lane  estimator  19.14, 65.47      estimator                               25
+tiac_lane  capture    48.09, 70.06      capture strip, west of the bank column  25
+tiac_lane  control    45.71, 81.14      beside the control port logic           25
+tiac_top   north0     88.48, 231.25     north band, beside the merge and DDC    18
                                         registers
-tiac_top   north1     125.95, 233.69    north band, merge and DDC registers     18
-tiac_top   north2     244.59, 231.79    north band, merge and DDC registers     18
-tiac_top   s2_0       52.35, 17.68      south band, beside the S2 copies of     18
+tiac_top   north1     140.43, 233.69    north band, merge and DDC registers     18
+tiac_top   north2     236.79, 231.79    north band, merge and DDC registers     18
+tiac_top   s2_0       51.76, 17.68      south band, beside the S2 copies of     18
                                         lane column 0
-tiac_top   s2_1       122.01, 17.68     south band, S2 copies of column 1       18
-tiac_top   s2_2       200.10, 17.68     south band, S2 copies of column 2       18
-tiac_top   s2_3       277.05, 17.41     south band, S2 copies of column 3       18
-tiac_top   s1_0       161.27, 5.54      south band column 1, beside S1          18
-tiac_top   s1_1       174.50, 4.46      south band column 1, beside S1          18
-tiac_top   decoder    3.54, 118.39      west band, configuration decoder        18
-tiac_top   executor   9.80, 151.60      west band, executor                     18
-tiac_top   loop       8.67, 55.48       west band, loop unit                    18
-tiac_top   control    14.28, 180.22     west band, control bus                  18
+tiac_top   s2_1       119.15, 17.41     south band, S2 copies of column 1       18
+tiac_top   s2_2       205.88, 16.61     south band, S2 copies of column 2       18
+tiac_top   s2_3       275.00, 17.14     south band, S2 copies of column 3       18
+tiac_top   s1_0       159.87, 4.72      S1 strip of the south band, beside S1   18
+tiac_top   s1_1       183.41, 5.54      S1 strip of the south band, beside S1   18
+tiac_top   decoder    2.40, 125.42      west band, configuration decoder        18
+tiac_top   executor   9.15, 151.34      west band, executor                     18
+tiac_top   loop       8.51, 55.76       west band, loop unit                    18
+tiac_top   control    14.34, 173.75     west band, control bus                  18
 =========  =========  ================  ======================================  =====
 
 A lane holds 180 spares in 6 clusters, 1,440 in the eight lanes, and the
@@ -706,8 +819,8 @@ hang on the north branch of the clock tree as north band registers.
 
 Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
 ``spare_*``, so the hold and delay cell count does not take them in. The
-flow build of the base (run 041) holds 344 hold and delay cells in the lane
-and 857 at the top.
+count of run 047 gives 576 hold and delay cells in the lane and 658 at the
+top, 5,266 over all levels.
 
 9.3 Release 1.2
 ---------------
