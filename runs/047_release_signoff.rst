@@ -157,8 +157,13 @@ The hold repair on the lane's global routes (12 ps margin) resized 186 of
 the 192 raw_data port buffers into HB delay cells, where release 1.2's
 lane met its margin with plain buffers. The ADC inputs took 99 more delay
 cells, since their wire in the S1 strip no longer adds hold delay (run
-045). Both lane lockup latches stand behind SLVT flops on hops of 12.8 and
-14.4 ps, under the LVT bound of 15 ps.
+045). Both lane lockup latches went in on hops of 12.8 and 14.4 ps behind
+flops that were SLVT when the chains were ordered (``8_vt.odb``), under
+the LVT bound of 15 ps. The repair later in the same stage sized both
+flops up to LVT cells, so in the final layout the two latches stand behind
+LVT flops, where no latch was needed. The converse, an LVT flop made SLVT
+by the repair after ordering on a hop of 11 to 15 ps with no latch, is left
+to the hold repair of the shift paths, which runs with ``scan_en`` free.
 
 5 1.0 GHz Bin
 =============
