@@ -558,11 +558,12 @@ table below. Run 047 is the sign-off run of release 1.3.
        tree-to-sign-off gaps (12.8 ps for the DDC register, 8.0 ps for
        the band against the lanes): the DDC register may stand 27.4 ps
        after the mean at SS and the band up to 4 ps ahead of the lanes at
-       FF at the tree stage. After the ``BUFx4_ASAP7_75t_L`` steps the hub
+       FF at the tree stage. Run 047 measured a DDC gap of 17.1 ps, so
+       20 ps are kept from then on (24.4 ps at the tree stage). After the ``BUFx4_ASAP7_75t_L`` steps the hub
        is sized down one size at a time as a finer step (specification
        10.1.3 and 12.4).
      - Run 045 (the window at 0.888 ns and the step chosen); sign-off's
-       port skew at SS and FF in run 047
+       port skew at SS and FF in runs 047 and 048 (35.5 and 25.2 ps)
    * - GR-3
      - The ADC setup window of the plan (238 ps less setup and uncertainty)
        left out S1's own branch delay at SS, about 98 ps of capture credit.

@@ -543,8 +543,9 @@ extraction and 6 ps of neighbour lead at the tree stage, which left about
 14 ps at SS against a ``BUFx4_ASAP7_75t_L`` step of 20.9 ps. The window is
 derived again from release 1.2's own tree and sign-off figures (run 043).
 Sign-off put the latest DDC register 12.8 ps later against the mean than
-the tree stage did, so 17 ps are kept and the tree stage allows it 27.4 ps
-after the mean at SS. Sign-off put the neighbour registers 8.0 ps later
+the tree stage did in run 043, 15.6 ps in run 044 and 17.1 ps in run 047,
+so 20 ps are kept and the tree stage allows it 24.4 ps after the mean at
+SS. Sign-off put the neighbour registers 8.0 ps later
 against the lanes at FF than the tree stage did, so the tree stage lets
 them stand up to 4 ps ahead of the lanes and sign-off still finds them
 after. After its ``BUFx4_ASAP7_75t_L`` steps the branch's hub is sized
@@ -569,7 +570,7 @@ S1 latch to S2, setup SS  444 ps + S2's delay after    +421.4 ps
 DDC register to pin       about 414 ps at the skew     met (top setup
                           limit                        +56.1 ps overall)
 Port skew                 44.4 ps (5%)                 35.5 ps SS, 25.2 ps FF
-North branch, tree stage  DDC at most 27.4 ps after    DDC 18.4 ps after,
+North branch, tree stage  DDC at most 24.4 ps after    DDC 18.4 ps after,
                           the mean at SS, band at      band 0.4 ps ahead
                           most 4 ps ahead at FF
 Lane ports                section 12.3                 lane setup +40.2 ps,
@@ -856,9 +857,10 @@ their heads, in this order:
    lanes' side by about 20 ps, and the lanes never get a step that would
    put them after the target.
 2. The north branch is delayed at its head while its latest DDC register
-   stays at most 27.4 ps after the port register mean at SS. Sign-off's
-   extraction put that register 12.8 ps further out in run 043, so 17 ps
-   are kept for it inside the port skew limit of 44.4 ps, 5% of 0.888 ns.
+   stays at most 24.4 ps after the port register mean at SS. Sign-off's
+   extraction put that register 12.8 to 17.1 ps further out in runs 043,
+   044 and 047, so 20 ps are kept for it inside the port skew limit of
+   44.4 ps, 5% of 0.888 ns.
    The band must then stand no more than 4 ps ahead of the lanes'
    registers at FF, since extraction moved it 8.0 ps later against them
    in run 043, so that the neighbour registers never launch nbr_data

@@ -155,9 +155,10 @@ section 8.2).
 
 The check was seen to fail once on a bad input. ``make test-handoff-sdc``
 raises the latest arrival of ``raw_data[11]`` in the lane's functional
-hand-off SDC from 600 to 800 ps (``tests/cases/handoff_sdc_bad.sed``, one
-line changed) and passes only if the check refuses that file on the raw_in
-group alone. The check refused it with the results below (run 028).
+hand-off SDC by 200 ps (``tests/cases/handoff_sdc_bad.sed``, one line
+changed) and passes only if the check refuses that file on the raw_in
+group alone. At 1.0 ns the edit took it from 600 to 800 ps, and the check
+refused it with the results below (run 028).
 
 ============  ===========  ===========  ======
 Group at SS   Routed (ps)  Clean (ps)   Result
@@ -167,12 +168,10 @@ raw_in hold   +42.30       +42.30       PASS
 other groups  14 figures   equal        PASS
 ============  ===========  ===========  ======
 
-The test no longer applies to the hand-off of release 1.3 and was not run
-on it. Its edit looks for the 600 ps of the 1.0 ns budget, while the lane's
-functional hand-off SDC now gives ``raw_data[11]`` 488 ps, so the edit
-changes no line and the test stops at its own guard before the check runs.
-Until the edit is brought to 488 ps, the check's refusal of a bad SDC rests
-on run 028.
+For release 1.3 the edit raises the 0.888 ns budget of ``raw_data[11]``
+from 488 to 688 ps. On run 047's hand-off the check refused it on the
+raw_in group alone: setup at SS read +255.61 ps routed and +65.13 ps clean
+(FAIL), hold +14.58 ps both (PASS), and 15 of 16 figures agreed.
 
 The check compares worst slacks by group, so a changed budget on a port
 that is not the worst of its group can pass unseen if the change is

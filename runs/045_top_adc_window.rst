@@ -1,6 +1,6 @@
-===============================================
+=================================================
 045 Top: ADC and North Branch Windows at 0.888 ns
-===============================================
+=================================================
 
 1 Cause
 =======
@@ -232,18 +232,21 @@ past the SS bound is taken back (``flow/top/balance.tcl``, commit
 8caea07). The first tree with it needed no hub step:
 
 ==========================================  ============  ============
-Figure                                      Run 044       Run 046b
+Figure                                      Run 044       Run 047
 ==========================================  ============  ============
 BUFx4 steps at the hub                      5             5
 Hub                                         BUFx24        BUFx24
-DDC after the mean, SS, tree stage          11.8 ps       18.6 ps
-Band after the lanes, FF, tree stage        -3.6 ps       -0.3 ps
-Port skew, SS, sign-off                     27.4 ps       see the
-                                                          release run
-Port skew, FF, sign-off                     12.1 ps
+DDC after the mean, SS, tree stage          11.8 ps       18.4 ps
+Band after the lanes, FF, tree stage        -3.6 ps       -0.4 ps
+Port skew, SS, sign-off                     27.4 ps       35.5 ps
+Port skew, FF, sign-off                     12.1 ps       25.2 ps
 ==========================================  ============  ============
 
 Run 044 was built with the lane widened by its synthesis (run 046a), and
-run 046b with the lane on its frozen outline, before the S1 strip. In run
-044 sign-off put the DDC register 15.6 ps further out than the tree stage,
-more than the 12.8 ps of run 043 and inside the 17 ps kept.
+run 047 with the lane on its frozen outline and the S1 strip. Sign-off put
+the DDC register 15.6 ps further out than the tree stage in run 044 and
+17.1 ps in run 047, which used up the 17 ps kept: a tree at its bound
+would have missed by about 0.1 ps. From commit 3ff951e the tree stage
+keeps 20 ps (the DDC register at most 24.4 ps after the mean at SS). Run
+048 built the same tree under it, since its next step would have passed
+either bound.

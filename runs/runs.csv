@@ -74,3 +74,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 046c,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,record run with the S1 strip: FAIL on the bench run only (pending not yet listed); 346.88 mW; IR 1.23%; port skew 35.5 ps SS
 047,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3 make signoff from a fresh clone at 20d6e3f: SIGNOFF PASS (29 passed); 40.30 mW; IR 0.71%; 576 hold and delay cells; 2 lockup latches behind SLVT flops
 047,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3 make signoff at 20d6e3f: SIGNOFF OPEN (26 passed; open: bench coverage mutants gatesim on the locked bench's capture run); ADC +56.1/+11.2; port skew 35.5 ps SS; flat +33.6/+9.6; 346.88 mW; IR 1.23%; 5266 hold and delay cells over all levels; 115714 cells without buffers
+048,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3 make signoff from a fresh clone at efdb33a (20 ps kept for the DDC gap): SIGNOFF PASS (29 passed); DEF and figures equal to run 047
+048,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3 make signoff at efdb33a: SIGNOFF OPEN (26 passed; open: bench coverage mutants gatesim on the locked bench's capture run); DEF and figures equal to run 047; make ci 17/17 at efdb33a

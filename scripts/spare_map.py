@@ -130,7 +130,8 @@ def main():
     gap = np.full((height, 12, 3), 255, dtype=np.uint8)
     picture = np.concatenate([pad(lane), gap, pad(top)], axis=1)
     legend = np.full((16, picture.shape[1], 3), 255, dtype=np.uint8)
-    text(legend, 2, 4, "RED: SPARE CELL   BLUE: USED BY THE RELEASE 1.2 CHANGE   GREY: CELLS AND MACROS", size=1)
+    used_key = "   BLUE: SPARE USED BY THE CHANGE" if used else ""
+    text(legend, 2, 4, "RED: SPARE CELL" + used_key + "   GREY: CELLS AND MACROS", size=1)
     write_png(args.out, np.concatenate([picture, legend], axis=0))
 
 
