@@ -25,9 +25,11 @@ set north_cells        {u_stream.merge_* u_stream.ddc_* u_stream.older_* u_strea
 set kept_gates         {u_core_rst_core/* u_core_rst_cfg/* u_cfg_rst_core/* u_cfg_rst_cfg/*}
 set band_utilization   0.45
 # Die at RTL freeze (specification, section 12.2), and the densest that a
-# band may be made to fit it
+# band may be made to fit it. At 0.888 ns the west band's logic synthesizes
+# to 51% of the width that the die leaves, so the bound is the lanes' own
+# utilization of 54%.
 set frozen_die         {341.226 243.270}
-set densest_band       0.50
+set densest_band       0.54
 set least_band         12.0
 set core_margin        1.08
 
