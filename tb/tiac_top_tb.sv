@@ -2276,36 +2276,42 @@ module tiac_top_tb;
     return id;
   endfunction
 
-  // Locate a new record: the one adc cycle whose raw pairs match word 0 of every lane.
+  // Locate a new record: the one adc cycle whose raw pairs match words 0 to 2 of every
+  // lane. A match on word 0 alone is not unique, since the clamp edge stream repeats
+  // its word 0 every third cycle; no match and more than one match both fail.
   task automatic locate_record(int start_id);
-    bit [63:0] word [LANES];
+    bit [63:0] word [LANES][3];
     longint    lo;
     longint    hi;
     int        hits;
     bit        all;
     lo = cmds[start_id].t_accept - 20;
     hi = cmds[start_id].t_done + 5;
-    for (int m = 0; m < LANES; m++) begin
-      int id;
-      run_cmd(OP_CAPTURE_READ, m, 0, 0, 0, ST_OK, id);
-      word[m] = {cmds[id].d1, cmds[id].d0};
-    end
+    for (int m = 0; m < LANES; m++)
+      for (int j = 0; j < 3; j++) begin
+        int id;
+        run_cmd(OP_CAPTURE_READ, m, j, 0, 0, ST_OK, id);
+        word[m][j] = {cmds[id].d1, cmds[id].d0};
+      end
     rec_c0 = -1;
     hits   = 0;
     for (longint c = lo; c <= hi; c++) begin
       all = 1'b1;
       for (int m = 0; m < LANES; m++)
-        if (word[m][11:0] != 12'(sample_at(16 * c + m)) || word[m][23:12] != 12'(sample_at(16 * c + m + 8)))
-          all = 1'b0;
+        for (int j = 0; j < 3; j++)
+          if (word[m][j][11:0] != 12'(sample_at(16 * (c + j) + m)) ||
+              word[m][j][23:12] != 12'(sample_at(16 * (c + j) + m + 8)))
+            all = 1'b0;
       if (all) begin
         if (rec_c0 < 0) rec_c0 = c;
         hits++;
       end
     end
     if (rec_c0 < 0)
-      fail($sformatf("capture word 0 of the eight lanes matches no common adc cycle in %0d..%0d (lane 0 raw pair 0x%06h)",
-                     lo, hi, word[0][23:0]));
-    if (hits > 1) note($sformatf("capture word 0 matches %0d adc cycles, first taken", hits));
+      fail($sformatf("capture words 0 to 2 of the eight lanes match no common adc cycle in %0d..%0d (lane 0 raw pair 0x%06h)",
+                     lo, hi, word[0][0][23:0]));
+    if (hits > 1)
+      fail($sformatf("capture words 0 to 2 match %0d adc cycles", hits));
     if (rec_c0 >= 0)
       for (int m = 0; m < LANES; m++) void'(issue_capture_check(m, 0));
     drain_host();
