@@ -127,3 +127,15 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset pins drive the synchronized resets directly, timed by the tester's clock"
+
+# ---- Faults -----------------------------------------------------------------
+# The bench's record locator, cut back to word 0, matches several adc
+# cycles at the configured period and must refuse the run; a capture
+# record with one raw bit inverted must match no cycle
+[[fault]]
+patch = "tests/faults/locator_word0.patch"
+fails = "bench:run/test=capture,seed=3"
+
+[[fault]]
+patch = "tests/faults/capture_raw_bit.patch"
+fails = "bench:run/test=capture,seed=3"
