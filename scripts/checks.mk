@@ -70,19 +70,6 @@ s1-latch-check:
 test-s1-latch-check:
 	@$(CHECK_ENV) tests/latch/run_s1_latch_check.sh --bad
 
-# ---- Capture record locator -------------------------------------------------
-# The top bench's capture runs at the configured core_clk period, with a copy
-# of the bench that locates each record on words 0 to 2 (tests/capture_locator).
-.PHONY: capture-locator test-capture-locator capture-locator-locked
-capture-locator:
-	@$(CHECK_ENV) tests/capture_locator/run_capture_locator.sh
-
-test-capture-locator:
-	@$(CHECK_ENV) tests/capture_locator/run_capture_locator.sh --bad
-
-capture-locator-locked:
-	@$(CHECK_ENV) tests/capture_locator/run_capture_locator.sh --locked
-
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.

@@ -33,11 +33,9 @@ function_group() {
     step model_tests     python3 -m pytest model -q
     step unit_benches    make unit-benches CPUS=8-11
     step unit_faults     make test-unit-benches CPUS=8-11
-    step capture_locator make capture-locator THREADS=2 CPUS=8-11
-    step capture_fault   make test-capture-locator THREADS=2 CPUS=8-11
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
-    step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants --out $OUT/top_function
+    step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
 }
 
 # ---- Flow group ----------------------------------------------------------------
