@@ -3,8 +3,9 @@
 # run_s1_latch_check.sh: the top bench on the RTL with the S1 latch check
 # ----------------------------------------------------------------------------
 # Usage: run_s1_latch_check.sh [--bad]
-# Builds the released top bench (designs/tiac_top.json: its files and its
-# runs) on the RTL together with tests/latch/tiac_s1_latch_check.sv, which
+# Builds the released top bench (designs/tiac_top.json: its files, its runs
+# and the core_clk period that sign-off applies, given to each run as
+# +period_ns) on the RTL together with tests/latch/tiac_s1_latch_check.sv, which
 # is bound into tiac_top_stream and refuses any change of an S1 hold latch
 # output while S1's clock is not low. Every run must end in BENCH PASS with
 # no error, and the check must have seen the latches change.
@@ -42,10 +43,13 @@ read_design() {
 d = json.load(open("designs/tiac_top.json"))
 if sys.argv[1] == "files": print(" ".join(d["files"]))
 elif sys.argv[1] == "bench": print(" ".join(d["bench"]["files"]))
+elif sys.argv[1] == "period": print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "core_clk"))
 else: print("\n".join(d["bench"]["plusargs"]))' "$1"
 }
 rtl=$(read_design files) || exit 1
 bench=$(read_design bench) || exit 1
+period=$(read_design period) || exit 1
+[ -n "$period" ] || { echo "s1-latch-check: no core_clk period in designs/tiac_top.json"; exit 1; }
 mapfile -t runs < <(read_design runs)
 
 scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
@@ -72,10 +76,10 @@ command=${command//\{top\}/tiac_top_tb}
 status=0
 fired=0
 for args in "${runs[@]}"; do
-  name=$(echo "$args" | sed "s/^+//; s/ +/,/g")
+  name=$(echo "$args +period_ns=$period" | sed "s/^+//; s/ +/,/g")
   log="$work/$name.log"
   # shellcheck disable=SC2086
-  timeout 600 $command $args > "$log" 2>&1
+  timeout 600 $command $args +period_ns=$period > "$log" 2>&1
   last=$(grep -E '^BENCH ' "$log" | tail -n 1)
   summary=$(grep '^S1 LATCH CHECK: [0-9]' "$log" | tail -n 1)
   if grep -q 'S1 LATCH CHECK: u_pin_hold' "$log"; then
@@ -94,14 +98,14 @@ done
 
 if [ $bad -eq 1 ]; then
   if [ $fired -eq 1 ]; then
-    echo "S1 LATCH CHECK REFUSED THE INVERTED LATCH CLOCK (as it must)"
+    echo "S1 LATCH CHECK REFUSED THE INVERTED LATCH CLOCK at core_clk $period ns (as it must)"
     exit 0
   fi
   echo "S1 LATCH CHECK MISSED THE INVERTED LATCH CLOCK"
   exit 1
 fi
 if [ $status -eq 0 ]; then
-  echo "S1 LATCH CHECK PASS"
+  echo "S1 LATCH CHECK PASS at core_clk $period ns"
 else
   echo "S1 LATCH CHECK FAIL"
 fi
