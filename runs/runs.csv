@@ -76,3 +76,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 047,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3 make signoff at 20d6e3f: SIGNOFF OPEN (26 passed; open: bench coverage mutants gatesim on the locked bench's capture run); ADC +56.1/+11.2; port skew 35.5 ps SS; flat +33.6/+9.6; 346.88 mW; IR 1.23%; 5266 hold and delay cells over all levels; 115714 cells without buffers
 048,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3 make signoff from a fresh clone at efdb33a (20 ps kept for the DDC gap): SIGNOFF PASS (29 passed); DEF and figures equal to run 047
 048,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3 make signoff at efdb33a: SIGNOFF OPEN (26 passed; open: bench coverage mutants gatesim on the locked bench's capture run); DEF and figures equal to run 047; make ci 17/17 at efdb33a
+049,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,top bench locator on words 0 to 2 judged on run 048's build (--only): bench 11/11; coverage 99.779/98.969%; mutants 28/30 and 20/20; gatesim 22/22; faults 2/2 after a first word-0 fault that read three words was not caught; locator probes 240 records at 0.888-1.0 ns; S1 latch check at 0.888 ns
+050,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3.1 make signoff from a fresh clone at 83ecf57: SIGNOFF PASS (29 passed); netlists and DEF equal to run 048; GDS equal but for record dates
+050,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3.1 make signoff at 83ecf57: SIGNOFF PASS (31 passed; bench coverage mutants gatesim faults pass); netlists and DEF equal to run 048; all own checks pass; S1 latch check at 0.888 ns
