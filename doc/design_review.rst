@@ -605,3 +605,39 @@ table below. Run 047 is the sign-off run of release 1.3.
        flop (specification 11).
      - Scan shift simulation through every chain and shift hold at FF in
        run 047; scan shift hold cells counted
+
+6.1 Found after the review of the 1.125 GHz grade
+-------------------------------------------------
+
+The review held that the locked top bench would stand at 0.888 ns because
+it takes the period from the configuration. It did not: the bench found a
+new capture record by the one adc cycle whose raw pairs match word 0 of
+every lane, and took the first match. In the clamp edge stream every third
+cycle carries the same word 0, and the cycle on which a record starts
+follows the start command's crossing from cfg_clk, so it moves with the
+core_clk period. At 0.888 ns run test=capture, seed 3 matched 21 cycles and
+checked rows 21 cycles off (run 046), and the top's bench, gate-level,
+coverage and mutant checks failed with it in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-6
+     - The record locator compares word 0 only and takes the first of
+       several matching cycles; at 0.888 ns seed 3 matches 21 cycles.
+     - high (kept the top from sign-off)
+     - Release 1.3.1 changes the top bench's locator alone: it compares
+       words 0 to 2 of every lane and fails on no match and on more than
+       one (TIAC Verification Plan, section 10.1). Nothing else in the bench
+       changes.
+     - The top's capture runs at 0.888 ns (sign-off) and 1.0 ns (run 049);
+       sign-off's faults check refuses a locator cut back to word 0 (21
+       matches) and a capture with one raw bit inverted (no match) in run
+       050; run 050, one make signoff in a fresh clone, gave SIGNOFF PASS
+       at both levels with the top's coverage and mutant figures

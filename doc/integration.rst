@@ -16,11 +16,14 @@ a period of 0.888 ns (section 3.1). The budgets, rules and measured figures
 below are those of release 1.3. Its figures come from run 047, its sign-off
 run, which built both levels from their sources to GDS at 0.888 ns, unless
 another run is named. Figures that release 1.3 did not measure again keep
-the run that measured them, and the release where it matters. In run 047 the lane is signed off. The top is not, because one run
-of its locked testbench (test=capture, seed 3) fails at 0.888 ns by the
-bench's record locator, and the runs and checks that depend on it are
-listed as open (TIAC Verification Plan, section 9). Every other check of
-the top passed. The sign-off status of each level is given in the README.
+the run that measured them, and the release where it matters. In release
+1.3 the lane was signed off and the top was not, because one run of its
+testbench failed at 0.888 ns by the bench's record locator (TIAC
+Verification Plan, section 9.3). Release 1.3.1 changes that locator alone
+(section 10 of the same plan): its sign-off run, run 050, built the same
+layouts as release 1.3 byte for byte and gave SIGNOFF PASS at both levels,
+so the layouts, views and figures of release 1.3 stand for release 1.3.1.
+The sign-off status of each level is given in the README.
 
 2 Outline and Pins
 ==================

@@ -36,7 +36,10 @@ top: test=capture        a capture in all lanes, read back through configuration
                          packets: the whole 512-word record of lane 7 and one
                          random lane, and the first and last word of each bank
                          and one random word of every lane, each compared with
-                         the model; two seeds (DR-7)
+                         the model; two seeds (DR-7). Each new record is found
+                         by the one adc cycle on which words 0 to 2 of every
+                         lane match, and no match or more than one fails the
+                         run (from release 1.3.1, section 10)
 top: test=profile        profile load, parity failure, load during a pass (DR-6,
                          SR-1)
 top: test=reset          each reset alone and both, at the minimum length, in
@@ -53,8 +56,9 @@ TAP_PAIRS 4 and 6, which the sign-off bench cannot do because it never
 overrides a parameter. The project's own checks add a four-state reset run
 of both levels on RTL and netlists (``make xcheck``), a scan shift of every
 chain (``make scan-shift``), the S1 latch check (section 6), the unit
-benches (section 8) and, from release 1.3, the capture locator check and
-the count of cells over all levels (section 9).
+benches (section 8) and, from release 1.3, the count of cells over all
+levels (section 9). Sign-off's faults check plants two faults on the top
+bench's record locator in every sign-off run (section 10).
 
 The top's capture run reads the whole record of two lanes only, and the
 other six at their bank edges, because every read takes a command and two
@@ -64,33 +68,29 @@ response beats on cfg_clk. The lane bench reads every word of a record
 2 Results
 =========
 
-The results of release 1.3's sign-off run are given below. The top's
-coverage and mutant checks were not judged in that run (section 9.3), so
-the top's coverage and mutant figures of release 1.3 are unknown. Its
-figures of release 1.2 (run 043) are given for reference only.
+The results of release 1.3.1's sign-off run (run 050) are given below,
+with core_clk at 0.888 ns. The lane's figures are those of release 1.3
+(runs 047 and 048), since its RTL and bench did not change. In release 1.3
+the top's coverage and mutant checks were not judged (section 9.3).
 
 ===========================  =====================  ============================
 Figure                       Lane                   Top
 ===========================  =====================  ============================
-Bench runs passed, RTL       6 of 6                 10 of 11 (section 9.3)
-Lines / branches covered     100% / 100%            unknown, not judged (99.6% /
-                                                    98.7% in release 1.2)
-Mutants, all / control       30 of 30 / 20 of 20    unknown, not judged (28 of
-                                                    30 / 20 of 20 in release
-                                                    1.2)
-Bench run time, all runs     under 1 s              about 6 s
+Bench runs passed, RTL       6 of 6                 11 of 11
+Lines / branches covered     100% / 100%            99.8% / 99.0% (901 of 903,
+                                                    384 of 388)
+Mutants, all / control       30 of 30 / 20 of 20    28 of 30 / 20 of 20
+Bench run time, all runs     under 1 s              about 8 s
 Capture reads timed, 3 cyc.  589 of 589             n/a
 Capture words compared       512 of 512             n/a
 Gate-level runs              synthesized and        synthesized and routed
-                             routed netlists, all   netlists, all pass but
-                             pass                   test=capture, seed 3
-S1 latch check, 11 runs      n/a                    pass at 1.0 ns, and the
+                             routed netlists, all   netlists, all pass
+                             pass
+S1 latch check, 11 runs      n/a                    pass at 0.888 ns, and the
                                                     inverted latch clock is
                                                     refused
-Capture locator check        n/a                    2 of 2 pass at 0.888 ns,
-                                                    and a faulty record is
-                                                    refused
-Source                       run 047                run 047
+Record locator faults        n/a                    2 of 2 caught (section 10)
+Source                       runs 047, 048          run 050
 ===========================  =====================  ============================
 
 3 Known Survivors
@@ -99,9 +99,10 @@ Source                       run 047                run 047
 The mutants below survived the benches up to release 1.2. Each was
 answered with a better test where one exists, and the design was not
 changed. The table gives the reason for the rest. In release 1.3 the
-lane's default draw caught all 30 mutants (run 047). The top's mutant check
-was not judged (section 9.3), so the top's survivors of release 1.3 are not
-known.
+lane's default draw caught all 30 mutants (run 047), and the top's mutant
+check was not judged (section 9.3). In release 1.3.1 the top's default draw
+caught 28 of 30, and the two survivors are the first two rows below, as in
+release 1.2 (runs 049 and 050).
 
 ====================  ==========================================================
 Mutant                Reason
@@ -221,11 +222,11 @@ falling edge, which therefore counts as low. The check reads S1's clock and
 not the cell's ``CLK`` pin, since a fault on that pin moves the pin and the
 output together. ``tests/latch/run_s1_latch_check.sh`` builds the released
 top bench on the RTL with the check and runs its eleven runs; each must pass
-with no refusal. The runs take the bench's own default period of 1.0 ns,
-not the configured 0.888 ns, so the check judges the latches' behaviour
-at 1.0 ns only, and the capture run that fails at 0.888 ns (section 9.3)
-passes here. In run 047 each run saw from 5,779 to 61,971 changes of the
-outputs.
+with no refusal. Up to release 1.3 the runs took the bench's own default
+period of 1.0 ns. From release 1.3.1 each run gets the core_clk period of
+``designs/tiac_top.json`` (0.888 ns) as sign-off gives it, and the summary
+names the period; in run 050 each run saw from 6,182 to 77,043 changes of
+the outputs at 0.888 ns, none while S1's clock was high.
 With ``--bad`` it builds the bench with the clock of latch 73 inverted at
 the cell pin and passes only if the check refuses it; the check refused the
 first change of that bit, at 149.5 ns of the workload run, a rising edge of
@@ -408,14 +409,15 @@ core_clk at 1.0 ns and every other constraint as written, on the flow's
 extraction. It is a record, not a check, and no figure of it is judged. In
 run 047 every setup figure rose by the 112 ps of period and every hold
 figure was as at 0.888 ns (TIAC Integration Notes, section 3.1). The
-benches are not run at 1.0 ns in sign-off. The S1 latch check runs at
-1.0 ns (section 6), and the locked top bench passes its capture run of
-seed 3 at 1.0 ns (run 046).
+benches are not run at 1.0 ns in sign-off. The top bench of release 1.3.1
+passes both capture runs at 1.0 ns as well as at 0.888 ns (run 049).
 
-9.2 Capture locator check
--------------------------
+9.2 Capture locator check (release 1.3 only)
+--------------------------------------------
 
-The top bench finds each new capture record by the one adc cycle whose raw
+This check stood in for the top bench's capture runs in release 1.3 and
+left with the bench's new locator in release 1.3.1 (section 10). The top
+bench found each new capture record by the one adc cycle whose raw
 pairs match word 0 of every lane. ``make capture-locator``
 (``tests/capture_locator``) runs the bench's two capture runs at the
 configured core_clk period with a copy of the bench whose locator matches
@@ -442,8 +444,10 @@ capture-locator-locked     test=capture, seeds 3, 10   1 of 2 pass (seed 3 fails
 The check shows that the record which the RTL writes at 0.888 ns is the
 one that the bench expects. It runs on the RTL only, not on the netlists.
 
-9.3 Listed miss
----------------
+9.3 Listed miss of release 1.3
+------------------------------
+
+The miss below was closed in release 1.3.1 (section 10).
 
 The locked top bench fails its run test=capture, seed 3, at 0.888 ns. In
 its clamp edge stream every third cycle carries the same word 0 in every
@@ -473,3 +477,67 @@ component count is one short, and passes only if the count refuses it.
 Both were added to ``make signoff`` after the commit of run 047. The count
 was run on run 047's build by hand and gave 115,714 cells (a lane 12,619,
 the top 14,762). The test was not run on that build.
+
+10 Release 1.3.1 Checks
+=======================
+
+Release 1.3.1 changes the top bench's record locator and nothing else of the
+bench, the RTL, the constraints, the flow or the limits, so both levels'
+layouts are those of release 1.3 (run 050 against run 048).
+
+10.1 Record locator
+-------------------
+
+The locator reads words 0 to 2 of every lane's new record and takes the one
+adc cycle ``c`` on which word ``j`` of each lane holds the raw pair of cycle
+``c + j``; it fails the run when no cycle matches and when more than one
+does. Word 0 alone is not enough, because the clamp edge stream repeats its
+word 0 in every lane every third cycle, and the cycle on which a record
+starts follows the start command's crossing from cfg_clk, so it moves with
+the core_clk period (section 9.3). ``git diff aaadbde -- tb/tiac_top_tb.sv``
+touches only the task ``locate_record`` and its comment.
+
+Reading two more words of each lane makes each record's readback 16
+commands longer, so the later records of a run start on other cycles than
+with the released bench. A copy of the bench that also counted the cycles
+on which word 0 alone matches (run 049) ran the capture test on seeds 3 and
+10 to 14 at 0.888, 0.9, 0.95 and 1.0 ns: in all 240 records words 0 to 2
+matched exactly one cycle and every run passed, while word 0 alone matched
+20 cycles in four records (seed 14 at 0.888 ns, seeds 3, 12 and 13 at
+0.9 ns).
+
+10.2 Faults
+-----------
+
+Sign-off's faults check plants two faults in a copy of the project in every
+sign-off run of the top, and each must turn run test=capture, seed 3 from
+pass to fail:
+
+===============  =============================  ==========================================
+Fault            Change                         Run test=capture, seed 3 at 0.888 ns
+===============  =============================  ==========================================
+locator_word0    the locator cut back to        fails: words 0 to 2 match 21 adc cycles
+                 reading and comparing word 0,  (40 errors); the bench as released in 1.3
+                 as released in 1.3             took the first and checked rows 21
+                                                cycles off
+capture_raw_bit  bit 12 of every captured raw   fails: words 0 to 2 of the eight lanes
+                 pair inverted in the capture   match no common adc cycle (11 errors)
+                 RTL
+===============  =============================  ==========================================
+
+The patches are ``tests/faults/locator_word0.patch`` and
+``tests/faults/capture_raw_bit.patch``, named under ``[[fault]]`` in the
+top's sign-off configuration.
+
+A locator that compared only word 0 but still read three words passed the
+run, since the longer readbacks move the record start off a repeating
+cycle (run 049); the fault therefore cuts the reads back as well, which
+gives the record starts of the released bench.
+
+10.3 Runs at both grades
+------------------------
+
+The bench's two capture runs pass at 0.888 ns in sign-off and at 1.0 ns
+(run 049, the project's simulator). The S1 latch check runs at 0.888 ns
+(section 6). The top's coverage and mutant figures of release 1.3.1 are in
+section 2, and its two survivors in section 3.
