@@ -29,6 +29,11 @@ check caught both planted faults:
              die_area_um2=83010 core_area_um2=81752 cell_area_um2=4287.1 wire_length_um=6.1172e+05
              power_mw=346.88 period_ns=0.888 setup_slack_ns=0.056085 hold_slack_ns=0.009414 ...
 
+Afterwards ``signoff run ... --release`` (the release bars, under which
+an open item fails) was run on the same build for each level, each into a
+folder of its own: ``SIGNOFF PASS tiac_lane: 29 passed`` and ``SIGNOFF PASS
+tiac_top: 31 passed``, with the same not-applicable checks.
+
 Coverage, mutants and faults gave the figures of run 049: lines 99.779%
 (901 of 903), branches 98.969% (384 of 388), mutants 28 of 30 (survivors:
 the S1 latch 73 clock and the executor's epoch) and 20 of 20 control
