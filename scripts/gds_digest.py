@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# gds_digest.py: MD5 of a GDS file with its record dates set to zero
+# gds_digest.py: GDS digest without record dates
 # ----------------------------------------------------------------------------
 # Usage: gds_digest.py FILE.gds ...
 # The GDS merge writes the time of writing into each library (BGNLIB) and
