@@ -506,6 +506,11 @@ matched exactly one cycle and every run passed, while word 0 alone matched
 20 cycles in four records (seed 14 at 0.888 ns, seeds 3, 12 and 13 at
 0.9 ns).
 
+With the longer readbacks, no record of sign-off's two capture runs (seeds
+3 and 10) starts on a repeating word 0 at 0.888 ns or at 1.0 ns. Sign-off's
+runs therefore do not exercise a locator that has to choose among cycles
+with the same word 0, and only the probes above show it doing so.
+
 10.2 Faults
 -----------
 
