@@ -70,6 +70,17 @@ s1-latch-check:
 test-s1-latch-check:
 	@$(CHECK_ENV) tests/latch/run_s1_latch_check.sh --bad
 
+# ---- Record locator probe ----------------------------------------------------
+# Top capture runs whose records start on a repeating word 0, with a count of
+# the cycles that word 0 alone matches. The locator cut back to word 0 must
+# be refused.
+.PHONY: locator-probe test-locator-probe
+locator-probe:
+	@$(CHECK_ENV) tests/locator/run_locator_probe.sh
+
+test-locator-probe:
+	@$(CHECK_ENV) tests/locator/run_locator_probe.sh --bad
+
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.

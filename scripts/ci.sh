@@ -33,6 +33,8 @@ function_group() {
     step model_tests     python3 -m pytest model -q
     step unit_benches    make unit-benches CPUS=8-11
     step unit_faults     make test-unit-benches CPUS=8-11
+    step locator_probe   make locator-probe THREADS=2 CPUS=8-11
+    step locator_fault   make test-locator-probe THREADS=2 CPUS=8-11
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
     step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
