@@ -507,9 +507,26 @@ matched exactly one cycle and every run passed, while word 0 alone matched
 0.9 ns).
 
 With the longer readbacks, no record of sign-off's two capture runs (seeds
-3 and 10) starts on a repeating word 0 at 0.888 ns or at 1.0 ns. Sign-off's
-runs therefore do not exercise a locator that has to choose among cycles
-with the same word 0, and only the probes above show it doing so.
+3 and 10) starts on a repeating word 0 at 0.888 ns or at 1.0 ns, so
+sign-off's runs do not make the locator choose among cycles with the same
+word 0. ``make locator-probe`` (``tests/locator``) runs two of the probes'
+cases that do, seed 14 at 0.888 ns and seed 3 at 0.9 ns, with a copy of the
+bench that also counts the cycles matched by word 0 alone
+(``count.patch``). Each run must pass with at least one record that word 0
+alone matches on more than one cycle. ``make test-locator-probe`` cuts the
+copy's comparison back to word 0, with its reads unchanged, and passes only
+if both runs are refused. Both are in CI and ``make signoff``, on the RTL
+only.
+
+===================  ===================================  =======================================
+Target               Runs                                 Result (run 051)
+===================  ===================================  =======================================
+locator-probe        test=capture, seed 14 at 0.888 ns,   both pass, each with one record that
+                     seed 3 at 0.9 ns                     word 0 alone matches on 20 cycles and
+                                                          words 0 to 2 on one
+test-locator-probe   the same runs, comparison on word 0  both refused: words 0 to 2 match 20
+                                                          adc cycles
+===================  ===================================  =======================================
 
 10.2 Faults
 -----------
