@@ -79,3 +79,6 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 049,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,top bench locator on words 0 to 2 judged on run 048's build (--only): bench 11/11; coverage 99.779/98.969%; mutants 28/30 and 20/20; gatesim 22/22; faults 2/2 after a first word-0 fault that read three words was not caught; locator probes 240 records at 0.888-1.0 ns; S1 latch check at 0.888 ns
 050,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3.1 make signoff from a fresh clone at 83ecf57: SIGNOFF PASS (29 passed); netlists and DEF equal to run 048; GDS equal but for record dates
 050,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3.1 make signoff at 83ecf57: SIGNOFF PASS (31 passed; bench coverage mutants gatesim faults pass); netlists and DEF equal to run 048; all own checks pass; S1 latch check at 0.888 ns
+051,tiac_top,7e5a77b,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make locator-probe (seed 14 at 0.888 ns and seed 3 at 0.9 ns: word 0 alone 20 matches and words 0 to 2 one; both pass) and its fault (both refused); make ci 17/17 at 3992244 in 3 min 34 s
+052,tiac_lane,ceafa7c,signoff,45.5,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,release 1.2 rebuilt from b9d07e4 in a fresh clone beside release 1.2's locked limits: SIGNOFF PASS (30 passed); DEF and netlist equal to run 043; GDS equal but for record dates; 052a beside today's limits failed lock
+052,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 rebuilt from b9d07e4: SIGNOFF PASS (30 passed); sign-off figures equal to run 043 but the simulation time; DEF and netlist equal to run 043; every own check passed
