@@ -82,3 +82,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 051,tiac_top,7e5a77b,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make locator-probe (seed 14 at 0.888 ns and seed 3 at 0.9 ns: word 0 alone 20 matches and words 0 to 2 one; both pass) and its fault (both refused); make ci 17/17 at 3992244 in 3 min 34 s
 052,tiac_lane,ceafa7c,signoff,45.5,0.0,9.5,none,0,7012.6,2204.4,13411,77.67,5.64,release 1.2 rebuilt from b9d07e4 in a fresh clone beside release 1.2's locked limits: SIGNOFF PASS (30 passed); DEF and netlist equal to run 043; GDS equal but for record dates; 052a beside today's limits failed lock
 052,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 rebuilt from b9d07e4: SIGNOFF PASS (30 passed); sign-off figures equal to run 043 but the simulation time; DEF and netlist equal to run 043; every own check passed
+053,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3.1 make signoff from a fresh clone at d89756c: SIGNOFF PASS (29 passed); DEF and netlist equal to runs 048 and 050
+053,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3.1 make signoff at d89756c with the locator probe: SIGNOFF PASS (31 passed); figures and own checks as run 050; locator probe and its fault pass
