@@ -8,8 +8,8 @@
 The top bench's new record locator (commit 69fce42) was judged on a copy of
 run 048's build folder, in a clone of the commits named below, before the
 release run. Sign-off ran with ``--only`` into folders of their own; the
-probes ran the bench directly in the project's simulator (``poppy sim``,
-four states, 2 threads, no cell timing), as the project's own checks do.
+probes ran the bench directly in the simulator (four states, 2 threads,
+no cell timing), as the project's own checks do.
 
 ======  =======  ===========================================================
 Step    Commit   Result

@@ -51,13 +51,12 @@ max    = 7013
 figure = "bench_capture_words_checked"
 min    = 512
 
-# Release 1.3: placed cells at most release 1.2's 13,411 (run 043) plus 5%,
-# and no more energy per sample than release 1.0: its 37.68 mW less the
-# SRAMs' fixed 12.5 mW, scaled by 1.125, plus the 12.5 mW
+# Placed cells at most release 1.2's 13,411 (run 043) plus 5%
 [[goal]]
 figure = "placed_cells"
 max    = 14100
 
+# Release 1.4: 95% of release 1.3's 40.30 mW on the capture run
 [[goal]]
 figure = "power_mw"
-max    = 40.83
+max    = 38.28

@@ -80,13 +80,13 @@ max    = 18
 figure = "die_area_um2"
 max    = 83011
 
-# Release 1.3: placed cells at most release 1.2's 24,212 (run 043) plus 5%,
-# and no more energy per sample than release 1.0: its 324.42 mW less the
-# SRAMs' fixed 100 mW, scaled by 1.125, plus the 100 mW
+# Placed cells at most release 1.2's 24,212 (run 043) plus 5%
 [[goal]]
 figure = "placed_cells"
 max    = 25400
 
+# Release 1.4: 95% of release 1.3's 346.88 mW for the engine on the
+# workload run
 [[goal]]
 figure = "power_mw"
-max    = 352.47
+max    = 329.5
