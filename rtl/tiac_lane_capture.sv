@@ -101,6 +101,7 @@ module tiac_lane_capture (
 
   tiac_sram_128x64 u_capture_bank0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd0) || (capture_read && read_addr[8:7] == 2'd0))),
     .we    (write_valid),
     .addr  (bank_addr),
@@ -110,6 +111,7 @@ module tiac_lane_capture (
 
   tiac_sram_128x64 u_capture_bank1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd1) || (capture_read && read_addr[8:7] == 2'd1))),
     .we    (write_valid),
     .addr  (bank_addr),
@@ -119,6 +121,7 @@ module tiac_lane_capture (
 
   tiac_sram_128x64 u_capture_bank2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd2) || (capture_read && read_addr[8:7] == 2'd2))),
     .we    (write_valid),
     .addr  (bank_addr),
@@ -128,6 +131,7 @@ module tiac_lane_capture (
 
   tiac_sram_128x64 u_capture_bank3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (!test_mode && ((write_valid && write_addr[8:7] == 2'd3) || (capture_read && read_addr[8:7] == 2'd3))),
     .we    (write_valid),
     .addr  (bank_addr),

@@ -41,6 +41,7 @@ module tiac_lane_coef (
 
   tiac_sram_32x46 u_coef_bank (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce),
     .we    (bank_write || profile_save),
     .addr  (profile_addr),
