@@ -11,13 +11,17 @@ include tools/backend.mk
 
 # ---- Repair margins ---------------------------------------------------------
 # In ps. The last hold repair of each level (the lane's on global routes, the
-# top's on its own extraction) takes the largest amount by which its timing
-# read an endpoint's hold slack at FF above sign-off's extraction, rounded
-# up: 11.3 and 8.5 ps (run 034). The clock-tree stages repair on placement
-# estimates, and what they leave is repaired again by that last stage.
+# top's on its own extraction) takes the amount by which its timing read an
+# endpoint's hold slack at FF above sign-off's extraction (run 034). At the
+# top that is the largest such amount, 8.5 ps, rounded up. The lane takes
+# 8 ps, the largest amount among endpoints within 10 ps of the margin
+# (6.6 ps), rounded up: at 12 ps, the largest amount over all endpoints, its
+# repair padded endpoints that met hold by 6 to 12 ps with delay cells
+# (run 055). The clock-tree stages repair on placement estimates, and what
+# they leave is repaired again by that last stage.
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
-ROUTE_HOLD_MARGIN := 12
+ROUTE_HOLD_MARGIN := 8
 ECO_HOLD_MARGIN   := 9
 
 BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \

@@ -92,16 +92,27 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
-# ---- SRAM clock pins --------------------------------------------------------
+# ---- SRAM clock gates -------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off before the tree
-# and hung on the register tree after it.
+# well ahead of the registers. Each SRAM's own clock gate is taken off the
+# clock before the tree and hung on the register tree after it.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return {}
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set sram_clocks [$inst getName] [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    set gate [driver_inst [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_clocks [$inst getName] [list $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
 }
 
 # ---- Tree -------------------------------------------------------------------
@@ -110,11 +121,11 @@ foreach inst [$block getInsts] {
 # and 194 tree buffers, against 159 ps and 98.
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
-# ---- SRAMs onto the tree ----------------------------------------------------
+# ---- SRAM gates onto the tree -----------------------------------------------
 # The SRAMs need 50 ps of hold on every input, which the registers' own
 # clock-to-output does not give on a balanced clock, so they are clocked
-# early on purpose. Each gets a buffer of its own on the net behind the
-# tree's first buffer, placed just west of its clock pin. Driven from the
+# early on purpose. Each SRAM's gate is fed from the net behind the tree's
+# first buffer and placed just west of its clock pin. Driven from the
 # middle of the lane instead, the SRAM's pin and its long wire took 36 ps
 # at FF and a slew of 83 ps, which left the SRAM level with the registers.
 # Their writes lose the lead at SS, where they have over 200 ps.
@@ -147,13 +158,6 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return {}
-}
-
 # The net behind the tree's first buffer: from a leaf up to the buffer
 # whose input is the clock's own net.
 proc tree_root {net root} {
@@ -171,28 +175,24 @@ proc tree_root {net root} {
 
 set dbu [$block getDefUnits]
 proc microns_of {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
-set sram_driver [[ord::get_db] findMaster $sram_clock_cell]
-set index 0
+set sram_gate_master [[ord::get_db] findMaster $sram_clock_cell]
 dict for {name entry} $sram_clocks {
-    lassign $entry pin net_name
+    lassign $entry gate net_name
+    set pin [[$block findInst $name] findITerm clk]
     set root [$block findNet $net_name]
     set leaves [tree_leaves $root]
     if {![llength $leaves]} { error "no register leaf of $net_name for $name" }
     set first [tree_root [lindex $leaves 0] $root]
     set pin_box [$pin getBBox]
-    set x [expr {[$pin_box xMin] - [microns_of 2.0] - [$sram_driver getWidth]}]
+    set x [expr {[$pin_box xMin] - [microns_of 2.0] - [$sram_gate_master getWidth]}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set buffer [odb::dbInst_create $block $sram_driver sram_clock_$index]
-    set output [odb::dbNet_create $block sram_clock_${index}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $first
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "sram clock: %s on sram_clock_%d behind %s" $name $index [$first getName]]
-    incr index
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $first
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "sram clock: %s on %s behind %s" $name [$gate getName] [$first getName]]
 }
 detailed_placement
 
@@ -225,6 +225,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
 allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

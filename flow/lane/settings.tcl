@@ -14,7 +14,7 @@ set bank_master        fakeram_32x46
 set macro_orientation  R0
 set macro_halo         2.0
 set bank_channel       10.0
-set sram_clock_cell    BUFx12f_ASAP7_75t_L
+set sram_clock_cell    ICGx8DC_ASAP7_75t_SL
 
 # ---- Layers -----------------------------------------------------------------
 set signal_layers      M2-M5
