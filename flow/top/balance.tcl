@@ -154,20 +154,27 @@ proc balance_branches {corner threshold retime tag} {
     set root_x [um [lindex [$root_inst getLocation] 0]]
     set root_y [um [lindex [$root_inst getLocation] 1]]
     set last_gap {}
+    set lane_step {}
+    set lane_before {}
     set added 0
     for {set round 0} {$round < 8} {incr round} {
         set top_mean  [lane_target $corner]
         set lane_mean [lane_registers $corner]
         set gap [expr {$lane_mean - $top_mean}]
+        if {[llength $lane_before]} { set lane_step [expr {$lane_mean - $lane_before}] }
+        set lane_before {}
         puts [format "balance %s, round %d at %s: target %.1f ps, lane registers %.1f ps" \
             $tag $round $corner $top_mean $lane_mean]
         if {abs($gap) < $threshold} break
         # A step on the registers' side moves the gap by 40 ps or more, so
         # the lanes may then stand well ahead; finer steps on the lanes'
         # side follow. The lanes never get a step that would put them after
-        # the target.
+        # the target, judged by the last step's size: one such step left
+        # them 6.1 ps after it and the north window out of reach (run 056).
         if {[llength $last_gap] && $last_gap < 0 && $gap > 0} break
+        if {$gap < 0 && [llength $lane_step] && $gap + $lane_step > 0} break
         set last_gap $gap
+        if {$gap < 0} { set lane_before $lane_mean }
         set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
         set name clock_delay_${tag}$round
         if {$gap > 0} {
@@ -190,6 +197,31 @@ proc balance_branches {corner threshold retime tag} {
         {*}$retime
     }
     return $added
+}
+
+# ---- Lanes' hub ---------------------------------------------------------------
+# The balance moves the lanes by whole buffers, about 19 ps at SS. Smaller
+# sizes of the lanes' hub then bring them a few ps at a time toward the
+# target, and the first size that would put them after it is taken back.
+proc trim_lanes {corner retime} {
+    set hub [[ord::get_db_block] findInst lane_clock_hub]
+    foreach size {BUFx10 BUFx8 BUFx6f BUFx5} {
+        set kept [[$hub getMaster] getName]
+        replace_cell lane_clock_hub ${size}_ASAP7_75t_L
+        detailed_placement
+        {*}$retime
+        set gap [expr {[lane_registers $corner] - [lane_target $corner]}]
+        puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $size $gap $corner]
+        if {$gap > 0} {
+            replace_cell lane_clock_hub $kept
+            detailed_placement
+            {*}$retime
+            break
+        }
+    }
+    set gap [expr {[lane_registers $corner] - [lane_target $corner]}]
+    puts [format "lanes' hub: %s, lane registers %.1f ps after the target at %s" \
+        [[$hub getMaster] getName] $gap $corner]
 }
 
 # ---- North branch -----------------------------------------------------------

@@ -421,6 +421,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
+trim_lanes ss timing_again
 
 # ---- North branch -----------------------------------------------------------
 # A hub at the middle of the north band, fed from the root; a driver for each
