@@ -84,3 +84,15 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 052,tiac_top,7e5a77b,signoff,79.0,0.0,8.9,none,0,83010.0,4375.0,24212,74.29,1.31,release 1.2 rebuilt from b9d07e4: SIGNOFF PASS (30 passed); sign-off figures equal to run 043 but the simulation time; DEF and netlist equal to run 043; every own check passed
 053,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,release 1.3.1 make signoff from a fresh clone at d89756c: SIGNOFF PASS (29 passed); DEF and netlist equal to runs 048 and 050
 053,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,release 1.3.1 make signoff at d89756c with the locator probe: SIGNOFF PASS (31 passed); figures and own checks as run 050; locator probe and its fault pass
+054,tiac_lane,ceafa7c,signoff,40.2,0.0,10.0,none,0,7012.6,2221.6,13544,n/a,6.46,power split of run 053's build (make power-table): 15.80 of 27.80 mW movable in the SRAM views' clock pins; no cell unassigned
+054,tiac_top,7e5a77b,signoff,56.1,0.0,9.4,none,0,83010.0,4287.1,23544,n/a,1.14,power split of run 053's build: top's own 24.45 mW with 9.29 mW in repair buffers; no cell unassigned
+055a,tiac_lane,6cc6f11,cts,31.7,0.0,10.0,n/a,n/a,7012.6,n/a,n/a,n/a,n/a,SRAM clock gates as ICGx4 LVT cells: 223 hold cells at the tree stage against 112; not routed
+055b,tiac_lane,6cc6f11,signoff,48.0,0.0,10.0,none,0,7012.6,2237.9,13860,n/a,11.04,ICGx8DC SLVT SRAM gates: 28.054 mW against 40.304; 869 hold and delay cells against 576; record only failed
+055c,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,global-route hold margin 8 ps: 838 hold and delay cells; 28.048 mW; record only failed
+055d,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,tree-stage hold margin 0: 877 hold and delay cells (flow only)
+055e,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,tree-stage margin 0 and global-route margin 8 ps: 852 hold and delay cells (flow only)
+055f,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,tree skew target 10 ps: 850 hold and delay cells (flow only)
+055g,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,power recovery before hold repair (floor 15 or 25 ps) changed no cell: 869 (838 with the 8 ps margin)
+056a,tiac_top,7e5a77b,cts,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,make -k signoff at 7f8df75: tree stage stopped, north window out of reach after a lanes' balance step past the target
+056b,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release candidate at 866b99f: SIGNOFF PASS with --record (28 passed); 28.048 mW; 838 hold and delay cells
+056b,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release candidate at 866b99f: SIGNOFF PASS with --record (30 passed); 248.99 mW; lanes' hub BUFx10; 723 hold and delay cells
