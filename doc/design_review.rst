@@ -641,3 +641,90 @@ coverage and mutant checks failed with it in release 1.3.
        matches) and a capture with one raw bit inverted (no match) in run
        050; run 050, one make signoff in a fresh clone, gave SIGNOFF PASS
        at both levels with the top's coverage and mutant figures
+
+7 Review of the Power Recovery
+==============================
+
+Release 1.4 recovers power at 0.888 ns on the same grade, outlines,
+function and locked testbench, with goals of 38.28 mW a lane on its
+capture run and 329.5 mW for the engine on the workload run, 95% of release
+1.3's figures (specification 13). The review of this plan, given the
+requirements, the plan and the built design of release 1.3.1, recomputed
+the goals and the top's own share (24.45 mW), read how sign-off takes each
+level's power run and counts the hardened lanes, and worked the gating
+rule through the
+lane's control port and estimator, the hold cell classes and the
+per-instance split. The review found the following to hold: the goals, the
+movable power (27.80 mW a lane, 246.88 mW for the engine), the placed-cell
+room (556 cells a lane and 1,856 at the top), the lane's setup room above
+its floor (about 28 ps), the test enable of the gates in scan shift, and
+the mutant and coverage room under the locked bench. It found the four
+cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - PW-1
+     - The lane's power run is its bench's first run, test=capture (3,380
+       cycles), since its configuration names none. The capture gate is
+       open 79% of it and the estimator's 98%, so gates chosen from the
+       top's workload save little in either goal. The control port's 63
+       request and 32 read data flops load random ctl_* data while
+       ctl_valid is low and have no load enable, so a rule of load enables
+       alone leaves them out.
+     - high
+     - Power runs stay those of release 1.3, and each gate's share is read
+       from its own level's run. A register may also be gated by the
+       condition under which its value is read, where equivalence and
+       sign-off's mutant proof show that nothing observable changes.
+     - Run 054: each gate's and each SRAM's enabled share in the lane's
+       capture run and the top's workload run. The new gates are the five
+       SRAM clock gates, enabled by each SRAM's ce (a load enable); in runs
+       055 and 057 sign-off's equivalence and mutant checks pass with them
+       (mutants 30 of 30 in the lane). The control port's registers were
+       not gated: the whole control unit draws 0.43 mW a lane (run 054)
+   * - PW-2
+     - A gate enabled by its load enable alone stops the clock during a
+       synchronous reset: the estimator's window snapshot (113 flops, loaded
+       on last_pipe[6], which reset clears) would keep rsp_window at 1
+       through reset from an all-ones start.
+     - medium
+     - Every new gate is also enabled while its register's reset is
+       asserted, as the existing gates are.
+     - The new gates clock SRAMs, which have no reset and whose read data
+       is held while ce is low, so no reset term applies. The four-state
+       reset runs and the benches' reset runs pass gate-level with the new
+       gates in (runs 056 and 057)
+   * - PW-3
+     - The hold cell lever named the lane's totals (344 and 576) as its
+       raw_data class, which was 0 in release 1.2 and 215 in release 1.3
+       (hold repair on global routes with a 12 ps margin made 186 of 192
+       port buffers delay cells), and aimed at the top's scan shift class,
+       34 cells, while its ADC inputs hold 561 that toggle every sample.
+     - medium
+     - The classes are those of the hold cell count. The lane's
+       global-route margin is set again from the measured gap to sign-off,
+       and the ADC input cells are judged against the per-pin window, with
+       their scope written down.
+     - Hold cells by class before and after in runs 055 and 057; the
+       lane's margin is 8 ps from run 034's gap near the margin. The top's
+       658 hold and delay cells draw 0.198 mW of its 24.45 mW (run 054),
+       and the ADC input cells were left as the per-pin window of run 045
+       sets them
+   * - PW-4
+     - Synthesis flattens the logic, so 10,641 of 13,544 lane cells and
+       17,631 of 23,544 top cells carry no unit name (run 048). A
+       per-instance sum by name puts about three quarters of the power
+       under no unit.
+     - medium
+     - Each unnamed cell goes to the unit of the registers that its output
+       cone reaches, or of its fan-in registers where the cone ends at a
+       port. The rule and the unassigned share are recorded.
+     - Run 054 (``make power-table``): no cell of either level was left
+       unassigned

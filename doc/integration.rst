@@ -23,7 +23,15 @@ Verification Plan, section 9.3). Release 1.3.1 changes that locator alone
 (section 10 of the same plan): its sign-off run, run 050, built the same
 layouts as release 1.3 byte for byte and gave SIGNOFF PASS at both levels,
 so the layouts, views and figures of release 1.3 stand for release 1.3.1.
-The sign-off status of each level is given in the README.
+
+Release 1.4 gates each SRAM's clock with its chip enable and rebuilds both
+levels at the same period, outlines, pins and function (run 057, its
+sign-off run). Its power, IR and SRAM figures are in section 6 and its
+hand-off in section 8. The timing figures of the other sections keep
+release 1.3's run where release 1.4 did not change them by more than a
+few ps (top setup +55.4 ps against +56.1, hold +9.1 against +9.4 ps, flat
++40.0 / +9.1 ps, port skew 33.5 ps, run 057). The sign-off status of each
+level is given in the README.
 
 2 Outline and Pins
 ==================
@@ -393,7 +401,7 @@ At the top, M1 and M2 rails and M5 and M6 straps feed the bands, M7 straps
 at 5.4 um cross the lanes' M6 pins (10.8 um over the bands), and an M8
 mesh at 10.8 um joins M7 to the M9 pins (run 024).
 
-The IR analysis of run 047 fed the same pins, 31 VDD and 32 VSS shapes on
+The IR analysis of run 057 fed the same pins, 31 VDD and 32 VSS shapes on
 M9 at the top and 18 of each on M6 in the lane.
 
 6.2 Current and IR drop
@@ -401,32 +409,35 @@ M9 at the top and 18 of each on M6 in the lane.
 
 The static IR drop limit of 3% per rail is shared out as 2% at the top and
 1% in the lane, since the drops of the two levels add. The figures of
-release 1.3 are given below, on the workload run at TT with core_clk at
+release 1.4 are given below, on the workload run at TT with core_clk at
 0.888 ns. All of them rest on the SRAM estimates of section 6.3 and are
 therefore estimates.
 
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  346.88 mW (goal 352.47 mW)              047
-Power of a lane, its capture run   40.30 mW (goal 40.83 mW)                047
-Current per rail, VDD and VSS      496 mA (346.88 mW at 0.70 V)            047
-IR drop, tiac_top (limit 2%)       1.22% VDD, 1.23% VSS                    047
-IR drop, tiac_lane (limit 1%)      0.71% VDD, 0.56% VSS                    047
+Power of the engine, workload run  248.99 mW (goal 329.5 mW)               057
+Power of a lane, its capture run   28.05 mW (goal 38.28 mW)                057
+Current per rail, VDD and VSS      356 mA (248.99 mW at 0.70 V)            057
+IR drop, tiac_top (limit 2%)       1.28% VDD, 1.16% VSS                    057
+IR drop, tiac_lane (limit 1%)      0.41% VDD, 0.39% VSS                    057
 =================================  ======================================  ===
 
-The goals are release 1.0's energy per sample at 1.125 GHz, with the SRAMs'
-fixed figures kept out of the scaling (Design Specification, section 13).
-The drops were expected to rise with the power from release 1.2's 1.30% at
-the top and 0.64% in the lane (run 043) to about 1.45% and 0.70%. Neither
-reached 90% of its share, so the drop maps were not drawn.
+The goals are 95% of release 1.3's figures on the same runs (Design
+Specification, section 13), which were 346.88 mW for the engine and
+40.30 mW a lane (run 047), with drops of 1.23% at the top and 0.71% in
+the lane. Release 1.4 gates each SRAM's clock with its chip enable, so
+the SRAM views' power counts only in enabled cycles (section 6.4).
+Neither drop reached 90% of its share, so the drop maps were not drawn.
 
-The top's worst point on VDD lies in the south band beside the core_clk pin
-(170.4, 24.6 um), among the S1 branch and the ADC delay cells, and its
-worst point on VSS lies in lane 2 (214.1, 69.1 um). The lane's worst point
-on both rails is at its coefficient bank SRAM (39.7, 90.5 um in the
-lane). In release
-1.1 the top's drop reached 1.98% in the channel mouth beside the core_clk
+The top's worst points on both rails lie in the south band beside the
+core_clk pin (170.5, 25.7 um on VDD), among the S1 branch and the repair
+buffers of the raw stream, and the lane's worst point on both rails is at
+the control port's request registers (45.5, 91.0 um in the lane). In
+release 1.3 the top's worst point on VSS lay in lane 2 and the lane's at
+its coefficient bank SRAM.
+
+In release 1.1 the top's drop reached 1.98% in the channel mouth beside the core_clk
 pin (run 035), because the S1 branch drivers had left the band's fence, which
 run 038 traced and fixed.
 
@@ -448,6 +459,35 @@ typical-only timing views, derated by 10% each way in the constraints, so
 every path through them, their power and every IR figure are estimates as
 well. They have no layout and stand as black boxes in the GDS, DRC and LVS
 (runs 014 and 017).
+
+6.4 SRAM enables and the power runs
+------------------------------------
+
+From release 1.4 each SRAM is clocked only in cycles with its chip enable
+set. Sign-off counts an SRAM twice over: a fixed figure of 3.0 mW for each
+128x64 and 0.5 mW for each 32x46 in every cycle, and the power of its
+Liberty view, which charges the clock pin on every edge. The gate removes
+the second in idle cycles and leaves the first. The engine's figure of
+release 1.4 still holds the full 100 mW of fixed figures.
+
+The chip gains more than sign-off counts. In the lane's capture run the
+capture banks are enabled in 23 to 27% of the cycles and the coefficient
+bank in 0.06% (run 054). Outside a capture and its readback the capture
+banks are not enabled at all, and the coefficient bank only for profile
+loads, saves and bank accesses. If an SRAM draws its fixed figure only in
+enabled cycles, a lane's 12.5 mW becomes about 3 mW during a capture and
+close to nothing while the stream runs alone, and the engine's 100 mW
+becomes about 25 mW and close to nothing. These figures scale the
+specification's SRAM estimates by the enabled shares. They are estimates
+that the chip's SRAM models must confirm, and the IR analysis keeps the
+full fixed figures.
+
+The engine's figure counts each lane at the activity of the lane's own
+power run, its bench's run test=capture, in which the capture path is
+busy in 79% of the cycles, and not at the lanes' activity in the top's
+workload run. Sign-off adds each hardened lane at that figure. A chip
+budget for the stream alone therefore lies below the engine's figure by
+the capture path's share.
 
 7 Test
 ======
@@ -600,7 +640,11 @@ and hold slack of each port group must equal that of the routed session
 within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
-ports of the lane. In the hand-off of release 1.3, made from run 047's
+ports of the lane. In the hand-off of release 1.4, made from run 057's
+routed databases with both manifests naming the release commit 821bb59,
+all 120 figures agreed within 1 ps, and the top's timing model matched its
+netlist port by port (``make handoff-model-ports``). In the hand-off of
+release 1.3, made from run 047's
 routed databases at 888 ps, all 120 figures of both levels and modes (64
 of the lane, 56 of the top) in the clean session equalled the routed
 session's to the 0.01 ps printed, and both manifests were written. The

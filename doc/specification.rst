@@ -679,7 +679,11 @@ Rounded up with margin, each reset pin must be held low for at least
 The design has full scan. Clock gates are the kit's ``ICGx1_ASAP7_75t_R``
 behind a wrapper, with the test enable on ``scan_en``. They gate the capture
 path, the estimator, the coefficient bank logic and the top's idle control
-logic. The correction datapath runs every cycle.
+logic. From release 1.4 each SRAM wrapper also gates its macro's clock with
+the macro's chip enable, so an SRAM is clocked only in cycles with ``ce``
+set. The macro holds its read data while ``ce`` is low, clocked or not, so
+the gate changes nothing at any port. The correction datapath runs every
+cycle.
 
 The lane has eight chains. The top threads chain k of the eight lanes into
 ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 7, and adds chain 8 for its
@@ -721,10 +725,11 @@ read logic sits in a strip just west of the bank column.
 
 The SRAM views require 50 ps of hold on every input, which a register's own
 clock-to-output (about 31 ps at FF) does not give on a balanced clock. The
-five SRAMs are therefore clocked early on purpose: each has a buffer of its
-own on the net behind the lane tree's first buffer, placed beside its clock
-pin, and takes the clock about 20 ps ahead of the registers at FF. Writes
-lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
+five SRAMs are therefore clocked early on purpose: each SRAM's own clock
+gate (an ``ICGx8DC_ASAP7_75t_SL``, a buffer before release 1.4) is fed from
+the net behind the lane tree's first buffer and placed beside its clock pin,
+and the SRAM takes the clock about 20 ps ahead of the registers at FF.
+Writes lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
 (run 033), about 58 ps once the period is 112 ps shorter.
 
 The lane outline is set by 54% utilization of the synthesized netlist, with
@@ -954,6 +959,29 @@ for 4,000 swapped cells. Run 047 measured 40.30 mW a lane and 346.88 mW
 for the engine on the workload run, and drops of 0.71% in the lane and
 1.23% at the top. Neither passed 90% of its share, so the drop maps were
 not drawn.
+
+Release 1.4 lowers the goals to 95% of release 1.3's figures on the same
+power runs, 38.28 mW a lane and 329.5 mW for the engine. A lane's figure
+comes from its bench's run test=capture (3,380 cycles), since the lane's
+configuration names no power run, and the engine's from the top's run
+test=workload, with each lane added at its own run's figure. The power
+that can move is the rest beside the fixed SRAM figures, 27.80 mW a lane.
+Of that, 15.80 mW was the Liberty power of the five SRAM views, which
+charge the clock pin on every edge whether the SRAM is enabled or not
+(run 054). Gating each SRAM's clock by its chip enable (section 11) keeps
+that power to the enabled cycles: the capture banks are enabled in 23 to
+27% of the capture run and the coefficient bank in 0.06%.
+
+=========  ===========  ================  ================
+Level      Goal (mW)    Release 1.3.1     Release 1.4
+=========  ===========  ================  ================
+tiac_lane  <= 38.28     40.30 (run 050)   28.05 (run 057)
+tiac_top   <= 329.5     346.88 (run 050)  248.99 (run 057)
+=========  ===========  ================  ================
+
+The SRAMs' part of this gain rests on their views and is an estimate. The
+fixed figures stay in every cycle, so the gain that the chip sees from the
+enables beyond them is not counted (TIAC Integration Notes, section 6.4).
 
 14 Sizes
 ========

@@ -563,3 +563,25 @@ The bench's two capture runs pass at 0.888 ns in sign-off and at 1.0 ns
 (run 049, the project's simulator). The S1 latch check runs at 0.888 ns
 (section 6). The top's coverage and mutant figures of release 1.3.1 are in
 section 2, and its two survivors in section 3.
+
+11 Release 1.4 Checks
+=====================
+
+Release 1.4 gates each SRAM's clock with its chip enable, inside the SRAM
+wrappers. The benches, the SRAM models and the vectors stay locked, so the
+change is judged by the locked runs alone: the lane's 9 and the top's 11
+runs pass on the RTL and both netlists (run 057). The macro models hold
+their read data while ``ce_in`` is low, so a missing edge in an idle cycle
+is not seen at any port, and sign-off's equivalence proves each netlist
+against the changed RTL.
+
+A mutant that forces a new gate open is equivalent to the design and
+cannot be caught. None was drawn in run 057: the lane caught 30 of 30
+mutants and 20 of 20 in control logic, with lines and branches 100%
+covered, and the top 28 of 30 and 20 of 20, its two survivors the same as
+in release 1.3.1 (section 3). A mutant that stops a gate would lose writes
+and reads and is caught by the capture and bank runs.
+
+The SRAMs have no reset, so the new gates need no reset term (review
+PW-2). The four-state reset runs (``make xcheck``) and the benches' reset
+runs from a random start pass gate-level with the gates in (run 057).
