@@ -96,3 +96,5 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 056a,tiac_top,7e5a77b,cts,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,make -k signoff at 7f8df75: tree stage stopped, north window out of reach after a lanes' balance step past the target
 056b,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release candidate at 866b99f: SIGNOFF PASS with --record (28 passed); 28.048 mW; 838 hold and delay cells
 056b,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release candidate at 866b99f: SIGNOFF PASS with --record (30 passed); 248.99 mW; lanes' hub BUFx10; 723 hold and delay cells
+057,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release 1.4 make signoff from a fresh clone at 821bb59: SIGNOFF PASS (29 passed); 28.048 mW; DEF and netlist equal to run 056; 838 hold and delay cells (open)
+057,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release 1.4 make signoff at 821bb59: SIGNOFF PASS (31 passed); 248.99 mW; every own check passed; 723 hold and delay cells (open); hand-off rebuilt
