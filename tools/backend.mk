@@ -8,3 +8,12 @@
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # Buffers only, so every leaf net keeps the polarity of its root.
 CTS_ARGS = -max_skew 20 -no_inverters
+
+# ---- Hold repair ------------------------------------------------------------
+# Beyond the ends that miss its margin, laypnr's hold repair by default also
+# keeps slack in hand at ends that meet it: on release 1.4's lane it found 19
+# ends under the 8 ps margin on global routes and put in 324 cells (run 058).
+# -hold_missed_only pads the ends that miss the margin and no others. Each
+# stage takes its own list, so a stage can keep the default.
+CTS_HOLD_ARGS   ?= -hold_missed_only
+ROUTE_HOLD_ARGS ?= -hold_missed_only
