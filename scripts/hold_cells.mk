@@ -18,6 +18,25 @@ top-hold-cells:
 	$(TOP_BE_ENV) STAGE_IN=final.odb $(call PNR_LOG,scripts/hold_cells.tcl,$(TOP)/reports/hold_cells.log)
 	@cat $(TOP)/reports/hold_cells.txt
 
+# ---- Hold misses by class before repair -------------------------------------
+# Endpoints under a hold margin at FF on a stage's database, by class, with
+# their clock latencies and Vt (run records 058 and on). HOLD_STAGE names the
+# database, 8_vt.odb (after the tree, before repair) by default.
+HOLD_STAGE ?= 8_vt.odb
+HOLD_PROBE_MARGIN ?= 10
+.PHONY: lane-hold-paths top-hold-paths
+lane-hold-paths:
+	mkdir -p $(LANE)/reports
+	$(LANE_ENV) STAGE_IN=$(HOLD_STAGE) HOLD_PROBE_MARGIN=$(HOLD_PROBE_MARGIN) \
+	$(call PNR_LOG,scripts/hold_paths.tcl,$(LANE)/reports/hold_paths.log)
+	@cat $(LANE)/reports/hold_paths_$(basename $(HOLD_STAGE)).txt
+
+top-hold-paths:
+	mkdir -p $(TOP)/reports
+	$(TOP_BE_ENV) STAGE_IN=$(HOLD_STAGE) HOLD_PROBE_MARGIN=$(HOLD_PROBE_MARGIN) \
+	$(call PNR_LOG,scripts/hold_paths.tcl,$(TOP)/reports/hold_paths.log)
+	@cat $(TOP)/reports/hold_paths_$(basename $(HOLD_STAGE)).txt
+
 # ---- All levels -------------------------------------------------------------
 # The lane is placed eight times at the top.
 hold-cells: lane-hold-cells top-hold-cells
