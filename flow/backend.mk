@@ -24,7 +24,8 @@ HOLD_MARGIN       := 10
 ROUTE_HOLD_MARGIN := 8
 ECO_HOLD_MARGIN   := 9
 
-BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_ARGS="$(CTS_HOLD_ARGS)" ROUTE_HOLD_ARGS="$(ROUTE_HOLD_ARGS)" \
+               SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
                ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 VIEWS       := $(LANE)/views
 PYTHON_EXE  ?= python3
@@ -51,7 +52,7 @@ $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/common/leaf_stitch.tcl flow/lane/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl flow/lane/settings.tcl flow/common/vt_recover.tcl \
 	    constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports
@@ -60,7 +61,7 @@ $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(LANE)/9_route.stamp: $(LANE)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl flow/lane/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl flow/lane/settings.tcl flow/common/vt_recover.tcl \
 	    constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \

@@ -152,15 +152,18 @@ proc clear_ends {order} {
 }
 
 # ---- Stitch -----------------------------------------------------------------
-# A lockup latch goes in where a chain passes from S1 to the main tree, or
-# where the capturing leaf's clock arrives more than lockup_skew after the
-# launching leaf's at either corner. It is clocked from the launching flop's
-# leaf and opens on the falling edge, so the bit reaches the next flop half
-# a cycle after its launch, whatever the skew.
+# A hop may need a lockup latch where a chain passes from S1 to the main
+# tree, or where the capturing leaf's clock arrives more than lockup_skew
+# after the launching leaf's at either corner. Which Vt the launching flop
+# ends with is known only after repair, so the hops that could need one are
+# kept here, their nets are kept from hold repair, and place_lockups puts
+# the latches in after it.
 set lockups {}
+set lockup_hops {}
 set leaf_figures {}
 proc stitch_chain {chain flops head tail} {
-    global block lockup_master lockup_skew lockups leaf_dbu leaf_level
+    global block lockup_skew lockup_hops leaf_dbu leaf_level
+    set least_skew [tcl::mathfunc::min {*}[dict values $lockup_skew]]
     set previous $head
     set last {}
     set wire 0
@@ -176,18 +179,8 @@ proc stitch_chain {chain flops head tail} {
             set skew [tcl::mathfunc::max {*}[lmap corner {ss ff} {
                 expr {[leaf_time $inst $corner] - [leaf_time $last $corner]}
             }]]
-            regexp {_(L|SL)$} [[$last getMaster] getName] -> flavour
-            if {$skew > [dict get $lockup_skew $flavour] || ([is_early $last] && ![is_early $inst])} {
-                set name scan_lockup_[llength $lockups]
-                set latch [odb::dbInst_create $block $lockup_master $name]
-                [$latch findITerm D] connect $previous
-                [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-                set previous [odb::dbNet_create $block ${name}_out]
-                [$latch findITerm Q] connect $previous
-                lassign [$last getLocation] x y
-                $latch setLocation $x $y
-                $latch setPlacementStatus PLACED
-                lappend lockups [list $name $chain [$last getName] [$inst getName] $skew]
+            if {$skew > $least_skew || ([is_early $last] && ![is_early $inst])} {
+                lappend lockup_hops [list $chain [$last getName] [$inst getName] $skew]
             }
         }
         set input [$inst findITerm SI]
@@ -232,7 +225,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $chain [llength $order] $leaves $before [expr {$leaves - 1}]]
 }
 if {![dict size $restitched]} { error "no chain of flops found to re-stitch" }
-puts "leaf stitch: [llength $lockups] lockup latches"
+puts "leaf stitch: [llength $lockup_hops] hops may need a lockup latch"
 
 # ---- Records ----------------------------------------------------------------
 # The chain description keeps the stitch step's format; lines of chains that
@@ -258,14 +251,64 @@ foreach chain [lsort -integer [concat [dict keys $restitched] [dict keys [dict r
 }
 close $report
 
-set report [open $build/scan_lockups.rpt w]
-puts $report [format "%-18s %-6s %-9s %-50s %s" latch chain skew_ps after before]
-foreach entry $lockups {
-    lassign $entry name chain after before skew
-    puts $report [format "%-18s %-6d %-9.1f %-50s %s" $name $chain $skew $after $before]
-}
-close $report
-
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
+
+# ---- Hops kept from hold repair ----------------------------------------------
+# Hold repair would pad a hop that a latch is to mend. A hop's net also
+# feeds the launching flop's logic, which keeps its slack for repair on the
+# nets further on.
+foreach hop $lockup_hops {
+    lassign $hop chain after before
+    [[[$block findInst $before] findITerm SI] getNet] setDoNotTouch 1
+}
+
+# ---- Lockup latches ------------------------------------------------------------
+# Called once hold repair is done. A latch is clocked from the launching
+# flop's leaf and opens on the falling edge, so the bit reaches the next flop
+# half a cycle after its launch, whatever the skew.
+proc place_lockups {} {
+    global block build lockup_master lockup_skew lockup_hops lockups
+    foreach hop $lockup_hops {
+        lassign $hop chain after before skew
+        set last [$block findInst $after]
+        set inst [$block findInst $before]
+        set input [$inst findITerm SI]
+        set net [$input getNet]
+        $net setDoNotTouch 0
+        if {![regexp {_(L|SL)$} [[$last getMaster] getName] -> flavour]} {
+            error "lockup: [$last getName] is neither LVT nor SLVT"
+        }
+        if {$skew <= [dict get $lockup_skew $flavour] && !([is_early $last] && ![is_early $inst])} continue
+        set name scan_lockup_[llength $lockups]
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        $input disconnect
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        set output [odb::dbNet_create $block ${name}_out]
+        [$latch findITerm Q] connect $output
+        $input connect $output
+        lassign [$last getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        lappend lockups [list $name $chain $after $before $skew $flavour]
+    }
+    puts "lockup latches: [llength $lockups] of [llength $lockup_hops] hops"
+
+    set report [open $build/scan_lockups.rpt w]
+    puts $report [format "%-18s %-6s %-9s %-7s %-50s %s" latch chain skew_ps launch after before]
+    foreach entry $lockups {
+        lassign $entry name chain after before skew flavour
+        puts $report [format "%-18s %-6d %-9.1f %-7s %-50s %s" $name $chain $skew $flavour $after $before]
+    }
+    foreach hop $lockup_hops {
+        lassign $hop chain after before skew
+        if {[lsearch -exact -index 2 $lockups $after] >= 0} continue
+        set flavour [regsub {.*_} [[[$block findInst $after] getMaster] getName] {}]
+        puts $report [format "%-18s %-6d %-9.1f %-7s %-50s %s" none $chain $skew $flavour $after $before]
+    }
+    close $report
+    detailed_placement
+    connect_supplies
+}

@@ -203,6 +203,20 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---- Input registers and SRAM gates -------------------------------------------
+# Input registers clocked more than 2 ps after the budgets' reference register
+# get leaves of their own. Each SRAM gate is then sized and placed for the
+# hold slack at its SRAM's inputs.
+set input_leaf_cell   BUFx8_ASAP7_75t_L
+set input_leaf_larger BUFx16f_ASAP7_75t_L
+set input_leaf_slack  2.0
+set sram_gate_choices {ICGx8DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L}
+set sram_hold_margin  $::env(HOLD_MARGIN)
+source flow/lane/early_clocks.tcl
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 report_clock_skew -setup -digits 1 > $build/reports/cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $build/reports/cts_skew.rpt
@@ -226,8 +240,13 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
+# ---- SLVT cells back to LVT where setup has room ------------------------------
+estimate_parasitics -placement
+source flow/common/vt_recover.tcl
+
 allow_delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(CTS_HOLD_ARGS)
+place_lockups
 detailed_placement
 check_placement -verbose
 connect_supplies

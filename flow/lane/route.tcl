@@ -35,8 +35,15 @@ foreach corner {ss ff} {
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Setup repair sizes every cell again, met paths too, and took back about
+# 650 of the 1,100 SLVT cells that the tree stage had returned (run 058).
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+source flow/common/vt_recover.tcl
+
 allow_delay_cells
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement -verbose

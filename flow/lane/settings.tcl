@@ -53,6 +53,11 @@ set tap_distance       25
 # timing has read 9 to 11 ps below the lane alone, so the lane aims above 0.
 set vt_swap_target     15.0
 set vt_swap_cap        0.30
+# SS slack that every path through an SLVT cell returned to LVT keeps after
+# setup repair (the swap's target), and the room above it that a cell needs
+# to be tried.
+set vt_recover_target  15.0
+set vt_recover_guard   5.0
 
 # Failing endpoints by cause: group, start pattern, end pattern
 set timing_groups {

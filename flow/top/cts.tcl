@@ -544,6 +544,7 @@ foreach corner {ss ff} {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+place_lockups
 detailed_placement
 check_placement -verbose
 connect_supplies
