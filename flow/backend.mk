@@ -15,10 +15,9 @@ include tools/backend.mk
 # endpoint's hold slack at FF above sign-off's extraction (run 034). At the
 # top that is the largest such amount, 8.5 ps, rounded up. The lane takes
 # 8 ps, the largest amount among endpoints within 10 ps of the margin
-# (6.6 ps), rounded up: at 12 ps, the largest amount over all endpoints, its
-# repair padded endpoints that met hold by 6 to 12 ps with delay cells
-# (run 055). The clock-tree stages repair on placement estimates, and what
-# they leave is repaired again by that last stage.
+# (6.6 ps), rounded up; its input ports get more (flow/lane/route.tcl). The
+# clock-tree stages repair on placement estimates, and what they leave is
+# repaired again by that last stage.
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
 ROUTE_HOLD_MARGIN := 8

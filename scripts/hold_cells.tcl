@@ -172,6 +172,7 @@ proc top_class {inst from ends} {
     if {$ends eq "SI"} { return scan_shift }
     if {$kind eq "port" && [string match adc_* $source]} { return adc_inputs }
     if {$kind eq "register" && [string match u_stream.pin_* $source]} { return s1_to_s2 }
+    if {$kind eq "latch" && [string match u_stream.u_pin_hold.* $source]} { return s1_to_s2 }
     if {"lane_nbr" in $ends} { return lane_nbr_inputs }
     if {"lane" in $ends} { return lane_inputs }
     if {$kind eq "lane" && [string match corr_* $source]} { return merge_inputs }

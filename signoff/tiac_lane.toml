@@ -76,6 +76,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow, and the functional mode holds scan_en at 0"
 
+# Lockup latches of the chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, each clocked from the leaf of the flop before it and open while the clock is low, where a chain passes to a leaf clocked more than 15 ps later (11 ps behind an SLVT flop); they feed only scan inputs"
+
 # Reserved control bits
 [[allow]]
 what   = "unread_input"

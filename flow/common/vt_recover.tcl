@@ -57,6 +57,46 @@ proc vr_unit {name} {
     return unnamed
 }
 
+# ---- Port paths ---------------------------------------------------------------
+# Cells between a port and the first register keep their Vt: the level
+# above times these paths through the partition's views and may use slack
+# beyond the port budgets (run 059).
+proc vr_port_cells {} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set front [list $net]
+        set seen {}
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                if {[dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    if {$forward != [$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    dict set kept [$inst getName] 1
+                    if {[[$inst getMaster] isSequential]} continue
+                    foreach other [$inst getITerms] {
+                        if {[[$other getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+                        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                            if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return $kept
+}
+set vr_port_kept [vr_port_cells]
+
 # ---- Candidates -------------------------------------------------------------
 set vr_candidates {}
 set vr_slvt_before 0
@@ -66,6 +106,7 @@ foreach inst [$block getInsts] {
     incr vr_slvt_before
     if {[regexp $vr_keep [$master getName]] || [$inst isDoNotTouch]} continue
     if {[vr_twin $master] eq "" || [vr_on_clock $inst]} continue
+    if {[dict exists $vr_port_kept [$inst getName]]} continue
     set slack [vr_slack $inst]
     if {$slack eq "" || $slack < $vt_recover_target + $vt_recover_guard} continue
     lappend vr_candidates [list [$inst getName] $slack]
@@ -145,6 +186,7 @@ puts $report [format "%-28s %.1f" hold_worst_ff_before_ps $vr_hold_before]
 puts $report [format "%-28s %.1f" hold_worst_ff_after_ps [worst_slack -min -corner ff]]
 puts $report [format "%-28s %d" slvt_before $vr_slvt_before]
 puts $report [format "%-28s %d" slvt_after $vr_slvt_after]
+puts $report [format "%-28s %d" port_path_cells [dict size $vr_port_kept]]
 puts $report [format "%-28s %d" candidates [llength $vr_candidates]]
 puts $report [format "%-28s %d" returned [llength $vr_returned]]
 puts $report [format "%-28s %d" returned_registers $vr_flops]

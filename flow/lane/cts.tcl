@@ -212,6 +212,7 @@ set input_leaf_larger BUFx16f_ASAP7_75t_L
 set input_leaf_slack  2.0
 set sram_gate_choices {ICGx8DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L}
 set sram_hold_margin  $::env(HOLD_MARGIN)
+set sram_gate_nets    {tree}
 source flow/lane/early_clocks.tcl
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

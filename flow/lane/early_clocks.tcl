@@ -149,13 +149,13 @@ set input_late_after [tcl::mathop::+ 0 {*}[lmap {leaf names} $late { llength $na
 proc mean_of {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # ---- SRAM gates -----------------------------------------------------------------
-# Each SRAM's gate takes the size and the early net (behind the tree's first
-# buffer, or the clock port's own) that leave the least hold deficit at FF,
-# the SRAM's pins and the rest of the level together, with the setup slack
-# of its pins at SS kept above the level's target. On the clock port's net
-# the gates gave each capture SRAM 10 to 35 ps more hold slack, but slowed
-# the whole tree by about 10 ps (run 058). The gate stays beside the SRAM's clock pin: half-way to the
-# tree's first buffer it gave 10 to 20 ps less hold slack at every SRAM.
+# Each SRAM's gate takes the size, and the early net among sram_gate_nets
+# (behind the tree's first buffer, or the clock port's own), that leave the
+# least hold deficit at FF, at the SRAM's pins and over the rest of the
+# level, with the setup slack of its pins at SS kept above the level's
+# target. The gate stays beside the SRAM's clock pin: half-way to the tree's
+# first buffer it gave every SRAM 10 to 20 ps less hold slack (run 058).
+
 # Hold deficit of the level: the sum of what every endpoint lacks of the
 # margin at FF, which is what hold repair will have to pad.
 proc hold_deficit {margin} {
@@ -193,7 +193,8 @@ dict for {name entry} $sram_clocks {
     set best {}
     set tried {}
     foreach cell $sram_gate_choices {
-        foreach {spot net} [list tree $feed port $port_net] {
+        foreach spot $sram_gate_nets {
+            set net [dict get [list tree $feed port $port_net] $spot]
             $gate swapMaster [[ord::get_db] findMaster $cell]
             [$gate findITerm CLK] disconnect
             [$gate findITerm CLK] connect $net

@@ -18,6 +18,28 @@ set_flow_dont_use
 # As at the clock tree: shift paths are timed with the functional ones.
 unset_case_analysis [get_ports scan_en]
 
+# ---- Input hold against the budgets' reference --------------------------------
+# The minimum input delays count from the register nearest the mean clock
+# arrival, and which register that is moves with the extraction: sign-off
+# took one clocked 13.3 ps earlier at FF than the flow's (run 058), and a
+# scan input then missed hold by 2 ps. Hold repair here sees every minimum
+# input delay that much shorter as well.
+set reference_shift 14
+set budget_text [read [set handle [open $::env(SDC_FUNC)]]]
+close $handle
+set input_groups {}
+foreach {match group pattern} [regexp -all -inline {set (\w+)\s+\[get_ports (\{[^\}]*\}|\S+)\]} $budget_text] {
+    dict set input_groups $group [string trim $pattern "{}"]
+}
+set shortened 0
+foreach {match value group} [regexp -all -inline {set_input_delay\s+\{\*\}\$core\s+-min\s+(\S+)\s+\$(\w+)} $budget_text] {
+    if {![dict exists $input_groups $group]} { error "route: input group $group of the SDC not found" }
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {$value - $reference_shift}] -add_delay \
+        [get_ports [dict get $input_groups $group]]
+    incr shortened
+}
+if {$shortened < 5} { error "route: $shortened minimum input delays read from the SDC, 5 expected" }
+
 # ---- Global route -----------------------------------------------------------
 # The kit's usual 25% of each layer is kept back for the detailed router.
 set_routing_layers -signal $signal_layers -clock $clock_layers
