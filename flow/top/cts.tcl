@@ -543,7 +543,7 @@ foreach corner {ss ff} {
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 allow_delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(CTS_HOLD_ARGS)
 place_lockups
 detailed_placement
 check_placement -verbose

@@ -158,7 +158,7 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 allow_delay_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_HOLD_ARGS)
 set changed {}
 set touched {}
 foreach inst [$block getInsts] {
