@@ -178,9 +178,11 @@ proc balance_branches {corner threshold retime tag} {
         set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
         set name clock_delay_${tag}$round
         if {$gap > 0} {
+            # The north hub has a delay of its own, set by balance_north.
             set loads {}
             foreach iterm [$root_net getITerms] {
-                if {[$iterm isInputSignal] && ![string match lane_clock* [[$iterm getInst] getName]]} {
+                set load [[$iterm getInst] getName]
+                if {[$iterm isInputSignal] && ![string match lane_clock* $load] && ![string match north_clock* $load]} {
                     lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
                 }
             }
@@ -200,28 +202,44 @@ proc balance_branches {corner threshold retime tag} {
 }
 
 # ---- Lanes' hub ---------------------------------------------------------------
-# The balance moves the lanes by whole buffers, about 19 ps at SS. Smaller
-# sizes of the lanes' hub then bring them a few ps at a time toward the
-# target, and the first size that would put them after it is taken back.
+# The balance moves the lanes by whole buffers, about 19 ps at SS, and each
+# smaller size of the lanes' hub by about 7.5 ps, which left them 5.2 ps
+# before the target in release 1.4 (run 057). An SLVT hub of a size runs a
+# few ps ahead of the LVT one, so the sizes in both Vt give steps of a few
+# ps. Every one is timed, and the hub keeps the latest that does not put
+# the lanes after the target.
+proc lane_gap {corner} {
+    expr {[lane_registers $corner] - [lane_target $corner]}
+}
+
 proc trim_lanes {corner retime} {
     set hub [[ord::get_db_block] findInst lane_clock_hub]
-    foreach size {BUFx10 BUFx8 BUFx6f BUFx5} {
-        set kept [[$hub getMaster] getName]
-        replace_cell lane_clock_hub ${size}_ASAP7_75t_L
-        detailed_placement
-        {*}$retime
-        set gap [expr {[lane_registers $corner] - [lane_target $corner]}]
-        puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $size $gap $corner]
-        if {$gap > 0} {
-            replace_cell lane_clock_hub $kept
+    set best [[$hub getMaster] getName]
+    set best_gap [lane_gap $corner]
+    puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $best $best_gap $corner]
+    if {$best_gap > 0} { set best_gap -inf }
+    foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5} {
+        foreach vt {L SL} {
+            set cell ${size}_ASAP7_75t_$vt
+            if {$cell eq [[$hub getMaster] getName]} continue
+            replace_cell lane_clock_hub $cell
             detailed_placement
             {*}$retime
-            break
+            set gap [lane_gap $corner]
+            puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $cell $gap $corner]
+            if {$gap <= 0 && $gap > $best_gap} {
+                set best $cell
+                set best_gap $gap
+            }
         }
     }
-    set gap [expr {[lane_registers $corner] - [lane_target $corner]}]
-    puts [format "lanes' hub: %s, lane registers %.1f ps after the target at %s" \
-        [[$hub getMaster] getName] $gap $corner]
+    if {[[$hub getMaster] getName] ne $best} {
+        replace_cell lane_clock_hub $best
+        detailed_placement
+        {*}$retime
+    }
+    set gap [lane_gap $corner]
+    puts [format "lanes' hub: %s, lane registers %.1f ps after the target at %s" $best $gap $corner]
 }
 
 # ---- North branch -----------------------------------------------------------

@@ -419,16 +419,15 @@ for {set round 0} {$round < 3} {incr round} {
     timing_again
 }
 
-# ---- Balance ----------------------------------------------------------------
-balance_branches ss 12.0 timing_again tree
-trim_lanes ss timing_again
-
 # ---- North branch -----------------------------------------------------------
 # A hub at the middle of the north band, fed from the root; a driver for each
 # half and each quarter of the band, at their middles; and a leaf driver for
 # each run of up to 16 registers in x within a quarter, at their centre.
 # Each level's wires are then equal on both sides, so the branch keeps its
-# own skew small, and its delay ahead of the hub is set below.
+# own skew small, and its delay ahead of the hub is set after the lanes'
+# balance. The branch is built ahead of that balance because its hub loads
+# the root's wire: built after it, it put S2 6.4 ps later against the lanes
+# at SS than the balance had left them.
 set north_xs [lmap inst $north_regs { um [lindex [$inst getLocation] 0] }]
 set north_ys [lmap inst $north_regs { um [lindex [$inst getLocation] 1] }]
 set north_west [tcl::mathfunc::min {*}$north_xs]
@@ -494,6 +493,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 timing_again
+
+# ---- Balance ----------------------------------------------------------------
+balance_branches ss 12.0 timing_again tree
+trim_lanes ss timing_again
 balance_north timing_again
 
 # ---- SLVT on failing paths --------------------------------------------------
