@@ -548,6 +548,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(CTS_HOLD_ARGS)
 place_lockups
+
+# A lockup latch stands at its launching flop and can drive a long wire to
+# the next flop: one read 377 ps of slew at SS in sign-off.
+estimate_parasitics -placement
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 connect_supplies
