@@ -60,7 +60,48 @@ foreach corner {ss ff} {
 # wires after routing: global routes put the register trees about 70 ps
 # late at FF, and hold buffers added here against S2 broke setup from S1
 # at SS by 18 ps.
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The setup repair still ends by padding the hold misses of the global
+# routes, with 50 to 421 cells. Of the 68 that one build kept, 56 stood
+# between the S1 latches and S2, where the routed layout keeps over 150 ps
+# of hold slack at FF. They are taken out, so that hold is repaired on
+# extracted wires alone.
+set route_holds {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && ![dict exists $cells_before $name]} { lappend route_holds $name }
+}
+if {[llength $route_holds]} {
+    remove_buffers {*}$route_holds
+}
+
+# The command leaves some of them in, and their loads go back on their
+# input by hand. A load may be kept from edits, such as a port's buffer.
+set bypassed 0
+foreach name $route_holds {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} { error "route: $name drives a port" }
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+}
+puts "route: [llength $route_holds] hold cells of the setup repair taken out, $bypassed of them by hand"
+detailed_placement
 
 # ---- Slew misses ------------------------------------------------------------
 # Each net of up to eight loads that breaks the slew limit on global routes
