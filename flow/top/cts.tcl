@@ -316,7 +316,13 @@ detailed_placement
 # trunk; an arm on each side of it; and a driver for each run of up to 16
 # S1 registers in x, with their latches, at their middle. The registers
 # stand along the south edge beside their pins.
-set s1_root [branch_buffer s1_clock_root [expr {$port_x + 2.0}] $port_y [[$block findBTerm core_clk] getNet]]
+# The branch's buffers are SLVT. Each ADC input must be held past S1's
+# clock at FF, and on an LVT branch its delay cells had to give about 72 ps
+# there, more than two HB4 cells give (about 60 ps). The SLVT branch comes
+# 5 ps earlier at FF (12 ps at SS), and its sharper edge takes about 9 ps
+# off S1's own hold time, so two delay cells serve most inputs.
+set s1_cell [$db findMaster BUFx12f_ASAP7_75t_SL]
+set s1_root [branch_buffer s1_clock_root [expr {$port_x + 2.0}] $port_y [[$block findBTerm core_clk] getNet] $s1_cell]
 set s1_sorted [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} $s1_regs]
@@ -328,7 +334,6 @@ for {set first 0} {$first < [llength $s1_sorted]} {incr first 16} {
     }
     lappend s1_groups $group
 }
-set s1_cell [$db findMaster BUFx12f_ASAP7_75t_L]
 set s1_sides {west {} east {}}
 set index 0
 foreach group $s1_groups {
@@ -345,7 +350,7 @@ dict for {side groups} $s1_sides {
     set ys [lmap group $groups { lindex $group 2 }]
     set arm_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set arm_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set arm [branch_buffer s1_clock_arm_$side $arm_x $arm_y $s1_root]
+    set arm [branch_buffer s1_clock_arm_$side $arm_x $arm_y $s1_root $s1_cell]
     foreach group $groups {
         lassign $group index x y members
         set drive [branch_buffer s1_clock_group$index $x $y $arm $s1_cell]
