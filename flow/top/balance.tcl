@@ -204,42 +204,45 @@ proc balance_branches {corner threshold retime tag} {
 # ---- Lanes' hub ---------------------------------------------------------------
 # The balance moves the lanes by whole buffers, about 19 ps at SS, and each
 # smaller size of the lanes' hub by about 7.5 ps, which left them 5.2 ps
-# before the target in release 1.4 (run 057). An SLVT hub of a size runs a
-# few ps ahead of the LVT one, so the sizes in both Vt give steps of a few
-# ps. Every one is timed, and the hub keeps the latest that does not put
-# the lanes after the target.
+# before the target in release 1.4 (run 057). An SLVT hub runs 6 to 8 ps
+# ahead of the LVT one of its size, so the ten cells fall a few ps apart.
+# Every one is timed, and the hub takes the latest that does not put the
+# lanes after the target. The others that do not are returned, latest
+# first, for a north window that the first leaves out of reach.
 proc lane_gap {corner} {
     expr {[lane_registers $corner] - [lane_target $corner]}
 }
 
+proc set_lane_hub {cell retime} {
+    if {[[[ord::get_db_block] findInst lane_clock_hub] getMaster] eq [[ord::get_db] findMaster $cell]} return
+    replace_cell lane_clock_hub $cell
+    detailed_placement
+    {*}$retime
+}
+
 proc trim_lanes {corner retime} {
     set hub [[ord::get_db_block] findInst lane_clock_hub]
-    set best [[$hub getMaster] getName]
-    set best_gap [lane_gap $corner]
-    puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $best $best_gap $corner]
-    if {$best_gap > 0} { set best_gap -inf }
+    set cell [[$hub getMaster] getName]
+    set gap [lane_gap $corner]
+    puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $cell $gap $corner]
+    set choices {}
+    if {$gap <= 0} { lappend choices [list $cell $gap] }
     foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5} {
         foreach vt {L SL} {
             set cell ${size}_ASAP7_75t_$vt
             if {$cell eq [[$hub getMaster] getName]} continue
-            replace_cell lane_clock_hub $cell
-            detailed_placement
-            {*}$retime
+            set_lane_hub $cell $retime
             set gap [lane_gap $corner]
             puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $cell $gap $corner]
-            if {$gap <= 0 && $gap > $best_gap} {
-                set best $cell
-                set best_gap $gap
-            }
+            if {$gap <= 0} { lappend choices [list $cell $gap] }
         }
     }
-    if {[[$hub getMaster] getName] ne $best} {
-        replace_cell lane_clock_hub $best
-        detailed_placement
-        {*}$retime
-    }
-    set gap [lane_gap $corner]
-    puts [format "lanes' hub: %s, lane registers %.1f ps after the target at %s" $best $gap $corner]
+    if {![llength $choices]} { error "every size of the lanes' hub puts the lanes after their target at $corner" }
+    set choices [lsort -real -decreasing -index 1 $choices]
+    set_lane_hub [lindex $choices 0 0] $retime
+    puts [format "lanes' hub: %s, lane registers %.1f ps after the target at %s" \
+        [lindex $choices 0 0] [lane_gap $corner] $corner]
+    return $choices
 }
 
 # ---- North branch -----------------------------------------------------------
@@ -373,4 +376,23 @@ proc balance_north {retime} {
             error [format "%s stands %.1f ps after the register mean at %s" $which $skew $corner]
         }
     }
+}
+
+# The north branch's delay is taken back to none, for another try with the
+# lanes earlier.
+proc reset_north {retime} {
+    global root_net
+    set block [ord::get_db_block]
+    set input [[$block findInst north_clock_hub] findITerm A]
+    $input disconnect
+    $input connect $root_net
+    foreach inst [$block getInsts] {
+        if {![string match north_clock_delay* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    replace_cell north_clock_hub BUFx24_ASAP7_75t_L
+    detailed_placement
+    {*}$retime
 }

@@ -501,8 +501,25 @@ timing_again
 
 # ---- Balance ----------------------------------------------------------------
 balance_branches ss 12.0 timing_again tree
-trim_lanes ss timing_again
-balance_north timing_again
+set lane_hubs [trim_lanes ss timing_again]
+
+# The lanes' registers set the north band's floor at FF, and the band's
+# delay moves the DDC registers 1.4 to 2.4 times as far at SS as the band
+# at FF. With release 1.4's lane, lanes at the target left no north delay
+# inside the window, so the lanes then come earlier by the next hub.
+set north_placed 0
+foreach choice $lane_hubs {
+    set_lane_hub [lindex $choice 0] timing_again
+    if {![catch {balance_north timing_again} message]} {
+        set north_placed 1
+        break
+    }
+    puts "lanes' hub [lindex $choice 0]: $message"
+    reset_north timing_again
+}
+if {!$north_placed} { error "no size of the lanes' hub leaves the north window in reach" }
+puts [format "lanes' hub: %s, lane registers %.1f ps after the target at ss" \
+    [[[$block findInst lane_clock_hub] getMaster] getName] [lane_gap ss]]
 
 # ---- SLVT on failing paths --------------------------------------------------
 source flow/common/vt_swap.tcl
