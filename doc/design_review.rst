@@ -728,3 +728,34 @@ cases in the table below.
        port. The rule and the unassigned share are recorded.
      - Run 054 (``make power-table``): no cell of either level was left
        unassigned
+
+7.1 Found by the measure-first run of the power recovery
+---------------------------------------------------------
+
+The power table of run 054 found a case that the plan had missed. Release
+1.4 fixed it, and release 1.4.1 takes back the hold and delay cells that
+the fix's rebuilt layouts added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW-5
+     - The plan put SRAM enables out of scope on the premise that
+       sign-off's SRAM figures are fixed. Sign-off also adds the SRAM
+       views' own Liberty power, charged on every clock edge whatever the
+       chip enable: 15.80 of a lane's 27.80 mW of movable power, which the
+       plan counted as logic.
+     - high
+     - Each SRAM's clock is gated with its chip enable (release 1.4). The
+       integration notes mark the SRAMs' part of the gain as an estimate
+       resting on the views. Release 1.4.1 brings the hold and delay cells
+       of the rebuilt layouts back under release 1.3's counts at both
+       levels, at their causes (runs 058 and 059).
+     - Run 054 (power table), run 057 (release 1.4), runs 058 to 061
+       (release 1.4.1 causes, tries and release run)

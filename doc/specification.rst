@@ -469,7 +469,11 @@ S1 is clocked from a short branch taken at the core_clk pin in the south
 band, ahead of the main clock tree, because the converter launches the
 samples on the core_clk edge at the pin. The ADC budget therefore counts
 from the clock at the pin, and each ADC input carries delay cells that meet
-hold at FF behind the branch.
+hold at FF behind the branch. From release 1.4.1 the branch's buffers are
+SLVT (``BUFx12f_ASAP7_75t_SL``): on an LVT branch each input needed about
+72 ps of delay at FF, more than two HB4 cells give, and took three. The
+SLVT branch comes 5.2 ps earlier at FF and lowers S1's hold time by 8.6 ps,
+so most inputs take two (run 059).
 
 S1 is clocked about 200 ps (FF) to 310 ps (SS) before S2 on the register
 tree (run 040). Each S1 output therefore passes a latch
@@ -603,9 +607,41 @@ give, so the rebuilt lane had no path under its target after the tree
 none; the top's swapped 10 cells of the stream unit. The final shares are
 6.46% in the lane and 1.14% at the top (run 047).
 
-Scan chains are ordered and their lockup latches placed after the swap.
-The threshold of a hop that needs a lockup latch depends on the launching
-flop's threshold voltage (section 11).
+From release 1.4.1 a second stage (``flow/common/vt_recover.tcl``) runs
+the other way after each setup repair and before hold repair: the setup
+repairs size every cell again, paths that met included, and left 1,527
+SLVT cells in the lane of release 1.4 (run 058). The stage returns SLVT
+cells with at least 20 ps of setup slack to their LVT twins, largest slack
+first, in batches, and times the level again after each batch. A cell whose
+paths fall under the target (+15 ps in the lane) goes back. Clock tree
+cells, clock gates, delay cells, latches and the cells between a port and
+its first register keep their Vt: the top times the lane's port paths
+through its views and used their slack beyond the budgets (run 058). The
+lane keeps 296 SLVT cells (2.21%) and the top's flow takes no such stage.
+
+Scan chains are ordered after the swap, and their lockup latches are placed
+after the tree stage's hold repair (section 11). The threshold of a hop that
+needs a lockup latch depends on the launching flop's threshold voltage.
+
+10.1.5 Hold repair
+~~~~~~~~~~~~~~~~~~
+
+Each hold repair pads only the endpoints under its margin. By default the
+repair also kept slack in hand at endpoints that met the margin: on the
+lane of release 1.4 the global-route stage found 19 endpoints under its
+8 ps margin and put in 324 cells (run 058). The margins are set from the
+measured gap between the flow's timing and sign-off's extraction: 10 ps at
+the tree stages on placement estimates, 8 ps at the lane's global-route
+stage and 9 ps at the top's repair on its own extraction.
+
+The lane's minimum input delays count from the register nearest the mean
+clock arrival, and which register that is moves with the extraction:
+sign-off took one clocked 13.3 ps earlier at FF than the flow's (run 058).
+The lane's global-route repair therefore also times every minimum input
+delay 14 ps shorter. At the top, the routing stage's setup repair ends by
+padding hold misses on global routes, most of them behind the S1 latches,
+where the routed layout keeps over 150 ps of hold. Those cells are taken out
+again, and hold is repaired on extracted wires alone (run 059).
 
 10.2 Reset structure
 --------------------
@@ -701,8 +737,11 @@ leaf keeps 17.2 ps of hold at FF (clock-to-output 31.5 ps against a hold
 time of 6.3 ps and 8 ps of uncertainty), so its threshold is 15 ps, which
 leaves about 2 ps. An SLVT scan flop has a clock-to-output at FF 3.6 to
 6 ps shorter, so a hop from it has a threshold of about 11 ps. The chains
-are ordered and the lockup latches placed after the Vt swap (section
-10.1.4), so each hop is judged with the flop that finally launches it. In ``test_mode`` the SRAM enables are held off,
+are ordered after the Vt swap (section 10.1.4). The hops that may need a
+lockup latch (over 11 ps) are kept from the tree stage's hold repair, and
+their latches are placed after it by the launching flop's Vt at that time,
+so each hop is judged with the flop that finally launches it. The slew and
+load of the latches' wires are repaired after they go in. In ``test_mode`` the SRAM enables are held off,
 so that scan patterns never write the macros.
 
 12 Physical Plan
@@ -726,9 +765,16 @@ read logic sits in a strip just west of the bank column.
 The SRAM views require 50 ps of hold on every input, which a register's own
 clock-to-output (about 31 ps at FF) does not give on a balanced clock. The
 five SRAMs are therefore clocked early on purpose: each SRAM's own clock
-gate (an ``ICGx8DC_ASAP7_75t_SL``, a buffer before release 1.4) is fed from
-the net behind the lane tree's first buffer and placed beside its clock pin,
-and the SRAM takes the clock about 20 ps ahead of the registers at FF.
+gate (an ``ICGx8DC``, a buffer before release 1.4) is fed from the net
+behind the lane tree's first buffer and placed beside its clock pin, and
+the SRAM takes the clock about 20 ps ahead of the registers at FF. From
+release 1.4.1 each gate's size and Vt are chosen by the lane's hold deficit
+at FF, which gave LVT gates to the four capture banks and an SLVT gate to
+the coefficient bank. Fed from the clock port's own net, the gates gave the
+capture banks more hold but made the whole lane about 60 ps later at SS,
+which cost the top hold cells (run 058). The lane's input registers that
+the tree clocks more than 2 ps after the budgets' reference register get
+leaves of their own beside their old ones (``flow/lane/early_clocks.tcl``).
 Writes lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
 (run 033), about 58 ps once the period is 112 ps shorter.
 
@@ -860,7 +906,10 @@ their heads, in this order:
    toward S2 (run 037), so they stand about 10 ps ahead as extracted. A
    step on the registers' side moves the gap by about 40 ps and one on the
    lanes' side by about 20 ps, and the lanes never get a step that would
-   put them after the target.
+   put them after the target. The lanes' hub is then timed at five sizes
+   in LVT and SLVT, a few ps apart, and takes the latest that leaves the
+   lanes before the target. The north branch is built before this balance,
+   since its hub loads the root's wire (run 059).
 2. The north branch is delayed at its head while its latest DDC register
    stays at most 24.4 ps after the port register mean at SS. Sign-off's
    extraction put that register 12.8 to 17.1 ps further out in runs 043,
@@ -872,7 +921,9 @@ their heads, in this order:
    ahead of the lanes' clock in sign-off, or the stage stops. The branch
    is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about 21 ps at SS),
    and its hub is then sized down one size at a time (a few ps each) while
-   the band stands below that floor (run 045).
+   the band stands below that floor (run 045). Where no delay meets both
+   bounds, the north delay is taken back and the lanes take the next
+   earlier hub.
 3. Every register that drives an output port of core_clk (the DDC
    registers and the last flop of the top's core_clk scan chain) must stand
    at least 4 ps inside the port skew limit at SS and FF, or the stage
