@@ -33,6 +33,17 @@ few ps (top setup +55.4 ps against +56.1, hold +9.1 against +9.4 ps, flat
 +40.0 / +9.1 ps, port skew 33.5 ps, run 057). The sign-off status of each
 level is given in the README.
 
+Release 1.4.1 rebuilds both levels on the same RTL, outlines, pins and
+limits with fewer hold and delay cells (run 061, its sign-off run): 345 a
+lane and 603 at the top, against 838 and 723 in release 1.4. Its flow
+returns SLVT cells to LVT in the lane and builds the S1 branch from SLVT
+buffers. The figures that moved are given where they stand: the ADC inputs
+in section 3.2, the lane's timing and the top's port skew in section 4,
+the lockup latches in section 7 and the hand-off in section 8. Lane setup
+at sign-off is +25.1 ps (+47.9), flat setup +16.6 ps at SS and hold +7.6 ps
+at FF, top setup +55.9 ps and hold +9.3 ps, and the DDC port skew 39.3 ps
+against 44.4 ps.
+
 2 Outline and Pins
 ==================
 
@@ -180,6 +191,14 @@ No pin misses setup or hold. The worst setup is on ``adc_data[91]`` and
 the worst hold on ``adc_data[52]``. The inputs carry 561 delay cells, three
 on 175 pins and two on 18.
 
+From release 1.4.1 the S1 branch is built from SLVT buffers, which clock S1
+5.2 ps earlier at FF and lower its hold time, so 192 pins take two delay
+cells and one takes three (387 cells). Read pin by pin with sign-off's
+extraction in run 061, setup at SS is +55.9 / +73.5 / +87.4 ps (least,
+mean, most) and hold at FF +10.8 / +14.6 / +20.7 ps, with no pin failing.
+S1 into its latch keeps +295.9 ps of setup at SS, and the latch onward to
+S2 +427.9 ps of setup at SS and +148.8 ps of hold at FF.
+
 3.3 cfg_clk
 -----------
 
@@ -314,6 +333,10 @@ FF                                     (limit 44.4 ps)
 The top's worst setup path is an ADC input at SS and at FF. Release 1.2
 had +79.0 ps of setup at SS and +8.9 ps of hold at FF at 1.0 ns (run 043).
 
+In release 1.4.1 (run 061) the top has +55.9 ps of setup at SS and +9.3 ps
+of hold at FF, flat timing +16.6 ps at SS and +7.6 ps at FF, and the latest
+DDC register stands 39.3 ps after the mean at SS, 5.1 ps inside the limit.
+
 4.1 Lane port budgets
 ---------------------
 
@@ -341,8 +364,10 @@ and wire at FF, less 8 ps, and does not change with the period. The top's
 tree clocks the lanes' registers ahead of S2 so that these minimums hold,
 and its flat timing with both levels' netlists shows the pair.
 
-In run 047 the lane met these budgets with +40.2 ps of setup at SS and
-+10.0 ps of hold at FF with sign-off's extraction, and its port registers
+In run 061 (release 1.4.1) the lane meets them with +25.1 ps of setup at
+SS and +5.2 ps of hold at FF, since its Vt recovery returns SLVT cells to
+LVT down to +15 ps at SS. In run 047 the lane met these budgets with +40.2
+ps of setup at SS and +10.0 ps of hold at FF with sign-off's extraction, and its port registers
 stood within 10.6 ps of its mean clock arrival at every corner (limit
 44.4 ps). The paths
 that cross the lanes' pins in flat timing of run 047 are given below, on
@@ -513,7 +538,9 @@ and 9 hold the top's own 5,758 flops, its 26 spare flops among them. The
 engine has 28,918 scan flops, all on the chains.
 
 The chains are ordered after the clock tree and the Vt swap, so that flops
-of one clock leaf follow each other (run 029). In chain 8 the S1 registers
+of one clock leaf follow each other (run 029). From release 1.4.1 the
+lockup latches go in after the tree stage's hold repair, by the launching
+flop's Vt at that time. In chain 8 the S1 registers
 form one segment of their own on the S1 branch. A lockup latch
 (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the leaf
 before stands where a chain passes from the S1 branch to the main tree, or
@@ -532,7 +559,13 @@ tiac_top   8      1       S1 branch to the main tree (336.3 ps)
 tiac_top   8      7       15.1 to 24.6 ps, among the stream unit's registers
 =========  =====  ======  ==================================================
 
-The lane has 2 lockup latches, against 1 in release 1.2, and the top 8,
+In release 1.4.1 (run 061) the lane has 8 lockup latches, at hops of 15.8
+to 20.5 ps, all but one behind LVT flops, and the top 11: the S1 branch to
+the main tree (374.8 ps) and 10 among the stream unit's registers (11.5 to
+19.9 ps, all but one behind SLVT flops). The lane's sign-off configuration
+lists them as allowed.
+
+The lane had 2 lockup latches in release 1.3, against 1 in release 1.2, and the top 8,
 against 7 (run 043). The two lane hops are under the LVT threshold of
 15 ps. Their launching flops were SLVT when the chains were stitched
 (``SDFHx1_ASAP7_75t_SL``), and the repair that follows in the tree stage
@@ -640,7 +673,10 @@ and hold slack of each port group must equal that of the routed session
 within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
-ports of the lane. In the hand-off of release 1.4, made from run 057's
+ports of the lane. In the hand-off of release 1.4.1, made from run 061's
+routed databases with both manifests naming the release commit 52b6678,
+all 120 figures agreed within 1 ps, and the top's timing model matched its
+netlist port by port. In the hand-off of release 1.4, made from run 057's
 routed databases with both manifests naming the release commit 821bb59,
 all 120 figures agreed within 1 ps, and the top's timing model matched its
 netlist port by port (``make handoff-model-ports``). In the hand-off of
@@ -866,8 +902,9 @@ hang on the north branch of the clock tree as north band registers.
 
 Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
 ``spare_*``, so the hold and delay cell count does not take them in. The
-count of run 047 gives 576 hold and delay cells in the lane and 658 at the
-top, 5,266 over all levels.
+count of run 047 gave 576 hold and delay cells in the lane and 658 at the
+top, 5,266 over all levels, and that of run 061 (release 1.4.1) gives 345,
+603 and 3,363.
 
 9.3 Release 1.2
 ---------------

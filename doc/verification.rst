@@ -585,3 +585,35 @@ and reads and is caught by the capture and bank runs.
 The SRAMs have no reset, so the new gates need no reset term (review
 PW-2). The four-state reset runs (``make xcheck``) and the benches' reset
 runs from a random start pass gate-level with the gates in (run 057).
+
+12 Release 1.4.1 Checks
+=======================
+
+Release 1.4.1 changes the layout flow alone, on the RTL, benches, models,
+vectors and limits of release 1.4, so the locked runs judge it unchanged:
+the lane's 9 and the top's 11 runs pass on the RTL and both netlists, the
+lane catches 30 of 30 mutants (20 of 20 in control logic) with lines and
+branches 100% covered, and the top 28 of 30 and 20 of 20, with the same
+two survivors (run 061).
+
+The hold and delay cells are counted by ``make hold-cells`` on the release
+run, against release 1.3's 576 a lane and 658 at the top: 345 and 603.
+The count now puts delay cells behind the S1 latches with the S1 to S2
+class, since the top's repairs had padded such paths in some tries (run
+059); before, they stopped the count with cells of no class. Its test
+(``make test-hold-cells``) still refuses a floating delay cell and a
+database of the wrong level.
+
+``make lane-hold-paths`` and ``make top-hold-paths``
+(``scripts/hold_paths.tcl``) list the endpoints under a hold margin by
+class with their clock latencies and Vt. They read causes for the run
+records and judge nothing, so they carry no test of their own.
+
+Three flow steps change what the scan chains hold: lockup latches go in
+after the tree stage's hold repair, the lane's input registers get leaves
+of their own, and the top's S1 branch is built from SLVT buffers. The
+chain trace (``make lane-check-chains``, 2,895 flops on 8 chains with 8
+lockup latches, each on the leaf of the flop before it) and scan shift
+through all 8 lane and 10 top chains pass on run 061's netlists. The S1
+latch check at 0.888 ns passes with the SLVT branch and still refuses the
+inverted latch 73 clock.

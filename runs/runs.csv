@@ -98,3 +98,9 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 056b,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release candidate at 866b99f: SIGNOFF PASS with --record (30 passed); 248.99 mW; lanes' hub BUFx10; 723 hold and delay cells
 057,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release 1.4 make signoff from a fresh clone at 821bb59: SIGNOFF PASS (29 passed); 28.048 mW; DEF and netlist equal to run 056; 838 hold and delay cells (open)
 057,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release 1.4 make signoff at 821bb59: SIGNOFF PASS (31 passed); 248.99 mW; every own check passed; 723 hold and delay cells (open); hand-off rebuilt
+058m,tiac_lane,6cc6f11,signoff,25.1,0.0,5.2,none,0,7012.6,2223.5,13419,n/a,2.21,lane flow of 3b22ff7: hold repairs pad only misses; Vt recovery; lockups after hold repair; input leaves; 345 hold and delay cells (838 in run 057)
+059e,tiac_top,7e5a77b,slack,55.8,0.0,8.7,none,n/a,83010.0,n/a,n/a,n/a,n/a,top flow of 29617d7 on an earlier lane: north branch before balance; hub in ten cells; S1 branch SLVT; 515 hold and delay cells (723)
+060,tiac_lane,6cc6f11,signoff,25.1,0.0,5.2,none,0,7012.6,2223.5,13419,n/a,2.21,candidate at 29617d7: SIGNOFF PASS with --record (28 passed); 28.021 mW; 345 hold and delay cells
+060,tiac_top,7e5a77b,signoff,55.9,0.0,9.3,none,0,83010.0,4453.8,23883,n/a,3.28,candidate at 29617d7: SIGNOFF PASS with --record (30 passed); 249.22 mW; 603 hold and delay cells; first attempt stopped on a full disk
+061,tiac_lane,6cc6f11,signoff,25.1,0.0,5.2,none,0,7012.6,2223.5,13419,n/a,2.21,release 1.4.1 make signoff from a fresh clone at 52b6678: SIGNOFF PASS (29 passed); DEF and netlist equal to run 060; 345 hold and delay cells
+061,tiac_top,7e5a77b,signoff,55.9,0.0,9.3,none,0,83010.0,4453.8,23883,n/a,3.28,release 1.4.1 make signoff at 52b6678: SIGNOFF PASS (31 passed); 249.22 mW; every own check passed; 603 hold and delay cells; hand-off rebuilt
