@@ -41,10 +41,11 @@ uncertainty_ns = [0.008, 0.030]
 figure = "bench_capture_read_cycles"
 max    = 3
 
-# Outline at RTL freeze: 54% utilization
+# Release 1.5 outline: 54% utilization of the area-recovered netlist,
+# at most 97% of release 1.4.1's 7,012.6 um2
 [[goal]]
 figure = "die_area_um2"
-max    = 7013
+max    = 6802
 
 # Job result: every word of a 512-word record (1,024 samples) read back
 [[goal]]
@@ -56,7 +57,13 @@ min    = 512
 figure = "placed_cells"
 max    = 14100
 
-# Release 1.4: 95% of release 1.3's 40.30 mW on the capture run
+# Release 1.5: release 1.4.1's 28.02 mW on the capture run (run 061)
+# plus 2%
 [[goal]]
 figure = "power_mw"
-max    = 38.28
+max    = 28.6
+
+# Release 1.5: 95% of release 1.4.1's final cell area of 2,223.5 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 2112

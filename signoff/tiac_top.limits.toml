@@ -75,18 +75,25 @@ min    = 16
 figure = "bench_latency_cycles"
 max    = 18
 
-# Outline at RTL freeze: eight lanes of 54% utilization in two rows of four
+# Release 1.5 outline: eight area-recovered lanes of 54% utilization in
+# two rows of four; four lanes narrower than release 1.4.1's, with the
+# channels' rounding to the M4 pitch pair
 [[goal]]
 figure = "die_area_um2"
-max    = 83011
+max    = 81050
 
 # Placed cells at most release 1.2's 24,212 (run 043) plus 5%
 [[goal]]
 figure = "placed_cells"
 max    = 25400
 
-# Release 1.4: 95% of release 1.3's 346.88 mW for the engine on the
-# workload run
+# Release 1.5: release 1.4.1's 249.22 mW for the engine on the workload
+# run (run 061) plus 2%
 [[goal]]
 figure = "power_mw"
-max    = 329.5
+max    = 254.2
+
+# Release 1.5: 90% of release 1.4.1's own cell area of 4,453.8 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 4008
