@@ -671,7 +671,9 @@ def class_of(level, instance, master):
         return "latches"
     if FLOP.match(name):
         return "flops"
-    if HOLD_NAME.search(short) or name.startswith("HB") and not PORT_NAME.match(short):
+    # Port buffers built from delay cells count as delay cells, as in the
+    # hold cell count.
+    if HOLD_NAME.search(short) or name.startswith("HB"):
         return "hold and delay cells"
     if PORT_NAME.match(short):
         return "port buffers"
@@ -725,7 +727,7 @@ def own_area(level):
     return sum(level.area[i] for i, c in level.cell_class.items() if c not in (MACRO_CLASS, PHYSICAL_CLASS))
 
 
-def stage_tables(name, levels, signoff_area, floorplan_area):
+def stage_tables(name, levels, signoff_area, floorplan_area, hold_count):
     synthesis, placement, final = (levels[stage] for stage in STAGES)
     own = {stage: own_area(levels[stage]) for stage in STAGES}
 
@@ -734,6 +736,10 @@ def stage_tables(name, levels, signoff_area, floorplan_area):
     if abs(gap) > TOLERANCE_UM2:
         raise TableError(f"{name}: final cell area {own['final']:.3f} um2 differs from sign-off's"
                          f" cell_area_um2 {signoff_area:.3f} by {gap:+.3f} um2")
+    holds = sum(1 for c in final.cell_class.values() if c == "hold and delay cells")
+    if holds != hold_count:
+        raise TableError(f"{name}: {holds} hold and delay cells in the final layout, {hold_count} in the"
+                         " hold cell count")
     gap_floorplan = own["synthesis"] - floorplan_area
     if abs(gap_floorplan) > 0.03:
         raise TableError(f"{name}: synthesized cell area at scan-twin size {own['synthesis']:.3f} um2 differs"
@@ -764,6 +770,8 @@ def stage_tables(name, levels, signoff_area, floorplan_area):
         f" does: {um2(own['synthesis'])} um2 against the floorplan report's {floorplan_area:,.2f} um2.",
         f"The final sum is {um2(own['final'])} um2 against sign-off's cell_area_um2 of"
         f" {signoff_area:,.2f} um2 ({gap:+.3f} um2). Both leave out tap and fill cells and macros.",
+        f"Hold and delay cells are those of the hold cell count ({hold_count} in reports/hold_cells.txt),"
+        " port buffers built from delay cells among them.",
     ])
 
     rows = []
@@ -825,6 +833,8 @@ def flop_groups(level):
             if match:
                 stage = rule if isinstance(rule, int) else rule[0] + rule[1] * int(match.group(1))
                 break
+        if stage == "-" and level.unit[instance].startswith("datapath"):
+            raise TableError(f"tiac_lane: datapath register {register} has no pipeline stage rule")
         bit = re.match(r"^(.*)\[(\d+)\]$", register)
         word = bit.group(1) if bit else register
         label = re.sub(r"\[\d+\]$", "[*]", word) if word.endswith("]") and "pipe" not in word else word
@@ -1068,7 +1078,7 @@ def group_tables(level, groups, routes, arrivals, arrival_path):
                 ["group", "trees", "buffered", "inserted", "repair", "port", "hold/delay", "um2"], rows, [
                     "Inserted cells are repair buffers (rebuffer, split, wire, max_, load_slew and buffers"
                     " under a flow name), port buffers (port_buffer_, input, output) and hold and delay cells"
-                    " (hold, _delay_, HB masters); synthesized inverters on a tree are passed through but"
+                    " (hold, _delay_, HB cells); synthesized inverters on a tree are passed through but"
                     " not counted.",
                 ])
 
@@ -1139,6 +1149,15 @@ def read_signoff(path):
     return report.get("top"), report.get("verdict"), figures["cell_area_um2"]
 
 
+def read_hold_count(path):
+    with open(need(path)) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "hold_delay_cells" and words[1].isdigit():
+                return int(words[1])
+    raise TableError(f"{path}: no hold_delay_cells line")
+
+
 def read_floorplan(path, keys):
     values = {}
     with open(need(path)) as handle:
@@ -1191,7 +1210,8 @@ def main():
                   f" ({signoff['tiac_top'][1]}). Areas in um2.")
             print()
             print()
-            stage_tables("tiac_lane", lane, signoff["tiac_lane"][0], lane_plan["cell_area_um2"])
+            stage_tables("tiac_lane", lane, signoff["tiac_lane"][0], lane_plan["cell_area_um2"],
+                         read_hold_count(os.path.join(lane_folder, "reports", "hold_cells.txt")))
             flop_tables(lane["synthesis"], lane["final"])
 
         top = {stage: load_level("tiac_top", stage, top_folder, library, stage == "synthesis") for stage in STAGES}
@@ -1208,7 +1228,8 @@ def main():
             "SDC_FUNC": "constraints/tiac_top_func.sdc",
         })
         with contextlib.redirect_stdout(tables):
-            stage_tables("tiac_top", top, signoff["tiac_top"][0], sum(top_plan[band] for band in bands))
+            stage_tables("tiac_top", top, signoff["tiac_top"][0], sum(top_plan[band] for band in bands),
+                         read_hold_count(os.path.join(top_folder, "reports", "hold_cells.txt")))
             group_tables(top["final"], groups, routes, arrivals, arrival_path)
     except TableError as error:
         print(f"area_table: error: {error}", file=sys.stderr)
