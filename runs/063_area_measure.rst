@@ -3,8 +3,12 @@
 
 The cell area of release 1.4.1 was measured on the build of run 061, the
 fresh-clone ``make signoff`` at 52b6678, before any change for release 1.5.
-``make area-table BUILD_FROM=<run 061's build folder>`` (``scripts/area_table.py``
-with ``scripts/area_arrival.tcl``, commit 580fcad) read the synthesized,
+The three stages are synthesis (``synth.v``), placement (``placed.v`` and
+``placed.def``, after the placement's repair and the spare cells, before the
+clock tree) and the final layout (``final.v`` and ``final.def``).
+``make area-table BUILD_FROM=<run 061's build folder>``
+(``scripts/area_table.py`` with ``scripts/area_arrival.tcl``, commit
+b62dcab) read the synthesized,
 placed and final netlists and layouts of both levels, sign-off's reports and
 the final top database, and wrote ``build/reports/area_table.txt`` in 45 s on
 one CPU. Nothing was rebuilt, and run 061's folder was only read. Two runs
@@ -14,18 +18,22 @@ The final sums equal sign-off's cell_area_um2 of run 061 to the hundredth
 (lane 2,223.49 um2, top 4,453.78 um2). Both leave out tap and fill cells and
 macros. The synthesized sums, with every flop counted at its scan twin's
 size, equal the floorplan reports within their rounding (lane 2,099.87
-um2; top 2,826.95 um2 against 2,826.94 um2 over its three bands). The script stops on any other result.
+um2; top 2,826.95 um2 against 2,826.94 um2 over its three bands). The hold
+and delay cells of the final layouts equal the hold cell count of run 061
+(345 a lane, 603 at the top). The script stops on any other result.
 
 1 Cell Area by Class
 ====================
 
-Classes follow instance and cell names: the clock tree is traced from
-core_clk and cfg_clk through buffers, inverters and gates, hold and delay
-cells are those named ``hold`` or ``_delay_`` or built from HB cells, port
-buffers those named ``port_buffer_``, and repair buffers the other buffers and
-inverters that the placement and routing repairs named. Synthesis
-buffers and inverters keep synthesis's names. The spare cells are placed
-with the layout.
+Each cell takes a class by its cell and instance name. The clock tree is
+traced from core_clk and cfg_clk through buffers, inverters and clock
+gates. Hold and delay cells are those named ``hold`` or ``_delay_`` or
+built from HB cells, as the hold cell count takes them, so the lane's 183
+port buffers built from HB cells are counted there. Port buffers are the
+other cells named ``port_buffer_``, and repair buffers the other buffers and
+inverters that the placement and routing repairs named. Synthesis buffers
+and inverters keep the names that synthesis gave them. Spare cells are
+placed with the layout, so synthesis has none.
 
 The lane's cells by class at the three stages are given below.
 
@@ -38,10 +46,10 @@ latches                                    0       0.00             0        0.0
 scan lockup latches                        0       0.00             0        0.00            8       1.75
 combinational                          6,233     902.30         6,251      904.37        6,249     905.21
 synthesis buffers and inverters        3,207     143.47         3,170      141.73        3,153     142.11
-port buffers                               0       0.00             0        0.00          350      24.42
+port buffers                               0       0.00             0        0.00          167      12.17
 repair buffers                             0       0.00           382       37.79          328      31.74
 clock tree buffers                         0       0.00             0        0.00           98      23.12
-hold and delay cells                       0       0.00             6        0.44          162      11.18
+hold and delay cells                       0       0.00             6        0.44          345      23.43
 spare cells                                0       0.00           180       20.27          180      20.27
 all cells                             12,331   2,099.87        12,880    2,159.85       13,419   2,223.49
 macros (not counted)                       5   1,512.70             5    1,512.70            5   1,512.70
@@ -74,8 +82,8 @@ top 1,626.8 um2 (58%). At the top, 1,298 um2 of that comes in placement,
 1,219 um2 of it repair buffers. Flops are 47.6% of the lane's final area
 (2,883 flops, 1,058.09 um2) and 47.3% of the top's (5,732 flops). The top's
 7,820 repair buffers are 1,371.88 um2, 30.8% of its final area. The power
-table of run 061 counts the same 7,820; the 7,401 quoted for release 1.5
-came from run 056.
+table (``make power-table``) of run 061 counts the same 7,820 repair
+buffers; the 7,401 quoted in the release 1.5 plan came from run 056.
 
 2 Cell Area by Unit
 ===================
@@ -345,8 +353,15 @@ reaches the lane pin 40 ps later.
 - In the lane, the estimator (807 um2 final, 36% of the lane) and the two
   sample paths (750 um2) are the largest units. Of the estimator, 389 um2
   are flops.
-- The lane grows little after synthesis (port buffers 24 um2, repair 32,
-  clock tree 23, spares 20, hold and delay cells 11), so its recovery has to
+- The coefficient fields that travel with the data are gain and skew
+  only, 32 bits a stage in stages 5 to 7. The offset is not carried, since
+  stage 5 itself subtracts it. The 44-bit set is the coefficient bank's
+  ``staged_set``, which holds a profile read from the bank until its
+  commit and does not travel.
+- Stage 5 is the widest register stage (291 flops): the eight pre-add
+  differences of each sample take 208 of them.
+- The lane grows little after synthesis (repair buffers 32 um2, hold and
+  delay cells 23, clock tree 23, spares 20, port buffers 12), so its recovery has to
   come from the synthesized netlist. The top's recovery lies in its repair
   buffers.
 
@@ -361,6 +376,9 @@ reaches the lane pin 40 ps later.
   each group's pins, were not read.
 - Route length counts the routed segments in final.def; vias and patches
   add no length.
+- No row was added to ``runs/runs.csv``, since nothing was built.
+- The hold cell class is checked against ``reports/hold_cells.txt`` of the
+  build read, so a build without ``make hold-cells`` stops the table.
 - The refusal test (``make test-area-table``) was seen to fail a sign-off
   area 1 um2 off the layout's and a lane netlist cut in the middle. No
   refusal test covers the top's timing step.
