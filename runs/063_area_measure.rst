@@ -361,8 +361,8 @@ reaches the lane pin 40 ps later.
 - Stage 5 is the widest register stage (291 flops): the eight pre-add
   differences of each sample take 208 of them.
 - The lane grows little after synthesis (repair buffers 32 um2, hold and
-  delay cells 23, clock tree 23, spares 20, port buffers 12), so its recovery has to
-  come from the synthesized netlist. The top's recovery lies in its repair
+  delay cells 23, clock tree 23, spares 20, port buffers 12), so its
+  recovery has to come from the synthesized netlist. The top's recovery lies in its repair
   buffers.
 
 6 Not Checked
@@ -374,7 +374,7 @@ reaches the lane pin 40 ps later.
   synthesis's hierarchy, which the flat netlists no longer hold.
 - Arrivals are at FF only. SS arrivals, and the lanes' own hold budgets at
   each group's pins, were not read.
-- Route length counts the routed segments in final.def; vias and patches
+- Route length counts the routed segments in final.def. Vias and patches
   add no length.
 - No row was added to ``runs/runs.csv``, since nothing was built.
 - The hold cell class is checked against ``reports/hold_cells.txt`` of the
