@@ -23,7 +23,7 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # ---- Arrivals ---------------------------------------------------------------
-# Unreached pins give the timer's infinite values, which stay in the file.
+# A pin that no clock reaches is written as 1e30.
 proc worst {pin properties pick} {
     set values {}
     foreach property $properties {

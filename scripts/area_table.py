@@ -590,7 +590,7 @@ def assign_units(level):
         if SPARE_NAME.match(leaf(instance)):
             return "stop"
         if not is_std(master):
-            # Lanes at the top are neither the top's units nor a stop.
+            # A lane pin at the top ends the search without a unit.
             return "stop" if level.named_unit.get(instance) == "lanes" else "register"
         if GATE.match(name):
             return "register" if forward and pin == "ENA" else "stop"
@@ -601,7 +601,7 @@ def assign_units(level):
         return "logic"
 
     def cone(start, forward):
-        # Returns the unit, or whether only lane pins and ports were met.
+        # Where only lane pins and ports are met, the cell is on a lane pin or port net.
         edge = False
         seen = {start}
         frontier = [start]
