@@ -1,0 +1,137 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# run_lockstep.sh: lane RTL against the base release's lane RTL
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/../.."
+
+fail() {
+  echo "lane-lockstep: $*" >&2
+  echo "LANE LOCKSTEP FAIL"
+  exit 1
+}
+
+# ---- Options ------------------------------------------------------------------
+base=""
+rtl=rtl
+fault=""
+seeds="1 2"
+cycles=40000
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --base)   base=$2; shift 2 ;;
+    --rtl)    rtl=$2; shift 2 ;;
+    --fault)  fault=$2; shift 2 ;;
+    --seeds)  seeds=$2; shift 2 ;;
+    --cycles) cycles=$2; shift 2 ;;
+    *) fail "unknown option '$1'" ;;
+  esac
+done
+[ -n "$base" ] || fail "no base commit given (--base)"
+[ -n "${SIM4_CMD:-}" ] || fail "SIM4_CMD is not set (see tools/checks.mk)"
+
+work=build/ownchecks/lockstep
+[ -n "$fault" ] && work=${work}_fault
+rm -rf "$work"
+mkdir -p "$work/base" "$work/lane"
+
+# ---- Base lane from the repository's history ----------------------------------
+# A shallow clone may lack the commit, and the bench then cannot run.
+git rev-parse -q --verify "$base^{commit}" > /dev/null \
+  || fail "commit $base is not in this checkout (shallow clone?), so the base lane cannot be built"
+
+base_files=$(git ls-tree -r --name-only "$base" -- rtl tb/models \
+  | grep -E '^rtl/(tiac_lane(_[a-z]+)?|tiac_sram_128x64|tiac_sram_32x46|tiac_clock_gate)\.sv$|^tb/models/[a-z0-9_]+\.sv$')
+for file in rtl/tiac_lane.sv rtl/tiac_sram_128x64.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv \
+            tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv; do
+  grep -qx "$file" <<< "$base_files" || fail "$file is missing at commit $base"
+done
+for file in $base_files; do
+  git show "$base:$file" > "$work/base/$(basename "$file")" || fail "cannot read $file at commit $base"
+done
+
+# Every module of the base copy gets the prefix base_, and so does every use.
+modules=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z0-9_]\+\).*/\1/p' "$work"/base/*.sv | sort -u)
+[ -n "$modules" ] || fail "no module found in the base files"
+rename=""
+for module in $modules; do
+  rename="$rename s/\\b$module\\b/base_$module/g;"
+done
+sed -i "$rename" "$work"/base/*.sv
+left=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z0-9_]\+\).*/\1/p' "$work"/base/*.sv | grep -v '^base_')
+[ -z "$left" ] || fail "modules left without prefix: $left"
+echo "lane-lockstep: base lane from $(git rev-parse --short "$base"), $(wc -w <<< "$modules") modules renamed"
+
+# ---- Lane under test ----------------------------------------------------------
+lane_files=()
+for file in "$rtl"/tiac_lane.sv "$rtl"/tiac_lane_*.sv "$rtl"/tiac_sram_128x64.sv "$rtl"/tiac_sram_32x46.sv \
+            "$rtl"/tiac_clock_gate.sv; do
+  [ -f "$file" ] || fail "lane file $file not found"
+  cp "$file" "$work/lane/"
+  lane_files+=("$work/lane/$(basename "$file")")
+done
+if [ -n "$fault" ]; then
+  [ -f "$fault" ] || fail "no fault patch $fault"
+  # The patch names rtl/FILE, applied here to the copy.
+  patch -s -p2 -d "$work/lane" < <(tail -n +"$(grep -n -m 1 '^--- ' "$fault" | cut -d: -f1)" "$fault") \
+    || fail "the fault $fault does not apply to $rtl"
+  echo "lane-lockstep: fault planted in the lane copy: $(head -n 1 "$fault")"
+fi
+
+# ---- Files --------------------------------------------------------------------
+scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; fail "no kit cell models"; }
+{
+  cat build/ownchecks/cells/cells.f
+  echo tb/models/fakeram7_128x64.sv
+  echo tb/models/fakeram_32x46.sv
+  printf '%s\n' "${lane_files[@]}"
+  ls "$work"/base/*.sv
+  echo tests/lockstep/tiac_lane_lockstep_tb.sv
+} > "$work/files.f"
+command=${SIM4_CMD//\{files\}/$work/files.f}
+command=${command//\{top\}/tiac_lane_lockstep_tb}
+
+# ---- Runs ---------------------------------------------------------------------
+passed=0
+refused=0
+broken=0
+for seed in $seeds; do
+  log="$work/seed$seed.log"
+  start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 1800 $command +seed=$seed +cycles=$cycles > "$log" 2>&1
+  status=$?
+  seconds=$((SECONDS - start))
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|LOCKSTEP MISMATCH' "$log"; then
+    echo "seed $seed: pass in $seconds s"
+    grep '^LOCKSTEP ' "$log" | sed 's/^/  /'
+    passed=$((passed + 1))
+  elif [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
+    echo "seed $seed: MISMATCH after $seconds s"
+    grep -E '^(LOCKSTEP MISMATCH|BENCH FAIL)' "$log" | head -n 10 | sed 's/^/  /'
+    refused=$((refused + 1))
+  else
+    echo "seed $seed: FAIL (exit $status, $seconds s), see $log"
+    grep -E 'BENCH FAIL|[Ee]rror' "$log" | head -n 10 | sed 's/^/  /'
+    broken=$((broken + 1))
+  fi
+done
+
+runs=$(wc -w <<< "$seeds")
+if [ -n "$fault" ]; then
+  # The slip must show as a difference on corr_data in every run.
+  slips=$(grep -l '^LOCKSTEP MISMATCH cycle [0-9]* port corr_data' "$work"/seed*.log | wc -l)
+  if [ $refused -eq "$runs" ] && [ "$slips" -eq "$runs" ]; then
+    echo "LANE LOCKSTEP REFUSED THE FAULT (as it must)"
+    exit 0
+  fi
+  echo "LANE LOCKSTEP MISSED THE FAULT ($refused of $runs runs refused it, $slips on corr_data)"
+  exit 1
+fi
+if [ $passed -eq "$runs" ]; then
+  echo "LANE LOCKSTEP PASS"
+  exit 0
+fi
+echo "LANE LOCKSTEP FAIL ($passed of $runs runs passed)"
+exit 1
