@@ -292,6 +292,7 @@ include scripts/ir_map.mk
 include scripts/adc_window.mk
 include scripts/power_table.mk
 include scripts/area_table.mk
+include scripts/lockstep.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci
@@ -311,5 +312,5 @@ ci:
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
-	$(MAKE) locator-probe test-locator-probe
+	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
