@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 OUT=build/ci
 mkdir -p $OUT
-rm -f $OUT/*.result
+rm -f $OUT/*.result $OUT/*.skipped
 
 # ---- Step runner -------------------------------------------------------------
 step() {
@@ -38,6 +38,22 @@ function_group() {
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
     step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
+    lockstep_group
+}
+
+# ---- Lock-step group -----------------------------------------------------------
+# The bench builds release 1.4.1's lane from its commit, which a shallow
+# checkout does not hold. Both steps are then not run and counted as skipped.
+lockstep_group() {
+    local base
+    base=$(make -s lockstep-base 2> /dev/null)
+    if [ -z "$base" ] || git rev-parse -q --verify "$base^{commit}" > /dev/null 2>&1; then
+        step lane_lockstep   make lane-lockstep THREADS=1 CPUS=8-11
+        step lockstep_fault  make test-lane-lockstep THREADS=1 CPUS=8-11
+    else
+        echo "lane_lockstep, lockstep_fault" > $OUT/lockstep.skipped
+        echo "SKIP lane_lockstep and lockstep_fault not run: commit $base is not in this checkout (shallow clone)"
+    fi
 }
 
 # ---- Flow group ----------------------------------------------------------------
@@ -60,5 +76,10 @@ wait
 # ---- Summary -------------------------------------------------------------------
 passed=$(grep -l "^PASS" $OUT/*.result | wc -l)
 failed=$(grep -l "^FAIL" $OUT/*.result | wc -l)
-echo "ci: $passed passed, $failed failed"
+skipped=$(cat $OUT/*.skipped 2> /dev/null | tr ',' '\n' | wc -l)
+if [ "$skipped" -gt 0 ]; then
+    echo "ci: $passed passed, $failed failed, $skipped skipped"
+else
+    echo "ci: $passed passed, $failed failed"
+fi
 [ "$failed" -eq 0 ]
