@@ -32,6 +32,13 @@ module tiac_lane_lockstep_tb;
   localparam int  SNAPSHOT_LAG  = 7;
   localparam int  RESPONSE_WAIT = 12;
   localparam int  MAX_SPACING   = 5;
+  localparam int  LONG_LOG2     = 16;
+
+  // Full-scale traffic of the long window
+  localparam int  FULL_RANDOM   = 0;
+  localparam int  FULL_HIGH     = 1;
+  localparam int  FULL_LOW      = 2;
+  localparam int  FULL_SIGNS    = 3;
 
   // ---- Ports ----------------------------------------------------------------
   logic         core_clk;
@@ -145,6 +152,7 @@ module tiac_lane_lockstep_tb;
   int              gap_left;
   int              extreme_left;
   int              nbr_gap_left;
+  int              full_scale;
 
   // What the requests did, as far as the scenarios need it
   bit              parity_good [32];
@@ -179,6 +187,7 @@ module tiac_lane_lockstep_tb;
   int              spacing_hits [1:MAX_SPACING];
   int              bursts;
   int              windows;
+  int              long_windows [FULL_HIGH:FULL_SIGNS];
   int              captures;
   int              capture_words;
   int              refused_reads;
@@ -321,7 +330,34 @@ module tiac_lane_lockstep_tb;
   // ---- Cycle ----------------------------------------------------------------
   // Inputs are driven and outputs compared at the falling edge, so the inputs
   // of one cycle are taken at the rising edge that ends it.
+  // Words and neighbours that drive every sum of a window to its largest
+  // magnitude, with no gap
+  function automatic void drive_full_scale();
+    logic [13:0] high;
+    logic [13:0] low;
+    high      = 14'sd8191;
+    low       = -14'sd8191;
+    raw_valid = 1'b1;
+    nbr_valid = 1'b1;
+    for (int position = 0; position < 16; position++) begin
+      unique case (full_scale)
+        FULL_HIGH: raw_data[12*position +: 12] = 12'h7FF;
+        FULL_LOW:  raw_data[12*position +: 12] = 12'h800;
+        default:   raw_data[12*position +: 12] = (rnd() & 1) ? 12'h7FF : 12'h800;
+      endcase
+    end
+    if (full_scale == FULL_SIGNS) begin
+      for (int neighbour = 0; neighbour < 4; neighbour++) nbr_data[14*neighbour +: 14] = (rnd() & 1) ? high : low;
+    end else begin
+      nbr_data = {high, low, high, low};
+    end
+  endfunction
+
   function automatic void drive_traffic();
+    if (full_scale != FULL_RANDOM) begin
+      drive_full_scale();
+      return;
+    end
     if (gap_left > 0) begin
       raw_valid = 1'b0;
       gap_left--;
@@ -441,12 +477,16 @@ module tiac_lane_lockstep_tb;
     end
   endtask
 
-  task automatic read_status(output logic [31:0] status);
+  task automatic read_register(int register, output logic [31:0] value);
     int id;
-    reg_read(REG_STATUS);
+    reg_read(register);
     id = request_id;
     wait_answer(id);
-    status = answered_data[31:0];
+    value = answered_data[31:0];
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
   endtask
 
   // ---- Random requests over the whole code set ------------------------------
@@ -587,6 +627,37 @@ module tiac_lane_lockstep_tb;
     end
   endtask
 
+  // A window of 2^16 cycles at full scale: the offset and gain take every word
+  // to the clamp, of one sign or of random signs, and so every accumulator
+  // reaches the largest sum of its longest window.
+  task automatic episode_long_window(int pattern);
+    int          first_window;
+    int          stop;
+    logic [31:0] sums [3];
+    full_scale = pattern;
+    reg_write(REG_SKEW, 32'd0);
+    reg_write(REG_GAIN, 32'hFFFF);
+    unique case (pattern)
+      FULL_HIGH: reg_write(REG_OFFSET, 32'hFFFF_F800);
+      FULL_LOW:  reg_write(REG_OFFSET, 32'h0000_07FF);
+      default:   reg_write(REG_OFFSET, 32'd0);
+    endcase
+    reg_write(REG_WINDOW, 32'(LONG_LOG2));
+    first_window = windows;
+    stop = cycle + SETTLE + (1 << LONG_LOG2) + SNAPSHOT_LAG + 8;
+    while (cycle < stop) begin
+      if (rnd_range(0, 63) == 0) reg_read(rnd_range(4, 9));
+      else idle(1);
+    end
+    for (int sum = 0; sum < 3; sum++) read_register(4 + sum, sums[sum]);
+    full_scale = FULL_RANDOM;
+    $display("LOCKSTEP window of 2^%0d cycles at full scale, pattern %0d: SUM_Y %h, SUM_P %h, SUM_C %h", LONG_LOG2,
+             pattern, sums[0], sums[1], sums[2]);
+    if (windows == first_window) fail("the long window did not end");
+    long_windows[pattern]++;
+    reg_write(REG_WINDOW, 32'd8);
+  endtask
+
   task automatic episode_capture();
     logic [31:0] status;
     int          stop;
@@ -676,6 +747,8 @@ module tiac_lane_lockstep_tb;
     foreach (parity_good[profile]) parity_good[profile] = 1'b0;
     foreach (requests_by_op[op]) requests_by_op[op] = 0;
     foreach (spacing_hits[spacing]) spacing_hits[spacing] = 0;
+    foreach (long_windows[pattern]) long_windows[pattern] = 0;
+    full_scale = FULL_RANDOM;
 
     fork
       begin
@@ -705,6 +778,7 @@ module tiac_lane_lockstep_tb;
     episode_reset(1);
     episode_reset(2);
     episode_traffic(200);
+    episode_long_window(FULL_HIGH + seed % 3);
     while (cycle < cycle_limit) episode(rnd_range(0, 9));
     idle(20);
 
@@ -717,11 +791,16 @@ module tiac_lane_lockstep_tb;
     for (int spacing = 1; spacing <= MAX_SPACING; spacing++) begin
       $display("LOCKSTEP increment at commit + %0d: %0d", spacing, spacing_hits[spacing]);
     end
+    $display("LOCKSTEP windows of 2^%0d cycles at full scale: %0d high, %0d low, %0d random signs", LONG_LOG2,
+             long_windows[FULL_HIGH], long_windows[FULL_LOW], long_windows[FULL_SIGNS]);
     $display("LOCKSTEP windows %0d, captures %0d, capture words read %0d, reads refused %0d", windows, captures,
              capture_words, refused_reads);
     $display("LOCKSTEP resets %0d, %0d cycles each: %0d in traffic, %0d with a profile active, %0d after a commit",
              resets, reset_cycles, resets_in_traffic, resets_with_profile, resets_after_commit);
 
+    if (long_windows[FULL_HIGH] + long_windows[FULL_LOW] + long_windows[FULL_SIGNS] == 0) begin
+      fail("no window at full scale");
+    end
     if (commits == 0 || increments == 0 || bursts == 0 || windows == 0 || captures == 0 || capture_words == 0
         || refused_reads == 0 || resets == 0 || resets_in_traffic == 0 || resets_with_profile == 0
         || resets_after_commit == 0) begin
