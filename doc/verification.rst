@@ -617,3 +617,133 @@ lockup latches, each on the leaf of the flop before it) and scan shift
 through all 8 lane and 10 top chains pass on run 061's netlists. The S1
 latch check at 0.888 ns passes with the SLVT branch and still refuses the
 inverted latch 73 clock.
+
+13 Lane Lock-step Bench
+=======================
+
+Release 1.5 moves register boundaries inside the lane while its ports stay
+cycle-exact. The lock-step bench (``tests/lockstep``) runs the lane RTL of
+the working tree beside release 1.4.1's lane RTL, drives both with the same
+inputs, and compares their outputs in every cycle. ``make lane-lockstep``
+takes the lane files and SRAM models of commit 52b6678 from the
+repository's history with git, prefixes every module in them with
+``base_`` so that both lanes elaborate together, and runs the bench in the
+simulator on four seeds of 200,000 cycles each. The commit is set once, as
+``LOCKSTEP_BASE`` in ``scripts/lockstep.mk``.
+
+13.1 Comparison
+---------------
+
+The outputs below are compared four-state (an X must match an X) in every
+cycle from the release of the first reset, valid or not. Before that
+release the registers without reset hold their power-up X. The first cycle
+with a difference stops the run with its cycle number, port and both
+values, and the simulator then exits non-zero.
+
+=============================================  ====================================
+Ports                                          Compared
+=============================================  ====================================
+corr_data, corr_valid                          every cycle
+rsp_valid, rsp_src, rsp_epoch, rsp_err,        every cycle
+rsp_data, rsp_window
+scan_out                                       never
+=============================================  ====================================
+
+``scan_out`` is left out because scan shift is not cycle-exact across
+releases, since the chains change length with the flop count. ``scan_en``
+and ``test_mode`` are held at 0, and ``scan_in`` at 0.
+
+13.2 Stimulus
+-------------
+
+Every cycle carries a random raw word with random gaps of 1 to 8 cycles in
+``raw_valid``, short runs of words at the clamp, and random neighbour
+samples with random gaps in ``nbr_valid``. The bank is filled first,
+profiles 0 to 8 with good parity and about one in six of the others with
+bad parity. The bench then runs each scenario
+below once and draws them at random until the cycle count is reached. The
+control port sees every request code from 0 to 15, with random address bits
+above each field, random ``ctl_src`` and ``ctl_epoch``, and random fields
+while ``ctl_valid`` is low.
+
+=====================  ==============================================================
+Scenario               Stimulus
+=====================  ==============================================================
+traffic                20 to 200 cycles of random requests over all codes
+spacing                a profile of good parity staged and committed in cycle t, and
+                       one INCREMENT in cycle t + d, d from 1 to 5, with reads or idle
+                       cycles in the others; STATUS must then give the committed
+                       profile
+burst                  the same commit with an INCREMENT in every cycle t + 1 to t + 5
+window                 WINDOW_LOG2 written with 0 to 9, and reads alone until the
+                       window has ended
+full-scale window      one window of 2^16 cycles with every word at the clamp and the
+                       neighbours at 8191 or -8191, all high, all low or of random
+                       signs (seed modulo 3), so that every accumulator reaches the
+                       largest sum of the longest window
+capture                CAPTURE_START, random requests and refused reads for 519
+                       cycles, then STATUS must give the record complete, and words
+                       0, 127, 128, 255, 256, 383, 384 and 511 back to back with
+                       random others are read
+reset                  rst_n low for 46 cycles (40 ns at 0.888 ns) in random traffic,
+                       1 to 6 cycles after a commit and its increments, or with a
+                       committed profile active; STATUS must then give profile 0
+=====================  ==============================================================
+
+A run fails when any count printed at its end is zero: commits, each
+spacing from 1 to 5, bursts, full-scale windows, windows, captures, capture
+words read, refused reads, resets in traffic, with a profile active and
+after a commit, and requests of each code. The stimulus does not depend on
+the lanes' outputs, so one seed drives any lane with the same inputs.
+
+13.3 Results
+------------
+
+The four seeds of ``make lane-lockstep`` at commit 36e1a13 (one CPU) gave
+the figures below. Every run passed, in 5 to 6 s each and 23 s in all.
+
+==========================  ==========  ==========  ==========  ==========
+Count                       Seed 1      Seed 2      Seed 3      Seed 4
+==========================  ==========  ==========  ==========  ==========
+cycles compared             200,536     200,448     200,163     200,000
+valid pairs                 148,281     147,909     147,870     146,733
+responses                   55,911      57,976      57,649      56,085
+commits checked             270         283         239         264
+spacing, each of 1 to 5     30 to 37    29 to 46    25 to 34    37 to 39
+bursts                      108         102         86          75
+windows                     108         94          92          110
+full-scale window           low         signs       high        low
+captures                    77          88          88          81
+capture words read          2,829       3,062       3,085       2,983
+resets                      242         236         247         249
+==========================  ==========  ==========  ==========  ==========
+
+13.4 Planted fault
+------------------
+
+``make test-lane-lockstep`` plants ``tests/faults/lane_gain_slip.patch`` in
+a copy of the lane, which delays the gain coefficient by one cycle at the
+datapath's input, and passes only if every seed is refused with a
+difference on ``corr_data``. At commit 36e1a13 all four seeds were refused
+at the first gain change, in cycles 93, 102, 92 and 106, in 2 s in all.
+
+A copy of the lane whose accumulators kept one bit fewer passed the random
+traffic and was refused at the end of the full-scale window on seeds 1 to
+3, with SUM_P differing. That copy was a probe and is not kept as a test.
+
+13.5 Runs and limits
+--------------------
+
+Both targets run in ``make signoff``. ``make ci`` runs them where the
+checkout holds commit 52b6678. A shallow checkout does not, so CI then
+prints one line that the two steps were not run and why, and counts them
+as skipped. Without the commit ``make lane-lockstep`` fails with that
+reason, and it never passes silently.
+
+The bench compares two RTL descriptions, so a fault present in both is not
+seen, and the lane's benches and the reference model stay the judges of
+function. It runs the RTL only, at TAP_PAIRS 8, and covers neither scan
+shift nor test mode. The neighbour samples are random, not the returns of
+the lanes beside it. Windows longer than 2^9 cycles are run once a seed, at
+2^16. The planted fault edits ``rtl/tiac_lane.sv`` and must be made again
+if that file's datapath instance changes.
