@@ -750,9 +750,10 @@ module tiac_lane_lockstep_tb;
     foreach (long_windows[pattern]) long_windows[pattern] = 0;
     full_scale = FULL_RANDOM;
 
+    // The first round of scenarios alone takes about 68,000 cycles.
     fork
       begin
-        #(period_ns * (cycle_limit + 20000) * 1ns);
+        #(period_ns * (cycle_limit + 100000) * 1ns);
         fail("watchdog: simulation time ran out");
       end
     join_none
