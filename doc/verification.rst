@@ -638,7 +638,11 @@ The outputs below are compared four-state (an X must match an X) in every
 cycle from the release of the first reset, valid or not. Before that
 release the registers without reset hold their power-up X. The first cycle
 with a difference stops the run with its cycle number, port and both
-values, and the simulator then exits non-zero.
+values, and the simulator then exits non-zero. An X that both lanes show
+compares equal and proves nothing, so a run also fails when release
+1.4.1's lane gives X on a compared port in any cycle. A copy of the bench
+that drove one raw sample to X for one cycle was refused that way, with
+2 cycles of X on ``corr_data``.
 
 =============================================  ====================================
 Ports                                          Compared
@@ -706,6 +710,7 @@ the figures below. Every run passed, in 5 to 6 s each and 23 s in all.
 Count                       Seed 1      Seed 2      Seed 3      Seed 4
 ==========================  ==========  ==========  ==========  ==========
 cycles compared             200,536     200,448     200,163     200,000
+cycles with X               0           0           0           0
 valid pairs                 148,281     147,909     147,870     146,733
 responses                   55,911      57,976      57,649      56,085
 commits checked             270         283         239         264

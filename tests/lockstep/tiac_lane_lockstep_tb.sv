@@ -179,6 +179,7 @@ module tiac_lane_lockstep_tb;
 
   // ---- Counts ---------------------------------------------------------------
   longint          cycles_compared;
+  longint          unknown_cycles;
   longint          pairs_compared;
   longint          responses_compared;
   int              requests_by_op [16];
@@ -267,6 +268,10 @@ module tiac_lane_lockstep_tb;
       $finish;
     end
     cycles_compared++;
+    if ($isunknown({base_corr_data, base_corr_valid, base_rsp_valid, base_rsp_src, base_rsp_epoch, base_rsp_err,
+                    base_rsp_data, base_rsp_window})) begin
+      unknown_cycles++;
+    end
     if (base_corr_valid === 1'b1) pairs_compared++;
     if (base_rsp_valid === 1'b1) responses_compared++;
   endfunction
@@ -783,8 +788,8 @@ module tiac_lane_lockstep_tb;
     while (cycle < cycle_limit) episode(rnd_range(0, 9));
     idle(20);
 
-    $display("LOCKSTEP cycles %0d compared, %0d valid pairs, %0d responses", cycles_compared, pairs_compared,
-             responses_compared);
+    $display("LOCKSTEP cycles %0d compared, %0d with X, %0d valid pairs, %0d responses", cycles_compared,
+             unknown_cycles, pairs_compared, responses_compared);
     codes = "";
     for (int op = 0; op < 16; op++) codes = {codes, $sformatf(" %0d", requests_by_op[op])};
     $display("LOCKSTEP requests by code 0 to 15:%s", codes);
@@ -799,6 +804,8 @@ module tiac_lane_lockstep_tb;
     $display("LOCKSTEP resets %0d, %0d cycles each: %0d in traffic, %0d with a profile active, %0d after a commit",
              resets, reset_cycles, resets_in_traffic, resets_with_profile, resets_after_commit);
 
+    // An X that both lanes show compares equal and proves nothing.
+    if (unknown_cycles != 0) fail($sformatf("the base lane gave X on a compared port in %0d cycles", unknown_cycles));
     if (long_windows[FULL_HIGH] + long_windows[FULL_LOW] + long_windows[FULL_SIGNS] == 0) begin
       fail("no window at full scale");
     end
