@@ -703,8 +703,9 @@ the lanes' outputs, so one seed drives any lane with the same inputs.
 13.3 Results
 ------------
 
-The four seeds of ``make lane-lockstep`` at commit 36e1a13 (one CPU) gave
-the figures below. Every run passed, in 5 to 6 s each and 23 s in all.
+The four seeds of ``make lane-lockstep`` at commit a471243 (one CPU) gave
+the figures below, the same in each of three runs of the target. Every run
+passed, in 4 to 6 s each and 20 to 23 s for the four.
 
 ==========================  ==========  ==========  ==========  ==========
 Count                       Seed 1      Seed 2      Seed 3      Seed 4
@@ -729,8 +730,9 @@ resets                      242         236         247         249
 ``make test-lane-lockstep`` plants ``tests/faults/lane_gain_slip.patch`` in
 a copy of the lane, which delays the gain coefficient by one cycle at the
 datapath's input, and passes only if every seed is refused with a
-difference on ``corr_data``. At commit 36e1a13 all four seeds were refused
-at the first gain change, in cycles 93, 102, 92 and 106, in 2 s in all.
+difference on ``corr_data``. At commit a471243 all four seeds were refused
+at the first gain change, in cycles 93, 102, 92 and 106, in 1 to 2 s for
+the four.
 
 A copy of the lane whose accumulators kept one bit fewer passed the random
 traffic and was refused at the end of the full-scale window on seeds 1 to
