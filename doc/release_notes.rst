@@ -1,0 +1,360 @@
+==================
+TIAC Release Notes
+==================
+
+1 Releases
+==========
+
+The engine is released as two hardened levels on ASAP7: the lane partition
+``tiac_lane``, placed eight times, and the top ``tiac_top``. Each release
+was built by one ``make signoff`` in a fresh clone with an empty build
+folder, and its figures come from that run unless another run is named.
+Each release's commit, its sign-off run, the commit that the run built and
+the verdicts of both levels are given below.
+
+=======  =======  =============  ===================  ========  ====================
+Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
+=======  =======  =============  ===================  ========  ====================
+1.0      c051536  026            fd283b8              1.0 ns    PASS / PASS
+1.0.1    905b528  026, hand-off  fd283b8, 7217598     1.0 ns    PASS / PASS
+                  028
+1.1      6ec8eeb  035            a0660ab              1.0 ns    PASS / OPEN (port
+                                                                skew)
+1.1.1    c4802a8  040            eb25c85              1.0 ns    PASS / PASS
+1.2      b9d07e4  043            d29f89e              1.0 ns    PASS / PASS
+1.3      aaadbde  048            efdb33a              0.888 ns  PASS / OPEN (bench)
+1.3.1    d89756c  050 and 053    83ecf57 and d89756c  0.888 ns  PASS / PASS
+1.4      821bb59  057            821bb59              0.888 ns  PASS / PASS
+1.4.1    52b6678  061            52b6678              0.888 ns  PASS / PASS
+=======  =======  =============  ===================  ========  ====================
+
+A release is built again from its commit in a fresh clone whose build link
+is new and empty, with ``git checkout`` of the commit and ``make signoff``.
+Sign-off's lock check compares the limits with the locked ones, so a release
+is rebuilt beside the limits that were locked for it. Runs 052 and 062
+rebuilt releases 1.2 and 1.4 in this way, and their final DEFs equal those
+of the release runs byte for byte. Release 1.3's top stays OPEN on its
+bench when rebuilt.
+
+The outlines have not changed since RTL freeze (commit 335a646). The lane
+die is 70.578 x 99.360 um (7,012.6 um2) and the top die 341.226 x 243.270
+um (83,010 um2), with channels of 10.10 and 8.64 um between the lanes. The
+RTL changed after freeze in releases 1.1, 1.2 and 1.4 only, as their
+sections say.
+
+In the tables of the releases below, the lane's power is that of its own
+capture run and the top's is the whole engine's on the workload run. The
+top's cell area counts its own cells. Power and IR drop rest on the
+specification's estimates of SRAM power, so they are estimates.
+
+2 Hold and Delay Cells by Class
+===============================
+
+The hold and delay cells of each release's layout, counted by ``make
+hold-cells`` by the class of the endpoint that each protects, are given
+below. Release 1.0's count was taken in run 027 on run 026's layout.
+Releases 1.0.1 and 1.3.1 have the layouts of releases 1.0 and 1.3.
+
+==============================  ======  ======  ======  ======  ======  ======  ======
+Class                           1.0     1.1     1.1.1   1.2     1.3     1.4     1.4.1
+==============================  ======  ======  ======  ======  ======  ======  ======
+Lane: raw_data inputs           536     203     203     0       215     268     176
+Lane: nbr_data inputs           113     102     102     112     120     160     56
+Lane: ctl inputs                137     86      86      43      42      117     9
+Lane: rst inputs                2       0       0       0       1       0       0
+Lane: SRAM pins                 374     6       6       8       16      75      19
+Lane: scan shift                342     52      52      67      73      77      37
+Lane: register to register      28      70      70      114     109     141     47
+Lane total                      1,532   519     519     344     576     838     345
+Top: ADC inputs                 1,107   491     551     462     561     566     387
+Top: S1 to S2                   1,760   0       0       0       0       0       0
+Top: lanes' nbr_data pins       0       0       0       0       0       0       58
+Top: lanes' other input pins    18      0       0       0       38      0       49
+Top: merge inputs (corr_data)   110     241     79      197     2       0       0
+Top: lanes' other outputs       0       14      176     111     2       27      0
+Top: scan shift                 950     23      35      35      34      52      50
+Top: register to register       729     75      10      10      9       48      43
+Top: other                      15      12      12      42      12      30      16
+Top total                       4,689   856     863     857     658     723     603
+All levels (8 lanes and top)    16,945  5,008   5,015   3,609   5,266   7,427   3,363
+Top latches (S1, scan lockup)   0, 0    193, 9  193,    193, 7  193, 8  193, 6  193,
+                                                10                              11
+Lane scan lockup latches        0       0       0       1       2       4       8
+==============================  ======  ======  ======  ======  ======  ======  ======
+
+3 Release 1.0
+=============
+
+Release 1.0 is the first sign-off of both levels, at core_clk 1.0 ns for a
+16 GS/s converter, on the frozen RTL. The ADC inputs are timed from the
+core_clk pin, with S1 on a short branch at the pin and a delay line behind
+each S1 output (runs 023 and 025). The top's static drop is met by a denser
+M7 and M8/M9 grid (run 024). Run 026 gave SIGNOFF PASS at both
+levels (28 items passed in the lane, 29 at the top), and the project's own
+checks passed.
+
+The figures of run 026 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +60.6 / +8.8 ps   +90.2 / +7.6 ps
+Power                     37.68 mW          324.4 mW
+Placed cells              14,384            26,950
+Cell area                 2,292.3 um2       4,549.3 um2
+Hold and delay cells      1,532             4,689
+IR drop, worse rail       0.82%             1.15%
+SLVT share                5.62% (run 015)   1.18% (run 023)
+========================  ================  ================
+
+Flat timing of both levels gave +53.5 ps of setup at SS and +8.0 ps of hold
+at FF. The ADC inputs kept +91.0 ps of setup at SS and +8.9 ps of hold at
+FF from the pin (run 023). The lane synthesized to 12,141 cells, and all
+levels held 111,270 cells with buffers aside, by an earlier count than
+``make cell-count``.
+
+4 Release 1.0.1
+===============
+
+Release 1.0.1 changes only the constraints handed to chip integration.
+``make handoff`` writes each level's functional and shift SDC as plain SDC
+from the routed netlist and checks it in a clean timing session at SS and
+FF against the routed session's port slacks (TIAC Integration Notes,
+section 8). Run 028 built the hand-off from commit 7217598, and all 120
+figures agreed (64 of the lane, 56 of the top). The layouts and figures of
+release 1.0 stand.
+
+The limits of this release carry the goals of release 1.1, which release
+1.0's layout misses: placed cells of 13,650 a lane and 24,600 at the top,
+and no more power than release 1.0 (37.68 and 324.42 mW). They were listed
+as pending.
+
+5 Release 1.1
+=============
+
+Release 1.1 removes most of release 1.0's hold and delay cells at their
+causes, with the function, testbench, outlines and targets of release 1.0.
+Each lane input group takes a minimum delay from its own launching register
+(run 030), and a latch after each S1 output replaces the S1 delay lines
+(run 031), so core_clk must keep a duty cycle of 45% to 55%. Hold repair
+may take the kit's HB delay cells (run 032). The lane's SRAMs are clocked
+early by buffers of their own (run 033), the scan chains are ordered by
+clock leaf with lockup latches (run 029), and the last hold repair of each
+level takes a margin derived from its difference to sign-off's extraction
+(run 034). The top's RTL changes after freeze for the latch stage and a
+reset bypass built from two kit cells (RTL commit 7e5a77b, run 031).
+
+Run 035 gave SIGNOFF PASS in the lane (28 items passed) and SIGNOFF OPEN
+at the top, which was not signed off. Its DDC pin registers stood 65.3 ps
+after the registers' mean clock arrival at SS, against a port skew limit
+of 50 ps, after three tries. Every other check passed.
+
+The figures of run 035 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +51.8 / +10.1 ps  +114.9 / +7.2 ps
+Power                     37.08 mW          317.70 mW
+Placed cells              13,166            24,189
+Cell area                 2,176.2 um2       4,178.4 um2
+Hold and delay cells      519               856
+IR drop, worse rail       0.64%             1.98%
+SLVT share                6.37%             1.58%
+========================  ================  ================
+
+Flat timing gave +42.7 ps of setup and +9.7 ps of hold, and all levels held
+111,845 cells with buffers aside, by the earlier count.
+
+6 Release 1.1.1
+===============
+
+Release 1.1.1 closes the top's port skew at its cause in the clock tree.
+The tree builder had reached the north band through a branch point in the
+west band (run 036). The merge, DDC and neighbour registers now hang on a
+branch of their own from the root, set into a window after the lanes (run
+037), and the top balances against the lanes' real register latency. The
+S1 branch drivers stand inside the south band's fence (run 038), and a
+check of the project's own refuses the S1 latch clock mutant (run 039). The
+lane's layout is that of release 1.1.
+
+Run 040 gave SIGNOFF PASS at both levels (28 and 29 items passed), and the
+port skew fell from 65.3 to 42.5 ps at SS. The figures of run 040 are given
+below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +51.8 / +10.1 ps  +120.6 / +9.8 ps
+Power                     37.08 mW          318.72 mW
+Placed cells              13,166            24,253
+Cell area                 2,176.2 um2       4,320.6 um2
+Hold and delay cells      519               863
+IR drop, worse rail       0.64%             1.31%
+SLVT share                6.37%             1.74%
+========================  ================  ================
+
+Flat timing gave +42.7 ps of setup and +9.2 ps of hold.
+
+7 Release 1.2
+=============
+
+Release 1.2 makes the lane's output clamp symmetric, -8191 to 8191, so the
+code -8192 never leaves a lane (RTL commit ceafa7c). The change was made as
+a metal-only change. A base layout with spare cells was built and signed
+off first (commit 3fb6b17, run 041), with 180 spares in six clusters in the
+lane and 234 in thirteen at the top. The lane's change maps onto 18 spares
+and routes 53 nets again, with no cell added, removed, resized or moved
+(run 042). The top's layout is the base's. Run 043 gave SIGNOFF PASS at both
+levels (30 items passed at each), and release 1.2 was rebuilt from its
+commit with equal layouts in run 052.
+
+The figures of run 043 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +45.5 / +9.5 ps   +79.0 / +8.9 ps
+Power                     37.22 mW          320.07 mW
+Placed cells              13,411            24,212
+Cell area                 2,204.4 um2       4,375.0 um2
+Hold and delay cells      344               857
+IR drop, worse rail       0.64%             1.30%
+SLVT share                5.64%             1.31%
+========================  ================  ================
+
+The port skew was 36.3 ps at SS, and flat timing gave +34.4 ps of setup and
++9.7 ps of hold. The top's coverage was 99.6% of lines and 98.7% of
+branches, with 28 of 30 mutants caught (control 20 of 20). The lane
+synthesized to 12,113 cells. All levels held 114,185 cells without buffers
+and delay cells, counted later by ``make cell-count`` on run 043's layout.
+The unit benches of the lane control and the top failed in this release,
+and nothing ran them.
+
+8 Release 1.3
+=============
+
+Release 1.3 is the 1.125 GHz grade of the engine, for an 18 GS/s converter.
+core_clk is timed at 0.888 ns at SS on the outlines of RTL freeze, with the
+function, latency, ports, packets, register map and memory map of release
+1.2 unchanged cycle for cycle. The 1.0 GHz grade is a bin of the same
+layout. The layout was rebuilt in full with release 1.2's spare clusters.
+A Vt stage swaps cells of paths under each level's target to their SLVT
+twins after the tree. S1, its latches, the port buffers and their delay
+cells stand in a fenced strip over the ADC pins (run 045), and the lane
+takes its frozen outline (run 046). The tree stage keeps 20 ps for the
+north branch's gap to sign-off (runs 047 and 048). The unit benches were
+brought to the RTL's values and run in CI and in ``make signoff``.
+
+Run 048 gave SIGNOFF PASS in the lane (29 items passed) and SIGNOFF OPEN at
+the top (26 passed), which was not signed off. The locked top bench found a
+capture record by word 0 alone, so at 0.888 ns its run
+``test=capture,seed=3`` took the first of 21 matching cycles and failed.
+The bench, gate-level, coverage and mutant checks of the top stayed open
+on that run alone. The figures of run 048 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +40.2 / +10.0 ps  +56.1 / +9.4 ps
+Power                     40.30 mW          346.88 mW
+Placed cells              13,544            23,544
+Cell area                 2,221.6 um2       4,287.1 um2
+Hold and delay cells      576               658
+IR drop, worse rail       0.71%             1.23%
+SLVT share                6.46%             1.14%
+========================  ================  ================
+
+The port skew was 35.5 ps at SS against a limit of 44.4 ps, and flat timing
+gave +33.6 ps of setup and +9.6 ps of hold. The ADC inputs kept +56.1 ps of
+setup at SS and +11.2 ps of hold at FF. The lane synthesized to 12,355
+cells, and all levels held 115,714 cells without buffers and delay cells.
+The 1.0 GHz bin gave +145.6 ps (lane) and +165.9 ps (top) of setup at SS.
+
+9 Release 1.3.1
+===============
+
+Release 1.3.1 signs off the layouts of release 1.3 at both levels. It
+changes only the top testbench's record locator, which now compares words 0
+to 2 of every lane and fails on no match and on more than one (TIAC
+Verification Plan, section 10). Run 050 (commit 83ecf57) built both
+levels' netlists and DEFs byte for byte as run 048 did and gave SIGNOFF
+PASS at both levels (29 and 31 items passed). The top passed its bench (11
+of 11 runs), the gate-level runs, coverage (lines 99.8%, branches 99.0%),
+mutants (28 of 30, control 20 of 20) and a new faults check. Run 053
+repeated the release run at the release commit with the record locator
+probe (run 051) and gave the same layouts, figures and own checks. The
+other figures are those of release 1.3.
+
+10 Release 1.4
+==============
+
+Release 1.4 recovers power on the 1.125 GHz grade, with the outlines,
+function, ports and locked testbench of release 1.3.1. Its goals were 95%
+of release 1.3's power: 38.28 mW a lane and 329.5 mW for the engine. Each
+SRAM wrapper gates its macro's clock with its chip enable (RTL commit
+6cc6f11, run 055), and the SRAM gates replace the early buffers behind the
+lane's first tree buffer. The lane's hold repair on global routes aims at
+8 ps, and the top's balance sizes the lanes' hub toward its target (runs
+055 and 056). Run 057 gave SIGNOFF PASS at both levels (29 and 31 items
+passed). The hold and delay cells stood above release 1.3's at both levels
+and were listed as open. Release 1.4 was rebuilt from its commit with equal
+layouts in run 062.
+
+The figures of run 057 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +47.9 / +9.6 ps   +55.4 / +9.1 ps
+Power                     28.05 mW          248.99 mW
+Placed cells              13,829            23,576
+Cell area                 2,237.9 um2       4,310.0 um2
+Hold and delay cells      838               723
+IR drop, worse rail       0.41%             1.28%
+SLVT share                11.04%            1.27%
+========================  ================  ================
+
+The port skew was 33.5 ps at SS at the top and 8.3 ps in the lane, and flat
+timing gave +40.0 ps of setup and +9.1 ps of hold. The top's own power,
+the engine less its lanes, was 24.60 mW. The lane's coverage was 100% of
+lines and branches with 30 of 30 mutants caught, and the top's as in
+release 1.3.1. The lane synthesized to 12,331 cells, and all levels held
+115,932 cells without buffers and delay cells. The 1.0 GHz bin gave
++154.5 ps (lane) and +162.1 ps (top) of setup at SS.
+
+11 Release 1.4.1
+================
+
+Release 1.4.1 takes back the hold and delay cells that release 1.4 had
+added, at their causes, on the same RTL, outlines, limits and locked
+testbench, with release 1.4's power kept. Both levels' hold repairs pad
+only the endpoints under their margin (runs 058 and 059). The lane returns
+SLVT cells to their LVT twins down to +15 ps of setup at SS, gives its late
+input registers leaves of their own and sizes each SRAM gate by its hold
+deficit. Lockup latches are placed after the tree stage's hold repair. At
+the top the north branch is built before the lanes' balance, the S1 branch
+is built from SLVT buffers, and hold is repaired on extracted wires after
+the routing stage. Run 061 gave SIGNOFF PASS at both levels (29 and 31
+items passed).
+
+The figures of run 061 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Setup at SS / hold at FF  +25.1 / +5.2 ps   +55.9 / +9.3 ps
+Power                     28.02 mW          249.22 mW
+Placed cells              13,419            23,883
+Cell area                 2,223.5 um2       4,453.8 um2
+Hold and delay cells      345               603
+IR drop, worse rail       0.52%             1.20%
+SLVT share                2.21%             3.28%
+========================  ================  ================
+
+The port skew was 39.3 ps at SS at the top and 18.7 ps in the lane, and
+flat timing gave +16.6 ps of setup and +7.6 ps of hold. The top's own power
+was 25.05 mW. Coverage and mutants were those of release 1.4 at both
+levels. The lane synthesized to 12,331 cells, and all levels held 115,794
+cells without buffers and delay cells. The 1.0 GHz bin gave +131.2 ps
+(lane) and +168.3 ps (top) of setup at SS.
