@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile: synthesis, floorplan and placement of lane and top
 # ----------------------------------------------------------------------------
-# Each stage reads the database of the one before and writes its own. A stage
-# is redone when the content of its inputs changes (scripts/stamp.sh).
 
 include tools/tools.mk
 

@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # backend.mk: lane scan chains, clock tree, routing, GDS and views
 # ----------------------------------------------------------------------------
-# Included after the Makefile, whose LANE, LANE_ENV, PNR_LOG, STAMP and
-# COMMON it uses. Each stage reads the database of the one before.
 
 ifndef BACKEND_MK
 BACKEND_MK := 1

@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # handoff.mk: hand-off folders of lane and top for chip integration
 # ----------------------------------------------------------------------------
-# Included after flow/top_backend.mk, whose LANE, TOP, VIEWS, TOP_VIEWS,
-# LANE_ENV, TOP_BE_ENV, PIN, THREADS, PNR_LOG, STAMP and COMMON it uses.
 
 ifndef HANDOFF_MK
 HANDOFF_MK := 1

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # top_backend.mk: top scan chains, clock trees, routing, GDS and timing
 # ----------------------------------------------------------------------------
-# Included after the Makefile and flow/backend.mk, whose TOP, LANE, VIEWS,
-# PNR_LOG, STAMP, COMMON and BACKEND_ENV it uses. The top is built against
-# the routed lane's views, not its placement abstract.
 
 ifndef TOP_BACKEND_MK
 TOP_BACKEND_MK := 1

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # adc_window.mk: ADC input window into S1, pin by pin
 # ----------------------------------------------------------------------------
-# Included after flow/top_backend.mk, whose TOP, VIEWS, TOP_BE_ENV,
-# TOP_SIGNOFF and PNR_LOG it uses. It times what a build left and builds
-# nothing: a missing database or extraction stops it.
 
 WINDOW_SCRIPT := scripts/adc_window.tcl
 

@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # adc_window.tcl: ADC input window into S1, pin by pin
 # ----------------------------------------------------------------------------
-# Reads one top database with both corners' wires: placement estimates,
-# global routes, or one SPEF for each corner (WIRES=spef with SPEF_SS and
-# SPEF_FF). Delays are in ps and places in um.
+# Delays are in ps and places in um.
 
 set corners {ss ff}
 source flow/common/platform.tcl

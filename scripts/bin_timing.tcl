@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # bin_timing.tcl: final layout timed at the 1.0 GHz bin
 # ----------------------------------------------------------------------------
-# The final database and its extraction, with the functional constraints
-# and core_clk at BIN_PERIOD ps. Every other delay of the constraints stays
-# as written, since the ADC and DDC delays are absolute. A record of the
+# The ADC and DDC delays are absolute and stay as written. A record of the
 # bin, not a sign-off.
 
 set build $::env(BUILD_DIR)

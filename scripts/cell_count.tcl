@@ -2,10 +2,6 @@
 # ----------------------------------------------------------------------------
 # cell_count.tcl: cells of all levels, buffers aside
 # ----------------------------------------------------------------------------
-# Usage: tclsh scripts/cell_count.tcl LANE_DEF TOP_DEF LANES
-# Counts the placed kit cells and macros of each DEF, without taps, fill,
-# decap, buffers and delay cells, and gives the lane's count LANES times
-# with the top's own.
 
 lassign $argv lane_def top_def lanes
 if {$top_def eq "" || ![string is integer -strict $lanes]} {

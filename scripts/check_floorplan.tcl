@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl: placed level against floorplan and scan targets
 # ----------------------------------------------------------------------------
-# Run in the layout tool with LEVEL, BUILD_DIR, STAGE_IN and SETTINGS set.
-# Prints one line for each rule and ends with an error if any is broken.
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)

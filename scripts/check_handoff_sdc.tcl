@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
 # check_handoff_sdc.tcl: hand-off SDC timed in a clean session
 # ----------------------------------------------------------------------------
-# Reads only what the chip receives: the kit's Liberty, the lane's hand-off
-# Liberty at the top, and the level's hand-off netlist, SPEF and SDC. Every
-# port group must give the worst slacks of the routed session within 1 ps.
+# Every port group must give the worst slacks of the routed session within
+# 1 ps.
 
 set level  $::env(LEVEL)
 set corner $::env(CORNER)

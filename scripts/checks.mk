@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk: four-state reset check and scan shift simulation
 # ----------------------------------------------------------------------------
-# Included after the Makefile, whose tool include sets PIN and THREADS. The
-# checks read the netlists that the flow left in build/flow and build
-# nothing themselves: a missing netlist fails the check.
 
 include tools/checks.mk
 

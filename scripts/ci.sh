@@ -2,9 +2,6 @@
 # ----------------------------------------------------------------------------
 # ci.sh: the landing checks, run by make ci
 # ----------------------------------------------------------------------------
-# Two groups run side by side: the function checks of both levels, and the
-# lane flow through placement with its own checks. Each step is counted, and
-# the last line gives the counts.
 
 set -u
 cd "$(dirname "$0")/.."

@@ -1,10 +1,7 @@
 # ----------------------------------------------------------------------------
 # clock_groups.tcl: top core_clk arrival by register group
 # ----------------------------------------------------------------------------
-# Reads one top database at one corner, with the wires of the stage that it
-# is judged at: placement estimates after the tree, global routes, or a SPEF
-# (the flow's extraction or sign-off's). Each corner runs in a session of its
-# own, as sign-off times them.
+# Each corner runs in a session of its own, as sign-off times them.
 
 set build   $::env(BUILD_DIR)
 set corner  $::env(CORNER)

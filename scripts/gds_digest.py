@@ -2,13 +2,10 @@
 # ----------------------------------------------------------------------------
 # gds_digest.py: GDS digest without record dates
 # ----------------------------------------------------------------------------
-# Usage: gds_digest.py FILE.gds ...
 # The GDS merge writes the time of writing into each library (BGNLIB) and
 # structure (BGNSTR) record, so two builds of the same layout differ in
-# those bytes alone. This prints, for each file, the MD5 of the file with
-# the 12 date fields of every such record set to zero, and the number of
-# records changed. It stops on a record that runs past the end of the file
-# and on a file without its end of library record.
+# those bytes alone.
+
 import hashlib
 import struct
 import sys

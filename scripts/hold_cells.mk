@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # hold_cells.mk: hold and delay cells of the routed levels
 # ----------------------------------------------------------------------------
-# Included after the Makefile and flow/top_backend.mk, whose LANE, TOP,
-# LANE_ENV, TOP_BE_ENV, PNR_CMD and PNR_LOG it uses. Like the other checks it
-# builds nothing: a missing routed database fails the count.
 
 .PHONY: lane-hold-cells top-hold-cells hold-cells test-hold-cells
 

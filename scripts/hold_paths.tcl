@@ -1,20 +1,7 @@
 # ----------------------------------------------------------------------------
 # hold_paths.tcl: the hold misses that repair will pad, by class and cause
 # ----------------------------------------------------------------------------
-# Reads a stage database of either level with its clock tree built, times it
-# on placement wires, on global routes (HOLD_PROBE_ROUTE=1) or on the
-# layout's SPEF (SPEF_IN) and takes every endpoint whose hold slack is under
-# HOLD_PROBE_MARGIN ps at either corner, with the corner of its worst path.
-# For each class of the hold cell count it writes the endpoints, their
-# deficit under the margin, the launch and capture clock latencies at that
-# corner (launch early, capture late, as hold timing takes them), and the
-# Vt of the cells on the paths: launching register, data cells, capturing
-# register. Input ports launch at the port budget's reference register.
-# With HOLD_PROBE_STRIP, a glob of instance names, those delay cells are
-# taken out first, so that a repaired database shows what its repair saw,
-# and each cell is set against the endpoints that it fed.
-# Writes $build/reports/hold_paths_<stage>.txt and one line per endpoint to
-# $build/reports/hold_paths_<stage>.tsv (HOLD_PROBE_TAG replaces <stage>).
+# Input ports launch at the port budget's reference register.
 
 set build  $::env(BUILD_DIR)
 set level  $::env(LEVEL)

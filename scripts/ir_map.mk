@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # ir_map.mk: drop maps of the top from sign-off's IR results
 # ----------------------------------------------------------------------------
-# Included after flow/top_backend.mk, whose TOP, VIEWS, TOP_SIGNOFF and
-# PYTHON_EXE it uses. It draws what a sign-off run left and builds nothing:
-# a missing CSV or DEF stops it.
 
 IR_RUN   ?= $(TOP_SIGNOFF)/ir
 IR_TITLE ?= latest run

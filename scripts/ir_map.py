@@ -3,9 +3,7 @@
 # ir_map.py: static IR drop map of the top from sign-off's CSVs
 # ----------------------------------------------------------------------------
 # The PNG that this script writes is generated: rebuild it rather than edit
-# it. Usage:
-#   ir_map.py OUT.png DEF LANE_LEF TITLE IR_FOLDER [--zoom X0 Y0 X1 Y1]
-# IR_FOLDER holds VDD.voltage.csv and VSS.voltage.csv of one sign-off run.
+# it.
 
 import argparse
 import re

@@ -2,14 +2,14 @@
 # ----------------------------------------------------------------------------
 # kit_cells.sh: kit cell models renamed for every threshold flavour
 # ----------------------------------------------------------------------------
-# Usage: kit_cells.sh DIR
 # The kit ships Verilog models for its RVT cells only, and the netlists use
 # the LVT and SLVT twins (suffix _L, _SL), whose function is the same. The
-# models are copied into DIR under each suffix at run time and never kept in
-# the repository. Each user-defined primitive appears in several of the kit's
+# models are copied under each suffix at run time and never kept in the
+# repository. Each user-defined primitive appears in several of the kit's
 # files, so only its first definition is kept, once. The copies are written
-# aside and moved into DIR, so that checks running side by side never read
-# a part-written file.
+# aside and moved into place, so that checks running side by side never
+# read a part-written file.
+
 set -u
 
 target=$1

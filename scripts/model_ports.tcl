@@ -1,11 +1,10 @@
 # ----------------------------------------------------------------------------
 # model_ports.tcl: top's port slacks, timing model against netlist
 # ----------------------------------------------------------------------------
-# VIEW=model times the top's hand-off Liberty in a wrapper of its ports,
-# VIEW=netlist its routed netlist and SPEF. Both read the hand-off SDC with
-# the budgets counted from the clock at the pin, since the model has no
-# register to refer to. The model session leaves out the exceptions on
-# inner cells, which the model drops, and the derates, which its arcs hold.
+# The model and the netlist both read the hand-off SDC with the budgets
+# counted from the clock at the pin, since the model has no register to
+# refer to. The model session leaves out the exceptions on inner cells,
+# which the model drops, and the derates, which its arcs hold.
 
 set view   $::env(VIEW)
 set corner $::env(CORNER)

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # power_table.mk: sign-off power split by unit, cell class and Vt
 # ----------------------------------------------------------------------------
-# Included after flow/top_backend.mk, whose LANE_SIGNOFF and TOP_SIGNOFF it
-# uses. It reads what sign-off runs left and builds nothing. POWER_BEFORE
-# and POWER_BEFORE_LANE name earlier runs' folders for a comparison.
 
 POWER_BEFORE      ?=
 POWER_BEFORE_LANE ?=

@@ -2,19 +2,7 @@
 # ----------------------------------------------------------------------------
 # scan_shift.sh: shift simulation of every scan chain of a level
 # ----------------------------------------------------------------------------
-# Usage: scan_shift.sh LEVEL [--bad | --bad-netlist]
-#   LEVEL          lane or top
-#   --bad          a faulty chain description (chain 0 one flop longer,
-#                  chain 2 one shorter, chain 1 of the other polarity)
-#   --bad-netlist  a copy of the netlist whose last flop of chain 4 takes
-#                  its scan input from a constant
-# Both faults must fail.
-# The stitched netlist and the chain description written by the stitch step
-# are taken from build/flow/tiac_LEVEL/ (final.v, scan_chains.rpt), or from
-# SCAN_NETLIST and SCAN_CHAINS. The top also reads the lane's netlist
-# (SCAN_LANE_NETLIST). SIM4_CMD holds the simulator's command, with {files}
-# and {top} in place of the file list and the bench. The run and its record
-# are kept in build/ownchecks/scan/LEVEL[_bad]/.
+
 set -u
 cd "$(dirname "$0")/.."
 

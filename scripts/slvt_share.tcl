@@ -2,9 +2,6 @@
 # ----------------------------------------------------------------------------
 # slvt_share.tcl: SLVT share of the cells of a netlist or DEF
 # ----------------------------------------------------------------------------
-# Usage: tclsh scripts/slvt_share.tcl FILE [LIMIT_PCT]
-# Counts kit cells by their flavour suffix (_L, _SL, _R); taps, fill and
-# macros are left out. Exits 1 above the limit (35% by default).
 
 lassign $argv path limit
 if {$path eq ""} { puts stderr "usage: slvt_share.tcl FILE \[LIMIT_PCT\]"; exit 2 }

@@ -3,10 +3,7 @@
 # spare_map.py: map of the spare cell clusters of lane and top
 # ----------------------------------------------------------------------------
 # The PNG that this script writes is generated: rebuild it rather than edit
-# it. Usage:
-#   spare_map.py OUT.png LANE_DEF TOP_DEF LANE_LEF [--used ECO_REPORT]
-# ECO_REPORT is the lane's eco.txt; the spares that it names are drawn as
-# used.
+# it.
 
 import argparse
 import glob

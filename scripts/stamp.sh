@@ -2,7 +2,6 @@
 # ----------------------------------------------------------------------------
 # stamp.sh: content stamp of a stage's inputs
 # ----------------------------------------------------------------------------
-# Usage: stamp.sh STAMP [-v TEXT] FILE...
 # The stamp is rewritten only when the hash of the inputs changes, so make
 # redoes a stage for a change of content and never for a date alone.
 

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # unit.mk: unit benches of tb/unit on the RTL
 # ----------------------------------------------------------------------------
-# Included after scripts/checks.mk, whose CHECK_ENV hands the simulator's
-# command (tools/checks.mk) to the script. The runs are kept in
-# build/ownchecks/unit/.
 
 .PHONY: unit-benches test-unit-benches
 

@@ -2,19 +2,7 @@
 # ----------------------------------------------------------------------------
 # unit_benches.sh: the unit benches of tb/unit on the RTL
 # ----------------------------------------------------------------------------
-# Usage: unit_benches.sh [--bad]
-# Runs each unit bench on the RTL with the runs listed below. A run passes
-# when the simulator exits 0, its last BENCH line is BENCH PASS and no line
-# says BENCH FAIL. The design files are those of designs/tiac_lane.json or
-# designs/tiac_top.json, with the kit's cell models (scripts/kit_cells.sh)
-# and the memory models of tb/models.
-#
-# --bad builds each bench on the RTL with one fault planted in a copy of one
-# RTL file, runs its first run, and passes only if every bench refuses its
-# fault with the message expected of it.
-#
-# SIM4_CMD holds the simulator's command (tools/checks.mk). Kept in
-# build/ownchecks/unit[_bad]/.
+
 set -u
 cd "$(dirname "$0")/.."
 if [ -z "${SIM4_CMD:-}" ]; then

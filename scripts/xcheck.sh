@@ -2,13 +2,7 @@
 # ----------------------------------------------------------------------------
 # xcheck.sh: four-state reset check of one level
 # ----------------------------------------------------------------------------
-# Usage: xcheck.sh LEVEL SOURCE [BAD]
-#   LEVEL   lane or top
-#   SOURCE  rtl, synth (synthesized netlist) or final (routed lane netlist)
-#   BAD     noreset or xdata: a faulty stimulus that the check must refuse
-# SIM4_CMD holds the four-state simulator's command, with {files} and {top}
-# in place of the file list and the bench. The run and its record are kept
-# in build/ownchecks/xcheck/LEVEL_SOURCE[_BAD]/.
+
 set -u
 cd "$(dirname "$0")/.."
 

@@ -2,9 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_lane_taps.sh: lane bench at TAP_PAIRS 4 and 6
 # ----------------------------------------------------------------------------
-# The sign-off bench builds the lane at its default TAP_PAIRS only. This
-# script builds the same checks with the lane at 4 and 6 taps and runs the
-# correction and validity runs against the model's vectors of that size.
+
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # leaf_stitch.tcl: scan chains reordered by clock leaf
 # ----------------------------------------------------------------------------
-# Sourced by the clock tree stage of each level once its trees stand and
-# before repair. Uses block, build and the propagated clocks of its caller.
 
 # A chain hop needs a lockup latch once the capturing leaf trails the
 # launching one by more than the launching flop's FF clock-to-output less

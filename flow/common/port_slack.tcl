@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # port_slack.tcl: worst slack of each port group
 # ----------------------------------------------------------------------------
-# Sourced by the routed session that writes the hand-off SDC and by the
-# clean session that checks it, so both measure the same groups alike.
 
 # ---- Port groups ------------------------------------------------------------
 set port_groups(lane) {

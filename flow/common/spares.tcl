@@ -1,11 +1,8 @@
 # ----------------------------------------------------------------------------
 # spares.tcl: spare cell clusters beside the placed logic
 # ----------------------------------------------------------------------------
-# Spare cells belong to the base layers, so a later change can be made in
-# metal alone. Each cluster stands beside the registers that its settings
-# entry names, found by query on the placed design. Gate inputs are tied
-# low and outputs left open. Spare flops are ordinary scan flops with D
-# tied: they join the chains at stitching and take a leaf of the tree.
+# Spare flops are scan flops with D tied, so they join the chains at
+# stitching and take a leaf of the tree.
 
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)

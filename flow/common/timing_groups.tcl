@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------------
 # timing_groups.tcl: failing endpoints grouped by cause
 # ----------------------------------------------------------------------------
-# Defines timing_groups_report, which the clock tree stage of each level
-# calls with the level's timing_groups setting: a list of group name, start
-# pattern and end pattern (regular expressions on the full pin names). A
-# path joins the first group whose two patterns both match.
 
 proc timing_groups_report {corner target path title} {
     global timing_groups

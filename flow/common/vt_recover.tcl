@@ -1,19 +1,8 @@
 # ----------------------------------------------------------------------------
 # vt_recover.tcl: SLVT cells back to their LVT twins where setup allows
 # ----------------------------------------------------------------------------
-# Sourced by a level's clock tree stage after its setup repair and before
-# its hold repair: the reverse of vt_swap.tcl. Uses block, build,
-# vt_recover_target (SS setup slack, ps, that every path through a returned
-# cell keeps) and vt_recover_guard (ps of slack above the target that a cell
-# needs to be tried) of its caller.
-#
-# An SLVT cell is faster than its LVT twin, so on a path that meets setup
-# with room it only brings the data sooner, which costs hold at FF and
-# leakage. Cells are tried in batches, largest slack first; after each batch
-# the level is timed again and every returned cell whose worst slack fell
-# under the target goes back to SLVT, until the batch holds. Clock tree
-# cells, clock gates, delay cells and latches keep their Vt.
 
+# Cells that keep their Vt
 set vr_keep {^(HB[0-9]|TIE|ICG|DLL|DHL)}
 
 proc vr_twin {master} {

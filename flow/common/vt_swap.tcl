@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # vt_swap.tcl: SLVT twins on the failing paths after the tree
 # ----------------------------------------------------------------------------
-# Sourced by the clock tree stage of each level once its trees stand and
-# before the scan chains are ordered and timing is repaired. Uses block,
-# build, vt_swap_target and vt_swap_cap of its caller.
 
 set vt_cells_counted {^(TAPCELL|FILLER|DECAP)}
 set vt_keep          {^(HB[0-9]|TIE|ICG|DLL)}

@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------------
 # early_clocks.tcl: input register leaves and SRAM gate choice
 # ----------------------------------------------------------------------------
-# Sourced by the lane's clock tree stage once the tree stands, the SRAM gates
-# hang on it and the constraints are read behind it. Uses block, build,
-# sram_clocks, sram_gate_choices, input_leaf_cell and input_leaf_slack of its
-# caller.
 
 proc timing_again {} {
     estimate_parasitics -placement

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # regions.tcl: port register strips of the lane
 # ----------------------------------------------------------------------------
-# Sourced by the placement stage. The corrected-pair output registers go to
-# a strip along the north edge, next to their pins, so the top keeps the
-# share of the cycle that the port budgets give it.
+# The corrected-pair output registers go to a strip along the north edge,
+# next to their pins, so the top keeps the share of the cycle that the
+# port budgets give it.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # balance.tcl: lane clock branch against the top's register trees
 # ----------------------------------------------------------------------------
-# Sourced by the clock tree and routing stages, which set lanes (name to
-# instance), root_inst and root_net, and give the command that times the
-# design again after a change.
 
 # ---- Places -----------------------------------------------------------------
 proc microns {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }

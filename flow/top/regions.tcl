@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # regions.tcl: band fences for the top's own logic
 # ----------------------------------------------------------------------------
-# Sourced by the placement stage. The stream registers go to the south and
-# north bands, all other own logic to the west band, so the channels between
-# lanes keep room for repeaters alone.
+# The stream registers go to the south and north bands, all other own
+# logic to the west band, so the channels between lanes keep room for
+# repeaters alone.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -2,22 +2,9 @@
 # ----------------------------------------------------------------------------
 # run_s1_latch_check.sh: the top bench on the RTL with the S1 latch check
 # ----------------------------------------------------------------------------
-# Usage: run_s1_latch_check.sh [--bad]
-# Builds the released top bench (designs/tiac_top.json: its files, its runs
-# and the core_clk period that sign-off applies, given to each run as
-# +period_ns) on the RTL together with tests/latch/tiac_s1_latch_check.sv, which
-# is bound into tiac_top_stream and refuses any change of an S1 hold latch
-# output while S1's clock is not low. Every run must end in BENCH PASS with
-# no error, and the check must have seen the latches change.
-#
-# --bad builds the same bench with the clock of one latch (bit 73, the one
-# that sign-off's mutant draw inverted in run 035) inverted at the cell's
-# CLK pin, and passes only if the check refuses it.
-#
-# The kit cells come from the kit's models (scripts/kit_cells.sh), and
-# SIM4_CMD holds the simulator's command. The check names RTL hierarchy, so
-# it runs on the RTL only: the netlists are flattened. Kept in
-# build/ownchecks/s1_latch[_bad]/.
+# The check names RTL hierarchy, so it runs on the RTL only: the netlists
+# are flattened.
+
 set -u
 cd "$(dirname "$0")/../.."
 if [ -z "${SIM4_CMD:-}" ]; then

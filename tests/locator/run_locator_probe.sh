@@ -2,19 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_locator_probe.sh: top capture runs with a repeating word 0
 # ----------------------------------------------------------------------------
-# Usage: run_locator_probe.sh [--bad]
-# Sign-off's two capture runs no longer start a record on a cycle whose
-# word 0 repeats, so they never make the bench's record locator choose
-# among such cycles. The runs below do (run 049). Each runs on the RTL with
-# a copy of the top bench that also counts the cycles matched by word 0
-# alone (count.patch), and must end in BENCH PASS with at least one record
-# that word 0 alone matches on more than one cycle.
-#
-# --bad cuts the copy's comparison back to word 0 (its reads unchanged),
-# and passes only if every run is refused.
-#
-# SIM4_CMD holds the simulator's command. Kept in
-# build/ownchecks/locator_probe[_bad]/.
+
 set -u
 cd "$(dirname "$0")/../.."
 if [ -z "${SIM4_CMD:-}" ]; then

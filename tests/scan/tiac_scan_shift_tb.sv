@@ -1,11 +1,7 @@
 // ----------------------------------------------------------------------------
 // tiac_scan_shift_tb.sv: scan chain flush of a stitched netlist
 // ----------------------------------------------------------------------------
-// The chain lengths and polarities come as plusargs (+length<k>=N,
-// +invert<k>=0|1) from the chain description that the stitch step writes.
-// Each chain gets its own pseudo-random stream, which must reappear at its
-// scan_out exactly LENGTH cycles later for CHECK_CYCLES cycles. SCAN_TOP
-// selects the top level with its ten chains, else the lane with eight.
+
 module tiac_scan_shift_tb;
 
   timeunit 1ns;

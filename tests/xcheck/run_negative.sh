@@ -2,10 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_negative.sh: faulty stimuli that the reset check must refuse
 # ----------------------------------------------------------------------------
-# Each level runs on its RTL and its synthesized netlist twice: with the
-# resets never asserted, where a control output must be reported unknown,
-# and with unknown data marked valid, where a valid data output and the
-# estimator sums read back must be reported unknown.
+
 set -u
 cd "$(dirname "$0")/../.."
 

@@ -1,10 +1,7 @@
 // ----------------------------------------------------------------------------
 // tiac_lane_xcheck_tb.sv: four-state reset check of the lane
 // ----------------------------------------------------------------------------
-// Runs on the RTL and on a netlist alike. The data inputs are unknown while
-// their valid is low. The stream phase repeats GAP_RUN gap cycles and
-// DATA_RUN data cycles, so every window that it fills holds both.
-// +bad=noreset and +bad=xdata are faulty stimuli that must fail.
+
 module tiac_lane_xcheck_tb;
 
   timeunit 1ns;

@@ -1,12 +1,7 @@
 // ----------------------------------------------------------------------------
 // tiac_top_xcheck_tb.sv: four-state reset check of the top
 // ----------------------------------------------------------------------------
-// Runs on the RTL and on a netlist alike. Both resets are held for exactly
-// their minimum length from power-up and released together. adc_data is
-// unknown in reset and wherever adc_valid is low. The stream phase repeats
-// GAP_RUN gap cycles and DATA_RUN data cycles, so every estimator window that
-// it fills holds both. +bad=noreset and +bad=xdata are faulty stimuli that
-// must fail.
+
 module tiac_top_xcheck_tb;
 
   timeunit 1ns;
