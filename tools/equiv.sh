@@ -2,10 +2,9 @@
 # ----------------------------------------------------------------------------
 # equiv.sh: eqcheck of a layout netlist against the RTL
 # ----------------------------------------------------------------------------
-# Usage: equiv.sh TOP NETLIST STAGES OUT THREADS EXTRA_LIBS -- RTL...
-# gatesyn ref writes the reference from the RTL; eqcheck then runs in the
-# real folder of OUT with its inputs one folder below, since it refuses
-# paths through links and inputs in its working folder.
+# gatesyn ref writes the reference from the RTL. eqcheck then runs in the
+# real folder of its output with its inputs one folder below, since it
+# refuses paths through links and inputs in its working folder.
 
 set -e
 top=$1 netlist=$2 stages=$3 out=$4 threads=$5 extra=$6

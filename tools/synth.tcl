@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------------
 # synth.tcl: gatesyn synthesis of one level at the slow corner
 # ----------------------------------------------------------------------------
-# The Makefile passes the level's settings in SYNTH_* variables.
 
 set top      $env(SYNTH_TOP)
 set out      $env(SYNTH_OUT)
