@@ -161,56 +161,46 @@ module tiac_lane_estimator (
     slope1 <= 15'(signed'(nbr_q[55:42])) - 15'(signed'(nbr_q[41:28]));
   end
 
-  // ---- Partial products -----------------------------------------------------
-  // Each product is split at bit 7 of the own sample and summed in the next
-  // stage, to keep one multiplier row per cycle.
+  // ---- Partial products ----------------------------------------------------
+  // Each product is split at bit 7 of the own sample, and the parts of the
+  // two samples are added before the register. The parts meet in the next
+  // stage, to keep one multiplier row per cycle. The high power sum is kept
+  // to 21 bits, because its upper bits land above bit 27 of the square.
   logic signed [14:0] pair_sum;
-  logic signed [21:0] power0_low;
-  logic signed [21:0] power0_high;
-  logic signed [21:0] power1_low;
-  logic signed [21:0] power1_high;
-  logic signed [22:0] corr0_low;
-  logic signed [22:0] corr0_high;
-  logic signed [22:0] corr1_low;
-  logic signed [22:0] corr1_high;
+  logic signed [21:0] power_low;
+  logic signed [20:0] power_high;
+  logic signed [22:0] corr_low;
+  logic signed [21:0] corr_high;
 
   always_ff @(posedge estimator_clk) begin
-    pair_sum    <= 15'(y0) + 15'(y1);
-    power0_low  <= y0 * signed'({1'b0, y0[6:0]});
-    power0_high <= y0 * signed'(y0[13:7]);
-    power1_low  <= y1 * signed'({1'b0, y1[6:0]});
-    power1_high <= y1 * signed'(y1[13:7]);
-    corr0_low   <= slope0 * signed'({1'b0, y0[6:0]});
-    corr0_high  <= slope0 * signed'(y0[13:7]);
-    corr1_low   <= slope1 * signed'({1'b0, y1[6:0]});
-    corr1_high  <= slope1 * signed'(y1[13:7]);
+    pair_sum   <= 15'(y0) + 15'(y1);
+    power_low  <= 22'(y0 * signed'({1'b0, y0[6:0]})) + 22'(y1 * signed'({1'b0, y1[6:0]}));
+    power_high <= 21'(y0 * signed'(y0[13:7])) + 21'(y1 * signed'(y1[13:7]));
+    corr_low   <= 23'(slope0 * signed'({1'b0, y0[6:0]})) + 23'(slope1 * signed'({1'b0, y1[6:0]}));
+    corr_high  <= 22'(slope0 * signed'(y0[13:7])) + 22'(slope1 * signed'(y1[13:7]));
   end
 
   // ---- Products -------------------------------------------------------------
   logic signed [14:0] pair_sum_late;
-  logic signed [27:0] power0;
-  logic signed [27:0] power1;
-  logic signed [28:0] corr0;
-  logic signed [28:0] corr1;
+  logic        [27:0] power;
+  logic signed [28:0] corr;
 
   always_ff @(posedge estimator_clk) begin
     pair_sum_late <= pair_sum;
-    power0        <= (28'(power0_high) <<< 7) + 28'(power0_low);
-    power1        <= (28'(power1_high) <<< 7) + 28'(power1_low);
-    corr0         <= (29'(corr0_high) <<< 7) + 29'(corr0_low);
-    corr1         <= (29'(corr1_high) <<< 7) + 29'(corr1_low);
+    power         <= (28'(power_high) << 7) + 28'(power_low);
+    corr          <= (29'(corr_high) <<< 7) + 29'(corr_low);
   end
 
   // ---- Contributions --------------------------------------------------------
   logic signed [14:0] add_y;
   logic        [27:0] add_p;
-  logic signed [29:0] add_c;
+  logic signed [28:0] add_c;
 
   always_ff @(posedge estimator_clk) begin
     if (contribute_pipe[3]) begin
       add_y <= pair_sum_late;
-      add_p <= 28'(power0) + 28'(power1);
-      add_c <= 30'(corr0) + 30'(corr1);
+      add_p <= power;
+      add_c <= corr;
     end else begin
       add_y <= '0;
       add_p <= '0;
@@ -219,34 +209,34 @@ module tiac_lane_estimator (
   end
 
   // ---- Accumulators ---------------------------------------------------------
-  logic [31:8] total_y;
+  logic [30:8] total_y;
   logic [43:8] total_p;
-  logic [45:8] total_c;
+  logic [44:8] total_c;
 
-  tiac_lane_accumulator #(.WIDTH(32), .LOW(16)) u_sum_y (
+  tiac_lane_accumulator #(.WIDTH(31), .LOW(16), .ADDEND(15), .SIGNED(1'b1)) u_sum_y (
     .clk        (estimator_clk),
     .first      (first_pipe[4]),
     .first_late (first_pipe[5]),
     .last_late  (last_pipe[5]),
-    .addend     (32'(add_y)),
+    .addend     (add_y),
     .total      (total_y)
   );
 
-  tiac_lane_accumulator #(.WIDTH(44), .LOW(22)) u_sum_p (
+  tiac_lane_accumulator #(.WIDTH(44), .LOW(22), .ADDEND(28), .SIGNED(1'b0)) u_sum_p (
     .clk        (estimator_clk),
     .first      (first_pipe[4]),
     .first_late (first_pipe[5]),
     .last_late  (last_pipe[5]),
-    .addend     (44'(add_p)),
+    .addend     (add_p),
     .total      (total_p)
   );
 
-  tiac_lane_accumulator #(.WIDTH(46), .LOW(23)) u_sum_c (
+  tiac_lane_accumulator #(.WIDTH(45), .LOW(23), .ADDEND(29), .SIGNED(1'b1)) u_sum_c (
     .clk        (estimator_clk),
     .first      (first_pipe[4]),
     .first_late (first_pipe[5]),
     .last_late  (last_pipe[5]),
-    .addend     (46'(add_c)),
+    .addend     (add_c),
     .total      (total_c)
   );
 
