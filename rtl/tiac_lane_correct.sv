@@ -5,9 +5,9 @@ module tiac_lane_correct #(
   parameter int TAP_PAIRS = 8
 ) (
   input  logic                      core_clk,
-  input  logic signed [11:0]        sample,
   input  logic [12*TAP_PAIRS-1:0]   later,
   input  logic [12*TAP_PAIRS-1:0]   earlier,
+  input  logic signed [11:0]        sample,
   input  logic signed [11:0]        offset,
   input  logic        [15:0]        gain,
   input  logic signed [15:0]        skew,
@@ -15,20 +15,22 @@ module tiac_lane_correct #(
   output logic                      clamped
 );
 
-  // ---- Offset subtraction and pre-add (stage 5) ----------------------------
-  logic signed [12:0]        error_pipe [3];
-  logic [13*TAP_PAIRS-1:0]   difference;
-
-  always_ff @(posedge core_clk) begin
-    error_pipe[0] <= 13'(sample) - 13'(offset);
-    error_pipe[1] <= error_pipe[0];
-    error_pipe[2] <= error_pipe[1];
-  end
+  // ---- Pre-add (stage 5) ---------------------------------------------------
+  logic [13*TAP_PAIRS-1:0] difference;
 
   for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_preadd
     always_ff @(posedge core_clk) begin
       difference[13*k-1 -: 13] <= 13'($signed(later[12*k-1 -: 12])) - 13'($signed(earlier[12*k-1 -: 12]));
     end
+  end
+
+  // ---- Offset subtraction (stage 7) ----------------------------------------
+  // The raw sample and the offset of its set reach this stage through the
+  // shared registers of the datapath, which are narrower than the error.
+  logic signed [12:0] error;
+
+  always_ff @(posedge core_clk) begin
+    error <= 13'(sample) - 13'(offset);
   end
 
   // ---- Derivative (stages 6 and 7) -----------------------------------------
@@ -54,7 +56,7 @@ module tiac_lane_correct #(
   ) u_gain (
     .core_clk (core_clk),
     .a        (gain),
-    .b        (error_pipe[2]),
+    .b        (error),
     .product  (gain_product)
   );
 
@@ -70,7 +72,7 @@ module tiac_lane_correct #(
     .product  (skew_product)
   );
 
-  // ---- Sum, round and saturate (stage 10 logic) ----------------------------
+  // ---- Sum, round and saturate (stage 9 logic) -----------------------------
   logic signed [35:0] rounded;
   logic signed [19:0] scaled;
 

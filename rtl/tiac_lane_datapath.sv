@@ -77,16 +77,21 @@ module tiac_lane_datapath #(
   assign corr_valid = stage_valid[5];
 
   // ---- Coefficient set, sampled once per word (stages 5 to 7) -------------
-  logic        [15:0] gain_pipe [3];
-  logic signed [15:0] skew_pipe [3];
+  // Each field travels with the word to the stage that uses it: the offset
+  // to stage 7, the gain and skew to stage 8.
+  logic signed [11:0] offset_pipe [2];
+  logic        [15:0] gain_pipe   [3];
+  logic signed [15:0] skew_pipe   [3];
 
   always_ff @(posedge core_clk) begin
-    gain_pipe[0] <= coef_gain;
-    skew_pipe[0] <= coef_skew;
-    gain_pipe[1] <= gain_pipe[0];
-    skew_pipe[1] <= skew_pipe[0];
-    gain_pipe[2] <= gain_pipe[1];
-    skew_pipe[2] <= skew_pipe[1];
+    offset_pipe[0] <= coef_offset;
+    gain_pipe[0]   <= coef_gain;
+    skew_pipe[0]   <= coef_skew;
+    offset_pipe[1] <= offset_pipe[0];
+    gain_pipe[1]   <= gain_pipe[0];
+    skew_pipe[1]   <= skew_pipe[0];
+    gain_pipe[2]   <= gain_pipe[1];
+    skew_pipe[2]   <= skew_pipe[1];
   end
 
   // ---- Raw pair delay (stages 5 to 10) -------------------------------------
@@ -110,10 +115,10 @@ module tiac_lane_datapath #(
     .TAP_PAIRS (TAP_PAIRS)
   ) u_early (
     .core_clk  (core_clk),
-    .sample    (window_word[95:84]),
     .later     (early_later),
     .earlier   (early_earlier),
-    .offset    (coef_offset),
+    .sample    (raw_pipe[1][11:0]),
+    .offset    (offset_pipe[1]),
     .gain      (gain_pipe[2]),
     .skew      (skew_pipe[2]),
     .result    (early_result),
@@ -124,20 +129,25 @@ module tiac_lane_datapath #(
     .TAP_PAIRS (TAP_PAIRS)
   ) u_late (
     .core_clk  (core_clk),
-    .sample    (window_word[191:180]),
     .later     (late_later),
     .earlier   (late_earlier),
-    .offset    (coef_offset),
+    .sample    (raw_pipe[1][23:12]),
+    .offset    (offset_pipe[1]),
     .gain      (gain_pipe[2]),
     .skew      (skew_pipe[2]),
     .result    (late_result),
     .clamped   (late_clamped)
   );
 
-  // ---- Output register (stage 10) ------------------------------------------
+  // ---- Result and output registers (stages 9 and 10) ----------------------
+  logic [27:0] result_pair;
+  logic        result_sat;
+
   always_ff @(posedge core_clk) begin
-    corr_data <= {late_result, early_result};
-    corr_sat  <= early_clamped | late_clamped;
+    result_pair <= {late_result, early_result};
+    result_sat  <= early_clamped | late_clamped;
+    corr_data   <= result_pair;
+    corr_sat    <= result_sat;
   end
 
 endmodule

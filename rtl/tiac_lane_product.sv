@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tiac_lane_product.sv: product over two pipeline stages
+// tiac_lane_product.sv: product split into two registered parts
 // ----------------------------------------------------------------------------
 module tiac_lane_product #(
   parameter int A_WIDTH  = 16,
@@ -25,7 +25,7 @@ module tiac_lane_product #(
     assign a_extended = {1'b0, a};
   end
 
-  // ---- Partial products (stage 8) ------------------------------------------
+  // ---- Partial products (registered) ---------------------------------------
   // The low part is unsigned when a is, so it is kept as raw bits
   logic [LOW_WIDTH-1:0]         low_part;
   logic signed [HIGH_WIDTH-1:0] high_part;
@@ -35,7 +35,7 @@ module tiac_lane_product #(
     high_part <= HIGH_WIDTH'(a_extended * $signed(b[B_WIDTH-1:SPLIT]));
   end
 
-  // ---- Final sum (stage 9) -------------------------------------------------
+  // ---- Parts joined in the next stage --------------------------------------
   logic signed [A_WIDTH+B_WIDTH-1:0] low_extended;
 
   if (A_SIGNED) begin : g_signed_low
@@ -44,8 +44,6 @@ module tiac_lane_product #(
     assign low_extended = (A_WIDTH+B_WIDTH)'($signed({1'b0, low_part}));
   end
 
-  always_ff @(posedge core_clk) begin
-    product <= ((A_WIDTH+B_WIDTH)'(high_part) <<< SPLIT) + low_extended;
-  end
+  assign product = ((A_WIDTH+B_WIDTH)'(high_part) <<< SPLIT) + low_extended;
 
 endmodule
