@@ -15,15 +15,6 @@ module tiac_lane_correct #(
   output logic                      clamped
 );
 
-  // ---- Pre-add (stage 5) ---------------------------------------------------
-  logic [13*TAP_PAIRS-1:0] difference;
-
-  for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_preadd
-    always_ff @(posedge core_clk) begin
-      difference[13*k-1 -: 13] <= 13'($signed(later[12*k-1 -: 12])) - 13'($signed(earlier[12*k-1 -: 12]));
-    end
-  end
-
   // ---- Offset subtraction (stage 7) ----------------------------------------
   // The raw sample and the offset of its set reach this stage through the
   // shared registers of the datapath, which are narrower than the error.
@@ -33,14 +24,15 @@ module tiac_lane_correct #(
     error <= 13'(sample) - 13'(offset);
   end
 
-  // ---- Derivative (stages 6 and 7) -----------------------------------------
+  // ---- Pre-add and derivative (stages 5 to 7) ------------------------------
   logic signed [17:0] derivative;
 
   tiac_lane_derivative #(
     .TAP_PAIRS (TAP_PAIRS)
   ) u_derivative (
     .core_clk   (core_clk),
-    .difference (difference),
+    .later      (later),
+    .earlier    (earlier),
     .derivative (derivative)
   );
 

@@ -1,16 +1,21 @@
 // ----------------------------------------------------------------------------
-// tiac_lane_derivative.sv: derivative FIR after the pre-add
+// tiac_lane_derivative.sv: pre-add and derivative FIR of one sample
 // ----------------------------------------------------------------------------
 module tiac_lane_derivative #(
   parameter int TAP_PAIRS = 8
 ) (
   input  logic                      core_clk,
-  input  logic [13*TAP_PAIRS-1:0]   difference,
+  input  logic [12*TAP_PAIRS-1:0]   later,
+  input  logic [12*TAP_PAIRS-1:0]   earlier,
   output logic signed [17:0]        derivative
 );
 
-  // Partial sums carried from stage 6 into stage 7
-  localparam int GROUPS = 2;
+  // Partial sums carried from stage 5 into stage 6, tap k in group
+  // (k-1) % GROUPS. Six groups keep every group at four digits or fewer.
+  localparam int GROUPS = (TAP_PAIRS < 6) ? TAP_PAIRS : 6;
+
+  // Bits of d below the scaling shift, which reach dt only as a carry
+  localparam int SHIFT = 5;
 
   // ---- Tap table -----------------------------------------------------------
   function automatic int tap_value(int k);
@@ -44,20 +49,34 @@ module tiac_lane_derivative #(
     return (value < 0) ? -digit : digit;
   endfunction
 
-  // ---- Constant products as shifted terms ----------------------------------
+  // Signed width that holds a sum of taps times the largest pre-add (4095)
+  function automatic int sum_width(int first_tap, int step, int shift);
+    int magnitude;
+    magnitude = 0;
+    for (int k = first_tap; k <= TAP_PAIRS; k += step) begin
+      magnitude += ((tap_value(k) < 0) ? -tap_value(k) : tap_value(k)) * 4095;
+    end
+    magnitude = (magnitude + (1 << shift) - 1) >> shift;
+    return $clog2(magnitude + 1) + 1;
+  endfunction
+
+  // ---- Pre-add and constant products as shifted terms ----------------------
+  logic signed [12:0] difference [TAP_PAIRS];
   logic signed [22:0] plus_term  [TAP_PAIRS][8];
   logic signed [22:0] minus_term [TAP_PAIRS][8];
 
   for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_tap
+    assign difference[k-1] = 13'($signed(later[12*k-1 -: 12])) - 13'($signed(earlier[12*k-1 -: 12]));
+
     for (genvar position = 0; position < 8; position++) begin : g_digit
       localparam int DIGIT = signed_digit(tap_value(k), position);
 
       if (DIGIT > 0) begin : g_plus
-        assign plus_term[k-1][position]  = 23'($signed(difference[13*k-1 -: 13])) <<< position;
+        assign plus_term[k-1][position]  = 23'(difference[k-1]) <<< position;
         assign minus_term[k-1][position] = '0;
       end else if (DIGIT < 0) begin : g_minus
         assign plus_term[k-1][position]  = '0;
-        assign minus_term[k-1][position] = 23'($signed(difference[13*k-1 -: 13])) <<< position;
+        assign minus_term[k-1][position] = 23'(difference[k-1]) <<< position;
       end else begin : g_zero
         assign plus_term[k-1][position]  = '0;
         assign minus_term[k-1][position] = '0;
@@ -65,28 +84,20 @@ module tiac_lane_derivative #(
     end
   end
 
-  // Lowest digit position in a group, whose sum has that many zero bits
-  function automatic int lowest_position(int group);
-    int lowest;
-    lowest = 7;
-    for (int k = group + 1; k <= TAP_PAIRS; k += GROUPS) begin
-      for (int position = 7; position >= 0; position--) begin
-        if (signed_digit(tap_value(k), position) != 0 && position < lowest) begin
-          lowest = position;
-        end
-      end
-    end
-    return lowest;
-  endfunction
+  // ---- Group sums (stage 5) ------------------------------------------------
+  // Each group keeps its bits above SHIFT; the bits below are added across
+  // the groups here and only their carry is kept.
+  localparam int CARRY_WIDTH = $clog2(GROUPS);
 
-  // ---- Partial sums (stage 6) ----------------------------------------------
-  logic signed [22:0] partial_sum [GROUPS];
+  logic [SHIFT-1:0]       group_low [GROUPS];
+  logic [CARRY_WIDTH-1:0] low_carry;
+  logic signed [17:0]     group_high [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    localparam int LOW = lowest_position(group);
+    localparam int WIDTH = sum_width(group + 1, GROUPS, 0);
 
-    logic signed [22:0]     partial;
-    logic signed [22-LOW:0] partial_high;
+    logic signed [22:0]          partial;
+    logic signed [WIDTH-1:SHIFT] partial_high;
 
     always_comb begin
       partial = '0;
@@ -97,26 +108,47 @@ module tiac_lane_derivative #(
       end
     end
 
-    // Bits below LOW are zero for every input, so they get no register
+    assign group_low[group] = partial[SHIFT-1:0];
+
     always_ff @(posedge core_clk) begin
-      partial_high <= (23-LOW)'(partial >>> LOW);
+      partial_high <= partial[WIDTH-1:SHIFT];
     end
 
-    assign partial_sum[group] = 23'(partial_high) <<< LOW;
+    assign group_high[group] = 18'(partial_high);
   end
 
-  // ---- Final sum and scaling (stage 7) -------------------------------------
-  logic signed [22:0] total;
+  logic [SHIFT+CARRY_WIDTH-1:0] low_total;
 
   always_comb begin
-    total = '0;
+    low_total = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      total = total + partial_sum[group];
+      low_total = low_total + (SHIFT+CARRY_WIDTH)'(group_low[group]);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    derivative <= total[22:5];
+    low_carry <= low_total[SHIFT+CARRY_WIDTH-1:SHIFT];
   end
+
+  // ---- Final sum and scaling (stage 6), delay (stage 7) --------------------
+  localparam int DT_WIDTH = sum_width(1, 1, SHIFT);
+
+  logic signed [17:0]         total;
+  logic signed [DT_WIDTH-1:0] scaled;
+  logic signed [DT_WIDTH-1:0] scaled_late;
+
+  always_comb begin
+    total = 18'(low_carry);
+    for (int group = 0; group < GROUPS; group++) begin
+      total = total + group_high[group];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    scaled      <= DT_WIDTH'(total);
+    scaled_late <= scaled;
+  end
+
+  assign derivative = 18'(scaled_late);
 
 endmodule
