@@ -162,22 +162,35 @@ module tiac_lane_estimator (
   end
 
   // ---- Partial products ----------------------------------------------------
-  // Each product is split at bit 7 of the own sample, and the parts of the
-  // two samples are added before the register. The parts meet in the next
-  // stage, to keep one multiplier row per cycle. The high power sum is kept
-  // to 21 bits, because its upper bits land above bit 27 of the square.
+  // Each own sample is split at bit 7 into a signed high and an unsigned low
+  // part, and the parts of the two samples are added before the register.
+  // The parts meet in the next stage, to keep one multiplier row per cycle.
+  // A square is taken from the parts' own products, so its low sum holds
+  // yl^2 + 2^8 * yh * yl and its high sum yh^2. The high correlation sum is
+  // kept to 22 bits, enough for the 29-bit term.
+  logic signed [7:0]  y0_low;
+  logic signed [7:0]  y1_low;
+  logic signed [6:0]  y0_high;
+  logic signed [6:0]  y1_high;
+
+  assign y0_low  = signed'({1'b0, y0[6:0]});
+  assign y1_low  = signed'({1'b0, y1[6:0]});
+  assign y0_high = y0[13:7];
+  assign y1_high = y1[13:7];
+
   logic signed [14:0] pair_sum;
-  logic signed [21:0] power_low;
-  logic signed [20:0] power_high;
+  logic signed [22:0] power_low;
+  logic        [13:0] power_high;
   logic signed [22:0] corr_low;
   logic signed [21:0] corr_high;
 
   always_ff @(posedge estimator_clk) begin
     pair_sum   <= 15'(y0) + 15'(y1);
-    power_low  <= 22'(y0 * signed'({1'b0, y0[6:0]})) + 22'(y1 * signed'({1'b0, y1[6:0]}));
-    power_high <= 21'(y0 * signed'(y0[13:7])) + 21'(y1 * signed'(y1[13:7]));
-    corr_low   <= 23'(slope0 * signed'({1'b0, y0[6:0]})) + 23'(slope1 * signed'({1'b0, y1[6:0]}));
-    corr_high  <= 22'(slope0 * signed'(y0[13:7])) + 22'(slope1 * signed'(y1[13:7]));
+    power_low  <= 23'(y0_low * y0_low) + (23'(y0_high * y0_low) <<< 8)
+                + 23'(y1_low * y1_low) + (23'(y1_high * y1_low) <<< 8);
+    power_high <= 14'(y0_high * y0_high) + 14'(y1_high * y1_high);
+    corr_low   <= 23'(slope0 * y0_low) + 23'(slope1 * y1_low);
+    corr_high  <= 22'(slope0 * y0_high) + 22'(slope1 * y1_high);
   end
 
   // ---- Products -------------------------------------------------------------
@@ -187,7 +200,7 @@ module tiac_lane_estimator (
 
   always_ff @(posedge estimator_clk) begin
     pair_sum_late <= pair_sum;
-    power         <= (28'(power_high) << 7) + 28'(power_low);
+    power         <= (28'(power_high) << 14) + 28'(power_low);
     corr          <= (29'(corr_high) <<< 7) + 29'(corr_low);
   end
 
