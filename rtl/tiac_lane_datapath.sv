@@ -29,6 +29,17 @@ module tiac_lane_datapath #(
     window_word <= input_word[191:12*WINDOW_LOW];
   end
 
+  // ---- Raw pair delay (stages 5 to 10) -------------------------------------
+  logic [23:0] raw_pipe [5];
+
+  always_ff @(posedge core_clk) begin
+    raw_pipe[0] <= {window_word[191:180], window_word[95:84]};
+    for (int stage = 1; stage < 5; stage++) begin
+      raw_pipe[stage] <= raw_pipe[stage-1];
+    end
+    raw_pair <= raw_pipe[4];
+  end
+
   // ---- Tap selection -------------------------------------------------------
   logic [12*TAP_PAIRS-1:0] early_later;
   logic [12*TAP_PAIRS-1:0] early_earlier;
@@ -43,14 +54,9 @@ module tiac_lane_datapath #(
     if (k <= 7) begin : g_inside
       assign early_earlier[12*k-1 -: 12] = window_word[12*(7-k)+11 -: 12];
     end else begin : g_previous
-      // Position 15 of the previous word, needed by tap 8 of position 7 only
-      logic [11:0] previous_last;
-
-      always_ff @(posedge core_clk) begin
-        previous_last <= window_word[191:180];
-      end
-
-      assign early_earlier[12*k-1 -: 12] = previous_last;
+      // Position 15 of the previous word, needed by tap 8 of position 7 only,
+      // is the late sample of the raw pair register
+      assign early_earlier[12*k-1 -: 12] = raw_pipe[0][23:12];
     end
   end
 
@@ -92,17 +98,6 @@ module tiac_lane_datapath #(
     skew_pipe[1]   <= skew_pipe[0];
     gain_pipe[2]   <= gain_pipe[1];
     skew_pipe[2]   <= skew_pipe[1];
-  end
-
-  // ---- Raw pair delay (stages 5 to 10) -------------------------------------
-  logic [23:0] raw_pipe [5];
-
-  always_ff @(posedge core_clk) begin
-    raw_pipe[0] <= {window_word[191:180], window_word[95:84]};
-    for (int stage = 1; stage < 5; stage++) begin
-      raw_pipe[stage] <= raw_pipe[stage-1];
-    end
-    raw_pair <= raw_pipe[4];
   end
 
   // ---- Correction of both samples ------------------------------------------

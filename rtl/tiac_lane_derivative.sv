@@ -10,10 +10,6 @@ module tiac_lane_derivative #(
   output logic signed [17:0]        derivative
 );
 
-  // Partial sums carried from stage 5 into stage 6, tap k in group
-  // (k-1) % GROUPS. Six groups keep every group at four digits or fewer.
-  localparam int GROUPS = (TAP_PAIRS < 6) ? TAP_PAIRS : 6;
-
   // Bits of d below the scaling shift, which reach dt only as a carry
   localparam int SHIFT = 5;
 
@@ -49,11 +45,12 @@ module tiac_lane_derivative #(
     return (value < 0) ? -digit : digit;
   endfunction
 
-  // Signed width that holds a sum of taps times the largest pre-add (4095)
-  function automatic int sum_width(int first_tap, int step, int shift);
+  // Signed width that holds taps first_tap to last_tap times the largest
+  // pre-add (4095), shifted right by shift
+  function automatic int sum_width(int first_tap, int last_tap, int shift);
     int magnitude;
     magnitude = 0;
-    for (int k = first_tap; k <= TAP_PAIRS; k += step) begin
+    for (int k = first_tap; k <= last_tap; k++) begin
       magnitude += ((tap_value(k) < 0) ? -tap_value(k) : tap_value(k)) * 4095;
     end
     magnitude = (magnitude + (1 << shift) - 1) >> shift;
@@ -84,45 +81,43 @@ module tiac_lane_derivative #(
     end
   end
 
-  // ---- Group sums (stage 5) ------------------------------------------------
-  // Each group keeps its bits above SHIFT; the bits below are added across
-  // the groups here and only their carry is kept.
-  localparam int CARRY_WIDTH = $clog2(GROUPS);
+  // ---- Tap products (stage 5) ----------------------------------------------
+  // Each product keeps its bits above SHIFT. The bits below are added across
+  // the taps here, and only their carry is kept.
+  localparam int CARRY_WIDTH = $clog2(TAP_PAIRS);
 
-  logic [SHIFT-1:0]       group_low [GROUPS];
+  logic [SHIFT-1:0]       product_low  [TAP_PAIRS];
+  logic signed [17:0]     product_high [TAP_PAIRS];
   logic [CARRY_WIDTH-1:0] low_carry;
-  logic signed [17:0]     group_high [GROUPS];
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    localparam int WIDTH = sum_width(group + 1, GROUPS, 0);
+  for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_product
+    localparam int WIDTH = sum_width(k, k, 0);
 
-    logic signed [22:0]          partial;
-    logic signed [WIDTH-1:SHIFT] partial_high;
+    logic signed [22:0]          product;
+    logic signed [WIDTH-1:SHIFT] product_kept;
 
     always_comb begin
-      partial = '0;
-      for (int k = group; k < TAP_PAIRS; k += GROUPS) begin
-        for (int position = 0; position < 8; position++) begin
-          partial = partial + plus_term[k][position] - minus_term[k][position];
-        end
+      product = '0;
+      for (int position = 0; position < 8; position++) begin
+        product = product + plus_term[k-1][position] - minus_term[k-1][position];
       end
     end
 
-    assign group_low[group] = partial[SHIFT-1:0];
+    assign product_low[k-1] = product[SHIFT-1:0];
 
     always_ff @(posedge core_clk) begin
-      partial_high <= partial[WIDTH-1:SHIFT];
+      product_kept <= product[WIDTH-1:SHIFT];
     end
 
-    assign group_high[group] = 18'(partial_high);
+    assign product_high[k-1] = 18'(product_kept);
   end
 
   logic [SHIFT+CARRY_WIDTH-1:0] low_total;
 
   always_comb begin
     low_total = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      low_total = low_total + (SHIFT+CARRY_WIDTH)'(group_low[group]);
+    for (int k = 0; k < TAP_PAIRS; k++) begin
+      low_total = low_total + (SHIFT+CARRY_WIDTH)'(product_low[k]);
     end
   end
 
@@ -131,7 +126,7 @@ module tiac_lane_derivative #(
   end
 
   // ---- Final sum and scaling (stage 6), delay (stage 7) --------------------
-  localparam int DT_WIDTH = sum_width(1, 1, SHIFT);
+  localparam int DT_WIDTH = sum_width(1, TAP_PAIRS, SHIFT);
 
   logic signed [17:0]         total;
   logic signed [DT_WIDTH-1:0] scaled;
@@ -139,8 +134,8 @@ module tiac_lane_derivative #(
 
   always_comb begin
     total = 18'(low_carry);
-    for (int group = 0; group < GROUPS; group++) begin
-      total = total + group_high[group];
+    for (int k = 0; k < TAP_PAIRS; k++) begin
+      total = total + product_high[k];
     end
   end
 
