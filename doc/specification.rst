@@ -153,15 +153,15 @@ and dt at 18, which leaves one spare bit at every TAP_PAIRS value.
 3.3 One coefficient set per sample
 ----------------------------------
 
-The active coefficient set (O, G, C) is sampled once per word, in the stage
-that subtracts the offset, and the values still needed travel down the
-pipeline with the data. Both samples of a lane's word are therefore
-corrected with one set, even when a new set becomes active while the word is
-in flight. The offset stage takes the set held by the active registers in
-the cycle that its word is in the look-ahead window register, two cycles
-after the word was on ``raw_data``. The pair on ``corr_data`` in cycle T is
-therefore corrected with the set of cycle T - 6, and a change never applies
-to part of a word.
+The active coefficient set (O, G, C) is sampled once per word, in stage 5
+of section 4, and each field travels down the pipeline with its word to the
+stage that uses it and no further. No coefficient value is held anywhere
+else. Both samples of a lane's word are therefore corrected with one set,
+even when a new set becomes active while the word is in flight. Stage 5
+takes the set held by the active registers in the cycle that its word is in
+the look-ahead window register, two cycles after the word was on
+``raw_data``. The pair on ``corr_data`` in cycle T is therefore corrected
+with the set of cycle T - 6, and a change never applies to part of a word.
 
 3.4 Validity
 ------------
@@ -192,10 +192,12 @@ No.   Stage                                         Level    Cycles
 2     Broadcast register S2, one copy per lane      top      1
 3     Lane input register                           lane     1
 4     Look-ahead window register                    lane     1
-5     Offset subtraction and pre-add                lane     1
-6-7   Constant products and adder tree              lane     2
-8-9   Skew and gain products                        lane     2
-10    Sum, round, saturate into ``corr_data``       lane     1
+5     Pre-add and constant products                 lane     1
+6     Adder tree into dt                            lane     1
+7     Offset subtraction                            lane     1
+8     Skew and gain partial products                lane     1
+9     Sum, round and saturate                       lane     1
+10    Output register ``corr_data``                 lane     1
 11    Merge register                                top      1
 12    DDC pin register, north band                  top      1
 ====  ============================================  =======  ======
@@ -208,6 +210,36 @@ Each S1 output passes a latch before it reaches S2 (section 10.1). The latch
 is transparent while the clock is low and holds through the high phase, so
 S2 still takes in cycle n + 1 what S1 took in cycle n, and the latch adds no
 cycle.
+
+4.1 Lane registers
+------------------
+
+At each stage boundary the lane's correction path registers only what the
+later stages read, and every path from ``raw_data`` to ``corr_data`` and to
+the capture record passes the same number of registers. The table below
+gives the bits that each boundary holds for one sample and for the shared
+coefficient fields, at TAP_PAIRS 8.
+
+=====  ==============================================  ==========  ===========
+After  Contents                                        Per sample  Shared
+=====  ==============================================  ==========  ===========
+5      Each tap's product H[k] * (x[n+k] - x[n-k])     104         O, G, C (44)
+       from bit 5 up, and the carry of the bits below
+6      dt                                              17          O, G, C (44)
+7      dt and e                                        30          G, C (32)
+8      Gain and skew products, each in two parts       95
+9      Saturated result                                14          Clamp flag
+10     ``corr_data``                                   14          Clamp flag
+=====  ==============================================  ==========  ===========
+
+The raw pair (24 bits) is held after every stage from 5 to 10, since the
+capture record stores it beside its corrected pair. Stage 7 forms e from
+that raw sample and the offset that travelled with it. A tap product needs
+the width of the magnitude of H[k] times 4095 (15 to 20 bits), and only its
+bits from bit 5 upward are stored (10 to 15 bits). The bits below are added
+across the taps in stage 5, and their 3-bit carry is stored. dt fits 17 bits
+at every TAP_PAIRS value (36,343 at most), and the 18-bit format of section
+3.1 is its sign extension.
 
 5 Estimator
 ===========
@@ -259,6 +291,40 @@ coefficient register and a write of ``WINDOW_LOG2``.
 Where the input is periodic and its period in cycles divides 2^K, every
 window of one coefficient set gives the same snapshot, whatever its start.
 The reference model and the testbench use this to predict the loop exactly.
+
+5.3 Accumulator widths
+----------------------
+
+The estimator meets the own pair and its neighbours four cycles after the
+pair was on ``corr_data``. Its products are split at bit 7 of the own
+sample (y = 128 * yh + yl, yh signed and yl unsigned), and the parts of the
+two samples are added before each register, which is exact because every
+stage keeps all bits that reach its 28-bit or 29-bit term. The square is
+taken from the parts, y^2 = 2^14 * yh^2 + 2^8 * yh * yl + yl^2.
+
+The widths follow from the largest contributions of one cycle and the
+longest window, 2^16 cycles. A corrected sample never reaches -8192 (section
+3.1), and a neighbour slope lies within -16,383 to 16,383 for any 14-bit
+neighbours. The table below gives the bounds and the widths that follow.
+
+=====  ==========================  ========  ===========  ===========
+Sum    Largest contribution        Term      Window sum   Accumulator
+=====  ==========================  ========  ===========  ===========
+sy     2 * 8,191 = 16,382          15 bits   below 2^30   31 bits
+sp     2 * 8,191^2 < 2^27          28 bits   below 2^43   44 bits
+sc     2 * 8,191 * 16,383 < 2^28   29 bits   below 2^44   45 bits
+=====  ==========================  ========  ===========  ===========
+
+The terms are signed except sp, and sp keeps one spare bit. Each
+accumulator adds its low half (16, 22 and 23 bits) in one cycle and the high
+half, with the low half's carry, in the next. Only the addend bits above
+the low half (the sign of sy, and 6 bits of sp and of sc) wait for the high
+half. The snapshot reads the sum from bit K upward, and K is at least 8, so
+bits 7 to 0 are never stored in the window total. At the end of a window
+only the low half is stored, because the high half holds its final value
+in the next cycle, when the snapshot is taken. A window of 2^K cycles sums
+to less than 2^K times the largest contribution, so the 32-bit snapshot
+holds every result in full for every K from 8 to 16.
 
 6 Coefficient-Update Loop
 =========================
