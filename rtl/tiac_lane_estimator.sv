@@ -166,8 +166,7 @@ module tiac_lane_estimator (
   // part, and the parts of the two samples are added before the register.
   // The parts meet in the next stage, to keep one multiplier row per cycle.
   // A square is taken from the parts' own products, so its low sum holds
-  // yl^2 + 2^8 * yh * yl and its high sum yh^2. The high correlation sum is
-  // kept to 22 bits, enough for the 29-bit term.
+  // yl^2 + 2^8 * yh * yl and its high sum yh^2.
   logic signed [7:0]  y0_low;
   logic signed [7:0]  y1_low;
   logic signed [6:0]  y0_high;
