@@ -82,8 +82,8 @@ module tiac_lane_derivative #(
   end
 
   // ---- Tap products (stage 5) ----------------------------------------------
-  // Each product keeps its bits above SHIFT. The bits below are added across
-  // the taps here, and only their carry is kept.
+  // Each product keeps its bits from SHIFT upward. The bits below are added
+  // across the taps here, and only their carry is kept.
   localparam int CARRY_WIDTH = $clog2(TAP_PAIRS);
 
   logic [SHIFT-1:0]       product_low  [TAP_PAIRS];
