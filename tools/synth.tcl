@@ -30,11 +30,22 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# ---- Level settings ---------------------------------------------------------
+# The lane takes the kit's weak cells (xp and x1p sizes) and the longest
+# search, for area. The top keeps the bar on weak cells that layout's repair
+# also keeps. The HB delay cells are left to hold repair at both levels.
+if {$top eq "tiac_lane"} {
+    set weak_cells {HB*_ASAP7_75t_*}
+    set effort     max
+} else {
+    set weak_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+    set effort     high
+}
+
 # ---- Cells ------------------------------------------------------------------
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan swap
 # can replace. Scan flops and clock gates come from the layout flow and RTL.
-set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN*
-              SDF* ICG* *_ASAP7_75t_R}
+set_dont_use [concat $weak_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* *_ASAP7_75t_R}]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_layout_estimate -figures {leak_price 0.5}
 
@@ -61,7 +72,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # ---- Build ------------------------------------------------------------------
-synthesize -effort high -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 
 report_results
 report_cell_usage > $out/synth_cells.rpt
