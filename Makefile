@@ -291,6 +291,7 @@ include scripts/adc_window.mk
 include scripts/power_table.mk
 include scripts/area_table.mk
 include scripts/lockstep.mk
+include scripts/outline.mk
 
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci

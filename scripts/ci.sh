@@ -59,6 +59,8 @@ flow_group() {
     step floorplan_fault make test-check-floorplan THREADS=8 CPUS=0-7
     step lane_early      signoff run signoff/tiac_lane.toml --early build/flow/tiac_lane/placed.def --out $OUT/lane_early
     step top_synth       make top-synth THREADS=8 CPUS=0-7
+    step outline         make top-outline THREADS=8 CPUS=0-7
+    step outline_rules   make test-outline
     step top_early       signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --early build/flow/tiac_top/synth.v --out $OUT/top_early
     step reset_xcheck    make xcheck-early
     step xcheck_fault    make test-xcheck
