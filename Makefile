@@ -161,7 +161,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # ---- Layout stages ----------------------------------------------------------
 $(TOP)/1_floorplan.stamp: $(TOP)/synth.v FORCE
-	@$(STAMP) $@ $< $(LANE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(LANE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl scripts/outline_rules.tcl $(COMMON)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
 	$(TOP_ENV) $(call PNR_LOG,flow/top/floorplan.tcl,$(TOP)/1_floorplan.log)
 

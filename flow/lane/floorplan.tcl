@@ -54,6 +54,16 @@ set column_height [expr {4 * $bank_height + 5 * $halo_rows}]
 set width  [expr {[lindex $frozen_die 0] - 2 * $core_margin}]
 set height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
 if {$height < $column_height} { error "core height $height um is under the capture column's $column_height um" }
+
+# The rows take whole sites and the core whole rows. A frozen die off that
+# grid would leave the rows short of the core's east edge, under the
+# capture column, and the utilization below would be of a core not built.
+set site_width 0.054
+foreach {size step name} [list $width $site_width sites $height $row_height rows] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error [format "frozen core %.3f x %.3f um is not a whole number of %s" $width $height $name]
+    }
+}
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 if {abs($utilization - $target_utilization) > 0.005} {
     error [format "the cells take %.2f%% of the frozen core, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]

@@ -46,40 +46,37 @@ if {$lanes != $lane_rows * $lane_columns} { error "expected [expr {$lane_rows * 
 # a 10.8 um grid from the die origin: that is the M4 track grid of their
 # pins, and puts their M6 supply straps in line with the top's own, which
 # cross them. Row channels are therefore a whole number of 10.8 um steps.
-set row_height 0.270
-set site_width 0.054
+source scripts/outline_rules.tcl
 set lane [$db findMaster $lane_master]
 set lane_width  [expr {[$lane getWidth]  / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
-set step_x [expr {ceil(($lane_width + $lane_channel) / 0.108 - 1e-6) * 0.108}]
-set step_y [expr {round(($lane_height + $lane_channel) / 10.8) * 10.8}]
-if {$step_x - $lane_width > 12.0 || $step_y - $lane_height > 12.0} { error "lane channels over 12 um" }
-if {$step_y - $lane_height < 6.0} { error "row channel under 6 um" }
+set derived [top_outline $lane_width $lane_height $area $lane_rows $lane_columns $lane_channel \
+                 $band_utilization $least_band 12.0 $core_margin]
+if {[dict get $derived channel_y] < 6.0} { error "row channel under 6 um" }
 
-set array_width  [expr {($lane_columns - 1) * $step_x + $lane_width}]
-set array_height [expr {($lane_rows - 1) * $step_y + $lane_height}]
-
-proc band {cells length} {
-    global band_utilization least_band
-    expr {max($least_band, $cells / $band_utilization / $length)}
-}
-set south [expr {ceil(($core_margin + [band [dict get $area south] $array_width]) / 10.8) * 10.8 - $core_margin}]
-set north [expr {ceil([band [dict get $area north] $array_width] / 2.16) * 2.16}]
-set height [expr {$south + $array_height + $north}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set east [expr {ceil($lane_channel / 0.108) * 0.108}]
+set step_x       [dict get $derived step_x]
+set step_y       [dict get $derived step_y]
+set array_width  [dict get $derived array_width]
+set array_height [dict get $derived array_height]
+set south        [dict get $derived south]
+set east         [dict get $derived east]
 
 # The outline was frozen at RTL freeze, so the west band takes the width
-# that the frozen die leaves, as long as its cells fit it within the
-# densest band allowed.
-set west [expr {[lindex $frozen_die 0] - 2 * $core_margin - $array_width - $east}]
-set west [expr {floor($west / 0.108 + 1e-6) * 0.108}]
+# and the north band the height that the frozen die leaves, as long as the
+# west band's cells fit it within the densest band allowed and the north
+# band keeps at least its derived size.
+set west [round_down [expr {[lindex $frozen_die 0] - 2 * $core_margin - $array_width - $east}] $outline_track_pair]
+set height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
+if {abs($height / $outline_row - round($height / $outline_row)) > 1e-6} {
+    error [format "frozen core height %.3f um is not a whole number of rows" $height]
+}
+set north [expr {$height - $south - $array_height}]
 set west_utilization [expr {[dict get $area west] / ($west * $height)}]
 if {$west_utilization > $densest_band} {
     error [format "west band %.3f um at %.1f%% utilization, over %.0f%%" $west [expr {100 * $west_utilization}] [expr {100 * $densest_band}]]
 }
-if {abs($height + 2 * $core_margin - [lindex $frozen_die 1]) > 1e-6} {
-    error [format "die height %.3f um is not the frozen %.3f um" [expr {$height + 2 * $core_margin}] [lindex $frozen_die 1]]
+if {$north < [dict get $derived north] - 1e-6} {
+    error [format "north band %.3f um is under its derived %.3f um" $north [dict get $derived north]]
 }
 set width [expr {$west + $array_width + $east}]
 
