@@ -47,6 +47,13 @@ if {[dict get $target utilization] ne ""} {
     set utilization [dict get $floorplan utilization]
     rule [expr {abs($utilization - [dict get $target utilization]) <= 0.005}] "utilization at floorplan [format %.4f $utilization]"
 }
+set frozen [expr {[info exists frozen_die] ? $frozen_die : {0 0}}]
+rule [expr {abs([um [$die dx]] - [lindex $frozen 0]) < 1e-3 && abs([um [$die dy]] - [lindex $frozen 1]) < 1e-3}] \
+    [format "die %.3f x %.3f um is the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] {*}$frozen]
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+                  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+rule [expr {[lsort -unique $margins] == [list [expr {round($core_margin * $dbu)}]]}] \
+    "core margin [join [lmap margin $margins { format %.3f [um $margin] }] {, }] um (west, south, east, north)"
 if {$level eq "lane"} {
     rule [expr {[$die dy] > [$die dx]}] [format "outline %.2f x %.2f um, taller than wide" [um [$die dx]] [um [$die dy]]]
 }

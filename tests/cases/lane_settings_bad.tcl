@@ -8,6 +8,7 @@
 set target_utilization 0.60
 set aspect_ratio       1.2
 set core_margin        1.08
+set frozen_die         {70.578 99.360}
 
 # ---- Macros -----------------------------------------------------------------
 set capture_master     fakeram7_128x64
