@@ -261,11 +261,19 @@ def main():
     parser.add_argument("title")
     parser.add_argument("folder")
     parser.add_argument("--zoom", nargs=4, type=float)
+    parser.add_argument("--clock-window", nargs=2, type=float)
     parser.add_argument("--scale", type=float, default=1.5)
     args = parser.parse_args()
 
     layout = read_layout(args.def_file, args.lane_lef)
     window = tuple(args.zoom) if args.zoom else layout[0]
+    if args.clock_window:
+        # A window on the south edge, centred on the core_clk pin wherever
+        # the outline puts it.
+        if not isinstance(layout[3], tuple):
+            raise SystemExit(f"{args.def_file}: no placed core_clk pin")
+        width, height = args.clock_window
+        window = (layout[3][0] - width / 2, layout[0][1], layout[3][0] + width / 2, layout[0][1] + height)
     panels = [panel(net, args.folder, layout, window, args.scale, args.title) for net in ("VDD", "VSS")]
     gap = np.full((panels[0].shape[0], 12, 3), 255, dtype=np.uint8)
     picture = np.concatenate([panels[0], gap, panels[1]], axis=1)
