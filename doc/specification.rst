@@ -856,6 +856,21 @@ run 011. The outline is frozen: later builds take this die, and the
 floorplan stage stops unless the cells fill its core to within half a
 point of 54%. Synthesized for 0.888 ns, they fill 54.37% (run 047).
 
+An outline is derived again from a synthesized netlist by ``make
+lane-outline`` and ``make top-outline``, which count the cells as the
+floorplan stage does and print the derived die beside the frozen one. The
+core height is the capture column in whole rows. The core width is the
+cells' and SRAMs' area at 54% of that height, rounded up to whole
+placement sites of 0.054 um, since the rows take whole sites and a core
+between two sites would leave them short under the capture column. The
+floorplan stage therefore stops on a frozen die whose core is not a whole
+number of sites and rows. Within 6,802 um2 at 99.36 um the widest lane die
+is 68.418 um (1,227 sites of core, 6,798.0 um2), which 1,965.0 um2 of
+cells fill at 54% beside the SRAMs' 1,512.7 um2. A die of 68.458 um would
+leave a core of 1,227.7 sites. Run 061's netlist (2,099.9 um2 of cells)
+gives 71.010 x 99.360 um, because the cells have grown by 24.2 um2 since
+run 011 within the half point that the floorplan stage allows.
+
 12.2 Top
 --------
 
@@ -883,6 +898,15 @@ pitch is 80.676 um, a channel of 10.10 um rounded to the M4 pitch pair of
 band 12.96 um, and a channel-wide margin of 10.04 um stands east of the
 array. With the 1.08 um core margin the top die is **341.226 x 243.270 um**
 (83,010 um2), from the floorplan of run 012.
+
+The rule gives a core of 892 rows, 240.84 um here. The frozen die holds
+893 rows, the height that the floorplan stage gave while it rounded up
+without a tolerance (run 061), and the north band takes the extra row.
+The top's floorplan stage takes its pitches and bands from the same rules
+as ``make top-outline``, and gives the west band the width and the north
+band the height that the frozen die leaves. From run 061's netlists with the
+frozen lane, the rules give a west band of 16.524 um for its 1,782.1 um2
+of cells and a die of 341.334 x 243.000 um.
 
 12.3 Lane port budgets
 ----------------------
