@@ -38,9 +38,10 @@ proc lane_outline {cell_area macro_area column_height utilization margin} {
 # ---- Top --------------------------------------------------------------------
 # The lanes stand in rows and columns with a channel between them, the
 # bands around them take their cells at the band utilization, and an
-# east margin of one channel closes the array.
+# east margin of at least one channel closes the array. The east margin
+# takes what a lane off the site grid leaves of the last site.
 proc top_outline {lane_width lane_height areas rows columns channel band_utilization least_band widest_channel margin} {
-    global outline_row outline_track_pair outline_strap_grid outline_north_step
+    global outline_site outline_row outline_track_pair outline_strap_grid outline_north_step
     set step_x [round_up [expr {$lane_width + $channel}] $outline_track_pair]
     set step_y [expr {round(($lane_height + $channel) / $outline_strap_grid) * $outline_strap_grid}]
     set channel_x [expr {$step_x - $lane_width}]
@@ -61,8 +62,8 @@ proc top_outline {lane_width lane_height areas rows columns channel band_utiliza
 
     set band_west [expr {max($least_band, [dict get $areas west] / $band_utilization / $height)}]
     set west [round_up $band_west $outline_track_pair]
-    set east [round_up $channel $outline_track_pair]
-    set width [expr {$west + $array_width + $east}]
+    set width [round_up [expr {$west + $array_width + [round_up $channel $outline_track_pair]}] $outline_site]
+    set east [expr {$width - $west - $array_width}]
 
     dict create \
         step_x       $step_x \

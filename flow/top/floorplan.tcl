@@ -79,6 +79,9 @@ if {$north < [dict get $derived north] - 1e-6} {
     error [format "north band %.3f um is under its derived %.3f um" $north [dict get $derived north]]
 }
 set width [expr {$west + $array_width + $east}]
+if {abs($width + 2 * $core_margin - [lindex $frozen_die 0]) > 1e-6 || abs($width / $outline_site - round($width / $outline_site)) > 1e-6} {
+    error [format "west band %.3f um, lanes %.3f um and east margin %.3f um do not fill the frozen die with whole sites" $west $array_width $east]
+}
 
 set die_width  [expr {$width  + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]

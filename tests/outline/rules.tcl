@@ -51,6 +51,12 @@ set top [top_outline 68.418 99.360 $areas 2 4 10.0 0.45 12.0 12.0 1.08]
 expect "1.5 top column pitch"       [dict get $top step_x]      78.516
 expect "1.5 top die width"          [dict get $top die_width]   332.586
 
+# A lane of 68.458 um is off the site grid: the east margin fills the
+# top's last site.
+set top [top_outline 68.458 99.360 $areas 2 4 10.0 0.45 12.0 12.0 1.08]
+expect "1.5 top, off-grid lane, east margin" [dict get $top east]      10.058
+expect "1.5 top, off-grid lane, die width"   [dict get $top die_width] 332.640
+
 # ---- Channel limit ----------------------------------------------------------
 set refused [catch {top_outline 68.418 99.360 $areas 2 4 12.5 0.45 12.0 12.0 1.08}]
 puts [format "%-5s %s" [expr {$refused ? "ok" : "FAIL"}] "a 12.5 um channel is refused"]
