@@ -24,7 +24,7 @@ module tiac_lane_capture (
 );
 
   // ---- Tag alignment --------------------------------------------------------
-  // The offset stage samples the active set six cycles before its pair is on
+  // Stage 5 samples the active set six cycles before its pair is on
   // corr_data, so the tag follows the same delay.
   localparam int TAG_DELAY = 6;
 

@@ -62,10 +62,10 @@ set vt_recover_guard   5.0
 # Failing endpoints by cause: group, start pattern, end pattern
 set timing_groups {
     capture_read   {^u_capture\.(u_capture_bank|read_)}   .
-    stage_10       .        {^u_datapath\.corr_}
-    stage_8_9      .        {^u_datapath\.(u_(early|late)\.(u_gain|u_skew|error_pipe)|gain_pipe|skew_pipe)}
-    stage_6_7      .        {^u_datapath\.u_(early|late)\.u_derivative}
-    stage_5        .        {^u_datapath\.u_(early|late)\.difference}
+    stage_9_10     .        {^u_datapath\.(corr_|result_)}
+    stage_8_9      .        {^u_datapath\.(u_(early|late)\.(u_gain|u_skew)|gain_pipe|skew_pipe)}
+    stage_6_7      .        {^u_datapath\.(u_(early|late)\.(error|u_derivative\.scaled)|offset_pipe)}
+    stage_5        .        {^u_datapath\.u_(early|late)\.u_derivative\.}
     window         .        {^u_datapath\.}
     estimator      .        {^u_estimator\.}
     capture_write  .        {^u_capture\.}
