@@ -145,8 +145,9 @@ proc lane_registers {corner} {
 # The lanes' registers and the top's own are brought to one target at the
 # given corner: the earlier side gets a buffer at the head of its branch from
 # the root, until the gap is under threshold or would change sign.
+set hub_reach 5.0
 proc balance_branches {corner threshold retime tag} {
-    global root_inst root_net
+    global root_inst root_net hub_reach
     set balance_cell BUFx16f_ASAP7_75t_L
     set root_x [um [lindex [$root_inst getLocation] 0]]
     set root_y [um [lindex [$root_inst getLocation] 1]]
@@ -162,7 +163,12 @@ proc balance_branches {corner threshold retime tag} {
         set lane_before {}
         puts [format "balance %s, round %d at %s: target %.1f ps, lane registers %.1f ps" \
             $tag $round $corner $top_mean $lane_mean]
-        if {abs($gap) < $threshold} break
+        # The lanes' hub takes back at most its SLVT lead of 6 to 8 ps, so
+        # lanes after the target by more than hub_reach take a step on the
+        # registers' side even inside the threshold. The lane of release 1.5
+        # stopped 9.7 ps after it, out of every hub's reach.
+        if {$gap <= 0 && -$gap < $threshold} break
+        if {$gap > 0 && $gap < $hub_reach} break
         # A step on the registers' side moves the gap by 40 ps or more, so
         # the lanes may then stand well ahead; finer steps on the lanes'
         # side follow. The lanes never get a step that would put them after
@@ -202,7 +208,9 @@ proc balance_branches {corner threshold retime tag} {
 # The balance moves the lanes by whole buffers, about 19 ps at SS, and each
 # smaller size of the lanes' hub by about 7.5 ps, which left them 5.2 ps
 # before the target in release 1.4 (run 057). An SLVT hub runs 6 to 8 ps
-# ahead of the LVT one of its size, so the ten cells fall a few ps apart.
+# ahead of the LVT one of its size, so the cells fall a few ps apart. The
+# lane of release 1.5 is clocked about 11 ps later inside, since its tree
+# has one level more, so the sizes start at BUFx16f.
 # Every one is timed, and the hub takes the latest that does not put the
 # lanes after the target. The others that do not are returned, latest
 # first, for a north window that the first leaves out of reach.
@@ -224,7 +232,7 @@ proc trim_lanes {corner retime} {
     puts [format "lanes' hub %s: lane registers %.1f ps after the target at %s" $cell $gap $corner]
     set choices {}
     if {$gap <= 0} { lappend choices [list $cell $gap] }
-    foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5} {
+    foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5} {
         foreach vt {L SL} {
             set cell ${size}_ASAP7_75t_$vt
             if {$cell eq [[$hub getMaster] getName]} continue
