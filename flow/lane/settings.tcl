@@ -6,7 +6,7 @@
 set target_utilization 0.54
 set core_margin        1.08
 # Die at RTL freeze (specification, section 12.1)
-set frozen_die         {70.578 99.360}
+set frozen_die         {65.070 99.360}
 
 # ---- Macros -----------------------------------------------------------------
 set capture_master     fakeram7_128x64

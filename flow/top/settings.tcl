@@ -29,7 +29,7 @@ set kept_gates         {u_core_rst_core/* u_core_rst_cfg/* u_cfg_rst_core/* u_cf
 set band_utilization   0.45
 # Die at RTL freeze (specification, section 12.2), and the densest that a
 # band may be made to fit it
-set frozen_die         {341.226 243.270}
+set frozen_die         {319.302 243.000}
 set densest_band       0.50
 set least_band         12.0
 set core_margin        1.08
