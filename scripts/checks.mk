@@ -34,9 +34,12 @@ scan-shift-top:
 	@$(CHECK_ENV) scripts/scan_shift.sh top
 
 # A description with two wrong lengths and one wrong polarity must fail on
-# exactly those three chains, and a netlist with one scan input cut on
-# exactly that chain.
+# exactly those three chains, one whose lengths add up to a flop more than
+# the netlist holds must stop before the run, and a netlist with one scan
+# input cut must fail on exactly that chain. None may leave a report of
+# confirmed chains.
 SCAN_BAD_LOG := build/ownchecks/scan_bad.log
+SCAN_BAD_CONFIRMED = build/ownchecks/scan/lane_$(1)/chains_confirmed.txt
 
 test-scan-shift:
 	@mkdir -p build/ownchecks
@@ -47,6 +50,15 @@ test-scan-shift:
 	    { echo "test-scan-shift: chains 0, 1 and 2 were not all refused"; exit 1; }
 	@test "$$(grep -c '^  SCAN PASS chain [3-7] ' $(SCAN_BAD_LOG))" -eq 5 || \
 	    { echo "test-scan-shift: a correctly described chain failed"; exit 1; }
+	@test ! -e $(call SCAN_BAD_CONFIRMED,bad) || \
+	    { echo "test-scan-shift: the faulty description left confirmed chains"; exit 1; }
+	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad-count > $(SCAN_BAD_LOG) 2>&1; then \
+	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the description one flop long passed"; exit 1; fi
+	@cat $(SCAN_BAD_LOG)
+	@grep -q '^scan_shift lane_bad_count: FAIL, chains hold [0-9]* flops, the netlist [0-9]*$$' $(SCAN_BAD_LOG) || \
+	    { echo "test-scan-shift: the flop count did not refuse the description one flop long"; exit 1; }
+	@test ! -e $(call SCAN_BAD_CONFIRMED,bad_count) || \
+	    { echo "test-scan-shift: the description one flop long left confirmed chains"; exit 1; }
 	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad-netlist > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the broken netlist passed"; exit 1; fi
 	@cat $(SCAN_BAD_LOG)
@@ -54,7 +66,9 @@ test-scan-shift:
 	    { echo "test-scan-shift: the broken chain 4 was not refused"; exit 1; }
 	@test "$$(grep -c '^  SCAN PASS chain [0-35-7] ' $(SCAN_BAD_LOG))" -eq 7 || \
 	    { echo "test-scan-shift: an intact chain failed"; exit 1; }
-	@echo "test-scan-shift: both faulty inputs were refused on exactly their chains"
+	@test ! -e $(call SCAN_BAD_CONFIRMED,bad_netlist) || \
+	    { echo "test-scan-shift: the broken netlist left confirmed chains"; exit 1; }
+	@echo "test-scan-shift: the three faulty inputs were refused on exactly their faults"
 
 # ---- S1 latch check ---------------------------------------------------------
 # The released top bench on the RTL, with a check that each S1 hold latch

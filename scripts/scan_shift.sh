@@ -14,7 +14,7 @@ case "$level" in
   *) echo "scan_shift: level must be lane or top, not '$level'" >&2; exit 2 ;;
 esac
 case "$bad" in
-  ""|--bad|--bad-netlist) ;;
+  ""|--bad|--bad-count|--bad-netlist) ;;
   *) echo "scan_shift: unknown option '$bad'" >&2; exit 2 ;;
 esac
 if [ -z "${SIM4_CMD:-}" ]; then
@@ -29,7 +29,8 @@ suffix=${bad#--}
 name=$level${suffix:+_${suffix//-/_}}
 work=build/ownchecks/scan/$name
 mkdir -p "$work"
-rm -f "$work"/run.log "$work"/record.txt "$work"/chains.txt
+confirmed=$work/chains_confirmed.txt
+rm -f "$work"/run.log "$work"/record.txt "$work"/chains.txt "$work"/confirmed.log "$confirmed"
 
 fail() {
   echo "scan_shift $name: FAIL, $1"
@@ -70,6 +71,7 @@ awk -v chains=$chains -v bad="$bad" '
       if (bad == "--bad" && chain == 0) flops++
       if (bad == "--bad" && chain == 2) flops--
       if (bad == "--bad" && chain == 1) invert = !invert
+      if (bad == "--bad-count" && chain == 3) flops++
       print chain, flops, invert, output_of[chain]
     }
   }' "$description" > "$work/chains.txt" || fail "chain description $description: $(tail -n 1 "$work/chains.txt")"
@@ -83,11 +85,11 @@ count_cells() {
 }
 
 scan_flops=$(count_cells SDF "$netlist")
-plain_flops=$(count_cells 'DFF[HL]Q' "$netlist")
+plain_flops=$(count_cells '(DFF[HL]Q|ASYNC_DFF)' "$netlist")
 if [ "$level" = top ]; then
   lanes=$(grep -cE '^[[:space:]]*tiac_lane[[:space:]]' "$netlist")
   scan_flops=$((scan_flops + lanes * $(count_cells SDF "$lane_netlist")))
-  plain_flops=$((plain_flops + lanes * $(count_cells 'DFF[HL]Q' "$lane_netlist")))
+  plain_flops=$((plain_flops + lanes * $(count_cells '(DFF[HL]Q|ASYNC_DFF)' "$lane_netlist")))
 fi
 described=$(awk '{ total += $2 } END { print total + 0 }' "$work/chains.txt")
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $netlist"
@@ -145,6 +147,48 @@ else
   verdict=FAIL
 fi
 
+# ---- Confirmed chains ---------------------------------------------------------
+# Written only after a passing run, from the lengths and polarities that the
+# bench shifted through, so the hand-off never carries a description that
+# the netlist did not confirm. The hashes tie it to the netlists it read.
+if [ $verdict = PASS ]; then
+  {
+    echo "scan chains of tiac_$level, confirmed by a scan shift run of scripts/scan_shift.sh"
+    for file in $netlists; do
+      printf '%-12s %s  %s\n' netlist "$(sha256sum < "$file" | cut -c1-64)" "$file"
+    done
+    printf '%-12s %s  %s\n' description "$(sha256sum < "$description" | cut -c1-64)" "$description"
+    printf '%-12s %s in the netlist\n' "scan flops" "$scan_flops"
+    echo
+    awk -v chains=$chains -v scan_flops=$scan_flops '
+      NR == FNR { described[$1] = $2; polarity[$1] = $3; next }
+      /^SCAN PASS chain / {
+        chain = $4; flops = $6; invert = $8 + 0
+        if (!(chain in described) || (chain in seen) || flops != described[chain] || invert != polarity[chain]) {
+          error = "shift run and description differ on chain " chain; exit 1
+        }
+        seen[chain] = 1
+        confirmed++
+        line[chain] = sprintf("%-6s %6d  %-13s %-13s %s", chain, flops, "scan_in[" chain "]", "scan_out[" chain "]", invert ? "yes" : "no")
+        total += flops
+      }
+      END {
+        if (error != "") { print error > "/dev/stderr"; exit 1 }
+        if (confirmed != chains) { print confirmed + 0 " of " chains " chains confirmed" > "/dev/stderr"; exit 1 }
+        if (total != scan_flops) { print "confirmed chains hold " total " flops, the netlist " scan_flops > "/dev/stderr"; exit 1 }
+        printf "%-6s %6s  %-13s %-13s %s\n", "chain", "flops", "scan in", "scan out", "inverting"
+        for (chain = 0; chain < chains; chain++) print line[chain]
+        printf "%-6s %6d\n", "all", total
+      }' "$work/chains.txt" "$work/run.log"
+  } > "$confirmed.new" 2> "$work/confirmed.log"
+  if [ $? -eq 0 ]; then
+    mv "$confirmed.new" "$confirmed"
+  else
+    verdict=FAIL
+    rm -f "$confirmed.new"
+  fi
+fi
+
 # ---- Record -------------------------------------------------------------------
 {
   echo "check      scan shift, $level${bad:+, faulty input $bad}"
@@ -162,6 +206,8 @@ fi
   echo
   echo "ran"
   grep -E '^SCAN (PASS|FAIL)' "$work/run.log" | sed 's/^/  /'
+  [ -s "$work/confirmed.log" ] && sed 's/^/  /' "$work/confirmed.log"
+  [ -f "$confirmed" ] && echo "  confirmed lengths in $confirmed"
   echo
   echo "not checked"
   echo "  capture cycles, the chain order inside each chain, shift at speed or with"
@@ -170,4 +216,5 @@ fi
 
 echo "scan_shift $name: $verdict ($seconds s, $chains chains, $described flops), record in $work/record.txt"
 grep -E '^SCAN (PASS|FAIL)' "$work/run.log" | sed 's/^/  /'
+[ -s "$work/confirmed.log" ] && sed 's/^/  /' "$work/confirmed.log"
 [ $verdict = PASS ]
