@@ -603,6 +603,7 @@ Liberty SS, TT, FF          timing model at each corner
 Verilog                     routed netlist
 SPEF SS, TT, FF             extracted parasitics at each corner
 SDC                         constraints of the functional and shift modes, plain SDC
+Scan chains                 length, ports and polarity of each chain (section 7)
 Manifest                    the files of the level
 ==========================  ==================================================
 

@@ -31,6 +31,20 @@ handoff_need = for file in $(1); do test -f $$file || \
 handoff_from = grep -qxF "$$(sha256sum < $(3) | cut -c1-64) $(3)" $(2) && test $(1) -nt $(2) || \
     { echo "handoff: $(1) was not made from the present $(3), make $(4) brings it up to date" >&2; exit 1; }
 
+# ---- Scan chains ------------------------------------------------------------
+# The chain lengths come from the scan shift check, whose report holds the
+# hash of every netlist that it shifted through. A report that is missing,
+# names another netlist or is older than it stops the hand-off.
+SCAN_CONFIRMED = build/ownchecks/scan/$(1)/chains_confirmed.txt
+
+handoff_scan = $(call handoff_need,$(1),$(3)); \
+    for netlist in $(2); do \
+        awk -v hash=$$(sha256sum < $$netlist | cut -c1-64) -v path=$$netlist \
+            '$$1 == "netlist" && $$2 == hash && $$3 == path { found = 1 } END { exit !found }' $(1) && \
+        test $(1) -nt $$netlist || \
+        { echo "handoff: $(1) was not confirmed on the present $$netlist, make $(3) brings it up to date" >&2; exit 1; }; \
+    done
+
 # ---- Manifest ---------------------------------------------------------------
 handoff_manifest = { printf '%-24s %s\n' commit $(HANDOFF_COMMIT); \
     for file in $(notdir $(2)); do \
@@ -79,6 +93,8 @@ HANDOFF_LANE_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LANE)/tiac_lane
 HANDOFF_LANE_FILES  := $(HANDOFF_LANE_COPIES) $(HANDOFF_LANE_SDCS)
 HANDOFF_LANE_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS), \
                            $(HANDOFF_WORK)/check_tiac_lane_$(mode)_$(corner).txt))
+HANDOFF_LANE_SCAN   := $(HANDOFF_LANE)/tiac_lane_scan_chains.txt
+HANDOFF_LANE_LISTED := $(HANDOFF_LANE_FILES) $(HANDOFF_LANE_SCAN)
 
 # ---- Copies -----------------------------------------------------------------
 $(HANDOFF_WORK)/tiac_lane.stamp: FORCE
@@ -113,11 +129,19 @@ $(HANDOFF_LANE_CHECKS): $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_LANE_FILES) $(CHE
 	@mv $@.new $@
 	@tail -1 $@
 
+# ---- Scan chains ------------------------------------------------------------
+$(HANDOFF_WORK)/tiac_lane_scan.stamp: FORCE
+	@$(call handoff_scan,$(call SCAN_CONFIRMED,lane),$(LANE)/final.v,scan-shift-lane)
+	@$(STAMP) $@ $(call SCAN_CONFIRMED,lane)
+$(HANDOFF_LANE_SCAN): $(HANDOFF_WORK)/tiac_lane_scan.stamp
+	mkdir -p $(HANDOFF_LANE)
+	cp $(call SCAN_CONFIRMED,lane) $@
+
 # ---- Manifest ---------------------------------------------------------------
-$(HANDOFF_WORK)/tiac_lane.manifest.stamp: $(HANDOFF_LANE_FILES) $(HANDOFF_LANE_CHECKS) FORCE
-	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_LANE_FILES)
+$(HANDOFF_WORK)/tiac_lane.manifest.stamp: $(HANDOFF_LANE_LISTED) $(HANDOFF_LANE_CHECKS) FORCE
+	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_LANE_LISTED)
 $(HANDOFF_LANE)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_lane.manifest.stamp
-	@$(call handoff_manifest,$(HANDOFF_LANE),$(HANDOFF_LANE_FILES))
+	@$(call handoff_manifest,$(HANDOFF_LANE),$(HANDOFF_LANE_LISTED))
 	@cat $@
 
 # ============================================================================
@@ -136,6 +160,8 @@ HANDOFF_TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tiac_top_$(
 HANDOFF_TOP_FILES  := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDCS)
 HANDOFF_TOP_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS), \
                           $(HANDOFF_WORK)/check_tiac_top_$(mode)_$(corner).txt))
+HANDOFF_TOP_SCAN   := $(HANDOFF_TOP)/tiac_top_scan_chains.txt
+HANDOFF_TOP_LISTED := $(HANDOFF_TOP_FILES) $(HANDOFF_TOP_SCAN)
 
 handoff_top_need = $(call handoff_need,$(HANDOFF_TOP_LAYOUT),top-final); \
     $(call handoff_need,$(TOP_VIEWS),lane-views)
@@ -190,11 +216,21 @@ $(HANDOFF_TOP_CHECKS): $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_TOP_FILES) $(HANDO
 	@mv $@.new $@
 	@tail -1 $@
 
+# ---- Scan chains ------------------------------------------------------------
+# The top's chains run through the lanes, so its report is checked against
+# the lane's netlist too.
+$(HANDOFF_WORK)/tiac_top_scan.stamp: FORCE
+	@$(call handoff_scan,$(call SCAN_CONFIRMED,top),$(LANE)/final.v $(TOP)/final.v,scan-shift-top)
+	@$(STAMP) $@ $(call SCAN_CONFIRMED,top)
+$(HANDOFF_TOP_SCAN): $(HANDOFF_WORK)/tiac_top_scan.stamp
+	mkdir -p $(HANDOFF_TOP)
+	cp $(call SCAN_CONFIRMED,top) $@
+
 # ---- Manifest ---------------------------------------------------------------
-$(HANDOFF_WORK)/tiac_top.manifest.stamp: $(HANDOFF_TOP_FILES) $(HANDOFF_TOP_CHECKS) FORCE
-	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_TOP_FILES)
+$(HANDOFF_WORK)/tiac_top.manifest.stamp: $(HANDOFF_TOP_LISTED) $(HANDOFF_TOP_CHECKS) FORCE
+	@$(STAMP) $@ -v 'commit $(HANDOFF_COMMIT)' $(HANDOFF_TOP_LISTED)
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_WORK)/tiac_top.manifest.stamp
-	@$(call handoff_manifest,$(HANDOFF_TOP),$(HANDOFF_TOP_FILES))
+	@$(call handoff_manifest,$(HANDOFF_TOP),$(HANDOFF_TOP_LISTED))
 	@cat $@
 
 # ---- Timing model against netlist ------------------------------------------
