@@ -523,19 +523,39 @@ and 9 hold the top's own flops, so that no chain changes clock domain. The
 193 hold latches behind S1 are not scan cells; they are transparent half of
 every cycle in both modes.
 
+Scan shift is not cycle-exact against earlier releases, because the chain
+lengths follow the flop count. The lengths of each release are published
+here and in the hand-off (section 8), as the scan shift check reads them
+from the stitched netlist and confirms them by shifting through it. The
+lengths below come from the integration build of release 1.5's candidate
+(run 065).
+
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0-6    scan_in/out[0]-[6]   core_clk  2,896 each    047
-7      scan_in/out[7]       core_clk  2,888         047
-8      scan_in/out[8]       core_clk  5,244         047
-9      scan_in/out[9]       cfg_clk   514           047
+0-2    scan_in/out[0]-[2]   core_clk  2,448 each    065
+3-6    scan_in/out[3]-[6]   core_clk  2,432 each    065
+7      scan_in/out[7]       core_clk  2,440         065
+8      scan_in/out[8]       core_clk  5,244         065
+9      scan_in/out[9]       cfg_clk   514           065
 =====  ===================  ========  ============  ===
 
-Each lane's chains hold 362 flops, and chain 7 holds 361. With the lane's
-12 spare flops (section 9.2) that makes 2,895 scan flops a lane. Chains 8
-and 9 hold the top's own 5,758 flops, its 26 spare flops among them. The
-engine has 28,918 scan flops, all on the chains.
+The lane's own chains are given below.
+
+=====  ===================  =====  =====
+Chain  Ports                Flops  Run
+=====  ===================  =====  =====
+0-2    scan_in/out[0]-[2]   306    065
+3-6    scan_in/out[3]-[6]   304    065
+7      scan_in/out[7]       305    065
+=====  ===================  =====  =====
+
+With the lane's 12 spare flops (section 9.2) the lane has 2,439 scan flops,
+against 2,895 in release 1.4.1, where each chain held 362 flops and chain 7
+held 361 (run 061). Chains 8 and 9 hold the top's own 5,758 flops, its 26
+spare flops among them, as in release 1.4.1. The engine has 25,270 scan
+flops, all on the chains, against 28,918. Chains 0 to 7 are therefore 448
+to 464 shift cycles shorter than in release 1.4.1.
 
 The chains are ordered after the clock tree and the Vt swap, so that flops
 of one clock leaf follow each other (run 029). From release 1.4.1 the
@@ -580,11 +600,14 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 ``test_mode`` holds the SRAM enables off, so that patterns never write the
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
-the first stage of a synchronizer. The scan shift simulation on the routed
-netlists of run 047 passed all ten chains of the top with 28,918 flops and
-the eight chains of the lane with 2,895. Only the shift
-is a timed test mode. Capture cycles with ``scan_en`` low and ``test_mode``
-high have no constraints of their own.
+the first stage of a synchronizer. In run 065 the scan shift simulation
+passed the eight chains of the routed lane with 2,439 flops, and all ten
+chains of the top with 25,270 on the top's netlist as its stitch stage
+left it, because the top of that build had not passed its tree stage when
+the lengths were read. Release 1.4.1 passed 2,895 and 28,918 on the routed
+netlists of run 061. Only the shift is a timed test mode. Capture cycles
+with ``scan_en`` low and ``test_mode`` high have no constraints of their
+own.
 
 8 Hand-off Views
 ================
