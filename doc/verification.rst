@@ -250,6 +250,45 @@ zero-delay scan capture cannot detect it, so 193 such faults are
 untestable by scan, as were the faults of the delay lines that the latches
 replace. Only an at-speed functional pattern finds them.
 
+The scan shift check (``scripts/scan_shift.sh``, ``make scan-shift`` and
+``make scan-shift-top``) takes each chain's length and polarity from the
+stitch stage's chain report. It stops unless the lengths add up to the scan
+flops of the netlist, with no flop left outside the chains, and then shifts
+a pattern through every chain of the stitched netlist. After a passing run
+it writes the lengths that it confirmed, with each chain's scan input and
+output and whether it inverts, to ``chains_confirmed.txt`` in its work
+folder (``build/ownchecks/scan/lane`` and ``top``), together with the hash
+of every netlist that it read. The hand-off carries that report and stops
+if it is missing, names another netlist or is older than the routed one
+(TIAC Integration Notes, section 8). Scan shift is not cycle-exact against
+earlier releases, because the chain lengths follow the flop count, so the
+lengths of each release are published in the integration notes and the
+hand-off as this check reads them from the stitched netlist.
+
+``make test-scan-shift`` gives the lane check three faulty inputs, and each
+must fail without leaving a report of confirmed chains. The faults and the
+refusals are given below.
+
+=================  ==========================================================
+Option             Fault and refusal
+=================  ==========================================================
+``--bad``          chain 0 one flop longer, chain 2 one shorter and chain 1
+                   of the other polarity, refused by the shift on exactly
+                   those three chains
+``--bad-count``    chain 3 one flop longer, refused by the flop count before
+                   the shift
+``--bad-netlist``  scan input of the last flop of chain 4 tied low in a copy
+                   of the netlist, refused by the shift on chain 4 alone
+=================  ==========================================================
+
+On the integration build of release 1.5's candidate (run 065) the check
+passed the routed lane with 2,439 flops on 8 chains and the top's
+stitch-stage netlist with 25,270 flops on 10 chains, and the test refused
+all three faulty inputs. A shift run whose lengths differ from the
+description is also refused when the report is written. That refusal was
+seen once with a stand-in for the simulator that reported chain 3 one flop
+short, and it is not part of the test.
+
 7 Release 1.2 Checks
 ====================
 
