@@ -310,6 +310,6 @@ ci:
 .PHONY: signoff
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
-	$(MAKE) scan-shift scan-shift-top xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
+	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
