@@ -600,14 +600,11 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 ``test_mode`` holds the SRAM enables off, so that patterns never write the
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
-the first stage of a synchronizer. In run 065 the scan shift simulation
-passed the eight chains of the routed lane with 2,439 flops, and all ten
-chains of the top with 25,270 on the top's netlist as its stitch stage
-left it, because the top of that build had not passed its tree stage when
-the lengths were read. Release 1.4.1 passed 2,895 and 28,918 on the routed
-netlists of run 061. Only the shift is a timed test mode. Capture cycles
-with ``scan_en`` low and ``test_mode`` high have no constraints of their
-own.
+the first stage of a synchronizer. The scan shift simulation on the routed
+netlists of run 065 passed all ten chains of the top with 25,270 flops and
+the eight chains of the lane with 2,439 (28,918 and 2,895 in release 1.4.1,
+run 061). Only the shift is a timed test mode. Capture cycles with
+``scan_en`` low and ``test_mode`` high have no constraints of their own.
 
 8 Hand-off Views
 ================

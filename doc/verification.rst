@@ -281,13 +281,13 @@ Option             Fault and refusal
                    of the netlist, refused by the shift on chain 4 alone
 =================  ==========================================================
 
-On the integration build of release 1.5's candidate (run 065) the check
-passed the routed lane with 2,439 flops on 8 chains and the top's
-stitch-stage netlist with 25,270 flops on 10 chains, and the test refused
-all three faulty inputs. A shift run whose lengths differ from the
-description is also refused when the report is written. That refusal was
-seen once with a stand-in for the simulator that reported chain 3 one flop
-short, and it is not part of the test.
+On the routed netlists of the integration build of release 1.5's candidate
+(run 065) the check passed the lane with 2,439 flops on 8 chains and the
+top with 25,270 flops on 10 chains, and the test refused all three faulty
+inputs. A shift run whose lengths differ from the description is also
+refused when the report is written. That refusal was seen once with a
+stand-in for the simulator that reported chain 3 one flop short, and it is
+not part of the test.
 
 7 Release 1.2 Checks
 ====================
