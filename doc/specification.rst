@@ -846,15 +846,11 @@ Writes lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
 
 The lane outline is set by 54% utilization of the synthesized netlist, with
 every flop counted at the size of its scan twin and the macros counted in.
-At TAP_PAIRS 8 the cells take 2,075.7 um2 and the five SRAMs 1,512.7 um2, so
-the core needs 6,645 um2. The capture column sets the core height at
-97.20 um: four banks of 21.60 um and five halos of 2.16 um, since the 2 um
-halo is rounded up to whole rows of 0.27 um. The core is therefore
-68.42 x 97.20 um, and with a 1.08 um margin on every side the lane die is
-**70.578 x 99.360 um** (7,012.6 um2). The figures come from the floorplan of
-run 011. The outline is frozen: later builds take this die, and the
-floorplan stage stops unless the cells fill its core to within half a
-point of 54%. Synthesized for 0.888 ns, they fill 54.37% (run 047).
+The capture column sets the core height at 97.20 um: four banks of
+21.60 um and five halos of 2.16 um, since the 2 um halo is rounded up to
+whole rows of 0.27 um. Release 1.0 froze a die of 70.578 x 99.360 um
+(7,012.6 um2) from the floorplan of run 011, where the cells took
+2,075.7 um2.
 
 An outline is derived again from a synthesized netlist by ``make
 lane-outline`` and ``make top-outline``, which count the cells as the
@@ -864,12 +860,23 @@ cells' and SRAMs' area at 54% of that height, rounded up to whole
 placement sites of 0.054 um, since the rows take whole sites and a core
 between two sites would leave them short under the capture column. The
 floorplan stage therefore stops on a frozen die whose core is not a whole
-number of sites and rows. Within 6,802 um2 at 99.36 um the widest lane die
-is 68.418 um (1,227 sites of core, 6,798.0 um2), which 1,965.0 um2 of
-cells fill at 54% beside the SRAMs' 1,512.7 um2. A die of 68.458 um would
-leave a core of 1,227.7 sites. Run 061's netlist (2,099.9 um2 of cells)
-gives 71.010 x 99.360 um, because the cells have grown by 24.2 um2 since
-run 011 within the half point that the floorplan stage allows.
+number of sites and rows, and unless the cells fill the frozen core to
+within half a point of 54%.
+
+Release 1.5 derives the outline again from the area-recovered netlist
+(run 065). Its cells take 1,787.8 um2 and the five SRAMs 1,512.7 um2, so
+the core is 62.910 x 97.200 um, and with a 1.08 um margin on every side
+the lane die is **65.070 x 99.360 um** (6,465.4 um2), against a goal of
+at most 6,802 um2. The capture column stays on the east edge, since the
+SRAMs still set the height and the logic west of them narrowed by 5.5 um.
+This outline is frozen.
+
+Every RTL change after an outline is frozen has a written reason in a run
+record. For release 1.5 the reason is the cell area table of run 063
+(``make area-table``), read on release 1.4.1's layouts before any change:
+the lane's flops by pipeline stage and word width, and the area of each
+unit and cell class at synthesis, placement and the final layout. Each
+register boundary that moved in sections 4 and 5 was chosen from it.
 
 12.2 Top
 --------
@@ -891,22 +898,20 @@ to S1 (run 045).
 The top's outline follows from the lane's. The lanes stand on a grid of
 10.8 um in y from the die origin, which aligns their M6 straps with the
 top's, so the row pitch is 108 um and the row channel 8.64 um. The column
-pitch is 80.676 um, a channel of 10.10 um rounded to the M4 pitch pair of
-0.108 um. The four columns then take 312.606 um and the two rows
-207.36 um. Each band is sized for its cells at 45% utilization, at least
-12 um: the west band is 16.42 um, the south band 20.52 um and the north
-band 12.96 um, and a channel-wide margin of 10.04 um stands east of the
-array. With the 1.08 um core margin the top die is **341.226 x 243.270 um**
-(83,010 um2), from the floorplan of run 012.
+pitch is the lane's width and a channel of about 10.1 um, rounded to the
+M4 pitch pair of 0.108 um. Each band is sized for its cells at 45%
+utilization, at least 12 um, and a channel-wide margin stands east of the
+array. The top's floorplan stage takes its pitches and bands from the same
+rules as ``make top-outline``, and gives the west band the width and the
+north band the height that the frozen die leaves. Release 1.0 froze a die
+of 341.226 x 243.270 um (83,010 um2) from the floorplan of run 012, whose
+core held one row more than the rule gives.
 
-The rule gives a core of 892 rows, 240.84 um here. The frozen die holds
-893 rows, the height that the floorplan stage gave while it rounded up
-without a tolerance (run 061), and the north band takes the extra row.
-The top's floorplan stage takes its pitches and bands from the same rules
-as ``make top-outline``, and gives the west band the width and the north
-band the height that the frozen die leaves. From run 061's netlists with the
-frozen lane, the rules give a west band of 16.524 um for its 1,782.1 um2
-of cells and a die of 341.334 x 243.000 um.
+For release 1.5 the rules give a column pitch of 75.168 um (a channel of
+10.098 um), a west band of 16.524 um, a south band of 20.52 um, a north
+band of 12.96 um and an east margin of 10.044 um. With the 1.08 um core
+margin the top die is **319.302 x 243.000 um** (77,590.4 um2), against a
+goal of at most 81,050 um2 (run 065). This outline is frozen.
 
 12.3 Lane port budgets
 ----------------------
@@ -1124,6 +1129,10 @@ The SRAMs' part of this gain rests on their views and is an estimate. The
 fixed figures stay in every cycle, so the gain that the chip sees from the
 enables beyond them is not counted (TIAC Integration Notes, section 6.4).
 
+Release 1.5 keeps release 1.4.1's power with 2% of room, 28.6 mW a lane
+and 254.2 mW for the engine on the same runs, because its area recovery
+moves register boundaries and repeaters, which must not cost power.
+
 14 Sizes
 ========
 
@@ -1140,15 +1149,18 @@ tiac_lane    12,141, measured      25,000      4 x 128x64, 1 x 32x46
 tiac_top     12,000, estimate      24,000      8 lanes
 ===========  ====================  ==========  ===========================
 
-The outlines at RTL freeze are the sign-off goals on the die area, given
-below with the runs whose floorplans measured them.
+The frozen outlines and the sign-off goals on the die area and the final
+cell area are given below with the runs that derived the outlines. The
+goals of release 1.5 are 97% of release 1.4.1's lane die, the top that
+four narrower lanes give with the channels' rounding, and 95% (lane) and
+90% (top) of release 1.4.1's final cell area.
 
-===========  ====================  ==========  ==========  ===
-Level        Die (um)              Area (um2)  Goal (um2)  Run
-===========  ====================  ==========  ==========  ===
-tiac_lane    70.578 x 99.360       7,012.6     <= 7,013    011
-tiac_top     341.226 x 243.270     83,010      <= 83,011   012
-===========  ====================  ==========  ==========  ===
+===========  ==================  ==========  ==========  ===============  ===
+Level        Die (um)            Area (um2)  Goal (um2)  Cell area goal   Run
+===========  ==================  ==========  ==========  ===============  ===
+tiac_lane    65.070 x 99.360     6,465.4     <= 6,802    <= 2,112 um2     065
+tiac_top     319.302 x 243.000   77,590.4    <= 81,050   <= 4,008 um2     065
+===========  ==================  ==========  ==========  ===============  ===
 
 The spare cells of section 12.5 are part of the placed cells. Their counts
 are given below with the placed cells of release 1.3 (run 047) and its
