@@ -81,7 +81,7 @@ proc vt_scores {target} {
                 set master [$inst getMaster]
                 if {$delay ne "" && $delay > 0 && ![$inst isDoNotTouch] \
                         && ![regexp $vt_keep [$master getName]] && [vt_twin $master] ne ""} {
-                    dict incr scores $inst_name 0
+                    if {![dict exists $scores $inst_name]} { dict set scores $inst_name 0.0 }
                     dict set scores $inst_name [expr {[dict get $scores $inst_name] + $delay}]
                     if {![dict exists $units $inst_name]} { dict set units $inst_name $unit }
                 }
