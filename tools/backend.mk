@@ -4,6 +4,14 @@
 # The flow scripts take these through the environment and pass them on
 # unread, so that the scripts themselves keep to OpenROAD's commands.
 
+# ---- Placement repair -------------------------------------------------------
+# laypnr's setup repair sizes every cell again, paths that met included,
+# unless -few_cells confines it to failing paths. On the top's placement
+# with its repeater plan it sized 6,430 cells up, about 500 um2, where the
+# worst path already had +28 ps against a 10 ps margin.
+PLACE_SETUP_ARGS ?= -few_cells
+CTS_SETUP_ARGS   ?= -few_cells
+
 # ---- Clock tree -------------------------------------------------------------
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # Buffers only, so every leaf net keeps the polarity of its root.
