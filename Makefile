@@ -187,9 +187,11 @@ $(TOP)/5_scan.odb: $(TOP)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(TOP)/5_scan.log)
 
 $(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/common/place.tcl flow/top/settings.tcl flow/top/regions.tcl constraints/tiac_top_func.sdc $(COMMON)
+	@$(STAMP) $@ -v '$(PLACE_SETUP_ARGS)' $< flow/top/place.tcl flow/top/repeaters.tcl flow/top/settings.tcl \
+	    flow/top/regions.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/6_place.odb: $(TOP)/6_place.stamp
-	$(TOP_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(TOP)/6_place.log)
+	$(TOP_ENV) PLACE_SETUP_ARGS="$(PLACE_SETUP_ARGS)" STAGE_IN=5_scan.odb \
+	$(call PNR_LOG,flow/top/place.tcl,$(TOP)/6_place.log)
 
 $(TOP)/6_spares.stamp: $(TOP)/6_place.odb FORCE
 	@$(STAMP) $@ $< flow/common/spares.tcl flow/top/settings.tcl $(COMMON)

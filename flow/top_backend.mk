@@ -42,11 +42,11 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
-	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=7_stitch.odb \
+	$(TOP_BE_ENV) $(BACKEND_ENV) CTS_SETUP_ARGS="$(CTS_SETUP_ARGS)" STAGE_IN=7_stitch.odb \
 	$(call PNR_LOG,flow/top/cts.tcl,$(TOP)/8_cts.log)
 
 # ---- Routing ----------------------------------------------------------------
@@ -111,6 +111,19 @@ top-clock-groups: $(TOP)/8_cts.odb $(TOP)/final.odb
 	        $(call PNR_LOG,scripts/clock_groups.tcl,$(TOP)/reports/clock_groups_signoff_$$corner.log); \
 	    else echo "top-clock-groups: not run with sign-off's extraction at $$corner, no $$spef"; fi; \
 	done
+
+# ---- Repeaters by net group ---------------------------------------------------
+# At placement on estimated wires and on the routed layout with the flow's
+# extraction. Like the checks, it builds nothing.
+.PHONY: top-repeater-groups
+top-repeater-groups:
+	mkdir -p $(TOP)/reports
+	$(TOP_BE_ENV) DATABASE=$(TOP)/6_place.odb CLOCKS=ideal WIRES=placement \
+	GROUPS_OUT=$(TOP)/reports/repeaters_place.txt \
+	$(call PNR_LOG,scripts/repeater_groups.tcl,$(TOP)/reports/repeaters_place.log)
+	$(TOP_BE_ENV) DATABASE=$(TOP)/final.odb CLOCKS=propagated WIRES=$(TOP)/final.spef \
+	GROUPS_OUT=$(TOP)/reports/repeaters_routed.txt \
+	$(call PNR_LOG,scripts/repeater_groups.tcl,$(TOP)/reports/repeaters_routed.log)
 
 # ---- Picture ----------------------------------------------------------------
 runs/top_routed.png: $(TOP)/final.odb

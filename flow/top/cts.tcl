@@ -566,7 +566,7 @@ foreach corner {ss ff} {
     figure tree_hold_slack_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]]
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(CTS_SETUP_ARGS)
 allow_delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(CTS_HOLD_ARGS)
 place_lockups

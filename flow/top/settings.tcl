@@ -65,6 +65,24 @@ set place_density      0.55
 set tap_distance       25
 set macro_halo         1.0
 
+# ---- Repeaters --------------------------------------------------------------
+# Lane nets that get planned repeaters: group, lane pins, direction at the
+# lane. The configuration fan-out and the S1 to S2 copies are left to the
+# repair.
+set repeater_groups {
+    raw   {raw_data* raw_valid}    input
+}
+set repeater_cell         BUFx2_ASAP7_75t_L
+set repeater_input_cap    0.52
+# Output slew per fF of load at SS (ps/fF), read from the kit's tables at
+# 20 ps input slew: BUFx2, and INVx1, the weakest driver of these nets
+set repeater_slope        5.8
+set weakest_driver_slope  11.5
+# Far-end slew on placement wires (ps): the repair's aim for nets into the
+# lanes, 60% of their 320 ps limit, less the 20% by which extraction read
+# long nets above placement
+set repeater_slew         160
+
 # ---- Clock tree and Vt -----------------------------------------------------
 # SS slack that the swap to SLVT twins aims at on placement wires
 set vt_swap_target     10.0
