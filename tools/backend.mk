@@ -7,8 +7,9 @@
 # ---- Placement repair -------------------------------------------------------
 # laypnr's setup repair sizes every cell again, paths that met included,
 # unless -few_cells confines it to failing paths. On the top's placement
-# with its repeater plan it sized 6,430 cells up, about 500 um2, where the
-# worst path already had +28 ps against a 10 ps margin.
+# with the lane nets buffered anew it resized 6,430 cells, 5,427 of them
+# up, for 508 um2, where the worst path already had +28 ps against a 10 ps
+# margin (run 063).
 PLACE_SETUP_ARGS ?= -few_cells
 CTS_SETUP_ARGS   ?= -few_cells
 
