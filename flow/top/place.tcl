@@ -34,10 +34,8 @@ join_bands
 detailed_placement
 
 # ---- Timing repair ----------------------------------------------------------
-# Without a limit the setup repair sizes every cell again for slack beyond
-# its margin: on the planned layout it sized 6,430 cells up for about 500
-# um2 while the worst path already had +28 ps. The option comes from the
-# tool settings and confines it to the cells of failing paths.
+# The setup repair can size every cell again for slack beyond its margin
+# (508 um2 in run 063), so the tool settings confine it to failing paths.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 {*}$::env(PLACE_SETUP_ARGS)
 join_bands

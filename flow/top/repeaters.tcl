@@ -22,9 +22,9 @@ proc over_lane {x y} {
 # ---- Band membership --------------------------------------------------------
 # The repairs' buffers come without a group, and the legalizer pushes every
 # cell out of a band that is not its member: in release 1.4.1 up to 127 um,
-# into the channels, and the S1 to S2 copies' buffers so moved put those
-# paths 224 ps under their target. A cell without a group that stands in a
-# band joins it. The flow calls this after each step that adds cells.
+# into the channels, and in run 063 such moves put S1 to S2 paths 224 ps
+# under their target. A cell without a group that stands in a band joins
+# it. The flow calls this after each step that adds cells.
 proc join_bands {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -54,9 +54,9 @@ join_bands
 
 # ---- Placement buffers on lane nets -----------------------------------------
 # Timing-driven placement keeps the buffers of its repair passes. On the nets
-# into and out of the lanes these were mostly BUFx12f and BUFx16f, sized for
-# slack that these paths do not need (release 1.4.1 placed 1,380 BUFx16f).
-# They are taken out, and the plan and the repair below buffer these nets.
+# into and out of the lanes they were up to BUFx16f, sized for slack that
+# these paths do not need (release 1.4.1 placed 1,380 BUFx16f). They are
+# taken out, and the plan and the repair below buffer these nets again.
 proc placement_buffer {inst} {
     expr {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(rebuffer|split)} [$inst getName]]}
 }
