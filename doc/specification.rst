@@ -1065,6 +1065,81 @@ symmetric clamp is synthesized. The clusters keep the counts of release 1.2
 and every spare is free again. A later metal-only change starts from
 release 1.3's layout.
 
+12.6 Top repeaters
+------------------
+
+The nets between the bands and the lanes run up to 330 um on M6 and M7.
+Timing-driven placement keeps the buffers of its repair passes, and on
+these nets they were sized for slack that the paths do not need: release
+1.4.1 placed 1,380 ``BUFx16f_ASAP7_75t_L`` at the placement stage, and its
+top held 7,426 placement buffers of 1,320 um2 (run 061). The top's
+placement therefore takes these buffers off every net into or out of a
+lane and buffers the nets again from their wire's RC. Cells that a repair
+adds in a band join that band's fence, since the legalizer otherwise
+pushes them into the channels, in release 1.4.1 up to 127 um.
+
+A repeater stage is a buffer and the wire that it drives. Its far-end slew
+is taken as the driver's output slew for the whole load plus the wire's own
+rise, ``k (c L + Cin) + r c L^2``, with k the driver's output slew per fF
+from the kit's SS tables at 20 ps input slew and r and c the placement's
+per-um values. The stage length is the L at which that slew reaches the
+aim. The aim is the repair's own target for nets into the lanes, 60% of
+their 320 ps limit, less the 20% by which extraction read long nets above
+the placement's estimate (section 12.4 and run 061's slew repair). The
+values are given in the table below.
+
+=============================  ==========  =================================
+Quantity                       Value       Source
+=============================  ==========  =================================
+Wire resistance r              12.20 ohm   M6 and M7 mean, platform values
+                               per um
+Wire capacitance c             0.1616 fF   M6 and M7 mean, platform values
+                               per um
+Slew aim at the far end        160 ps      60% of 320 ps, less 20%
+Repeater (``BUFx2_..._L``) k   5.8 ps/fF   kit, SS, 20 ps input slew
+Repeater input capacitance     0.52 fF     kit
+Weakest driver (``INVx1``) k   11.5 ps/fF  kit, SS, 20 ps input slew
+Stage length                   131.3 um    derived
+Reach of the weakest driver    76.7 um     derived
+=============================  ==========  =================================
+
+A lane pin of a planned group whose net runs further than the weakest
+driver's reach gets a repeater at the start of every stage, the first
+beside its driver. The path leaves the driver along its band and then
+turns to the pin, and a point that falls over a lane moves to the lane's
+nearer edge. The places are found by query on the placed design, so the
+plan follows the outline. The groups are given in the table below.
+
+=========================  ===========  ====================================
+Net group                  Plan         Reason
+=========================  ===========  ====================================
+S2 copies to lanes         planned      one stage crosses the lower row
+(``raw_*``)                             (about 110 um)
+S1 to S2 copies            repair       fan-out of eight along the band
+Neighbour returns          repair       see below
+(``nbr_*``)
+Lanes to merge             repair       see below
+(``corr_*``)
+Configuration fan-out      repair       fan-out of eight, timed at the
+(``ctl_*``)                             lanes' budget
+Responses (``rsp_*``)      repair       see below
+=========================  ===========  ====================================
+
+Planned repeaters on the neighbour, merge and response nets put about
+1,600 buffers into the north band and the row channel. In three builds
+with them the tree stage found no size of the lanes' hub that left the
+lanes before their target and the north band inside its window (section
+12.4, run 063), so these groups are buffered by the repair, with the
+placement's buffers taken out as for the others. The repair runs with the
+kit's slew and capacitance limits and no fanout limit, and its buffers on
+these nets are mostly ``BUFx2`` and ``BUFx3`` at placement (run 063).
+
+The lanes' minimum input delays and the merge register's hold are fixed
+before the plan and stay as in section 12.3. A planned net arrives later
+at FF than with the placement's large buffers, so the plan adds no delay
+cell at either level: the top's hold cells at the lanes' inputs fell from
+107 to 48 (run 063).
+
 13 Power
 ========
 
