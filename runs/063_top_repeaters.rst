@@ -119,6 +119,7 @@ Hold and delay cells (658)      603               508
   lane inputs / nbr inputs      49 / 58           2 / 46
 Placed cells (25,400)           23,883            24,085
 SLVT share (35%)                3.28%             7.80%
+Port skew, core_clk, SS (44.4)  39.3 ps           38.3 ps
 DDC after the mean, tree, SS    21.5 ps           21.3 ps
 North band after lanes, FF      -4.0 ps           -2.3 ps
 ADC window, least setup / hold  +55.9 / +10.8 ps  +55.5 / +11.6 ps
@@ -136,6 +137,10 @@ build (cores 4 to 7) passed both groups:
     PASS  slack        36 of 36 items passed, 196 s
     PASS  electrical   13 of 13 items passed, 196 s
     figures: period_ns=0.888 setup_slack_ns=0.055557 hold_slack_ns=0.005863
+
+``--only clocks`` passed too (16 of 16 items, 284 s): the port skew of
+core_clk is 38.3 ps at SS against 44.4 ps (run 061: 39.3 ps), at
+``u_stream.ddc_data[118]``.
 
 The worst setup path is the ADC pin ``adc_data[110]`` into S1 (+55.6 ps,
 run 061 +55.9 ps). The worst hold at FF is +5.9 ps on
@@ -163,9 +168,9 @@ return into an upper lane on a short net that no longer has a buffer
 ==============
 
 - Sign-off on this build: ``signoff run signoff/tiac_top.toml --only
-  slack,electrical`` passed (section 5). A full sign-off, power, IR
-  drop, flat timing, equivalence of the placed netlist and the scan checks
-  were not run.
+  slack,electrical`` and ``--only clocks`` passed (section 5). A full
+  sign-off, power, IR drop, flat timing, equivalence of the placed netlist
+  and the scan checks were not run.
 - The repair's slew, capacitance and fanout settings were not derived from
   the measured nets; the repair runs with the kit's limits.
 - The tree stage ended at -183.1 ps at SS, on the hop from the scan
