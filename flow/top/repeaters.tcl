@@ -115,9 +115,9 @@ proc net_driver {net} {
 }
 
 # ---- Paths ------------------------------------------------------------------
-# A net leaves its start along the strip that the start stands in (a band or
-# a channel) and then turns towards its end. A point that falls over a lane
-# moves along the path to the lane's nearer edge, into the channel.
+# A net runs along x first, in the band or row channel that its start
+# stands in, and then turns towards its end. A point that falls over a lane
+# moves to the lane's nearer edge, into the channel or band.
 proc pin_point {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -150,11 +150,11 @@ set stage_dbu [expr {$stage * $dbu}]
 set reach_dbu [expr {$reach * $dbu}]
 set planned {}
 set index 0
-foreach {group pins direction} $repeater_groups {
+foreach {group lanes pins direction} $repeater_groups {
     set nets 0
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $lane_master} continue
+        if {[[$inst getMaster] getName] ne $lane_master || ![string match $lanes [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {![llength [lmap pattern $pins { if {![string match $pattern $pin]} continue; set pattern }]]} continue

@@ -66,11 +66,12 @@ set tap_distance       25
 set macro_halo         1.0
 
 # ---- Repeaters --------------------------------------------------------------
-# Lane nets that get planned repeaters: group, lane pins, direction at the
-# lane. The configuration fan-out and the S1 to S2 copies are left to the
-# repair.
+# Lane nets that get planned repeaters: group, lanes, lane pins, direction
+# at the lane. The neighbour returns, the lanes' outputs to the merge, the
+# configuration fan-out, the responses and the S1 to S2 copies are left to
+# the repair.
 set repeater_groups {
-    raw   {raw_data* raw_valid}    input
+    raw   u_lane*      {raw_data* raw_valid}  input
 }
 set repeater_cell         BUFx2_ASAP7_75t_L
 set repeater_input_cap    0.52
