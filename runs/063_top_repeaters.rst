@@ -163,6 +163,17 @@ return into an upper lane on a short net that no longer has a buffer
   the tree stage. Neither change was kept.
 - Without band membership the same placement left S1 to S2 at -224 ps
   after placement.
+- Planned repeaters on the south row's responses as well (233 nets, 514
+  repeaters along the row channel): the tree stage met its windows, but
+  the own cell area came to 3,965.0 um2 (3,961.7 without), the responses'
+  area stayed at 236.4 um2 since the routing stage's repair sized them up
+  again, and the hold cells at the lanes' raw inputs rose from 2 to 40
+  with the tree that this placement gave (514 hold and delay cells).
+- The routing stage's setup repair confined to failing paths as well: it
+  started at -230.5 ps on 79 ends (scan hops from lockup latches into S2
+  copies), inserted 18,994 buffers and left global routing congested in
+  the row channel over lane 0. Its repair stays unconfined, and it adds
+  about 145 um2 of sizing on this build.
 
 7 Not Checked
 ==============
