@@ -138,7 +138,9 @@ build (cores 4 to 7) passed both groups:
     PASS  electrical   13 of 13 items passed, 196 s
     figures: period_ns=0.888 setup_slack_ns=0.055557 hold_slack_ns=0.005863
 
-``--only clocks`` passed too (16 of 16 items, 284 s): the port skew of
+``--only equiv`` proved the final netlist equal to the synthesized one
+with scan_en at 0 (6 of 6 items, 26 s). ``--only clocks`` passed too (16
+of 16 items, 284 s): the port skew of
 core_clk is 38.3 ps at SS against 44.4 ps (run 061: 39.3 ps), at
 ``u_stream.ddc_data[118]``.
 
@@ -179,9 +181,17 @@ return into an upper lane on a short net that no longer has a buffer
 ==============
 
 - Sign-off on this build: ``signoff run signoff/tiac_top.toml --only
-  slack,electrical`` and ``--only clocks`` passed (section 5). A full
-  sign-off, power, IR drop, flat timing, equivalence of the placed netlist
-  and the scan checks were not run.
+  slack,electrical``, ``--only clocks`` and ``--only equiv`` passed
+  (section 5). A full sign-off, flat timing, the scan checks and the
+  bench's gate-level runs were not run.
+- ``make top-equiv`` stops before it compares anything: its reference
+  step reads the RTL with the sequential RVT library and the boxes only,
+  and the RTL's instantiated kit cells (``DLLx2``, ``INVx1``, ``AO22x1``,
+  LVT) are not found. The step does not read the layout, so release
+  1.4.1's sources stop there too.
+- 271 of the 772 planned raw nets still took one to three repair buffers
+  at placement beside their planned repeaters (501 took none). Why the
+  repair found them short was not traced.
 - The repair's slew, capacitance and fanout settings were not derived from
   the measured nets; the repair runs with the kit's limits.
 - The tree stage ended at -183.1 ps at SS, on the hop from the scan
