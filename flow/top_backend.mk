@@ -43,7 +43,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
 	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
-	    constraints/tiac_top_func.sdc $(COMMON)
+	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
 	$(TOP_BE_ENV) $(BACKEND_ENV) CTS_SETUP_ARGS="$(CTS_SETUP_ARGS)" STAGE_IN=7_stitch.odb \
