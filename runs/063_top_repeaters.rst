@@ -116,10 +116,12 @@ Hold at FF, flow                +9.2 ps           +9.0 ps
 Setup at SS / hold at FF,       +55.9 / +9.3 ps   +55.6 / +5.9 ps
 sign-off extraction
 Hold and delay cells (658)      603               508
-  lane inputs / nbr inputs      49 / 58           2 / 46
+Hold cells, lane / nbr inputs   49 / 58           2 / 46
 Placed cells (25,400)           23,883            24,085
 SLVT share (35%)                3.28%             7.80%
 Port skew, core_clk, SS (44.4)  39.3 ps           38.3 ps
+Top's own power, TT workload    25.05 mW          22.08 mW
+IR drop, worse rail (2%)        1.20%             0.95%
 DDC after the mean, tree, SS    21.5 ps           21.3 ps
 North band after lanes, FF      -4.0 ps           -2.3 ps
 ADC window, least setup / hold  +55.9 / +10.8 ps  +55.5 / +11.6 ps
@@ -137,6 +139,13 @@ build (cores 4 to 7) passed both groups:
     PASS  slack        36 of 36 items passed, 196 s
     PASS  electrical   13 of 13 items passed, 196 s
     figures: period_ns=0.888 setup_slack_ns=0.055557 hold_slack_ns=0.005863
+
+``--only power,ir`` passed (power 4 of 4 items, IR 2 of 2): the top's
+own cells take 22.08 mW on the workload run at TT, with the lanes counted
+by their Liberty alone, and the worse rail drops 0.95%. Run 061's own
+figure is its engine's 249.22 mW less eight lanes of 28.02 mW. With the
+lanes unchanged the engine would come to about 246.3 mW (goal 254.2),
+which no whole run has shown.
 
 ``--only equiv`` proved the final netlist equal to the synthesized one
 with scan_en at 0 (6 of 6 items, 26 s). ``--only clocks`` passed too (16
@@ -182,8 +191,8 @@ return into an upper lane on a short net that no longer has a buffer
 
 - Sign-off on this build: ``signoff run signoff/tiac_top.toml --only
   slack,electrical``, ``--only clocks`` and ``--only equiv`` passed
-  (section 5). A full sign-off, flat timing, the scan checks and the
-  bench's gate-level runs were not run.
+  (section 5), as did ``--only power,ir``. A full sign-off, flat timing,
+  the scan checks and the bench's gate-level runs were not run.
 - ``make top-equiv`` stops before it compares anything: its reference
   step reads the RTL with the sequential RVT library and the boxes only,
   and the RTL's instantiated kit cells (``DLLx2``, ``INVx1``, ``AO22x1``,
