@@ -1129,18 +1129,18 @@ Planned repeaters on the neighbour, merge and response nets put about
 1,600 buffers into the north band and the row channel. In three builds
 with them the tree stage found no size of the lanes' hub that left the
 lanes before their target and the north band inside its window (section
-12.4, run 063). Planned on the south row's responses alone, they saved
+12.4, run 066). Planned on the south row's responses alone, they saved
 no area, because the routing stage's setup repair sized them up again.
 These groups are therefore buffered by the repair, with the placement's
 buffers taken out as for the others. The repair runs with the kit's slew
 and capacitance limits and no fanout limit, and its buffers on these nets
-are mostly ``BUFx2`` and ``BUFx3`` at placement (run 063).
+are mostly ``BUFx2`` and ``BUFx3`` at placement (run 066).
 
 The lanes' minimum input delays and the merge register's hold are fixed
 before the plan and stay as in section 12.3. A planned net arrives later
 at FF than with the placement's large buffers, so the plan adds no delay
 cell at either level: the top's hold cells at the lanes' inputs fell from
-107 to 48 (run 063).
+107 to 48 (run 066).
 
 13 Power
 ========

@@ -105,4 +105,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 061,tiac_lane,6cc6f11,signoff,25.1,0.0,5.2,none,0,7012.6,2223.5,13419,n/a,2.21,release 1.4.1 make signoff from a fresh clone at 52b6678: SIGNOFF PASS (29 passed); DEF and netlist equal to run 060; 345 hold and delay cells
 061,tiac_top,7e5a77b,signoff,55.9,0.0,9.3,none,0,83010.0,4453.8,23883,n/a,3.28,release 1.4.1 make signoff at 52b6678: SIGNOFF PASS (31 passed); 249.22 mW; every own check passed; 603 hold and delay cells; hand-off rebuilt
 062,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release 1.4 rebuilt from 821bb59 beside the current lock: SIGNOFF PASS at both levels; DEFs equal to run 057
-063,tiac_top,7e5a77b,slack,55.6,0.0,5.9,none,0,83010.0,3961.7,24085,n/a,7.80,"top on release 1.4.1's lane views: placement buffers off lane nets, raw broadcast repeaters from the wire RC, band membership; repeaters 902.0 um2 (1,370.6); 508 hold and delay cells (603); slack and electrical pass"
+066,tiac_top,7e5a77b,slack,55.6,0.0,5.9,none,0,83010.0,3961.7,24085,n/a,7.80,"top on release 1.4.1's lane views: placement buffers off lane nets, raw broadcast repeaters from the wire RC, band membership; repeaters 902.0 um2 (1,370.6); 508 hold and delay cells (603); slack and electrical pass"

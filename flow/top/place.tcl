@@ -35,7 +35,7 @@ detailed_placement
 
 # ---- Timing repair ----------------------------------------------------------
 # The setup repair can size every cell again for slack beyond its margin
-# (508 um2 in run 063), so the tool settings confine it to failing paths.
+# (508 um2 in run 066), so the tool settings confine it to failing paths.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 {*}$::env(PLACE_SETUP_ARGS)
 join_bands

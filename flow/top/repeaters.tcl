@@ -22,7 +22,7 @@ proc over_lane {x y} {
 # ---- Band membership --------------------------------------------------------
 # The repairs' buffers come without a group, and the legalizer pushes every
 # cell out of a band that is not its member: in release 1.4.1 up to 127 um,
-# into the channels, and in run 063 such moves put S1 to S2 paths 224 ps
+# into the channels, and in run 066 such moves put S1 to S2 paths 224 ps
 # under their target. A cell without a group that stands in a band joins
 # it. The flow calls this after each step that adds cells.
 proc join_bands {} {

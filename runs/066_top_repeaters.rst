@@ -1,4 +1,4 @@
-063 Top Repeaters by Net Group
+066 Top Repeaters by Net Group
 ==============================
 
 The top of release 1.4.1 (run 061) holds 4,453.8 um2 of its own cells, of
@@ -63,7 +63,7 @@ repair buffers.
 
 ===============  ============  ============  ============  ============
 Net group        Buffers       Area (um2)    Arrival FF    Hold FF
-                 061 / 063     061 / 063     061 / 063     061 / 063
+                 061 / 066     061 / 066     061 / 066     061 / 066
 ===============  ============  ============  ============  ============
 S2 to lanes      1,121 /       259.6 /       284.3 /       +9.2 /
 (raw)            1,436         105.0         275.1         +10.9
@@ -108,7 +108,7 @@ cells from ``make top-hold-cells`` and the ADC window from ``make
 top-adc-window-signoff`` on the probe's extraction (section 5).
 
 ==============================  ================  ================
-Figure                          Run 061           Run 063
+Figure                          Run 061           Run 066
 ==============================  ================  ================
 Own cell area (goal 4,008)      4,453.8 um2       3,961.7 um2
 Setup at SS, flow               +56.3 ps          +45.9 ps
