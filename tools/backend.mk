@@ -9,7 +9,7 @@
 # unless -few_cells confines it to failing paths. On the top's placement
 # with the lane nets buffered anew it resized 6,430 cells, 5,427 of them
 # up, for 508 um2, where the worst path already had +28 ps against a 10 ps
-# margin (run 063).
+# margin (run 066).
 PLACE_SETUP_ARGS ?= -few_cells
 CTS_SETUP_ARGS   ?= -few_cells
 
