@@ -759,3 +759,81 @@ the fix's rebuilt layouts added.
        levels, at their causes (runs 058 and 059).
      - Run 054 (power table), run 057 (release 1.4), runs 058 to 061
        (release 1.4.1 causes, tries and release run)
+
+8 Review of the Area Recovery
+=============================
+
+Release 1.5 recovers cell area at its causes, with the function, the
+12-cycle latency, the ports, packets, register map and memory map of
+release 1.4.1 unchanged cycle for cycle, and takes the smaller outlines
+that 54% utilization of the recovered netlist gives (specification,
+sections 4, 5 and 12). The plan moves register boundaries inside the
+lane's pipeline, the top's repeater structure and both outlines. The
+review of it, given the requirements and the plan, worked the
+coefficient set through commits, loop increments and resets in flight,
+the top's repeater plan against the lanes' hold budgets, the scan chains
+and the outline arithmetic. It recomputed the lane die (68.458 x 99.360 um
+for 6,802 um2), its core and the top's width, and found no failing case in
+the IR shares, the channel limit, the accumulator widths or the capture
+readback. It found the four cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - AR-1
+     - A coefficient field held at its stage and switched when the first
+       sample of a new set arrives keeps one pending value. A profile
+       commit in cycle t and a loop increment to the same lane in t+1
+       leave two values pending for the gain and skew stage from t+1 to
+       t+4, so the first word of the commit takes its offset from the
+       profile and its gain and skew from the incremented set.
+     - high
+     - No field is held. Each travels down the pipeline with its word to
+       the stage that uses it and no further: the offset to stage 7, the
+       gain and skew to stage 8 (specification, section 3.3).
+     - The lane lock-step bench (``make lane-lockstep``, verification
+       plan, section 13) runs release 1.4.1's lane RTL beside the new one
+       with a loop increment in each of cycles t+1 to t+5 after a commit,
+       every functional port compared in every cycle. A gain one cycle
+       late is refused (``make test-lane-lockstep``). Both ran in run 068.
+   * - AR-2
+     - A held field is state outside the active registers. A lane reset
+       while a profile is active, or between a change and its switch,
+       leaves the held gain and skew apart from the active offset, and with
+       the loop stopped the split persists.
+     - high
+     - Dropped with AR-1: no coefficient state exists outside the active
+       registers and the travelling set.
+     - The lock-step bench resets the lane in mid-traffic, with a
+       non-default profile active and 1 to 6 cycles after a commit, and
+       the four-state reset runs (``make xcheck``) pass, in run 068.
+   * - AR-3
+     - Every ps that a planned repeater takes off a raw broadcast net at
+       FF comes off the lane's minimum input delay. 4.4 ps on the raw
+       inputs cost 268 delay cells a lane in release 1.4, and a 12 ps
+       margin 186 in run 047, against caps of 576 a lane and 658 at the
+       top.
+     - high
+     - The lanes' minimum input delays and the merge register's hold stay
+       as they are and are the repeater plan's floor. A net under the floor
+       at FF gets a smaller buffer, never a delay cell.
+     - Each net group's FF arrival before and after in run 066. The hold
+       cell count by class on the release run (run 068).
+   * - AR-4
+     - Fewer flops shorten the scan chains. Six flops off one lane chain
+       make the top chain through eight lanes 48 shift cycles shorter, so
+       "every port cycle-exact" does not hold in scan shift, and published
+       chain lengths go stale.
+     - medium
+     - Scan shift is outside the cycle-exact claim. The new chain lengths
+       stand in the integration notes and the hand-off, read from the
+       stitched netlist by the scan shift check.
+     - Scan shift simulation through every chain of both levels on the
+       release run (run 068), whose confirmed lengths the hand-off
+       carries (TIAC Integration Notes, sections 7 and 8).
