@@ -40,6 +40,12 @@ module tiac_lane_lockstep_tb;
   localparam int  FULL_LOW      = 2;
   localparam int  FULL_SIGNS    = 3;
 
+  // Rounded values at the clamp edges, tried in the capture record
+  localparam int  EDGES         = 6;
+  localparam int  EDGE_ROUNDED [EDGES] = '{8190, 8191, 8192, -8190, -8191, -8192};
+  localparam int  EDGE_HOLD     = 24;
+  localparam int  RECORD_WORDS  = 512;
+
   // ---- Ports ----------------------------------------------------------------
   logic         core_clk;
   logic         rst_n;
@@ -153,6 +159,10 @@ module tiac_lane_lockstep_tb;
   int              extreme_left;
   int              nbr_gap_left;
   int              full_scale;
+  bit              edge_mode;
+  logic [11:0]     edge_sample;
+  logic [11:0]     edge_other;
+  int              edge_word;
 
   // What the requests did, as far as the scenarios need it
   bit              parity_good [32];
@@ -168,6 +178,7 @@ module tiac_lane_lockstep_tb;
   typedef struct {
     int         id;
     logic [3:0] op;
+    logic [8:0] addr;
     int         cycle;
   } request_t;
 
@@ -189,6 +200,8 @@ module tiac_lane_lockstep_tb;
   int              bursts;
   int              windows;
   int              long_windows [FULL_HIGH:FULL_SIGNS];
+  int              short_full_windows;
+  int              edge_reads [2][EDGES];
   int              captures;
   int              capture_words;
   int              refused_reads;
@@ -252,17 +265,23 @@ module tiac_lane_lockstep_tb;
   endfunction
 
   function automatic void compare_ports();
-    bit bad;
-    bad = 1'b0;
-    bad |= differs("corr_data", 64'(lane_corr_data), 64'(base_corr_data));
-    bad |= differs("corr_valid", 64'(lane_corr_valid), 64'(base_corr_valid));
-    bad |= differs("rsp_valid", 64'(lane_rsp_valid), 64'(base_rsp_valid));
-    bad |= differs("rsp_src", 64'(lane_rsp_src), 64'(base_rsp_src));
-    bad |= differs("rsp_epoch", 64'(lane_rsp_epoch), 64'(base_rsp_epoch));
-    bad |= differs("rsp_err", 64'(lane_rsp_err), 64'(base_rsp_err));
-    bad |= differs("rsp_data", lane_rsp_data, base_rsp_data);
-    bad |= differs("rsp_window", 64'(lane_rsp_window), 64'(base_rsp_window));
-    if (bad) begin
+    bit bad_stream;
+    bit bad_response;
+    bad_stream   = 1'b0;
+    bad_response = 1'b0;
+    bad_stream   |= differs("corr_data", 64'(lane_corr_data), 64'(base_corr_data));
+    bad_stream   |= differs("corr_valid", 64'(lane_corr_valid), 64'(base_corr_valid));
+    bad_response |= differs("rsp_valid", 64'(lane_rsp_valid), 64'(base_rsp_valid));
+    bad_response |= differs("rsp_src", 64'(lane_rsp_src), 64'(base_rsp_src));
+    bad_response |= differs("rsp_epoch", 64'(lane_rsp_epoch), 64'(base_rsp_epoch));
+    bad_response |= differs("rsp_err", 64'(lane_rsp_err), 64'(base_rsp_err));
+    bad_response |= differs("rsp_data", lane_rsp_data, base_rsp_data);
+    bad_response |= differs("rsp_window", 64'(lane_rsp_window), 64'(base_rsp_window));
+    if (bad_stream || bad_response) begin
+      if (bad_response && base_rsp_valid === 1'b1 && open_requests.size() > 0) begin
+        $display("LOCKSTEP RESPONSE to code %0h address %03h, sent in cycle %0d", open_requests[0].op,
+                 open_requests[0].addr, open_requests[0].cycle);
+      end
       $display("BENCH FAIL cycle %0d: the lane differs from the base lane", cycle);
       $error("lock-step mismatch");
       $finish;
@@ -285,6 +304,37 @@ module tiac_lane_lockstep_tb;
   // ---- Responses ------------------------------------------------------------
   logic base_window_last;
 
+  function automatic string edge_label(int bound);
+    string labels [EDGES] = '{"8190", "8191", "8191 clamped", "-8190", "-8191", "-8191 clamped"};
+    return labels[bound];
+  endfunction
+
+  // A sample on a clamp edge is counted only while the other sample of its
+  // pair is well inside the range, so the pair's sat bit is its own.
+  function automatic void count_edge_word(logic [63:0] word);
+    int corrected [2];
+    bit sat;
+    if (word[52] !== 1'b1) return;
+    corrected[0] = int'(signed'(word[37:24]));
+    corrected[1] = int'(signed'(word[51:38]));
+    sat          = word[53];
+    for (int sample = 0; sample < 2; sample++) begin
+      int other;
+      int bound;
+      other = corrected[1 - sample];
+      if (other > 8180 || other < -8180) continue;
+      bound = -1;
+      unique case (corrected[sample])
+        8190:    bound = sat ? -1 : 0;
+        8191:    bound = sat ? 2 : 1;
+        -8190:   bound = sat ? -1 : 3;
+        -8191:   bound = sat ? 5 : 4;
+        default: ;
+      endcase
+      if (bound >= 0) edge_reads[sample][bound]++;
+    end
+  endfunction
+
   function automatic void observe();
     request_t request;
     if (base_rsp_window !== base_window_last) begin
@@ -298,7 +348,10 @@ module tiac_lane_lockstep_tb;
       answered_err  = base_rsp_err;
       if (request.op == OP_CAP_READ) begin
         if (base_rsp_err === 1'b1) refused_reads++;
-        else capture_words++;
+        else begin
+          capture_words++;
+          count_edge_word(base_rsp_data);
+        end
       end
     end
   endfunction
@@ -309,6 +362,7 @@ module tiac_lane_lockstep_tb;
     request_id++;
     request.id    = request_id;
     request.op    = op;
+    request.addr  = addr;
     request.cycle = cycle;
     open_requests.push_back(request);
     requests_by_op[op]++;
@@ -358,9 +412,27 @@ module tiac_lane_lockstep_tb;
     end
   endfunction
 
+  // Word k puts the edge sample on the early sample (k % 3 = 0), the late
+  // sample (k % 3 = 1) or both (k % 3 = 2) of the lane's own pair.
+  function automatic void drive_edges();
+    int form;
+    form      = edge_word % 3;
+    raw_valid = 1'b1;
+    nbr_valid = 1'b1;
+    for (int position = 0; position < 16; position++) raw_data[12*position +: 12] = 12'(rnd());
+    raw_data[12*7 +: 12]  = (form != 1) ? edge_sample : edge_other;
+    raw_data[12*15 +: 12] = (form != 0) ? edge_sample : edge_other;
+    nbr_data  = {rnd_corrected(), rnd_corrected(), rnd_corrected(), rnd_corrected()};
+    edge_word++;
+  endfunction
+
   function automatic void drive_traffic();
     if (full_scale != FULL_RANDOM) begin
       drive_full_scale();
+      return;
+    end
+    if (edge_mode) begin
+      drive_edges();
       return;
     end
     if (gap_left > 0) begin
@@ -632,10 +704,11 @@ module tiac_lane_lockstep_tb;
     end
   endtask
 
-  // A window of 2^16 cycles at full scale: the offset and gain take every word
-  // to the clamp, of one sign or of random signs, and so every accumulator
-  // reaches the largest sum of its longest window.
-  task automatic episode_long_window(int pattern);
+  // A window at full scale: the offset and gain take every word to the clamp,
+  // of one sign or of random signs. At 2^16 cycles every accumulator reaches
+  // the largest sum of its longest window. At 2^8 cycles and one sign every
+  // cycle adds the same terms, so a wrong bit in any term shows in the sums.
+  task automatic episode_full_window(int pattern, int log2);
     int          first_window;
     int          stop;
     logic [31:0] sums [3];
@@ -647,19 +720,20 @@ module tiac_lane_lockstep_tb;
       FULL_LOW:  reg_write(REG_OFFSET, 32'h0000_07FF);
       default:   reg_write(REG_OFFSET, 32'd0);
     endcase
-    reg_write(REG_WINDOW, 32'(LONG_LOG2));
+    reg_write(REG_WINDOW, 32'(log2));
     first_window = windows;
-    stop = cycle + SETTLE + (1 << LONG_LOG2) + SNAPSHOT_LAG + 8;
+    stop = cycle + SETTLE + (1 << log2) + SNAPSHOT_LAG + 8;
     while (cycle < stop) begin
       if (rnd_range(0, 63) == 0) reg_read(rnd_range(4, 9));
       else idle(1);
     end
     for (int sum = 0; sum < 3; sum++) read_register(4 + sum, sums[sum]);
     full_scale = FULL_RANDOM;
-    $display("LOCKSTEP window of 2^%0d cycles at full scale, pattern %0d: SUM_Y %h, SUM_P %h, SUM_C %h", LONG_LOG2,
+    $display("LOCKSTEP window of 2^%0d cycles at full scale, pattern %0d: SUM_Y %h, SUM_P %h, SUM_C %h", log2,
              pattern, sums[0], sums[1], sums[2]);
-    if (windows == first_window) fail("the long window did not end");
-    long_windows[pattern]++;
+    if (windows == first_window) fail($sformatf("the window of 2^%0d cycles at full scale did not end", log2));
+    if (log2 == LONG_LOG2) long_windows[pattern]++;
+    else short_full_windows++;
     reg_write(REG_WINDOW, 32'd8);
   endtask
 
@@ -685,6 +759,49 @@ module tiac_lane_lockstep_tb;
       if (rnd_range(0, 3) == 0) filler();
       else issue(OP_CAP_READ, rnd(), {rnd(), rnd()});
     end
+  endtask
+
+  // With C = 0 and x - O = +-4095 the rounded value depends on the gain
+  // alone, so one gain is searched for each edge value.
+  function automatic logic [15:0] edge_gain(int rounded, int error);
+    for (int gain = 0; gain < 65536; gain++) begin
+      if (((4 * longint'(gain) * error + 32768) >>> 16) == rounded) return 16'(gain);
+    end
+    fail($sformatf("no gain rounds %0d LSB to %0d", error, rounded));
+    return 16'd0;
+  endfunction
+
+  // Capture of words on the clamp edges, read back whole
+  task automatic episode_clamp_edges();
+    int          stop;
+    logic [31:0] status;
+    reg_write(REG_SKEW, 32'd0);
+    edge_sample = 12'h7FF;
+    edge_other  = 12'd0;
+    edge_mode   = 1'b1;
+    issue(OP_CAP_START, rnd(), {rnd(), rnd()});
+    capture_allowed = 1'b0;
+    stop = cycle + CAPTURE_BUSY + 6;
+    while (cycle < stop) begin
+      for (int bound = 0; bound < EDGES && cycle < stop; bound++) begin
+        int error;
+        error = (EDGE_ROUNDED[bound] > 0) ? 4095 : -4095;
+        edge_sample = (error > 0) ? 12'h7FF : 12'h800;
+        reg_write(REG_OFFSET, (error > 0) ? 32'hFFFF_F800 : 32'h0000_07FF);
+        reg_write(REG_GAIN, 32'(edge_gain(EDGE_ROUNDED[bound], error)));
+        idle(EDGE_HOLD);
+      end
+    end
+    edge_mode = 1'b0;
+    capture_allowed = 1'b1;
+    read_status(status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("STATUS %08h after a whole capture", status));
+    captures++;
+    capture_written = 1'b1;
+    for (int word = 0; word < RECORD_WORDS; word++) issue(OP_CAP_READ, word, {rnd(), rnd()});
+    idle(RESPONSE_WAIT);
+    reg_write(REG_OFFSET, 32'd0);
+    reg_write(REG_GAIN, 32'h8000);
   endtask
 
   // ---- Set-up ---------------------------------------------------------------
@@ -753,6 +870,10 @@ module tiac_lane_lockstep_tb;
     foreach (requests_by_op[op]) requests_by_op[op] = 0;
     foreach (spacing_hits[spacing]) spacing_hits[spacing] = 0;
     foreach (long_windows[pattern]) long_windows[pattern] = 0;
+    foreach (edge_reads[sample, bound]) edge_reads[sample][bound] = 0;
+    short_full_windows = 0;
+    edge_mode          = 1'b0;
+    edge_word          = 0;
     full_scale = FULL_RANDOM;
 
     // The first round of scenarios alone takes about 68,000 cycles.
@@ -778,13 +899,15 @@ module tiac_lane_lockstep_tb;
     // Every scenario once, then random episodes
     episode_capture();
     episode_window();
+    episode_full_window(FULL_HIGH + seed % 2, 8);
+    episode_clamp_edges();
     for (int spacing = 1; spacing <= MAX_SPACING; spacing++) episode_spacing(spacing, 1'b0);
     episode_spacing(0, 1'b1);
     episode_reset(0);
     episode_reset(1);
     episode_reset(2);
     episode_traffic(200);
-    episode_long_window(FULL_HIGH + seed % 3);
+    episode_full_window(FULL_HIGH + seed % 3, LONG_LOG2);
     while (cycle < cycle_limit) episode(rnd_range(0, 9));
     idle(20);
 
@@ -799,6 +922,14 @@ module tiac_lane_lockstep_tb;
     end
     $display("LOCKSTEP windows of 2^%0d cycles at full scale: %0d high, %0d low, %0d random signs", LONG_LOG2,
              long_windows[FULL_HIGH], long_windows[FULL_LOW], long_windows[FULL_SIGNS]);
+    for (int sample = 0; sample < 2; sample++) begin
+      string counts;
+      counts = "";
+      for (int bound = 0; bound < EDGES; bound++) begin
+        counts = {counts, $sformatf("%s%s %0d", bound ? ", " : "", edge_label(bound), edge_reads[sample][bound])};
+      end
+      $display("LOCKSTEP %s sample alone on a clamp edge, words read: %s", sample ? "late" : "early", counts);
+    end
     $display("LOCKSTEP windows %0d, captures %0d, capture words read %0d, reads refused %0d", windows, captures,
              capture_words, refused_reads);
     $display("LOCKSTEP resets %0d, %0d cycles each: %0d in traffic, %0d with a profile active, %0d after a commit",
@@ -806,8 +937,13 @@ module tiac_lane_lockstep_tb;
 
     // An X that both lanes show compares equal and proves nothing.
     if (unknown_cycles != 0) fail($sformatf("the base lane gave X on a compared port in %0d cycles", unknown_cycles));
-    if (long_windows[FULL_HIGH] + long_windows[FULL_LOW] + long_windows[FULL_SIGNS] == 0) begin
+    if (long_windows[FULL_HIGH] + long_windows[FULL_LOW] + long_windows[FULL_SIGNS] == 0 || short_full_windows == 0) begin
       fail("no window at full scale");
+    end
+    foreach (edge_reads[sample, bound]) begin
+      if (edge_reads[sample][bound] == 0) begin
+        fail($sformatf("no word read with the %s sample alone at %s", sample ? "late" : "early", edge_label(bound)));
+      end
     end
     if (commits == 0 || increments == 0 || bursts == 0 || windows == 0 || captures == 0 || capture_words == 0
         || refused_reads == 0 || resets == 0 || resets_in_traffic == 0 || resets_with_profile == 0
