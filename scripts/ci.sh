@@ -40,16 +40,18 @@ function_group() {
 
 # ---- Lock-step group -----------------------------------------------------------
 # The bench builds release 1.4.1's lane from its commit, which a shallow
-# checkout does not hold. Both steps are then not run and counted as skipped.
+# checkout does not hold. Its steps are then not run and counted as skipped.
 lockstep_group() {
     local base
     base=$(make -s lockstep-base 2> /dev/null)
     if [ -z "$base" ] || git rev-parse -q --verify "$base^{commit}" > /dev/null 2>&1; then
         step lane_lockstep   make lane-lockstep THREADS=1 CPUS=8-11
         step lockstep_fault  make test-lane-lockstep THREADS=1 CPUS=8-11
+        step lockstep_sum_c  make test-lockstep-sum-c THREADS=1 CPUS=8-11
+        step lockstep_clamp  make test-lockstep-clamp-flag THREADS=1 CPUS=8-11
     else
-        echo "lane_lockstep, lockstep_fault" > $OUT/lockstep.skipped
-        echo "SKIP lane_lockstep and lockstep_fault not run: commit $base is not in this checkout (shallow clone)"
+        echo "lane_lockstep, lockstep_fault, lockstep_sum_c, lockstep_clamp" > $OUT/lockstep.skipped
+        echo "SKIP lane_lockstep, lockstep_fault, lockstep_sum_c and lockstep_clamp not run: commit $base is not in this checkout (shallow clone)"
     fi
 }
 

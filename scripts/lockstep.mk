@@ -9,14 +9,23 @@ LOCKSTEP_CYCLES ?= 200000
 LOCKSTEP_RUN     = $(CHECK_ENV) tests/lockstep/run_lockstep.sh --base $(LOCKSTEP_BASE) \
                    --seeds "$(LOCKSTEP_SEEDS)" --cycles $(LOCKSTEP_CYCLES)
 
-.PHONY: lane-lockstep test-lane-lockstep lockstep-base
+.PHONY: lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag lockstep-base
 
 lane-lockstep:
 	@$(LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL)
 
-# The gain one cycle late in a copy of the lane must be refused on corr_data.
-test-lane-lockstep:
-	@$(LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL) --fault tests/faults/lane_gain_slip.patch
+# ---- Planted faults ------------------------------------------------------------
+# Each fault is planted in a copy of the lane and must be refused on its port
+# in every seed.
+test-lane-lockstep:       LOCKSTEP_FAULT = lane_gain_slip
+test-lane-lockstep:       LOCKSTEP_PORT  = corr_data
+test-lockstep-sum-c:      LOCKSTEP_FAULT = estimator_corr_low_bit3
+test-lockstep-sum-c:      LOCKSTEP_PORT  = rsp_data
+test-lockstep-clamp-flag: LOCKSTEP_FAULT = late_clamp_flag_8190
+test-lockstep-clamp-flag: LOCKSTEP_PORT  = rsp_data
+
+test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag:
+	@$(LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL) --fault tests/faults/$(LOCKSTEP_FAULT).patch --port $(LOCKSTEP_PORT)
 
 lockstep-base:
 	@echo $(LOCKSTEP_BASE)

@@ -15,6 +15,7 @@ fail() {
 base=""
 rtl=rtl
 fault=""
+port=""
 seeds="1 2"
 cycles=40000
 while [ $# -gt 0 ]; do
@@ -22,16 +23,18 @@ while [ $# -gt 0 ]; do
     --base)   base=$2; shift 2 ;;
     --rtl)    rtl=$2; shift 2 ;;
     --fault)  fault=$2; shift 2 ;;
+    --port)   port=$2; shift 2 ;;
     --seeds)  seeds=$2; shift 2 ;;
     --cycles) cycles=$2; shift 2 ;;
     *) fail "unknown option '$1'" ;;
   esac
 done
 [ -n "$base" ] || fail "no base commit given (--base)"
+[ -z "$fault" ] || [ -n "$port" ] || fail "a fault needs the port that must refuse it (--port)"
 [ -n "${SIM4_CMD:-}" ] || fail "SIM4_CMD is not set (see tools/checks.mk)"
 
 work=build/ownchecks/lockstep
-[ -n "$fault" ] && work=${work}_fault
+[ -n "$fault" ] && work=${work}_$(basename "$fault" .patch)
 rm -rf "$work"
 mkdir -p "$work/base" "$work/lane"
 
@@ -109,7 +112,7 @@ for seed in $seeds; do
     passed=$((passed + 1))
   elif [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
     echo "seed $seed: MISMATCH after $seconds s"
-    grep -E '^(LOCKSTEP MISMATCH|BENCH FAIL)' "$log" | head -n 10 | sed 's/^/  /'
+    grep -E '^(LOCKSTEP MISMATCH|LOCKSTEP RESPONSE|BENCH FAIL)' "$log" | head -n 10 | sed 's/^/  /'
     refused=$((refused + 1))
   else
     echo "seed $seed: FAIL (exit $status, $seconds s), see $log"
@@ -120,13 +123,13 @@ done
 
 runs=$(wc -w <<< "$seeds")
 if [ -n "$fault" ]; then
-  # The slip must show as a difference on corr_data in every run.
-  slips=$(grep -l '^LOCKSTEP MISMATCH cycle [0-9]* port corr_data' "$work"/seed*.log | wc -l)
-  if [ $refused -eq "$runs" ] && [ "$slips" -eq "$runs" ]; then
+  # The fault must show as a difference on its port in every run.
+  on_port=$(grep -l "^LOCKSTEP MISMATCH cycle [0-9]* port $port:" "$work"/seed*.log | wc -l)
+  if [ $refused -eq "$runs" ] && [ "$on_port" -eq "$runs" ]; then
     echo "LANE LOCKSTEP REFUSED THE FAULT (as it must)"
     exit 0
   fi
-  echo "LANE LOCKSTEP MISSED THE FAULT ($refused of $runs runs refused it, $slips on corr_data)"
+  echo "LANE LOCKSTEP MISSED THE FAULT ($refused of $runs runs refused it, $on_port on $port)"
   exit 1
 fi
 if [ $passed -eq "$runs" ]; then
