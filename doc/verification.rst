@@ -104,6 +104,12 @@ check was not judged (section 9.3). In release 1.3.1 the top's default draw
 caught 28 of 30, and the two survivors are the first two rows below, as in
 release 1.2 (runs 049 and 050).
 
+Sign-off's check of the top on the release 1.5 candidate (commit b7683e9)
+caught 26 of 30 in the default draw. Two survivors are the first two rows
+below. The other two lie in the lane RTL that release 1.5 rewrote, and are
+the last two rows. The lane lock-step bench refuses both (section 13.4),
+but sign-off's check does not run it, so they still survive there.
+
 ====================  ==========================================================
 Mutant                Reason
 ====================  ==========================================================
@@ -138,6 +144,25 @@ top, draw 3, 27       The reset value of one lane's neighbour-valid register is
                       hidden by the estimator's settling after reset.
 top, draw 3, 90       The coarse pass count is cleared while the loop is idle
                       instead of on enable; both give zero at the first pass.
+top, default draw,    Bit 3 of lane 7's ``corr_low`` register is inverted at its
+survivor 1, lane 7    output, so every contribution to SUM_C is 8 too high or
+``corr_low[3]``       too low. The top bench checks the sums only after windows
+inverted              of its periodic table stimulus at K = 8, and a snapshot
+                      moves only when the imbalance of that bit over the window
+                      carries across a unit of SUM_C (256 at K = 8). In lane
+                      7's table windows it did not, and random traffic has no
+                      predicted sums. ``make test-lockstep-sum-c`` refuses the
+                      fault in a window of 2^8 cycles at full scale of one
+                      sign, where every contribution is off by the same 8.
+top, default draw,    The late sample's clamp flag in lane 1 is compared with
+survivor 14, lane 1   8189, so the capture record's sat bit is set for the
+late clamp flag       unclamped values 8190 and 8191. The top bench's directed
+from 8190             clamp edges round exactly to 8191 in lanes 4 and 5 only,
+                      lane 1's to -8192, and none to 8190. Its random traffic put
+                      no such value into a word that it checked, as the
+                      survival shows. ``make test-lockstep-clamp-flag`` refuses
+                      the fault with a capture of words at 8190, 8191 and
+                      +-8192 on either sample, read back whole.
 ====================  ==========================================================
 
 4 Hand-off Constraints
@@ -677,11 +702,12 @@ The outputs below are compared four-state (an X must match an X) in every
 cycle from the release of the first reset, valid or not. Before that
 release the registers without reset hold their power-up X. The first cycle
 with a difference stops the run with its cycle number, port and both
-values, and the simulator then exits non-zero. An X that both lanes show
-compares equal and proves nothing, so a run also fails when release
-1.4.1's lane gives X on a compared port in any cycle. A copy of the bench
-that drove one raw sample to X for one cycle was refused that way, with
-2 cycles of X on ``corr_data``.
+values, and the simulator then exits non-zero. A differing response is
+also printed with the request that it answers (code, address and cycle).
+An X that both lanes show compares equal and proves nothing, so a run also
+fails when release 1.4.1's lane gives X on a compared port in any cycle. A
+copy of the bench that drove one raw sample to X for one cycle was refused
+that way, with 2 cycles of X on ``corr_data``.
 
 =============================================  ====================================
 Ports                                          Compared
@@ -703,11 +729,12 @@ Every cycle carries a random raw word with random gaps of 1 to 8 cycles in
 ``raw_valid``, short runs of words at the clamp, and random neighbour
 samples with random gaps in ``nbr_valid``. The bank is filled first,
 profiles 0 to 8 with good parity and about one in six of the others with
-bad parity. The bench then runs each scenario
-below once and draws them at random until the cycle count is reached. The
-control port sees every request code from 0 to 15, with random address bits
-above each field, random ``ctl_src`` and ``ctl_epoch``, and random fields
-while ``ctl_valid`` is low.
+bad parity. The bench then runs each scenario below once and draws them at
+random until the cycle count is reached. The short full-scale window and
+the clamp edges run once, before the spacing scenarios, and are not drawn
+again. The control port sees every request code from 0 to 15, with random
+address bits above each field, random ``ctl_src`` and ``ctl_epoch``, and
+random fields while ``ctl_valid`` is low.
 
 =====================  ==============================================================
 Scenario               Stimulus
@@ -724,6 +751,14 @@ full-scale window      one window of 2^16 cycles with every word at the clamp an
                        neighbours at 8191 or -8191, all high, all low or of random
                        signs (seed modulo 3), so that every accumulator reaches the
                        largest sum of the longest window
+short full-scale       one window of 2^8 cycles at the clamp, all high or all low
+window                 (seed modulo 2), so that every cycle adds the same terms to
+                       each sum; SUM_Y, SUM_P and SUM_C are then read
+clamp edges            C = 0 and x - O = 4095 or -4095, with the gain that rounds
+                       to 8190, 8191, 8192, -8190, -8191 and -8192 in turn for 24
+                       cycles each while a capture runs. Successive words carry
+                       the value on the early sample, the late sample or both,
+                       the other sample at raw 0. All 512 words are then read back
 capture                CAPTURE_START, random requests and refused reads for 519
                        cycles, then STATUS must give the record complete, and words
                        0, 127, 128, 255, 256, 383, 384 and 511 back to back with
@@ -734,55 +769,103 @@ reset                  rst_n low for 46 cycles (40 ns at 0.888 ns) in random tra
 =====================  ==============================================================
 
 A run fails when any count printed at its end is zero: commits, each
-spacing from 1 to 5, bursts, full-scale windows, windows, captures, capture
-words read, refused reads, resets in traffic, with a profile active and
-after a commit, and requests of each code. The stimulus does not depend on
-the lanes' outputs, so one seed drives any lane with the same inputs.
+spacing from 1 to 5, bursts, full-scale windows of both lengths, windows,
+captures, capture words read, refused reads, resets in traffic, with a
+profile active and after a commit, and requests of each code. The capture
+words read back are also counted by the value of each sample, where the
+other sample of the pair lies within -8180 to 8180 and so owns the pair's
+sat bit. Each sample must be read at least once at 8190, 8191, -8190 and
+-8191 unclamped, and at 8191 and -8191 clamped. A copy of the bench that
+tried 8189 in place of 8190 stopped with "no word read with the early
+sample alone at 8190". The stimulus does not depend on the lanes' outputs,
+so one seed drives any lane with the same inputs.
 
 13.3 Results
 ------------
 
-The four seeds of ``make lane-lockstep`` at commit a471243 (one CPU) gave
-the figures below, the same in each of three runs of the target. Every run
-passed, in 4 to 6 s each and 20 to 23 s for the four.
+The four seeds of ``make lane-lockstep`` at commit 50953fa (one CPU) gave
+the figures below, the same in each of two runs of the target. Every run
+passed, in 3 to 5 s each and 18 to 21 s for the four.
 
 ==========================  ==========  ==========  ==========  ==========
 Count                       Seed 1      Seed 2      Seed 3      Seed 4
 ==========================  ==========  ==========  ==========  ==========
-cycles compared             200,536     200,448     200,163     200,000
+cycles compared             200,064     200,033     199,987     199,980
 cycles with X               0           0           0           0
-valid pairs                 148,281     147,909     147,870     146,733
-responses                   55,911      57,976      57,649      56,085
-commits checked             270         283         239         264
-spacing, each of 1 to 5     30 to 37    29 to 46    25 to 34    37 to 39
-bursts                      108         102         86          75
-windows                     108         94          92          110
-full-scale window           low         signs       high        low
-captures                    77          88          88          81
-capture words read          2,829       3,062       3,085       2,983
-resets                      242         236         247         249
+valid pairs                 148,158     147,956     147,572     145,844
+responses                   58,699      55,937      55,611      56,856
+commits checked             242         255         278         292
+spacing, each of 1 to 5     30 to 37    26 to 48    32 to 44    26 to 54
+bursts                      79          85          80          85
+windows                     86          111         116         94
+full-scale window, 2^8      low         high        low         high
+full-scale window, 2^16     low         signs       high        low
+captures                    96          78          82          77
+capture words read          3,861       3,127       3,202       3,217
+late alone at 8190          32          32          33          32
+late alone at 8191          34          31          32          31
+late alone, clamped 8191    102         74          78          96
+resets                      226         234         260         286
 ==========================  ==========  ==========  ==========  ==========
 
-13.4 Planted fault
-------------------
+13.4 Planted faults
+-------------------
 
-``make test-lane-lockstep`` plants ``tests/faults/lane_gain_slip.patch`` in
-a copy of the lane, which delays the gain coefficient by one cycle at the
-datapath's input, and passes only if every seed is refused with a
-difference on ``corr_data``. At commit a471243 all four seeds were refused
-at the first gain change, in cycles 93, 102, 92 and 106, in 1 to 2 s for
-the four.
+Each target below plants one patch from ``tests/faults`` in a copy of the
+lane and passes only if every seed is refused with a difference on the
+port named. The second and third faults are the new survivors of the top's
+mutant check (section 3). The top's clamp flag mutant sits in one instance,
+so its patch gives ``tiac_lane_correct`` a parameter for the flag's bound
+and sets it in ``u_late`` alone. The SUM_C patch inverts the register's
+output through an XOR after it, which behaves as the mutant does. The
+cycles of the first difference at commit 50953fa are given in the table,
+each target taking about 2 s for the four seeds.
+
+=============================  =============================  ===========  ==========================
+Target and patch               Fault                          Port         First difference, seeds 1
+                                                                           to 4
+=============================  =============================  ===========  ==========================
+``test-lane-lockstep``,        gain one cycle late at the     corr_data    cycles 93, 102, 92, 106
+``lane_gain_slip``             datapath's input
+``test-lockstep-sum-c``,       bit 3 of the estimator's       rsp_data     cycles 1,274, 1,427,
+``estimator_corr_low_bit3``    ``corr_low`` inverted at the   (SUM_C)      1,004, 1,480
+                               register's output
+``test-lockstep-clamp-flag``,  late sample's clamp flag set   rsp_data     cycles 1,813, 1,966,
+``late_clamp_flag_8190``       from 8190                      (capture     1,940, 2,019
+                                                              word 8)
+=============================  =============================  ===========  ==========================
+
+The SUM_C fault is refused at the short full-scale window in seeds 1, 2
+and 4. Every cycle there adds the same term, whose bit 3 is 0 at all high
+and 1 at all low, so SUM_C moves by 8 (0fff000c against 0fff0004 high,
+f000fff4 against f000fffc low). Seed 3 is refused earlier, at the end of
+the first window scenario. The clamp flag fault is refused at word 8 of
+the edge record, where both samples are 8190 and the sat bit is read as 1.
+
+Before the short window and the clamp edges were added (commit 8471c03),
+the bench already refused the SUM_C fault in every seed, but later and by
+the seed's draw: in the long window of one sign (cycles 67,068 and 67,263,
+seeds 1 and 4), in a window drawn at random (72,130, seed 2) and in the
+first window scenario (1,004, seed 3). It passed the clamp flag fault in
+all four seeds, since no word read back held a late sample at 8190 or 8191
+beside an unclamped early one. ``make test-lockstep-clamp-flag`` failed on
+that bench, as it must.
+
+Two further copies of the lane, kept as probes and not as tests, were
+refused in all four seeds on rsp_data: the late sample's flag set from
+-8190 (capture word 86) and the early sample's flag set from 8190 (word 8).
 
 A copy of the lane whose accumulators kept one bit fewer passed the random
-traffic and was refused at the end of the full-scale window on seeds 1 to
-3, with SUM_P differing. That copy was a probe and is not kept as a test.
+traffic and was refused at the end of the full-scale window of 2^16 cycles
+on seeds 1 to 3, with SUM_P differing. That copy was a probe and is not
+kept as a test.
 
 13.5 Runs and limits
 --------------------
 
-Both targets run in ``make signoff``. ``make ci`` runs them where the
+The four targets run in ``make signoff``. ``make ci`` runs them where the
 checkout holds commit 52b6678. A shallow checkout does not, so CI then
-prints one line that the two steps were not run and why, and counts them
+prints one line that the four steps were not run and why, and counts them
 as skipped. Without the commit ``make lane-lockstep`` fails with that
 reason, and it never passes silently.
 
@@ -791,5 +874,9 @@ seen, and the lane's benches and the reference model stay the judges of
 function. It runs the RTL only, at TAP_PAIRS 8, and covers neither scan
 shift nor test mode. The neighbour samples are random, not the returns of
 the lanes beside it. Windows longer than 2^9 cycles are run once a seed, at
-2^16. The planted fault edits ``rtl/tiac_lane.sv`` and must be made again
-if that file's datapath instance changes.
+2^16, and the short full-scale window once at 2^8. The clamp edges are
+reached through the gain product with C = 0, so an edge reached through the
+skew product is left to random traffic. The planted faults edit
+``rtl/tiac_lane.sv``, ``rtl/tiac_lane_estimator.sv``,
+``rtl/tiac_lane_correct.sv`` and ``rtl/tiac_lane_datapath.sv``, and must be
+made again when the lines that they touch change.
