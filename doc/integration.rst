@@ -11,38 +11,26 @@ the top's own bands, as laid out in the design specification (TIAC Mismatch
 Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
-From release 1.3 the engine is built for core_clk at 1.125 GHz and timed at
-a period of 0.888 ns (section 3.1). The budgets, rules and measured figures
-below are those of release 1.3. Its figures come from run 047, its sign-off
-run, which built both levels from their sources to GDS at 0.888 ns, unless
-another run is named. Figures that release 1.3 did not measure again keep
-the run that measured them, and the release where it matters. In release
-1.3 the lane was signed off and the top was not, because one run of its
-testbench failed at 0.888 ns by the bench's record locator (TIAC
-Verification Plan, section 9.3). Release 1.3.1 changes that locator alone
-(section 10 of the same plan): its sign-off run, run 050, built the same
-layouts as release 1.3 byte for byte and gave SIGNOFF PASS at both levels,
-so the layouts, views and figures of release 1.3 stand for release 1.3.1.
+The engine is built for core_clk at 1.125 GHz and timed at a period of
+0.888 ns (section 3.1). The budgets, rules and measured figures below are
+those of release 1.5. Its figures come from run 068, its sign-off run,
+which builds both levels from their sources to GDS at 0.888 ns, unless
+another run is named. Figures that release 1.5 did not measure again keep
+the run that measured them. Where release 1.4.1's figure helps the reader,
+it is given in brackets, from run 061. The releases and their runs are
+listed in the TIAC Release Notes, and the sign-off status of each level in
+the README.
 
-Release 1.4 gates each SRAM's clock with its chip enable and rebuilds both
-levels at the same period, outlines, pins and function (run 057, its
-sign-off run). Its power, IR and SRAM figures are in section 6 and its
-hand-off in section 8. The timing figures of the other sections keep
-release 1.3's run where release 1.4 did not change them by more than a
-few ps (top setup +55.4 ps against +56.1, hold +9.1 against +9.4 ps, flat
-+40.0 / +9.1 ps, port skew 33.5 ps, run 057). The sign-off status of each
-level is given in the README.
-
-Release 1.4.1 rebuilds both levels on the same RTL, outlines, pins and
-limits with fewer hold and delay cells (run 061, its sign-off run): 345 a
-lane and 603 at the top, against 838 and 723 in release 1.4. Its flow
-returns SLVT cells to LVT in the lane and builds the S1 branch from SLVT
-buffers. The figures that moved are given where they stand: the ADC inputs
-in section 3.2, the lane's timing and the top's port skew in section 4,
-the lockup latches in section 7 and the hand-off in section 8. Lane setup
-at sign-off is +25.1 ps (+47.9), flat setup +16.6 ps at SS and hold +7.6 ps
-at FF, top setup +55.9 ps and hold +9.3 ps, and the DDC port skew 39.3 ps
-against 44.4 ps.
+Release 1.5 keeps the function, the ports, the packets, the register and
+memory maps and the latency of 12 cycles, and every functional port
+follows release 1.4.1 cycle for cycle. It holds less cell area. The lane
+has 2,427 flops (2,883) and 1,927.4 um2 of cells (2,223.5), and the top's
+own cells take 3,906.6 um2 (4,453.8), since the S2 copies' nets into the
+lanes carry repeaters planned from their wires' RC (Design Specification,
+section 12.6). Both outlines are smaller (section 2.1), so the pins, the
+S1 strip, the clock balance, the supply pins and the IR figures follow the
+new geometry. Scan shift is not cycle-exact against release 1.4.1, because
+the chains are shorter (section 7).
 
 2 Outline and Pins
 ==================
@@ -50,19 +38,24 @@ against 44.4 ps.
 2.1 Outline
 -----------
 
-The outlines at RTL freeze are given below. They are sign-off goals on the
-die area.
+The outlines frozen for release 1.5 are given below. They were derived in
+run 065 at 54% utilization of the area-recovered netlists (Design
+Specification, sections 12.1 and 12.2), and the sign-off goals on the die
+area are those of release 1.5.
 
 ===========  ====================  ==========  ==========  ===
 Level        Die (um)              Area (um2)  Goal (um2)  Run
 ===========  ====================  ==========  ==========  ===
-tiac_top     341.226 x 243.270     83,010      <= 83,011   012
-tiac_lane    70.578 x 99.360       7,012.6     <= 7,013    011
+tiac_top     319.302 x 243.000     77,590.4    <= 81,050   065
+tiac_lane    65.070 x 99.360       6,465.4     <= 6,802    065
 ===========  ====================  ==========  ==========  ===
 
-The core of the top stands 1.08 um inside the die on every side. Signals
-of the engine use no layer above M7, and M8 and M9 carry only its supply
-mesh.
+The top is 21.924 um narrower and 0.270 um lower than in release 1.4.1
+(341.226 x 243.270 um, 83,010 um2), and the lane 5.508 um narrower
+(70.578 x 99.360 um, 7,012.6 um2). The lane keeps its height, since the
+capture column sets it. The core of each level stands 1.08 um inside the
+die on every side. Signals of the engine use no layer above M7, and M8 and
+M9 carry only its supply mesh.
 
 2.2 Pin sides
 -------------
@@ -76,20 +69,22 @@ and DEF of the hand-off (section 8).
 ========================================  =====  ===============  =====
 Pins                                      Edge   Stretch (um)     Layer
 ========================================  =====  ===============  =====
-adc_data, adc_valid                       south  x 34.1-307.1     M3
-core_clk                                  south  x 167.2-174.0    M3
-ddc_data, ddc_valid                       north  x 34.1-307.1     M3
-cfg_clk, cfg_rst_n, cfg_in_*, cfg_out_*   west   y 73.0-194.6     M4
-core_rst_n                                west   y 48.7-73.0      M4
-scan_en, scan_in, scan_out, test_mode     west   y 12.2-48.7      M4
+adc_data, adc_valid                       south  x 31.9-287.4     M3
+core_clk                                  south  x 156.5-162.8    M3
+ddc_data, ddc_valid                       north  x 31.9-287.4     M3
+cfg_clk, cfg_rst_n, cfg_in_*, cfg_out_*   west   y 72.9-194.4     M4
+core_rst_n                                west   y 48.6-72.9      M4
+scan_en, scan_in, scan_out, test_mode     west   y 12.2-48.6      M4
 ========================================  =====  ===============  =====
 
 The ADC pins keep the converter's bit order, rising from west to east.
 ``adc_valid`` and sub-ADCs 0 to 3 lie west of core_clk, and sub-ADCs 4 to 7
 east of it. The pin placement keeps each half of the ADC bus together, so
-the pins do not spread over their whole stretch. In the layout of run 047
-the ADC pin centres stand from x 156.1 to 186.3 um, at most 19.1 um from
-the core_clk pin (x 167.2 um), and the DDC pins from x 99.5 to 218.5 um.
+the pins do not spread over their whole stretch. In the final layout of
+run 068 the ADC pin centres stand from x 144.8 to 151.7 um west of the
+core_clk pin (x 156.5 um) and from x 167.3 to 174.1 um east of it, at
+most 17.6 um from it (23.3 um in run 061), and the DDC pins from x 93.6 to
+203.3 um (89.1 to 222.6 um).
 
 3 Clocks
 ========
@@ -117,20 +112,20 @@ and the chip may run the engine at either clock. The ADC and DDC delays of
 section 4 are absolute and stay the same in the bin, every setup path has
 112 ps more of the cycle, and no hold path is worse, so the one functional
 mode at 0.888 ns covers the bin. The bin has no sign-off of its own. As
-evidence, the final databases of run 047 were timed with core_clk at
+evidence, the final databases of run 068 were timed with core_clk at
 1.0 ns and every other constraint as written (``make bin-timing``), on the
 flow's extraction. The results are given below beside the flow's own
 timing of the same databases at 0.888 ns.
 
 =============================  ==============  ==============
-Figure (ps), run 047           Lane            Top
+Figure (ps), run 068           Lane            Top
                                0.888 / 1.0 ns  0.888 / 1.0 ns
 =============================  ==============  ==============
-Setup at SS                    +33.6 / +145.6  +53.9 / +165.9
-Hold at SS                     +14.1 / +14.1   +26.7 / +26.7
-Setup at FF                    +262.2 /        +138.3 /
-                               +374.2          +250.3
-Hold at FF                     +8.6 / +8.6     +9.6 / +9.6
+Setup at SS                    +20.7 / +132.7  +41.0 / +153.0
+Hold at SS                     +17.7 / +17.7   +29.1 / +29.1
+Setup at FF                    +271.7 /        +144.4 /
+                               +383.7          +256.4
+Hold at FF                     +8.1 / +8.1     +9.1 / +9.1
 =============================  ==============  ==============
 
 Every setup figure gains the 112 ps of period, and every hold figure is as
@@ -154,50 +149,44 @@ The latency stays 12 cycles.
 
 On the main tree, S1 stood about 270 ps after the pin at FF and the ADC
 inputs missed hold by 228.9 ps at FF and 324.9 ps at SS (run 018). The
-branch was therefore taken from the pin. In run 047 it clocks S1 about
-90 ps after the pin at SS and 53 ps at FF with sign-off's extraction
-(section 3.4), and the ADC inputs meet hold at FF with delay cells. The
-chip must therefore drive the samples and core_clk from one edge, with the
-samples' pin skew inside the budget of section 4.
+branch was therefore taken from the pin. It is built from SLVT buffers and
+clocks S1 about 77 ps after the pin at SS and 49 ps at FF with sign-off's
+extraction (section 3.4), and the ADC inputs meet hold at FF with delay
+cells. The chip must therefore drive the samples and core_clk from one
+edge, with the samples' pin skew inside the budget of section 4.
 
 At 0.888 ns the ADC inputs have 238 ps of the cycle instead of 350 ps. The
 setup and hold bounds of each pin are derived with the arrival of its own
-S1 register (Design Specification, section 10.1.3). Timed at 0.888 ns,
-the routed top of release 1.2 missed setup at SS on ten pins, the worst by
-19.3 ps, because their port buffers had been legalized into the channel
-mouth over the core_clk pin and some S1 registers had been placed up to
-110 um from their pins (run 045). From release 1.3, S1, its latches, the
-ADC port buffers and their hold delay cells stand in a fenced strip of the
-south band over the ADC pins, from x 151.8 to 189.0 um, and the branch's
+S1 register (Design Specification, section 10.1.3). Port buffers that are
+legalized into the channel mouth over the core_clk pin, and S1 registers
+placed by their loads far from their pins, miss setup at SS (ten pins,
+the worst by 19.3 ps, in run 045). S1, its latches, the ADC port buffers
+and their hold delay cells therefore stand in a fenced strip of the south
+band over the ADC pins, 4 um wider than the pins on each side, from x 140.8
+to 178.1 um in run 068 (151.4 to 194.6 um in run 061). The branch's
 drivers lie over the strip. Each input is then its local wire, its port
 buffer and the delay that hold needs. The figures of the ADC inputs in
-run 047, read pin by pin with sign-off's extraction
+run 068, read pin by pin with sign-off's extraction
 (``make top-adc-window-signoff``), are given below.
 
 =========================================  ========================  =====
 Figure                                     Least / mean / most       Run
 =========================================  ========================  =====
-Path from the pin to S1                    5.0 / 10.4 / 19.2 um      047
-Wire and port buffer, SS                   24.0 / 26.0 / 49.3 ps     047
-Hold delay cells, SS                       137.8 / 177.5 / 186.9 ps  047
-Setup slack at SS                          +56.1 / +67.2 / +87.9 ps  047
-Hold slack at FF                           +11.2 / +17.6 / +23.3 ps  047
-S1 into its latch, setup at SS (worst)     +290.6 ps                 047
-Latch onward to S2, setup at SS (worst)    +421.4 ps                 047
-Latch onward to S2, hold at FF (worst)     +166.4 ps                 047
+Path from the pin to S1                    4.4 / 9.5 / 14.7 um       068
+Wire and port buffer, SS                   23.7 / 26.3 / 49.2 ps     068
+Hold delay cells, SS                       137.1 / 159.6 / 165.8 ps  068
+Setup slack at SS                          +65.9 / +72.8 / +88.3 ps  068
+Hold slack at FF                           +11.3 / +15.2 / +19.5 ps  068
+S1 into its latch, setup at SS (worst)     +286.2 ps                 068
+Latch onward to S2, setup at SS (worst)    +338.7 ps                 068
+Latch onward to S2, hold at FF (worst)     +174.5 ps                 068
 =========================================  ========================  =====
 
-No pin misses setup or hold. The worst setup is on ``adc_data[91]`` and
-the worst hold on ``adc_data[52]``. The inputs carry 561 delay cells, three
-on 175 pins and two on 18.
-
-From release 1.4.1 the S1 branch is built from SLVT buffers, which clock S1
-5.2 ps earlier at FF and lower its hold time, so 192 pins take two delay
-cells and one takes three (387 cells). Read pin by pin with sign-off's
-extraction in run 061, setup at SS is +55.9 / +73.5 / +87.4 ps (least,
-mean, most) and hold at FF +10.8 / +14.6 / +20.7 ps, with no pin failing.
-S1 into its latch keeps +295.9 ps of setup at SS, and the latch onward to
-S2 +427.9 ps of setup at SS and +148.8 ps of hold at FF.
+No pin misses setup or hold. The worst setup is on ``adc_data[155]`` and
+the worst hold on ``adc_data[191]``. The inputs carry 386 delay cells, two
+on every pin (387 in run 061, where one pin took three). In run 061 setup
+at SS was +55.9 / +73.5 / +87.4 ps and hold at FF +10.8 / +14.6 /
++20.7 ps.
 
 3.3 cfg_clk
 -----------
@@ -213,49 +202,54 @@ Gray pointers through two-stage synchronizers, and the reset bridge.
 
 The insertion delays at each corner are given below as the mean clock
 arrival at the registers, counted from the clock pin, with sign-off's
-extraction (run 047). The rows by register group were read at SS and FF
+extraction (run 068). The rows by register group were read at SS and FF
 only (``make top-clock-groups``).
 
 ==========================================  ===================================  ===
 Path                                        SS / TT / FF (ps)                    Run
 ==========================================  ===================================  ===
-core_clk, all the top's registers           395.8 / 302.3 / 248.1                047
-core_clk, S1 branch, S1 registers           89.6 / - / 53.0                      047
-core_clk, S1 branch, S1 latches             89.5 / - / 52.9                      047
-core_clk, S2 registers                      420.9 / - / 269.2                    047
-core_clk, north band, neighbour registers   424.3 / - / 267.1                    047
-core_clk, north band, merge registers       424.0 / - / 267.1                    047
-core_clk, north band, DDC registers         424.5 / - / 267.4                    047
-core_clk, control and west band registers   416.2 / - / 257.5                    047
-core_clk, lanes' registers                  407.0 / - / 256.5                    047
-cfg_clk, top's registers                    91.6 / 68.8 / 56.2                   047
-core_clk in tiac_lane, from the lane's pin  138.4 / 106.3 / 89.1                 047
+core_clk, all the top's registers           389.1 / 298.7 / 246.2                068
+core_clk, S1 branch, S1 registers           76.7 / - / 48.5                      068
+core_clk, S1 branch, S1 latches             76.7 / - / 48.5                      068
+core_clk, S2 registers                      412.6 / - / 264.6                    068
+core_clk, north band, neighbour registers   412.1 / - / 252.0                    068
+core_clk, north band, merge registers       412.4 / - / 252.5                    068
+core_clk, north band, DDC registers         412.4 / - / 252.5                    068
+core_clk, control and west band registers   413.3 / - / 262.4                    068
+core_clk, lanes' registers                  391.8 / - / 256.2                    068
+cfg_clk, top's registers                    94.6 / 70.7 / 57.3                   068
+core_clk in tiac_lane, from the lane's pin  153.2 / 117.4 / 98.4                 068
 ==========================================  ===================================  ===
+
+At SS the lane's own arrival is 11.1 ps later than in run 061 (142.1 ps),
+because its tree has one level more for its 2,439 sinks, and the top's
+mean is 21.5 ps earlier (410.6 ps).
 
 A lane register's arrival is the arrival at the lane's clock pin plus the
 lane's own latency. The lane's timing views publish that latency as
-139.7 / 107.1 / 89.7 ps at SS, TT and FF on the flow's extraction
-(run 047), and the top's tree stage sets the lanes against S2 with it. The
-release 1.3 tree was built anew, with the north branch window and hub
-sizing of the Design Specification (section 12.4). The groups that the
-tree stage sets against each other are given below at SS, at the tree
-stage on placement wires, after routing on the flow's extraction and with
-sign-off's extraction.
+154.3 / 118.1 / 98.8 ps at SS, TT and FF on the flow's extraction
+(142.9 / 110.3 / 93.4 ps in run 061), and the top's tree stage sets the
+lanes against S2 with it (Design Specification, section 12.4). Where the
+lanes stand more than 5 ps after their target, the balance takes a step on
+the registers' side before it sizes the lanes' hub, and the hub sizes start
+at ``BUFx16f`` (run 065). The groups that the tree stage sets against each
+other are given below at SS, at the tree stage on placement wires, after
+routing on the flow's extraction and with sign-off's extraction.
 
 =============================  ==========  ==========  ==========
-Group at SS, run 047 (ps)      Tree stage  Routed      Sign-off
+Group at SS, run 068 (ps)      Tree stage  Routed      Sign-off
 =============================  ==========  ==========  ==========
-S1 registers                   92.7        90.5        89.6
-S2 registers                   439.1       412.8       420.9
-Neighbour registers            418.2       418.8       424.3
-DDC registers                  418.1       419.0       424.5
-Lanes' registers               418.5       405.2       407.0
-All the top's registers        408.5       389.8       395.7
+S1 registers                   78.9        77.2        76.7
+S2 registers                   428.3       406.1       412.6
+Neighbour registers            409.1       409.7       412.1
+DDC registers                  409.5       410.1       412.4
+Lanes' registers               394.5       388.7       391.8
+All the top's registers        397.9       385.0       389.0
 =============================  ==========  ==========  ==========
 
 The mean over all the top's registers includes S1 and its latches, which
-pull it about 23 ps (SS) and 15 ps (FF) ahead of the other registers in
-run 047. It is the reference of every core_clk port budget of section 4,
+pull it about 24 ps (SS) and 15 ps (FF) ahead of the other registers in
+run 068. It is the reference of every core_clk port budget of section 4,
 as the hand-off SDCs give it with ``-reference_pin``. The top's timing model gives only the
 shortest and longest clock path from the pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``). These are extremes over every register, S1 among
@@ -264,16 +258,16 @@ them, and their midpoint is not the mean from which the budgets count.
 Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, and the clock
 pins too. The chip must drive core_clk and cfg_clk with no larger slew at
 the pin than that cell gives into the pin's load. The slew figures are given
-below. The slews at the pins were not measured again in release 1.3.
+below. The slews at the pins were last measured in run 023.
 
 ======================================  =================================  ===
 Figure                                  Value                              Run
 ======================================  =================================  ===
 Slew at the core_clk pin, SS            35.9 ps rise, 31.5 ps fall         023
 Slew at the cfg_clk pin, SS             46.3 ps rise, 38.3 ps fall         023
-Largest slew at a register clock, TT,   49.0 ps (limit 60 ps), the lockup  047
+Largest slew at a register clock, TT,   39.9 ps (limit 60 ps), the lockup  068
 top                                     latch ``scan_lockup_4``
-Largest slew at a register clock, TT,   31.3 ps (limit 60 ps)              047
+Largest slew at a register clock, TT,   28.1 ps (limit 60 ps)              068
 lane
 ======================================  =================================  ===
 
@@ -311,31 +305,31 @@ the functional mode, and in the shift mode they are timed as scan data.
 The timing uses 30 ps of setup and 8 ps of hold uncertainty, 5% OCV and a
 port skew limit of 44.4 ps, 5% of the period.
 
-The worst slacks of release 1.3 are given below, at 0.888 ns with
-sign-off's extraction, and flat timing on the flow's.
+The worst slacks of the top are given below, at 0.888 ns with sign-off's
+extraction, and flat timing on the flow's.
 
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +56.1 ps, an ADC input             047
-                                       (``adc_data[91]``)
-Hold slack, functional, FF             +9.4 ps, a scan input of the loop  047
-                                       unit
-Flat setup / hold, both levels         +33.6 / +9.6 ps                    047
-ADC setup from the pin, SS / FF        +56.1 / +139.5 ps                  047
-ADC hold from the pin, FF              +11.2 ps (``adc_data[52]``)        047
-DDC output setup, SS                   +154.3 ps (``ddc_data[112]``)      047
-DDC pin registers after the mean, SS   35.5 ps (limit 44.4 ps)            047
-Latest port register after the mean,   25.2 ps, a DDC register            047
+Setup slack, functional, SS            +48.0 ps, a register of the loop   068
+                                       unit (``u_loop.total[35]``)
+Hold slack, functional, FF             +7.1 ps, a neighbour return into   068
+                                       lane 5 (``u_lane5/nbr_data[37]``)
+Flat setup / hold, both levels         +20.4 / +8.1 ps                    068
+ADC setup from the pin, SS / FF        +65.9 / +145.5 ps                  068
+                                       (``adc_data[155]``)
+ADC hold from the pin, FF              +11.3 ps (``adc_data[191]``)       068
+DDC output setup, SS                   +134.8 ps (``ddc_data[92]``)       068
+DDC pin registers after the mean, SS   32.6 ps (limit 44.4 ps)            068
+Latest port register after the mean,   15.4 ps, the last flop of chain 8  068
 FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
 
-The top's worst setup path is an ADC input at SS and at FF. Release 1.2
-had +79.0 ps of setup at SS and +8.9 ps of hold at FF at 1.0 ns (run 043).
-
-In release 1.4.1 (run 061) the top has +55.9 ps of setup at SS and +9.3 ps
-of hold at FF, flat timing +16.6 ps at SS and +7.6 ps at FF, and the latest
-DDC register stands 39.3 ps after the mean at SS, 5.1 ps inside the limit.
+In run 061 the top had +55.9 ps of setup at SS, on an ADC input, and
++9.3 ps of hold at FF, flat timing gave +16.6 ps at SS and +7.6 ps at FF,
+and the latest DDC register stood 39.3 ps after the mean at SS. The
+neighbour return above runs on a short net that carries no buffer since
+the repeater plan (run 066).
 
 4.1 Lane port budgets
 ---------------------
@@ -364,24 +358,59 @@ and wire at FF, less 8 ps, and does not change with the period. The top's
 tree clocks the lanes' registers ahead of S2 so that these minimums hold,
 and its flat timing with both levels' netlists shows the pair.
 
-In run 061 (release 1.4.1) the lane meets them with +25.1 ps of setup at
-SS and +5.2 ps of hold at FF, since its Vt recovery returns SLVT cells to
-LVT down to +15 ps at SS. In run 047 the lane met these budgets with +40.2
-ps of setup at SS and +10.0 ps of hold at FF with sign-off's extraction, and its port registers
-stood within 10.6 ps of its mean clock arrival at every corner (limit
-44.4 ps). The paths
-that cross the lanes' pins in flat timing of run 047 are given below, on
-the flow's extraction.
+In run 068 the lane meets them with +31.4 ps of setup at SS and +7.4 ps
+of hold at FF with sign-off's extraction (+25.1 and +5.2 ps in run 061),
+since its Vt recovery returns SLVT cells to LVT down to +15 ps at SS. Its
+port registers stand within 13.3 ps of its mean clock arrival at SS,
+12.2 ps at TT and 11.5 ps at FF (limit 44.4 ps). The paths that cross the
+lanes' pins in flat timing of run 068 are given below, on the flow's
+extraction.
 
 =====================================  ===============  ===============
-Paths in flat timing, run 047          Setup at SS      Hold at FF
+Paths in flat timing, run 068          Setup at SS      Hold at FF
 =====================================  ===============  ===============
-S2 into the lanes' inputs              +339.0 ps        +9.6 ps
-Neighbour registers into the lanes     +323.8 ps        +23.0 ps
-Lanes' outputs into the top            +491.2 ps        +14.9 ps
+S2 into the lanes' inputs              +347.4 ps        +17.6 ps
+Neighbour registers into the lanes     +255.2 ps        +10.0 ps
+Lanes' outputs into the top            +410.0 ps        +21.6 ps
 =====================================  ===============  ===============
 
-The worst hold of flat timing is on a path into a lane.
+The worst hold of flat timing, +8.1 ps at FF, lies inside the lanes, on
+the same path as in the lane alone (``u_datapath.input_word[180]`` into
+``u_datapath.u_late.u_derivative.scaled[4]``). Of the paths that cross the
+lanes' pins, the neighbour returns have the least hold.
+
+Hold at the lanes' inputs is met by delay cells inside the lane, behind
+its input pins, and at the top, in front of them. The cells of both levels are
+given below by class, as ``make hold-cells`` counts them on the final
+layouts of run 068, with run 061's count in brackets. Latches are listed
+but not counted, and the spare buffers of section 9.2 are not counted.
+
+==================================  ============  ============
+Class                               tiac_lane     tiac_top
+==================================  ============  ============
+ADC inputs                          -             386 (387)
+Lanes' raw_data inputs              309 (176)     1 (49)
+Lanes' nbr_data inputs              75 (56)       2 (58)
+Lanes' ctl inputs                   0 (9)         -
+Lanes' rst_n input                  1 (0)         -
+Lanes' outputs                      -             1 (0)
+SRAM pins                           11 (19)       -
+Scan shift                          43 (37)       45 (50)
+Register to register                19 (47)       5 (43)
+Other                               1 (1)         12 (16)
+Hold and delay cells                459 (345)     452 (603)
+Limit                               576           658
+Scan lockup latches, not counted    4 (8)         8 (11)
+S1 hold latches, not counted        -             193 (193)
+==================================  ============  ============
+
+All levels hold 4,124 hold and delay cells (3,363), the lane's counted
+eight times. The top's cells at the lanes' inputs fell with the repeater
+plan, since a planned net arrives later at FF than one with the
+placement's large buffers (run 066). The lane's raw_data inputs take 133
+cells more. After the lane's early leaves for its input registers, 201 of
+the 309 still stand after the reference register of the minimums at FF,
+against 110 in run 061 (``early_clocks.txt`` of the lane's tree stage).
 
 5 Resets
 ========
@@ -412,55 +441,60 @@ resets directly.
 6.1 Supply pins and layers
 --------------------------
 
-The supply pins of each level are given below. The VDD and VSS straps of
-one pitch stand 2.6 um apart, centre to centre.
+The supply pins of each level are given below, as the final DEFs of run
+068 hold them. The VDD and VSS straps of one pitch stand 2.6 um apart,
+centre to centre, at the top and 0.384 um apart in the lane.
 
 =========  =====  ==========  ==========  ==========  ===============  ===
 Level      Layer  Direction   Width (um)  Pitch (um)  Straps per rail  Run
 =========  =====  ==========  ==========  ==========  ===============  ===
-tiac_top   M9     vertical    1.600       10.80       31 (VSS 32)      025
-tiac_lane  M6     horizontal  0.288       5.40        18               015
+tiac_top   M9     vertical    1.600       10.80       29 (VSS 30)      068
+tiac_lane  M6     horizontal  0.288       5.40        18               068
 =========  =====  ==========  ==========  ==========  ===============  ===
 
 At the top, M1 and M2 rails and M5 and M6 straps feed the bands, M7 straps
 at 5.4 um cross the lanes' M6 pins (10.8 um over the bands), and an M8
 mesh at 10.8 um joins M7 to the M9 pins (run 024).
 
-The IR analysis of run 057 fed the same pins, 31 VDD and 32 VSS shapes on
-M9 at the top and 18 of each on M6 in the lane.
+The top's narrower die holds two straps fewer on each rail than in
+release 1.4.1 (31 VDD and 32 VSS). The lane's straps are 62.910 um long,
+the width of its core. The IR analysis of run 068 fed the same pins, 29 VDD
+and 30 VSS shapes on M9 at the top and 18 of each on M6 in the lane.
 
 6.2 Current and IR drop
 -----------------------
 
 The static IR drop limit of 3% per rail is shared out as 2% at the top and
 1% in the lane, since the drops of the two levels add. The figures of
-release 1.4 are given below, on the workload run at TT with core_clk at
-0.888 ns. All of them rest on the SRAM estimates of section 6.3 and are
-therefore estimates.
+run 068 are given below, on the workload run at TT with core_clk at
+0.888 ns, with run 061's in brackets. All of them rest on the SRAM
+estimates of section 6.3 and are therefore estimates.
 
 =================================  ======================================  ===
 Figure                             Value                                   Run
 =================================  ======================================  ===
-Power of the engine, workload run  248.99 mW (goal 329.5 mW)               057
-Power of a lane, its capture run   28.05 mW (goal 38.28 mW)                057
-Current per rail, VDD and VSS      356 mA (248.99 mW at 0.70 V)            057
-IR drop, tiac_top (limit 2%)       1.28% VDD, 1.16% VSS                    057
-IR drop, tiac_lane (limit 1%)      0.41% VDD, 0.39% VSS                    057
+Power of the engine, workload run  230.87 mW, goal 254.2 mW (249.22)       068
+Power of a lane, its capture run   26.17 mW, goal 28.6 mW (28.02)          068
+Top's own power, engine less lanes 21.54 mW (25.05)                        068
+Current per rail, VDD and VSS      330 mA (230.87 mW at 0.70 V)            068
+IR drop, tiac_top (limit 2%)       0.90% VDD, 0.99% VSS (1.20%, 1.08%)     068
+IR drop, tiac_lane (limit 1%)      0.42% VDD, 0.54% VSS (0.52%, 0.47%)     068
 =================================  ======================================  ===
 
-The goals are 95% of release 1.3's figures on the same runs (Design
-Specification, section 13), which were 346.88 mW for the engine and
-40.30 mW a lane (run 047), with drops of 1.23% at the top and 0.71% in
-the lane. Release 1.4 gates each SRAM's clock with its chip enable, so
-the SRAM views' power counts only in enabled cycles (section 6.4).
-Neither drop reached 90% of its share, so the drop maps were not drawn.
+The goals are release 1.4.1's figures on the same runs plus 2% (Design
+Specification, section 13). The engine's figure counts each lane at its
+own run's 26.17 mW. SRAM clocks are gated by their chip enables, so the
+SRAM views' power counts only in enabled cycles (section 6.4). Neither
+drop reached 90% of its share, so the drop maps were not drawn.
 
-The top's worst points on both rails lie in the south band beside the
-core_clk pin (170.5, 25.7 um on VDD), among the S1 branch and the repair
-buffers of the raw stream, and the lane's worst point on both rails is at
-the control port's request registers (45.5, 91.0 um in the lane). In
-release 1.3 the top's worst point on VSS lay in lane 2 and the lane's at
-its coefficient bank SRAM.
+The top's worst points lie in the north band. On VDD it is a leaf driver
+of the north branch (``north_clock_leaf36``, at 172.0, 233.0 um), and on
+VSS a DDC port buffer (166.7, 229.5 um). In run 061 both lay in the south
+band beside the core_clk pin, among the S1 branch and the repair buffers
+of the raw stream. The lane's worst point on VDD is the root buffer of its
+clock tree beside its clock pin (8.5, 46.7 um in the lane), and on VSS a
+port buffer of ``ctl_wdata`` at the north edge (39.5, 96.1 um). In run 061
+both lay at the control port's request registers.
 
 In release 1.1 the top's drop reached 1.98% in the channel mouth beside the core_clk
 pin (run 035), because the S1 branch drivers had left the band's fence, which
@@ -492,8 +526,8 @@ From release 1.4 each SRAM is clocked only in cycles with its chip enable
 set. Sign-off counts an SRAM twice over: a fixed figure of 3.0 mW for each
 128x64 and 0.5 mW for each 32x46 in every cycle, and the power of its
 Liberty view, which charges the clock pin on every edge. The gate removes
-the second in idle cycles and leaves the first. The engine's figure of
-release 1.4 still holds the full 100 mW of fixed figures.
+the second in idle cycles and leaves the first. The engine's figure still
+holds the full 100 mW of fixed figures.
 
 The chip gains more than sign-off counts. In the lane's capture run the
 capture banks are enabled in 23 to 27% of the cycles and the coefficient
@@ -527,17 +561,16 @@ Scan shift is not cycle-exact against earlier releases, because the chain
 lengths follow the flop count. The lengths of each release are published
 here and in the hand-off (section 8), as the scan shift check reads them
 from the stitched netlist and confirms them by shifting through it. The
-lengths below come from the integration build of release 1.5's candidate
-(run 065).
+lengths below were confirmed on the routed netlists of run 068.
 
 =====  ===================  ========  ============  ===
 Chain  Ports                Clock     Flops         Run
 =====  ===================  ========  ============  ===
-0-2    scan_in/out[0]-[2]   core_clk  2,448 each    065
-3-6    scan_in/out[3]-[6]   core_clk  2,432 each    065
-7      scan_in/out[7]       core_clk  2,440         065
-8      scan_in/out[8]       core_clk  5,244         065
-9      scan_in/out[9]       cfg_clk   514           065
+0-2    scan_in/out[0]-[2]   core_clk  2,448 each    068
+3-6    scan_in/out[3]-[6]   core_clk  2,432 each    068
+7      scan_in/out[7]       core_clk  2,440         068
+8      scan_in/out[8]       core_clk  5,244         068
+9      scan_in/out[9]       cfg_clk   514           068
 =====  ===================  ========  ============  ===
 
 The lane's own chains are given below.
@@ -545,9 +578,9 @@ The lane's own chains are given below.
 =====  ===================  =====  =====
 Chain  Ports                Flops  Run
 =====  ===================  =====  =====
-0-2    scan_in/out[0]-[2]   306    065
-3-6    scan_in/out[3]-[6]   304    065
-7      scan_in/out[7]       305    065
+0-2    scan_in/out[0]-[2]   306    068
+3-6    scan_in/out[3]-[6]   304    068
+7      scan_in/out[7]       305    068
 =====  ===================  =====  =====
 
 With the lane's 12 spare flops (section 9.2) the lane has 2,439 scan flops,
@@ -558,42 +591,34 @@ flops, all on the chains, against 28,918. Chains 0 to 7 are therefore 448
 to 464 shift cycles shorter than in release 1.4.1.
 
 The chains are ordered after the clock tree and the Vt swap, so that flops
-of one clock leaf follow each other (run 029). From release 1.4.1 the
-lockup latches go in after the tree stage's hold repair, by the launching
-flop's Vt at that time. In chain 8 the S1 registers
-form one segment of their own on the S1 branch. A lockup latch
+of one clock leaf follow each other (run 029). The lockup latches go in
+after the tree stage's hold repair, by the launching flop's Vt at that
+time. In chain 8 the S1 registers form one segment of their own on the S1
+branch. A lockup latch
 (``scan_lockup_*``, the kit's ``DLLx1_ASAP7_75t_L``) clocked from the leaf
 before stands where a chain passes from the S1 branch to the main tree, or
 to a leaf clocked later than the threshold of the launching flop allows.
 That threshold is 15 ps behind an LVT flop and about 11 ps behind an SLVT
 flop, whose clock-to-output at FF is 3.6 to 6 ps shorter (Design
 Specification, section 11). A lockup latch passes data uninverted and adds
-no shift cycle. The lockup latches of run 047 are given below.
+no shift cycle. The lockup latches of run 068 are given below, read from
+each level's ``scan_lockups.rpt``.
 
 =========  =====  ======  ==================================================
 Level      Chain  Number  Hop (clock skew at the tree stage)
 =========  =====  ======  ==================================================
-tiac_lane  0      1       12.8 ps, from an estimator flop
-tiac_lane  1      1       14.4 ps, from an estimator flop
-tiac_top   8      1       S1 branch to the main tree (336.3 ps)
-tiac_top   8      7       15.1 to 24.6 ps, among the stream unit's registers
+tiac_lane  0, 1   2       11.8 and 11.9 ps, from SLVT estimator flops
+tiac_lane  5      1       27.2 ps, from an LVT flop of the skew product
+tiac_lane  7      1       15.8 ps, from an LVT input register
+tiac_top   8      1       S1 branch to the main tree (357.5 ps)
+tiac_top   8      7       15.3 to 19.5 ps, from LVT flops of the stream
+                          unit (six) and the loop unit (one)
 =========  =====  ======  ==================================================
 
-In release 1.4.1 (run 061) the lane has 8 lockup latches, at hops of 15.8
-to 20.5 ps, all but one behind LVT flops, and the top 11: the S1 branch to
-the main tree (374.8 ps) and 10 among the stream unit's registers (11.5 to
-19.9 ps, all but one behind SLVT flops). The lane's sign-off configuration
-lists them as allowed.
-
-The lane had 2 lockup latches in release 1.3, against 1 in release 1.2, and the top 8,
-against 7 (run 043). The two lane hops are under the LVT threshold of
-15 ps. Their launching flops were SLVT when the chains were stitched
-(``SDFHx1_ASAP7_75t_SL``), and the repair that follows in the tree stage
-resized them to LVT (``SDFHx2_ASAP7_75t_L`` and ``SDFHx4_ASAP7_75t_L``). In
-the final layout of run 047 both hops therefore start at LVT flops, whose
-threshold the skews measured at stitching do not reach. The latches stay,
-which costs no shift cycle. The lane's sign-off configuration lists both
-latches as allowed.
+The lane has 4 lockup latches (8 in release 1.4.1) and the top 8 (11).
+Another 10 hops of the lane (12.1 to 14.4 ps) start at LVT flops and stay
+under their threshold, so they need no latch. The lane's sign-off
+configuration lists its 4 latches as allowed.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -601,9 +626,8 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 macros, and lets the reset pins drive the synchronized resets. Every chain
 passes its data from scan_in[k] to scan_out[k] uninverted, and none ends on
 the first stage of a synchronizer. The scan shift simulation on the routed
-netlists of run 065 passed all ten chains of the top with 25,270 flops and
-the eight chains of the lane with 2,439 (28,918 and 2,895 in release 1.4.1,
-run 061). Only the shift is a timed test mode. Capture cycles with
+netlists of run 068 passed all ten chains of the top with 25,270 flops and
+the eight chains of the lane with 2,439 (28,918 and 2,895 in run 061). Only the shift is a timed test mode. Capture cycles with
 ``scan_en`` low and ``test_mode`` high have no constraints of their own.
 
 8 Hand-off Views
@@ -803,16 +827,16 @@ run 041. Release 1.2 was the first change made on it (section 9.3). Its
 release flow built the base from the base's commit and signed off the
 changed lane with a ``[frozen]`` table against it.
 
-Release 1.3 rebuilds both levels in full from its own RTL, in which the
-symmetric clamp of release 1.2 is synthesized. The spare stage places the
-clusters of section 9.1 again with the same counts, 180 spares in the lane
-and 234 at the top in run 047, and every spare is free again, the 18 that
-release 1.2 used among them. The spare flops' scan
+Every release from 1.3 on rebuilds both levels in full from its own RTL,
+in which the symmetric clamp of release 1.2 is synthesized. The spare stage
+places the clusters of section 9.1 with the same counts, 180 spares in the
+lane and 234 at the top in run 068, and every spare is free. The spare
+flops' scan
 inputs are tied with D until the chains are stitched, so no input of the
 placed design is open and the landing check passes on the commit itself.
-From release 1.3 the base build and the ``[frozen]`` table leave the
-release flow. They come back for the next metal-only change, on release
-1.3's layout (section 9.4).
+The base build and the ``[frozen]`` table are not part of the release
+flow. They come back for the next metal-only change, on release 1.5's
+layout (section 9.4).
 
 The top's slew repair on extracted wires runs twice in the base, before and
 after the last hold repair, and repairs from 300 ps, 20 ps under the kit's
@@ -832,42 +856,42 @@ cells start in a block of four rows around the anchor and are then
 legalized onto free sites. At the top each cluster joins the fence group of
 its band. ``make spare-map`` draws the clusters of both levels in
 ``runs/spare_map.png``, with the spares used by release 1.2 in blue. The
-map was drawn from release 1.2's layout (run 043) and not again for
-release 1.3.
+map was drawn from release 1.2's layout (run 043) and not again since, so
+it shows the outlines of release 1.2.
 
 .. image:: ../runs/spare_map.png
    :width: 640
 
 The clusters are given below with their anchors in the placement of
-release 1.3 (run 047).
+run 068.
 
 =========  =========  ================  ======================================  =====
 Level      Cluster    Anchor (um)       Place                                   Cells
 =========  =========  ================  ======================================  =====
-tiac_lane  late       28.43, 97.33      north edge, beside the stage-10         40
+tiac_lane  late       24.70, 97.33      north edge, beside the stage-10         40
                                         registers of the late sample
-tiac_lane  early      22.00, 97.33      north edge, beside the stage-10         40
+tiac_lane  early      16.34, 97.06      north edge, beside the stage-10         40
                                         registers of the early sample and
                                         ``corr_sat``
-tiac_lane  datapath   30.16, 20.39      correction datapath                     25
-tiac_lane  estimator  19.14, 65.47      estimator                               25
-tiac_lane  capture    48.09, 70.06      capture strip, west of the bank column  25
-tiac_lane  control    45.71, 81.14      beside the control port logic           25
-tiac_top   north0     88.48, 231.25     north band, beside the merge and DDC    18
+tiac_lane  datapath   27.19, 20.93      correction datapath                     25
+tiac_lane  estimator  15.79, 70.06      estimator                               25
+tiac_lane  capture    39.66, 67.64      capture strip, west of the bank column  25
+tiac_lane  control    40.26, 76.28      beside the control port logic           25
+tiac_top   north0     82.65, 231.53     north band, beside the merge and DDC    18
                                         registers
-tiac_top   north1     140.43, 233.69    north band, merge and DDC registers     18
-tiac_top   north2     236.79, 231.79    north band, merge and DDC registers     18
-tiac_top   s2_0       51.76, 17.68      south band, beside the S2 copies of     18
+tiac_top   north1     116.88, 233.69    north band, merge and DDC registers     18
+tiac_top   north2     214.89, 231.79    north band, merge and DDC registers     18
+tiac_top   s2_0       52.03, 17.41      south band, beside the S2 copies of     18
                                         lane column 0
-tiac_top   s2_1       119.15, 17.41     south band, S2 copies of column 1       18
-tiac_top   s2_2       205.88, 16.61     south band, S2 copies of column 2       18
-tiac_top   s2_3       275.00, 17.14     south band, S2 copies of column 3       18
-tiac_top   s1_0       159.87, 4.72      S1 strip of the south band, beside S1   18
-tiac_top   s1_1       183.41, 5.54      S1 strip of the south band, beside S1   18
-tiac_top   decoder    2.40, 125.42      west band, configuration decoder        18
-tiac_top   executor   9.15, 151.34      west band, executor                     18
-tiac_top   loop       8.51, 55.76       west band, loop unit                    18
-tiac_top   control    14.34, 173.75     west band, control bus                  18
+tiac_top   s2_1       111.81, 16.88     south band, S2 copies of column 1       18
+tiac_top   s2_2       192.91, 16.61     south band, S2 copies of column 2       18
+tiac_top   s2_3       258.15, 16.88     south band, S2 copies of column 3       18
+tiac_top   s1_0       148.09, 5.54      S1 strip of the south band, beside S1   18
+tiac_top   s1_1       171.37, 5.26      S1 strip of the south band, beside S1   18
+tiac_top   decoder    2.29, 128.38      west band, configuration decoder        18
+tiac_top   executor   9.37, 148.63      west band, executor                     18
+tiac_top   loop       8.23, 56.02       west band, loop unit                    18
+tiac_top   control    14.34, 162.94     west band, control bus                  18
 =========  =========  ================  ======================================  =====
 
 A lane holds 180 spares in 6 clusters, 1,440 in the eight lanes, and the
@@ -923,9 +947,9 @@ hang on the north branch of the clock tree as north band registers.
 
 Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
 ``spare_*``, so the hold and delay cell count does not take them in. The
-count of run 047 gave 576 hold and delay cells in the lane and 658 at the
-top, 5,266 over all levels, and that of run 061 (release 1.4.1) gives 345,
-603 and 3,363.
+count of run 068 gives 459 hold and delay cells in the lane and 452 at the
+top, 4,124 over all levels (section 4.1). The limits of 576 and 658 are the
+counts of run 047.
 
 9.3 Release 1.2
 ---------------
@@ -1020,22 +1044,22 @@ register
 ------------------------------
 
 A later change of function is made on the layout that the chip holds,
-which from release 1.3 is release 1.3's own. Release 1.3 is a full
-rebuild and holds no change on a base of its own, so its commit builds
-its layout in one step and no nested base build is needed. The change
+release 1.5's. Release 1.5 is a full rebuild and holds no change on a base
+of its own, so its commit builds its layout in one step and no nested base
+build is needed. The change
 brings back the base build and the ``[frozen]`` table as release 1.2 had
 them (commit b9d07e4). The steps are given below.
 
-1. Release 1.3's commit is named once, as ``BASE_COMMIT`` in
+1. Release 1.5's commit is named once, as ``BASE_COMMIT`` in
    ``flow/base.mk``, which the Makefile includes. ``make base`` takes it
    out with ``git archive`` into ``build/base`` and builds it there with
    its own flow, RTL and tests, since the tree's own RTL and vectors
    already hold the change. The tree is taken out again only when the
    commit changes. The targets that ``flow/base.mk`` calls in the base's
    tree (in release 1.2 ``lane-backend``, ``lane-check-chains``,
-   ``top-final`` and ``top-gds``) must exist in release 1.3's commit, and
+   ``top-final`` and ``top-gds``) must exist in release 1.5's commit, and
    the floorplan checks of the base run in that tree too. The spare flops
-   of release 1.3 have their scan inputs tied with D until stitching, so
+   have their scan inputs tied with D until stitching, so
    the base's commit passes its own landing check, which the base of
    release 1.2 did not.
 2. The change is a stage script on the routed database of the base,
@@ -1048,7 +1072,7 @@ them (commit b9d07e4). The steps are given below.
    incrementally. A level whose layout stays the base's copies it, as the
    top's ``9_base`` stage did in release 1.2.
 3. Free spares are found by query. A spare is free while its output is
-   open, so no list of them is kept. In release 1.3 every spare is free.
+   open, so no list of them is kept. In release 1.5 every spare is free.
    The patch is written at named register pins, and the setup slack of
    those pins at 0.888 ns is read before mapping. Where a mapping misses
    setup, the logic is mapped again and no constraint is changed.
