@@ -13,7 +13,7 @@ engines, one per receive channel.
 
 The engine is built for core_clk at 1.125 GHz and timed at a period of
 0.888 ns (section 3.1). The budgets, rules and measured figures below are
-those of release 1.5. Its figures come from run 068, its sign-off run,
+those of release 1.5, and the figures come from run 068, its sign-off run,
 which builds both levels from their sources to GDS at 0.888 ns, unless
 another run is named. Figures that release 1.5 did not measure again keep
 the run that measured them. Where release 1.4.1's figure helps the reader,
@@ -25,9 +25,10 @@ Release 1.5 keeps the function, the ports, the packets, the register and
 memory maps and the latency of 12 cycles, and every functional port
 follows release 1.4.1 cycle for cycle. It holds less cell area. The lane
 has 2,427 flops (2,883) and 1,927.4 um2 of cells (2,223.5), and the top's
-own cells take 3,906.6 um2 (4,453.8), since the S2 copies' nets into the
-lanes carry repeaters planned from their wires' RC (Design Specification,
-section 12.6). Both outlines are smaller (section 2.1), so the pins, the
+own cells take 3,906.6 um2 (4,453.8), since the placement's buffers on
+the lanes' nets are taken out and the S2 copies' nets into the lanes carry
+repeaters planned from their wires' RC (Design Specification, section
+12.6). Both outlines are smaller (section 2.1), so the pins, the
 S1 strip, the clock balance, the supply pins and the IR figures follow the
 new geometry. Scan shift is not cycle-exact against release 1.4.1, because
 the chains are shorter (section 7).
@@ -380,19 +381,22 @@ the same path as in the lane alone (``u_datapath.input_word[180]`` into
 lanes' pins, the neighbour returns have the least hold.
 
 Hold at the lanes' inputs is met by delay cells inside the lane, behind
-its input pins, and at the top, in front of them. The cells of both levels are
-given below by class, as ``make hold-cells`` counts them on the final
-layouts of run 068, with run 061's count in brackets. Latches are listed
-but not counted, and the spare buffers of section 9.2 are not counted.
+its input pins, and at the top, in front of them. The cells of both levels
+are given below by class, as ``make hold-cells`` counts them on the final
+layouts of run 068, with run 061's count in brackets. The top counts a
+cell at the lanes' inputs by the lane pins that it reaches. Latches are
+listed but not counted, and the spare buffers of section 9.2 are not
+counted.
 
 ==================================  ============  ============
 Class                               tiac_lane     tiac_top
 ==================================  ============  ============
 ADC inputs                          -             386 (387)
-Lanes' raw_data inputs              309 (176)     1 (49)
+Lanes' raw_data inputs              309 (176)     -
 Lanes' nbr_data inputs              75 (56)       2 (58)
 Lanes' ctl inputs                   0 (9)         -
 Lanes' rst_n input                  1 (0)         -
+Lanes' inputs but nbr_data          -             1 (49)
 Lanes' outputs                      -             1 (0)
 SRAM pins                           11 (19)       -
 Scan shift                          43 (37)       45 (50)
@@ -475,7 +479,7 @@ Figure                             Value                                   Run
 =================================  ======================================  ===
 Power of the engine, workload run  230.87 mW, goal 254.2 mW (249.22)       068
 Power of a lane, its capture run   26.17 mW, goal 28.6 mW (28.02)          068
-Top's own power, engine less lanes 21.54 mW (25.05)                        068
+Top's own power                    21.54 mW, engine less lanes (25.05)     068
 Current per rail, VDD and VSS      330 mA (230.87 mW at 0.70 V)            068
 IR drop, tiac_top (limit 2%)       0.90% VDD, 0.99% VSS (1.20%, 1.08%)     068
 IR drop, tiac_lane (limit 1%)      0.42% VDD, 0.54% VSS (0.52%, 0.47%)     068
@@ -522,10 +526,10 @@ well. They have no layout and stand as black boxes in the GDS, DRC and LVS
 6.4 SRAM enables and the power runs
 ------------------------------------
 
-From release 1.4 each SRAM is clocked only in cycles with its chip enable
-set. Sign-off counts an SRAM twice over: a fixed figure of 3.0 mW for each
-128x64 and 0.5 mW for each 32x46 in every cycle, and the power of its
-Liberty view, which charges the clock pin on every edge. The gate removes
+Each SRAM is clocked only in cycles with its chip enable set. Sign-off
+counts an SRAM twice over: a fixed figure of 3.0 mW for each 128x64 and
+0.5 mW for each 32x46 in every cycle, and the power of its Liberty view,
+which charges the clock pin on every edge. The gate removes
 the second in idle cycles and leaves the first. The engine's figure still
 holds the full 100 mW of fixed figures.
 
@@ -656,7 +660,15 @@ Liberty are views of the whole engine with the eight lanes inside, and the
 top's GDS holds the lanes' own GDS. The top's netlist and SPEF hold the
 top's own cells and nets, with the lanes as instances of ``tiac_lane``. The
 netlist and SPEF of ``tiac_lane`` complete them for flat timing, as in
-run 023.
+run 023. The hand-off LEF of the top made from run 068 has a size of
+319.302 x 243 um and 514 pins, the supply pins among them, and the lane's
+65.07 x 99.36 um.
+
+The scan chain files (``tiac_top_scan_chains.txt`` and
+``tiac_lane_scan_chains.txt``) are the reports of the scan shift check,
+each holding the hash of the netlist that it shifted through. The hand-off
+stops if a report is missing, names another netlist or is older than it.
+The chain lengths of release 1.5 are given in section 7.
 
 8.1 Constraints
 ---------------
@@ -671,12 +683,10 @@ netlist with the extraction of SS, TT and FF, after the project's SDC has
 been read on the built clock tree and the clocks propagated. The SDCs in
 ``constraints/`` are unchanged and stay the project's own.
 
-From release 1.3 the functional SDCs in ``constraints/`` give core_clk a
-period of 888 ps, so the functional hand-off SDCs of both levels carry that
-period (as written in the hand-off of run 047) and the lane budgets of
-section 4.1. The ADC and DDC delays, the
-cfg_clk period of 4,000 ps and the shift mode's 10,000 ps keep their
-values. A chip that runs the engine in the 1.0 GHz bin may time it with the
+The functional SDCs in ``constraints/`` give core_clk a period of 888 ps,
+so the functional hand-off SDCs of both levels carry that period and the
+lane budgets of section 4.1. The ADC and DDC delays, the cfg_clk period of
+4,000 ps and the shift mode's 10,000 ps keep their values. A chip that runs the engine in the 1.0 GHz bin may time it with the
 period set to 1,000 ps and every other line as handed off.
 
 The port budgets keep their values and name as ``-reference_pin`` the
@@ -688,17 +698,17 @@ mean at each corner, so its port slacks can differ from these by that
 register's distance from the one named here.
 Resolved figures were not chosen because they would fix each budget to
 one corner's clock arrival and need a file per corner. The reference
-registers of the hand-off of run 047 are given below. The shift mode holds
+registers of the hand-off made from run 068 are given below. The shift mode holds
 the clock gates open, which moves the mean arrival, so its register may
 differ from the functional one, as it does in the lane.
 
 =========  =====  ========  ======================================================
 Level      Mode   Clock     Reference register (clock pin ``CLK``)
 =========  =====  ========  ======================================================
-tiac_lane  func   core_clk  ``u_datapath.u_early.u_skew.high_part[0]$_DFF_P_``
-tiac_lane  shift  core_clk  ``u_datapath.input_word[135]$_DFF_P_``
-tiac_top   both   core_clk  ``u_loop.round_sum[12]$_DFFE_PP_``
-tiac_top   both   cfg_clk   ``u_core_rst_cfg/u_sync.stage[1]$_DFF_P_``
+tiac_lane  func   core_clk  ``u_datapath.input_word[183]$_DFF_P_``
+tiac_lane  shift  core_clk  ``u_ctrl.rsp_src$_DFF_P_``
+tiac_top   both   core_clk  ``u_stream.raw_data[1290]$_DFF_P_``
+tiac_top   both   cfg_clk   ``u_cmd_fifo.entry[3][61]$_DFFE_PP_``
 =========  =====  ========  ======================================================
 
 The ADC inputs of the top keep their budget from the core_clk pin and have
@@ -718,38 +728,31 @@ and hold slack of each port group must equal that of the routed session
 within 1 ps, and a warning on a line of the SDC or SPEF fails the check.
 The groups are the ADC, DDC, configuration, scan and reset ports of the
 top and the raw, neighbour, control, reset, corrected, response and scan
-ports of the lane. In the hand-off of release 1.4.1, made from run 061's
-routed databases with both manifests naming the release commit 52b6678,
-all 120 figures agreed within 1 ps, and the top's timing model matched its
-netlist port by port. In the hand-off of release 1.4, made from run 057's
-routed databases with both manifests naming the release commit 821bb59,
-all 120 figures agreed within 1 ps, and the top's timing model matched its
-netlist port by port (``make handoff-model-ports``). In the hand-off of
-release 1.3, made from run 047's
-routed databases at 888 ps, all 120 figures of both levels and modes (64
-of the lane, 56 of the top) in the clean session equalled the routed
-session's to the 0.01 ps printed, and both manifests were written. The
-functional figures are given below. The reset inputs of the top have no
-hold check.
+ports of the lane. In the hand-off made from the routed databases of run
+068, all 120 figures of both levels and modes (64 of the lane, 56 of the
+top) in the clean session equalled the routed session's to the 0.01 ps
+printed, and both manifests were written. The hand-offs of releases 1.4.1
+and 1.4 (runs 061 and 057) agreed in the same way. The functional figures
+are given below. The reset inputs of the top have no hold check.
 
 =========  ==========  =============  =============  =============  =============
 Level      Group       Setup SS (ps)  Hold SS (ps)   Setup FF (ps)  Hold FF (ps)
 =========  ==========  =============  =============  =============  =============
-tiac_top   adc_in      +53.91         +32.02         +138.37        +11.22
-tiac_top   ddc_out     +149.06        +125.03        +291.31        +74.36
-tiac_top   cfg_in      +1545.71       +30.73         +1836.52       +11.60
-tiac_top   cfg_out     +1908.51       +112.86        +2023.48       +62.94
-tiac_top   scan_in     +130.27        +118.32        +346.60        +46.01
-tiac_top   scan_out    +235.28        +199.90        +402.98        +107.30
-tiac_top   rst_in      +226.17        not timed      +505.46        not timed
-tiac_lane  raw_in      +255.61        +14.58         +307.51        +13.32
-tiac_lane  nbr_in      +283.18        +34.39         +351.54        +19.83
-tiac_lane  ctl_in      +312.64        +19.75         +367.63        +17.02
-tiac_lane  rst_in      +326.09        +25.17         +371.64        +18.61
-tiac_lane  scan_in     +497.83        +31.70         +571.34        +9.46
-tiac_lane  corr_out    +189.48        +123.38        +276.19        +57.06
-tiac_lane  rsp_out     +244.06        +83.46         +328.38        +44.81
-tiac_lane  scan_out    +486.19        +96.14         +566.67        +44.88
+tiac_top   adc_in      +63.19         +38.11         +144.44        +11.53
+tiac_top   ddc_out     +130.22        +116.25        +293.55        +48.06
+tiac_top   cfg_in      +1477.73       +31.69         +1797.02       +13.41
+tiac_top   cfg_out     +1894.91       +102.62        +2022.65       +55.02
+tiac_top   scan_in     +107.68        +189.15        +317.42        +97.73
+tiac_top   scan_out    +210.16        +206.51        +388.86        +105.48
+tiac_top   rst_in      +181.62        not timed      +468.36        not timed
+tiac_lane  raw_in      +229.25        +29.27         +295.14        +16.96
+tiac_lane  nbr_in      +299.37        +11.64         +351.01        +12.31
+tiac_lane  ctl_in      +305.90        +15.64         +353.78        +18.77
+tiac_lane  rst_in      +311.27        +33.51         +358.98        +23.02
+tiac_lane  scan_in     +458.76        +34.37         +550.60        +12.81
+tiac_lane  corr_out    +197.08        +125.99        +284.71        +58.21
+tiac_lane  rsp_out     +237.48        +85.36         +331.85        +39.33
+tiac_lane  scan_out    +492.40        +87.96         +570.56        +38.66
 =========  ==========  =============  =============  =============  =============
 
 These figures come from the hand-off's own SPEF and count from the
@@ -784,36 +787,38 @@ counted from the clock pins, since the model has no register to refer to.
 The model session leaves out the exceptions on inner cells and the
 derates, which the model's arcs already hold. The figures are therefore
 for comparing the two views, not sign-off slacks. The comparison was run
-on the hand-off of run 047. None of the 24 searches (six exceptions, setup
-and hold, at SS and FF) found a path to an output.
+on the hand-off made from run 068. None of the 24 searches (six
+exceptions, setup and hold, at SS and FF) found a path to an output.
 
 The model is tighter than the netlist by more than 1 ps on 53 port checks,
 all of them configuration and scan inputs, none under a FIFO exception and
 none an ADC input. They come from the model's lumped setup and hold arcs.
-The largest for each group are given below (run 047).
+The largest for each group are given below (run 068).
 
 ==============  ======  ======  =========  ============  ==================
 Ports           Corner  Check   Checks     Largest (ps)  Port
 ==============  ======  ======  =========  ============  ==================
-cfg_in_data     SS      setup   15         5.13          cfg_in_data[23]
-cfg_in_data     SS      hold    1          4.88          cfg_in_data[25]
-cfg_in_data     FF      setup   15         3.67          cfg_in_data[23]
-cfg_in_data     FF      hold    1          2.20          cfg_in_data[25]
-cfg_in_valid    SS      hold    1          2.63          cfg_in_valid
-cfg_in_valid    FF      setup   1          1.93          cfg_in_valid
-cfg_out_ready   SS      setup   1          5.98          cfg_out_ready
-cfg_out_ready   FF      setup   1          3.23          cfg_out_ready
-scan_in         SS      setup   7          2.35          scan_in[9]
-scan_in         FF      setup   10         2.86          scan_in[8]
+cfg_in_data     SS      setup   15         4.60          cfg_in_data[24]
+cfg_in_data     SS      hold    2          8.43          cfg_in_data[8]
+cfg_in_data     FF      setup   16         3.59          cfg_in_data[24]
+cfg_in_data     FF      hold    2          5.80          cfg_in_data[8]
+cfg_in_valid    SS      setup   1          3.56          cfg_in_valid
+cfg_in_valid    FF      setup   1          2.85          cfg_in_valid
+cfg_in_valid    FF      hold    1          1.23          cfg_in_valid
+cfg_out_ready   SS      setup   1          5.65          cfg_out_ready
+cfg_out_ready   FF      setup   1          3.30          cfg_out_ready
+scan_in         SS      setup   5          4.18          scan_in[9]
+scan_in         FF      setup   8          3.19          scan_in[9]
 ==============  ======  ======  =========  ============  ==================
 
-For the group as a whole the model gives the configuration inputs 2.1 ps
-less setup slack at SS and 2.6 ps less at FF, the scan inputs 2.0 and
-2.9 ps less, and the ADC inputs 0.1 ps less hold slack at FF, while their
-setup is looser in the model. Every one of these is smaller than the slack
-of its group at that corner under the hand-off budgets (section 8.2), so
-the model shows no false violation. The reset and output groups are looser
-in the model than in the netlist. In run 028 (release 1.1) the model was
+For the group as a whole the model gives the configuration inputs 2.8 ps
+less setup slack at SS and 2.7 ps less at FF, and 0.2 and 0.1 ps less hold
+slack, the scan inputs 1.4 and 2.2 ps less setup slack, and the ADC inputs
+0.1 ps less hold slack at FF, while their setup is looser in the model.
+Every one of these, and every port above, is smaller than the slack of its
+group at that corner under the hand-off budgets (section 8.2), so the
+model shows no false violation. The reset and output groups are looser in
+the model than in the netlist. In run 028 (release 1.1) the model was
 tighter on 191 port checks, 148 of them on ADC inputs.
 
 9 Spare Cells and Metal-Only Changes
