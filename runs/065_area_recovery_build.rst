@@ -103,13 +103,20 @@ Figure                             Run 061         This build
 =================================  ==============  ==============
 Final cell area                    2,223.5 um2     1,927.4 um2
 Placed cells                       13,419          13,084
-Hold and delay cells               345             277
+Hold and delay cells               345             459
 Sign-off setup / hold              +25.1 / +5.2    +31.4 / +7.4
                                    ps              ps
 Power, capture run                 28.02 mW        26.17 mW
 Tree levels, latency at SS         3 to 4,         4 to 5,
                                    130 to 141 ps   137 to 148 ps
 =================================  ==============  ==============
+
+The hold and delay cells are ``make hold-cells``'s count by class, taken
+on the same layout in run 067; the flow's own report counts only cells
+named ``hold`` (277, 162 in run 061). The lane's raw inputs took 309 of
+them (176): after the early clock leaves, 201 of the 309 input registers
+still stand after the port budgets' reference register at FF (110 in run
+061), since the new tree has one level more.
 
 Sign-off passed every check of the lane but two, which follow from the
 change: the goal rows in ``signoff/pending`` for die and cell area, now
