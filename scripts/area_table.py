@@ -98,6 +98,13 @@ LANE_STAGES = [
     (r"u_datapath\.u_(early|late)\.u_(gain|skew)\.(low|high)_part\[\d+\]$",       8),
     (r"u_datapath\.u_(early|late)\.u_(gain|skew)\.product\[\d+\]$",               9),
     (r"u_datapath\.(corr_data\[\d+\]|corr_sat|raw_pair\[\d+\])$",                 10),
+    # Release 1.5 registers
+    (r"u_datapath\.offset_pipe\[(\d+)\]\[\d+\]$",                                (5, 1)),
+    (r"u_datapath\.u_(early|late)\.u_derivative\.(g_product\[\d+\]\.product_kept|low_carry)\[\d+\]$", 5),
+    (r"u_datapath\.u_(early|late)\.u_derivative\.scaled\[\d+\]$",                6),
+    (r"u_datapath\.u_(early|late)\.u_derivative\.scaled_late\[\d+\]$",           7),
+    (r"u_datapath\.u_(early|late)\.error\[\d+\]$",                                7),
+    (r"u_datapath\.(result_pair\[\d+\]|result_sat)$",                             9),
 ]
 
 
