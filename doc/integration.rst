@@ -321,14 +321,14 @@ ADC setup from the pin, SS / FF        +65.9 / +145.5 ps                  068
                                        (``adc_data[155]``)
 ADC hold from the pin, FF              +11.3 ps (``adc_data[191]``)       068
 DDC output setup, SS                   +134.8 ps (``ddc_data[92]``)       068
-DDC pin registers after the mean, SS   32.6 ps (limit 44.4 ps)            068
+Port skew at the port registers, SS   37.7 ps (limit 44.4 ps)            068
 Latest port register after the mean,   15.4 ps, the last flop of chain 8  068
 FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
 
 In run 061 the top had +55.9 ps of setup at SS, on an ADC input, and
 +9.3 ps of hold at FF, flat timing gave +16.6 ps at SS and +7.6 ps at FF,
-and the latest DDC register stood 39.3 ps after the mean at SS. The
+and sign-off's port skew was 39.3 ps at SS. The
 neighbour return above runs on a short net that carries no buffer since
 the repeater plan (run 066).
 
