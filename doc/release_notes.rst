@@ -26,6 +26,7 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.3.1    d89756c  050 and 053    83ecf57 and d89756c  0.888 ns  PASS / PASS
 1.4      821bb59  057            821bb59              0.888 ns  PASS / PASS
 1.4.1    52b6678  061            52b6678              0.888 ns  PASS / PASS
+1.5      8b8a7b2  068            8b8a7b2              0.888 ns  PASS / PASS
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -36,11 +37,13 @@ rebuilt releases 1.2 and 1.4 in this way, and their final DEFs equal those
 of the release runs byte for byte. Release 1.3's top stays OPEN on its
 bench when rebuilt.
 
-The outlines have not changed since RTL freeze (commit 335a646). The lane
-die is 70.578 x 99.360 um (7,012.6 um2) and the top die 341.226 x 243.270
-um (83,010 um2), with channels of 10.10 and 8.64 um between the lanes. The
-RTL changed after freeze in releases 1.1, 1.2 and 1.4 only, as their
-sections say.
+The outlines of RTL freeze (commit 335a646) held until release 1.4.1: a
+lane die of 70.578 x 99.360 um (7,012.6 um2) and a top die of 341.226 x
+243.270 um (83,010 um2). Release 1.5 derived them again from its
+area-recovered netlist: a lane die of 65.070 x 99.360 um (6,465.4 um2) and
+a top die of 319.302 x 243.000 um (77,590.4 um2). The channels between the
+lanes are 10.10 and 8.64 um in both. The RTL changed after freeze in
+releases 1.1, 1.2, 1.4 and 1.5, as their sections say.
 
 In the tables of the releases below, the lane's power is that of its own
 capture run and the top's is the whole engine's on the workload run. The
@@ -55,32 +58,32 @@ hold-cells`` by the class of the endpoint that each protects, are given
 below. Release 1.0's count was taken in run 027 on run 026's layout.
 Releases 1.0.1 and 1.3.1 have the layouts of releases 1.0 and 1.3.
 
-==============================  ======  ======  ======  ======  ======  ======  ======
-Class                           1.0     1.1     1.1.1   1.2     1.3     1.4     1.4.1
-==============================  ======  ======  ======  ======  ======  ======  ======
-Lane: raw_data inputs           536     203     203     0       215     268     176
-Lane: nbr_data inputs           113     102     102     112     120     160     56
-Lane: ctl inputs                137     86      86      43      42      117     9
-Lane: rst inputs                2       0       0       0       1       0       0
-Lane: SRAM pins                 374     6       6       8       16      75      19
-Lane: scan shift                342     52      52      67      73      77      37
-Lane: register to register      28      70      70      114     109     141     47
-Lane total                      1,532   519     519     344     576     838     345
-Top: ADC inputs                 1,107   491     551     462     561     566     387
-Top: S1 to S2                   1,760   0       0       0       0       0       0
-Top: lanes' nbr_data pins       0       0       0       0       0       0       58
-Top: lanes' other input pins    18      0       0       0       38      0       49
-Top: merge inputs (corr_data)   110     241     79      197     2       0       0
-Top: lanes' other outputs       0       14      176     111     2       27      0
-Top: scan shift                 950     23      35      35      34      52      50
-Top: register to register       729     75      10      10      9       48      43
-Top: other                      15      12      12      42      12      30      16
-Top total                       4,689   856     863     857     658     723     603
-All levels (8 lanes and top)    16,945  5,008   5,015   3,609   5,266   7,427   3,363
-Top latches (S1, scan lockup)   0, 0    193, 9  193,    193, 7  193, 8  193, 6  193,
-                                                10                              11
-Lane scan lockup latches        0       0       0       1       2       4       8
-==============================  ======  ======  ======  ======  ======  ======  ======
+==============================  ======  ======  ======  ======  ======  ======  ======  ======
+Class                           1.0     1.1     1.1.1   1.2     1.3     1.4     1.4.1   1.5
+==============================  ======  ======  ======  ======  ======  ======  ======  ======
+Lane: raw_data inputs           536     203     203     0       215     268     176     309
+Lane: nbr_data inputs           113     102     102     112     120     160     56      75
+Lane: ctl inputs                137     86      86      43      42      117     9       0
+Lane: rst inputs                2       0       0       0       1       0       0       1
+Lane: SRAM pins                 374     6       6       8       16      75      19      11
+Lane: scan shift                342     52      52      67      73      77      37      43
+Lane: register to register      28      70      70      114     109     141     47      19
+Lane total                      1,532   519     519     344     576     838     345     459
+Top: ADC inputs                 1,107   491     551     462     561     566     387     386
+Top: S1 to S2                   1,760   0       0       0       0       0       0       0
+Top: lanes' nbr_data pins       0       0       0       0       0       0       58      2
+Top: lanes' other input pins    18      0       0       0       38      0       49      1
+Top: merge inputs (corr_data)   110     241     79      197     2       0       0       0
+Top: lanes' other outputs       0       14      176     111     2       27      0       1
+Top: scan shift                 950     23      35      35      34      52      50      45
+Top: register to register       729     75      10      10      9       48      43      5
+Top: other                      15      12      12      42      12      30      16      12
+Top total                       4,689   856     863     857     658     723     603     452
+All levels (8 lanes and top)    16,945  5,008   5,015   3,609   5,266   7,427   3,363   4,124
+Top latches (S1, scan lockup)   0, 0    193, 9  193,    193, 7  193, 8  193, 6  193,    193,
+                                                10                              11      8
+Lane scan lockup latches        0       0       0       1       2       4       8       4
+==============================  ======  ======  ======  ======  ======  ======  ======  ======
 
 3 Release 1.0
 =============
@@ -358,3 +361,44 @@ was 25.05 mW. Coverage and mutants were those of release 1.4 at both
 levels. The lane synthesized to 12,331 cells, and all levels held 115,794
 cells without buffers and delay cells. The 1.0 GHz bin gave +131.2 ps
 (lane) and +168.3 ps (top) of setup at SS.
+
+12 Release 1.5
+==============
+
+Release 1.5 recovers cell area at its causes and takes the smaller
+outlines that 54% utilization of the recovered netlist gives, with the
+function, latency, ports, packets, register map and memory map of release
+1.4.1 unchanged cycle for cycle on every functional port. The area table
+of run 063 gave the reasons. The lane's registers moved to the narrowest
+cut of each stage, each coefficient field travels only to the stage that
+uses it, the estimator adds both samples' terms before its registers, and
+synthesis takes the kit's weak cells (2,427 flops instead of 2,883, and
+1,787.8 um2 synthesized instead of 2,099.9). The top's raw broadcast gets
+repeaters planned from its wires' RC, and the placement's oversized
+buffers on the lanes' nets are taken out (run 066). A lock-step bench
+compares the lane with release 1.4.1's RTL in every cycle. Run 068 gave
+SIGNOFF PASS at both levels (29 and 31 items passed).
+
+The figures of run 068 are given below.
+
+========================  ================  ================
+Figure                    tiac_lane         tiac_top
+========================  ================  ================
+Die                       65.070 x 99.360   319.302 x 243.000
+                          um                um
+Setup at SS / hold at FF  +31.4 / +7.4 ps   +48.0 / +7.1 ps
+Power                     26.17 mW          230.87 mW
+Placed cells              13,084            23,676
+Cell area                 1,927.4 um2       3,906.6 um2
+Hold and delay cells      459               452
+IR drop, worse rail       0.54%             0.99%
+SLVT share                0.37%             3.91%
+========================  ================  ================
+
+The port skew was 37.7 ps at SS at the top and 13.3 ps in the lane, and
+flat timing gave +20.4 ps of setup and +8.1 ps of hold. The top's mutant
+check caught 26 of 30 (control 20 of 20), with two new survivors in the
+lane's RTL that the lane lock-step bench refuses. The lane synthesized to
+12,003 cells, and all levels held 112,698 cells without buffers and delay
+cells. The 1.0 GHz bin gave +132.7 ps (lane) and +153.0 ps (top) of setup
+at SS. The scan chains are shorter, 304 to 306 flops a lane chain.

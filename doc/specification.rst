@@ -1216,8 +1216,9 @@ moves register boundaries and repeaters, which must not cost power.
 The lane synthesizes to 12,141 cells at TAP_PAIRS 8 (run 014), which
 replaces the first estimate of 25,000 cells a lane. Its cell limit is twice
 the measured count, rounded up to 25,000 cells. Synthesized for 0.888 ns,
-the lane has 12,355 cells and the top's own logic 14,553 (run 047). The
-table below gives the planned sizes.
+the lane has 12,355 cells and the top's own logic 14,553 (run 047). After
+the area recovery of release 1.5 the lane synthesizes to 12,003 cells
+(run 065). The table below gives the planned sizes.
 
 ===========  ====================  ==========  ===========================
 Level        Cells (own)           Cell limit  Macros

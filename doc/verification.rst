@@ -880,3 +880,36 @@ skew product is left to random traffic. The planted faults edit
 ``rtl/tiac_lane.sv``, ``rtl/tiac_lane_estimator.sv``,
 ``rtl/tiac_lane_correct.sv`` and ``rtl/tiac_lane_datapath.sv``, and must be
 made again when the lines that they touch change.
+
+14 Release 1.5 Checks
+=====================
+
+Release 1.5 changes the lane's RTL, synthesis and outline and the top's
+repeaters and outline, on the locked benches, models and vectors of
+release 1.4.1. On the release run (run 068) the lane's 9 runs and the
+top's 11 pass on the RTL and both netlists. The lane catches 30 of 30
+mutants (20 of 20 in control logic) with lines and branches 100% covered,
+and the top 26 of 30 and 20 of 20 with lines 99.8% and branches 99.0%.
+The top's four survivors are the two of earlier releases and the two new
+ones of section 3, each with its own check.
+
+The functional ports are held cycle for cycle to release 1.4.1 by the
+lane lock-step bench (section 13). Sign-off's equivalence check proves
+each level's last netlist equal to its new RTL. A proof of the new lane
+netlist against release 1.4.1's RTL ended undecided and is not counted
+(run 065).
+
+The new outlines are judged by the floorplan check, which now also holds
+each die to the frozen outline of the level's settings with the core
+margin on every side, and by ``make test-outline``, which derives the
+release 1.0 outlines from run 011's and run 012's figures by the rules of
+``make lane-outline`` and ``make top-outline`` and refuses the same rules
+at 55%. ``make area-table`` checks its sums against sign-off's cell area,
+the floorplan reports and the hold cell count, and stops otherwise. Its
+test (``make test-area-table``) refuses a sign-off area 1 um2 off the
+layout's and a lane netlist cut in the middle.
+
+The hold and delay cells are 459 a lane and 452 at the top on the release
+run, against caps of 576 and 658. Scan shift through all 8 lane and 10
+top chains passes with the new lengths (section 6), and the hand-off
+carries the lengths that the check confirmed.
