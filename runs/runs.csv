@@ -93,7 +93,7 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 055e,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,tree-stage margin 0 and global-route margin 8 ps: 852 hold and delay cells (flow only)
 055f,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,tree skew target 10 ps: 850 hold and delay cells (flow only)
 055g,tiac_lane,6cc6f11,final,n/a,n/a,n/a,none,n/a,7012.6,n/a,n/a,n/a,n/a,power recovery before hold repair (floor 15 or 25 ps) changed no cell: 869 (838 with the 8 ps margin)
-056a,tiac_top,7e5a77b,cts,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,make -k signoff at 7f8df75: tree stage stopped, north window out of reach after a lanes' balance step past the target
+056a,tiac_top,7e5a77b,cts,n/a,n/a,n/a,n/a,n/a,83010.0,n/a,n/a,n/a,n/a,"make -k signoff at 7f8df75: tree stage stopped, north window out of reach after a lanes' balance step past the target"
 056b,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release candidate at 866b99f: SIGNOFF PASS with --record (28 passed); 28.048 mW; 838 hold and delay cells
 056b,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release candidate at 866b99f: SIGNOFF PASS with --record (30 passed); 248.99 mW; lanes' hub BUFx10; 723 hold and delay cells
 057,tiac_lane,6cc6f11,signoff,47.9,0.0,9.6,none,0,7012.6,2237.9,13829,n/a,11.04,release 1.4 make signoff from a fresh clone at 821bb59: SIGNOFF PASS (29 passed); 28.048 mW; DEF and netlist equal to run 056; 838 hold and delay cells (open)
@@ -105,4 +105,10 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 061,tiac_lane,6cc6f11,signoff,25.1,0.0,5.2,none,0,7012.6,2223.5,13419,n/a,2.21,release 1.4.1 make signoff from a fresh clone at 52b6678: SIGNOFF PASS (29 passed); DEF and netlist equal to run 060; 345 hold and delay cells
 061,tiac_top,7e5a77b,signoff,55.9,0.0,9.3,none,0,83010.0,4453.8,23883,n/a,3.28,release 1.4.1 make signoff at 52b6678: SIGNOFF PASS (31 passed); 249.22 mW; every own check passed; 603 hold and delay cells; hand-off rebuilt
 062,tiac_top,7e5a77b,signoff,55.4,0.0,9.1,none,0,83010.0,4310.0,23576,n/a,1.27,release 1.4 rebuilt from 821bb59 beside the current lock: SIGNOFF PASS at both levels; DEFs equal to run 057
+065,tiac_lane,c7af785,signoff,31.4,0.0,7.4,none,0,6465.4,1927.4,13084,n/a,0.37,area-recovered lane RTL and synthesis at the new outline 65.070 x 99.360 um; sign-off clean but the record and its met goal rows; 26.17 mW
+065,tiac_top,c7af785,routed,53.6,0.0,9.9,none,0,77590.4,4216.3,23057,n/a,n/a,new lane and outline 319.302 x 243.000 um with release 1.4.1's repair; balance takes a registers' side step for a lane 11 ps later inside; flow extraction
 066,tiac_top,7e5a77b,slack,55.6,0.0,5.9,none,0,83010.0,3961.7,24085,n/a,7.80,"top on release 1.4.1's lane views: placement buffers off lane nets, raw broadcast repeaters from the wire RC, band membership; repeaters 902.0 um2 (1,370.6); 508 hold and delay cells (603); slack and electrical pass"
+067,tiac_lane,c7af785,signoff,31.4,0.0,7.4,none,0,6465.4,1927.4,13084,n/a,0.37,candidate at b7683e9: SIGNOFF PASS after --record (29 passed); 26.17 mW; 459 hold and delay cells
+067,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,candidate at b7683e9: SIGNOFF PASS with --record (30 passed); 230.87 mW; 452 hold and delay cells; mutants 26 of 30
+068,tiac_lane,c7af785,signoff,31.4,0.0,7.4,none,0,6465.4,1927.4,13084,n/a,0.37,release 1.5 make signoff from a fresh clone at 8b8a7b2: SIGNOFF PASS (29 passed); DEF equal to run 067; 459 hold and delay cells
+068,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,release 1.5 make signoff at 8b8a7b2: SIGNOFF PASS (31 passed); 230.87 mW; every own check passed; 452 hold and delay cells
