@@ -731,7 +731,7 @@ top and the raw, neighbour, control, reset, corrected, response and scan
 ports of the lane. In the hand-off made from the routed databases of run
 068, all 120 figures of both levels and modes (64 of the lane, 56 of the
 top) in the clean session equalled the routed session's to the 0.01 ps
-printed, and both manifests were written. The hand-offs of releases 1.4.1
+printed, and both manifests were written, naming 8b8a7b2. The hand-offs of releases 1.4.1
 and 1.4 (runs 061 and 057) agreed in the same way. The functional figures
 are given below. The reset inputs of the top have no hold check.
 

@@ -104,8 +104,8 @@ check was not judged (section 9.3). In release 1.3.1 the top's default draw
 caught 28 of 30, and the two survivors are the first two rows below, as in
 release 1.2 (runs 049 and 050).
 
-Sign-off's check of the top on the release 1.5 candidate (commit b7683e9)
-caught 26 of 30 in the default draw. Two survivors are the first two rows
+Sign-off's check of the top in release 1.5 (runs 067 and 068) caught 26
+of 30 in the default draw. Two survivors are the first two rows
 below. The other two lie in the lane RTL that release 1.5 rewrote, and are
 the last two rows. The lane lock-step bench refuses both (section 13.4),
 but sign-off's check does not run it, so they still survive there.
