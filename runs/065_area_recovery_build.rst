@@ -1,5 +1,5 @@
 065 Area Recovery, First Build at the New Outlines
-=================================================
+==================================================
 
 The lane's RTL, its synthesis and both outlines were changed for release
 1.5 from the area table of run 063, and the design was built once through
