@@ -43,3 +43,13 @@ Hold at FF (ps)             >= 0                +7.4            +7.1
 Hold and delay cells        576 / 658           459             452
 Placed cells                14,100 / 25,400     13,084          23,676
 ==========================  ==================  ==============  ==============
+
+``make handoff handoff-model-ports`` was then run on this build. Both
+manifests name 8b8a7b2 with no local change, all 120 hand-off SDC figures
+(64 of the lane, 56 of the top) agree with the routed session within 1 ps,
+each level's folder carries the chain lengths that the scan shift check
+confirmed, and the top's timing model matches its netlist port by port.
+``signoff run --release`` gave SIGNOFF PASS at both levels on this build
+(29 and 31 passed). ``make ci`` passed 23 of 23 steps in a fresh clone with
+an empty HOME at 91dfce7, in 4 minutes 58 seconds beside the release bars.
+The layout pictures in runs/ were drawn from this build.
