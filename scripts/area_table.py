@@ -15,6 +15,11 @@ import subprocess
 import sys
 import time
 
+from netlist_reader import (
+    BUFFER, CLOCK_NAME, CLOCK_PORTS, FLOP, GATE, HOLD_NAME, LATCH, LOCKUP_NAME, PHYSICAL, PORT_NAME,
+    SPARE_NAME, SYNTH_NAME, TableError, base, cone_unit, flatten, is_std, name_units, need, outputs_of,
+    print_block)
+
 # ---- Unit rules -------------------------------------------------------------
 # First match on the flattened instance name wins. Every register, latch,
 # clock gate and macro must match one rule.
@@ -62,22 +67,8 @@ CLASSES = [
 MACRO_CLASS    = "macros"
 PHYSICAL_CLASS = "tap and fill"
 
-STD_CELL     = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$")
-FLOP         = re.compile(r"^(DFF|SDF)")
-LATCH        = re.compile(r"^(DLL|DHL)")
-GATE         = re.compile(r"^ICG")
-PASS_CELL    = re.compile(r"^(BUF|INV|CKINV|HB)")
-PHYSICAL     = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 TWIN_SOURCE  = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
-
-SPARE_NAME   = re.compile(r"^spare_")
-LOCKUP_NAME  = re.compile(r"^scan_lockup")
-CLOCK_NAME   = re.compile(r"^(clkbuf|clkload)|clock")
-HOLD_NAME    = re.compile(r"^hold|_delay_")
-PORT_NAME    = re.compile(r"^(input\d+$|output\d+$|port_buffer_)")
 REPAIR_NAME  = re.compile(r"^(rebuffer|split|wire|max_|load_slew|slew_eco|slew_buffer)")
-SYNTH_NAME   = re.compile(r"^_\d+_$")
-CLOCK_PORTS  = ("core_clk", "cfg_clk")
 
 STAGES = ("synthesis", "placement", "final")
 TOLERANCE_UM2 = 0.01
@@ -108,23 +99,8 @@ LANE_STAGES = [
 ]
 
 
-class TableError(Exception):
-    pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise TableError(f"missing file {path}")
-    return path
-
-
 def leaf(name):
     return re.split(r"[/.]", name)[-1]
-
-
-def base(master):
-    match = STD_CELL.match(master)
-    return match.group(1) if match else master
 
 
 def um2(value):
@@ -178,248 +154,6 @@ def read_library(flow_home, lane_lef):
         read_lef(library, os.path.join(kit, name))
     read_lef(library, lane_lef)
     return library
-
-
-# ---- Netlist ----------------------------------------------------------------
-VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
-
-
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.ports = {}          # bit -> direction
-        self.order = []          # port names in header order
-        self.instances = []      # (master, name, [(pin bit, net bit)])
-
-
-def parse_verilog(path):
-    with open(need(path)) as handle:
-        text = handle.read()
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-    tokens = VERILOG_TOKEN.findall(text)
-    modules = {}
-    index = 0
-
-    def fail(message):
-        raise TableError(f"{path}: {message} near token {index} ({' '.join(tokens[index:index + 6])!r})")
-
-    def expect(token):
-        nonlocal index
-        if index >= len(tokens) or tokens[index] != token:
-            fail(f"expected {token!r}")
-        index += 1
-
-    def name_at():
-        nonlocal index
-        if index >= len(tokens):
-            fail("unexpected end of file")
-        token = tokens[index]
-        index += 1
-        if token.startswith("\\"):
-            return token[1:]
-        if not re.match(r"[A-Za-z_]", token):
-            fail("expected a name")
-        return token
-
-    def number_at():
-        nonlocal index
-        if index >= len(tokens) or not tokens[index].isdigit():
-            fail("expected a number")
-        index += 1
-        return int(tokens[index - 1])
-
-    def bits_of(name, high, low):
-        step = -1 if high >= low else 1
-        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
-
-    try:
-        while index < len(tokens):
-            expect("module")
-            module = Module(name_at())
-            if module.name in modules:
-                fail(f"module {module.name} defined twice")
-            modules[module.name] = module
-            ranges, declared, seen = {}, set(), set()
-            expect("(")
-            while tokens[index] != ")":
-                module.order.append(name_at())
-                if tokens[index] == ",":
-                    index += 1
-            expect(")")
-            expect(";")
-
-            def expression():
-                # Bits of one connection, most significant first.
-                nonlocal index
-                token = tokens[index]
-                if token == ")":
-                    return []
-                if token == "{":
-                    index += 1
-                    bits = []
-                    while True:
-                        bits += expression()
-                        if tokens[index] == ",":
-                            index += 1
-                            continue
-                        expect("}")
-                        return bits
-                literal = re.match(r"(\d+)'[bBhHdD]", token)
-                if literal:
-                    index += 1
-                    return [None] * int(literal.group(1))
-                name = name_at()
-                if tokens[index] == "[":
-                    index += 1
-                    high = number_at()
-                    low = high
-                    if tokens[index] == ":":
-                        index += 1
-                        low = number_at()
-                    expect("]")
-                    bits = bits_of(name, high, low)
-                elif name in ranges:
-                    bits = bits_of(name, *ranges[name])
-                else:
-                    bits = [name]
-                for bit in bits:
-                    if bit not in declared:
-                        fail(f"undeclared net {bit}")
-                return bits
-
-            while True:
-                keyword = tokens[index]
-                if keyword == "endmodule":
-                    index += 1
-                    break
-                if keyword in ("input", "output", "wire"):
-                    index += 1
-                    span = None
-                    if tokens[index] == "[":
-                        index += 1
-                        high = number_at()
-                        expect(":")
-                        low = number_at()
-                        expect("]")
-                        span = (high, low)
-                    while True:
-                        name = name_at()
-                        bits = [name] if span is None else bits_of(name, *span)
-                        if span is not None:
-                            ranges[name] = span
-                        declared.update(bits)
-                        if keyword != "wire":
-                            for bit in bits:
-                                module.ports[bit] = keyword
-                        if tokens[index] == ",":
-                            index += 1
-                            continue
-                        expect(";")
-                        break
-                elif keyword in ("inout", "assign", "supply0", "supply1", "tri", "reg", "module"):
-                    fail(f"unsupported statement {keyword}")
-                else:
-                    master = name_at()
-                    instance = name_at()
-                    if instance in seen:
-                        fail(f"instance {instance} defined twice")
-                    seen.add(instance)
-                    expect("(")
-                    connections = []
-                    while tokens[index] != ")":
-                        expect(".")
-                        pin = name_at()
-                        expect("(")
-                        bits = expression()
-                        expect(")")
-                        for position, net in enumerate(bits):
-                            bit_name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - position}]"
-                            connections.append((bit_name, net))
-                        if tokens[index] == ",":
-                            index += 1
-                    expect(")")
-                    expect(";")
-                    module.instances.append((master, instance, connections))
-    except IndexError:
-        raise TableError(f"{path}: unexpected end of file (truncated?)")
-    if not modules:
-        raise TableError(f"{path}: no module")
-    return modules
-
-
-class Netlist:
-    def __init__(self):
-        self.ports = {}          # bit -> input/output
-        self.cells = {}          # instance -> master
-        self.pins = {}           # instance -> [(pin, net)]
-        self.driver = {}         # net -> (instance or None, pin or port)
-        self.loads = collections.defaultdict(list)
-
-
-def flatten(path, top, library):
-    modules = parse_verilog(path)
-    if top not in modules:
-        raise TableError(f"{path}: no module {top}")
-    netlist = Netlist()
-    netlist.ports = dict(modules[top].ports)
-
-    def place(module, prefix, binding):
-        for master, name, connections in module.instances:
-            full = prefix + name
-            nets = []
-            for pin, net in connections:
-                if net is not None:
-                    net = binding.get(net, prefix + net) if prefix else net
-                nets.append((pin, net))
-            if master in modules:
-                # A submodule's cells take the instance name and a slash.
-                inner = modules[master]
-                mapping = {pin: net for pin, net in nets if net is not None}
-                unknown = [pin for pin in mapping if pin not in inner.ports]
-                if unknown:
-                    raise TableError(f"{path}: {full} connects {unknown[0]}, which {master} lacks")
-                place(inner, full + "/", mapping)
-                continue
-            if full in netlist.cells:
-                raise TableError(f"{path}: instance {full} defined twice")
-            netlist.cells[full] = master
-            netlist.pins[full] = nets
-
-    place(modules[top], "", {})
-
-    for bit, direction in netlist.ports.items():
-        if direction == "input":
-            netlist.driver[bit] = (None, bit)
-        else:
-            netlist.loads[bit].append((None, bit))
-    for instance, connections in netlist.pins.items():
-        master = netlist.cells[instance]
-        directions = library.pins.get(master)
-        if directions is None:
-            raise TableError(f"{path}: no view of cell {master} ({instance})")
-        for pin, net in connections:
-            if net is None:
-                continue
-            direction = directions.get(pin)
-            if direction not in ("input", "output"):
-                raise TableError(f"{path}: no direction for pin {pin} of {master} ({instance})")
-            if direction == "output":
-                if net in netlist.driver:
-                    raise TableError(f"{path}: net {net} has more than one driver")
-                netlist.driver[net] = (instance, pin)
-            else:
-                netlist.loads[net].append((instance, pin))
-    return netlist
-
-
-def outputs_of(netlist, instance):
-    return [net for pin, net in netlist.pins[instance]
-            if net is not None and netlist.driver.get(net) == (instance, pin)]
-
-
-def inputs_of(netlist, instance):
-    return [net for pin, net in netlist.pins[instance]
-            if net is not None and netlist.driver.get(net) != (instance, pin)]
 
 
 # ---- Layout -----------------------------------------------------------------
@@ -503,7 +237,21 @@ def load_level(name, stage, folder, library, twin):
     level = Level()
     level.name, level.stage, level.folder = name, stage, folder
     files = {"synthesis": "synth.v", "placement": "placed.v", "final": "final.v"}
-    level.netlist = flatten(os.path.join(folder, files[stage]), name, library)
+    path = os.path.join(folder, files[stage])
+
+    def cell_pins(instance, master):
+        # A LEF view names every bus bit as a pin of its own.
+        directions = library.pins.get(master)
+        if directions is None:
+            raise TableError(f"{path}: no view of cell {master} ({instance})")
+
+        def direction(pin, bit):
+            if directions.get(bit) not in ("input", "output"):
+                raise TableError(f"{path}: no direction for pin {bit} of {master} ({instance})")
+            return directions[bit]
+        return direction
+
+    level.netlist = flatten(path, cell_pins, name)
     cells = level.netlist.cells
     if stage != "synthesis":
         # The layout and its netlist must hold the same cells.
@@ -536,10 +284,6 @@ def load_level(name, stage, folder, library, twin):
     return level
 
 
-def is_std(master):
-    return bool(STD_CELL.match(master))
-
-
 def find_clock_tree(level):
     netlist = level.netlist
     cells = netlist.cells
@@ -554,86 +298,37 @@ def find_clock_tree(level):
             if instance is None or instance in seen or not is_std(cells[instance]):
                 continue
             name = base(cells[instance])
-            if GATE.match(name) and pin == "CLK" or PASS_CELL.match(name) and not name.startswith("HB"):
+            if GATE.match(name) and pin == "CLK" or BUFFER.match(name) and not name.startswith("HB"):
                 seen.add(instance)
                 if not GATE.match(name):
                     level.clock_tree.add(instance)
                 stack += outputs_of(netlist, instance)
     for instance, master in cells.items():
         name = base(master)
-        if (is_std(master) and CLOCK_NAME.search(leaf(instance)) and PASS_CELL.match(name)
+        if (is_std(master) and CLOCK_NAME.search(leaf(instance)) and BUFFER.match(name)
                 and not SPARE_NAME.match(leaf(instance))):
             level.clock_tree.add(instance)
-
-
-def is_register(master):
-    name = base(master)
-    return bool(FLOP.match(name) or LATCH.match(name) or GATE.match(name)) or not is_std(master)
 
 
 def assign_units(level):
     netlist = level.netlist
     cells = netlist.cells
-    level.named_unit = {}
-    unmapped = []
-    for instance, master in cells.items():
-        if SPARE_NAME.match(leaf(instance)) or PHYSICAL.match(base(master)):
-            continue
-        for pattern, unit in level.rules:
-            if pattern.match(instance):
-                level.named_unit[instance] = unit
-                break
-        else:
-            if is_register(master):
-                unmapped.append(instance)
-    if unmapped:
-        groups = collections.Counter(re.sub(r"\[\d+\]", "[*]", name) for name in unmapped)
-        listing = "\n  ".join(f"{name} ({count})" for name, count in sorted(groups.items()))
-        raise TableError(f"{level.folder} ({level.stage}): {len(unmapped)} registers match no unit rule:\n  {listing}")
+    candidates = [instance for instance, master in cells.items()
+                  if not SPARE_NAME.match(leaf(instance)) and not PHYSICAL.match(base(master))]
+    level.named_unit = name_units(candidates, level.rules, cells, f"{level.folder} ({level.stage}): ")
 
-    def endpoint(instance, pin, forward):
-        master = cells[instance]
-        name = base(master)
+    def special(instance, master):
         if SPARE_NAME.match(leaf(instance)):
             return "stop"
-        if not is_std(master):
-            # A lane pin at the top ends the search without a unit.
-            return "stop" if level.named_unit.get(instance) == "lanes" else "register"
-        if GATE.match(name):
-            return "register" if forward and pin == "ENA" else "stop"
-        if FLOP.match(name) or LATCH.match(name):
-            return "register"
-        if instance in level.clock_tree:
-            return "stop"
-        return "logic"
+        # A lane pin at the top ends the search without a unit.
+        if not is_std(master) and level.named_unit.get(instance) == "lanes":
+            return "edge"
+        return None
 
     def cone(start, forward):
         # Where only lane pins and ports are met, the cell is on a lane pin or port net.
-        edge = False
-        seen = {start}
-        frontier = [start]
-        while frontier:
-            hits = collections.Counter()
-            following = []
-            for instance in frontier:
-                nets = outputs_of(netlist, instance) if forward else inputs_of(netlist, instance)
-                for net in nets:
-                    ends = netlist.loads.get(net, ()) if forward else [netlist.driver.get(net, (None, None))]
-                    for other, pin in ends:
-                        if other is None:
-                            edge = True
-                            continue
-                        kind = endpoint(other, pin, forward)
-                        edge = edge or level.named_unit.get(other) == "lanes"
-                        if kind == "register":
-                            hits[level.named_unit[other]] += 1
-                        elif kind == "logic" and other not in seen:
-                            seen.add(other)
-                            following.append(other)
-            if hits:
-                return min(hits, key=lambda unit: (-hits[unit], unit))
-            frontier = following
-        return EDGE_UNIT if edge else None
+        return cone_unit(netlist, start, forward, level.clock_tree, lambda other: level.named_unit[other],
+                         special, EDGE_UNIT)
 
     level.unit = {}
     level.traced = 0
@@ -686,7 +381,7 @@ def class_of(level, instance, master):
         return "port buffers"
     if REPAIR_NAME.match(short):
         return "repair buffers"
-    if PASS_CELL.match(name):
+    if BUFFER.match(name):
         # Buffers and inverters under a flow name were added by repair.
         if SYNTH_NAME.match(short) or instance.startswith("u_"):
             return "synthesis buffers and inverters"
@@ -695,31 +390,6 @@ def class_of(level, instance, master):
 
 
 # ---- Tables -----------------------------------------------------------------
-def simple_table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    numeric = [column > 0 and all(re.match(r"^[-+]?[\d.,]+%?$|^-$", str(row[column])) for row in rows)
-               for column in range(len(header))]
-
-    def line(row):
-        cells = [str(value).rjust(width) if numeric[column] else str(value).ljust(width)
-                 for column, (value, width) in enumerate(zip(row, widths))]
-        return "  ".join(cells).rstrip()
-
-    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
-
-
-def print_block(title, header, rows, notes=()):
-    print(title)
-    print()
-    print(simple_table(header, rows))
-    for note in notes:
-        print()
-        print(note)
-    print()
-    print()
-
-
 def totals(level, key):
     area = collections.defaultdict(float)
     count = collections.Counter()
@@ -906,7 +576,7 @@ INSERTED = ("repair buffers", "port buffers", "hold and delay cells")
 
 def pass_through(level, instance):
     master = level.netlist.cells[instance]
-    return (is_std(master) and PASS_CELL.match(base(master)) and instance not in level.clock_tree
+    return (is_std(master) and BUFFER.match(base(master)) and instance not in level.clock_tree
             and not SPARE_NAME.match(leaf(instance)))
 
 

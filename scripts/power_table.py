@@ -14,6 +14,11 @@ import re
 import sys
 import time
 
+from netlist_reader import (
+    BUFFER, CLOCK_NAME, CLOCK_PORTS, FLOP, GATE, HOLD_NAME, LATCH, LOCKUP_NAME, PHYSICAL, PORT_NAME,
+    SPARE_NAME, STD_CELL, SYNTH_NAME, TableError, base, cone_unit, flatten, name_units, need, outputs_of,
+    print_block)
+
 # ---- Unit rules -------------------------------------------------------------
 # First match on the flattened instance name wins. Every register, latch,
 # clock gate and macro must match one rule.
@@ -57,26 +62,12 @@ CLASSES = [
     "macros", "physical", "logic",
 ]
 
-STD_CELL      = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$")
 STD_OUTPUTS   = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-FLOP          = re.compile(r"^(DFF|SDF)")
-LATCH         = re.compile(r"^(DLL|DHL)")
-GATE          = re.compile(r"^ICG")
-BUFFER        = re.compile(r"^(BUF|INV|CKINV|HB)")
-NO_PINS       = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 TIE           = re.compile(r"^TIE(HI|LO)")
-
-CLOCK_NAME    = re.compile(r"^(clkbuf|clkload)|clock")
-SPARE_NAME    = re.compile(r"^spare_")
-LOCKUP_NAME   = re.compile(r"^scan_lockup")
-HOLD_NAME     = re.compile(r"^hold|_delay_")
-PORT_NAME     = re.compile(r"^(input\d+$|output\d+$|port_buffer_)")
 REPAIR_NAME   = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|slew_eco|slew_buffer)")
-SYNTH_NAME    = re.compile(r"^_\d+_$")
 
 VT_NAMES      = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FIXED_SRAM_MW = {"fakeram7_128x64": 3.0, "fakeram_32x46": 0.5}
-CLOCK_PORTS   = ("core_clk", "cfg_clk")
 QUIET_TOGGLE  = 0.05           # Q transitions per core_clk cycle
 TOLERANCE_MW  = 0.01
 
@@ -90,16 +81,6 @@ FIGURES = [
     ("switching",      "switching_power_mw"),
     ("leakage",        "leakage_power_mw"),
 ]
-
-
-class TableError(Exception):
-    pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise TableError(f"missing file {path}")
-    return path
 
 
 def leaf(name):
@@ -223,214 +204,28 @@ def read_macros(folder):
 
 
 # ---- Netlist ----------------------------------------------------------------
-VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
-
-
-class Netlist:
-    def __init__(self):
-        self.ports = {}          # bit -> input/output
-        self.cells = {}          # instance -> cell
-        self.pins = {}           # instance -> [(pin, bit name, net)]
-        self.driver = {}         # net -> (instance or None, pin or port)
-        self.loads = collections.defaultdict(list)
-
-
 def read_netlist(folder, macro_directions):
     path = need(os.path.join(folder, "layout", "final.v"))
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-    tokens = VERILOG_TOKEN.findall(text)
-    netlist = Netlist()
-    ranges, declared = {}, set()
-    modules = 0
-    index = 0
 
-    def fail(message):
-        raise TableError(f"{path}: {message} near token {index} ({' '.join(tokens[index:index + 6])!r})")
-
-    def expect(token):
-        nonlocal index
-        if index >= len(tokens) or tokens[index] != token:
-            fail(f"expected {token!r}")
-        index += 1
-
-    def name_at():
-        nonlocal index
-        if index >= len(tokens):
-            fail("unexpected end of file")
-        token = tokens[index]
-        index += 1
-        if token.startswith("\\"):
-            return token[1:]
-        if not re.match(r"[A-Za-z_]", token):
-            fail("expected a name")
-        return token
-
-    def number_at():
-        nonlocal index
-        if index >= len(tokens) or not tokens[index].isdigit():
-            fail("expected a number")
-        index += 1
-        return int(tokens[index - 1])
-
-    def bits_of(name, high, low):
-        step = -1 if high >= low else 1
-        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
-
-    def expression():
-        # Bits of one connection, most significant first.
-        nonlocal index
-        token = tokens[index]
-        if token == ")":
-            return []
-        if token == "{":
-            index += 1
-            bits = []
-            while True:
-                bits += expression()
-                if tokens[index] == ",":
-                    index += 1
-                    continue
-                expect("}")
-                return bits
-        literal = re.match(r"(\d+)'[bBhHdD]", token)
-        if literal:
-            index += 1
-            return [None] * int(literal.group(1))
-        name = name_at()
-        if tokens[index] == "[":
-            index += 1
-            high = number_at()
-            low = high
-            if tokens[index] == ":":
-                index += 1
-                low = number_at()
-            expect("]")
-            bits = bits_of(name, high, low)
-        elif name in ranges:
-            bits = bits_of(name, *ranges[name])
-        else:
-            bits = [name]
-        for bit in bits:
-            if bit not in declared:
-                fail(f"undeclared net {bit}")
-        return bits
-
-    try:
-        while index < len(tokens):
-            keyword = tokens[index]
-            if keyword == "module":
-                modules += 1
-                if modules > 1:
-                    fail("more than one module; the netlist must be flat")
-                while index < len(tokens) and tokens[index] != ";":
-                    index += 1
-                expect(";")
-            elif keyword == "endmodule":
-                index += 1
-                if index != len(tokens):
-                    fail("text after endmodule")
-            elif keyword in ("input", "output", "wire"):
-                index += 1
-                span = None
-                if tokens[index] == "[":
-                    index += 1
-                    high = number_at()
-                    expect(":")
-                    low = number_at()
-                    expect("]")
-                    span = (high, low)
-                while True:
-                    name = name_at()
-                    bits = [name] if span is None else bits_of(name, *span)
-                    if span is not None:
-                        ranges[name] = span
-                    declared.update(bits)
-                    if keyword != "wire":
-                        for bit in bits:
-                            netlist.ports[bit] = keyword
-                            if keyword == "input":
-                                netlist.driver[bit] = (None, bit)
-                            else:
-                                netlist.loads[bit].append((None, bit))
-                    if tokens[index] == ",":
-                        index += 1
-                        continue
-                    expect(";")
-                    break
-            elif keyword in ("inout", "assign", "supply0", "supply1", "tri", "reg"):
-                fail(f"unsupported statement {keyword}")
-            else:
-                cell = name_at()
-                instance = name_at()
-                if instance in netlist.cells:
-                    fail(f"instance {instance} defined twice")
-                expect("(")
-                connections = []
-                while tokens[index] != ")":
-                    expect(".")
-                    pin = name_at()
-                    expect("(")
-                    bits = expression()
-                    expect(")")
-                    for position, net in enumerate(bits):
-                        bit_name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - position}]"
-                        connections.append((pin, bit_name, net))
-                    if tokens[index] == ",":
-                        index += 1
-                expect(")")
-                expect(";")
-                netlist.cells[instance] = cell
-                netlist.pins[instance] = connections
-    except IndexError:
-        raise TableError(f"{path}: unexpected end of file (truncated?)")
-
-    if modules != 1 or not tokens or tokens[-1] != "endmodule":
-        raise TableError(f"{path}: no complete module (file truncated?)")
-
-    # Connectivity
-    for instance, connections in netlist.pins.items():
-        cell = netlist.cells[instance]
-        for pin, bit_name, net in connections:
-            if net is None:
-                continue
+    def cell_pins(instance, cell):
+        # Liberty names a bus once, so a macro's bits take their bus's direction.
+        def direction(pin, bit):
             if STD_CELL.match(cell):
-                output = pin in STD_OUTPUTS
-            elif cell in macro_directions:
-                direction = macro_directions[cell].get(pin)
-                if direction not in ("input", "output"):
-                    raise TableError(f"{path}: no direction for pin {pin} of macro {cell}")
-                output = direction == "output"
-            else:
+                return "output" if pin in STD_OUTPUTS else "input"
+            if cell not in macro_directions:
                 raise TableError(f"{path}: cannot classify cell {cell} of {instance}")
-            if output:
-                if net in netlist.driver:
-                    raise TableError(f"{path}: net {net} has more than one driver")
-                netlist.driver[net] = (instance, bit_name)
-            else:
-                netlist.loads[net].append((instance, bit_name))
-    return netlist
+            value = macro_directions[cell].get(pin)
+            if value not in ("input", "output"):
+                raise TableError(f"{path}: no direction for pin {pin} of macro {cell}")
+            return value
+        return direction
+
+    return flatten(path, cell_pins)
 
 
 # ---- Level ------------------------------------------------------------------
 class Level:
     pass
-
-
-def outputs_of(netlist, instance):
-    return [net for pin, bit, net in netlist.pins[instance]
-            if net is not None and netlist.driver.get(net) == (instance, bit)]
-
-
-def inputs_of(netlist, instance):
-    return [net for pin, bit, net in netlist.pins[instance]
-            if net is not None and netlist.driver.get(net) != (instance, bit)]
-
-
-def base(cell):
-    match = STD_CELL.match(cell)
-    return match.group(1) if match else cell
 
 
 def load_level(folder, lane_folder):
@@ -453,7 +248,7 @@ def load_level(folder, lane_folder):
         if name in netlist.cells:
             if netlist.cells[name] != row[0]:
                 raise TableError(f"{folder}: {name} is {row[0]} in instances.tsv but {netlist.cells[name]} in final.v")
-        elif not NO_PINS.match(row[0]):
+        elif not PHYSICAL.match(row[0]):
             raise TableError(f"{folder}: {name} ({row[0]}) has power but is not in final.v")
         if not STD_CELL.match(row[0]) and row[0] not in directions:
             raise TableError(f"{folder}: cannot classify cell {row[0]} of {name}")
@@ -555,72 +350,19 @@ def find_clock_network(level, macro_clocks):
 
 
 # ---- Units ------------------------------------------------------------------
-def is_register(cell):
-    name = base(cell)
-    return bool(FLOP.match(name) or LATCH.match(name) or GATE.match(name)) or not STD_CELL.match(cell)
-
-
 def assign_units(level):
     netlist = level.netlist
     cells = netlist.cells
-    level.named_unit = {}
-    unmapped = []
-    for instance in level.power:
-        if SPARE_NAME.match(leaf(instance)):
-            continue
-        for pattern, unit in level.rules:
-            if pattern.match(instance):
-                level.named_unit[instance] = unit
-                break
-        else:
-            if instance in cells and is_register(cells[instance]):
-                unmapped.append(instance)
-    if unmapped:
-        groups = collections.Counter(re.sub(r"\[\d+\]", "[*]", name) for name in unmapped)
-        listing = "\n  ".join(f"{name} ({count})" for name, count in sorted(groups.items()))
-        raise TableError(f"{len(unmapped)} registers match no unit rule:\n  {listing}")
+    candidates = [instance for instance in level.power if not SPARE_NAME.match(leaf(instance))]
+    level.named_unit = name_units(candidates, level.rules, cells)
 
     def register_unit(instance):
         if SPARE_NAME.match(leaf(instance)):
             return SPARE_UNIT
         return level.named_unit[instance]
 
-    def endpoint(instance, pin, forward):
-        cell = cells[instance]
-        name = base(cell)
-        if not STD_CELL.match(cell):
-            return "register"
-        if GATE.match(name):
-            return "register" if forward and pin == "ENA" else "stop"
-        if FLOP.match(name) or LATCH.match(name):
-            return "register"
-        if instance in level.clock_network:
-            return "stop"
-        return "logic"
-
     def cone(start, forward):
-        seen = {start}
-        frontier = [start]
-        while frontier:
-            hits = collections.Counter()
-            following = []
-            for instance in frontier:
-                nets = outputs_of(netlist, instance) if forward else inputs_of(netlist, instance)
-                for net in nets:
-                    ends = netlist.loads.get(net, ()) if forward else [netlist.driver.get(net, (None, None))]
-                    for other, pin in ends:
-                        if other is None:
-                            continue
-                        kind = endpoint(other, pin, forward)
-                        if kind == "register":
-                            hits[register_unit(other)] += 1
-                        elif kind == "logic" and other not in seen:
-                            seen.add(other)
-                            following.append(other)
-            if hits:
-                return min(hits, key=lambda unit: (-hits[unit], unit))
-            frontier = following
-        return None
+        return cone_unit(netlist, start, forward, level.clock_network, register_unit)
 
     level.unit = {}
     level.traced = set()
@@ -629,7 +371,7 @@ def assign_units(level):
             unit = SPARE_UNIT
         elif instance in level.clock_network:
             unit = CLOCK_UNIT
-        elif NO_PINS.match(row[0]):
+        elif PHYSICAL.match(row[0]):
             unit = PHYSICAL_UNIT
         elif instance in level.named_unit:
             unit = level.named_unit[instance]
@@ -658,7 +400,7 @@ def class_of(level, instance, cell):
         return "clock buffers and gates"
     if SPARE_NAME.match(short):
         return "spare cells"
-    if NO_PINS.match(name) or TIE.match(name):
+    if PHYSICAL.match(name) or TIE.match(name):
         return "physical"
     if LOCKUP_NAME.match(short):
         return "scan lockup latches"
@@ -685,37 +427,12 @@ def assign_classes(level):
 
 
 # ---- Tables -----------------------------------------------------------------
-def simple_table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    numeric = [all(re.match(r"^[-+]?[\d.]+$|^-$", str(row[column])) for row in rows) and column > 0
-               for column in range(len(header))]
-
-    def line(row):
-        cells = [str(value).rjust(width) if numeric[column] else str(value).ljust(width)
-                 for column, (value, width) in enumerate(zip(row, widths))]
-        return "  ".join(cells).rstrip()
-
-    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
-
-
 def mw(value):
     return f"{value:.3f}"
 
 
 def share(value, total):
     return f"{100.0 * value / total:.2f}"
-
-
-def print_block(title, header, rows, notes=()):
-    print(title)
-    print()
-    print(simple_table(header, rows))
-    for note in notes:
-        print()
-        print(note)
-    print()
-    print()
 
 
 def comparison_rows(after, before, names):
@@ -803,7 +520,7 @@ def vt_of(instance, row):
     match = STD_CELL.match(row[0])
     if not match:
         return "macros"
-    if NO_PINS.match(match.group(1)):
+    if PHYSICAL.match(match.group(1)):
         return "fill and tap (all Vt)"
     return VT_NAMES[match.group(2)]
 
