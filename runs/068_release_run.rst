@@ -51,5 +51,6 @@ each level's folder carries the chain lengths that the scan shift check
 confirmed, and the top's timing model matches its netlist port by port.
 ``signoff run --release`` gave SIGNOFF PASS at both levels on this build
 (29 and 31 passed). ``make ci`` passed 23 of 23 steps in a fresh clone with
-an empty HOME at 91dfce7, in 4 minutes 58 seconds beside the release bars.
+an empty HOME at 91dfce7, in 4 minutes 58 seconds beside the release bars,
+and again at ff1e769 alone, in 3 minutes 59 seconds.
 The layout pictures in runs/ were drawn from this build.
