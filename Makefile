@@ -21,7 +21,7 @@ FORCE:
 # ---- Sources ----------------------------------------------------------------
 LANE_RTL := rtl/tiac_lane.sv $(sort $(wildcard rtl/tiac_lane_*.sv)) \
             rtl/tiac_sram_128x64.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv
-TOP_RTL  := $(sort $(wildcard rtl/*.sv))
+TOP_RTL  := $(filter-out rtl/tiac_deep_% rtl/tiac_sram_2048x39.sv,$(sort $(wildcard rtl/*.sv)))
 
 COMMON   := flow/common/platform.tcl
 PNR_LOG   = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }

@@ -22,10 +22,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAMs have a typical view only, so they take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_32x46]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_32x46]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ---- Drivers and loads ------------------------------------------------------
 if {![info exists ::abstract_view] || !$::abstract_view} {

@@ -1,14 +1,16 @@
 // ----------------------------------------------------------------------------
 // tiac_ctl_bus.sv: control bus arbiter and lane port registers
 // ----------------------------------------------------------------------------
-module tiac_ctl_bus (
+module tiac_ctl_bus #(
+  parameter int ADDR_WIDTH = 9
+) (
   input  logic         core_clk,
   input  logic         rst_n,
 
   input  logic         exec_valid,
   input  logic [3:0]   exec_op,
   input  logic [7:0]   exec_lanes,
-  input  logic [8:0]   exec_addr,
+  input  logic [ADDR_WIDTH-1:0] exec_addr,
   input  logic [47:0]  exec_wdata,
   input  logic         exec_epoch,
   output logic [7:0]   exec_rsp_valid,
@@ -29,7 +31,7 @@ module tiac_ctl_bus (
   output logic [3:0]   ctl_op,
   output logic         ctl_src,
   output logic         ctl_epoch,
-  output logic [8:0]   ctl_addr,
+  output logic [ADDR_WIDTH-1:0] ctl_addr,
   output logic [47:0]  ctl_wdata,
 
   input  logic [7:0]   rsp_valid,
@@ -59,7 +61,7 @@ module tiac_ctl_bus (
     ctl_src   <= !exec_valid;
     ctl_epoch <= exec_epoch;
     ctl_op    <= exec_valid ? exec_op : loop_op;
-    ctl_addr  <= exec_valid ? exec_addr : loop_addr;
+    ctl_addr  <= exec_valid ? exec_addr : ADDR_WIDTH'(loop_addr);
     ctl_wdata <= exec_valid ? exec_wdata : loop_wdata;
   end
 

@@ -1,7 +1,10 @@
 // ----------------------------------------------------------------------------
 // tiac_executor.sv: command execution and top registers
 // ----------------------------------------------------------------------------
-module tiac_executor (
+module tiac_executor #(
+  parameter int ADDR_WIDTH   = 9,
+  parameter int RECORD_WORDS = 512
+) (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
@@ -19,7 +22,7 @@ module tiac_executor (
   output logic         req_valid,
   output logic [3:0]   req_op,
   output logic [7:0]   req_lanes,
-  output logic [8:0]   req_addr,
+  output logic [ADDR_WIDTH-1:0] req_addr,
   output logic [47:0]  req_wdata,
   output logic         epoch,
 
@@ -65,12 +68,15 @@ module tiac_executor (
   localparam logic [3:0] TARGET_ALL = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
 
-  localparam logic [31:0] ID_VALUE = 32'h7AC1_0008;
+  // Bits [11:8] give the record depth as 512 << field, so an engine reads 0.
+  localparam logic [3:0]  RECORD_FIELD = 4'($clog2(RECORD_WORDS / 512));
+  localparam logic [31:0] ID_VALUE     = 32'h7AC1_0008 | {20'd0, RECORD_FIELD, 8'd0};
 
   // The lanes write word 0 two cycles after the start is on their ports, one
-  // bus stage after issue, and the last word 511 cycles later. The count
-  // covers that with a few cycles to spare.
-  localparam logic [9:0] CAPTURE_CYCLES = 10'd520;
+  // bus stage after issue, and the last word RECORD_WORDS - 1 cycles later.
+  // The count covers that with a few cycles to spare.
+  localparam int                     COUNT_WIDTH    = $clog2(RECORD_WORDS + 9);
+  localparam logic [COUNT_WIDTH-1:0] CAPTURE_CYCLES = COUNT_WIDTH'(RECORD_WORDS + 8);
 
   typedef enum logic [2:0] {
     EXEC_IDLE,
@@ -209,7 +215,7 @@ module tiac_executor (
 
   assign req_op    = commit_phase ? LANE_COMMIT : dec_op;
   assign req_lanes = expect_lanes;
-  assign req_addr  = address[8:0];
+  assign req_addr  = address[ADDR_WIDTH-1:0];
   assign req_wdata = {2'd0, wdata};
 
   assign all_in = (state == EXEC_WAIT) && (wait_lanes == 8'd0);
@@ -424,18 +430,18 @@ module tiac_executor (
   end
 
   // ---- Capture tracking -------------------------------------------------------
-  logic [9:0] capture_count;
+  logic [COUNT_WIDTH-1:0] capture_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      capture_count   <= 10'd0;
+      capture_count   <= '0;
       capture_running <= 1'b0;
     end else if (issue && (dec_op == LANE_CAPTURE_START)) begin
       capture_count   <= CAPTURE_CYCLES;
       capture_running <= 1'b1;
     end else if (capture_running) begin
-      capture_count   <= capture_count - 10'd1;
-      capture_running <= (capture_count != 10'd1);
+      capture_count   <= capture_count - COUNT_WIDTH'(1);
+      capture_running <= (capture_count != COUNT_WIDTH'(1));
     end
   end
 

@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // tiac_lane_ctrl.sv: lane control port, decode and response
 // ----------------------------------------------------------------------------
-module tiac_lane_ctrl (
+module tiac_lane_ctrl #(
+  parameter int ADDR_WIDTH = 9
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -9,7 +11,7 @@ module tiac_lane_ctrl (
   input  logic [3:0]  ctl_op,
   input  logic        ctl_src,
   input  logic        ctl_epoch,
-  input  logic [8:0]  ctl_addr,
+  input  logic [ADDR_WIDTH-1:0] ctl_addr,
   input  logic [47:0] ctl_wdata,
 
   output logic        rsp_valid,
@@ -31,7 +33,7 @@ module tiac_lane_ctrl (
   output logic        profile_save,
   output logic        capture_start,
   output logic        capture_read,
-  output logic [8:0]  request_addr,
+  output logic [ADDR_WIDTH-1:0] request_addr,
   output logic [47:0] request_wdata,
 
   input  logic [11:0] coef_offset,
