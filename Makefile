@@ -6,9 +6,35 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
+# ---- Design -----------------------------------------------------------------
+# VARIANT=deep builds the deep-capture derivative with the same rules. Its
+# settings and floorplan scripts stand in flow/deep_lane and flow/deep_top;
+# every other stage script is the engine's.
+VARIANT ?=
+ifeq ($(VARIANT),deep)
+LANE_NAME := tiac_deep_lane
+TOP_NAME  := tiac_deep_top
+LANE_FLOW := flow/deep_lane
+TOP_FLOW  := flow/deep_top
+CAPTURE   := fakeram7_2048x39
+PICTURES  := runs/deep_
+else ifeq ($(VARIANT),)
+LANE_NAME := tiac_lane
+TOP_NAME  := tiac_top
+LANE_FLOW := flow/lane
+TOP_FLOW  := flow/top
+CAPTURE   := fakeram7_128x64
+PICTURES  := runs/
+else
+$(error VARIANT is empty or deep, not $(VARIANT))
+endif
+
+lane_script = $(if $(wildcard $(LANE_FLOW)/$(1)),$(LANE_FLOW)/$(1),flow/lane/$(1))
+top_script  = $(if $(wildcard $(TOP_FLOW)/$(1)),$(TOP_FLOW)/$(1),flow/top/$(1))
+
 BUILD := build/flow
-LANE  := $(BUILD)/tiac_lane
-TOP   := $(BUILD)/tiac_top
+LANE  := $(BUILD)/$(LANE_NAME)
+TOP   := $(BUILD)/$(TOP_NAME)
 STAMP := scripts/stamp.sh
 KIT   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -19,9 +45,17 @@ FORCE:
 .SECONDARY:
 
 # ---- Sources ----------------------------------------------------------------
+ifeq ($(VARIANT),deep)
+LANE_RTL := rtl/tiac_deep_lane.sv rtl/tiac_deep_lane_capture.sv \
+            $(filter-out rtl/tiac_lane_capture.sv,$(sort $(wildcard rtl/tiac_lane_*.sv))) \
+            rtl/tiac_sram_2048x39.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv
+TOP_RTL  := $(filter-out rtl/tiac_top.sv rtl/tiac_lane.sv rtl/tiac_lane_capture.sv rtl/tiac_sram_128x64.sv, \
+                         $(sort $(wildcard rtl/*.sv)))
+else
 LANE_RTL := rtl/tiac_lane.sv $(sort $(wildcard rtl/tiac_lane_*.sv)) \
             rtl/tiac_sram_128x64.sv rtl/tiac_sram_32x46.sv rtl/tiac_clock_gate.sv
 TOP_RTL  := $(filter-out rtl/tiac_deep_% rtl/tiac_sram_2048x39.sv,$(sort $(wildcard rtl/*.sv)))
+endif
 
 COMMON   := flow/common/platform.tcl
 PNR_LOG   = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -29,7 +63,8 @@ PNR_LOG   = $(PNR_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 # ============================================================================
 # Lane
 # ============================================================================
-LANE_ENV := BUILD_DIR=$(LANE) LEVEL=lane SDC_FUNC=constraints/tiac_lane_func.sdc
+LANE_ENV := BUILD_DIR=$(LANE) LEVEL=lane SDC_FUNC=constraints/tiac_lane_func.sdc \
+            LEVEL_DIR=$(LANE_FLOW) DESIGN=$(LANE_NAME) CAPTURE=$(CAPTURE)
 
 .PHONY: lane-synth lane-floorplan lane-macros lane-pins lane-grid lane-scan \
         lane-place lane-spares lane-report lane-picture lane-abstract lane-early lane-equiv lane
@@ -43,8 +78,8 @@ lane-place:     $(LANE)/6_place.odb
 lane-spares:    $(LANE)/6_spares.odb
 lane-report:    $(LANE)/reports/func.txt $(LANE)/reports/shift.txt
 lane-picture:   $(LANE)/placed.png
-lane-abstract:  $(LANE)/abstract/tiac_lane.lef $(LANE)/abstract/tiac_lane_ss.lib \
-                $(LANE)/abstract/tiac_lane_ff.lib $(LANE)/abstract/tiac_lane_tt.lib
+lane-abstract:  $(LANE)/abstract/$(LANE_NAME).lef $(LANE)/abstract/$(LANE_NAME)_ss.lib \
+                $(LANE)/abstract/$(LANE_NAME)_ff.lib $(LANE)/abstract/$(LANE_NAME)_tt.lib
 lane: lane-report lane-picture lane-abstract
 
 # ---- Synthesis --------------------------------------------------------------
@@ -53,31 +88,31 @@ $(LANE)/synth.stamp: FORCE
 
 $(LANE)/synth.v: $(LANE)/synth.stamp
 	rm -rf $(LANE)/stages
-	SYNTH_TOP=tiac_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/tiac_lane_func.sdc \
+	SYNTH_TOP=$(LANE_NAME) SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/tiac_lane_func.sdc \
 	SYNTH_OUT=$(LANE) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="" SYNTH_KEEP="" \
-	SYNTH_EXTRA_LIBS="$(KIT)/fakeram7_128x64.lib $(KIT)/fakeram_32x46.lib" \
+	SYNTH_EXTRA_LIBS="$(KIT)/$(CAPTURE).lib $(KIT)/fakeram_32x46.lib" \
 	$(SYNTH_CMD) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
 
 # ---- Layout stages ----------------------------------------------------------
 $(LANE)/1_floorplan.stamp: $(LANE)/synth.v FORCE
-	@$(STAMP) $@ $< flow/lane/floorplan.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,floorplan.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.stamp
-	$(LANE_ENV) $(call PNR_LOG,flow/lane/floorplan.tcl,$(LANE)/1_floorplan.log)
+	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,floorplan.tcl),$(LANE)/1_floorplan.log)
 
 $(LANE)/2_macros.stamp: $(LANE)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/lane/macros.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,macros.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/2_macros.odb: $(LANE)/2_macros.stamp
-	$(LANE_ENV) $(call PNR_LOG,flow/lane/macros.tcl,$(LANE)/2_macros.log)
+	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,macros.tcl),$(LANE)/2_macros.log)
 
 $(LANE)/3_pins.stamp: $(LANE)/2_macros.odb FORCE
-	@$(STAMP) $@ $< flow/lane/pins.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,pins.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/3_pins.odb: $(LANE)/3_pins.stamp
-	$(LANE_ENV) $(call PNR_LOG,flow/lane/pins.tcl,$(LANE)/3_pins.log)
+	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,pins.tcl),$(LANE)/3_pins.log)
 
 $(LANE)/4_grid.stamp: $(LANE)/3_pins.odb FORCE
-	@$(STAMP) $@ $< flow/lane/grid.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,grid.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/4_grid.odb: $(LANE)/4_grid.stamp
-	$(LANE_ENV) $(call PNR_LOG,flow/lane/grid.tcl,$(LANE)/4_grid.log)
+	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,grid.tcl),$(LANE)/4_grid.log)
 
 $(LANE)/5_scan.stamp: $(LANE)/4_grid.odb FORCE
 	@$(STAMP) $@ $< flow/common/scan.tcl $(COMMON)
@@ -86,17 +121,17 @@ $(LANE)/5_scan.odb: $(LANE)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(LANE)/5_scan.log)
 
 $(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/common/place.tcl flow/lane/settings.tcl flow/lane/regions.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/common/place.tcl $(LANE_FLOW)/settings.tcl $(call lane_script,regions.tcl) constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/6_place.odb: $(LANE)/6_place.stamp
 	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
 
 $(LANE)/6_spares.stamp: $(LANE)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/common/spares.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/spares.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/6_spares.odb: $(LANE)/6_spares.stamp
 	$(LANE_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(LANE)/6_spares.log)
 
 $(LANE)/reports/%.stamp: $(LANE)/6_spares.odb FORCE
-	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/reports/%.txt: $(LANE)/reports/%.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(LANE)/reports/$*.log)
@@ -105,18 +140,18 @@ $(LANE)/placed.png.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $(LANE)/placed.def flow/common/picture.tcl $(COMMON)
 $(LANE)/placed.png: $(LANE)/placed.png.stamp
 	DEF_IN=$(LANE)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1
+	CAPTURE=$(CAPTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1
 
 # ---- Abstract ---------------------------------------------------------------
 # One session for each corner, from the SDC without driving cells.
 $(LANE)/abstract/%.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $< flow/lane/abstract.tcl constraints/tiac_lane_func.sdc $(COMMON)
 
-$(LANE)/abstract/tiac_lane_%.lib: $(LANE)/abstract/%.stamp
+$(LANE)/abstract/$(LANE_NAME)_%.lib: $(LANE)/abstract/%.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb CORNER=$* \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/$*.log)
 
-$(LANE)/abstract/tiac_lane.lef: $(LANE)/abstract/lef.stamp
+$(LANE)/abstract/$(LANE_NAME).lef: $(LANE)/abstract/lef.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb CORNER= \
 	$(call PNR_LOG,flow/lane/abstract.tcl,$(LANE)/abstract/lef.log)
 
@@ -124,13 +159,14 @@ $(LANE)/abstract/tiac_lane.lef: $(LANE)/abstract/lef.stamp
 # ============================================================================
 # Top
 # ============================================================================
-LANE_VIEWS := $(LANE)/abstract/tiac_lane.lef $(LANE)/abstract/tiac_lane_ss.lib \
-              $(LANE)/abstract/tiac_lane_ff.lib $(LANE)/abstract/tiac_lane_tt.lib
+LANE_VIEWS := $(LANE)/abstract/$(LANE_NAME).lef $(LANE)/abstract/$(LANE_NAME)_ss.lib \
+              $(LANE)/abstract/$(LANE_NAME)_ff.lib $(LANE)/abstract/$(LANE_NAME)_tt.lib
 TOP_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
-           EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
-           EXTRA_LIB_SS="$(LANE)/abstract/tiac_lane_ss.lib" \
-           EXTRA_LIB_FF="$(LANE)/abstract/tiac_lane_ff.lib" \
-           EXTRA_LIB_TT="$(LANE)/abstract/tiac_lane_tt.lib"
+           LEVEL_DIR=$(TOP_FLOW) DESIGN=$(TOP_NAME) LANE_DESIGN=$(LANE_NAME) CAPTURE=$(CAPTURE) \
+           EXTRA_LEFS="$(LANE)/abstract/$(LANE_NAME).lef" \
+           EXTRA_LIB_SS="$(LANE)/abstract/$(LANE_NAME)_ss.lib" \
+           EXTRA_LIB_FF="$(LANE)/abstract/$(LANE_NAME)_ff.lib" \
+           EXTRA_LIB_TT="$(LANE)/abstract/$(LANE_NAME)_tt.lib"
 
 .PHONY: top-synth top-floorplan top-macros top-pins top-grid top-scan \
         top-place top-spares top-report top-picture top
@@ -149,36 +185,36 @@ top: top-report top-picture
 # ---- Synthesis --------------------------------------------------------------
 # The lane stays a box, timed by its abstract at the slow corner.
 $(TOP)/synth.stamp: $(LANE_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(LANE)/abstract/tiac_lane_ss.lib \
+	@$(STAMP) $@ $(TOP_RTL) $(LANE)/abstract/$(LANE_NAME)_ss.lib \
 	    constraints/tiac_top_func.sdc tools/synth.tcl
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/stages
-	SYNTH_TOP=tiac_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/tiac_top_func.sdc \
-	SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="tiac_lane" SYNTH_KEEP="tiac_reset_sync" \
-	SYNTH_EXTRA_LIBS="$(LANE)/abstract/tiac_lane_ss.lib" \
+	SYNTH_TOP=$(TOP_NAME) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/tiac_top_func.sdc \
+	SYNTH_OUT=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX="$(LANE_NAME)" SYNTH_KEEP="tiac_reset_sync" \
+	SYNTH_EXTRA_LIBS="$(LANE)/abstract/$(LANE_NAME)_ss.lib" \
 	$(SYNTH_CMD) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 
 # ---- Layout stages ----------------------------------------------------------
 $(TOP)/1_floorplan.stamp: $(TOP)/synth.v FORCE
-	@$(STAMP) $@ $< $(LANE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl scripts/outline_rules.tcl $(COMMON)
+	@$(STAMP) $@ $< $(LANE_VIEWS) $(call top_script,floorplan.tcl) $(TOP_FLOW)/settings.tcl scripts/outline_rules.tcl $(COMMON)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
-	$(TOP_ENV) $(call PNR_LOG,flow/top/floorplan.tcl,$(TOP)/1_floorplan.log)
+	$(TOP_ENV) $(call PNR_LOG,$(call top_script,floorplan.tcl),$(TOP)/1_floorplan.log)
 
 $(TOP)/2_macros.stamp: $(TOP)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/top/macros.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,macros.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/2_macros.odb: $(TOP)/2_macros.stamp
-	$(TOP_ENV) $(call PNR_LOG,flow/top/macros.tcl,$(TOP)/2_macros.log)
+	$(TOP_ENV) $(call PNR_LOG,$(call top_script,macros.tcl),$(TOP)/2_macros.log)
 
 $(TOP)/3_pins.stamp: $(TOP)/2_macros.odb FORCE
-	@$(STAMP) $@ $< flow/top/pins.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,pins.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/3_pins.odb: $(TOP)/3_pins.stamp
-	$(TOP_ENV) $(call PNR_LOG,flow/top/pins.tcl,$(TOP)/3_pins.log)
+	$(TOP_ENV) $(call PNR_LOG,$(call top_script,pins.tcl),$(TOP)/3_pins.log)
 
 $(TOP)/4_grid.stamp: $(TOP)/3_pins.odb FORCE
-	@$(STAMP) $@ $< flow/top/grid.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,grid.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/4_grid.odb: $(TOP)/4_grid.stamp
-	$(TOP_ENV) $(call PNR_LOG,flow/top/grid.tcl,$(TOP)/4_grid.log)
+	$(TOP_ENV) $(call PNR_LOG,$(call top_script,grid.tcl),$(TOP)/4_grid.log)
 
 $(TOP)/5_scan.stamp: $(TOP)/4_grid.odb FORCE
 	@$(STAMP) $@ $< flow/common/scan.tcl $(COMMON)
@@ -187,28 +223,28 @@ $(TOP)/5_scan.odb: $(TOP)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(TOP)/5_scan.log)
 
 $(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
-	@$(STAMP) $@ -v '$(PLACE_SETUP_ARGS)' $< flow/top/place.tcl flow/top/repeaters.tcl flow/top/settings.tcl \
-	    flow/top/regions.tcl constraints/tiac_top_func.sdc $(COMMON)
+	@$(STAMP) $@ -v '$(PLACE_SETUP_ARGS)' $< flow/top/place.tcl flow/top/repeaters.tcl $(TOP_FLOW)/settings.tcl \
+	    $(call top_script,regions.tcl) constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/6_place.odb: $(TOP)/6_place.stamp
 	$(TOP_ENV) PLACE_SETUP_ARGS="$(PLACE_SETUP_ARGS)" STAGE_IN=5_scan.odb \
 	$(call PNR_LOG,flow/top/place.tcl,$(TOP)/6_place.log)
 
 $(TOP)/6_spares.stamp: $(TOP)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/common/spares.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/spares.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/6_spares.odb: $(TOP)/6_spares.stamp
 	$(TOP_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(TOP)/6_spares.log)
 
 $(TOP)/reports/%.stamp: $(TOP)/6_spares.odb FORCE
-	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/reports/%.txt: $(TOP)/reports/%.stamp
 	$(TOP_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
 
 $(TOP)/placed.png.stamp: $(TOP)/6_spares.odb FORCE
-	@$(STAMP) $@ $(TOP)/placed.def $(LANE)/abstract/tiac_lane.lef flow/common/picture.tcl $(COMMON)
+	@$(STAMP) $@ $(TOP)/placed.def $(LANE)/abstract/$(LANE_NAME).lef flow/common/picture.tcl $(COMMON)
 $(TOP)/placed.png: $(TOP)/placed.png.stamp
-	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=1400 EXTRA_LEFS="$(LANE)/abstract/tiac_lane.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+	DEF_IN=$(TOP)/placed.def PICTURE_OUT=$@ PICTURE_WIDTH=1400 EXTRA_LEFS="$(LANE)/abstract/$(LANE_NAME).lef" \
+	CAPTURE=$(CAPTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
 
 # ============================================================================
 # Checks
@@ -230,32 +266,35 @@ slvt-share: $(LANE)/6_spares.odb $(TOP)/6_spares.odb
 	tclsh scripts/slvt_share.tcl $(TOP)/placed.def
 
 check-floorplan: $(LANE)/6_spares.odb
-	$(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=flow/lane/settings.tcl \
+	$(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=$(LANE_FLOW)/settings.tcl \
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
 	@tail -3 $(LANE)/check_floorplan.log
 
 .PHONY: top-check-floorplan
 top-check-floorplan: $(TOP)/6_spares.odb
-	$(TOP_ENV) STAGE_IN=6_spares.odb SETTINGS=flow/top/settings.tcl \
+	$(TOP_ENV) STAGE_IN=6_spares.odb SETTINGS=$(TOP_FLOW)/settings.tcl \
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
 	@tail -3 $(TOP)/check_floorplan.log
 
-# The check must refuse a settings file with known faults.
+# The check must refuse a settings file with known faults: the
+# derivative's puts the engine's utilization rule in place of its own.
+BAD_SETTINGS := $(if $(VARIANT),tests/cases/deep_lane_settings_bad.tcl,tests/cases/lane_settings_bad.tcl)
+BAD_RULES    := $(if $(VARIANT),4,3)
 test-check-floorplan: $(LANE)/6_spares.odb
-	@if $(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=tests/cases/lane_settings_bad.tcl \
+	@if $(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=$(BAD_SETTINGS) \
 	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_floorplan_bad.log 2>&1; then \
 	    echo "test-check-floorplan: the faulty settings passed"; exit 1; fi
 	@grep "^FAIL" $(LANE)/check_floorplan_bad.log
-	@grep -q "3 rules broken" $(LANE)/check_floorplan_bad.log
+	@grep -q "$(BAD_RULES) rules broken" $(LANE)/check_floorplan_bad.log
 	@echo "test-check-floorplan: the faulty settings were refused"
 
 # ---- Early sign-off ---------------------------------------------------------
 # Constraints and taps of the placed levels, before the clock tree.
 .PHONY: lane-early top-early
 lane-early: $(LANE)/6_spares.odb
-	signoff run signoff/tiac_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE)/placed.def --out $(LANE)/early
 top-early: $(TOP)/6_spares.odb
-	signoff run signoff/tiac_top.toml --early $(TOP)/placed.def --out $(TOP)/early
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/placed.def --out $(TOP)/early
 
 # ---- Equivalence ------------------------------------------------------------
 # The last netlist of the flow against the RTL, with scan held off.
@@ -264,7 +303,7 @@ lane-equiv: $(LANE)/equiv/verdict.txt
 $(LANE)/equiv/verdict.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $(LANE)/placed.v $(LANE)/synth.v tools/equiv.sh $(LANE_RTL)
 $(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
-	$(PIN) tools/equiv.sh tiac_lane $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
+	$(PIN) tools/equiv.sh $(LANE_NAME) $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
 	mv $@.new $@
 	@cat $@
 
@@ -272,10 +311,10 @@ $(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
 .PHONY: top-equiv
 top-equiv: $(TOP)/equiv/verdict.txt
 $(TOP)/equiv/verdict.stamp: $(TOP)/6_spares.odb FORCE
-	@$(STAMP) $@ $(TOP)/placed.v $(TOP)/synth.v $(LANE)/abstract/tiac_lane_ss.lib tools/equiv.sh $(TOP_RTL)
+	@$(STAMP) $@ $(TOP)/placed.v $(TOP)/synth.v $(LANE)/abstract/$(LANE_NAME)_ss.lib tools/equiv.sh $(TOP_RTL)
 $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
-	$(PIN) tools/equiv.sh tiac_top $(TOP)/placed.v $(TOP)/stages $(TOP)/equiv $(THREADS) \
-	    "$(LANE)/abstract/tiac_lane_ss.lib" -- $(TOP_RTL) > $@.new
+	$(PIN) tools/equiv.sh $(TOP_NAME) $(TOP)/placed.v $(TOP)/stages $(TOP)/equiv $(THREADS) \
+	    "$(LANE)/abstract/$(LANE_NAME)_ss.lib" -- $(TOP_RTL) > $@.new
 	mv $@.new $@
 	@cat $@
 

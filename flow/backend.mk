@@ -27,7 +27,7 @@ BACKEND_ENV := CTS_ARGS="$(CTS_ARGS)" CTS_HOLD_ARGS="$(CTS_HOLD_ARGS)" ROUTE_HOL
                ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 VIEWS       := $(LANE)/views
 PYTHON_EXE  ?= python3
-LANE_SIGNOFF ?= build/signoff/tiac_lane_full
+LANE_SIGNOFF ?= build/signoff/$(LANE_NAME)_full
 
 .PHONY: lane-stitch lane-cts lane-route lane-final lane-gds lane-views \
         lane-routed-picture lane-signoff lane-backend lane-check-chains test-check-chains
@@ -36,21 +36,21 @@ lane-cts:            $(LANE)/8_cts.odb
 lane-route:          $(LANE)/9_route.odb
 lane-final:          $(LANE)/final.odb
 lane-gds:            $(LANE)/final.gds
-lane-views:          $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
-                     $(VIEWS)/tiac_lane_tt.lib $(VIEWS)/tiac_lane_ff.lib
-lane-routed-picture: runs/lane_routed.png
+lane-views:          $(VIEWS)/$(LANE_NAME).lef $(VIEWS)/$(LANE_NAME)_ss.lib \
+                     $(VIEWS)/$(LANE_NAME)_tt.lib $(VIEWS)/$(LANE_NAME)_ff.lib
+lane-routed-picture: $(PICTURES)lane_routed.png
 lane-backend:        lane-final lane-gds lane-views
 	$(MAKE) lane-hold-cells
 
 # ---- Scan chains ------------------------------------------------------------
 $(LANE)/7_stitch.stamp: $(LANE)/6_spares.odb FORCE
-	@$(STAMP) $@ $< flow/common/stitch.tcl flow/lane/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/stitch.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
 $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb $(call PNR_LOG,flow/common/stitch.tcl,$(LANE)/7_stitch.log)
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl flow/lane/settings.tcl flow/common/vt_recover.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_FLOW)/settings.tcl flow/common/vt_recover.tcl \
 	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports
@@ -59,7 +59,7 @@ $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(LANE)/9_route.stamp: $(LANE)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl flow/lane/settings.tcl flow/common/vt_recover.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl $(LANE_FLOW)/settings.tcl flow/common/vt_recover.tcl \
 	    constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
@@ -67,7 +67,7 @@ $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 
 # ---- Fill, checks and final views of the layout -----------------------------
 $(LANE)/final.stamp: $(LANE)/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/lane/finish.tcl flow/lane/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/lane/finish.tcl $(LANE_FLOW)/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/final.odb: $(LANE)/final.stamp
 	$(LANE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
 
@@ -100,7 +100,7 @@ test-check-chains: $(LANE)/final.odb
 $(LANE)/final.gds.stamp: $(LANE)/final.odb FORCE
 	@$(STAMP) $@ $(LANE)/final.def flow/common/gds.py
 $(LANE)/final.gds: $(LANE)/final.gds.stamp
-	$(PYTHON_EXE) flow/common/gds.py $(LANE)/final.def tiac_lane $@ > $(LANE)/gds.log 2>&1 \
+	$(PYTHON_EXE) flow/common/gds.py $(LANE)/final.def $(LANE_NAME) $@ > $(LANE)/gds.log 2>&1 \
 	    || { tail -20 $(LANE)/gds.log; exit 1; }
 	@tail -4 $(LANE)/gds.log
 
@@ -108,18 +108,18 @@ $(LANE)/final.gds: $(LANE)/final.gds.stamp
 # One session for each corner, from the SDC without driving cells.
 $(VIEWS)/%.stamp: $(LANE)/final.odb FORCE
 	@$(STAMP) $@ $< flow/lane/views.tcl constraints/tiac_lane_func.sdc $(COMMON)
-$(VIEWS)/tiac_lane_%.lib: $(VIEWS)/%.stamp
+$(VIEWS)/$(LANE_NAME)_%.lib: $(VIEWS)/%.stamp
 	$(LANE_ENV) STAGE_IN=final.odb CORNER=$* $(call PNR_LOG,flow/lane/views.tcl,$(VIEWS)/$*.log)
-$(VIEWS)/tiac_lane.lef: $(VIEWS)/lef.stamp
+$(VIEWS)/$(LANE_NAME).lef: $(VIEWS)/lef.stamp
 	$(LANE_ENV) STAGE_IN=final.odb CORNER= $(call PNR_LOG,flow/lane/views.tcl,$(VIEWS)/lef.log)
 
 # ---- Picture ----------------------------------------------------------------
-runs/lane_routed.png: $(LANE)/final.odb
+$(PICTURES)lane_routed.png: $(LANE)/final.odb
 	DEF_IN=$(LANE)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=480 \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/routed_picture.log 2>&1
+	CAPTURE=$(CAPTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(LANE)/routed_picture.log 2>&1
 
 # ---- Sign-off ---------------------------------------------------------------
 lane-signoff: lane-synth lane-final lane-gds
-	signoff run signoff/tiac_lane.toml --out $(LANE_SIGNOFF)
+	signoff run signoff/$(LANE_NAME).toml --out $(LANE_SIGNOFF)
 
 endif

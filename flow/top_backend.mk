@@ -5,19 +5,20 @@
 ifndef TOP_BACKEND_MK
 TOP_BACKEND_MK := 1
 
-TOP_VIEWS  := $(VIEWS)/tiac_lane.lef $(VIEWS)/tiac_lane_ss.lib \
-              $(VIEWS)/tiac_lane_ff.lib $(VIEWS)/tiac_lane_tt.lib
+TOP_VIEWS  := $(VIEWS)/$(LANE_NAME).lef $(VIEWS)/$(LANE_NAME)_ss.lib \
+              $(VIEWS)/$(LANE_NAME)_ff.lib $(VIEWS)/$(LANE_NAME)_tt.lib
 # The lane's register latency at each corner, written beside its views
-TOP_CLOCKS := $(VIEWS)/tiac_lane_ss_clock.txt $(VIEWS)/tiac_lane_ff_clock.txt \
-              $(VIEWS)/tiac_lane_tt_clock.txt
-$(VIEWS)/tiac_lane_%_clock.txt: $(VIEWS)/tiac_lane_%.lib ;
+TOP_CLOCKS := $(VIEWS)/$(LANE_NAME)_ss_clock.txt $(VIEWS)/$(LANE_NAME)_ff_clock.txt \
+              $(VIEWS)/$(LANE_NAME)_tt_clock.txt
+$(VIEWS)/$(LANE_NAME)_%_clock.txt: $(VIEWS)/$(LANE_NAME)_%.lib ;
 
 TOP_BE_ENV := BUILD_DIR=$(TOP) LEVEL=top SDC_FUNC=constraints/tiac_top_func.sdc \
-              EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
-              EXTRA_LIB_SS="$(VIEWS)/tiac_lane_ss.lib" \
-              EXTRA_LIB_FF="$(VIEWS)/tiac_lane_ff.lib" \
-              EXTRA_LIB_TT="$(VIEWS)/tiac_lane_tt.lib"
-TOP_SIGNOFF  ?= build/signoff/tiac_top_full
+              LEVEL_DIR=$(TOP_FLOW) DESIGN=$(TOP_NAME) LANE_DESIGN=$(LANE_NAME) CAPTURE=$(CAPTURE) \
+              EXTRA_LEFS="$(VIEWS)/$(LANE_NAME).lef" \
+              EXTRA_LIB_SS="$(VIEWS)/$(LANE_NAME)_ss.lib" \
+              EXTRA_LIB_FF="$(VIEWS)/$(LANE_NAME)_ff.lib" \
+              EXTRA_LIB_TT="$(VIEWS)/$(LANE_NAME)_tt.lib"
+TOP_SIGNOFF  ?= build/signoff/$(TOP_NAME)_full
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-routed-picture top-backend \
         top-flat-timing top-clock-groups top-signoff
@@ -27,7 +28,7 @@ top-route:          $(TOP)/9_route.odb
 top-eco:            $(TOP)/9_eco.odb
 top-final:          $(TOP)/final.odb
 top-gds:            $(TOP)/final.gds
-top-routed-picture: runs/top_routed.png
+top-routed-picture: $(PICTURES)top_routed.png
 top-flat-timing:    $(TOP)/reports/flat.txt
 top-backend:        top-final top-gds top-flat-timing
 	$(MAKE) top-hold-cells
@@ -35,14 +36,14 @@ top-backend:        top-final top-gds top-flat-timing
 # ---- Scan chains ------------------------------------------------------------
 # From here on the top reads the routed lane's views, which must be built first.
 $(TOP)/7_stitch.stamp: $(TOP)/6_spares.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl flow/top/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
 $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 	$(TOP_BE_ENV) STAGE_IN=6_spares.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl $(TOP_FLOW)/settings.tcl \
 	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
@@ -51,7 +52,7 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(TOP)/9_route.stamp: $(TOP)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/balance.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/balance.tcl $(TOP_FLOW)/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
@@ -59,23 +60,23 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 
 # ---- Slew repair on extracted wires -----------------------------------------
 $(TOP)/9_eco.stamp: $(TOP)/9_route.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/slew_eco.tcl flow/top/balance.tcl flow/top/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/slew_eco.tcl flow/top/balance.tcl $(TOP_FLOW)/settings.tcl \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
 
 # ---- Fill, checks and final views of the layout -----------------------------
 $(TOP)/final.stamp: $(TOP)/9_eco.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/finish.tcl flow/top/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
+	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/finish.tcl $(TOP_FLOW)/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_BE_ENV) STAGE_IN=9_eco.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
 
 # ---- GDS --------------------------------------------------------------------
 # The lanes' own GDS takes the place of their LEF view.
 $(TOP)/final.gds.stamp: $(TOP)/final.odb FORCE
-	@$(STAMP) $@ $(TOP)/final.def $(LANE)/final.gds $(VIEWS)/tiac_lane.lef flow/common/gds_top.py
+	@$(STAMP) $@ $(TOP)/final.def $(LANE)/final.gds $(VIEWS)/$(LANE_NAME).lef flow/common/gds_top.py
 $(TOP)/final.gds: $(TOP)/final.gds.stamp
-	$(PYTHON_EXE) flow/common/gds_top.py $(TOP)/final.def tiac_top $@ $(LANE)/final.gds $(VIEWS)/tiac_lane.lef \
+	$(PYTHON_EXE) flow/common/gds_top.py $(TOP)/final.def $(TOP_NAME) $@ $(LANE)/final.gds $(VIEWS)/$(LANE_NAME).lef \
 	    > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 	@tail -4 $(TOP)/gds.log
 
@@ -83,11 +84,12 @@ $(TOP)/final.gds: $(TOP)/final.gds.stamp
 # Both routed netlists, the lane's eight times, with each level's extracted
 # wires, one corner a session.
 $(TOP)/reports/flat.stamp: $(TOP)/final.odb FORCE
-	@$(STAMP) $@ $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(VIEWS)/tiac_lane_ss.spef \
-	    $(VIEWS)/tiac_lane_ff.spef flow/top/flat_timing.tcl constraints/tiac_top_func.sdc $(COMMON)
+	@$(STAMP) $@ $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(VIEWS)/$(LANE_NAME)_ss.spef \
+	    $(VIEWS)/$(LANE_NAME)_ff.spef flow/top/flat_timing.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
 	for corner in ss ff; do \
 	    BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FUNC=constraints/tiac_top_func.sdc CORNER=$$corner \
+	    LEVEL=top DESIGN=$(TOP_NAME) LANE_DESIGN=$(LANE_NAME) \
 	    $(call PNR_LOG,flow/top/flat_timing.tcl,$(TOP)/reports/flat_$$corner.log); done
 	cat $(TOP)/reports/flat_ss.txt $(TOP)/reports/flat_ff.txt > $@
 	@cat $@
@@ -126,20 +128,20 @@ top-repeater-groups:
 	$(call PNR_LOG,scripts/repeater_groups.tcl,$(TOP)/reports/repeaters_routed.log)
 
 # ---- Picture ----------------------------------------------------------------
-runs/top_routed.png: $(TOP)/final.odb
-	DEF_IN=$(TOP)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 EXTRA_LEFS="$(VIEWS)/tiac_lane.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
+$(PICTURES)top_routed.png: $(TOP)/final.odb
+	DEF_IN=$(TOP)/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 EXTRA_LEFS="$(VIEWS)/$(LANE_NAME).lef" \
+	CAPTURE=$(CAPTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 # ---- Spare cell map ---------------------------------------------------------
 # Both levels' spare clusters.
 .PHONY: spare-map
 spare-map: runs/spare_map.png
 runs/spare_map.png: $(LANE)/final.odb $(TOP)/final.odb
-	$(PYTHON_EXE) scripts/spare_map.py $@ $(LANE)/final.def $(TOP)/final.def $(VIEWS)/tiac_lane.lef
+	$(PYTHON_EXE) scripts/spare_map.py $@ $(LANE)/final.def $(TOP)/final.def $(VIEWS)/$(LANE_NAME).lef
 
 # ---- Sign-off ---------------------------------------------------------------
 # The configuration names the routed lane's views by default.
 top-signoff: top-final top-gds lane-views
-	signoff run signoff/tiac_top.toml --out $(TOP_SIGNOFF)
+	signoff run signoff/$(TOP_NAME).toml --out $(TOP_SIGNOFF)
 
 endif

@@ -5,7 +5,7 @@
 
 set corners {ss ff}
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing $corners

@@ -6,7 +6,7 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/$::env(LEVEL)/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}

@@ -8,11 +8,16 @@ source flow/common/platform.tcl
 source $::env(SETTINGS)
 
 # ---- Targets ----------------------------------------------------------------
+# The derivative lane's outline rule is its logic density, which its own
+# settings give; the engine's rule is not applied to it.
 set targets {
-    lane {utilization 0.54 chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
-    top  {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
+    tiac_lane      {utilization 0.54 chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
+    tiac_top       {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
+    tiac_deep_lane {utilization {}   chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
+    tiac_deep_top  {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
 }
-set target [dict get $targets $level]
+set target [dict get $targets $design]
+set deep [string match tiac_deep_* $design]
 
 set faults 0
 proc rule {ok text} {
@@ -47,6 +52,15 @@ if {[dict get $target utilization] ne ""} {
     set utilization [dict get $floorplan utilization]
     rule [expr {abs($utilization - [dict get $target utilization]) <= 0.005}] "utilization at floorplan [format %.4f $utilization]"
 }
+if {$design eq "tiac_deep_lane"} {
+    set report [open $build/floorplan.rpt]
+    set floorplan [dict create {*}[read $report]]
+    close $report
+    set density [dict get $floorplan logic_density]
+    rule [expr {![info exists target_utilization]}] "no utilization rule of the engine"
+    rule [expr {abs($density - $logic_density) <= 0.005}] \
+        [format "logic density at floorplan %.4f against the settings' %.4f" $density $logic_density]
+}
 set frozen [expr {[info exists frozen_die] ? $frozen_die : {0 0}}]
 rule [expr {abs([um [$die dx]] - [lindex $frozen 0]) < 1e-3 && abs([um [$die dy]] - [lindex $frozen 1]) < 1e-3}] \
     [format "die %.3f x %.3f um is the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] {*}$frozen]
@@ -67,7 +81,11 @@ rule [expr {[llength $macros] > 0}] "[llength $macros] macros placed"
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
-    rule [expr {[$inst getOrient] eq [dict get $target orientation]}] "$name in [$inst getOrient]"
+    set orientation [dict get $target orientation]
+    if {$design eq "tiac_deep_lane" && [[$inst getMaster] getName] eq $capture_master && [$box xMin] == [$core xMin]} {
+        set orientation MY
+    }
+    rule [expr {[$inst getOrient] eq $orientation}] "$name in [$inst getOrient]"
     rule [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
         "$name inside the core"
     rule [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
@@ -79,7 +97,32 @@ foreach inst $macros {
     }
 }
 
-if {$level eq "lane"} {
+if {$design eq "tiac_deep_lane"} {
+    set halo [expr {round([dict get $target halo] * $dbu)}]
+    set captures [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+        [lmap inst $macros { if {[[$inst getMaster] getName] ne $capture_master} continue; set inst }]]
+    set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne $bank_master} continue; set inst }]
+    rule [expr {[llength $captures] == 2 && [llength $banks] == 1}] "two capture macros and one coefficient bank"
+    lassign [lmap inst $captures { $inst getBBox }] west east
+    rule [expr {[$west xMin] == [$core xMin]}] "capture macro [[lindex $captures 0] getName] on the west edge"
+    set gap [expr {[$core xMax] - [$east xMax]}]
+    rule [expr {$gap >= 0 && $gap < 0.1 * $dbu}] [format "capture macro [[lindex $captures 1] getName] on the east edge (%.3f um in)" [um $gap]]
+    foreach inst $captures {
+        set box [$inst getBBox]
+        rule [expr {[$box yMin] - [$core yMin] >= $halo && [$core yMax] - [$box yMax] >= $halo}] "halos above and below [$inst getName]"
+    }
+    set bank [[lindex $banks 0] getBBox]
+    rule [expr {[$bank xMin] - [$west xMax] >= 2 * $halo && [$east xMin] - [$bank xMax] >= $halo}] \
+        "coefficient bank between the capture macros with its pins clear of them"
+    set north [expr {[$core yMax] - [$bank yMax]}]
+    rule [expr {$north >= $halo && $north <= $halo + 0.3 * $dbu}] [format "coefficient bank %.2f um below the north edge" [um $north]]
+    foreach inst [concat $captures $banks] {
+        set keep [$inst getHalo]
+        rule [expr {$keep ne "NULL" && [$keep xMin] == $halo && [$keep yMin] == $halo}] "halo of [$inst getName]"
+    }
+}
+
+if {$design eq "tiac_lane"} {
     set halo [expr {round([dict get $target halo] * $dbu)}]
     set captures [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
         [lmap inst $macros { if {[[$inst getMaster] getName] ne $capture_master} continue; set inst }]]

@@ -15,7 +15,7 @@ foreach lib [concat [corner_libs $corner] $macro_libs $::env(EXTRA_LIBS)] {
     read_liberty -corner $corner $lib
 }
 read_verilog $::env(NETLIST)
-link_design tiac_$level
+link_design $design
 read_spef -corner $corner $::env(SPEF)
 read_sdc $::env(SDC)
 

@@ -8,7 +8,7 @@ set corner  $::env(CORNER)
 set wires   $::env(WIRES)
 set out     $::env(GROUPS_OUT)
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing $corner

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-source flow/$level/settings.tcl
+source [level_file settings.tcl]
 set_wire_values $signal_rc_layers
 set block [ord::get_db_block]
 proc plain {name} { string map {\\ {}} $name }

@@ -6,13 +6,13 @@ set level   $::env(LEVEL)
 set build   $::env(BUILD_DIR)
 set netlist $::env(NETLIST)
 source flow/common/platform.tcl
-source flow/$level/settings.tcl
+source [level_file settings.tcl]
 source scripts/outline_rules.tcl
 
 read_physical
 read_timing ss
 read_verilog $netlist
-link_design tiac_$level
+link_design $design
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -46,19 +46,35 @@ if {$level eq "lane"} {
         }
     }
 
-    # ---- Capture column -----------------------------------------------------
-    # Four banks and five halos, each halo in whole rows.
     set capture [$db findMaster $capture_master]
-    set bank_height [expr {[$capture getHeight] / double($dbu)}]
-    set column_height [expr {4 * $bank_height + 5 * [round_up $macro_halo $outline_row]}]
-
-    set derived [lane_outline $cell_area $macro_area $column_height $target_utilization $core_margin]
+    if {[info exists logic_density]} {
+        # ---- Derivative -----------------------------------------------------
+        # The logic density comes from the engine lane's macro floorplan.
+        set handle [open $::env(LOGIC_DENSITY)]
+        set measured [dict get [regsub -all -line {^#.*$} [read $handle] {}] logic_density]
+        close $handle
+        set size {}
+        foreach master [list $capture [$db findMaster $bank_master]] {
+            lappend size [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+        }
+        set derived [deep_lane_outline $cell_area {*}$size $macro_halo $measured $core_margin]
+        set frozen [deep_lane_density $cell_area {*}$size $macro_halo \
+                        [expr {[lindex $frozen_die 0] - 2 * $core_margin}] [expr {[lindex $frozen_die 1] - 2 * $core_margin}]]
+        dict set derived measured_density $measured
+        dict set derived frozen_density   [dict get $frozen logic_density]
+        dict set derived frozen_utilization [dict get $frozen utilization]
+    } else {
+        # ---- Capture column -------------------------------------------------
+        # Four banks and five halos, each halo in whole rows.
+        set bank_height [expr {[$capture getHeight] / double($dbu)}]
+        set column_height [expr {4 * $bank_height + 5 * [round_up $macro_halo $outline_row]}]
+        set derived [lane_outline $cell_area $macro_area $column_height $target_utilization $core_margin]
+        dict set derived column $column_height
+        set frozen_core [expr {([lindex $frozen_die 0] - 2 * $core_margin) * ([lindex $frozen_die 1] - 2 * $core_margin)}]
+        dict set derived frozen_utilization [expr {($cell_area + $macro_area) / $frozen_core}]
+    }
     dict set derived cell_area   $cell_area
     dict set derived macro_area  $macro_area
-    dict set derived column      $column_height
-
-    set frozen_core [expr {([lindex $frozen_die 0] - 2 * $core_margin) * ([lindex $frozen_die 1] - 2 * $core_margin)}]
-    dict set derived frozen_utilization [expr {($cell_area + $macro_area) / $frozen_core}]
 } else {
     # ---- Bands --------------------------------------------------------------
     set areas {south 0.0 north 0.0 west 0.0}
@@ -108,11 +124,18 @@ set die_width  [dict get $derived die_width]
 set die_height [dict get $derived die_height]
 
 set report [open $build/outline.rpt w]
-puts $report "# tiac_$level outline derived from $netlist"
+puts $report "# $design outline derived from $netlist"
 if {$level eq "lane"} {
     puts $report [format "cell_area_um2        %.2f" [dict get $derived cell_area]]
     puts $report [format "macro_area_um2       %.2f" [dict get $derived macro_area]]
-    puts $report [format "column_height_um     %.3f" [dict get $derived column]]
+    if {[dict exists $derived column]} {
+        puts $report [format "column_height_um     %.3f" [dict get $derived column]]
+    } else {
+        puts $report [format "measured_density     %.4f" [dict get $derived measured_density]]
+        puts $report [format "logic_width_um       %.3f" [dict get $derived logic_width]]
+        puts $report [format "logic_density        %.4f" [dict get $derived logic_density]]
+        puts $report [format "frozen_density       %.4f" [dict get $derived frozen_density]]
+    }
     puts $report [format "utilization          %.4f" [dict get $derived utilization]]
     puts $report [format "frozen_utilization   %.4f" [dict get $derived frozen_utilization]]
 } else {
@@ -136,6 +159,6 @@ puts $report [format "frozen_height_um     %.3f" $frozen_height]
 puts $report [format "frozen_area_um2      %.1f" [expr {$frozen_width * $frozen_height}]]
 close $report
 
-puts [format "outline: tiac_%s derived %.3f x %.3f um (%.1f um2), frozen %.3f x %.3f um (%.1f um2)" \
-    $level $die_width $die_height [expr {$die_width * $die_height}] \
+puts [format "outline: %s derived %.3f x %.3f um (%.1f um2), frozen %.3f x %.3f um (%.1f um2)" \
+    $design $die_width $die_height [expr {$die_width * $die_height}] \
     $frozen_width $frozen_height [expr {$frozen_width * $frozen_height}]]

@@ -35,6 +35,70 @@ proc lane_outline {cell_area macro_area column_height utilization margin} {
         utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 }
 
+# ---- Derivative lane ----------------------------------------------------------
+# Two capture macros as tall as the core, one at each edge, each with a halo
+# on its inner side; between them the logic region holds the cells at the
+# logic density and the coefficient bank with its halo. The logic density
+# is cells over the core less the macros and their halos.
+proc deep_lane_outline {cell_area capture bank halo density margin} {
+    global outline_site outline_row
+    lassign $capture capture_width capture_height
+    lassign $bank bank_width bank_height
+    set core_height [round_up [expr {$capture_height + 2 * [round_up $halo $outline_row]}] $outline_row]
+    set bank_area   [expr {($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
+    set logic_width [expr {($cell_area / $density + $bank_area) / $core_height}]
+    set core_width  [round_up [expr {2 * ($capture_width + $halo) + $logic_width}] $outline_site]
+    set derived [dict create \
+        core_width  $core_width \
+        core_height $core_height \
+        die_width   [expr {$core_width + 2 * $margin}] \
+        die_height  [expr {$core_height + 2 * $margin}]]
+    dict merge $derived [deep_lane_density $cell_area $capture $bank $halo $core_width $core_height]
+}
+
+# Logic density and whole-core utilization of a derivative core.
+proc deep_lane_density {cell_area capture bank halo core_width core_height} {
+    lassign $capture capture_width capture_height
+    lassign $bank bank_width bank_height
+    set blocked [expr {2 * ($capture_width + $halo) * $core_height + ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
+    set macros  [expr {2 * $capture_width * $capture_height + $bank_width * $bank_height}]
+    dict create \
+        logic_width   [expr {$core_width - 2 * ($capture_width + $halo)}] \
+        logic_density [expr {$cell_area / ($core_width * $core_height - $blocked)}] \
+        utilization   [expr {($cell_area + $macros) / ($core_width * $core_height)}]
+}
+
+# Area of the union of boxes {x0 y0 x1 y1} clipped to a core box.
+proc union_area {boxes core} {
+    lassign $core cx0 cy0 cx1 cy1
+    set clipped {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $cx0)}]; set y0 [expr {max($y0, $cy0)}]
+        set x1 [expr {min($x1, $cx1)}]; set y1 [expr {min($y1, $cy1)}]
+        if {$x1 > $x0 && $y1 > $y0} { lappend clipped [list $x0 $y0 $x1 $y1] }
+    }
+    set xs [lsort -real -unique [concat {*}[lmap box $clipped { list [lindex $box 0] [lindex $box 2] }]]]
+    set area 0.0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        set spans [lsort -real -index 0 [lmap box $clipped {
+            lassign $box x0 y0 x1 y1
+            if {$x0 > $xa || $x1 < $xb} continue
+            list $y0 $y1
+        }]]
+        set covered 0.0
+        set top -1e9
+        foreach span $spans {
+            lassign $span y0 y1
+            if {$y1 <= $top} continue
+            set covered [expr {$covered + $y1 - max($y0, $top)}]
+            set top $y1
+        }
+        set area [expr {$area + ($xb - $xa) * $covered}]
+    }
+    return $area
+}
+
 # ---- Top --------------------------------------------------------------------
 # The lanes stand in rows and columns with a channel between them, the
 # bands around them take their cells at the band utilization, and an

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}

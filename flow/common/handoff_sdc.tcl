@@ -17,7 +17,7 @@ set corners {ss tt ff}
 read_physical
 read_timing $corners
 read_verilog $::env(NETLIST)
-link_design tiac_$level
+link_design $design
 foreach corner $corners {
     read_spef -corner $corner [format $spef $corner]
 }

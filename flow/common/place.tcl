@@ -5,7 +5,7 @@
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
 source flow/common/platform.tcl
-source flow/$level/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}
@@ -19,7 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_gates 1
 
 # ---- Global placement -------------------------------------------------------
-if {[file exists flow/$level/regions.tcl]} { source flow/$level/regions.tcl }
+if {[file exists [level_file regions.tcl]]} { source [level_file regions.tcl] }
 global_placement -timing_driven -density $place_density
 
 # ---- Electrical repair ------------------------------------------------------

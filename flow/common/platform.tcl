@@ -5,14 +5,32 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm     $platform/lib/NLDM
 
+# ---- Level ------------------------------------------------------------------
+# A derivative's level folder holds its settings and the floorplan scripts
+# that differ; every other script comes from the engine's folder.
+if {[info exists ::env(DESIGN)]} {
+    set design $::env(DESIGN)
+} elseif {[info exists ::env(LEVEL)]} {
+    set design tiac_$::env(LEVEL)
+}
+
+set lane_design [expr {[info exists ::env(LANE_DESIGN)] ? $::env(LANE_DESIGN) : "tiac_lane"}]
+
+proc level_file {name} {
+    set folder [expr {[info exists ::env(LEVEL_DIR)] ? $::env(LEVEL_DIR) : "flow/$::env(LEVEL)"}]
+    if {[file exists $folder/$name]} { return $folder/$name }
+    return flow/$::env(LEVEL)/$name
+}
+
 # ---- Physical views ---------------------------------------------------------
 set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set capture_macro [expr {[info exists ::env(CAPTURE)] ? $::env(CAPTURE) : "fakeram7_128x64"}]
 set macro_lefs [list \
-    $platform/lef/fakeram7_128x64.lef \
+    $platform/lef/$capture_macro.lef \
     $platform/lef/fakeram_32x46.lef]
 
 # ---- Corners ----------------------------------------------------------------
@@ -34,7 +52,7 @@ proc corner_libs {corner} {
 }
 
 # The SRAMs ship one view, read at every corner and derated by the SDC.
-set macro_libs [list $nldm/fakeram7_128x64.lib $nldm/fakeram_32x46.lib]
+set macro_libs [list $nldm/$capture_macro.lib $nldm/fakeram_32x46.lib]
 
 # ---- Reading ----------------------------------------------------------------
 # Extra LEF and Liberty (the lane abstract at the top) come from the

@@ -6,7 +6,7 @@ set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
 set mode  $::env(MODE)
 source flow/common/platform.tcl
-source flow/$level/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}

@@ -9,7 +9,7 @@
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
 source flow/common/platform.tcl
-source flow/$level/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_db $build/$::env(STAGE_IN)

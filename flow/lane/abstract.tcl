@@ -17,7 +17,7 @@ read_physical
 # between those straps, and on M7.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
-    set lef $build/abstract/tiac_lane.lef
+    set lef $build/abstract/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
     set handle [open $lef]
@@ -38,4 +38,4 @@ set ::abstract_view 1
 read_sdc $::env(SDC_FUNC)
 set_wire_values
 estimate_parasitics -placement
-write_timing_model -corner $corner -library_name tiac_lane_$corner $build/abstract/tiac_lane_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $build/abstract/${design}_$corner.lib

@@ -4,12 +4,12 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/lane/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing ss
 read_verilog $build/synth.v
-link_design tiac_lane
+link_design $design
 
 # ---- Area -------------------------------------------------------------------
 # Every flop is counted at the size of its scan twin (DFFHQNxN to SDFHxN),

@@ -18,7 +18,7 @@ read_physical
 # over the lane between them.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
-    set lef $views/tiac_lane.lef
+    set lef $views/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
     set handle [open $lef]
@@ -36,8 +36,8 @@ if {$corner eq ""} {
 read_timing $corner
 read_db $build/$::env(STAGE_IN)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/tiac_lane_$corner.spef
-read_spef $views/tiac_lane_$corner.spef
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # ---- Timing view ------------------------------------------------------------
 # The SDC is read without driving cells, which the model would count into
@@ -46,7 +46,7 @@ set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-write_timing_model -corner $corner -library_name tiac_lane_$corner $views/tiac_lane_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # ---- Register latency -------------------------------------------------------
 # The timing view gives only the shortest and longest clock path. The top
@@ -54,6 +54,6 @@ write_timing_model -corner $corner -library_name tiac_lane_$corner $views/tiac_l
 # which is written beside the view. It is taken with the clock pin driven
 # as the lane's port budgets assume, by a BUFx4.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
-set handle [open $views/tiac_lane_${corner}_clock.txt w]
+set handle [open $views/${design}_${corner}_clock.txt w]
 puts $handle [format "register_latency_ps %.2f" [mean_clock_arrival core_clk $corner]]
 close $handle

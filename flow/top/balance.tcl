@@ -25,7 +25,7 @@ proc put {inst x y} {
 # pin, beside its timing view at each corner. The midpoint of the view's
 # shortest and longest clock path read 14 ps (FF) to 26 ps (SS) early.
 proc lane_insertion {corner} {
-    set file [file join [file dirname $::env(EXTRA_LIB_[string toupper $corner])] tiac_lane_${corner}_clock.txt]
+    set file [file join [file dirname $::env(EXTRA_LIB_[string toupper $corner])] ${::lane_design}_${corner}_clock.txt]
     if {![file readable $file]} { error "no lane register latency at $corner: $file" }
     set handle [open $file]
     set text [read $handle]

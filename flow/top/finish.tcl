@@ -4,7 +4,7 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}

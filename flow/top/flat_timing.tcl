@@ -12,7 +12,7 @@ source flow/common/platform.tcl
 read_timing [list $corner]
 read_verilog $lane/final.v
 read_verilog $build/final.v
-link_design tiac_top
+link_design $design
 
 # ---- Parasitics -------------------------------------------------------------
 # The top's own nets from its extraction, each lane from the lane's
@@ -32,14 +32,14 @@ proc escaped_copy {source target} {
 }
 set spef_dir $build/reports/flat_spef
 file mkdir $spef_dir
-escaped_copy $build/final.spef $spef_dir/tiac_top.spef
-escaped_copy $lane/views/tiac_lane_$corner.spef $spef_dir/tiac_lane_$corner.spef
+escaped_copy $build/final.spef $spef_dir/$design.spef
+escaped_copy $lane/views/${lane_design}_$corner.spef $spef_dir/${lane_design}_$corner.spef
 
-read_spef $spef_dir/tiac_top.spef
+read_spef $spef_dir/$design.spef
 set lanes [lsort -dictionary [lmap cell [get_cells u_lane*] { get_full_name $cell }]]
 if {[llength $lanes] != 8} { error "expected 8 lanes, found [llength $lanes]" }
 foreach name $lanes {
-    read_spef -path $name $spef_dir/tiac_lane_$corner.spef
+    read_spef -path $name $spef_dir/${lane_design}_$corner.spef
 }
 report_parasitic_annotation -report_unannotated > $build/reports/flat_${corner}_annotation.rpt
 

@@ -4,12 +4,12 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing ss
 read_verilog $build/synth.v
-link_design tiac_top
+link_design $design
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_timing {ss ff}
@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_gates 1
 
 # ---- Global placement -------------------------------------------------------
-source flow/top/regions.tcl
+source [level_file regions.tcl]
 global_placement -timing_driven -density $place_density
 
 # ---- Repeater plan ----------------------------------------------------------

@@ -8,7 +8,7 @@
 
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
-source flow/top/settings.tcl
+source [level_file settings.tcl]
 
 read_physical
 read_db $build/$::env(STAGE_IN)

@@ -18,7 +18,7 @@ read_physical
 # can land on the straps and pass between them.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
-    set lef $views/tiac_top.lef
+    set lef $views/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
     set handle [open $lef]
@@ -37,8 +37,8 @@ if {$corner eq ""} {
 read_timing $corner
 read_db $build/$::env(STAGE_IN)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/tiac_top_$corner.spef
-read_spef $views/tiac_top_$corner.spef
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # ---- Timing view ------------------------------------------------------------
 # The SDC is read without driving cells, which the model would count into
@@ -47,4 +47,4 @@ set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-write_timing_model -corner $corner -library_name tiac_top_$corner $views/tiac_top_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
