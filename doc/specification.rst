@@ -30,6 +30,10 @@ The ports, registers, packet formats and the outcome of every pair of
 requests that can meet are given in the interface document (TIAC Interface
 Specification). The memory layouts are in the memory map (TIAC Memory Map).
 
+A deep-capture derivative of the engine, with records of 4,096 samples of
+each sub-ADC on two ``fakeram7_2048x39`` a lane, is specified in sections
+15 to 17.
+
 2 Sample Order and Lane Alignment
 =================================
 
@@ -1256,3 +1260,270 @@ tiac_top     13        234     26           250    23,544        1.0%    047
 
 TAP_PAIRS (4 to 8, build value 8) changes the lane's size, not its
 throughput.
+
+15 Deep-Capture Derivative
+==========================
+
+15.1 Design
+-----------
+
+The derivative is the engine with a capture buffer four times as deep, for
+receivers whose foreground analysis needs records of 4,096 samples of each
+sub-ADC. Each lane holds two ``fakeram7_2048x39`` macros side by side in
+place of the engine's four ``fakeram7_128x64`` capture banks, and they hold
+one record of 2,048 words. Everything else is the engine's: the
+correction, the estimator, the loop, the coefficient bank, the
+configuration path, the ports, packets and register map, the clocks,
+resets and test ports, and the latency of 12 cycles, cycle for cycle. The
+sections above therefore apply to the derivative, except where sections 15
+to 17 state otherwise. The 256x64 shape stays unused.
+
+The derivative has two levels of its own, given below beside the engine's.
+
+===================  =====================  ===========================
+Item                 Engine                 Derivative
+===================  =====================  ===========================
+Lane partition       ``tiac_lane``          ``tiac_deep_lane``
+Top                  ``tiac_top``           ``tiac_deep_top``
+Lane instances       ``u_lane0`` to         ``u_lane0`` to ``u_lane7``
+                     ``u_lane7``
+Capture unit         ``tiac_lane_capture``  ``tiac_deep_lane_capture``
+SRAMs of a lane      4 x 128x64, 1 x 32x46  2 x 2048x39, 1 x 32x46
+SRAMs in all         40                     24
+===================  =====================  ===========================
+
+The level modules, the capture unit and the 2048x39 wrapper of the
+derivative are files of their own, and the engine's capture unit and
+wrapper are not shared. A choice of depth inside them would put the
+engine's banks into a generate scope and rename them, which changes the
+engine's netlist (TIAC Design Review Table, section 9, DD-4). The other
+units are the engine's. The address widths that the record depth sets are
+parameters of the lane control port, the control bus and the executor,
+with the engine's widths as defaults, and no hardened lane instance
+overrides a parameter. The engine therefore elaborates as in release 1.5.
+
+15.2 Capture buffer
+-------------------
+
+A record holds 2,048 words, which is 4,096 samples of each sub-ADC. Each
+word is the engine's word (TIAC Memory Map, section 2.2) and lies across
+the two macros, in row w of both for word w. A capture writes one word
+every cycle for 2,048 cycles, with both macros enabled in every write
+cycle. Each macro's clock is gated by its chip enable, as in the engine
+(section 11). Word 0 holds the pair that is on ``corr_data`` two cycles
+after the ``CAPTURE_START`` request is on the lane's control port, and the
+executor starts the eight lanes in one cycle, as in section 7.
+
+The capture takes 2,049 cycles at the lane, from the cycle after its start
+is decoded to its last write, against the engine's 513. The lane refuses
+``CAPTURE_READ`` with an error response in all of them, and its STATUS
+shows capture running through them. Record complete is set by the last
+write. The top counts a capture as running for RECORD_WORDS + 8 = 2,056
+cycles from its start (520 in the engine), which covers the lanes' 2,049
+cycles with the engine's margin. Over that count it answers
+``CAPTURE_READ`` and ``CAPTURE_START`` with BUSY, as the engine does over
+its own.
+
+``CAPTURE_READ`` takes the word address [10:0], which is ``ctl_addr[10:0]``
+at the lane's control port. A read returns registered data three cycles
+after its request, as in the engine: the port register, the SRAM access,
+then the read-data register. The read-data register takes bank A's 39 bits
+and the low 25 bits of bank B directly, so the read path has no bank select
+in the cycle of the SRAM's clock-to-output. The view of the 2048x39 gives
+the same clock-to-output (218 ps) and the same setup and hold (50 ps) as
+the 128x64's, so the SRAM hold rule of section 12.1 holds for both capture
+macros.
+
+Bank A (``u_capture/u_capture_bank_a``) holds word bits [38:0]. Bank B
+(``u_capture/u_capture_bank_b``) holds word bits [63:39] in its bits
+[24:0]. Bank B's bits [38:25] are 14 spare bits, which are written as zero
+and never read. The layout is given in full in the memory map (TIAC Memory
+Map, section 5).
+
+15.3 ID register
+----------------
+
+A host sizes its readback from the ID register of the top. The
+derivative's ID is **0x7AC10208**, whose bits [11:8] hold a record-depth
+field. A record holds 512 << field words, so the field's value of 2 gives
+2,048 words. The engine's ID stays **0x7AC10008**. Its bits [11:8] read 0,
+which the same rule gives as the engine's 512 words. The register is given
+in the interface document (TIAC Interface Specification, section 6.2).
+
+The engine keeps forwarding only address bits [8:0] of a ``CAPTURE_READ``
+and ignores the bits above, as the interface document states. A host that
+reads words 0 to 2,047 from an engine therefore gets OK on every read and
+four copies of a 1,024-sample record. Host software must read the ID
+before a readback to avoid that (TIAC Design Review Table, section 9,
+DD-3).
+
+16 Deep-Capture Derivative: Physical Plan
+=========================================
+
+16.1 Lane
+---------
+
+The lane's core is as tall as a 2048x39 (166.6 um) with a 2 um halo above
+and below, each rounded up to whole rows, which gives 634 rows of 0.27 um
+(171.18 um). Macro A stands at the west edge of the core, mirrored (MY)
+so that its pins face east, and macro B stands at the east edge in R0, its
+pins facing west. The logic lies in the region between them, which both
+pin edges face. The coefficient bank stands in the logic region near the
+north end, with its pin edge clear of both capture macros' pins.
+
+The pins stand on the edges that the data flow faces, and only between the
+macros. The table below gives the edges of both lanes.
+
+===========================================  ===========  ==============
+Pins                                         Engine       Derivative
+===========================================  ===========  ==============
+raw_data, raw_valid                          south        south
+corr_*, nbr_*, ctl_*, rsp_*                  north        north
+core_clk, rst_n, scan_*, test_mode           west         south
+===========================================  ===========  ==============
+
+The clock, reset and test pins move to the south edge, because macro A
+covers the west edge. The south edge then holds 213 pins and the north
+edge 221, which need about 15.3 and 15.9 um of the edge between the
+macros.
+
+16.2 Lane outline
+-----------------
+
+The derivative's lane outline follows a rule of its own. The logic region
+is sized so that the synthesized cells, each flop counted at its scan
+twin's size, fill it at the logic density of release 1.5's lane. That
+density is measured by the outline script on release 1.5's floorplan as the
+cells' area over the core less the macros and their halos, about 43%, and
+it stands in the derivative's settings. The core width is the two macros,
+their halos and that region, rounded up to whole placement sites of
+0.054 um. This gives about 25 um of logic between the macros, a core of
+about 69.8 x 171.2 um and a die of about 71.9 x 173.3 um (about
+12,470 um2) with the engine's 1.08 um margin. Counted as the engine counts
+it, cells and macros over the core, the whole core is then about 72%
+utilized, because the macros are most of it. The derivative's lane die
+must not exceed **12,900 um2**, which leaves room for cell growth and site
+rounding.
+
+The engine's 54%, counted as cells and macros over the core, was set for a
+lane whose macros are 46% of that area. In the derivative they are 79%, and
+54% would give a die of 95.5 x 173.3 um (16,560 um2) with the logic at
+about 22% density and a top of about 171,400 um2 (TIAC Design Review Table,
+section 9, DD-1). The logic is therefore placed no denser than in the
+signed-off lane, and the die is about a quarter smaller. Both figures of
+the derivative are given below.
+
+==================================================  ===============
+Utilization of the derivative's lane                Value
+==================================================  ===============
+Cells over the core less the macros and halos       about 43%
+Cells and macros over the core                      about 72%
+==================================================  ===============
+
+``make lane-outline``, run for the derivative, derives its outline from
+the synthesized netlist by this rule and prints it beside the frozen one.
+The outline is then frozen. The floorplan stage stops unless the cells fill the frozen
+logic region to within half a point of the density in the derivative's
+settings, and unless the core is a whole number of sites and rows. The
+outline derivation, the floorplan check and the outline check of CI take
+the derivative's rule from its own settings. The engine's rule and frozen
+outline do not change.
+
+16.3 Top
+--------
+
+The top keeps the engine's arrangement (section 12.2). The lanes stand in
+two rows of four, all in R0, with channels of at most 12 um, and the bands
+are sized by the same rules. The lanes stand on the 10.8 um grid of the M6
+straps, so the row pitch is 183.6 um and the row channel 10.26 um. The
+column channel is about 10.04 um. This gives a die of about 342.1 x
+392.6 um (about 134,300 um2). The derivative's top die must not exceed
+**138,500 um2**, which leaves room for the lanes' growth and rounding.
+``make top-outline``, run for the derivative, derives it from the
+derivative lane's derived size.
+
+16.4 Port budgets and crossings
+-------------------------------
+
+The lane keeps the engine's port budgets (section 12.3), with 400 ps
+inside on ``raw_data`` and ``corr_data`` and 450 ps on the other ports. The
+upper row's local words, and the lower row's outputs and neighbour
+returns, now cross about 184 um of lane instead of 108 um. The top's
+shares at 0.888 ns were checked against these longer wires before layout,
+as given below.
+
+=============================================  ===========  ================
+Path                                           Top's share  Estimate before
+                                                            layout
+=============================================  ===========  ================
+S2 copies to the upper row's ``raw_data``      488 ps       about 200 ps
+Lower row's ``corr_data`` to the merge         488 ps       about 250 ps
+register
+Lane 7's ``rsp_*`` to the west band            438 ps       about 330 ps
+=============================================  ===========  ================
+
+The repeaters follow the plan of section 12.6, from the wire's RC, and the
+lanes' minimum input delays and the merge register's hold stay as they are
+and are the plan's floor. No repeater can stand on a lane, so each
+crossing is one stage of about 184 um, longer than the 131.3 um stage of a
+``BUFx2``. By the slew rule of section 12.6 such a stage gives about
+242 ps at the far end with a ``BUFx2`` (about 290 ps as extracted), and
+about 162 ps with a ``BUFx4``, against the aim of 160 ps. The driver of
+each crossing is therefore sized for the stage's length (TIAC Design Review
+Table, section 9, DD-5).
+
+16.5 Clocks
+-----------
+
+The clocks, modes, uncertainties and the 1.0 GHz bin are the engine's
+(section 10.1). The core_clk tree reaches each lane's clock pin on its
+south edge from the channel or band below it. The top's balance, the north
+window and the S1 branch follow the rules of section 12.4, and their
+figures are derived again for the derivative lane's clock latency, which
+its views publish as the engine's do.
+
+17 Deep-Capture Derivative: Power and Sizes
+===========================================
+
+17.1 IR estimate
+----------------
+
+For IR analysis a 2048x39 counts 7.5 mW. That is the 128x64's 3 mW scaled
+by its word width (39/64) and by the square root of its depth ratio
+(2048/128) for the longer bit lines, 7.31 mW, rounded up. It is an
+estimate, as the others are. Sign-off charges these figures to every
+macro instance, so a lane carries 15.5 mW of SRAM estimate against the
+engine's 12.5 mW, and the derivative's 24 macros 124 mW against the
+engine's 100 mW. The IR shares stay 1% in the lane and 2% at the top.
+
+17.2 Power
+----------
+
+The derivative's power is measured on the same runs as the engine's. A
+lane's figure comes from its bench's run test=capture, and the whole
+derivative's from the top's run test=workload, with each lane added at its
+own run's figure. Both are reported beside the engine's figures. The
+derivative has no power goal.
+
+17.3 Sizes and goals
+--------------------
+
+The derivative's logic is the engine's, so its cell limits and its lane
+cell area goal are the engine's. The table below gives its limits and
+goals.
+
+==================  ===============  ==========  ==================
+Level               Die goal         Cell limit  Cell area goal
+==================  ===============  ==========  ==================
+tiac_deep_lane      <= 12,900 um2    25,000      <= 2,112 um2
+tiac_deep_top       <= 138,500 um2   24,000      -
+==================  ===============  ==========  ==================
+
+A lane with more than 576 hold and delay cells, or a top with more than
+658, the engine's limits, needs its cause in a run record. Every other target of the engine holds for the derivative: sign-off
+at 0.888 ns in every mode and corner, 16 samples every cycle with a latency
+of 12 cycles, capture read in 3 cycles, channels of at most 12 um, at most
+35% SLVT cells, the layers M5 (lane) and M7 (top), flat timing of both
+levels, port skew, scan shift, reset runs, coverage and mutants. A
+record's 2,048 words are read back and checked on the RTL and on the
+routed lane netlist.
