@@ -357,3 +357,56 @@ Configuration reset                    open commands are dropped with the host's
 
 The order of requests from the host is the order of its commands, since the
 executor takes one command at a time and answers it before the next.
+
+6 Deep-Capture Derivative
+=========================
+
+6.1 Differences
+---------------
+
+The deep-capture derivative (``tiac_deep_top``) has the engine's ports,
+packets, requests, port timing and register map, and differs only in the
+items below (Design Specification, sections 15 to 17).
+
+=============================  ===========================  ===========================
+Item                           Engine                       Derivative
+=============================  ===========================  ===========================
+Lane and top                   ``tiac_lane``,               ``tiac_deep_lane``,
+                               ``tiac_top``                 ``tiac_deep_top``
+Lane ``ctl_addr``              9 bits, [8:0]                11 bits, [10:0]
+CAPTURE_READ address           capture word [8:0]           capture word [10:0]
+Record                         512 words, 1,024 samples     2,048 words, 4,096 samples
+                               per sub-ADC                  per sub-ADC
+Capture at the lane            512 writes, reads refused    2,048 writes, reads refused
+                               for 513 cycles               for 2,049 cycles
+Capture running at the top     520 cycles                   2,056 cycles
+ID register                    0x7AC10008                   0x7AC10208
+Capture macros a lane          4 x ``fakeram7_128x64``,     2 x ``fakeram7_2048x39``,
+                               4:1 bank select              no bank select
+Capture read, request to data  3 cycles                     3 cycles
+Lane clock, reset, test pins   west edge                    south edge
+Lane die goal                  <= 6,802 um2                 <= 12,900 um2
+Top die goal                   <= 81,050 um2                <= 138,500 um2
+=============================  ===========================  ===========================
+
+The derivative takes header bits [10:0] as the capture word address and
+ignores bits [15:11]. The engine keeps using bits [8:0] alone, as section
+2.1 gives, so a read of word 512 or above from an engine returns a word of
+its 512-word record with status OK. Host software tells the two designs
+apart by the ID register.
+
+6.2 ID register
+---------------
+
+The derivative's ID register is given below. Its other top registers are
+those of section 3.1.
+
+=======  =====  ====  ==========  ==================================================
+Address  Name   Type  Reset       Fields
+=======  =====  ====  ==========  ==================================================
+0x0      ID     RO    0x7AC10208  [7:0] TAP_PAIRS, [11:8] record depth, a record
+                                  holding 512 << field words, [31:12] 0x7AC10
+=======  =====  ====  ==========  ==================================================
+
+The engine's ID of section 3.1 reads 0 in bits [11:8], which the same rule
+gives as its 512 words, so one rule sizes the readback of either design.
