@@ -127,3 +127,72 @@ SRAMs in the engine              24              40
 
 The host sees a record of the same depth, read at the same latency. The
 coefficient bank is unchanged.
+
+5 Deep-Capture Derivative
+=========================
+
+5.1 Memories
+------------
+
+Each lane of the derivative (``tiac_deep_lane``) holds three SRAMs, as
+listed below.
+
+=============================  =================  =====  ================================
+Instance                       Macro              Count  Use
+=============================  =================  =====  ================================
+u_capture/u_capture_bank_a     fakeram7_2048x39   1      capture word bits [38:0]
+u_capture/u_capture_bank_b     fakeram7_2048x39   1      capture word bits [63:39]
+u_coef/u_coef_bank             fakeram_32x46      1      coefficient profiles, 32 x 46
+=============================  =================  =====  ================================
+
+Each macro stands as ``u_sram`` inside its wrapper instance, as in the
+engine, so bank B of lane 5 is
+``u_lane5/u_capture/u_capture_bank_b/u_sram`` in ``tiac_deep_top``. The
+derivative holds 16 capture macros and 8 coefficient banks. Bank A stands
+at the west edge of the lane's core and bank B at the east edge, and the
+coefficient bank stands between them near the north end. The coefficient
+bank and its profiles are those of section 3.
+
+5.2 Capture record
+------------------
+
+A record has 2,048 words, one per cycle of a capture. Word w lies in row w
+of both banks, and both are written and read together, so the read path has
+no bank select. The word address w is the address of a ``CAPTURE_READ``
+command and ``ctl_addr[10:0]`` at the lane's control port. Each word has
+the layout of section 2.2, split across the pair as given below.
+
+=======  ==============  ================================================
+Bank     Bank bits       Content
+=======  ==============  ================================================
+A        38:0            word bits 38:0 (raw0, raw1, corr0 and bit 0
+                         of corr1)
+B        24:0            word bits 63:39 (bits 13:1 of corr1, valid,
+                         sat, profile, updates)
+B        38:25           spare, written as zero and never read
+=======  ==============  ================================================
+
+The field corr1 (word bits 51:38) therefore lies across the pair. Its bit 0
+is bank A's bit 38, and its bits 13:1 are bank B's bits 12:0. A row
+that no capture has written since power-up returns the SRAM's power-up
+contents, as in the engine.
+
+5.3 Compared with the engine
+----------------------------
+
+The table below compares the derivative's capture buffer with the
+engine's.
+
+===============================  ===================  ====================
+Figure                           Engine               Derivative
+===============================  ===================  ====================
+Capture macros per lane          4 x 128x64           2 x 2048x39
+Words per record                 512                  2,048
+Samples per sub-ADC              1,024                4,096
+Macros written each capture      1                    2
+cycle
+Bank select on the read path     4:1, on w[8:7]       none
+Capture read, request to data    3 cycles             3 cycles
+Unused bits per word             none                 14, in bank B
+SRAMs of all lanes               40                   24
+===============================  ===================  ====================
