@@ -33,6 +33,9 @@ S1 strip, the clock balance, the supply pins and the IR figures follow the
 new geometry. Scan shift is not cycle-exact against release 1.4.1, because
 the chains are shorter (section 7).
 
+The deep-capture derivative ``tiac_deep_top``, whose lanes record 2,048
+words on two ``fakeram7_2048x39``, is integrated as section 11 gives.
+
 2 Outline and Pins
 ==================
 
@@ -1103,3 +1106,107 @@ The four engines of the chip are placed as four instances of ``tiac_top``.
 Nothing in the specification fixes where they stand or how they are
 oriented. The views are for R0, and any mirrored or rotated placement is
 the chip's choice.
+
+11 Deep-Capture Derivative
+==========================
+
+11.1 Levels and views
+---------------------
+
+The deep-capture derivative ``tiac_deep_top`` is placed in the chip as one
+hard block, in place of ``tiac_top`` where a receive channel needs records
+of 4,096 samples of each sub-ADC. It holds eight hardened lanes
+``tiac_deep_lane`` (``u_lane0`` to ``u_lane7``) in two rows of four, all in
+R0 (Design Specification, sections 15 to 17). Its ports, port budgets,
+packets, register map, clocks, resets, latency and test ports are the
+engine's, so sections 3 to 5 and 7 apply to it, with the differences given
+in the interface document (TIAC Interface Specification, section 6.1).
+
+``make handoff`` builds the derivative's views beside the engine's, into
+``build/handoff/tiac_deep_top/`` and ``build/handoff/tiac_deep_lane/``.
+Each folder holds the views of section 8, with the hand-off SDCs, the
+check of the constraints and the manifest made as for the engine. The chip
+places the derivative from the views of ``tiac_deep_top``, whose LEF and
+Liberty hold the eight lanes, and the netlist and SPEF of
+``tiac_deep_lane`` complete the top's for flat timing.
+
+11.2 Outline and pins
+---------------------
+
+The derivative's outlines are larger than the engine's, because each lane
+stands as tall as a 2048x39 macro. The goals on the die area are given
+below with the outlines that their derivation gives. The frozen outlines
+are those of the hand-off LEF.
+
+================  ============================  ==============
+Level             Derived die (um)              Goal (um2)
+================  ============================  ==============
+tiac_deep_top     about 342.1 x 392.6           <= 138,500
+tiac_deep_lane    about 71.9 x 173.3            <= 12,900
+================  ============================  ==============
+
+The top's pins keep the engine's edges and layers (section 2.2). Their
+stretches follow the derivative's die by the same rules, and the exact
+positions are in its hand-off LEF and DEF. Signals use no layer above M7,
+and M8 and M9 carry only the supply mesh, as in the engine.
+
+In the lane the clock, reset and test pins (``core_clk``, ``rst_n``,
+``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode``) stand on the south
+edge between the two macros, beside the raw inputs, and not on the west
+edge, which the west macro covers. The corrected pair, neighbours, control
+and response pins stand on the north edge between the macros. The lanes are
+hardened inside the derivative, so these pins matter to the chip only
+through the lane's views in flat timing.
+
+11.3 Clocks
+-----------
+
+core_clk and cfg_clk are the engine's, with the 0.888 ns period, the
+1.0 GHz bin and the duty cycle of section 3.1. The core_clk tree of the
+derivative reaches each lane's clock pin on its south edge from the
+channel or band below it. Its insertion delays, the lane's published clock
+latency and the hand-off SDCs' reference registers are the derivative's
+own, and are read from its hand-off views, not from section 3.4 or 8.1.
+
+11.4 Power and SRAM estimates
+-----------------------------
+
+For IR analysis each ``fakeram7_2048x39`` counts 7.5 mW and each
+``fakeram_32x46`` 0.5 mW, which gives 15.5 mW a lane against the engine's
+12.5 mW, and 124 mW for the derivative's 24 macros against the engine's
+100 mW for 40. Both figures are estimates, as in section 6.3, and the IR
+shares stay 2% at the top and 1% in the lane. The derivative's power is
+measured on the engine's power runs and reported beside the engine's
+figures, and it has no power goal.
+
+The SRAM enables gate each macro's clock as in the engine (section 6.4).
+A capture enables both macros of a lane in every one of its 2,048 cycles,
+where the engine enables one of its four banks. If an SRAM draws its fixed
+figure only in enabled cycles, a lane's SRAM estimate is about 15 mW during
+a capture and close to nothing while the stream runs alone. These figures
+scale the specification's estimates by the enabled shares and must be
+confirmed by the chip's SRAM models. The IR analysis keeps the full fixed
+figures.
+
+11.5 Capture readback
+---------------------
+
+A record of the derivative holds 2,048 words of each lane, word addresses
+0 to 2,047 (TIAC Memory Map, section 5). The ID register tells host
+software which design it talks to and how deep the record is. Its bits
+[11:8] give the depth as 512 << field words, 0x7AC10208 on the derivative
+and 0x7AC10008, which reads as 512 words, on the engine. Software must
+size its readback from the ID, because an engine answers a read of word
+512 or above with status OK and a word of its own 512-word record. A
+capture keeps the derivative busy for 2,056 cycles from its start, about
+1.83 us at 1.125 GHz, and a CAPTURE_READ or CAPTURE_START in that time is
+answered with BUSY.
+
+11.6 Test
+---------
+
+The derivative's chains are built as the engine's (section 7). Chains 0 to
+7 thread chain k of ``u_lane0`` to ``u_lane7`` in turn, and chains 8 and 9
+hold the top's own core_clk and cfg_clk flops. Their lengths are read from
+the stitched netlists and confirmed by the scan shift check, and the
+hand-off carries them in its scan chain files, as for the engine.
