@@ -837,3 +837,110 @@ readback. It found the four cases in the table below.
      - Scan shift simulation through every chain of both levels on the
        release run (run 068), whose confirmed lengths the hand-off
        carries (TIAC Integration Notes, sections 7 and 8).
+
+9 Review of the Deep-Capture Derivative
+=======================================
+
+Release 1.6 adds a derivative of the engine for records of 4,096 samples
+of each sub-ADC, with two ``fakeram7_2048x39`` a lane in place of four
+``fakeram7_128x64``, and keeps release 1.5 (commit 8b8a7b2, run 068) as
+the engine (specification, sections 15 to 17). The plan touches the
+capture units, both outlines and the top's wiring over taller lanes. The
+review of it, given the requirements, the whole plan and the built design
+of release 1.5, recomputed both derivative outlines, the pins between the
+macros, the crossing stages and the top's timing shares, and worked
+captures, readback, resets and the hierarchy rules through the plan. It
+found the following to hold: the lane core height (634 rows, 171.18 um),
+a logic region of about 25.1 um at 43.2% density, the lane die (71.928 x
+173.34 um, 12,468 um2), the top die (342.14 x 392.58 um, 134,320 um2),
+channels of 10.044 and 10.26 um, 213 south and 221 north pins in 15.3 and
+15.9 um between the macros, the top's shares (specification, section
+16.4), the SRAM read cycle and the IR figure of 7.31 mW before rounding.
+It found the four cases and the wrong figure in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - DD-1
+     - Counted as the engine counts it, cells and macros over the core, the
+       derivative's lane is 72.3% utilized against the engine's 54%. The
+       floorplan stage, which stops beyond half a point, and the outline
+       check of CI would both refuse it, and at 54% the lane die would be
+       16,559 um2 and the top 171,440 um2.
+     - high
+     - The derivative's rule is its own, with its reason: its macros are
+       79% of its cells and macros against 46% in the engine, and 54%
+       would leave the logic at about 22% density. The logic region takes
+       release 1.5's lane logic density, and the specification gives both
+       utilization figures (specification, section 16.2). The outline,
+       floorplan and placement checks read the derivative's rule from its
+       own settings, and the engine's checks and outline stay as they are.
+     - ``make lane-outline`` run for the derivative derives its outline by
+       its rule. The derivative's floorplan check and the outline check of
+       CI are each run once on an outline off the rule and must refuse it,
+       and the engine's outline check runs unchanged.
+   * - DD-2
+     - The lock-step bench compares every accepted request. After a
+       CAPTURE_START at t, a STATUS read at t+600 gives record complete on
+       the engine and capture running on the derivative until t+2,049, and
+       a CAPTURE_READ of word 600 returns word 88 on the engine and word
+       600 on the derivative, all answered OK.
+     - medium
+     - The capture-running and record-complete bits from cycle 513 to
+       2,049 after a start, and capture reads of words 512 to 2,047, are
+       left out of the comparison and checked against the model at 2,048
+       words.
+     - ``make deep-lockstep`` runs release 1.5's lane RTL beside
+       ``tiac_deep_lane`` with captures, both exclusions, profile commits,
+       loop increments and resets, and must refuse a planted fault in the
+       derivative's correction path and one in its capture path. The
+       derivative's capture is checked against the model at 2,048 words in
+       ``lane: test=capture`` and ``top: test=capture``.
+   * - DD-3
+     - Both designs answered ID 0x7AC10008, and the engine forwards address
+       bits [8:0] alone. A host driver for the derivative that reads words
+       0 to 2,047 from an engine gets OK on every read and four copies of
+       a 1,024-sample record.
+     - medium
+     - The derivative's ID, 0x7AC10208, carries a record-depth field in
+       bits [11:8]. The engine's ID and its address aliasing stay as the
+       interface specification states (specification, section 15.3).
+     - The ID of both designs read and checked in the top benches, and the
+       table of the two IDs in the interface specification (TIAC Interface
+       Specification, section 6).
+   * - DD-4
+     - A depth parameter inside the engine's capture unit needs a generate
+       choice, which puts the banks into a generate scope
+       (``u_capture.genblk1.u_capture_bank0``). The engine's netlist, the
+       memory map's instance names and the capture read's timing group
+       pattern change, and its DEF no longer equals run 068's.
+     - medium
+     - The derivative has its own capture unit and 2048x39 wrapper in new
+       files, the engine's capture unit is untouched, and only address
+       widths are parameters, with the engine's widths as defaults.
+     - The derivative's own capture unit and wrapper (commit 6046a4d). The
+       engine's final DEFs at both levels must equal run 068's digests in
+       the release run (``make signoff`` in a fresh clone).
+   * - DD-5
+     - No repeater can stand on a lane, so each raw and output crossing is
+       one stage of about 184 um, about 242 ps at placement and 290 ps
+       extracted with a ``BUFx2``, 162 ps with a ``BUFx4``. The plan also
+       compared 15.5 mW of SRAM estimate a lane with 3.5 mW, but sign-off
+       charges every instance, so the engine's lane counts 12.5 mW.
+     - low
+     - The crossing driver is sized for the stage's length, and the IR
+       comparison is 15.5 against 12.5 mW (specification, sections 16.4
+       and 17.1).
+     - ``make top-repeater-groups`` on the derivative's top, with each net
+       group's FF arrival and SS slack in the run record.
+
+The last column names the target of each check. The run record of the
+derivative's first full build and of release 1.6's release run names the
+run in which each check was run and its result. A check that a record does
+not show is open.
