@@ -1331,8 +1331,8 @@ then the read-data register. The read-data register takes bank A's 39 bits
 and the low 25 bits of bank B directly, so the read path has no bank select
 in the cycle of the SRAM's clock-to-output. The view of the 2048x39 gives
 the same clock-to-output (218 ps) and the same setup and hold (50 ps) as
-the 128x64's, so the SRAM hold rule of section 12.1 holds for both capture
-macros.
+the 128x64's, so the SRAM hold rule of section 12.1 applies to both
+capture macros.
 
 Bank A (``u_capture/u_capture_bank_a``) holds word bits [38:0]. Bank B
 (``u_capture/u_capture_bank_b``) holds word bits [63:39] in its bits
@@ -1371,8 +1371,9 @@ pins facing west. The logic lies in the region between them, which both
 pin edges face. The coefficient bank stands in the logic region near the
 north end, with its pin edge clear of both capture macros' pins.
 
-The pins stand on the edges that the data flow faces, and only between the
-macros. The table below gives the edges of both lanes.
+In the derivative's lane the pins stand only between the macros, on the
+edges that the data flow faces. The table below gives the edges of both
+lanes.
 
 ===========================================  ===========  ==============
 Pins                                         Engine       Derivative
@@ -1422,12 +1423,12 @@ Cells and macros over the core                      about 72%
 
 ``make lane-outline``, run for the derivative, derives its outline from
 the synthesized netlist by this rule and prints it beside the frozen one.
-The outline is then frozen. The floorplan stage stops unless the cells fill the frozen
-logic region to within half a point of the density in the derivative's
-settings, and unless the core is a whole number of sites and rows. The
-outline derivation, the floorplan check and the outline check of CI take
-the derivative's rule from its own settings. The engine's rule and frozen
-outline do not change.
+The outline is then frozen. The floorplan stage stops unless the cells
+fill the frozen logic region to within half a point of the density in the
+derivative's settings, and unless the core is a whole number of sites and
+rows. The outline derivation, the floorplan and placement checks and the
+outline check of CI take the derivative's rule from its own settings. The
+engine's rule and frozen outline do not change.
 
 16.3 Top
 --------
@@ -1520,10 +1521,10 @@ tiac_deep_top       <= 138,500 um2   24,000      -
 ==================  ===============  ==========  ==================
 
 A lane with more than 576 hold and delay cells, or a top with more than
-658, the engine's limits, needs its cause in a run record. Every other target of the engine holds for the derivative: sign-off
-at 0.888 ns in every mode and corner, 16 samples every cycle with a latency
-of 12 cycles, capture read in 3 cycles, channels of at most 12 um, at most
-35% SLVT cells, the layers M5 (lane) and M7 (top), flat timing of both
-levels, port skew, scan shift, reset runs, coverage and mutants. A
-record's 2,048 words are read back and checked on the RTL and on the
-routed lane netlist.
+658, the engine's limits, needs its cause in a run record. Every other
+target of the engine holds for the derivative: sign-off at 0.888 ns in
+every mode and corner, 16 samples every cycle with a latency of 12 cycles,
+capture read in 3 cycles, channels of at most 12 um, at most 35% SLVT
+cells, the layers M5 (lane) and M7 (top), flat timing of both levels, port
+skew, scan shift, reset runs, coverage and mutants. A record's 2,048 words
+are read back and checked on the RTL and on the routed lane netlist.
