@@ -1119,8 +1119,10 @@ of 4,096 samples of each sub-ADC. It holds eight hardened lanes
 ``tiac_deep_lane`` (``u_lane0`` to ``u_lane7``) in two rows of four, all in
 R0 (Design Specification, sections 15 to 17). Its ports, port budgets,
 packets, register map, clocks, resets, latency and test ports are the
-engine's, so sections 3 to 5 and 7 apply to it, with the differences given
-in the interface document (TIAC Interface Specification, section 6.1).
+engine's, so the rules of sections 3 to 5 and 7 apply to it, with the
+differences given in the interface document (TIAC Interface
+Specification, section 6.1). The measured figures of those sections are
+the engine's, and the derivative's come from its own runs.
 
 ``make handoff`` builds the derivative's views beside the engine's, into
 ``build/handoff/tiac_deep_top/`` and ``build/handoff/tiac_deep_lane/``.

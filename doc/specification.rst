@@ -1334,6 +1334,15 @@ the same clock-to-output (218 ps) and the same setup and hold (50 ps) as
 the 128x64's, so the SRAM hold rule of section 12.1 applies to both
 capture macros.
 
+The derivative's lane answers every request and drives every functional
+port as the engine's lane does, cycle for cycle, with two exceptions that
+follow from the depth. After a start, its capture-running and
+record-complete status bits differ from the engine's from cycle 513 to
+2,049, and a capture read of words 512 to 2,047 returns the derivative's
+own word where the engine returns a word of its 512-word record. These
+answers are checked against the model at 2,048 words (TIAC Design Review
+Table, section 9, DD-2).
+
 Bank A (``u_capture/u_capture_bank_a``) holds word bits [38:0]. Bank B
 (``u_capture/u_capture_bank_b``) holds word bits [63:39] in its bits
 [24:0]. Bank B's bits [38:25] are 14 spare bits, which are written as zero
