@@ -1294,7 +1294,7 @@ SRAMs in all         40                     24
 
 The level modules, the capture unit and the 2048x39 wrapper of the
 derivative are files of their own, and the engine's capture unit and
-wrapper are not shared. A choice of depth inside them would put the
+wrapper are left as they are. A choice of depth inside them would put the
 engine's banks into a generate scope and rename them, which changes the
 engine's netlist (TIAC Design Review Table, section 9, DD-4). The other
 units are the engine's. The address widths that the record depth sets are
