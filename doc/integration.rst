@@ -1137,8 +1137,9 @@ Liberty hold the eight lanes, and the netlist and SPEF of
 
 The derivative's outlines are larger than the engine's, because each lane
 stands as tall as a 2048x39 macro. The goals on the die area are given
-below with the outlines that their derivation gives. The frozen outlines
-are those of the hand-off LEF.
+below with the outlines that the specification derives before layout
+(Design Specification, sections 16.2 and 16.3). The frozen outlines are
+those of the hand-off LEF.
 
 ================  ============================  ==============
 Level             Derived die (um)              Goal (um2)
