@@ -68,10 +68,30 @@ flow_group() {
     step xcheck_fault    make test-xcheck
     step s1_latch        make s1-latch-check
     step s1_latch_fault  make test-s1-latch-check
+    derivative_flow
+}
+
+# ---- Derivative ----------------------------------------------------------------
+# The derivative's outline takes the engine lane's logic density from the
+# engine's macro floorplan, so its flow steps follow the engine's.
+derivative_flow() {
+    step deep_lane_flow       make VARIANT=deep ci-flow THREADS=8 CPUS=0-7
+    step deep_floorplan_fault make VARIANT=deep test-check-floorplan THREADS=8 CPUS=0-7
+    step deep_lane_outline    make VARIANT=deep lane-outline THREADS=8 CPUS=0-7
+    step deep_lane_early      signoff run signoff/tiac_deep_lane.toml --early build/flow/tiac_deep_lane/placed.def --out $OUT/deep_lane_early
+    step deep_top_synth       make VARIANT=deep top-synth THREADS=8 CPUS=0-7
+    step deep_top_outline     make VARIANT=deep top-outline THREADS=8 CPUS=0-7
+    step deep_top_early       signoff run signoff/tiac_deep_top.toml -D lane_views=build/flow/tiac_deep_lane/abstract --early build/flow/tiac_deep_top/synth.v --out $OUT/deep_top_early
+}
+
+derivative_function() {
+    step deep_lane_function   signoff run signoff/tiac_deep_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/deep_lane_function
+    step deep_top_function    signoff run signoff/tiac_deep_top.toml -D lane_views=build/flow/tiac_deep_lane/abstract --only lock,design,bench,coverage,mutants --out $OUT/deep_top_function
 }
 
 function_group &
 flow_group &
+derivative_function &
 wait
 
 # ---- Summary -------------------------------------------------------------------

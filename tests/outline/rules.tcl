@@ -57,6 +57,26 @@ set top [top_outline 68.458 99.360 $areas 2 4 10.0 0.45 12.0 12.0 1.08]
 expect "1.5 top, off-grid lane, east margin" [dict get $top east]      10.058
 expect "1.5 top, off-grid lane, die width"   [dict get $top die_width] 332.640
 
+# ---- Derivative of release 1.6 --------------------------------------------
+# The derivative's rule is its own: the logic density and frozen die that
+# its settings give, with the synthesized cells of RTL freeze. With --fault
+# it takes the engine's 54% in place of its logic density.
+set settings [interp create]
+$settings eval { source flow/deep_lane/settings.tcl }
+set density [$settings eval { set logic_density }]
+lassign [$settings eval { set frozen_die }] deep_width deep_height
+interp delete $settings
+if {[lindex $argv 0] eq "--fault"} { set density 0.54 }
+set lane [deep_lane_outline 1899.67 {20.33 166.6} {6.08 11.2} 2.0 $density 1.08]
+expect "1.6 derivative lane core height" [dict get $lane core_height] 171.180
+expect "1.6 derivative lane die width"   [dict get $lane die_width]   $deep_width
+expect "1.6 derivative lane die height"  [dict get $lane die_height]  $deep_height
+set top [top_outline $deep_width $deep_height {south 709.14 north 335.70 west 1788.75} 2 4 10.0 0.45 12.0 12.0 1.08]
+expect "1.6 derivative top column pitch" [dict get $top step_x]     83.592
+expect "1.6 derivative top row pitch"    [dict get $top step_y]     183.600
+expect "1.6 derivative top die width"    [dict get $top die_width]  348.570
+expect "1.6 derivative top die height"   [dict get $top die_height] 392.580
+
 # ---- Channel limit ----------------------------------------------------------
 set refused [catch {top_outline 68.418 99.360 $areas 2 4 12.5 0.45 12.0 12.0 1.08}]
 puts [format "%-5s %s" [expr {$refused ? "ok" : "FAIL"}] "a 12.5 um channel is refused"]
