@@ -5,23 +5,30 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+name=lane-lockstep
+verdict="LANE LOCKSTEP"
+
 fail() {
-  echo "lane-lockstep: $*" >&2
-  echo "LANE LOCKSTEP FAIL"
+  echo "$name: $*" >&2
+  echo "$verdict FAIL"
   exit 1
 }
 
 # ---- Options ------------------------------------------------------------------
+lane=tiac_lane
 base=""
 rtl=rtl
+models=tb/models
 fault=""
 port=""
 seeds="1 2"
 cycles=40000
 while [ $# -gt 0 ]; do
   case "$1" in
+    --lane)   lane=$2; shift 2 ;;
     --base)   base=$2; shift 2 ;;
     --rtl)    rtl=$2; shift 2 ;;
+    --models) models=$2; shift 2 ;;
     --fault)  fault=$2; shift 2 ;;
     --port)   port=$2; shift 2 ;;
     --seeds)  seeds=$2; shift 2 ;;
@@ -29,11 +36,31 @@ while [ $# -gt 0 ]; do
     *) fail "unknown option '$1'" ;;
   esac
 done
+
+# ---- Lane under test ------------------------------------------------------------
+case "$lane" in
+  tiac_lane)
+    work=build/ownchecks/lockstep
+    lane_sources="tiac_lane.sv tiac_lane_*.sv tiac_sram_128x64.sv tiac_sram_32x46.sv tiac_clock_gate.sv"
+    lane_models="fakeram7_128x64.sv fakeram_32x46.sv"
+    bench=tiac_lane_lockstep_tb
+    ;;
+  tiac_deep_lane)
+    name=deep-lockstep
+    verdict="DEEP LOCKSTEP"
+    work=build/ownchecks/deep_lockstep
+    lane_sources="tiac_deep_lane.sv tiac_deep_lane_capture.sv tiac_lane_*.sv tiac_sram_2048x39.sv tiac_sram_32x46.sv
+                  tiac_clock_gate.sv"
+    lane_models="fakeram7_2048x39.sv fakeram_32x46.sv"
+    bench=tiac_deep_lane_lockstep_tb
+    ;;
+  *) fail "no lock-step bench for lane '$lane'" ;;
+esac
+
 [ -n "$base" ] || fail "no base commit given (--base)"
 [ -z "$fault" ] || [ -n "$port" ] || fail "a fault needs the port that must refuse it (--port)"
 [ -n "${SIM4_CMD:-}" ] || fail "SIM4_CMD is not set (see tools/checks.mk)"
 
-work=build/ownchecks/lockstep
 [ -n "$fault" ] && work=${work}_$(basename "$fault" .patch)
 rm -rf "$work"
 mkdir -p "$work/base" "$work/lane"
@@ -63,36 +90,41 @@ done
 sed -i "$rename" "$work"/base/*.sv
 left=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z0-9_]\+\).*/\1/p' "$work"/base/*.sv | grep -v '^base_')
 [ -z "$left" ] || fail "modules left without prefix: $left"
-echo "lane-lockstep: base lane from $(git rev-parse --short "$base"), $(wc -w <<< "$modules") modules renamed"
+echo "$name: base lane from $(git rev-parse --short "$base"), $(wc -w <<< "$modules") modules renamed"
 
-# ---- Lane under test ----------------------------------------------------------
+# ---- Copy of the lane ---------------------------------------------------------
 lane_files=()
-for file in "$rtl"/tiac_lane.sv "$rtl"/tiac_lane_*.sv "$rtl"/tiac_sram_128x64.sv "$rtl"/tiac_sram_32x46.sv \
-            "$rtl"/tiac_clock_gate.sv; do
-  [ -f "$file" ] || fail "lane file $file not found"
-  cp "$file" "$work/lane/"
-  lane_files+=("$work/lane/$(basename "$file")")
+for source in $lane_sources; do
+  for file in "$rtl"/$source; do
+    [ -f "$file" ] || fail "lane file $file not found"
+    cp "$file" "$work/lane/"
+    lane_files+=("$work/lane/$(basename "$file")")
+  done
+done
+model_files=()
+for model in $lane_models; do
+  [ -f "$models/$model" ] || fail "SRAM model $models/$model not found"
+  model_files+=("$models/$model")
 done
 if [ -n "$fault" ]; then
   [ -f "$fault" ] || fail "no fault patch $fault"
   # The patch names rtl/FILE, applied here to the copy.
   patch -s -p2 -d "$work/lane" < <(tail -n +"$(grep -n -m 1 '^--- ' "$fault" | cut -d: -f1)" "$fault") \
     || fail "the fault $fault does not apply to $rtl"
-  echo "lane-lockstep: fault planted in the lane copy: $(head -n 1 "$fault")"
+  echo "$name: fault planted in the lane copy: $(head -n 1 "$fault")"
 fi
 
 # ---- Files --------------------------------------------------------------------
 scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; fail "no kit cell models"; }
 {
   cat build/ownchecks/cells/cells.f
-  echo tb/models/fakeram7_128x64.sv
-  echo tb/models/fakeram_32x46.sv
+  printf '%s\n' "${model_files[@]}"
   printf '%s\n' "${lane_files[@]}"
   ls "$work"/base/*.sv
-  echo tests/lockstep/tiac_lane_lockstep_tb.sv
+  echo "tests/lockstep/$bench.sv"
 } > "$work/files.f"
 command=${SIM4_CMD//\{files\}/$work/files.f}
-command=${command//\{top\}/tiac_lane_lockstep_tb}
+command=${command//\{top\}/$bench}
 
 # ---- Runs ---------------------------------------------------------------------
 passed=0
@@ -126,15 +158,15 @@ if [ -n "$fault" ]; then
   # The fault must show as a difference on its port in every run.
   on_port=$(grep -l "^LOCKSTEP MISMATCH cycle [0-9]* port $port:" "$work"/seed*.log | wc -l)
   if [ $refused -eq "$runs" ] && [ "$on_port" -eq "$runs" ]; then
-    echo "LANE LOCKSTEP REFUSED THE FAULT (as it must)"
+    echo "$verdict REFUSED THE FAULT (as it must)"
     exit 0
   fi
-  echo "LANE LOCKSTEP MISSED THE FAULT ($refused of $runs runs refused it, $on_port on $port)"
+  echo "$verdict MISSED THE FAULT ($refused of $runs runs refused it, $on_port on $port)"
   exit 1
 fi
 if [ $passed -eq "$runs" ]; then
-  echo "LANE LOCKSTEP PASS"
+  echo "$verdict PASS"
   exit 0
 fi
-echo "LANE LOCKSTEP FAIL ($passed of $runs runs passed)"
+echo "$verdict FAIL ($passed of $runs runs passed)"
 exit 1
