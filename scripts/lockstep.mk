@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# lockstep.mk: lane lock-step bench against release 1.4.1
+# lockstep.mk: lane lock-step benches against earlier releases
 # ----------------------------------------------------------------------------
 
 LOCKSTEP_BASE   := 52b6678
@@ -29,3 +29,22 @@ test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag:
 
 lockstep-base:
 	@echo $(LOCKSTEP_BASE)
+
+# ============================================================================
+# Deep-capture lane against release 1.5's lane
+# ============================================================================
+DEEP_LOCKSTEP_BASE   := 8b8a7b2
+DEEP_LOCKSTEP_MODELS ?= tb/models
+DEEP_LOCKSTEP_SEEDS  ?= 1 2 3 4
+DEEP_LOCKSTEP_CYCLES ?= 200000
+DEEP_LOCKSTEP_RUN     = $(CHECK_ENV) tests/lockstep/run_lockstep.sh --lane tiac_deep_lane \
+                        --base $(DEEP_LOCKSTEP_BASE) --models $(DEEP_LOCKSTEP_MODELS) \
+                        --seeds "$(DEEP_LOCKSTEP_SEEDS)" --cycles $(DEEP_LOCKSTEP_CYCLES)
+
+.PHONY: deep-lockstep deep-lockstep-base
+
+deep-lockstep:
+	@$(DEEP_LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL)
+
+deep-lockstep-base:
+	@echo $(DEEP_LOCKSTEP_BASE)
