@@ -353,4 +353,5 @@ signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
+	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count

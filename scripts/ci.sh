@@ -53,6 +53,24 @@ lockstep_group() {
         echo "lane_lockstep, lockstep_fault, lockstep_sum_c, lockstep_clamp" > $OUT/lockstep.skipped
         echo "SKIP lane_lockstep, lockstep_fault, lockstep_sum_c and lockstep_clamp not run: commit $base is not in this checkout (shallow clone)"
     fi
+    deep_lockstep_group
+}
+
+# The deep lane's bench builds release 1.5's lane in the same way.
+deep_lockstep_group() {
+    local base
+    base=$(make -s deep-lockstep-base 2> /dev/null)
+    if [ -z "$base" ] || git rev-parse -q --verify "$base^{commit}" > /dev/null 2>&1; then
+        step deep_lockstep          make deep-lockstep THREADS=1 CPUS=8-11
+        step deep_lockstep_gain     make test-deep-lockstep THREADS=1 CPUS=8-11
+        step deep_lockstep_clamp    make test-deep-lockstep-clamp-flag THREADS=1 CPUS=8-11
+        step deep_lockstep_bank_b   make test-deep-lockstep-bank-b THREADS=1 CPUS=8-11
+        step deep_lockstep_complete make test-deep-lockstep-complete THREADS=1 CPUS=8-11
+    else
+        echo "deep_lockstep, deep_lockstep_gain, deep_lockstep_clamp, deep_lockstep_bank_b, deep_lockstep_complete" \
+            > $OUT/deep_lockstep.skipped
+        echo "SKIP deep_lockstep and its four fault steps not run: commit $base is not in this checkout (shallow clone)"
+    fi
 }
 
 # ---- Flow group ----------------------------------------------------------------
