@@ -881,6 +881,117 @@ skew product is left to random traffic. The planted faults edit
 ``rtl/tiac_lane_correct.sv`` and ``rtl/tiac_lane_datapath.sv``, and must be
 made again when the lines that they touch change.
 
+13.6 Deep-capture lane
+----------------------
+
+The deep-capture lane keeps the engine's function cycle for cycle outside
+its record. ``make deep-lockstep`` runs ``tiac_deep_lane`` beside release
+1.5's lane RTL (commit 8b8a7b2, set as ``DEEP_LOCKSTEP_BASE``), which the
+runner takes from the repository's history and prefixes as above. The
+bench is ``tests/lockstep/tiac_deep_lane_lockstep_tb.sv``, and it runs on
+the same four seeds of 200,000 cycles with the traffic, scenarios and
+counts of section 13.2. The engine's lane takes ``ctl_addr[8:0]``. Every
+request but CAPTURE_READ carries zero in ``ctl_addr[10:9]``, and capture
+reads take word addresses from 0 to 2,047.
+
+The ports of section 13.1 are compared in every cycle, with the two
+exceptions below, which differ by design. The capture bits are those of
+STATUS, bit 0 (capture running) and bit 1 (record complete). Offsets count
+from the cycle in which CAPTURE_START is sent.
+
+==========================================  ====================================
+Response left out of the comparison         Checked instead
+==========================================  ====================================
+STATUS bits [1:0] of a read sent 514 to     both lanes' bits against the record
+2,049 cycles after a start                  model, at 512 and 2,048 words
+rsp_data of a CAPTURE_READ of words 512 to  the deep lane's word against the
+2,047                                       record model
+==========================================  ====================================
+
+The record model gives the capture's timing as follows. A start sent in
+cycle c takes effect in cycle c + 2, writes the word of cycle c + 2 + k to
+word k in cycle c + 3 + k, and a record of N words runs up to cycle
+c + N + 2 and is complete from c + N + 3. ``rst_n`` low in cycle x ends
+the record from cycle x + 2, and a new start replaces it from its own
+cycle c + 2. The word of each cycle is taken from the inputs of the
+engine's capture unit (tag, sat bit, valid bit, corrected pair and raw
+pair), so the model holds the record as release 1.5 would build it at
+2,048 words. Every response of the deep lane must come 3 cycles after its
+request, every CAPTURE_READ of the deep lane is checked against the model
+(the word, or a refusal with zero data while the record runs), and every
+STATUS read of either lane is checked against the model at its own depth.
+
+CAPTURE_READ is sent only where both lanes refuse it or both accept it, so
+never in the window above. In the capture scenarios STATUS is read in every
+cycle from 504 to 520 and from 2,040 to 2,056 after the start, across the
+ends of both records. Two scenarios are added: a capture started again
+after 1 to 2,052 cycles of a first one, and a reset 1 to 2,052 cycles into
+a capture. The clamp edge record runs for 2,048 words and is read back
+whole. A run fails unless every word from 0 to 2,047 has been read and
+checked, and unless restarts, excluded reads of both kinds, resets in a
+capture and resets after the engine's record is complete have all
+occurred. A difference no longer stops the run at once. Up to eight are
+printed with their cycle, port and values, and the run stops at the eighth
+or 64 cycles after the first.
+
+The four seeds at commit e0e2f4d (one CPU, 14 s for the four) gave the
+figures below, with the zero-delay model of the 2048x39 macro that
+sign-off names (``tb/models/fakeram7_2048x39.sv``). Every STATUS read that
+was left out lay between 514 and 2,049 cycles after its start, and the
+reads at 513 and 2,050 were compared in every capture scenario.
+
+==========================  ==========  ==========  ==========  ==========
+Count                       Seed 1      Seed 2      Seed 3      Seed 4
+==========================  ==========  ==========  ==========  ==========
+cycles compared             200,875     199,998     201,881     200,739
+cycles with X               0           0           0           0
+valid pairs                 154,393     154,526     155,635     155,870
+responses                   48,045      47,916      48,285      47,576
+commits checked             64          57          77          49
+bursts                      17          18          28          20
+captures (restarted)        37 (15)     35 (17)     36 (20)     39 (20)
+capture words checked       4,368       4,189       4,265       4,137
+reads refused               9,010       8,818       9,040       9,508
+STATUS reads checked        2,739       2,671       2,760       2,686
+STATUS bits left out        1,025       958         973         1,037
+reads of words 512 to       7,364       7,228       7,326       7,598
+2,047 left out
+resets                      91          75          79          52
+resets in a capture         35          37          30          19
+==========================  ==========  ==========  ==========  ==========
+
+Each target below plants one patch in a copy of the deep lane and passes
+only if every seed is refused on the port named. Each takes about 2 s for
+the four seeds.
+
+==================================  ==============================  =========  ===========================
+Target and patch                    Fault                           Port       First difference, seeds 1
+                                                                               to 4
+==================================  ==============================  =========  ===========================
+``test-deep-lockstep``,             gain one cycle late at the      corr_data  cycles 107, 94, 92, 181
+``deep_gain_slip``                  datapath's input
+``test-deep-lockstep-clamp-flag``,  late sample's clamp flag set    rsp_data   cycles 5,086, 4,994, 4,897,
+``late_clamp_flag_8190``            from 8190                                  4,881 (capture word 8)
+``test-deep-lockstep-bank-b``,      bank B written with word bits   rsp_data   cycle 2,153 (capture
+``deep_bank_b_slip``                [63:38]                                    word 0)
+``test-deep-lockstep-complete``,    record complete set at the      rsp_data   cycle 2,133 (STATUS, 2,049
+``deep_record_complete_2046``       write of word 2,046                        cycles after the start)
+==================================  ==============================  =========  ===========================
+
+The record complete fault shows only in a STATUS read that the comparison
+leaves out, so the record model alone refuses it. A copy of the deep lane
+whose reads took word addresses with bit 10 low, kept as a probe and not as
+a test, was refused by the record model alone on reads of words 1,024 to
+2,047 in both seeds tried.
+
+The deep lane's refusal of CAPTURE_READ from 514 to 2,049 cycles after a
+start is not reached by this bench, since the engine accepts those reads.
+The record model takes its words from the engine's capture inputs, so a
+fault in the tag, the datapath or the raw pair delay, which both lanes
+share, is seen by neither comparison. The bench's targets run in ``make
+signoff``, and ``make ci`` runs them where the checkout holds commit
+8b8a7b2, as in section 13.5.
+
 14 Release 1.5 Checks
 =====================
 
