@@ -44,13 +44,13 @@ lane-backend:        lane-final lane-gds lane-views
 
 # ---- Scan chains ------------------------------------------------------------
 $(LANE)/7_stitch.stamp: $(LANE)/6_spares.odb FORCE
-	@$(STAMP) $@ $< flow/common/stitch.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/stitch.tcl $(LANE_SETTINGS) $(COMMON)
 $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb $(call PNR_LOG,flow/common/stitch.tcl,$(LANE)/7_stitch.log)
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_FLOW)/settings.tcl flow/common/vt_recover.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_SETTINGS) flow/common/vt_recover.tcl \
 	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports
@@ -59,7 +59,7 @@ $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(LANE)/9_route.stamp: $(LANE)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl $(LANE_FLOW)/settings.tcl flow/common/vt_recover.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/route.tcl $(LANE_SETTINGS) flow/common/vt_recover.tcl \
 	    constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
@@ -67,7 +67,7 @@ $(LANE)/9_route.odb: $(LANE)/9_route.stamp
 
 # ---- Fill, checks and final views of the layout -----------------------------
 $(LANE)/final.stamp: $(LANE)/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/lane/finish.tcl $(LANE_FLOW)/settings.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/lane/finish.tcl $(LANE_SETTINGS) constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/final.odb: $(LANE)/final.stamp
 	$(LANE_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/lane/finish.tcl,$(LANE)/final.log)
 

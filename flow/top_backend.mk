@@ -36,14 +36,14 @@ top-backend:        top-final top-gds top-flat-timing
 # ---- Scan chains ------------------------------------------------------------
 # From here on the top reads the routed lane's views, which must be built first.
 $(TOP)/7_stitch.stamp: $(TOP)/6_spares.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl $(TOP_SETTINGS) $(COMMON)
 $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 	$(TOP_BE_ENV) STAGE_IN=6_spares.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl $(TOP_FLOW)/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl $(TOP_SETTINGS) \
 	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
@@ -52,7 +52,7 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 
 # ---- Routing ----------------------------------------------------------------
 $(TOP)/9_route.stamp: $(TOP)/8_cts.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/balance.tcl $(TOP_FLOW)/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/route.tcl flow/top/balance.tcl $(TOP_SETTINGS) \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=8_cts.odb \
@@ -60,14 +60,14 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 
 # ---- Slew repair on extracted wires -----------------------------------------
 $(TOP)/9_eco.stamp: $(TOP)/9_route.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/slew_eco.tcl flow/top/balance.tcl $(TOP_FLOW)/settings.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/top/slew_eco.tcl flow/top/balance.tcl $(TOP_SETTINGS) \
 	    constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
 	$(TOP_BE_ENV) $(BACKEND_ENV) STAGE_IN=9_route.odb $(call PNR_LOG,flow/top/slew_eco.tcl,$(TOP)/9_eco.log)
 
 # ---- Fill, checks and final views of the layout -----------------------------
 $(TOP)/final.stamp: $(TOP)/9_eco.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/finish.tcl $(TOP_FLOW)/settings.tcl constraints/tiac_top_func.sdc $(COMMON)
+	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/finish.tcl $(TOP_SETTINGS) constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_BE_ENV) STAGE_IN=9_eco.odb $(call PNR_LOG,flow/top/finish.tcl,$(TOP)/final.log)
 

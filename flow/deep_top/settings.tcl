@@ -26,3 +26,18 @@ set repeater_groups {
     ctl   u_lane*      {ctl_*}                input
     rsp   u_lane*      {rsp_*}                output
 }
+
+# ---- Clock tree -------------------------------------------------------------
+# The lane branch reaches the lanes' south clock pins over legs of about
+# 136 um, against 54 um to the engine lane's west pins, and the lane's own
+# tree is 39 ps later at SS. Fed from the root, the lanes stood 169 ps after
+# their target, and balancing them by delaying the registers put the main
+# tree 520 ps after S1 at SS, beyond the half period over which the scan
+# lockup latches hold (run 069). The branch therefore starts at the trunk's
+# feed, one buffer ahead of the root.
+set lane_branch_source feed
+# The columns stood 18 ps apart, less than one BUFx4 step of about 28 ps
+# at SS: each step overshot, and three rounds left them 21 ps apart and
+# 45 ps later (run 069). A column is evened only when it is a whole step
+# ahead.
+set column_spread      30.0

@@ -72,9 +72,8 @@ proc main_tree_mean {corner} {
 # clock-to-output and wire, never a lead of S2 over the lanes, so the
 # lanes' registers must never be clocked after S2 as extracted. Extraction
 # moved the lanes 6 to 7 ps toward S2 from the tree's estimates (run 037),
-# so at the tree stage they are set lane_lead ahead of S2, which leaves
-# them 10 ps ahead as extracted.
-set lane_lead 17.0
+# so at the tree stage they are set lane_lead ahead of S2 (the level's
+# settings), which leaves them 10 ps ahead as extracted.
 proc lane_target {corner} {
     global lane_lead
     expr {[register_mean $corner u_stream.raw_*] - $lane_lead}

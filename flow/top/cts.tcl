@@ -296,7 +296,13 @@ proc branch_buffer {name x y input {cell ""}} {
 
 set west_arm_x [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
 set east_arm_x [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}]
-set hub [branch_buffer lane_clock_hub [expr {($west_arm_x + $east_arm_x) / 2}] $row_channel $root_net]
+# The branch starts from the root, or from the trunk's feed ahead of it where
+# the level's settings say so.
+set lane_source $root_net
+if {[info exists lane_branch_source] && $lane_branch_source eq "feed"} {
+    set lane_source [[$root_inst findITerm A] getNet]
+}
+set hub [branch_buffer lane_clock_hub [expr {($west_arm_x + $east_arm_x) / 2}] $row_channel $lane_source]
 set arms [dict create \
     west [branch_buffer lane_clock_arm_west $west_arm_x $row_channel $hub] \
     east [branch_buffer lane_clock_arm_east $east_arm_x $row_channel $hub]]
@@ -396,8 +402,8 @@ proc timing_again {} {
 timing_again
 
 # ---- Lane columns -----------------------------------------------------------
-# A column more than half a delay step ahead of the latest gets a buffer in
-# front of its driver, up to three rounds.
+# A column more than half a delay step ahead of the latest (the level's
+# column_spread) gets a buffer in front of its driver, up to three rounds.
 set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
 set step 0
 for {set round 0} {$round < 3} {incr round} {
@@ -410,7 +416,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts "lane columns, round $round: $times"
     set added 0
     dict for {column time} $times {
-        if {$latest - $time < 10.0} continue
+        if {$latest - $time < $column_spread} continue
         set driver [$block findInst lane_clock_column$column]
         lassign [$driver getLocation] x y
         set place [list [um $x] [expr {[um $y] + 0.54}]]

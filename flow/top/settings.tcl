@@ -85,6 +85,12 @@ set weakest_driver_slope  11.5
 set repeater_slew         160
 
 # ---- Clock tree and Vt -----------------------------------------------------
+# Lead of the lanes' registers over S2 at SS on the tree's estimates
+# (balance.tcl)
+set lane_lead          17.0
+# Spread of the lane columns' clock at SS that a delay buffer evens out
+set column_spread      10.0
+
 # SS slack that the swap to SLVT twins aims at on placement wires
 set vt_swap_target     10.0
 set vt_swap_cap        0.30
