@@ -3,8 +3,11 @@
 // ----------------------------------------------------------------------------
 module tiac_lane_tb;
 
-  localparam int TAPS = 8;
+  localparam int TAPS      = 8;
+  localparam int CAP_WORDS = 512;
+  localparam int ADDR_BITS = 9;
 
+  `define TIAC_LANE_TB_RECORD
   `include "tb/tiac_lane_tb_bench.svh"
 
   tiac_lane dut (

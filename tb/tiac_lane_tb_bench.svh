@@ -2,6 +2,20 @@
 // tiac_lane_tb_bench.svh: lane stimulus, reference and checks
 // ----------------------------------------------------------------------------
 
+// ---- Record depth -----------------------------------------------------------
+// A wrapper of another depth declares CAP_WORDS and ADDR_BITS and defines
+// TIAC_LANE_TB_RECORD before it includes this file. Without it the engine's
+// 512-word record applies, so wrappers that predate the parameter still build.
+`ifndef TIAC_LANE_TB_RECORD
+localparam int CAP_WORDS   = 512;
+localparam int ADDR_BITS   = 9;
+`endif
+`undef TIAC_LANE_TB_RECORD
+
+// Quarters of the record: the engine's four banks, and the bank edges read
+// in the capture test
+localparam int QUARTER     = CAP_WORDS / 4;
+
 // ---- Ports ------------------------------------------------------------------
 logic         core_clk;
 logic         rst_n;
@@ -19,7 +33,7 @@ logic         ctl_valid;
 logic [3:0]   ctl_op;
 logic         ctl_src;
 logic         ctl_epoch;
-logic [8:0]   ctl_addr;
+logic [ADDR_BITS-1:0] ctl_addr;
 logic [47:0]  ctl_wdata;
 wire          rsp_valid;
 wire          rsp_src;
@@ -36,7 +50,6 @@ localparam int LAT_CORR    = 8;
 localparam int LAT_RSP     = 3;
 localparam int LAT_NBR     = 3;
 localparam int CAP_OFS     = 2;
-localparam int CAP_WORDS   = 512;
 localparam int SETTLE      = 16;
 
 // A restart acts in the cycle that its request is in the port register, or
@@ -63,7 +76,7 @@ localparam int SW_LATE     = 0;
 
 // A capture started in cycle t refuses reads made in cycles t + 1 to
 // t + CAP_BUSY.
-localparam int CAP_BUSY    = 513;
+localparam int CAP_BUSY    = CAP_WORDS + 1;
 
 // A request still open this many cycles after it was made has lost its
 // response.
@@ -134,7 +147,7 @@ int          nbr_mix_mode;
 bit          nbr_force_on;
 bit          nreq_valid;
 logic [3:0]  nreq_op;
-logic [8:0]  nreq_addr;
+logic [ADDR_BITS-1:0] nreq_addr;
 logic [47:0] nreq_wdata;
 
 // neighbour lanes: L is sub-ADC m-1, R is sub-ADC m+1
@@ -168,7 +181,7 @@ int           exp_ncand  [RING];
 logic [63:0]  exp_cand   [RING][NCAND];
 int           exp_t      [RING];
 logic [3:0]   exp_op     [RING];
-logic [8:0]   exp_addr   [RING];
+logic [ADDR_BITS-1:0] exp_addr [RING];
 
 // coefficient sets, one entry for every change of the active set
 logic [11:0]  ver_o      [VRING];
@@ -233,7 +246,7 @@ int           open_head;
 int           open_tail;
 int           open_cycle    [RING];
 logic [3:0]   open_op       [RING];
-logic [8:0]   open_addr     [RING];
+logic [ADDR_BITS-1:0] open_addr [RING];
 bit           open_src      [RING];
 bit           open_epoch    [RING];
 bit           open_full     [RING];
@@ -911,7 +924,7 @@ function automatic void time_response(int k);
   int         i;
   int         t;
   int         latency;
-  logic [8:0] w;
+  logic [ADDR_BITS-1:0] w;
   if (!checking) begin
     open_head = open_tail;
     return;
@@ -966,8 +979,8 @@ function automatic void time_response(int k);
   // bank edges and back-to-back reads across a bank boundary
   if (latency == LAT_RSP) begin
     word_timed[w] = 1;
-    if (last_read_ok && last_read_cycle == t - 1 && w[6:0] == 7'd0 && last_read_addr == int'(w) - 1) begin
-      crossing_timed[w[8:7]] = 1;
+    if (last_read_ok && last_read_cycle == t - 1 && int'(w) % QUARTER == 0 && last_read_addr == int'(w) - 1) begin
+      crossing_timed[int'(w) / QUARTER] = 1;
     end
   end
   last_read_cycle = t;
@@ -977,7 +990,7 @@ endfunction
 
 function automatic void report_capture_reads();
   int edges [8];
-  edges = '{0, 127, 128, 255, 256, 383, 384, 511};
+  edges = '{0, QUARTER - 1, QUARTER, 2 * QUARTER - 1, 2 * QUARTER, 3 * QUARTER - 1, 3 * QUARTER, CAP_WORDS - 1};
   if (open_head != open_tail) begin
     fail($sformatf("%0d requests still unanswered at the end", open_tail - open_head));
   end
@@ -994,7 +1007,7 @@ function automatic void report_capture_reads();
   end
   for (int b = 1; b < 4; b++) begin
     if (!crossing_timed[b]) begin
-      fail($sformatf("no back-to-back read of words %0d and %0d was timed", 128 * b - 1, 128 * b));
+      fail($sformatf("no back-to-back read of words %0d and %0d was timed", QUARTER * b - 1, QUARTER * b));
     end
   end
   if (words_checked != CAP_WORDS) begin
@@ -1145,7 +1158,7 @@ function automatic void cycle_work();
   end else begin
     ctl_valid = 1'b0;
     ctl_op    = 4'(rnd());
-    ctl_addr  = 9'(rnd());
+    ctl_addr  = ADDR_BITS'(rnd());
     ctl_wdata = rnd48();
   end
   ctl_src    = rnd() & 1;
@@ -1181,22 +1194,22 @@ endtask
 task automatic issue(logic [3:0] op, int addr, logic [47:0] wdata);
   nreq_valid = 1;
   nreq_op    = op;
-  nreq_addr  = 9'(addr);
+  nreq_addr  = ADDR_BITS'(addr);
   nreq_wdata = wdata;
   step();
 endtask
 
 // register and profile requests carry random address bits above their field
 task automatic reg_write(int r, logic [31:0] value);
-  issue(OP_REG_WRITE, {rnd_range(0, 31), 4'(r)}, {16'(rnd()), value});
+  issue(OP_REG_WRITE, {rnd_range(0, (1 << (ADDR_BITS - 4)) - 1), 4'(r)}, {16'(rnd()), value});
 endtask
 
 task automatic reg_read(int r);
-  issue(OP_REG_READ, {rnd_range(0, 31), 4'(r)}, rnd48());
+  issue(OP_REG_READ, {rnd_range(0, (1 << (ADDR_BITS - 4)) - 1), 4'(r)}, rnd48());
 endtask
 
 task automatic bank_op(logic [3:0] op, int p, logic [47:0] wdata);
-  issue(op, {rnd_range(0, 15), 5'(p)}, wdata);
+  issue(op, {rnd_range(0, (1 << (ADDR_BITS - 5)) - 1), 5'(p)}, wdata);
 endtask
 
 task automatic do_reset(int n);
@@ -1311,7 +1324,7 @@ task automatic test_capture();
   int lone;
   int hops [8];
   timing_reads = 1;
-  hops = '{0, 511, 128, 383, 256, 255, 384, 127};
+  hops = '{0, CAP_WORDS - 1, QUARTER, 3 * QUARTER - 1, 2 * QUARTER, 2 * QUARTER - 1, 3 * QUARTER, QUARTER - 1};
   write_set({16'h0C00, 16'h9000, 12'hFF4});
   bank_set_commit(5, {16'hF800, 16'h8C00, 12'h015});
   sat_left = 4;
@@ -1335,7 +1348,7 @@ task automatic test_capture();
   reg_write(R_SKEW, 32'h0000_0400);
   reg_write(R_GAIN, 32'h0000_8800);
   idle(134);
-  issue(OP_CAP_READ, 511, rnd48());
+  issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
   reg_read(R_STATUS);
 
   // last refused read and first accepted one
@@ -1343,8 +1356,8 @@ task automatic test_capture();
     step();
   end
   reg_read(R_STATUS);
-  issue(OP_CAP_READ, 511, rnd48());
-  issue(OP_CAP_READ, 511, rnd48());
+  issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
+  issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
   reg_read(R_STATUS);
   idle(4);
 
@@ -1370,14 +1383,14 @@ task automatic test_capture();
   // first and last word of each bank alone, then back to back downward across
   // each boundary and hopping between banks
   for (int b = 0; b < 4; b++) begin
-    issue(OP_CAP_READ, 128 * b, rnd48());
+    issue(OP_CAP_READ, QUARTER * b, rnd48());
     idle(LAT_RSP + 1);
-    issue(OP_CAP_READ, 128 * b + 127, rnd48());
+    issue(OP_CAP_READ, QUARTER * b + QUARTER - 1, rnd48());
     idle(LAT_RSP + 1);
   end
   for (int b = 1; b < 4; b++) begin
-    issue(OP_CAP_READ, 128 * b, rnd48());
-    issue(OP_CAP_READ, 128 * b - 1, rnd48());
+    issue(OP_CAP_READ, QUARTER * b, rnd48());
+    issue(OP_CAP_READ, QUARTER * b - 1, rnd48());
   end
   foreach (hops[n]) begin
     issue(OP_CAP_READ, hops[n], rnd48());
@@ -1396,10 +1409,10 @@ task automatic test_capture();
     for (int w = 0; w < 6; w++) begin
       issue(OP_CAP_READ, w, rnd48());
     end
-    issue(OP_CAP_READ, 127, rnd48());
-    issue(OP_CAP_READ, 128, rnd48());
-    issue(OP_CAP_READ, 383, rnd48());
-    issue(OP_CAP_READ, 511, rnd48());
+    issue(OP_CAP_READ, QUARTER - 1, rnd48());
+    issue(OP_CAP_READ, QUARTER, rnd48());
+    issue(OP_CAP_READ, 3 * QUARTER - 1, rnd48());
+    issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
     idle(3);
   end
 
@@ -1409,7 +1422,7 @@ task automatic test_capture();
   for (int w = 0; w < 4; w++) begin
     issue(OP_CAP_READ, w, rnd48());
   end
-  issue(OP_CAP_READ, 511, rnd48());
+  issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
   idle(4);
   report_capture_reads();
   $display("FIGURE capture_words %0d", CAP_WORDS);
@@ -1825,7 +1838,7 @@ task automatic test_bank();
   for (int i = 290; i < 306; i++) begin
     issue(OP_CAP_READ, i, rnd48());
   end
-  issue(OP_CAP_READ, 511, rnd48());
+  issue(OP_CAP_READ, CAP_WORDS - 1, rnd48());
   idle(4);
 
   // after a core reset the profile and count are cleared, the bank is kept
