@@ -275,6 +275,8 @@ int           sat_pairs;
 int           cap_sat_words;
 int           vec_checked;
 int           rows_scanned;
+int           refusals;
+int           running_reads;
 
 // clamp edge words, by the cycle that drove them
 bit           edge_due   [RING];
@@ -881,6 +883,12 @@ function automatic void check_rsp(int k);
       end
       if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] inside {4'h4, 4'h5, 4'h6} && exp_mask[i] != 0) begin
         snaps_checked++;
+      end
+      if (exp_op[i] == OP_CAP_READ && exp_errcare[i] && exp_err[i] && rsp_err === 1'b1) begin
+        refusals++;
+      end
+      if (exp_op[i] == OP_REG_READ && exp_addr[i][3:0] == 4'(R_STATUS) && exp_cand[i][0][0] && rsp_data[0] === 1'b1) begin
+        running_reads++;
       end
     end
   end
@@ -1704,6 +1712,38 @@ task automatic test_control();
     endcase
   end
   idle(4);
+  busy_sweep();
+endtask
+
+// Two captures, with a request in every cycle from the start to two cycles
+// past the end: a capture read where the offset from the start is odd in the
+// first capture and even in the second, a status read otherwise. Every cycle
+// of the busy time so sees one refused read and one status read with the
+// capture running.
+task automatic busy_sweep();
+  int refused;
+  int running;
+  refused = refusals;
+  running = running_reads;
+  for (int pass = 0; pass < 2; pass++) begin
+    issue(OP_CAP_START, rnd(), rnd48());
+    while (cyc + 1 <= cap_t0 + CAP_BUSY + 2) begin
+      if ((cyc + 1 - cap_t0 + pass) % 2 == 1) begin
+        issue(OP_CAP_READ, rnd(), rnd48());
+      end else begin
+        reg_read(R_STATUS);
+      end
+    end
+    idle(LAT_RSP + 1);
+  end
+  refused = refusals - refused;
+  running = running_reads - running;
+  if (refused != CAP_BUSY || running != CAP_BUSY) begin
+    fail($sformatf("busy sweep: %0d refused reads and %0d status reads with the capture running, expected %0d of each",
+                   refused, running, CAP_BUSY));
+  end
+  $display("NOTE busy sweep: %0d capture reads refused and %0d status reads running over %0d-cycle captures",
+           refused, running, CAP_BUSY);
 endtask
 
 // ---- Test: bank -------------------------------------------------------------
@@ -2085,6 +2125,8 @@ initial begin
   sat_pairs     = 0;
   cap_sat_words = 0;
   rows_scanned  = 0;
+  refusals      = 0;
+  running_reads = 0;
   edge_words    = 0;
   edge_rows     = 0;
   cap_read_cycles = -1;
