@@ -87,3 +87,12 @@ reason = "lockup latches, each clocked from the leaf of the flop before it and o
 what   = "unread_input"
 names  = ["ctl_wdata[46]", "ctl_wdata[47]"]
 reason = "the control bus carries 48-bit write words; no lane request uses bits 47:46, which the interface reserves"
+
+# Planted faults of the deep capture unit, each refused by one bench run
+[[fault]]
+patch = "tests/faults/deep_capture_bank_b_shift.patch"
+fails = "bench:run/test=capture"
+
+[[fault]]
+patch = "tests/faults/deep_capture_busy_hole.patch"
+fails = "bench:run/test=control"
