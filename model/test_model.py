@@ -153,6 +153,104 @@ def test_capture_word():
     assert word >> 59 == 1
 
 
+# ---- Capture record --------------------------------------------------------
+
+@pytest.mark.parametrize("words,bits,lane_busy,executor_busy,device",
+                         [(512, 9, 513, 520, 0x7AC10008), (2048, 11, 2049, 2056, 0x7AC10208)])
+def test_record_depth(words, bits, lane_busy, executor_busy, device):
+    assert tm.address_bits(words) == bits
+    assert tm.lane_busy_cycles(words) == lane_busy
+    assert tm.executor_busy_cycles(words) == executor_busy
+    assert tm.device_id(words) == device
+    assert tm.id_record_words(device) == words
+    assert tm.CaptureRecord(words).samples == 2 * words
+
+
+def test_record_depth_defaults():
+    assert tm.RECORD_WORDS == 512
+    assert tm.device_id() == 0x7AC10008
+    assert tm.CaptureRecord().words == 512
+    for words in (0, 256, 1000, 1536):
+        with pytest.raises(ValueError):
+            tm.record_field(words)
+
+
+def test_capture_rows_engine():
+    word = (1 << 64) - 1
+    assert tm.capture_rows(0, word) == [("u_capture_bank0", 0, word)]
+    assert tm.capture_rows(127, word) == [("u_capture_bank0", 127, word)]
+    assert tm.capture_rows(128, word) == [("u_capture_bank1", 0, word)]
+    assert tm.capture_rows(511, word) == [("u_capture_bank3", 127, word)]
+
+
+def test_capture_rows_deep():
+    rng = random.Random(17)
+    for address in [0, 511, 512, 1023, 1024, 2047] + [rng.randrange(2048) for _ in range(200)]:
+        word = rng.getrandbits(64)
+        rows = tm.capture_rows(address, word, 2048)
+        assert [(name, row) for name, row, _ in rows] == [("u_capture_bank_a", address),
+                                                          ("u_capture_bank_b", address)]
+        assert rows[0][2] < 1 << 39 and rows[1][2] < 1 << 25
+        assert tm.join_capture_rows(rows) == word
+    assert tm.capture_rows(0, 1 << 38, 2048)[0][2] == 1 << 38
+    assert tm.capture_rows(0, 1 << 39, 2048)[1][2] == 1
+    assert tm.capture_rows(0, 1 << 63, 2048)[1][2] == 1 << 24
+    with pytest.raises(ValueError):
+        tm.join_capture_rows([("u_capture_bank_a", 0, 0), ("u_capture_bank_b", 0, 1 << 25)])
+
+
+def capture_stream(record, start, rng):
+    words = {}
+    record.start(start)
+    for cycle in range(start + 1, start + record.words + 6):
+        word = rng.getrandbits(64)
+        address = record.store(cycle, word)
+        if address is not None:
+            assert address == cycle - start - tm.CAPTURE_DELAY
+            words[address] = word
+    return words
+
+
+@pytest.mark.parametrize("words", [512, 2048])
+def test_capture_record(words):
+    rng = random.Random(words)
+    record = tm.CaptureRecord(words)
+    assert record.status(5) == (False, False)
+    start = 40
+    written = capture_stream(record, start, rng)
+    assert sorted(written) == list(range(words))
+    busy = tm.lane_busy_cycles(words)
+    for cycle in range(start + 1, start + busy + 1):
+        assert record.status(cycle) == (True, False)
+        assert record.read(cycle, rng.randrange(words)) == (True, None)
+    for cycle in range(start + busy + 1, start + busy + 4):
+        assert record.status(cycle) == (False, True)
+    for address in range(words):
+        assert record.read(start + busy + 1, address) == (False, written[address])
+    with pytest.raises(ValueError):
+        record.read(start + busy + 1, words)
+
+    # a core reset clears the status and keeps the record
+    record.reset()
+    assert record.status(start + busy + 10) == (False, False)
+    assert record.read(start + busy + 10, words - 1) == (False, written[words - 1])
+
+
+def test_deep_record_past_the_engine():
+    # Words 512 to 2,047 are the derivative's own: they never repeat words 0 to 511
+    rng = random.Random(23)
+    record = tm.CaptureRecord(2048)
+    written = capture_stream(record, 0, rng)
+    after = tm.lane_busy_cycles(2048) + 1
+    assert record.status(tm.lane_busy_cycles(512) + 1) == (True, False)
+    for address in range(512, 2048):
+        refused, word = record.read(after, address)
+        assert not refused and word == written[address]
+        assert word != written[address % 512]
+    with pytest.raises(ValueError):
+        tm.CaptureRecord(512).read(after, 600)
+
+
 def test_adc_word_and_local_word():
     previous = list(range(100, 116))
     current = list(range(200, 216))

@@ -16,6 +16,12 @@ GAIN_ONE     = 0x8000
 PERIOD       = 256
 TAP_PAIRS    = 8
 
+# Capture record: the engine's depth, and the derivative's
+RECORD_WORDS  = 512
+DEEP_WORDS    = 2048
+CAPTURE_DELAY = 2
+ID_BASE       = 0x7AC10008
+
 STEP_COARSE   = (2, 9, 10)
 STEP_FINE     = (5, 12, 12)
 COARSE_PASSES = 64
@@ -239,6 +245,110 @@ def unpack_capture_word(word):
         "profile": (word >> 54) & 0x1F,
         "updates": (word >> 59) & 0x1F,
     }
+
+
+# ---- Capture record --------------------------------------------------------
+
+def record_field(words=RECORD_WORDS):
+    """ID bits [11:8], which give the record depth as 512 << field."""
+    field = (words // RECORD_WORDS).bit_length() - 1
+    if field < 0 or field > 15 or RECORD_WORDS << field != words:
+        raise ValueError("record depth must be 512 times a power of two")
+    return field
+
+
+def device_id(words=RECORD_WORDS):
+    return ID_BASE | record_field(words) << 8
+
+
+def id_record_words(value):
+    return RECORD_WORDS << ((value >> 8) & 0xF)
+
+
+def address_bits(words=RECORD_WORDS):
+    return (words - 1).bit_length()
+
+
+def lane_busy_cycles(words=RECORD_WORDS):
+    """A capture started in cycle t refuses reads in cycles t + 1 to t + this."""
+    return words + 1
+
+
+def executor_busy_cycles(words=RECORD_WORDS):
+    return words + 8
+
+
+def capture_rows(address, word, words=RECORD_WORDS):
+    """SRAM writes of one record word as (instance, row, data).
+
+    The engine spreads its record over four 128x64 banks by the upper address
+    bits. The derivative writes every word across a pair of 2048x39 macros at
+    the same row: bits [38:0] to bank A and [63:39] to the low bits of bank B,
+    whose upper 14 bits stay zero.
+    """
+    if words == RECORD_WORDS:
+        return [("u_capture_bank%d" % (address >> 7), address & 0x7F, word)]
+    if words == DEEP_WORDS:
+        return [("u_capture_bank_a", address, word & ((1 << 39) - 1)),
+                ("u_capture_bank_b", address, word >> 39)]
+    raise ValueError("no capture memory for %d words" % words)
+
+
+def join_capture_rows(rows):
+    if len(rows) == 1:
+        return rows[0][2]
+    bank_a, bank_b = rows[0][2], rows[1][2]
+    if bank_b >> 25:
+        raise ValueError("spare bits of bank B are set")
+    return bank_a | (bank_b & ((1 << 25) - 1)) << 39
+
+
+class CaptureRecord:
+    """Capture record of one lane, cycle by cycle at its control port.
+
+    Word i of a capture started in cycle t holds the pair on corr_data in
+    cycle t + CAPTURE_DELAY + i. Reads made while the capture runs are
+    refused, and the record outlives a core reset, which clears the status.
+    """
+
+    def __init__(self, words=RECORD_WORDS):
+        record_field(words)
+        self.words = words
+        self.samples = 2 * words
+        self.start_cycle = None
+        self.memory = {}
+
+    def start(self, cycle):
+        self.start_cycle = cycle
+
+    def reset(self):
+        self.start_cycle = None
+
+    def status(self, cycle):
+        """(capture running, record complete) of a STATUS read in cycle."""
+        if self.start_cycle is None:
+            return False, False
+        running = cycle <= self.start_cycle + lane_busy_cycles(self.words)
+        return running, not running
+
+    def store(self, cycle, word):
+        """Offer the capture word on corr_data in cycle; returns its address or None."""
+        if self.start_cycle is None:
+            return None
+        address = cycle - self.start_cycle - CAPTURE_DELAY
+        if not 0 <= address < self.words:
+            return None
+        self.memory[address] = join_capture_rows(capture_rows(address, word, self.words))
+        return address
+
+    def read(self, cycle, address):
+        """(refused, word) of a CAPTURE_READ in cycle; word None where unwritten."""
+        if address >> address_bits(self.words):
+            raise ValueError("address wider than the control port")
+        running, _ = self.status(cycle)
+        if running:
+            return True, None
+        return False, self.memory.get(address)
 
 
 # ---- Estimator -------------------------------------------------------------
