@@ -29,6 +29,10 @@ else
 $(error VARIANT is empty or deep, not $(VARIANT))
 endif
 
+# A derivative's settings file reads the engine's first.
+LANE_SETTINGS := $(sort flow/lane/settings.tcl $(LANE_FLOW)/settings.tcl)
+TOP_SETTINGS  := $(sort flow/top/settings.tcl $(TOP_FLOW)/settings.tcl)
+
 lane_script = $(if $(wildcard $(LANE_FLOW)/$(1)),$(LANE_FLOW)/$(1),flow/lane/$(1))
 top_script  = $(if $(wildcard $(TOP_FLOW)/$(1)),$(TOP_FLOW)/$(1),flow/top/$(1))
 
@@ -95,22 +99,22 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 
 # ---- Layout stages ----------------------------------------------------------
 $(LANE)/1_floorplan.stamp: $(LANE)/synth.v FORCE
-	@$(STAMP) $@ $< $(call lane_script,floorplan.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,floorplan.tcl) $(LANE_SETTINGS) $(COMMON)
 $(LANE)/1_floorplan.odb: $(LANE)/1_floorplan.stamp
 	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,floorplan.tcl),$(LANE)/1_floorplan.log)
 
 $(LANE)/2_macros.stamp: $(LANE)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(call lane_script,macros.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,macros.tcl) $(LANE_SETTINGS) $(COMMON)
 $(LANE)/2_macros.odb: $(LANE)/2_macros.stamp
 	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,macros.tcl),$(LANE)/2_macros.log)
 
 $(LANE)/3_pins.stamp: $(LANE)/2_macros.odb FORCE
-	@$(STAMP) $@ $< $(call lane_script,pins.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,pins.tcl) $(LANE_SETTINGS) $(COMMON)
 $(LANE)/3_pins.odb: $(LANE)/3_pins.stamp
 	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,pins.tcl),$(LANE)/3_pins.log)
 
 $(LANE)/4_grid.stamp: $(LANE)/3_pins.odb FORCE
-	@$(STAMP) $@ $< $(call lane_script,grid.tcl) $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call lane_script,grid.tcl) $(LANE_SETTINGS) $(COMMON)
 $(LANE)/4_grid.odb: $(LANE)/4_grid.stamp
 	$(LANE_ENV) $(call PNR_LOG,$(call lane_script,grid.tcl),$(LANE)/4_grid.log)
 
@@ -121,17 +125,17 @@ $(LANE)/5_scan.odb: $(LANE)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(LANE)/5_scan.log)
 
 $(LANE)/6_place.stamp: $(LANE)/5_scan.odb FORCE
-	@$(STAMP) $@ $< flow/common/place.tcl $(LANE_FLOW)/settings.tcl $(call lane_script,regions.tcl) constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/common/place.tcl $(LANE_SETTINGS) $(call lane_script,regions.tcl) constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/6_place.odb: $(LANE)/6_place.stamp
 	$(LANE_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,flow/common/place.tcl,$(LANE)/6_place.log)
 
 $(LANE)/6_spares.stamp: $(LANE)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/common/spares.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/spares.tcl $(LANE_SETTINGS) $(COMMON)
 $(LANE)/6_spares.odb: $(LANE)/6_spares.stamp
 	$(LANE_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(LANE)/6_spares.log)
 
 $(LANE)/reports/%.stamp: $(LANE)/6_spares.odb FORCE
-	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl $(LANE_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< constraints/tiac_lane_$*.sdc flow/common/report.tcl $(LANE_SETTINGS) $(COMMON)
 $(LANE)/reports/%.txt: $(LANE)/reports/%.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_lane_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(LANE)/reports/$*.log)
@@ -197,22 +201,22 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # ---- Layout stages ----------------------------------------------------------
 $(TOP)/1_floorplan.stamp: $(TOP)/synth.v FORCE
-	@$(STAMP) $@ $< $(LANE_VIEWS) $(call top_script,floorplan.tcl) $(TOP_FLOW)/settings.tcl scripts/outline_rules.tcl $(COMMON)
+	@$(STAMP) $@ $< $(LANE_VIEWS) $(call top_script,floorplan.tcl) $(TOP_SETTINGS) scripts/outline_rules.tcl $(COMMON)
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
 	$(TOP_ENV) $(call PNR_LOG,$(call top_script,floorplan.tcl),$(TOP)/1_floorplan.log)
 
 $(TOP)/2_macros.stamp: $(TOP)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(call top_script,macros.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,macros.tcl) $(TOP_SETTINGS) $(COMMON)
 $(TOP)/2_macros.odb: $(TOP)/2_macros.stamp
 	$(TOP_ENV) $(call PNR_LOG,$(call top_script,macros.tcl),$(TOP)/2_macros.log)
 
 $(TOP)/3_pins.stamp: $(TOP)/2_macros.odb FORCE
-	@$(STAMP) $@ $< $(call top_script,pins.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,pins.tcl) $(TOP_SETTINGS) $(COMMON)
 $(TOP)/3_pins.odb: $(TOP)/3_pins.stamp
 	$(TOP_ENV) $(call PNR_LOG,$(call top_script,pins.tcl),$(TOP)/3_pins.log)
 
 $(TOP)/4_grid.stamp: $(TOP)/3_pins.odb FORCE
-	@$(STAMP) $@ $< $(call top_script,grid.tcl) $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< $(call top_script,grid.tcl) $(TOP_SETTINGS) $(COMMON)
 $(TOP)/4_grid.odb: $(TOP)/4_grid.stamp
 	$(TOP_ENV) $(call PNR_LOG,$(call top_script,grid.tcl),$(TOP)/4_grid.log)
 
@@ -223,19 +227,19 @@ $(TOP)/5_scan.odb: $(TOP)/5_scan.stamp
 	$(call PNR_LOG,flow/common/scan.tcl,$(TOP)/5_scan.log)
 
 $(TOP)/6_place.stamp: $(TOP)/5_scan.odb FORCE
-	@$(STAMP) $@ -v '$(PLACE_SETUP_ARGS)' $< flow/top/place.tcl flow/top/repeaters.tcl $(TOP_FLOW)/settings.tcl \
+	@$(STAMP) $@ -v '$(PLACE_SETUP_ARGS)' $< flow/top/place.tcl flow/top/repeaters.tcl $(TOP_SETTINGS) \
 	    $(call top_script,regions.tcl) constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/6_place.odb: $(TOP)/6_place.stamp
 	$(TOP_ENV) PLACE_SETUP_ARGS="$(PLACE_SETUP_ARGS)" STAGE_IN=5_scan.odb \
 	$(call PNR_LOG,flow/top/place.tcl,$(TOP)/6_place.log)
 
 $(TOP)/6_spares.stamp: $(TOP)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/common/spares.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/common/spares.tcl $(TOP_SETTINGS) $(COMMON)
 $(TOP)/6_spares.odb: $(TOP)/6_spares.stamp
 	$(TOP_ENV) STAGE_IN=6_place.odb $(call PNR_LOG,flow/common/spares.tcl,$(TOP)/6_spares.log)
 
 $(TOP)/reports/%.stamp: $(TOP)/6_spares.odb FORCE
-	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl $(TOP_FLOW)/settings.tcl $(COMMON)
+	@$(STAMP) $@ $< constraints/tiac_top_$*.sdc flow/common/report.tcl $(TOP_SETTINGS) $(COMMON)
 $(TOP)/reports/%.txt: $(TOP)/reports/%.stamp
 	$(TOP_ENV) STAGE_IN=6_spares.odb MODE=$* SDC=constraints/tiac_top_$*.sdc \
 	$(call PNR_LOG,flow/common/report.tcl,$(TOP)/reports/$*.log)
@@ -346,12 +350,18 @@ ci:
 	scripts/ci.sh
 
 # Every level from its sources to GDS, the sign-off of each and the
-# project's own checks. It runs outside CI, and its failures are the next
-# work.
-.PHONY: signoff
+# project's own checks, the engine's and then the derivative's. It runs
+# outside CI, and its failures are the next work.
+.PHONY: signoff derivative-signoff
 signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
+	$(MAKE) VARIANT=deep derivative-signoff
+
+derivative-signoff: lane-signoff top-signoff
+	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan lane-check-chains top-flat-timing
+	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck
+	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count

@@ -34,7 +34,6 @@ function_group() {
     step locator_fault   make test-locator-probe THREADS=2 CPUS=8-11
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
-    step deep_lane_function signoff run signoff/tiac_deep_lane.toml --only lock,design,bench,coverage,mutants,faults --out $OUT/deep_lane_function
     step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
     lockstep_group
 }
@@ -104,7 +103,7 @@ derivative_flow() {
 }
 
 derivative_function() {
-    step deep_lane_function   signoff run signoff/tiac_deep_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/deep_lane_function
+    step deep_lane_function   signoff run signoff/tiac_deep_lane.toml --only lock,design,bench,coverage,mutants,faults --out $OUT/deep_lane_function
     step deep_top_function    signoff run signoff/tiac_deep_top.toml -D lane_views=build/flow/tiac_deep_lane/abstract --only lock,design,bench,coverage,mutants --out $OUT/deep_top_function
 }
 
