@@ -33,11 +33,25 @@ set repeater_groups {
 # tree is 39 ps later at SS. Fed from the root, the lanes stood 169 ps after
 # their target, and balancing them by delaying the registers put the main
 # tree 520 ps after S1 at SS, beyond the half period over which the scan
-# lockup latches hold (run 069). The branch therefore starts at the trunk's
-# feed, one buffer ahead of the root.
-set lane_branch_source feed
+# lockup latches hold (run 069). Fed from the net into the root they still
+# stood 28 ps after it, and two register steps put S2 432 ps after S1,
+# at the edge of what the S1 hold latches cover (run 069). The branch
+# therefore starts at the entry buffer's output, two buffers ahead of the
+# root.
+set lane_branch_source entry
 # The columns stood 18 ps apart, less than one BUFx4 step of about 28 ps
 # at SS: each step overshot, and three rounds left them 21 ps apart and
 # 45 ps later (run 069). A column is evened only when it is a whole step
 # ahead.
 set column_spread      30.0
+# With the branch fed from the entry, the lanes on their target and the DDC
+# registers at their SS bound, the north band stood 19 ps ahead of the
+# lanes at FF (run 069). SLVT branch cells and a lead of 35 ps brought that
+# to 14 ps; each ps of lead costs the main tree at SS, and S2 must stay
+# within the half period after S1 that the S1 hold latches cover. The band
+# may therefore stand 16 ps ahead of the lanes at FF on the tree's
+# estimates, and the hold repair pads the neighbour nets that this leaves
+# short at the lanes' pins.
+set lane_branch_cell   BUFx12f_ASAP7_75t_SL
+set lane_lead          35.0
+set north_lead         -16.0

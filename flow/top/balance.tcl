@@ -259,12 +259,12 @@ proc trim_lanes {corner retime} {
 # delay takes no credit for the launching clock, so at FF the band must not
 # stand ahead of the lanes' registers in sign-off. Extraction moved the
 # band 8.0 ps later against the lanes in run 043 (13.6 at the tree, 21.6
-# in sign-off), so the tree may leave it down to 4 ps ahead. Buffers go in
-# ahead of the hub while the SS bound holds, and the hub is then sized down
-# in finer steps until the band clears its floor.
+# in sign-off), so the tree may leave it down to 4 ps ahead (north_lead in
+# the level's settings). Buffers go in ahead of the hub while the SS bound
+# holds, and the hub is then sized down in finer steps until the band
+# clears its floor.
 set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 set north_gap       20.0
-set north_lead      -4.0
 
 proc ddc_skew {corner} {
     expr {[register_latest $corner u_stream.ddc_*] - [port_register_mean $corner]}

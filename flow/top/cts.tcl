@@ -279,7 +279,7 @@ detailed_placement
 # An H from the root: a hub on the row channel midway between the arms, an
 # arm midway between each pair of columns, and one driver a column in the
 # channel west of it, halfway between its two lanes' clock pins.
-set branch_cell [$db findMaster BUFx12f_ASAP7_75t_L]
+set branch_cell [$db findMaster $lane_branch_cell]
 
 proc branch_buffer {name x y input {cell ""}} {
     global block branch_cell
@@ -296,11 +296,12 @@ proc branch_buffer {name x y input {cell ""}} {
 
 set west_arm_x [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
 set east_arm_x [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}]
-# The branch starts from the root, or from the trunk's feed ahead of it where
-# the level's settings say so.
+# The branch starts from the root, or where the level's settings say so
+# from the net that feeds the root (feed) or the trunk's feed (entry).
 set lane_source $root_net
-if {[info exists lane_branch_source] && $lane_branch_source eq "feed"} {
+if {[info exists lane_branch_source] && $lane_branch_source ne "root"} {
     set lane_source [[$root_inst findITerm A] getNet]
+    if {$lane_branch_source eq "entry"} { set lane_source [[[named core_clk_feed] findITerm A] getNet] }
 }
 set hub [branch_buffer lane_clock_hub [expr {($west_arm_x + $east_arm_x) / 2}] $row_channel $lane_source]
 set arms [dict create \

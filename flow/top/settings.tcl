@@ -88,6 +88,11 @@ set repeater_slew         160
 # Lead of the lanes' registers over S2 at SS on the tree's estimates
 # (balance.tcl)
 set lane_lead          17.0
+# Floor of the north band's clock against the lanes' registers at FF on the
+# tree's estimates (balance.tcl)
+set north_lead         -4.0
+# Cell of the lane branch's hub, arms and column drivers
+set lane_branch_cell   BUFx12f_ASAP7_75t_L
 # Spread of the lane columns' clock at SS that a delay buffer evens out
 set column_spread      10.0
 
