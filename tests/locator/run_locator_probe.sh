@@ -37,14 +37,18 @@ bench=$(read_design bench) || exit 1
 
 scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
 
-patch -s -o - tb/tiac_top_tb.sv < tests/locator/count.patch > "$work/tiac_top_tb.sv" \
+patch -s -o - tb/tiac_top_tb_bench.svh < tests/locator/count.patch > "$work/tiac_top_tb_bench.svh" \
   || { echo "locator-probe: the count patch does not apply"; exit 1; }
 if [ $bad -eq 1 ]; then
   # The comparison loop alone ends its line after the loop header.
-  sed -i 's/for (int j = 0; j < 3; j++)$/for (int j = 0; j < 1; j++)/' "$work/tiac_top_tb.sv"
-  if [ "$(grep -c 'for (int j = 0; j < 1; j++)$' "$work/tiac_top_tb.sv")" != 1 ]; then
+  sed -i 's/for (int j = 0; j < 3; j++)$/for (int j = 0; j < 1; j++)/' "$work/tiac_top_tb_bench.svh"
+  if [ "$(grep -c 'for (int j = 0; j < 1; j++)$' "$work/tiac_top_tb_bench.svh")" != 1 ]; then
     echo "locator-probe: the locator's comparison loop was not found"; exit 1
   fi
+fi
+sed "s|\`include \"tb/tiac_top_tb_bench.svh\"|\`include \"$work/tiac_top_tb_bench.svh\"|" tb/tiac_top_tb.sv > "$work/tiac_top_tb.sv"
+if ! grep -q "include \"$work/tiac_top_tb_bench.svh\"" "$work/tiac_top_tb.sv"; then
+  echo "locator-probe: the wrapper's include line was not found"; exit 1
 fi
 bench=${bench/tb\/tiac_top_tb.sv/$work/tiac_top_tb.sv}
 
