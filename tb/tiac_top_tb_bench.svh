@@ -5,7 +5,7 @@
   // ---- Constants ------------------------------------------------------------
   localparam int LANES    = 8;
   localparam int LATENCY  = 12;
-  localparam int HSIZE    = 65536;
+  localparam int HSIZE    = 128 * RECORD_WORDS;
   localparam int HMASK    = HSIZE - 1;
   localparam int MAXCMD   = 32768;
   localparam int MAXPASS  = 256;
@@ -2365,9 +2365,15 @@
     // whole records of two lanes, every 128-word edge of every lane
     if (rec_c0 >= 0) begin
       lane = rnd_range(0, 6);
-      for (int i = 0; i < RECORD_WORDS; i++) void'(issue_capture_check(lane, i));
+      for (int i = 0; i < RECORD_WORDS; i++) begin
+        void'(issue_capture_check(lane, i));
+        if (i % 512 == 511) drain_host();
+      end
       drain_host();
-      for (int i = 0; i < RECORD_WORDS; i++) void'(issue_capture_check(7, i));
+      for (int i = 0; i < RECORD_WORDS; i++) begin
+        void'(issue_capture_check(7, i));
+        if (i % 512 == 511) drain_host();
+      end
       drain_host();
       for (int m = 0; m < LANES; m++) begin
         for (int b = 128; b < RECORD_WORDS; b += 128) begin
@@ -2449,8 +2455,14 @@
                            m, EDGE_R[m], w, c % 3, word[23:0], $signed(word[37:24]), $signed(word[51:38]), word[52],
                            word[53], e[23:0], $signed(e[37:24]), $signed(e[51:38]), e[52]));
         end
-      for (int i = 0; i < RECORD_WORDS; i++) void'(issue_capture_check(1, i));
-      for (int i = 0; i < RECORD_WORDS; i++) void'(issue_capture_check(7, i));
+      for (int i = 0; i < RECORD_WORDS; i++) begin
+        void'(issue_capture_check(1, i));
+        if (i % 1024 == 1023) drain_host();
+      end
+      for (int i = 0; i < RECORD_WORDS; i++) begin
+        void'(issue_capture_check(7, i));
+        if (i % 1024 == 1023) drain_host();
+      end
       drain_host();
     end
     edge_from   = -1;
