@@ -77,7 +77,8 @@
       "+test=skew +seed=7",
       "+test=config +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=correct +seed=9",
-      "+test=capture +seed=10"
+      "+test=capture +seed=10",
+      "+test=sums +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

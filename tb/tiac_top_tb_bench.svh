@@ -310,11 +310,47 @@
     return {EDGE_S[m], 14'((form != 0) ? EDGE_Y[m] : y_near), 14'((form != 1) ? EDGE_Y[m] : y_near), x1, x0};
   endfunction
 
+  // ---- Clamp flag bounds ----------------------------------------------------
+  // With C = 0, x = ~O rounds to 8190 at G = 0x8000 and to 8191 at G = 32771
+  // where O = 0x800, and to -8190 and -8191 where O = 0x7FF. None of the four
+  // clamps, so the sat tag must stay clear. The flag stream places x = ~O as
+  // the edge stream does, and lane m takes set (m + round) % 4, so four
+  // records give every lane each bound on either sample.
+  localparam logic [11:0] FLAG_O [4] = '{12'h800, 12'h800, 12'h7FF, 12'h7FF};
+  localparam logic [15:0] FLAG_G [4] = '{16'h8000, 16'd32771, 16'h8000, 16'd32771};
+  localparam int          FLAG_Y [4] = '{8190, 8191, -8190, -8191};
+
+  int flag_round = 0;
+
+  function automatic int flag_set(int m);
+    return (m + flag_round) % 4;
+  endfunction
+
+  // Early and late sample of lane m in flag word k: {y1, y0, x1, x0}
+  function automatic logic [51:0] flag_expect(int m, longint k);
+    int          f;
+    int          form;
+    int          step;
+    logic [11:0] x0;
+    logic [11:0] x1;
+    logic [11:0] near;
+    int          y_near;
+    f      = flag_set(m);
+    form   = int'(k % 3);
+    step   = int'(k % 251);
+    near   = (FLAG_O[f] == 12'h7FF) ? FLAG_O[f] - 12'(step) : FLAG_O[f] + 12'(step);
+    y_near = int'((4 * longint'(FLAG_G[f]) * longint'($signed(near) - $signed(FLAG_O[f])) + 32768) >>> 16);
+    x0     = (form != 1) ? ~FLAG_O[f] : near;
+    x1     = (form != 0) ? ~FLAG_O[f] : near;
+    return {14'((form != 0) ? FLAG_Y[f] : y_near), 14'((form != 1) ? FLAG_Y[f] : y_near), x1, x0};
+  endfunction
+
   // ---- Stream generator -----------------------------------------------------
   localparam int SM_RANDOM   = 0;
   localparam int SM_TABLE    = 1;
   localparam int SM_ZERO     = 2;
   localparam int SM_EDGE     = 3;
+  localparam int SM_FLAG     = 4;
 
   int           stream_mode     = SM_ZERO;
   int           gap_permille    = 0;
@@ -327,6 +363,7 @@
   function automatic logic [191:0] next_word(longint k);
     logic [191:0] w;
     logic [52:0]  e;
+    logic [51:0]  f;
     int           v;
     w = '0;
     if (k == marker_cycle) return marker_word;
@@ -351,6 +388,12 @@
         for (int m = 0; m < LANES; m++) begin
           e               = edge_expect(m, k);
           w[24 * m +: 24] = e[23:0];
+        end
+      end
+      SM_FLAG: begin
+        for (int m = 0; m < LANES; m++) begin
+          f               = flag_expect(m, k);
+          w[24 * m +: 24] = f[23:0];
         end
       end
       default: w = '0;
@@ -2410,6 +2453,7 @@
     end
     expect_settled("capture end");
     capture_edges();
+    capture_flags();
     note($sformatf("%0d reads of written capture rows checked for -8192", rows_scanned));
   endtask
 
@@ -2472,6 +2516,90 @@
     note($sformatf("clamp edges: %0d ddc words and %0d capture rows checked, lanes rounded to -8191, -8192, -8193, -16380, 8191, 8192, 8193 and -8192",
                    edge_words, rows));
     expect_settled("edge end");
+  endtask
+
+  // Records of the flag stream, one a round. A read and a STATUS read issued
+  // 48 cycles before the end of the record must still find the capture
+  // running. Rows 0 to 5 of every lane then hold each form twice.
+  int flag_rows [4][2];
+
+  task automatic capture_flags();
+    int          start_id;
+    int          busy_id;
+    int          status_id;
+    int          tries;
+    int          ids [LANES][6];
+    int          f;
+    int          form;
+    int          rows;
+    bit [31:0]   st;
+    bit [63:0]   word;
+    logic [51:0] e;
+    longint      c;
+    rows      = 0;
+    flag_rows = '{default: '{default: 0}};
+    for (int r = 0; r < 4; r++) begin
+      flag_round  = r;
+      stream_mode = SM_RANDOM;
+      for (int m = 0; m < LANES; m++)
+        set_issue(m, '{o: FLAG_O[flag_set(m)], g: FLAG_G[flag_set(m)], c: 16'h0000});
+      drain_host();
+      expect_settled("flag sets");
+      stream_mode = SM_FLAG;
+      wait_core(20);
+
+      snapshot_record_model();
+      run_cmd(OP_CAPTURE_START, 0, 0, 0, 0, ST_OK, start_id);
+      while (cyc < cmds[start_id].t_accept + RECORD_WORDS - 48) @(posedge core_clk);
+      busy_id   = issue(OP_CAPTURE_READ, 2 * r, RECORD_WORDS - 1, 0, 0, ST_BUSY);
+      status_id = issue(OP_REG_READ, TOP, T_STATUS, 0, 0, ST_OK);
+      drain_host();
+      if (cmds[busy_id].status != ST_BUSY || !cmds[status_id].d0[0])
+        fail($sformatf("%0d words into a record of %0d, a capture read gave status %0d and STATUS[0] read %b",
+                       cmds[busy_id].t_accept - cmds[start_id].t_accept, RECORD_WORDS,
+                       cmds[busy_id].status, cmds[status_id].d0[0]));
+      tries = 0;
+      do begin
+        wait_core(100);
+        reg_read(TOP, T_STATUS, st);
+        tries++;
+      end while (st[0] && tries < 40);
+      if (st[0]) fail("flag capture still running 4 us after its start");
+
+      locate_record(start_id);
+      if (rec_c0 < 0) continue;
+      for (int m = 0; m < LANES; m++)
+        for (int w = 0; w < 6; w++) begin
+          ids[m][w] = issue(OP_CAPTURE_READ, m, w, 0, 0, ST_OK);
+          scan_row[ids[m][w]] = 1'b1;
+        end
+      drain_host();
+      for (int m = 0; m < LANES; m++)
+        for (int w = 0; w < 6; w++) begin
+          word = {cmds[ids[m][w]].d1, cmds[ids[m][w]].d0};
+          c    = rec_c0 + w;
+          e    = flag_expect(m, c);
+          f    = flag_set(m);
+          form = int'(c % 3);
+          rows++;
+          if (form != 1) flag_rows[f][0]++;
+          if (form != 0) flag_rows[f][1]++;
+          if (cmds[ids[m][w]].status != ST_OK || word[51:0] != e || word[52] != 1'b1 || word[53] != 1'b0)
+            fail($sformatf("clamp flag, lane %0d bound %0d, row %0d (form %0d): raw 0x%06h corr %0d/%0d valid %b sat %b, expected raw 0x%06h corr %0d/%0d valid 1 sat 0",
+                           m, FLAG_Y[f], w, form, word[23:0], $signed(word[37:24]), $signed(word[51:38]), word[52],
+                           word[53], e[23:0], $signed(e[37:24]), $signed(e[51:38])));
+        end
+    end
+    stream_mode = SM_RANDOM;
+    for (int f2 = 0; f2 < 4; f2++)
+      if (flag_rows[f2][0] == 0 || flag_rows[f2][1] == 0)
+        fail($sformatf("clamp flags: bound %0d reached %0d early and %0d late samples", FLAG_Y[f2], flag_rows[f2][0], flag_rows[f2][1]));
+    if (rows != 4 * LANES * 6)
+      fail($sformatf("clamp flags: %0d capture rows checked", rows));
+    note($sformatf("clamp flags: %0d capture rows checked, early/late samples at 8190 %0d/%0d, 8191 %0d/%0d, -8190 %0d/%0d, -8191 %0d/%0d",
+                   rows, flag_rows[0][0], flag_rows[0][1], flag_rows[1][0], flag_rows[1][1],
+                   flag_rows[2][0], flag_rows[2][1], flag_rows[3][0], flag_rows[3][1]));
+    expect_settled("flag end");
   endtask
 
   // ---- Profile checks ---------------------------------------------------------
@@ -2840,6 +2968,61 @@
     expect_settled("reset end");
   endtask
 
+  // ---- Test: estimator sums -----------------------------------------------------
+  // Every lane's SUM_Y, SUM_P and SUM_C against the bench's prediction on two
+  // table streams. The first holds multiples of 64 at the reset sets, so each
+  // corrected sample has its low 7 bits clear and the low partial products
+  // are 0. A wrong bit in those moves every contribution the same way, and
+  // the snapshot by that bit's weight. The second is random, with random sets
+  // and windows of 2^10 cycles.
+  task automatic sums_windows(int k, string where);
+    int ids [LANES][3];
+    reg_write(ALL, L_WLOG, k);
+    pred_k = k;
+    wait_core((2 << k) + 160);
+    predict_sums(seen_set);
+    for (int m = 0; m < LANES; m++) begin
+      ids[m][0] = issue(OP_REG_READ, m, L_SUMY, 0, 0, ST_OK);
+      ids[m][1] = issue(OP_REG_READ, m, L_SUMP, 0, 0, ST_OK);
+      ids[m][2] = issue(OP_REG_READ, m, L_SUMC, 0, 0, ST_OK);
+    end
+    drain_host();
+    for (int m = 0; m < LANES; m++) begin
+      if (cmds[ids[m][0]].d0 != 32'(pred_sum_y[m]))
+        fail($sformatf("%s, K %0d: lane %0d SUM_Y 0x%08h, expected 0x%08h", where, k, m, cmds[ids[m][0]].d0, 32'(pred_sum_y[m])));
+      if (cmds[ids[m][1]].d0 != 32'(pred_sum_p[m]))
+        fail($sformatf("%s, K %0d: lane %0d SUM_P 0x%08h, expected 0x%08h", where, k, m, cmds[ids[m][1]].d0, 32'(pred_sum_p[m])));
+      if (cmds[ids[m][2]].d0 != 32'(pred_sum_c[m]))
+        fail($sformatf("%s, K %0d: lane %0d SUM_C 0x%08h, expected 0x%08h", where, k, m, cmds[ids[m][2]].d0, 32'(pred_sum_c[m])));
+    end
+    note($sformatf("%s, K %0d: %0d sums compared, lane 7 SUM_Y %0d SUM_P %0d SUM_C %0d", where, k, 3 * LANES,
+                   $signed(cmds[ids[7][0]].d0), cmds[ids[7][1]].d0, $signed(cmds[ids[7][2]].d0)));
+  endtask
+
+  task automatic test_sums();
+    coef_t k;
+    bring_up();
+    tab_len = 1024;
+    for (int n = 0; n < tab_len; n++) tab[n] = 64 * rnd_range(-32, 31);
+    for (int m = 0; m < LANES; m++) seen_set[m] = model_set[m];
+    start_table_stream();
+    sums_windows(8, "sums, multiples of 64");
+
+    stream_mode  = SM_RANDOM;
+    gap_permille = 0;
+    for (int m = 0; m < LANES; m++) begin
+      k = random_set();
+      write_set(m, k);
+      seen_set[m] = k;
+    end
+    expect_settled("sum sets");
+    for (int n = 0; n < tab_len; n++) tab[n] = rnd_range(-2048, 2047);
+    start_table_stream();
+    sums_windows(10, "sums, random table");
+    reg_write(ALL, L_WLOG, 32'd8);
+    expect_settled("sums end");
+  endtask
+
   // ---- Main -------------------------------------------------------------------
   // One process per test keeps each generated coroutine small.
   bit started = 1'b0;
@@ -2851,7 +3034,8 @@
     void'(rnd());
     set_taps(6);
     if (test_name != "workload" && test_name != "correct" && test_name != "config" &&
-        test_name != "capture" && test_name != "profile" && test_name != "reset" && test_name != "skew") begin
+        test_name != "capture" && test_name != "profile" && test_name != "reset" && test_name != "skew" &&
+        test_name != "sums") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2870,6 +3054,7 @@
   initial begin wait (started); if (test_name == "profile")  begin test_profile();  end_test(); end end
   initial begin wait (started); if (test_name == "reset")    begin test_reset();    end_test(); end end
   initial begin wait (started); if (test_name == "skew")     begin test_skew();     end_test(); end end
+  initial begin wait (started); if (test_name == "sums")     begin test_sums();     end_test(); end end
 
   // ---- Watchdog -----------------------------------------------------------------
   initial begin
