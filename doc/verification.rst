@@ -33,13 +33,17 @@ top: test=workload       sustained traffic, throughput and latency figures, loop
 top: test=correct        correction with random sets and gaps (DR-3, DR-8)
 top: test=config         every packet kind, back-pressure, FIFO full
 top: test=capture        a capture in all lanes, read back through configuration
-                         packets: the whole 512-word record of lane 7 and one
-                         random lane, and the first and last word of each bank
-                         and one random word of every lane, each compared with
-                         the model; two seeds (DR-7). Each new record is found
-                         by the one adc cycle on which words 0 to 2 of every
-                         lane match, and no match or more than one fails the
-                         run (from release 1.3.1, section 10)
+                         packets: the whole record of lane 7 and one random
+                         lane, and the words on each side of every 128-word
+                         boundary, the last word and one random word of every
+                         lane, each compared with the model; two seeds (DR-7).
+                         Each new record is found by the one adc cycle on which
+                         words 0 to 2 of every lane match, and no match or more
+                         than one fails the run (from release 1.3.1, section
+                         10). Four more records put 8190, 8191, -8190 and -8191
+                         on each sample of every lane, and a capture read 48
+                         cycles before each record ends must be refused with
+                         BUSY (from release 1.6, section 15)
 top: test=profile        profile load, parity failure, load during a pass (DR-6,
                          SR-1)
 top: test=reset          each reset alone and both, at the minimum length, in
@@ -47,6 +51,10 @@ top: test=reset          each reset alone and both, at the minimum length, in
                          mode (DR-5, SR-2, SR-4)
 top: test=skew           skew on one sub-ADC, loop against the model, sums held
                          (DR-1, DR-2, SR-6)
+top: test=sums           SUM_Y, SUM_P and SUM_C of every lane against the
+                         prediction on a table of multiples of 64 at K = 8 and
+                         a random table with random sets at K = 10 (from
+                         release 1.6, section 15)
 =======================  ==========================================================
 
 Both benches run with core_clk at the period of the level's design file,
@@ -61,8 +69,9 @@ levels (section 9). Sign-off's faults check plants two faults on the top
 bench's record locator in every sign-off run (section 10).
 
 The top's capture run reads the whole record of two lanes only, and the
-other six at their bank edges, because every read takes a command and two
-response beats on cfg_clk. The lane bench reads every word of a record
+other six at every 128-word boundary, because every read takes a command
+and two response beats on cfg_clk. From release 1.6 the top bench runs on
+both the engine and the derivative (section 15). The lane bench reads every word of a record
 (lane: test=capture), and all eight lanes are the same hardened design.
 
 2 Results
@@ -108,7 +117,9 @@ Sign-off's check of the top in release 1.5 (runs 067 and 068) caught 26
 of 30 in the default draw. Two survivors are the first two rows
 below. The other two lie in the lane RTL that release 1.5 rewrote, and are
 the last two rows. The lane lock-step bench refuses both (section 13.4),
-but sign-off's check does not run it, so they still survive there.
+but sign-off's check does not run it, so they still survive there. The
+top bench of release 1.6 refuses both, in test=sums and in the capture
+runs, and sign-off's check then caught 28 of 30 (section 15).
 
 ====================  ==========================================================
 Mutant                Reason
@@ -1024,3 +1035,142 @@ The hold and delay cells are 459 a lane and 452 at the top on the release
 run, against caps of 576 and 658. Scan shift through all 8 lane and 10
 top chains passes with the new lengths (section 6), and the hand-off
 carries the lengths that the check confirmed.
+
+15 Release 1.6 Top Bench
+========================
+
+15.1 Both designs
+-----------------
+
+The top bench's stimulus, reference and checks stand in
+``tb/tiac_top_tb_bench.svh``, and a wrapper of each design includes them
+and places its top as dut. The bench overrides no parameter of dut and
+takes the record depth and the expected ID from its wrapper, as given
+below.
+
+=========================  ================  ============  ==============
+Wrapper                    Design            Record        Expected ID
+=========================  ================  ============  ==============
+``tb/tiac_top_tb.sv``      ``tiac_top``      512 words     0x7AC10008
+``tb/tiac_deep_top_tb.sv`` ``tiac_deep_top`` 2,048 words   0x7AC10208
+=========================  ================  ============  ==============
+
+At bring-up the bench reads the ID and fails unless bits [31:8] equal
+the wrapper's and 512 << bits [11:8] equals the wrapper's record depth.
+Every later ID read is compared with the same value. The whole-record
+readbacks, the waits for a capture's end and the random capture words
+follow the depth, and the words on each side of every 128-word boundary
+of every lane are read. The host queue is drained every 512 reads of a
+whole record (1,024 in the edge record), so a 2,048-word readback stays
+inside the 40 us host watchdog, and the stream history holds 128
+records' worth of cycles, since a deep record's expected words are
+taken from it long after the capture.
+
+Both designs run the same 12 runs. On the engine, the eleven runs of
+release 1.5 print the same lines as release 1.5's bench did, apart from
+the lines that the new checks add at the end of the capture runs. The
+locator fault (``tests/faults/locator_word0.patch``) and the locator
+probe's ``count.patch`` patch the bench body.
+
+15.2 Estimator sums
+-------------------
+
+Run test=sums starts from reset at the reset sets with a table stream of
+multiples of 64. Each corrected sample is then 2x with its low 7 bits
+clear, so the low partial products of the estimator's power and
+correlation terms are 0 in every contribution. A wrong bit there moves
+every contribution the same way and the snapshot by that bit's weight,
+where random traffic moves it by a balance that may round away. After a
+broadcast window restart at K = 8 and two windows, SUM_Y, SUM_P and
+SUM_C of every lane are compared exactly with the bench's prediction.
+The run then writes random sets, plays a random table and compares the
+24 sums again at K = 10.
+
+15.3 Clamp flag bounds and the end of a capture
+-----------------------------------------------
+
+At the end of each capture run four records are taken of a flag stream,
+built as the edge stream is (section 7.1) from four sets with C = 0 that
+round x = ~O to the largest values that do not clamp.
+
+======  ==========  =========  ===========
+Set     O           G          Value
+======  ==========  =========  ===========
+0       0x800       0x8000     8190
+1       0x800       32771      8191
+2       0x7FF       0x8000     -8190
+3       0x7FF       32771      -8191
+======  ==========  =========  ===========
+
+In record r, lane m takes set (m + r) % 4, so every lane reaches each
+value on its early sample, its late sample and both. Rows 0 to 5 of every
+lane are compared with the flag table in raw pair, corrected pair, valid
+and sat bit, and the sat bit must be clear. The run fails unless all 192
+rows were compared and each value was seen on both samples (32 rows
+each).
+
+In each of these records a capture read and a STATUS read are issued 48
+cycles before the end of the record, counted from the start command's
+acceptance. The read must be refused with BUSY and STATUS[0] must read
+1, at word 464 of the engine's record and word 2,000 of the
+derivative's. The exact last busy cycle is left to the lane bench.
+
+15.4 Planted faults
+-------------------
+
+Each new check was run on a scratch copy of the RTL with the lane fault
+that release 1.5's top mutant check left, planted in the one lane that the
+mutant sits in, on both designs. The fault was given to that lane alone
+through a parameter of the scratch copy. Every check of release 1.5's
+eleven runs passes on both copies, as the mutant check found, and the
+new checks fail as below on both designs.
+
+=============================  ====================  ======================================
+Fault                          Run that fails        First failing line
+=============================  ====================  ======================================
+lane 7, ``corr_low[3]``        test=sums,seed=11     ``sums, multiples of 64, K 8: lane 7
+inverted at the register's                           SUM_C 0x00098708, expected
+output                                               0x00098700``
+lane 1, late clamp flag        test=capture,seed=3   ``clamp flag, lane 1 bound 8191, row 1
+set from 8190                  and seed=10           (form 1): raw 0x7ff82e corr 92/8191
+                                                     valid 1 sat 1, expected ... sat 0``
+=============================  ====================  ======================================
+
+The lane 7 copy fails only test=sums, with SUM_C 8 high in the table of
+multiples of 64 and 1 off in the random table. The lane 1 copy fails only
+the two capture runs, in the records where lane 1 takes 8191 (record 0)
+and 8190 (record 3), and passes the records at -8190 and -8191. With
+``tests/faults/estimator_corr_low_bit3.patch``, which plants the fault
+in every lane, test=sums fails on all eight lanes. With
+``tests/faults/late_clamp_flag_8190.patch`` the capture runs already
+fail at the clamp edge record of lanes 4 and 5 (section 7.1), ahead of
+the new records.
+
+15.5 Sign-off runs
+------------------
+
+Sign-off's design and bench checks pass on both designs at commit
+569864a, each with its 12 runs on the RTL, as given below. The run time
+is sign-off's rtl_simulation_s figure, the sum over the runs.
+
+==============================  =====================  =====================
+Figure                          ``tiac_top``           ``tiac_deep_top``
+==============================  =====================  =====================
+Bench runs passed               12 of 12               12 of 12
+Latency, samples per cycle      12 cycles, 16          12 cycles, 16
+Longest run                     92,128 cycles          256,568 cycles
+                                (capture)              (capture)
+Run time, all runs              10.0 s                 13.5 s
+==============================  =====================  =====================
+
+The commands were ``signoff run signoff/tiac_top.toml --only design,bench``
+and the same with ``signoff/tiac_deep_top.toml``. Before this release the
+engine's eleven runs took 8.9 s.
+
+Sign-off's mutant check of the engine's top (``--only mutants``) at
+569864a caught 28 of 30 in the default draw and 20 of 20 in control logic
+(one more proved equivalent). The lane 7 ``corr_low[3]`` mutant is caught
+by test=sums,seed=11 and the lane 1 clamp flag mutant by
+test=capture,seed=10. The survivors are the S1 latch clock and the
+executor's epoch, the first two rows of section 3.
+
