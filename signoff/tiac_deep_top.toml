@@ -127,3 +127,10 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset pins drive the synchronized resets directly, timed by the tester's clock"
+
+# ---- Faults -----------------------------------------------------------------
+# Bit 3 of the estimator's corr_low inverted in every lane moves SUM_C by 8
+# on the table of multiples of 64
+[[fault]]
+patch = "tests/faults/estimator_corr_low_bit3.patch"
+fails = "bench:run/test=sums,seed=11"

@@ -139,3 +139,9 @@ fails = "bench:run/test=capture,seed=3"
 [[fault]]
 patch = "tests/faults/capture_raw_bit.patch"
 fails = "bench:run/test=capture,seed=3"
+
+# Bit 3 of the estimator's corr_low inverted in every lane moves SUM_C by 8
+# on the table of multiples of 64
+[[fault]]
+patch = "tests/faults/estimator_corr_low_bit3.patch"
+fails = "bench:run/test=sums,seed=11"
