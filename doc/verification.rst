@@ -1112,8 +1112,10 @@ each).
 In each of these records a capture read and a STATUS read are issued 48
 cycles before the end of the record, counted from the start command's
 acceptance. The read must be refused with BUSY and STATUS[0] must read
-1, at word 464 of the engine's record and word 2,000 of the
-derivative's. The exact last busy cycle is left to the lane bench.
+1. They are taken about 460 words into the engine's record and 2,000
+into the derivative's (2,009 at seed 3). A top whose busy count ends more
+than about 40 cycles early is refused, and the exact last busy cycle is
+left to the lane bench.
 
 15.4 Planted faults
 -------------------
@@ -1146,6 +1148,20 @@ in every lane, test=sums fails on all eight lanes. With
 fail at the clamp edge record of lanes 4 and 5 (section 7.1), ahead of
 the new records.
 
+The end-of-capture read was run on a scratch derivative whose executor
+counted the engine's 520 cycles, with the flag records moved to the
+start of the capture run so that earlier failures could not stop the run
+first. Each of the four records failed with ``2009 words into a record
+of 2048, a capture read gave status 1 and STATUS[0] read 0``. The lanes
+still refused the read, so only the top's STATUS showed the short count.
+In the full capture run the same fault is refused earlier, by reads that
+the top answers BUSY where OK is expected.
+
+Sign-off's faults check of both tops plants
+``tests/faults/estimator_corr_low_bit3.patch``, which test=sums,seed=11
+must refuse. It passed at commit cbfe384 on both designs, beside the
+engine's two locator faults (3 of 3 and 1 of 1).
+
 15.5 Sign-off runs
 ------------------
 
@@ -1173,4 +1189,18 @@ Sign-off's mutant check of the engine's top (``--only mutants``) at
 by test=sums,seed=11 and the lane 1 clamp flag mutant by
 test=capture,seed=10. The survivors are the S1 latch clock and the
 executor's epoch, the first two rows of section 3.
+
+The derivative's top at the same commit caught 27 of 30 and 20 of 20
+(one proved equivalent), with both lane mutants caught by the same runs.
+Its draw differs from the engine's, since the capture unit and wrapper
+are other files. Beside the S1 latch clock and the epoch, one more
+survived: the clock of lane 2's bank A clock gate inverted at the cell's
+``CLK`` pin. The macro then takes its address and data at the falling
+edge, half a cycle after the port register and before the read-data
+register. With no cell delays, the writes of a capture and a single read
+give the same words at the ports. Only reads at the lane in back-to-back
+cycles would differ, and the top's configuration path never sends a lane
+two reads in consecutive cycles. This is reasoning, not a proof, and no
+top-bench test was found that reaches the mutant. The lane bench's reads
+across its record are back to back.
 
