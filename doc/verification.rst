@@ -1201,6 +1201,7 @@ register. With no cell delays, the writes of a capture and a single read
 give the same words at the ports. Only reads at the lane in back-to-back
 cycles would differ, and the top's configuration path never sends a lane
 two reads in consecutive cycles. This is reasoning, not a proof, and no
-top-bench test was found that reaches the mutant. The lane bench's reads
-across its record are back to back.
+top-bench test was found that reaches the mutant. The lane bench sends
+capture reads back to back (section 1), but whether it refuses this
+mutant in ``tiac_deep_lane`` was not run.
 
