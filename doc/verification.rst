@@ -257,8 +257,9 @@ fell. A latch whose clock falls as its D changes updates in the step of the
 falling edge, which therefore counts as low. The check reads S1's clock and
 not the cell's ``CLK`` pin, since a fault on that pin moves the pin and the
 output together. ``tests/latch/run_s1_latch_check.sh`` builds the released
-top bench on the RTL with the check and runs its eleven runs; each must pass
-with no refusal. Up to release 1.3 the runs took the bench's own default
+top bench on the RTL with the check and runs every run of its design file
+(eleven up to release 1.5, twelve from release 1.6); each must pass with
+no refusal. Up to release 1.3 the runs took the bench's own default
 period of 1.0 ns. From release 1.3.1 each run gets the core_clk period of
 ``designs/tiac_top.json`` (0.888 ns) as sign-off gives it, and the summary
 names the period; in run 050 each run saw from 6,182 to 77,043 changes of
@@ -1181,7 +1182,9 @@ Run time, all runs              10.0 s                 13.5 s
 
 The commands were ``signoff run signoff/tiac_top.toml --only design,bench``
 and the same with ``signoff/tiac_deep_top.toml``. Before this release the
-engine's eleven runs took 8.9 s.
+engine's eleven runs took 8.9 s. ``make s1-latch-check`` passes all 12
+runs at 0.888 ns (4,737 to 91,998 latch output changes a run), and ``make
+locator-probe`` and ``make test-locator-probe`` pass with the moved bench.
 
 Sign-off's mutant check of the engine's top (``--only mutants``) at
 569864a caught 28 of 30 in the default draw and 20 of 20 in control logic
