@@ -54,7 +54,7 @@ foreach line [port_slack_lines $level $corner] {
     puts $text
     puts $report $text
 }
-set summary "handoff-sdc: tiac_$level [file rootname [file tail $::env(SDC)]] $corner:\
+set summary "handoff-sdc: $design [file rootname [file tail $::env(SDC)]] $corner:\
              [expr {$compared - $failed}] of $compared figures agree within 1 ps"
 puts $summary
 puts $report $summary

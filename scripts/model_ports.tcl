@@ -21,7 +21,7 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
 # ---- Design -----------------------------------------------------------------
 set netlist $::env(HANDOFF_TOP)/final.v
 if {$view eq "model"} {
-    read_liberty -corner $corner $::env(HANDOFF_TOP)/tiac_top_$corner.lib
+    read_liberty -corner $corner $::env(HANDOFF_TOP)/${design}_$corner.lib
 
     # The wrapper takes the port declarations of the routed netlist.
     set handle [open $netlist]
@@ -32,24 +32,24 @@ if {$view eq "model"} {
     }
     close $handle
     set names [lmap line $header { string trimright [lindex $line end] ";" }]
-    set wrapper $out/tiac_top_model_$corner.v
+    set wrapper $out/${design}_model_$corner.v
     set handle [open $wrapper w]
-    puts $handle "module tiac_top_model ([join $names {, }]);"
+    puts $handle "module ${design}_model ([join $names {, }]);"
     foreach line $header { puts $handle "  $line" }
-    puts $handle "  tiac_top u_model ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $handle "  $design u_model ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
     puts $handle "endmodule"
     close $handle
     read_verilog $wrapper
-    link_design tiac_top_model
+    link_design ${design}_model
 } else {
-    read_liberty -corner $corner $::env(HANDOFF_LANE)/tiac_lane_$corner.lib
+    read_liberty -corner $corner $::env(HANDOFF_LANE)/${lane_design}_$corner.lib
     read_verilog $netlist
-    link_design tiac_top
-    read_spef -corner $corner $::env(HANDOFF_TOP)/tiac_top_$corner.spef
+    link_design $design
+    read_spef -corner $corner $::env(HANDOFF_TOP)/${design}_$corner.spef
 }
 
 # ---- Constraints ------------------------------------------------------------
-set handle [open $::env(HANDOFF_TOP)/tiac_top_func.sdc]
+set handle [open $::env(HANDOFF_TOP)/${design}_func.sdc]
 set text [read $handle]
 close $handle
 regsub -all {\\\n} $text { } text
@@ -59,7 +59,7 @@ foreach line [split $text \n] {
     if {$view eq "model" && [regexp {get_cells|get_pins|^set_timing_derate} $line]} continue
     lappend lines $line
 }
-set sdc $out/tiac_top_func_${view}_$corner.sdc
+set sdc $out/${design}_func_${view}_$corner.sdc
 set handle [open $sdc w]
 puts $handle [join $lines \n]
 close $handle
