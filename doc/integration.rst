@@ -1124,10 +1124,15 @@ differences given in the interface document (TIAC Interface
 Specification, section 6.1). The measured figures of those sections are
 the engine's, and the derivative's come from its own runs.
 
-``make handoff`` builds the derivative's views beside the engine's, into
-``build/handoff/tiac_deep_top/`` and ``build/handoff/tiac_deep_lane/``.
-Each folder holds the views of section 8, with the hand-off SDCs, the
-check of the constraints and the manifest made as for the engine. The chip
+``make VARIANT=deep handoff`` builds the derivative's views beside the
+engine's, into ``build/handoff/tiac_deep_top/`` and
+``build/handoff/tiac_deep_lane/``, while ``make handoff`` still builds the
+engine's alone. Each folder holds the views of section 8 under the
+derivative's names (``tiac_deep_lane_func.sdc``,
+``tiac_deep_top_scan_chains.txt`` and so on), with the hand-off SDCs, the
+check of the constraints and the manifest made as for the engine. The scan
+chain files are the reports of the derivative's own scan shift check, and
+the hand-off stops without them as it does for the engine. The chip
 places the derivative from the views of ``tiac_deep_top``, whose LEF and
 Liberty hold the eight lanes, and the netlist and SPEF of
 ``tiac_deep_lane`` complete the top's for flat timing.

@@ -210,6 +210,12 @@ from 488 to 688 ps. On run 047's hand-off the check refused it on the
 raw_in group alone: setup at SS read +255.61 ps routed and +65.13 ps clean
 (FAIL), hold +14.58 ps both (PASS), and 15 of 16 figures agreed.
 
+The derivative's lane is constrained by the engine's lane SDC, so its
+functional hand-off SDC holds the same 488 ps budget on ``raw_data[11]``.
+``make VARIANT=deep test-handoff-sdc`` applies the same case to
+``tiac_deep_lane_func.sdc`` and must see the same refusal. Its figures
+belong in the derivative's release run.
+
 The check compares worst slacks by group, so a changed budget on a port
 that is not the worst of its group can pass unseen if the change is
 smaller than the port's margin to the worst. The check reads the sign-off
