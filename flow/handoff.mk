@@ -68,7 +68,7 @@ CLEAN_TIMER   = $(PIN) sta -no_splash -exit
 HANDOFF_SDC_SCRIPTS := flow/common/handoff_sdc.tcl flow/common/port_slack.tcl
 CHECK_SCRIPTS       := scripts/check_handoff_sdc.tcl flow/common/port_slack.tcl
 
-# Level names: lane or top, and the design of that level
+# Design of a level, lane or top
 level_design = $(if $(filter top,$(1)),$(TOP_NAME),$(LANE_NAME))
 
 # $(1) level, $(2) mode, $(3) project SDC, $(4) SPEF with %s for the corner
