@@ -100,7 +100,7 @@ test-check-chains: $(LANE)/final.odb
 $(LANE)/final.gds.stamp: $(LANE)/final.odb FORCE
 	@$(STAMP) $@ $(LANE)/final.def flow/common/gds.py
 $(LANE)/final.gds: $(LANE)/final.gds.stamp
-	$(PYTHON_EXE) flow/common/gds.py $(LANE)/final.def $(LANE_NAME) $@ > $(LANE)/gds.log 2>&1 \
+	CAPTURE=$(CAPTURE) $(PYTHON_EXE) flow/common/gds.py $(LANE)/final.def $(LANE_NAME) $@ > $(LANE)/gds.log 2>&1 \
 	    || { tail -20 $(LANE)/gds.log; exit 1; }
 	@tail -4 $(LANE)/gds.log
 

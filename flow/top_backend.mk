@@ -76,7 +76,7 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 $(TOP)/final.gds.stamp: $(TOP)/final.odb FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(LANE)/final.gds $(VIEWS)/$(LANE_NAME).lef flow/common/gds_top.py
 $(TOP)/final.gds: $(TOP)/final.gds.stamp
-	$(PYTHON_EXE) flow/common/gds_top.py $(TOP)/final.def $(TOP_NAME) $@ $(LANE)/final.gds $(VIEWS)/$(LANE_NAME).lef \
+	CAPTURE=$(CAPTURE) LANE_DESIGN=$(LANE_NAME) $(PYTHON_EXE) flow/common/gds_top.py $(TOP)/final.def $(TOP_NAME) $@ $(LANE)/final.gds $(VIEWS)/$(LANE_NAME).lef \
 	    > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 	@tail -4 $(TOP)/gds.log
 

@@ -17,7 +17,7 @@ PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")]
-MACROS = ("fakeram7_128x64", "fakeram_32x46")
+MACROS = (os.environ.get("CAPTURE", "fakeram7_128x64"), "fakeram_32x46")
 MACRO_LEFS = [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in MACROS]
 CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL", "R")]
 

@@ -14,6 +14,25 @@ proc named {prefix} {
         set inst
     }] 0
 }
+# The buffer that insert_buffer put on a net drives it, and the net's old
+# driver feeds the buffer through a new net. The engine's layouts were built with a lookup by name prefix, which can take an
+# earlier buffer whose name begins with the new one's (slew_buffer1 with its
+# counter 17227 for slew_buffer11); they keep it so that they rebuild byte
+# for byte. A level whose settings set buffer_lookup to net finds the buffer
+# on its net.
+proc inserted {net_name prefix} {
+    if {![info exists ::buffer_lookup] || $::buffer_lookup ne "net"} { return [named $prefix] }
+    set drivers {}
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    set buffer [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match $prefix* [$buffer getName]]} {
+        error "net $net_name is not driven by the buffer put on it"
+    }
+    return $buffer
+}
+
 proc put {inst x y} {
     set master [$inst getMaster]
     $inst setLocation [expr {[microns $x] - [$master getWidth] / 2}] [expr {[microns $y] - [$master getHeight] / 2}]

@@ -528,6 +528,27 @@ if {!$north_placed} { error "no size of the lanes' hub leaves the north window i
 puts [format "lanes' hub: %s, lane registers %.1f ps after the target at ss" \
     [[[$block findInst lane_clock_hub] getMaster] getName] [lane_gap ss]]
 
+# ---- S1 behind the main tree ------------------------------------------------
+# S1's hold latches keep its old value across S2's edge only while S2 stands
+# less than half a period after S1, and the lockup latches between S1 and
+# the main tree on the scan chain likewise. Where the level's settings give
+# s1_gap_limit, delay buffers go in ahead of the S1 root until S2 stands
+# within it at SS. Each costs the ADC inputs hold delay at FF.
+if {[info exists s1_gap_limit]} {
+    set s1_delay_cell BUFx4_ASAP7_75t_L
+    for {set round 0} {$round < 8} {incr round} {
+        set gap [expr {[register_mean ss u_stream.raw_*] - [register_mean ss $s1_cells]}]
+        puts [format "S1 gap, round %d: S2 %.1f ps after S1 at ss (at most %.1f)" $round $gap $s1_gap_limit]
+        if {$gap <= $s1_gap_limit} break
+        set place [list [expr {$port_x + 2.0}] [expr {$port_y + 0.54 * ($round + 1)}]]
+        insert_buffer -buffer_cell $s1_delay_cell -load_pins [get_pins s1_clock_root/A] -location $place \
+            -buffer_name s1_clock_delay${round}_ -net_name s1_clock_delay${round}_
+        put [named s1_clock_delay${round}_] {*}$place
+        detailed_placement
+        timing_again
+    }
+}
+
 # ---- SLVT on failing paths --------------------------------------------------
 source flow/common/vt_swap.tcl
 

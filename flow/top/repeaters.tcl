@@ -146,13 +146,16 @@ proc along {start end distance} {
 # driver reaches gets a repeater at the start of every stage, the first
 # beside its driver (or outside the lane, for a lane output).
 set step [expr {round(1.0 * $dbu)}]
-set stage_dbu [expr {$stage * $dbu}]
 set reach_dbu [expr {$reach * $dbu}]
 set planned {}
 set index 0
 foreach {group lanes pins direction} $repeater_groups {
     set nets 0
     set count 0
+    set stage_dbu [expr {$stage * $dbu}]
+    if {[info exists repeater_stage_limit] && [dict exists $repeater_stage_limit $group]} {
+        set stage_dbu [expr {min($stage, [dict get $repeater_stage_limit $group]) * $dbu}]
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $lane_master || ![string match $lanes [$inst getName]]} continue
         foreach iterm [$inst getITerms] {

@@ -58,7 +58,7 @@ proc middle {iterms} {
 
 # ---- Edits ------------------------------------------------------------------
 # A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
-# output or a delay cell gets a strong buffer beside it; a strong driver far
+# output, a delay cell or a kept port buffer gets a strong buffer beside it; a strong driver far
 # from its loads gets one at their middle, which halves the long wire. Every net
 # whose pins change loses its wires and is routed anew. The repair runs
 # twice: before the last hold repair and after it, since its delay cells
@@ -85,7 +85,7 @@ proc repair_slews {names tag} {
         if {$driver eq "" || ![llength $loads]} continue
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12} {
+        if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12 && ![$inst isDoNotTouch]} {
             $inst swapMaster $strong
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set touched [[$iterm getNet] getName] 1 }
@@ -94,14 +94,26 @@ proc repair_slews {names tag} {
             puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
             continue
         }
-        if {[[$inst getMaster] isBlock] || [string match HB* $master]} {
+        if {[[$inst getMaster] isBlock] || [string match HB* $master] || [$inst isDoNotTouch]} {
             set place [middle [list $driver]]
         } else {
             set place [middle $loads]
         }
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -location $place \
-            -buffer_name slew_eco$slew_index -net_name slew_eco$slew_index
-        set buffer [named *slew_eco$slew_index]
+        if {[$inst isDoNotTouch]} {
+            # A kept driver's net takes no buffer after it, so the new one
+            # goes in front of every load.
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+                -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+                -location $place -buffer_name slew_eco$slew_index -net_name slew_eco$slew_index
+            set buffer [[lindex $loads 0] getInst]
+            foreach iterm [$net getITerms] {
+                if {[string match *slew_eco$slew_index* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+            }
+        } else {
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -location $place \
+                -buffer_name slew_eco$slew_index -net_name slew_eco$slew_index
+            set buffer [inserted $name *slew_eco$slew_index]
+        }
         put $buffer {*}$place
         dict set changed [$buffer getName] 1
         dict set touched $name 1
