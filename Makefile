@@ -341,10 +341,10 @@ include scripts/outline.mk
 # The reset check on what a landing builds: RTL and synthesized netlists.
 .PHONY: xcheck-early ci
 xcheck-early:
-	@$(CHECK_ENV) scripts/xcheck.sh lane rtl
-	@$(CHECK_ENV) scripts/xcheck.sh lane synth
-	@$(CHECK_ENV) scripts/xcheck.sh top rtl
-	@$(CHECK_ENV) scripts/xcheck.sh top synth
+	@$(CHECK_ENV) scripts/xcheck.sh $(LANE_LEVEL) rtl
+	@$(CHECK_ENV) scripts/xcheck.sh $(LANE_LEVEL) synth
+	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) rtl
+	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) synth
 
 ci:
 	scripts/ci.sh

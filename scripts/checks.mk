@@ -6,22 +6,27 @@ include tools/checks.mk
 
 CHECK_ENV := SIM4_CMD='$(SIM4_CMD)'
 
+# Level names of the scripts: lane and top, or the derivative's deep_lane
+# and deep_top
+LANE_LEVEL := $(LANE_NAME:tiac_%=%)
+TOP_LEVEL  := $(TOP_NAME:tiac_%=%)
+
 # ---- Four-state reset check -------------------------------------------------
 .PHONY: xcheck xcheck-lane xcheck-top test-xcheck
 xcheck: xcheck-lane xcheck-top
 
 xcheck-lane:
-	@$(CHECK_ENV) scripts/xcheck.sh lane rtl
-	@$(CHECK_ENV) scripts/xcheck.sh lane synth
-	@$(CHECK_ENV) scripts/xcheck.sh lane final
+	@$(CHECK_ENV) scripts/xcheck.sh $(LANE_LEVEL) rtl
+	@$(CHECK_ENV) scripts/xcheck.sh $(LANE_LEVEL) synth
+	@$(CHECK_ENV) scripts/xcheck.sh $(LANE_LEVEL) final
 
 xcheck-top:
-	@$(CHECK_ENV) scripts/xcheck.sh top rtl
-	@$(CHECK_ENV) scripts/xcheck.sh top synth
+	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) rtl
+	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) synth
 
 # The check must refuse a run without reset and one with unknown valid data.
 test-xcheck:
-	@$(CHECK_ENV) tests/xcheck/run_negative.sh
+	@$(CHECK_ENV) tests/xcheck/run_negative.sh $(LANE_LEVEL) $(TOP_LEVEL)
 
 # ---- Scan shift -------------------------------------------------------------
 .PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift

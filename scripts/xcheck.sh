@@ -11,13 +11,16 @@ source=${2:-}
 bad=${3:-}
 flow=build/flow
 
+# The derivative's levels run the engine's benches with its own lane and
+# capture model.
 case "$level" in
-  lane|top) ;;
-  *) echo "xcheck: level must be lane or top, not '$level'" >&2; exit 2 ;;
+  lane|top)           lane=tiac_lane;      capture=fakeram7_128x64;  defines="" ;;
+  deep_lane|deep_top) lane=tiac_deep_lane; capture=fakeram7_2048x39; defines="+define+XCHECK_DEEP" ;;
+  *) echo "xcheck: level must be lane, top, deep_lane or deep_top, not '$level'" >&2; exit 2 ;;
 esac
 case "$source" in
   rtl|synth) ;;
-  final) [ "$level" = lane ] || { echo "xcheck: no routed top netlist yet" >&2; exit 2; } ;;
+  final) [ "tiac_$level" = $lane ] || { echo "xcheck: no routed top netlist yet" >&2; exit 2; } ;;
   *) echo "xcheck: source must be rtl, synth or final, not '$source'" >&2; exit 2 ;;
 esac
 case "$bad" in
@@ -31,7 +34,8 @@ fi
 
 name=${level}_${source}${bad:+_$bad}
 work=build/ownchecks/xcheck/$name
-bench=tiac_${level}_xcheck_tb
+bench=tiac_${level#deep_}_xcheck_tb
+capture_model=${CAPTURE_MODEL:-tb/models/$capture.sv}
 mkdir -p "$work"
 rm -f "$work"/run.log "$work"/record.txt
 
@@ -44,12 +48,12 @@ design_files() {
 
 case "$source" in
   rtl)   design=$(design_files "$level") || exit 1 ;;
-  synth) design="$flow/tiac_lane/synth.v"
-         [ "$level" = top ] && design="$design $flow/tiac_top/synth.v" ;;
-  final) design="$flow/tiac_lane/final.v" ;;
+  synth) design="$flow/$lane/synth.v"
+         [ "tiac_$level" = $lane ] || design="$design $flow/tiac_$level/synth.v" ;;
+  final) design="$flow/$lane/final.v" ;;
 esac
 
-for file in $design; do
+for file in $design $capture_model; do
   if [ ! -s "$file" ]; then
     echo "xcheck $name: FAIL, $file is missing"
     exit 1
@@ -58,7 +62,7 @@ done
 
 {
   cat build/ownchecks/cells/cells.f
-  echo tb/models/fakeram7_128x64.sv
+  echo "$capture_model"
   echo tb/models/fakeram_32x46.sv
   for file in $design; do echo "$file"; done
   echo "tests/xcheck/$bench.sv"
@@ -67,6 +71,7 @@ done
 # ---- Run ----------------------------------------------------------------------
 command=${SIM4_CMD//\{files\}/$work/files.f}
 command=${command//\{top\}/$bench}
+command=$command${defines:+ $defines}
 plusargs=""
 [ -n "$bad" ] && plusargs="+bad=$bad"
 
@@ -113,7 +118,7 @@ fi
   echo "not checked"
   echo "  scan mode, cycles before reset release, data outputs while their valid is low,"
   echo "  reset of one domain alone, and responses other than those read above."
-  [ "$level" = top ] && echo "  cfg_out while both domains are in reset (not specified)."
+  [ "tiac_$level" = $lane ] || echo "  cfg_out while both domains are in reset (not specified)."
   [ "$source" = rtl ] || echo "  cell delays (zero-delay cells, timing blocks off)."
 } > "$work/record.txt"
 

@@ -6,9 +6,10 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+levels=${*:-lane top}
 status=0
-for level in lane top; do
-  if [ $level = lane ]; then
+for level in $levels; do
+  if [ ${level#deep_} = lane ]; then
     controls='corr_valid|rsp_valid|rsp_window|rsp_err|rsp_src|rsp_epoch'
     data='corr_data'
   else

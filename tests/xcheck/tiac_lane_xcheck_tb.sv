@@ -16,6 +16,11 @@ module tiac_lane_xcheck_tb;
   localparam int DATA_RUN     = 48;
   localparam int NBR_DELAY    = 3;
   localparam int MAX_REPORTS  = 10;
+`ifdef XCHECK_DEEP
+  localparam int ADDR_BITS    = 11;
+`else
+  localparam int ADDR_BITS    = 9;
+`endif
 
   localparam logic [3:0] OP_REG_READ = 4'h2;
   localparam logic [3:0] REG_SUM_Y   = 4'h4;
@@ -38,7 +43,7 @@ module tiac_lane_xcheck_tb;
   logic [3:0]   ctl_op;
   logic         ctl_src;
   logic         ctl_epoch;
-  logic [8:0]   ctl_addr;
+  logic [ADDR_BITS-1:0] ctl_addr;
   logic [47:0]  ctl_wdata;
   logic         rsp_valid;
   logic         rsp_src;
@@ -49,7 +54,11 @@ module tiac_lane_xcheck_tb;
 
   always #0.5 core_clk = ~core_clk;
 
+`ifdef XCHECK_DEEP
+  tiac_deep_lane dut (
+`else
   tiac_lane dut (
+`endif
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
@@ -155,11 +164,11 @@ module tiac_lane_xcheck_tb;
     @(negedge core_clk);
     ctl_valid <= 1'b1;
     ctl_op    <= OP_REG_READ;
-    ctl_addr  <= {5'd0, register};
+    ctl_addr  <= ADDR_BITS'(register);
     @(negedge core_clk);
     ctl_valid <= 1'b0;
     ctl_op    <= 4'd0;
-    ctl_addr  <= 9'd0;
+    ctl_addr  <= '0;
     repeat (2) @(negedge core_clk);
     #0.1;
     if (rsp_valid !== 1'b1) report(name, $sformatf("no response to the read of %s", name));
@@ -200,7 +209,7 @@ module tiac_lane_xcheck_tb;
     ctl_op    = 4'd0;
     ctl_src   = 1'b0;
     ctl_epoch = 1'b0;
-    ctl_addr  = 9'd0;
+    ctl_addr  = '0;
     ctl_wdata = 48'd0;
 
     if (bad == "noreset") rst_n = 1'b1;

@@ -40,7 +40,11 @@ module tiac_top_xcheck_tb;
   always #0.5 core_clk = ~core_clk;
   always #2.0 cfg_clk  = ~cfg_clk;
 
+`ifdef XCHECK_DEEP
+  tiac_deep_top dut (
+`else
   tiac_top dut (
+`endif
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
     .core_rst_n    (core_rst_n),
