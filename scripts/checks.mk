@@ -33,10 +33,10 @@ test-xcheck:
 scan-shift: scan-shift-lane
 
 scan-shift-lane:
-	@$(CHECK_ENV) scripts/scan_shift.sh lane
+	@$(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL)
 
 scan-shift-top:
-	@$(CHECK_ENV) scripts/scan_shift.sh top
+	@$(CHECK_ENV) scripts/scan_shift.sh $(TOP_LEVEL)
 
 # A description with two wrong lengths and one wrong polarity must fail on
 # exactly those three chains, one whose lengths add up to a flop more than
@@ -44,11 +44,11 @@ scan-shift-top:
 # input cut must fail on exactly that chain. None may leave a report of
 # confirmed chains.
 SCAN_BAD_LOG := build/ownchecks/scan_bad.log
-SCAN_BAD_CONFIRMED = build/ownchecks/scan/lane_$(1)/chains_confirmed.txt
+SCAN_BAD_CONFIRMED = build/ownchecks/scan/$(LANE_LEVEL)_$(1)/chains_confirmed.txt
 
 test-scan-shift:
 	@mkdir -p build/ownchecks
-	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad > $(SCAN_BAD_LOG) 2>&1; then \
+	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the faulty description passed"; exit 1; fi
 	@cat $(SCAN_BAD_LOG)
 	@test "$$(grep -c '^  SCAN FAIL chain [012] ' $(SCAN_BAD_LOG))" -eq 3 || \
@@ -57,14 +57,14 @@ test-scan-shift:
 	    { echo "test-scan-shift: a correctly described chain failed"; exit 1; }
 	@test ! -e $(call SCAN_BAD_CONFIRMED,bad) || \
 	    { echo "test-scan-shift: the faulty description left confirmed chains"; exit 1; }
-	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad-count > $(SCAN_BAD_LOG) 2>&1; then \
+	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad-count > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the description one flop long passed"; exit 1; fi
 	@cat $(SCAN_BAD_LOG)
-	@grep -q '^scan_shift lane_bad_count: FAIL, chains hold [0-9]* flops, the netlist [0-9]*$$' $(SCAN_BAD_LOG) || \
+	@grep -q '^scan_shift $(LANE_LEVEL)_bad_count: FAIL, chains hold [0-9]* flops, the netlist [0-9]*$$' $(SCAN_BAD_LOG) || \
 	    { echo "test-scan-shift: the flop count did not refuse the description one flop long"; exit 1; }
 	@test ! -e $(call SCAN_BAD_CONFIRMED,bad_count) || \
 	    { echo "test-scan-shift: the description one flop long left confirmed chains"; exit 1; }
-	@if $(CHECK_ENV) scripts/scan_shift.sh lane --bad-netlist > $(SCAN_BAD_LOG) 2>&1; then \
+	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad-netlist > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the broken netlist passed"; exit 1; fi
 	@cat $(SCAN_BAD_LOG)
 	@test "$$(grep -c '^  SCAN FAIL chain 4 ' $(SCAN_BAD_LOG))" -eq 1 || \

@@ -8,11 +8,18 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 bad=${2:-}
+# The derivative's levels run the engine's bench with their own lane and
+# capture model.
 case "$level" in
-  lane) chains=8 ;;
-  top)  chains=10 ;;
-  *) echo "scan_shift: level must be lane or top, not '$level'" >&2; exit 2 ;;
+  lane|deep_lane) chains=8 ;;
+  top|deep_top)   chains=10 ;;
+  *) echo "scan_shift: level must be lane, top, deep_lane or deep_top, not '$level'" >&2; exit 2 ;;
 esac
+case "$level" in
+  deep_*) lane=tiac_deep_lane; capture=fakeram7_2048x39; defines="+define+SCAN_DEEP" ;;
+  *)      lane=tiac_lane;      capture=fakeram7_128x64;  defines="" ;;
+esac
+capture_model=${CAPTURE_MODEL:-tb/models/$capture.sv}
 case "$bad" in
   ""|--bad|--bad-count|--bad-netlist) ;;
   *) echo "scan_shift: unknown option '$bad'" >&2; exit 2 ;;
@@ -24,7 +31,7 @@ fi
 
 netlist=${SCAN_NETLIST:-build/flow/tiac_$level/final.v}
 description=${SCAN_CHAINS:-build/flow/tiac_$level/scan_chains.rpt}
-lane_netlist=${SCAN_LANE_NETLIST:-build/flow/tiac_lane/final.v}
+lane_netlist=${SCAN_LANE_NETLIST:-build/flow/$lane/final.v}
 suffix=${bad#--}
 name=$level${suffix:+_${suffix//-/_}}
 work=build/ownchecks/scan/$name
@@ -39,8 +46,8 @@ fail() {
 }
 
 netlists=$netlist
-[ "$level" = top ] && netlists="$lane_netlist $netlist"
-for file in $netlists $description; do
+[ "tiac_$level" = $lane ] || netlists="$lane_netlist $netlist"
+for file in $netlists $description $capture_model; do
   [ -s "$file" ] || fail "$file is missing"
 done
 
@@ -86,8 +93,8 @@ count_cells() {
 
 scan_flops=$(count_cells SDF "$netlist")
 plain_flops=$(count_cells '(DFF[HL]Q|ASYNC_DFF)' "$netlist")
-if [ "$level" = top ]; then
-  lanes=$(grep -cE '^[[:space:]]*tiac_lane[[:space:]]' "$netlist")
+if [ "tiac_$level" != $lane ]; then
+  lanes=$(grep -cE "^[[:space:]]*$lane[[:space:]]" "$netlist")
   scan_flops=$((scan_flops + lanes * $(count_cells SDF "$lane_netlist")))
   plain_flops=$((plain_flops + lanes * $(count_cells '(DFF[HL]Q|ASYNC_DFF)' "$lane_netlist")))
 fi
@@ -122,14 +129,13 @@ fi
 scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
 {
   cat build/ownchecks/cells/cells.f
-  echo tb/models/fakeram7_128x64.sv
+  echo "$capture_model"
   echo tb/models/fakeram_32x46.sv
   for file in $netlists; do echo "$file"; done
   echo tests/scan/tiac_scan_shift_tb.sv
 } > "$work/files.f"
 
-defines=""
-[ "$level" = top ] && defines="+define+SCAN_TOP"
+[ "tiac_$level" = $lane ] || defines="${defines:+$defines }+define+SCAN_TOP"
 plusargs=$(awk '{ printf "+length%d=%d +invert%d=%d ", $1, $2, $1, $3 }' "$work/chains.txt")
 command=${SIM4_CMD//\{files\}/$work/files.f}
 command=${command//\{top\}/tiac_scan_shift_tb}

@@ -29,7 +29,11 @@ module tiac_scan_shift_tb;
 
   assign cfg_clk = core_clk;
 
+`ifdef SCAN_DEEP
+  tiac_deep_top dut (
+`else
   tiac_top dut (
+`endif
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
     .core_rst_n    (1'b1),
@@ -50,7 +54,11 @@ module tiac_scan_shift_tb;
     .scan_out      (scan_out)
   );
 `else
+`ifdef SCAN_DEEP
+  tiac_deep_lane dut (
+`else
   tiac_lane dut (
+`endif
     .core_clk   (core_clk),
     .rst_n      (1'b1),
     .scan_en    (1'b1),
@@ -67,7 +75,7 @@ module tiac_scan_shift_tb;
     .ctl_op     (4'd0),
     .ctl_src    (1'b0),
     .ctl_epoch  (1'b0),
-    .ctl_addr   (9'd0),
+    .ctl_addr   ('0),
     .ctl_wdata  (48'd0),
     .rsp_valid  (),
     .rsp_src    (),
