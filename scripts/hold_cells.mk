@@ -59,5 +59,5 @@ test-hold-cells:
 	@if $(LANE_ENV) LEVEL=top STAGE_IN=final.odb \
 	    $(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_TEST)/level.log 2>&1; then \
 	    echo "test-hold-cells: the lane database was counted as the top"; exit 1; fi
-	@grep "holds tiac_lane, not the top level" $(HOLD_TEST)/level.log
+	@grep "holds $(LANE_NAME), not the top level" $(HOLD_TEST)/level.log
 	@echo "test-hold-cells: both bad inputs were refused"

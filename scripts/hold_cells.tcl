@@ -7,16 +7,24 @@ set level $::env(LEVEL)
 set stage $::env(STAGE_IN)
 source flow/common/platform.tcl
 
-set block_names {lane tiac_lane top tiac_top}
-if {![dict exists $block_names $level]} { error "hold_cells: unknown level '$level' (lane or top)" }
+if {$level ni {lane top}} { error "hold_cells: unknown level '$level' (lane or top)" }
 if {![file readable $build/$stage]} { error "hold_cells: cannot read $build/$stage" }
 
 read_physical
 read_db $build/$stage
 set block [ord::get_db_block]
 if {$block eq "NULL"} { error "hold_cells: $build/$stage holds no block" }
-if {[$block getName] ne [dict get $block_names $level]} {
-    error "hold_cells: $build/$stage holds [$block getName], not the $level level"
+if {[$block getName] ne $design} {
+    error "hold_cells: $build/$stage holds [$block getName], not the $level level $design"
+}
+
+# A top holds lanes, so a lane's database given as a top is refused here.
+if {$level eq "top"} {
+    set lanes [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_design} continue
+        set inst
+    }]
+    if {![llength $lanes]} { error "hold_cells: $build/$stage holds [$block getName], not the top level" }
 }
 
 # ---- Cell kinds -------------------------------------------------------------
@@ -79,7 +87,7 @@ proc origin {inst} {
 
         set inst [[lindex $driver 0] getInst]
         set master [$inst getMaster]
-        if {[$master getName] eq "tiac_lane"} { return [list lane [[[lindex $driver 0] getMTerm] getName]] }
+        if {[$master getName] eq $::lane_design} { return [list lane [[[lindex $driver 0] getMTerm] getName]] }
         if {[$master isBlock]} { return [list sram [$inst getName]] }
         if {[is_latch $inst]} { return [list latch [$inst getName]] }
         if {[$master isSequential]} { return [list register [$inst getName]] }
@@ -113,7 +121,7 @@ proc endpoints {inst} {
                     set load [$iterm getInst]
                     set master [$load getMaster]
                     set pin [[$iterm getMTerm] getName]
-                    if {[$master getName] eq "tiac_lane"} {
+                    if {[$master getName] eq $::lane_design} {
                         lappend ends [expr {[string match nbr_* $pin] ? "lane_nbr" : "lane"}]
                     } elseif {[$master isBlock]} {
                         lappend ends sram

@@ -188,10 +188,10 @@ proc path_class {start start_inst end_pin end_inst} {
     set end_master [expr {$end_inst eq "" ? "" : [[$end_inst getMaster] getName]}]
     if {$level eq "top"} {
         if {[string match u_stream.pin_* [$start_inst getName]]} { return s1_to_s2 }
-        if {$end_master eq "tiac_lane"} {
+        if {$end_master eq $::lane_design} {
             return [expr {[string match */nbr_* $end_pin] ? "lane_nbr_inputs" : "lane_inputs"}]
         }
-        if {$start_master eq "tiac_lane"} {
+        if {$start_master eq $::lane_design} {
             return [expr {[string match */corr_* $start] ? "merge_inputs" : "lane_outputs"}]
         }
     } elseif {$end_inst ne "" && [[$end_inst getMaster] isBlock]} {
