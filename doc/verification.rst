@@ -241,6 +241,12 @@ builds a small lane database with a delay cell whose input floats
 database as the top. It passes only if the count stops on both with their
 messages.
 
+With ``VARIANT=deep`` the same targets count the derivative's levels. The
+count takes the level's design and the name of its lane from the flow
+(``DESIGN`` and ``LANE_DESIGN``), and a top's database must hold lanes of
+that name, so the derivative lane's database given as the top is refused
+in the same way.
+
 In run 047 the count gave 576 hold and delay cells in the lane, 658 at the
 top and 5,266 over all levels, with 2 lockup latches in the lane and 8 at
 the top. Every cell was classed.
@@ -323,6 +329,16 @@ Option             Fault and refusal
 ``--bad-netlist``  scan input of the last flop of chain 4 tied low in a copy
                    of the netlist, refused by the shift on chain 4 alone
 =================  ==========================================================
+
+With ``VARIANT=deep`` the reset check (``make xcheck`` and ``make
+test-xcheck``), the scan shift and its test run the derivative's levels,
+named ``deep_lane`` and ``deep_top`` in ``scripts/xcheck.sh`` and
+``scripts/scan_shift.sh``. They use the engine's benches, which then
+instantiate ``tiac_deep_lane`` or ``tiac_deep_top`` with an 11-bit
+``ctl_addr`` and read the 2048x39 capture model. The confirmed chains of
+the derivative are written to ``build/ownchecks/scan/deep_lane`` and
+``deep_top``. The reset check of the derivative top does not compare the
+ID that it reads, which the top bench checks.
 
 On the routed netlists of the integration build of release 1.5's candidate
 (run 065) the check passed the lane with 2,439 flops on 8 chains and the
