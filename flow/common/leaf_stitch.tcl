@@ -149,6 +149,30 @@ proc clear_ends {order} {
     return $order
 }
 
+# Where the level's settings set sync_inside_leaf, a synchronizer's first
+# stage that would close its leaf's run changes place with the nearest flop
+# of its leaf before it, so that no lockup latch can follow it. The engine's
+# chains keep their order.
+proc clear_hops {order} {
+    global sync_first
+    if {![info exists ::sync_inside_leaf] || !$::sync_inside_leaf} { return $order }
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        set inst [lindex $order $index]
+        if {![regexp $sync_first [$inst getName]]} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[[[lindex $order $index+1] findITerm CLK] getNet] eq $leaf} continue
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $order $other]
+            if {[[$candidate findITerm CLK] getNet] ne $leaf} break
+            if {[regexp $sync_first [$candidate getName]]} continue
+            lset order $index $candidate
+            lset order $other $inst
+            break
+        }
+    }
+    return $order
+}
+
 # ---- Stitch -----------------------------------------------------------------
 # A hop may need a lockup latch where a chain passes from S1 to the main
 # tree, or where the capturing leaf's clock arrives more than lockup_skew
@@ -214,7 +238,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     for {set index 1} {$index < [llength $flops]} {incr index} {
         if {[[[lindex $flops $index] findITerm CLK] getNet] ne [[[lindex $flops $index-1] findITerm CLK] getNet]} { incr before }
     }
-    set order [clear_ends [leaf_order $flops]]
+    set order [clear_hops [clear_ends [leaf_order $flops]]]
     lassign [stitch_chain $chain $order $head $tail] wire leaves
     set polarity buffer
     if {[string match INV* [[[$tail getInst] getMaster] getName]]} { set polarity inverter }

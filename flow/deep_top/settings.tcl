@@ -70,3 +70,9 @@ set s1_gap_limit       390.0
 # The route stage buffered 183 nets for slew; found by name prefix, the
 # buffers went to other nets' places, up to 272 um from their own (run 069).
 set buffer_lookup      net
+
+# ---- Scan -------------------------------------------------------------------
+# A synchronizer's first stage closed its leaf's run on a chain, and the
+# lockup latch after it made the stage feed more than its second stage,
+# which sign-off's crossing check refused (run 069).
+set sync_inside_leaf   1
