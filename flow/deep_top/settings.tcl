@@ -70,6 +70,10 @@ set s1_gap_limit       390.0
 # The route stage buffered 183 nets for slew; found by name prefix, the
 # buffers went to other nets' places, up to 272 um from their own (run 069).
 set buffer_lookup      net
+# Sign-off reads slews on the test-mode net, which the functional mode holds
+# constant: the derivative's reached 454 ps at the reset synchronizers'
+# bypass gates (run 069). The slew repair reads them too.
+set slew_test_mode     1
 
 # ---- Scan -------------------------------------------------------------------
 # A synchronizer's first stage closed its leaf's run on a chain, and the

@@ -33,7 +33,9 @@ proc slew_misses {tag} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/reports/eco_$tag.spef
     read_spef $build/reports/eco_$tag.spef
+    if {[info exists ::slew_test_mode] && $::slew_test_mode} { unset_case_analysis [get_ports test_mode] }
     with_output_to_variable text { report_check_types -max_slew -violators }
+    if {[info exists ::slew_test_mode] && $::slew_test_mode} { set_case_analysis 0 [get_ports test_mode] }
     set nets {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
