@@ -103,10 +103,12 @@ proc repair_slews {names tag} {
         }
         if {[$inst isDoNotTouch]} {
             # A kept driver's net takes no buffer after it, so the new one
-            # goes in front of every load.
+            # goes in front of every load, kept gates among them.
+            keep_gates 0
             insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
                 -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
                 -location $place -buffer_name slew_eco$slew_index -net_name slew_eco$slew_index
+            keep_gates 1
             set buffer [[lindex $loads 0] getInst]
             foreach iterm [$net getITerms] {
                 if {[string match *slew_eco$slew_index* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
