@@ -1407,9 +1407,13 @@ density is measured by the outline script on release 1.5's floorplan as the
 cells' area over the core less the macros and their halos, about 43%, and
 it stands in the derivative's settings. The core width is the two macros,
 their halos and that region, rounded up to whole placement sites of
-0.054 um. This gives about 25 um of logic between the macros, a core of
-about 69.8 x 171.2 um and a die of about 71.9 x 173.3 um (about
-12,470 um2) with the engine's 1.08 um margin. Counted as the engine counts
+0.054 um. Measured on release 1.5's lane floorplan the density is 43.12%
+(1,787.81 um2 of cells over 6,114.85 um2 of core less 1,968.75 um2 of
+macros and halos). With the derivative's 1,899.67 um2 of synthesized cells
+at RTL freeze this gives 26.674 um of logic between the macros' halos, a
+core of 71.334 x 171.180 um and a die of **73.494 x 173.340 um**
+(12,739.4 um2) with the engine's 1.08 um margin, which is the frozen
+outline. Counted as the engine counts
 it, cells and macros over the core, the whole core is then about 72%
 utilized, because the macros are most of it. The derivative's lane die
 must not exceed **12,900 um2**, which leaves room for cell growth and site
@@ -1426,8 +1430,8 @@ the derivative are given below.
 ==================================================  ===============
 Utilization of the derivative's lane                Value
 ==================================================  ===============
-Cells over the core less the macros and halos       about 43%
-Cells and macros over the core                      about 72%
+Cells over the core less the macros and halos       43.05%
+Cells and macros over the core                      71.59%
 ==================================================  ===============
 
 ``make lane-outline``, run for the derivative, derives its outline from
@@ -1446,8 +1450,10 @@ The top keeps the engine's arrangement (section 12.2). The lanes stand in
 two rows of four, all in R0, with channels of at most 12 um, and the bands
 are sized by the same rules. The lanes stand on the 10.8 um grid of the M6
 straps, so the row pitch is 183.6 um and the row channel 10.26 um. The
-column channel is about 10.04 um. This gives a die of about 342.1 x
-392.6 um (about 134,300 um2). The derivative's top die must not exceed
+column channel, with the frozen lane, 10.098 um (column pitch 83.592 um).
+The bands come to 20.52 um (south), 12.96 um (north) and 12.096 um
+(west), and the die to **348.570 x 392.580 um** (136,841.6 um2), which is
+the frozen outline. The derivative's top die must not exceed
 **138,500 um2**, which leaves room for the lanes' growth and rounding.
 ``make top-outline``, run for the derivative, derives it from the
 derivative lane's derived size.
@@ -1488,9 +1494,32 @@ Table, section 9, DD-5).
 The clocks, modes, uncertainties and the 1.0 GHz bin are the engine's
 (section 10.1). The core_clk tree reaches each lane's clock pin on its
 south edge from the channel or band below it. The top's balance, the north
-window and the S1 branch follow the rules of section 12.4, and their
-figures are derived again for the derivative lane's clock latency, which
-its views publish as the engine's do.
+window and the S1 branch follow the rules of section 12.4, with figures
+derived again for the derivative, as given below (run 069).
+
+=============================================  ============  ==============
+Setting                                        Engine        Derivative
+=============================================  ============  ==============
+Lane branch fed from                           trunk root    trunk feed
+Lane branch cells                              BUFx12f LVT   BUFx12f SLVT
+Lanes' lead over S2 at SS                      17 ps         35 ps
+North band's floor against the lanes at FF     -4 ps         -35 ps
+S2 at most this far after S1 at SS             not set       390 ps
+=============================================  ============  ==============
+
+The derivative lane is clocked 39 ps later inside at SS (192.8 ps against
+154.2 ps), and its clock pins stand at the end of legs of about 136 um of
+wire, which does not speed up at FF as cells do. Fed from the root, the
+lanes stood 169 ps after their target, and balancing them by delaying the
+registers put S2 520 ps after S1 at SS, beyond the half period over which
+the S1 hold latches and the scan lockup latches hold. Fed from the trunk's
+feed with SLVT cells, the lanes meet their target without delaying the
+registers, and the north band then stands up to about 30 ps ahead of the
+lanes at FF when its DDC registers reach their SS bound. The neighbour nets
+that this leaves short of hold at the lanes' pins are padded by the hold
+repair. Where the main tree still stands more than 390 ps after S1 at SS,
+delay buffers go in ahead of the S1 root, at the cost of hold delay on the
+ADC inputs.
 
 17 Deep-Capture Derivative: Power and Sizes
 ===========================================

@@ -151,24 +151,52 @@ proc clear_ends {order} {
 
 # Where the level's settings set sync_inside_leaf, a synchronizer's first
 # stage that would close its leaf's run changes place with the nearest flop
-# of its leaf before it, so that no lockup latch can follow it. The engine's
-# chains keep their order.
+# of its leaf before it, so that no lockup latch can follow it. A stage
+# alone on its leaf moves in front of the flop whose leaf is clocked
+# nearest after its own, within the lockup skew. The engine's chains keep
+# their order.
+proc leaf_lag {from to} {
+    tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {[leaf_time $to $corner] - [leaf_time $from $corner]} }]
+}
+
 proc clear_hops {order} {
-    global sync_first
+    global sync_first lockup_skew
     if {![info exists ::sync_inside_leaf] || !$::sync_inside_leaf} { return $order }
+    set least_skew [tcl::mathfunc::min {*}[dict values $lockup_skew]]
     for {set index 0} {$index < [llength $order] - 1} {incr index} {
         set inst [lindex $order $index]
         if {![regexp $sync_first [$inst getName]]} continue
         set leaf [[$inst findITerm CLK] getNet]
-        if {[[[lindex $order $index+1] findITerm CLK] getNet] eq $leaf} continue
+        set next [lindex $order $index+1]
+        if {[[$next findITerm CLK] getNet] eq $leaf} continue
+        set moved 0
         for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
             set candidate [lindex $order $other]
             if {[[$candidate findITerm CLK] getNet] ne $leaf} break
             if {[regexp $sync_first [$candidate getName]]} continue
             lset order $index $candidate
             lset order $other $inst
+            set moved 1
             break
         }
+        if {$moved || ([leaf_lag $inst $next] <= $least_skew && ![is_early $inst])} continue
+        set best {}
+        set best_lag {}
+        for {set other 1} {$other < [llength $order]} {incr other} {
+            set candidate [lindex $order $other]
+            if {$other == $index || $other == $index + 1 || [regexp $sync_first [$candidate getName]] || [is_early $candidate]} continue
+            set lag [leaf_lag $inst $candidate]
+            if {$lag > $least_skew} continue
+            if {$best eq "" || abs($lag) < abs($best_lag)} {
+                set best $other
+                set best_lag $lag
+            }
+        }
+        if {$best eq ""} continue
+        set order [lreplace $order $index $index]
+        if {$best > $index} { incr best -1 }
+        set order [linsert $order $best $inst]
+        puts [format "leaf stitch: [$inst getName] moved in front of [[lindex $order $best+1] getName], %.1f ps later" $best_lag]
     }
     return $order
 }

@@ -80,3 +80,11 @@ set slew_test_mode     1
 # lockup latch after it made the stage feed more than its second stage,
 # which sign-off's crossing check refused (run 069).
 set sync_inside_leaf   1
+
+# ---- Hold -------------------------------------------------------------------
+# With the north band ahead of the lanes at FF, flat timing put the DDC
+# ports' reference, the mean over every register with the lanes' own, 63 ps
+# after the DDC registers, and four DDC ports missed hold by up to 5.4 ps
+# there while the top alone met it (run 069). The top's hold repair holds
+# the DDC ports 10 ps past its own reference.
+set ddc_hold_extra     10.0
