@@ -152,9 +152,10 @@ proc clear_ends {order} {
 # Where the level's settings set sync_inside_leaf, a synchronizer's first
 # stage that would close its leaf's run changes place with the nearest flop
 # of its leaf before it, so that no lockup latch can follow it. A stage
-# alone on its leaf moves in front of the flop whose leaf is clocked
-# nearest after its own, within the lockup skew. The engine's chains keep
-# their order.
+# alone on its leaf, followed by a later leaf, moves in front of the flop
+# whose leaf is clocked earliest against its own: the tree's last repairs
+# moved such a hop from under the lockup skew to 16.7 ps (run 069). The
+# engine's chains keep their order.
 proc leaf_lag {from to} {
     tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {[leaf_time $to $corner] - [leaf_time $from $corner]} }]
 }
@@ -179,20 +180,19 @@ proc clear_hops {order} {
             set moved 1
             break
         }
-        if {$moved || ([leaf_lag $inst $next] <= $least_skew && ![is_early $inst])} continue
+        if {$moved || [leaf_lag $inst $next] <= 0.0} continue
         set best {}
         set best_lag {}
         for {set other 1} {$other < [llength $order]} {incr other} {
             set candidate [lindex $order $other]
             if {$other == $index || $other == $index + 1 || [regexp $sync_first [$candidate getName]] || [is_early $candidate]} continue
             set lag [leaf_lag $inst $candidate]
-            if {$lag > $least_skew} continue
-            if {$best eq "" || abs($lag) < abs($best_lag)} {
+            if {$best eq "" || $lag < $best_lag} {
                 set best $other
                 set best_lag $lag
             }
         }
-        if {$best eq ""} continue
+        if {$best eq "" || $best_lag >= [leaf_lag $inst $next]} continue
         set order [lreplace $order $index $index]
         if {$best > $index} { incr best -1 }
         set order [linsert $order $best $inst]
