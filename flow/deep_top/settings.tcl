@@ -84,7 +84,8 @@ set sync_inside_leaf   1
 # ---- Hold -------------------------------------------------------------------
 # With the north band ahead of the lanes at FF, flat timing put the DDC
 # ports' reference, the mean over every register with the lanes' own, 63 ps
-# after the DDC registers, and four DDC ports missed hold by up to 5.4 ps
-# there while the top alone met it (run 069). The top's hold repair holds
-# the DDC ports 10 ps past its own reference.
-set ddc_hold_extra     10.0
+# after the DDC registers and 26 ps after the top's own reference (334
+# against 308 ps), and four DDC ports missed hold by up to 5.4 ps there
+# while the top alone met it (run 069). A margin of 10 ps changed nothing.
+# The top's hold repair holds the DDC ports 40 ps past its own reference.
+set ddc_hold_extra     40.0
