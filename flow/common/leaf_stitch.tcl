@@ -153,8 +153,8 @@ proc clear_ends {order} {
 # stage that would close its leaf's run changes place with the nearest flop
 # of its leaf before it, so that no lockup latch can follow it. A stage
 # alone on its leaf, followed by a later leaf, moves in front of the flop
-# whose leaf is clocked earliest against its own: the tree's last repairs
-# moved such a hop from under the lockup skew to 16.7 ps (run 069). The
+# whose leaf is clocked earliest against its own. Names are matched with
+# their escapes taken out, as the database keeps them escaped. The
 # engine's chains keep their order.
 proc leaf_lag {from to} {
     tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {[leaf_time $to $corner] - [leaf_time $from $corner]} }]
@@ -166,7 +166,7 @@ proc clear_hops {order} {
     set least_skew [tcl::mathfunc::min {*}[dict values $lockup_skew]]
     for {set index 0} {$index < [llength $order] - 1} {incr index} {
         set inst [lindex $order $index]
-        if {![regexp $sync_first [$inst getName]]} continue
+        if {![regexp $sync_first [string map {\\ {}} [$inst getName]]]} continue
         set leaf [[$inst findITerm CLK] getNet]
         set next [lindex $order $index+1]
         if {[[$next findITerm CLK] getNet] eq $leaf} continue
@@ -174,7 +174,7 @@ proc clear_hops {order} {
         for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
             set candidate [lindex $order $other]
             if {[[$candidate findITerm CLK] getNet] ne $leaf} break
-            if {[regexp $sync_first [$candidate getName]]} continue
+            if {[regexp $sync_first [string map {\\ {}} [$candidate getName]]]} continue
             lset order $index $candidate
             lset order $other $inst
             set moved 1
@@ -185,7 +185,7 @@ proc clear_hops {order} {
         set best_lag {}
         for {set other 1} {$other < [llength $order]} {incr other} {
             set candidate [lindex $order $other]
-            if {$other == $index || $other == $index + 1 || [regexp $sync_first [$candidate getName]] || [is_early $candidate]} continue
+            if {$other == $index || $other == $index + 1 || [regexp $sync_first [string map {\\ {}} [$candidate getName]]] || [is_early $candidate]} continue
             set lag [leaf_lag $inst $candidate]
             if {$best eq "" || $lag < $best_lag} {
                 set best $other
