@@ -350,16 +350,25 @@ ci:
 	scripts/ci.sh
 
 # Every level from its sources to GDS, the sign-off of each and the
-# project's own checks, the engine's and then the derivative's. It runs
-# outside CI, and its failures are the next work.
-.PHONY: signoff derivative-signoff
-signoff: lane-signoff top-signoff
+# project's own checks. The engine's levels and the derivative's build side
+# by side, the derivative on its own cores, and the run fails if either
+# part fails. It runs outside CI, and its failures are the next work.
+.PHONY: signoff engine-signoff derivative-signoff
+DERIVATIVE_THREADS ?= 4
+DERIVATIVE_CPUS    ?= 8-11
+signoff:
+	@$(MAKE) engine-signoff & engine=$$!; \
+	$(MAKE) VARIANT=deep derivative-signoff THREADS=$(DERIVATIVE_THREADS) CPUS=$(DERIVATIVE_CPUS) & derivative=$$!; \
+	wait $$engine; engine_status=$$?; wait $$derivative; derivative_status=$$?; \
+	echo "signoff: engine exit $$engine_status, derivative exit $$derivative_status"; \
+	test $$engine_status -eq 0 && test $$derivative_status -eq 0
+
+engine-signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
-	$(MAKE) VARIANT=deep derivative-signoff
 
 derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan lane-check-chains top-flat-timing
