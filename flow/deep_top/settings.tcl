@@ -80,14 +80,3 @@ set slew_test_mode     1
 # lockup latch after it made the stage feed more than its second stage,
 # which sign-off's crossing check refused (run 069).
 set sync_inside_leaf   1
-
-# ---- Hold -------------------------------------------------------------------
-# With the north band ahead of the lanes at FF, flat timing put the DDC
-# ports' reference, the mean over every register with the lanes' own, 63 ps
-# after the DDC registers, and four DDC ports missed hold by up to 5.4 ps
-# there while the top alone met it with 67 ps to spare: its own reference,
-# which counts each lane at its pin, stood at 265 ps against flat timing's
-# 331 ps (run 069). Margins of 10 and 40 ps left -5.4 and -0.5 ps. The top's
-# hold repair holds the DDC ports 80 ps past its own reference; they keep
-# 226 ps of setup slack at SS.
-set ddc_hold_extra     80.0

@@ -174,18 +174,7 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 allow_delay_cells
-# Flat timing measures the DDC ports' hold from the mean clock arrival over
-# every register, the lanes' own included, which a level whose lanes stand
-# later than its north band at FF puts after the top's own mean. Where the
-# settings give ddc_hold_extra, the repair holds the DDC ports that much
-# past the top's reference.
-if {[info exists ddc_hold_extra]} {
-    set_output_delay {*}$::core -min $ddc_hold_extra [get_ports {ddc_data[*] ddc_valid}]
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_HOLD_ARGS)
-if {[info exists ddc_hold_extra]} {
-    set_output_delay {*}$::core -min 0 [get_ports {ddc_data[*] ddc_valid}]
-}
 set changed {}
 set touched {}
 foreach inst [$block getInsts] {
