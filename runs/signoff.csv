@@ -1,4 +1,21 @@
 name,figure,value
+tiac_deep_lane,bench_capture_read_cycles,3
+tiac_deep_lane,bench_capture_reads_timed,2125
+tiac_deep_lane,bench_capture_words,2048
+tiac_deep_lane,bench_capture_words_checked,2048
+tiac_deep_lane,bench_cycles,12596
+tiac_deep_lane,cell_area_um2,2061.38
+tiac_deep_lane,core_area_um2,4547.91
+tiac_deep_lane,die_area_um2,12739.4
+tiac_deep_lane,excepted_endpoints,0
+tiac_deep_lane,exceptions,4
+tiac_deep_lane,hold_slack_ns,0.001963
+tiac_deep_lane,period_ns,0.888
+tiac_deep_lane,power_mw,33.0751
+tiac_deep_lane,setup_slack_ns,0.023031
+tiac_deep_lane,synth_cells,11602
+tiac_deep_lane,timed_endpoints,10126
+tiac_deep_lane,wire_length_um,77473.9
 tiac_lane,bench_capture_read_cycles,3
 tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
