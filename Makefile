@@ -307,7 +307,8 @@ lane-equiv: $(LANE)/equiv/verdict.txt
 $(LANE)/equiv/verdict.stamp: $(LANE)/6_spares.odb FORCE
 	@$(STAMP) $@ $(LANE)/placed.v $(LANE)/synth.v tools/equiv.sh $(LANE_RTL)
 $(LANE)/equiv/verdict.txt: $(LANE)/equiv/verdict.stamp
-	$(PIN) tools/equiv.sh $(LANE_NAME) $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) "" -- $(LANE_RTL) > $@.new
+	$(PIN) tools/equiv.sh $(LANE_NAME) $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv $(THREADS) \
+	    "$(if $(VARIANT),$(KIT)/$(CAPTURE).lib)" -- $(LANE_RTL) > $@.new
 	mv $@.new $@
 	@cat $@
 

@@ -59,7 +59,7 @@ fault_message[loop]="increment of lane [0-7] is [0-9a-f]+, expected [0-9a-f]+"
 design[top]=top
 runs[top]=""
 fault_file[top]=rtl/tiac_executor.sv
-fault_sed[top]="s/ID_VALUE = 32'h7AC1_0008/ID_VALUE = 32'h7AC1_0006/"
+fault_sed[top]="s/ID_VALUE     = 32'h7AC1_0008/ID_VALUE     = 32'h7AC1_0006/"
 fault_text[top]="the ID gives TAP_PAIRS 6 while the lanes are built with 8"
 fault_message[top]="BENCH FAIL .*ID: data beat 0 7ac10006, expected 7ac10008"
 
