@@ -52,7 +52,7 @@ its west edge, has none there.
 2 Top
 =====
 
-The top took nine builds. Each row below gives what a build showed, its
+The top took ten builds. Each row below gives what a build showed, its
 cause and the fix in the next build.
 
 ====  ==========================================  ==========================================
@@ -89,10 +89,19 @@ h     Placement moved the main tree 55 ps:        S1 held within 390 ps of S2 by
                                                   repair.
 i     Sign-off: slew on the test-mode net         The functional mode holds ``test_mode``
       (454 ps), a lockup latch after a            constant, so the flow's repair did not
-      synchronizer stage, flat DDC hold -5.4 ps   read it; it reads it now. A lone first
-                                                  stage moves before a flop of a near leaf.
-                                                  The DDC ports are held 10 ps past the
-                                                  top's reference in the hold repair.
+      synchronizer stage                          read it; it reads it now. The stitch's
+                                                  pattern for a synchronizer's first stage
+                                                  never matched the database's escaped
+                                                  names; matched without the escapes, the
+                                                  stage moves inside its leaf's run.
+j     Flat timing: DDC hold at FF -5.4 ps, then   Flat timing's reference, the mean over
+      -0.5 ps after build i's stitch              every register with the lanes' own,
+                                                  stands 66 ps after the top's at FF (331
+                                                  against 265 ps). Hold margins of 10, 40
+                                                  and 80 ps on the DDC ports in the hold
+                                                  repair changed nothing, since it pads no
+                                                  output port; taken out again, and the
+                                                  miss is open.
 ====  ==========================================  ==========================================
 
 Every fix stands behind a setting of the derivative's top
@@ -101,13 +110,40 @@ build. The lookup of slew buffers by name prefix is kept for the engine,
 whose layouts were built with it; whether it misplaced any of the
 engine's 20 slew buffers was not checked.
 
-Build h gave SS setup +21.3 ps and FF hold +9.6 ps on the flow's
-extraction. Its sign-off passed every check run (slack, clocks, electrical
-after build i, IR, power, LVS, DRC, gate-level runs, bench) but crossings,
-which build i addresses. The top holds 834 hold and delay cells, above the
-658 of the engine's limit: 579 on the ADC inputs (S1 delayed 49 ps at SS
-to stay within 390 ps of S2), 73 on the neighbour nets into the lanes and
-151 register to register (``make VARIANT=deep hold-cells``).
+The last build gave SS setup +21.3 ps and FF hold +9.1 ps on the flow's
+extraction. A whole sign-off of it with ``--record`` passed 29 checks, all
+but levels, which waited for the lane's own run; with that run beside it,
+levels and the power of the whole derivative (289.63 mW) passed with
+``--only``. Its mutant check caught 27 of 30 (control 20 of 20). The top
+holds 833 hold and delay cells, above the 658 of the engine's limit: 579
+on the ADC inputs (two delay buffers put S1 55 ps later at SS, from 435.8
+to 380.9 ps before S2), 54 on the neighbour nets into the lanes, 146
+register to register and 30 on the scan chains (``make VARIANT=deep
+hold-cells``). Flat timing gave SS setup +17.5 ps and hold +24.0 ps, and
+FF setup +126.3 ps and hold -0.5 ps on ``ddc_data[97]`` and ``[71]``.
+
+The repeater groups of the last build at placement and on the routed
+layout (``make VARIANT=deep top-repeater-groups``) are given below. The
+arrival is the earliest data arrival at FF at the group's lane pins and
+register inputs, counted from the launching clock edge at the port.
+
+::
+
+    group         nets planned  repair area_um2 arrival_ff   hold_ff  setup_ss
+    routed, build's extraction, propagated clocks
+    raw           1544    1500      44    162.6     311.1      13.9     393.6
+    nbr            456       0     496     76.0     305.5       9.7     219.7
+    corr           232       0     259     20.4     360.2      45.5     283.5
+    ctl             81     982    1402    316.7     305.4       9.5     216.2
+    rsp            552    1152      19    119.0     350.5      63.1     210.2
+    placement, ideal clocks
+    raw           1544    1504      44    163.0      33.4      76.2     534.8
+    ctl             73     983    1402    200.4      40.0      77.7     109.3
+    rsp            552    1152      19    119.0      84.5      77.4     362.1
+
+Each crossing of the raw broadcast to the upper row is one ``BUFx4`` stage
+of up to 188.6 um, and every group keeps its setup slack at SS and hold
+slack at FF on the routed layout.
 
 3 Not Checked
 =============
