@@ -881,10 +881,13 @@ It found the four cases and the wrong figure in the table below.
        utilization figures (specification, section 16.2). The outline,
        floorplan and placement checks read the derivative's rule from its
        own settings, and the engine's checks and outline stay as they are.
-     - ``make lane-outline`` run for the derivative derives its outline by
-       its rule. The derivative's floorplan check and the outline check of
-       CI are each run once on an outline off the rule and must refuse it,
-       and the engine's outline check runs unchanged.
+     - ``make VARIANT=deep lane-outline`` derives the outline by its rule
+       from the engine lane's measured density (43.12%, run 069). The
+       derivative's floorplan check refuses the engine's rule planted in
+       its settings (``make VARIANT=deep test-check-floorplan``, 4 rules
+       broken), and the outline rules test refuses the derivative derived
+       at 54% (``make test-outline``); both run in CI and in run 070.
+       The engine's outline check runs unchanged.
    * - DD-2
      - The lock-step bench compares every accepted request. After a
        CAPTURE_START at t, a STATUS read at t+600 gives record complete on
@@ -901,7 +904,10 @@ It found the four cases and the wrong figure in the table below.
        loop increments and resets, and must refuse a planted fault in the
        derivative's correction path and one in its capture path. The
        derivative's capture is checked against the model at 2,048 words in
-       ``lane: test=capture`` and ``top: test=capture``.
+       ``lane: test=capture`` and ``top: test=capture``. Done: four seeds
+       pass, and four planted faults (gain slip, late clamp flag, bank B
+       word one bit low, record complete at 2,046) are each refused, in CI
+       and run 070 (TIAC Verification Plan, section 13.6).
    * - DD-3
      - Both designs answered ID 0x7AC10008, and the engine forwards address
        bits [8:0] alone. A host driver for the derivative that reads words
@@ -913,7 +919,7 @@ It found the four cases and the wrong figure in the table below.
        interface specification states (specification, section 15.3).
      - The ID of both designs read and checked in the top benches, and the
        table of the two IDs in the interface specification (TIAC Interface
-       Specification, section 6).
+       Specification, section 6). Done: both top benches pass in run 070.
    * - DD-4
      - A depth parameter inside the engine's capture unit needs a generate
        choice, which puts the banks into a generate scope
@@ -925,8 +931,8 @@ It found the four cases and the wrong figure in the table below.
        files, the engine's capture unit is untouched, and only address
        widths are parameters, with the engine's widths as defaults.
      - The derivative's own capture unit and wrapper (commit 6046a4d). The
-       engine's final DEFs at both levels must equal run 068's digests in
-       the release run (``make signoff`` in a fresh clone).
+       engine's final DEFs at both levels equal run 068's digests in run
+       070, the release run (``make signoff`` in a fresh clone).
    * - DD-5
      - No repeater can stand on a lane, so each raw and output crossing is
        one stage of about 184 um, about 242 ps at placement and 290 ps
@@ -937,8 +943,10 @@ It found the four cases and the wrong figure in the table below.
      - The crossing driver is sized for the stage's length, and the IR
        comparison is 15.5 against 12.5 mW (specification, sections 16.4
        and 17.1).
-     - ``make top-repeater-groups`` on the derivative's top, with each net
-       group's FF arrival and SS slack in the run record.
+     - ``make VARIANT=deep top-repeater-groups`` on the derivative's top,
+       with each net group's FF arrival and SS slack in run 069: each raw
+       crossing is one ``BUFx4`` stage of up to 188.6 um, and every group
+       keeps positive SS setup and FF hold slack on the routed layout.
 
 The last column names the target of each check. The run record of the
 derivative's first full build and of release 1.6's release run names the

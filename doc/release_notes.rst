@@ -6,7 +6,9 @@ TIAC Release Notes
 ==========
 
 The engine is released as two hardened levels on ASAP7: the lane partition
-``tiac_lane``, placed eight times, and the top ``tiac_top``. Each release
+``tiac_lane``, placed eight times, and the top ``tiac_top``. From release
+1.6 the deep-capture derivative, ``tiac_deep_lane`` and ``tiac_deep_top``,
+is released beside it from the same commit. Each release
 was built by one ``make signoff`` in a fresh clone with an empty build
 folder, and its figures come from that run unless another run is named.
 Each release's commit, its sign-off run, the commit that the run built and
@@ -27,6 +29,9 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.4      821bb59  057            821bb59              0.888 ns  PASS / PASS
 1.4.1    52b6678  061            52b6678              0.888 ns  PASS / PASS
 1.5      8b8a7b2  068            8b8a7b2              0.888 ns  PASS / PASS
+1.6      a3c69d7  070            a3c69d7              0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -402,3 +407,58 @@ lane's RTL that the lane lock-step bench refuses. The lane synthesized to
 12,003 cells, and all levels held 112,698 cells without buffers and delay
 cells. The 1.0 GHz bin gave +132.7 ps (lane) and +153.0 ps (top) of setup
 at SS. The scan chains are shorter, 304 to 306 flops a lane chain.
+
+13 Release 1.6
+==============
+
+Release 1.6 keeps the engine of release 1.5 and adds the deep-capture
+derivative in the same repository. Its levels ``tiac_deep_lane`` and
+``tiac_deep_top`` replace each lane's four ``fakeram7_128x64`` capture
+banks with two ``fakeram7_2048x39`` macros side by side, one word across
+the pair, and record 2,048 words (4,096 samples per sub-ADC). The
+derivative has its own level modules, capture unit and 2048x39 wrapper; the
+address widths that the record depth sets are parameters with the engine's
+widths as defaults, and the derivative's ID carries the record depth in
+bits [11:8] (0x7AC10208). The engine rebuilds byte for byte: its final DEFs
+at both levels equal run 068's. ``make VARIANT=deep`` builds the derivative
+with the engine's rules and stage scripts. Run 070 gave SIGNOFF PASS at
+all four levels.
+
+The derivative's lane keeps the engine lane's logic density (43.12%)
+between two macros as tall as its core: 73.494 x 173.340 um (12,739.4
+um2). Its top keeps the engine's arrangement at 348.570 x 392.580 um
+(136,841.6 um2), with planned repeaters on the control and response nets
+and clock settings of its own (run 069). The top bench now reads SUM_Y,
+SUM_P and SUM_C of every lane exactly and captures samples that round to
+the clamp flag's edges, which catches the two lane mutants that release
+1.5's top bench missed.
+
+The derivative's figures of run 070 are given below. The top's power is
+that of the whole derivative, each lane at its own capture run.
+
+========================  ================  ================
+Figure                    tiac_deep_lane    tiac_deep_top
+========================  ================  ================
+Die                       73.494 x 173.340  348.570 x 392.580
+                          um                um
+Setup at SS / hold at FF  +23.0 / +2.0 ps   +21.4 / +5.4 ps
+Power                     33.08 mW          289.63 mW
+Placed cells              12,986            25,540
+Cell area                 2,061.4 um2       4,230.1 um2
+Hold and delay cells      597               833
+IR drop, worse rail       0.64%             1.03%
+========================  ================  ================
+
+The engine's figures are those of run 068. Its top's mutant check caught
+28 of 30 (control 20 of 20), and the derivative's top 27 of 30 (control
+20 of 20). Flat timing of the derivative gave +17.5 ps of setup and
++24.0 ps of hold at SS and +126.3 ps of setup at FF. Its DDC hold at FF is
+open (-0.5 ps on two ports, against +67 ps in the top alone).
+
+The derivative's hold and delay cells stand above the engine's limits
+with their causes in run 069: the lane's 597 (raw 193, ctl 122, nbr 112,
+register to register 97, scan 37, SRAM pins 36) and the top's 833 (ADC
+579, register to register 146, lanes' nbr_data pins 54, scan 30, other 13,
+lanes' other inputs 11). The 1.0 GHz bin gave +129.5 ps (lane) and +129.6
+ps (top) of setup at SS, and all levels held 109,682 cells without buffers
+and delay cells.
