@@ -59,8 +59,14 @@ at SS, and +126.3 ps of setup and -0.5 ps of hold at FF on
 The 1.0 GHz bin gave +129.5 ps (lane) and +129.6 ps (top) on the
 derivative, and +132.7 and +153.0 ps on the engine.
 
-The hand-offs, release bars and pictures that were made from this build
-are named in the release notes. The layout pictures
+``make handoff handoff-model-ports`` and ``make VARIANT=deep handoff
+handoff-model-ports`` were then run on this build. All four manifests name
+a3c69d7 with no local change, every hand-off SDC figure agrees with the
+routed session within 1 ps (120 of each design), each level's folder
+carries the chain lengths that the scan shift check confirmed, and each
+top's timing model matches its netlist port by port. ``signoff run
+--release`` gave SIGNOFF PASS at both of the engine's levels on this build
+(29 and 31 passed); it was not run on the derivative's. The layout pictures
 ``runs/deep_lane_routed.png``, ``runs/deep_top_routed.png``,
 ``runs/deep_lane_placed.png`` and ``runs/deep_top_placed.png`` were drawn
 from it. ``make ci`` passed 37 of 37 steps in a fresh clone with an empty
