@@ -107,7 +107,7 @@ $(LANE)/final.gds: $(LANE)/final.gds.stamp
 # ---- Hand-off views ---------------------------------------------------------
 # One session for each corner, from the SDC without driving cells.
 $(VIEWS)/%.stamp: $(LANE)/final.odb FORCE
-	@$(STAMP) $@ $< flow/lane/views.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/lane/views.tcl flow/lane/abstract_lef.tcl $(LANE_SETTINGS) constraints/tiac_lane_func.sdc $(COMMON)
 $(VIEWS)/$(LANE_NAME)_%.lib: $(VIEWS)/%.stamp
 	$(LANE_ENV) STAGE_IN=final.odb CORNER=$* $(call PNR_LOG,flow/lane/views.tcl,$(VIEWS)/$*.log)
 $(VIEWS)/$(LANE_NAME).lef: $(VIEWS)/lef.stamp

@@ -44,6 +44,36 @@ foreach side $pin_sides {
     lappend assigned {*}$ports
 }
 
+# ---- Clock pin --------------------------------------------------------------
+lassign $clock_pin clock_layer share_x share_y
+set core [$block getCoreArea]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+lassign $m6_straps strap_offset strap_pitch strap_width strap_spacing
+set gap_offset [expr {$strap_offset + ($strap_width + $strap_spacing) / 2 + $strap_pitch / 2}]
+set aim_y [expr {$core_ly + $share_y * ($core_uy - $core_ly)}]
+set gap [expr {round(($aim_y - $core_ly - $gap_offset) / $strap_pitch)}]
+set pin_y [expr {$core_ly + $gap_offset + $gap * $strap_pitch}]
+
+set layer [[ord::get_db_tech] findLayer $clock_layer]
+set grid [$block findTrackGrid $layer]
+set pin_x [expr {$span_lx + $share_x * $span}]
+if {[$layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridX] track_origin track_next
+    set track_step [expr {$track_next - $track_origin}]
+    set pin_x [expr {($track_origin + round(($pin_x * $dbu - $track_origin) / double($track_step)) * $track_step) / double($dbu)}]
+    set size [list [expr {[$layer getWidth] / double($dbu)}] $clock_pin_length]
+} else {
+    lassign [$grid getGridY] track_origin track_next
+    set track_step [expr {$track_next - $track_origin}]
+    set pin_y [expr {($track_origin + round(($pin_y * $dbu - $track_origin) / double($track_step)) * $track_step) / double($dbu)}]
+    set size [list $clock_pin_length [expr {[$layer getWidth] / double($dbu)}]]
+}
+place_pin -pin_name core_clk -layer $clock_layer -location [list $pin_x $pin_y] -pin_size $size
+lappend assigned core_clk
+puts [format "clock pin: core_clk on %s at %.3f %.3f" $clock_layer $pin_x $pin_y]
+puts [format "clock pin: core_clk on %s at %.3f %.3f" $clock_layer $pin_x $pin_y]
+
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue

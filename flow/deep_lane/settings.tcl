@@ -29,7 +29,6 @@ set macro_orientation  R0
 # and south edges, where both pin edges face the logic.
 set pin_sides {
     {raw_*      bottom 0.00 0.78}
-    {core_clk   bottom 0.80 0.83}
     {rst_n      bottom 0.80 0.83}
     {scan_*     bottom 0.84 1.00}
     {test_mode  bottom 0.84 1.00}
@@ -38,3 +37,29 @@ set pin_sides {
     {ctl_*      top    0.52 1.00}
     {rsp_*      top    0.52 1.00}
 }
+
+# ---- Clock pin --------------------------------------------------------------
+# From a pin on the south edge the tree rose 171 um, and the control and
+# neighbour input registers by the north edge were clocked up to 53 ps after
+# the budgets' reference register, which cost 234 hold cells on their inputs
+# (run 069). core_clk is a pin on M5, the lane's top signal layer, over the
+# middle of the logic region instead, under the gap between two M6 strap
+# pairs, where the top lands on it from M6. Shares of the span between the
+# capture macros' halos and of the core height; the pin goes under the
+# strap gap nearest that point, and the lane keeps M5 clear of all but the
+# pin for a margin around it, which the abstract leaves open.
+set clock_pin          {M5 0.50 0.53}
+set clock_pin_length   0.576
+set clock_pin_margin   0.5
+# The core grid's M6 straps as flow/lane/grid.tcl draws them: offset of the
+# first strap's centre line from the core edge, pitch of a pair, width and
+# spacing. The floorplan check measures the pin's clearance from the drawn
+# straps.
+set m6_straps          {0.513 5.40 0.288 0.096}
+
+# ---- Input registers ---------------------------------------------------------
+# With the pin over the middle, the input registers at both ends stand
+# farthest from it: 119 of them stood up to 25 ps after the budgets'
+# reference at FF, and a leaf of their own from one level up took none of
+# that back (build d of run 072). Their leaves are fed from two levels up.
+set input_leaf_climb   2

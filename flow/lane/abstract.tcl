@@ -11,23 +11,15 @@ source flow/common/platform.tcl
 read_physical
 
 # ---- LEF --------------------------------------------------------------------
-# Every layer that the lane uses is closed over its whole area. M6 holds
-# only the supply straps, which stay in the abstract as pins, so its full
-# obstruction is taken out again: the top routes over the lanes on M6
-# between those straps, and on M7.
+# The obstructions are opened for the top as abstract_lef.tcl describes.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
     set lef $build/abstract/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
-    set handle [open $lef]
-    set text [read $handle]
-    close $handle
-    set pattern {\n    LAYER M6 ;\n     RECT [^\n]*;}
-    if {[regsub -all $pattern $text {} text] != 1} { error "no single M6 obstruction found in $lef" }
-    set handle [open $lef w]
-    puts -nonewline $handle $text
-    close $handle
+    source flow/lane/abstract_lef.tcl
+    source [level_file settings.tcl]
+    open_abstract $lef [expr {[info exists clock_pin_margin] ? $clock_pin_margin : 0}]
     exit
 }
 

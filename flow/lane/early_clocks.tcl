@@ -77,7 +77,7 @@ proc late_inputs {inputs reference_late allowed} {
 
 # Each group of late input registers on one leaf gets a leaf buffer of its
 # own, fed from the net that feeds their leaf's driver, one level nearer the
-# root, and placed at the group's centre.
+# root (or input_leaf_climb levels), and placed at the group's centre.
 set input_leaves {}
 proc split_leaves {late level} {
     global input_leaf_cell input_leaves
@@ -87,6 +87,13 @@ proc split_leaves {late level} {
         set driver [driver_of [$block findNet $leaf]]
         if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} continue
         set parent [[$driver findITerm A] getNet]
+        # A level's settings may take the leaf's feed further up the tree.
+        set climb [expr {[info exists ::input_leaf_climb] ? $::input_leaf_climb : 1}]
+        for {set step 1} {$step < $climb} {incr step} {
+            set above [driver_of $parent]
+            if {$above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]]} break
+            set parent [[$above findITerm A] getNet]
+        }
         set x 0
         set y 0
         foreach name $names {

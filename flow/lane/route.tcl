@@ -40,6 +40,29 @@ foreach {match value group} [regexp -all -inline {set_input_delay\s+\{\*\}\$core
 }
 if {$shortened < 5} { error "route: $shortened minimum input delays read from the SDC, 5 expected" }
 
+# ---- Clock pin margin -------------------------------------------------------
+# A level whose clock pin stands inside it keeps the pin's layer clear
+# around the pin, where its abstract leaves the layer open for the top to
+# land. The blockage goes again after routing.
+set pin_blocks {}
+if {[info exists clock_pin]} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer [lindex $clock_pin 0]]
+    set pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+    set margin [expr {round($clock_pin_margin * [$block getDefUnits])}]
+    set x0 [expr {[$pin xMin] - $margin}]
+    set x1 [expr {[$pin xMax] + $margin}]
+    set y0 [expr {[$pin yMin] - $margin}]
+    set y1 [expr {[$pin yMax] + $margin}]
+    foreach {left bottom right top} [list \
+        $x0 $y0 $x1 [$pin yMin] \
+        $x0 [$pin yMax] $x1 $y1 \
+        $x0 [$pin yMin] [$pin xMin] [$pin yMax] \
+        [$pin xMax] [$pin yMin] $x1 [$pin yMax]] {
+        lappend pin_blocks [odb::dbObstruction_create $block $layer $left $bottom $right $top]
+    }
+}
+
 # ---- Global route -----------------------------------------------------------
 # The kit's usual 25% of each layer is kept back for the detailed router.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -81,6 +104,7 @@ report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build
 
 # ---- Detailed route ---------------------------------------------------------
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+foreach obstruction $pin_blocks { odb::dbObstruction_destroy $obstruction }
 
 set markers 0
 set handle [open $build/reports/route_drc.rpt]

@@ -13,22 +13,15 @@ file mkdir $views
 read_physical
 
 # ---- LEF --------------------------------------------------------------------
-# Every layer that the lane uses is closed over its whole area, except M6:
-# it holds only the supply straps, which stay as pins, and the top routes
-# over the lane between them.
+# The obstructions are opened for the top as abstract_lef.tcl describes.
 if {$corner eq ""} {
     read_db $build/$::env(STAGE_IN)
     set lef $views/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
-    set handle [open $lef]
-    set text [read $handle]
-    close $handle
-    set pattern {\n    LAYER M6 ;\n     RECT [^\n]*;}
-    if {[regsub -all $pattern $text {} text] != 1} { error "no single M6 obstruction found in $lef" }
-    set handle [open $lef w]
-    puts -nonewline $handle $text
-    close $handle
+    source flow/lane/abstract_lef.tcl
+    source [level_file settings.tcl]
+    open_abstract $lef [expr {[info exists clock_pin_margin] ? $clock_pin_margin : 0}]
     exit
 }
 
