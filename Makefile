@@ -149,7 +149,7 @@ $(LANE)/placed.png: $(LANE)/placed.png.stamp
 # ---- Abstract ---------------------------------------------------------------
 # One session for each corner, from the SDC without driving cells.
 $(LANE)/abstract/%.stamp: $(LANE)/6_spares.odb FORCE
-	@$(STAMP) $@ $< flow/lane/abstract.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/lane/abstract.tcl flow/lane/abstract_lef.tcl $(LANE_SETTINGS) constraints/tiac_lane_func.sdc $(COMMON)
 
 $(LANE)/abstract/$(LANE_NAME)_%.lib: $(LANE)/abstract/%.stamp
 	$(LANE_ENV) STAGE_IN=6_spares.odb CORNER=$* \
@@ -292,6 +292,17 @@ test-check-floorplan: $(LANE)/6_spares.odb
 	@grep -q "$(BAD_RULES) rules broken" $(LANE)/check_floorplan_bad.log
 	@echo "test-check-floorplan: the faulty settings were refused"
 
+# The derivative lane's clock pin stands inside it: the check must refuse
+# the pin moved onto a supply strap.
+.PHONY: test-clock-pin
+test-clock-pin: $(LANE)/6_spares.odb
+	$(LANE_ENV) STAGE_IN=6_spares.odb $(call PNR_LOG,tests/pins/clock_pin_on_strap.tcl,$(LANE)/clock_pin_bad.log)
+	@if $(LANE_ENV) STAGE_IN=clock_pin_bad.odb SETTINGS=$(LANE_FLOW)/settings.tcl \
+	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_clock_pin_bad.log 2>&1; then \
+	    echo "test-clock-pin: a clock pin on a strap passed"; exit 1; fi
+	@grep "^FAIL.*core_clk" $(LANE)/check_clock_pin_bad.log
+	@echo "test-clock-pin: the clock pin on a strap was refused"
+
 # ---- Early sign-off ---------------------------------------------------------
 # Constraints and taps of the placed levels, before the clock tree.
 .PHONY: lane-early top-early
@@ -372,6 +383,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
 
 derivative-signoff: lane-signoff top-signoff
-	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan lane-check-chains top-flat-timing
+	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan test-clock-pin lane-check-chains
+	$(MAKE) VARIANT=deep top-flat-timing test-flat-verdict
 	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count

@@ -249,6 +249,7 @@ foreach bterm [$block getBTerms] {
     set pin [lindex [$bterm getBPins] 0]
     if {$pin eq ""} { lappend misplaced "$name unplaced"; continue }
     set box [lindex [$pin getBoxes] 0]
+    if {$name eq "core_clk" && [info exists clock_pin]} continue
     if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high "$name on [[$box getTechLayer] getName]" }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -263,6 +264,74 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# ---- Clock pin inside the lane ----------------------------------------------
+# The top lands on it from above, so it must stand on its layer over the
+# logic between the capture macros, on a track of that layer, under the M6
+# strap gap that the settings aim at and clear of the straps.
+if {[info exists clock_pin]} {
+    lassign $clock_pin layer_name share_x share_y
+    lassign $m6_straps strap_offset strap_pitch strap_width strap_spacing
+    set bterm [$block findBTerm core_clk]
+    set boxes {}
+    foreach pin [$bterm getBPins] { lappend boxes {*}[$pin getBoxes] }
+    set box [lindex $boxes 0]
+    set layer [$box getTechLayer]
+    rule [expr {[llength $boxes] == 1 && [$layer getName] eq $layer_name}] \
+        "core_clk is one shape on $layer_name ([llength $boxes] on [$layer getName])"
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+    set span_lx [um [$core xMin]]
+    set span_ux [um [$core xMax]]
+    foreach inst $captures {
+        set macro [$inst getBBox]
+        if {[$macro xMin] == [$core xMin]} { set span_lx [expr {[um [$macro xMax]] + $macro_halo}] } else { set span_ux [expr {[um [$macro xMin]] - $macro_halo}] }
+    }
+    set aim_x [expr {$span_lx + $share_x * ($span_ux - $span_lx)}]
+    set core_ly [um [$core yMin]]
+    set gap_offset [expr {$strap_offset + ($strap_width + $strap_spacing) / 2 + $strap_pitch / 2}]
+    set aim_y [expr {$core_ly + $share_y * ([um [$core yMax]] - $core_ly)}]
+    set aim_y [expr {$core_ly + $gap_offset + round(($aim_y - $core_ly - $gap_offset) / $strap_pitch) * $strap_pitch}]
+    rule [expr {[$box xMin] > [$die xMin] + $dbu && [$box xMax] < [$die xMax] - $dbu &&
+                [$box yMin] > [$die yMin] + $dbu && [$box yMax] < [$die yMax] - $dbu &&
+                $x > $span_lx && $x < $span_ux}] \
+        [format "core_clk inside the lane over the logic between the capture macros (%.3f %.3f)" $x $y]
+    rule [expr {abs($x - $aim_x) <= 1.0 && abs($y - $aim_y) <= 1.0}] \
+        [format "core_clk at its strap gap (%.3f %.3f, aim %.3f %.3f)" $x $y $aim_x $aim_y]
+
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        lassign [$grid getGridX] track_origin track_next
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        lassign [$grid getGridY] track_origin track_next
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    rule [expr {($centre - $track_origin) % ($track_next - $track_origin) == 0}] "core_clk on a $layer_name track"
+
+    # The top lands on the pin from M6, between the lane's M6 straps, so
+    # they must stand at least a micron from it; the pin's own layer is
+    # kept clear around it by its margin.
+    set m6 [$tech findLayer M6]
+    set landing 1e9
+    set beside 1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} continue
+                set gap [expr {max([$wire xMin] - [$box xMax], [$box xMin] - [$wire xMax],
+                                   [$wire yMin] - [$box yMax], [$box yMin] - [$wire yMax])}]
+                if {[$wire getTechLayer] eq $m6} { set landing [expr {min($landing, $gap)}] }
+                if {[$wire getTechLayer] eq $layer} { set beside [expr {min($beside, $gap)}] }
+            }
+        }
+    }
+    rule [expr {$landing >= $dbu}] [format "core_clk %.3f um clear of the M6 straps (at least 1)" [um $landing]]
+    rule [expr {$beside >= round($clock_pin_margin * $dbu)}] \
+        [format "core_clk %.3f um clear of the %s straps (at least %.3f)" [um $beside] $layer_name $clock_pin_margin]
+}
+
 rule [expr {![llength $misplaced]}] "pins on their sides[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 rule [expr {![llength $high]}] "pins within the layer limits[expr {[llength $high] ? ": [lrange $high 0 4]" : ""}]"
 
