@@ -29,7 +29,6 @@ top-eco:            $(TOP)/9_eco.odb
 top-final:          $(TOP)/final.odb
 top-gds:            $(TOP)/final.gds
 top-routed-picture: $(PICTURES)top_routed.png
-top-flat-timing:    $(TOP)/reports/flat.txt
 top-backend:        top-final top-gds top-flat-timing
 	$(MAKE) top-hold-cells
 
@@ -43,7 +42,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/common/leaf_stitch.tcl $(TOP_SETTINGS) \
+	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/top/band_taps.tcl flow/common/leaf_stitch.tcl $(TOP_SETTINGS) \
 	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
@@ -93,6 +92,20 @@ $(TOP)/reports/flat.txt: $(TOP)/reports/flat.stamp
 	    $(call PNR_LOG,flow/top/flat_timing.tcl,$(TOP)/reports/flat_$$corner.log); done
 	cat $(TOP)/reports/flat_ss.txt $(TOP)/reports/flat_ff.txt > $@
 	@cat $@
+
+# Every slack of both corners must be read and none negative.
+FLAT_VERDICT = awk '$$1 ~ /_(ss|ff)_ps$$/ { corner[substr($$1, length($$1) - 4, 2)]++; \
+	    if ($$2 !~ /^-?[0-9]+(\.[0-9]+)?$$/) { print "flat timing: unread figure: " $$0; bad = 1 } \
+	    else if ($$2 < 0) { print "flat timing: negative slack: " $$0; bad = 1 } } \
+	    END { if (corner["ss"] < 10 || corner["ff"] < 10) { print "flat timing: figures of a corner missing"; bad = 1 } \
+	          exit bad }'
+.PHONY: top-flat-timing test-flat-verdict
+top-flat-timing: $(TOP)/reports/flat.txt
+	@$(FLAT_VERDICT) $<
+	@echo "top-flat-timing: no negative slack at SS and FF"
+test-flat-verdict:
+	@if $(FLAT_VERDICT) tests/flat/negative_hold.txt; then echo "test-flat-verdict: a negative slack passed"; exit 1; fi
+	@echo "test-flat-verdict: the negative slack was refused"
 
 # ---- Clock arrival by register group ----------------------------------------
 # At the tree stage on placed wires, on the routed layout with the flow's

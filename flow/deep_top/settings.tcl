@@ -33,37 +33,34 @@ set repeater_groups {
 set repeater_stage_limit {rsp 110.0}
 
 # ---- Clock tree -------------------------------------------------------------
-# The lane branch reaches the lanes' south clock pins over legs of about
-# 136 um, against 54 um to the engine lane's west pins, and the lane's own
-# tree is 39 ps later at SS. Fed from the root, the lanes stood 169 ps after
-# their target, and balancing them by delaying the registers put the main
-# tree 520 ps after S1 at SS, beyond the half period over which the scan
-# lockup latches hold (run 069). The branch therefore starts at the trunk's
-# feed, one buffer ahead of the root. Fed from the entry instead, the
-# lanes took 200 um of wire to the hub, which does not speed up at FF, and
-# stood 30 ps after the north band there (run 069).
+# The main tree is the tree builder's from the die centre over the whole
+# die: its registers spread over 90 ps at SS in sign-off, S2 stood 40 ps
+# later at the tree stage than as extracted, and its latency moved 55 ps
+# between placements of one netlist (run 069). The root feeds four band taps
+# instead, each through a repeater on the channels, and the tree builder
+# builds only below each tap. Taps a band, each over an equal share of its
+# registers, and the spread at SS that a delay buffer ahead of a tap evens.
+set band_taps          {south 2 west 2}
+set tap_spread         15.0
+set band_tap_cell      BUFx16f_ASAP7_75t_L
+set band_gate_cell     ICGx4_ASAP7_75t_L
+# Below each tap and gate, a leaf driver for each run of 16 registers and a
+# branch driver for each run of 8 leaves, as in the north band's branch.
+set band_leaf_size     16
+set band_branch_size   8
+set band_branch_cell   BUFx12f_ASAP7_75t_L
+set band_leaf_cell     BUFx12f_ASAP7_75t_L
+# The lane's clock pin stands over its logic region, about 40 um from the
+# channel west of it. Each lane gets a leg driver in that channel level
+# with its pin, so that cells and not 136 um of wire set the lane path.
+set lane_leg_cell      BUFx12f_ASAP7_75t_L
+set lane_branch_cell   BUFx12f_ASAP7_75t_L
 set lane_branch_source feed
-# The columns stood 18 ps apart, less than one BUFx4 step of about 28 ps
-# at SS: each step overshot, and three rounds left them 21 ps apart and
-# 45 ps later (run 069). A column is evened only when it is a whole step
-# ahead.
-set column_spread      30.0
-# With the branch fed from the entry, the lanes on their target and the DDC
-# registers at their SS bound, the north band stood 19 ps ahead of the
-# lanes at FF (run 069). SLVT branch cells and a lead of 35 ps brought that
-# to 14 ps; each ps of lead costs the main tree at SS, and S2 must stay
-# within the half period after S1 that the S1 hold latches cover. The band
-# may therefore stand ahead of the lanes at FF on the tree's estimates by
-# up to 35 ps, about the spread that placements of one netlist gave (14 to
-# 30 ps in run 069), and the hold repair pads the neighbour nets that this
-# leaves short at the lanes' pins.
-set lane_branch_cell   BUFx12f_ASAP7_75t_SL
-set lane_lead          35.0
-set north_lead         -35.0
-# The main tree's latency moved by 55 ps between placements of one netlist
-# (S2 at 490 and 545 ps at SS, run 069), and S2 stood 466 ps after S1,
-# where the scan lockup latch before an S1-band spare flop missed hold by
-# 136 ps at 519 ps. S1 is held to within 390 ps ahead of S2.
+set lane_lead          17.0
+set north_lead         -10.0
+set column_spread      20.0
+# S1's hold latches and the scan lockup latches after S1 hold only while S2
+# stands less than half a period after S1; the limit keeps 54 ps of that.
 set s1_gap_limit       390.0
 
 # ---- Routing ----------------------------------------------------------------

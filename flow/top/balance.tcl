@@ -198,7 +198,12 @@ proc balance_branches {corner threshold retime tag} {
         if {$gap < 0} { set lane_before $lane_mean }
         set place [list [expr {$root_x + 1.0 + $round}] [expr {$root_y + 0.54}]]
         set name clock_delay_${tag}$round
-        if {$gap > 0} {
+        if {$gap > 0 && [info exists ::band_taps]} {
+            # Band taps: the delay goes ahead of the root, so the north
+            # branch keeps its place against the main tree.
+            set loads [$root_inst getName]/A
+            set name register_$name
+        } elseif {$gap > 0} {
             # The north hub has a delay of its own, set by balance_north.
             set loads {}
             foreach iterm [$root_net getITerms] {

@@ -242,15 +242,37 @@ proc place_trunk {} {
 place_trunk
 detailed_placement
 
+# ---- Branch buffers -----------------------------------------------------------
+set branch_cell [$db findMaster $lane_branch_cell]
+
+proc branch_buffer {name x y input {cell ""}} {
+    global block branch_cell
+    if {$cell eq ""} { set cell $branch_cell }
+    set inst [odb::dbInst_create $block $cell $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {[microns $x] - [$cell getWidth] / 2}] [expr {[microns $y] - [$cell getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
 # ---- Register trees ---------------------------------------------------------
 # The trunk is held in place while the trees are built. Left free, the tree
 # builder moved it to the registers' centre, and a root put back at the die
 # centre afterwards left the north band 89 ps behind the south band at FF
 # on global routes.
 set trunk [lmap prefix {core_clk_root core_clk_feed core_clk_entry} { named $prefix }]
-foreach inst $trunk { $inst setPlacementStatus FIRM }
-clock_tree_synthesis {*}$::env(CTS_ARGS)
-foreach inst $trunk { $inst setPlacementStatus PLACED }
+set root_inst [named core_clk_root]
+set root_net [[$root_inst findITerm Y] getNet]
+if {[info exists band_taps]} {
+    source flow/top/band_taps.tcl
+} else {
+    foreach inst $trunk { $inst setPlacementStatus FIRM }
+    clock_tree_synthesis {*}$::env(CTS_ARGS)
+    foreach inst $trunk { $inst setPlacementStatus PLACED }
+}
 
 # A buffer that the tree builder put on the port's wire ahead of the trunk
 # is taken out.
@@ -279,21 +301,6 @@ detailed_placement
 # An H from the root: a hub on the row channel midway between the arms, an
 # arm midway between each pair of columns, and one driver a column in the
 # channel west of it, halfway between its two lanes' clock pins.
-set branch_cell [$db findMaster $lane_branch_cell]
-
-proc branch_buffer {name x y input {cell ""}} {
-    global block branch_cell
-    if {$cell eq ""} { set cell $branch_cell }
-    set inst [odb::dbInst_create $block $cell $name]
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {[microns $x] - [$cell getWidth] / 2}] [expr {[microns $y] - [$cell getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
 set west_arm_x [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
 set east_arm_x [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}]
 # The branch starts from the root, or where the level's settings say so
@@ -313,7 +320,19 @@ foreach column {0 1 2 3} {
     set drive [branch_buffer lane_clock_column$column [lindex $channel_x $column] $pin_middle \
         [dict get $arms [dict get $column_arm $column]]]
     foreach lane [list $column [expr {$column + 4}]] {
-        [[dict get $lanes u_lane$lane] findITerm core_clk] connect $drive
+        set pin [[dict get $lanes u_lane$lane] findITerm core_clk]
+        if {[info exists lane_leg_cell]} {
+            # A lane clocked from inside gets a leg driver of its own in
+            # the channel level with its pin.
+            set pin_box [$pin getBBox]
+            set leg [branch_buffer lane_clock_leg$lane [lindex $channel_x $column] \
+                [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] $drive [$db findMaster $lane_leg_cell]]
+            $pin connect $leg
+            join_fence [$block findInst lane_clock_leg$lane]
+            join_fence [$block findInst lane_clock_column$column]
+        } else {
+            $pin connect $drive
+        }
     }
 }
 detailed_placement
@@ -401,6 +420,55 @@ proc timing_again {} {
     estimate_parasitics -placement
 }
 timing_again
+
+# ---- Band taps --------------------------------------------------------------
+# A tap whose registers stand a whole delay step ahead of the latest tap's
+# gets a buffer in front of it, up to three rounds.
+if {[info exists band_taps]} {
+    set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
+    for {set round 0} {$round < 3} {incr round} {
+        set by_name {}
+        dict for {sink time} [core_sinks ss] { dict set by_name [sink_name $sink] $time }
+        set times {}
+        dict for {name entry} $tap_members {
+            lassign $entry pin members
+            set total 0.0
+            set count 0
+            foreach member $members {
+                set member [string map {\\ {}} $member]
+                if {![dict exists $by_name $member]} continue
+                set total [expr {$total + [dict get $by_name $member]}]
+                incr count
+            }
+            if {$count} { dict set times $name [expr {$total / $count}] }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $times]]
+        puts "band taps, round $round: $times"
+        set added 0
+        dict for {name time} $times {
+            if {$latest - $time < $tap_spread} continue
+            set pin [lindex [dict get $tap_members $name] 0]
+            set tap [$block findInst [file dirname $pin]]
+            set input [[$tap findITerm [file tail $pin]] getNet]
+            lassign [$tap getLocation] x y
+            set place [list [um $x] [expr {[um $y] + 0.54}]]
+            set even band_clock_even[regsub -all {[^A-Za-z0-9]} $name _]_$round
+            insert_buffer -buffer_cell [$delay_cell getName] -load_pins [get_pins $pin] \
+                -location $place -buffer_name $even -net_name $even
+            # The new buffer is the load of the tap's old input net that
+            # bears its name.
+            foreach iterm [$input getITerms] {
+                if {[string match $even* [[$iterm getInst] getName]]} { set even [$iterm getInst] }
+            }
+            put $even {*}$place
+            join_fence $even
+            incr added
+        }
+        if {!$added} break
+        detailed_placement
+        timing_again
+    }
+}
 
 # ---- Lane columns -----------------------------------------------------------
 # A column more than half a delay step ahead of the latest (the level's
