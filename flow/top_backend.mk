@@ -107,6 +107,17 @@ test-flat-verdict:
 	@if $(FLAT_VERDICT) tests/flat/negative_hold.txt; then echo "test-flat-verdict: a negative slack passed"; exit 1; fi
 	@echo "test-flat-verdict: the negative slack was refused"
 
+# ---- Clock budget -----------------------------------------------------------
+# The flat session of each corner again, with the clock arrival means of the
+# lanes' registers and of the top's own groups.
+.PHONY: top-clock-budget
+top-clock-budget: $(TOP)/reports/flat.txt
+	for corner in ss ff; do \
+	    BUILD_DIR=$(TOP) LANE_DIR=$(LANE) SDC_FUNC=constraints/tiac_top_func.sdc CORNER=$$corner \
+	    LEVEL=top LEVEL_DIR=$(TOP_FLOW) DESIGN=$(TOP_NAME) LANE_DESIGN=$(LANE_NAME) \
+	    EXTRA_LIB_SS="$(VIEWS)/$(LANE_NAME)_ss.lib" EXTRA_LIB_FF="$(VIEWS)/$(LANE_NAME)_ff.lib" \
+	    $(call PNR_LOG,scripts/clock_budget.tcl,$(TOP)/reports/clock_budget_$$corner.log); done
+
 # ---- Clock arrival by register group ----------------------------------------
 # At the tree stage on placed wires, on the routed layout with the flow's
 # extraction and, once sign-off has run, with sign-off's, one corner a

@@ -63,3 +63,10 @@ set m6_straps          {0.513 5.40 0.288 0.096}
 # reference at FF, and a leaf of their own from one level up took none of
 # that back (build d of run 072). Their leaves are fed from two levels up.
 set input_leaf_climb   2
+# Sign-off's budget reference register at FF stood 0.9 ps after the mean
+# of the flow's extraction (87.5 against 86.6 ps, build e of run 072), not
+# 13.3 ps before it as in the engine lane (run 058), where the route stage's
+# hold repair shortens every minimum input delay by 14 ps. With that
+# shortening each of the 193 raw inputs took a delay cell. The derivative
+# keeps 2 ps.
+set input_reference_shift 2

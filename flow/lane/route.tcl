@@ -23,8 +23,9 @@ unset_case_analysis [get_ports scan_en]
 # arrival, and which register that is moves with the extraction: sign-off
 # took one clocked 13.3 ps earlier at FF than the flow's (run 058), and a
 # scan input then missed hold by 2 ps. Hold repair here sees every minimum
-# input delay that much shorter as well.
-set reference_shift 14
+# input delay that much shorter as well, or by the amount that the level's
+# settings give.
+set reference_shift [expr {[info exists input_reference_shift] ? $input_reference_shift : 14}]
 set budget_text [read [set handle [open $::env(SDC_FUNC)]]]
 close $handle
 set input_groups {}
