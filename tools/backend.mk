@@ -15,8 +15,14 @@ CTS_SETUP_ARGS   ?= -few_cells
 
 # ---- Clock tree -------------------------------------------------------------
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-# Buffers only, so every leaf net keeps the polarity of its root.
-CTS_ARGS = -max_skew 20 -no_inverters
+# Buffers only, so every leaf net keeps the polarity of its root. The
+# derivative's lane is clocked from the middle of a logic region 27 um wide
+# and 166 um tall: at 20 ps the input registers at both ends stood up to
+# 25 ps after the budgets' reference at FF, and at 10 ps the tree stage's
+# hold cells fell from 209 to 92 (run 072). Its top builds only cfg_clk's
+# tree with the tree builder.
+CTS_MAX_SKEW = $(if $(filter deep,$(VARIANT)),10,20)
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 
 # ---- Hold repair ------------------------------------------------------------
 # Beyond the ends that miss its margin, laypnr's hold repair by default also
