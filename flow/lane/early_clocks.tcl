@@ -77,7 +77,7 @@ proc late_inputs {inputs reference_late allowed} {
 
 # Each group of late input registers on one leaf gets a leaf buffer of its
 # own, fed from the net that feeds their leaf's driver, one level nearer the
-# root (or input_leaf_climb levels), and placed at the group's centre.
+# root, and placed at the group's centre.
 set input_leaves {}
 proc split_leaves {late level} {
     global input_leaf_cell input_leaves
@@ -87,13 +87,6 @@ proc split_leaves {late level} {
         set driver [driver_of [$block findNet $leaf]]
         if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} continue
         set parent [[$driver findITerm A] getNet]
-        # A level's settings may take the leaf's feed further up the tree.
-        set climb [expr {[info exists ::input_leaf_climb] ? $::input_leaf_climb : 1}]
-        for {set step 1} {$step < $climb} {incr step} {
-            set above [driver_of $parent]
-            if {$above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]]} break
-            set parent [[$above findITerm A] getNet]
-        }
         set x 0
         set y 0
         foreach name $names {
@@ -127,22 +120,25 @@ set input_before {}
 foreach name [dict keys $inputs] { lappend input_before [clock_late_ff $name/CLK] }
 
 # Two rounds: a group still late behind its own leaf gets a larger buffer.
+# A level's settings may leave the leaves out.
 set late [late_inputs $inputs $reference_late $input_leaf_slack]
 set input_late_before [tcl::mathop::+ 0 {*}[lmap {leaf names} $late { llength $names }]]
-split_leaves $late 1
-detailed_placement
-timing_again
-set late [late_inputs $inputs $reference_late $input_leaf_slack]
 set moved {}
-dict for {leaf names} $late {
-    if {![string match clknet_input_* $leaf]} continue
-    set buffer [driver_of [[ord::get_db_block] findNet $leaf]]
-    replace_cell [$buffer getName] $input_leaf_larger
-    lappend moved [$buffer getName]
-}
-if {[llength $moved]} {
+if {![info exists input_leaves_built] || $input_leaves_built} {
+    split_leaves $late 1
     detailed_placement
     timing_again
+    set late [late_inputs $inputs $reference_late $input_leaf_slack]
+    dict for {leaf names} $late {
+        if {![string match clknet_input_* $leaf]} continue
+        set buffer [driver_of [[ord::get_db_block] findNet $leaf]]
+        replace_cell [$buffer getName] $input_leaf_larger
+        lappend moved [$buffer getName]
+    }
+    if {[llength $moved]} {
+        detailed_placement
+        timing_again
+    }
 }
 set input_after {}
 foreach name [dict keys $inputs] { lappend input_after [clock_late_ff $name/CLK] }
