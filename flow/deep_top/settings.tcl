@@ -36,12 +36,16 @@ set repeater_stage_limit {rsp 110.0}
 # The main tree is the tree builder's from the die centre over the whole
 # die: its registers spread over 90 ps at SS in sign-off, S2 stood 40 ps
 # later at the tree stage than as extracted, and its latency moved 55 ps
-# between placements of one netlist (run 069). The root feeds four band taps
-# instead, each through a repeater on the channels, and the tree builder
-# builds only below each tap. Taps a band, each over an equal share of its
-# registers, and the spread at SS that a delay buffer ahead of a tap evens.
-set band_taps          {south 2 west 2}
+# between placements of one netlist (run 069). The root feeds a hub on each
+# band through a repeater, each hub its taps through repeaters, and each tap
+# a fixed tree of branch and leaf drivers. Taps a band, each over an equal
+# share of its registers, and the spreads at SS that a delay buffer and a
+# smaller one ahead of a tap even out. With two taps on the west band, its
+# taps' nets ran 190 um and the shift mode's port registers on them stood
+# 45.8 ps after the mean in sign-off (run 072).
+set band_taps          {south 3 west 4}
 set tap_spread         15.0
+set tap_fine_spread    8.0
 set band_tap_cell      BUFx16f_ASAP7_75t_L
 set band_gate_cell     ICGx4_ASAP7_75t_L
 # Below each tap and gate, a leaf driver for each run of 16 registers and a
@@ -64,6 +68,11 @@ set column_spread      20.0
 set s1_gap_limit       390.0
 
 # ---- Routing ----------------------------------------------------------------
+# Slew buffers aimed at a lane or into a fenced band were legalized up to
+# 77 um off their nets in the engine (run 071), and one of the
+# derivative's read 323 ps at its input in sign-off (run 072). Their aims
+# are moved off the lanes and they join the band they stand in.
+set buffer_aim         legal
 # The route stage buffered 183 nets for slew; found by name prefix, the
 # buffers went to other nets' places, up to 272 um from their own (run 069).
 set buffer_lookup      net

@@ -39,6 +39,53 @@ proc put {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A cell in a fenced band must join the band's group, or the legalizer
+# moves it out of the band.
+proc join_fence {inst} {
+    set block [ord::get_db_block]
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set group [$block findGroup [$region getName]]
+                if {$group eq "NULL"} { return "" }
+                $group addInst $inst
+                return [$region getName]
+            }
+        }
+    }
+    return ""
+}
+
+# A buffer aimed at a lane is moved to the nearest channel beside it, and
+# one in a fenced band joins the band, where the level's settings give
+# buffer_aim legal. Left to the legalizer, such buffers stood up to 77 um
+# from their nets in the engine (run 071), and one of the derivative's slew
+# buffers read 323 ps of slew at its input in sign-off (run 072).
+proc settle {inst} {
+    if {![info exists ::buffer_aim] || $::buffer_aim ne "legal"} return
+    set block [ord::get_db_block]
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set clear [microns 1.0]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list [list [expr {[$box xMin] - $clear}] $y] [list [expr {[$box xMax] + $clear}] $y] \
+                        [list $x [expr {[$box yMin] - $clear}]] [list $x [expr {[$box yMax] + $clear}]]]
+        set best [lindex [lsort -integer -index 0 [lmap move $moves {
+            list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+        }]] 0]
+        put $inst [um [lindex $best 1]] [um [lindex $best 2]]
+        break
+    }
+    join_fence $inst
+}
+
 # ---- Measures ---------------------------------------------------------------
 # The lane writes the mean clock arrival at its registers, from its clock
 # pin, beside its timing view at each corner. The midpoint of the view's

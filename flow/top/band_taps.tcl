@@ -4,34 +4,13 @@
 # Sourced by cts.tcl where the level's settings give band_taps. The
 # registers still on the root's net are split into the south band's and the
 # west band's, and each band into parts of equal count. Each part gets a
-# tap, fed from the root through one repeater halfway along its route on
-# the channels, and the tree builder then builds a local tree below each
-# tap only, so that the main tree's latency is set by these cells and not
+# tap behind the band's hub, and a local tree of branch and leaf drivers
+# below it, so that the main tree's latency is set by these cells and not
 # by where the placement put the registers.
 
 set tap_cell [$db findMaster $band_tap_cell]
 set lane_bottom [um [[box_of u_lane0] yMin]]
 set lane_west   [um [[box_of u_lane0] xMin]]
-
-# A cell in a fenced band must join the band's group, or the legalizer
-# moves it out of the band.
-proc join_fence {inst} {
-    set block [ord::get_db_block]
-    set cell [$inst getBBox]
-    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                set group [$block findGroup [$region getName]]
-                if {$group eq "NULL"} { return "" }
-                $group addInst $inst
-                return [$region getName]
-            }
-        }
-    }
-    return ""
-}
 
 # ---- Sinks to taps ----------------------------------------------------------
 # South of the lanes' bottom edge is the south band; all else the west band.
@@ -63,17 +42,34 @@ dict for {band members} $bands {
     }
 }
 
-# ---- Taps -------------------------------------------------------------------
-# A tap stands at the register of its part nearest the part's centre. Its
-# route from the root runs down the channel east of lane column 1 and along
-# the south band, or along the row channel and up or down the west band,
-# and its repeater stands halfway along that route.
+# ---- Hubs -------------------------------------------------------------------
+# Each band has a hub where its route from the root meets it: the south hub
+# in the channel east of lane column 1 just above the south band, the west
+# hub on the row channel at the west band. The root feeds each hub through
+# a repeater halfway, and each hub feeds each of its taps through a
+# repeater halfway along the band, so that every tap sits behind the same
+# cells.
 set root_x [um [lindex [$root_inst getLocation] 0]]
 set root_y [um [lindex [$root_inst getLocation] 1]]
+set hub_places [dict create \
+    south [list $root_x [expr {$lane_bottom + 2.0}]] \
+    west  [list [expr {$lane_west - 6.0}] $row_channel]]
+set hubs {}
+dict for {band place} $hub_places {
+    lassign $place hub_x hub_y
+    set feed [branch_buffer band_clock_feed_$band [expr {($root_x + $hub_x) / 2}] [expr {($root_y + $hub_y) / 2}] \
+        $root_net $tap_cell]
+    dict set hubs $band [branch_buffer band_clock_hub_$band $hub_x $hub_y $feed $tap_cell]
+    foreach inst [list band_clock_feed_$band band_clock_hub_$band] { join_fence [$block findInst $inst] }
+}
+
+# ---- Taps -------------------------------------------------------------------
+# A tap stands at the register of its part nearest the part's centre.
 set tap_nets {}
 set tap_members {}
 set tap_feeds {}
 dict for {name members} $tap_sinks {
+    set band [lindex [split $name _] 0]
     set xs [lmap member $members { lindex $member 1 }]
     set ys [lmap member $members { lindex $member 2 }]
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -85,20 +81,9 @@ dict for {name members} $tap_sinks {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
     }
     lassign $best _ tap_x tap_y
-    if {[string match south_* $name]} {
-        set first [expr {$root_y - $tap_y}]
-        set second [expr {abs($root_x - $tap_x)}]
-        set half [expr {($first + $second) / 2}]
-        set corner [expr {$half <= $first ? [list $root_x [expr {$root_y - $half}]] :
-                          [list [expr {$root_x + ($tap_x < $root_x ? -1 : 1) * ($half - $first)}] $tap_y]}]
-    } else {
-        set first [expr {$root_x - $tap_x}]
-        set second [expr {abs($row_channel - $tap_y)}]
-        set half [expr {($first + $second) / 2}]
-        set corner [expr {$half <= $first ? [list [expr {$root_x - $half}] $row_channel] :
-                          [list $tap_x [expr {$row_channel + ($tap_y < $row_channel ? -1 : 1) * ($half - $first)}]]}]
-    }
-    set feed [branch_buffer band_clock_feed_$name {*}$corner $root_net $tap_cell]
+    lassign [dict get $hub_places $band] hub_x hub_y
+    set middle [list [expr {($hub_x + $tap_x) / 2}] [expr {($hub_y + $tap_y) / 2}]]
+    set feed [branch_buffer band_clock_feed_$name {*}$middle [dict get $hubs $band] $tap_cell]
     set tap  [branch_buffer band_clock_tap_$name $tap_x $tap_y $feed $tap_cell]
     foreach member $members {
         set iterm [lindex $member 0]
@@ -110,7 +95,7 @@ dict for {name members} $tap_sinks {
     dict set tap_feeds $name [list $feed $tap_x $tap_y]
     set fences [lmap inst [list band_clock_feed_$name band_clock_tap_$name] { join_fence [$block findInst $inst] }]
     puts [format "band tap %s: %d clock pins, tap at %.1f %.1f, feed at %.1f %.1f, fences %s" \
-        $name [llength $members] $tap_x $tap_y {*}$corner $fences]
+        $name [llength $members] $tap_x $tap_y {*}$middle $fences]
 }
 
 # ---- Clock gates ------------------------------------------------------------

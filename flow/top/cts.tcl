@@ -422,11 +422,13 @@ proc timing_again {} {
 timing_again
 
 # ---- Band taps --------------------------------------------------------------
-# A tap whose registers stand a whole delay step ahead of the latest tap's
-# gets a buffer in front of it, up to three rounds.
+# A tap or gate whose registers stand a whole delay step ahead of the
+# latest gets a buffer in front of it, up to three rounds, and then a
+# smaller one for what is left over the finer step.
 if {[info exists band_taps]} {
-    set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 4} {incr round} {
+        set delay_cell [$db findMaster [expr {$round < 3 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
+        set spread [expr {$round < 3 ? $tap_spread : $tap_fine_spread}]
         set by_name {}
         dict for {sink time} [core_sinks ss] { dict set by_name [sink_name $sink] $time }
         set times {}
@@ -446,7 +448,7 @@ if {[info exists band_taps]} {
         puts "band taps, round $round: $times"
         set added 0
         dict for {name time} $times {
-            if {$latest - $time < $tap_spread} continue
+            if {$latest - $time < $spread} continue
             set pin [lindex [dict get $tap_members $name] 0]
             set tap [$block findInst [file dirname $pin]]
             set input [[$tap findITerm [file tail $pin]] getNet]
@@ -464,6 +466,7 @@ if {[info exists band_taps]} {
             join_fence $even
             incr added
         }
+        if {!$added && $round < 3} { set round 2; continue }
         if {!$added} break
         detailed_placement
         timing_again

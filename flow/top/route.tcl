@@ -151,7 +151,9 @@ foreach name [dict keys $nets] {
     }
     insert_buffer -buffer_cell $slew_cell -net $name -location $place \
         -buffer_name slew_buffer$slew_buffers -net_name slew_buffer$slew_buffers
-    put [inserted $name *slew_buffer$slew_buffers] {*}$place
+    set buffer [inserted $name *slew_buffer$slew_buffers]
+    put $buffer {*}$place
+    settle $buffer
     incr slew_buffers
 }
 puts "slew: $slew_buffers nets buffered"

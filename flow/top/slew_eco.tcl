@@ -119,6 +119,7 @@ proc repair_slews {names tag} {
             set buffer [inserted $name *slew_eco$slew_index]
         }
         put $buffer {*}$place
+        settle $buffer
         dict set changed [$buffer getName] 1
         dict set touched $name 1
         foreach other [$block getNets] {
