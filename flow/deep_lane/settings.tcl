@@ -68,5 +68,6 @@ set input_leaves_built 0
 # 13.3 ps before it as in the engine lane (run 058), where the route stage's
 # hold repair shortens every minimum input delay by 14 ps. With that
 # shortening each of the 193 raw inputs took a delay cell. The derivative
-# keeps 2 ps.
-set input_reference_shift 2
+# keeps 5 ps: at 2 ps a scan input missed hold by 0.4 ps in sign-off
+# (build g of run 072).
+set input_reference_shift 5

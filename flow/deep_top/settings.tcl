@@ -45,7 +45,13 @@ set repeater_stage_limit {rsp 110.0}
 # 45.8 ps after the mean in sign-off (run 072).
 set band_taps          {south 3 west 4}
 set tap_spread         15.0
-set tap_fine_spread    8.0
+set tap_fine_spread    6.0
+set tap_trim_cells     {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set gate_trim_cells    {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+# The west band's registers stood 13 ps later against the south band's as
+# extracted than at the tree stage (build d of run 072), so its taps and
+# gates are brought that much ahead of the latest at the tree stage.
+set tap_bias           {west 13.0}
 set band_tap_cell      BUFx16f_ASAP7_75t_L
 set band_gate_cell     ICGx4_ASAP7_75t_L
 # Below each tap and gate, a leaf driver for each run of 16 registers and a
@@ -61,7 +67,11 @@ set lane_leg_cell      BUFx12f_ASAP7_75t_L
 set lane_branch_cell   BUFx12f_ASAP7_75t_L
 set lane_branch_source feed
 set lane_lead          17.0
-set north_lead         -10.0
+# The north band launches nbr_data into the lanes' input registers, which
+# stand ahead of the lanes' mean with the lane's tree built to 10 ps: the
+# band at 4.9 ps ahead of the lanes at FF took 198 hold cells on those nets
+# (build d of run 072). It stands at least 5 ps after them.
+set north_lead         5.0
 set column_spread      20.0
 # S1's hold latches and the scan lockup latches after S1 hold only while S2
 # stands less than half a period after S1; the limit keeps 54 ps of that.

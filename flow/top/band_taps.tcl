@@ -91,7 +91,7 @@ dict for {name members} $tap_sinks {
         $iterm connect $tap
     }
     lappend tap_nets $tap
-    dict set tap_members $name [list band_clock_tap_$name/A [lmap member $members { [[lindex $member 0] getInst] getName }]]
+    dict set tap_members $name [list band_clock_tap_$name/A [lmap member $members { [[lindex $member 0] getInst] getName }] $band]
     dict set tap_feeds $name [list $feed $tap_x $tap_y]
     set fences [lmap inst [list band_clock_feed_$name band_clock_tap_$name] { join_fence [$block findInst $inst] }]
     puts [format "band tap %s: %d clock pins, tap at %.1f %.1f, feed at %.1f %.1f, fences %s" \
@@ -123,7 +123,7 @@ foreach gate $gates {
     foreach load [$gated getITerms] {
         if {[$load isInputSignal]} { lappend members [[$load getInst] getName] }
     }
-    dict set tap_members gate_[$inst getName] [list [$inst getName]/CLK $members]
+    dict set tap_members gate_[$inst getName] [list [$inst getName]/CLK $members [lindex [split [lindex $nearest 0] _] 0]]
     puts [format "clock gate %s: beside tap %s, %d clock pins" [$inst getName] [lindex $nearest 0] [llength $members]]
 }
 detailed_placement

@@ -422,18 +422,19 @@ proc timing_again {} {
 timing_again
 
 # ---- Band taps --------------------------------------------------------------
-# A tap or gate whose registers stand a whole delay step ahead of the
-# latest gets a buffer in front of it, up to three rounds, and then a
-# smaller one for what is left over the finer step.
+# Each tap and gate is brought to the latest at SS on the tree's estimates,
+# counting the level's bias of its band (tap_bias: how much later the band
+# stood as extracted than at the tree stage). A whole delay step behind the
+# latest takes a buffer in front of it, up to three rounds; what is left
+# over the finer step is taken up by smaller sizes of the tap or gate.
 if {[info exists band_taps]} {
-    for {set round 0} {$round < 4} {incr round} {
-        set delay_cell [$db findMaster [expr {$round < 3 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
-        set spread [expr {$round < 3 ? $tap_spread : $tap_fine_spread}]
+    proc tap_times {} {
+        global tap_members tap_bias
         set by_name {}
         dict for {sink time} [core_sinks ss] { dict set by_name [sink_name $sink] $time }
         set times {}
         dict for {name entry} $tap_members {
-            lassign $entry pin members
+            lassign $entry pin members band
             set total 0.0
             set count 0
             foreach member $members {
@@ -442,13 +443,20 @@ if {[info exists band_taps]} {
                 set total [expr {$total + [dict get $by_name $member]}]
                 incr count
             }
-            if {$count} { dict set times $name [expr {$total / $count}] }
+            set bias [expr {[dict exists $tap_bias $band] ? [dict get $tap_bias $band] : 0.0}]
+            if {$count} { dict set times $name [expr {$total / $count + $bias}] }
         }
+        return $times
+    }
+
+    set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
+    for {set round 0} {$round < 3} {incr round} {
+        set times [tap_times]
         set latest [tcl::mathfunc::max {*}[dict values $times]]
         puts "band taps, round $round: $times"
         set added 0
         dict for {name time} $times {
-            if {$latest - $time < $spread} continue
+            if {$latest - $time < $tap_spread} continue
             set pin [lindex [dict get $tap_members $name] 0]
             set tap [$block findInst [file dirname $pin]]
             set input [[$tap findITerm [file tail $pin]] getNet]
@@ -466,10 +474,33 @@ if {[info exists band_taps]} {
             join_fence $even
             incr added
         }
-        if {!$added && $round < 3} { set round 2; continue }
         if {!$added} break
         detailed_placement
         timing_again
+    }
+
+    set times [tap_times]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    dict for {name time} $times {
+        if {$latest - $time < $tap_fine_spread} continue
+        set inst [$block findInst [file dirname [lindex [dict get $tap_members $name] 0]]]
+        set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_trim_cells : $tap_trim_cells}]
+        foreach cell $sizes {
+            set kept [[$inst getMaster] getName]
+            replace_cell [$inst getName] $cell
+            detailed_placement
+            timing_again
+            set now [dict get [tap_times] $name]
+            if {$now > $latest + 3.0} {
+                replace_cell [$inst getName] $kept
+                detailed_placement
+                timing_again
+                break
+            }
+            if {$latest - $now < $tap_fine_spread / 2} break
+        }
+        puts [format "band taps, trim %s: %s, %.1f ps before the latest" $name \
+            [[$inst getMaster] getName] [expr {$latest - [dict get [tap_times] $name]}]]
     }
 }
 
