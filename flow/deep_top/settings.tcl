@@ -48,10 +48,15 @@ set tap_spread         15.0
 set tap_fine_spread    6.0
 set tap_trim_cells     {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set gate_trim_cells    {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
-# The west band's registers stood 13 ps later against the south band's as
-# extracted than at the tree stage (build d of run 072), so its taps and
-# gates are brought that much ahead of the latest at the tree stage.
-set tap_bias           {west 13.0}
+# The west band's registers stood 23 ps later against S2 in sign-off than
+# at the tree stage (464.7 against 441.6 ps at SS, build d of run 072), so
+# its taps and gates are brought 22 ps ahead of the latest at the tree
+# stage.
+set tap_bias           {west 22.0}
+# The DDC registers stood 1.5 ps nearer the register mean in sign-off than
+# at the tree stage in the same build, against the engine's 13 to 17 ps
+# later for which the balance keeps 20; the derivative keeps 10.
+set ddc_tree_gap       10.0
 set band_tap_cell      BUFx16f_ASAP7_75t_L
 set band_gate_cell     ICGx4_ASAP7_75t_L
 # Below each tap and gate, a leaf driver for each run of 16 registers and a

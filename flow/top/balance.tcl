@@ -335,7 +335,7 @@ proc trim_lanes {corner retime} {
 # holds, and the hub is then sized down in finer steps until the band
 # clears its floor.
 set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
-set north_gap       20.0
+set north_gap       [expr {[info exists ddc_tree_gap] ? $ddc_tree_gap : 20.0}]
 
 proc ddc_skew {corner} {
     expr {[register_latest $corner u_stream.ddc_*] - [port_register_mean $corner]}
