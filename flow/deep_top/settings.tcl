@@ -75,8 +75,9 @@ set lane_lead          17.0
 # The north band launches nbr_data into the lanes' input registers, which
 # stand ahead of the lanes' mean with the lane's tree built to 10 ps: the
 # band at 4.9 ps ahead of the lanes at FF took 198 hold cells on those nets
-# (build d of run 072). It stands at least 5 ps after them.
-set north_lead         5.0
+# (build d of run 072). It may not stand ahead of them. A floor of 5 ps
+# after them was out of reach under the DDC bound at SS (0.9 ps, build f).
+set north_lead         0.0
 set column_spread      20.0
 # S1's hold latches and the scan lockup latches after S1 hold only while S2
 # stands less than half a period after S1; the limit keeps 54 ps of that.
