@@ -86,6 +86,14 @@ proc settle {inst} {
     join_fence $inst
 }
 
+# With buffer_aim legal, a logic cell that is not a buffer keeps only a
+# short wire: a slew buffer put at its loads' middle left an OA332x1 driving
+# 98 um to it, 343 ps as sign-off read it (build g of run 072).
+proc weak_driver {inst} {
+    if {![info exists ::buffer_aim] || $::buffer_aim ne "legal"} { return 0 }
+    expr {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
+}
+
 # ---- Measures ---------------------------------------------------------------
 # The lane writes the mean clock arrival at its registers, from its clock
 # pin, beside its timing view at each corner. The midpoint of the view's

@@ -144,7 +144,7 @@ foreach name [dict keys $nets] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
     if {$driver eq "" || ![llength $loads] || [llength $loads] > 8} continue
-    if {[[[$driver getInst] getMaster] isBlock]} {
+    if {[[[$driver getInst] getMaster] isBlock] || [weak_driver [$driver getInst]]} {
         set place [middle [list $driver]]
     } else {
         set place [middle $loads]

@@ -96,7 +96,7 @@ proc repair_slews {names tag} {
             puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
             continue
         }
-        if {[[$inst getMaster] isBlock] || [string match HB* $master] || [$inst isDoNotTouch]} {
+        if {[[$inst getMaster] isBlock] || [string match HB* $master] || [$inst isDoNotTouch] || [weak_driver $inst]} {
             set place [middle [list $driver]]
         } else {
             set place [middle $loads]
