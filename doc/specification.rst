@@ -610,9 +610,55 @@ the top's registers. A DDC register that stands at the port skew limit
 after the mean leaves 888 - 400 - 30 - 44.4 = about 414 ps from its clock
 to the pin, against 520 ps at 1.0 GHz.
 
-Port skew. Sign-off holds every register on a port path within 5% of the
-period of the level's mean core_clk register arrival, 44.4 ps at 0.888 ns.
-The plan's window kept 25 ps between the tree stage and sign-off's
+Port skew. Sign-off's clocks check takes, in each mode and corner, the
+mean clock arrival over the level's own registers and latches, and reports
+the register on a port path whose clock arrival stands farthest from that
+mean, early or late. Its item is that distance, not a spread between port
+registers, and its bound is 5% of the clock's period in the mode: 44.4 ps
+for core_clk in the functional mode at 0.888 ns and 500 ps in the shift
+mode at 10 ns. At a top the mean holds none of the lanes' registers. In
+run 070 it counts 5,445 core_clk pins at the engine's top and 5,456 at the
+derivative's, among them the 193 S1 registers, their 193 hold latches and
+the scan lockup latches. The S1 registers are listed in the sign-off
+configuration as clocked apart, so they count in the mean but are not held
+to it. Both tops have 226 core_clk port registers in the functional mode.
+In the shift mode the ADC inputs are timed from the mean as well, and the
+set grows to 462 (engine) and 464 (derivative), with the S2 valid
+registers (``u_stream.raw_valid``) behind the hold latches among them.
+Every core_clk item of both tops in run 070 is set by a register after the
+mean, while the engine lane's item at FF is set by one 11.45 ps ahead of
+it.
+
+Sign-off's port skew figure (``port_skew_ns``) is the largest item over
+modes, corners and clocks. At both tops it is the shift mode's item at SS
+on a ``u_stream.raw_valid`` register, 37.674 ps at the engine's top and
+65.34 ps at the derivative's, against 32.643 and 31.533 ps on DDC
+registers in the functional mode at SS. The targets hold this figure at SS
+to 44.4 ps, the functional bound, in either mode, which in the shift mode
+is far tighter than sign-off's bound. The core_clk items of run 070 are
+given below as sign-off's report prints them. The cfg_clk items of both
+tops stay under 2.5 ps, against 200 ps (functional) and 500 ps (shift).
+
+======  ======  =====  =============  ============================  ============================
+Mode    Corner  Bound  Mean (ps),     tiac_top (ps)                 tiac_deep_top (ps)
+                (ps)   engine /
+                       derivative
+======  ======  =====  =============  ============================  ============================
+func    SS      44.4   389.1 / 430.9  32.643,                       31.533,
+                                      ``u_stream.ddc_data[14]``     ``u_stream.ddc_data[126]``
+func    TT      44.4   298.7 / 340.7  20.05,                        19.918,
+                                      ``u_stream.ddc_data[14]``     ``u_stream.ddc_data[126]``
+func    FF      44.4   246.2 / 288.2  15.394,                       12.815,
+                                      ``u_ctl_bus.data_q[461]``     ``u_stream.ddc_data[126]``
+shift   SS      500    389.1 / 430.9  37.674,                       65.34,
+                                      ``u_stream.raw_valid[3]``     ``u_stream.raw_valid[4]``
+shift   TT      500    298.7 / 340.7  33.231,                       61.552,
+                                      ``u_stream.raw_valid[3]``     ``u_stream.raw_valid[4]``
+shift   FF      500    246.2 / 288.2  29.508,                       58.869,
+                                      ``u_stream.raw_valid[3]``     ``u_stream.raw_valid[4]``
+======  ======  =====  =============  ============================  ============================
+
+No port register of either top is over its bound in any item. The plan's window kept 25 ps between the tree stage and sign-off's
 extraction and 6 ps of neighbour lead at the tree stage, which left about
 14 ps at SS against a ``BUFx4_ASAP7_75t_L`` step of 20.9 ps. The window is
 derived again from release 1.2's own tree and sign-off figures (run 043).
