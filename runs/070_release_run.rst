@@ -72,3 +72,16 @@ top's timing model matches its netlist port by port. ``signoff run
 from it. ``make ci`` passed 37 of 37 steps in a fresh clone with an empty
 HOME at eb50085, one commit before the release commit, which adds only the
 derivative top's records, in 7 minutes 18 seconds.
+
+Correction
+----------
+
+The second paragraph above is wrong in saying that every own check of both
+parts passed. Flat timing of the derivative failed: it gave -0.5 ps of
+hold at FF on ``ddc_data[97]`` and ``[71]`` (-0.9 ps in all), as the
+paragraph on flat timing states. That check is listed in
+``signoff/pending`` as the project's own open item, so ``make -k
+signoff`` went on and exited 0. Every other own check passed, with each
+planted fault refused, and the engine's flat timing passed. The
+derivative was therefore released with one own check open, and sign-off's
+release bars were not run on its levels.

@@ -117,4 +117,4 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 070,tiac_lane,c7af785,signoff,31.4,0.0,7.4,none,0,6465.4,1927.4,13084,n/a,0.37,release 1.6 make signoff from a fresh clone at a3c69d7: SIGNOFF PASS (29 passed); DEF and GDS digest equal to run 068
 070,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,release 1.6 at a3c69d7: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 068; mutants 28 of 30
 070,tiac_deep_lane,6046a4d,signoff,23.0,0.0,2.0,none,0,12739.4,2061.4,12986,n/a,1.35,release 1.6 at a3c69d7: SIGNOFF PASS (30 passed); DEF equal to run 069's last build
-070,tiac_deep_top,6046a4d,signoff,21.4,0.0,5.4,none,0,136841.6,4230.1,25540,n/a,7.80,release 1.6 at a3c69d7: SIGNOFF PASS (31 passed); 289.63 mW whole derivative; mutants 27 of 30; flat FF hold -0.5 ps open; every own check passed
+070,tiac_deep_top,6046a4d,signoff,21.4,0.0,5.4,none,0,136841.6,4230.1,25540,n/a,7.80,release 1.6 at a3c69d7: SIGNOFF PASS (31 passed); 289.63 mW whole derivative; mutants 27 of 30; flat FF hold -0.5 ps open; every other own check passed
