@@ -79,9 +79,10 @@ Correction
 The second paragraph above is wrong in saying that every own check of both
 parts passed. Flat timing of the derivative failed: it gave -0.5 ps of
 hold at FF on ``ddc_data[97]`` and ``[71]`` (-0.9 ps in all), as the
-paragraph on flat timing states. That check is listed in
-``signoff/pending`` as the project's own open item, so ``make -k
-signoff`` went on and exited 0. Every other own check passed, with each
-planted fault refused, and the engine's flat timing passed. The
+paragraph on flat timing states, and the miss is listed in
+``signoff/pending`` as the project's own open item. The flat timing step
+of the build prints its slacks and does not stop on a negative one, so
+``make -k signoff`` exited 0 with it. Every other own check passed, with
+each planted fault refused, and the engine's flat timing passed. The
 derivative was therefore released with one own check open, and sign-off's
 release bars were not run on its levels.
