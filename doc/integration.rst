@@ -325,8 +325,8 @@ ADC setup from the pin, SS / FF        +65.9 / +145.5 ps                  068
 ADC hold from the pin, FF              +11.3 ps (``adc_data[191]``)       068
 DDC output setup, SS                   +134.8 ps (``ddc_data[92]``)       068
 Port skew figure, SS                   37.7 ps in the shift mode (bound   070
-                                       500 ps), 32.6 ps functional (bound
-                                       44.4 ps)
+                                       500 ps), 32.6 ps in the
+                                       functional mode (bound 44.4 ps)
 Latest port register after the mean,   15.4 ps, the last flop of chain 8  068
 FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
