@@ -1220,3 +1220,5 @@ The derivative's chains are built as the engine's (section 7). Chains 0 to
 hold the top's own core_clk and cfg_clk flops. Their lengths are read from
 the stitched netlists and confirmed by the scan shift check, and the
 hand-off carries them in its scan chain files, as for the engine.
+In run 070 the check confirmed 8 lane chains of 304 to 306 flops (2,443
+scan flops in the lane) and 10 top chains (25,306 scan flops).

@@ -1604,6 +1604,9 @@ tiac_deep_lane      <= 12,900 um2    25,000      <= 2,112 um2
 tiac_deep_top       <= 138,500 um2   24,000      -
 ==================  ===============  ==========  ==================
 
+All levels of the derivative hold 109,682 cells, buffers and delay cells
+aside, in run 070.
+
 A lane with more than 576 hold and delay cells, or a top with more than
 658, the engine's limits, needs its cause in a run record. Every other
 target of the engine holds for the derivative: sign-off at 0.888 ns in
