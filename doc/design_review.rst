@@ -952,3 +952,112 @@ The last column names the target of each check. The run record of the
 derivative's first full build and of release 1.6's release run names the
 run in which each check was run and its result. A check that a record does
 not show is open.
+
+10 Review of the Release 1.6.1 Plan
+===================================
+
+Release 1.6.1 redesigns the derivative's clock distribution across
+corners and leaves the engine of release 1.5 as it is (specification,
+sections 10.1 and 16.5). The review of the plan, given the requirements,
+the whole plan and the built design of release 1.6, worked the flat DDC
+hold, the port skew, the S1 to S2 window and the hold cell classes through
+runs 066 to 070, the derivative's settings and the top's balance script,
+and recomputed the register shares. It found the following to hold: the
+lane's 597 and the top's 833 hold and delay cells add up by class, the
+390 ps limit between S1 and S2 agrees with the 45% duty cycle and the
+58 ps of hold uncertainty from the falling to the rising edge, scan shift
+at 10 ns lies outside that window, and a clock pin moved inside the lane
+keeps its port name, so the SDCs and the flat timing script stay valid. It
+found the five cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - CK-1
+     - In run 069 the derivative's tree-stage figures stood 25 to 41 ps
+       from sign-off's, against 13 to 17 ps in the engine, and the flow
+       keeps 20 ps for that gap. A tree that meets its bounds at clock
+       tree synthesis can therefore still miss the 44.4 ps aim in
+       sign-off.
+     - high
+     - Every try is judged on the routed, extracted layout with sign-off's
+       clocks item and the flat timing script at SS and FF. The
+       derivative's own gap is measured, and the members of the mean are
+       read from sign-off's report, before the tree stage's bounds are
+       set.
+     - The run record of each try, with its tree-stage and sign-off
+       figures side by side (run 072).
+   * - CK-2
+     - The lanes hold about 77% of the derivative's registers, so the flat
+       mean moves by about 0.77 of their offset. The 66 ps by which that
+       mean trails the top's at FF is the lanes' registers standing about
+       86 ps after the top's mean, not the north band's lead. A north band
+       moved to meet 44.4 ps of port skew with the lanes unchanged leaves
+       flat DDC hold at -12 to -21 ps, and a later band raises the port
+       skew.
+     - high
+     - The mean of the lanes' registers is budgeted against the mean of
+       the top's port registers at SS and FF. The lanes must come about 14
+       to 26 ps earlier at FF than in run 069, at the cost of the merge
+       register's hold on ``corr_data`` (45.5 ps at FF in run 069).
+     - Flat timing at SS and FF and sign-off's clocks item on the release
+       build, with both means in its record (run 072).
+   * - CK-3
+     - A lane clock pin halfway up the west or east edge cannot be
+       reached. The capture macros cover 170.6 of the core's 171.18 um
+       there and block M1 to M4, and the pin script refuses side pins.
+       Such a pin would also clock the 194 raw registers about 39 ps later
+       against S2, where the raw group keeps only 13.9 ps of hold at FF on
+       1,544 nets.
+     - high
+     - The edge pin is dropped. A pin inside the lane states its via
+       landing between the M6 straps, its LEF pin and a pin rule in the CI
+       check. The lanes are balanced by the arrival at their port
+       registers, and the raw inputs' hold floor at FF is checked before
+       routing.
+     - The raw group's FF arrival and hold before routing, and the pin
+       check seen to fail on a pin off its rule (run 072).
+   * - CK-4
+     - The ADC class holds 579 cells, three a pin, because S1's root is
+       delayed 55 ps to stay within 390 ps of S2. Without that delay the
+       top would count about 641 cells, but S2 stands 435.8 ps after S1,
+       so the main tree must come about 46 ps earlier at SS. No structure
+       in the plan shortens it, and its latency moved 55 ps between
+       placements of one netlist.
+     - medium
+     - The main tree gets a latency target at SS from a structure whose
+       latency does not follow the placement, and the lane path a latency
+       budget at SS and FF from the top's clock pin to the lanes' port
+       registers.
+     - Hold and delay cells by class and the S1 to S2 gap at SS on the
+       release build (run 072).
+   * - CK-5
+     - The engine's synchronizer names are escaped as the derivative's
+       are. Making the corrected scan stitch the only behaviour would
+       reorder the engine's chains and change its final DEF, and the
+       engine is released and handed off.
+     - medium
+     - The engine keeps its settings, and its final DEFs stay equal to run
+       068's. Its routed layouts are read for misplaced slew buffers and
+       for the synchronizer stages' places on its chains, and a defect
+       found there is left for an engine release of its own.
+     - The read of the engine's routed layouts for each of its 20 slew
+       buffers and its synchronizer stages, with its DEF digests against
+       run 068's (run 071).
+
+The review could not tell from the records whether sign-off's port skew
+figure is a spread or a distance from the mean. Sign-off's report of run
+070 shows a distance from the mean of the level's own registers, early or
+late, and the 65.3 ps of the derivative's top is the shift mode's item on
+an S2 valid register, not a DDC register (specification, section 10.1.3).
+The tree-stage gap of CK-1 must therefore be taken against sign-off's item
+of the same mode and register group.
+
+The last column names the run that is to carry each check. A check that
+its run record does not show is open.
