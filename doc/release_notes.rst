@@ -462,3 +462,18 @@ register to register 97, scan 37, SRAM pins 36) and the top's 833 (ADC
 lanes' other inputs 11). The 1.0 GHz bin gave +129.5 ps (lane) and +129.6
 ps (top) of setup at SS, and all levels held 109,682 cells without buffers
 and delay cells.
+
+14 Release 1.6.1
+================
+
+Release 1.6.1 redesigns the derivative's clock distribution across
+corners. In release 1.6 the clock distribution planned for the engine's
+lane was reused on a lane twice as tall, and the derivative's flat timing
+missed hold at FF on two DDC ports, its lane and top held more hold and
+delay cells than the engine's limits, and its top's port skew figure stood
+above the engine's aim. Release 1.6.1 aims at flat timing of the
+derivative with no negative slack at SS and FF under the unchanged
+script, hold and delay cells within the engine's limits at both levels,
+and the top's port skew figure within 44.4 ps at SS, with both derivative
+levels passing sign-off's release bars and nothing pending. The engine is
+unchanged, and its final DEFs stay equal to run 068's.
