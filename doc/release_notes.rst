@@ -469,11 +469,11 @@ and delay cells.
 Release 1.6.1 redesigns the derivative's clock distribution across
 corners. In release 1.6 the clock distribution planned for the engine's
 lane was reused on a lane twice as tall, and the derivative's flat timing
-missed hold at FF on two DDC ports, its lane and top held more hold and
-delay cells than the engine's limits, and its top's port skew figure stood
-above the engine's aim. Release 1.6.1 aims at flat timing of the
-derivative with no negative slack at SS and FF under the unchanged
-script, hold and delay cells within the engine's limits at both levels,
-and the top's port skew figure within 44.4 ps at SS, with both derivative
-levels passing sign-off's release bars and nothing pending. The engine is
-unchanged, and its final DEFs stay equal to run 068's.
+missed hold at FF on DDC ports, its lane and top held more hold and delay
+cells than the engine's limits, and its top's port skew figure stood above
+the engine's aim. Release 1.6.1 aims at flat timing of the derivative with
+no negative slack at SS and FF under the unchanged script, hold and delay
+cells within the engine's limits at both levels, and the top's port skew
+figure within the engine's aim, with both derivative levels passing
+sign-off's release bars and nothing pending. The engine is unchanged, and
+its final DEFs stay equal to run 068's.
