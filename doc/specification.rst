@@ -660,7 +660,7 @@ shift   FF      500    246.2 / 288.2  29.508,                       58.869,
 
 No port register of either top is over its bound in any item.
 
-The tree stage's window kept 25 ps between the tree stage and sign-off's
+The plan's window kept 25 ps between the tree stage and sign-off's
 extraction and 6 ps of neighbour lead at the tree stage, which left about
 14 ps at SS against a ``BUFx4_ASAP7_75t_L`` step of 20.9 ps. The window is
 derived again from release 1.2's own tree and sign-off figures (run 043).
