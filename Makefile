@@ -323,6 +323,48 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 	mv $@.new $@
 	@cat $@
 
+# ---- Engine layout read -----------------------------------------------------
+# The engine's routed top and lane in a build folder (ENGINE_BUILD, this
+# checkout's by default): the route stage's slew buffers against their nets,
+# the synchronizer stages on the chains and the test-mode slews. The folder
+# is only read, and the target fails if any file in it changed meanwhile.
+ENGINE_BUILD ?= build
+ENGINE_FLOW   = $(ENGINE_BUILD)/flow
+ENGINE_READ  := build/engine_read
+ENGINE_VIEWS  = $(ENGINE_FLOW)/tiac_lane/views
+ENGINE_TOP_ENV = LEVEL=top LEVEL_DIR=flow/top DESIGN=tiac_top LANE_DESIGN=tiac_lane CAPTURE=fakeram7_128x64 \
+                 EXTRA_LEFS=$(ENGINE_VIEWS)/tiac_lane.lef EXTRA_LIB_SS=$(ENGINE_VIEWS)/tiac_lane_ss.lib \
+                 EXTRA_LIB_FF=$(ENGINE_VIEWS)/tiac_lane_ff.lib SDC_FUNC=constraints/tiac_top_func.sdc \
+                 ROUTE_LOG=$(ENGINE_FLOW)/tiac_top/9_route.log SCAN_CHAINS=$(ENGINE_FLOW)/tiac_top/scan_chains.rpt
+
+.PHONY: engine-layout-read test-engine-layout-read
+engine-layout-read:
+	mkdir -p $(ENGINE_READ)
+	touch $(ENGINE_READ)/start
+	for stage in 9_route 9_eco; do \
+	    $(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/$$stage.odb READ_OUT=$(ENGINE_READ)/top_$$stage.txt \
+	    $(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/top_$$stage.log); done
+	$(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/final.odb WIRES=$(ENGINE_FLOW)/tiac_top/final.spef \
+	READ_OUT=$(ENGINE_READ)/top_final.txt \
+	$(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/top_final.log)
+	LEVEL=lane LEVEL_DIR=flow/lane DESIGN=tiac_lane CAPTURE=fakeram7_128x64 \
+	DATABASE=$(ENGINE_FLOW)/tiac_lane/final.odb SCAN_CHAINS=$(ENGINE_FLOW)/tiac_lane/scan_chains.rpt \
+	READ_OUT=$(ENGINE_READ)/lane_final.txt \
+	$(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/lane_final.log)
+	@changed=$$(find $(ENGINE_FLOW)/tiac_top $(ENGINE_FLOW)/tiac_lane -newer $(ENGINE_READ)/start | head -5); \
+	if [ -n "$$changed" ]; then echo "engine-layout-read: files changed in $(ENGINE_FLOW): $$changed"; exit 1; fi
+	@grep -h "buffers over\|in the route log\|first stages\|feed more\|test_mode slew" $(ENGINE_READ)/top_final.txt
+
+# The tree stage's layout holds no slew buffer yet, against the route log's
+# count, and the read must refuse it.
+test-engine-layout-read:
+	mkdir -p $(ENGINE_READ)
+	@if $(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/8_cts.odb READ_OUT=$(ENGINE_READ)/bad.txt \
+	    $(PNR_CMD) scripts/engine_layout_read.tcl > $(ENGINE_READ)/bad.log 2>&1; then \
+	    echo "test-engine-layout-read: the tree stage's layout passed"; exit 1; fi
+	@grep "holds 0 slew buffers" $(ENGINE_READ)/bad.log
+	@echo "test-engine-layout-read: the tree stage's layout was refused"
+
 # ============================================================================
 # Own checks and landing checks
 # ============================================================================
