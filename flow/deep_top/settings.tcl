@@ -67,6 +67,9 @@ set north_lead         -35.0
 set s1_gap_limit       390.0
 
 # ---- Routing ----------------------------------------------------------------
+# The three settings below (sync_inside_leaf under Scan) mend shared scripts
+# for the derivative alone. The engine keeps the old behaviour, since its
+# released DEFs must stay equal to run 068's (flow/top/settings.tcl).
 # The route stage buffered 183 nets for slew; found by name prefix, the
 # buffers went to other nets' places, up to 272 um from their own (run 069).
 set buffer_lookup      net
