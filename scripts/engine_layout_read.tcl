@@ -188,6 +188,7 @@ proc read_buffers {prefix} {
             $index [$inst getName] [[$inst getMaster] getName] {*}$place \
             [plain [$output getName]] $loads $out_near $out_box [plain [$input getName]] $in_near $in_box $both $aim $verdict]
         if {$both > $far} {
+            lappend ::far_buffers $inst
             set driver [net_driver $input]
             set sinks [lmap iterm [$output getITerms] {
                 if {[$iterm getInst] eq $inst} continue
@@ -209,6 +210,7 @@ proc read_buffers {prefix} {
     return [llength $members]
 }
 
+set far_buffers {}
 set slew_buffers [read_buffers slew_buffer]
 set slew_ecos [read_buffers slew_eco]
 
@@ -441,6 +443,15 @@ if {[info exists ::env(WIRES)]} {
     if {![file readable $::env(WIRES)]} { error "no extraction: $::env(WIRES)" }
     read_spef $::env(WIRES)
     unset_case_analysis [get_ports test_mode]
+
+    # The greater of the rising and falling slew
+    proc pin_slew {pin corner} {
+        with_output_to_variable text [list report_slews -corner $corner -digits 1 [get_pins $pin]]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "no slew read at $pin ($corner)"
+        }
+        expr {max($rise, $fall)}
+    }
     set pins {}
     set front [list [[$block findBTerm test_mode] getNet]]
     while {[llength $front]} {
@@ -474,16 +485,26 @@ if {[info exists ::env(WIRES)]} {
         say "hop [plain [$from getName]] to [plain [$to getName]]: next flop clocked later by [join $lags {, }]"
     }
 
+    # Slews at the far buffers' inputs and loads
+    say ""
+    foreach inst $far_buffers {
+        set figures {}
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [concat [list [$inst findITerm A]] [$output getITerms]] {
+            if {[$iterm isOutputSignal]} continue
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend figures [format "%s %.1f" [plain $pin] [pin_slew $pin ss]]
+        }
+        say "far buffer [$inst getName], slew at SS (ps): [join $figures {, }]"
+    }
+
     say ""
     say "test_mode pins: [llength $pins]"
     foreach corner {ss ff} {
         set worst 0.0
         set where {}
         foreach pin $pins {
-            with_output_to_variable text [list report_slews -corner $corner -digits 1 [get_pins $pin]]
-            set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
-            if {![llength $values]} { error "no slew read at $pin ($corner)" }
-            set slew [tcl::mathfunc::max {*}$values]
+            set slew [pin_slew $pin $corner]
             if {$slew > $worst} {
                 set worst $slew
                 set where $pin
