@@ -393,8 +393,8 @@ foreach inst $stages {
         set next [lindex $members $position]
         set after [plain [$next getName]]
         if {[leaf $next] eq [leaf $inst]} { set leaf_end no }
-        foreach name [lindex $hops $position] {
-            if {[string match DLL* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} { set lockup $name }
+        foreach cell_name [lindex $hops $position] {
+            if {[string match DLL* [[[[ord::get_db_block] findInst $cell_name] getMaster] getName]]} { set lockup $cell_name }
         }
     }
 
