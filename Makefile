@@ -369,6 +369,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
+	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
 
 derivative-signoff: lane-signoff top-signoff

@@ -97,6 +97,23 @@ locator-probe:
 test-locator-probe:
 	@$(CHECK_ENV) tests/locator/run_locator_probe.sh --bad
 
+# ---- Planted faults in the level benches ------------------------------------
+# Every run of a level's design file on a copy of its RTL with one patch of
+# tests/faults; the runs named must refuse it. Bank A's clock inverted in
+# the derivative lane is refused by the lane bench. The top bench misses it
+# in lane 2, since the top never sends a lane two reads in consecutive
+# cycles, and the target fails with that miss; it runs outside make signoff.
+BENCH_FAULT_RUN = $(CHECK_ENV) tests/faults/run_bench_fault.sh
+
+.PHONY: test-deep-lane-bench-bank-a-clock test-deep-top-bench-bank-a-clock
+test-deep-lane-bench-bank-a-clock:
+	@$(BENCH_FAULT_RUN) --design tiac_deep_lane --fault tests/faults/deep_bank_a_clock_inverted.patch \
+	  --expect "test=capture test=correct test=bank"
+
+test-deep-top-bench-bank-a-clock:
+	@$(BENCH_FAULT_RUN) --design tiac_deep_top --fault tests/faults/deep_top_lane2_bank_a_clock_inverted.patch \
+	  --expect "test=capture,seed=3 test=capture,seed=10" --probe tests/faults/tiac_bank_read_gap_probe.sv
+
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.

@@ -32,6 +32,7 @@ function_group() {
     step unit_faults     make test-unit-benches CPUS=8-11
     step locator_probe   make locator-probe THREADS=2 CPUS=8-11
     step locator_fault   make test-locator-probe THREADS=2 CPUS=8-11
+    step bank_a_clock    make test-deep-lane-bench-bank-a-clock THREADS=1 CPUS=8-11
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
     step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
@@ -61,15 +62,17 @@ deep_lockstep_group() {
     local base
     base=$(make -s deep-lockstep-base 2> /dev/null)
     if [ -z "$base" ] || git rev-parse -q --verify "$base^{commit}" > /dev/null 2>&1; then
-        step deep_lockstep          make deep-lockstep THREADS=1 CPUS=8-11
-        step deep_lockstep_gain     make test-deep-lockstep THREADS=1 CPUS=8-11
-        step deep_lockstep_clamp    make test-deep-lockstep-clamp-flag THREADS=1 CPUS=8-11
-        step deep_lockstep_bank_b   make test-deep-lockstep-bank-b THREADS=1 CPUS=8-11
-        step deep_lockstep_complete make test-deep-lockstep-complete THREADS=1 CPUS=8-11
+        step deep_lockstep              make deep-lockstep THREADS=1 CPUS=8-11
+        step deep_lockstep_gain         make test-deep-lockstep THREADS=1 CPUS=8-11
+        step deep_lockstep_clamp        make test-deep-lockstep-clamp-flag THREADS=1 CPUS=8-11
+        step deep_lockstep_bank_b       make test-deep-lockstep-bank-b THREADS=1 CPUS=8-11
+        step deep_lockstep_complete     make test-deep-lockstep-complete THREADS=1 CPUS=8-11
+        step deep_lockstep_bank_a_clock make test-deep-lockstep-bank-a-clock THREADS=1 CPUS=8-11
     else
-        echo "deep_lockstep, deep_lockstep_gain, deep_lockstep_clamp, deep_lockstep_bank_b, deep_lockstep_complete" \
+        echo "deep_lockstep, deep_lockstep_gain, deep_lockstep_clamp, deep_lockstep_bank_b, deep_lockstep_complete," \
+             "deep_lockstep_bank_a_clock" \
             > $OUT/deep_lockstep.skipped
-        echo "SKIP deep_lockstep and its four fault steps not run: commit $base is not in this checkout (shallow clone)"
+        echo "SKIP deep_lockstep and its five fault steps not run: commit $base is not in this checkout (shallow clone)"
     fi
 }
 

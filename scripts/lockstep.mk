@@ -42,25 +42,29 @@ DEEP_LOCKSTEP_RUN     = $(CHECK_ENV) tests/lockstep/run_lockstep.sh --lane tiac_
                         --seeds "$(DEEP_LOCKSTEP_SEEDS)" --cycles $(DEEP_LOCKSTEP_CYCLES)
 
 .PHONY: deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b \
-        test-deep-lockstep-complete deep-lockstep-base
+        test-deep-lockstep-complete test-deep-lockstep-bank-a-clock deep-lockstep-base
 
 deep-lockstep:
 	@$(DEEP_LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL)
 
 # ---- Planted faults ------------------------------------------------------------
-# Two faults in the correction path and two in the capture path. The record
-# complete fault shows only in STATUS reads that the comparison leaves out,
-# so the record model must refuse it.
-test-deep-lockstep:            DEEP_LOCKSTEP_FAULT = deep_gain_slip
-test-deep-lockstep:            DEEP_LOCKSTEP_PORT  = corr_data
-test-deep-lockstep-clamp-flag: DEEP_LOCKSTEP_FAULT = late_clamp_flag_8190
-test-deep-lockstep-clamp-flag: DEEP_LOCKSTEP_PORT  = rsp_data
-test-deep-lockstep-bank-b:     DEEP_LOCKSTEP_FAULT = deep_bank_b_slip
-test-deep-lockstep-bank-b:     DEEP_LOCKSTEP_PORT  = rsp_data
-test-deep-lockstep-complete:   DEEP_LOCKSTEP_FAULT = deep_record_complete_2046
-test-deep-lockstep-complete:   DEEP_LOCKSTEP_PORT  = rsp_data
+# Two faults in the correction path and three in the capture path. The
+# record complete fault shows only in STATUS reads that the comparison leaves
+# out, so the record model must refuse it. Bank A on the falling edge shows
+# only in back-to-back capture reads.
+test-deep-lockstep:              DEEP_LOCKSTEP_FAULT = deep_gain_slip
+test-deep-lockstep:              DEEP_LOCKSTEP_PORT  = corr_data
+test-deep-lockstep-clamp-flag:   DEEP_LOCKSTEP_FAULT = late_clamp_flag_8190
+test-deep-lockstep-clamp-flag:   DEEP_LOCKSTEP_PORT  = rsp_data
+test-deep-lockstep-bank-b:       DEEP_LOCKSTEP_FAULT = deep_bank_b_slip
+test-deep-lockstep-bank-b:       DEEP_LOCKSTEP_PORT  = rsp_data
+test-deep-lockstep-complete:     DEEP_LOCKSTEP_FAULT = deep_record_complete_2046
+test-deep-lockstep-complete:     DEEP_LOCKSTEP_PORT  = rsp_data
+test-deep-lockstep-bank-a-clock: DEEP_LOCKSTEP_FAULT = deep_bank_a_clock_inverted
+test-deep-lockstep-bank-a-clock: DEEP_LOCKSTEP_PORT  = rsp_data
 
-test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete:
+test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete \
+test-deep-lockstep-bank-a-clock:
 	@$(DEEP_LOCKSTEP_RUN) --rtl $(LOCKSTEP_RTL) --fault tests/faults/$(DEEP_LOCKSTEP_FAULT).patch \
 	  --port $(DEEP_LOCKSTEP_PORT)
 
