@@ -96,3 +96,9 @@ fails = "bench:run/test=capture"
 [[fault]]
 patch = "tests/faults/deep_capture_busy_hole.patch"
 fails = "bench:run/test=control"
+
+# Bank A's clock gate on the inverted clock, which shows only in back-to-back
+# capture reads
+[[fault]]
+patch = "tests/faults/deep_bank_a_clock_inverted.patch"
+fails = "bench:run/test=capture"
