@@ -114,6 +114,18 @@ test-deep-top-bench-bank-a-clock:
 	@$(BENCH_FAULT_RUN) --design tiac_deep_top --fault tests/faults/deep_top_lane2_bank_a_clock_inverted.patch \
 	  --expect "test=capture,seed=3 test=capture,seed=10" --probe tests/faults/tiac_bank_read_gap_probe.sv
 
+# ---- Capture read spacing at the top ------------------------------------------
+# A proof on the top's request path (executor, loop and control bus) that no
+# lane gets capture reads in two consecutive cycles, the only case in which a
+# capture bank clocked on the falling edge shows at a lane's ports. An
+# executor that issues again in its wait state must be refused.
+.PHONY: read-spacing test-read-spacing
+read-spacing:
+	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh
+
+test-read-spacing:
+	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh --bad
+
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.

@@ -33,6 +33,8 @@ function_group() {
     step locator_probe   make locator-probe THREADS=2 CPUS=8-11
     step locator_fault   make test-locator-probe THREADS=2 CPUS=8-11
     step bank_a_clock    make test-deep-lane-bench-bank-a-clock THREADS=1 CPUS=8-11
+    step read_spacing    make read-spacing CPUS=8-11
+    step spacing_fault   make test-read-spacing CPUS=8-11
     step lock            signoff lock
     step lane_function   signoff run signoff/tiac_lane.toml --only lock,design,bench,coverage,mutants --out $OUT/lane_function
     step top_function    signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --only lock,design,bench,coverage,mutants,faults --out $OUT/top_function
