@@ -126,6 +126,20 @@ read-spacing:
 test-read-spacing:
 	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh --bad
 
+# A trace of one bank clocked as designed and one on the inverted clock, for
+# a single read and two back to back; a probe, not a check.
+TRACE_DIR := build/ownchecks/bank_clock_trace
+
+.PHONY: bank-clock-trace
+bank-clock-trace:
+	@mkdir -p $(TRACE_DIR)
+	@scripts/kit_cells.sh build/ownchecks/cells > $(TRACE_DIR)/cells.log 2>&1 || { cat $(TRACE_DIR)/cells.log; exit 1; }
+	@{ cat build/ownchecks/cells/cells.f; echo tb/models/fakeram7_2048x39.sv; echo rtl/tiac_sram_2048x39.sv; \
+	   echo rtl/tiac_clock_gate.sv; echo tests/spacing/tiac_bank_clock_trace_tb.sv; } > $(TRACE_DIR)/files.f
+	@$(subst {top},tiac_bank_clock_trace_tb,$(subst {files},$(TRACE_DIR)/files.f,$(SIM4_CMD))) > $(TRACE_DIR)/trace.log 2>&1 \
+	  || { cat $(TRACE_DIR)/trace.log; exit 1; }
+	@grep '^TRACE' $(TRACE_DIR)/trace.log
+
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.
