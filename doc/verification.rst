@@ -66,7 +66,10 @@ of both levels on RTL and netlists (``make xcheck``), a scan shift of every
 chain (``make scan-shift``), the S1 latch check (section 6), the unit
 benches (section 8) and, from release 1.3, the count of cells over all
 levels (section 9). Sign-off's faults check plants two faults on the top
-bench's record locator in every sign-off run (section 10).
+bench's record locator in every sign-off run (section 10). From release
+1.6.1 the derivative lane's bench must refuse bank A's clock gate on the
+inverted clock, and a proof holds the derivative top's capture reads at
+least a cycle apart (section 3).
 
 The top's capture run reads the whole record of two lanes only, and the
 other six at every 128-word boundary, because every read takes a command
@@ -121,6 +124,12 @@ but sign-off's check does not run it, so they still survive there. The
 top bench of release 1.6 refuses both, in test=sums and in the capture
 runs, and sign-off's check then caught 28 of 30 (section 15).
 
+Sign-off's check of the derivative's top in release 1.6 caught 27 of 30 in
+its default draw (run 070). Two survivors are the first two rows below,
+and survivor 21 is the last row. It inverts the net at the ``CLK`` pin of
+``u_lane2.u_capture.u_capture_bank_a.u_clock_gate.u_icg``, the clock gate
+of lane 2's bank A.
+
 ====================  ==========================================================
 Mutant                Reason
 ====================  ==========================================================
@@ -174,7 +183,101 @@ from 8190             clamp edges round exactly to 8191 in lanes 4 and 5 only,
                       survival shows. ``make test-lockstep-clamp-flag`` refuses
                       the fault with a capture of words at 8190, 8191 and
                       +-8192 on either sample, read back whole.
+top (derivative),     Lane 2's bank A clock gate takes core_clk inverted at
+default draw,         the cell's ``CLK`` pin, so the macro takes each request
+survivor 21, bank A   at the falling edge inside the request's cycle, half a
+clock gate ``CLK``    cycle before the rising edge that ends it. Writes and
+inverted              reads see the same inputs in the same order, and only
+                      the macro output moves half a cycle early. A read
+                      followed by another in the next cycle then returns the
+                      second word's bank A bits. The lane bench and the
+                      lock-step bench refuse the fault. The top never sends a
+                      lane two capture reads in consecutive cycles, which
+                      ``make read-spacing`` proves, so no top bench can show
+                      the mutant at the ports, and it stays a survivor.
 ====================  ==========================================================
+
+The bank A fault was run as a planted copy of the RTL at commit 58e8b25.
+``tests/faults/deep_bank_a_clock_inverted.patch`` inverts the clock at bank
+A's wrapper in the deep lane, whose clock reaches the gate's ``CLK`` pin
+alone. ``tests/faults/deep_top_lane2_bank_a_clock_inverted.patch`` plants
+the same fault in lane 2 of the derivative's top, through a parameter of the
+copy. ``tests/faults/run_bench_fault.sh`` runs every run of a level's design
+file on such a copy with the simulator and the kit's cell models, at the
+design file's core_clk period, and passes only if the runs named refuse the
+fault. The results are given below.
+
+==========================================  ==================  ==============================
+Target or check                             Runs refusing       First refusal
+==========================================  ==================  ==============================
+``make test-deep-lane-bench-bank-a-clock``  3 of 6 (capture,    test=capture, cycle 2,203: the
+                                            correct, bank)      read of word 0 in cycle 2,200,
+                                                                followed by word 1, returns
+                                                                word 1's bank A bits
+``make test-deep-lockstep-bank-a-clock``    4 of 4 seeds, on    cycle 2,153 in every seed: the
+                                            rsp_data            read of word 0 in cycle 2,150,
+                                                                followed by word 127
+Sign-off's faults check of the deep lane    caught by           cycle 2,203, as above
+(``[[fault]]``, commit 82d1285)             test=capture
+``make test-deep-top-bench-bank-a-clock``   0 of 12, MISSED     none
+(lane 2 of the derivative's top)
+==========================================  ==================  ==============================
+
+A probe bound into the capture unit (``tests/faults/tiac_bank_read_gap_probe.sv``)
+counts the bank reads and those in the cycle after another. On the clean
+deep lane the capture run makes 2,121 bank reads, 2,100 of them back to
+back, the correct run 2,066 (2,047) and the bank run 45 (44). The other
+three runs have no back-to-back read, and they pass the fault. On the clean
+derivative top the probe counted 18,646 bank reads over the eight lanes and
+the twelve runs, none back to back, and the closest two were 11 cycles
+apart. With lane 2's copy all twelve runs pass, so the target fails with
+that miss and runs outside ``make signoff``.
+
+The executor takes one command at a time (Design Specification, section 9).
+Its issue state lasts one cycle and follows a decode, and the loop sends
+only register reads, increments and restarts. ``make read-spacing`` proves
+by k-induction on the executor, the loop and the control bus that no lane's
+control port carries ``CAPTURE_READ`` in two consecutive cycles, with the
+command word, the lane responses, both resets and scan_en free (1 s). The
+clock gates are held open for the proof, so the executor's command word
+loads a free input in every cycle, which allows more than the design does.
+``make test-read-spacing`` gives the proof an executor that also issues in
+its wait state and passes only if the assertion fails, which it did at
+step 6 of the base case.
+
+``make bank-clock-trace`` drives two 2048x39 wrappers from the same
+requests, one with its clock inverted, and registers each macro output at
+the second rising edge after the request's cycle, as the lane's read-data
+register does. Each line is taken a quarter period after the edge named.
+Word 5 holds a5a5a and word 6 holds 3c3c3 in their low 20 bits. Word 5 is
+read alone in cycle 4, and words 5 and 6 back to back in cycles 8 and 9.
+
+=============  ===========  =================  ===============  ===============
+Edge           Request      Gated clock,       Macro output,    Register,
+                            designed /         designed /       designed /
+                            inverted           inverted         inverted
+=============  ===========  =================  ===============  ===============
+4, falling     read 5       0 / 1              x / a5a5a        x / x
+5, rising      none         1 / 0              a5a5a / a5a5a    x / x
+6, rising      none         0 / 0              a5a5a / a5a5a    a5a5a / a5a5a
+8, falling     read 5       0 / 1              a5a5a / a5a5a    a5a5a / a5a5a
+9, rising      read 6       1 / 0              a5a5a / a5a5a    a5a5a / a5a5a
+9, falling     read 6       0 / 1              a5a5a / 3c3c3    a5a5a / a5a5a
+10, rising     none         1 / 0              3c3c3 / 3c3c3    a5a5a / 3c3c3
+11, rising     none         0 / 0              3c3c3 / 3c3c3    3c3c3 / 3c3c3
+=============  ===========  =================  ===============  ===============
+
+The designed gate passes the rising edge that ends the request's cycle. The
+inverted gate's latch is open while core_clk is high and its AND gate takes
+the inverted clock, so it passes the falling edge inside the cycle, with the
+enable of that cycle. The gated clocks' rising edges therefore never fall
+at the same instant. A single read's word is held until the register takes
+it, but the second of two back-to-back reads replaces it half a cycle
+before (edge 10). The proof covers the top's request path only. That reads
+spaced by a cycle or more leave every port unchanged rests on this reading
+of the zero-delay models, shown by the trace and by the twelve passing runs,
+and is not proved. The mutant's timing, with the macro clocked half a cycle
+early, was not analysed.
 
 4 Hand-off Constraints
 ======================
@@ -998,19 +1101,26 @@ Each target below plants one patch in a copy of the deep lane and passes
 only if every seed is refused on the port named. Each takes about 2 s for
 the four seeds.
 
-==================================  ==============================  =========  ===========================
-Target and patch                    Fault                           Port       First difference, seeds 1
-                                                                               to 4
-==================================  ==============================  =========  ===========================
-``test-deep-lockstep``,             gain one cycle late at the      corr_data  cycles 107, 94, 92, 181
-``deep_gain_slip``                  datapath's input
-``test-deep-lockstep-clamp-flag``,  late sample's clamp flag set    rsp_data   cycles 5,086, 4,994, 4,897,
-``late_clamp_flag_8190``            from 8190                                  4,881 (capture word 8)
-``test-deep-lockstep-bank-b``,      bank B written with word bits   rsp_data   cycle 2,153 (capture
-``deep_bank_b_slip``                [63:38]                                    word 0)
-``test-deep-lockstep-complete``,    record complete set at the      rsp_data   cycle 2,133 (STATUS, 2,049
-``deep_record_complete_2046``       write of word 2,046                        cycles after the start)
-==================================  ==============================  =========  ===========================
+====================================  ==============================  =========  ===========================
+Target and patch                      Fault                           Port       First difference, seeds 1
+                                                                                 to 4
+====================================  ==============================  =========  ===========================
+``test-deep-lockstep``,               gain one cycle late at the      corr_data  cycles 107, 94, 92, 181
+``deep_gain_slip``                    datapath's input
+``test-deep-lockstep-clamp-flag``,    late sample's clamp flag set    rsp_data   cycles 5,086, 4,994, 4,897,
+``late_clamp_flag_8190``              from 8190                                  4,881 (capture word 8)
+``test-deep-lockstep-bank-b``,        bank B written with word bits   rsp_data   cycle 2,153 (capture
+``deep_bank_b_slip``                  [63:38]                                    word 0)
+``test-deep-lockstep-complete``,      record complete set at the      rsp_data   cycle 2,133 (STATUS, 2,049
+``deep_record_complete_2046``         write of word 2,046                        cycles after the start)
+``test-deep-lockstep-bank-a-clock``,  bank A's clock gate on the      rsp_data   cycle 2,153 (capture word 0,
+``deep_bank_a_clock_inverted``        inverted clock                             read back to back)
+====================================  ==============================  =========  ===========================
+
+The bank A clock fault was added for release 1.6.1 and refused at commit
+58e8b25. Its first difference, in every seed, is the read of word 0 in
+cycle 2,150, which the read of word 127 follows in the next cycle (section
+3).
 
 The record complete fault shows only in a STATUS read that the comparison
 leaves out, so the record model alone refuses it. A copy of the deep lane
@@ -1228,5 +1338,7 @@ cycles would differ, and the top's configuration path never sends a lane
 two reads in consecutive cycles. This is reasoning, not a proof, and no
 top-bench test was found that reaches the mutant. The lane bench sends
 capture reads back to back (section 1), but whether it refuses this
-mutant in ``tiac_deep_lane`` was not run.
+mutant in ``tiac_deep_lane`` was not run at this commit. For release 1.6.1
+the lane bench and the lock-step bench refuse it, and the spacing of the
+top's reads is proved (section 3).
 
