@@ -248,9 +248,12 @@ step 6 of the base case.
 ``make bank-clock-trace`` drives two 2048x39 wrappers from the same
 requests, one with its clock inverted, and registers each macro output at
 the second rising edge after the request's cycle, as the lane's read-data
-register does. Each line is taken a quarter period after the edge named.
-Word 5 holds a5a5a and word 6 holds 3c3c3 in their low 20 bits. Word 5 is
-read alone in cycle 4, and words 5 and 6 back to back in cycles 8 and 9.
+register does. The lines below were printed at commit 58e8b25, each a
+quarter period after its edge. A rising edge is named by the cycle that it
+starts and a falling edge by the cycle that it lies in. Words 5 and 6 are
+written in cycles 1 and 2 and hold a5a5a and 3c3c3 in their low 20 bits.
+Word 5 is read alone in cycle 4, and words 5 and 6 back to back in cycles 8
+and 9.
 
 =============  ===========  =================  ===============  ===============
 Edge           Request      Gated clock,       Macro output,    Register,
