@@ -375,4 +375,5 @@ engine-signoff: lane-signoff top-signoff
 derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan lane-check-chains top-flat-timing
 	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck read-spacing test-read-spacing
+	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count

@@ -126,6 +126,16 @@ read-spacing:
 test-read-spacing:
 	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh --bad
 
+# The capture unit beside a copy with bank A on the inverted clock, under
+# random captures, resets and reads at least two cycles apart, must give
+# the same outputs; with reads back to back it must not.
+.PHONY: capture-compare test-capture-compare
+capture-compare:
+	@$(CHECK_ENV) tests/spacing/run_capture_compare.sh
+
+test-capture-compare:
+	@$(CHECK_ENV) tests/spacing/run_capture_compare.sh --bad
+
 # A trace of one bank clocked as designed and one on the inverted clock, for
 # a single read and two back to back; a probe, not a check.
 TRACE_DIR := build/ownchecks/bank_clock_trace
