@@ -68,8 +68,9 @@ benches (section 8) and, from release 1.3, the count of cells over all
 levels (section 9). Sign-off's faults check plants two faults on the top
 bench's record locator in every sign-off run (section 10). From release
 1.6.1 the derivative lane's bench must refuse bank A's clock gate on the
-inverted clock, and a proof holds the derivative top's capture reads at
-least a cycle apart (section 3).
+inverted clock, a proof holds the derivative top's capture reads at least
+two cycles apart, and the capture unit is compared with a copy whose bank A
+runs on the inverted clock (section 3).
 
 The top's capture run reads the whole record of two lanes only, and the
 other six at every 128-word boundary, because every read takes a command
@@ -276,11 +277,21 @@ the inverted clock, so it passes the falling edge inside the cycle, with the
 enable of that cycle. The gated clocks' rising edges therefore never fall
 at the same instant. A single read's word is held until the register takes
 it, but the second of two back-to-back reads replaces it half a cycle
-before (edge 10). The proof covers the top's request path only. That reads
-spaced by a cycle or more leave every port unchanged rests on this reading
-of the zero-delay models, shown by the trace and by the twelve passing runs,
-and is not proved. The mutant's timing, with the macro clocked half a cycle
-early, was not analysed.
+before (edge 10).
+
+The proof covers the top's request path only. ``make capture-compare``
+runs the capture unit beside a copy with bank A on the inverted clock,
+under random captures, resets, test mode cycles and reads, each read at
+least two cycles after the one before. It compares the status outputs in
+every cycle and each read's word at the read-data register. Four seeds of
+1,000,000 cycles at commit 2949228 made 616,900 reads, 485,386 of them two
+cycles after the one before, and gave no difference. ``make
+test-capture-compare`` allows reads back to back and passes only if every
+seed differs, as each did (first at cycles 1,114, 6,292, 6,985 and 2,638).
+This is evidence, not a proof. Of the words compared, 5,917 were read
+before they were written and hold unknown bits in both copies, which the
+comparison counts as equal. The mutant's timing, with the macro clocked half
+a cycle early, was not analysed.
 
 4 Hand-off Constraints
 ======================
