@@ -411,9 +411,11 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
+	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
 
 derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan lane-check-chains top-flat-timing
-	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck
+	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck read-spacing test-read-spacing
+	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count
