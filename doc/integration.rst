@@ -324,7 +324,9 @@ ADC setup from the pin, SS / FF        +65.9 / +145.5 ps                  068
                                        (``adc_data[155]``)
 ADC hold from the pin, FF              +11.3 ps (``adc_data[191]``)       068
 DDC output setup, SS                   +134.8 ps (``ddc_data[92]``)       068
-Port skew, port registers, SS          37.7 ps (limit 44.4 ps)            068
+Port skew figure, SS                   37.7 ps in the shift mode (bound   070
+                                       500 ps), 32.6 ps in the
+                                       functional mode (bound 44.4 ps)
 Latest port register after the mean,   15.4 ps, the last flop of chain 8  068
 FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
@@ -1218,3 +1220,5 @@ The derivative's chains are built as the engine's (section 7). Chains 0 to
 hold the top's own core_clk and cfg_clk flops. Their lengths are read from
 the stitched netlists and confirmed by the scan shift check, and the
 hand-off carries them in its scan chain files, as for the engine.
+In run 070 the check confirmed 8 lane chains of 304 to 306 flops (2,443
+scan flops in the lane) and 10 top chains (25,306 scan flops).

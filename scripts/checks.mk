@@ -97,6 +97,59 @@ locator-probe:
 test-locator-probe:
 	@$(CHECK_ENV) tests/locator/run_locator_probe.sh --bad
 
+# ---- Planted faults in the level benches ------------------------------------
+# Every run of a level's design file on a copy of its RTL with one patch of
+# tests/faults; the runs named must refuse it. Bank A's clock inverted in
+# the derivative lane is refused by the lane bench. The top bench misses it
+# in lane 2, since the top never sends a lane two reads in consecutive
+# cycles, and the target fails with that miss; it runs outside make signoff.
+BENCH_FAULT_RUN = $(CHECK_ENV) tests/faults/run_bench_fault.sh
+
+.PHONY: test-deep-lane-bench-bank-a-clock test-deep-top-bench-bank-a-clock
+test-deep-lane-bench-bank-a-clock:
+	@$(BENCH_FAULT_RUN) --design tiac_deep_lane --fault tests/faults/deep_bank_a_clock_inverted.patch \
+	  --expect "test=capture test=correct test=bank"
+
+test-deep-top-bench-bank-a-clock:
+	@$(BENCH_FAULT_RUN) --design tiac_deep_top --fault tests/faults/deep_top_lane2_bank_a_clock_inverted.patch \
+	  --expect "test=capture,seed=3 test=capture,seed=10" --probe tests/faults/tiac_bank_read_gap_probe.sv
+
+# ---- Capture read spacing at the top ------------------------------------------
+# A proof on the top's request path (executor, loop and control bus) that no
+# lane gets capture reads in two consecutive cycles, the only case in which a
+# capture bank clocked on the falling edge shows at a lane's ports. An
+# executor that issues again in its wait state must be refused.
+.PHONY: read-spacing test-read-spacing
+read-spacing:
+	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh
+
+test-read-spacing:
+	@PROOF_PIN='$(PIN)' tests/spacing/run_read_spacing.sh --bad
+
+# The capture unit beside a copy with bank A on the inverted clock, under
+# random captures, resets and reads at least two cycles apart, must give
+# the same outputs; with reads back to back it must not.
+.PHONY: capture-compare test-capture-compare
+capture-compare:
+	@$(CHECK_ENV) tests/spacing/run_capture_compare.sh
+
+test-capture-compare:
+	@$(CHECK_ENV) tests/spacing/run_capture_compare.sh --bad
+
+# A trace of one bank clocked as designed and one on the inverted clock, for
+# a single read and two back to back; a probe, not a check.
+TRACE_DIR := build/ownchecks/bank_clock_trace
+
+.PHONY: bank-clock-trace
+bank-clock-trace:
+	@mkdir -p $(TRACE_DIR)
+	@scripts/kit_cells.sh build/ownchecks/cells > $(TRACE_DIR)/cells.log 2>&1 || { cat $(TRACE_DIR)/cells.log; exit 1; }
+	@{ cat build/ownchecks/cells/cells.f; echo tb/models/fakeram7_2048x39.sv; echo rtl/tiac_sram_2048x39.sv; \
+	   echo rtl/tiac_clock_gate.sv; echo tests/spacing/tiac_bank_clock_trace_tb.sv; } > $(TRACE_DIR)/files.f
+	@$(subst {top},tiac_bank_clock_trace_tb,$(subst {files},$(TRACE_DIR)/files.f,$(SIM4_CMD))) > $(TRACE_DIR)/trace.log 2>&1 \
+	  || { cat $(TRACE_DIR)/trace.log; exit 1; }
+	@grep '^TRACE' $(TRACE_DIR)/trace.log
+
 # ---- 1.0 GHz bin ------------------------------------------------------------
 # The final layouts of both levels timed with core_clk at 1.0 ns at SS and
 # FF, as a record of the bin, not a sign-off.

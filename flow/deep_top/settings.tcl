@@ -84,10 +84,14 @@ set column_spread      20.0
 set s1_gap_limit       390.0
 
 # ---- Routing ----------------------------------------------------------------
+# The settings below (sync_inside_leaf under Scan) mend shared scripts
+# for the derivative alone. The engine keeps the old behaviour, since its
+# released DEFs must stay equal to run 068's (flow/top/settings.tcl).
 # Slew buffers aimed at a lane or into a fenced band were legalized up to
 # 77 um off their nets in the engine (run 071), and one of the
 # derivative's read 323 ps at its input in sign-off (run 072). Their aims
-# are moved off the lanes and they join the band they stand in.
+# are moved off the lanes and they join the band they stand in, and a
+# logic cell that drives a long net gets its buffer beside it.
 set buffer_aim         legal
 # The route stage buffered 183 nets for slew; found by name prefix, the
 # buffers went to other nets' places, up to 272 um from their own (run 069).
