@@ -48,11 +48,23 @@ set tap_spread         15.0
 set tap_fine_spread    6.0
 set tap_trim_cells     {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set gate_trim_cells    {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
-# The west band's registers stood 23 ps later against S2 in sign-off than
-# at the tree stage (464.7 against 441.6 ps at SS, build d of run 072), so
-# its taps and gates are brought 22 ps ahead of the latest at the tree
-# stage.
-set tap_bias           {west 22.0}
+# Each tap and gate is brought ahead of the latest at the tree stage by
+# what it stood later in sign-off. With the west band at 22 ps and the rest
+# at none (build h of run 072), the taps' means at SS in sign-off were:
+# south 451.8, 435.2 and 444.4 ps, west 434.5 to 442.1 ps, the executor's
+# gates 441.5 to 446.1 ps and the loop's 425.8 to 435.4 ps; the biases
+# below bring each to about 440 ps. With the west band alone at 0, the west
+# stood 23 ps after S2 in sign-off (build d).
+set tap_bias {
+    south_0 12.0  south_1 -5.0  south_2 4.0
+    west_0 16.5  west_1 18.0  west_2 23.0  west_3 24.0
+    gate_u_executor.u_cmd_gate.u_icg 28.0
+    gate_u_executor.u_data_gate.u_icg 26.5
+    gate_u_executor.u_regs_gate.u_icg 23.5
+    gate_u_loop.u_coefficient.u_gate.u_icg 8.0
+    gate_u_loop.u_correlation.u_gate.u_icg 17.0
+    gate_u_loop.u_power.u_gate.u_icg 17.0
+}
 # The DDC registers stood 1.5 ps nearer the register mean in sign-off than
 # at the tree stage in the same build, against the engine's 13 to 17 ps
 # later for which the balance keeps 20; the derivative keeps 10.

@@ -423,8 +423,8 @@ timing_again
 
 # ---- Band taps --------------------------------------------------------------
 # Each tap and gate is brought to the latest at SS on the tree's estimates,
-# counting the level's bias of its band (tap_bias: how much later the band
-# stood as extracted than at the tree stage). A whole delay step behind the
+# counting the level's bias of the tap or its band (tap_bias: how much later
+# it stood in sign-off than at the tree stage). A whole delay step behind the
 # latest takes a buffer in front of it, up to three rounds; what is left
 # over the finer step is taken up by smaller sizes of the tap or gate.
 if {[info exists band_taps]} {
@@ -443,7 +443,8 @@ if {[info exists band_taps]} {
                 set total [expr {$total + [dict get $by_name $member]}]
                 incr count
             }
-            set bias [expr {[dict exists $tap_bias $band] ? [dict get $tap_bias $band] : 0.0}]
+            set bias [expr {[dict exists $tap_bias $name] ? [dict get $tap_bias $name] :
+                            [dict exists $tap_bias $band] ? [dict get $tap_bias $band] : 0.0}]
             if {$count} { dict set times $name [expr {$total / $count + $bias}] }
         }
         return $times
