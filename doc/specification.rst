@@ -1437,13 +1437,42 @@ Pins                                         Engine       Derivative
 ===========================================  ===========  ==============
 raw_data, raw_valid                          south        south
 corr_*, nbr_*, ctl_*, rsp_*                  north        north
-core_clk, rst_n, scan_*, test_mode           west         south
+rst_n, scan_*, test_mode                     west         south
+core_clk                                     west         inside, M5
 ===========================================  ===========  ==============
 
-The clock, reset and test pins move to the south edge, because macro A
-covers the west edge. The south edge then holds 213 pins and the north
-edge 221, which need about 15.3 and 15.9 um of the edge between the
-macros.
+The reset and test pins move to the south edge, because macro A covers the
+west edge. The south edge then holds 212 pins and the north edge 221,
+which need about 15.3 and 15.9 um of the edge between the macros.
+
+From release 1.6.1 ``core_clk`` is a pin inside the lane, on M5, the
+lane's top signal layer, over the middle of the logic region. It stands
+half way between the halos of the two capture macros and under the gap
+between two M6 strap pairs nearest 53% of the core height, where the top
+lands on it from M6. Its centre is at (36.732, 90.885) um in the lane, and
+it is one M5 track wide (0.024 um) and 0.576 um long. The lane keeps M5
+clear of all but the pin within 0.5 um of it, and its LEF leaves that
+window open in the M5 obstruction. The table below gives the rule that the
+floorplan check holds the pin to; ``make VARIANT=deep test-clock-pin``
+shows the check refusing the pin moved under an M6 strap.
+
+===========================================  ==============================
+Rule                                         Value
+===========================================  ==============================
+Layer and shape                              M5, one shape, on an M5 track
+Place                                        inside the die, between the
+                                             capture macros' halos
+Aim                                          within 1 um of the strap gap
+                                             of the settings
+Clearance to the M6 straps                   at least 1 um
+Clearance to the M5 straps                   at least 0.5 um
+===========================================  ==============================
+
+A pin on the lane's west or east edge cannot be reached, because the
+capture macros cover 170.6 um of the core's 171.18 um there and block M1
+to M4. On the south edge, as in release 1.6, the tree rose 171 um and the
+control and neighbour input registers at the north edge were clocked up to
+53 ps after the budgets' reference register (run 069).
 
 16.2 Lane outline
 -----------------

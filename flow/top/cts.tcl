@@ -721,7 +721,7 @@ set tree_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match hold* $name]} { incr hold_cells }
-    if {[regexp {^(clkbuf|clkload|lane_clock|north_clock|register_clock|core_clk_)} $name]} { incr tree_cells }
+    if {[regexp {^(clkbuf|clkload|lane_clock|north_clock|register_clock|core_clk_|band_clock)} $name]} { incr tree_cells }
 }
 figure cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 figure hold_cells $hold_cells
