@@ -1160,23 +1160,29 @@ stretches follow the derivative's die by the same rules, and the exact
 positions are in its hand-off LEF and DEF. Signals use no layer above M7,
 and M8 and M9 carry only the supply mesh, as in the engine.
 
-In the lane the clock, reset and test pins (``core_clk``, ``rst_n``,
-``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode``) stand on the south
-edge between the two macros, beside the raw inputs, and not on the west
-edge, which the west macro covers. The corrected pair, neighbours, control
-and response pins stand on the north edge between the macros. The lanes are
-hardened inside the derivative, so these pins matter to the chip only
-through the lane's views in flat timing.
+In the lane the reset and test pins (``rst_n``, ``scan_en``, ``scan_in``,
+``scan_out`` and ``test_mode``) stand on the south edge between the two
+macros, beside the raw inputs, and not on the west edge, which the west
+macro covers. The corrected pair, neighbours, control and response pins
+stand on the north edge between the macros. From release 1.6.1
+``core_clk`` is a pin inside the lane, on M5 at (36.732, 90.885) um, under
+a gap between the lane's M6 straps, and the lane's LEF leaves a window of
+0.5 um around it open in its M5 obstruction, where the top lands on it from
+M6 (Design Specification, section 16.1). The lanes are hardened inside the
+derivative, so these pins matter to the chip only through the lane's views
+in flat timing.
 
 11.3 Clocks
 -----------
 
 core_clk and cfg_clk are the engine's, with the 0.888 ns period, the
 1.0 GHz bin and the duty cycle of section 3.1. The core_clk tree of the
-derivative reaches each lane's clock pin on its south edge from the
-channel or band below it. Its insertion delays, the lane's published clock
-latency and the hand-off SDCs' reference registers are the derivative's
-own, and are read from its hand-off views, not from section 3.4 or 8.1.
+derivative reaches each lane's inner clock pin from a leg driver in the
+channel west of the lane, and its main tree is of fixed structure (Design
+Specification, section 16.5). Its insertion delays, the lane's published
+clock latency and the hand-off SDCs' reference registers are the
+derivative's own, and are read from its hand-off views, not from section
+3.4 or 8.1.
 
 11.4 Power and SRAM estimates
 -----------------------------

@@ -1569,34 +1569,64 @@ Table, section 9, DD-5).
 -----------
 
 The clocks, modes, uncertainties and the 1.0 GHz bin are the engine's
-(section 10.1). The core_clk tree reaches each lane's clock pin on its
-south edge from the channel or band below it. The top's balance, the north
-window and the S1 branch follow the rules of section 12.4, with figures
-derived again for the derivative, as given below (run 069).
+(section 10.1). From release 1.6.1 the derivative's core_clk distribution
+is built so that the lanes' registers and the top's port registers track
+each other at both corners (run 072). Every path from the port to a
+register passes cells at intervals of about 100 um of wire or less, so
+that its delay scales with the corner as the cells' do.
+
+- Each lane's pin stands inside the lane (section 16.1), and the lane's
+  tree is built to a skew bound of 10 ps. A leg driver in the channel west
+  of the lane, level with the pin, reaches it over about 40 um, behind the
+  hub, arm and column drivers of the engine's lane branch, which starts at
+  the trunk's feed.
+- The main tree is of fixed structure. The root feeds a hub on the south
+  band and one on the west band through a repeater each, each hub feeds
+  three (south) or four (west) taps through a repeater each, and each tap
+  a tree of branch drivers for eight leaves and leaf drivers for 16
+  registers. The top's six clock gates stand beside the taps, fed from the
+  taps' feeds. The tree builder builds cfg_clk's tree alone.
+- Taps and gates are evened at SS on the tree's estimates, each ahead of
+  the latest by its own measured gap between the tree stage and sign-off.
+  The balance brings the lanes' registers 17 ps ahead of S2 at SS, and the
+  north band to the DDC bound at SS, which keeps 10 ps for the band's gap
+  to sign-off, and not ahead of the lanes at FF.
+
+The table below gives the settings of both designs.
 
 =============================================  ============  ==============
 Setting                                        Engine        Derivative
 =============================================  ============  ==============
+Lane clock pin                                 west edge     inside, M5
+Lane tree skew bound                           20 ps         10 ps
+Main tree                                      tree builder  hubs, taps,
+                                                             branches, leaves
 Lane branch fed from                           trunk root    trunk feed
-Lane branch cells                              BUFx12f LVT   BUFx12f SLVT
-Lanes' lead over S2 at SS                      17 ps         35 ps
-North band's floor against the lanes at FF     -4 ps         -35 ps
+Lanes' lead over S2 at SS                      17 ps         17 ps
+North band's floor against the lanes at FF     -4 ps         0 ps
+DDC gap kept at the tree stage                 20 ps         10 ps
 S2 at most this far after S1 at SS             not set       390 ps
 =============================================  ============  ==============
 
-The derivative lane is clocked 39 ps later inside at SS (192.8 ps against
-154.2 ps), and its clock pins stand at the end of legs of about 136 um of
-wire, which does not speed up at FF as cells do. Fed from the root, the
-lanes stood 169 ps after their target, and balancing them by delaying the
-registers put S2 520 ps after S1 at SS, beyond the half period over which
-the S1 hold latches and the scan lockup latches hold. Fed from the trunk's
-feed with SLVT cells, the lanes meet their target without delaying the
-registers, and the north band then stands up to about 30 ps ahead of the
-lanes at FF when its DDC registers reach their SS bound. The neighbour nets
-that this leaves short of hold at the lanes' pins are padded by the hold
-repair. Where the main tree still stands more than 390 ps after S1 at SS,
-delay buffers go in ahead of the S1 root, at the cost of hold delay on the
-ADC inputs.
+The budgets were set on run 070's layout before the structure was chosen
+and are given below beside what the release's build reached on the flow's
+extraction (run 072). Flat timing's reference is the mean over every
+register of the flat netlist, of which the lanes hold 78%, so it follows
+the lanes' offset from the top's own mean.
+
+===============================================  ===========  ===========  ==============
+Quantity                                         Run 070      Budget       Run 072
+===============================================  ===========  ===========  ==============
+Lanes after the top's mean at FF                 +37.0 ps     <= +23 ps    +9.7 ps
+Lanes after the top's mean at SS                 +35.5 ps     near 0       +8.2 ps
+S2 after S1 at SS, S1 not delayed                323.0 ps     <= 390 ps    365.7 ps
+Port skew in sign-off at SS (largest item)       65.3 ps      <= 44.4 ps   39.6 ps
+Lane insertion, SS / FF                          184 / 114    cells        164 / 104
+===============================================  ===========  ===========  ==============
+
+No delay buffer stands ahead of the S1 root. The measured latencies and
+insertion delays of the release are in the hand-off views and in the
+integration notes (TIAC Integration Notes, section 11.3).
 
 17 Deep-Capture Derivative: Power and Sizes
 ===========================================

@@ -1,4 +1,37 @@
 name,figure,value
+tiac_deep_lane,bench_capture_read_cycles,3
+tiac_deep_lane,bench_capture_reads_timed,2125
+tiac_deep_lane,bench_capture_words,2048
+tiac_deep_lane,bench_capture_words_checked,2048
+tiac_deep_lane,bench_cycles,12596
+tiac_deep_lane,cell_area_um2,2026.68
+tiac_deep_lane,core_area_um2,4547.91
+tiac_deep_lane,die_area_um2,12739.4
+tiac_deep_lane,excepted_endpoints,0
+tiac_deep_lane,exceptions,4
+tiac_deep_lane,hold_slack_ns,0.006581
+tiac_deep_lane,period_ns,0.888
+tiac_deep_lane,power_mw,32.8912
+tiac_deep_lane,setup_slack_ns,0.02427
+tiac_deep_lane,synth_cells,11602
+tiac_deep_lane,timed_endpoints,10118
+tiac_deep_lane,wire_length_um,76787.7
+tiac_deep_top,bench_cycles,22860
+tiac_deep_top,bench_latency_cycles,12
+tiac_deep_top,bench_samples_per_cycle,16
+tiac_deep_top,cell_area_um2,4260.71
+tiac_deep_top,core_area_um2,135245
+tiac_deep_top,die_area_um2,136842
+tiac_deep_top,excepted_endpoints,696
+tiac_deep_top,exceptions,32
+tiac_deep_top,hold_slack_ns,0.000979
+tiac_deep_top,max_delays_ns,1.888
+tiac_deep_top,period_ns,0.888
+tiac_deep_top,power_mw,26.0827
+tiac_deep_top,setup_slack_ns,0.035307
+tiac_deep_top,synth_cells,14840
+tiac_deep_top,timed_endpoints,29130
+tiac_deep_top,wire_length_um,822682
 tiac_lane,bench_capture_read_cycles,3
 tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
@@ -32,36 +65,3 @@ tiac_top,setup_slack_ns,0.047974
 tiac_top,synth_cells,14506
 tiac_top,timed_endpoints,29068
 tiac_top,wire_length_um,646236
-tiac_deep_lane,bench_capture_read_cycles,3
-tiac_deep_lane,bench_capture_reads_timed,2125
-tiac_deep_lane,bench_capture_words,2048
-tiac_deep_lane,bench_capture_words_checked,2048
-tiac_deep_lane,bench_cycles,12596
-tiac_deep_lane,cell_area_um2,2061.38
-tiac_deep_lane,core_area_um2,4547.91
-tiac_deep_lane,die_area_um2,12739.4
-tiac_deep_lane,excepted_endpoints,0
-tiac_deep_lane,exceptions,4
-tiac_deep_lane,hold_slack_ns,0.001963
-tiac_deep_lane,period_ns,0.888
-tiac_deep_lane,power_mw,33.0751
-tiac_deep_lane,setup_slack_ns,0.023031
-tiac_deep_lane,synth_cells,11602
-tiac_deep_lane,timed_endpoints,10126
-tiac_deep_lane,wire_length_um,77473.9
-tiac_deep_top,bench_cycles,22860
-tiac_deep_top,bench_latency_cycles,12
-tiac_deep_top,bench_samples_per_cycle,16
-tiac_deep_top,cell_area_um2,4230.05
-tiac_deep_top,core_area_um2,135245
-tiac_deep_top,die_area_um2,136842
-tiac_deep_top,excepted_endpoints,696
-tiac_deep_top,exceptions,32
-tiac_deep_top,hold_slack_ns,0.005435
-tiac_deep_top,max_delays_ns,1.888
-tiac_deep_top,period_ns,0.888
-tiac_deep_top,power_mw,289.63
-tiac_deep_top,setup_slack_ns,0.02135
-tiac_deep_top,synth_cells,14580
-tiac_deep_top,timed_endpoints,29130
-tiac_deep_top,wire_length_um,821966
