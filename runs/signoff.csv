@@ -27,7 +27,7 @@ tiac_deep_top,exceptions,32
 tiac_deep_top,hold_slack_ns,0.000979
 tiac_deep_top,max_delays_ns,1.888
 tiac_deep_top,period_ns,0.888
-tiac_deep_top,power_mw,26.0827
+tiac_deep_top,power_mw,289.213
 tiac_deep_top,setup_slack_ns,0.035307
 tiac_deep_top,synth_cells,14840
 tiac_deep_top,timed_endpoints,29130
