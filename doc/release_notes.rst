@@ -477,3 +477,43 @@ cells within the engine's limits at both levels, and the top's port skew
 figure within the engine's aim, with both derivative levels passing
 sign-off's release bars and nothing pending. The engine is unchanged, and
 its final DEFs stay equal to run 068's.
+
+The derivative's lane is clocked from a pin inside it, on M5 over the
+middle of its logic region and under a gap between its M6 straps, where the
+top lands on it from M6. The lane's LEF leaves a window of 0.5 um around
+the pin open in its M5 obstruction, the floorplan check holds the pin to
+its rule (refusing it moved under a strap), and the lane's tree is built
+to a skew bound of 10 ps without input leaves. At the top each lane's pin
+is reached by a leg driver in the channel beside it, and the main tree is
+of fixed structure: band hubs, taps, and branch and leaf drivers, with the
+clock gates beside the taps and each tap evened at the tree stage by its
+own measured gap to sign-off. The flat timing step now fails on a negative
+or unread slack. The engine keeps its settings and its final DEFs equal
+run 068's.
+
+The derivative's figures of runs 072 and 073 are given below beside
+release 1.6's.
+
+=====================================  ================  ================
+Figure                                 Release 1.6       Release 1.6.1
+=====================================  ================  ================
+Lane setup at SS / hold at FF          +23.0 / +2.0 ps   +24.3 / +6.6 ps
+Top setup at SS / hold at FF           +21.4 / +5.4 ps   +35.3 / +1.0 ps
+Flat setup / hold at SS                +17.5 / +24.0 ps  +18.4 / +12.4 ps
+Flat setup / hold at FF                +126.3 / -0.5 ps  +144.9 / +8.2 ps
+Port skew figure at SS                 65.3 ps           39.6 ps
+Lane hold and delay cells              597               108
+Top hold and delay cells               833               575
+Lane cell area                         2,061.4 um2       2,026.7 um2
+Lane power, its capture run            33.08 mW          32.89 mW
+IR drop, lane / top                    0.64% / 1.03%     0.66% / 0.97%
+=====================================  ================  ================
+
+Sign-off's release bars pass at both derivative levels with nothing
+pending. The top's third mutant survivor is now run in the lane bench and
+the deep lane's lock-step bench, which both catch it; the top bench cannot,
+since its executor never issues capture reads in consecutive cycles, which
+a proof covers (Verification Plan, section 3). Run 071 read the engine's
+routed layouts: one of its 20 slew buffers was misplaced by the name
+lookup and eight were legalized off a fence or a lane, which is left for an
+engine release of its own.

@@ -118,3 +118,14 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 070,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,release 1.6 at a3c69d7: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 068; mutants 28 of 30
 070,tiac_deep_lane,6046a4d,signoff,23.0,0.0,2.0,none,0,12739.4,2061.4,12986,n/a,1.35,release 1.6 at a3c69d7: SIGNOFF PASS (30 passed); DEF equal to run 069's last build
 070,tiac_deep_top,6046a4d,signoff,21.4,0.0,5.4,none,0,136841.6,4230.1,25540,n/a,7.80,release 1.6 at a3c69d7: SIGNOFF PASS (31 passed); 289.63 mW whole derivative; mutants 27 of 30; flat FF hold -0.5 ps open; every other own check passed
+072,tiac_deep_lane,6046a4d,routed,19.1,0.0,8.1,none,0,12739.4,2031.0,12579,n/a,n/a,build a: clock pin on M6 inside the lane; 223 hold cells; sign-off refused the net above M5
+072,tiac_deep_top,6046a4d,routed,-18.0,-59.0,9.0,none,0,136841.6,4204.2,25592,n/a,n/a,build a: band taps with the tree builder below them; gated branches 205 ps late; 838 hold cells
+072,tiac_deep_top,6046a4d,routed,54.9,0.0,9.2,none,0,136841.6,n/a,25807,n/a,n/a,build c: fixed branch and leaf trees; flat FF hold +4.3 ps; port skew 45.8 ps in sign-off; 459 hold cells
+072,tiac_deep_top,6046a4d,routed,33.0,0.0,9.3,none,0,136841.6,n/a,26114,n/a,n/a,build d: hubs, 3 + 4 taps, lane tree at 10 ps; port skew 51.7 ps in sign-off; 715 hold cells
+072,tiac_deep_top,6046a4d,routed,52.0,0.0,9.2,none,0,136841.6,n/a,25999,n/a,n/a,build g: west bias, DDC gap 10 ps; port skew 43.7 ps and a slew miss in sign-off; 607 hold cells
+072,tiac_deep_lane,6046a4d,signoff,24.3,0.0,6.6,none,0,12739.4,2026.7,12494,n/a,0.77,build i: SIGNOFF PASS, --record and --release; 108 hold cells
+072,tiac_deep_top,6046a4d,signoff,35.3,0.0,1.0,none,0,136841.6,4260.7,25930,n/a,5.63,build i: SIGNOFF PASS but levels (passed with the lane's run beside it), --record; port skew 39.6 ps; flat SS +18.4/+12.4 FF +144.9/+8.2 ps; 575 hold cells
+073,tiac_lane,c7af785,signoff,31.4,0.0,7.4,none,0,6465.4,1927.4,13084,n/a,0.37,release 1.6.1 make signoff from a fresh clone at bdb2205: SIGNOFF PASS (29 passed); DEF and GDS digest equal to run 068
+073,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,release 1.6.1 at bdb2205: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 068; mutants 28 of 30
+073,tiac_deep_lane,6046a4d,signoff,24.3,0.0,6.6,none,0,12739.4,2026.7,12494,n/a,0.77,release 1.6.1 at bdb2205: SIGNOFF PASS (30 passed); DEF equal to run 072's build i; 108 hold cells
+073,tiac_deep_top,6046a4d,signoff,35.3,0.0,1.0,none,0,136841.6,4260.7,25930,n/a,5.63,release 1.6.1 at bdb2205: SIGNOFF PASS (31 passed); 289.21 mW whole derivative; port skew 39.6 ps; flat SS +18.4/+12.4 FF +144.9/+8.2 ps; 575 hold cells; mutants 27 of 30
