@@ -138,6 +138,42 @@ top-clock-groups: $(TOP)/8_cts.odb $(TOP)/final.odb
 	    else echo "top-clock-groups: not run with sign-off's extraction at $$corner, no $$spef"; fi; \
 	done
 
+# ---- Tree-to-sign-off gaps ---------------------------------------------------
+# The quantities that the tree stage aims at, on its database with placement
+# estimates and on the routed top with sign-off's extraction, one corner a
+# session, against the gaps that the level's settings assume
+# (tree_gap_bounds). Like the checks, it builds nothing: BUILD and
+# TOP_SIGNOFF name another build's folders, GAPS_OUT where its figures go.
+GAPS_OUT  ?= $(TOP)/reports
+GAPS_TEST := $(TOP)/reports/tree_gaps_test
+.PHONY: top-tree-gaps test-tree-gaps
+top-tree-gaps:
+	mkdir -p $(GAPS_OUT)
+	for corner in ss ff; do \
+	    $(TOP_BE_ENV) CORNER=$$corner WIRES=placement DATABASE=$(TOP)/8_cts.odb \
+	    GAPS_OUT=$(GAPS_OUT)/tree_gaps_tree_$$corner.txt \
+	    $(call PNR_LOG,scripts/tree_gaps.tcl,$(GAPS_OUT)/tree_gaps_tree_$$corner.log); \
+	    $(TOP_BE_ENV) CORNER=$$corner WIRES=$(TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    DATABASE=$(TOP)/final.odb GAPS_OUT=$(GAPS_OUT)/tree_gaps_signoff_$$corner.txt \
+	    $(call PNR_LOG,scripts/tree_gaps.tcl,$(GAPS_OUT)/tree_gaps_signoff_$$corner.log); \
+	done
+	SETTINGS=$(TOP_FLOW)/settings.tcl GAPS_DIR=$(GAPS_OUT) GAPS_REPORT=$(GAPS_OUT)/tree_gaps.txt \
+	    tclsh scripts/tree_gaps_verdict.tcl
+
+# Run 073's figures against the settings with the lanes' most gap given
+# in ns, which the verdict must refuse. The bound as committed must pass
+# on the same figures, whatever the other rows give.
+test-tree-gaps:
+	mkdir -p $(GAPS_TEST)
+	-SETTINGS=$(TOP_FLOW)/settings.tcl GAPS_DIR=tests/gaps/$(TOP_NAME) GAPS_REPORT=$(GAPS_TEST)/good.txt \
+	    tclsh scripts/tree_gaps_verdict.tcl > $(GAPS_TEST)/good.log 2>&1
+	@grep "^PASS  lanes_after_s2_ss" $(GAPS_TEST)/good.txt
+	@if LEVEL_SETTINGS=$(TOP_FLOW)/settings.tcl SETTINGS=tests/cases/tree_gaps_bad.tcl GAPS_DIR=tests/gaps/$(TOP_NAME) \
+	    GAPS_REPORT=$(GAPS_TEST)/bad.txt tclsh scripts/tree_gaps_verdict.tcl > $(GAPS_TEST)/bad.log 2>&1; then \
+	    echo "test-tree-gaps: the wrong bound passed"; exit 1; fi
+	@grep "^FAIL  lanes_after_s2_ss" $(GAPS_TEST)/bad.txt
+	@echo "test-tree-gaps: the wrong bound was refused"
+
 # ---- Repeaters by net group ---------------------------------------------------
 # At placement on estimated wires and on the routed layout with the flow's
 # extraction. Like the checks, it builds nothing.

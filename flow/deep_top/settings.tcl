@@ -95,6 +95,22 @@ set column_spread      20.0
 # stands less than half a period after S1; the limit keeps 54 ps of that.
 set s1_gap_limit       390.0
 
+# Tree-to-sign-off gaps (ps) on which the aims above rest, as for the
+# engine. The DDC registers came 1.5 ps earlier (build d of run 072), and
+# the north band's floor of 0 ps takes no move against the lanes. S2 stood
+# 1.0 ps further from S1 in sign-off (build i), and the S1 gap limit keeps
+# 54 ps of the half period. Each tap's and gate's gap, less its bias and
+# the common gap of all, must stay under a delay step of the taps'
+# evening. The output registers hang on the taps, so the engine's bound on
+# them does not apply.
+set tree_gap_bounds [subst {
+    lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
+    ddc_after_mean_ss      {-1.5   -                             $ddc_tree_gap }
+    north_after_lanes_ff   { 0.0   [expr {0.0 - $north_lead}]    - }
+    s2_after_s1_ss         { 1.0   -                             [expr {444.0 - $s1_gap_limit}] }
+    band_taps_ss           { 0.0   [expr {0.0 - $tap_spread}]    $tap_spread }
+}]
+
 # ---- Routing ----------------------------------------------------------------
 # The settings below (sync_inside_leaf under Scan) mend shared scripts
 # for the derivative alone. The engine keeps the old behaviour, since its

@@ -96,6 +96,25 @@ set lane_branch_cell   BUFx12f_ASAP7_75t_L
 # Spread of the lane columns' clock at SS that a delay buffer evens out
 set column_spread      10.0
 
+# Tree-to-sign-off gaps (ps) on which the aims above rest: the quantity,
+# the gap assumed, and the least and most gap at which the aim still holds
+# ("-" where none). A gap is the value with sign-off's extraction less the
+# value at the tree stage on placement estimates (top-tree-gaps). lane_lead
+# takes the lanes' move of 6 to 7 ps toward S2 (run 037) and keeps 10 ps
+# either way. The DDC registers moved 12.8 to 17.1 ps later against the
+# register mean (runs 043 to 047), under the balance's DDC gap (20 ps
+# unless ddc_tree_gap is set). north_lead takes the north band's move of
+# 8.0 ps later against the lanes (run 043) and keeps 4 ps. The output
+# registers on the tree builder's tree moved 4 ps earlier against the mean
+# (run 037), and the balance holds them 4 ps inside the port skew limit.
+set tree_gap_bounds [subst {
+    lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
+    ddc_after_mean_ss      {17.1   -                             [expr {[info exists ddc_tree_gap] ? $ddc_tree_gap : 20.0}] }
+    north_after_lanes_ff   { 8.0   [expr {0.0 - $north_lead}]    - }
+    port_registers_ss      {-4.0   -                             4.0 }
+    port_registers_ff      {-4.0   -                             4.0 }
+}]
+
 # SS slack that the swap to SLVT twins aims at on placement wires
 set vt_swap_target     10.0
 set vt_swap_cap        0.30
