@@ -424,6 +424,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
+	$(MAKE) test-tree-gaps top-tree-gaps
 
 derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan test-clock-pin lane-check-chains
@@ -431,3 +432,4 @@ derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck read-spacing test-read-spacing
 	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count
+	$(MAKE) VARIANT=deep test-tree-gaps top-tree-gaps
