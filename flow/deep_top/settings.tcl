@@ -102,7 +102,8 @@ set s1_gap_limit       390.0
 # 54 ps of the half period. Each tap's and gate's gap, less its bias and
 # the common gap of all, must stay under a delay step of the taps'
 # evening. The output registers hang on the taps, so the engine's bound on
-# them does not apply.
+# them does not apply. In run 073 the north band came 7.4 ps earlier
+# against the lanes, 0.5 ps ahead of them in sign-off, outside its bound.
 set tree_gap_bounds [subst {
     lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
     ddc_after_mean_ss      {-1.5   -                             $ddc_tree_gap }

@@ -107,6 +107,8 @@ set column_spread      10.0
 # 8.0 ps later against the lanes (run 043) and keeps 4 ps. The output
 # registers on the tree builder's tree moved 4 ps earlier against the mean
 # (run 037), and the balance holds them 4 ps inside the port skew limit.
+# On the layouts of release 1.5 (run 073) the north band came 1.1 ps
+# earlier against the lanes, outside its bound, and the lanes moved 13.0 ps.
 set tree_gap_bounds [subst {
     lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
     ddc_after_mean_ss      {17.1   -                             [expr {[info exists ddc_tree_gap] ? $ddc_tree_gap : 20.0}] }
