@@ -51,7 +51,7 @@ $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
 	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_SETTINGS) flow/common/vt_recover.tcl \
-	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_lane_func.sdc $(COMMON)
+	    flow/common/sync_stages.tcl flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports
 	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=7_stitch.odb \

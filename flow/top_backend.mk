@@ -35,7 +35,8 @@ top-backend:        top-final top-gds top-flat-timing
 # ---- Scan chains ------------------------------------------------------------
 # From here on the top reads the routed lane's views, which must be built first.
 $(TOP)/7_stitch.stamp: $(TOP)/6_spares.odb $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) flow/top/stitch.tcl $(TOP_SETTINGS) $(COMMON)
+	@$(STAMP) $@ $< $(LANE)/scan_chains.rpt $(TOP_VIEWS) $(TOP)/synth.v flow/top/stitch.tcl flow/common/sync_stages.tcl \
+	    $(TOP_SETTINGS) $(COMMON)
 $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 	$(TOP_BE_ENV) STAGE_IN=6_spares.odb LANE_SCAN_CHAINS=$(LANE)/scan_chains.rpt \
 	$(call PNR_LOG,flow/top/stitch.tcl,$(TOP)/7_stitch.log)
@@ -43,7 +44,7 @@ $(TOP)/7_stitch.odb: $(TOP)/7_stitch.stamp
 # ---- Clock trees and repair -------------------------------------------------
 $(TOP)/8_cts.stamp: $(TOP)/7_stitch.odb $(TOP_VIEWS) $(TOP_CLOCKS) FORCE
 	@$(STAMP) $@ -v '$(BACKEND_ENV) $(CTS_SETUP_ARGS)' $< $(TOP_VIEWS) $(TOP_CLOCKS) flow/top/cts.tcl flow/top/balance.tcl flow/top/band_taps.tcl flow/common/leaf_stitch.tcl $(TOP_SETTINGS) \
-	    flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
+	    flow/common/sync_stages.tcl flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_top_func.sdc $(COMMON)
 $(TOP)/8_cts.odb: $(TOP)/8_cts.stamp
 	mkdir -p $(TOP)/reports
 	$(TOP_BE_ENV) $(BACKEND_ENV) CTS_SETUP_ARGS="$(CTS_SETUP_ARGS)" STAGE_IN=7_stitch.odb \

@@ -11,12 +11,11 @@ set lockup_skew   {L 15.0 SL 11.0}
 set leaf_level    $::env(LEVEL)
 set leaf_dbu      [$block getDefUnits]
 if {$leaf_level eq "top"} {
-    set sync_first {sync\.stage\[0\]}
     set early_cells $s1_cells
 } else {
-    set sync_first {(?i)sync}
     set early_cells {}
 }
+source flow/common/sync_stages.tcl
 
 proc leaf_center {inst} {
     set box [$inst getBBox]
@@ -126,16 +125,15 @@ proc leaf_order {flops} {
 # A synchronizer's first stage at either end changes place with the
 # nearest flop of the same leaf that is not one.
 proc clear_ends {order} {
-    global sync_first
     foreach end {0 end} step {1 -1} {
         set first [lindex $order $end]
-        if {![regexp $sync_first [$first getName]]} continue
+        if {![sync_first [$first getName]]} continue
         set at [expr {$end eq "end" ? [llength $order] - 1 : 0}]
         set leaf [[$first findITerm CLK] getNet]
         set swap {}
         for {set index [expr {$at + $step}]} {$index >= 0 && $index < [llength $order]} {incr index $step} {
             set inst [lindex $order $index]
-            if {[regexp $sync_first [$inst getName]]} continue
+            if {[sync_first [$inst getName]]} continue
             if {$swap eq ""} { set swap $index }
             if {[[$inst findITerm CLK] getNet] eq $leaf} { set swap $index; break }
         }
@@ -143,38 +141,30 @@ proc clear_ends {order} {
         lset order $at [lindex $order $swap]
         lset order $swap $first
     }
-    foreach end [list [lindex $order 0] [lindex $order end]] {
-        if {[regexp $sync_first [$end getName]]} { error "a chain ends on [$end getName], a synchronizer stage" }
-    }
     return $order
 }
 
-# Where the level's settings set sync_inside_leaf, a synchronizer's first
-# stage that would close its leaf's run changes place with the nearest flop
-# of its leaf before it, so that no lockup latch can follow it. A stage
-# alone on its leaf, followed by a later leaf, moves in front of the flop
-# whose leaf is clocked earliest against its own. Names are matched with
-# their escapes taken out, as the database keeps them escaped. The
-# engine's chains keep their order.
+# A synchronizer's first stage that would close its leaf's run changes place
+# with the nearest flop of its leaf before it, so that no lockup latch can
+# follow it. A stage alone on its leaf, followed by a later leaf, moves in
+# front of the flop whose leaf is clocked earliest against its own. Neither
+# move takes the chain's first place, which the end swap has cleared.
 proc leaf_lag {from to} {
     tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {[leaf_time $to $corner] - [leaf_time $from $corner]} }]
 }
 
 proc clear_hops {order} {
-    global sync_first lockup_skew
-    if {![info exists ::sync_inside_leaf] || !$::sync_inside_leaf} { return $order }
-    set least_skew [tcl::mathfunc::min {*}[dict values $lockup_skew]]
     for {set index 0} {$index < [llength $order] - 1} {incr index} {
         set inst [lindex $order $index]
-        if {![regexp $sync_first [string map {\\ {}} [$inst getName]]]} continue
+        if {![sync_first [$inst getName]]} continue
         set leaf [[$inst findITerm CLK] getNet]
         set next [lindex $order $index+1]
         if {[[$next findITerm CLK] getNet] eq $leaf} continue
         set moved 0
-        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+        for {set other [expr {$index - 1}]} {$other >= 1} {incr other -1} {
             set candidate [lindex $order $other]
             if {[[$candidate findITerm CLK] getNet] ne $leaf} break
-            if {[regexp $sync_first [string map {\\ {}} [$candidate getName]]]} continue
+            if {[sync_first [$candidate getName]]} continue
             lset order $index $candidate
             lset order $other $inst
             set moved 1
@@ -185,7 +175,7 @@ proc clear_hops {order} {
         set best_lag {}
         for {set other 1} {$other < [llength $order]} {incr other} {
             set candidate [lindex $order $other]
-            if {$other == $index || $other == $index + 1 || [regexp $sync_first [string map {\\ {}} [$candidate getName]]] || [is_early $candidate]} continue
+            if {$other == $index || $other == $index + 1 || [sync_first [$candidate getName]] || [is_early $candidate]} continue
             set lag [leaf_lag $inst $candidate]
             if {$best eq "" || $lag < $best_lag} {
                 set best $other
@@ -257,6 +247,7 @@ proc stitch_chain {chain flops head tail} {
 
 # ---- Re-stitch --------------------------------------------------------------
 set restitched {}
+set chain_flops {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set traced [trace_chain $chain]
     if {![llength $traced]} continue
@@ -267,6 +258,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[[[lindex $flops $index] findITerm CLK] getNet] ne [[[lindex $flops $index-1] findITerm CLK] getNet]} { incr before }
     }
     set order [clear_hops [clear_ends [leaf_order $flops]]]
+    check_chain_ends $chain $order
+    lappend chain_flops {*}$order
     lassign [stitch_chain $chain $order $head $tail] wire leaves
     set polarity buffer
     if {[string match INV* [[[$tail getInst] getMaster] getName]]} { set polarity inverter }
@@ -275,6 +268,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $chain [llength $order] $leaves $before [expr {$leaves - 1}]]
 }
 if {![dict size $restitched]} { error "no chain of flops found to re-stitch" }
+if {$leaf_level eq "top"} { check_sync_count $chain_flops $build/synth.v $design $sync_first_stages }
 puts "leaf stitch: [llength $lockup_hops] hops may need a lockup latch"
 
 # ---- Records ----------------------------------------------------------------

@@ -96,9 +96,9 @@ set column_spread      20.0
 set s1_gap_limit       390.0
 
 # ---- Routing ----------------------------------------------------------------
-# The settings below (sync_inside_leaf under Scan) mend shared scripts
-# for the derivative alone. The engine keeps the old behaviour, since its
-# released DEFs must stay equal to run 068's (flow/top/settings.tcl).
+# The settings below mend shared scripts for the derivative alone. The
+# engine keeps the old behaviour, since its released DEFs must stay equal to
+# run 068's (flow/top/settings.tcl).
 # Slew buffers aimed at a lane or into a fenced band were legalized up to
 # 77 um off their nets in the engine (run 071), and one of the
 # derivative's read 323 ps at its input in sign-off (run 072). Their aims
@@ -112,9 +112,3 @@ set buffer_lookup      net
 # constant: the derivative's reached 454 ps at the reset synchronizers'
 # bypass gates (run 069). The slew repair reads them too.
 set slew_test_mode     1
-
-# ---- Scan -------------------------------------------------------------------
-# A synchronizer's first stage closed its leaf's run on a chain, and the
-# lockup latch after it made the stage feed more than its second stage,
-# which sign-off's crossing check refused (run 069).
-set sync_inside_leaf   1

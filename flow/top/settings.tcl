@@ -59,6 +59,9 @@ set pin_sides {
 
 # ---- Scan -------------------------------------------------------------------
 set scan_chains        10
+# First stages of synchronizers: one in each of the four reset synchronizers
+# and three in each of the four FIFO pointer synchronizers
+set sync_first_stages  16
 
 # ---- Placement --------------------------------------------------------------
 set place_density      0.55
@@ -136,12 +139,10 @@ set spare_join_fence   1
 
 # ---- Routing and scan -------------------------------------------------------
 # The engine's layouts were released and handed off as built, and its final
-# DEFs must stay equal to run 068's. It therefore leaves buffer_lookup,
-# slew_test_mode and sync_inside_leaf unset and keeps three old behaviours of
-# the shared scripts: the route stage finds its slew buffers by name prefix,
-# the slew repair does not read the test-mode net, and the scan stitch leaves
-# a synchronizer's first stage where the leaf order puts it. The derivative
-# sets all three in flow/deep_top/settings.tcl. In the engine's routed top the
-# prefix lookup left slew_buffer1 74.7 um from its nets, no synchronizer
-# stage has a lockup latch after it, and the test-mode net reads 292.5 ps
-# against 303 ps in sign-off (run 071).
+# DEFs must stay equal to run 068's. It therefore leaves buffer_lookup and
+# slew_test_mode unset and keeps two old behaviours of the shared scripts:
+# the route stage finds its slew buffers by name prefix, and the slew repair
+# does not read the test-mode net. The derivative sets both in
+# flow/deep_top/settings.tcl. In the engine's routed top the prefix lookup
+# left slew_buffer1 74.7 um from its nets, and the test-mode net reads
+# 292.5 ps against 303 ps in sign-off (run 071).

@@ -9,6 +9,7 @@
 set build $::env(BUILD_DIR)
 source flow/common/platform.tcl
 source [level_file settings.tcl]
+source flow/common/sync_stages.tcl
 
 read_physical
 read_db $build/$::env(STAGE_IN)
@@ -77,12 +78,12 @@ foreach inst [$block getInsts] {
 }
 set found [expr {[llength [dict get $domains 8]] + [llength [dict get $domains 9]]}]
 if {$found != $total} { error "$found of $total scan flops traced to core_clk or cfg_clk" }
+check_sync_count [concat {*}[dict values $domains]] $build/synth.v $design $sync_first_stages
 
 # ---- Order ------------------------------------------------------------------
 # Strips of strip_height run alternately east and west, from the south edge
 # up, starting at the west end beside the scan ports.
 set strip_height [expr {round(5.4 * $dbu)}]
-set sync_first {sync\.stage\[0\]}
 
 proc snake {flops} {
     global strip_height
@@ -105,11 +106,10 @@ proc snake {flops} {
 # A synchronizer's first stage must not end a chain: a flop at either end
 # that is one changes place with the nearest flop that is not.
 proc clear_end {order which} {
-    global sync_first
     if {$which eq "last"} { set order [lreverse $order] }
-    if {[regexp $sync_first [[lindex $order 0] getName]]} {
+    if {[sync_first [[lindex $order 0] getName]]} {
         for {set index 1} {$index < [llength $order]} {incr index} {
-            if {![regexp $sync_first [[lindex $order $index] getName]]} break
+            if {![sync_first [[lindex $order $index] getName]]} break
         }
         set swap [lindex $order $index]
         lset order $index [lindex $order 0]
@@ -122,9 +122,7 @@ proc clear_end {order which} {
 set order {}
 dict for {chain flops} $domains {
     set members [clear_end [clear_end [snake $flops] first] last]
-    foreach end [list [lindex $members 0] [lindex $members end]] {
-        if {[regexp $sync_first [$end getName]]} { error "chain $chain ends on [$end getName], a synchronizer stage" }
-    }
+    check_chain_ends $chain $members
     dict set order $chain $members
 }
 
