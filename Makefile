@@ -303,6 +303,14 @@ test-clock-pin: $(LANE)/6_spares.odb
 	@grep "^FAIL.*core_clk" $(LANE)/check_clock_pin_bad.log
 	@echo "test-clock-pin: the clock pin on a strap was refused"
 
+# The stitch's rule must find the netlist's synchronizer first stages on the
+# top after its scan stage, and its end check must refuse a chain that ends
+# on one.
+.PHONY: test-sync-ends
+test-sync-ends: $(TOP)/5_scan.odb
+	$(TOP_ENV) STAGE_IN=5_scan.odb $(call PNR_LOG,tests/scan/sync_ends.tcl,$(TOP)/sync_ends.log)
+	@grep "^sync " $(TOP)/sync_ends.log
+
 # ---- Early sign-off ---------------------------------------------------------
 # Constraints and taps of the placed levels, before the clock tree.
 .PHONY: lane-early top-early

@@ -86,6 +86,7 @@ flow_group() {
     step top_synth       make top-synth THREADS=8 CPUS=0-7
     step outline         make top-outline THREADS=8 CPUS=0-7
     step outline_rules   make test-outline
+    step sync_ends       make test-sync-ends THREADS=8 CPUS=0-7
     step top_early       signoff run signoff/tiac_top.toml -D lane_views=build/flow/tiac_lane/abstract --early build/flow/tiac_top/synth.v --out $OUT/top_early
     step reset_xcheck    make xcheck-early
     step xcheck_fault    make test-xcheck
@@ -106,6 +107,7 @@ derivative_flow() {
     step deep_lane_early      signoff run signoff/tiac_deep_lane.toml --early build/flow/tiac_deep_lane/placed.def --out $OUT/deep_lane_early
     step deep_top_synth       make VARIANT=deep top-synth THREADS=8 CPUS=0-7
     step deep_top_outline     make VARIANT=deep top-outline THREADS=8 CPUS=0-7
+    step deep_sync_ends       make VARIANT=deep test-sync-ends THREADS=8 CPUS=0-7
     step deep_top_early       signoff run signoff/tiac_deep_top.toml -D lane_views=build/flow/tiac_deep_lane/abstract --early build/flow/tiac_deep_top/synth.v --out $OUT/deep_top_early
 }
 
