@@ -842,8 +842,11 @@ cycle.
 The lane has eight chains. The top threads chain k of the eight lanes into
 ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 7, and adds chain 8 for its
 own core_clk flops and chain 9 for its cfg_clk flops. No chain ends on the
-first stage of a synchronizer. Every flop is a scan flop. The 193 hold
-latches behind S1 are not in any chain.
+first stage of a synchronizer, and no lockup latch follows one, because
+the stage would then feed more than its second stage. A top holds 16 first
+stages, one in each of its four reset synchronizers and three in each of
+its four FIFO pointer synchronizers, and a lane holds none. Every flop is a
+scan flop. The 193 hold latches behind S1 are not in any chain.
 
 The chains are ordered after the clock tree, so that the flops of one clock
 leaf follow each other in location order. S1 forms a segment of its own in

@@ -410,6 +410,18 @@ The scan shift simulation runs every chain of both levels through its
 lockup latches, without cell delays, so it checks their places and not
 their timing.
 
+The top's stitch and tree stages match a synchronizer's first stage by its
+name without the database's escapes. Each stops if a chain ends on a first
+stage, which the tree stage checks after its leaf moves, or unless the rule
+finds on the chains exactly the first stages of the synthesized netlist,
+as many as the specification gives (section 11). ``make test-sync-ends``
+reads a top after its scan stage, makes the same count and plants each
+first stage at the start and at the end of a chain of ten other flops. The
+end check must refuse all 32 chains. CI runs the test at both tops. It was
+seen failing with the end check disabled and with the rule matched on the
+escaped names. The test reaches neither stitch's end swap nor the leaf
+move, which only a build exercises.
+
 Weakness found by the review of the latch stage (LR-4): a latch whose clock
 pin is stuck at 0 stays open and passes its bit a cycle early. A
 zero-delay scan capture cannot detect it, so 193 such faults are
