@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # sync_stages.tcl: synchronizer first stages at the scan chain ends
 # ----------------------------------------------------------------------------
-# A first stage may end neither a chain nor its leaf's run on one. With a
-# lockup latch or the chain's output cell after it, the stage feeds more
-# than its second stage, which sign-off's crossing check refuses.
+# Sign-off's crossing check refuses a synchronizer's first stage that feeds
+# more than its second stage, as it does at a chain's end or before a
+# lockup latch.
 
 # ---- Rule -------------------------------------------------------------------
 # The top's rule names the first stage of every tiac_sync. The lanes hold no
