@@ -111,21 +111,3 @@ set tree_gap_bounds [subst {
     s2_after_s1_ss         { 1.0   -                             [expr {444.0 - $s1_gap_limit}] }
     band_taps_ss           { 0.0   [expr {0.0 - $tap_spread}]    $tap_spread }
 }]
-
-# ---- Routing ----------------------------------------------------------------
-# The settings below mend shared scripts for the derivative alone. The
-# engine keeps the old behaviour, since its released DEFs must stay equal to
-# run 068's (flow/top/settings.tcl).
-# Slew buffers aimed at a lane or into a fenced band were legalized up to
-# 77 um off their nets in the engine (run 071), and one of the
-# derivative's read 323 ps at its input in sign-off (run 072). Their aims
-# are moved off the lanes and they join the band they stand in, and a
-# logic cell that drives a long net gets its buffer beside it.
-set buffer_aim         legal
-# The route stage buffered 183 nets for slew; found by name prefix, the
-# buffers went to other nets' places, up to 272 um from their own (run 069).
-set buffer_lookup      net
-# Sign-off reads slews on the test-mode net, which the functional mode holds
-# constant: the derivative's reached 454 ps at the reset synchronizers'
-# bypass gates (run 069). The slew repair reads them too.
-set slew_test_mode     1

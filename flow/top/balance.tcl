@@ -15,13 +15,10 @@ proc named {prefix} {
     }] 0
 }
 # The buffer that insert_buffer put on a net drives it, and the net's old
-# driver feeds the buffer through a new net. The engine's layouts were built with a lookup by name prefix, which can take an
-# earlier buffer whose name begins with the new one's (slew_buffer1 with its
-# counter 17227 for slew_buffer11); they keep it so that they rebuild byte
-# for byte. A level whose settings set buffer_lookup to net finds the buffer
-# on its net.
+# driver feeds the buffer through a new net. It is found on the net and not
+# by name, since the tool's counter follows the name: a lookup by prefix took
+# slew_buffer1 with its counter 12454 for slew_buffer11 (run 071).
 proc inserted {net_name prefix} {
-    if {![info exists ::buffer_lookup] || $::buffer_lookup ne "net"} { return [named $prefix] }
     set drivers {}
     foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
         if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
@@ -60,12 +57,11 @@ proc join_fence {inst} {
 }
 
 # A buffer aimed at a lane is moved to the nearest channel beside it, and
-# one in a fenced band joins the band, where the level's settings give
-# buffer_aim legal. Left to the legalizer, such buffers stood up to 77 um
-# from their nets in the engine (run 071), and one of the derivative's slew
-# buffers read 323 ps of slew at its input in sign-off (run 072).
+# one in a fenced band joins the band. Left to the legalizer, such buffers
+# stood up to 77 um from their nets in the engine (run 071), and one of the
+# derivative's slew buffers read 323 ps of slew at its input in sign-off
+# (run 072).
 proc settle {inst} {
-    if {![info exists ::buffer_aim] || $::buffer_aim ne "legal"} return
     set block [ord::get_db_block]
     set cell [$inst getBBox]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
@@ -86,11 +82,10 @@ proc settle {inst} {
     join_fence $inst
 }
 
-# With buffer_aim legal, a logic cell that is not a buffer keeps only a
-# short wire: a slew buffer put at its loads' middle left an OA332x1 driving
-# 98 um to it, 343 ps as sign-off read it (build g of run 072).
+# A logic cell that is not a buffer keeps only a short wire: a slew buffer
+# put at its loads' middle left an OA332x1 driving 98 um to it, 343 ps as
+# sign-off read it (build g of run 072).
 proc weak_driver {inst} {
-    if {![info exists ::buffer_aim] || $::buffer_aim ne "legal"} { return 0 }
     expr {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
 }
 

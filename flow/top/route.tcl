@@ -106,10 +106,10 @@ detailed_placement
 # ---- Slew misses ------------------------------------------------------------
 # Each net of up to eight loads that breaks the slew limit on global routes
 # gets a strong buffer: beside its driver where that is a lane's output,
-# whose own port buffer is weak, else at the middle of its loads, which a
-# strong driver far away reached over a long wire. Buffers put halfway
-# between stood over the lanes, were legalized far off and made it worse
-# (up to 560 ps).
+# whose own port buffer is weak, or a logic cell, else at the middle of its
+# loads, which a strong driver far away reached over a long wire. Buffers
+# put halfway between stood over the lanes, were legalized far off and made
+# it worse (up to 560 ps).
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -157,13 +157,3 @@ set spare_clusters {
     {control  {^u_ctl_bus\.}                1 logic}
 }
 set spare_join_fence   1
-
-# ---- Routing and scan -------------------------------------------------------
-# The engine's layouts were released and handed off as built, and its final
-# DEFs must stay equal to run 068's. It therefore leaves buffer_lookup and
-# slew_test_mode unset and keeps two old behaviours of the shared scripts:
-# the route stage finds its slew buffers by name prefix, and the slew repair
-# does not read the test-mode net. The derivative sets both in
-# flow/deep_top/settings.tcl. In the engine's routed top the prefix lookup
-# left slew_buffer1 74.7 um from its nets, and the test-mode net reads
-# 292.5 ps against 303 ps in sign-off (run 071).

@@ -33,9 +33,12 @@ proc slew_misses {tag} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/reports/eco_$tag.spef
     read_spef $build/reports/eco_$tag.spef
-    if {[info exists ::slew_test_mode] && $::slew_test_mode} { unset_case_analysis [get_ports test_mode] }
+    # Sign-off reads slews on the test-mode net, which the functional mode
+    # holds at 0 (454 ps at the derivative's reset synchronizer bypass
+    # gates, run 069), so the case is lifted for this read alone.
+    unset_case_analysis [get_ports test_mode]
     with_output_to_variable text { report_check_types -max_slew -violators }
-    if {[info exists ::slew_test_mode] && $::slew_test_mode} { set_case_analysis 0 [get_ports test_mode] }
+    set_case_analysis 0 [get_ports test_mode]
     set nets {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
@@ -60,8 +63,9 @@ proc middle {iterms} {
 
 # ---- Edits ------------------------------------------------------------------
 # A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
-# output, a delay cell or a kept port buffer gets a strong buffer beside it; a strong driver far
-# from its loads gets one at their middle, which halves the long wire. Every net
+# output, a delay cell, a kept port buffer or a logic cell gets a strong
+# buffer beside it; a strong driver far from its loads gets one at their
+# middle, which halves the long wire. Every net
 # whose pins change loses its wires and is routed anew. The repair runs
 # twice: before the last hold repair and after it, since its delay cells
 # can drive long wires too.
