@@ -342,11 +342,57 @@ $(TOP)/equiv/verdict.txt: $(TOP)/equiv/verdict.stamp
 	mv $@.new $@
 	@cat $@
 
+# ---- Slew buffers -----------------------------------------------------------
+# Each level's slew buffers in its final database, against its route logs.
+# Like the other checks, the read builds nothing.
+SLEW_READ    := scripts/slew_buffer_read.tcl
+TOP_SLEW_ENV  = LEVEL=top CAPTURE=$(CAPTURE) EXTRA_LEFS=$(VIEWS)/$(LANE_NAME).lef \
+                ROUTE_LOG=$(TOP)/9_route.log ECO_LOG=$(TOP)/9_eco.log
+
+.PHONY: lane-slew-buffers top-slew-buffers test-slew-buffers
+lane-slew-buffers:
+	mkdir -p $(LANE)/reports
+	LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(LANE)/9_route.log DATABASE=$(LANE)/final.odb \
+	READ_OUT=$(LANE)/reports/slew_buffers.txt $(call PNR_LOG,$(SLEW_READ),$(LANE)/reports/slew_buffers.log)
+	@tail -1 $(LANE)/reports/slew_buffers.txt
+top-slew-buffers:
+	mkdir -p $(TOP)/reports
+	$(TOP_SLEW_ENV) DATABASE=$(TOP)/final.odb READ_OUT=$(TOP)/reports/slew_buffers.txt \
+	$(call PNR_LOG,$(SLEW_READ),$(TOP)/reports/slew_buffers.log)
+	@tail -1 $(TOP)/reports/slew_buffers.txt
+
+# The read must refuse the top with one slew buffer moved 60 um beyond the
+# box of its nets, a route log that counts more slew buffers than the top
+# holds, and a lane whose route log gives design repair buffers.
+SLEW_FAULTS := $(TOP)/reports/slew_faults
+test-slew-buffers:
+	mkdir -p $(SLEW_FAULTS)
+	$(TOP_SLEW_ENV) DATABASE=$(TOP)/final.odb MOVED_OUT=$(SLEW_FAULTS)/moved.odb \
+	$(call PNR_LOG,tests/slew/move_buffer.tcl,$(SLEW_FAULTS)/move.log)
+	@moved=$$(sed -n 's/^fault: \([^ ]*\) moved .*/\1/p' $(SLEW_FAULTS)/move.log); \
+	if [ -z "$$moved" ]; then echo "test-slew-buffers: no buffer was moved"; exit 1; fi; \
+	if $(TOP_SLEW_ENV) DATABASE=$(SLEW_FAULTS)/moved.odb READ_OUT=$(SLEW_FAULTS)/moved.txt \
+	    $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/moved_read.log 2>&1; then \
+	    echo "test-slew-buffers: the moved buffer passed"; exit 1; fi; \
+	rm -f $(SLEW_FAULTS)/moved.odb; \
+	grep "slew buffer read: .*$$moved [0-9.]* um" $(SLEW_FAULTS)/moved_read.log
+	sed 's/^slew: \([0-9]*\) nets buffered/slew: 1\1 nets buffered/' $(TOP)/9_route.log > $(SLEW_FAULTS)/route.log
+	@if $(TOP_SLEW_ENV) ROUTE_LOG=$(SLEW_FAULTS)/route.log DATABASE=$(TOP)/final.odb READ_OUT=$(SLEW_FAULTS)/count.txt \
+	    $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/count_read.log 2>&1; then \
+	    echo "test-slew-buffers: the wrong count passed"; exit 1; fi
+	@grep "slew buffer read: the database holds" $(SLEW_FAULTS)/count_read.log
+	sed 's/^\(\s*final\s*|\s*[-+0-9.]*%\s*|\s*[0-9]*\s*|\s*\)[0-9]*/\13/' $(LANE)/9_route.log > $(SLEW_FAULTS)/lane_route.log
+	@if LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(SLEW_FAULTS)/lane_route.log DATABASE=$(LANE)/final.odb \
+	    READ_OUT=$(SLEW_FAULTS)/lane.txt $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/lane_read.log 2>&1; then \
+	    echo "test-slew-buffers: the lane's design repair buffers passed"; exit 1; fi
+	@grep "slew buffer read: the lane's route stage put in 3 buffers" $(SLEW_FAULTS)/lane_read.log
+	@echo "test-slew-buffers: the moved buffer and both wrong counts were refused"
+
 # ---- Engine layout read -----------------------------------------------------
 # The engine's routed top and lane in a build folder (ENGINE_BUILD, this
-# checkout's by default): the route stage's slew buffers against their nets,
-# the synchronizer stages on the chains and the test-mode slews. The folder
-# is only read, and the target fails if any file in it changed meanwhile.
+# checkout's by default): the synchronizer stages on the chains and the
+# test-mode slews. The folder is only read, and the target fails if any
+# file in it changed meanwhile.
 ENGINE_BUILD ?= build
 ENGINE_FLOW   = $(ENGINE_BUILD)/flow
 ENGINE_READ  := build/engine_read
@@ -354,15 +400,12 @@ ENGINE_VIEWS  = $(ENGINE_FLOW)/tiac_lane/views
 ENGINE_TOP_ENV = LEVEL=top LEVEL_DIR=flow/top DESIGN=tiac_top LANE_DESIGN=tiac_lane CAPTURE=fakeram7_128x64 \
                  EXTRA_LEFS=$(ENGINE_VIEWS)/tiac_lane.lef EXTRA_LIB_SS=$(ENGINE_VIEWS)/tiac_lane_ss.lib \
                  EXTRA_LIB_FF=$(ENGINE_VIEWS)/tiac_lane_ff.lib SDC_FUNC=constraints/tiac_top_func.sdc \
-                 ROUTE_LOG=$(ENGINE_FLOW)/tiac_top/9_route.log SCAN_CHAINS=$(ENGINE_FLOW)/tiac_top/scan_chains.rpt
+                 SCAN_CHAINS=$(ENGINE_FLOW)/tiac_top/scan_chains.rpt
 
-.PHONY: engine-layout-read test-engine-layout-read
+.PHONY: engine-layout-read
 engine-layout-read:
 	mkdir -p $(ENGINE_READ)
 	touch $(ENGINE_READ)/start
-	for stage in 9_route 9_eco; do \
-	    $(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/$$stage.odb READ_OUT=$(ENGINE_READ)/top_$$stage.txt \
-	    $(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/top_$$stage.log); done
 	$(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/final.odb WIRES=$(ENGINE_FLOW)/tiac_top/final.spef \
 	READ_OUT=$(ENGINE_READ)/top_final.txt \
 	$(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/top_final.log)
@@ -372,17 +415,7 @@ engine-layout-read:
 	$(call PNR_LOG,scripts/engine_layout_read.tcl,$(ENGINE_READ)/lane_final.log)
 	@changed=$$(find $(ENGINE_FLOW)/tiac_top $(ENGINE_FLOW)/tiac_lane -newer $(ENGINE_READ)/start | head -5); \
 	if [ -n "$$changed" ]; then echo "engine-layout-read: files changed in $(ENGINE_FLOW): $$changed"; exit 1; fi
-	@grep -h "buffers over\|in the route log\|first stages\|feed more\|test_mode slew" $(ENGINE_READ)/top_final.txt
-
-# The tree stage's layout holds no slew buffer yet, against the route log's
-# count, and the read must refuse it.
-test-engine-layout-read:
-	mkdir -p $(ENGINE_READ)
-	@if $(ENGINE_TOP_ENV) DATABASE=$(ENGINE_FLOW)/tiac_top/8_cts.odb READ_OUT=$(ENGINE_READ)/bad.txt \
-	    $(PNR_CMD) scripts/engine_layout_read.tcl > $(ENGINE_READ)/bad.log 2>&1; then \
-	    echo "test-engine-layout-read: the tree stage's layout passed"; exit 1; fi
-	@grep "holds 0 slew buffers" $(ENGINE_READ)/bad.log
-	@echo "test-engine-layout-read: the tree stage's layout was refused"
+	@grep -h "first stages\|feed more\|test_mode slew" $(ENGINE_READ)/top_final.txt
 
 # ============================================================================
 # Own checks and landing checks
@@ -432,6 +465,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
 	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
+	$(MAKE) lane-slew-buffers top-slew-buffers test-slew-buffers
 	$(MAKE) test-tree-gaps top-tree-gaps
 
 derivative-signoff: lane-signoff top-signoff
@@ -440,4 +474,5 @@ derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck read-spacing test-read-spacing
 	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count
+	$(MAKE) VARIANT=deep lane-slew-buffers top-slew-buffers test-slew-buffers
 	$(MAKE) VARIANT=deep test-tree-gaps top-tree-gaps

@@ -1,228 +1,20 @@
 # ----------------------------------------------------------------------------
-# engine_layout_read.tcl: slew buffers and synchronizer stages of a layout
+# engine_layout_read.tcl: synchronizer stages and test-mode slews of a layout
 # ----------------------------------------------------------------------------
-# Places are in um and slews in ps. The database is only read.
+# Slews are in ps. The database is only read. The slew buffers are read by
+# scripts/slew_buffer_read.tcl.
 
 source flow/common/platform.tcl
-source [level_file settings.tcl]
+source scripts/layout_read.tcl
 
 read_physical
 if {[info exists ::env(WIRES)]} { read_timing {ss ff} }
 read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set far   20.0
 set out   [open $::env(READ_OUT) w]
 
-proc say {text} {
-    puts $::out $text
-    puts $text
-}
-
-# ---- Places -----------------------------------------------------------------
-proc um {value} { expr {$value / double($::dbu)} }
-
-proc box_center {box} {
-    list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc pin_point {object} { box_center [$object getBBox] }
-
-proc manhattan {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-proc bounds {points} {
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-         [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-}
-
-# Manhattan distance from a point to a box, 0 inside it
-proc box_distance {point box} {
-    lassign $point x y
-    lassign $box x0 y0 x1 y1
-    expr {max($x0 - $x, 0.0, $x - $x1) + max($y0 - $y, 0.0, $y - $y1)}
-}
-
-proc nearest {point points} {
-    tcl::mathfunc::min {*}[lmap other $points { manhattan $point $other }]
-}
-
-proc middle {points} {
-    set count [llength $points]
-    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
-         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
-}
-
-# Pins of a net other than those of one cell: ports and cell pins
-proc net_points {net skip} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $skip} continue
-        lappend points [pin_point $iterm]
-    }
-    foreach bterm [$net getBTerms] { lappend points [pin_point $bterm] }
-    return $points
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return {}
-}
-
-proc plain {name} { string map {\\ {}} $name }
-
-# ---- Settings ---------------------------------------------------------------
 say "database $::env(DATABASE)"
-say "level settings [level_file settings.tcl]"
-foreach name {buffer_lookup slew_test_mode sync_inside_leaf} {
-    set value [expr {[info exists ::$name] ? [set ::$name] : "unset"}]
-    say [format "setting %-18s %s" $name $value]
-}
-
-# ---- Buffers of the slew repairs --------------------------------------------
-# The route stage names its buffers slew_buffer<index>, the repair on
-# extracted wires slew_eco<index>, each followed by the tool's counter. Both
-# were made in index order, so the database's instance ids give the index,
-# which the name must then begin with.
-proc slew_family {prefix} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} { lappend found [list [$inst getId] $inst] }
-    }
-    set members [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
-    set index 0
-    foreach inst $members {
-        if {![string match $prefix$index* [$inst getName]]} {
-            error "[$inst getName] is buffer $index by creation but its name says otherwise"
-        }
-        incr index
-    }
-    return $members
-}
-
-# Where the repair meant the buffer: beside a driver that is a lane (and,
-# on extracted wires, a delay cell or a kept cell), else at the middle of
-# its loads.
-proc meant_place {inst prefix} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set driver [net_driver $input]
-    if {$driver ne ""} {
-        set source [$driver getInst]
-        set beside [[$source getMaster] isBlock]
-        if {$prefix eq "slew_eco" && ([string match HB* [[$source getMaster] getName]] || [$source isDoNotTouch])} {
-            set beside 1
-        }
-        if {$beside} { return [pin_point $driver] }
-    }
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst && ![$iterm isOutputSignal]} { lappend loads [pin_point $iterm] }
-    }
-    if {![llength $loads]} { return {} }
-    middle $loads
-}
-
-proc read_buffers {prefix} {
-    global far
-    set members [slew_family $prefix]
-    set rows {}
-    set meant {}
-    foreach inst $members {
-        set place [box_center [$inst getBBox]]
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        if {$input eq "NULL" || $output eq "NULL"} { error "[$inst getName] is not connected" }
-        set out_points [net_points $output $inst]
-        set in_points [net_points $input $inst]
-        if {![llength $out_points] || ![llength $in_points]} { error "[$inst getName] has a net with no other pin" }
-        set whole [bounds [concat $out_points $in_points]]
-        set aim [meant_place $inst $prefix]
-        lappend meant $aim
-        lappend rows [list $inst $place $output $input \
-            [nearest $place $out_points] [box_distance $place [bounds $out_points]] [llength $out_points] \
-            [nearest $place $in_points] [box_distance $place [bounds $in_points]] \
-            [box_distance $place $whole] [expr {[llength $aim] ? [manhattan $place $aim] : -1.0}]]
-    }
-
-    say ""
-    say "$prefix buffers: [llength $members]"
-    say [format "%-3s %-20s %-20s %-16s %-22s %5s %8s %8s %-22s %8s %8s %8s %8s  %s" \
-        idx name cell location drives loads nearest box fed_by nearest box both meant verdict]
-    set index 0
-    set far_count 0
-    foreach row $rows {
-        lassign $row inst place output input out_near out_box loads in_near in_box both aim
-        set verdict near
-        if {$both > $far} {
-            set verdict far
-            incr far_count
-        }
-        # A buffer away from its own place may stand at the place meant for
-        # another.
-        if {$aim > $far} {
-            set best {}
-            set best_distance {}
-            set other 0
-            foreach place_meant $meant {
-                if {$other != $index && [llength $place_meant]} {
-                    set distance [manhattan $place $place_meant]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $other
-                        set best_distance $distance
-                    }
-                }
-                incr other
-            }
-            if {$best ne "" && $best_distance <= $far} {
-                append verdict [format ", %.1f um from the place meant for %s%d" $best_distance $prefix $best]
-            }
-        }
-        say [format "%-3d %-20s %-20s %7.2f,%-8.2f %-22s %5d %8.1f %8.1f %-22s %8.1f %8.1f %8.1f %8.1f  %s" \
-            $index [$inst getName] [[$inst getMaster] getName] {*}$place \
-            [plain [$output getName]] $loads $out_near $out_box [plain [$input getName]] $in_near $in_box $both $aim $verdict]
-        if {$both > $far} {
-            lappend ::far_buffers $inst
-            set driver [net_driver $input]
-            set sinks [lmap iterm [$output getITerms] {
-                if {[$iterm getInst] eq $inst} continue
-                set iterm "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-            }]
-            set groups [lmap cell [list $inst [$driver getInst] [[lindex [lmap iterm [$output getITerms] {
-                if {[$iterm getInst] eq $inst} continue
-                set iterm
-            }] 0] getInst]] {
-                set group [$cell getGroup]
-                expr {$group eq "NULL" ? "none" : [$group getName]}
-            }]
-            say "    driver [plain [[$driver getInst] getName]]/[[$driver getMTerm] getName] ([[[$driver getInst] getMaster] getName]), loads [join $sinks ,]"
-            say "    groups: buffer [lindex $groups 0], driver [lindex $groups 1], first load [lindex $groups 2]"
-        }
-        incr index
-    }
-    say "$prefix buffers over $far um from the pins of both their nets: $far_count"
-    return [llength $members]
-}
-
-set far_buffers {}
-set slew_buffers [read_buffers slew_buffer]
-set slew_ecos [read_buffers slew_eco]
-
-# The route stage's own count, from its log
-if {[info exists ::env(ROUTE_LOG)]} {
-    set handle [open $::env(ROUTE_LOG)]
-    set text [read $handle]
-    close $handle
-    if {![regexp {slew: ([0-9]+) nets buffered} $text -> logged]} { error "no slew buffer count in $::env(ROUTE_LOG)" }
-    say "slew buffers: $slew_buffers in the database, $logged in the route log"
-    if {$logged != $slew_buffers} { error "the database holds $slew_buffers slew buffers, the route log $logged" }
-}
 
 # ---- Scan chains ------------------------------------------------------------
 # Each scan flop's scan input is traced back through buffers, inverters,
@@ -483,19 +275,6 @@ if {[info exists ::env(WIRES)]} {
             lappend lags [format "%s %.1f ps" $corner [expr {[lindex $times 1] - [lindex $times 0]}]]
         }
         say "hop [plain [$from getName]] to [plain [$to getName]]: next flop clocked later by [join $lags {, }]"
-    }
-
-    # Slews at the far buffers' inputs and loads
-    say ""
-    foreach inst $far_buffers {
-        set figures {}
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [concat [list [$inst findITerm A]] [$output getITerms]] {
-            if {[$iterm isOutputSignal]} continue
-            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            lappend figures [format "%s %.1f" [plain $pin] [pin_slew $pin ss]]
-        }
-        say "far buffer [$inst getName], slew at SS (ps): [join $figures {, }]"
     }
 
     say ""
