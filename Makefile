@@ -363,7 +363,8 @@ top-slew-buffers:
 
 # The read must refuse the top with one slew buffer moved 60 um beyond the
 # box of its nets, a route log that counts more slew buffers than the top
-# holds, and a lane whose route log gives design repair buffers.
+# holds, and a lane whose route log gives design repair buffers. CI builds
+# no routed level, so the test runs in make signoff.
 SLEW_FAULTS := $(TOP)/reports/slew_faults
 test-slew-buffers:
 	mkdir -p $(SLEW_FAULTS)
