@@ -15,14 +15,17 @@ CTS_SETUP_ARGS   ?= -few_cells
 
 # ---- Clock tree -------------------------------------------------------------
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-# Buffers only, so every leaf net keeps the polarity of its root. The
-# derivative's lane is clocked from the middle of a logic region 27 um wide
-# and 166 um tall: at 20 ps the input registers at both ends stood up to
-# 25 ps after the budgets' reference at FF, and at 10 ps the tree stage's
-# hold cells fell from 209 to 92 (run 072). Its top builds only cfg_clk's
-# tree with the tree builder.
-CTS_MAX_SKEW = $(if $(filter deep,$(VARIANT)),10,20)
-CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
+# Buffers only, so every leaf net keeps the polarity of its root. Both
+# lanes build to 10 ps: the derivative's input registers at both ends of
+# its tall logic region stood up to 25 ps after the budgets' reference at
+# FF at 20 ps, and its tree stage's hold cells fell from 209 to 92 at 10 ps
+# (run 072); the engine lane's registers spread 4.6 ps at SS at 10 ps (run
+# 074). The engine's top keeps its tree at 20 ps. The derivative's top
+# builds only cfg_clk's tree with the tree builder.
+LANE_CTS_MAX_SKEW = 10
+TOP_CTS_MAX_SKEW  = $(if $(filter deep,$(VARIANT)),10,20)
+LANE_CTS_ARGS = -max_skew $(LANE_CTS_MAX_SKEW) -no_inverters
+CTS_ARGS      = -max_skew $(TOP_CTS_MAX_SKEW) -no_inverters
 
 # ---- Hold repair ------------------------------------------------------------
 # Beyond the ends that miss its margin, laypnr's hold repair by default also
