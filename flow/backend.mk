@@ -50,11 +50,11 @@ $(LANE)/7_stitch.odb: $(LANE)/7_stitch.stamp
 
 # ---- Clock tree and repair --------------------------------------------------
 $(LANE)/8_cts.stamp: $(LANE)/7_stitch.odb FORCE
-	@$(STAMP) $@ -v '$(BACKEND_ENV)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_SETTINGS) flow/common/vt_recover.tcl \
+	@$(STAMP) $@ -v '$(BACKEND_ENV) $(LANE_CTS_ARGS)' $< flow/lane/cts.tcl flow/lane/early_clocks.tcl flow/common/leaf_stitch.tcl $(LANE_SETTINGS) flow/common/vt_recover.tcl \
 	    flow/common/sync_stages.tcl flow/common/vt_swap.tcl flow/common/timing_groups.tcl constraints/tiac_lane_func.sdc $(COMMON)
 $(LANE)/8_cts.odb: $(LANE)/8_cts.stamp
 	mkdir -p $(LANE)/reports
-	$(LANE_ENV) $(BACKEND_ENV) STAGE_IN=7_stitch.odb \
+	$(LANE_ENV) $(BACKEND_ENV) CTS_ARGS="$(LANE_CTS_ARGS)" STAGE_IN=7_stitch.odb \
 	$(call PNR_LOG,flow/lane/cts.tcl,$(LANE)/8_cts.log)
 
 # ---- Routing ----------------------------------------------------------------

@@ -61,8 +61,9 @@ set m6_straps          {0.513 5.40 0.288 0.096}
 # With the pin over the middle, the input registers at both ends stand
 # farthest from it. A leaf of their own from one level up put them later,
 # not earlier: 27 stood after the budgets' reference at FF before and 86
-# after, with the tree built to 10 ps (run 072). The lane goes without.
-set input_leaves_built 0
+# after, with the tree built to 10 ps (run 072). The lane goes without
+# an input branch.
+unset input_branch
 # Sign-off's budget reference register at FF stood 0.9 ps after the mean
 # of the flow's extraction (87.5 against 86.6 ps, build e of run 072), not
 # 13.3 ps before it as in the engine lane (run 058), where the route stage's

@@ -204,11 +204,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---- Input registers and SRAM gates -------------------------------------------
-# Input registers clocked more than 2 ps after the budgets' reference register
-# get leaves of their own. Each SRAM gate is then sized and placed for the
-# hold slack at its SRAM's inputs.
-set input_leaf_cell   BUFx8_ASAP7_75t_L
-set input_leaf_larger BUFx16f_ASAP7_75t_L
+# Input registers move onto a branch of their own where the level's
+# settings ask for one; those still clocked more than 2 ps after the
+# budgets' reference register are counted. Each SRAM gate is then sized and
+# placed for the hold slack at its SRAM's inputs.
 set input_leaf_slack  2.0
 set sram_gate_choices {ICGx8DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L}
 set sram_hold_margin  $::env(HOLD_MARGIN)

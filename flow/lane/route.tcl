@@ -20,12 +20,12 @@ unset_case_analysis [get_ports scan_en]
 
 # ---- Input hold against the budgets' reference --------------------------------
 # The minimum input delays count from the register nearest the mean clock
-# arrival, and which register that is moves with the extraction: sign-off
-# took one clocked 13.3 ps earlier at FF than the flow's (run 058), and a
-# scan input then missed hold by 2 ps. Hold repair here sees every minimum
-# input delay that much shorter as well, or by the amount that the level's
-# settings give.
-set reference_shift [expr {[info exists input_reference_shift] ? $input_reference_shift : 14}]
+# arrival, and which register that is moves with the extraction: on release
+# 1.4's lane sign-off took one clocked 13.3 ps earlier at FF than the flow's
+# (run 058), and a scan input then missed hold by 2 ps. Hold repair here
+# sees every minimum input delay shorter by the level's
+# input_reference_shift, set from the gap measured on the level's tree.
+set reference_shift $input_reference_shift
 set budget_text [read [set handle [open $::env(SDC_FUNC)]]]
 close $handle
 set input_groups {}

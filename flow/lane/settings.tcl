@@ -59,6 +59,33 @@ set vt_swap_cap        0.30
 set vt_recover_target  15.0
 set vt_recover_guard   5.0
 
+# ---- Input registers ---------------------------------------------------------
+# The port minimums count from the reference register's early clock and a
+# register captures on its late one. On the tree built to 10 ps the input
+# registers stood at the register mean, and the early and late clocks 35 ps
+# apart at SS, so every raw input missed the hold margin there (run 074).
+# The input registers, the window registers that copy them and the valid
+# flags hang on an input branch instead: a hub for each edge, fed from the
+# net behind the tree's first buffer through a chain of delay buffers, and
+# a leaf below it for each run of 16 registers along the edge. Built from
+# SLVT cells, the branch stands earlier against the LVT tree at SS than at
+# FF. Of the chains below, the one that leaves no input end and the fewest
+# other ends under the hold margins is kept.
+set input_branch        {{raw after} {nbr ctl}}
+set input_hub_cell      BUFx16f_ASAP7_75t_SL
+set input_branch_leaf   BUFx8_ASAP7_75t_SL
+set input_leaf_size     16
+set input_branch_followers {u_datapath.window_word* u_datapath.window_valid*}
+set input_branch_chains {
+    {}
+    BUFx2_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_SL
+    {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+    {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+    {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+}
+set input_reference_shift 5
+
 # Failing endpoints by cause: group, start pattern, end pattern
 set timing_groups {
     capture_read   {^u_capture\.(u_capture_bank|read_)}   .
