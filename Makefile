@@ -465,7 +465,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
-	$(MAKE) hold-cells top-clock-groups bin-timing cell-count test-cell-count
+	$(MAKE) hold-cells test-hold-limits top-clock-groups bin-timing cell-count test-cell-count
 	$(MAKE) lane-slew-buffers top-slew-buffers test-slew-buffers
 	$(MAKE) test-tree-gaps top-tree-gaps
 

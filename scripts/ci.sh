@@ -103,6 +103,9 @@ derivative_flow() {
     step deep_floorplan_fault make VARIANT=deep test-check-floorplan THREADS=8 CPUS=0-7
     step deep_clock_pin_fault make VARIANT=deep test-clock-pin THREADS=8 CPUS=0-7
     step flat_verdict_fault   make test-flat-verdict
+    step hold_limits_fault    make test-hold-limits
+    step tree_gaps_fault      make test-tree-gaps
+    step deep_tree_gaps_fault make VARIANT=deep test-tree-gaps
     step deep_lane_outline    make VARIANT=deep lane-outline THREADS=8 CPUS=0-7
     step deep_lane_early      signoff run signoff/tiac_deep_lane.toml --early build/flow/tiac_deep_lane/placed.def --out $OUT/deep_lane_early
     step deep_top_synth       make VARIANT=deep top-synth THREADS=8 CPUS=0-7

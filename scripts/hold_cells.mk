@@ -35,13 +35,39 @@ top-hold-paths:
 	@cat $(TOP)/reports/hold_paths_$(basename $(HOLD_STAGE)).txt
 
 # ---- All levels -------------------------------------------------------------
-# The lane is placed eight times at the top.
+# The lane is placed eight times at the top. Each design's limits: a lane's
+# total and its raw_data class, and the top's total.
+ENGINE_HOLD_LIMITS := lane=230 lane_raw=30 top=475
+ifeq ($(VARIANT),deep)
+HOLD_LIMITS := lane=576 lane_raw=576 top=658
+else
+HOLD_LIMITS := $(ENGINE_HOLD_LIMITS)
+endif
+HOLD_VERDICT = awk -v limits="$(HOLD_LIMITS)" \
+	'BEGIN { n = split(limits, pairs, " "); for (i = 1; i <= n; i++) { split(pairs[i], kv, "="); limit[kv[1]] = kv[2] } } \
+	 FNR == 1 { file++ } \
+	 file == 1 && $$1 == "hold_delay_cells" { lane = $$2 } \
+	 file == 1 && $$1 == "raw_data_inputs" { raw = $$2 } \
+	 file == 2 && $$1 == "hold_delay_cells" { top = $$2 } \
+	 END { if (lane !~ /^[0-9]+$$/ || raw !~ /^[0-9]+$$/ || top !~ /^[0-9]+$$/) { print "hold-cells: a count line is missing"; exit 1 } \
+	       printf "hold_delay_cells_all_levels %d\n", 8 * lane + top; \
+	       bad = 0; \
+	       if (lane > limit["lane"]) { printf "hold-cells: lane %d over its limit %d\n", lane, limit["lane"]; bad = 1 } \
+	       if (raw > limit["lane_raw"]) { printf "hold-cells: lane raw_data class %d over its limit %d\n", raw, limit["lane_raw"]; bad = 1 } \
+	       if (top > limit["top"]) { printf "hold-cells: top %d over its limit %d\n", top, limit["top"]; bad = 1 } \
+	       if (!bad) printf "hold-cells: lane %d (raw_data %d), top %d within %s\n", lane, raw, top, limits; \
+	       exit bad }'
+
 hold-cells: lane-hold-cells top-hold-cells
-	@awk '$$1 == "hold_delay_cells" { total[FILENAME] = $$2 } \
-	      END { lane = total["$(LANE)/reports/hold_cells.txt"]; top = total["$(TOP)/reports/hold_cells.txt"]; \
-	            if (lane == "" || top == "") { print "hold-cells: a total line is missing"; exit 1 } \
-	            printf "hold_delay_cells_all_levels %d\n", 8 * lane + top }' \
-	    $(LANE)/reports/hold_cells.txt $(TOP)/reports/hold_cells.txt
+	@$(HOLD_VERDICT) $(LANE)/reports/hold_cells.txt $(TOP)/reports/hold_cells.txt
+
+# The engine lane's count of release 1.6.1 (run 073), over its limits.
+.PHONY: test-hold-limits
+test-hold-limits: HOLD_LIMITS := $(ENGINE_HOLD_LIMITS)
+test-hold-limits:
+	@if $(HOLD_VERDICT) tests/hold/lane_run073.txt tests/hold/top_run073.txt; then \
+	    echo "test-hold-limits: counts over the limits passed"; exit 1; fi
+	@echo "test-hold-limits: counts over the limits were refused"
 
 # ---- Refusal of bad inputs --------------------------------------------------
 # A small lane database with a delay cell left floating, and the lane's own
