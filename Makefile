@@ -352,7 +352,8 @@ TOP_SLEW_ENV  = LEVEL=top CAPTURE=$(CAPTURE) EXTRA_LEFS=$(VIEWS)/$(LANE_NAME).le
 .PHONY: lane-slew-buffers top-slew-buffers test-slew-buffers
 lane-slew-buffers:
 	mkdir -p $(LANE)/reports
-	LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(LANE)/9_route.log DATABASE=$(LANE)/final.odb \
+	LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(LANE)/9_route.log REPAIR_LIST=$(LANE)/reports/route_repair_buffers.txt \
+	DATABASE=$(LANE)/final.odb \
 	READ_OUT=$(LANE)/reports/slew_buffers.txt $(call PNR_LOG,$(SLEW_READ),$(LANE)/reports/slew_buffers.log)
 	@tail -1 $(LANE)/reports/slew_buffers.txt
 top-slew-buffers:
@@ -363,8 +364,9 @@ top-slew-buffers:
 
 # The read must refuse the top with one slew buffer moved 60 um beyond the
 # box of its nets, a route log that counts more slew buffers than the top
-# holds, and a lane whose route log gives design repair buffers. CI builds
-# no routed level, so the test runs in make signoff.
+# holds, and a lane whose route log counts more design repair buffers than
+# its route stage listed. CI builds no routed level, so the test runs in
+# make signoff.
 SLEW_FAULTS := $(TOP)/reports/slew_faults
 test-slew-buffers:
 	mkdir -p $(SLEW_FAULTS)
@@ -382,11 +384,12 @@ test-slew-buffers:
 	    $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/count_read.log 2>&1; then \
 	    echo "test-slew-buffers: the wrong count passed"; exit 1; fi
 	@grep "slew buffer read: the database holds" $(SLEW_FAULTS)/count_read.log
-	sed 's/^\(\s*final\s*|\s*[-+0-9.]*%\s*|\s*[0-9]*\s*|\s*\)[0-9]*/\13/' $(LANE)/9_route.log > $(SLEW_FAULTS)/lane_route.log
-	@if LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(SLEW_FAULTS)/lane_route.log DATABASE=$(LANE)/final.odb \
+	sed 's/^\(\s*final\s*|\s*[-+0-9.]*%\s*|\s*[0-9]*\s*|\s*\)\([0-9]*\)/\11\2/' $(LANE)/9_route.log > $(SLEW_FAULTS)/lane_route.log
+	@if LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(SLEW_FAULTS)/lane_route.log \
+	    REPAIR_LIST=$(LANE)/reports/route_repair_buffers.txt DATABASE=$(LANE)/final.odb \
 	    READ_OUT=$(SLEW_FAULTS)/lane.txt $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/lane_read.log 2>&1; then \
 	    echo "test-slew-buffers: the lane's design repair buffers passed"; exit 1; fi
-	@grep "slew buffer read: the lane's route stage put in 3 buffers" $(SLEW_FAULTS)/lane_read.log
+	@grep "slew buffer read: the route stage's list holds [0-9]* buffers, its log 1[0-9]*" $(SLEW_FAULTS)/lane_read.log
 	@echo "test-slew-buffers: the moved buffer and both wrong counts were refused"
 
 # ---- Engine layout read -----------------------------------------------------

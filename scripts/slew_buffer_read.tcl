@@ -5,10 +5,9 @@
 # slew_buffer<index><counter> and logs "slew: N nets buffered"; the repair
 # on extracted wires names them slew_eco<index><counter> and logs one
 # "slew eco: <net>, buffer at" line for each. The lane's route stage mends
-# slew only through the design rule repair, whose table gave 0 buffers at
-# both lanes in run 073, and no lane database holds a cell of either name.
-# A lane therefore reads "0 slew buffers", which passes only while its
-# route log's design rule repair put in none.
+# slew only through the design rule repair, whose buffers it lists by name
+# in reports/route_repair_buffers.txt; the list must hold as many as the
+# repair's table in the route log gives.
 #
 # A buffer fails when its centre stands more than 20 um outside the box of
 # the other pins of its input and output nets. The read fails as well when
@@ -70,10 +69,18 @@ if {$::env(LEVEL) eq "top"} {
     set rows [regexp -all -line -inline {^\s*final\s*\|\s*[-+0-9.]+%\s*\|\s*[0-9]+\s*\|\s*([0-9]+)\s*\|} $text]
     if {[llength $rows] != 2} { error "slew buffer read: no single design repair table in $::env(ROUTE_LOG)" }
     set repaired [lindex $rows 1]
-    say "route stage design repair: $repaired buffers"
-    if {$repaired != 0} { error "slew buffer read: the lane's route stage put in $repaired buffers, which this read does not know by name" }
-    dict set families slew_buffer 0
-    dict set families slew_eco 0
+    set names [split [string trim [file_text REPAIR_LIST]] \n]
+    say "route stage design repair: $repaired buffers in the log, [llength $names] in the list"
+    if {[llength $names] != $repaired} {
+        error "slew buffer read: the route stage's list holds [llength $names] buffers, its log $repaired"
+    }
+    set listed {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "slew buffer read: listed buffer $name is not in the database" }
+        lappend listed $inst
+    }
+    dict set families route_repair $repaired
 }
 
 # ---- Buffers of each family -------------------------------------------------
@@ -101,7 +108,11 @@ proc family {prefix} {
 set total 0
 set far_buffers {}
 dict for {prefix logged} $families {
-    set members [family $prefix]
+    if {$prefix eq "route_repair"} {
+        set members $listed
+    } else {
+        set members [family $prefix]
+    }
     say ""
     say "$prefix: [llength $members] in the database, $logged in the log"
     if {[llength $members] != $logged} {
@@ -142,6 +153,7 @@ set repair_count 0
 set repair_far {}
 foreach inst [$block getInsts] {
     if {![regexp {^(.*/)?(load_slew|max_length|max_cap)[0-9]+$} [$inst getName]]} continue
+    if {[info exists listed] && $inst in $listed} continue
     incr repair_count
     set outside [box_distance [box_center [$inst getBBox]] [buffer_nets_box $inst]]
     if {$outside > $far} { lappend repair_far [list [plain [$inst getName]] $outside] }

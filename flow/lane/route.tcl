@@ -79,7 +79,15 @@ foreach corner {ss ff} {
 
 # ---- Repair on global routes ------------------------------------------------
 global_route -start_incremental
+# The design rule repair's buffers are listed for the layout read.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_design -case_ports
+set handle [open $build/reports/route_repair_buffers.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { puts $handle [$inst getName] }
+}
+close $handle
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Setup repair sizes every cell again, met paths too, and took back about
