@@ -331,10 +331,9 @@ proc trim_lanes {corner retime} {
 # 043, 15.6 ps in run 044 and 17.1 ps in run 047, and 20 ps is kept. The
 # neighbour registers launch nbr_data into the lanes, whose minimum input
 # delay takes no credit for the launching clock, so at FF the band must not
-# stand ahead of the lanes' registers in sign-off. Extraction moved the
-# band 8.0 ps later against the lanes in run 043 (13.6 at the tree, 21.6
-# in sign-off), so the tree may leave it down to 4 ps ahead (north_lead in
-# the level's settings). Buffers go in ahead of the hub while the SS bound
+# stand ahead of the lanes' neighbour input registers in sign-off. The
+# level's settings give the floor against the lanes' mean (north_lead).
+# Buffers go in ahead of the hub while the SS bound
 # holds, and the hub is then sized down in finer steps until the band
 # clears its floor.
 set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]

@@ -92,32 +92,36 @@ set repeater_slew         160
 # (balance.tcl)
 set lane_lead          17.0
 # Floor of the north band's clock against the lanes' registers at FF on the
-# tree's estimates (balance.tcl)
+# tree's estimates (balance.tcl). The band launches nbr_data into the
+# lanes' neighbour input registers, which stand 11 ps ahead of the lanes'
+# register mean at FF on the lane's input branch (nbr_input_lead, sign-off
+# extraction, run 074). The band may then stand up to 7 ps ahead of that
+# mean in sign-off and keep 4 ps.
 set north_lead         -4.0
+set nbr_input_lead     11.0
 # Cell of the lane branch's hub, arms and column drivers
 set lane_branch_cell   BUFx12f_ASAP7_75t_L
 # Spread of the lane columns' clock at SS that a delay buffer evens out
 set column_spread      10.0
 
 # Tree-to-sign-off gaps (ps) on which the aims above rest: the quantity,
-# the gap assumed, and the least and most gap at which the aim still holds
-# ("-" where none). A gap is the value with sign-off's extraction less the
-# value at the tree stage on placement estimates (top-tree-gaps). lane_lead
-# takes the lanes' move of 6 to 7 ps toward S2 (run 037) and keeps 10 ps
-# either way. The DDC registers moved 12.8 to 17.1 ps later against the
-# register mean (runs 043 to 047), under the balance's DDC gap (20 ps
-# unless ddc_tree_gap is set). north_lead takes the north band's move of
-# 8.0 ps later against the lanes (run 043) and keeps 4 ps. The output
-# registers on the tree builder's tree moved 4 ps earlier against the mean
-# (run 037), and the balance holds them 4 ps inside the port skew limit.
-# On the layouts of release 1.5 (run 073) the north band came 1.1 ps
-# earlier against the lanes, outside its bound, and the lanes moved 13.0 ps.
+# the gap measured on the trial build of release 1.7 (run 075), and the
+# least and most gap at which the aim still holds ("-" where none). A gap
+# is the value with sign-off's extraction less the value at the tree stage
+# on placement estimates (top-tree-gaps). The lanes must not stand after
+# S2 in sign-off, which holds while they move less than lane_lead toward
+# it. The DDC registers must keep the balance's DDC gap (20 ps unless
+# ddc_tree_gap is set). At the floor of north_lead, the band stands no more
+# than 7 ps ahead of the lanes' mean while it moves no more than 3 ps
+# earlier against them. The output registers on the tree builder's tree
+# are held 4 ps inside the port skew limit. In run 073 (release 1.5) the
+# gaps were 13.0, 12.9, -1.1, 0.2 and 1.4 ps.
 set tree_gap_bounds [subst {
-    lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
-    ddc_after_mean_ss      {17.1   -                             [expr {[info exists ddc_tree_gap] ? $ddc_tree_gap : 20.0}] }
-    north_after_lanes_ff   { 8.0   [expr {0.0 - $north_lead}]    - }
-    port_registers_ss      {-4.0   -                             4.0 }
-    port_registers_ff      {-4.0   -                             4.0 }
+    lanes_after_s2_ss      {14.4   -3.0                          $lane_lead }
+    ddc_after_mean_ss      {12.1   -                             [expr {[info exists ddc_tree_gap] ? $ddc_tree_gap : 20.0}] }
+    north_after_lanes_ff   { 0.5   [expr {4.0 - $nbr_input_lead - $north_lead}]    - }
+    port_registers_ss      {-0.8   -                             4.0 }
+    port_registers_ff      { 0.2   -                             4.0 }
 }]
 
 # SS slack that the swap to SLVT twins aims at on placement wires
