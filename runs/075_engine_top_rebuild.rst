@@ -87,11 +87,15 @@ grew by 3 on raw and control inputs.
 The slew buffer read (``make lane-slew-buffers top-slew-buffers``) finds
 28 slew buffers at the top and the lane's one route-stage repair buffer,
 none more than 20 um outside the box of its nets (run 073: 10 of the top's
-30, ``slew_buffer1`` at 74.7 um). On the same SS extraction as sign-off,
-with the case on ``test_mode`` lifted as the slew repair lifts it, the
-test-mode pins of the lanes read at most 195.4 ps (``u_lane4/test_mode``,
-292.5 ps in runs 070 and 073); sign-off's worst slew item is now
-``load_slew10992/A`` at 297.3 of 320 ps.
+30, ``slew_buffer1`` at 74.7 um). On sign-off's SS extraction, with the
+case on ``test_mode`` lifted as the slew repair lifts it, the 29 pins of
+the test-mode net read at most 214.7 ps (``rebuffer387/A``); the same read
+of run 073's top gives 293.1 ps at ``u_lane4/test_mode``, where sign-off's
+own report gave 292.5 ps against 303 ps. The lanes' test-mode pins now
+read at most 195.4 ps. Sign-off's worst slew item is now
+``load_slew10992/A`` at 297.3 of 320 ps. The engine layout read finds no
+first stage of a synchronizer at the end of its leaf's run (two in run
+073) and no stage that feeds more than its next stage.
 
 The stitch matched 16 first stages of synchronizers on the chains and 16
 in the netlist at its first stitch and at the tree stage, and no chain
