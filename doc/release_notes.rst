@@ -32,6 +32,12 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.6      a3c69d7  070            a3c69d7              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
+1.6.1    bdb2205  073            bdb2205              0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
+1.7               076                                 0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -61,34 +67,35 @@ specification's estimates of SRAM power, so they are estimates.
 The hold and delay cells of each release's layout, counted by ``make
 hold-cells`` by the class of the endpoint that each protects, are given
 below. Release 1.0's count was taken in run 027 on run 026's layout.
-Releases 1.0.1 and 1.3.1 have the layouts of releases 1.0 and 1.3.
+Releases 1.0.1 and 1.3.1 have the layouts of releases 1.0 and 1.3, and
+releases 1.6 and 1.6.1 the engine's layouts of release 1.5.
 
-==============================  ======  ======  ======  ======  ======  ======  ======  ======
-Class                           1.0     1.1     1.1.1   1.2     1.3     1.4     1.4.1   1.5
-==============================  ======  ======  ======  ======  ======  ======  ======  ======
-Lane: raw_data inputs           536     203     203     0       215     268     176     309
-Lane: nbr_data inputs           113     102     102     112     120     160     56      75
-Lane: ctl inputs                137     86      86      43      42      117     9       0
-Lane: rst inputs                2       0       0       0       1       0       0       1
-Lane: SRAM pins                 374     6       6       8       16      75      19      11
-Lane: scan shift                342     52      52      67      73      77      37      43
-Lane: register to register      28      70      70      114     109     141     47      19
-Lane total                      1,532   519     519     344     576     838     345     459
-Top: ADC inputs                 1,107   491     551     462     561     566     387     386
-Top: S1 to S2                   1,760   0       0       0       0       0       0       0
-Top: lanes' nbr_data pins       0       0       0       0       0       0       58      2
-Top: lanes' other input pins    18      0       0       0       38      0       49      1
-Top: merge inputs (corr_data)   110     241     79      197     2       0       0       0
-Top: lanes' other outputs       0       14      176     111     2       27      0       1
-Top: scan shift                 950     23      35      35      34      52      50      45
-Top: register to register       729     75      10      10      9       48      43      5
-Top: other                      15      12      12      42      12      30      16      12
-Top total                       4,689   856     863     857     658     723     603     452
-All levels (8 lanes and top)    16,945  5,008   5,015   3,609   5,266   7,427   3,363   4,124
-Top latches (S1, scan lockup)   0, 0    193, 9  193,    193, 7  193, 8  193, 6  193,    193,
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Class                           1.0     1.1     1.1.1   1.2     1.3     1.4     1.4.1   1.5     1.7
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Lane: raw_data inputs           536     203     203     0       215     268     176     309     0
+Lane: nbr_data inputs           113     102     102     112     120     160     56      75      0
+Lane: ctl inputs                137     86      86      43      42      117     9       0       0
+Lane: rst inputs                2       0       0       0       1       0       0       1       1
+Lane: SRAM pins                 374     6       6       8       16      75      19      11      15
+Lane: scan shift                342     52      52      67      73      77      37      43      34
+Lane: register to register      28      70      70      114     109     141     47      19      82
+Lane total                      1,532   519     519     344     576     838     345     459     132
+Top: ADC inputs                 1,107   491     551     462     561     566     387     386     386
+Top: S1 to S2                   1,760   0       0       0       0       0       0       0       0
+Top: lanes' nbr_data pins       0       0       0       0       0       0       58      2       0
+Top: lanes' other input pins    18      0       0       0       38      0       49      1       4
+Top: merge inputs (corr_data)   110     241     79      197     2       0       0       0       5
+Top: lanes' other outputs       0       14      176     111     2       27      0       1       3
+Top: scan shift                 950     23      35      35      34      52      50      45      45
+Top: register to register       729     75      10      10      9       48      43      5       5
+Top: other                      15      12      12      42      12      30      16      12      12
+Top total                       4,689   856     863     857     658     723     603     452     460
+All levels (8 lanes and top)    16,945  5,008   5,015   3,609   5,266   7,427   3,363   4,124   1,516
+Top latches (S1, scan lockup)   0, 0    193, 9  193,    193, 7  193, 8  193, 6  193,    193,    193, 8
                                                 10                              11      8
-Lane scan lockup latches        0       0       0       1       2       4       8       4
-==============================  ======  ======  ======  ======  ======  ======  ======  ======
+Lane scan lockup latches        0       0       0       1       2       4       8       4       22
+==============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 3 Release 1.0
 =============
@@ -517,3 +524,116 @@ a proof covers (Verification Plan, section 3). Run 071 read the engine's
 routed layouts: one of its 20 slew buffers was misplaced by the name
 lookup and eight were legalized off a fence or a lane, which is left for an
 engine release of its own.
+
+15 Release 1.7
+==============
+
+Release 1.7 mends, at their causes, the engine's flow defects that run 071
+read in its released layouts and the lane's raw input delay cells, and it
+rebuilds and signs off the engine. The RTL, outlines, pins, constraints,
+flat timing script and function of release 1.5 are kept. The scripts that
+both designs share carried two behaviours chosen by settings, and they now
+carry one, the derivative's. The aims were SIGNOFF PASS at both engine
+levels within every locked limit, flat timing with no negative slack, a
+port skew figure of at most 44.4 ps, no slew buffer far from its nets, and
+at most 230 hold and delay cells a lane (30 on ``raw_data``) and 475 at
+the top, with every other figure of release 1.5 held.
+
+The settings ``buffer_lookup``, ``buffer_aim``, ``slew_test_mode`` and
+``sync_inside_leaf`` are removed with the code paths behind them. Both
+designs now find a new slew buffer on its net, move an aim off the lanes
+into its band's fence, put the buffer of a net driven by a logic cell
+beside the driver, and read ``test_mode`` in the slew repair with the case
+analysis lifted for that read. The derivative's final DEFs equal run 073's
+after all shared changes (lane ``8a032ffc``, top ``7c4be6dc``, run 075).
+
+The changes of the engine are listed below.
+
+- Slew buffers. A layout read at all four levels in ``make signoff`` fails
+  on a slew buffer more than 20 um outside the box of its two nets, and on
+  a count that disagrees with the route logs (``make lane-slew-buffers``
+  and ``top-slew-buffers``). In run 073 the engine's top had 10 far
+  buffers of 30: ``slew_buffer1`` at 74.7 um, eight of the route stage's
+  others at 21.3 to 27.6 um and ``slew_eco7`` at 21.7 um. The derivative's
+  17 were all near (at most 1.3 um).
+- Test-mode net. The slew on ``u_lane4/test_mode`` at SS falls from
+  292.5 ps of 303 ps (runs 070 and 073) to 195.4 ps, read on sign-off's
+  extraction with the case analysis lifted.
+- Synchronizer stages. One match without escapes, in
+  ``flow/common/sync_stages.tcl``, serves the top's first stitch, the leaf
+  stitch's end swap, its guard and its leaf move, and the end check runs
+  after the leaf move. The rule finds the 16 first stages of each top, as
+  the synthesized netlist counts them, and ``make test-sync-ends`` refuses
+  32 of 32 planted chains that end on one. In run 073 no chain ended on a
+  first stage at either top, but two of the engine's ended their leaf's
+  run with no lockup latch after them.
+- Lane input branch. The lane's 309 input registers, its window registers
+  and their valid flags hang on SLVT leaves under one SLVT hub for each
+  edge, fed from the net behind the tree's first buffer through a chain of
+  SLVT delay buffers, and the old input leaves are gone. The lane's tree
+  is built to 10 ps instead of 20 ps. The route stage's hold repair times
+  the lane's minimum input delays 5 ps shorter instead of 14 ps (Design
+  Specification, sections 10.1.5 and 12.1).
+- Top. The budgets across the boundary were read before the rebuild (run
+  075), and the balance was set again against the new lane with the top's
+  tree structure, outline, pins, SDCs and flat timing script unchanged.
+  The lanes' hub is a ``BUFx12f_ASAP7_75t_SL`` and the north branch's a
+  ``BUFx24_ASAP7_75t_L``.
+- Tree gaps. The tree stage's bounds and biases rest on gaps to sign-off
+  measured on a trial build (run 075). ``make top-tree-gaps`` runs last in
+  ``make signoff`` at both tops and fails on a gap outside the bound that
+  the settings assume.
+- Hold cell limits. ``make hold-cells`` fails over the engine's limits of
+  230 a lane, 30 on ``raw_data``, and 475 at the top. The derivative keeps
+  576 and 658.
+- Locked benches. The top benches of both designs and the engine lane's
+  lock-step bench join the lock.
+
+The main cause of the raw cells was found in run 074. With the lane's tree
+built to 10 ps and no input leaves, the input registers stood at the
+register mean at SS and FF, yet the lane took 367 cells, 198 of them on
+``raw_data``. The port minimums count from the reference register's early
+clock while a register captures on its late one, and on a tree of 203 ps
+at SS the two stand 35 ps apart, so the raw inputs missed hold at SS. On
+the input branch the input registers stand 23.6 to 28.2 ps ahead of the
+lane's mean at SS and 9.6 to 11.4 ps at FF in sign-off's extraction. The
+flow's reference register stands 0.3 ps after sign-off's at FF (13.3 ps on
+release 1.4's tree), and the shift keeps the derivative's 5 ps, since at
+2 ps a scan input missed hold by 0.4 ps (run 072).
+
+The figures of release 1.7 (run 076) are given below beside release 1.5's
+(run 068).
+
+=====================================  ================  ================
+Figure                                 Release 1.5       Release 1.7
+=====================================  ================  ================
+Lane setup at SS / hold at FF          +31.4 / +7.4 ps   +29.1 / +6.8 ps
+Top setup at SS / hold at FF           +48.0 / +7.1 ps   +53.5 / +9.0 ps
+Flat setup at SS / hold at FF          +20.4 / +8.1 ps   +21.9 / +9.2 ps
+Port skew figure at SS                 37.7 ps           42.1 ps
+Lane hold and delay cells (raw_data)   459 (309)         132 (0)
+Top hold and delay cells               452               460
+Lane scan lockup latches               4                 22
+Lane cell area                         1,927.4 um2       1,926.5 um2
+Top cell area, its own cells           3,906.6 um2       3,928.1 um2
+Lane power, its capture run            26.17 mW          26.46 mW
+Power, whole engine                    230.87 mW         233.29 mW
+Placed cells, lane / top               13,084 / 23,676   13,014 / 23,753
+IR drop, lane / top                    0.54% / 0.99%     0.55% / 0.91%
+Lane insertion, SS / TT / FF           154.3 / 118.1 /   184.3 / 134.3 /
+                                       98.8 ps           106.4 ps
+Top mutants caught                     26 of 30          28 of 30
+=====================================  ================  ================
+
+The lane's insertion is its register mean from the clock pin on the flow's
+extraction. Its register to register class grew from 19 to 82 cells on
+the hops out of the input branch, and its SRAM pins' class from 11 to 15
+for a cause that was not recorded. At the top the merge inputs and the lanes'
+other outputs took 7 cells, because the lanes came earlier at FF and their
+``corr_data`` launches earlier against the merge register (hold in flat
+timing at FF 21.6 ps before, 9.8 ps after), and the lanes' other inputs 3.
+The port skew figure is the shift mode's item on ``raw_valid[3]``. The
+derivative's north band stands 0.5 ps ahead of its lanes at FF in
+sign-off, a gap of -7.4 ps against the tree stage where its settings
+assume at least 0, so the tree gap check fails at the derivative's top.
+This is a listed miss, and the derivative's layouts are kept.
