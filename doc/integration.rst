@@ -12,14 +12,14 @@ Correction Engine: Design Specification, section 12). The chip carries four
 engines, one per receive channel.
 
 The engine is built for core_clk at 1.125 GHz and timed at a period of
-0.888 ns (section 3.1). The budgets, rules and measured figures below are
-those of release 1.5, and the figures come from run 068, its sign-off run,
-which builds both levels from their sources to GDS at 0.888 ns, unless
-another run is named. Figures that release 1.5 did not measure again keep
-the run that measured them. Where release 1.4.1's figure helps the reader,
-it is given in brackets, from run 061. The releases and their runs are
-listed in the TIAC Release Notes, and the sign-off status of each level in
-the README.
+0.888 ns (section 3.1). The budgets and rules below are those of release
+1.5, which release 1.7 keeps. Release 1.7 rebuilds both levels from their
+sources to GDS, and a figure that its sign-off run measured again names
+run 076. A figure that names run 068 is release 1.5's and was not measured
+again, and one of an earlier run keeps the run that measured it. Where
+release 1.4.1's figure helps the reader, it is given in brackets, from run
+061. The releases and their runs are listed in the TIAC Release Notes, and
+the sign-off status of each level in the README.
 
 Release 1.5 keeps the function, the ports, the packets, the register and
 memory maps and the latency of 12 cycles, and every functional port
@@ -32,6 +32,11 @@ repeaters planned from their wires' RC (Design Specification, section
 S1 strip, the clock balance, the supply pins and the IR figures follow the
 new geometry. Scan shift is not cycle-exact against release 1.4.1, because
 the chains are shorter (section 7).
+
+Release 1.7 keeps release 1.5's function, RTL, outlines, pins and
+constraints. Its lane clocks the input registers from an early branch of
+its own tree (section 3.4), so the lane's clock latency is longer and its
+hold and delay cells fall from 459 to 132 (section 4.1).
 
 The deep-capture derivative ``tiac_deep_top``, whose lanes record 2,048
 words on two ``fakeram7_2048x39``, is integrated as section 11 gives.
@@ -227,16 +232,24 @@ core_clk in tiac_lane, from the lane's pin  153.2 / 117.4 / 98.4                
 
 At SS the lane's own arrival is 11.1 ps later than in run 061 (142.1 ps),
 because its tree has one level more for its 2,439 sinks, and the top's
-mean is 21.5 ps earlier (410.6 ps).
+mean is 21.5 ps earlier (410.6 ps). The rows of this table were not read
+again for release 1.7, whose lane stands later (below).
 
 A lane register's arrival is the arrival at the lane's clock pin plus the
 lane's own latency. The lane's timing views publish that latency as
-154.3 / 118.1 / 98.8 ps at SS, TT and FF on the flow's extraction
-(142.9 / 110.3 / 93.4 ps in run 061), and the top's tree stage sets the
-lanes against S2 with it (Design Specification, section 12.4). Where the
+184.3 / 134.3 / 106.4 ps at SS, TT and FF on the flow's extraction in run
+076 (154.3 / 118.1 / 98.8 ps in run 068), and the top's tree stage sets
+the lanes against S2 with it (Design Specification, section 12.4). The
+lane's tree of release 1.7 is built to a skew bound of 10 ps and holds 140
+buffers (94 in run 068). Its input registers, the window registers behind
+them and their valid flags hang on an SLVT branch fed from behind the
+tree's first buffer, and stand ahead of the lane's mean by 23.6 to 28.2 ps
+at SS and 9.6 to 11.4 ps at FF with sign-off's extraction (run 074). Where the
 lanes stand more than 5 ps after their target, the balance takes a step on
 the registers' side before it sizes the lanes' hub, and the hub sizes start
-at ``BUFx16f`` (run 065). The groups that the tree stage sets against each
+at ``BUFx16f`` (run 065). Against release 1.7's lane the hub is a
+``BUFx12f_ASAP7_75t_SL``, and the lanes stand 1.6 ps ahead of their target
+at SS (run 075). The groups that the tree stage sets against each
 other are given below at SS, at the tree stage on placement wires, after
 routing on the flow's extraction and with sign-off's extraction.
 
@@ -315,27 +328,28 @@ extraction, and flat timing on the flow's.
 =====================================  =================================  ===
 Figure                                 Value                              Run
 =====================================  =================================  ===
-Setup slack, functional, SS            +48.0 ps, a register of the loop   068
-                                       unit (``u_loop.total[35]``)
-Hold slack, functional, FF             +7.1 ps, a neighbour return into   068
-                                       lane 5 (``u_lane5/nbr_data[37]``)
-Flat setup / hold, both levels         +20.4 / +8.1 ps                    068
+Setup slack, functional, SS            +53.5 ps                           076
+Hold slack, functional, FF             +9.0 ps                            076
+Flat setup at SS / hold at FF          +21.9 / +9.2 ps                    076
 ADC setup from the pin, SS / FF        +65.9 / +145.5 ps                  068
                                        (``adc_data[155]``)
 ADC hold from the pin, FF              +11.3 ps (``adc_data[191]``)       068
 DDC output setup, SS                   +134.8 ps (``ddc_data[92]``)       068
-Port skew figure, SS                   37.7 ps in the shift mode (bound   070
-                                       500 ps), 32.6 ps in the
-                                       functional mode (bound 44.4 ps)
+Port skew figure, SS                   42.1 ps in the shift mode          076
+                                       (``raw_valid[3]``, bound 500 ps),
+                                       29.5 ps in the functional mode
+                                       (``ddc_data[14]``, bound 44.4 ps)
 Latest port register after the mean,   15.4 ps, the last flop of chain 8  068
 FF                                     (limit 44.4 ps)
 =====================================  =================================  ===
 
-In run 061 the top had +55.9 ps of setup at SS, on an ADC input, and
-+9.3 ps of hold at FF, flat timing gave +16.6 ps at SS and +7.6 ps at FF,
-and sign-off's port skew was 39.3 ps at SS. The
-neighbour return above runs on a short net that carries no buffer since
-the repeater plan (run 066).
+In run 068 the top had +48.0 ps of setup at SS, on a register of the loop
+unit (``u_loop.total[35]``), and +7.1 ps of hold at FF, on a neighbour
+return into lane 5 (``u_lane5/nbr_data[37]``), flat timing gave +20.4 ps
+at SS and +8.1 ps at FF, and sign-off's port skew was 37.7 ps at SS. The
+endpoints of run 076's worst slacks are not given here. The ADC and DDC
+figures and the latest port register are release 1.5's and were not read
+again.
 
 4.1 Lane port budgets
 ---------------------
@@ -364,31 +378,41 @@ and wire at FF, less 8 ps, and does not change with the period. The top's
 tree clocks the lanes' registers ahead of S2 so that these minimums hold,
 and its flat timing with both levels' netlists shows the pair.
 
-In run 068 the lane meets them with +31.4 ps of setup at SS and +7.4 ps
-of hold at FF with sign-off's extraction (+25.1 and +5.2 ps in run 061),
+In run 076 the lane meets them with +29.1 ps of setup at SS and +6.8 ps
+of hold at FF with sign-off's extraction (+31.4 and +7.4 ps in run 068),
 since its Vt recovery returns SLVT cells to LVT down to +15 ps at SS. Its
-port registers stand within 13.3 ps of its mean clock arrival at SS,
-12.2 ps at TT and 11.5 ps at FF (limit 44.4 ps). The paths that cross the
-lanes' pins in flat timing of run 068 are given below, on the flow's
-extraction.
+worst hold is a scan input (``scan_in[7]`` into
+``u_datapath.input_word[141]``). The route stage's hold repair times the
+lane's minimum input delays 5 ps shorter than the budgets, as in the
+derivative. The flow's reference register stands 0.3 ps after sign-off's
+at FF (run 074).
+In run 068 the port registers stood within 13.3 ps of the lane's mean
+clock arrival at SS, 12.2 ps at TT and 11.5 ps at FF (limit 44.4 ps). In
+release 1.7 the input registers stand ahead of it on the input branch
+(section 3.4). The paths that cross the lanes' pins in flat timing are
+given below, on the flow's extraction. Their setup was not read again for
+release 1.7.
 
-=====================================  ===============  ===============
-Paths in flat timing, run 068          Setup at SS      Hold at FF
-=====================================  ===============  ===============
-S2 into the lanes' inputs              +347.4 ps        +17.6 ps
-Neighbour registers into the lanes     +255.2 ps        +10.0 ps
-Lanes' outputs into the top            +410.0 ps        +21.6 ps
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+Paths in flat timing                   Setup at SS,     Hold at FF,      Hold at FF,
+                                       run 068          run 068          run 076
+=====================================  ===============  ===============  ===============
+S2 into the lanes' inputs              +347.4 ps        +17.6 ps         +20.0 ps
+Neighbour registers into the lanes     +255.2 ps        +10.0 ps         +19.3 ps
+Lanes' outputs into the top            +410.0 ps        +21.6 ps         +9.8 ps
+=====================================  ===============  ===============  ===============
 
-The worst hold of flat timing, +8.1 ps at FF, lies inside the lanes, on
-the same path as in the lane alone (``u_datapath.input_word[180]`` into
-``u_datapath.u_late.u_derivative.scaled[4]``). Of the paths that cross the
-lanes' pins, the neighbour returns have the least hold.
+The worst hold of flat timing at FF is +9.2 ps in run 076. In run 068 it
+was +8.1 ps, inside the lanes, on the same path as in the lane alone
+(``u_datapath.input_word[180]`` into
+``u_datapath.u_late.u_derivative.scaled[4]``). Of the paths that cross
+the lanes' pins, the lanes' outputs into the merge register now have the
+least hold, because the lanes came earlier against the top at FF.
 
 Hold at the lanes' inputs is met by delay cells inside the lane, behind
 its input pins, and at the top, in front of them. The cells of both levels
 are given below by class, as ``make hold-cells`` counts them on the final
-layouts of run 068, with run 061's count in brackets. The top counts a
+layouts of run 076, with run 068's count in brackets. The top counts a
 cell at the lanes' inputs by the lane pins that it reaches. Latches are
 listed but not counted, and the spare buffers of section 9.2 are not
 counted.
@@ -396,30 +420,34 @@ counted.
 ==================================  ============  ============
 Class                               tiac_lane     tiac_top
 ==================================  ============  ============
-ADC inputs                          -             386 (387)
-Lanes' raw_data inputs              309 (176)     -
-Lanes' nbr_data inputs              75 (56)       2 (58)
-Lanes' ctl inputs                   0 (9)         -
-Lanes' rst_n input                  1 (0)         -
-Lanes' inputs but nbr_data          -             1 (49)
-Lanes' outputs                      -             1 (0)
-SRAM pins                           11 (19)       -
-Scan shift                          43 (37)       45 (50)
-Register to register                19 (47)       5 (43)
-Other                               1 (1)         12 (16)
-Hold and delay cells                459 (345)     452 (603)
-Limit                               576           658
-Scan lockup latches, not counted    4 (8)         8 (11)
+ADC inputs                          -             386 (386)
+Lanes' raw_data inputs              0 (309)       -
+Lanes' nbr_data inputs              0 (75)        0 (2)
+Lanes' ctl inputs                   0 (0)         -
+Lanes' rst_n input                  1 (1)         -
+Lanes' inputs but nbr_data          -             4 (1)
+Merge inputs (``corr_data``)        -             5 (0)
+Lanes' other outputs                -             3 (1)
+SRAM pins                           15 (11)       -
+Scan shift                          34 (43)       45 (45)
+Register to register                82 (19)       5 (5)
+Other                               0 (1)         12 (12)
+Hold and delay cells                132 (459)     460 (452)
+Limit                               230           475
+Limit on raw_data inputs            30            -
+Scan lockup latches, not counted    22 (4)        8 (8)
 S1 hold latches, not counted        -             193 (193)
 ==================================  ============  ============
 
-All levels hold 4,124 hold and delay cells (3,363), the lane's counted
-eight times. The top's cells at the lanes' inputs fell with the repeater
-plan, since a planned net arrives later at FF than one with the
-placement's large buffers (run 066). The lane's raw_data inputs take 133
-cells more. After the lane's early leaves for its input registers, 201 of
-the 309 still stand after the reference register of the minimums at FF,
-against 110 in run 061 (``early_clocks.txt`` of the lane's tree stage).
+All levels hold 1,516 hold and delay cells (4,124), the lane's counted
+eight times. The lane's input cells are gone, because its input registers
+now stand ahead of the reference register of the minimums on the input
+branch (section 3.4). Its register to register class grew on the hops out
+of that branch: the window registers into ``raw_pipe[0]`` and the input
+and window registers' short paths into the datapath. At the top the merge
+register and the lanes' other outputs took 7 cells, because the lanes
+came earlier at FF and launch ``corr_data`` earlier against the merge
+register, and the lanes' other inputs took 3.
 
 5 Resets
 ========
@@ -627,7 +655,12 @@ tiac_top   8      7       15.3 to 19.5 ps, from LVT flops of the stream
 The lane has 4 lockup latches (8 in release 1.4.1) and the top 8 (11).
 Another 10 hops of the lane (12.1 to 14.4 ps) start at LVT flops and stay
 under their threshold, so they need no latch. The lane's sign-off
-configuration lists its 4 latches as allowed.
+configuration lists its lockup latches as allowed.
+
+In release 1.7 the lane holds 22 lockup latches and the top 8, and the
+lane's chains keep the lengths above (run 076). Every lane latch follows
+an input or window register on the input branch (section 3.4), on chains
+0, 1 and 5 to 7, at hops of 22.1 to 38.3 ps at the tree stage.
 
 Scan shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns (100 MHz). ``scan_en`` is also the test enable of every clock gate.
@@ -957,9 +990,8 @@ hang on the north branch of the clock tree as north band registers.
 
 Spare buffers are BUFx2 and BUFx4, not the kit's HB cells, and are named
 ``spare_*``, so the hold and delay cell count does not take them in. The
-count of run 068 gives 459 hold and delay cells in the lane and 452 at the
-top, 4,124 over all levels (section 4.1). The limits of 576 and 658 are the
-counts of run 047.
+count of run 076 gives 132 hold and delay cells in the lane and 460 at the
+top, 1,516 over all levels (section 4.1), against limits of 230 and 475.
 
 9.3 Release 1.2
 ---------------
