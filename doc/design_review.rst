@@ -1061,3 +1061,86 @@ of the same mode and register group.
 
 The last column names the run that is to carry each check. A check that
 its run record does not show is open.
+
+11 Review of the Release 1.7 Plan
+=================================
+
+Release 1.7 mends the engine's flow defects and the lane's raw input delay
+cells at their causes, gives the shared scripts the derivative's behaviour
+and rebuilds the engine (TIAC Release Notes, section 15). The review of the
+plan, given the requirements, the plan's release 1.7 section and the
+design as it stands, found the four cases in the table below. Each was
+checked against the scripts and the run records, and the plan was amended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - EM-1
+     - The plan put the derivative lane's lack of raw delay cells down to
+       its tree alone. The engine lane's route stage also times every
+       minimum input delay 14 ps shorter, the gap between the flow's and
+       sign-off's reference register on release 1.4's tree (run 058),
+       against a hold margin of 8 ps. The derivative keeps 5 ps, and at
+       14 ps it took a cell on every raw input. With every register at the
+       reference, the engine lane would still take about 193 raw cells and
+       about 343 in all, over 230. The hop from the input registers to the
+       window registers, with 17.2 ps of hold at FF, would take cells if
+       the input registers led by more than about 7 ps.
+     - high
+     - The shortening is the second cause. The input registers are held
+       to sign-off's reference register by the tree's structure, the
+       engine lane's gap is measured on the new tree and the shift is set
+       from it, and scan-input hold is read in sign-off. The window hop's
+       cells count within the lane's 230.
+     - The causes and the input branch (run 074), and the hold cells by
+       class and the lane's sign-off hold on the release build (run 076).
+   * - EM-2
+     - Setting the derivative's stitch option for the engine would not
+       mend the chain-end rule. Only the leaf move strips the escapes,
+       the end swap and its guard match the escaped names (0 of 16 first
+       stages), and the leaf move runs after the end swap. A rebuilt chain
+       9 could then end on a FIFO pointer synchronizer's first stage with
+       no error, and sign-off's crossing check refuses a stage that feeds
+       more than its next stage.
+     - medium
+     - One match without escapes for the end swap, its guard and the leaf
+       move, with the end check after the leaf move. The rule must find
+       the 16 first stages of each top as the netlist counts them, and a
+       planted chain that ends on a first stage must be refused.
+     - ``make test-sync-ends`` in CI at both tops, and sign-off's crossing
+       check at both tops on the release build (run 076).
+   * - EM-3
+     - The top's target of 452 hold and delay cells was run 068's exact
+       count, while the plan changes every input of the top's hold repair:
+       the lane's views, the balance, the chain order, the test-mode
+       buffers and the slew buffers' places. Between runs 066 and 067 the
+       top's count moved from 508 to 452.
+     - medium
+     - At most 475 cells at the top (452 plus 5%), each class set against
+       run 068's with its cause where it grows.
+     - The count by class on the release build against run 068's (run
+       076).
+   * - EM-4
+     - Tree-stage bounds taken from the same build's measured gap are
+       circular. A build knows its gap to sign-off only after its
+       sign-off, and a release built from a clean checkout cannot read it
+       first.
+     - low
+     - Bounds and biases are measured on a trial build and committed. The
+       release run checks each measured gap against the bound that the
+       settings assume and fails outside it, and the derivative top's tap
+       and gate biases of run 072 (build h) take the same check.
+     - ``make top-tree-gaps`` at both tops on the release build (run 076),
+       and ``make test-tree-gaps`` in CI, which refuses a bound set in the
+       wrong unit.
+
+The last column names the run or test that is to carry each check. A check
+that its run record does not show is open. On the trial builds the tree gap
+check passed every gap of the engine's top and failed the derivative's
+north band at FF (run 075), which stays a listed miss.
