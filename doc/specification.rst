@@ -756,10 +756,18 @@ The lane's minimum input delays count from the register nearest the mean
 clock arrival, and which register that is moves with the extraction:
 sign-off took one clocked 13.3 ps earlier at FF than the flow's (run 058).
 The lane's global-route repair therefore also times every minimum input
-delay 14 ps shorter. At the top, the routing stage's setup repair ends by
+delay shorter. On the input branch of release 1.7 (section 12.1) the
+flow's reference register stands 0.3 ps after sign-off's at FF (run 074),
+and the engine lane takes the derivative's 5 ps instead of 14 ps. At 2 ps
+a scan input of the derivative's lane missed hold by 0.4 ps (run 072). At the top, the routing stage's setup repair ends by
 padding hold misses on global routes, most of them behind the S1 latches,
 where the routed layout keeps over 150 ps of hold. Those cells are taken out
 again, and hold is repaired on extracted wires alone (run 059).
+
+The engine holds at most 230 hold and delay cells a lane, of which at most
+30 on ``raw_data``, and at most 475 at the top, run 068's 452 plus 5%.
+Each class is set against run 068's count, and a class that grows needs
+its cause in a run record.
 
 10.2 Reset structure
 --------------------
@@ -893,11 +901,47 @@ release 1.4.1 each gate's size and Vt are chosen by the lane's hold deficit
 at FF, which gave LVT gates to the four capture banks and an SLVT gate to
 the coefficient bank. Fed from the clock port's own net, the gates gave the
 capture banks more hold but made the whole lane about 60 ps later at SS,
-which cost the top hold cells (run 058). The lane's input registers that
-the tree clocks more than 2 ps after the budgets' reference register get
-leaves of their own beside their old ones (``flow/lane/early_clocks.tcl``).
-Writes lose that lead at SS, where they had over 170 ps of setup at 1.0 ns
-(run 033), about 58 ps once the period is 112 ps shorter.
+which cost the top hold cells (run 058). Writes lose that lead at SS,
+where they had over 170 ps of setup at 1.0 ns (run 033), about 58 ps once
+the period is 112 ps shorter.
+
+The lane's minimum input delays count from the early clock of the budgets'
+reference register, and an input register captures on its late clock. On
+a tree built to 10 ps, with the input registers at the register mean, the
+two stood 35 ps apart at SS on about 203 ps of tree, so the raw inputs
+missed hold at SS and not at FF, and the lane took 367 hold and delay
+cells, 198 of them on ``raw_data`` (run 074). Up to release 1.6.1 the
+engine lane gave its late input registers leaves of their own, and it
+still took 309 cells on ``raw_data``. From release 1.7 the input
+registers, the window registers that copy them and the valid flags hang
+on an input branch of the tree instead (``flow/lane/early_clocks.tcl``).
+Each edge has one hub, a ``BUFx16f_ASAP7_75t_SL``, fed from the net behind
+the tree's first buffer through a chain of SLVT delay buffers, and a
+``BUFx8_ASAP7_75t_SL`` leaf below it for each run of 16 registers along
+the edge. The south hub clocks ``raw_data`` and the window registers, and
+the north hub ``nbr_data`` and ``ctl_*``. Built from SLVT cells, the
+branch stands earlier against the LVT tree at SS than at FF, which is
+where the inputs need the lead. The tree stage tries six chains and keeps
+the one that leaves no input register and the fewest other endpoints
+under the hold margins, one ``BUFx2_ASAP7_75t_SL`` on the trial build
+(run 074). The window registers share the branch, because the hop from
+an input register to its window register keeps 17.2 ps of hold at FF
+within one leaf and would take cells with the input registers more than
+about 7 ps ahead. The table below gives the input registers' lead over
+the lane's register mean with sign-off's extraction (run 074).
+
+===========================  ==========  ==========
+Input registers              SS (ps)     FF (ps)
+===========================  ==========  ==========
+``raw_data``                 23.6        11.4
+``nbr_data``                 28.2        11.0
+``ctl_*``                    26          9.6
+===========================  ==========  ==========
+
+The lane's tree holds 140 buffers (94 in release 1.5), and its register
+mean stands 184.3 ps after the clock pin at SS and 106.4 ps at FF on the
+flow's extraction (run 076). The hops out of the branch into the datapath
+take the lane's register to register cells.
 
 The lane outline is set by 54% utilization of the synthesized netlist, with
 every flop counted at the size of its scan twin and the macros counted in.
@@ -1066,9 +1110,11 @@ their heads, in this order:
    044 and 047, so 20 ps are kept for it inside the port skew limit of
    44.4 ps, 5% of 0.888 ns.
    The band must then stand no more than 4 ps ahead of the lanes'
-   registers at FF, since extraction moved it 8.0 ps later against them
-   in run 043, so that the neighbour registers never launch nbr_data
-   ahead of the lanes' clock in sign-off, or the stage stops. The branch
+   register mean at FF, or the stage stops, so that the neighbour
+   registers never launch nbr_data ahead of the lanes' neighbour input
+   registers in sign-off. From release 1.7 those stand 11 ps ahead of the
+   lanes' mean at FF (section 12.1), so the band may come up to 3 ps
+   earlier against the lanes between the tree stage and sign-off. The branch
    is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about 21 ps at SS),
    and its hub is then sized down one size at a time (a few ps each) while
    the band stands below that floor (run 045). Where no delay meets both
@@ -1086,6 +1132,16 @@ every core_clk register of the top, the S1 registers, the S1 latches and the
 scan lockup latches included, but not the lanes' registers. The S1
 registers and latches, on the pin branch, pull it 13 ps (FF) to 20 ps (SS)
 ahead of the other registers (run 036).
+
+Each aim above rests on a gap between the tree stage's placement
+estimates and sign-off's extraction, which a build can read only after
+its own sign-off. The gaps are therefore measured on a trial build and
+committed with the level's settings as bounds (``tree_gap_bounds``). The
+release run measures each aimed quantity again on the tree stage's
+database and on the routed top with sign-off's extraction, at SS and FF,
+and fails on a gap outside the bound that the settings assume (``make
+top-tree-gaps``). The derivative's top takes the same check with its tap
+and gate biases.
 
 12.5 Spare cells
 ----------------
@@ -1601,7 +1657,7 @@ The table below gives the settings of both designs.
 Setting                                        Engine        Derivative
 =============================================  ============  ==============
 Lane clock pin                                 west edge     inside, M5
-Lane tree skew bound                           20 ps         10 ps
+Lane tree skew bound                           10 ps         10 ps
 Main tree                                      tree builder  hubs, taps,
                                                              branches, leaves
 Lane branch fed from                           trunk root    trunk feed
@@ -1672,7 +1728,8 @@ All levels of the derivative hold 109,682 cells, buffers and delay cells
 aside, in run 070.
 
 A lane with more than 576 hold and delay cells, or a top with more than
-658, the engine's limits, needs its cause in a run record. Every other
+658, the engine's limits up to release 1.6.1, needs its cause in a run
+record. Every other
 target of the engine holds for the derivative: sign-off at 0.888 ns in
 every mode and corner, 16 samples every cycle with a latency of 12 cycles,
 capture read in 3 cycles, channels of at most 12 um, at most 35% SLVT
