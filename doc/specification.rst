@@ -759,8 +759,9 @@ The lane's global-route repair therefore also times every minimum input
 delay shorter. On the input branch of release 1.7 (section 12.1) the
 flow's reference register stands 0.3 ps after sign-off's at FF (run 074),
 and the engine lane takes the derivative's 5 ps instead of 14 ps. At 2 ps
-a scan input of the derivative's lane missed hold by 0.4 ps (run 072). At the top, the routing stage's setup repair ends by
-padding hold misses on global routes, most of them behind the S1 latches,
+a scan input of the derivative's lane missed hold by 0.4 ps (run 072).
+At the top, the routing stage's setup repair ends by padding hold misses
+on global routes, most of them behind the S1 latches,
 where the routed layout keeps over 150 ps of hold. Those cells are taken out
 again, and hold is repaired on extracted wires alone (run 059).
 
@@ -1114,8 +1115,8 @@ their heads, in this order:
    registers never launch nbr_data ahead of the lanes' neighbour input
    registers in sign-off. From release 1.7 those stand 11 ps ahead of the
    lanes' mean at FF (section 12.1), so the band may come up to 3 ps
-   earlier against the lanes between the tree stage and sign-off. The branch
-   is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about 21 ps at SS),
+   earlier against the lanes between the tree stage and sign-off. The
+   branch is delayed in steps of one ``BUFx4_ASAP7_75t_L`` (about 21 ps at SS),
    and its hub is then sized down one size at a time (a few ps each) while
    the band stands below that floor (run 045). Where no delay meets both
    bounds, the north delay is taken back and the lanes take the next
