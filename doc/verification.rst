@@ -1368,3 +1368,67 @@ mutant in ``tiac_deep_lane`` was not run at this commit. For release 1.6.1
 the lane bench and the lock-step bench refuse it, and the spacing of the
 top's reads is proved (section 3).
 
+
+16 Release 1.7 Checks
+=====================
+
+Release 1.7 adds three checks of the project's own, each with a test that
+must refuse a bad input. The scan stitch's synchronizer rule and ``make
+test-sync-ends`` are given in section 6. The checks are given below with
+their make targets.
+
+=======================  ==================================  ==================================  ==============
+Check                    Fails on                            Bad input refused                   Runs in
+=======================  ==================================  ==================================  ==============
+Slew buffer read,        a slew buffer more than 20 um       the top with one slew buffer        make signoff
+``lane-slew-buffers``    outside the box of its two nets,    moved 60 um, a route log with a     (check and
+and                      a count that differs from the       wrong count, and a lane route log   test)
+``top-slew-buffers``     route logs, an unread database or   with a wrong design repair count,
+                         log                                 ``test-slew-buffers``
+Tree gap check,          a tree-to-sign-off gap outside the  run 073's figures against a bound   make signoff
+``top-tree-gaps``        bound of the level's settings, an   given in ns, ``test-tree-gaps``     (check), CI
+                         unread figure, file or bound                                            (test)
+Hold cell limits,        a lane over 230 cells or over 30    run 073's engine counts, 459 a      make signoff
+``hold-cells``           on ``raw_data``, a top over 475     lane with 309 on ``raw_data``,      (check), CI
+                         (derivative 576 and 658), a         ``test-hold-limits``                and make
+                         missing count line                                                      signoff (test)
+=======================  ==================================  ==================================  ==============
+
+The slew buffer read runs at all four levels, ``VARIANT=deep`` for the
+derivative. CI builds no routed level, so its test runs in ``make signoff``
+alone. The route stage's slew buffers and those of the repair on extracted
+wires are judged, and in the lane the route stage's design repair buffers,
+which that stage lists by name. The design repair's buffers of the
+placement and tree stages are measured but not judged. On run 073's
+layouts the read found 10 of the engine top's 30 slew buffers far and
+none of the derivative's 17 (the worst 1.3 um). On the trial build of
+release 1.7 the engine top's 28 slew buffers and the lane's one were near
+(run 075).
+
+The tree gap check reads each quantity that the top's tree stage aims at
+on the tree stage's database with placement estimates and on the routed
+top with sign-off's extraction, at SS and FF, with the balance's own
+procedures. It runs last in ``make signoff`` at both tops, so that the
+other checks run ahead of it. The engine's gaps on the trial build are
+given below (run 075).
+
+====================================  ========  ========  ========  ===========  =======
+Quantity                              Tree      Sign-off  Gap       Bound        Verdict
+                                      (ps)      (ps)      (ps)      (ps)
+====================================  ========  ========  ========  ===========  =======
+Lanes after S2, SS                    -18.8     -4.4      +14.4     -3 to 17     PASS
+DDC registers after the mean, SS      17.5      29.5      12.1      at most 20   PASS
+North band after the lanes, FF        3.2       3.6       0.5       at least -3  PASS
+Port registers, SS                    -         -         -0.8      at most 4    PASS
+Port registers, FF                    -         -         0.2       at most 4    PASS
+====================================  ========  ========  ========  ===========  =======
+
+At the derivative's top the taps and gates lie within 15 ps of their
+biases and the lanes, DDC and S2 to S1 rows pass on run 073's layouts. The
+north band after the lanes at FF fails: +6.9 ps at the tree stage and
+-0.5 ps in sign-off, a gap of -7.4 ps against at least 0. This is a listed
+miss, and ``make signoff`` fails on it at the derivative's top.
+
+``make test-hold-limits`` gives the hold cell verdict release 1.6.1's
+engine counts, and it must refuse them. The count of the release build is
+given in the TIAC Integration Notes, section 4.1.
