@@ -1207,12 +1207,12 @@ and places its top as dut. The bench overrides no parameter of dut and
 takes the record depth and the expected ID from its wrapper, as given
 below.
 
-=========================  ================  ============  ==============
-Wrapper                    Design            Record        Expected ID
-=========================  ================  ============  ==============
-``tb/tiac_top_tb.sv``      ``tiac_top``      512 words     0x7AC10008
-``tb/tiac_deep_top_tb.sv`` ``tiac_deep_top`` 2,048 words   0x7AC10208
-=========================  ================  ============  ==============
+============================  ==================  ============  ==============
+Wrapper                       Design              Record        Expected ID
+============================  ==================  ============  ==============
+``tb/tiac_top_tb.sv``         ``tiac_top``        512 words     0x7AC10008
+``tb/tiac_deep_top_tb.sv``    ``tiac_deep_top``   2,048 words   0x7AC10208
+============================  ==================  ============  ==============
 
 At bring-up the bench reads the ID and fails unless bits [31:8] equal
 the wrapper's and 512 << bits [11:8] equals the wrapper's record depth.
