@@ -1425,7 +1425,7 @@ Port registers, FF                    -         -         0.2       at most 4   
 
 At the derivative's top the taps and gates lie within 15 ps of their
 biases and the lanes, DDC and S2 to S1 rows pass on run 073's layouts. The
-north band after the lanes at FF fails: +6.9 ps at the tree stage and
+north band after the lanes at FF fails, with +6.9 ps at the tree stage and
 -0.5 ps in sign-off, a gap of -7.4 ps against at least 0. This is a listed
 miss, and ``make signoff`` fails on it at the derivative's top.
 
