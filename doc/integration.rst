@@ -447,7 +447,7 @@ of that branch: the window registers into ``raw_pipe[0]`` and the input
 and window registers' short paths into the datapath. At the top the merge
 register and the lanes' other outputs took 7 cells, because the lanes
 came earlier at FF and launch ``corr_data`` earlier against the merge
-register, and the lanes' other inputs took 3.
+register, and the lanes' raw and control inputs took 3.
 
 5 Resets
 ========

@@ -631,7 +631,8 @@ the hops out of the input branch, and its SRAM pins' class from 11 to 15
 for a cause that was not recorded. At the top the merge inputs and the lanes'
 other outputs took 7 cells, because the lanes came earlier at FF and their
 ``corr_data`` launches earlier against the merge register (hold in flat
-timing at FF 21.6 ps before, 9.8 ps after), and the lanes' other inputs 3.
+timing at FF 21.6 ps before, 9.8 ps after), and the lanes' raw and control
+inputs 3.
 The port skew figure is the shift mode's item on ``raw_valid[3]``. The
 derivative's north band stands 0.5 ps ahead of its lanes at FF in
 sign-off, a gap of -7.4 ps against the tree stage where its settings

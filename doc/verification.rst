@@ -1419,8 +1419,8 @@ Quantity                              Tree      Sign-off  Gap       Bound       
 Lanes after S2, SS                    -18.8     -4.4      +14.4     -3 to 17     PASS
 DDC registers after the mean, SS      17.5      29.5      12.1      at most 20   PASS
 North band after the lanes, FF        3.2       3.6       0.5       at least -3  PASS
-Port registers, SS                    -         -         -0.8      at most 4    PASS
-Port registers, FF                    -         -         0.2       at most 4    PASS
+Port registers, SS                    25.1      24.4      -0.8      at most 4    PASS
+Port registers, FF                    14.4      14.6      0.2       at most 4    PASS
 ====================================  ========  ========  ========  ===========  =======
 
 At the derivative's top the taps and gates lie within 15 ps of their
