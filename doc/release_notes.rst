@@ -628,7 +628,9 @@ Top mutants caught                     26 of 30          28 of 30
 The lane's insertion is its register mean from the clock pin on the flow's
 extraction. Its register to register class grew from 19 to 82 cells on
 the hops out of the input branch, and its SRAM pins' class from 11 to 15
-for a cause that was not recorded. At the top the merge inputs and the lanes'
+on the coefficient bank's write inputs from the control port's registers,
+whose hold at the tree stage fell from 12.6 to 9.4 ps, under the 10 ps
+margin, on the deeper tree (run 074). At the top the merge inputs and the lanes'
 other outputs took 7 cells, because the lanes came earlier at FF and their
 ``corr_data`` launches earlier against the merge register (hold in flat
 timing at FF 21.6 ps before, 9.8 ps after), and the lanes' raw and control

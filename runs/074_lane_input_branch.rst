@@ -149,7 +149,12 @@ The register-to-register class grew by the hops out of the branch: the
 window registers' copy into ``raw_pipe[0]`` and the short paths from the
 input and window registers into the datapath, 51 ends under 10 ps at FF
 before repair. The lockup latches stand where scan hops pass between the
-branch's leaves and the tree's.
+branch's leaves and the tree's. The SRAM pins' class grew on the
+coefficient bank's write inputs from the control port's registers
+(``u_ctrl.request_wdata`` and ``request_addr``): the tree stage's SRAM gate
+choice left the bank 9.4 ps of hold at FF, against 12.6 ps in run 073,
+under the 10 ps margin, while the capture banks gained (22.5 to 41.5 ps
+against 13.4 to 21.4 ps).
 
 Build F's lane gives SIGNOFF PASS (29 passed) with setup +29.1 ps and hold
 +6.8 ps, cell area 1,926.5 um2 and 26.46 mW (run 073: 1,927.4 um2,
