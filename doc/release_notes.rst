@@ -556,9 +556,11 @@ The changes of the engine are listed below.
   buffers of 30: ``slew_buffer1`` at 74.7 um, eight of the route stage's
   others at 21.3 to 27.6 um and ``slew_eco7`` at 21.7 um. The derivative's
   17 were all near (at most 1.3 um).
-- Test-mode net. The slew on ``u_lane4/test_mode`` at SS falls from
-  292.5 ps of 303 ps (runs 070 and 073) to 195.4 ps, read on sign-off's
-  extraction with the case analysis lifted.
+- Test-mode net. Sign-off read 292.5 ps of 303 ps on ``u_lane4/test_mode``
+  at SS (runs 070 and 073). Read on sign-off's SS extraction with the case
+  analysis lifted, the net's worst pin falls from 293.1 ps (run 073's
+  layout) to 214.7 ps (``rebuffer387/A``), and the lanes' test-mode pins to
+  at most 195.4 ps (run 076).
 - Synchronizer stages. One match without escapes, in
   ``flow/common/sync_stages.tcl``, serves the top's first stitch, the leaf
   stitch's end swap, its guard and its leaf move, and the end check runs

@@ -37,31 +37,31 @@ tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
 tiac_lane,bench_capture_words_checked,512
 tiac_lane,bench_cycles,3380
-tiac_lane,cell_area_um2,1927.43
+tiac_lane,cell_area_um2,1926.51
 tiac_lane,core_area_um2,4288.27
 tiac_lane,die_area_um2,6465.36
 tiac_lane,excepted_endpoints,0
 tiac_lane,exceptions,4
-tiac_lane,hold_slack_ns,0.007394
+tiac_lane,hold_slack_ns,0.006757
 tiac_lane,period_ns,0.888
-tiac_lane,power_mw,26.1655
-tiac_lane,setup_slack_ns,0.031385
+tiac_lane,power_mw,26.4637
+tiac_lane,setup_slack_ns,0.029075
 tiac_lane,synth_cells,12003
-tiac_lane,timed_endpoints,10308
-tiac_lane,wire_length_um,71309.2
+tiac_lane,timed_endpoints,10344
+tiac_lane,wire_length_um,71833.5
 tiac_top,bench_cycles,22860
 tiac_top,bench_latency_cycles,12
 tiac_top,bench_samples_per_cycle,16
-tiac_top,cell_area_um2,3906.64
+tiac_top,cell_area_um2,3928.14
 tiac_top,core_area_um2,76380.5
 tiac_top,die_area_um2,77590.4
 tiac_top,excepted_endpoints,696
 tiac_top,exceptions,32
-tiac_top,hold_slack_ns,0.007071
+tiac_top,hold_slack_ns,0.008968
 tiac_top,max_delays_ns,1.888
 tiac_top,period_ns,0.888
-tiac_top,power_mw,230.868
-tiac_top,setup_slack_ns,0.047974
+tiac_top,power_mw,233.293
+tiac_top,setup_slack_ns,0.05354
 tiac_top,synth_cells,14506
 tiac_top,timed_endpoints,29068
-tiac_top,wire_length_um,646236
+tiac_top,wire_length_um,646280
