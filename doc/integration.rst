@@ -121,25 +121,26 @@ and the chip may run the engine at either clock. The ADC and DDC delays of
 section 4 are absolute and stay the same in the bin, every setup path has
 112 ps more of the cycle, and no hold path is worse, so the one functional
 mode at 0.888 ns covers the bin. The bin has no sign-off of its own. As
-evidence, the final databases of run 068 were timed with core_clk at
+evidence, the final databases of run 076 were timed with core_clk at
 1.0 ns and every other constraint as written (``make bin-timing``), on the
 flow's extraction. The results are given below beside the flow's own
 timing of the same databases at 0.888 ns.
 
 =============================  ==============  ==============
-Figure (ps), run 068           Lane            Top
+Figure (ps), run 076           Lane            Top
                                0.888 / 1.0 ns  0.888 / 1.0 ns
 =============================  ==============  ==============
-Setup at SS                    +20.7 / +132.7  +41.0 / +153.0
-Hold at SS                     +17.7 / +17.7   +29.1 / +29.1
-Setup at FF                    +271.7 /        +144.4 /
-                               +383.7          +256.4
-Hold at FF                     +8.1 / +8.1     +9.1 / +9.1
+Setup at SS                    +21.9 / +133.9  +49.6 / +156.2
+Hold at SS                     +24.0 / +24.0   +27.4 / +27.4
+Setup at FF                    +272.4 /        +144.5 /
+                               +384.4          +256.5
+Hold at FF                     +9.7 / +9.7     +9.2 / +9.2
 =============================  ==============  ==============
 
-Every setup figure gains the 112 ps of period, and every hold figure is as
-at 0.888 ns. The flow's extraction differs from sign-off's, so these
-figures are not those of section 4.
+Every setup figure gains up to the 112 ps of period (the top's worst path
+at SS in the bin is another than at 0.888 ns and gains 106.6 ps), and
+every hold figure is as at 0.888 ns. The flow's extraction differs from
+sign-off's, so these figures are not those of section 4.
 
 3.2 S1 branch
 -------------
@@ -878,7 +879,7 @@ flops' scan
 inputs are tied with D until the chains are stitched, so no input of the
 placed design is open and the landing check passes on the commit itself.
 The base build and the ``[frozen]`` table are not part of the release
-flow. They come back for the next metal-only change, on release 1.5's
+flow. They come back for the next metal-only change, on release 1.7's
 layout (section 9.4).
 
 The top's slew repair on extracted wires runs twice in the base, before and
@@ -1086,20 +1087,20 @@ register
 ------------------------------
 
 A later change of function is made on the layout that the chip holds,
-release 1.5's. Release 1.5 is a full rebuild and holds no change on a base
+release 1.7's. Release 1.7 is a full rebuild and holds no change on a base
 of its own, so its commit builds its layout in one step and no nested base
 build is needed. The change
 brings back the base build and the ``[frozen]`` table as release 1.2 had
 them (commit b9d07e4). The steps are given below.
 
-1. Release 1.5's commit is named once, as ``BASE_COMMIT`` in
+1. Release 1.7's commit is named once, as ``BASE_COMMIT`` in
    ``flow/base.mk``, which the Makefile includes. ``make base`` takes it
    out with ``git archive`` into ``build/base`` and builds it there with
    its own flow, RTL and tests, since the tree's own RTL and vectors
    already hold the change. The tree is taken out again only when the
    commit changes. The targets that ``flow/base.mk`` calls in the base's
    tree (in release 1.2 ``lane-backend``, ``lane-check-chains``,
-   ``top-final`` and ``top-gds``) must exist in release 1.5's commit, and
+   ``top-final`` and ``top-gds``) must exist in release 1.7's commit, and
    the floorplan checks of the base run in that tree too. The spare flops
    have their scan inputs tied with D until stitching, so
    the base's commit passes its own landing check, which the base of
@@ -1114,7 +1115,7 @@ them (commit b9d07e4). The steps are given below.
    incrementally. A level whose layout stays the base's copies it, as the
    top's ``9_base`` stage did in release 1.2.
 3. Free spares are found by query. A spare is free while its output is
-   open, so no list of them is kept. In release 1.5 every spare is free.
+   open, so no list of them is kept. In release 1.7 every spare is free.
    The patch is written at named register pins, and the setup slack of
    those pins at 0.888 ns is read before mapping. Where a mapping misses
    setup, the logic is mapped again and no constraint is changed.

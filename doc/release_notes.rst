@@ -35,7 +35,7 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.6.1    bdb2205  073            bdb2205              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
-1.7               076                                 0.888 ns  PASS / PASS, and
+1.7      5d62f1e  076            5d62f1e              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
 =======  =======  =============  ===================  ========  ====================
