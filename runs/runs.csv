@@ -129,3 +129,10 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 073,tiac_top,c7af785,signoff,48.0,0.0,7.1,none,0,77590.4,3906.6,23676,n/a,3.91,release 1.6.1 at bdb2205: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 068; mutants 28 of 30
 073,tiac_deep_lane,6046a4d,signoff,24.3,0.0,6.6,none,0,12739.4,2026.7,12494,n/a,0.77,release 1.6.1 at bdb2205: SIGNOFF PASS (30 passed); DEF equal to run 072's build i; 108 hold cells
 073,tiac_deep_top,6046a4d,signoff,35.3,0.0,1.0,none,0,136841.6,4260.7,25930,n/a,5.63,release 1.6.1 at bdb2205: SIGNOFF PASS (31 passed); 289.21 mW whole derivative; port skew 39.6 ps; flat SS +18.4/+12.4 FF +144.9/+8.2 ps; 575 hold cells; mutants 27 of 30
+074,tiac_lane,c7af785,routed,n/a,n/a,n/a,none,n/a,6465.4,n/a,n/a,n/a,n/a,build A: tree to 10 ps without input leaves; 367 hold and delay cells (raw 198): raw inputs miss hold at SS by the early-late spread
+074,tiac_lane,c7af785,signoff,29.1,0.0,6.8,none,0,6465.4,1926.5,13014,n/a,0.52,build F: SLVT input branch (BUFx2 SLVT chain); SIGNOFF PASS; 132 hold and delay cells (raw 0); reference gap 0.3 ps at FF
+075,tiac_top,c7af785,signoff,53.5,0.0,9.0,none,0,77590.4,3928.1,23753,n/a,6.82,rebuilt against build F's lane: SIGNOFF PASS; 460 hold and delay cells; port skew 42.1 ps; flat SS +21.9/+27.4 FF +144.5/+9.2 ps; tree gaps pass
+076,tiac_lane,c7af785,signoff,29.1,0.0,6.8,none,0,6465.4,1926.5,13014,n/a,0.52,release 1.7 make signoff from a fresh clone at 5d62f1e: SIGNOFF PASS (29 passed); 132 hold and delay cells (raw 0); DEF equal to run 074 build F
+076,tiac_top,c7af785,signoff,53.5,0.0,9.0,none,0,77590.4,3928.1,23753,n/a,6.82,release 1.7 at 5d62f1e: SIGNOFF PASS (31 passed); 233.29 mW; port skew 42.1 ps; 460 hold cells; mutants 28 of 30; DEF equal to run 075
+076,tiac_deep_lane,6046a4d,signoff,24.3,0.0,6.6,none,0,12739.4,2026.7,12494,n/a,0.77,release 1.7 at 5d62f1e: SIGNOFF PASS (30 passed); DEF and GDS digest equal to run 073
+076,tiac_deep_top,6046a4d,signoff,35.3,0.0,1.0,none,0,136841.6,4260.7,25930,n/a,5.63,release 1.7 at 5d62f1e: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 073; tree gap check fails on the north band (gap -7.4 ps)
