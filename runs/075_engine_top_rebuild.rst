@@ -16,22 +16,22 @@ lane and once with build F's (``flow/top/flat_timing.tcl`` and
 own registers did not move. The table gives the quantities that the top's
 balance must take up.
 
-==========================================  ===========  ===========
-Quantity (ps)                               Run 073 lane Build F lane
-==========================================  ===========  ===========
-Lanes' register mean after the top's, SS    +4.1         +33.7
-Lanes' register mean after the top's, FF    +10.4        +19.2
-Flat reference, SS                          390.7        414.2
-Flat reference, FF                          252.1        259.1
-Lane insertion, SS / FF                     154.2 / 98.6 180.2 / 104.8
-Flat setup slack, SS                        +20.4        +21.9
-Flat hold slack, FF                         +8.1         +5.7
-Raw path into the lanes, setup SS           +347.4       +413.3
-Raw path into the lanes, hold FF            +17.6        +7.4
-Neighbour inputs, hold FF                   +10.0        +5.7
-Lane outputs to the merge, hold FF          +21.6        +23.8
-DDC latest after the top's mean, SS         34.4         34.4
-==========================================  ===========  ===========
+==========================================  ==============  ==============
+Quantity (ps)                               Run 073 lane    Build F lane
+==========================================  ==============  ==============
+Lanes' register mean after the top's, SS    +4.1            +33.7
+Lanes' register mean after the top's, FF    +10.4           +19.2
+Flat reference, SS                          390.7           414.2
+Flat reference, FF                          252.1           259.1
+Lane insertion, SS / FF                     154.2 / 98.6    180.2 / 104.8
+Flat setup slack, SS                        +20.4           +21.9
+Flat hold slack, FF                         +8.1            +5.7
+Raw path into the lanes, setup SS           +347.4          +413.3
+Raw path into the lanes, hold FF            +17.6           +7.4
+Neighbour inputs, hold FF                   +10.0           +5.7
+Lane outputs to the merge, hold FF          +21.6           +23.8
+DDC latest after the top's mean, SS         34.4            34.4
+==========================================  ==============  ==============
 
 The flat reference moved 23.5 ps at SS, 0.79 of the lanes' 29.6 ps. The
 DDC registers do not move against the top's mean, but the flat reference

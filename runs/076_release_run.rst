@@ -85,7 +85,20 @@ port_registers_ff           14.4    14.6      0.2    <= 4         PASS
 
 ``signoff run signoff/tiac_lane.toml --release`` and ``signoff run
 signoff/tiac_top.toml --release`` were run on this build with
-``signoff/pending`` empty; their verdicts are given in section 4.
+``signoff/pending`` empty, and gave SIGNOFF PASS with 29 and 31 items
+passed. ``make handoff handoff-model-ports`` rebuilt the engine's hand-off
+views from this build: every figure of the hand-off SDCs agrees with the
+layout's within 1 ps (16 of 16 at each mode and corner of the lane, 14 of
+14 of the top) and the models' ports match. A first pass named the commit
+with a local change, the two pictures drawn into the clone; they were
+taken back and the manifests written again, which now name 5d62f1e. The
+pictures ``runs/lane_routed.png`` and ``runs/top_routed.png`` were drawn
+from this build. The derivative's hand-off views of run 073 stand, since
+its layouts are unchanged.
+
+``make ci`` (``.ci/run`` with an empty HOME) passed 48 of 48 steps in a
+fresh clone at 5d62f1e in 36 minutes 43 seconds, run at low priority
+beside this release run on the same cores.
 
 3 Derivative
 ============
@@ -110,6 +123,3 @@ The band stands 0.5 ps ahead of the lanes at FF in sign-off, where its
 settings assume it does not. It is a listed miss: the floor it would need
 was out of reach under the DDC bound (build f of run 072), and the
 derivative's layouts are kept equal to run 073's.
-
-4 Checks After the Run
-======================
