@@ -62,6 +62,12 @@ Cells, all levels, buffers and delay aside   112,698           110,455
 ===========================================  ================  ================
 
 The functional mode's port skew at SS is 29.5 ps (``ddc_data[14]``). The
+top's SLVT cells grew in the route stage alone: 887 after placement in
+both runs, 964 after the tree stage (965 in run 073) and 1,621 after the
+route stage (925 in run 073), mostly ``load_slew`` (101 to 384),
+``rebuffer`` (125 to 199), ``max_length`` and ``remap`` cells. The route
+stage's setup repair resized about 1,950 cells in both runs (391 and 405
+Vt swaps); which of its repairs chose SLVT was not read. The
 scan shift passed through every chain of the lane (2,439 flops) and the
 top (25,270), the lock-step bench against release 1.4.1 and its three
 faults, the reset and four-state runs and the unit benches passed. The
