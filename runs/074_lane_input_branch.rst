@@ -114,8 +114,10 @@ derivative's, since at 2 ps a scan input of the derivative missed hold by
 0.4 ps in sign-off (run 072). Sign-off's worst hold at FF is a scan input,
 ``scan_in[7]`` to ``u_datapath.input_word[141]/SI`` at +6.8 ps.
 
-In sign-off's extraction the input registers stand ahead of the lane's
-register mean as follows.
+At the tree stage, on placement wires, build F's input registers stood
+12.3 ps ahead of the chooser's reference register at FF (112.8 against
+125.1 ps, late clocks). In sign-off's extraction they stand ahead of the
+lane's register mean as follows.
 
 =========  ==============  ==============
 Registers  FF, ahead (ps)  SS, ahead (ps)
