@@ -35,6 +35,7 @@ module tiac_executor #(
   output logic [20:0]  step_fine,
   output logic [15:0]  coarse_passes,
   input  logic         loop_busy,
+  input  logic         loop_sending,
   input  logic [31:0]  pass_count,
   output logic         abort,
   output logic         commit
@@ -220,8 +221,14 @@ module tiac_executor #(
 
   assign all_in = (state == EXEC_WAIT) && (wait_lanes == 8'd0);
 
-  assign issue        = (state == EXEC_ISSUE) && dec_lane_request;
-  assign issue_commit = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_lanes == 8'd0);
+  // A coefficient write or a commit waits while the loop sends the increments
+  // of a pass. The pass then lands whole, so its steps still sum to zero, and
+  // the write stands exactly.
+  logic commit_ready;
+
+  assign commit_ready = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_lanes == 8'd0);
+  assign issue        = (state == EXEC_ISSUE) && dec_lane_request && !(dec_abort && loop_sending);
+  assign issue_commit = commit_ready && !loop_sending;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -267,9 +274,9 @@ module tiac_executor #(
         EXEC_ISSUE: begin
           mask       <= 8'd0;
           wait_lanes <= expect_lanes;
-          if (dec_lane_request) begin
+          if (issue) begin
             state <= EXEC_WAIT;
-          end else begin
+          end else if (!dec_lane_request) begin
             state  <= EXEC_REPLY;
             status <= dec_busy ? STATUS_BUSY : ((dec_top_write || dec_top_read) ? STATUS_OK : STATUS_BAD);
             mask   <= dec_busy ? 8'hFF : 8'd0;
@@ -282,7 +289,7 @@ module tiac_executor #(
             commit_phase <= 1'b1;
             wait_lanes   <= 8'hFF;
             err_lanes    <= 8'd0;
-          end else if (all_in) begin
+          end else if (all_in && !commit_ready) begin
             state <= EXEC_REPLY;
             if (err_lanes == 8'd0) begin
               status <= STATUS_OK;

@@ -25,6 +25,7 @@ module tiac_loop (
   input  logic [7:0]   rsp_valid,
   input  logic [255:0] rsp_data,
   output logic         busy,
+  output logic         sending,
   output logic [31:0]  pass_count
 );
 
@@ -125,7 +126,8 @@ module tiac_loop (
     endcase
   end
 
-  assign busy = (state == READ) | (state == CALC) | (state == SEND);
+  assign busy    = (state == READ) | (state == CALC) | (state == SEND);
+  assign sending = (state == SEND);
 
   // ---- Window toggles -------------------------------------------------------
   logic [7:0] window_last;
