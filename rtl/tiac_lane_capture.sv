@@ -70,7 +70,7 @@ module tiac_lane_capture (
 
       if (capture_start) begin
         record_complete <= 1'b0;
-      end else if (write_valid && write_addr == 9'd511) begin
+      end else if (write_valid && write_addr == 9'd511 && !capture_active) begin
         record_complete <= 1'b1;
       end
     end
