@@ -46,20 +46,20 @@ set rsp_out  [get_ports {rsp_*}]
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core -max 600  $raw_in
+set_input_delay  {*}$core -max 488  $raw_in
 set_input_delay  {*}$core -min 28  $raw_in
-set_input_delay  {*}$core -max 550  $nbr_in
+set_input_delay  {*}$core -max 438  $nbr_in
 set_input_delay  {*}$core -min 29  $nbr_in
-set_input_delay  {*}$core -max 550  $ctl_in
+set_input_delay  {*}$core -max 438  $ctl_in
 set_input_delay  {*}$core -min 42  $ctl_in
-set_input_delay  {*}$core -max 550  $rst_in
+set_input_delay  {*}$core -max 438  $rst_in
 set_input_delay  {*}$core -min 31  $rst_in
 set_input_delay  {*}$core -max 2000 $scan_inputs
 set_input_delay  {*}$core -min 0    $scan_inputs
 
-set_output_delay {*}$core -max 600  $corr_out
+set_output_delay {*}$core -max 488  $corr_out
 set_output_delay {*}$core -min 0    $corr_out
-set_output_delay {*}$core -max 550  $rsp_out
+set_output_delay {*}$core -max 438  $rsp_out
 set_output_delay {*}$core -min 0    $rsp_out
 set_output_delay {*}$core -max 2000 $scan_outputs
 set_output_delay {*}$core -min 0    $scan_outputs
