@@ -125,9 +125,10 @@ each.
      - Loop increments computed under the old profile were added to a newly
        committed profile, leaving its average gain 8.75 LSB low.
      - high
-     - A commit or coefficient write aborts the pass and drops its unsent
-       increments; increments already on the bus come before the commit
-       (specification 6.6).
+     - A commit or coefficient write aborts the pass before its first
+       increment, or waits while the pass sends its increments, so a pass
+       applies all its increments or none. Increments on the bus come
+       before the commit (specification 6.6).
      - ``top:test=profile`` (load during a loop pass at several offsets)
    * - SR-2
      - A configuration reset dropped the loop's own lane responses by epoch,

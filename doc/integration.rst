@@ -1248,8 +1248,9 @@ and 0x7AC10008, which reads as 512 words, on the engine. Software must
 size its readback from the ID, because an engine answers a read of word
 512 or above with status OK and a word of its own 512-word record. A
 capture keeps the derivative busy for 2,056 cycles from its start, about
-1.83 us at 1.125 GHz, and a CAPTURE_READ or CAPTURE_START in that time is
-answered with BUSY.
+1.83 us at 1.125 GHz, and a CAPTURE_START in that time is answered with
+BUSY. A CAPTURE_READ is answered with BUSY for the 2,049 cycles in which
+the lanes refuse it.
 
 11.6 Test
 ---------

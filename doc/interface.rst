@@ -152,8 +152,8 @@ Code  Name     Meaning
 4     BAD      unknown opcode, target or register
 ====  =======  ===============================================================
 
-A response with a status other than OK has no data beats. The lane mask of
-BUSY is 0xFF. BAD carries the mask of the lanes that refused the request, or
+A response with a status other than OK has no data beats. The lane mask is
+0 in OK and RESET and 0xFF in BUSY. BAD carries the mask of the lanes that refused the request, or
 0 where the command was refused at decode. The first command
 accepted after a configuration reset gets sequence number 0, and each later
 one the next number modulo 256. A BANK_READ or CAPTURE_READ returns bits
@@ -167,7 +167,8 @@ second.
 -----------------
 
 The top's registers (target 15) are given below. Writes to read-only
-registers and to unlisted addresses are answered with BAD.
+registers and to unlisted addresses are answered with BAD. Bits outside the
+listed fields are not stored and read 0.
 
 =======  =============  ====  ==========  =======================================
 Address  Name           Type  Reset       Fields
@@ -187,8 +188,9 @@ Address  Name           Type  Reset       Fields
 ------------------
 
 Each lane's registers (target 0-7, and 8 for writes to all lanes) are given
-below. A write of OFFSET, GAIN or SKEW is a direct coefficient write: it
-aborts the loop's current pass and restarts the lane's window.
+below. A write of OFFSET, GAIN or SKEW is a direct coefficient write. It
+aborts the loop's current pass, after the pass's increments if the loop is
+sending them, and restarts the lane's window.
 
 =======  ============  ====  ======  ==============================================
 Address  Name          Type  Reset   Fields
@@ -201,15 +203,20 @@ Address  Name          Type  Reset   Fields
 0x5      SUM_P         RO    0       snapshot, unsigned
 0x6      SUM_C         RO    0       snapshot, signed
 0x7      GAIN_SKEW     RO    -       [15:0] GAIN, [31:16] SKEW
-0x8      STATUS        RO    0       [0] capture running, [1] record complete,
-                                     [6:2] active profile, [11:7] update count,
-                                     [12] rsp_window
-0x9      WINDOW_COUNT  RO    0       [15:0] windows completed since reset
+0x8      STATUS        RO    0       [0] capture running, [1] record
+                                     complete (cleared by CAPTURE_START),
+                                     [6:2] active profile, [11:7] update
+                                     count, [12] rsp_window
+0x9      WINDOW_COUNT  RO    0       [15:0] windows completed since reset,
+                                     modulo 2^16
 =======  ============  ====  ======  ==============================================
 
 Signed fields read back sign-extended to 32 bits. The top counts a capture
-as running for 520 cycles from its start, which covers the lanes' 513 cycles
-of refusal with margin.
+as running for 520 cycles from its start. Over that count it refuses
+CAPTURE_START with BUSY and sets bit 0 of its STATUS register. A
+CAPTURE_READ is sent to its lane and is answered BUSY, mask 0xFF, while the
+lane refuses it, which is for 513 cycles from the cycle after the lane
+decodes the start (2,049 in the derivative).
 
 4 Lane Ports
 ============
@@ -284,13 +291,16 @@ scan_in, scan_out          0.20        0
 
 The control port takes one request a cycle, and answers every request with
 exactly one response, three cycles later: a request on the port in cycle t
-gives ``rsp_valid`` in cycle t + 3. The request codes are given below.
+gives ``rsp_valid`` in cycle t + 3. ``rst_n`` is registered at the pin, so
+the lane takes requests from the second cycle in which ``rst_n`` is high,
+and a request in the first such cycle gets no response. The request codes
+are given below.
 
 ====  ==============  ===========  =============  ==============================
 Code  Request         ctl_addr     ctl_wdata      Response data
 ====  ==============  ===========  =============  ==============================
 0x1   REG_WRITE       [3:0] reg    [31:0]         0
-0x2   REG_READ        [3:0] reg    -              [31:0] register
+0x2   REG_READ        [3:0] reg    -              [31:0] register, [63:32] 0
 0x3   BANK_WRITE      [4:0] prof   [45:0] word    0
 0x4   BANK_READ       [4:0] prof   -              [45:0] word
 0x5   PROFILE_STAGE   [4:0] prof   -              [45:0] word; err on parity
@@ -311,10 +321,11 @@ unlisted register or a REG_READ of an unlisted one, is answered with
 ignored. A WINDOW_LOG2 write takes field [4:0] and clamps it to 8 to 16.
 A PROFILE_STAGE that fails parity returns the word with ``rsp_err`` high and
 clears any set staged before it. A COMMIT without a staged set since the
-last commit or reset changes nothing and restarts no window. An INCREMENT
+last commit or reset changes nothing, the update count included, and
+restarts no window. An INCREMENT
 adds its three fields to the active registers modulo their widths. The
 update count of the capture tag steps at every INCREMENT, coefficient write
-and commit, even where the value does not change.
+and commit of a staged set, even where the value does not change.
 
 A capture takes 513 cycles from the cycle after its start is decoded to its
 last bank write, and CAPTURE_READ is refused in all of them.
@@ -334,19 +345,24 @@ Capture read during a capture          refused with BUSY, mask of all lanes; the
 Capture start during a capture         refused with BUSY; the running capture goes on
 Capture start directly behind a read   the read is answered first with the old record; the
                                        capture starts after it
-Profile load during a loop pass        the pass is aborted; increments already sent are applied
-                                       first and then overwritten; the profile becomes active
-                                       exactly as stored
+Profile load during a loop pass        the commit waits while the pass sends its increments, so
+                                       the pass is aborted before its first increment or
+                                       completes first; the profile becomes active exactly as
+                                       stored
 Profile load with a parity error       no lane changes its active set; PARITY with the mask of
                                        failing lanes
-Coefficient write during a loop pass   the pass is aborted; the written value stands exactly
+Coefficient write during a loop pass   the write waits while the pass sends its increments, so
+                                       the pass is aborted before its first increment or
+                                       completes first; the written value stands exactly
 Bank write and read of one word        command order: a read after the write returns the new
                                        word
 Profile save and loop increment        bus order: the save stores the active set including
                                        every increment sent before it
 Window length write during a pass      windows restart; the pass goes on with the snapshots
                                        that it has read
-Executor and loop in one cycle         the executor's request goes first; the loop waits
+Executor and loop in one cycle         the executor's request goes first and the loop waits,
+                                       but a coefficient write or commit waits for the
+                                       increments of a pass
 Command FIFO full                      ``cfg_in_ready`` low; no beat is lost
 Response back-pressure                 responses wait; once the response FIFO is full the
                                        executor waits; stream and loop go on

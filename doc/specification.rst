@@ -166,6 +166,9 @@ takes the set held by the active registers in the cycle that its word is in
 the look-ahead window register, two cycles after the word was on
 ``raw_data``. The pair on ``corr_data`` in cycle T is therefore corrected
 with the set of cycle T - 6, and a change never applies to part of a word.
+A coefficient write, ``INCREMENT`` or ``COMMIT`` on the lane's control port
+in cycle t is held by the active registers from cycle t + 2, so the pair on
+``corr_data`` in cycle t + 8 is the first corrected with it.
 
 3.4 Validity
 ------------
@@ -271,8 +274,9 @@ same words.
 5.2 Window and snapshot
 -----------------------
 
-A window starts 16 cycles after a restart and lasts 2^K cycles. The 16
-settling cycles let the words computed with the coefficients in force before
+A window lasts 2^K cycles. After a restart that acts in cycle r, the
+window's first cycle at the estimator input is r + 17. The 16 settling
+cycles before it let the words computed with the coefficients in force before
 the restart leave the pipeline and the neighbour return, so a window never
 mixes two coefficient sets. A restart acts in the cycle that its request is
 in the lane's port register. The cycles are counted at the estimator input,
@@ -280,7 +284,9 @@ where the own pair, four cycles after it was on ``corr_data``, meets the
 registered ``nbr_data``. At the end of a window the lane stores the snapshot
 below, clears the sums and starts the next window at once. The snapshot
 registers and ``rsp_window``, which toggles, change 7 cycles after the last
-cycle of the window.
+cycle of the window. A restart that acts 1 to 5 cycles after a window's last
+cycle drops that window's snapshot and its ``rsp_window`` toggle, and one
+that acts 6 or more cycles after it leaves both.
 
 .. code-block:: text
 
@@ -343,20 +349,25 @@ loop is enabled (``LOOP_CTRL.enable``) it runs one pass per window:
    the answer to its last restart arrived. Each lane's toggle is held in a
    flag of its own, so a lane whose window ended twice is not missed.
 2. It reads ``SUM_Y``, ``SUM_P``, ``SUM_C``, ``OFFSET`` and ``GAIN_SKEW`` of
-   each lane over the control bus.
+   each lane over the control bus, in lane order from 0 to 7.
 3. It computes the increments below and sends each lane one ``INCREMENT``
-   request, which the lane adds to its own active registers in one cycle.
+   request, in the same lane order, which the lane adds to its own active
+   registers in one cycle.
 4. It sends a broadcast ``WINDOW_RESTART``, so the next window is measured
    wholly with the new coefficients.
 
 When the loop is enabled it first sends a broadcast ``WINDOW_RESTART``. The
 step shifts and the choice of coarse or fine are taken once, just before a
-pass starts. A pass is complete when its eighth increment is taken by the
-bus, and ``PASS_COUNT``, the coarse pass count and the rotation pointers move
-in the next cycle. The enable is read only between passes, so clearing it stops the loop after the
-pass in progress has sent all its increments and its restart. The loop never
-stalls the stream. The control bus carries at most one request a cycle, and
-the command executor has priority.
+pass starts. A pass is complete when its eighth increment is taken by the bus,
+and ``PASS_COUNT``, the coarse pass count and the rotation pointers move in
+the next cycle. The enable is read only between passes, so clearing it stops
+the loop after the pass in progress has sent all its increments and its
+restart. A 1 written while the loop runs changes nothing, and a 0 followed by
+a 1 within one pass is not seen, so only an enable after the loop has stopped
+restarts the coarse pass count. The loop never stalls the stream. The control
+bus carries at most one request a cycle, and the command executor has
+priority, except that a coefficient write or a commit waits while the loop
+sends the increments of a pass (section 6.6).
 
 6.2 Steps
 ---------
@@ -424,16 +435,23 @@ with skew on one sub-ADC only.
 6.6 Abort
 ---------
 
-A commit or a direct write of a lane coefficient register ends the loop's
-current pass at once. The loop drops the snapshots that it has read and the
-increments that it has not yet sent, sends a broadcast ``WINDOW_RESTART`` and
-waits for the next window. Increments already on the control bus are ahead of
-the commit or write and are therefore applied before it, so a committed
-profile becomes active exactly as stored, and a written coefficient holds
-exactly the written value. A commit also restarts the coarse pass count. An
-aborted pass moves neither ``PASS_COUNT`` nor the pointers. An abort that
-comes while the loop waits for a window or for the answer to a restart also
-sends a new restart, after that answer, so that no window mixes two sets.
+A commit or a direct write of a lane coefficient register (OFFSET, GAIN or
+SKEW, in one lane or in all) ends the loop's current pass. The executor holds
+such a request while the loop sends the increments of a pass, at most eight
+cycles, so a pass applies all eight of its gain and skew steps or none of
+them, and the steps that it applies sum to zero. A request that reaches the
+control bus before the first increment of a pass ends the pass at once. The
+loop drops the snapshots that it has read and the increments that it has not
+sent, sends a broadcast ``WINDOW_RESTART`` and waits for the next window. An
+aborted pass moves neither ``PASS_COUNT`` nor the pointers. A request held
+behind the increments goes to the lanes after the last of them, so that pass
+is complete, and the abort then comes while the loop's restart is on its way.
+Increments on the control bus are ahead of the commit or write and are
+therefore applied before it, so a committed profile becomes active exactly as
+stored, and a written coefficient holds exactly the written value. A commit
+also restarts the coarse pass count. An abort that comes while the loop waits
+for a window or for the answer to a restart also sends a new restart, after
+that answer, so that no window mixes two sets.
 
 7 Capture Buffer
 ================
@@ -458,7 +476,11 @@ a capture is running is refused with an error response, because the capture
 can never be stalled. The control port takes one request a cycle, so a
 capture start always reaches the banks after every read accepted before it,
 and the executor sends a capture start only when its previous request has
-been answered.
+been answered. The executor counts a capture as running for 520 cycles from
+its start. Over that count it refuses ``CAPTURE_START`` with BUSY and sets
+bit 0 of the top's STATUS register. A ``CAPTURE_READ`` is sent to its lane
+and is answered BUSY, mask 0xFF, while the lane refuses it, which is for 513
+cycles from the cycle after the lane decodes the start.
 
 8 Coefficient Bank and Profiles
 ===============================
@@ -477,7 +499,8 @@ no lane changes its active set and the response reports the failing lanes.
 
 Configuration writes and reads bank words as stored, parity bits included,
 so a test can store a word with bad parity. ``PROFILE_SAVE`` writes each
-lane's active set to a profile, with parity computed by the lane.
+lane's active set to a profile, with parity computed by the lane, and the
+executor sends it to all lanes in one cycle.
 
 9 Configuration Path
 ====================
@@ -809,12 +832,21 @@ domain. A FIFO side in reset empties the FIFO by moving its read pointer up to
 the write pointer, and the pointers return to zero only while both domains
 are in reset, because a write pointer that jumps back in front of a running
 reader would look like new entries. ``cfg_out`` is therefore not specified
-while both domains are in reset. The decoder knows every command that it accepted and that has not
-been answered. It answers each of them, in order, with a response of status
-``RESET`` and no data beats. A response whose first beat has already left is
-held whole on the cfg_clk side and finishes normally, so the host stays
-aligned to packets. The same holds for a response that the emitter has
-taken but whose first beat the host has not yet accepted. ``cfg_in_ready`` is low while either domain is in reset.
+while both domains are in reset.
+
+A command is open from its last beat. At a core reset the decoder answers
+every open command that has not been answered, in order, with a response of
+status ``RESET`` and no data beats. This includes a command whose last beat
+was taken before ``cfg_in_ready`` fell and whose response has not started.
+A response whose first beat has already left is held whole on the cfg_clk
+side and finishes normally, so the host stays aligned to packets. The same
+holds for a response that the emitter has taken but whose first beat the
+host has not yet accepted.
+
+``cfg_in_ready`` falls at the third cfg_clk edge after either reset pin falls,
+and then stays low while either domain is in reset. A packet that a core reset
+meets half taken is finished by its remaining beats once ``cfg_in_ready`` is
+high again, and is then carried out.
 
 A configuration reset alone clears the decoder, the emitter, both FIFO sides
 and the core-side command executor, and toggles the executor's epoch.
@@ -1425,12 +1457,15 @@ executor starts the eight lanes in one cycle, as in section 7.
 The capture takes 2,049 cycles at the lane, from the cycle after its start
 is decoded to its last write, against the engine's 513. The lane refuses
 ``CAPTURE_READ`` with an error response in all of them, and its STATUS
-shows capture running through them. Record complete is set by the last
-write. The top counts a capture as running for RECORD_WORDS + 8 = 2,056
-cycles from its start (520 in the engine), which covers the lanes' 2,049
-cycles with the engine's margin. Over that count it answers
-``CAPTURE_READ`` and ``CAPTURE_START`` with BUSY, as the engine does over
-its own.
+shows capture running through them. Record complete is cleared by
+``CAPTURE_START`` and set by the last write of the record in progress, so a
+record that is being written again never reads as complete. The top counts
+a capture as running for RECORD_WORDS + 8 = 2,056 cycles from its start
+(520 in the engine). Over that count it refuses ``CAPTURE_START`` with BUSY
+and sets bit 0 of its STATUS register, as the engine does over its own. A
+``CAPTURE_READ`` is answered BUSY while its lane refuses it, for 2,049
+cycles from the cycle after the lane decodes the start (513 in the
+engine).
 
 ``CAPTURE_READ`` takes the word address [10:0], which is ``ctl_addr[10:0]``
 at the lane's control port. A read returns registered data three cycles
