@@ -4,12 +4,14 @@
 
 .PHONY: unit-benches test-unit-benches
 
-# Every run of the lane control, lane datapath, loop and top unit benches.
+# Every run of the lane control, lane datapath, loop and top unit benches,
+# and of the record bench on both lanes.
 unit-benches:
 	@$(CHECK_ENV) scripts/unit_benches.sh
 
 # Each bench on the RTL with one fault planted in a copy of one file (a tap
-# of the derivative, the old clamp, the loop's rounding, the ID register)
-# must refuse it with its own message.
+# of the derivative, the old clamp, the loop's rounding, the ID register,
+# the old record complete term of each lane) must refuse it with its own
+# message.
 test-unit-benches:
 	@$(CHECK_ENV) scripts/unit_benches.sh --bad

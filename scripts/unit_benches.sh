@@ -63,11 +63,33 @@ fault_sed[top]="s/ID_VALUE     = 32'h7AC1_0008/ID_VALUE     = 32'h7AC1_0006/"
 fault_text[top]="the ID gives TAP_PAIRS 6 while the lanes are built with 8"
 fault_message[top]="BENCH FAIL .*ID: data beat 0 7ac10006, expected 7ac10008"
 
+# The record bench holds a top for each lane in one file, so both of its
+# benches are built on the files of both designs.
+declare -A bench_file
+benches+=(lane_record deep_lane_record)
+
+design[lane_record]="lane deep_lane"
+runs[lane_record]=""
+fault_file[lane_record]=rtl/tiac_lane_capture.sv
+fault_sed[lane_record]="s/ && !capture_active//"
+fault_text[lane_record]="the old record's last write sets record complete after a second start"
+fault_message[lane_record]="second start at s \+ 512: STATUS at s \+ 612 reads 00001003, expected 00001001"
+
+design[deep_lane_record]="lane deep_lane"
+bench_file[deep_lane_record]=lane_record
+runs[deep_lane_record]=""
+fault_file[deep_lane_record]=rtl/tiac_deep_lane_capture.sv
+fault_sed[deep_lane_record]="s/ && !capture_active//"
+fault_text[deep_lane_record]="the old record's last write sets record complete after a second start"
+fault_message[deep_lane_record]="second start at s \+ 2048: STATUS at s \+ 2148 reads 00001003, expected 00001001"
+
 # ---- Sources ------------------------------------------------------------------
 scripts/kit_cells.sh build/ownchecks/cells > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; exit 1; }
 
+# design_files DESIGNS: the RTL files of one or more designs, each once
 design_files() {
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/tiac_$1.json"
+  # shellcheck disable=SC2086
+  python3 -c 'import json, sys; print("\n".join(dict.fromkeys(f for name in sys.argv[1:] for f in json.load(open(f"designs/tiac_{name}.json"))["files"])))' $1
 }
 
 # ---- Runs ---------------------------------------------------------------------
@@ -113,8 +135,9 @@ for name in "${benches[@]}"; do
     cat build/ownchecks/cells/cells.f
     echo tb/models/fakeram7_128x64.sv
     echo tb/models/fakeram_32x46.sv
+    echo tb/models/fakeram7_2048x39.sv
     echo "$rtl"
-    echo "tb/unit/tiac_${name}_unit_tb.sv"
+    echo "tb/unit/tiac_${bench_file[$name]:-$name}_unit_tb.sv"
   } > "$work/$name.f"
 
   mapfile -t list <<< "${runs[$name]}"
