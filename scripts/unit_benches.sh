@@ -25,10 +25,12 @@ rm -f "$work"/*.log "$work"/*.f "$work"/*.sv
 # ---- Benches ------------------------------------------------------------------
 # Each bench: its design, its runs (plusargs, one run a line) and its planted
 # fault: the RTL file, the sed expression that plants it, what it breaks,
-# and a pattern of the bench's message that must refuse it.
-benches=(lane_ctrl lane_datapath loop top)
+# and a pattern of the bench's message that must refuse it. A bench that runs
+# one source on a second design names that source and its defines, or the
+# source's second top module.
+benches=(lane_ctrl lane_datapath loop top pass pass_deep lane_record deep_lane_record)
 
-declare -A design runs fault_file fault_sed fault_text fault_message
+declare -A design source top defines runs fault_file fault_sed fault_text fault_message
 
 design[lane_ctrl]=lane
 runs[lane_ctrl]=""
@@ -63,11 +65,26 @@ fault_sed[top]="s/ID_VALUE     = 32'h7AC1_0008/ID_VALUE     = 32'h7AC1_0006/"
 fault_text[top]="the ID gives TAP_PAIRS 6 while the lanes are built with 8"
 fault_message[top]="BENCH FAIL .*ID: data beat 0 7ac10006, expected 7ac10008"
 
+design[pass]=top
+runs[pass]="+seed=1
++seed=2 +period_ns=0.888 +window_log2=9 +input_period=32"
+fault_file[pass]=rtl/tiac_executor.sv
+fault_sed[pass]='s/ && !(dec_abort && loop_sending)//'
+fault_text[pass]="a coefficient write is issued between the increments of a pass"
+fault_message[pass]="BENCH FAIL .*the sums of the gains and skews moved by"
+
+design[pass_deep]=deep_top
+source[pass_deep]=pass
+defines[pass_deep]=+define+TIAC_DEEP_TOP
+runs[pass_deep]="+seed=3 +period_ns=0.888
++seed=4 +window_log2=9 +input_period=64"
+fault_file[pass_deep]=${fault_file[pass]}
+fault_sed[pass_deep]=${fault_sed[pass]}
+fault_text[pass_deep]=${fault_text[pass]}
+fault_message[pass_deep]=${fault_message[pass]}
+
 # The record bench holds a top for each lane in one file, so both of its
 # benches are built on the files of both designs.
-declare -A bench_file
-benches+=(lane_record deep_lane_record)
-
 design[lane_record]="lane deep_lane"
 runs[lane_record]=""
 fault_file[lane_record]=rtl/tiac_lane_capture.sv
@@ -76,7 +93,8 @@ fault_text[lane_record]="the old record's last write sets record complete after 
 fault_message[lane_record]="second start at s \+ 512: STATUS at s \+ 612 reads 00001003, expected 00001001"
 
 design[deep_lane_record]="lane deep_lane"
-bench_file[deep_lane_record]=lane_record
+source[deep_lane_record]=lane_record
+top[deep_lane_record]=tiac_deep_lane_record_unit_tb
 runs[deep_lane_record]=""
 fault_file[deep_lane_record]=rtl/tiac_deep_lane_capture.sv
 fault_sed[deep_lane_record]="s/ && !capture_active//"
@@ -92,12 +110,26 @@ design_files() {
   python3 -c 'import json, sys; print("\n".join(dict.fromkeys(f for name in sys.argv[1:] for f in json.load(open(f"designs/tiac_{name}.json"))["files"])))' $1
 }
 
+# design_models DESIGNS: the memory models that the designs' own testbenches
+# read, each once
+design_models() {
+  # shellcheck disable=SC2086
+  python3 -c 'import json, sys
+models = {}
+for name in sys.argv[1:]:
+    found = [f for f in json.load(open(f"designs/tiac_{name}.json"))["bench"]["files"] if f.startswith("tb/models/")]
+    if not found:
+        sys.exit(f"no memory models in the bench files of designs/tiac_{name}.json")
+    models.update(dict.fromkeys(found))
+print("\n".join(models))' $1
+}
+
 # ---- Runs ---------------------------------------------------------------------
 # run_bench NAME TAG PLUSARGS: one run, with its verdict in $verdict
 run_bench() {
   local name=$1 tag=$2 args=$3
   local command=${SIM4_CMD//\{files\}/$work/$name.f}
-  command=${command//\{top\}/tiac_${name}_unit_tb}
+  command=${command//\{top\}/${top[$name]:-tiac_${source[$name]:-$name}_unit_tb}}
   log="$work/$tag.log"
   local start=$SECONDS
   # shellcheck disable=SC2086
@@ -117,9 +149,10 @@ passed=0
 failed=0
 for name in "${benches[@]}"; do
   rtl=$(design_files "${design[$name]}") || exit 1
+  models=$(design_models "${design[$name]}") || exit 1
   if [ $bad -eq 1 ]; then
     file=${fault_file[$name]}
-    copy="$work/$(basename "$file")"
+    copy="$work/${name}_$(basename "$file")"
     sed "${fault_sed[$name]}" "$file" > "$copy"
     if cmp -s "$file" "$copy"; then
       echo "unit-benches: the fault of $name was not planted: '${fault_sed[$name]}' changed nothing in $file"
@@ -132,12 +165,11 @@ for name in "${benches[@]}"; do
     rtl=$(echo "$rtl" | sed "s#^$file\$#$copy#")
   fi
   {
+    [ -n "${defines[$name]:-}" ] && echo "${defines[$name]}"
     cat build/ownchecks/cells/cells.f
-    echo tb/models/fakeram7_128x64.sv
-    echo tb/models/fakeram_32x46.sv
-    echo tb/models/fakeram7_2048x39.sv
+    echo "$models"
     echo "$rtl"
-    echo "tb/unit/tiac_${bench_file[$name]:-$name}_unit_tb.sv"
+    echo "tb/unit/tiac_${source[$name]:-$name}_unit_tb.sv"
   } > "$work/$name.f"
 
   mapfile -t list <<< "${runs[$name]}"
