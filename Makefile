@@ -464,7 +464,7 @@ signoff:
 
 engine-signoff: lane-signoff top-signoff
 	$(MAKE) check-floorplan top-check-floorplan lane-check-chains top-flat-timing
-	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck s1-latch-check test-s1-latch-check unit-benches test-unit-benches
+	$(MAKE) scan-shift scan-shift-top test-scan-shift xcheck test-xcheck-final s1-latch-check test-s1-latch-check unit-benches test-unit-benches
 	$(MAKE) locator-probe test-locator-probe lane-lockstep test-lane-lockstep test-lockstep-sum-c test-lockstep-clamp-flag
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
@@ -475,7 +475,7 @@ engine-signoff: lane-signoff top-signoff
 derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep check-floorplan top-check-floorplan test-check-floorplan test-clock-pin lane-check-chains
 	$(MAKE) VARIANT=deep top-flat-timing test-flat-verdict
-	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck read-spacing test-read-spacing
+	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck test-xcheck-final read-spacing test-read-spacing
 	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count
 	$(MAKE) VARIANT=deep lane-slew-buffers top-slew-buffers test-slew-buffers

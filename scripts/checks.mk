@@ -12,7 +12,7 @@ LANE_LEVEL := $(LANE_NAME:tiac_%=%)
 TOP_LEVEL  := $(TOP_NAME:tiac_%=%)
 
 # ---- Four-state reset check -------------------------------------------------
-.PHONY: xcheck xcheck-lane xcheck-top test-xcheck
+.PHONY: xcheck xcheck-lane xcheck-top test-xcheck test-xcheck-final
 xcheck: xcheck-lane xcheck-top
 
 xcheck-lane:
@@ -23,10 +23,16 @@ xcheck-lane:
 xcheck-top:
 	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) rtl
 	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) synth
+	@$(CHECK_ENV) scripts/xcheck.sh $(TOP_LEVEL) final
 
 # The check must refuse a run without reset and one with unknown valid data.
+# CI builds no routed level, so the refusals on the routed netlists have a
+# target of their own, run in make signoff.
 test-xcheck:
 	@$(CHECK_ENV) tests/xcheck/run_negative.sh $(LANE_LEVEL) $(TOP_LEVEL)
+
+test-xcheck-final:
+	@$(CHECK_ENV) tests/xcheck/run_negative.sh --final $(LANE_LEVEL) $(TOP_LEVEL)
 
 # ---- Scan shift -------------------------------------------------------------
 .PHONY: scan-shift scan-shift-lane scan-shift-top test-scan-shift

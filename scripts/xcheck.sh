@@ -19,8 +19,7 @@ case "$level" in
   *) echo "xcheck: level must be lane, top, deep_lane or deep_top, not '$level'" >&2; exit 2 ;;
 esac
 case "$source" in
-  rtl|synth) ;;
-  final) [ "tiac_$level" = $lane ] || { echo "xcheck: no routed top netlist yet" >&2; exit 2; } ;;
+  rtl|synth|final) ;;
   *) echo "xcheck: source must be rtl, synth or final, not '$source'" >&2; exit 2 ;;
 esac
 case "$bad" in
@@ -50,7 +49,8 @@ case "$source" in
   rtl)   design=$(design_files "$level") || exit 1 ;;
   synth) design="$flow/$lane/synth.v"
          [ "tiac_$level" = $lane ] || design="$design $flow/tiac_$level/synth.v" ;;
-  final) design="$flow/$lane/final.v" ;;
+  final) design="$flow/$lane/final.v"
+         [ "tiac_$level" = $lane ] || design="$design $flow/tiac_$level/final.v" ;;
 esac
 
 for file in $design $capture_model; do

@@ -6,6 +6,14 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+# Routed netlists exist only after the layout, so --final asks for their
+# runs alone.
+sources="rtl synth"
+if [ "${1:-}" = --final ]; then
+  sources=final
+  shift
+fi
+
 levels=${*:-lane top}
 status=0
 for level in $levels; do
@@ -16,7 +24,7 @@ for level in $levels; do
     controls='ddc_valid|cfg_in_ready|cfg_out_valid'
     data='ddc_data'
   fi
-  for source in rtl synth; do
+  for source in $sources; do
     for bad in noreset xdata; do
       name=${level}_${source}_$bad
       record=build/ownchecks/xcheck/$name/record.txt
