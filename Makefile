@@ -269,6 +269,33 @@ slvt-share: $(LANE)/6_spares.odb $(TOP)/6_spares.odb
 	tclsh scripts/slvt_share.tcl $(LANE)/placed.def
 	tclsh scripts/slvt_share.tcl $(TOP)/placed.def
 
+# The same share of each level's final layout, which sign-off does not
+# measure. Like the slew buffer read, it builds nothing.
+.PHONY: slvt-final test-slvt-final
+slvt-final:
+	mkdir -p $(LANE)/reports $(TOP)/reports
+	$(PIN) tclsh scripts/slvt_share.tcl $(LANE)/final.def > $(LANE)/reports/slvt_final.txt \
+	    || { cat $(LANE)/reports/slvt_final.txt; exit 1; }
+	$(PIN) tclsh scripts/slvt_share.tcl $(TOP)/final.def > $(TOP)/reports/slvt_final.txt \
+	    || { cat $(TOP)/reports/slvt_final.txt; exit 1; }
+	@head -1 $(LANE)/reports/slvt_final.txt $(TOP)/reports/slvt_final.txt
+
+# The share must refuse a copy of the top's final DEF with just enough LVT
+# cells renamed to SLVT to pass 35% by one cell, and count exactly those.
+SLVT_FAULT := $(TOP)/reports/slvt_fault
+test-slvt-final:
+	mkdir -p $(SLVT_FAULT)
+	$(PIN) tclsh tests/slvt/over_limit.tcl $(TOP)/final.def $(SLVT_FAULT)/final.def > $(SLVT_FAULT)/fault.txt
+	@if $(PIN) tclsh scripts/slvt_share.tcl $(SLVT_FAULT)/final.def > $(SLVT_FAULT)/share.txt 2>&1; then \
+	    cat $(SLVT_FAULT)/share.txt; echo "test-slvt-final: a share above 35% passed"; exit 1; fi
+	@rm -f $(SLVT_FAULT)/final.def
+	@cat $(SLVT_FAULT)/fault.txt
+	@head -1 $(SLVT_FAULT)/share.txt
+	@counts=$$(sed -n 's/^fault: .*, \([0-9]*\) of \([0-9]*\) cells .*/cells \2  LVT [0-9]*  SLVT \1 /p' $(SLVT_FAULT)/fault.txt); \
+	test -n "$$counts" && grep -q "^$$counts" $(SLVT_FAULT)/share.txt || \
+	    { echo "test-slvt-final: refused, but not on the planted cells"; exit 1; }
+	@echo "test-slvt-final: the share one cell above 35% was refused"
+
 check-floorplan: $(LANE)/6_spares.odb
 	$(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=$(LANE_FLOW)/settings.tcl \
 	$(call PNR_LOG,scripts/check_floorplan.tcl,$(LANE)/check_floorplan.log)
@@ -469,6 +496,7 @@ engine-signoff: lane-signoff top-signoff
 	$(MAKE) deep-lockstep test-deep-lockstep test-deep-lockstep-clamp-flag test-deep-lockstep-bank-b test-deep-lockstep-complete
 	$(MAKE) test-deep-lockstep-bank-a-clock test-deep-lane-bench-bank-a-clock
 	$(MAKE) hold-cells test-hold-limits top-clock-groups bin-timing cell-count test-cell-count
+	$(MAKE) slvt-final test-slvt-final
 	$(MAKE) lane-slew-buffers top-slew-buffers test-slew-buffers
 	$(MAKE) test-tree-gaps top-tree-gaps
 
@@ -478,5 +506,6 @@ derivative-signoff: lane-signoff top-signoff
 	$(MAKE) VARIANT=deep scan-shift scan-shift-top xcheck test-xcheck-final read-spacing test-read-spacing
 	$(MAKE) capture-compare test-capture-compare
 	$(MAKE) VARIANT=deep hold-cells top-clock-groups bin-timing cell-count
+	$(MAKE) VARIANT=deep slvt-final test-slvt-final
 	$(MAKE) VARIANT=deep lane-slew-buffers top-slew-buffers test-slew-buffers
 	$(MAKE) VARIANT=deep test-tree-gaps top-tree-gaps
