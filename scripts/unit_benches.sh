@@ -28,7 +28,7 @@ rm -f "$work"/*.log "$work"/*.f "$work"/*.sv
 # and a pattern of the bench's message that must refuse it. A bench that runs
 # one source on a second design names that source and its defines, or the
 # source's second top module.
-benches=(lane_ctrl lane_datapath loop top pass pass_deep lane_record deep_lane_record)
+benches=(lane_ctrl lane_datapath loop top pass pass_deep pass_commit pass_commit_deep lane_record deep_lane_record)
 
 declare -A design source top defines runs fault_file fault_sed fault_text fault_message
 
@@ -82,6 +82,25 @@ fault_file[pass_deep]=${fault_file[pass]}
 fault_sed[pass_deep]=${fault_sed[pass]}
 fault_text[pass_deep]=${fault_text[pass]}
 fault_message[pass_deep]=${fault_message[pass]}
+
+design[pass_commit]=top
+source[pass_commit]=pass
+runs[pass_commit]="+test=commit +seed=1
++test=commit +seed=2 +period_ns=0.888 +window_log2=9 +input_period=32"
+fault_file[pass_commit]=rtl/tiac_executor.sv
+fault_sed[pass_commit]='s/assign issue_commit = commit_ready \&\& !loop_sending;/assign issue_commit = commit_ready;/'
+fault_text[pass_commit]="a commit is issued between the increments of a pass"
+fault_message[pass_commit]="BENCH FAIL .*a pass delivered [1-7] of its 8 increments"
+
+design[pass_commit_deep]=deep_top
+source[pass_commit_deep]=pass
+defines[pass_commit_deep]=+define+TIAC_DEEP_TOP
+runs[pass_commit_deep]="+test=commit +seed=3 +period_ns=0.888
++test=commit +seed=4 +window_log2=9 +input_period=64"
+fault_file[pass_commit_deep]=${fault_file[pass_commit]}
+fault_sed[pass_commit_deep]=${fault_sed[pass_commit]}
+fault_text[pass_commit_deep]=${fault_text[pass_commit]}
+fault_message[pass_commit_deep]=${fault_message[pass_commit]}
 
 # The record bench holds a top for each lane in one file, so both of its
 # benches are built on the files of both designs.

@@ -1,17 +1,21 @@
 // ----------------------------------------------------------------------------
-// tiac_pass_unit_tb.sv: coefficient writes against a loop pass
+// tiac_pass_unit_tb.sv: coefficient writes and profile loads against a loop pass
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
 module tiac_pass_unit_tb;
 
   // ---- Codes ------------------------------------------------------------------
-  localparam logic [3:0] REG_WRITE = 4'h1;
-  localparam logic [3:0] REG_READ  = 4'h2;
+  localparam logic [3:0] REG_WRITE    = 4'h1;
+  localparam logic [3:0] REG_READ     = 4'h2;
+  localparam logic [3:0] BANK_WRITE   = 4'h3;
+  localparam logic [3:0] BANK_READ    = 4'h4;
+  localparam logic [3:0] PROFILE_LOAD = 4'h5;
 
   localparam logic [3:0] TARGET_ALL = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
   localparam logic [3:0] OK         = 4'd0;
+  localparam logic [3:0] PARITY     = 4'd2;
 
   localparam logic [15:0] OFFSET        = 16'h0;
   localparam logic [15:0] GAIN          = 16'h1;
@@ -25,16 +29,24 @@ module tiac_pass_unit_tb;
   localparam logic [15:0] PASS_COUNT    = 16'h6;
 
   localparam logic [3:0] LANE_READ      = 4'h2;
+  localparam logic [3:0] LANE_COMMIT    = 4'h6;
   localparam logic [3:0] LANE_INCREMENT = 4'hA;
   localparam logic [3:0] LANE_RESTART   = 4'hB;
 
   localparam int EXEC_ISSUE = 2;
+  localparam int EXEC_WAIT  = 3;
 
   // Six kinds of write: OFFSET, GAIN and SKEW, to one lane and to all
   localparam int KINDS    = 6;
   localparam int ATTEMPTS = 10;
 
+  // Profiles 1 to 4 are loaded in turn, and profile 5 fails parity in one lane
+  localparam int LOAD_PROFILES  = 4;
+  localparam int PARITY_PROFILE = 5;
+
   // ---- Run options ------------------------------------------------------------
+  string test;
+  bit    load_test;
   int  seed;
   real period_ns;
   int  window_log2;
@@ -201,6 +213,8 @@ module tiac_pass_unit_tb;
   logic [7:0]  lane_increment;
   logic [7:0]  lane_loop_read;
   logic [15:0] lane_wdata [8];
+  logic [7:0]  lane_commit;
+  logic [43:0] lane_step [8];
 
 `define LANE_PROBE(m) \
   assign lane_offset[m]       = dut.u_lane``m.u_coef.coef_offset; \
@@ -211,7 +225,9 @@ module tiac_pass_unit_tb;
   assign lane_write_skew[m]   = dut.u_lane``m.u_ctrl.write_skew; \
   assign lane_increment[m]    = dut.u_lane``m.u_ctrl.increment; \
   assign lane_loop_read[m]    = dut.u_lane``m.u_ctrl.reg_read && dut.u_lane``m.u_ctrl.request_src; \
-  assign lane_wdata[m]        = dut.u_lane``m.u_ctrl.request_wdata[15:0];
+  assign lane_wdata[m]        = dut.u_lane``m.u_ctrl.request_wdata[15:0]; \
+  assign lane_commit[m]       = dut.u_lane``m.u_ctrl.commit; \
+  assign lane_step[m]         = dut.u_lane``m.u_ctrl.request_wdata[43:0];
 
   `LANE_PROBE(0)
   `LANE_PROBE(1)
@@ -225,10 +241,13 @@ module tiac_pass_unit_tb;
   // ---- Pass monitor -----------------------------------------------------------
   // A pass starts with the loop's read of SUM_Y in lane 0. Its increments are
   // counted at their grant, and again at the lanes' control ports, where each
-  // pass must deliver none or all eight in lane order.
+  // pass must deliver none or all eight in lane order. The send offset is
+  // taken at the loop's first increment request, because an executor request
+  // granted in that cycle delays the grant but not the pass.
   int pass_starts         = 0;
   int pass_start_cycle    = 0;
   int pass_grants         = 0;
+  bit pass_sending        = 1'b0;
   int send_offset         = -1;
   int last_grant          = -100;
   int last_port_increment = -100;
@@ -244,9 +263,17 @@ module tiac_pass_unit_tb;
   bit trial_holding = 1'b0;
   int held_most     = 0;
 
+  // The profile of the last load that passed its stage, and whether its
+  // commit has still to reach the lanes
+  int load_profile = -1;
+  bit commit_due   = 1'b0;
+  int commits      = 0;
+
   always @(posedge core_clk) begin
     bit         sending;
     bit         granted;
+    bit         waiting;
+    bit         reached;
     logic [7:0] lanes;
 
     if (cycle == 0) begin
@@ -260,25 +287,37 @@ module tiac_pass_unit_tb;
       pass_starts++;
       pass_start_cycle = cycle;
       pass_grants      = 0;
+      pass_sending     = 1'b0;
+    end
+    if (sending && !pass_sending) begin
+      pass_sending = 1'b1;
+      send_offset  = cycle - pass_start_cycle;
     end
     if (granted && sending) begin
       pass_grants++;
       last_grant = cycle;
-      if (pass_grants == 1) begin
-        send_offset = cycle - pass_start_cycle;
-      end
     end
 
-    // The write's first cycle in the executor's issue stage
+    // The write's first cycle in the executor's issue stage, or the first
+    // cycle in which every lane has answered the load's stage. The commit is
+    // ready from then on if no lane failed parity.
+    if (load_test) begin
+      reached = int'(dut.u_executor.state) == EXEC_WAIT && dut.u_executor.wait_lanes == 8'd0
+                && dut.u_executor.opcode == PROFILE_LOAD && dut.u_executor.commit_phase === 1'b0;
+      waiting = reached && dut.u_executor.err_lanes == 8'd0;
+    end else begin
+      waiting = int'(dut.u_executor.state) == EXEC_ISSUE;
+      reached = waiting && dut.u_executor.opcode == REG_WRITE;
+    end
     if (trial_holding) begin
-      if (int'(dut.u_executor.state) == EXEC_ISSUE) begin
+      if (waiting) begin
         trial_held++;
       end else begin
         trial_holding = 1'b0;
         held_most     = (trial_held > held_most) ? trial_held : held_most;
       end
     end
-    if (trial_armed && int'(dut.u_executor.state) == EXEC_ISSUE && dut.u_executor.opcode == REG_WRITE) begin
+    if (trial_armed && reached) begin
       trial_armed       = 1'b0;
       trial_seen        = 1'b1;
       trial_issue_cycle = cycle;
@@ -316,15 +355,47 @@ module tiac_pass_unit_tb;
       end
       delivered = 0;
     end
+    if (lanes != 8'd0 && dut.ctl_op == LANE_COMMIT) begin
+      if (lanes != 8'hFF || dut.ctl_src !== 1'b0) begin
+        fail($sformatf("COMMIT to lanes %h from source %b, expected all lanes from the executor", lanes, dut.ctl_src));
+      end
+      if (!commit_due) begin
+        fail("a COMMIT reached the lanes without a load whose stage passed in every lane");
+      end
+      commits++;
+    end
 
     check_lanes(sending);
     cycle++;
   end
 
+  // ---- Profiles ---------------------------------------------------------------
+  logic [11:0] profile_offset [8][8];
+  logic [15:0] profile_gain [8][8];
+  logic [15:0] profile_skew [8][8];
+
+  function automatic logic [45:0] profile_word(input int profile, input int m);
+    logic [43:0] set;
+    set = {profile_skew[profile][m], profile_gain[profile][m], profile_offset[profile][m]};
+    return {^set[43:22], ^set[21:0], set};
+  endfunction
+
+  function automatic longint profile_gain_sum(input int profile);
+    longint total = 0;
+    for (int m = 0; m < 8; m++) total += longint'(profile_gain[profile][m]);
+    return total;
+  endfunction
+
+  function automatic longint profile_skew_sum(input int profile);
+    longint total = 0;
+    for (int m = 0; m < 8; m++) total += longint'($signed(profile_skew[profile][m]));
+    return total;
+  endfunction
+
   // ---- Sums and written values ------------------------------------------------
-  // The expected sums follow the host's writes in the cycle that each takes
-  // effect. A written value is held until a pass that read the lane after
-  // the write sends the lane its next increment.
+  // The expected sums follow the host's writes and commits in the cycle that
+  // each takes effect. A written value or a committed set is held until a
+  // pass that read the lane after it sends the lane its next increment.
   longint expect_gain_sum = 8 * 32768;
   longint expect_skew_sum = 0;
   longint shown_gain_move = 0;
@@ -336,6 +407,17 @@ module tiac_pass_unit_tb;
   logic [15:0] pending_value [8][3];
   int          write_cycle [8];
   int          loop_read_cycle [8];
+  bit          commit_pending [8];
+  int          commit_cycle = -1;
+  int          commit_profile = -1;
+  bit          commit_sums_open = 1'b0;
+  int          commit_sum_checks = 0;
+
+  // Each lane's set as its own requests give it
+  bit          model_valid = 1'b0;
+  logic [11:0] model_offset [8];
+  logic [15:0] model_gain [8];
+  logic [15:0] model_skew [8];
 
   function automatic longint gain_sum();
     longint total = 0;
@@ -382,7 +464,45 @@ module tiac_pass_unit_tb;
     end
     was_quiet = quiet;
 
+    // From a commit to the first increment after it, the sums are the profile's
+    if (commit_sums_open) begin
+      commit_sum_checks++;
+      if (gain_sum() != profile_gain_sum(commit_profile) || skew_sum() != profile_skew_sum(commit_profile)) begin
+        fail({$sformatf("%0d cycles after the commit of profile %0d the sums of the gains and skews are %0d and %0d,",
+                        cycle - commit_cycle, commit_profile, gain_sum(), skew_sum()),
+              $sformatf(" the profile's %0d and %0d", profile_gain_sum(commit_profile),
+                        profile_skew_sum(commit_profile))});
+        commit_sums_open = 1'b0;
+      end
+    end
+
+    // A commit of every lane leaves the profile's sums, whatever the lanes
+    // held before it
+    if (lane_commit == 8'hFF && commit_due) begin
+      expect_gain_sum = profile_gain_sum(load_profile);
+      expect_skew_sum = profile_skew_sum(load_profile);
+      shown_gain_move = 0;
+      shown_skew_move = 0;
+    end
+
+    if (!core_rst_n) begin
+      model_valid = 1'b0;
+    end else if (!model_valid) begin
+      model_valid  = 1'b1;
+      model_offset = lane_offset;
+      model_gain   = lane_gain;
+      model_skew   = lane_skew;
+    end
+
     for (int m = 0; m < 8; m++) begin
+      if (model_valid
+          && {lane_offset[m], lane_gain[m], lane_skew[m]} !== {model_offset[m], model_gain[m], model_skew[m]}) begin
+        fail($sformatf("lane %0d holds offset %h, gain %h, skew %h, its requests give %h, %h, %h", m, lane_offset[m],
+                       lane_gain[m], lane_skew[m], model_offset[m], model_gain[m], model_skew[m]));
+        model_offset[m] = lane_offset[m];
+        model_gain[m]   = lane_gain[m];
+        model_skew[m]   = lane_skew[m];
+      end
       for (int r = 0; r < 3; r++) begin
         if (pending[m][r] && lane_value(m, r) !== pending_value[m][r]) begin
           fail($sformatf("lane %0d register %0d is %h after the write of %h", m, r, lane_value(m, r),
@@ -397,25 +517,58 @@ module tiac_pass_unit_tb;
         if ((pending[m][0] || pending[m][1] || pending[m][2]) && loop_read_cycle[m] < write_cycle[m]) begin
           fail($sformatf("lane %0d took an increment of a pass that read it before the write", m));
         end
+        if (commit_pending[m] && loop_read_cycle[m] < commit_cycle) begin
+          fail($sformatf("lane %0d took an increment of a pass that read it before the commit of profile %0d", m,
+                         commit_profile));
+        end
+        for (int r = 0; r < 3; r++) pending[m][r] = 1'b0;
+        commit_pending[m] = 1'b0;
+        commit_sums_open  = 1'b0;
+        model_offset[m]   = model_offset[m] + lane_step[m][11:0];
+        model_gain[m]     = model_gain[m] + lane_step[m][27:12];
+        model_skew[m]     = model_skew[m] + lane_step[m][43:28];
+      end
+      if (lane_commit[m]) begin
+        if (!commit_due) begin
+          fail($sformatf("lane %0d decoded a COMMIT with no load that passed its stage", m));
+        end else begin
+          if (lane_commit != 8'hFF) begin
+            expect_gain_sum += longint'(profile_gain[load_profile][m]) - longint'(lane_gain[m]);
+            expect_skew_sum += longint'($signed(profile_skew[load_profile][m])) - longint'($signed(lane_skew[m]));
+          end
+          model_offset[m]   = profile_offset[load_profile][m];
+          model_gain[m]     = profile_gain[load_profile][m];
+          model_skew[m]     = profile_skew[load_profile][m];
+          commit_pending[m] = 1'b1;
+          commit_cycle      = cycle;
+          commit_profile    = load_profile;
+          commit_sums_open  = 1'b1;
+        end
         for (int r = 0; r < 3; r++) pending[m][r] = 1'b0;
       end
       if (lane_write_offset[m]) begin
+        model_offset[m]     = lane_wdata[m][11:0];
         pending[m][0]       = 1'b1;
         pending_value[m][0] = {{4{lane_wdata[m][11]}}, lane_wdata[m][11:0]};
         write_cycle[m]      = cycle;
       end
       if (lane_write_gain[m]) begin
         expect_gain_sum     += longint'(lane_wdata[m]) - longint'(lane_gain[m]);
+        model_gain[m]       = lane_wdata[m];
         pending[m][1]       = 1'b1;
         pending_value[m][1] = lane_wdata[m];
         write_cycle[m]      = cycle;
       end
       if (lane_write_skew[m]) begin
         expect_skew_sum     += longint'($signed(lane_wdata[m])) - longint'($signed(lane_skew[m]));
+        model_skew[m]       = lane_wdata[m];
         pending[m][2]       = 1'b1;
         pending_value[m][2] = lane_wdata[m];
         write_cycle[m]      = cycle;
       end
+    end
+    if (lane_commit != 8'd0) begin
+      commit_due = 1'b0;
     end
   endtask
 
@@ -433,21 +586,23 @@ module tiac_pass_unit_tb;
   endtask
 
   task automatic send_command(input logic [3:0] opcode, input logic [3:0] target, input logic [15:0] address,
-                              input int beats, input logic [31:0] data);
+                              input int beats, input logic [31:0] data, input logic [31:0] data_high = 0);
     send_beat({opcode, target, 8'd0, address});
     if (beats > 0) send_beat(data);
+    if (beats > 1) send_beat(data_high);
   endtask
 
-  // The header is taken at a rising edge placed at rise_time, and the data
+  // The header is taken at a rising edge placed at rise_time, and a data
   // beat at the edge after it.
-  task automatic send_timed_write(input realtime rise_time, input logic [3:0] target, input logic [15:0] address,
-                                  input logic [31:0] data, output int accept_cycle);
+  task automatic send_timed_command(input realtime rise_time, input logic [3:0] opcode, input logic [3:0] target,
+                                    input logic [15:0] address, input int beats, input logic [31:0] data,
+                                    output int accept_cycle);
     cfg_rise_at = rise_time;
     @(negedge cfg_clk);
     while (rise_time > $realtime + 6.0) begin
       @(negedge cfg_clk);
     end
-    cfg_in_data  = {REG_WRITE, target, 8'd0, address};
+    cfg_in_data  = {opcode, target, 8'd0, address};
     cfg_in_valid = 1'b1;
     trial_armed  = 1'b1;
     trial_seen   = 1'b0;
@@ -456,11 +611,13 @@ module tiac_pass_unit_tb;
       @(posedge cfg_clk);
     end
     accept_cycle = cycle;
-    @(negedge cfg_clk);
-    cfg_in_data = data;
-    @(posedge cfg_clk);
-    while (!cfg_in_ready) begin
+    if (beats > 0) begin
+      @(negedge cfg_clk);
+      cfg_in_data = data;
       @(posedge cfg_clk);
+      while (!cfg_in_ready) begin
+        @(posedge cfg_clk);
+      end
     end
     @(negedge cfg_clk);
     cfg_in_valid = 1'b0;
@@ -486,11 +643,13 @@ module tiac_pass_unit_tb;
 
   int seq = 0;
 
-  task automatic get_response(input string name, input logic [3:0] opcode, input logic [3:0] target,
-                              input int length, output logic [31:0] data);
+  task automatic get_reply(input string name, input logic [3:0] opcode, input logic [3:0] target, input int length,
+                           input logic [3:0] code, input logic [7:0] mask, output logic [31:0] data,
+                           output logic [31:0] data_high);
     logic [31:0] header;
     logic [31:0] status;
-    data = 32'd0;
+    data      = 32'd0;
+    data_high = 32'd0;
     wait_beats(length + 2);
     if (beats.size() < length + 2) begin
       fail({name, ": no response"});
@@ -498,14 +657,21 @@ module tiac_pass_unit_tb;
     end
     header = beats.pop_front();
     if (length > 0) data = beats.pop_front();
+    if (length > 1) data_high = beats.pop_front();
     status = beats.pop_front();
     if (header !== {opcode, target, 8'(seq), 8'd0, 8'(length)}) begin
       fail($sformatf("%s: header %h, expected %h", name, header, {opcode, target, 8'(seq), 8'd0, 8'(length)}));
     end
-    if (status !== {OK, 28'd0}) begin
-      fail($sformatf("%s: status %h, expected OK", name, status));
+    if (status !== {code, 4'd0, mask, 16'd0}) begin
+      fail($sformatf("%s: status %h, expected %h", name, status, {code, 4'd0, mask, 16'd0}));
     end
     seq = (seq + 1) % 256;
+  endtask
+
+  task automatic get_response(input string name, input logic [3:0] opcode, input logic [3:0] target,
+                              input int length, output logic [31:0] data);
+    logic [31:0] unused;
+    get_reply(name, opcode, target, length, OK, 8'd0, data, unused);
   endtask
 
   task automatic write_register(input string name, input logic [3:0] target, input logic [15:0] address,
@@ -577,7 +743,7 @@ module tiac_pass_unit_tb;
     if (!found) return;
     start = pass_start_cycle;
     aim   = start + send_offset + target_position - 1 - issue_delay;
-    send_timed_write(cycle_start(aim) + 0.3 * period_ns, target, register[15:0], value, accept_cycle);
+    send_timed_command(cycle_start(aim) + 0.3 * period_ns, REG_WRITE, target, register[15:0], 1, value, accept_cycle);
     get_response(name, REG_WRITE, target, 0, data);
     trials++;
     if (!trial_seen) begin
@@ -602,6 +768,156 @@ module tiac_pass_unit_tb;
     write_register("spread skew", 4'(lane), SKEW, coefficient_value(2));
   endtask
 
+  // ---- Load trials ------------------------------------------------------------
+  int         load_met [10];
+  int         loads           = 0;
+  int         good_loads      = 0;
+  int         load_delay      = 20;
+  int         load_lead [10];
+  int         parity_lane     = 0;
+  int         parity_position = -1;
+  int         active_profile  = 0;
+  logic [7:0] failed_mask     = 8'd0;
+
+  // Distinct gains and skews near 1.0 in every lane
+  task automatic make_profile(input int profile);
+    bit distinct;
+    for (int m = 0; m < 8; m++) begin
+      profile_offset[profile][m] = 12'(pick_range(-20, 20));
+      do begin
+        profile_gain[profile][m] = 16'(pick_range(16'h7800, 16'h8800));
+        profile_skew[profile][m] = 16'(pick_range(-1500, 1500));
+        distinct = 1'b1;
+        for (int n = 0; n < m; n++) begin
+          distinct &= profile_gain[profile][n] != profile_gain[profile][m];
+          distinct &= profile_skew[profile][n] != profile_skew[profile][m];
+        end
+      end while (!distinct);
+    end
+  endtask
+
+  task automatic bank_write(input string name, input logic [3:0] target, input int profile, input logic [45:0] word);
+    logic [31:0] unused;
+    send_command(BANK_WRITE, target, 16'(profile), 2, word[31:0], {18'd0, word[45:32]});
+    get_response(name, BANK_WRITE, target, 0, unused);
+  endtask
+
+  task automatic bank_check(input string name, input int lane, input int profile, input logic [45:0] word);
+    logic [31:0] data;
+    logic [31:0] data_high;
+    send_command(BANK_READ, 4'(lane), 16'(profile), 0, 0);
+    get_reply(name, BANK_READ, 4'(lane), 2, OK, 8'd0, data, data_high);
+    if ({data_high, data} !== {18'd0, word}) begin
+      fail($sformatf("%s: lane %0d reads %h, stored %h", name, lane, {data_high[13:0], data}, word));
+    end
+  endtask
+
+  // Profiles 1 to 4 with good parity in every lane. Profile 5 is one word
+  // written to all lanes, then again to one lane with a parity bit inverted.
+  task automatic store_profiles();
+    logic [45:0] word;
+    int          lane;
+    for (int profile = 1; profile <= LOAD_PROFILES; profile++) begin
+      make_profile(profile);
+      for (int m = 0; m < 8; m++) begin
+        bank_write($sformatf("BANK_WRITE of profile %0d, lane %0d", profile, m), 4'(m), profile,
+                   profile_word(profile, m));
+      end
+    end
+
+    make_profile(PARITY_PROFILE);
+    for (int m = 1; m < 8; m++) begin
+      profile_offset[PARITY_PROFILE][m] = profile_offset[PARITY_PROFILE][0];
+      profile_gain[PARITY_PROFILE][m]   = profile_gain[PARITY_PROFILE][0];
+      profile_skew[PARITY_PROFILE][m]   = profile_skew[PARITY_PROFILE][0];
+    end
+    bank_write("BANK_WRITE of profile 5 to all lanes", TARGET_ALL, PARITY_PROFILE, profile_word(PARITY_PROFILE, 0));
+    parity_lane = pick(8);
+    word        = profile_word(PARITY_PROFILE, parity_lane);
+    word[44 + pick(2)] ^= 1'b1;
+    bank_write($sformatf("BANK_WRITE of profile 5, lane %0d, bad parity", parity_lane), 4'(parity_lane),
+               PARITY_PROFILE, word);
+
+    // Words as stored
+    bank_check("BANK_READ of the bad word", parity_lane, PARITY_PROFILE, word);
+    lane = (parity_lane + 1 + pick(7)) % 8;
+    bank_check("BANK_READ of profile 5", lane, PARITY_PROFILE, profile_word(PARITY_PROFILE, lane));
+    lane = pick(8);
+    bank_check("BANK_READ of profile 1", lane, 1, profile_word(1, lane));
+  endtask
+
+  // One PROFILE_LOAD, aimed so that every lane has answered its stage with
+  // the target number of the pass's increments granted
+  task automatic load_trial(input int target_position, input int profile, input bit bad);
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [31:0] expected;
+    logic [7:0]  mask;
+    int          lane;
+    int          start;
+    int          aim;
+    int          accept_cycle;
+    int          delay;
+    bit          found;
+    string       name;
+
+    name = $sformatf("load %0d, profile %0d", loads, profile);
+    mask = bad ? 8'd1 << parity_lane : 8'd0;
+    wait_pass_start(found);
+    if (!found) return;
+    start = pass_start_cycle;
+    delay = load_delay;
+    aim   = start + send_offset + target_position - 1 - delay + load_lead[target_position];
+    commit_due = !bad;
+    if (!bad) begin
+      load_profile = profile;
+    end
+    send_timed_command(cycle_start(aim) + 0.3 * period_ns, PROFILE_LOAD, TARGET_ALL, 16'(profile), 0, 0,
+                       accept_cycle);
+    get_reply(name, PROFILE_LOAD, TARGET_ALL, 0, bad ? PARITY : OK, mask, data, unused);
+    loads++;
+    if (!trial_seen) begin
+      fail({name, ": the lanes never all answered the stage"});
+      trial_armed = 1'b0;
+      return;
+    end
+    load_delay = trial_issue_cycle - accept_cycle;
+
+    // A stage on the bus during the increments delays the rest of them by a
+    // cycle, so later positions need a later load.
+    if (load_delay == delay && trial_position < target_position) begin
+      load_lead[target_position]++;
+    end else if (load_delay == delay && trial_position > target_position) begin
+      load_lead[target_position]--;
+    end
+
+    // One lane through the port before the next pass, then the top's status
+    if (bad) begin
+      parity_position = trial_position;
+      failed_mask     = mask;
+    end else begin
+      good_loads++;
+      load_met[trial_position]++;
+      active_profile = profile;
+      lane           = pick(8);
+      read_register({name, ", GAIN_SKEW"}, 4'(lane), GAIN_SKEW, data);
+      expected = {profile_skew[profile][lane], profile_gain[profile][lane]};
+      if (data !== expected) begin
+        fail($sformatf("%s: GAIN_SKEW of lane %0d reads %h, the profile holds %h", name, lane, data, expected));
+      end
+      read_register({name, ", OFFSET"}, 4'(lane), OFFSET, data);
+      expected = {{20{profile_offset[profile][lane][11]}}, profile_offset[profile][lane]};
+      if (data !== expected) begin
+        fail($sformatf("%s: OFFSET of lane %0d reads %h, the profile holds %h", name, lane, data, expected));
+      end
+    end
+    read_register({name, ", STATUS"}, TARGET_TOP, STATUS, data);
+    if (data[23:16] !== failed_mask || data[12:8] !== 5'(active_profile)) begin
+      fail($sformatf("%s: STATUS gives profile %0d and failed lanes %h, expected profile %0d and %h", name,
+                     data[12:8], data[23:16], active_profile, failed_mask));
+    end
+  endtask
+
   // ---- Sequence ---------------------------------------------------------------
   initial begin
     logic [31:0] data;
@@ -613,6 +929,10 @@ module tiac_pass_unit_tb;
     longint      read_skew_sum;
     bit          found;
 
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "write";
+    end
+    load_test = test == "commit";
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -626,8 +946,11 @@ module tiac_pass_unit_tb;
     void'(random64());
     step_gain = pick_range(8, 10);
     step_skew = pick_range(9, 12);
-    $display("seed %0d, core_clk %0.3f ns, WINDOW_LOG2 %0d, input period %0d cycles, sg %0d, sc %0d", seed,
-             period_ns, window_log2, input_period, step_gain, step_skew);
+    $display("test %s, seed %0d, core_clk %0.3f ns, WINDOW_LOG2 %0d, input period %0d cycles, sg %0d, sc %0d", test,
+             seed, period_ns, window_log2, input_period, step_gain, step_skew);
+    if (test != "write" && test != "commit") begin
+      fail({"unknown test ", test, ", expected write or commit"});
+    end
     if (input_period < 8 || input_period > 64 || (1 << window_log2) % input_period != 0) begin
       fail("the input period must be 8 to 64 cycles and divide the window");
     end
@@ -635,10 +958,13 @@ module tiac_pass_unit_tb;
     for (int m = 0; m < 8; m++) begin
       write_cycle[m]     = -1;
       loop_read_cycle[m] = -1;
+      commit_pending[m]  = 1'b0;
       for (int r = 0; r < 3; r++) pending[m][r] = 1'b0;
     end
-    for (int k = 0; k < KINDS; k++) begin
-      for (int p = 0; p < 10; p++) met[k][p] = 0;
+    for (int p = 0; p < 10; p++) begin
+      load_met[p]  = 0;
+      load_lead[p] = 0;
+      for (int k = 0; k < KINDS; k++) met[k][p] = 0;
     end
 
     core_rst_n   = 1'b0;
@@ -659,6 +985,9 @@ module tiac_pass_unit_tb;
       write_register("GAIN", 4'(m), GAIN, coefficient_value(1));
       write_register("SKEW", 4'(m), SKEW, coefficient_value(2));
     end
+    if (load_test) begin
+      store_profiles();
+    end
     write_register("LOOP_CTRL on", TARGET_TOP, LOOP_CTRL, 32'd1);
 
     // Two whole passes give the distance from the first read to the first
@@ -673,12 +1002,25 @@ module tiac_pass_unit_tb;
     end
 
     // Every kind after every increment of a pass
-    for (int kind = 0; kind < KINDS && passes_whole >= 2; kind++) begin
+    for (int kind = 0; kind < KINDS && passes_whole >= 2 && !load_test; kind++) begin
       for (int position = 1; position <= 8; position++) begin
         for (int attempt = 0; attempt < ATTEMPTS && met[kind][position] == 0; attempt++) begin
           trial(kind, position);
         end
       end
+    end
+
+    // A load ready after every increment of a pass, then one that fails parity
+    // while the pass sends its increments
+    for (int position = 1; position <= 8 && passes_whole >= 2 && load_test; position++) begin
+      load_lead[position] = load_lead[position - 1];
+      for (int attempt = 0; attempt < ATTEMPTS && load_met[position] == 0; attempt++) begin
+        load_trial(position, 1 + good_loads % LOAD_PROFILES, 1'b0);
+      end
+    end
+    for (int attempt = 0; attempt < ATTEMPTS && passes_whole >= 2 && load_test
+                          && (parity_position < 1 || parity_position > 8); attempt++) begin
+      load_trial(pick_range(2, 7), PARITY_PROFILE, 1'b1);
     end
 
     // Loop off, then every lane read back through the port
@@ -707,7 +1049,28 @@ module tiac_pass_unit_tb;
     end
 
     // Coverage
-    for (int kind = 0; kind < KINDS; kind++) begin
+    if (load_test) begin
+      positions = 0;
+      for (int position = 1; position <= 8; position++) begin
+        if (load_met[position] == 0) begin
+          fail($sformatf("no commit became ready after increment %0d of a pass", position));
+        end else begin
+          positions++;
+        end
+      end
+      if (parity_position < 1 || parity_position > 8) begin
+        fail("no load with a parity error met the increments of a pass");
+      end
+      if (commits != good_loads) begin
+        fail($sformatf("%0d COMMITs for %0d loads that passed their stage", commits, good_loads));
+      end
+      $display("loads: positions met %0d of 8, before the increments %0d, after them %0d, parity error at %0d",
+               positions, load_met[0], load_met[9], parity_position);
+      $display("loads %0d, whole passes %0d, empty passes %0d, sum checks %0d and %0d from a commit, %0.1f us",
+               loads, passes_whole, passes_empty, quiet_checks, commit_sum_checks, $realtime / 1000.0);
+      $display("longest hold of a ready commit %0d cycles", held_most);
+    end
+    for (int kind = 0; kind < KINDS && !load_test; kind++) begin
       positions = 0;
       for (int position = 1; position <= 8; position++) begin
         if (met[kind][position] == 0) begin
@@ -720,8 +1083,10 @@ module tiac_pass_unit_tb;
       $display("%s: positions met %0d of 8, trials before the increments %0d, after them %0d", KIND_NAME[kind],
                positions, met[kind][0], met[kind][9]);
     end
-    $display("trials %0d, whole passes %0d, empty passes %0d, sum checks %0d, longest hold %0d cycles, %0.1f us",
-             trials, passes_whole, passes_empty, quiet_checks, held_most, $realtime / 1000.0);
+    if (!load_test) begin
+      $display("trials %0d, whole passes %0d, empty passes %0d, sum checks %0d, longest hold %0d cycles, %0.1f us",
+               trials, passes_whole, passes_empty, quiet_checks, held_most, $realtime / 1000.0);
+    end
     if (quiet_checks < passes_whole) begin
       fail($sformatf("only %0d sum checks for %0d passes", quiet_checks, passes_whole));
     end
