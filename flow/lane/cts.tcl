@@ -51,8 +51,11 @@ foreach inst [$block getInsts] {
 
 # ---- Port buffers -----------------------------------------------------------
 # Every signal port that still meets logic after placement gets a buffer of
-# its own beside its pin, so the top sees one known cell at each port.
+# its own beside its pin, so the top sees one known cell at each port. The
+# buffers at the ports are then held, since the repairs of the later stages
+# remove buffers on nets they rebuild and left 14 ports bare once.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers {}
 set core [$block getCoreArea]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -68,7 +71,11 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
-    if {!$bare || ![llength [$net getITerms]]} continue
+    if {![llength [$net getITerms]]} continue
+    if {!$bare} {
+        foreach iterm [$net getITerms] { lappend port_buffers [$iterm getInst] }
+        continue
+    }
 
     set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[regsub -all {[][]} $name _]"]
     set inner  [odb::dbNet_create $block "[$net getName]_port"]
@@ -88,9 +95,13 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
     puts "port buffer: $name"
 }
 detailed_placement
+set port_buffers [lsort -unique $port_buffers]
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+puts "port buffers held: [llength $port_buffers]"
 
 # ---- SRAM clock gates -------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
