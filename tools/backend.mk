@@ -22,10 +22,18 @@ CTS_SETUP_ARGS   ?= -few_cells
 # (run 072); the engine lane's registers spread 4.6 ps at SS at 10 ps (run
 # 074). The engine's top keeps its tree at 20 ps. The derivative's top
 # builds only cfg_clk's tree with the tree builder.
+#
+# On release 1.7.1's placement of the engine's top the builder filled its
+# leaf clusters to about 38 registers where it had taken about 20 in every
+# earlier build (CTS-0016), and the main tree came out with 101 ps of skew
+# and 20 ps later at SS, which left the north band no place in its window.
+# -sink_clustering_size 20 holds the leaves at the size that the tree's
+# budgets were measured on.
 LANE_CTS_MAX_SKEW = 10
 TOP_CTS_MAX_SKEW  = $(if $(filter deep,$(VARIANT)),10,20)
+TOP_CTS_CLUSTERS  = $(if $(filter deep,$(VARIANT)),,-sink_clustering_size 20)
 LANE_CTS_ARGS = -max_skew $(LANE_CTS_MAX_SKEW) -no_inverters
-CTS_ARGS      = -max_skew $(TOP_CTS_MAX_SKEW) -no_inverters
+CTS_ARGS      = $(strip -max_skew $(TOP_CTS_MAX_SKEW) -no_inverters $(TOP_CTS_CLUSTERS))
 
 # ---- Hold repair ------------------------------------------------------------
 # Beyond the ends that miss its margin, laypnr's hold repair by default also
