@@ -1107,7 +1107,8 @@ Branch           Registers                    Structure
 S1 branch        193 S1 registers and their   Taken from the pin's wire ahead of
                  193 latches                  the trunk (section 10.1)
 Register tree    S2 copies and the west band  Built by the tree builder from the
-                                              root, skew bound 20 ps
+                                              root, skew bound 20 ps, leaf
+                                              clusters of at most 20 registers
 Lane branch      the eight lanes' clock pins  An H from the root, one driver per
                                               column in the channel west of it
 North branch     merge, DDC and neighbour     A hub at the middle of the north
@@ -1585,7 +1586,9 @@ macros and halos). With the derivative's 1,899.67 um2 of synthesized cells
 at RTL freeze this gives 26.674 um of logic between the macros' halos, a
 core of 71.334 x 171.180 um and a die of **73.494 x 173.340 um**
 (12,739.4 um2) with the engine's 1.08 um margin, which is the frozen
-outline. Counted as the engine counts
+outline. The floorplan holds the synthesized cells within half a point of
+the density that they give in the frozen outline, 42.33% from release
+1.7.1. Counted as the engine counts
 it, cells and macros over the core, the whole core is then about 72%
 utilized, because the macros are most of it. The derivative's lane die
 must not exceed **12,900 um2**, which leaves room for cell growth and site
