@@ -1145,3 +1145,77 @@ The last column names the run or test that is to carry each check. A check
 that its run record does not show is open. On the trial builds the tree gap
 check passed every gap of the engine's top and failed the derivative's
 north band at FF (run 075), which stays a listed miss.
+
+12 Defects Found in Release 1.7
+===============================
+
+The defects below were found in the released design of release 1.7 and
+are mended in release 1.7.1. Each covering test fails on the design before
+the mend, or on a planted copy of the old code, and passes after it. The
+unit benches run in ``make unit-benches`` and their planted faults in
+``make test-unit-benches``, both in CI and in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - A lane coefficient write (OFFSET, GAIN or SKEW, one lane or all)
+       that reached the control bus after one or more INCREMENTs of a loop
+       pass aborted the pass there. Lanes 0 to j-1 had their steps and the
+       rest did not, so the sums of the eight gains and skews moved (by
+       -16,118 and -218 LSB after lane 0 alone) and were never pulled back.
+       A commit met the pass in the same way.
+     - high
+     - The executor holds a coefficient write or a commit while the loop
+       sends a pass's increments, at most eight cycles, so a pass applies
+       all of its steps or none (specification 6.6).
+     - ``tb/unit/tiac_pass_unit_tb.sv`` on both tops: writes of each kind
+       and loads aimed after each of the eight increments, with sums,
+       written values and whole passes checked. On the old RTL every
+       position 1 to 7 split a pass; with the hold taken out of a copy of
+       the executor the bench is refused on both tops.
+   * - RD-2
+     - A CAPTURE_START 512 cycles after the previous one (2,048 in the
+       derivative) was followed by the old record's last write, which set
+       record complete one cycle after the start had cleared it. STATUS
+       read 0x1003 through the whole new capture.
+     - low
+     - Record complete is set only by the last write of a record that is no
+       longer being captured (specification 15.2).
+     - ``tb/unit/tiac_lane_record_unit_tb.sv`` on both lanes: second starts
+       at 511, 512 and 513 cycles (2,047 to 2,049), STATUS read every other
+       cycle; the old term in a copy of each capture unit is refused.
+   * - RD-3
+     - The four-state reset check ran on the RTL and the synthesized
+       netlists only, and refused a routed top. The routed top holds the
+       port and reset tree buffers, the S1 branch, the scan stitching and
+       lockup latches, the spares and the repair buffers that the
+       synthesized netlist lacks.
+     - medium
+     - ``make xcheck`` runs the routed top netlist of each design with its
+       routed lanes, in ``make signoff``.
+     - The release run at both tops, and ``make test-xcheck-final``, which
+       sees the routed lane and top refuse a run without reset and one with
+       unknown data.
+   * - RD-4
+     - The SLVT share, which sign-off does not measure, was checked on the
+       lane's placed DEF only. The engine top's SLVT cells grew from 964 to
+       1,621 after the last stage that a check read.
+     - medium
+     - ``make slvt-final`` reads the final DEF of every level and fails above
+       35%, in ``make signoff``.
+     - The release run at all four levels, and ``make test-slvt-final``,
+       which refuses a copy of the top's final DEF one cell above 35%.
+   * - RD-5
+     - The lane's shift-mode constraints said that the functional port
+       budgets stand in that mode too, but set the 1.0 ns maximums of 600
+       and 550 ps where the functional ones are 488 and 438 ps.
+     - low
+     - The shift mode takes the functional maximums.
+     - Sign-off of both lanes in the shift mode on the release run.

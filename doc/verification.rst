@@ -62,10 +62,14 @@ Both benches run with core_clk at the period of the level's design file,
 applies another period. ``tests/run_lane_taps.sh`` builds the lane bench at
 TAP_PAIRS 4 and 6, which the sign-off bench cannot do because it never
 overrides a parameter. The project's own checks add a four-state reset run
-of both levels on RTL and netlists (``make xcheck``), a scan shift of every
+of both levels on the RTL and on the synthesized and routed netlists (``make
+xcheck``; the routed top runs with its routed lanes), a scan shift of every
 chain (``make scan-shift``), the S1 latch check (section 6), the unit
-benches (section 8) and, from release 1.3, the count of cells over all
-levels (section 9). Sign-off's faults check plants two faults on the top
+benches (section 8), the count of cells over all levels (section 9) and
+the SLVT share of every level's final layout against 35% (``make
+slvt-final``). ``make test-xcheck-final`` and ``make test-slvt-final``
+plant a fault for each of the last two on the routed levels, in ``make
+signoff``. Sign-off's faults check plants two faults on the top
 bench's record locator in every sign-off run (section 10). From release
 1.6.1 the derivative lane's bench must refuse bank A's clock gate on the
 inverted clock, a proof holds the derivative top's capture reads at least
@@ -581,7 +585,7 @@ on every landing (section 8).
 8 Unit Benches
 ==============
 
-The four benches of ``tb/unit`` each check one block on the RTL against a
+The six benches of ``tb/unit`` each check one block on the RTL against a
 reference of their own. ``make unit-benches`` runs them
 (``scripts/unit_benches.sh``), and CI runs it on every landing. A run
 passes when the simulator exits 0 with BENCH PASS and no BENCH FAIL. Each
@@ -614,10 +618,26 @@ top, 1                 the DDC stream at latency 12,   the ID 0x7AC10006 of a
                        capture, unknown codes, core    ID read differs
                        reset with responses open,
                        back-pressure
+loop pass, 4 runs a    coefficient writes of OFFSET,   the executor's hold of a
+design (engine and     GAIN and SKEW, one lane and     write taken out; sums move
+derivative top)        all, and profile loads, aimed   (RD-1). The hold of a commit
+                       after each of the eight         taken out; a pass delivers
+                       increments of a pass; sums of   1 to 7 of its increments
+                       gains and skews, written        (``tiac_executor.sv``)
+                       values, whole passes, a load
+                       with a parity error
+record, 1 a lane       second CAPTURE_START 511, 512   the old record complete term
+(engine and            and 513 cycles after the first  (``tiac_lane_capture.sv``,
+derivative lane)       (2,047 to 2,049), STATUS in     ``tiac_deep_lane_capture.sv``);
+                       every other cycle through the   STATUS reads 0x1003 (RD-2)
+                       new record
 =====================  ==============================  ==============================
 
-All 9 runs passed in about 4.5 s, and the 4 faults were refused in about
-1 s.
+The 19 runs pass in about 14 s and the 10 faults are refused in about 9 s
+(release 1.7.1). The loop pass bench reads the executor's and the loop's
+state through hierarchical references to aim its requests, so a renamed
+signal fails it, and it slows one cfg_clk low phase to reach every
+position of a pass, since the two clocks are locked in phase.
 
 9 Release 1.3 Checks
 ====================
