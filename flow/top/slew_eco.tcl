@@ -63,12 +63,13 @@ proc middle {iterms} {
 
 # ---- Edits ------------------------------------------------------------------
 # A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
-# output, a delay cell, a kept port buffer or a logic cell gets a strong
-# buffer beside it; a strong driver far from its loads gets one at their
-# middle, which halves the long wire. Every net
-# whose pins change loses its wires and is routed anew. The repair runs
-# twice: before the last hold repair and after it, since its delay cells
-# can drive long wires too.
+# output, a delay cell, a kept port buffer, a logic cell or an inverter
+# under INVx4 gets a strong buffer beside it; a strong driver far from its
+# loads gets one at their middle, which halves the long wire. A small
+# inverter cannot drive the wire to a buffer at its loads' middle within
+# the limit. Every net whose pins change loses its wires and is routed
+# anew. The repair runs twice: before the last hold repair and after it,
+# since its delay cells can drive long wires too.
 set slew_index 0
 proc repair_slews {names tag} {
     global build signal_layers clock_layers slew_index
@@ -100,7 +101,8 @@ proc repair_slews {names tag} {
             puts "slew eco: $name, [$inst getName] from $master to [$strong getName]"
             continue
         }
-        if {[[$inst getMaster] isBlock] || [string match HB* $master] || [$inst isDoNotTouch] || [weak_driver $inst]} {
+        if {[[$inst getMaster] isBlock] || [string match HB* $master] || [$inst isDoNotTouch] || [weak_driver $inst]
+            || [regexp {^INVx[1-3]_} $master]} {
             set place [middle [list $driver]]
         } else {
             set place [middle $loads]
