@@ -23,7 +23,7 @@ cp rtl/tiac_executor.sv "$work/tiac_executor.sv"
 if [ $bad -eq 1 ]; then
   # The issue stage also fires in the wait state, so one command can request
   # a lane again in the next cycle.
-  sed -i 's/^  assign issue        = (state == EXEC_ISSUE) && dec_lane_request;/  assign issue        = ((state == EXEC_ISSUE) || (state == EXEC_WAIT)) \&\& dec_lane_request;/' \
+  sed -i 's/^  assign issue        = (state == EXEC_ISSUE) && dec_lane_request && /  assign issue        = ((state == EXEC_ISSUE) || (state == EXEC_WAIT)) \&\& dec_lane_request \&\& /' \
     "$work/tiac_executor.sv"
   if cmp -s rtl/tiac_executor.sv "$work/tiac_executor.sv"; then
     echo "$name: the issue line was not found in rtl/tiac_executor.sv"

@@ -41,6 +41,7 @@ module tiac_read_spacing (
   logic [20:0]  step_fine;
   logic [15:0]  coarse_passes;
   logic         loop_busy;
+  logic         loop_sending;
   logic [31:0]  pass_count;
   logic         loop_abort;
   logic         loop_commit;
@@ -73,6 +74,7 @@ module tiac_read_spacing (
     .step_fine     (step_fine),
     .coarse_passes (coarse_passes),
     .loop_busy     (loop_busy),
+    .loop_sending  (loop_sending),
     .pass_count    (pass_count),
     .abort         (loop_abort),
     .commit        (loop_commit)
@@ -108,6 +110,7 @@ module tiac_read_spacing (
     .rsp_valid     (loop_rsp_valid),
     .rsp_data      (loop_rsp_data),
     .busy          (loop_busy),
+    .sending       (loop_sending),
     .pass_count    (pass_count)
   );
 
