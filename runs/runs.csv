@@ -136,3 +136,10 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 076,tiac_top,c7af785,signoff,53.5,0.0,9.0,none,0,77590.4,3928.1,23753,n/a,6.82,release 1.7 at 5d62f1e: SIGNOFF PASS (31 passed); 233.29 mW; port skew 42.1 ps; 460 hold cells; mutants 28 of 30; DEF equal to run 075
 076,tiac_deep_lane,6046a4d,signoff,24.3,0.0,6.6,none,0,12739.4,2026.7,12494,n/a,0.77,release 1.7 at 5d62f1e: SIGNOFF PASS (30 passed); DEF and GDS digest equal to run 073
 076,tiac_deep_top,6046a4d,signoff,35.3,0.0,1.0,none,0,136841.6,4260.7,25930,n/a,5.63,release 1.7 at 5d62f1e: SIGNOFF PASS (31 passed); DEF and GDS digest equal to run 073; tree gap check fails on the north band (gap -7.4 ps)
+077a,tiac_lane,3aa0e86,signoff,n/a,n/a,n/a,none,0,6465.4,n/a,n/a,n/a,n/a,first 1.7.1 trial: SIGNOFF FAIL on electrical: 14 ports bare after the tree stage's setup repair removed their port buffers
+077a,tiac_top,3aa0e86,cts,n/a,n/a,n/a,n/a,n/a,77590.4,n/a,n/a,n/a,n/a,first 1.7.1 trial: tree stage stopped; leaf clusters of about 38; north band outside its window (DDC 24.0 ps; band -10.2 ps at FF)
+077a,tiac_deep_lane,3aa0e86,floorplan,n/a,n/a,n/a,n/a,n/a,12739.4,n/a,n/a,n/a,n/a,first 1.7.1 trial: cells fill 42.33% of the frozen logic region against the settings' 43.12%
+077b,tiac_lane,3aa0e86,signoff,29.7,0.0,8.5,none,0,6465.4,1929.9,12863,n/a,0.54,1.7.1 trial with port buffers held: SIGNOFF PASS (29 passed); 96 hold and delay cells (raw 4)
+077b,tiac_top,3aa0e86,signoff,56.0,0.0,8.9,none,0,77590.4,3952.0,23719,n/a,5.45,1.7.1 trial with 20-register leaf clusters and the inverter rule of the slew repair: SIGNOFF PASS (30 passed); port skew 37.5 ps; 473 hold cells
+077b,tiac_deep_lane,3aa0e86,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,1.7.1 trial: SIGNOFF PASS after the record; 350 hold and delay cells (raw 86)
+077b,tiac_deep_top,3aa0e86,signoff,56.2,0.0,3.3,none,0,136841.6,4219.2,25465,n/a,5.05,1.7.1 trial: sign-off passed but for levels and record; 487 hold cells; tree gap check fails on the north band (gap -4.2 ps)
