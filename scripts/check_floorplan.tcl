@@ -8,12 +8,12 @@ source flow/common/platform.tcl
 source $::env(SETTINGS)
 
 # ---- Targets ----------------------------------------------------------------
-# The derivative lane's outline rule is its logic density, which its own
-# settings give; the engine's rule is not applied to it.
+# The derivative lane's outline rule is the engine lane's logic density of
+# release 1.5; the engine's utilization rule is not applied to it.
 set targets {
     tiac_lane      {utilization 0.54 chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
     tiac_top       {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
-    tiac_deep_lane {utilization {}   chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0}
+    tiac_deep_lane {utilization {}   chains 8  signal_top M5 supply_pins M6 orientation R0 halo 2.0 density 0.4312}
     tiac_deep_top  {utilization {}   chains 10 signal_top M7 supply_pins M9 orientation R0 channel 12.0}
 }
 set target [dict get $targets $design]
@@ -58,8 +58,9 @@ if {$design eq "tiac_deep_lane"} {
     close $report
     set density [dict get $floorplan logic_density]
     rule [expr {![info exists target_utilization]}] "no utilization rule of the engine"
-    rule [expr {abs($density - $logic_density) <= 0.005}] \
-        [format "logic density at floorplan %.4f against the settings' %.4f" $density $logic_density]
+    rule [expr {abs($logic_density - [dict get $target density]) < 1e-6}] "logic density setting $logic_density"
+    rule [expr {abs($density - $floorplan_density) <= 0.005}] \
+        [format "logic density at floorplan %.4f against the settings' floorplan density %.4f" $density $floorplan_density]
 }
 set frozen [expr {[info exists frozen_die] ? $frozen_die : {0 0}}]
 rule [expr {abs([um [$die dx]] - [lindex $frozen 0]) < 1e-3 && abs([um [$die dy]] - [lindex $frozen 1]) < 1e-3}] \

@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Outline ----------------------------------------------------------------
-# The outline was frozen at RTL freeze. A later synthesis must fit it within
-# half a point of the logic density, or the stage stops.
+# The outline was frozen at RTL freeze. A later synthesis must fill it within
+# half a point of the settings' floorplan density, or the stage stops.
 set width  [expr {[lindex $frozen_die 0] - 2 * $core_margin}]
 set height [expr {[lindex $frozen_die 1] - 2 * $core_margin}]
 set capture [master_size [$db findMaster $capture_master]]
@@ -57,8 +57,8 @@ foreach {size step name} [list $width $outline_site sites $height $outline_row r
 }
 set fill [deep_lane_density $cell_area $capture $bank $macro_halo $width $height]
 set density [dict get $fill logic_density]
-if {abs($density - $logic_density) > 0.005} {
-    error [format "the cells fill %.2f%% of the frozen logic region, not %.2f%%" [expr {100 * $density}] [expr {100 * $logic_density}]]
+if {abs($density - $floorplan_density) > 0.005} {
+    error [format "the cells fill %.2f%% of the frozen logic region, not %.2f%%" [expr {100 * $density}] [expr {100 * $floorplan_density}]]
 }
 
 set die_width  [expr {$width  + 2 * $core_margin}]

@@ -10,11 +10,12 @@ source flow/lane/settings.tcl
 # for the synthesized cells at the engine lane's logic density instead:
 # cells over the core less the macros and their halos, 43.12% as the
 # outline script measured it on release 1.5's lane floorplan
-# (specification, derivative outline). The outline stays frozen, and the
-# floorplan holds the synthesized cells within half a point of the density
-# that they give in it.
+# (specification, derivative outline).
 unset target_utilization
-set logic_density      0.4233
+set logic_density      0.4312
+# The outline stays frozen, and the floorplan holds the synthesized cells
+# within half a point of the density that they give in it.
+set floorplan_density  0.4233
 # Die at RTL freeze (specification, derivative outline)
 set frozen_die         {73.494 173.340}
 
