@@ -34,8 +34,13 @@ The build stopped at three places:
 
 - Derivative lane outline. The settings held the synthesized cells within
   half a point of 43.12% in the frozen outline. The outline stays frozen,
-  and the settings now give the density that the cells fill it at, 42.33%
-  (commit bb33d94).
+  and the settings now give the density that the cells fill it at, 42.33%,
+  as a setting of its own (``floorplan_density``, commit 8b3fd3c). A first
+  version changed ``logic_density`` itself (commit bb33d94), which the
+  outline rules' test reads to derive the frozen outline, and ``make ci``
+  at the first release commit 8f72e38 failed on it (``1.6 derivative lane
+  die width 73.980 (wanted 73.494)``); ``logic_density`` is again the
+  rule's 43.12%.
 - Engine lane port buffers. The tree stage put ``port_buffer_ctl_wdata_26_``
   and 351 others at the ports, and the tree stage's setup repair, which
   removed 41 buffers, took out 14 of them, so ``ctl_wdata[26]`` drove a
