@@ -38,6 +38,9 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.7      5d62f1e  076            5d62f1e              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
+1.7.1    25313cc  078            25313cc              0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -642,3 +645,77 @@ derivative's north band stands 0.5 ps ahead of its lanes at FF in
 sign-off, a gap of -7.4 ps against the tree stage where its settings
 assume at least 0, so the tree gap check fails at the derivative's top.
 This is a listed miss, and the derivative's layouts are kept.
+
+16 Release 1.7.1
+================
+
+Release 1.7.1 mends two defects of function and three checks that were
+weaker than the requirements ask, in both designs, and rebuilds and signs
+off all four levels. No feature is added. The outlines, pins, constraints
+other than the lane's shift mode, and the function outside the two
+defects are release 1.7's.
+
+- Loop pass and coefficient writes (TIAC Design Review Table, RD-1). A lane
+  coefficient write or a commit that reached the control bus between two
+  increments of a loop pass aborted it there, and the sums of the gains
+  and skews moved. The executor now holds such a request while the loop
+  sends a pass's increments, at most eight cycles (Design Specification,
+  section 6.6).
+- Record complete (RD-2). A second CAPTURE_START in the cycle before the
+  old record's last write left STATUS[1] set through the new capture. It
+  is now set only by the last write of a record that is no longer being
+  captured.
+- Reset check of the routed tops (RD-3). ``make xcheck`` runs the routed
+  top netlist of each design with its routed lanes, and ``make
+  test-xcheck-final`` plants its faults there, both in ``make signoff``.
+- SLVT share (RD-4). ``make slvt-final`` reads the final DEF of all four
+  levels against 35%, and ``make test-slvt-final`` refuses a copy one cell
+  over it.
+- Lane shift constraints (RD-5). The shift mode takes the functional port
+  maximums, 488 and 438 ps.
+
+The new RTL changed the synthesized netlists throughout (engine lane
+12,003 to 11,852 cells, derivative lane 11,602 to 11,216), and the
+rebuild met four faults of the flow that release 1.7's netlists had not
+shown (run 077). The lane's tree stage now holds the buffers at its ports,
+which a later setup repair had removed from 14 ports. The engine top's
+tree builder takes leaf clusters of at most 20 registers, since it had
+filled them to about 38 and built a main tree 20 ps later at SS with 101
+ps of skew. The top's slew repair puts its buffer beside a small inverter
+instead of at the middle of its loads. The derivative lane's floorplan
+holds its cells at the density that they give in the frozen outline,
+42.33%.
+
+The figures of release 1.7.1 (run 078) are given below beside release
+1.7's (run 076).
+
+=====================================  ================  ================
+Figure                                 Release 1.7       Release 1.7.1
+=====================================  ================  ================
+Lane setup at SS / hold at FF          +29.1 / +6.8 ps   +29.7 / +8.5 ps
+Top setup at SS / hold at FF           +53.5 / +9.0 ps   +56.0 / +8.9 ps
+Flat setup at SS / hold at FF          +21.9 / +9.2 ps   +20.4 / +8.9 ps
+Port skew figure at SS                 42.1 ps           37.5 ps
+Lane hold and delay cells (raw_data)   132 (0)           96 (4)
+Top hold and delay cells               460               473
+Lane cell area                         1,926.5 um2       1,929.9 um2
+Top cell area, its own cells           3,928.1 um2       3,952.0 um2
+Lane power, its capture run            26.46 mW          26.57 mW
+Power, whole engine                    233.29 mW         234.25 mW
+Placed cells, lane / top               13,014 / 23,753   12,863 / 23,719
+IR drop, lane / top                    0.55% / 0.91%     0.54% / 0.99%
+SLVT share, lane / top, final DEF      0.52% / 6.82%     0.54% / 5.45%
+Top mutants caught                     28 of 30          28 of 30
+Deep lane setup / hold                 +24.3 / +6.6 ps   +23.3 / +3.2 ps
+Deep top setup / hold                  +35.3 / +1.0 ps   +56.2 / +3.3 ps
+Deep port skew figure                  39.6 ps           34.9 ps
+Deep hold and delay cells, lane / top  108 / 575         350 / 487
+=====================================  ================  ================
+
+The engine top's hold and delay cells stand 2 under their limit of 475.
+The derivative lane's rose from 108 to 350 (limit 576) in its input
+classes, on a tree that came out 14 ps shorter at SS; the held port
+buffers are not the cause (run 077), and the mechanism was not read. The
+derivative's north band row of the tree gap check fails again (gap -4.2
+ps against at least 0), though the band now stands 2.5 ps after the lanes
+at FF in sign-off.

@@ -143,3 +143,7 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 077b,tiac_top,3aa0e86,signoff,56.0,0.0,8.9,none,0,77590.4,3952.0,23719,n/a,5.45,1.7.1 trial with 20-register leaf clusters and the inverter rule of the slew repair: SIGNOFF PASS (30 passed); port skew 37.5 ps; 473 hold cells
 077b,tiac_deep_lane,3aa0e86,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,1.7.1 trial: SIGNOFF PASS after the record; 350 hold and delay cells (raw 86)
 077b,tiac_deep_top,3aa0e86,signoff,56.2,0.0,3.3,none,0,136841.6,4219.2,25465,n/a,5.05,1.7.1 trial: sign-off passed but for levels and record; 487 hold cells; tree gap check fails on the north band (gap -4.2 ps)
+078,tiac_lane,3aa0e86,signoff,29.7,0.0,8.5,none,0,6465.4,1929.9,12863,n/a,0.54,release 1.7.1 make signoff from a fresh clone at 25313cc: SIGNOFF PASS (29 passed); 96 hold and delay cells (raw 4); DEF equal to run 077b
+078,tiac_top,3aa0e86,signoff,56.0,0.0,8.9,none,0,77590.4,3952.0,23719,n/a,5.45,release 1.7.1 at 25313cc: SIGNOFF PASS (31 passed); 234.25 mW; port skew 37.5 ps; 473 hold cells; mutants 28 of 30; DEF equal to run 077b
+078,tiac_deep_lane,3aa0e86,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,release 1.7.1 at 25313cc: SIGNOFF PASS (30 passed); 350 hold and delay cells; DEF equal to run 077b
+078,tiac_deep_top,3aa0e86,signoff,56.2,0.0,3.3,none,0,136841.6,4219.2,25465,n/a,5.05,release 1.7.1 at 25313cc: SIGNOFF PASS (31 passed); 487 hold cells; tree gap check fails on the north band (gap -4.2 ps)
