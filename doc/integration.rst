@@ -784,7 +784,9 @@ ports of the lane. In the hand-off made from the routed databases of run
 068, all 120 figures of both levels and modes (64 of the lane, 56 of the
 top) in the clean session equalled the routed session's to the 0.01 ps
 printed, and both manifests were written, naming 8b8a7b2. The hand-offs of releases 1.4.1
-and 1.4 (runs 061 and 057) agreed in the same way. The functional figures
+and 1.4 (runs 061 and 057) agreed in the same way, and so did release
+1.7.1's, made from run 078's build for both designs, whose manifests name
+25313cc. The functional figures
 are given below. The reset inputs of the top have no hold check.
 
 =========  ==========  =============  =============  =============  =============
