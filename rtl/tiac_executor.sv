@@ -184,6 +184,7 @@ module tiac_executor #(
   logic       dec_top_read;
   logic       dec_busy;
   logic       dec_abort;
+  logic       dec_hold;
   logic [3:0] dec_op;
   logic [7:0] dec_lanes;
   logic       single_lane;
@@ -198,6 +199,7 @@ module tiac_executor #(
       dec_top_read     <= top_read;
       dec_busy         <= capture_busy;
       dec_abort        <= (lane_op == LANE_REG_WRITE) && (address[3:0] <= 4'd2);
+      dec_hold         <= ((lane_op == LANE_REG_WRITE) && (address[3:0] <= 4'd2)) || (lane_op == LANE_PROFILE_SAVE);
       dec_op           <= lane_op;
       dec_lanes        <= single_lane ? (8'd1 << target[2:0]) : 8'hFF;
     end
@@ -221,13 +223,14 @@ module tiac_executor #(
 
   assign all_in = (state == EXEC_WAIT) && (wait_lanes == 8'd0);
 
-  // A coefficient write or a commit waits while the loop sends the increments
-  // of a pass. The pass then lands whole, so its steps still sum to zero, and
-  // the write stands exactly.
+  // A coefficient write, a profile save or a commit waits while the loop
+  // sends the increments of a pass. The pass then lands whole, so its steps
+  // still sum to zero, a write stands exactly and a save stores a set that
+  // the lanes held together.
   logic commit_ready;
 
   assign commit_ready = all_in && (opcode == CMD_PROFILE_LOAD) && !commit_phase && (err_lanes == 8'd0);
-  assign issue        = (state == EXEC_ISSUE) && dec_lane_request && !(dec_abort && loop_sending);
+  assign issue        = (state == EXEC_ISSUE) && dec_lane_request && !(dec_hold && loop_sending);
   assign issue_commit = commit_ready && !loop_sending;
 
   always_ff @(posedge core_clk) begin

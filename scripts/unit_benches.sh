@@ -69,7 +69,7 @@ design[pass]=top
 runs[pass]="+seed=1
 +seed=2 +period_ns=0.888 +window_log2=9 +input_period=32"
 fault_file[pass]=rtl/tiac_executor.sv
-fault_sed[pass]='s/ && !(dec_abort && loop_sending)//'
+fault_sed[pass]='s/ && !(dec_hold && loop_sending)//'
 fault_text[pass]="a coefficient write is issued between the increments of a pass"
 fault_message[pass]="BENCH FAIL .*the sums of the gains and skews moved by"
 
