@@ -28,7 +28,8 @@ rm -f "$work"/*.log "$work"/*.f "$work"/*.sv
 # and a pattern of the bench's message that must refuse it. A bench that runs
 # one source on a second design names that source and its defines, or the
 # source's second top module.
-benches=(lane_ctrl lane_datapath loop top pass pass_deep pass_commit pass_commit_deep lane_record deep_lane_record)
+benches=(lane_ctrl lane_datapath loop top pass pass_deep pass_commit pass_commit_deep pass_save pass_save_deep
+         lane_record deep_lane_record)
 
 declare -A design source top defines runs fault_file fault_sed fault_text fault_message
 
@@ -101,6 +102,25 @@ fault_file[pass_commit_deep]=${fault_file[pass_commit]}
 fault_sed[pass_commit_deep]=${fault_sed[pass_commit]}
 fault_text[pass_commit_deep]=${fault_text[pass_commit]}
 fault_message[pass_commit_deep]=${fault_message[pass_commit]}
+
+design[pass_save]=top
+source[pass_save]=pass
+runs[pass_save]="+test=save +seed=5 +period_ns=0.888
++test=save +seed=6 +window_log2=9 +input_period=32"
+fault_file[pass_save]=rtl/tiac_executor.sv
+fault_sed[pass_save]='s/ || (lane_op == LANE_PROFILE_SAVE)//'
+fault_text[pass_save]="a profile save is issued between the increments of a pass"
+fault_message[pass_save]="BENCH FAIL .*no pass count fits the saved sets of every lane .*, the gain and skew sums moved by"
+
+design[pass_save_deep]=deep_top
+source[pass_save_deep]=pass
+defines[pass_save_deep]=+define+TIAC_DEEP_TOP
+runs[pass_save_deep]="+test=save +seed=7 +period_ns=0.888
++test=save +seed=8 +window_log2=9 +input_period=64"
+fault_file[pass_save_deep]=${fault_file[pass_save]}
+fault_sed[pass_save_deep]=${fault_sed[pass_save]}
+fault_text[pass_save_deep]=${fault_text[pass_save]}
+fault_message[pass_save_deep]=${fault_message[pass_save]}
 
 # The record bench holds a top for each lane in one file, so both of its
 # benches are built on the files of both designs.

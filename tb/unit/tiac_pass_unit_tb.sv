@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tiac_pass_unit_tb.sv: coefficient writes and profile loads against a loop pass
+// tiac_pass_unit_tb.sv: coefficient writes, profile loads and saves during a pass
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -11,6 +11,7 @@ module tiac_pass_unit_tb;
   localparam logic [3:0] BANK_WRITE   = 4'h3;
   localparam logic [3:0] BANK_READ    = 4'h4;
   localparam logic [3:0] PROFILE_LOAD = 4'h5;
+  localparam logic [3:0] PROFILE_SAVE = 4'h6;
 
   localparam logic [3:0] TARGET_ALL = 4'd8;
   localparam logic [3:0] TARGET_TOP = 4'd15;
@@ -44,9 +45,13 @@ module tiac_pass_unit_tb;
   localparam int LOAD_PROFILES  = 4;
   localparam int PARITY_PROFILE = 5;
 
+  localparam int BANK_PROFILES = 32;
+
   // ---- Run options ------------------------------------------------------------
   string test;
+  bit    write_test;
   bit    load_test;
+  bit    save_test;
   int  seed;
   real period_ns;
   int  window_log2;
@@ -260,6 +265,7 @@ module tiac_pass_unit_tb;
   int trial_position;
   int trial_issue_cycle;
   int trial_held;
+  int trial_passes;
   bit trial_holding = 1'b0;
   int held_most     = 0;
 
@@ -307,7 +313,7 @@ module tiac_pass_unit_tb;
       waiting = reached && dut.u_executor.err_lanes == 8'd0;
     end else begin
       waiting = int'(dut.u_executor.state) == EXEC_ISSUE;
-      reached = waiting && dut.u_executor.opcode == REG_WRITE;
+      reached = waiting && dut.u_executor.opcode == (save_test ? PROFILE_SAVE : REG_WRITE);
     end
     if (trial_holding) begin
       if (waiting) begin
@@ -322,6 +328,7 @@ module tiac_pass_unit_tb;
       trial_seen        = 1'b1;
       trial_issue_cycle = cycle;
       trial_held        = 0;
+      trial_passes      = passes_whole;
       trial_holding     = 1'b1;
       if (sending) begin
         trial_position = pass_grants;
@@ -418,6 +425,11 @@ module tiac_pass_unit_tb;
   logic [11:0] model_offset [8];
   logic [15:0] model_gain [8];
   logic [15:0] model_skew [8];
+
+  // Entry k of a lane's history is its set {skew, gain, offset} after k
+  // increments, which is after k whole passes while no pass is split
+  bit          history_open = 1'b0;
+  logic [43:0] history [8][$];
 
   function automatic longint gain_sum();
     longint total = 0;
@@ -565,6 +577,16 @@ module tiac_pass_unit_tb;
         pending[m][2]       = 1'b1;
         pending_value[m][2] = lane_wdata[m];
         write_cycle[m]      = cycle;
+      end
+
+      // Set after each increment, while only the loop changes the lanes
+      if (history_open) begin
+        if (lane_write_offset[m] || lane_write_gain[m] || lane_write_skew[m] || lane_commit[m]) begin
+          fail($sformatf("lane %0d took a coefficient write or a commit during the save trials", m));
+        end
+        if (lane_increment[m]) begin
+          history[m].push_back({model_skew[m], model_gain[m], model_offset[m]});
+        end
       end
     end
     if (lane_commit != 8'd0) begin
@@ -918,6 +940,179 @@ module tiac_pass_unit_tb;
     end
   endtask
 
+  // ---- Save trials ------------------------------------------------------------
+  int save_met [10];
+  int saves      = 0;
+  int saves_held = 0;
+  int saves_flat = 0;
+  int save_delay = 12;
+  int save_lead [10];
+
+  // When lane m held the set, as text: after the pass count given or one
+  // more, else after the last other count that fits
+  function automatic string held_after(input int m, input logic [43:0] set, input int passes);
+    bit at_count;
+    bit at_next;
+    int other = -1;
+    at_count = passes < history[m].size() && history[m][passes] === set;
+    at_next  = passes + 1 < history[m].size() && history[m][passes + 1] === set;
+    if (at_count && at_next) return $sformatf("after %0d or %0d passes", passes, passes + 1);
+    if (at_next) return $sformatf("after %0d passes", passes + 1);
+    if (at_count) return $sformatf("after %0d passes", passes);
+    for (int k = 0; k < history[m].size(); k++) begin
+      if (history[m][k] === set) other = k;
+    end
+    if (other >= 0) return $sformatf("after %0d passes", other);
+    return "after no pass";
+  endfunction
+
+  function automatic string lanes_held_after(input logic [45:0] word [8], input int passes);
+    string text  = "";
+    string group;
+    string held;
+    int    first = 0;
+    for (int m = 1; m <= 8; m++) begin
+      held = held_after(first, word[first][43:0], passes);
+      if (m == 8 || held_after(m, word[m][43:0], passes) != held) begin
+        group = (m - 1 == first) ? $sformatf("lane %0d", first) : $sformatf("lanes %0d to %0d", first, m - 1);
+        text  = {text, (first > 0) ? ", " : "", group, " ", held};
+        first = m;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic bit saved_after(input int passes, input logic [45:0] word [8]);
+    for (int m = 0; m < 8; m++) begin
+      if (passes >= history[m].size() || history[m][passes] !== word[m][43:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit histories_reach(input int passes);
+    for (int m = 0; m < 8; m++) begin
+      if (history[m].size() <= passes) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // One PROFILE_SAVE, aimed to reach the issue stage with the target number
+  // of the pass's increments granted, then the profile read back in every lane
+  task automatic save_trial(input int target_position);
+    logic [31:0] data;
+    logic [31:0] data_high;
+    logic [45:0] word [8];
+    longint      gain_move;
+    longint      skew_move;
+    int          profile;
+    int          start;
+    int          aim;
+    int          accept_cycle;
+    int          delay;
+    int          passes;
+    int          waited;
+    bit          early_moved;
+    bit          late_moved;
+    bit          found;
+    string       name;
+
+    profile = 1 + saves % (BANK_PROFILES - 1);
+    name    = $sformatf("save %0d, profile %0d", saves, profile);
+    wait_pass_start(found);
+    if (!found) return;
+    start = pass_start_cycle;
+    delay = save_delay;
+    aim   = start + send_offset + target_position - 1 - delay + save_lead[target_position];
+    send_timed_command(cycle_start(aim) + 0.3 * period_ns, PROFILE_SAVE, TARGET_ALL, 16'(profile), 0, 0,
+                       accept_cycle);
+    get_response(name, PROFILE_SAVE, TARGET_ALL, 0, data);
+    saves++;
+    if (!trial_seen) begin
+      fail({name, ": the save never reached the issue stage"});
+      trial_armed = 1'b0;
+      return;
+    end
+    save_delay = trial_issue_cycle - accept_cycle;
+    if (save_delay == delay && trial_position < target_position) begin
+      save_lead[target_position]++;
+    end else if (save_delay == delay && trial_position > target_position) begin
+      save_lead[target_position]--;
+    end
+    if (trial_held > 0) begin
+      saves_held++;
+    end
+    name = $sformatf("%s at position %0d", name, trial_position);
+
+    // Words as saved, parity included
+    for (int m = 0; m < 8; m++) begin
+      send_command(BANK_READ, 4'(m), 16'(profile), 0, 0);
+      get_reply($sformatf("%s, BANK_READ of lane %0d", name, m), BANK_READ, 4'(m), 2, OK, 8'd0, data, data_high);
+      word[m] = {data_high[13:0], data};
+      if (data_high[31:14] !== 18'd0 || word[m][44] !== ^word[m][21:0] || word[m][45] !== ^word[m][43:22]) begin
+        fail($sformatf("%s: lane %0d reads %h, the parity of its set is %b", name, m, {data_high, data},
+                       {^word[m][43:22], ^word[m][21:0]}));
+      end
+    end
+
+    // One pass count for every lane: the count when the save reached the
+    // executor, or one more where the pass in progress completed first
+    gain_move = -expect_gain_sum;
+    skew_move = -expect_skew_sum;
+    for (int m = 0; m < 8; m++) begin
+      gain_move += longint'(word[m][27:12]);
+      skew_move += longint'($signed(word[m][43:28]));
+    end
+    if (!saved_after(trial_passes, word) && !saved_after(trial_passes + 1, word)) begin
+      passes = -1;
+      for (int k = 0; k < history[0].size(); k++) begin
+        if (saved_after(k, word)) passes = k;
+      end
+      if (passes >= 0) begin
+        fail($sformatf("%s: every lane saved its set after %0d passes, the save met pass %0d", name, passes,
+                       trial_passes + 1));
+      end else begin
+        fail({$sformatf("%s: no pass count fits the saved sets of every lane", name),
+              $sformatf(" (%s), the gain and skew sums moved by %0d and %0d LSB", lanes_held_after(word, trial_passes),
+                        gain_move, skew_move)});
+      end
+    end
+    if (gain_move != 0 || skew_move != 0) begin
+      fail({$sformatf("%s: the saved gains and skews sum to %0d and %0d,", name, expect_gain_sum + gain_move,
+                      expect_skew_sum + skew_move),
+            $sformatf(" the loop's %0d and %0d (moved by %0d and %0d LSB)", expect_gain_sum, expect_skew_sum,
+                      gain_move, skew_move)});
+    end
+
+    // A save held inside a pass whose increments left every lane on one side
+    // of it unchanged stores a whole pass's set even if issued at once, so it
+    // does not count for its position.
+    if (trial_position >= 1 && trial_position <= 7) begin
+      waited = 0;
+      while (!histories_reach(trial_passes + 1) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!histories_reach(trial_passes + 1)) begin
+        fail($sformatf("%s: pass %0d never delivered its last increment", name, trial_passes + 1));
+        return;
+      end
+      early_moved = 1'b0;
+      late_moved  = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        if (m < trial_position) begin
+          early_moved |= history[m][trial_passes + 1] !== history[m][trial_passes];
+        end else begin
+          late_moved |= history[m][trial_passes + 1] !== history[m][trial_passes];
+        end
+      end
+      if (!early_moved || !late_moved) begin
+        saves_flat++;
+        return;
+      end
+    end
+    save_met[trial_position]++;
+  endtask
+
   // ---- Sequence ---------------------------------------------------------------
   initial begin
     logic [31:0] data;
@@ -932,7 +1127,9 @@ module tiac_pass_unit_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "write";
     end
-    load_test = test == "commit";
+    write_test = test == "write";
+    load_test  = test == "commit";
+    save_test  = test == "save";
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -948,8 +1145,8 @@ module tiac_pass_unit_tb;
     step_skew = pick_range(9, 12);
     $display("test %s, seed %0d, core_clk %0.3f ns, WINDOW_LOG2 %0d, input period %0d cycles, sg %0d, sc %0d", test,
              seed, period_ns, window_log2, input_period, step_gain, step_skew);
-    if (test != "write" && test != "commit") begin
-      fail({"unknown test ", test, ", expected write or commit"});
+    if (!write_test && !load_test && !save_test) begin
+      fail({"unknown test ", test, ", expected write, commit or save"});
     end
     if (input_period < 8 || input_period > 64 || (1 << window_log2) % input_period != 0) begin
       fail("the input period must be 8 to 64 cycles and divide the window");
@@ -964,6 +1161,8 @@ module tiac_pass_unit_tb;
     for (int p = 0; p < 10; p++) begin
       load_met[p]  = 0;
       load_lead[p] = 0;
+      save_met[p]  = 0;
+      save_lead[p] = 0;
       for (int k = 0; k < KINDS; k++) met[k][p] = 0;
     end
 
@@ -988,6 +1187,10 @@ module tiac_pass_unit_tb;
     if (load_test) begin
       store_profiles();
     end
+    if (save_test) begin
+      for (int m = 0; m < 8; m++) history[m].push_back({model_skew[m], model_gain[m], model_offset[m]});
+      history_open = 1'b1;
+    end
     write_register("LOOP_CTRL on", TARGET_TOP, LOOP_CTRL, 32'd1);
 
     // Two whole passes give the distance from the first read to the first
@@ -1002,7 +1205,7 @@ module tiac_pass_unit_tb;
     end
 
     // Every kind after every increment of a pass
-    for (int kind = 0; kind < KINDS && passes_whole >= 2 && !load_test; kind++) begin
+    for (int kind = 0; kind < KINDS && passes_whole >= 2 && write_test; kind++) begin
       for (int position = 1; position <= 8; position++) begin
         for (int attempt = 0; attempt < ATTEMPTS && met[kind][position] == 0; attempt++) begin
           trial(kind, position);
@@ -1021,6 +1224,14 @@ module tiac_pass_unit_tb;
     for (int attempt = 0; attempt < ATTEMPTS && passes_whole >= 2 && load_test
                           && (parity_position < 1 || parity_position > 8); attempt++) begin
       load_trial(pick_range(2, 7), PARITY_PROFILE, 1'b1);
+    end
+
+    // A save before the first increment of a pass and after each of them
+    for (int position = 0; position <= 8 && passes_whole >= 2 && save_test; position++) begin
+      if (position > 0) save_lead[position] = save_lead[position - 1];
+      for (int attempt = 0; attempt < ATTEMPTS && save_met[position] == 0; attempt++) begin
+        save_trial(position);
+      end
     end
 
     // Loop off, then every lane read back through the port
@@ -1070,7 +1281,25 @@ module tiac_pass_unit_tb;
                loads, passes_whole, passes_empty, quiet_checks, commit_sum_checks, $realtime / 1000.0);
       $display("longest hold of a ready commit %0d cycles", held_most);
     end
-    for (int kind = 0; kind < KINDS && !load_test; kind++) begin
+    if (save_test) begin
+      positions = 0;
+      for (int position = 0; position <= 8; position++) begin
+        if (save_met[position] == 0 && position == 0) begin
+          fail("no save reached the issue stage before the first increment of a pass");
+        end else if (save_met[position] == 0) begin
+          fail($sformatf("no save reached the issue stage after increment %0d of a pass", position));
+        end else begin
+          positions++;
+        end
+      end
+      $display("saves: positions met %0d of 9, after the pass %0d, on a pass that left one side unchanged %0d",
+               positions, save_met[9], saves_flat);
+      $display({$sformatf("saves %0d, held %0d, whole passes %0d, empty passes %0d,", saves, saves_held, passes_whole,
+                          passes_empty),
+                $sformatf(" sum checks %0d, longest hold %0d cycles, %0.1f us", quiet_checks, held_most,
+                          $realtime / 1000.0)});
+    end
+    for (int kind = 0; kind < KINDS && write_test; kind++) begin
       positions = 0;
       for (int position = 1; position <= 8; position++) begin
         if (met[kind][position] == 0) begin
@@ -1083,7 +1312,7 @@ module tiac_pass_unit_tb;
       $display("%s: positions met %0d of 8, trials before the increments %0d, after them %0d", KIND_NAME[kind],
                positions, met[kind][0], met[kind][9]);
     end
-    if (!load_test) begin
+    if (write_test) begin
       $display("trials %0d, whole passes %0d, empty passes %0d, sum checks %0d, longest hold %0d cycles, %0.1f us",
                trials, passes_whole, passes_empty, quiet_checks, held_most, $realtime / 1000.0);
     end
