@@ -1219,3 +1219,37 @@ unit benches run in ``make unit-benches`` and their planted faults in
      - low
      - The shift mode takes the functional maximums.
      - Sign-off of both lanes in the shift mode on the release run.
+
+13 Defect Found in Release 1.7.1
+================================
+
+The defect below was found in the released design of release 1.7.1 and is
+mended in release 1.7.2. Its test runs in ``make unit-benches`` and its
+planted fault in ``make test-unit-benches``, both in CI and in ``make
+signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-6
+     - A PROFILE_SAVE that reached the control bus between two INCREMENTs
+       of a loop pass, since the executor has priority there, stored lanes
+       0 to 4 after the pass and lanes 5 to 7 before it. The saved gains
+       and skews summed 913 and 1,757 LSB off the loop's sums, and a later
+       PROFILE_LOAD made that set active.
+     - high
+     - The executor holds a save while the loop sends a pass's increments,
+       as it holds a coefficient write, and the save aborts nothing
+       (specification 6.6).
+     - ``tb/unit/tiac_pass_unit_tb.sv`` with ``+test=save`` on both tops:
+       saves aimed before the first and after each of the eight increments
+       of a pass, each profile read back in every lane and held to one
+       pass count and the loop's sums. On the executor of release 1.7.1
+       every position 1 to 7 fails on both tops; with the save taken out
+       of the hold in a copy of the executor the bench is refused on both.

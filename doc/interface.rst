@@ -356,13 +356,14 @@ Coefficient write during a loop pass   the write waits while the pass sends its 
                                        completes first; the written value stands exactly
 Bank write and read of one word        command order: a read after the write returns the new
                                        word
-Profile save and loop increment        bus order: the save stores the active set including
-                                       every increment sent before it
+Profile save and loop increment        the save waits while the pass sends its increments, so
+                                       it stores the active sets before the pass or after its
+                                       last increment, with the loop's gain and skew sums
 Window length write during a pass      windows restart; the pass goes on with the snapshots
                                        that it has read
 Executor and loop in one cycle         the executor's request goes first and the loop waits,
-                                       but a coefficient write or commit waits for the
-                                       increments of a pass
+                                       but a coefficient write, profile save or commit waits
+                                       for the increments of a pass
 Command FIFO full                      ``cfg_in_ready`` low; no beat is lost
 Response back-pressure                 responses wait; once the response FIFO is full the
                                        executor waits; stream and loop go on

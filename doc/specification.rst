@@ -366,8 +366,8 @@ restart. A 1 written while the loop runs changes nothing, and a 0 followed by
 a 1 within one pass is not seen, so only an enable after the loop has stopped
 restarts the coarse pass count. The loop never stalls the stream. The control
 bus carries at most one request a cycle, and the command executor has
-priority, except that a coefficient write or a commit waits while the loop
-sends the increments of a pass (section 6.6).
+priority, except that a coefficient write, a profile save or a commit waits
+while the loop sends the increments of a pass (section 6.6).
 
 6.2 Steps
 ---------
@@ -453,6 +453,11 @@ also restarts the coarse pass count. An abort that comes while the loop waits
 for a window or for the answer to a restart also sends a new restart, after
 that answer, so that no window mixes two sets.
 
+A ``PROFILE_SAVE`` is held in the same way but aborts nothing. It stores the
+sets that the lanes hold before the pass or after its last increment, so the
+saved gains and skews have the loop's sums, and a later load of the profile
+keeps them.
+
 7 Capture Buffer
 ================
 
@@ -500,7 +505,8 @@ no lane changes its active set and the response reports the failing lanes.
 Configuration writes and reads bank words as stored, parity bits included,
 so a test can store a word with bad parity. ``PROFILE_SAVE`` writes each
 lane's active set to a profile, with parity computed by the lane, and the
-executor sends it to all lanes in one cycle.
+executor sends it to all lanes in one cycle, never between the increments of
+a loop pass (section 6.6).
 
 9 Configuration Path
 ====================

@@ -618,14 +618,18 @@ top, 1                 the DDC stream at latency 12,   the ID 0x7AC10006 of a
                        capture, unknown codes, core    ID read differs
                        reset with responses open,
                        back-pressure
-loop pass, 4 runs a    coefficient writes of OFFSET,   the executor's hold of a
+loop pass, 6 runs a    coefficient writes of OFFSET,   the executor's hold of a
 design (engine and     GAIN and SKEW, one lane and     write taken out; sums move
-derivative top)        all, and profile loads, aimed   (RD-1). The hold of a commit
-                       after each of the eight         taken out; a pass delivers
-                       increments of a pass; sums of   1 to 7 of its increments
-                       gains and skews, written        (``tiac_executor.sv``)
-                       values, whole passes, a load
-                       with a parity error
+derivative top)        all, profile loads and profile  (RD-1). The hold of a commit
+                       saves, aimed after each of the  taken out; a pass delivers
+                       eight increments of a pass      1 to 7 of its increments.
+                       (saves also before the first);  The hold of a save taken
+                       sums of gains and skews,        out; no pass count fits the
+                       written values, whole passes,   saved sets (RD-6)
+                       a load with a parity error,     (``tiac_executor.sv``)
+                       saved words with one pass
+                       count in all lanes and the
+                       loop's sums
 record, 1 a lane       second CAPTURE_START 511, 512   the old record complete term
 (engine and            and 513 cycles after the first  (``tiac_lane_capture.sv``,
 derivative lane)       (2,047 to 2,049), STATUS in     ``tiac_deep_lane_capture.sv``);
@@ -633,8 +637,12 @@ derivative lane)       (2,047 to 2,049), STATUS in     ``tiac_deep_lane_capture.
                        new record
 =====================  ==============================  ==============================
 
-The 19 runs pass in about 14 s and the 10 faults are refused in about 9 s
-(release 1.7.1). The loop pass bench reads the executor's and the loop's
+The 23 runs pass in about 22 s and the 12 faults are refused in about 12 s
+(release 1.7.2). A saved profile is read back in every lane and must hold,
+in all of them, the set that the lane held after one number of whole
+passes, taken from the bench's own history of each lane's set. A save
+position counts only where the pass moved a lane on each side of it,
+since a split there would not differ from a whole set. The loop pass bench reads the executor's and the loop's
 state through hierarchical references to aim its requests, so a renamed
 signal fails it, and it slows one cfg_clk low phase to reach every
 position of a pass, since the two clocks are locked in phase.
