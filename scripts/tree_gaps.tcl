@@ -51,7 +51,9 @@ figure ddc_after_mean_$corner [ddc_skew $corner]
 figure north_after_lanes_$corner [expr {[north_mean $corner] - $lane_mean}]
 
 # The latest output register off the north branch, whose DDC registers
-# have their own bound.
+# have their own bound. A top whose core_clk outputs all leave from the
+# north branch has no such register, and the figure is left out, so the
+# verdict fails only where the settings bound it.
 set arrivals {}
 dict for {pin time} [core_sinks $corner] { dict set arrivals [sink_name $pin] $time }
 set latest {}
@@ -65,8 +67,11 @@ foreach name [output_registers] {
         set which $name
     }
 }
-if {$latest eq ""} { error "no output register off the north branch at $corner" }
-lappend figures [format "%-40s %.2f %s" port_registers_$corner [expr {$latest - [port_register_mean $corner]}] $which]
+if {$latest eq ""} {
+    puts "tree_gaps: no core_clk output register off the north branch at $corner, port_registers_$corner left out"
+} else {
+    lappend figures [format "%-40s %.2f %s" port_registers_$corner [expr {$latest - [port_register_mean $corner]}] $which]
+}
 
 # ---- Band taps and gates ----------------------------------------------------
 # Members of a tap or gate are the registers that its clock reaches through
