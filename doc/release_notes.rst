@@ -41,6 +41,9 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.7.1    25313cc  078            25313cc              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
+1.7.2    363487e  080            363487e              0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -719,3 +722,53 @@ buffers are not the cause (run 077), and the mechanism was not read. The
 derivative's north band row of the tree gap check fails again (gap -4.2
 ps against at least 0), though the band now stands 2.5 ps after the lanes
 at FF in sign-off.
+
+17 Release 1.7.2
+================
+
+Release 1.7.2 mends one defect of function in both designs and rebuilds
+both tops. No feature is added. The lanes, outlines, pins and constraints
+are release 1.7.1's, and the lanes' final DEFs equal release 1.7.1's.
+
+- Profile save and loop pass (TIAC Design Review Table, RD-6). A
+  PROFILE_SAVE that reached the control bus between two increments of a
+  loop pass stored some lanes after the pass and the rest before it, so
+  the saved gains and skews did not have the loop's sums. The executor
+  now holds a save while the loop sends a pass's increments, as it holds
+  a coefficient write, and the save aborts nothing (Design Specification,
+  section 6.6).
+
+The derivative top's new netlist maps the loop's 40-bit sum differently,
+and its setup slack fell from +56.2 to +30.8 ps on that path, so sign-off's
+recorded figures of both tops were renewed (run 079). On the derivative
+top every core_clk output now leaves from the north branch or from
+cfg_clk, and the tree gap read, which stopped on finding no port register
+off that branch, leaves that figure out where the settings do not bound
+it. The figures of release 1.7.2 (run 080) are given below beside release
+1.7.1's (run 078). The lanes' are unchanged.
+
+=====================================  ================  ================
+Figure                                 Release 1.7.1     Release 1.7.2
+=====================================  ================  ================
+Top setup at SS / hold at FF           +56.0 / +8.9 ps   +55.7 / +9.2 ps
+Flat setup at SS / hold at FF          +20.4 / +8.9 ps   +20.4 / +8.9 ps
+Port skew figure at SS                 37.5 ps           35.3 ps
+Top hold and delay cells               473               471
+Top cell area, its own cells           3,952.0 um2       3,919.6 um2
+Power, whole engine                    234.25 mW         234.28 mW
+Top placed cells                       23,719            23,775
+Top IR drop                            0.99%             0.95%
+Top SLVT share, final DEF              5.45%             6.13%
+Top mutants caught                     28 of 30          28 of 30
+Deep top setup / hold                  +56.2 / +3.3 ps   +30.8 / +6.5 ps
+Deep port skew figure                  34.9 ps           43.9 ps
+Deep top hold and delay cells          487               541
+Deep top SLVT share, final DEF         5.05%             7.53%
+Power, whole derivative                288.27 mW         288.58 mW
+=====================================  ================  ================
+
+The derivative's port skew figure is the shift mode's item on
+``u_executor.capture_count[9]``, whose bound in that mode is 500 ps. The
+functional mode's is 14.7 ps. The derivative's north band row of the tree
+gap check fails again (gap -3.8 ps against at least 0), and stays a listed
+miss.

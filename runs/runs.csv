@@ -147,3 +147,9 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 078,tiac_top,3aa0e86,signoff,56.0,0.0,8.9,none,0,77590.4,3952.0,23719,n/a,5.45,release 1.7.1 at 25313cc: SIGNOFF PASS (31 passed); 234.25 mW; port skew 37.5 ps; 473 hold cells; mutants 28 of 30; DEF equal to run 077b
 078,tiac_deep_lane,3aa0e86,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,release 1.7.1 at 25313cc: SIGNOFF PASS (30 passed); 350 hold and delay cells; DEF equal to run 077b
 078,tiac_deep_top,3aa0e86,signoff,56.2,0.0,3.3,none,0,136841.6,4219.2,25465,n/a,5.05,release 1.7.1 at 25313cc: SIGNOFF PASS (31 passed); 487 hold cells; tree gap check fails on the north band (gap -4.2 ps)
+079,tiac_top,416207d,signoff,55.7,0.0,9.2,none,0,77590.4,3919.6,23775,n/a,6.13,release 1.7.2 trial in the working build: SIGNOFF PASS (31 passed); 471 hold cells; lanes not rebuilt (DEFs equal release 1.7.1's)
+079,tiac_deep_top,416207d,signoff,30.8,0.0,6.5,none,0,136841.6,4242.6,25870,n/a,7.53,release 1.7.2 trial: SIGNOFF FAIL on record only (setup 30.8 against recorded 56.2 ps); recorded again; tree gap read stopped on no port register off the north branch (fixed in 75e8526)
+080,tiac_lane,416207d,signoff,29.7,0.0,8.5,none,0,6465.4,1929.9,12863,n/a,0.54,release 1.7.2 make signoff from a fresh clone at 363487e: SIGNOFF PASS (29 passed); DEF equal to release 1.7.1's
+080,tiac_top,416207d,signoff,55.7,0.0,9.2,none,0,77590.4,3919.6,23775,n/a,6.13,release 1.7.2 at 363487e: SIGNOFF PASS (31 passed); 234.28 mW; port skew 35.3 ps; 471 hold cells; mutants 28 of 30; DEF equal to run 079
+080,tiac_deep_lane,416207d,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,release 1.7.2 at 363487e: SIGNOFF PASS (30 passed); DEF equal to release 1.7.1's
+080,tiac_deep_top,416207d,signoff,30.8,0.0,6.5,none,0,136841.6,4242.6,25870,n/a,7.53,release 1.7.2 at 363487e: SIGNOFF PASS (31 passed); 541 hold cells; tree gap check fails on the north band (gap -3.8 ps)
