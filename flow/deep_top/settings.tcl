@@ -87,9 +87,10 @@ set lane_lead          17.0
 # The north band launches nbr_data into the lanes' input registers, which
 # stand ahead of the lanes' mean with the lane's tree built to 10 ps: the
 # band at 4.9 ps ahead of the lanes at FF took 198 hold cells on those nets
-# (build d of run 072). It may not stand ahead of them. A floor of 5 ps
-# after them was out of reach under the DDC bound at SS (0.9 ps, build f).
-set north_lead         0.0
+# (build d of run 072), so it may not stand ahead of them in sign-off. The
+# band came 3.8 to 7.4 ps earlier against the lanes in sign-off than at the
+# tree stage (runs 076 to 080), and the floor keeps 8 ps.
+set north_lead         8.0
 set column_spread      20.0
 # S1's hold latches and the scan lockup latches after S1 hold only while S2
 # stands less than half a period after S1; the limit keeps 54 ps of that.
@@ -97,17 +98,17 @@ set s1_gap_limit       390.0
 
 # Tree-to-sign-off gaps (ps) on which the aims above rest, as for the
 # engine. The DDC registers came 1.5 ps earlier (build d of run 072), and
-# the north band's floor of 0 ps takes no move against the lanes. S2 stood
-# 1.0 ps further from S1 in sign-off (build i), and the S1 gap limit keeps
-# 54 ps of the half period. Each tap's and gate's gap, less its bias and
-# the common gap of all, must stay under a delay step of the taps'
+# the north band, at its floor, stands after the lanes in sign-off while it
+# moves no more than the floor earlier against them (3.8 ps in run 080).
+# S2 stood 1.0 ps further from S1 in sign-off (build i), and the S1 gap
+# limit keeps 54 ps of the half period. Each tap's and gate's gap, less its
+# bias and the common gap of all, must stay under a delay step of the taps'
 # evening. The output registers hang on the taps, so the engine's bound on
-# them does not apply. In run 073 the north band came 7.4 ps earlier
-# against the lanes, 0.5 ps ahead of them in sign-off, outside its bound.
+# them does not apply.
 set tree_gap_bounds [subst {
     lanes_after_s2_ss      { 7.0   -3.0                          $lane_lead }
     ddc_after_mean_ss      {-1.5   -                             $ddc_tree_gap }
-    north_after_lanes_ff   { 0.0   [expr {0.0 - $north_lead}]    - }
+    north_after_lanes_ff   {-3.8   [expr {0.0 - $north_lead}]    - }
     s2_after_s1_ss         { 1.0   -                             [expr {444.0 - $s1_gap_limit}] }
     band_taps_ss           { 0.0   [expr {0.0 - $tap_spread}]    $tap_spread }
 }]
