@@ -65,14 +65,18 @@ proc middle {iterms} {
 # A buffer under BUFx12 that drives the net is sized up to BUFx24; a lane
 # output, a delay cell, a kept port buffer, a logic cell or an inverter
 # under INVx4 gets a strong buffer beside it; a strong driver far from its
-# loads gets one at their middle, which halves the long wire. A small
-# inverter cannot drive the wire to a buffer at its loads' middle within
-# the limit. Every net whose pins change loses its wires and is routed
-# anew. The repair runs twice: before the last hold repair and after it,
-# since its delay cells can drive long wires too.
+# loads gets one at their middle, which takes their spread off the long
+# wire. A small inverter cannot drive the wire to a buffer at its loads'
+# middle within the limit. Where that middle stands more than 100 um from
+# the driver, the wire itself is too long, so the buffer goes halfway
+# along it instead: a BUFx24 read 365 ps at a buffer beside its one load
+# 195 um away (run 081). Every net whose pins change loses its wires and is
+# routed anew. The repair runs twice: before the last hold repair and after
+# it, since its delay cells can drive long wires too.
+set slew_wire_limit 100.0
 set slew_index 0
 proc repair_slews {names tag} {
-    global build signal_layers clock_layers slew_index
+    global build signal_layers clock_layers slew_index slew_wire_limit
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers 0.25
@@ -106,6 +110,11 @@ proc repair_slews {names tag} {
             set place [middle [list $driver]]
         } else {
             set place [middle $loads]
+            lassign [middle [list $driver]] driver_x driver_y
+            lassign $place load_x load_y
+            if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $slew_wire_limit} {
+                set place [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+            }
         }
         if {[$inst isDoNotTouch]} {
             # A kept driver's net takes no buffer after it, so the new one
