@@ -42,6 +42,10 @@ TOP   := $(BUILD)/$(TOP_NAME)
 STAMP := scripts/stamp.sh
 KIT   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# A planted fault's report must hold lines matching $(1); they are shown
+# as the refusals that the test expects, not as failures of the design.
+refused = grep -q '$(1)' $(2) && sed -n '/$(1)/s/^\(FAIL\|Error:\)\{0,1\} */    refused as planted: /p' $(2)
+
 .PHONY: FORCE
 FORCE:
 
@@ -315,8 +319,10 @@ test-check-floorplan: $(LANE)/6_spares.odb
 	@if $(LANE_ENV) STAGE_IN=6_spares.odb SETTINGS=$(BAD_SETTINGS) \
 	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_floorplan_bad.log 2>&1; then \
 	    echo "test-check-floorplan: the faulty settings passed"; exit 1; fi
-	@grep "^FAIL" $(LANE)/check_floorplan_bad.log
-	@grep -q "$(BAD_RULES) rules broken" $(LANE)/check_floorplan_bad.log
+	@grep -q "$(BAD_RULES) rules broken" $(LANE)/check_floorplan_bad.log || \
+	    { cat $(LANE)/check_floorplan_bad.log; echo "test-check-floorplan: refused, but not on $(BAD_RULES) rules"; exit 1; }
+	@echo "test-check-floorplan: $(BAD_SETTINGS) breaks $(BAD_RULES) rules on purpose"
+	@$(call refused,^FAIL,$(LANE)/check_floorplan_bad.log)
 	@echo "test-check-floorplan: the faulty settings were refused"
 
 # The derivative lane's clock pin stands inside it: the check must refuse
@@ -327,7 +333,7 @@ test-clock-pin: $(LANE)/6_spares.odb
 	@if $(LANE_ENV) STAGE_IN=clock_pin_bad.odb SETTINGS=$(LANE_FLOW)/settings.tcl \
 	    $(PNR_CMD) scripts/check_floorplan.tcl > $(LANE)/check_clock_pin_bad.log 2>&1; then \
 	    echo "test-clock-pin: a clock pin on a strap passed"; exit 1; fi
-	@grep "^FAIL.*core_clk" $(LANE)/check_clock_pin_bad.log
+	@$(call refused,^FAIL.*core_clk,$(LANE)/check_clock_pin_bad.log)
 	@echo "test-clock-pin: the clock pin on a strap was refused"
 
 # The stitch's rule must find the netlist's synchronizer first stages on the
@@ -405,18 +411,18 @@ test-slew-buffers:
 	    $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/moved_read.log 2>&1; then \
 	    echo "test-slew-buffers: the moved buffer passed"; exit 1; fi; \
 	rm -f $(SLEW_FAULTS)/moved.odb; \
-	grep "slew buffer read: .*$$moved [0-9.]* um" $(SLEW_FAULTS)/moved_read.log
+	$(call refused,slew buffer read: .*'"$$moved"' [0-9.]* um,$(SLEW_FAULTS)/moved_read.log)
 	sed 's/^slew: \([0-9]*\) nets buffered/slew: 1\1 nets buffered/' $(TOP)/9_route.log > $(SLEW_FAULTS)/route.log
 	@if $(TOP_SLEW_ENV) ROUTE_LOG=$(SLEW_FAULTS)/route.log DATABASE=$(TOP)/final.odb READ_OUT=$(SLEW_FAULTS)/count.txt \
 	    $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/count_read.log 2>&1; then \
 	    echo "test-slew-buffers: the wrong count passed"; exit 1; fi
-	@grep "slew buffer read: the database holds" $(SLEW_FAULTS)/count_read.log
+	@$(call refused,slew buffer read: the database holds,$(SLEW_FAULTS)/count_read.log)
 	sed 's/^\(\s*final\s*|\s*[-+0-9.]*%\s*|\s*[0-9]*\s*|\s*\)\([0-9]*\)/\11\2/' $(LANE)/9_route.log > $(SLEW_FAULTS)/lane_route.log
 	@if LEVEL=lane CAPTURE=$(CAPTURE) ROUTE_LOG=$(SLEW_FAULTS)/lane_route.log \
 	    REPAIR_LIST=$(LANE)/reports/route_repair_buffers.txt DATABASE=$(LANE)/final.odb \
 	    READ_OUT=$(SLEW_FAULTS)/lane.txt $(PNR_CMD) $(SLEW_READ) > $(SLEW_FAULTS)/lane_read.log 2>&1; then \
 	    echo "test-slew-buffers: the lane's design repair buffers passed"; exit 1; fi
-	@grep "slew buffer read: the route stage's list holds [0-9]* buffers, its log 1[0-9]*" $(SLEW_FAULTS)/lane_read.log
+	@$(call refused,slew buffer read: the route stage.s list holds [0-9]* buffers. its log 1[0-9]*,$(SLEW_FAULTS)/lane_read.log)
 	@echo "test-slew-buffers: the moved buffer and both wrong counts were refused"
 
 # ---- Engine layout read -----------------------------------------------------

@@ -86,14 +86,14 @@ test-check-chains: $(LANE)/final.odb
 	sed '0,/\.SI([^)]*)/s//.SI(scan_in[5])/' $(LANE)/final.v > $(LANE)/reports/chains_bad.v
 	@if $(PYTHON_EXE) flow/common/check_chains.py $(LANE)/reports/chains_bad.v $(LANE_CHAINS) \
 	    > $(LANE)/reports/chains_bad.txt; then echo "test-check-chains: the broken chain passed"; exit 1; fi
-	@grep "^FAIL" $(LANE)/reports/chains_bad.txt
+	@$(call refused,^FAIL,$(LANE)/reports/chains_bad.txt)
 	@echo "test-check-chains: the broken chain was refused"
 	$(PYTHON_EXE) flow/common/check_chains.py tests/cases/chains_lockup.v 1 > $(LANE)/reports/chains_lockup.txt \
 	    || { cat $(LANE)/reports/chains_lockup.txt; echo "test-check-chains: a correct lockup latch was refused"; exit 1; }
 	sed 's/scan_lockup_0 (.CLK(leaf_a)/scan_lockup_0 (.CLK(leaf_b)/' tests/cases/chains_lockup.v > $(LANE)/reports/chains_lockup_bad.v
 	@if $(PYTHON_EXE) flow/common/check_chains.py $(LANE)/reports/chains_lockup_bad.v 1 \
 	    > $(LANE)/reports/chains_lockup_bad.txt; then echo "test-check-chains: a latch on the wrong leaf passed"; exit 1; fi
-	@grep "^FAIL.*lockup latch" $(LANE)/reports/chains_lockup_bad.txt
+	@$(call refused,^FAIL.*lockup latch,$(LANE)/reports/chains_lockup_bad.txt)
 	@echo "test-check-chains: the latch on the wrong leaf was refused"
 
 # ---- GDS --------------------------------------------------------------------

@@ -289,11 +289,11 @@ test-handoff-sdc: $(HANDOFF_LANE_FILES)
 	@diff $(HANDOFF_LANE)/$(LANE_NAME)_func.sdc $(HANDOFF_BAD)/$(LANE_NAME)_func.sdc || true
 	@if $(call handoff_check,lane,func,ss,$(HANDOFF_BAD)/$(LANE_NAME)_func.sdc,$(HANDOFF_BAD)/check.txt); then \
 	    echo "test-handoff-sdc: the changed SDC passed"; exit 1; fi
-	@cat $(HANDOFF_BAD)/check.txt
 	@grep -q "^FAIL raw_in  *ss  setup" $(HANDOFF_BAD)/check.txt || \
-	    { echo "test-handoff-sdc: the raw_in group was not refused"; exit 1; }
+	    { cat $(HANDOFF_BAD)/check.txt; echo "test-handoff-sdc: the raw_in group was not refused"; exit 1; }
 	@! grep "^FAIL" $(HANDOFF_BAD)/check.txt | grep -v "^FAIL raw_in " || \
 	    { echo "test-handoff-sdc: a group that the case leaves alone was refused"; exit 1; }
+	@$(call refused,^FAIL raw_in ,$(HANDOFF_BAD)/check.txt)
 	@echo "test-handoff-sdc: the changed SDC was refused"
 
 endif

@@ -105,7 +105,10 @@ top-flat-timing: $(TOP)/reports/flat.txt
 	@$(FLAT_VERDICT) $<
 	@echo "top-flat-timing: no negative slack at SS and FF"
 test-flat-verdict:
-	@if $(FLAT_VERDICT) tests/flat/negative_hold.txt; then echo "test-flat-verdict: a negative slack passed"; exit 1; fi
+	@mkdir -p $(TOP)/reports
+	@if $(FLAT_VERDICT) tests/flat/negative_hold.txt > $(TOP)/reports/flat_bad.log; then \
+	    cat $(TOP)/reports/flat_bad.log; echo "test-flat-verdict: a negative slack passed"; exit 1; fi
+	@$(call refused,^flat timing: negative slack,$(TOP)/reports/flat_bad.log)
 	@echo "test-flat-verdict: the negative slack was refused"
 
 # ---- Clock budget -----------------------------------------------------------
@@ -172,7 +175,7 @@ test-tree-gaps:
 	@if LEVEL_SETTINGS=$(TOP_FLOW)/settings.tcl SETTINGS=tests/cases/tree_gaps_bad.tcl GAPS_DIR=tests/gaps/$(TOP_NAME) \
 	    GAPS_REPORT=$(GAPS_TEST)/bad.txt tclsh scripts/tree_gaps_verdict.tcl > $(GAPS_TEST)/bad.log 2>&1; then \
 	    echo "test-tree-gaps: the wrong bound passed"; exit 1; fi
-	@grep "^FAIL  lanes_after_s2_ss" $(GAPS_TEST)/bad.txt
+	@$(call refused,^FAIL  lanes_after_s2_ss,$(GAPS_TEST)/bad.txt)
 	@echo "test-tree-gaps: the wrong bound was refused"
 
 # ---- Repeaters by net group ---------------------------------------------------

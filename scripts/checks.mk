@@ -56,7 +56,8 @@ test-scan-shift:
 	@mkdir -p build/ownchecks
 	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the faulty description passed"; exit 1; fi
-	@cat $(SCAN_BAD_LOG)
+	@echo "test-scan-shift: planted fault, a description with two wrong lengths and one wrong polarity, which must be refused:"
+	@sed 's/^/    /' $(SCAN_BAD_LOG)
 	@test "$$(grep -c '^  SCAN FAIL chain [012] ' $(SCAN_BAD_LOG))" -eq 3 || \
 	    { echo "test-scan-shift: chains 0, 1 and 2 were not all refused"; exit 1; }
 	@test "$$(grep -c '^  SCAN PASS chain [3-7] ' $(SCAN_BAD_LOG))" -eq 5 || \
@@ -65,14 +66,16 @@ test-scan-shift:
 	    { echo "test-scan-shift: the faulty description left confirmed chains"; exit 1; }
 	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad-count > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the description one flop long passed"; exit 1; fi
-	@cat $(SCAN_BAD_LOG)
+	@echo "test-scan-shift: planted fault, a description one flop longer than the netlist, which must be refused:"
+	@sed 's/^/    /' $(SCAN_BAD_LOG)
 	@grep -q '^scan_shift $(LANE_LEVEL)_bad_count: FAIL, chains hold [0-9]* flops, the netlist [0-9]*$$' $(SCAN_BAD_LOG) || \
 	    { echo "test-scan-shift: the flop count did not refuse the description one flop long"; exit 1; }
 	@test ! -e $(call SCAN_BAD_CONFIRMED,bad_count) || \
 	    { echo "test-scan-shift: the description one flop long left confirmed chains"; exit 1; }
 	@if $(CHECK_ENV) scripts/scan_shift.sh $(LANE_LEVEL) --bad-netlist > $(SCAN_BAD_LOG) 2>&1; then \
 	    cat $(SCAN_BAD_LOG); echo "test-scan-shift: the broken netlist passed"; exit 1; fi
-	@cat $(SCAN_BAD_LOG)
+	@echo "test-scan-shift: planted fault, a netlist with one scan input of chain 4 cut, which must be refused:"
+	@sed 's/^/    /' $(SCAN_BAD_LOG)
 	@test "$$(grep -c '^  SCAN FAIL chain 4 ' $(SCAN_BAD_LOG))" -eq 1 || \
 	    { echo "test-scan-shift: the broken chain 4 was not refused"; exit 1; }
 	@test "$$(grep -c '^  SCAN PASS chain [0-35-7] ' $(SCAN_BAD_LOG))" -eq 7 || \
