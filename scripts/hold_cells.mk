@@ -65,8 +65,10 @@ hold-cells: lane-hold-cells top-hold-cells
 .PHONY: test-hold-limits
 test-hold-limits: HOLD_LIMITS := $(ENGINE_HOLD_LIMITS)
 test-hold-limits:
-	@if $(HOLD_VERDICT) tests/hold/lane_run073.txt tests/hold/top_run073.txt; then \
-	    echo "test-hold-limits: counts over the limits passed"; exit 1; fi
+	@mkdir -p build/ownchecks
+	@if $(HOLD_VERDICT) tests/hold/lane_run073.txt tests/hold/top_run073.txt > build/ownchecks/hold_limits_bad.log; then \
+	    cat build/ownchecks/hold_limits_bad.log; echo "test-hold-limits: counts over the limits passed"; exit 1; fi
+	@$(call refused,over its limit,build/ownchecks/hold_limits_bad.log)
 	@echo "test-hold-limits: counts over the limits were refused"
 
 # ---- Refusal of bad inputs --------------------------------------------------
