@@ -1144,7 +1144,8 @@ checked against the scripts and the run records, and the plan was amended.
 The last column names the run or test that is to carry each check. A check
 that its run record does not show is open. On the trial builds the tree gap
 check passed every gap of the engine's top and failed the derivative's
-north band at FF (run 075), which stays a listed miss.
+north band at FF (run 075). From release 1.7.3 the derivative's floor
+covers that gap and the check passes at both tops (section 14, RD-7).
 
 12 Defects Found in Release 1.7
 ===============================
@@ -1253,3 +1254,44 @@ signoff``.
        pass count and the loop's sums. On the executor of release 1.7.1
        every position 1 to 7 fails on both tops; with the save taken out
        of the hold in a copy of the executor the bench is refused on both.
+
+14 Defects Found in Release 1.7.2
+=================================
+
+The defects below were found in the layout flow of release 1.7.2's
+derivative top and are mended in release 1.7.3. Both are covered by the
+derivative's sign-off and tree gap check in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-7
+     - The derivative's north band moved 7.4, 4.2 and 3.8 ps toward the
+       lanes at FF from the tree stage to sign-off (runs 076, 078 and
+       080), while its floor of 0 ps after the lanes assumed no move. In
+       run 076 the band stood 0.5 ps ahead of the lanes in sign-off, and
+       the tree gap check failed in every release run since.
+     - medium
+     - The floor is 8 ps after the lanes at FF. The balance reaches it by
+       sizing the north hub down, within the DDC bound at SS
+       (specification 16.5).
+     - ``make top-tree-gaps`` at the derivative's top, whose bound on the
+       band's gap follows from the floor (at least -8 ps): -5.0 ps on
+       run 081's build.
+   * - RD-8
+     - The top's slew ECO put the buffer for a strong driver at its loads'
+       middle. For a control net with one load 195 um from its driver, the
+       buffer stood beside the load and the whole wire stayed on the
+       driver, sized to ``BUFx24``: sign-off read 365 ps against 320 ps at
+       the buffer's input (run 081, build a).
+     - medium
+     - Where the loads' middle stands more than 100 um from the driver, the
+       buffer goes halfway along the wire.
+     - Sign-off's slew items at the derivative's top (run 081, build b).
+       The engine's top has no such net, and its layout is unchanged.

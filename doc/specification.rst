@@ -1694,7 +1694,9 @@ that its delay scales with the corner as the cells' do.
   the latest by its own measured gap between the tree stage and sign-off.
   The balance brings the lanes' registers 17 ps ahead of S2 at SS, and the
   north band to the DDC bound at SS, which keeps 10 ps for the band's gap
-  to sign-off, and not ahead of the lanes at FF.
+  to sign-off, and at least 8 ps after the lanes at FF, which covers the
+  band's move of up to 7.4 ps toward the lanes from the tree stage to
+  sign-off.
 
 The table below gives the settings of both designs.
 
@@ -1707,7 +1709,7 @@ Main tree                                      tree builder  hubs, taps,
                                                              branches, leaves
 Lane branch fed from                           trunk root    trunk feed
 Lanes' lead over S2 at SS                      17 ps         17 ps
-North band's floor against the lanes at FF     -4 ps         0 ps
+North band's floor against the lanes at FF     -4 ps         8 ps
 DDC gap kept at the tree stage                 20 ps         10 ps
 S2 at most this far after S1 at SS             not set       390 ps
 =============================================  ============  ==============

@@ -19,19 +19,19 @@ tiac_deep_lane,wire_length_um,76981.8
 tiac_deep_top,bench_cycles,22860
 tiac_deep_top,bench_latency_cycles,12
 tiac_deep_top,bench_samples_per_cycle,16
-tiac_deep_top,cell_area_um2,4242.62
+tiac_deep_top,cell_area_um2,4239.7
 tiac_deep_top,core_area_um2,135245
 tiac_deep_top,die_area_um2,136842
 tiac_deep_top,excepted_endpoints,696
 tiac_deep_top,exceptions,32
-tiac_deep_top,hold_slack_ns,0.006522
+tiac_deep_top,hold_slack_ns,0.003429
 tiac_deep_top,max_delays_ns,1.888
 tiac_deep_top,period_ns,0.888
-tiac_deep_top,power_mw,288.582
-tiac_deep_top,setup_slack_ns,0.030849
+tiac_deep_top,power_mw,288.362
+tiac_deep_top,setup_slack_ns,0.036511
 tiac_deep_top,synth_cells,14798
 tiac_deep_top,timed_endpoints,29124
-tiac_deep_top,wire_length_um,831174
+tiac_deep_top,wire_length_um,826249
 tiac_lane,bench_capture_read_cycles,3
 tiac_lane,bench_capture_reads_timed,589
 tiac_lane,bench_capture_words,512
