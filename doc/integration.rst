@@ -13,10 +13,12 @@ engines, one per receive channel.
 
 The engine is built for core_clk at 1.125 GHz and timed at a period of
 0.888 ns (section 3.1). The budgets and rules below are those of release
-1.5, which releases 1.7 to 1.7.2 keep. Release 1.7.2 rebuilds every level
+1.5, which releases 1.7 to 1.7.3 keep. Release 1.7.3 rebuilds every level
 from its sources to GDS, and its hand-off views come from its sign-off
-run, run 080. Its lanes equal release 1.7.1's, so a lane figure that
-names run 078 holds for it. A figure that names run 076 is release 1.7's,
+run, run 082. Its engine levels and derivative lane equal release
+1.7.2's, so a figure of theirs that names run 080 holds for it, and its
+lanes equal release 1.7.1's, so a lane figure that names run 078 holds
+too. A figure that names run 076 is release 1.7's,
 one that names run 068 release 1.5's, and they were not measured again unless the text
 says so; one of an earlier run keeps the run that measured it. Where
 release 1.4.1's figure helps the reader, it is given in brackets, from run
@@ -52,6 +54,12 @@ Release 1.7.2 mends one defect of function. A profile save waits while the
 loop sends a pass's increments, so it stores a set that the lanes held
 together (TIAC Interface Specification, section 5). Its lanes, ports,
 pins and outlines are release 1.7.1's, and only the tops are new.
+
+Release 1.7.3 changes no function. The derivative top's north band stands
+at least 8 ps after its lanes at FF at the tree stage, and the tops' slew
+repair puts the buffer of a long wire halfway along it (TIAC Design Review
+Table, section 14). The engine's layouts are release 1.7.2's, and only
+the derivative top is new.
 
 The deep-capture derivative ``tiac_deep_top``, whose lanes record 2,048
 words on two ``fakeram7_2048x39``, is integrated as section 11 gives.
@@ -794,8 +802,8 @@ ports of the lane. In the hand-off made from the routed databases of run
 top) in the clean session equalled the routed session's to the 0.01 ps
 printed, and both manifests were written, naming 8b8a7b2. The hand-offs of releases 1.4.1
 and 1.4 (runs 061 and 057) agreed in the same way, and so did release
-1.7.2's, made from run 080's build for both designs, whose manifests name
-363487e. The functional figures
+1.7.2's and release 1.7.3's, made from the builds of runs 080 and 082 for both
+designs, whose manifests name 363487e and cc341c9. The functional figures
 are given below. The reset inputs of the top have no hold check.
 
 =========  ==========  =============  =============  =============  =============
@@ -903,7 +911,7 @@ flops' scan
 inputs are tied with D until the chains are stitched, so no input of the
 placed design is open and the landing check passes on the commit itself.
 The base build and the ``[frozen]`` table are not part of the release
-flow. They come back for the next metal-only change, on release 1.7.2's
+flow. They come back for the next metal-only change, on release 1.7.3's
 layout (section 9.4).
 
 The top's slew repair on extracted wires runs twice in the base, before and
@@ -1111,20 +1119,20 @@ register
 ------------------------------
 
 A later change of function is made on the layout that the chip holds,
-release 1.7.2's. Release 1.7.2 is a full rebuild and holds no change on a
+release 1.7.3's. Release 1.7.3 is a full rebuild and holds no change on a
 base of its own, so its commit builds its layout in one step and no nested
 base build is needed. The change
 brings back the base build and the ``[frozen]`` table as release 1.2 had
 them (commit b9d07e4). The steps are given below.
 
-1. Release 1.7.2's commit is named once, as ``BASE_COMMIT`` in
+1. Release 1.7.3's commit is named once, as ``BASE_COMMIT`` in
    ``flow/base.mk``, which the Makefile includes. ``make base`` takes it
    out with ``git archive`` into ``build/base`` and builds it there with
    its own flow, RTL and tests, since the tree's own RTL and vectors
    already hold the change. The tree is taken out again only when the
    commit changes. The targets that ``flow/base.mk`` calls in the base's
    tree (in release 1.2 ``lane-backend``, ``lane-check-chains``,
-   ``top-final`` and ``top-gds``) must exist in release 1.7.2's commit, and
+   ``top-final`` and ``top-gds``) must exist in release 1.7.3's commit, and
    the floorplan checks of the base run in that tree too. The spare flops
    have their scan inputs tied with D until stitching, so
    the base's commit passes its own landing check, which the base of
@@ -1139,7 +1147,7 @@ them (commit b9d07e4). The steps are given below.
    incrementally. A level whose layout stays the base's copies it, as the
    top's ``9_base`` stage did in release 1.2.
 3. Free spares are found by query. A spare is free while its output is
-   open, so no list of them is kept. In release 1.7.2 every spare is free.
+   open, so no list of them is kept. In release 1.7.3 every spare is free.
    The patch is written at named register pins, and the setup slack of
    those pins at 0.888 ns is read before mapping. Where a mapping misses
    setup, the logic is mapped again and no constraint is changed.

@@ -44,6 +44,9 @@ Release  Commit   Sign-off run   Commit built         core_clk  Lane / top
 1.7.2    363487e  080            363487e              0.888 ns  PASS / PASS, and
                                                                 PASS / PASS for the
                                                                 derivative
+1.7.3    cc341c9  082            cc341c9              0.888 ns  PASS / PASS, and
+                                                                PASS / PASS for the
+                                                                derivative
 =======  =======  =============  ===================  ========  ====================
 
 A release is built again from its commit in a fresh clone whose build link
@@ -772,3 +775,44 @@ The derivative's port skew figure is the shift mode's item on
 functional mode's is 14.7 ps. The derivative's north band row of the tree
 gap check fails again (gap -3.8 ps against at least 0), and stays a listed
 miss.
+
+
+18 Release 1.7.3
+================
+
+Release 1.7.3 changes no function and rebuilds the derivative top's
+layout. ``make signoff`` now passes at both designs, where release 1.7.2's
+failed on the derivative's tree gap check. The engine's final DEFs and
+the derivative lane's equal release 1.7.2's.
+
+- North band floor (TIAC Design Review Table, RD-7). The derivative's
+  north band moved 3.8 to 7.4 ps toward its lanes at FF from the tree
+  stage to sign-off, while the floor of 0 ps assumed no move. The floor is
+  now 8 ps after the lanes, which the balance reaches by sizing the north
+  hub down to ``BUFx8``, and the tree gap check passes every row.
+- Slew ECO (RD-8). The top's slew repair on extracted wires put the
+  buffer of a strong driver at its loads' middle, which for a single load
+  195 um away left the whole wire on the driver (365 ps at sign-off in a
+  trial build). Where the loads' middle stands more than 100 um from the
+  driver, the buffer now goes halfway along the wire. The engine's top
+  has no such net.
+- Run output. The tests that run a check on a planted fault print the
+  expected refusals after ``refused as planted:``, not as bare ``FAIL``
+  lines (TIAC Verification Plan, section 17).
+
+The derivative top's figures (run 082) are given below beside release
+1.7.2's (run 080).
+
+=====================================  ================  ================
+Figure                                 Release 1.7.2     Release 1.7.3
+=====================================  ================  ================
+Deep top setup / hold                  +30.8 / +6.5 ps   +36.5 / +3.4 ps
+Deep port skew figure                  43.9 ps           35.2 ps
+Deep top hold and delay cells          541               497
+Deep top cell area, its own cells      4,242.6 um2       4,239.7 um2
+Deep top SLVT share, final DEF         7.53%             8.04%
+Power, whole derivative                288.58 mW         288.36 mW
+Deep flat setup / hold at SS           +17.7 / +25.2 ps  +17.7 / +22.4 ps
+Deep 1.0 GHz bin, setup at SS          +136.3 ps         +141.5 ps
+=====================================  ================  ================
+

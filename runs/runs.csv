@@ -153,3 +153,9 @@ run,level,rtl,stage,setup_slack_ss_ps,setup_tns_ss_ps,hold_slack_ff_ps,overflow,
 080,tiac_top,416207d,signoff,55.7,0.0,9.2,none,0,77590.4,3919.6,23775,n/a,6.13,release 1.7.2 at 363487e: SIGNOFF PASS (31 passed); 234.28 mW; port skew 35.3 ps; 471 hold cells; mutants 28 of 30; DEF equal to run 079
 080,tiac_deep_lane,416207d,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,release 1.7.2 at 363487e: SIGNOFF PASS (30 passed); DEF equal to release 1.7.1's
 080,tiac_deep_top,416207d,signoff,30.8,0.0,6.5,none,0,136841.6,4242.6,25870,n/a,7.53,release 1.7.2 at 363487e: SIGNOFF PASS (31 passed); 541 hold cells; tree gap check fails on the north band (gap -3.8 ps)
+081,tiac_deep_top,416207d,signoff,36.5,0.0,3.4,none,0,136841.6,4239.7,25794,n/a,8.04,release 1.7.3 trial a: north band floor 8 ps; SIGNOFF FAIL on slew 365.9 ps at slew_eco235079/A (one far load buffered beside it)
+081,tiac_deep_top,416207d,signoff,36.5,0.0,3.4,none,0,136841.6,4239.7,25794,n/a,8.04,release 1.7.3 trial b: slew ECO buffer halfway along the wire; SIGNOFF PASS (29 passed); tree gap check passes (north band gap -5.0 ps against >= -8); 497 hold cells
+082,tiac_lane,416207d,signoff,29.7,0.0,8.5,none,0,6465.4,1929.9,12863,n/a,0.54,release 1.7.3 make signoff from a fresh clone at cc341c9: SIGNOFF PASS; DEF equal to release 1.7.2's
+082,tiac_top,416207d,signoff,55.7,0.0,9.2,none,0,77590.4,3919.6,23775,n/a,6.13,release 1.7.3 at cc341c9: SIGNOFF PASS; 234.28 mW; port skew 35.3 ps; 471 hold cells; DEF equal to release 1.7.2's
+082,tiac_deep_lane,416207d,signoff,23.3,0.0,3.2,none,0,12739.4,2005.9,12442,n/a,1.42,release 1.7.3 at cc341c9: SIGNOFF PASS; DEF equal to release 1.7.2's
+082,tiac_deep_top,416207d,signoff,36.5,0.0,3.4,none,0,136841.6,4239.7,25794,n/a,8.04,release 1.7.3 at cc341c9: SIGNOFF PASS; 497 hold cells; tree gap check passes; DEF equal to run 081 build b
