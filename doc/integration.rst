@@ -916,7 +916,9 @@ layout (section 9.4).
 
 The top's slew repair on extracted wires runs twice in the base, before and
 after the last hold repair, and repairs from 300 ps, 20 ps under the kit's
-limit of 320 ps. Sign-off of the base had found 11 pins over the limit at
+limit of 320 ps. The buffer for a driver whose loads' middle stands more
+than 100 um away goes halfway along the wire (TIAC Design Review Table,
+RD-8). Sign-off of the base had found 11 pins over the limit at
 SS and 16 at FF (run 041). They were the long wire from a delay cell of the
 last hold repair to a merge register, at 342 ps, and DDC scan enable pins
 at 325 ps at FF.
